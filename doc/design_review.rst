@@ -1,0 +1,245 @@
+====================
+Design Review Record
+====================
+
+The architecture plan was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+Findings DR-1 to DR-20 come from that review. R2-1 to R2-5 were found later by
+reading the plan and the requirements again, without running anything. Every
+fix below is in the *VTEP Learner Specification* and the *VTEP Learner
+Interface*.
+
+Bench runs are named by their ``test`` plusarg. Model runs are ``make model``
+(the Murphi models) and ``model/throughput.py``. Flow runs are the partition
+and top placements and the top's global route with its congestion map. A test
+or run that does not exist yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - DR-1
+     - The CPU holds ``ntf_ready`` low and the engine's queue fills before
+       ``desc_ready`` falls. Up to 21 accepted descriptors still reach their
+       decision with no room for their learns and moves, and a lookup-2
+       returning at fixed latency can find its pool full.
+     - serious
+     - A lookup-1 is granted only with lookup-2 room for it and for every
+       lookup-1 in flight. A descriptor keeps its result slot until the
+       engine has taken its update.
+     - Bench ``backpressure``: ``ntf_ready`` low through a burst of new keys
+       and moves, and a hot flow with engine traffic (planned).
+   * - DR-2
+     - A learn displaces K and writes N into K's old way, then a queued move
+       of K rewrites that way. N is lost and K is held twice. Every descriptor
+       in the window before the write also sends its own move notification.
+     - serious
+     - Every key operation reads both candidate buckets again and decides on
+       what it finds.
+     - Bench ``moves``: a station moves at line rate and exactly one
+       notification appears. Bench ``displace``: a move queued behind a
+       displacing learn (both planned).
+   * - DR-3
+     - With two banks of one bucket, two ways and three keys, the Murphi model
+       can never fill both candidate buckets, so displacement is never
+       reached. Its invariant "no key twice" also contradicts copy-first
+       moves.
+     - serious
+     - Three banks of one bucket with two ways, and keys with chosen hashes
+       that force a move and a failed search. A key may have two identical
+       copies while it is moved, and the decision counts them as one.
+     - ``make model``, with each counterexample kept as a bench test
+       (planned).
+   * - DR-4
+     - Entry E at one below the age limit is hit, then displaced into a slot
+       whose hit bit is clear. The next sweep ages E out although the station
+       is active, and the key written into E's old slot inherits the refresh.
+     - serious
+     - Every write sets, clears or keeps the hit bit of its way. Displaced
+       entries carry their old hit bit (see R2-5).
+     - Bench ``displace``: that sequence, with no ``AGE`` notification
+       (planned).
+   * - DR-5
+     - A lookup of bucket b sets its hit bit one cycle after a sweep read of b
+       clears it, both on one edge, and the hit is lost.
+     - serious
+     - Every sample, set and clear of a hit bit happens in one partition
+       stage, in operation order.
+     - Bench ``sweep``: a lookup and a sweep read of one bucket on
+       consecutive cycles. ``make model``, engine pipeline model (both
+       planned).
+   * - DR-6
+     - The sweep reads a bucket, then waits for notification space before
+       its delete. A station that becomes active meanwhile is deleted and
+       reported as aged.
+     - serious
+     - The sweep reserves four notification slots before it reads a bucket.
+     - Bench ``sweep`` with ``ntf_ready`` low while entries age (planned).
+   * - DR-7
+     - A descriptor from a different address rewrites a binding that the CPU
+       made static, and it then stays static and is never aged.
+     - serious
+     - Traffic never rewrites a static entry, and the result reports
+       ``STATIC_CONFLICT``.
+     - Bench ``moves``: a static binding and a descriptor from another
+       address (planned).
+   * - DR-8
+     - Every descriptor of one VNI reads the same two banks, which bounds the
+       rate at about 0.68 per cycle at 8 banks, and at 0.50 when the dominant
+       flow shares a bank with it.
+     - serious
+     - A lookup whose key equals one waiting or in flight follows it and
+       reads no bank.
+     - Bench ``coalesce``: few VNIs and one dominant flow.
+       ``model/throughput.py``, the same workload (both planned).
+   * - DR-9
+     - The acknowledge waits for the engine, and the engine waits for
+       ``ntf_ready``. A CPU blocked in the register access never drains the
+       notifications.
+     - serious
+     - A command register is loaded on acceptance, the acknowledge depends on
+       neither the engine nor the notification queue, and ``STATUS`` reports
+       busy and the outcome.
+     - Bench ``backpressure``: commands issued while ``ntf_ready`` is low
+       (planned).
+   * - DR-10
+     - Every later descriptor of a key that failed to insert repeats the path
+       search and the notification.
+     - minor
+     - An eight-entry filter of recently failed keys, checked at the decision
+       and by the engine.
+     - Bench ``displace``: repeated descriptors of such a key give one
+       notification (planned).
+   * - DR-11
+     - A corrected error in a static VNI mapping stays in the SRAM until a
+       second upset makes it uncorrectable, and the tenant is cut off.
+     - minor
+     - The sweep writes back every entry read with a corrected error, static
+       entries included, and deletes and reports an uncorrectable one.
+     - Bench ``ecc``: ``WRITE_RAW`` with one and then two flipped bits
+       (planned).
+   * - DR-12
+     - A VNI mapping ages like a binding and its tenant is cut off.
+     - minor
+     - VNI mappings are written only by the CPU and are always static.
+     - Bench ``sweep``: a VNI mapping survives many sweep passes (planned).
+   * - DR-13
+     - Gate simulation starts the memories at all ones, a clean codeword, so
+       every way reads as a valid static entry and every learn fails. A
+       random start holds about 12% of the ways for good.
+     - serious
+     - Each partition writes the zero codeword to every bucket after reset
+       (256 cycles). ``desc_ready``, ``STATUS.ready`` and ``COMMAND`` wait
+       for it.
+     - Bench ``smoke`` on the netlist from every start state (a learn, then
+       a hit), and bench ``resets``: an access in the first cycle that
+       ``desc_ready`` allows (both planned).
+   * - DR-14
+     - The metadata bus has no handshake, so a core reset could only clear or
+       hold it, and the traffic manager would get wrong metadata.
+     - serious
+     - The bus stages have no reset and no clock gate, and ``md_out`` equals
+       ``md_in`` two cycles earlier in ``func``.
+     - Every bench run checks ``md_out`` in every cycle. Bench ``resets``:
+       core reset in mid-traffic (both planned).
+   * - DR-15
+     - The core half raises the acknowledge and a core reset clears it one or
+       two core cycles later, shorter than a ``cfg_clk`` period.
+     - minor
+     - The core half is reset from ``cfg_rst_n``, and a core reset only holds
+       off new commands.
+     - Bench ``resets``: core reset in each cycle of a register transfer
+       (planned).
+   * - DR-16
+     - At the cut beside the first column about 690 crossbar wires must
+       cross the center channel, which has about 580 M2 and M4 tracks. The
+       bus's first stage also needed more area than the channel junction.
+     - serious
+     - Crossbar trunks on M6 over each row's port-side band. The bus on M6
+       over the north row's outer band, its stages in that row's first and
+       third vertical channels.
+     - Top global route with its congestion map (planned).
+   * - DR-17
+     - With outputs leaving by 15% of the period, 111 ps remain after
+       uncertainty, and clock-to-output plus the port buffer take about
+       104 ps at SS, far from the +60 ps placement margin.
+     - serious
+     - Partition inputs arrive at 80% of the period and outputs leave by
+       30%.
+     - Partition placement, timing with its port budgets (planned).
+   * - DR-18
+     - In cycles 1 and 5, the hash, two grants, the select and a 145 um wire
+       add up to about 790 ps with OCV.
+     - serious
+     - The VNI hash moves onto the input path and the MAC-key hash into
+       cycle 4, with registered bank masks. The pools and the scheduler sit
+       at the die center.
+     - Top placement, timing at SS (planned).
+   * - DR-19
+     - Partition views written with the clock port's driving cell make every
+       arc out of a partition 25 ps late, more than the 10 ps hold margin.
+     - minor
+     - Views are written without that driving cell, one corner per
+       OpenROAD run.
+     - Flat timing against level timing, hold at FF (planned).
+   * - DR-20
+     - A bank choice of a 3-bit field modulo 6 is not uniform, and "banks
+       free" did not say that no older descriptor may be waiting.
+     - minor
+     - Bank choice by multiplying the top 16 hash bits by the bank count.
+       "Banks free" is defined with no older descriptor waiting.
+     - Bank histogram at 6 banks in the reference model's tests. Bench
+       ``burst``: latency with free banks (both planned).
+   * - R2-1
+     - A waiting VNI lookup has five followers with different MACs while the
+       lookup-2 pool is half full. The credit counts only leaders, so the
+       followers' answers arrive with no lookup-2 slot to go to.
+     - serious
+     - Followers stay ANSWERED in the lookup-1 pool and move one per cycle
+       into lookup-2 slots that no leader in flight has reserved.
+     - Bench ``coalesce``: that case, and all six descriptors get results
+       (planned).
+   * - R2-2
+     - K is bound to A. D1 (K, B) is followed one cycle later by D2 (K, A),
+       which sees A before D1's move is written and reports a hit that needs
+       no update. The table ends at B.
+     - serious
+     - Each result slot has a recheck flag set by the engine's broadcast of
+       a changed key. A hit with the flag set, or with the engine's current
+       key equal to its own, is handed to the engine in order as a key
+       operation.
+     - Bench ``moves``: that case, also with ``ntf_ready`` low for a while.
+       The table and a CPU ``LOOKUP`` end at A with two ``MOVE``
+       notifications. ``make model``, message model (both planned).
+   * - R2-3
+     - A cfg reset alone reaches the core half asynchronously while a
+       command is valid towards the engine. It can land in the cycle in which
+       the engine takes the command, so the engine copies fields that are
+       partly reset and writes a wrong entry.
+     - serious
+     - The core half's reset is synchronized into ``core_clk`` on both edges,
+       and the engine copies the whole command when it takes it.
+     - Bench ``resets``: a cfg reset in every cycle of a static ``ADD``. The
+       entry is either absent or exactly right (planned).
+   * - R2-4
+     - K fails to insert and enters the filter. Entries in its buckets then
+       age out, but K stays in the filter, so its descriptors report
+       ``LEARN_BLOCKED`` and it is never learned.
+     - serious
+     - The filter is cleared on every delete and at the end of every sweep
+       pass.
+     - Bench ``sweep``: that sequence, after which K is learned (planned).
+   * - R2-5
+     - A displaced copy is written with its hit bit set. An idle binding
+       displaced one sweep before its age limit is refreshed and outlives
+       its limit.
+     - minor
+     - The copy is written with the hit bit clear, and a ``HITSET`` follows
+       when the overwritten slot's old hit bit was set.
+     - Bench ``displace`` with the sweep: the binding still ages out on time.
+       ``make model``, engine pipeline model (both planned).

@@ -1,0 +1,861 @@
+==========================
+VTEP Learner Specification
+==========================
+
+The learner sits behind the VXLAN decapsulation of one pair of ingress
+pipelines. For every descriptor it maps the VNI to a bridge domain and checks
+the inner source MAC against the outer IPv4 source that the table binds to it.
+A hit refreshes the binding's age, a changed address is a station move, and a
+miss is learned. VNI mappings and MAC bindings share one exact-match table of
+``NUM_BANKS`` banks (8 as planned). Every key hashes to two candidate buckets
+in two different banks, and an insert into two full buckets displaces
+residents cuckoo-style. The block runs at 1.0625 GHz (941 ps) and is closed at
+the SS corner of ASAP7 (0.63 V, 100 C).
+
+What the block shows at its ports and registers is specified in the *VTEP
+Learner Interface*. This document covers how the block does it, and the
+floorplan, clocking and budgets it is built to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 16 50
+
+   * - Level
+     - Module
+     - Copies
+     - Contents
+   * - top
+     - ``vtep_learner``
+     - 1
+     - Hashing, lookup pools and bank scheduler, request and response
+       crossbars, result buffer and decision, insertion and displacement
+       engine, age sweep, notification queue, register port and its crossing,
+       reset synchronizers, the two metadata bus stages.
+   * - partition
+     - ``vtep_bank``
+     - ``NUM_BANKS``, as ``u_bank0`` upwards
+     - One bank: request register, four SRAMs behind ``vtep_sram``, SEC-DED
+       correction and key compare per way, hit bits, write path with
+       check-bit encoding, clearing after reset, response register.
+
+In each cycle the table can serve the engine and two lookups, each lookup
+reading two banks. It is written only by the engine, one operation at a time.
+Reads never write the SRAMs. Hit bits, kept in flip-flops beside each bank,
+carry the evidence of activity from the lookups to the sweep, which turns them
+into ages.
+
+
+Table format
+============
+
+Buckets and entries
+-------------------
+
+A bank holds 256 buckets of four ways. Way *w* of every bucket is held in SRAM
+*w* of its bank (instance ``u_way``\ *w*, a ``fakeram_256x128``) at the bucket
+index. At 8 banks the table has 8,192 entries. The 120 data bits of an entry
+(valid, kind, static, age, key, value) are laid out as given in the *VTEP
+Learner Interface*, section "Table entries". A VNI mapping is written only by
+the CPU and is always static. A MAC binding is learned by traffic or added by
+the CPU.
+
+SEC-DED code
+------------
+
+The stored word is ``{check[7:0], data[119:0]}``, an extended Hamming code
+that corrects one error and detects two. Data bit *i* (0 to 119) sits at
+Hamming position *p(i)*, the *i*-th integer (counting from 0) in 3 to 127 that
+is not a power of two. Data bit 0 is therefore at position 3, bit 1 at 5, bit
+2 at 6, bit 3 at 7, bit 4 at 9, and bit 119 at 127.
+
+* ``check[j]`` for *j* = 0 to 6 is the XOR of the data bits whose position
+  has bit *j* set.
+* ``check[7]`` is the XOR of all 120 data bits and ``check[6:0]``.
+
+To decode, the partition computes the syndrome *s* (the recomputed
+``check[6:0]`` XOR the stored ``check[6:0]``) and the overall parity *q* (the
+XOR of all 128 stored bits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - *q*
+     - *s*
+     - Result
+   * - 0
+     - 0
+     - Clean.
+   * - 1
+     - 0
+     - Single error in ``check[7]``. Corrected.
+   * - 1
+     - 2\ :sup:`j`
+     - Single error in ``check[j]``. Corrected.
+   * - 1
+     - other
+     - Single error in the data bit at position *s*. Corrected.
+   * - 0
+     - not 0
+     - Double error. Uncorrectable.
+
+The all-zero word is a clean codeword, which is what the clearing after reset
+writes. Two examples you can use to check an encoder: data bit 0 alone gives
+check bits 0x83, and data bit 119 alone gives 0x7F.
+
+The code is linear, so a raw write can plant an error without a second
+encoder. Let *m* be the mask of data bits to invert and *c* the mask of check
+bits to invert. The engine sends the data XOR *m* with ``req_check_flip`` =
+check(*m*) XOR *c*. The partition computes check(data XOR *m*) = check(data)
+XOR check(*m*) and XORs ``req_check_flip`` into it, so the stored check bits
+are check(data) XOR *c*.
+
+Hash functions
+--------------
+
+Both hashes are H3 hashes over the 64-bit word ``x = {3'b0, kind, key}``.
+Hash *h* is the XOR of ``column[i]`` over every bit *i* of *x* that is set.
+``column[i]`` is the (*i* + 1)-th state of a xorshift32 generator that steps
+``s ^= s << 13``, ``s ^= s >> 17``, ``s ^= s << 5`` from its seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 30 35
+
+   * - Hash
+     - Seed
+     - ``column[0]``
+     - ``column[1]``
+   * - *h_a*
+     - 0x9E3779B9
+     - 0x510C4619
+     - 0xE02E553E
+   * - *h_b*
+     - 0x85EBCA6B
+     - 0x687C5338
+     - 0xA17F6495
+
+The columns are constants of ``vtep_pkg`` and the XOR tree has no more than 61
+inputs per output bit.
+
+Candidate buckets
+-----------------
+
+``vtep_pkg::candidates(kind, key)`` returns ``{bank_a, bucket_a, bank_b,
+bucket_b}`` with
+
+* ``bank_a = (h_a[31:16] * NUM_BANKS) >> 16``,
+* ``bucket_a = h_a[7:0]``,
+* ``bank_b = (bank_a + 1 + ((h_b[31:16] * (NUM_BANKS - 1)) >> 16)) mod
+  NUM_BANKS``,
+* ``bucket_b = h_b[7:0]``.
+
+For example, the VNI mapping of VNI 1 (kind 0, key 1) has *h_a* = 0x510C4619
+and *h_b* = 0x687C5338, which gives bank 2, bucket 0x19 and bank 5, bucket
+0x38 at 8 banks.
+
+The offset added for ``bank_b`` lies in 1 to ``NUM_BANKS`` - 1, so the two
+candidates are always in different banks and a lookup can read both in one
+cycle. Multiplying the top 16 hash bits by the bank count, rather than taking
+a field modulo the count, keeps the choice uniform for 6, 7 and 8 banks. Each
+bank receives either the floor or the ceiling of 65,536 / ``NUM_BANKS`` of the
+16-bit values, which at 6 banks is 10,922 or 10,923, a spread of 0.01%. A
+3-bit field taken modulo 6 would give two of the banks twice the share of the
+others. ``bank_b`` is then uniform over the banks other than ``bank_a``, and so
+over all banks. The bucket bits come from the low byte, which is disjoint from
+the bits that choose the bank.
+
+Note that both column sets are orbits of the same linear xorshift map, so
+*h_b* is a fixed invertible linear function of *h_a*. The candidate pair of a
+key therefore rests on 32 bits of hash rather than 64. This is more than the
+22 bits needed to name a pair of buckets at 8 banks, and the bits that choose
+``bank_a`` and ``bucket_a`` are full-rank functions of the key, but the two
+candidates are not independent. The throughput model uses these exact
+functions, so its figures include this effect.
+
+
+Partition
+=========
+
+A partition accepts one request per cycle and answers it three cycles later.
+The request register captures ``req_*`` at the end of cycle *t*, the four
+SRAMs are read in *t* + 1 (read data is valid 218 ps after the clock), and
+correction, compare and the hit-bit update all happen in *t* + 2, ending in
+the response register. ``rsp_*`` are visible in *t* + 3. The operations and
+the response fields are given in the *VTEP Learner Interface*, section
+"Partition ports".
+
+Each partition keeps one hit bit for each of its 1,024 entries in flip-flops,
+clock-gated in groups of 16 buckets. Every sample, set and clear of a hit bit
+is made in cycle *t* + 2 in the order of the operations, so a lookup and a
+sweep read of one bucket on consecutive cycles never lose a hit. A response
+always reports the hit bit as it was before its own operation.
+
+While ``rst_n`` is low, and for 256 cycles after it rises, the partition
+writes the all-zero codeword to its four SRAMs at every bucket and clears all
+hit bits. ``rsp_cleared`` then rises. The path from the SRAM outputs through
+correction and compare to the hit vector is the longest in the partition and
+must stay within one cycle, because a stage there would add a cycle to each of
+the two lookups of a descriptor.
+
+
+Lookup pipeline
+===============
+
+A descriptor needs two dependent lookups. Lookup 1 reads both candidate
+buckets of its VNI mapping and gives the bridge domain. Lookup 2 reads both
+candidate buckets of the MAC binding ``{bd, mac}``. Both bank reads of a
+lookup are granted in the same cycle, so each lookup returns after a fixed
+latency and needs no tag inside the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage (banks free, no older descriptor waiting)
+   * - 0
+     - Descriptor accepted. VNI candidates hashed on the input path,
+       result-buffer slot allocated, input register.
+   * - 1
+     - Lookup-1 pool bypass, scheduler grant, request crossbar drives
+       ``req_*``.
+   * - 2
+     - SRAM read.
+   * - 3
+     - Correction, compare, response register.
+   * - 4
+     - Response crossbar, bridge domain, MAC-key candidates into a register.
+   * - 5
+     - Lookup-2 pool bypass, grant, request crossbar.
+   * - 6
+     - SRAM read.
+   * - 7
+     - Correction, compare, response register.
+   * - 8
+     - Response crossbar, decision, result slot written.
+   * - 9
+     - Result-buffer head selects the slot.
+   * - 10
+     - ``res_valid`` and ``res_data`` output register.
+
+The result is due within 12 cycles, so the pipeline keeps two cycles in hand.
+Spend them only on a path that placed timing shows the floorplan cannot fix.
+Cycle 1, which starts in the south strip, is the first candidate. Both hashes
+are kept off the grant cycles. The VNI hash is on the input path in cycle 0
+and the MAC-key hash is in cycle 4, each followed by registered bank masks.
+
+Lookup pools and coalescing
+---------------------------
+
+Lookup 1 and lookup 2 each have a pool of six waiting lookups. A new lookup
+bypasses its pool when it can be granted at once. An entry of a pool is in one
+of three states:
+
+* WAIT: it needs a bank read.
+* FOLLOW: its key equals that of a lookup waiting or in flight. It reads no
+  bank and takes that lookup's answer.
+* ANSWERED: its answer is in and it waits to move on.
+
+Coalescing is what keeps one busy VNI or one heavy flow from holding a bank
+pair. Without it every descriptor of one VNI reads the same two banks, which
+bounds the rate at about 0.68 per cycle at 8 banks.
+
+The scheduler grants, in each cycle:
+
+#. the engine's request, which uses one or two banks and is always granted,
+#. the oldest lookup-2 in WAIT whose two banks are still free,
+#. the oldest lookup-1 in WAIT whose two banks are still free and for which
+   lookup-2 credit exists.
+
+Credits
+-------
+
+Nothing after a fixed-latency stage can refuse its output, so every stage is
+granted on credit.
+
+* A lookup-1 leader is granted only while the lookup-2 pool has a free slot
+  for it and for every lookup-1 leader in flight. Its answer goes into that
+  reserved slot, or straight to its result slot on a VNI miss.
+* Followers that took an answer stay ANSWERED in the lookup-1 pool and move to
+  the lookup-2 pool one per cycle, oldest first, into a slot that no leader in
+  flight has reserved.
+* Lookup-2 answers, of leaders and of ANSWERED followers at one per cycle, go
+  to the decision stage, which writes the descriptor's own result slot.
+* ``desc_ready`` is registered and is high only with a free result slot, room
+  in the lookup-1 pool counting the input register, every partition cleared
+  and the core reset released.
+
+Result buffer
+-------------
+
+The result buffer has 32 slots allocated in order. A slot holds the
+descriptor, its state, the bridge domain, the MAC-key candidates, the decision
+and the update. Results leave in order from the head through the registered
+``res_`` port. A second pointer hands updates to the engine, also in order. A
+slot is freed when its result has left and the engine has taken its update, or
+it has none, so the engine's queue is the set of these slots and never
+overflows. About 21 descriptors can sit between acceptance and decision (the
+input register, two pools of six, two partition round trips of three cycles
+and the two answer stages), which leaves 11 slots for decided descriptors that
+wait for the engine.
+
+Decision and recheck
+--------------------
+
+The decision rules and the status codes are given in the *VTEP Learner
+Interface*, section "Decision rules". The failed-insert filter is queried
+combinationally at the decision stage.
+
+A ``HIT`` needs no update unless a write is on its way. Each slot has a
+recheck flag for this. When the engine writes a MAC binding with a changed
+value or a new key (a learn, a move or a CPU add) it broadcasts the kind and
+key, and every occupied slot whose lookup-2 key is known and equal sets its
+recheck flag. At the in-order hand-off, a ``HIT`` slot is passed to the engine
+as a key operation if its recheck flag is set or if the engine's current key
+operation has the same key. Without this, D1 (K, B) followed by D2 (K, A) with
+K bound to A would leave K at B. A descriptor with ``learn_disable`` never
+updates the table, so its slot is never passed on for a recheck.
+
+
+Throughput
+==========
+
+The sustained rate is limited by bank conflicts between the two lookups of
+neighbouring descriptors and by the engine's bank use. A first queueing
+estimate, with uniform keys, one insert per 64 descriptors and 85%
+occupancy, is in the table. The cycle-level model of the scheduler, pools,
+coalescing, credits, bank latency, engine operations and result buffer
+replaces these figures. You run it with ``make model-py``, and its figures
+with their command and what the model leaves out are kept in the *Throughput
+Model* document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 16 30
+
+   * - Workload
+     - Banks
+     - Pools
+     - First estimate
+     - Model
+   * - Uniform keys, 1 insert per 64, 85% full
+     - 8
+     - 6
+     - 0.98
+     - not yet entered
+   * - Uniform keys, 1 insert per 64, 85% full
+     - 6
+     - 6
+     - 0.93
+     - not yet entered
+   * - Uniform keys, 1 insert per 64, 85% full
+     - 8
+     - 4
+     - 0.94
+     - not yet entered
+   * - Uniform keys, 1 insert per 64, 85% full
+     - 6
+     - 4
+     - 0.86
+     - not yet entered
+   * - Few VNIs, one dominant flow
+     - 8
+     - 6
+     -
+     - not yet entered
+   * - Burst, free banks: longest latency (cycles)
+     - 8
+     - 6
+     - 10
+     - not yet entered
+
+The targets are 0.90 descriptors per cycle sustained at 8 banks (0.85 at 6),
+one per cycle peak with free banks, and a result within 12 cycles. The
+testbench measures the same three figures on the RTL (``sustained_permille``,
+``peak_permille`` and ``bd_latency_cycles``).
+
+
+Table updates
+=============
+
+The insertion and displacement engine is the only writer of the table. It runs
+one operation at a time and each operation reads before it writes, so no
+update is lost. Its sources, in priority order, are:
+
+#. a CPU command from the register port,
+#. a sweep step, when one is due and four notification slots are free,
+#. a descriptor update, in order from the result buffer.
+
+An operation that can notify starts only with a free notification slot.
+Notifications are never dropped, so with the queue full the engine waits.
+
+The engine drives up to two bank requests per cycle on lanes 0 and 1. They are
+always granted and their responses return three cycles later on the same
+lanes. Its requests are driven from registers because they join the request
+crossbar in the same cycle as the lookups.
+
+Key operation
+-------------
+
+Learns, moves and rechecks from traffic, and the CPU's ``ADD``, ``DELETE``
+and ``LOOKUP``, are key operations on a kind and key.
+
+#. Both candidate buckets are read in one cycle with the key compared.
+#. If the key is found in either bucket:
+
+   * traffic with the same value does nothing,
+   * traffic with a different value does nothing to a static entry, and
+     rewrites a dynamic one with the new value, age 0 and ``HIT_SET``, then
+     notifies ``MOVE``,
+   * ``ADD`` rewrites the entry in place with the command's value and static
+     flag (a VNI mapping is always static), age 0 and ``HIT_SET``,
+   * ``DELETE`` writes zero data with ``HIT_CLEAR``,
+   * ``LOOKUP`` returns the entry.
+
+#. If it is not found, ``DELETE`` and ``LOOKUP`` end with "not found". A
+   traffic key in the failed-insert filter does nothing. Otherwise the entry
+   (valid, kind, static, age 0, key, value) is written with ``HIT_SET`` into a
+   free way. The bucket with more free ways is used, then bucket a, then the
+   lowest free way. A way with an uncorrectable error is not free.
+#. If both buckets are full, the engine searches a displacement path.
+
+A move therefore gives one notification however many descriptors reported
+the old address, and a move queued behind a learn that displaced its key
+finds the key where it now is.
+
+Displacement
+------------
+
+The path search uses reads only and takes up to ``path_limit`` steps (1 to 8,
+reset 8). At each step the engine picks a victim way in the current full
+bucket that is not static, not uncorrectable and not already on the path,
+with a rotating choice. It reads the victim to get its key, computes the
+victim's other candidate bucket and reads it. If that bucket has a free way
+the path ends. Otherwise the search continues from there. No slot is used
+twice.
+
+The moves then run backwards from the end of the path. The last resident is
+written into the free way with ``HIT_CLEAR``. Each further write overwrites
+the previous resident's old slot with ``HIT_CLEAR``, and its response gives
+that slot's old hit bit. If it was set, a ``HITSET`` follows on the moved
+copy's new slot. Finally the new key is written into the first slot with
+``HIT_SET``, and the old hit bit of the first displaced entry, from that
+write's response, is carried in the same way. Entries keep their age when
+moved.
+
+Each entry is written to its new slot before its old slot is reused, so a key
+is held twice only while it is being moved, and then in two identical copies.
+The decision counts two matching copies as one hit. The hit bit follows the
+entry rather than the slot, so a displaced idle binding ages out on time and
+an active one is not aged out.
+
+If the search fails, nothing is written. A traffic learn notifies
+``INSERT_FAIL`` and puts the key into the failed-insert filter. A CPU ``ADD``
+ends with "table full" and neither notifies nor touches the filter.
+
+Failed-insert filter
+--------------------
+
+The filter holds the last eight keys whose learn failed, replacing the
+oldest. It stops later descriptors of such a key from repeating the search
+and the notification. It is cleared whole whenever an entry is deleted (by
+the CPU, by an age-out or for an ECC error) and at the end of every sweep
+pass, so a key blocked by full buckets is learned once room appears.
+
+Sweep and scrub
+---------------
+
+The sweep walks every bucket of every bank, bank 0 first with the bucket
+index counting fastest. With ``sweep_enable`` set and ``SWEEP_INTERVAL`` not
+0, one bucket step falls due every ``SWEEP_INTERVAL`` core cycles. A due step
+waits for an idle engine and four free notification slots, and due steps do
+not accumulate. A pass is ``NUM_BANKS`` x 256 steps, which at 8 banks and the
+reset interval of 4,096 is 8,388,608 cycles (about 7.9 ms).
+
+A step reserves four notification slots, so its decisions are never held
+behind back-pressure, and then issues a ``SWEEP`` of the bucket, which
+returns and clears the four hit bits. Each way is then handled on its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Way as read
+     - Action
+   * - Uncorrectable
+     - Zero written with ``HIT_CLEAR``, ``ECC_DELETE`` notified, filter
+       cleared.
+   * - Empty, with a corrected error
+     - Zero written.
+   * - Static (VNI mappings included), corrected
+     - Way read and written back corrected, ``HIT_KEEP``.
+   * - Dynamic, hit bit set
+     - Age becomes 0.
+   * - Dynamic, hit bit clear
+     - Age incremented.
+   * - Dynamic, new age at least ``age_limit``
+     - Zero written with ``HIT_CLEAR``, ``AGE`` notified, filter cleared.
+   * - Dynamic, age or correction changed
+     - Way read and written back with the new age, ``HIT_KEEP``.
+
+For a dynamic entry the new age is found first (0 after a hit, else one
+more), and then at most one of the last two rows applies. Nothing is written
+for a way that none of the rows writes. At the end of a pass the filter is
+cleared. An idle binding is deleted at the
+``age_limit``-th step on its bucket without a hit, counting from the step that
+found its last hit. With the reset values this is between 7 and 8 passes after
+the last descriptor of the station (55 ms to 63 ms).
+
+The sweep writes back every entry that it read with a corrected error, so a
+single upset in a static VNI mapping is scrubbed before a second one can make
+it uncorrectable.
+
+Register-port commands
+----------------------
+
+The CPU commands, their outcomes and the result registers are given in the
+*VTEP Learner Interface*, section "Commands". ``ADD``, ``DELETE`` and
+``LOOKUP`` are key operations. ``READ_RAW`` is a ``READ`` of one way and
+``WRITE_RAW`` a ``WRITE`` with ``HIT_KEEP`` and the flip mask described under
+`SEC-DED code`_.
+
+
+Overlapping lookups and updates
+===============================
+
+Lookups read the table while the engine writes it, so a descriptor can see
+the table before or after an update of an earlier descriptor of the same key.
+Four rules make the outcome well-defined:
+
+* Every key operation reads both buckets again and decides on what it finds.
+* Every write of a changed MAC binding is broadcast, and a ``HIT`` that
+  overtook it is rechecked.
+* Moves copy before they overwrite, and two identical copies count as one.
+* Hit bits are sampled, set and cleared in one stage in operation order.
+
+Leaving aside the sweep and CPU commands, whose place in that order is free,
+the table and the notifications then end as if the descriptors had been
+handled one at a time in acceptance order. Only the status of a descriptor
+that overlapped an update of its own key may differ. The allowed
+outcomes for every such case, and for CPU commands against traffic, are listed
+in the *VTEP Learner Interface*, section "Where requests meet".
+
+The update rules are model-checked in Murphi at the smallest size at which
+requests collide and a displacement is forced: three banks of one bucket with
+two ways, and keys with chosen candidate pairs. One model covers the messages
+between lookups, the engine, the sweep and the notification queue, and a
+second the engine's read-then-write pipeline cycle by cycle with hit bits. You
+run both with ``make model``. What they cover, what they leave out and what
+they found are recorded in the *Protocol Models* document.
+
+
+Register-port crossing
+======================
+
+The register file lives in ``cfg_clk``. Writes to ``CONTROL``,
+``SWEEP_INTERVAL`` and ``COMMAND`` cross to ``core_clk`` through one toggle
+channel, with the two-flop synchronizers behind ``vtep_sync``, to the core
+half (``vtep_command_sync``). The core half holds the core copies of
+``CONTROL`` and ``SWEEP_INTERVAL`` and one command register, and acknowledges
+the transfer with a toggle back. It never waits for the engine, so the
+acknowledge waits only for the crossing. A command that arrives while the cfg
+side was busy is dropped and reported as overrun. The engine copies the whole
+command when it takes it and finishes from its copy. Completion, with the
+outcome and the result data, crosses back by a second toggle, and the cfg side
+then clears ``busy``.
+
+The core half is reset from ``cfg_rst_n`` synchronized into ``core_clk`` on
+both edges. Its reset then acts on core edges like any other synchronous
+signal, so the engine copies either the whole command or none of it, and a
+command is executed whole or not at all. A core reset does not touch the core
+half, so it can only hold off new commands and can never cut an acknowledge
+short.
+
+
+Resets
+======
+
+``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
+through a two-flop synchronizer in their own clock (``u_core_reset_sync`` and
+``u_cfg_reset_sync``, both ``vtep_reset_sync``). These are the only flip-flops
+with an asynchronous reset, they stay out of the scan chains, and
+``scan_mode`` bypasses them. Every other flip-flop has a synchronous
+active-low reset or none, and the metadata bus stages have none.
+
+Minimum lengths
+---------------
+
+``core_rst_n`` must be held for at least 4 ``core_clk`` cycles. The
+asynchronous assertion can fall just after an edge, which loses up to one
+cycle. A register behind a clock gate is reset only through an edge that its
+gate lets pass, and the gate samples its enable in the cycle before, which
+takes a second edge. A third edge resets the register, and the fourth cycle
+is kept in hand. Every pipeline and queue in the core is cleared by that edge,
+because they all reset synchronously, and the clearing of the SRAMs continues
+for 256 cycles after the release.
+
+``cfg_rst_n`` must be held for at least 4 ``cfg_clk`` cycles plus 4
+``core_clk`` cycles. The cfg side needs 4 of its own cycles for the same
+reasons. The core half sees the reset through its own two-flop synchronizer
+in ``core_clk``, which takes up to three core edges to pass it and one more to
+act. The sum holds whatever the ratio of the two clocks.
+
+Effect
+------
+
+A core reset alone restarts the descriptor path, the results, the
+notifications, the engine and the table. Descriptors in flight are lost
+without a result. The core half of the register port and the metadata bus are
+untouched. A cfg reset alone restarts the register file and the core half. A
+command already taken by the engine completes but is not reported. Both
+together have the effect of each. What each port accepts during and after a
+reset is given in the *VTEP Learner Interface*, section "Resets".
+
+The testbench applies each reset alone in mid-traffic, both together, each at
+its minimum length from a random start state and in each cycle of a register
+transfer, and makes an access in the first cycle after each reset ends.
+
+
+Modes
+=====
+
+The block has two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mode
+     - Conditions
+   * - ``func``
+     - ``core_clk`` at 941 ps, ``cfg_clk`` at 10 ns, ``scan_en`` and
+       ``scan_mode`` at 0.
+   * - ``shift``
+     - Both clocks at 10 ns, ``scan_en`` and ``scan_mode`` at 1.
+
+In ``shift`` the reset synchronizers are bypassed and every clock gate is
+open, through its test-enable pin, which ``scan_en`` drives. There are eight
+chains, chain *i* through ``u_bank``\ *i*, and the flow stitches the top's own
+flip-flops into them.
+
+
+Size and bank count
+===================
+
+``NUM_BANKS`` is the sizing parameter. It is planned at 8 and allowed from 6
+to 8, and the sustained target at 6 banks is 0.85 descriptors per cycle. It
+is set after the first synthesis to come nearest to 194,000 placed cells and
+32 macros, against a first estimate of about 22,000 cells per partition and
+18,000 at the top. Function is never padded or cut to reach a size. If the
+design is still off its estimate at 8 banks, the planned size is corrected
+here. The synthesis size check is bounded by the planned cell counts in the
+sign-off limits (44,000 for the partition and 36,000 for the top).
+
+The first synthesis gives the measured cell counts, which are entered here
+with ``NUM_BANKS`` once that run is made.
+
+
+Floorplan
+=========
+
+Partition floorplan
+-------------------
+
+The partition is sized from the first area estimate, to be recomputed from
+the first synthesis. Its four SRAMs take 4 x 16.72 x 84.0 = 5,618 um2, and
+about 22,000 cells at about 0.12 um2 each take 2,640 um2. At 52% utilization,
+counting the macros, the partition needs 15,881 um2, which gives about 127 um
+wide by 125 um high.
+
+The port edge faces the center channel. The four SRAMs stand along the
+opposite edge in two facing pairs, way 0 mirrored to face way 1 and way 2
+mirrored to face way 3. The correction and compare logic of each pair sits
+between its pin columns. The hit vector, the hit bits and the request and
+response registers sit in the band along the port edge, which is about 41 um
+deep beside the 84 um SRAMs. The pins are on M5 along the port edge with
+``core_clk`` at its center.
+
+Top floorplan
+-------------
+
+The partitions are placed in two rows of four. The south row is placed R0 and
+the north row MX, so every partition's port edge faces the center channel.
+Every channel is 12 um, and so are the south strip (descriptor, result and
+notification logic, result buffer) and the north strip (register port,
+crossing, configuration, scan). West and east margins of 10 um hold the
+metadata bus's port-side buffers. This gives the die:
+
+* width: 10 + 4 x 127 + 3 x 12 + 10 = 564 um,
+* height: 12 + 125 + 12 + 125 + 12 = 286 um.
+
+Like the partition, these figures come from the first area estimate and are
+recomputed from the first synthesis.
+
+The center channel's M2 and M4 carry about 580 tracks across its 12 um
+(333 at the 36 nm M2 pitch and 250 at the 48 nm M4 pitch), which cannot hold
+both crossbars. A partition has about 205 request and 160 response wires. The
+crossbar trunks therefore run on M6 over the port-side band of each row, and
+the channel keeps the crossbar cells, the pools and the scheduler at the die
+center. The metadata bus runs on M6 over the outer band of the north row, where
+its 512 wires take about 33 um at the 64 nm M6 pitch. Its two stages
+(``u_md_stage1`` and ``u_md_stage2``) sit in the north row's first and third
+vertical channels, at x = 143 um and x = 421 um, so its segments are about 143,
+278 and 143 um long. Its pins sit on the west and east edges at that band.
+
+The descriptor, result and notification pins are on the south edge. The
+register port, the scan pins, both clocks and both resets are on the north
+edge, with ``core_clk`` at its center.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layers
+     - Partition
+     - Top
+   * - M1 to M5
+     - Signals, M5 power straps and pins
+     - Signals
+   * - M6, M7
+     - Not used
+     - Signals (crossbar trunks and metadata bus on M6), power via stacks
+   * - M8, M9
+     - Not used
+     - Power mesh
+
+The top is fed by VDD and VSS bumps, each on a 50 um pitch, with the M9 straps
+running under each 16 um bump.
+
+
+Clocking
+========
+
+``core_clk`` enters at the north edge center (x = 282 um), runs down the
+middle vertical channel to the center channel and branches to four taps at
+the column centers. Each partition's clock pin is at the middle of its port
+edge, so each tap feeds the two partitions of its column and the top's
+registers nearby. The top's tree is balanced to the partitions' insertion
+delay, and flat timing across the hierarchy is the proof. ``cfg_clk`` enters
+on the north edge and serves only the north strip.
+
+The partition's timing views are written from an SDC with no driving cell on
+``core_clk``, one corner per OpenROAD run. A driving cell there would make
+every arc out of a partition about 25 ps late at the top, which is more than
+the 10 ps hold margin that the partition keeps for the difference between flat
+and level timing.
+
+Clock gates are instantiated only through ``vtep_clock_gate``, which wraps
+``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. They are used on
+wide register groups with an enable: each result-buffer slot, each group of 16
+buckets' hit bits and the configuration registers. The metadata bus stages and
+the synchronizers are never gated.
+
+
+Budgets
+=======
+
+Partition boundary
+------------------
+
+Both sides of the partition boundary are registered. Inputs arrive at 80% of
+the period and outputs leave by 30%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Top
+     - Partition
+   * - Top to request register
+     - 753 ps (80% of 941)
+     - 941 - 753 - 30 = 158 ps
+   * - Response register to top
+     - 941 - 282 - 30 = 629 ps
+     - 282 ps (30% of 941)
+
+The 30 ps is the setup uncertainty. At the partition's outputs, 282 - 30 = 252
+ps cover a clock-to-output and a port buffer of about 104 ps at SS, which
+leaves more than the +60 ps placement margin. An output budget of 15% would
+have left only 111 ps. The 158 ps on the input side cover the port buffer, the
+wire to the request register and its setup.
+
+Ports
+-----
+
+The external delays are the port budgets of the requirements, which the
+sign-off limits hold. The share left inside the block is the period less the
+delay and the 30 ps uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - External delay
+     - Inside the block
+   * - ``desc_*`` in and out
+     - 380 ps
+     - 531 ps, which holds the VNI hash on the input path
+   * - ``res_*``, ``ntf_*``
+     - 420 ps
+     - 491 ps
+   * - ``md_*``, each way
+     - 470 ps
+     - 441 ps for the 143 um end segments
+   * - ``reg_*``
+     - 5 ns
+     - 4.97 ns
+
+The port drivers are ``BUFx2_ASAP7_75t_R`` and the loads 5 fF.
+
+Latency
+-------
+
+The result is due within 12 cycles of acceptance with free banks. The
+pipeline uses 10, which keeps two cycles for placed timing, as described
+under `Lookup pipeline`_. With that limit, and with the metadata bus held to
+exactly two stages, neither the lookup path nor the bus can be repipelined
+freely to close timing.
+
+Stage margins
+-------------
+
+Setup WNS must be at least +60 ps after placement, +30 ps after clock tree
+synthesis and 0 after routing, at both levels. The RC correlation target
+allows no slack to move by more than 25 ps from the pre-route estimate to
+extraction, so +30 ps after the clock tree covers routing with 5 ps in hand.
+The further 30 ps at placement covers the clock tree's skew and buffering,
+which ideal clocks do not show. The correlation is judged on the 1,000 worst
+paths of each level, with a mean error of at most 5%.
+
+IR drop
+-------
+
+The static IR drop limit is 2.5% of each rail, at TT (0.7 V, so 17.5 mV) with
+every SRAM taken at 3 mW. The drops of the two levels add, so the limit is
+split between them:
+
+* partition, from its M5 supply pins: 0.8% (5.6 mV),
+* top, from the bumps to the partition pins: 1.7% (11.9 mV).
+
+At 3 mW and 0.7 V each SRAM draws about 4.3 mA, so the macros alone draw about
+17 mA from each partition's grid.
+
+Threshold voltages
+------------------
+
+Flip-flops and the clock tree use LVT and hold buffers use RVT. SLVT cells are
+used only by timing repair and make up at most 35% of the cells.
+
+
+Verification
+============
+
+The self-checking top-level testbench is written from this document and the
+*VTEP Learner Interface* by an engineer other than the RTL's author, and a
+transaction-level reference model checks the rules of this document. The
+testbench has at most 12 runs, which take under 40 seconds together. The
+partition is tested where it stands, through the top's testbench. Its runs, and
+the review finding that each covers, are listed in the *Verification Plan*.
