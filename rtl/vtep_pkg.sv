@@ -102,23 +102,28 @@ package vtep_pkg;
     return h;
   endfunction
 
+  localparam logic [BANK_BITS:0] BANK_LIMIT = (BANK_BITS+1)'(NUM_BANKS);
+
   // candidate buckets of a key: {bank_a, bucket_a, bank_b, bucket_b}
   function automatic logic [2*(BANK_BITS+BUCKET_BITS)-1:0] candidates(input logic kind, input logic [KEY_BITS-1:0] key);
+    // Hash bits 15:8 and the fraction of each scaled product are left unused on purpose.
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] hash_a;
     logic [31:0] hash_b;
-    logic [31:0] scaled_a;
-    logic [31:0] scaled_b;
+    logic [BANK_BITS+16:0] scaled_a;
+    logic [BANK_BITS+16:0] scaled_b;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [BANK_BITS:0] sum;
     logic [BANK_BITS-1:0] bank_a;
     logic [BANK_BITS-1:0] bank_b;
     hash_a = hash_word(HASH_COLUMNS_A, kind, key);
     hash_b = hash_word(HASH_COLUMNS_B, kind, key);
-    scaled_a = {16'd0, hash_a[31:16]} * NUM_BANKS;
-    scaled_b = {16'd0, hash_b[31:16]} * (NUM_BANKS - 1);
+    scaled_a = {{(BANK_BITS+1){1'b0}}, hash_a[31:16]} * (BANK_BITS+17)'(NUM_BANKS);
+    scaled_b = {{(BANK_BITS+1){1'b0}}, hash_b[31:16]} * (BANK_BITS+17)'(NUM_BANKS - 1);
     bank_a = scaled_a[16 +: BANK_BITS];
-    sum = {1'b0, bank_a} + 1 + scaled_b[16 +: BANK_BITS+1];
-    if (sum >= NUM_BANKS) begin
-      sum = sum - NUM_BANKS;
+    sum = {1'b0, bank_a} + 1'b1 + scaled_b[16 +: BANK_BITS+1];
+    if (sum >= BANK_LIMIT) begin
+      sum = sum - BANK_LIMIT;
     end
     bank_b = sum[BANK_BITS-1:0];
     return {bank_a, hash_a[7:0], bank_b, hash_b[7:0]};
