@@ -1,0 +1,939 @@
+// Table update engine
+
+module vtep_engine
+  import vtep_pkg::*;
+(
+  input  logic core_clk,
+  input  logic rst_n,
+  input  logic tables_ready,
+
+  input  logic [AGE_BITS-1:0] age_limit,
+  input  logic [3:0] path_limit,
+  input  logic sweep_enable,
+  input  logic [23:0] sweep_interval,
+
+  input  logic cmd_valid,
+  output logic cmd_ready,
+  input  logic [2:0] cmd_op,
+  input  logic cmd_kind,
+  input  logic cmd_static,
+  input  logic [KEY_BITS-1:0] cmd_key,
+  input  logic [VALUE_BITS-1:0] cmd_value,
+  input  logic [BANK_BITS-1:0] cmd_bank,
+  input  logic [BUCKET_BITS-1:0] cmd_bucket,
+  input  logic [WAY_BITS-1:0] cmd_way,
+  input  logic [15:0] cmd_flip,
+  output logic cmd_done,
+  output logic [1:0] cmd_outcome,
+  output logic [DATA_BITS-1:0] cmd_result_data,
+  output logic [16:0] cmd_result_info,
+
+  input  logic upd_valid,
+  output logic upd_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic upd_recheck,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [KEY_BITS-1:0] upd_key,
+  input  logic [VALUE_BITS-1:0] upd_value,
+  input  logic [2*(BANK_BITS+BUCKET_BITS)-1:0] upd_candidates,
+  output logic eng_key_valid,
+  output logic [KEY_BITS-1:0] eng_key,
+  output logic bcast_valid,
+  output logic bcast_kind,
+  output logic [KEY_BITS-1:0] bcast_key,
+  input  logic [KEY_BITS-1:0] filter_query_key,
+  output logic filter_query_hit,
+
+  output logic [1:0] eop_valid,
+  output logic [1:0][BANK_BITS-1:0] eop_bank,
+  output logic [1:0][2:0] eop_op,
+  output logic [1:0][BUCKET_BITS-1:0] eop_bucket,
+  output logic [1:0][WAY_BITS-1:0] eop_way,
+  output logic [1:0] eop_kind,
+  output logic [1:0][KEY_BITS-1:0] eop_key,
+  output logic [1:0][DATA_BITS-1:0] eop_data,
+  output logic [1:0][CHECK_BITS-1:0] eop_check_flip,
+  output logic [1:0][1:0] eop_hit,
+  input  logic [1:0] erp_valid,
+  input  logic [1:0][WAYS*WAY_INFO_BITS-1:0] erp_ways,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0][WAY_BITS-1:0] erp_way,
+  input  logic [1:0][DATA_BITS-1:0] erp_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic ntf_valid,
+  input  logic ntf_ready,
+  output logic [95:0] ntf_data
+);
+
+  localparam int LOCATION_BITS = BANK_BITS + BUCKET_BITS;
+  localparam int PATH_SLOTS = 9;
+
+  localparam logic [2:0] COMMAND_ADD = 3'd1;
+  localparam logic [2:0] COMMAND_DELETE = 3'd2;
+  localparam logic [2:0] COMMAND_LOOKUP = 3'd3;
+  localparam logic [2:0] COMMAND_READ_RAW = 3'd4;
+  localparam logic [2:0] COMMAND_WRITE_RAW = 3'd5;
+
+  localparam logic [1:0] OUTCOME_NONE = 2'd0;
+  localparam logic [1:0] OUTCOME_DONE = 2'd1;
+  localparam logic [1:0] OUTCOME_NOT_FOUND = 2'd2;
+  localparam logic [1:0] OUTCOME_TABLE_FULL = 2'd3;
+
+  localparam logic [1:0] SOURCE_TRAFFIC = 2'd0;
+  localparam logic [1:0] SOURCE_CPU = 2'd1;
+  localparam logic [1:0] SOURCE_SWEEP = 2'd2;
+
+  localparam logic [1:0] ACTION_NONE = 2'd0;
+  localparam logic [1:0] ACTION_ZERO = 2'd1;
+  localparam logic [1:0] ACTION_REWRITE = 2'd2;
+  localparam logic [1:0] ACTION_DELETE = 2'd3;
+
+  typedef enum logic [4:0] {
+    STATE_IDLE,
+    STATE_HASH,
+    STATE_KEY_READ,
+    STATE_KEY_DECIDE,
+    STATE_FOUND_DECIDE,
+    STATE_SEARCH_PICK,
+    STATE_SEARCH_KEY,
+    STATE_SEARCH_HASH,
+    STATE_SEARCH_ALT,
+    STATE_SEARCH_CHECK,
+    STATE_SEARCH_FAIL,
+    STATE_MOVE_READ,
+    STATE_MOVE_WRITE,
+    STATE_MOVE_NEXT,
+    STATE_MOVE_NEW,
+    STATE_MOVE_LAST,
+    STATE_RAW_READ,
+    STATE_RAW_DONE,
+    STATE_RAW_WRITE,
+    STATE_SWEEP_READ,
+    STATE_SWEEP_DECIDE,
+    STATE_SWEEP_WAY,
+    STATE_SWEEP_WRITE,
+    STATE_SWEEP_END,
+    STATE_WAIT,
+    STATE_FINISH
+  } state_t;
+
+  // entry word from its fields
+  function automatic logic [DATA_BITS-1:0] make_entry(input logic kind, input logic is_static, input logic [KEY_BITS-1:0] key,
+                                                      input logic [VALUE_BITS-1:0] value);
+    return {1'b1, kind, is_static, AGE_BITS'(0), key, value, 22'd0};
+  endfunction
+
+  // notification word from an entry
+  function automatic logic [95:0] make_notification(input logic [2:0] event_code, input logic kind,
+                                                    input logic [KEY_BITS-1:0] key, input logic [VALUE_BITS-1:0] value);
+    logic [11:0] bridge_domain;
+    logic [31:0] address;
+    bridge_domain = kind ? key[59:48] : value[11:0];
+    address = kind ? value : 32'd0;
+    return {kind, event_code, bridge_domain, key[47:0], address};
+  endfunction
+
+  // check bits that one flipped codeword bit changes
+  function automatic logic [CHECK_BITS-1:0] flip_check(input logic [6:0] index);
+    logic [6:0] position;
+    if (index >= 7'd120) begin
+      flip_check = CHECK_BITS'(1) << (index - 7'd120);
+    end else begin
+      position = index + 7'd3;
+      position = position + 7'(index >= 7'd1) + 7'(index >= 7'd4) + 7'(index >= 7'd11);
+      position = position + 7'(index >= 7'd26) + 7'(index >= 7'd57);
+      flip_check = {~^position, position};
+    end
+  endfunction
+
+  function automatic logic [DATA_BITS-1:0] flip_data(input logic [6:0] index);
+    flip_data = (index < 7'd120) ? DATA_BITS'(1) << index : '0;
+  endfunction
+
+  function automatic logic [1:0] first_way(input logic [WAYS-1:0] ways);
+    first_way = 2'd0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (ways[w]) begin
+        first_way = 2'(w);
+      end
+    end
+  endfunction
+
+  function automatic logic [2:0] count_ways(input logic [WAYS-1:0] ways);
+    count_ways = 3'd0;
+    for (int w = 0; w < WAYS; w++) begin
+      count_ways = count_ways + 3'(ways[w]);
+    end
+  endfunction
+
+  state_t state;
+  state_t resume;
+
+  // operation registers
+  logic [1:0] op_source;
+  logic [2:0] op_command;
+  logic op_kind;
+  logic op_static;
+  logic [KEY_BITS-1:0] op_key;
+  logic [VALUE_BITS-1:0] op_value;
+  logic [BANK_BITS-1:0] op_bank;
+  logic [BUCKET_BITS-1:0] op_bucket;
+  logic [WAY_BITS-1:0] op_way;
+  logic [15:0] op_flip;
+  logic [2*LOCATION_BITS-1:0] op_candidates;
+  logic op_last_step;
+
+  // responses
+  logic [2:0] lane0_pending;
+  logic response_fresh;
+  logic [WAYS*WAY_INFO_BITS-1:0] response_ways;
+  logic [WAY_BITS-1:0] response_way;
+  logic [DATA_BITS-1:0] response_data;
+  logic [WAYS*WAY_INFO_BITS-1:0] response_ways_b;
+
+  // path search
+  logic [PATH_SLOTS-1:0][BANK_BITS-1:0] path_bank;
+  logic [PATH_SLOTS-1:0][BUCKET_BITS-1:0] path_bucket;
+  logic [PATH_SLOTS-1:0][WAY_BITS-1:0] path_way;
+  logic [3:0] depth;
+  logic [3:0] move_index;
+  logic [BANK_BITS-1:0] current_bank;
+  logic [BUCKET_BITS-1:0] current_bucket;
+  logic [WAYS*WAY_INFO_BITS-1:0] current_ways;
+  logic [WAY_BITS-1:0] rotate;
+  logic hash_kind;
+  logic [KEY_BITS-1:0] hash_key;
+  logic [2*LOCATION_BITS-1:0] hash_out;
+  logic [2*LOCATION_BITS-1:0] victim_candidates;
+
+  // sweep
+  logic [WAYS-1:0][1:0] sweep_action;
+  logic [WAYS-1:0] sweep_aged;
+  logic [WAYS-1:0][AGE_BITS-1:0] sweep_age;
+  logic [WAY_BITS-1:0] sweep_way;
+  logic sweep_due;
+  logic sweep_start;
+  logic [BANK_BITS-1:0] sweep_bank;
+  logic [BUCKET_BITS-1:0] sweep_bucket;
+  logic sweep_last;
+
+  // filter and notifications
+  logic filter_clear;
+  logic filter_insert;
+  logic filter_engine_hit;
+  logic push_valid;
+  logic [95:0] push_data;
+  logic [3:0] free_slots;
+
+  // response fields by way
+  logic [WAYS-1:0] ways_valid;
+  logic [WAYS-1:0] ways_static;
+  logic [WAYS-1:0] ways_hit;
+  logic [WAYS-1:0] ways_match;
+  logic [WAYS-1:0] ways_corrected;
+  logic [WAYS-1:0] ways_uncorrectable;
+  logic [WAYS-1:0][AGE_BITS-1:0] ways_age;
+  logic [WAYS-1:0] ways_b_valid;
+  logic [WAYS-1:0] ways_b_match;
+  logic [WAYS-1:0] ways_b_uncorrectable;
+  logic [WAYS-1:0] current_valid;
+  logic [WAYS-1:0] current_static;
+  logic [WAYS-1:0] current_uncorrectable;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      ways_valid[w] = response_ways[w*WAY_INFO_BITS + INFO_VALID];
+      ways_static[w] = response_ways[w*WAY_INFO_BITS + INFO_STATIC];
+      ways_hit[w] = response_ways[w*WAY_INFO_BITS + INFO_HIT];
+      ways_match[w] = response_ways[w*WAY_INFO_BITS + INFO_MATCH];
+      ways_corrected[w] = response_ways[w*WAY_INFO_BITS + INFO_CORRECTED];
+      ways_uncorrectable[w] = response_ways[w*WAY_INFO_BITS + INFO_UNCORRECTABLE];
+      ways_age[w] = response_ways[w*WAY_INFO_BITS + INFO_AGE_HI -: AGE_BITS];
+      ways_b_valid[w] = response_ways_b[w*WAY_INFO_BITS + INFO_VALID];
+      ways_b_match[w] = response_ways_b[w*WAY_INFO_BITS + INFO_MATCH];
+      ways_b_uncorrectable[w] = response_ways_b[w*WAY_INFO_BITS + INFO_UNCORRECTABLE];
+      current_valid[w] = current_ways[w*WAY_INFO_BITS + INFO_VALID];
+      current_static[w] = current_ways[w*WAY_INFO_BITS + INFO_STATIC];
+      current_uncorrectable[w] = current_ways[w*WAY_INFO_BITS + INFO_UNCORRECTABLE];
+    end
+  end
+
+  // candidate buckets
+  logic [BANK_BITS-1:0] bank_a;
+  logic [BUCKET_BITS-1:0] bucket_a;
+  logic [BANK_BITS-1:0] bank_b;
+  logic [BUCKET_BITS-1:0] bucket_b;
+
+  assign {bank_a, bucket_a, bank_b, bucket_b} = op_candidates;
+
+  // key read outcome
+  logic [WAYS-1:0] free_a;
+  logic [WAYS-1:0] free_b;
+  logic [WAYS-1:0] movable_a;
+  logic [2:0] free_count_a;
+  logic [2:0] free_count_b;
+  logic found;
+  logic found_in_a;
+  logic use_bucket_b;
+  logic any_free;
+
+  assign free_a = ~ways_valid & ~ways_uncorrectable;
+  assign free_b = ~ways_b_valid & ~ways_b_uncorrectable;
+  assign movable_a = ways_valid & ~ways_static & ~ways_uncorrectable;
+  assign free_count_a = count_ways(free_a);
+  assign free_count_b = count_ways(free_b);
+  assign found_in_a = |ways_match;
+  assign found = found_in_a || |ways_b_match;
+  assign use_bucket_b = free_count_b > free_count_a;
+  assign any_free = |free_a || |free_b;
+
+  // victim choice
+  logic [WAYS-1:0] on_path;
+  logic [WAYS-1:0] eligible;
+  logic [WAY_BITS-1:0] victim;
+
+  always_comb begin
+    on_path = '0;
+    for (int j = 0; j < PATH_SLOTS - 1; j++) begin
+      if (4'(j) < depth && path_bank[j] == current_bank && path_bucket[j] == current_bucket) begin
+        on_path[path_way[j]] = 1'b1;
+      end
+    end
+    eligible = current_valid & ~current_static & ~current_uncorrectable & ~on_path;
+    victim = rotate;
+    for (int k = WAYS - 1; k >= 0; k--) begin
+      if (eligible[rotate + 2'(k)]) begin
+        victim = rotate + 2'(k);
+      end
+    end
+  end
+
+  // path length limit
+  logic [3:0] depth_limit;
+
+  always_comb begin
+    depth_limit = path_limit;
+    if (path_limit == 4'd0) begin
+      depth_limit = 4'd1;
+    end else if (path_limit > 4'd8) begin
+      depth_limit = 4'd8;
+    end
+  end
+
+  // sweep decisions for each way
+  logic [WAYS-1:0][1:0] way_action;
+  logic [WAYS-1:0] way_aged;
+  logic [WAYS-1:0][AGE_BITS-1:0] way_new_age;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      logic [AGE_BITS:0] next_age;
+      next_age = ways_hit[w] ? '0 : {1'b0, ways_age[w]} + 4'd1;
+      way_aged[w] = 1'b0;
+      way_new_age[w] = ways_age[w];
+      way_action[w] = ACTION_NONE;
+      if (ways_uncorrectable[w]) begin
+        way_action[w] = ACTION_DELETE;
+      end else if (!ways_valid[w]) begin
+        // Scrub an empty way too, so that a second upset cannot turn it into an ECC_DELETE.
+        way_action[w] = ways_corrected[w] ? ACTION_ZERO : ACTION_NONE;
+      end else if (ways_static[w]) begin
+        way_action[w] = ways_corrected[w] ? ACTION_REWRITE : ACTION_NONE;
+      end else if (next_age >= {1'b0, age_limit}) begin
+        way_action[w] = ACTION_DELETE;
+        way_aged[w] = 1'b1;
+      end else begin
+        way_new_age[w] = next_age[AGE_BITS-1:0];
+        if (next_age[AGE_BITS-1:0] != ways_age[w] || ways_corrected[w]) begin
+          way_action[w] = ACTION_REWRITE;
+        end
+      end
+    end
+  end
+
+  // flip masks of a raw write
+  logic [DATA_BITS-1:0] raw_data_flip;
+  logic [CHECK_BITS-1:0] raw_check_flip;
+
+  always_comb begin
+    raw_data_flip = '0;
+    raw_check_flip = '0;
+    if (op_flip[7]) begin
+      raw_data_flip = raw_data_flip ^ flip_data(op_flip[6:0]);
+      raw_check_flip = raw_check_flip ^ flip_check(op_flip[6:0]);
+    end
+    if (op_flip[15]) begin
+      raw_data_flip = raw_data_flip ^ flip_data(op_flip[14:8]);
+      raw_check_flip = raw_check_flip ^ flip_check(op_flip[14:8]);
+    end
+  end
+
+  // new entry of a key operation
+  logic [DATA_BITS-1:0] new_entry;
+
+  assign new_entry = make_entry(op_kind, op_static || op_kind == KIND_VNI, op_key, op_value);
+
+  // hash for commands and victims
+  assign hash_out = candidates(hash_kind, hash_key);
+
+  // start conditions
+  logic can_start;
+  logic raw_bank_ok;
+
+  assign can_start = state == STATE_IDLE && tables_ready;
+  assign sweep_start = sweep_due && free_slots >= 4'd4;
+  assign cmd_ready = can_start;
+  assign upd_ready = can_start && !cmd_valid && !sweep_start && free_slots != 4'd0;
+  assign raw_bank_ok = {1'b0, op_bank} < (BANK_BITS + 1)'(NUM_BANKS);
+
+  assign eng_key_valid = state != STATE_IDLE && op_source == SOURCE_TRAFFIC;
+  assign eng_key = op_key;
+  assign bcast_kind = op_kind;
+  assign bcast_key = op_key;
+  assign eop_kind = {op_kind, op_kind};
+  assign eop_key = {op_key, op_key};
+  assign eop_data[1] = '0;
+  assign eop_check_flip[1] = '0;
+  assign eop_hit[1] = HIT_KEEP;
+
+  // Writes are not waited for, so lane 0 requests are counted and only the last response is used.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lane0_pending <= '0;
+      response_fresh <= 1'b0;
+    end else begin
+      lane0_pending <= lane0_pending + 3'(eop_valid[0]) - 3'(erp_valid[0]);
+      response_fresh <= erp_valid[0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (erp_valid[0]) begin
+      response_ways <= erp_ways[0];
+      response_way <= erp_way[0];
+      response_data <= erp_data[0];
+    end
+    if (erp_valid[1]) begin
+      response_ways_b <= erp_ways[1];
+    end
+  end
+
+  // control
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      resume <= STATE_IDLE;
+      op_source <= SOURCE_TRAFFIC;
+      eop_valid <= '0;
+      bcast_valid <= 1'b0;
+      cmd_done <= 1'b0;
+      cmd_outcome <= OUTCOME_NONE;
+      cmd_result_data <= '0;
+      cmd_result_info <= '0;
+      filter_clear <= 1'b0;
+      filter_insert <= 1'b0;
+      rotate <= '0;
+    end else begin
+      eop_valid <= '0;
+      bcast_valid <= 1'b0;
+      cmd_done <= 1'b0;
+      filter_clear <= 1'b0;
+      filter_insert <= 1'b0;
+
+      case (state)
+        STATE_IDLE: begin
+          if (can_start && cmd_valid) begin
+            op_source <= SOURCE_CPU;
+            op_command <= cmd_op;
+            op_kind <= cmd_kind;
+            op_static <= cmd_static;
+            op_key <= cmd_key;
+            op_value <= cmd_value;
+            op_bank <= cmd_bank;
+            op_bucket <= cmd_bucket;
+            op_way <= cmd_way;
+            op_flip <= cmd_flip;
+            hash_kind <= cmd_kind;
+            hash_key <= cmd_key;
+            cmd_result_data <= '0;
+            cmd_result_info <= '0;
+            case (cmd_op)
+              COMMAND_ADD, COMMAND_DELETE, COMMAND_LOOKUP: state <= STATE_HASH;
+              COMMAND_READ_RAW: state <= STATE_RAW_READ;
+              COMMAND_WRITE_RAW: state <= STATE_RAW_WRITE;
+              default: begin
+                cmd_outcome <= OUTCOME_NONE;
+                state <= STATE_FINISH;
+              end
+            endcase
+          end else if (can_start && sweep_start) begin
+            op_source <= SOURCE_SWEEP;
+            op_bank <= sweep_bank;
+            op_bucket <= sweep_bucket;
+            op_last_step <= sweep_last;
+            state <= STATE_SWEEP_READ;
+          end else if (upd_ready && upd_valid) begin
+            op_source <= SOURCE_TRAFFIC;
+            op_kind <= KIND_MAC;
+            op_static <= 1'b0;
+            op_key <= upd_key;
+            op_value <= upd_value;
+            op_candidates <= upd_candidates;
+            state <= STATE_KEY_READ;
+          end
+        end
+
+        STATE_HASH: begin
+          op_candidates <= hash_out;
+          state <= STATE_KEY_READ;
+        end
+
+        // read both candidate buckets
+        STATE_KEY_READ: begin
+          eop_valid <= 2'b11;
+          eop_op[0] <= OP_READ;
+          eop_bank[0] <= bank_a;
+          eop_bucket[0] <= bucket_a;
+          eop_way[0] <= '0;
+          eop_op[1] <= OP_READ;
+          eop_bank[1] <= bank_b;
+          eop_bucket[1] <= bucket_b;
+          eop_way[1] <= '0;
+          resume <= STATE_KEY_DECIDE;
+          state <= STATE_WAIT;
+        end
+
+        STATE_KEY_DECIDE: begin
+          if (found) begin
+            op_bank <= found_in_a ? bank_a : bank_b;
+            op_bucket <= found_in_a ? bucket_a : bucket_b;
+            op_way <= found_in_a ? first_way(ways_match) : first_way(ways_b_match);
+            if (op_source == SOURCE_CPU && op_command == COMMAND_ADD) begin
+              eop_valid[0] <= 1'b1;
+              eop_op[0] <= OP_WRITE;
+              eop_bank[0] <= found_in_a ? bank_a : bank_b;
+              eop_bucket[0] <= found_in_a ? bucket_a : bucket_b;
+              eop_way[0] <= found_in_a ? first_way(ways_match) : first_way(ways_b_match);
+              eop_data[0] <= new_entry;
+              eop_check_flip[0] <= '0;
+              eop_hit[0] <= HIT_SET;
+              bcast_valid <= 1'b1;
+              cmd_outcome <= OUTCOME_DONE;
+              cmd_result_data <= new_entry;
+              cmd_result_info <= {found_in_a ? bucket_a : bucket_b, found_in_a ? bank_a : bank_b, 4'b0001,
+                                  found_in_a ? first_way(ways_match) : first_way(ways_b_match)};
+              state <= STATE_FINISH;
+            end else if (op_source == SOURCE_CPU && op_command == COMMAND_DELETE) begin
+              eop_valid[0] <= 1'b1;
+              eop_op[0] <= OP_WRITE;
+              eop_bank[0] <= found_in_a ? bank_a : bank_b;
+              eop_bucket[0] <= found_in_a ? bucket_a : bucket_b;
+              eop_way[0] <= found_in_a ? first_way(ways_match) : first_way(ways_b_match);
+              eop_data[0] <= '0;
+              eop_check_flip[0] <= '0;
+              eop_hit[0] <= HIT_CLEAR;
+              filter_clear <= 1'b1;
+              cmd_outcome <= OUTCOME_DONE;
+              cmd_result_info <= {found_in_a ? bucket_a : bucket_b, found_in_a ? bank_a : bank_b, 4'b0001,
+                                  found_in_a ? first_way(ways_match) : first_way(ways_b_match)};
+              state <= STATE_FINISH;
+            end else begin
+              eop_valid[0] <= 1'b1;
+              eop_op[0] <= OP_READ;
+              eop_bank[0] <= found_in_a ? bank_a : bank_b;
+              eop_bucket[0] <= found_in_a ? bucket_a : bucket_b;
+              eop_way[0] <= found_in_a ? first_way(ways_match) : first_way(ways_b_match);
+              resume <= STATE_FOUND_DECIDE;
+              state <= STATE_WAIT;
+            end
+          end else if (op_source == SOURCE_CPU && op_command != COMMAND_ADD) begin
+            cmd_outcome <= OUTCOME_NOT_FOUND;
+            state <= STATE_FINISH;
+          end else if (op_source == SOURCE_TRAFFIC && filter_engine_hit) begin
+            state <= STATE_FINISH;
+          end else if (any_free) begin
+            eop_valid[0] <= 1'b1;
+            eop_op[0] <= OP_WRITE;
+            eop_bank[0] <= use_bucket_b ? bank_b : bank_a;
+            eop_bucket[0] <= use_bucket_b ? bucket_b : bucket_a;
+            eop_way[0] <= use_bucket_b ? first_way(free_b) : first_way(free_a);
+            eop_data[0] <= new_entry;
+            eop_check_flip[0] <= '0;
+            eop_hit[0] <= HIT_SET;
+            bcast_valid <= 1'b1;
+            if (op_source == SOURCE_CPU) begin
+              cmd_outcome <= OUTCOME_DONE;
+              cmd_result_data <= new_entry;
+              cmd_result_info <= {use_bucket_b ? bucket_b : bucket_a, use_bucket_b ? bank_b : bank_a, 4'b0000,
+                                  use_bucket_b ? first_way(free_b) : first_way(free_a)};
+            end
+            state <= STATE_FINISH;
+          end else begin
+            depth <= '0;
+            if (|movable_a) begin
+              current_bank <= bank_a;
+              current_bucket <= bucket_a;
+              current_ways <= response_ways;
+            end else begin
+              current_bank <= bank_b;
+              current_bucket <= bucket_b;
+              current_ways <= response_ways_b;
+            end
+            state <= STATE_SEARCH_PICK;
+          end
+        end
+
+        // data of the matching way
+        STATE_FOUND_DECIDE: begin
+          if (op_source == SOURCE_CPU) begin
+            cmd_outcome <= OUTCOME_DONE;
+            cmd_result_data <= response_data;
+            cmd_result_info <= {op_bucket, op_bank, ways_hit[response_way], ways_uncorrectable[response_way],
+                                ways_corrected[response_way], 1'b1, response_way};
+            state <= STATE_FINISH;
+          end else if (response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO] == op_value || response_data[ENTRY_STATIC]) begin
+            state <= STATE_FINISH;
+          end else begin
+            eop_valid[0] <= 1'b1;
+            eop_op[0] <= OP_WRITE;
+            eop_bank[0] <= op_bank;
+            eop_bucket[0] <= op_bucket;
+            eop_way[0] <= op_way;
+            eop_data[0] <= new_entry;
+            eop_check_flip[0] <= '0;
+            eop_hit[0] <= HIT_SET;
+            bcast_valid <= 1'b1;
+            state <= STATE_FINISH;
+          end
+        end
+
+        // pick a victim in the current full bucket
+        STATE_SEARCH_PICK: begin
+          if (eligible == '0) begin
+            state <= STATE_SEARCH_FAIL;
+          end else begin
+            rotate <= rotate + 2'd1;
+            path_bank[depth] <= current_bank;
+            path_bucket[depth] <= current_bucket;
+            path_way[depth] <= victim;
+            depth <= depth + 4'd1;
+            eop_valid[0] <= 1'b1;
+            eop_op[0] <= OP_READ;
+            eop_bank[0] <= current_bank;
+            eop_bucket[0] <= current_bucket;
+            eop_way[0] <= victim;
+            resume <= STATE_SEARCH_KEY;
+            state <= STATE_WAIT;
+          end
+        end
+
+        STATE_SEARCH_KEY: begin
+          hash_kind <= response_data[ENTRY_KIND];
+          hash_key <= response_data[ENTRY_KEY_HI:ENTRY_KEY_LO];
+          state <= STATE_SEARCH_HASH;
+        end
+
+        STATE_SEARCH_HASH: begin
+          victim_candidates <= hash_out;
+          state <= STATE_SEARCH_ALT;
+        end
+
+        // read the victim's other bucket
+        STATE_SEARCH_ALT: begin
+          eop_valid[0] <= 1'b1;
+          eop_op[0] <= OP_READ;
+          eop_way[0] <= '0;
+          if (victim_candidates[2*LOCATION_BITS-1 -: BANK_BITS] == current_bank) begin
+            current_bank <= victim_candidates[LOCATION_BITS-1 -: BANK_BITS];
+            current_bucket <= victim_candidates[BUCKET_BITS-1:0];
+            eop_bank[0] <= victim_candidates[LOCATION_BITS-1 -: BANK_BITS];
+            eop_bucket[0] <= victim_candidates[BUCKET_BITS-1:0];
+          end else begin
+            current_bank <= victim_candidates[2*LOCATION_BITS-1 -: BANK_BITS];
+            current_bucket <= victim_candidates[LOCATION_BITS+BUCKET_BITS-1 -: BUCKET_BITS];
+            eop_bank[0] <= victim_candidates[2*LOCATION_BITS-1 -: BANK_BITS];
+            eop_bucket[0] <= victim_candidates[LOCATION_BITS+BUCKET_BITS-1 -: BUCKET_BITS];
+          end
+          resume <= STATE_SEARCH_CHECK;
+          state <= STATE_WAIT;
+        end
+
+        STATE_SEARCH_CHECK: begin
+          current_ways <= response_ways;
+          if (|free_a) begin
+            path_bank[depth] <= current_bank;
+            path_bucket[depth] <= current_bucket;
+            path_way[depth] <= first_way(free_a);
+            move_index <= depth - 4'd1;
+            state <= STATE_MOVE_READ;
+          end else if (depth >= depth_limit) begin
+            state <= STATE_SEARCH_FAIL;
+          end else begin
+            state <= STATE_SEARCH_PICK;
+          end
+        end
+
+        STATE_SEARCH_FAIL: begin
+          if (op_source == SOURCE_CPU) begin
+            cmd_outcome <= OUTCOME_TABLE_FULL;
+          end
+          filter_insert <= op_source == SOURCE_TRAFFIC;
+          state <= STATE_FINISH;
+        end
+
+        // move the path backwards, copy before overwrite
+        STATE_MOVE_READ: begin
+          eop_valid[0] <= 1'b1;
+          eop_op[0] <= OP_READ;
+          eop_bank[0] <= path_bank[move_index];
+          eop_bucket[0] <= path_bucket[move_index];
+          eop_way[0] <= path_way[move_index];
+          resume <= STATE_MOVE_WRITE;
+          state <= STATE_WAIT;
+        end
+
+        STATE_MOVE_WRITE: begin
+          eop_valid[0] <= 1'b1;
+          eop_op[0] <= OP_WRITE;
+          eop_bank[0] <= path_bank[move_index + 4'd1];
+          eop_bucket[0] <= path_bucket[move_index + 4'd1];
+          eop_way[0] <= path_way[move_index + 4'd1];
+          eop_data[0] <= response_data;
+          eop_check_flip[0] <= '0;
+          eop_hit[0] <= HIT_CLEAR;
+          resume <= STATE_MOVE_NEXT;
+          state <= STATE_WAIT;
+        end
+
+        // The overwritten slot's hit bit follows its entry. The HITSET goes out alone, because a path
+        // can come back to a bank and the next request may use it.
+        STATE_MOVE_NEXT: begin
+          if (move_index + 4'd1 < depth) begin
+            eop_valid[1] <= ways_hit[path_way[move_index + 4'd1]];
+            eop_op[1] <= OP_HITSET;
+            eop_bank[1] <= path_bank[move_index + 4'd2];
+            eop_bucket[1] <= path_bucket[move_index + 4'd2];
+            eop_way[1] <= path_way[move_index + 4'd2];
+          end
+          if (move_index == 4'd0) begin
+            state <= STATE_MOVE_NEW;
+          end else begin
+            move_index <= move_index - 4'd1;
+            state <= STATE_MOVE_READ;
+          end
+        end
+
+        STATE_MOVE_NEW: begin
+          eop_valid[0] <= 1'b1;
+          eop_op[0] <= OP_WRITE;
+          eop_bank[0] <= path_bank[0];
+          eop_bucket[0] <= path_bucket[0];
+          eop_way[0] <= path_way[0];
+          eop_data[0] <= new_entry;
+          eop_check_flip[0] <= '0;
+          eop_hit[0] <= HIT_SET;
+          bcast_valid <= 1'b1;
+          if (op_source == SOURCE_CPU) begin
+            cmd_outcome <= OUTCOME_DONE;
+            cmd_result_data <= new_entry;
+            cmd_result_info <= {path_bucket[0], path_bank[0], 4'b0000, path_way[0]};
+          end
+          resume <= STATE_MOVE_LAST;
+          state <= STATE_WAIT;
+        end
+
+        STATE_MOVE_LAST: begin
+          eop_valid[1] <= ways_hit[path_way[0]];
+          eop_op[1] <= OP_HITSET;
+          eop_bank[1] <= path_bank[1];
+          eop_bucket[1] <= path_bucket[1];
+          eop_way[1] <= path_way[1];
+          state <= STATE_FINISH;
+        end
+
+        // diagnostic access
+        STATE_RAW_READ: begin
+          if (raw_bank_ok) begin
+            eop_valid[0] <= 1'b1;
+            eop_op[0] <= OP_READ;
+            eop_bank[0] <= op_bank;
+            eop_bucket[0] <= op_bucket;
+            eop_way[0] <= op_way;
+            resume <= STATE_RAW_DONE;
+            state <= STATE_WAIT;
+          end else begin
+            cmd_outcome <= OUTCOME_NOT_FOUND;
+            state <= STATE_FINISH;
+          end
+        end
+
+        STATE_RAW_DONE: begin
+          cmd_outcome <= OUTCOME_DONE;
+          cmd_result_data <= response_data;
+          cmd_result_info <= {op_bucket, op_bank, ways_hit[response_way], ways_uncorrectable[response_way],
+                              ways_corrected[response_way], ways_valid[response_way], response_way};
+          state <= STATE_FINISH;
+        end
+
+        STATE_RAW_WRITE: begin
+          if (raw_bank_ok) begin
+            eop_valid[0] <= 1'b1;
+            eop_op[0] <= OP_WRITE;
+            eop_bank[0] <= op_bank;
+            eop_bucket[0] <= op_bucket;
+            eop_way[0] <= op_way;
+            eop_data[0] <= make_entry(op_kind, op_static, op_key, op_value) ^ raw_data_flip;
+            eop_check_flip[0] <= raw_check_flip;
+            eop_hit[0] <= HIT_KEEP;
+            cmd_outcome <= OUTCOME_DONE;
+            cmd_result_data <= make_entry(op_kind, op_static, op_key, op_value);
+            cmd_result_info <= {op_bucket, op_bank, 4'b0000, op_way};
+          end else begin
+            cmd_outcome <= OUTCOME_NOT_FOUND;
+          end
+          state <= STATE_FINISH;
+        end
+
+        // sweep one bucket
+        STATE_SWEEP_READ: begin
+          eop_valid[0] <= 1'b1;
+          eop_op[0] <= OP_SWEEP;
+          eop_bank[0] <= op_bank;
+          eop_bucket[0] <= op_bucket;
+          eop_way[0] <= '0;
+          resume <= STATE_SWEEP_DECIDE;
+          state <= STATE_WAIT;
+        end
+
+        STATE_SWEEP_DECIDE: begin
+          sweep_action <= way_action;
+          sweep_aged <= way_aged;
+          sweep_age <= way_new_age;
+          sweep_way <= '0;
+          state <= STATE_SWEEP_WAY;
+        end
+
+        STATE_SWEEP_WAY: begin
+          eop_bank[0] <= op_bank;
+          eop_bucket[0] <= op_bucket;
+          eop_way[0] <= sweep_way;
+          eop_data[0] <= '0;
+          eop_check_flip[0] <= '0;
+          eop_hit[0] <= HIT_KEEP;
+          case (sweep_action[sweep_way])
+            ACTION_NONE: begin
+              sweep_way <= sweep_way + 2'd1;
+              if (sweep_way == 2'd3) begin
+                state <= STATE_SWEEP_END;
+              end
+            end
+            ACTION_ZERO: begin
+              eop_valid[0] <= 1'b1;
+              eop_op[0] <= OP_WRITE;
+              sweep_way <= sweep_way + 2'd1;
+              if (sweep_way == 2'd3) begin
+                state <= STATE_SWEEP_END;
+              end
+            end
+            default: begin
+              eop_valid[0] <= 1'b1;
+              eop_op[0] <= OP_READ;
+              resume <= STATE_SWEEP_WRITE;
+              state <= STATE_WAIT;
+            end
+          endcase
+        end
+
+        STATE_SWEEP_WRITE: begin
+          eop_valid[0] <= 1'b1;
+          eop_op[0] <= OP_WRITE;
+          if (sweep_action[sweep_way] == ACTION_DELETE) begin
+            eop_data[0] <= '0;
+            eop_hit[0] <= HIT_CLEAR;
+            filter_clear <= 1'b1;
+          end else begin
+            eop_data[0] <= {response_data[DATA_BITS-1:ENTRY_AGE_HI+1], sweep_age[sweep_way], response_data[ENTRY_AGE_LO-1:0]};
+            eop_hit[0] <= HIT_KEEP;
+          end
+          sweep_way <= sweep_way + 2'd1;
+          if (sweep_way == 2'd3) begin
+            state <= STATE_SWEEP_END;
+          end else begin
+            state <= STATE_SWEEP_WAY;
+          end
+        end
+
+        STATE_SWEEP_END: begin
+          filter_clear <= op_last_step;
+          state <= STATE_IDLE;
+        end
+
+        // wait for the last lane 0 response
+        STATE_WAIT: begin
+          if (response_fresh && lane0_pending == 3'd0 && !eop_valid[0]) begin
+            state <= resume;
+          end
+        end
+
+        // STATE_FINISH, and any unused code
+        default: begin
+          cmd_done <= op_source == SOURCE_CPU;
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // notifications
+  always_comb begin
+    push_valid = 1'b0;
+    push_data = make_notification(EVENT_MOVE, op_kind, op_key, op_value);
+    if (state == STATE_FOUND_DECIDE && op_source == SOURCE_TRAFFIC) begin
+      push_valid = response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO] != op_value && !response_data[ENTRY_STATIC];
+    end else if (state == STATE_SEARCH_FAIL) begin
+      push_valid = op_source == SOURCE_TRAFFIC;
+      push_data = make_notification(EVENT_INSERT_FAIL, op_kind, op_key, op_value);
+    end else if (state == STATE_SWEEP_WRITE) begin
+      push_valid = sweep_action[sweep_way] == ACTION_DELETE;
+      push_data = make_notification(sweep_aged[sweep_way] ? EVENT_AGE : EVENT_ECC_DELETE, response_data[ENTRY_KIND],
+                                    response_data[ENTRY_KEY_HI:ENTRY_KEY_LO], response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
+    end
+  end
+
+  vtep_notify_queue u_notify_queue (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .push_valid(push_valid),
+    .push_data(push_data),
+    .free_slots(free_slots),
+    .ntf_valid(ntf_valid),
+    .ntf_ready(ntf_ready),
+    .ntf_data(ntf_data)
+  );
+
+  vtep_insert_filter u_insert_filter (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .clear(filter_clear),
+    .insert_valid(filter_insert),
+    .insert_key(op_key),
+    .query_key(filter_query_key),
+    .query_hit(filter_query_hit),
+    .engine_key(op_key),
+    .engine_hit(filter_engine_hit)
+  );
+
+  vtep_sweep u_sweep (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .sweep_enable(sweep_enable),
+    .sweep_interval(sweep_interval),
+    .step_taken(can_start && !cmd_valid && sweep_start),
+    .step_due(sweep_due),
+    .step_bank(sweep_bank),
+    .step_bucket(sweep_bucket),
+    .step_last(sweep_last)
+  );
+
+endmodule
