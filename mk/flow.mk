@@ -1,0 +1,113 @@
+# Implementation flow through placement
+
+THREADS ?= 8
+TECH_DIR := $(abspath build/tech)
+FLOW_DIR := $(abspath flow)
+TECH := $(TECH_DIR)/tech.tcl
+KIT_LEFS = $(shell cat $(TECH_DIR)/lefs.txt)
+
+export TECH_DIR FLOW_DIR THREADS
+
+BANK := build/vtep_bank
+BANK_RTL ?= rtl/vtep_pkg.sv rtl/vtep_clock_gate.sv rtl/vtep_sram.sv rtl/vtep_secded_encode.sv \
+	rtl/vtep_way_check.sv rtl/vtep_hit_bits.sv rtl/vtep_bank.sv
+BANK_SIGNAL_LAYERS := M2-M5
+BANK_CLOCK_LAYERS := M4-M5
+
+# Technology set-up
+# The generator rewrites a file only when its content changes, so 'make tech' reruns no stage
+# whose set-up is unchanged. The stages only need the set-up to exist.
+.PHONY: tech
+tech:
+	python3 flow/tech/setup.py $(TECH_DIR)
+$(TECH):
+	python3 flow/tech/setup.py $(TECH_DIR)
+
+# Run one OpenROAD stage: $(call openroad,level dir,script,stage)
+define openroad
+	mkdir -p $(1)/logs
+	@echo "flow: $(notdir $(1)) $(3)"
+	cd $(1) && OUT_DIR=$(abspath $(1)) openroad -no_init -no_splash -exit $(FLOW_DIR)/$(2) 2>&1 \
+		| tee logs/$(3).log | grep -E '^(flow|floorplan|scan|stitch|report):|ERROR|worst slack' || true
+	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)/logs/$(3).log
+	test -s $(1)/$(3).odb
+endef
+
+# Draw a layout picture from a stage's DEF: $(call picture,level dir,stage,extra LEFs)
+define picture
+	klayout -zz -rd source=$(1)/$(2).def -rd lefs="$(KIT_LEFS) $(3)" -rd png=$(1)/$(2).png -rd size=1200 \
+		-r flow/image.py
+endef
+
+# Partition settings
+$(BANK)/%: export DESIGN := vtep_bank
+$(BANK)/%: export SDC := $(abspath constraints/vtep_bank.sdc)
+$(BANK)/%: export RTL := $(abspath $(BANK_RTL))
+$(BANK)/%: export BLACKBOXES :=
+$(BANK)/%: export BLOCK_LEFS :=
+$(BANK)/%: export SCAN_EXCLUDE :=
+$(BANK)/%: export CASE_PORTS := scan_en
+$(BANK)/%: export SIGNAL_LAYERS := $(BANK_SIGNAL_LAYERS)
+$(BANK)/%: export CLOCK_LAYERS := $(BANK_CLOCK_LAYERS)
+$(BANK)/%: export PLACE_DENSITY := 0.60
+
+# Partition stages
+$(BANK)/1_synth.v: $(BANK_RTL) flow/synth.tcl flow/synth.abc $(TECH)
+	mkdir -p $(BANK)/logs
+	@echo "flow: vtep_bank 1_synth"
+	cd $(BANK) && OUT_DIR=$(abspath $(BANK)) yosys -c $(FLOW_DIR)/synth.tcl > logs/1_synth.log 2>&1
+	grep -A1 "Chip area\|cells$$" $(BANK)/reports/synth_stat.txt | head -4
+	test -s $@
+
+$(BANK)/2_floorplan.odb: $(BANK)/1_synth.v flow/common.tcl flow/floorplan_bank.tcl constraints/vtep_bank.sdc
+	$(call openroad,$(BANK),floorplan_bank.tcl,2_floorplan)
+
+$(BANK)/3_scan.odb: $(BANK)/2_floorplan.odb flow/scan.tcl
+	$(call openroad,$(BANK),scan.tcl,3_scan)
+
+$(BANK)/4_taps.odb: $(BANK)/3_scan.odb flow/taps.tcl
+	$(call openroad,$(BANK),taps.tcl,4_taps)
+
+$(BANK)/5_pdn.odb: $(BANK)/4_taps.odb flow/pdn_bank.tcl
+	$(call openroad,$(BANK),pdn_bank.tcl,5_pdn)
+
+$(BANK)/6_global.odb: $(BANK)/5_pdn.odb flow/global.tcl
+	$(call openroad,$(BANK),global.tcl,6_global)
+
+$(BANK)/7_stitch.odb: $(BANK)/6_global.odb flow/stitch.tcl
+	$(call openroad,$(BANK),stitch.tcl,7_stitch)
+
+$(BANK)/8_repair.odb: $(BANK)/7_stitch.odb flow/repair.tcl
+	$(call openroad,$(BANK),repair.tcl,8_repair)
+
+$(BANK)/9_placed.odb: $(BANK)/8_repair.odb flow/detail.tcl flow/report.tcl flow/image.py
+	$(call openroad,$(BANK),detail.tcl,9_placed)
+	$(call picture,$(BANK),9_placed)
+
+.PHONY: bank-synth bank-floorplan bank-global bank-place bank-checks
+bank-synth: $(BANK)/1_synth.v
+bank-floorplan: $(BANK)/5_pdn.odb
+bank-global: $(BANK)/6_global.odb
+bank-place: $(BANK)/9_placed.odb
+
+# Partition checks: floorplan, scan and layers, then the Vt mix
+bank-checks: $(BANK)/9_placed.odb
+	python3 scripts/check_floorplan.py bank $(BANK)/9_placed.def --lef $(KIT_LEFS) \
+		--layers $(BANK_SIGNAL_LAYERS) $(BANK_CLOCK_LAYERS)
+	python3 scripts/vt_mix.py $(BANK)/9_placed.def
+
+# Show that each check fails on its bad input
+.PHONY: check-cases
+check-cases: $(TECH)
+	@echo "check-cases: an SRAM pair that does not face"
+	! python3 scripts/check_floorplan.py bank tests/cases/bank_way0_facing_away.def --lef $(KIT_LEFS) \
+		--layers $(BANK_SIGNAL_LAYERS) $(BANK_CLOCK_LAYERS) > build/check-cases-bank.log
+	grep -q "FAIL SRAM pair 0-1 orientation" build/check-cases-bank.log
+	@echo "check-cases: a channel wider than 12 um"
+	! python3 scripts/check_floorplan.py learner tests/cases/learner_wide_channel.def \
+		--lef tests/cases/vtep_bank_outline.lef --layers M2-M7 M4-M7 > build/check-cases-learner.log
+	grep -q "FAIL channel u_bank1-u_bank2: 14.00 um" build/check-cases-learner.log
+	@echo "check-cases: a netlist with too much SLVT"
+	! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.def > build/check-cases-vt.log
+	grep -q "FAIL SLVT is 60.0%" build/check-cases-vt.log
+	@echo "check-cases: every check failed on its bad input"
