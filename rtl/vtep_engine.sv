@@ -113,6 +113,7 @@ module vtep_engine
     STATE_SWEEP_DECIDE,
     STATE_SWEEP_WAY,
     STATE_SWEEP_WRITE,
+    STATE_SWEEP_RESTORE,
     STATE_SWEEP_END,
     STATE_WAIT,
     STATE_FINISH
@@ -186,6 +187,7 @@ module vtep_engine
 
   // responses
   logic [2:0] lane0_pending;
+  logic [2:0] lane0_writes;
   logic response_fresh;
   logic [WAYS*WAY_INFO_BITS-1:0] response_ways;
   logic [WAY_BITS-1:0] response_way;
@@ -387,6 +389,8 @@ module vtep_engine
   assign upd_ready = can_start && !cmd_valid && !sweep_start && free_slots != 4'd0;
   assign raw_bank_ok = {1'b0, op_bank} < (BANK_BITS + 1)'(NUM_BANKS);
 
+  // The key stays valid through STATE_FINISH, the cycle in which bcast_valid is high, because the
+  // result buffer sets its recheck flags only at the end of that cycle.
   assign eng_key_valid = state != STATE_IDLE && op_source == SOURCE_TRAFFIC;
   assign eng_key = op_key;
   assign bcast_kind = op_kind;
@@ -401,16 +405,22 @@ module vtep_engine
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       lane0_pending <= '0;
+      lane0_writes <= '0;
       response_fresh <= 1'b0;
     end else begin
       lane0_pending <= lane0_pending + 3'(eop_valid[0]) - 3'(erp_valid[0]);
+      lane0_writes <= {lane0_writes[1:0], eop_valid[0] && eop_op[0] == OP_WRITE};
       response_fresh <= erp_valid[0];
     end
   end
 
+  // A write response carries no entry, so the data of the last read is kept. A sweep delete
+  // needs it after the write to restore the entry or to report it.
   always_ff @(posedge core_clk) begin
     if (erp_valid[0]) begin
       response_ways <= erp_ways[0];
+    end
+    if (erp_valid[0] && !lane0_writes[2]) begin
       response_way <= erp_way[0];
       response_data <= erp_data[0];
     end
@@ -851,10 +861,34 @@ module vtep_engine
           if (sweep_action[sweep_way] == ACTION_DELETE) begin
             eop_data[0] <= '0;
             eop_hit[0] <= HIT_CLEAR;
-            filter_clear <= 1'b1;
+            filter_clear <= !sweep_aged[sweep_way];
           end else begin
             eop_data[0] <= {response_data[DATA_BITS-1:ENTRY_AGE_HI+1], sweep_age[sweep_way], response_data[ENTRY_AGE_LO-1:0]};
             eop_hit[0] <= HIT_KEEP;
+          end
+          if (sweep_aged[sweep_way]) begin
+            resume <= STATE_SWEEP_RESTORE;
+            state <= STATE_WAIT;
+          end else begin
+            sweep_way <= sweep_way + 2'd1;
+            if (sweep_way == 2'd3) begin
+              state <= STATE_SWEEP_END;
+            end else begin
+              state <= STATE_SWEEP_WAY;
+            end
+          end
+        end
+
+        // A lookup can hit the entry after the SWEEP sample. The delete's response shows that hit,
+        // and the entry is then written back at age 0 instead of being reported as aged.
+        STATE_SWEEP_RESTORE: begin
+          if (ways_hit[sweep_way]) begin
+            eop_valid[0] <= 1'b1;
+            eop_op[0] <= OP_WRITE;
+            eop_data[0] <= {response_data[DATA_BITS-1:ENTRY_AGE_HI+1], AGE_BITS'(0), response_data[ENTRY_AGE_LO-1:0]};
+            eop_hit[0] <= HIT_SET;
+          end else begin
+            filter_clear <= 1'b1;
           end
           sweep_way <= sweep_way + 2'd1;
           if (sweep_way == 2'd3) begin
@@ -895,9 +929,13 @@ module vtep_engine
       push_valid = op_source == SOURCE_TRAFFIC;
       push_data = make_notification(EVENT_INSERT_FAIL, op_kind, op_key, op_value);
     end else if (state == STATE_SWEEP_WRITE) begin
-      push_valid = sweep_action[sweep_way] == ACTION_DELETE;
-      push_data = make_notification(sweep_aged[sweep_way] ? EVENT_AGE : EVENT_ECC_DELETE, response_data[ENTRY_KIND],
-                                    response_data[ENTRY_KEY_HI:ENTRY_KEY_LO], response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
+      push_valid = sweep_action[sweep_way] == ACTION_DELETE && !sweep_aged[sweep_way];
+      push_data = make_notification(EVENT_ECC_DELETE, response_data[ENTRY_KIND], response_data[ENTRY_KEY_HI:ENTRY_KEY_LO],
+                                    response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
+    end else if (state == STATE_SWEEP_RESTORE) begin
+      push_valid = !ways_hit[sweep_way];
+      push_data = make_notification(EVENT_AGE, response_data[ENTRY_KIND], response_data[ENTRY_KEY_HI:ENTRY_KEY_LO],
+                                    response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
     end
   end
 

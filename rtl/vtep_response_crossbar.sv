@@ -1,0 +1,177 @@
+// Response crossbar
+
+module vtep_response_crossbar
+  import vtep_pkg::*;
+#(
+  parameter int TAG_BITS = 5,
+  parameter int L1_PAYLOAD_BITS = 129,
+  parameter int L2_PAYLOAD_BITS = 33
+) (
+  input  logic core_clk,
+  input  logic rst_n,
+
+  input  logic l1_grant_valid,
+  input  logic [TAG_BITS-1:0] l1_grant_tag,
+  input  logic [23:0] l1_grant_vni,
+  input  logic [L1_PAYLOAD_BITS-1:0] l1_grant_payload,
+  input  logic [NUM_BANKS-1:0] l1_select_a,
+  input  logic [NUM_BANKS-1:0] l1_select_b,
+  input  logic l2_grant_valid,
+  input  logic [TAG_BITS-1:0] l2_grant_tag,
+  input  logic [KEY_BITS-1:0] l2_grant_key,
+  input  logic [L2_PAYLOAD_BITS-1:0] l2_grant_payload,
+  input  logic [NUM_BANKS-1:0] l2_select_a,
+  input  logic [NUM_BANKS-1:0] l2_select_b,
+  input  logic [1:0][NUM_BANKS-1:0] engine_select,
+
+  input  logic [NUM_BANKS-1:0] rsp_valid,
+  input  logic [NUM_BANKS-1:0][WAYS*WAY_INFO_BITS-1:0] rsp_ways,
+  input  logic [NUM_BANKS-1:0][WAY_BITS-1:0] rsp_way,
+  input  logic [NUM_BANKS-1:0][DATA_BITS-1:0] rsp_data,
+
+  output logic l1_flight_valid,
+  output logic [TAG_BITS-1:0] l1_flight_tag,
+  output logic [23:0] l1_flight_vni,
+  output logic l2_flight_valid,
+  output logic [TAG_BITS-1:0] l2_flight_tag,
+  output logic [KEY_BITS-1:0] l2_flight_key,
+
+  output logic l1_resp_valid,
+  output logic [TAG_BITS-1:0] l1_resp_tag,
+  output logic [L1_PAYLOAD_BITS-1:0] l1_resp_payload,
+  output logic [WAYS-1:0] l1_resp_match_a,
+  output logic [11:0] l1_resp_bd_a,
+  output logic [WAYS-1:0] l1_resp_match_b,
+  output logic [11:0] l1_resp_bd_b,
+
+  output logic [TAG_BITS-1:0] l2_coming_tag,
+  output logic l2_resp_valid,
+  output logic [TAG_BITS-1:0] l2_resp_tag,
+  output logic [KEY_BITS-1:0] l2_resp_key,
+  output logic [L2_PAYLOAD_BITS-1:0] l2_resp_payload,
+  output logic [WAYS-1:0] l2_resp_match_a,
+  output logic [VALUE_BITS-1:0] l2_resp_value_a,
+  output logic l2_resp_static_a,
+  output logic [WAYS-1:0] l2_resp_match_b,
+  output logic [VALUE_BITS-1:0] l2_resp_value_b,
+  output logic l2_resp_static_b,
+
+  output logic [1:0] erp_valid,
+  output logic [1:0][WAYS*WAY_INFO_BITS-1:0] erp_ways,
+  output logic [1:0][WAY_BITS-1:0] erp_way,
+  output logic [1:0][DATA_BITS-1:0] erp_data
+);
+
+  localparam int STAGES = 3;
+
+  // in-flight record, stage 0 is the cycle after the grant
+  logic [STAGES-1:0] l1_valid;
+  logic [STAGES-1:0][TAG_BITS-1:0] l1_tag;
+  logic [23:0] l1_vni;
+  logic [STAGES-1:0][L1_PAYLOAD_BITS-1:0] l1_payload;
+  logic [STAGES-1:0][NUM_BANKS-1:0] l1_bank_a;
+  logic [STAGES-1:0][NUM_BANKS-1:0] l1_bank_b;
+  logic [STAGES-1:0] l2_valid;
+  logic [STAGES-1:0][TAG_BITS-1:0] l2_tag;
+  logic [STAGES-1:0][KEY_BITS-1:0] l2_key;
+  logic [STAGES-1:0][L2_PAYLOAD_BITS-1:0] l2_payload;
+  logic [STAGES-1:0][NUM_BANKS-1:0] l2_bank_a;
+  logic [STAGES-1:0][NUM_BANKS-1:0] l2_bank_b;
+  logic [STAGES-1:0][1:0][NUM_BANKS-1:0] engine_bank;
+
+  // record every grant
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      l1_valid <= '0;
+      l2_valid <= '0;
+      engine_bank <= '0;
+    end else begin
+      l1_valid <= {l1_valid[STAGES-2:0], l1_grant_valid};
+      l2_valid <= {l2_valid[STAGES-2:0], l2_grant_valid};
+      engine_bank <= {engine_bank[STAGES-2:0], engine_select};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    l1_tag <= {l1_tag[STAGES-2:0], l1_grant_tag};
+    l1_vni <= l1_grant_vni;
+    l1_payload <= {l1_payload[STAGES-2:0], l1_grant_payload};
+    l1_bank_a <= {l1_bank_a[STAGES-2:0], l1_select_a};
+    l1_bank_b <= {l1_bank_b[STAGES-2:0], l1_select_b};
+    l2_tag <= {l2_tag[STAGES-2:0], l2_grant_tag};
+    l2_key <= {l2_key[STAGES-2:0], l2_grant_key};
+    l2_payload <= {l2_payload[STAGES-2:0], l2_grant_payload};
+    l2_bank_a <= {l2_bank_a[STAGES-2:0], l2_select_a};
+    l2_bank_b <= {l2_bank_b[STAGES-2:0], l2_select_b};
+  end
+
+  // Only the first stage can still take a follower, which joins its pool next cycle.
+  assign l1_flight_valid = l1_valid[0];
+  assign l1_flight_tag = l1_tag[0];
+  assign l1_flight_vni = l1_vni;
+  assign l2_flight_valid = l2_valid[0];
+  assign l2_flight_tag = l2_tag[0];
+  assign l2_flight_key = l2_key[0];
+
+  // lookup-1 answer
+  assign l1_resp_valid = l1_valid[STAGES-1];
+  assign l1_resp_tag = l1_tag[STAGES-1];
+  assign l1_resp_payload = l1_payload[STAGES-1];
+
+  always_comb begin
+    l1_resp_match_a = '0;
+    l1_resp_bd_a = '0;
+    l1_resp_match_b = '0;
+    l1_resp_bd_b = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        l1_resp_match_a[way] = l1_resp_match_a[way] | (l1_bank_a[STAGES-1][bank] & rsp_ways[bank][way*WAY_INFO_BITS+INFO_MATCH]);
+        l1_resp_match_b[way] = l1_resp_match_b[way] | (l1_bank_b[STAGES-1][bank] & rsp_ways[bank][way*WAY_INFO_BITS+INFO_MATCH]);
+      end
+      l1_resp_bd_a = l1_resp_bd_a | ({12{l1_bank_a[STAGES-1][bank]}} & rsp_data[bank][ENTRY_VALUE_LO +: 12]);
+      l1_resp_bd_b = l1_resp_bd_b | ({12{l1_bank_b[STAGES-1][bank]}} & rsp_data[bank][ENTRY_VALUE_LO +: 12]);
+    end
+  end
+
+  // lookup-2 answer
+  assign l2_coming_tag = l2_tag[STAGES-2];
+  assign l2_resp_valid = l2_valid[STAGES-1];
+  assign l2_resp_tag = l2_tag[STAGES-1];
+  assign l2_resp_key = l2_key[STAGES-1];
+  assign l2_resp_payload = l2_payload[STAGES-1];
+
+  always_comb begin
+    l2_resp_match_a = '0;
+    l2_resp_value_a = '0;
+    l2_resp_static_a = 1'b0;
+    l2_resp_match_b = '0;
+    l2_resp_value_b = '0;
+    l2_resp_static_b = 1'b0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        l2_resp_match_a[way] = l2_resp_match_a[way] | (l2_bank_a[STAGES-1][bank] & rsp_ways[bank][way*WAY_INFO_BITS+INFO_MATCH]);
+        l2_resp_match_b[way] = l2_resp_match_b[way] | (l2_bank_b[STAGES-1][bank] & rsp_ways[bank][way*WAY_INFO_BITS+INFO_MATCH]);
+      end
+      l2_resp_value_a = l2_resp_value_a | ({VALUE_BITS{l2_bank_a[STAGES-1][bank]}} & rsp_data[bank][ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
+      l2_resp_static_a = l2_resp_static_a | (l2_bank_a[STAGES-1][bank] & rsp_data[bank][ENTRY_STATIC]);
+      l2_resp_value_b = l2_resp_value_b | ({VALUE_BITS{l2_bank_b[STAGES-1][bank]}} & rsp_data[bank][ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
+      l2_resp_static_b = l2_resp_static_b | (l2_bank_b[STAGES-1][bank] & rsp_data[bank][ENTRY_STATIC]);
+    end
+  end
+
+  // engine lanes, whole response
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      erp_valid[lane] = |(engine_bank[STAGES-1][lane] & rsp_valid);
+      erp_ways[lane] = '0;
+      erp_way[lane] = '0;
+      erp_data[lane] = '0;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        erp_ways[lane] = erp_ways[lane] | ({WAYS*WAY_INFO_BITS{engine_bank[STAGES-1][lane][bank]}} & rsp_ways[bank]);
+        erp_way[lane] = erp_way[lane] | ({WAY_BITS{engine_bank[STAGES-1][lane][bank]}} & rsp_way[bank]);
+        erp_data[lane] = erp_data[lane] | ({DATA_BITS{engine_bank[STAGES-1][lane][bank]}} & rsp_data[bank]);
+      end
+    end
+  end
+
+endmodule
