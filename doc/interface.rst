@@ -1044,11 +1044,12 @@ a testbench must accept.
        never missed.
    * - A sweep step and a lookup of one bucket
      - A hit that reaches the partition before the sweep read resets the age.
-       A later one leaves the hit bit set for the next pass, or is cleared
-       with the entry if the sweep deletes it. A binding at its age limit can
-       therefore be hit in the few cycles between the sweep read and the
-       delete and still be reported as ``AGE``. Its next descriptor learns it
-       again.
+       A later one leaves the hit bit set for the next pass. If the sweep
+       deletes the entry at its age limit, the delete's response shows the late
+       hit, so the entry is written back at age 0 with its hit bit set and no
+       ``AGE`` is reported. A lookup in the few cycles between the two writes
+       misses and reports ``LEARN``, and its key operation then finds the
+       entry.
    * - A CPU command and traffic on one key
      - The order is free. The command takes effect at one point between its
        acknowledge and the fall of ``busy``, and traffic updates before and

@@ -317,6 +317,10 @@ operation has the same key. Without this, D1 (K, B) followed by D2 (K, A) with
 K bound to A would leave K at B. A descriptor with ``learn_disable`` never
 updates the table, so its slot is never passed on for a recheck.
 
+The recheck flags are set at the end of the cycle in which ``bcast_valid`` is
+high, so the engine keeps its current key valid through that cycle and a
+``HIT`` handed off between the write and the flag is still caught.
+
 
 Throughput
 ==========
@@ -506,6 +510,13 @@ cleared. An idle binding is deleted at the
 ``age_limit``-th step on its bucket without a hit, counting from the step that
 found its last hit. With the reset values this is between 7 and 8 passes after
 the last descriptor of the station (55 ms to 63 ms).
+
+A lookup can still hit an entry after the ``SWEEP`` has sampled its bucket.
+The age-out delete returns the slot's old hit bit, and the engine waits for
+it before it notifies. If the bit is set, the entry is written back with age
+0 and ``HIT_SET``, and neither ``AGE`` nor the filter clear follows. An age
+write uses ``HIT_KEEP``, so a late hit survives it and resets the age at the
+next step.
 
 The sweep writes back every entry that it read with a corrected error, so a
 single upset in a static VNI mapping is scrubbed before a second one can make

@@ -345,6 +345,7 @@ module vtep_engine
       end else if (next_age >= {1'b0, age_limit}) begin
         way_action[w] = ACTION_DELETE;
         way_aged[w] = 1'b1;
+        way_new_age[w] = '0;
       end else begin
         way_new_age[w] = next_age[AGE_BITS-1:0];
         if (next_age[AGE_BITS-1:0] != ways_age[w] || ways_corrected[w]) begin
@@ -370,6 +371,11 @@ module vtep_engine
       raw_check_flip = raw_check_flip ^ flip_check(op_flip[14:8]);
     end
   end
+
+  // entry written back by the sweep
+  logic [DATA_BITS-1:0] sweep_entry;
+
+  assign sweep_entry = {response_data[DATA_BITS-1:ENTRY_AGE_HI+1], sweep_age[sweep_way], response_data[ENTRY_AGE_LO-1:0]};
 
   // new entry of a key operation
   logic [DATA_BITS-1:0] new_entry;
@@ -863,7 +869,7 @@ module vtep_engine
             eop_hit[0] <= HIT_CLEAR;
             filter_clear <= !sweep_aged[sweep_way];
           end else begin
-            eop_data[0] <= {response_data[DATA_BITS-1:ENTRY_AGE_HI+1], sweep_age[sweep_way], response_data[ENTRY_AGE_LO-1:0]};
+            eop_data[0] <= sweep_entry;
             eop_hit[0] <= HIT_KEEP;
           end
           if (sweep_aged[sweep_way]) begin
@@ -885,7 +891,7 @@ module vtep_engine
           if (ways_hit[sweep_way]) begin
             eop_valid[0] <= 1'b1;
             eop_op[0] <= OP_WRITE;
-            eop_data[0] <= {response_data[DATA_BITS-1:ENTRY_AGE_HI+1], AGE_BITS'(0), response_data[ENTRY_AGE_LO-1:0]};
+            eop_data[0] <= sweep_entry;
             eop_hit[0] <= HIT_SET;
           end else begin
             filter_clear <= 1'b1;
@@ -928,14 +934,14 @@ module vtep_engine
     end else if (state == STATE_SEARCH_FAIL) begin
       push_valid = op_source == SOURCE_TRAFFIC;
       push_data = make_notification(EVENT_INSERT_FAIL, op_kind, op_key, op_value);
-    end else if (state == STATE_SWEEP_WRITE) begin
-      push_valid = sweep_action[sweep_way] == ACTION_DELETE && !sweep_aged[sweep_way];
-      push_data = make_notification(EVENT_ECC_DELETE, response_data[ENTRY_KIND], response_data[ENTRY_KEY_HI:ENTRY_KEY_LO],
-                                    response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
-    end else if (state == STATE_SWEEP_RESTORE) begin
-      push_valid = !ways_hit[sweep_way];
-      push_data = make_notification(EVENT_AGE, response_data[ENTRY_KIND], response_data[ENTRY_KEY_HI:ENTRY_KEY_LO],
-                                    response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
+    end else if (state == STATE_SWEEP_WRITE || state == STATE_SWEEP_RESTORE) begin
+      if (state == STATE_SWEEP_WRITE) begin
+        push_valid = sweep_action[sweep_way] == ACTION_DELETE && !sweep_aged[sweep_way];
+      end else begin
+        push_valid = !ways_hit[sweep_way];
+      end
+      push_data = make_notification(sweep_aged[sweep_way] ? EVENT_AGE : EVENT_ECC_DELETE, response_data[ENTRY_KIND],
+                                    response_data[ENTRY_KEY_HI:ENTRY_KEY_LO], response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
     end
   end
 

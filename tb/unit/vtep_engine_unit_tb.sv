@@ -434,6 +434,41 @@ module vtep_engine_unit_tb;
     end
   end
 
+  // The result buffer sets its recheck flags at the end of the broadcast cycle, so a traffic
+  // operation must still show its key in that cycle.
+  bit engine_traffic = 1'b0;
+  int traffic_broadcasts = 0;
+  int broadcasts_without_key = 0;
+
+  always @(posedge core_clk) begin
+    if (bcast_valid && engine_traffic) begin
+      traffic_broadcasts++;
+      if (!(eng_key_valid && eng_key == bcast_key)) begin
+        broadcasts_without_key++;
+      end
+    end
+    if (upd_valid && upd_ready) begin
+      engine_traffic = 1'b1;
+    end else if (cmd_valid && cmd_ready) begin
+      engine_traffic = 1'b0;
+    end
+  end
+
+  // engine writes to one watched slot
+  int watch_bank = -1;
+  int watch_bucket = -1;
+  int watch_way = -1;
+  logic [1:0] watch_hits[$];
+  logic [DATA_BITS-1:0] watch_data[$];
+
+  always @(posedge core_clk) begin
+    if (eop_valid[0] && eop_op[0] == OP_WRITE && int'(eop_bank[0]) == watch_bank && int'(eop_bucket[0]) == watch_bucket &&
+        int'(eop_way[0]) == watch_way) begin
+      watch_hits.push_back(eop_hit[0]);
+      watch_data.push_back(eop_data[0]);
+    end
+  end
+
   // watchdog
   initial begin
     #(2_000_000_000);
@@ -752,6 +787,48 @@ module vtep_engine_unit_tb;
     check(info[5] == hit, $sformatf("%s: hit bit %0d, expected %0d", what, info[5], hit));
   endtask
 
+  // Count the cycles after the engine takes an update of the key in which a HIT of that key,
+  // handed off then, would be missed by the engine key, the broadcast and the recheck flag.
+  task automatic watch_handoff(input logic [KEY_BITS-1:0] key, input int cycles, output int missed, output bit flagged);
+    missed = 0;
+    flagged = 1'b0;
+    @(posedge core_clk iff (upd_valid && upd_ready && upd_key == key));
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (!(flagged || (eng_key_valid && eng_key == key) || (bcast_valid && bcast_key == key))) begin
+        missed++;
+      end
+      if (bcast_valid && bcast_kind == KIND_MAC && bcast_key == key) begin
+        flagged = 1'b1;
+      end
+    end
+  endtask
+
+  // Look the key up in the cycle after the SWEEP of its bucket, so the hit lands after the sample.
+  task automatic hit_after_sweep(input logic [KEY_BITS-1:0] key, input int bank, input int bucket);
+    @(posedge core_clk iff (eop_valid[0] && eop_op[0] == OP_SWEEP && int'(eop_bank[0]) == bank &&
+                            int'(eop_bucket[0]) == bucket));
+    probe(key, bank, bucket);
+  endtask
+
+  task automatic watch_slot(input int bank, input int bucket, input int way);
+    watch_bank = bank;
+    watch_bucket = bucket;
+    watch_way = way;
+    watch_hits.delete();
+    watch_data.delete();
+  endtask
+
+  // Wait until the sweep has finished its step on one bucket, then stop it.
+  task automatic sweep_once(input int bank, input int bucket, input logic [31:0] control);
+    cpu_write(ADDRESS_INTERVAL, 32'd1);
+    cpu_write(ADDRESS_CONTROL, control | 32'h00010000);
+    @(posedge core_clk iff (eop_valid[0] && eop_op[0] == OP_SWEEP && int'(eop_bank[0]) == bank &&
+                            int'(eop_bucket[0]) == bucket));
+    @(posedge core_clk iff (eop_valid[0] && eop_op[0] == OP_SWEEP));
+    cpu_write(ADDRESS_CONTROL, control);
+  endtask
+
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -761,6 +838,92 @@ module vtep_engine_unit_tb;
     do begin
       cpu_read(ADDRESS_STATUS, status);
     end while (!status[1]);
+  endtask
+
+  // hand-off window of a move and a learn
+  task automatic engine_key_window(input logic [KEY_BITS-1:0] moved_key, input logic [KEY_BITS-1:0] new_key);
+    int missed;
+    bit flagged;
+
+    $display("engine unit: engine key held until the broadcast has landed");
+    fork
+      watch_handoff(moved_key, 40, missed, flagged);
+      traffic_done(moved_key, 32'h0A000104);
+    join
+    check(flagged && missed == 0, $sformatf("move: broadcast %0d, %0d cycles with a hit hand-off missed", flagged, missed));
+
+    fork
+      watch_handoff(new_key, 40, missed, flagged);
+      traffic_done(new_key, 32'h0A000105);
+    join
+    check(flagged && missed == 0, $sformatf("learn: broadcast %0d, %0d cycles with a hit hand-off missed", flagged, missed));
+
+    expect_notifications(1, 50);
+    check(take_notification(notification(EVENT_MOVE, moved_key, 32'h0A000104)), "MOVE notification of the watched move");
+  endtask
+
+  // late hits against sweep deletes and age writes
+  task automatic sweep_late_hits();
+    logic [KEY_BITS-1:0] late_key;
+    logic [KEY_BITS-1:0] idle_key;
+    int bank;
+    int bucket;
+    int unused_bank;
+    int unused_bucket;
+
+    $display("engine unit: a hit after the sweep sample stops a delete");
+    core_rst_n = 1'b0;
+    core_cycles(4);
+    core_rst_n = 1'b1;
+    wait_ready();
+    received.delete();
+    received_steps.delete();
+    late_key = mac_key(400);
+    bank = bank_of(late_key, 1'b0);
+    bucket = bucket_of(late_key, 1'b0);
+    find_key(bank, bucket, idle_key, unused_bank, unused_bucket, 1'b1);
+    raw_write(bank, bucket, 1, KIND_MAC, 1'b0, late_key, 32'h0F000001, 16'd0);
+    raw_write(bank, bucket, 2, KIND_MAC, 1'b0, idle_key, 32'h0F000002, 16'd0);
+    watch_slot(bank, bucket, 1);
+    fork
+      hit_after_sweep(late_key, bank, bucket);
+      sweep_once(bank, bucket, 32'h00000801);
+    join
+    check(watch_hits.size() == 2 && watch_hits[0] == HIT_CLEAR && watch_data[0] == '0 && watch_hits[1] == HIT_SET,
+          $sformatf("delete then restore of the hit entry (%0d writes)", watch_hits.size()));
+    expect_slot(bank, bucket, 1, entry(KIND_MAC, 1'b0, 3'd0, late_key, 32'h0F000001), 1'b1,
+                "late hit entry restored at age 0 with its hit bit");
+    expect_slot(bank, bucket, 2, '0, 1'b0, "idle neighbour deleted");
+    expect_notifications(1, 50);
+    check(take_notification(notification(EVENT_AGE, idle_key, 32'h0F000002)), "AGE of the idle neighbour");
+    check(received.size() == 0, "no AGE for the late hit entry");
+
+    $display("engine unit: a restored entry still ages out on time");
+    watch_slot(bank, bucket, 1);
+    sweep_once(bank, bucket, 32'h00000801);
+    check(watch_hits.size() == 0, "the pass after the restore finds the hit and writes nothing");
+    sweep_once(bank, bucket, 32'h00000801);
+    check(watch_hits.size() == 1 && watch_hits[0] == HIT_CLEAR && watch_data[0] == '0, "the idle pass deletes the entry");
+    expect_notifications(1, 50);
+    check(take_notification(notification(EVENT_AGE, late_key, 32'h0F000001)), "AGE of the restored entry");
+
+    $display("engine unit: a hit after the sweep sample survives an age write");
+    late_key = mac_key(402);
+    bank = bank_of(late_key, 1'b0);
+    bucket = bucket_of(late_key, 1'b0);
+    raw_write(bank, bucket, 0, KIND_MAC, 1'b0, late_key, 32'h0F000003, 16'd0);
+    watch_slot(bank, bucket, 0);
+    fork
+      hit_after_sweep(late_key, bank, bucket);
+      sweep_once(bank, bucket, 32'h00000803);
+    join
+    check(watch_hits.size() == 1 && watch_hits[0] == HIT_KEEP, "one age write with HIT_KEEP");
+    expect_slot(bank, bucket, 0, entry(KIND_MAC, 1'b0, 3'd1, late_key, 32'h0F000003), 1'b1, "aged entry keeps the late hit");
+    sweep_once(bank, bucket, 32'h00000803);
+    expect_slot(bank, bucket, 0, entry(KIND_MAC, 1'b0, 3'd0, late_key, 32'h0F000003), 1'b0,
+                "next pass takes the late hit as age 0");
+    core_cycles(20);
+    check(received.size() == 0, "no notification for the aged entry");
   endtask
 
   // tests
@@ -857,6 +1020,8 @@ module vtep_engine_unit_tb;
     check(take_notification(notification(EVENT_MOVE, key, 32'h0A000103)), "MOVE notification");
     cpu_lookup(KIND_MAC, key, outcome, data, info);
     check(data == entry(KIND_MAC, 1'b0, 3'd0, key, 32'h0A000103), "moved entry");
+
+    engine_key_window(key, mac_key(5));
 
     $display("engine unit: static binding is not moved");
     other = mac_key(3);
@@ -1163,6 +1328,8 @@ module vtep_engine_unit_tb;
     check(!filter_query_hit, "filter cleared at the end of a pass");
     cpu_write(ADDRESS_CONTROL, 32'h00000802);
 
+    sweep_late_hits();
+
     $display("engine unit: cfg reset in each cycle of a static add");
     for (int offset = 0; offset < 60; offset++) begin
       key = {36'd0, 24'h100000 + 24'(offset)};
@@ -1187,6 +1354,9 @@ module vtep_engine_unit_tb;
     end
 
     check(lane_collisions == 0, "no two lanes to one bank");
+    check(traffic_broadcasts > 0 && broadcasts_without_key == 0,
+          $sformatf("engine key shown in %0d of %0d traffic broadcasts", traffic_broadcasts - broadcasts_without_key,
+                    traffic_broadcasts));
     $display("FIGURE engine_unit_checks %0d", checks);
     if (errors == 0) begin
       $display("BENCH PASS");
