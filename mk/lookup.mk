@@ -6,13 +6,20 @@ LOOKUP_MODELS := $(sort $(wildcard tb/models/*.sv))
 LOOKUP_SMOKE_TB := tb/unit/vtep_learner_smoke_tb.sv
 LOOKUP_THREADS := 2
 
-.PHONY: lookup-lint learner-smoke lookup-synth lookup-timing
+.PHONY: lookup-lint lookup-icarus learner-smoke lookup-synth lookup-timing
 
 # Lint the whole top with every warning
 lookup-lint:
 	@echo "lookup: verilator lint of vtep_learner"
 	verilator --lint-only -Wall --top-module vtep_learner $(LOOKUP_RTL) $(LOOKUP_MODELS)
 	@echo "lookup: lint clean"
+
+# Compile the whole top with Icarus, which the four-state reset check uses
+lookup-icarus:
+	@echo "lookup: Icarus compile of vtep_learner"
+	mkdir -p $(LOOKUP_BUILD)
+	iverilog -g2012 -o /dev/null -s vtep_learner $(LOOKUP_RTL) $(LOOKUP_MODELS) 2>&1 | tee $(LOOKUP_BUILD)/icarus.log
+	@echo "lookup: Icarus compile clean"
 
 # Build and run the smoke test
 $(LOOKUP_BUILD)/smoke/Vvtep_learner_smoke_tb: $(LOOKUP_RTL) $(LOOKUP_MODELS) $(LOOKUP_SMOKE_TB)

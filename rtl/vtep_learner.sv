@@ -219,9 +219,12 @@ module vtep_learner
   logic [1:0][WAY_BITS-1:0] eop_way;
   logic [1:0] eop_kind;
   logic [1:0][KEY_BITS-1:0] eop_key;
+  // The engine ties the lane 1 write fields, since lane 1 only reads and sets hit bits.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][DATA_BITS-1:0] eop_data;
   logic [1:0][CHECK_BITS-1:0] eop_check_flip;
   logic [1:0][1:0] eop_hit;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] erp_valid;
   logic [1:0][WAYS*WAY_INFO_BITS-1:0] erp_ways;
   logic [1:0][WAY_BITS-1:0] erp_way;
@@ -489,9 +492,9 @@ module vtep_learner
     .eop_way(eop_way),
     .eop_kind(eop_kind),
     .eop_key(eop_key),
-    .eop_data(eop_data),
-    .eop_check_flip(eop_check_flip),
-    .eop_hit(eop_hit),
+    .write_data(eop_data[0]),
+    .write_check_flip(eop_check_flip[0]),
+    .write_hit(eop_hit[0]),
     .l2_key(l2_grant_key),
     .l2_bucket_a(l2_grant_bucket_a),
     .l2_bucket_b(l2_grant_bucket_b),

@@ -81,6 +81,7 @@ module vtep_lookup_pool
   logic [DEPTH-1:0] answered;
   logic [DEPTH-1:0] ready_slot;
   logic [DEPTH-1:0] capture;
+  logic [DEPTH-1:0] older_row;
 
   // The key arriving at the input register is compared one cycle ahead, so the grant
   // sees a registered follow flag. Every leader found now is still waiting or in flight
@@ -129,7 +130,8 @@ module vtep_lookup_pool
     for (int i = 0; i < DEPTH; i++) begin
       ready_slot[i] = answered[i];
       for (int j = 0; j < DEPTH; j++) begin
-        if (j != i && answered[j] && older[j][i]) begin
+        older_row = older[j];
+        if (j != i && answered[j] && older_row[i]) begin
           ready_slot[i] = 1'b0;
         end
       end
@@ -192,16 +194,14 @@ module vtep_lookup_pool
     end
   end
 
-  // A new entry is younger than every other one.
+  // A new entry is younger than every other one. Row i marks the entries that entry i is
+  // older than.
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (write_enable && write_slot[i]) begin
-        for (int j = 0; j < DEPTH; j++) begin
-          older[i][j] <= 1'b0;
-          if (j != i) begin
-            older[j][i] <= 1'b1;
-          end
-        end
+        older[i] <= '0;
+      end else if (write_enable) begin
+        older[i] <= older[i] | write_slot;
       end
     end
   end

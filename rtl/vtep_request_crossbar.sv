@@ -18,9 +18,9 @@ module vtep_request_crossbar
   input  logic [1:0][WAY_BITS-1:0] eop_way,
   input  logic [1:0] eop_kind,
   input  logic [1:0][KEY_BITS-1:0] eop_key,
-  input  logic [1:0][DATA_BITS-1:0] eop_data,
-  input  logic [1:0][CHECK_BITS-1:0] eop_check_flip,
-  input  logic [1:0][1:0] eop_hit,
+  input  logic [DATA_BITS-1:0] write_data,
+  input  logic [CHECK_BITS-1:0] write_check_flip,
+  input  logic [1:0] write_hit,
 
   input  logic [KEY_BITS-1:0] l2_key,
   input  logic [BUCKET_BITS-1:0] l2_bucket_a,
@@ -76,10 +76,10 @@ module vtep_request_crossbar
                     | ({KEY_BITS{lookup2}} & l2_key)
                     | ({KEY_BITS{lookup1}} & l1_key);
 
-      // write fields come only from the engine
-      req_data[bank] = engine1 ? eop_data[1] : eop_data[0];
-      req_check_flip[bank] = engine1 ? eop_check_flip[1] : eop_check_flip[0];
-      req_hit[bank] = engine1 ? eop_hit[1] : eop_hit[0];
+      // Only engine lane 0 writes, and a partition reads these fields only on a write.
+      req_data[bank] = write_data;
+      req_check_flip[bank] = write_check_flip;
+      req_hit[bank] = write_hit;
     end
   end
 

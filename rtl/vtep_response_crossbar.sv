@@ -79,6 +79,24 @@ module vtep_response_crossbar
   logic [STAGES-1:0][NUM_BANKS-1:0] l2_bank_b;
   logic [STAGES-1:0][1:0][NUM_BANKS-1:0] engine_bank;
 
+  // last stage, and one bank's response at a time
+  logic [NUM_BANKS-1:0] l1_last_a;
+  logic [NUM_BANKS-1:0] l1_last_b;
+  logic [NUM_BANKS-1:0] l2_last_a;
+  logic [NUM_BANKS-1:0] l2_last_b;
+  logic [1:0][NUM_BANKS-1:0] engine_last;
+  logic [WAYS*WAY_INFO_BITS-1:0] l1_ways_row;
+  logic [WAYS*WAY_INFO_BITS-1:0] l2_ways_row;
+  // The lookups read only the value and static bits of the entry.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [DATA_BITS-1:0] l1_data_row;
+  logic [DATA_BITS-1:0] l2_data_row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [NUM_BANKS-1:0] lane_banks;
+  logic [WAYS*WAY_INFO_BITS-1:0] lane_ways;
+  logic [WAY_BITS-1:0] lane_way;
+  logic [DATA_BITS-1:0] lane_data;
+
   // record every grant
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -118,18 +136,23 @@ module vtep_response_crossbar
   assign l1_resp_tag = l1_tag[STAGES-1];
   assign l1_resp_payload = l1_payload[STAGES-1];
 
+  assign l1_last_a = l1_bank_a[STAGES-1];
+  assign l1_last_b = l1_bank_b[STAGES-1];
+
   always_comb begin
     l1_resp_match_a = '0;
     l1_resp_bd_a = '0;
     l1_resp_match_b = '0;
     l1_resp_bd_b = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      l1_ways_row = rsp_ways[bank];
+      l1_data_row = rsp_data[bank];
       for (int way = 0; way < WAYS; way++) begin
-        l1_resp_match_a[way] = l1_resp_match_a[way] | (l1_bank_a[STAGES-1][bank] & rsp_ways[bank][way*WAY_INFO_BITS+INFO_MATCH]);
-        l1_resp_match_b[way] = l1_resp_match_b[way] | (l1_bank_b[STAGES-1][bank] & rsp_ways[bank][way*WAY_INFO_BITS+INFO_MATCH]);
+        l1_resp_match_a[way] = l1_resp_match_a[way] | (l1_last_a[bank] & l1_ways_row[way*WAY_INFO_BITS+INFO_MATCH]);
+        l1_resp_match_b[way] = l1_resp_match_b[way] | (l1_last_b[bank] & l1_ways_row[way*WAY_INFO_BITS+INFO_MATCH]);
       end
-      l1_resp_bd_a = l1_resp_bd_a | ({12{l1_bank_a[STAGES-1][bank]}} & rsp_data[bank][ENTRY_VALUE_LO +: 12]);
-      l1_resp_bd_b = l1_resp_bd_b | ({12{l1_bank_b[STAGES-1][bank]}} & rsp_data[bank][ENTRY_VALUE_LO +: 12]);
+      l1_resp_bd_a = l1_resp_bd_a | ({12{l1_last_a[bank]}} & l1_data_row[ENTRY_VALUE_LO +: 12]);
+      l1_resp_bd_b = l1_resp_bd_b | ({12{l1_last_b[bank]}} & l1_data_row[ENTRY_VALUE_LO +: 12]);
     end
   end
 
@@ -140,6 +163,9 @@ module vtep_response_crossbar
   assign l2_resp_key = l2_key[STAGES-1];
   assign l2_resp_payload = l2_payload[STAGES-1];
 
+  assign l2_last_a = l2_bank_a[STAGES-1];
+  assign l2_last_b = l2_bank_b[STAGES-1];
+
   always_comb begin
     l2_resp_match_a = '0;
     l2_resp_value_a = '0;
@@ -148,29 +174,37 @@ module vtep_response_crossbar
     l2_resp_value_b = '0;
     l2_resp_static_b = 1'b0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      l2_ways_row = rsp_ways[bank];
+      l2_data_row = rsp_data[bank];
       for (int way = 0; way < WAYS; way++) begin
-        l2_resp_match_a[way] = l2_resp_match_a[way] | (l2_bank_a[STAGES-1][bank] & rsp_ways[bank][way*WAY_INFO_BITS+INFO_MATCH]);
-        l2_resp_match_b[way] = l2_resp_match_b[way] | (l2_bank_b[STAGES-1][bank] & rsp_ways[bank][way*WAY_INFO_BITS+INFO_MATCH]);
+        l2_resp_match_a[way] = l2_resp_match_a[way] | (l2_last_a[bank] & l2_ways_row[way*WAY_INFO_BITS+INFO_MATCH]);
+        l2_resp_match_b[way] = l2_resp_match_b[way] | (l2_last_b[bank] & l2_ways_row[way*WAY_INFO_BITS+INFO_MATCH]);
       end
-      l2_resp_value_a = l2_resp_value_a | ({VALUE_BITS{l2_bank_a[STAGES-1][bank]}} & rsp_data[bank][ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
-      l2_resp_static_a = l2_resp_static_a | (l2_bank_a[STAGES-1][bank] & rsp_data[bank][ENTRY_STATIC]);
-      l2_resp_value_b = l2_resp_value_b | ({VALUE_BITS{l2_bank_b[STAGES-1][bank]}} & rsp_data[bank][ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
-      l2_resp_static_b = l2_resp_static_b | (l2_bank_b[STAGES-1][bank] & rsp_data[bank][ENTRY_STATIC]);
+      l2_resp_value_a = l2_resp_value_a | ({VALUE_BITS{l2_last_a[bank]}} & l2_data_row[ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
+      l2_resp_static_a = l2_resp_static_a | (l2_last_a[bank] & l2_data_row[ENTRY_STATIC]);
+      l2_resp_value_b = l2_resp_value_b | ({VALUE_BITS{l2_last_b[bank]}} & l2_data_row[ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
+      l2_resp_static_b = l2_resp_static_b | (l2_last_b[bank] & l2_data_row[ENTRY_STATIC]);
     end
   end
 
   // engine lanes, whole response
+  assign engine_last = engine_bank[STAGES-1];
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      erp_valid[lane] = |(engine_bank[STAGES-1][lane] & rsp_valid);
-      erp_ways[lane] = '0;
-      erp_way[lane] = '0;
-      erp_data[lane] = '0;
+      lane_banks = engine_last[lane];
+      lane_ways = '0;
+      lane_way = '0;
+      lane_data = '0;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        erp_ways[lane] = erp_ways[lane] | ({WAYS*WAY_INFO_BITS{engine_bank[STAGES-1][lane][bank]}} & rsp_ways[bank]);
-        erp_way[lane] = erp_way[lane] | ({WAY_BITS{engine_bank[STAGES-1][lane][bank]}} & rsp_way[bank]);
-        erp_data[lane] = erp_data[lane] | ({DATA_BITS{engine_bank[STAGES-1][lane][bank]}} & rsp_data[bank]);
+        lane_ways = lane_ways | ({WAYS*WAY_INFO_BITS{lane_banks[bank]}} & rsp_ways[bank]);
+        lane_way = lane_way | ({WAY_BITS{lane_banks[bank]}} & rsp_way[bank]);
+        lane_data = lane_data | ({DATA_BITS{lane_banks[bank]}} & rsp_data[bank]);
       end
+      erp_valid[lane] = |(lane_banks & rsp_valid);
+      erp_ways[lane] = lane_ways;
+      erp_way[lane] = lane_way;
+      erp_data[lane] = lane_data;
     end
   end
 

@@ -75,23 +75,30 @@ module vtep_result_buffer
   logic [SLOTS-1:0] alloc_hit;
   logic [SLOTS-1:0] lookup_hit;
   logic [SLOTS-1:0] decide_hit;
+  logic bcast_lookup_bd;
+  logic [SLOTS-1:0] bcast_mac;
+  logic [SLOTS-1:0] bcast_known;
   logic [SLOTS-1:0] bcast_hit;
   logic [SLOTS-1:0] recheck_select;
   logic head_decided;
   logic [31:0] head_result;
   logic handoff_decided;
-  logic handoff_offer_bit;
+  logic handoff_flagged;
   logic handoff_update;
-  logic [SLOTS-1:0] watch_hit;
-  logic [SLOTS-1:0] slot_offer;
-  logic [CANDIDATE_BITS-1:0] watch_candidates;
+  logic handoff_checkable;
+  logic [SLOTS-1:0] slot_checkable;
+  logic [SLOTS-1:0] slot_flagged;
   logic [11:0] handoff_bd;
   logic [47:0] handoff_mac;
+  logic [KEY_BITS-1:0] handoff_key;
   logic [VALUE_BITS-1:0] handoff_ipv4;
   logic [CANDIDATE_BITS-1:0] handoff_candidates;
+  logic handoff_valid;
+  logic handoff_needs;
+  logic handoff_behind;
+  logic register_free;
   logic handoff_offer;
   logic head_ready;
-  logic handoff_pending;
   logic handoff_advance;
 
   assign alloc_tag = tail[TAG_BITS-1:0];
@@ -108,13 +115,16 @@ module vtep_result_buffer
 
   // Compare the broadcast with every known MAC binding key, including a key being
   // written in this cycle, so no slot misses a change made after its read.
+  assign bcast_lookup_bd = lookup_found && lookup_bd == bcast_key[59:48];
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      bcast_hit[i] = bcast_valid && bcast_kind == KIND_MAC && slot_mac[i] == bcast_key[47:0];
+      bcast_mac[i] = bcast_valid && bcast_kind == KIND_MAC && slot_mac[i] == bcast_key[47:0];
+      bcast_known[i] = bcast_mac[i] && slot_known[i] && slot_bd[i] == bcast_key[59:48];
       if (lookup_hit[i]) begin
-        bcast_hit[i] = bcast_hit[i] && lookup_found && lookup_bd == bcast_key[59:48];
+        bcast_hit[i] = bcast_mac[i] && bcast_lookup_bd;
       end else begin
-        bcast_hit[i] = bcast_hit[i] && slot_known[i] && slot_bd[i] == bcast_key[59:48];
+        bcast_hit[i] = bcast_known[i];
       end
     end
   end
@@ -213,14 +223,15 @@ module vtep_result_buffer
     recheck <= |(recheck_select & (slot_recheck | bcast_hit));
   end
 
-  // A slot offers an update for a move or learn, or for a hit whose key changed after its
-  // read or whose candidates are those of the engine's current key operation. The last
-  // test works on the candidates held in the slot, so it needs no key compare across the
-  // buffer; a different key in the same buckets only adds a harmless key operation.
+  // A slot whose MAC binding key is known and whose descriptor may change the table is
+  // checked again at hand-off, whatever its decision, because the engine may have written
+  // its key after the lookup read. MISS_NO_LEARN and every learn_disable slot are left out.
+  // A slot is decided at least one cycle after its lookup answer is written, so the
+  // hand-off never needs the broadcast compare against the lookup answer of this cycle.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      watch_hit[i] = eng_key_valid && slot_candidates[i] == watch_candidates;
-      slot_offer[i] = slot_update[i] || (slot_status[i] == STATUS_HIT && !slot_learn_disable[i] && (slot_recheck[i] || bcast_hit[i] || watch_hit[i]));
+      slot_checkable[i] = slot_known[i] && !slot_learn_disable[i];
+      slot_flagged[i] = slot_recheck[i] || bcast_known[i];
     end
   end
 
@@ -228,8 +239,9 @@ module vtep_result_buffer
     head_decided = 1'b0;
     head_result = '0;
     handoff_decided = 1'b0;
-    handoff_offer_bit = 1'b0;
+    handoff_flagged = 1'b0;
     handoff_update = 1'b0;
+    handoff_checkable = 1'b0;
     handoff_bd = '0;
     handoff_mac = '0;
     handoff_ipv4 = '0;
@@ -238,14 +250,17 @@ module vtep_result_buffer
       head_decided = head_decided | (head_select[i] & slot_decided[i]);
       head_result = head_result | ({32{head_select[i]}} & {slot_seq[i], slot_bd[i], slot_status[i]});
       handoff_decided = handoff_decided | (handoff_select[i] & slot_decided[i]);
-      handoff_offer_bit = handoff_offer_bit | (handoff_select[i] & slot_offer[i]);
+      handoff_flagged = handoff_flagged | (handoff_select[i] & slot_flagged[i]);
       handoff_update = handoff_update | (handoff_select[i] & slot_update[i]);
+      handoff_checkable = handoff_checkable | (handoff_select[i] & slot_checkable[i]);
       handoff_bd = handoff_bd | ({12{handoff_select[i]}} & slot_bd[i]);
       handoff_mac = handoff_mac | ({48{handoff_select[i]}} & slot_mac[i]);
       handoff_ipv4 = handoff_ipv4 | ({VALUE_BITS{handoff_select[i]}} & slot_ipv4[i]);
       handoff_candidates = handoff_candidates | ({CANDIDATE_BITS{handoff_select[i]}} & slot_candidates[i]);
     end
   end
+
+  assign handoff_key = {handoff_bd, handoff_mac};
 
   // results leave in order
   assign head_ready = head != tail && head_decided;
@@ -262,11 +277,17 @@ module vtep_result_buffer
     end
   end
 
-  // Updates go to the engine in order, from a register. A slot is looked at only while
-  // the register is empty, so the engine has already taken every older update.
-  assign handoff_pending = handoff != tail && handoff_decided && !upd_valid;
-  assign handoff_offer = handoff_pending && handoff_offer_bit;
-  assign handoff_advance = (handoff_pending && !handoff_offer_bit) || (upd_valid && upd_ready);
+  // Updates go to the engine in order through the upd_ register, which holds a copy of
+  // the slot, so the slot is released as soon as its update is loaded. While the register
+  // waits for the engine, the pointer passes every slot that needs no update, so engine
+  // time does not hold result slots. It stops at the next update, and at a checkable slot
+  // of the key in the register, which must follow that update as a key operation.
+  assign handoff_valid = handoff != tail && handoff_decided;
+  assign handoff_needs = handoff_update || (handoff_checkable && (handoff_flagged || (eng_key_valid && handoff_key == eng_key)));
+  assign handoff_behind = upd_valid && handoff_checkable && handoff_key == upd_key;
+  assign register_free = !upd_valid || upd_ready;
+  assign handoff_offer = handoff_valid && (handoff_needs || handoff_behind) && register_free;
+  assign handoff_advance = handoff_offer || (handoff_valid && !handoff_needs && !handoff_behind);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -278,25 +299,22 @@ module vtep_result_buffer
     end
   end
 
+  // The fields load whenever the register is free, so the late offer drives only upd_valid.
   always_ff @(posedge core_clk) begin
-    if (!upd_valid) begin
+    if (register_free) begin
       upd_recheck <= !handoff_update;
-      upd_key <= {handoff_bd, handoff_mac};
+      upd_key <= handoff_key;
       upd_value <= handoff_ipv4;
       upd_candidates <= handoff_candidates;
     end
   end
 
-  // candidates of the update the engine took last, its current key operation
-  always_ff @(posedge core_clk) begin
-    if (upd_valid && upd_ready) begin
-      watch_candidates <= upd_candidates;
-    end
-  end
-
-  // The engine shows a taken update as its current key from the next cycle.
+  // The engine shows a taken update as its current key from the next cycle. Icarus
+  // cannot parse the property, so it is left out there.
+`ifndef __ICARUS__
   taken_is_current: assert property (@(posedge core_clk) disable iff (!rst_n)
     upd_valid && upd_ready |=> eng_key_valid && eng_key == $past(upd_key));
+`endif
 
   // The head and hand-off pointers also run as one-hot rings, which select the slot
   // without a decoder.

@@ -72,6 +72,8 @@ module vtep_scheduler
   logic [DEMAND_BITS-1:0] demand_added;
   logic [DEMAND_BITS-1:0] demand_removed;
   logic l1_credit;
+  logic [DEPTH-1:0] l2_older_row;
+  logic [DEPTH-1:0] l1_older_row;
 
   // The lookups are chosen from registered state alone, and the engine, which always
   // wins, can only hold a choice back for a cycle. This keeps the engine's bank decode
@@ -91,7 +93,8 @@ module vtep_scheduler
     for (int i = 0; i < DEPTH; i++) begin
       l2_choice[i] = l2_wait[i];
       for (int j = 0; j < DEPTH; j++) begin
-        if (j != i && l2_wait[j] && l2_older[j][i]) begin
+        l2_older_row = l2_older[j];
+        if (j != i && l2_wait[j] && l2_older_row[i]) begin
           l2_choice[i] = 1'b0;
         end
       end
@@ -177,7 +180,8 @@ module vtep_scheduler
     for (int i = 0; i < DEPTH; i++) begin
       l1_choice[i] = l1_ready[i];
       for (int j = 0; j < DEPTH; j++) begin
-        if (j != i && l1_ready[j] && l1_older[j][i]) begin
+        l1_older_row = l1_older[j];
+        if (j != i && l1_ready[j] && l1_older_row[i]) begin
           l1_choice[i] = 1'b0;
         end
       end
