@@ -30,8 +30,9 @@ or run that does not exist yet is marked planned.
        returning at fixed latency can find its pool full.
      - serious
      - A lookup-1 is granted only with lookup-2 room for it and for every
-       lookup-1 in flight. A descriptor keeps its result slot until the
-       engine has taken its update.
+       lookup-1 in flight. A descriptor keeps its result slot until its
+       update is in the engine's hand-off register, which takes no second
+       update while full.
      - Bench ``backpressure``: ``ntf_ready`` low through a burst of new keys
        and moves, and a hot flow with engine traffic (planned).
    * - DR-2

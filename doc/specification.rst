@@ -292,10 +292,14 @@ Result buffer
 The result buffer has 32 slots allocated in order. A slot holds the
 descriptor, its state, the bridge domain, the MAC-key candidates, the decision
 and the update. Results leave in order from the head through the registered
-``res_`` port. A second pointer hands updates to the engine, also in order. A
-slot is freed when its result has left and the engine has taken its update, or
-it has none, so the engine's queue is the set of these slots and never
-overflows. About 21 descriptors can sit between acceptance and decision (the
+``res_`` port. A second pointer hands updates to the engine, also in order,
+through a hand-off register that holds a copy of one update until the engine
+takes it. A slot is freed when its result has left and its update has been
+loaded into that register, or it has none. The pointer never loads a second
+update while the register is full, so the engine's queue is the set of these
+slots plus the register and never overflows. While the register waits, the
+pointer passes every slot that needs no update, so a busy engine holds only
+the slots from the next update onwards. About 21 descriptors can sit between acceptance and decision (the
 input register, two pools of six, two partition round trips of three cycles
 and the two answer stages), which leaves 11 slots for decided descriptors that
 wait for the engine.
