@@ -1,0 +1,387 @@
+=================
+Verification Plan
+=================
+
+The top-level testbench (``vtep_tb``) drives the learner through its ports
+only. It offers descriptors, takes results and notifications, runs the CPU
+side of the register port in ``cfg_clk`` and applies both resets. Every
+output is checked against a scoreboard written from the *VTEP Learner
+Interface* and the *VTEP Learner Specification*, not from the RTL. The
+partition ``vtep_bank`` has no bench of its own. It is tested where it stands,
+as ``dut.u_bank0`` to ``dut.u_bank7``, and its power comes from the workload
+run.
+
+The bench is in ``tb/vtep_tb.sv``, with its package ``tb/vtep_tb_pkg.sv`` and
+its runs in ``tb/vtep_tb_tests.svh``. The SRAM model
+``tb/models/fakeram_256x128.sv`` and the clock-gate model
+``tb/models/ICGx1_ASAP7_75t_R.sv`` are built with it.
+
+
+Running the bench
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Command
+     - What it does
+   * - ``make sim``
+     - Builds the bench once with Verilator (two threads, about a minute)
+       and runs all twelve runs. It prints each verdict, time and figure.
+   * - ``make sim-run TEST=sweep``
+     - Runs one run. Add ``SEED=3`` for another stimulus and ``VERBOSE=1``
+       to print every result and notification.
+   * - ``signoff run signoff/vtep_learner.toml --only design,bench``
+     - The sign-off bench check, from the project's root.
+
+The build and the logs go to ``build/bench``. A run prints its progress with
+the core cycle in brackets, ``FIGURE`` lines, an error line for each check
+that fails (the first 20 are printed) and ends with ``BENCH PASS`` or
+``BENCH FAIL``. Every run ends with ``BENCH FAIL`` if a watchdog of 600 us of
+simulated time expires.
+
+``core_clk`` runs at the period given by ``+period_ns`` (0.941 ns) and
+``cfg_clk`` at 10 ns, with a phase that depends on the seed. Every run starts
+from power-up with both resets asserted, so it also serves for gate-level
+simulation from random start states. The stimulus comes from the bench's own
+generator, seeded by ``+seed`` (1 by default), so a run repeats exactly.
+All twelve runs together take about 24 s.
+
+
+How results are checked
+=======================
+
+Table model
+-----------
+
+The scoreboard keeps, for every key it has used, the sequence of states that
+the engine's writes give that key. A descriptor's update is applied in
+acceptance order, as the engine takes updates in order and re-reads before it
+writes. Each accepted descriptor records the range of states its lookup can
+see: from the last state that an earlier result proved to be in the table, up
+to the state left by all older descriptors. Its status must be the one that
+the decision rules give for one of those states. When only one state fits,
+later descriptors can no longer see older states. In this way a descriptor
+that overlaps an update of its own key may report any outcome that the
+interface allows, and every other descriptor is checked exactly. The bridge
+domain and the sequence number of each result are checked, and results must
+arrive in acceptance order.
+
+CPU commands, age-outs and ECC deletes are placed in the model when they are
+seen. If such a change meets traffic of the same key in flight, the key is
+left open and settled later by a probe.
+
+Notifications
+-------------
+
+``MOVE`` notifications are predicted exactly. A move is expected whenever a
+descriptor without ``learn_disable`` carries an address that differs from the
+key's state at that point in acceptance order, and moves must arrive in
+descriptor order with the new address. An ``AGE`` is accepted only for a
+present dynamic binding while the sweep runs, and only if no lookup of that
+key was accepted within ``age_limit`` passes of ``NUM_BANKS`` x 256 x
+``SWEEP_INTERVAL`` cycles before it (lookups in the last 40 cycles are
+allowed, as the interface permits). ``ECC_DELETE`` and ``INSERT_FAIL`` are
+accepted only where a run has planted an error or built a full bucket pair.
+In the workload run an insert can fail by chance, so there an ``INSERT_FAIL``
+is counted and its key is settled by a probe. ``ntf_valid`` and ``ntf_data``
+must hold until ``ntf_ready``.
+
+Settling and probes
+-------------------
+
+To close a phase, the bench sends a fence. It learns a fresh key and probes it
+with ``learn_disable`` until it hits. Since updates are taken in order, every
+earlier update has then been applied. Missing notifications are reported at
+that point. At the end of each run every MAC binding that the bench knows is
+probed at line rate with ``learn_disable``, which checks the whole table. A
+few are read back with ``LOOKUP``, checked field by field and for a location
+in one of the key's two candidate buckets, and that location is read again
+with ``READ_RAW``.
+
+Register port
+-------------
+
+One process performs every register transfer. It checks the four-phase
+handshake in every ``cfg_clk`` cycle: ``reg_ack`` rises only on a request,
+within 10 cycles, falls within 3 cycles of the request falling and never
+while the request is high, and ``reg_rdata`` is stable while ``reg_ack`` is
+high after a read. The only exceptions are the reset cases of the interface.
+
+Resets and metadata bus
+-----------------------
+
+From the first core edge of a core reset, ``desc_ready``, ``res_valid`` and
+``ntf_valid`` must be low, and everything in flight is dropped from the
+model. After the release ``desc_ready`` must rise between 256 and 300 cycles
+later, and a descriptor that waits at that point must be taken in that
+cycle. In every run and in every cycle ``md_out`` must equal ``md_in`` of two
+edges earlier, whatever the resets do.
+
+Hash functions
+--------------
+
+Every run first checks its own implementation of the hash and candidate
+functions against the worked example of the specification and against
+``vtep_pkg::candidates`` for 500 keys. Constructed cases use keys that share
+a candidate pair, found from the null space of the hash, which is linear.
+
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it does and checks
+   * - ``smoke``
+     - A descriptor waits from power-up and is taken in the cycle in which
+       ``desc_ready`` rises. Register map: reset values, unused bits,
+       unmapped addresses, address bits 1:0, read-only registers. Every
+       status from traffic, a static binding against traffic, every CPU
+       command with its result registers, which must be cleared when a
+       command starts. In every bank, entries whose key bits equal the
+       lookup's but whose kind differs must not match. A short mixed stream
+       ends the run.
+   * - ``workload``
+     - Fills the table to 85% of 8,192 entries through traffic learns, with
+       32 VNIs and the sweep enabled at its reset interval. Then holds
+       ``desc_valid`` high for 12,000 cycles with uniform resident keys and a
+       new key every 64th descriptor. This window is the activity for power.
+       The whole table is probed afterwards. Then, with ``age_limit`` 1, half
+       of the bindings are looked up in rounds while the other half must all
+       age out and none of the active half may.
+   * - ``burst``
+     - Isolated descriptors, each alone in the pipeline, for the latency with
+       free banks (each must be at most 12 cycles). Then a burst of 344 hits
+       on one VNI, on keys whose banks avoid the VNI's two banks, with
+       ``desc_valid`` held high. Every descriptor of the burst must be taken
+       in consecutive cycles.
+   * - ``coalesce``
+     - Two VNIs with 70% of the descriptors from one flow, then a single
+       flow alone. Both must keep 900 descriptors per 1,000 cycles. Then a
+       VNI whose lookup competes for its two banks with lookup-2s and engine
+       writes, followed by five descriptors of other MACs in that VNI.
+   * - ``moves``
+     - Station moves at line rate, with and without other traffic between,
+       must give one ``MOVE`` each. D1 (K, B) then D2 (K, A) at every spacing
+       from 0 to 13 cycles, also with ``ntf_ready`` low. A, B, A in
+       consecutive cycles, a learn followed by a move, ``learn_disable``, a
+       static binding under a stream, and 2,000 moves on 16 keys with
+       ``ntf_ready`` taken at random.
+   * - ``backpressure``
+     - ``ntf_ready`` held low through 64 learns and 64 moves. ``desc_ready``
+       must fall and stay low. A ``LOOKUP`` and a static ``ADD`` must be
+       acknowledged and complete meanwhile. After release no result or
+       notification may be missing. Then a hot flow with learns and moves and
+       ``ntf_ready`` high 15% of the time.
+   * - ``displace``
+     - A key between two buckets full of residents that share its pair:
+       ``ADD`` gives table full, a ``COMMAND`` while busy sets overrun, the
+       traffic learn gives one ``INSERT_FAIL`` and later descriptors are
+       blocked. Eight more failures replace it in the filter, and each of the
+       eight must then be blocked. The residents
+       then age out and the key is learned. The filter is cleared at the end
+       of a sweep pass and by a CPU delete. A two-step path fails with
+       ``path_limit`` 0 and succeeds with 2. A move queued behind the learn
+       that displaces its key leaves one copy. Residents at age limit minus
+       one are displaced, hit first or idle.
+   * - ``sweep``
+     - Single-bit errors in every way of every bank, one bit in each of the
+       syndrome groups 0 to 7, checked by lookups and by ``READ_RAW``.
+       Planted errors: three correctable (static binding, VNI mapping,
+       dynamic binding) and three uncorrectable (dynamic binding, VNI
+       mapping, and an entry whose stored valid bit is 0). One pass must
+       scrub and delete them, with exact ``ECC_DELETE`` fields. Then a sole
+       lookup per sweep step, walked through the cycles around the sweep read
+       of its bucket. Then aging with ``ntf_ready`` low, and the VNI mappings
+       after all passes.
+   * - ``core_reset``
+     - Core reset at its minimum length at four random points of a stream,
+       with the sweep settings staying in force. A core reset in
+       ``scan_mode``. A core reset in each of 80 cycles of a ``CONTROL``
+       write and in every third of 120 cycles of a static ``ADD``, and a
+       ``COMMAND`` right after a core reset, which must wait for ``ready``.
+       A key that failed to insert is learned after a core reset, since the
+       filter restarts with the core.
+   * - ``cfg_reset``
+     - Cfg reset at its minimum length during a stream, which must go on
+       unharmed, then a write in the first cycle after the reset and the reset
+       values. The sweep must stop, which is shown by a sweep with
+       ``age_limit`` 0 before the reset and no age-out after it. A cfg reset
+       in ``scan_mode``, in each of
+       80 cycles of a ``CONTROL`` write and in each of 110 cycles of a static
+       ``ADD``.
+   * - ``both_resets``
+     - Both resets together at their minimum lengths, at six random points
+       of a stream with register transfers running, and in every fifth of 100
+       cycles of a ``COMMAND`` transfer.
+   * - ``mixed``
+     - 12,000 random descriptors of hits, moves, learns, misses and unknown
+       VNIs, with ``ntf_ready`` at random, CPU commands on keys of their own,
+       raw reads, an unused op code and ``path_limit`` changes.
+
+
+Review findings and cases
+=========================
+
+The findings of the *Design Review Record* that a bench can test, and the five
+review cases of the specification, are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Item
+     - Run
+     - How it is tested
+   * - DR-1
+     - ``backpressure``
+     - ``ntf_ready`` low through learns and moves, and a hot flow with engine
+       traffic. Every learn and notification must arrive.
+   * - DR-2
+     - ``moves``, ``displace``
+     - A station move at line rate gives one notification. A move queued
+       behind a displacing learn rewrites the key where it now is, with one
+       copy left.
+   * - DR-4
+     - ``displace``
+     - A resident at age limit minus one is hit and then displaced. It must
+       not be aged out at its next sweep step and is found afterwards.
+   * - DR-5
+     - ``sweep``
+     - Thirteen keys, each hit once per pass with the offset to its bucket's
+       sweep read moving by one cycle a pass, cover 26 offsets around the
+       read. Any ``AGE`` of them fails.
+   * - DR-6
+     - ``sweep``
+     - The notification queue is held full for over half a pass, and an
+       idle key is hit after its bucket's step fell due. It must not be aged
+       out.
+   * - DR-7
+     - ``smoke``, ``moves``
+     - ``STATIC_CONFLICT``, no notification and the binding unchanged.
+   * - DR-8
+     - ``coalesce``
+     - The rate with one dominant flow and with a single flow.
+   * - DR-9
+     - ``backpressure``, ``sweep``
+     - Commands acknowledged and completed while ``ntf_ready`` is low.
+   * - DR-10
+     - ``displace``
+     - One ``INSERT_FAIL`` for repeated descriptors, then ``LEARN_BLOCKED``.
+   * - DR-11
+     - ``sweep``
+     - ``WRITE_RAW`` with one and with two flipped bits, then one pass.
+   * - DR-12
+     - ``sweep``
+     - VNI mappings after passes with ``age_limit`` 1.
+   * - DR-13
+     - every run
+     - Each run starts from power-up, makes a learn and a hit, and takes a
+       waiting descriptor in the first cycle of ``desc_ready``.
+   * - DR-14
+     - every run
+     - ``md_out`` checked in every cycle, through core resets in mid-traffic.
+   * - DR-15
+     - ``core_reset``
+     - Core reset in each cycle of a register transfer, with the handshake
+       checked in every cycle.
+   * - Case 1
+     - ``coalesce``
+     - A waiting VNI lookup with five followers of other MACs while
+       lookup-2s and engine writes hold its banks. All six get results.
+   * - Case 2
+     - ``moves``
+     - D1 (K, B) then D2 (K, A), two ``MOVE`` notifications and K at A, also
+       with ``ntf_ready`` low.
+   * - Case 3
+     - ``cfg_reset``
+     - Cfg reset in every cycle of a static ``ADD``. Two probes show the
+       entry absent or static with the commanded value, and both outcomes
+       occur.
+   * - Case 4
+     - ``displace``
+     - K fails, the residents of its buckets age out, then K is learned.
+   * - Case 5
+     - ``displace``
+     - An idle resident displaced one step before its age limit ages out at
+       that step.
+
+DR-3 is covered by the Murphi models, DR-16 to DR-19 by the layout and timing
+runs, and DR-20 by the reference model's tests.
+
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``sustained_permille``
+     - ``workload``
+     - Descriptors accepted per 1,000 cycles over the measured window. The
+       target is 900.
+   * - ``window_start_ns``, ``window_end_ns``
+     - ``workload``
+     - The measured window, for the power analysis.
+   * - ``insert_fail_count``
+     - ``workload``
+     - Learns that failed while the table filled and in the window.
+   * - ``peak_permille``
+     - ``burst``
+     - Descriptors per 1,000 cycles over the burst with free banks. The
+       target is 1,000.
+   * - ``bd_latency_cycles``
+     - ``burst``
+     - The longest latency of an isolated descriptor with free banks, from
+       the cycle of ``desc_valid`` and ``desc_ready`` to the cycle of
+       ``res_valid``. The limit is 12.
+   * - ``dominant_flow_permille``
+     - ``coalesce``
+     - The rate with one dominant flow. The run fails below 900.
+   * - ``cycles``
+     - every run
+     - Core cycles of the run.
+
+
+Limits of the bench
+===================
+
+The bench sees only the ports, so some internal conditions are built rather
+than observed. The pool states of review case 1 come from the bank conflicts
+that the run arranges, and the run shows only that every descriptor gets its
+result. The alignment of DR-5 rests on the sweep stepping exactly once per
+interval, which holds at an interval of 16 because a step takes about 13
+cycles. The run measures the pass length from its marker entries and prints
+it.
+
+Single-bit errors are planted in one bit of each syndrome group per way, not
+in all 128 bits, and stuck bits of the SRAM data path are found only where a
+run happens to write them.
+
+The sweep branch for an empty way with a corrected error is not reached,
+because ``WRITE_RAW`` always writes a valid entry. An age-out that comes too
+late is caught only where a run waits for it (``workload``, ``displace`` and
+``sweep``). The
+failed-insert filter is checked exactly only while the sweep is off, since a
+pass can clear it at any time. ``res_data`` and ``ntf_data`` are not checked
+while their valid is low, and shift mode is not simulated here.
+
+Some choices are left free by the specification and cannot be seen at the
+ports except in the figures: which victim a path search takes, and extra
+rechecks that change nothing.
+
+Note that the sweep has priority over descriptor updates, so an interval
+shorter than a sweep step (about 13 cycles) holds every traffic update back
+for as long as the sweep runs. The runs that need updates to go on use
+intervals of 16 or more.
+
+Known misses are listed in ``tb/pending`` with their figures.

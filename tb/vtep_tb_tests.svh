@@ -1,0 +1,2209 @@
+// Learner bench runs
+
+  // ---------------------------------------------------------------------------------------
+  // shared steps
+  // ---------------------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [23:0] vni;
+    logic [47:0] mac;
+    logic [31:0] ip;
+  } flow_t;
+
+  // compare the bench hash with the package and with the worked example
+  task automatic check_hash();
+    cand_t mine;
+    logic [21:0] theirs;
+    logic [59:0] key;
+    if (hash_of(0, KIND_VNI, 60'd1) != 32'h510C_4619 || hash_of(1, KIND_VNI, 60'd1) != 32'h687C_5338) begin
+      fail($sformatf("hash of VNI 1 is %08h %08h", hash_of(0, KIND_VNI, 60'd1), hash_of(1, KIND_VNI, 60'd1)));
+    end
+    for (int i = 0; i < 500; i++) begin
+      key[59:32] = 28'(rng32());
+      key[31:0] = rng32();
+      mine = candidates_of(1'(i), key);
+      theirs = vtep_pkg::candidates(1'(i), key);
+      if (mine != theirs) begin
+        fail($sformatf("candidates of %015h differ: bench %06h, package %06h", key, mine, theirs));
+      end
+    end
+    for (int i = 1; i < 16; i++) begin
+      if (candidates_of(KIND_MAC, sibling_key(60'h123_4567_89AB_CDEF, i)) != candidates_of(KIND_MAC, 60'h123_4567_89AB_CDEF)) begin
+        fail("sibling keys do not share their candidates");
+      end
+    end
+  endtask
+
+  // both resets from power-up, released at random phases
+  task automatic start_up();
+    ntf_policy = 0;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    #(cfg_reset_min_ns + 10.0);
+    fork
+      begin
+        #(real'(rng_below(1000)) / 1000.0 * core_period_ns);
+        core_rst_n = 1;
+      end
+      begin
+        #(real'(rng_below(10000)) / 1000.0);
+        cfg_rst_n = 1;
+      end
+    join
+    wait_core_ready();
+    progress("out of reset, tables cleared");
+  endtask
+
+  // a MAC binding of vni that the run has not used yet
+  function automatic flow_t new_flow(logic [23:0] vni);
+    flow_t f;
+    key_record r;
+    f.vni = vni;
+    do begin
+      f.mac = random_mac();
+      r = sb.record(name_of(KIND_MAC, mac_key(vni_bd[vni], f.mac)));
+    end while (r.history.size() > 1 || r.final_state().present || r.touched);
+    f.ip = rng32();
+    return f;
+  endfunction
+
+  task automatic learn_flows(ref flow_t flows[$], input int count, input int gap = 0);
+    for (int i = 0; i < count; i++) begin
+      flow_t f;
+      f = new_flow(vni_list[rng_below(vni_list.size())]);
+      flows.push_back(f);
+      send(f.vni, f.mac, f.ip, 0, gap);
+    end
+    wait_results();
+  endtask
+
+  task automatic add_vnis(int count);
+    logic [23:0] vni;
+    logic [11:0] bd;
+    for (int i = 0; i < count; i++) begin
+      new_vni(vni, bd);
+    end
+  endtask
+
+  // STATUS.ready follows the core through a synchronizer, a few cfg_clk cycles late
+  task automatic wait_status_ready(output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      reg_rd(ADDR_STATUS, status);
+      polls++;
+    end while (!status[1] && polls < 10);
+  endtask
+
+  // a VNI with no mapping
+  function automatic logic [23:0] unknown_vni();
+    logic [23:0] vni;
+    do begin
+      vni = 24'(rng32());
+    end while (vni_bd.exists(vni));
+    return vni;
+  endfunction
+
+  logic [11:0] unmapped_addresses[$] = '{12'h028, 12'h02C, 12'h044, 12'h048, 12'h100, 12'hFFC};
+  int smoke_statuses[$] = '{ST_HIT, ST_MOVE, ST_LEARN, ST_STATIC_CONFLICT, ST_VNI_MISS, ST_MISS_NO_LEARN};
+
+  // ---------------------------------------------------------------------------------------
+  // smoke: register map, every status, every command (DR-7, DR-13)
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_smoke();
+    flow_t flows[$];
+    logic [23:0] vni_a;
+    logic [11:0] bd_a;
+    logic [23:0] vni_b;
+    logic [11:0] bd_b;
+    logic [47:0] mac_learn;
+    logic [47:0] mac_static;
+    logic [47:0] mac_probe;
+    logic [47:0] mac_raw;
+    logic [31:0] word;
+    int outcome;
+    cand_t c;
+    bit placed;
+
+    // a descriptor waits for desc_ready from power-up
+    send(24'h00_0001, 48'h0000_0000_0001, 32'h0A00_0001);
+    start_up();
+    wait_results();
+    if (first_accept_cycle != desc_ready_rise_cycle) begin
+      fail($sformatf("waiting descriptor accepted in cycle %0d, desc_ready rose in %0d", first_accept_cycle, desc_ready_rise_cycle));
+    end
+    if (sb.status_count[ST_VNI_MISS] != 1) begin
+      fail("first descriptor did not report VNI_MISS");
+    end
+
+    // register map and reset values
+    progress("register map");
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_expect(12'h003, 32'hFFFF_FFFF, ID_VALUE, "ID with address bits 1:0 set");
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0807, "CONTROL reset");
+    reg_expect(ADDR_SWEEP_INTERVAL, 32'hFFFF_FFFF, 32'd4096, "SWEEP_INTERVAL reset");
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0002, "STATUS after reset");
+    reg_expect(ADDR_KEY_LO, 32'hFFFF_FFFF, 0, "KEY_LO reset");
+    reg_expect(ADDR_KEY_HI, 32'hFFFF_FFFF, 0, "KEY_HI reset");
+    reg_expect(ADDR_VALUE, 32'hFFFF_FFFF, 0, "VALUE reset");
+    reg_expect(ADDR_LOCATION, 32'hFFFF_FFFF, 0, "LOCATION reset");
+    reg_expect(ADDR_FLIP, 32'hFFFF_FFFF, 0, "FLIP reset");
+    reg_expect(ADDR_RESULT_INFO, 32'hFFFF_FFFF, 0, "RESULT_INFO reset");
+    foreach (unmapped_addresses[i]) begin
+      reg_expect(unmapped_addresses[i], 32'hFFFF_FFFF, 0, "unmapped address");
+    end
+    reg_wr(12'h02C, 32'hFFFF_FFFF);
+    reg_expect(12'h02C, 32'hFFFF_FFFF, 0, "unmapped address after a write");
+    reg_wr(ADDR_ID, 32'h1234_5678);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_expect(ADDR_COMMAND, 32'hFFFF_FFFF, 0, "COMMAND read");
+
+    // read-write fields, unused bits read 0
+    reg_wr(ADDR_KEY_LO, 32'hA5A5_5A5A);
+    reg_wr(ADDR_KEY_HI, 32'hFFFF_FFFF);
+    reg_wr(ADDR_VALUE, 32'h5A5A_A5A5);
+    reg_wr(ADDR_LOCATION, 32'hFFFF_FFFF);
+    reg_wr(ADDR_FLIP, 32'hFFFF_FFFF);
+    reg_expect(ADDR_KEY_LO, 32'hFFFF_FFFF, 32'hA5A5_5A5A, "KEY_LO");
+    reg_expect(ADDR_KEY_HI, 32'hFFFF_FFFF, 32'h3FFF_FFFF, "KEY_HI");
+    reg_expect(ADDR_VALUE, 32'hFFFF_FFFF, 32'h5A5A_A5A5, "VALUE");
+    reg_expect(ADDR_LOCATION, 32'hFFFF_FFFF, 32'h0000_37FF, "LOCATION");
+    reg_expect(ADDR_FLIP, 32'hFFFF_FFFF, 32'h0000_FFFF, "FLIP");
+    reg_wr(ADDR_FLIP, 0);
+    reg_wr(ADDR_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0001_0F07, "CONTROL all ones");
+    reg_wr(ADDR_SWEEP_INTERVAL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_SWEEP_INTERVAL, 32'hFFFF_FFFF, 32'h00FF_FFFF, "SWEEP_INTERVAL all ones");
+    set_sweep_interval(4096);
+    set_control(7, 8, 0);
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0807, "CONTROL restored");
+
+    // op codes with no command complete with outcome 0
+    reg_wr(ADDR_COMMAND, 0);
+    run_command(7, outcome);
+    if (outcome != 0) begin
+      fail($sformatf("op 7 gave outcome %0d", outcome));
+    end
+
+    // VNI mappings and the first learn-then-hit
+    progress("statuses");
+    new_vni(vni_a, bd_a);
+    new_vni(vni_b, bd_b);
+    mac_learn = random_mac();
+    send(vni_a, mac_learn, 32'h0A01_0101);
+    send(vni_a, mac_learn, 32'h0A01_0101, 0, 30);
+    send(vni_a, mac_learn, 32'h0A01_0102, 0, 30);
+    send(vni_a, mac_learn, 32'h0A01_0102, 1, 30);
+    send(vni_a, mac_learn, 32'h0A01_0103, 1, 30);
+    send(vni_b, mac_learn, 32'h0A01_0104, 1, 30);
+    send(vni_b, mac_learn, 32'h0A01_0104, 1, 30);
+    send(unknown_vni(), mac_learn, 32'h0A01_0101, 0, 30);
+    wait_results();
+    settle();
+    cpu_lookup_check(KIND_MAC, mac_key(bd_a, mac_learn), 1, 1, 1);
+    cpu_lookup_check(KIND_MAC, mac_key(bd_b, mac_learn));
+    cpu_lookup_check(KIND_VNI, vni_key(vni_a), 1, 1, 1);
+
+    // static binding against traffic (DR-7)
+    progress("static binding");
+    mac_static = random_mac();
+    cpu_add(KIND_MAC, mac_key(bd_a, mac_static), 32'hC0A8_0001, 1, OUTCOME_DONE, 1);
+    if (result_info[2] != 0 || result_entry != entry_data(KIND_MAC, 1, 0, mac_key(bd_a, mac_static), 32'hC0A8_0001)) begin
+      fail($sformatf("ADD of a new key: RESULT_INFO %08h entry %030h", result_info, result_entry));
+    end
+    send(vni_a, mac_static, 32'hC0A8_0001);
+    send(vni_a, mac_static, 32'hC0A8_0002);
+    send(vni_a, mac_static, 32'hC0A8_0003, 0, 5);
+    send(vni_a, mac_static, 32'hC0A8_0001, 0, 5);
+    settle();
+    if (sb.status_count[ST_STATIC_CONFLICT] < 2) begin
+      fail("static binding did not report STATIC_CONFLICT");
+    end
+    cpu_lookup_check(KIND_MAC, mac_key(bd_a, mac_static), 1, 1, 1);
+
+    // ADD over a dynamic binding rewrites it in place
+    progress("CPU commands");
+    cpu_add(KIND_MAC, mac_key(bd_a, mac_learn), 32'h0B0B_0B0B, 0, OUTCOME_DONE, 1);
+    if (result_info[2] != 1) begin
+      fail("ADD of a present key does not report found");
+    end
+    send(vni_a, mac_learn, 32'h0B0B_0B0B);
+    settle();
+    cpu_lookup_check(KIND_MAC, mac_key(bd_a, mac_learn), 1, 1, 1);
+
+    // DELETE, then traffic learns it again
+    cpu_delete(KIND_MAC, mac_key(bd_a, mac_learn), OUTCOME_DONE);
+    cpu_lookup_check(KIND_MAC, mac_key(bd_a, mac_learn));
+    cpu_delete(KIND_MAC, mac_key(bd_a, mac_learn), OUTCOME_NOT_FOUND);
+    send(vni_a, mac_learn, 32'h0C0C_0C0C);
+    settle();
+    cpu_lookup_check(KIND_MAC, mac_key(bd_a, mac_learn), 1, 1, 1);
+
+    // READ_RAW and WRITE_RAW on a free way of a new key's bucket
+    mac_raw = random_mac();
+    c = candidates_of(KIND_MAC, mac_key(bd_b, mac_raw));
+    placed = 0;
+    for (int way = 0; way < 4 && !placed; way++) begin
+      cpu_read_raw(c.bank_b, c.bucket_b, way);
+      if (result_info[2]) begin
+        continue;
+      end
+      if (result_info != {8'd0, c.bucket_b, 5'd0, c.bank_b, 6'd0, 2'(way)}) begin
+        fail($sformatf("READ_RAW of an empty way: RESULT_INFO %08h", result_info));
+      end
+      if (result_entry != 0) begin
+        fail($sformatf("READ_RAW of an empty way: entry %030h", result_entry));
+      end
+      cpu_write_raw(c.bank_b, c.bucket_b, way, KIND_MAC, mac_key(bd_b, mac_raw), 32'h0D0D_0D0D, 0, -1, -1, 1, 1);
+      if (result_entry != entry_data(KIND_MAC, 0, 0, mac_key(bd_b, mac_raw), 32'h0D0D_0D0D)) begin
+        fail($sformatf("WRITE_RAW result %030h", result_entry));
+      end
+      cpu_read_raw(c.bank_b, c.bucket_b, way);
+      if (result_entry != entry_data(KIND_MAC, 0, 0, mac_key(bd_b, mac_raw), 32'h0D0D_0D0D)) begin
+        fail($sformatf("READ_RAW after WRITE_RAW: entry %030h", result_entry));
+      end
+      if (result_info[5:2] != 4'b0001) begin
+        fail($sformatf("READ_RAW after WRITE_RAW: flags %b", result_info[5:2]));
+      end
+      placed = 1;
+    end
+    send(vni_b, mac_raw, 32'h0D0D_0D0D);
+    send(vni_b, mac_raw, 32'h0D0D_0D0E, 1, 5);
+    settle();
+    cpu_lookup_check(KIND_MAC, mac_key(bd_b, mac_raw), 1, 1, 1);
+    if (!placed || result_info[10:8] != c.bank_b || result_info[23:16] != c.bucket_b) begin
+      fail("LOOKUP did not find the raw entry where it was written");
+    end
+
+    // result registers are cleared when a command starts
+    progress("result registers");
+    cpu_lookup_check(KIND_MAC, mac_key(bd_a, mac_static));
+    command(key_request(CMD_DELETE, KIND_MAC, mac_key(bd_a, mac_learn), 0, 0, 1), outcome);
+    sb.note_delete(KIND_MAC, mac_key(bd_a, mac_learn), outcome, OUTCOME_DONE);
+    if (result_entry != 0 || result_info[5:2] != 4'b0001) begin
+      fail($sformatf("after DELETE: entry %030h info %08h", result_entry, result_info));
+    end
+    cpu_lookup_check(KIND_MAC, mac_key(bd_a, mac_static));
+    cpu_lookup_check(KIND_MAC, mac_key(bd_a, mac_learn));
+    if (result_entry != 0 || result_info != 0) begin
+      fail($sformatf("after LOOKUP of an absent key: entry %030h info %08h", result_entry, result_info));
+    end
+    cpu_lookup_check(KIND_MAC, mac_key(bd_a, mac_static));
+    run_command(6, outcome, 1);
+    if (outcome != 0 || result_entry != 0 || result_info != 0) begin
+      fail($sformatf("after op 6: outcome %0d entry %030h info %08h", outcome, result_entry, result_info));
+    end
+
+    // entries whose key bits match but whose kind differs never match, in every bank
+    progress("kind compare");
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      logic [23:0] vni;
+      logic [47:0] mac;
+      cand_t vc;
+      cand_t mc;
+      do begin
+        vni = unknown_vni();
+        vc = candidates_of(KIND_VNI, vni_key(vni));
+      end while (int'(vc.bank_a) != bank);
+      forget_way(index_a(vc), 3);
+      cpu_write_raw(vc.bank_a, vc.bucket_a, 3, KIND_MAC, vni_key(vni), {20'd0, bd_a}, 1, -1, -1, 0);
+      send(vni, random_mac(), rng32(), 1);
+      do begin
+        mac = random_mac();
+        mc = candidates_of(KIND_MAC, mac_key(bd_a, mac));
+      end while (int'(mc.bank_a) != bank);
+      forget_way(index_a(mc), 3);
+      cpu_write_raw(mc.bank_a, mc.bucket_a, 3, KIND_VNI, mac_key(bd_a, mac), 32'h0E0E_0E0E, 1, -1, -1, 0);
+      send(vni_a, mac, 32'h0E0E_0E0E, 1);
+    end
+    settle();
+
+    // a short stream of new and known keys
+    progress("short stream");
+    learn_flows(flows, 64);
+    for (int i = 0; i < 256; i++) begin
+      flow_t f;
+      f = flows[rng_below(flows.size())];
+      send(f.vni, f.mac, (rng_below(8) == 0) ? rng32() : f.ip, rng_below(4) == 0, rng_below(3));
+    end
+    settle();
+    probe_table(4);
+    foreach (smoke_statuses[i]) begin
+      if (sb.status_count[smoke_statuses[i]] == 0) begin
+        fail($sformatf("status %s never seen", status_name(smoke_statuses[i])));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // burst: peak rate and latency with free banks
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_burst();
+    flow_t flows[$];
+    flow_t burst_flows[$];
+    longint start_cycle;
+    longint accepted_before;
+    longint burst_cycles;
+    int peak;
+    int burst_count;
+    cand_t vni_banks;
+
+    start_up();
+    add_vnis(8);
+    learn_flows(flows, 512);
+    settle();
+
+    // isolated descriptors: banks free and nothing older waiting
+    progress("isolated descriptors");
+    for (int i = 0; i < 96; i++) begin
+      flow_t f;
+      f = flows[rng_below(flows.size())];
+      case (i % 4)
+        0: send(f.vni, f.mac, f.ip, 0, 24, 0, 1);
+        1: send(f.vni, f.mac, rng32(), 1, 24, 0, 1);
+        2: send(f.vni, random_mac(), rng32(), 1, 24, 0, 1);
+        default: send(unknown_vni(), f.mac, f.ip, 0, 24, 0, 1);
+      endcase
+    end
+    wait_results();
+    if (sb.max_timed_latency > 12) begin
+      fail($sformatf("result %0d cycles after its descriptor with free banks", sb.max_timed_latency));
+    end
+
+    // burst of hits on one VNI, on keys whose banks avoid the VNI's own pair
+    progress("burst");
+    vni_banks = candidates_of(KIND_VNI, vni_key(flows[0].vni));
+    for (int i = 0; i < 320; i++) begin
+      flow_t f;
+      cand_t c;
+      f = new_flow(flows[0].vni);
+      c = candidates_of(KIND_MAC, mac_key(vni_bd[f.vni], f.mac));
+      if (c.bank_a != vni_banks.bank_a && c.bank_a != vni_banks.bank_b && c.bank_b != vni_banks.bank_a && c.bank_b != vni_banks.bank_b) begin
+        burst_flows.push_back(f);
+        send(f.vni, f.mac, f.ip);
+      end
+    end
+    settle();
+    burst_count = 0;
+    wait_cycles(20);
+    for (int round = 0; round < 2; round++) begin
+      foreach (burst_flows[i]) begin
+        send(burst_flows[i].vni, burst_flows[i].mac, burst_flows[i].ip);
+        burst_count++;
+      end
+    end
+    accepted_before = sb.accept_count;
+    mark_first_accept = 1;
+    while (sb.accept_count - accepted_before < burst_count) begin
+      @(posedge core_clk);
+    end
+    start_cycle = marked_accept_cycle;
+    burst_cycles = last_accept_cycle - start_cycle + 1;
+    peak = int'((longint'(burst_count) * 1000) / burst_cycles);
+    wait_results();
+    progress($sformatf("%0d descriptors in %0d cycles", burst_count, burst_cycles));
+    if (burst_cycles != burst_count) begin
+      fail($sformatf("desc_ready fell in a burst with free banks (%0d descriptors in %0d cycles)", burst_count, burst_cycles));
+    end
+    $display("FIGURE peak_permille %0d", peak);
+    $display("FIGURE bd_latency_cycles %0d", sb.max_timed_latency);
+
+    settle();
+    probe_table(4);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // workload: sustained rate at 85% occupancy, the activity for power
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_workload();
+    flow_t flows[$];
+    flow_t active[$];
+    kkey_t idle[$];
+    longint phase_start;
+    int pass_cycles;
+    int aged;
+    int remaining;
+    int target;
+    int window;
+    int sustained;
+
+    start_up();
+    sb.allow_insert_fail = 1;
+    set_control(7, 8, 1);
+    add_vnis(32);
+
+    // fill to 85% through traffic learns
+    target = (TABLE_ENTRIES * 85) / 100 - 32 - 1;
+    progress($sformatf("filling the table with %0d bindings", target));
+    while (flows.size() < target) begin
+      int chunk;
+      chunk = target - flows.size();
+      if (chunk > 1024) begin
+        chunk = 1024;
+      end
+      learn_flows(flows, chunk);
+      progress($sformatf("%0d bindings learned, %0d inserts failed", flows.size(), sb.insert_fail_count));
+    end
+    settle();
+
+    // measured window: uniform keys, one new key in 64
+    window = 12000;
+    progress($sformatf("measuring over %0d cycles", window));
+    for (int i = 0; i < window + 2000; i++) begin
+      flow_t f;
+      if (i % 64 == 63) begin
+        f = new_flow(vni_list[rng_below(vni_list.size())]);
+        flows.push_back(f);
+      end else begin
+        f = flows[rng_below(flows.size())];
+      end
+      send(f.vni, f.mac, f.ip);
+    end
+    measure_window(window, sustained, 1);
+    $display("FIGURE sustained_permille %0d", sustained);
+    $display("FIGURE insert_fail_count %0d", sb.insert_fail_count);
+
+    settle();
+    probe_table(8);
+
+    // aging over the full table: half of the bindings stay active, the rest must age out
+    progress("aging over the full table");
+    foreach (flows[i]) begin
+      key_record r;
+      r = sb.record(name_of(KIND_MAC, mac_key(vni_bd[flows[i].vni], flows[i].mac)));
+      if (!r.loose && r.final_state().present && !r.final_state().is_static) begin
+        if (rng_below(2) == 0) begin
+          active.push_back(flows[i]);
+        end else begin
+          idle.push_back(r.name);
+        end
+      end
+    end
+    set_sweep_interval(1);
+    set_control(1, 8, 1);
+    pass_cycles = NUM_BANKS * 256 * 16;
+    phase_start = cycle;
+    remaining = idle.size();
+    while (remaining > 0 && cycle < phase_start + 6 * pass_cycles) begin
+      longint round_start;
+      round_start = cycle;
+      foreach (active[i]) begin
+        send(active[i].vni, active[i].mac, sb.record(name_of(KIND_MAC, mac_key(vni_bd[active[i].vni], active[i].mac))).final_state().value, 1);
+      end
+      wait_results();
+      while (cycle < round_start + pass_cycles / 4) begin
+        @(posedge core_clk);
+      end
+      remaining = 0;
+      foreach (idle[i]) begin
+        if (sb.records[idle[i]].final_state().present && !sb.records[idle[i]].loose) begin
+          remaining++;
+        end
+      end
+      progress($sformatf("%0d idle bindings left", remaining));
+    end
+    sweep_off();
+    aged = 0;
+    foreach (idle[i]) begin
+      if (sb.records[idle[i]].final_state().present && !sb.records[idle[i]].loose) begin
+        fail($sformatf("idle %s not aged out in six passes", name_text(idle[i])));
+      end else begin
+        aged++;
+      end
+    end
+    foreach (active[i]) begin
+      kkey_t name;
+      name = name_of(KIND_MAC, mac_key(vni_bd[active[i].vni], active[i].mac));
+      if (!sb.records[name].final_state().present) begin
+        fail($sformatf("active %s aged out", name_text(name)));
+      end
+    end
+    progress($sformatf("%0d idle bindings aged out, %0d active ones kept", aged, active.size()));
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // helpers for constructed cases
+  // ---------------------------------------------------------------------------------------
+
+  // accepted descriptors per 1,000 cycles with desc_valid held high
+  task automatic measure_window(input int window, output int permille, input bit mark_power = 0);
+    while (!desc_valid) begin
+      @(posedge core_clk);
+    end
+    window_accepts = 0;
+    window_cycles = 0;
+    window_valid_dropped = 0;
+    window_open = 1;
+    if (mark_power) begin
+      $display("FIGURE window_start_ns %0d", $time);
+    end
+    while (window_cycles < window) begin
+      @(posedge core_clk);
+    end
+    window_open = 0;
+    if (mark_power) begin
+      $display("FIGURE window_end_ns %0d", $time);
+    end
+    send_queue.delete();
+    if (window_valid_dropped) begin
+      fail("desc_valid dropped inside the measured window");
+    end
+    permille = int'((window_accepts * 1000) / window_cycles);
+    progress($sformatf("%0d descriptors accepted in %0d cycles", window_accepts, window_cycles));
+  endtask
+
+  // a MAC of bridge domain bd whose two candidates lie in banks pa and pb
+  function automatic logic [47:0] mac_on_banks(logic [11:0] bd, int pa, int pb);
+    logic [47:0] mac;
+    cand_t c;
+    for (int tries = 0; tries < 100000; tries++) begin
+      mac = random_mac();
+      c = candidates_of(KIND_MAC, mac_key(bd, mac));
+      if ((int'(c.bank_a) == pa && int'(c.bank_b) == pb) || (int'(c.bank_a) == pb && int'(c.bank_b) == pa)) begin
+        return mac;
+      end
+    end
+    fail("no key found for a bank pair");
+    return 0;
+  endfunction
+
+  // a MAC whose two candidate buckets are close in sweep order
+  function automatic logic [47:0] mac_close_pair(logic [11:0] bd, int max_distance);
+    logic [47:0] mac;
+    cand_t c;
+    int distance;
+    for (int tries = 0; tries < 100000; tries++) begin
+      mac = random_mac();
+      c = candidates_of(KIND_MAC, mac_key(bd, mac));
+      distance = bucket_index(c.bank_a, c.bucket_a) - bucket_index(c.bank_b, c.bucket_b);
+      if (distance < 0) begin
+        distance = -distance;
+      end
+      if (distance <= max_distance && !sb.record(name_of(KIND_MAC, mac_key(bd, mac))).touched) begin
+        return mac;
+      end
+    end
+    fail("no key found with close candidates");
+    return 0;
+  endfunction
+
+  function automatic int index_a(cand_t c);
+    return bucket_index(c.bank_a, c.bucket_a);
+  endfunction
+
+  function automatic int index_b(cand_t c);
+    return bucket_index(c.bank_b, c.bucket_b);
+  endfunction
+
+  function automatic int other_index(cand_t c, int index);
+    return (index_a(c) == index) ? index_b(c) : index_a(c);
+  endfunction
+
+  function automatic void set_expect_fail(logic [59:0] key, bit value);
+    key_record r;
+    r = sb.record(name_of(KIND_MAC, key));
+    r.expect_fail = value;
+  endfunction
+
+  // a raw write replaces whatever the way held, so the model forgets that entry first
+  task automatic forget_way(int index, int way);
+    cpu_read_raw(index / 256, index % 256, way);
+    if (result_info[2] && !result_info[4]) begin
+      sb.outside_change(sb.record(name_of(result_entry[118], result_entry[113:54])), make_state(0, 0, 0));
+    end
+  endtask
+
+  // buckets that constructed cases have filled or need free
+  bit reserved[int];
+
+  // a MAC with index as one candidate and its other candidate in no reserved bucket
+  function automatic logic [47:0] victim_mac(logic [11:0] bd, int index, int avoid);
+    logic [47:0] mac;
+    int other;
+    for (int tries = 0; tries < 64; tries++) begin
+      mac = mac_in_bucket(bd, index, avoid);
+      other = other_index(candidates_of(KIND_MAC, mac_key(bd, mac)), index);
+      if (!reserved.exists(other)) begin
+        reserved[other] = 1;
+        return mac;
+      end
+    end
+    fail("no free bucket for a displaced entry");
+    return mac;
+  endfunction
+
+  // a new binding of vni whose two candidates are not reserved
+  function automatic logic [47:0] pair_mac(logic [23:0] vni, int max_distance);
+    logic [47:0] mac;
+    cand_t c;
+    for (int tries = 0; tries < 64; tries++) begin
+      mac = (max_distance > 0) ? mac_close_pair(vni_bd[vni], max_distance) : new_flow(vni).mac;
+      c = candidates_of(KIND_MAC, mac_key(vni_bd[vni], mac));
+      if (!reserved.exists(index_a(c)) && !reserved.exists(index_b(c))) begin
+        return mac;
+      end
+    end
+    fail("no free bucket pair for a constructed case");
+    return mac;
+  endfunction
+
+  task automatic place(int index, int way, logic kind, logic [59:0] key, logic [31:0] value, bit is_static);
+    reserved[index] = 1;
+    forget_way(index, way);
+    cpu_write_raw(index / 256, index % 256, way, kind, key, value, is_static);
+  endtask
+
+  // two full buckets for key: three static residents and one dynamic binding each
+  typedef struct {
+    logic [47:0] mac;
+    logic [59:0] key;
+    int bucket[2];
+    logic [47:0] victim_mac[2];
+    logic [31:0] victim_ip[2];
+    int victim_other[2];
+  } pair_t;
+
+  task automatic build_pair(input logic [23:0] vni, input int max_distance, output pair_t p);
+    logic [11:0] bd;
+    cand_t c;
+    bd = vni_bd[vni];
+    p.mac = pair_mac(vni, max_distance);
+    p.key = mac_key(bd, p.mac);
+    c = candidates_of(KIND_MAC, p.key);
+    p.bucket[0] = index_a(c);
+    p.bucket[1] = index_b(c);
+    for (int side = 0; side < 2; side++) begin
+      for (int way = 0; way < 3; way++) begin
+        place(p.bucket[side], way, KIND_MAC, sibling_key(p.key, side * 3 + way + 1), rng32(), 1);
+      end
+      p.victim_mac[side] = victim_mac(bd, p.bucket[side], p.bucket[1 - side]);
+      p.victim_ip[side] = rng32();
+      p.victim_other[side] = other_index(candidates_of(KIND_MAC, mac_key(bd, p.victim_mac[side])), p.bucket[side]);
+      place(p.bucket[side], 3, KIND_MAC, mac_key(bd, p.victim_mac[side]), p.victim_ip[side], 0);
+    end
+  endtask
+
+  // age of a binding through LOOKUP, -1 when absent
+  task automatic lookup_age(input logic [59:0] key, output int age);
+    int outcome;
+    command(key_request(CMD_LOOKUP, KIND_MAC, key, 0, 0, 1), outcome);
+    age = (outcome == OUTCOME_DONE) ? int'(result_entry[116:114]) : -1;
+  endtask
+
+  // copies of a binding in its two candidate buckets, through READ_RAW
+  task automatic count_copies(input logic [59:0] key, output int copies);
+    cand_t c;
+    copies = 0;
+    c = candidates_of(KIND_MAC, key);
+    for (int side = 0; side < 2; side++) begin
+      for (int way = 0; way < 4; way++) begin
+        cpu_read_raw(side ? c.bank_b : c.bank_a, side ? c.bucket_b : c.bucket_a, way);
+        if (result_info[2] && result_entry[118] == KIND_MAC && result_entry[113:54] == key) begin
+          copies++;
+        end
+      end
+    end
+  endtask
+
+  task automatic expect_copies(logic [59:0] key, int expected, string what);
+    int copies;
+    count_copies(key, copies);
+    if (copies != expected) begin
+      fail($sformatf("[%0d] %s: %0d copies of %s, expected %0d", cycle, what, copies, name_text(name_of(KIND_MAC, key)), expected));
+    end
+  endtask
+
+  // wait until the model has seen a binding deleted
+  task automatic wait_deleted(input kkey_t name, input int limit, output bit deleted);
+    int waited;
+    waited = 0;
+    while (sb.records[name].final_state().present && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    deleted = !sb.records[name].final_state().present;
+  endtask
+
+  task automatic sweep_off();
+    set_control(sb.age_limit, sb.path_limit, 0);
+    wait_cycles(2000);
+    sb.sweep_active_until = 0;
+  endtask
+
+  // re-add every VNI after a core reset cleared the table
+  task automatic restore_vnis();
+    logic [23:0] saved[$];
+    saved = vni_list;
+    vni_list.delete();
+    foreach (saved[i]) begin
+      add_vni(saved[i], vni_bd[saved[i]]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // coalesce: few VNIs and one dominant flow (DR-8), followers and credit (review case 1)
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_coalesce();
+    flow_t flows[$];
+    flow_t conflict_flows[$];
+    flow_t waiting_flows[$];
+    flow_t dominant;
+    logic [23:0] waiting_vni;
+    logic [11:0] waiting_bd;
+    cand_t c;
+    int permille;
+
+    start_up();
+    add_vnis(2);
+    learn_flows(flows, 128);
+    settle();
+    dominant = flows[0];
+
+    // 70% of the descriptors from one flow
+    progress("dominant flow");
+    for (int i = 0; i < 8000; i++) begin
+      flow_t f;
+      f = (rng_below(10) < 7) ? dominant : flows[rng_below(flows.size())];
+      send(f.vni, f.mac, f.ip);
+    end
+    measure_window(6000, permille);
+    $display("FIGURE dominant_flow_permille %0d", permille);
+    if (permille < 900) begin
+      fail($sformatf("rate with one dominant flow is %0d per 1,000 cycles", permille));
+    end
+    settle();
+
+    // a single flow alone
+    for (int i = 0; i < 3000; i++) begin
+      send(dominant.vni, dominant.mac, dominant.ip);
+    end
+    measure_window(2000, permille);
+    progress($sformatf("single flow: %0d per 1,000 cycles", permille));
+    if (permille < 900) begin
+      fail($sformatf("rate with a single flow is %0d per 1,000 cycles", permille));
+    end
+    settle();
+
+    // a VNI whose lookup waits behind lookup-2s and engine writes on its own two banks
+    progress("waiting VNI lookup with followers");
+    new_vni(waiting_vni, waiting_bd);
+    c = candidates_of(KIND_VNI, vni_key(waiting_vni));
+    for (int i = 0; i < 24; i++) begin
+      flow_t f;
+      f.vni = flows[0].vni;
+      f.mac = mac_on_banks(vni_bd[f.vni], c.bank_a, c.bank_b);
+      f.ip = rng32();
+      conflict_flows.push_back(f);
+      if (i < 12) begin
+        send(f.vni, f.mac, f.ip);
+      end
+    end
+    for (int i = 0; i < 12; i++) begin
+      flow_t f;
+      f.vni = waiting_vni;
+      f.mac = random_mac();
+      f.ip = rng32();
+      waiting_flows.push_back(f);
+      if (i < 6) begin
+        send(f.vni, f.mac, f.ip);
+      end
+    end
+    settle();
+    for (int round = 0; round < 12; round++) begin
+      for (int i = 0; i < 3; i++) begin
+        flow_t f;
+        f = conflict_flows[rng_below(12)];
+        send(f.vni, f.mac, f.ip);
+      end
+      for (int i = 0; i < 2; i++) begin
+        flow_t f;
+        f = conflict_flows[12 + (round * 2 + i) % 12];
+        send(f.vni, f.mac, (round < 6) ? f.ip : rng32());
+      end
+      for (int i = 0; i < 6; i++) begin
+        flow_t f;
+        f = waiting_flows[(round + i) % 12];
+        send(f.vni, f.mac, f.ip);
+      end
+      if (round % 4 == 3) begin
+        wait_results();
+      end
+    end
+    settle();
+    probe_table(4);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // moves: station moves at line rate (DR-2), a hit overtaking a move (review case 2)
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_moves();
+    flow_t flows[$];
+    flow_t f;
+    logic [31:0] other;
+    logic [47:0] mac_static;
+    longint moves_before;
+
+    start_up();
+    add_vnis(4);
+    learn_flows(flows, 96);
+    settle();
+
+    // a station moves while its flow runs at line rate: one MOVE notification
+    progress("station moves at line rate");
+    for (int rep = 0; rep < 4; rep++) begin
+      f = flows[rep];
+      other = rng32();
+      moves_before = sb.event_count[EV_MOVE];
+      for (int i = 0; i < 120; i++) begin
+        if (rep % 2 == 1 && i % 2 == 1) begin
+          flow_t g;
+          g = flows[8 + rng_below(32)];
+          send(g.vni, g.mac, g.ip);
+        end else begin
+          send(f.vni, f.mac, (i < 60) ? f.ip : other);
+        end
+      end
+      settle();
+      if (sb.event_count[EV_MOVE] - moves_before != 1) begin
+        fail($sformatf("station move at line rate gave %0d MOVE notifications", sb.event_count[EV_MOVE] - moves_before));
+      end
+      flows[rep].ip = other;
+      cpu_lookup_check(KIND_MAC, mac_key(vni_bd[f.vni], f.mac));
+    end
+
+    // K bound to A: D1 (K, B) then D2 (K, A), at every spacing through the pipeline
+    progress("hit overtaking a move");
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        ntf_policy = 1;
+      end
+      for (int gap = 0; gap < 14; gap++) begin
+        f = flows[40 + round * 14 + gap];
+        send(f.vni, f.mac, rng32());
+        send(f.vni, f.mac, f.ip, 0, gap);
+      end
+      if (round == 1) begin
+        wait_cycles(600);
+        ntf_policy = 0;
+      end
+      settle();
+      for (int gap = 0; gap < 14; gap += 5) begin
+        f = flows[40 + round * 14 + gap];
+        cpu_lookup_check(KIND_MAC, mac_key(vni_bd[f.vni], f.mac), 1, 1, 1);
+      end
+    end
+
+    // A, B, A, B in consecutive cycles, and a learn followed by a move
+    progress("back-to-back changes of one key");
+    for (int i = 0; i < 6; i++) begin
+      f = flows[70 + i];
+      other = rng32();
+      send(f.vni, f.mac, other);
+      send(f.vni, f.mac, f.ip, 0, i % 3);
+      send(f.vni, f.mac, other, 0, i % 2);
+      flows[70 + i].ip = other;
+    end
+    for (int gap = 0; gap < 12; gap++) begin
+      f = new_flow(flows[0].vni);
+      send(f.vni, f.mac, f.ip);
+      send(f.vni, f.mac, rng32(), 0, gap);
+      if (gap % 3 == 0) begin
+        send(f.vni, f.mac, f.ip, 0, 1);
+      end
+    end
+    settle();
+
+    // learn_disable reports a move and changes nothing
+    progress("learn_disable");
+    f = flows[80];
+    send(f.vni, f.mac, rng32(), 1);
+    send(f.vni, f.mac, rng32(), 1, 3);
+    send(f.vni, f.mac, f.ip, 0, 3);
+    settle();
+    cpu_lookup_check(KIND_MAC, mac_key(vni_bd[f.vni], f.mac), 1, 1, 1);
+
+    // static binding under a stream from another address (DR-7)
+    progress("static binding at line rate");
+    mac_static = random_mac();
+    cpu_add(KIND_MAC, mac_key(vni_bd[flows[0].vni], mac_static), 32'h0A0A_0A0A, 1);
+    moves_before = sb.event_count[EV_MOVE];
+    for (int i = 0; i < 100; i++) begin
+      send(flows[0].vni, mac_static, (i % 3 == 0) ? 32'h0A0A_0A0A : rng32());
+    end
+    settle();
+    if (sb.event_count[EV_MOVE] != moves_before) begin
+      fail("a static binding was moved by traffic");
+    end
+    cpu_lookup_check(KIND_MAC, mac_key(vni_bd[flows[0].vni], mac_static), 1, 1, 1);
+
+    // many moves on few keys with notifications taken at random
+    progress("moves with random ntf_ready");
+    ntf_policy = 2;
+    ntf_ready_percent = 30;
+    for (int i = 0; i < 2000; i++) begin
+      int pick;
+      pick = rng_below(16);
+      f = flows[pick];
+      case (rng_below(4))
+        0: send(f.vni, f.mac, f.ip ^ 32'h1, 0, rng_below(2));
+        1: send(f.vni, f.mac, f.ip ^ 32'h2, rng_below(2), rng_below(2));
+        default: send(f.vni, f.mac, f.ip, 0, rng_below(2));
+      endcase
+    end
+    wait_results();
+    ntf_policy = 0;
+    settle();
+    probe_table(6);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // backpressure: ntf_ready held low (DR-1), commands meanwhile (DR-9)
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    flow_t flows[$];
+    flow_t f;
+    longint stalls_before;
+    logic [47:0] mac_static;
+    logic [31:0] status;
+
+    start_up();
+    add_vnis(8);
+    learn_flows(flows, 320);
+    settle();
+
+    // new keys and moves with the notification queue blocked
+    progress("ntf_ready held low through learns and moves");
+    ntf_policy = 1;
+    stalls_before = stall_count;
+    for (int i = 0; i < 64; i++) begin
+      f = flows[i];
+      send(f.vni, f.mac, f.ip ^ 32'h100);
+      flows[i].ip = f.ip ^ 32'h100;
+      f = new_flow(vni_list[rng_below(vni_list.size())]);
+      flows.push_back(f);
+      send(f.vni, f.mac, f.ip);
+    end
+    for (int i = 0; i < 400; i++) begin
+      f = flows[64 + rng_below(200)];
+      send(f.vni, f.mac, f.ip);
+    end
+    wait_cycles(2500);
+    stalls_before = stall_count;
+    wait_cycles(500);
+    if (stall_count - stalls_before < 450) begin
+      fail($sformatf("desc_ready high in %0d of 500 cycles with the notification queue full", 500 - (stall_count - stalls_before)));
+    end
+
+    // commands are acknowledged and complete while notifications wait
+    progress("commands with ntf_ready low");
+    cpu_lookup_check(KIND_MAC, mac_key(vni_bd[flows[300].vni], flows[300].mac), 1, 1, 1);
+    mac_static = random_mac();
+    cpu_add(KIND_MAC, mac_key(vni_bd[flows[0].vni], mac_static), 32'h0909_0909, 1);
+    reg_rd(ADDR_STATUS, status);
+    if (status[1:0] != 2'b10) begin
+      fail($sformatf("STATUS %08h with ntf_ready low", status));
+    end
+
+    // release: every result and notification arrives
+    ntf_policy = 0;
+    wait_results();
+    settle();
+    cpu_lookup_check(KIND_MAC, mac_key(vni_bd[flows[0].vni], mac_static), 1, 1, 1);
+
+    // hot flow with learns and moves, notifications taken at random
+    progress("hot flow with engine traffic");
+    ntf_policy = 2;
+    ntf_ready_percent = 15;
+    for (int i = 0; i < 3000; i++) begin
+      int pick;
+      pick = rng_below(20);
+      if (pick < 10) begin
+        f = flows[100];
+        send(f.vni, f.mac, f.ip);
+      end else if (pick < 12) begin
+        f = new_flow(vni_list[rng_below(vni_list.size())]);
+        flows.push_back(f);
+        send(f.vni, f.mac, f.ip);
+      end else if (pick < 14) begin
+        int index;
+        index = 120 + rng_below(100);
+        flows[index].ip = flows[index].ip + 1;
+        send(flows[index].vni, flows[index].mac, flows[index].ip);
+      end else begin
+        f = flows[rng_below(flows.size())];
+        send(f.vni, f.mac, f.ip);
+      end
+    end
+    wait_results();
+    ntf_policy = 0;
+    settle();
+    probe_table(6);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // displace: failed inserts and the filter (DR-10, review case 4), displacement paths,
+  // hit bits that follow a displaced entry (DR-4, review case 5), a move behind a
+  // displacing learn (DR-2)
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_displace();
+    logic [23:0] vni0;
+    logic [11:0] bd0;
+    logic [47:0] mac_k;
+    logic [59:0] key_k;
+    logic [59:0] key_k2;
+    logic [59:0] siblings[$];
+    logic [59:0] blocked[$];
+    logic [31:0] status;
+    kkey_t name_k;
+    cand_t c;
+    pair_t hit_pair;
+    pair_t idle_pair;
+    pair_t move_pair;
+    pair_t deep;
+    logic [47:0] deep_victim[2];
+    logic [47:0] deep_end[2];
+    int outcome;
+    int pass_cycles;
+    int polls;
+    longint blocked_before;
+    bit acted[2];
+    longint act_cycle[2];
+    bit deleted;
+    flow_t spare;
+
+    start_up();
+    add_vnis(2);
+    vni0 = vni_list[0];
+    bd0 = vni_bd[vni0];
+    spare = new_flow(vni0);
+    cpu_add(KIND_MAC, mac_key(bd0, spare.mac), spare.ip, 1);
+
+    // both candidate buckets of K full of dynamic bindings that share its pair
+    progress("full bucket pair of dynamic residents");
+    mac_k = pair_mac(vni0, 0);
+    key_k = mac_key(bd0, mac_k);
+    name_k = name_of(KIND_MAC, key_k);
+    c = candidates_of(KIND_MAC, key_k);
+    for (int i = 0; i < 8; i++) begin
+      siblings.push_back(sibling_key(key_k, i + 1));
+      place((i < 4) ? index_a(c) : index_b(c), i % 4, KIND_MAC, siblings[i], rng32(), 0);
+    end
+
+    // CPU add finds no path: table full, no notification
+    cpu_add(KIND_MAC, key_k, 32'h0101_0101, 0, OUTCOME_TABLE_FULL);
+
+    // a second command while the first searches is dropped
+    progress("overrun");
+    allow_overrun = 1;
+    cpu_delay_max = 0;
+    stage_key(KIND_MAC, key_k, 0, 32'h0101_0101);
+    reg_wr(ADDR_COMMAND, CMD_ADD);
+    reg_wr(ADDR_COMMAND, CMD_LOOKUP);
+    cpu_delay_max = 2;
+    do begin
+      reg_rd(ADDR_STATUS, status);
+    end while (status[0]);
+    if (status[2] != 1 || status[7:4] != OUTCOME_TABLE_FULL) begin
+      fail($sformatf("STATUS %08h after a COMMAND write while busy, expected overrun and table full", status));
+    end
+    run_command(CMD_LOOKUP, outcome);
+    if (last_status[2] != 0 || outcome != OUTCOME_NOT_FOUND) begin
+      fail($sformatf("STATUS %08h after the next command, expected overrun cleared and not found", last_status));
+    end
+    allow_overrun = 0;
+
+    // traffic learn fails once, later descriptors are blocked (DR-10)
+    progress("failed insert and the filter");
+    sb.records[name_k].expect_fail = 1;
+    send(vni0, mac_k, 32'h0202_0202);
+    for (int i = 0; i < 6; i++) begin
+      send(vni0, mac_k, 32'h0202_0202);
+    end
+    wait_results();
+    while (!sb.records[name_k].failed && cycle < 400000) begin
+      @(posedge core_clk);
+    end
+    for (int i = 0; i < 6; i++) begin
+      send(vni0, mac_k, 32'h0202_0202, i % 2, 4);
+    end
+    settle();
+    if (sb.status_count[ST_LEARN_BLOCKED] < 6) begin
+      fail("descriptors of a failed key were not blocked");
+    end
+
+    // eight more failures push K out of the filter, so it is tried again
+    progress("filter replacement");
+    for (int i = 0; i < 8; i++) begin
+      logic [59:0] key;
+      logic [23:0] vni;
+      key = sibling_key(key_k, 9 + i);
+      if (bd_vni.exists(key[59:48])) begin
+        vni = bd_vni[key[59:48]];
+      end else begin
+        vni = unknown_vni();
+        add_vni(vni, key[59:48]);
+      end
+      blocked.push_back(key);
+      set_expect_fail(key, 1);
+      send(vni, key[47:0], rng32());
+      settle();
+    end
+    blocked_before = sb.status_count[ST_LEARN_BLOCKED];
+    foreach (blocked[i]) begin
+      send(bd_vni[blocked[i][59:48]], blocked[i][47:0], rng32(), 0, 3);
+    end
+    settle();
+    if (sb.status_count[ST_LEARN_BLOCKED] - blocked_before != 8) begin
+      fail($sformatf("%0d of the 8 keys in the filter were blocked", sb.status_count[ST_LEARN_BLOCKED] - blocked_before));
+    end
+    send(vni0, mac_k, 32'h0303_0303);
+    settle();
+    if (sb.event_count[EV_INSERT_FAIL] != 10) begin
+      fail($sformatf("%0d INSERT_FAIL notifications, expected 10", sb.event_count[EV_INSERT_FAIL]));
+    end
+
+    // the residents age out, the deletes clear the filter and K is learned (review case 4)
+    progress("residents age out, then K is learned");
+    set_sweep_interval(2);
+    set_control(1, 8, 1);
+    foreach (siblings[i]) begin
+      wait_deleted(name_of(KIND_MAC, siblings[i]), 60000, deleted);
+      if (!deleted) begin
+        fail($sformatf("resident %0d never aged out", i));
+      end
+    end
+    sweep_off();
+    sb.records[name_k].expect_fail = 0;
+    send(vni0, mac_k, 32'h0404_0404);
+    settle();
+    cpu_lookup_check(KIND_MAC, key_k);
+
+    // K2 between static residents fails; the end of a sweep pass clears the filter
+    progress("filter cleared at the end of a sweep pass");
+    key_k2 = mac_key(bd0, pair_mac(vni0, 0));
+    c = candidates_of(KIND_MAC, key_k2);
+    for (int i = 0; i < 8; i++) begin
+      place((i < 4) ? index_a(c) : index_b(c), i % 4, KIND_MAC, sibling_key(key_k2, i + 1), rng32(), 1);
+    end
+    set_expect_fail(key_k2, 1);
+    send(vni0, key_k2[47:0], 32'h0505_0505);
+    settle();
+    set_sweep_interval(8);
+    set_control(7, 8, 1);
+    pass_cycles = NUM_BANKS * 256 * 16;
+    wait_cycles(pass_cycles + 2000);
+    sweep_off();
+    sb.filter_clear();
+    send(vni0, key_k2[47:0], 32'h0505_0505);
+    settle();
+    if (sb.event_count[EV_INSERT_FAIL] != 12) begin
+      fail($sformatf("K2 was not tried again after a sweep pass (%0d INSERT_FAIL)", sb.event_count[EV_INSERT_FAIL]));
+    end
+
+    // a CPU delete clears the filter too
+    send(vni0, key_k2[47:0], 32'h0505_0505);
+    wait_results();
+    cpu_delete(KIND_MAC, mac_key(bd0, spare.mac), OUTCOME_DONE);
+    send(vni0, key_k2[47:0], 32'h0606_0606);
+    settle();
+    if (sb.event_count[EV_INSERT_FAIL] != 13) begin
+      fail($sformatf("K2 was not tried again after a CPU delete (%0d INSERT_FAIL)", sb.event_count[EV_INSERT_FAIL]));
+    end
+
+    // two-step paths: a path limit of 0 acts as 1 and fails, 2 succeeds
+    progress("two-step displacement path");
+    deep.mac = pair_mac(vni0, 0);
+    deep.key = mac_key(bd0, deep.mac);
+    c = candidates_of(KIND_MAC, deep.key);
+    deep.bucket[0] = index_a(c);
+    deep.bucket[1] = index_b(c);
+    for (int side = 0; side < 2; side++) begin
+      logic [59:0] victim_key;
+      int middle;
+      for (int way = 0; way < 3; way++) begin
+        place(deep.bucket[side], way, KIND_MAC, sibling_key(deep.key, side * 3 + way + 1), rng32(), 1);
+      end
+      deep_victim[side] = victim_mac(bd0, deep.bucket[side], deep.bucket[1 - side]);
+      victim_key = mac_key(bd0, deep_victim[side]);
+      middle = other_index(candidates_of(KIND_MAC, victim_key), deep.bucket[side]);
+      place(deep.bucket[side], 3, KIND_MAC, victim_key, rng32(), 0);
+      for (int way = 0; way < 3; way++) begin
+        place(middle, way, KIND_MAC, sibling_key(victim_key, way + 1), rng32(), 1);
+      end
+      deep_end[side] = victim_mac(bd0, middle, deep.bucket[side]);
+      place(middle, 3, KIND_MAC, mac_key(bd0, deep_end[side]), rng32(), 0);
+    end
+    set_control(7, 0, 0);
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0007, "CONTROL with sb.path_limit 0");
+    set_expect_fail(deep.key, 1);
+    send(vni0, deep.mac, 32'h0707_0707);
+    settle();
+    cpu_delete(KIND_MAC, key_k, OUTCOME_DONE);
+    set_expect_fail(deep.key, 0);
+    set_control(7, 2, 0);
+    send(vni0, deep.mac, 32'h0808_0808);
+    settle();
+    cpu_lookup_check(KIND_MAC, deep.key, 1, 1, 1);
+    for (int side = 0; side < 2; side++) begin
+      cpu_lookup_check(KIND_MAC, mac_key(bd0, deep_victim[side]));
+      cpu_lookup_check(KIND_MAC, mac_key(bd0, deep_end[side]));
+    end
+    set_control(7, 8, 0);
+
+    // a move queued behind the learn that displaces its key, with hits meanwhile (DR-2)
+    progress("move behind a displacing learn");
+    build_pair(vni0, 0, move_pair);
+    send(vni0, move_pair.mac, 32'h0909_0909);
+    send(vni0, move_pair.victim_mac[0], 32'h0A0A_0A0A);
+    for (int i = 0; i < 40; i++) begin
+      send(vni0, move_pair.victim_mac[i % 2], (i % 2 == 0) ? 32'h0A0A_0A0A : move_pair.victim_ip[1]);
+    end
+    settle();
+    expect_copies(mac_key(bd0, move_pair.victim_mac[0]), 1, "moved binding");
+    expect_copies(mac_key(bd0, move_pair.victim_mac[1]), 1, "second resident");
+    expect_copies(move_pair.key, 1, "new binding");
+
+    // hit bits follow displaced entries: an active one survives, an idle one ages on time
+    progress("displaced entries near their age limit");
+    build_pair(vni0, 48, hit_pair);
+    build_pair(vni0, 48, idle_pair);
+    if (verbose) begin
+      progress($sformatf("hit pair: new %012h in %0d/%0d, residents %012h %012h", hit_pair.mac, hit_pair.bucket[0], hit_pair.bucket[1],
+                         hit_pair.victim_mac[0], hit_pair.victim_mac[1]));
+      progress($sformatf("idle pair: new %012h in %0d/%0d, residents %012h %012h", idle_pair.mac, idle_pair.bucket[0], idle_pair.bucket[1],
+                         idle_pair.victim_mac[0], idle_pair.victim_mac[1]));
+    end
+    set_sweep_interval(16);
+    set_control(2, 8, 1);
+    pass_cycles = NUM_BANKS * 256 * 16;
+    acted[0] = 0;
+    acted[1] = 0;
+    polls = 0;
+    while (!(acted[0] && acted[1]) && polls < 100) begin
+      polls++;
+      for (int which = 0; which < 2; which++) begin
+        pair_t p;
+        int ages[2];
+        p = which ? idle_pair : hit_pair;
+        if (acted[which]) begin
+          continue;
+        end
+        for (int side = 0; side < 2; side++) begin
+          lookup_age(mac_key(bd0, p.victim_mac[side]), ages[side]);
+        end
+        if (verbose) begin
+          progress($sformatf("pair %0d resident ages %0d %0d", which, ages[0], ages[1]));
+        end
+        if (ages[0] < 0 || ages[1] < 0 || ages[0] > 1 || ages[1] > 1) begin
+          fail($sformatf("residents at ages %0d and %0d before their displacement", ages[0], ages[1]));
+          acted[which] = 1;
+        end else if (ages[0] != ages[1] && p.bucket[ages[0] == 1 ? 0 : 1] > p.bucket[ages[0] == 1 ? 1 : 0]) begin
+          // The later bucket was stepped before the earlier one, so the pair straddles the
+          // sweep position. Restart the later resident at age 0.
+          int side;
+          side = (ages[0] == 1) ? 0 : 1;
+          cpu_write_raw(p.bucket[side] / 256, p.bucket[side] % 256, 3, KIND_MAC, mac_key(bd0, p.victim_mac[side]),
+                        p.victim_ip[side], 0);
+        end else if (ages[0] == 1 && ages[1] == 1) begin
+          if (which == 0) begin
+            send(vni0, p.victim_mac[0], p.victim_ip[0]);
+            send(vni0, p.victim_mac[1], p.victim_ip[1]);
+          end
+          send(vni0, p.mac, rng32(), 0, 2);
+          wait_results();
+          act_cycle[which] = cycle;
+          acted[which] = 1;
+        end
+      end
+    end
+    if (!(acted[0] && acted[1])) begin
+      fail("residents never reached age 1");
+    end
+    for (int side = 0; side < 2; side++) begin
+      kkey_t name;
+      name = name_of(KIND_MAC, mac_key(bd0, idle_pair.victim_mac[side]));
+      wait_deleted(name, pass_cycles + pass_cycles / 4, deleted);
+      if (!deleted) begin
+        fail($sformatf("idle resident %0d not aged out within a pass of its displacement", side));
+      end else if (sb.records[name].event_cycle < act_cycle[1]) begin
+        fail($sformatf("idle resident %0d aged out before its last step", side));
+      end
+    end
+    wait_cycles(pass_cycles / 4);
+    for (int side = 0; side < 2; side++) begin
+      cpu_lookup_check(KIND_MAC, mac_key(bd0, hit_pair.victim_mac[side]), 0);
+    end
+    cpu_lookup_check(KIND_MAC, hit_pair.key, 0);
+    cpu_lookup_check(KIND_MAC, idle_pair.key, 0);
+    sweep_off();
+    settle();
+    probe_table(2);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // sweep: scrub and ECC deletes (DR-11, DR-12), a hit next to a sweep read (DR-5),
+  // aging under notification back-pressure (DR-6)
+  // ---------------------------------------------------------------------------------------
+
+  typedef struct {
+    logic kind;
+    logic [59:0] key;
+    logic [31:0] value;
+    logic is_static;
+    int index;
+    int flip_a;
+    int flip_b;
+  } planted_t;
+
+  task automatic plant(ref planted_t list[$], input logic kind, input logic [59:0] key, input logic [31:0] value,
+                       input logic is_static, input int flip_a, input int flip_b);
+    planted_t p;
+    cand_t c;
+    key_record r;
+    bit uncorrectable;
+    c = candidates_of(kind, key);
+    p.kind = kind;
+    p.key = key;
+    p.value = value;
+    p.is_static = is_static;
+    p.index = index_a(c);
+    p.flip_a = flip_a;
+    p.flip_b = flip_b;
+    uncorrectable = flip_a >= 0 && flip_b >= 0;
+    forget_way(p.index, 3);
+    cpu_write_raw(p.index / 256, p.index % 256, 3, kind, key, value, is_static, flip_a, flip_b, !uncorrectable);
+    if (uncorrectable) begin
+      r = sb.record(name_of(kind, key));
+      r.expect_ecc = 1;
+      r.ecc_value = value;
+    end
+    list.push_back(p);
+  endtask
+
+  // READ_RAW of a planted entry, before or after the sweep scrubbed it
+  task automatic check_planted(planted_t p, bit scrubbed);
+    logic [119:0] expected;
+    logic [127:0] stored;
+    bit uncorrectable;
+    cpu_read_raw(p.index / 256, p.index % 256, 3);
+    uncorrectable = p.flip_a >= 0 && p.flip_b >= 0;
+    expected = entry_data(p.kind, p.is_static, 0, p.key, p.value);
+    if (scrubbed && uncorrectable) begin
+      if (result_entry != 0 || result_info[5:2] != 0) begin
+        fail($sformatf("[%0d] uncorrectable entry not cleared: %030h info %08h", cycle, result_entry, result_info));
+      end
+      return;
+    end
+    if (uncorrectable) begin
+      stored = {8'd0, expected};
+      stored[p.flip_a] = ~stored[p.flip_a];
+      stored[p.flip_b] = ~stored[p.flip_b];
+      if (result_entry != stored[119:0] || result_info[4] != 1 || result_info[3] != 0 || result_info[2] != stored[119]) begin
+        fail($sformatf("[%0d] uncorrectable entry read as %030h info %08h", cycle, result_entry, result_info));
+      end
+      return;
+    end
+    if (scrubbed) begin
+      expected[116:114] = result_entry[116:114];
+    end
+    if (result_entry != expected || result_info[4:2] != {1'b0, !scrubbed && p.flip_a >= 0, 1'b1}) begin
+      fail($sformatf("[%0d] %s entry read as %030h info %08h, expected %030h", cycle, scrubbed ? "scrubbed" : "corrected",
+                     result_entry, result_info, expected));
+    end
+  endtask
+
+  function automatic bit ecc_pending();
+    foreach (sb.records[name]) begin
+      if (sb.records[name].expect_ecc) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Hamming position of data bit i: the i-th integer from 3 up that is not a power of two
+  function automatic int hamming_position(int index);
+    int position;
+    int count;
+    position = 2;
+    count = -1;
+    while (count < index) begin
+      position++;
+      if ((position & (position - 1)) != 0) begin
+        count++;
+      end
+    end
+    return position;
+  endfunction
+
+  // A binding planted in one way is written again with one data bit inverted, for a bit in
+  // each of the syndrome groups 0 to 7. A decoder fault in groups 8 to 15 then shows as a
+  // second, wrong inversion. Key and value bits are checked by a lookup, and one of the
+  // lower groups, which hold only zero bits, through READ_RAW.
+  task automatic single_errors(logic [23:0] vni, int bank, int way);
+    logic [47:0] mac;
+    logic [31:0] value;
+    logic [59:0] key;
+    cand_t c;
+    int outcome;
+    cpu_request_t request;
+    do begin
+      mac = new_flow(vni).mac;
+      c = candidates_of(KIND_MAC, mac_key(vni_bd[vni], mac));
+    end while (int'(c.bank_a) != bank || reserved.exists(index_a(c)));
+    key = mac_key(vni_bd[vni], mac);
+    value = rng32();
+    forget_way(index_a(c), way);
+    cpu_write_raw(bank, c.bucket_a, way, KIND_MAC, key, value, 0);
+    for (int group = 0; group < 8; group++) begin
+      int bit_index;
+      int low;
+      if (group < 3 && group != (bank * 4 + way) % 3) begin
+        continue;
+      end
+      bit_index = -1;
+      low = (group * 3 + bank + way) % 8;
+      for (int pass = 0; pass < 2 && bit_index < 0; pass++) begin
+        for (int i = 0; i < 120 && bit_index < 0; i++) begin
+          int position;
+          position = hamming_position(i);
+          if (position / 8 == group && (pass == 1 || position % 8 >= low) && (group < 3 || (i >= 22 && i <= 113))) begin
+            bit_index = i;
+          end
+        end
+      end
+      if (bit_index < 0) begin
+        continue;
+      end
+      request = empty_request();
+      request.op = CMD_WRITE_RAW;
+      request.with_flip = 1;
+      request.flip = {24'd0, 1'b1, 7'(bit_index)};
+      command(request, outcome);
+      flip_staged = request.flip;
+      if (group >= 3) begin
+        send(vni, mac, value, 1);
+        wait_results();
+      end else begin
+        cpu_read_raw(bank, c.bucket_a, way);
+        if (result_entry != entry_data(KIND_MAC, 0, 0, key, value) || result_info[4:2] != 3'b011) begin
+          fail($sformatf("[%0d] bank %0d way %0d with data bit %0d inverted: %030h info %08h", cycle, bank, way,
+                         bit_index, result_entry, result_info));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_sweep();
+    int waited;
+    longint enabled;
+    longint first_mark;
+    longint last_mark;
+    int first_index;
+    int last_index;
+    int steps;
+    flow_t flows[$];
+    planted_t planted[$];
+    logic [23:0] vni0;
+    logic [11:0] bd0;
+    logic [23:0] vni_scrub;
+    logic [11:0] bd_scrub;
+    logic [23:0] vni_lost;
+    logic [11:0] bd_lost;
+    logic [59:0] racers[$];
+    logic [59:0] markers[$];
+    longint marks[$];
+    longint times[$];
+    int owners[$];
+    int pass_cycles;
+    bit deleted;
+    flow_t f;
+    logic [59:0] key;
+    logic [59:0] marker;
+    longint mark;
+    cand_t c;
+    int index;
+    key_record r;
+
+    start_up();
+    add_vnis(4);
+    vni0 = vni_list[0];
+    bd0 = vni_bd[vni0];
+    learn_flows(flows, 32);
+    settle();
+
+    // single-bit errors over every syndrome nibble, in every way of every bank
+    progress("single-bit errors in every way");
+    cpu_delay_max = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int way = 0; way < 4; way++) begin
+        single_errors(vni0, bank, way);
+      end
+    end
+    cpu_delay_max = 2;
+    settle();
+
+    // planted errors: three correctable, three uncorrectable
+    progress("planted ECC errors");
+    do begin
+      vni_scrub = unknown_vni();
+      bd_scrub = 12'(rng32());
+    end while (bd_vni.exists(bd_scrub));
+    do begin
+      vni_lost = unknown_vni();
+      bd_lost = 12'(rng32());
+    end while (bd_vni.exists(bd_lost) || bd_lost == bd_scrub || vni_lost == vni_scrub);
+    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 1, 60, -1);
+    plant(planted, KIND_VNI, vni_key(vni_scrub), {20'd0, bd_scrub}, 1, 123, -1);
+    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 30, -1);
+    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 5, 10);
+    plant(planted, KIND_VNI, vni_key(vni_lost), {20'd0, bd_lost}, 1, 2, 127);
+    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 119, 0);
+    vni_bd[vni_scrub] = bd_scrub;
+    bd_vni[bd_scrub] = vni_scrub;
+    vni_list.push_back(vni_scrub);
+    foreach (planted[i]) begin
+      check_planted(planted[i], 0);
+    end
+
+    // corrected entries match, uncorrectable ones never do
+    send(vni0, planted[0].key[47:0], planted[0].value);
+    send(vni0, planted[0].key[47:0], ~planted[0].value);
+    send(vni0, planted[2].key[47:0], planted[2].value);
+    send(vni_lost, random_mac(), rng32());
+    f = new_flow(vni_scrub);
+    flows.push_back(f);
+    send(f.vni, f.mac, f.ip);
+    send(f.vni, f.mac, f.ip, 0, 20);
+    settle();
+
+    // one pass scrubs and deletes
+    set_sweep_interval(1);
+    set_control(7, 8, 1);
+    enabled = cycle;
+    waited = 0;
+    while (ecc_pending() && waited < NUM_BANKS * 256 * 40) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    foreach (sb.records[name]) begin
+      if (sb.records[name].expect_ecc) begin
+        fail($sformatf("no ECC_DELETE for %s", name_text(name)));
+      end
+    end
+    while (cycle < enabled + NUM_BANKS * 256 * 16) begin
+      @(posedge core_clk);
+    end
+    sweep_off();
+    foreach (planted[i]) begin
+      check_planted(planted[i], 1);
+    end
+    send(vni0, planted[0].key[47:0], planted[0].value);
+    send(f.vni, f.mac, f.ip);
+    settle();
+
+    // one sole lookup per sweep step, walking through the cycle of the sweep read
+    progress("lookup next to a sweep read");
+    for (int j = 0; j < 13; j++) begin
+      f = new_flow(vni0);
+      key = mac_key(bd0, f.mac);
+      c = candidates_of(KIND_MAC, key);
+      index = index_a(c);
+      marker = mac_key(bd0, mac_in_bucket(bd0, index, index_b(c)));
+      place(index, 2, KIND_MAC, key, f.ip, 0);
+      place(index, 3, KIND_MAC, marker, rng32(), 0);
+      racers.push_back(key);
+      markers.push_back(marker);
+      send(f.vni, f.mac, f.ip);
+    end
+    wait_results();
+    set_sweep_interval(16);
+    set_control(1, 8, 1);
+    pass_cycles = NUM_BANKS * 256 * 16;
+    first_mark = -1;
+    last_mark = -1;
+    foreach (markers[j]) begin
+      cand_t mc;
+      wait_deleted(name_of(KIND_MAC, markers[j]), 3 * pass_cycles, deleted);
+      if (!deleted) begin
+        fail("marker entry never aged out");
+      end
+      marks.push_back(sb.records[name_of(KIND_MAC, markers[j])].event_cycle);
+      mc = candidates_of(KIND_MAC, racers[j]);
+      if (first_mark < 0 || marks[j] < first_mark) begin
+        first_mark = marks[j];
+        first_index = index_a(mc);
+      end
+      if (marks[j] > last_mark) begin
+        last_mark = marks[j];
+        last_index = index_a(mc);
+      end
+    end
+
+    // pass length from the markers, which the sweep met in order
+    steps = (last_index - first_index + NUM_BANKS * 256) % (NUM_BANKS * 256);
+    if (steps > 0) begin
+      pass_cycles = int'((last_mark - first_mark) * NUM_BANKS * 256 / steps);
+    end
+    progress($sformatf("sweep pass of %0d cycles at interval 16", pass_cycles));
+    for (int j = 0; j < 13; j++) begin
+      int offset;
+      offset = 4 - 2 * j;
+      times.push_back(marks[j] + pass_cycles / 2);
+      owners.push_back(j);
+      for (int k = 1; k <= 3; k++) begin
+        times.push_back(marks[j] + longint'(k) * pass_cycles + offset - (k - 1));
+        owners.push_back(j);
+      end
+    end
+    while (times.size() > 0) begin
+      int first;
+      first = 0;
+      foreach (times[i]) begin
+        if (times[i] < times[first]) begin
+          first = i;
+        end
+      end
+      while (cycle < times[first] - 1) begin
+        @(posedge core_clk);
+      end
+      key = racers[owners[first]];
+      send(bd_vni[key[59:48]], key[47:0], sb.records[name_of(KIND_MAC, key)].final_state().value);
+      times.delete(first);
+      owners.delete(first);
+    end
+    wait_results();
+
+    // every step of a racer's bucket followed one of its lookups, so none may age out
+    foreach (racers[j]) begin
+      if (sb.records[name_of(KIND_MAC, racers[j])].event_cycle >= 0) begin
+        fail($sformatf("[%0d] key %0d aged out although it was looked up before every sweep step", cycle, j));
+      end
+      if (sb.records[name_of(KIND_MAC, racers[j])].final_state().present) begin
+        cpu_delete(KIND_MAC, racers[j], OUTCOME_DONE);
+      end
+    end
+
+    // the sweep waits for four free notification slots before it reads (DR-6)
+    progress("aging with ntf_ready low");
+    f = new_flow(vni0);
+    key = mac_key(bd0, f.mac);
+    c = candidates_of(KIND_MAC, key);
+    index = index_a(c);
+    marker = mac_key(bd0, mac_in_bucket(bd0, index, index_b(c)));
+    place(index, 2, KIND_MAC, key, f.ip, 0);
+    place(index, 3, KIND_MAC, marker, rng32(), 0);
+    send(f.vni, f.mac, f.ip);
+    wait_deleted(name_of(KIND_MAC, marker), pass_cycles + 4000, deleted);
+    mark = sb.records[name_of(KIND_MAC, marker)].event_cycle;
+    while (cycle < mark + pass_cycles / 2) begin
+      @(posedge core_clk);
+    end
+    ntf_policy = 1;
+    for (int i = 0; i < 10; i++) begin
+      flow_t g;
+      g = new_flow(vni0);
+      send(g.vni, g.mac, g.ip);
+      send(g.vni, g.mac, g.ip + 1, 0, 6);
+    end
+    while (cycle < mark + pass_cycles + pass_cycles / 10) begin
+      @(posedge core_clk);
+    end
+    cpu_lookup_check(KIND_VNI, vni_key(vni0), 1);
+    send(f.vni, f.mac, f.ip);
+    while (cycle < mark + pass_cycles + pass_cycles / 3) begin
+      @(posedge core_clk);
+    end
+    ntf_policy = 0;
+    wait_cycles(pass_cycles / 3);
+    cpu_lookup_check(KIND_MAC, key, 0);
+    r = sb.records[name_of(KIND_MAC, key)];
+    if (!r.final_state().present) begin
+      fail("a binding hit while the sweep was held back was aged out");
+    end
+    sweep_off();
+
+    // VNI mappings outlived every pass (DR-12)
+    progress("VNI mappings after the sweep");
+    foreach (vni_list[i]) begin
+      cpu_lookup_check(KIND_VNI, vni_key(vni_list[i]), 0);
+      f = new_flow(vni_list[i]);
+      send(f.vni, f.mac, f.ip);
+    end
+    settle();
+    probe_table(2);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // resets
+  // ---------------------------------------------------------------------------------------
+
+  // a stream of hits, moves, learns and misses over the known flows
+  task automatic queue_stream(ref flow_t flows[$], input int count);
+    for (int i = 0; i < count; i++) begin
+      flow_t f;
+      int pick;
+      pick = rng_below(20);
+      if (pick < 2 || flows.size() == 0) begin
+        f = new_flow(vni_list[rng_below(vni_list.size())]);
+        flows.push_back(f);
+      end else begin
+        f = flows[rng_below(flows.size())];
+      end
+      if (pick == 2) begin
+        send(f.vni, f.mac, rng32(), rng_below(2), rng_below(2));
+      end else if (pick == 3) begin
+        send(unknown_vni(), f.mac, f.ip, 0, rng_below(2));
+      end else begin
+        send(f.vni, f.mac, f.ip, pick == 4, rng_below(2));
+      end
+    end
+  endtask
+
+  // after a core reset: the waiting descriptor went in at desc_ready's rise
+  task automatic after_core_reset(ref flow_t flows[$], input bit expect_waiting);
+    wait_core_ready();
+    wait_cycles(2);
+    if (expect_waiting && waiting_at_reset && marked_accept_cycle != desc_ready_rise_cycle) begin
+      fail($sformatf("waiting descriptor accepted in cycle %0d, desc_ready rose in %0d", marked_accept_cycle, desc_ready_rise_cycle));
+    end
+    send_queue.delete();
+    wait_results();
+    ntf_policy = 0;
+    flows.delete();
+    restore_vnis();
+    learn_flows(flows, 24);
+    settle();
+  endtask
+
+  // both resets at once, each released after its own minimum
+  task automatic both_reset_pulse();
+    #(real'(rng_below(900)) / 1000.0 * core_period_ns);
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    cfg_reset_model();
+    fork
+      begin
+        #(core_reset_min_ns);
+        core_rst_n = 1;
+      end
+      begin
+        #(cfg_reset_min_ns);
+        cfg_rst_n = 1;
+      end
+    join
+  endtask
+
+  // register traffic until told to stop
+  bit register_loop_stop = 0;
+
+  task automatic register_loop();
+    logic [31:0] data;
+    bit done;
+    while (!register_loop_stop) begin
+      case (rng_below(4))
+        0: reg_transfer(1, ADDR_KEY_LO, rng32(), data, done);
+        1: reg_transfer(0, ADDR_STATUS, 0, data, done);
+        2: reg_transfer(1, ADDR_SWEEP_INTERVAL, 4096, data, done);
+        default: reg_transfer(0, ADDR_ID, 0, data, done);
+      endcase
+    end
+  endtask
+
+  task automatic test_core_reset();
+    flow_t flows[$];
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [59:0] key;
+    int outcome;
+    int lookup_outcome;
+    int polls;
+    int executed;
+    int lost;
+    bit deleted;
+    longint ack_cycle;
+    flow_t f;
+    cand_t c;
+
+    start_up();
+    add_vnis(4);
+    learn_flows(flows, 64);
+    settle();
+
+    // sweep settings written before the resets stay in force after them
+    set_sweep_interval(16);
+    set_control(1, 8, 1);
+
+    // core reset at its minimum length in mid-traffic (DR-14: md_out checked throughout)
+    for (int rep = 0; rep < 4; rep++) begin
+      progress($sformatf("core reset in mid-traffic, %0d", rep));
+      ntf_policy = 2;
+      queue_stream(flows, 400);
+      wait_cycles(20 + rng_below(300));
+      core_reset_pulse(core_reset_min_ns);
+      after_core_reset(flows, 1);
+    end
+
+    progress("sweep still running after the core resets");
+    f = new_flow(vni_list[0]);
+    send(f.vni, f.mac, f.ip);
+    settle();
+    wait_deleted(name_of(KIND_MAC, mac_key(vni_bd[f.vni], f.mac)), 100000, deleted);
+    if (!deleted) begin
+      fail("the sweep stopped after a core reset");
+    end
+    sweep_off();
+    set_control(7, 8, 0);
+
+    // the synchronizer is bypassed in test mode
+    progress("core reset with scan_mode");
+    scan_mode = 1;
+    queue_stream(flows, 100);
+    wait_cycles(30);
+    core_reset_pulse(core_reset_min_ns);
+    wait_core_ready();
+    scan_mode = 0;
+    after_core_reset(flows, 0);
+
+    // core reset in each cycle of a CONTROL write: the acknowledge is never cut short (DR-15)
+    progress("core reset in each cycle of a CONTROL write");
+    for (int offset = 0; offset < 80; offset++) begin
+      value = {15'd0, 1'b0, 4'd0, 4'(1 + offset % 8), 5'd0, 3'(1 + offset % 7)};
+      fork
+        reg_wr(ADDR_CONTROL, value);
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge core_clk);
+          core_reset_pulse(core_reset_min_ns);
+        end
+      join
+      reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, value, "CONTROL written across a core reset");
+    end
+    set_control(7, 8, 0);
+    wait_core_ready();
+
+    // core reset in each third cycle of a static ADD
+    progress("core reset in each cycle of a command");
+    ack_limit = 400;
+    executed = 0;
+    lost = 0;
+    for (int offset = 0; offset < 120; offset += 3) begin
+      key = mac_key(12'(rng32()), random_mac());
+      value = rng32();
+      stage_key(KIND_MAC, key, 1, value);
+      fork
+        reg_wr(ADDR_COMMAND, CMD_ADD);
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge core_clk);
+          core_reset_pulse(core_reset_min_ns);
+        end
+      join
+      polls = 0;
+      do begin
+        reg_rd(ADDR_STATUS, status);
+        polls++;
+      end while (status[0] && polls < 100);
+      outcome = int'(status[7:4]);
+      wait_core_ready();
+      command(key_request(CMD_LOOKUP, KIND_MAC, key, 0, 0, 1), lookup_outcome);
+      if (status[0] || (outcome != 0 && outcome != OUTCOME_DONE)) begin
+        fail($sformatf("command across a core reset ended with STATUS %08h", status));
+      end else if (outcome == 0 && lookup_outcome != OUTCOME_NOT_FOUND) begin
+        fail("a command lost in a core reset left an entry");
+      end else if (lookup_outcome == OUTCOME_DONE && result_entry != entry_data(KIND_MAC, 1, 0, key, value)) begin
+        fail($sformatf("entry after a command across a core reset: %030h", result_entry));
+      end
+      if (lookup_outcome == OUTCOME_DONE) begin
+        executed++;
+      end else begin
+        lost++;
+      end
+    end
+    progress($sformatf("%0d commands took effect after the reset, %0d did not", executed, lost));
+    if (executed == 0 || lost == 0) begin
+      fail("the command offsets did not reach both outcomes");
+    end
+
+    // the failed-insert filter restarts with the core
+    progress("filter after a core reset");
+    restore_vnis();
+    f = new_flow(vni_list[0]);
+    key = mac_key(vni_bd[f.vni], f.mac);
+    c = candidates_of(KIND_MAC, key);
+    for (int i = 0; i < 8; i++) begin
+      forget_way((i < 4) ? index_a(c) : index_b(c), i % 4);
+      cpu_write_raw(((i < 4) ? index_a(c) : index_b(c)) / 256, ((i < 4) ? index_a(c) : index_b(c)) % 256, i % 4,
+                    KIND_MAC, sibling_key(key, i + 1), rng32(), 1);
+    end
+    set_expect_fail(key, 1);
+    send(f.vni, f.mac, f.ip);
+    settle();
+    core_reset_pulse(core_reset_min_ns);
+    after_core_reset(flows, 0);
+    send(f.vni, f.mac, f.ip);
+    settle();
+    cpu_lookup_check(KIND_MAC, key);
+
+    // a command right after the reset waits for the cleared tables
+    progress("command right after a core reset");
+    core_reset_pulse(core_reset_min_ns);
+    wait_cycles(60);
+    reg_rd(ADDR_STATUS, status);
+    if (status[1] != 0) begin
+      fail($sformatf("STATUS %08h while the tables clear", status));
+    end
+    stage_key(KIND_VNI, vni_key(vni_list[0]), 0, 0);
+    reg_wr(ADDR_COMMAND, CMD_LOOKUP);
+    ack_cycle = cycle;
+    if (core_clearing || ack_cycle < desc_ready_rise_cycle) begin
+      fail($sformatf("COMMAND acknowledged in cycle %0d, before the tables were ready", ack_cycle));
+    end
+    ack_limit = 11;
+    run_command(CMD_LOOKUP, outcome);
+    if (outcome != OUTCOME_NOT_FOUND) begin
+      fail($sformatf("LOOKUP of a VNI after a core reset: outcome %0d", outcome));
+    end
+    after_core_reset(flows, 0);
+    queue_stream(flows, 300);
+    settle();
+    probe_table(4);
+  endtask
+
+  task automatic test_cfg_reset();
+    flow_t flows[$];
+    logic [23:0] vni0;
+    logic [31:0] value;
+    bit done;
+    logic [31:0] data;
+    int present;
+    int absent;
+    flow_t f;
+    key_record r;
+
+    start_up();
+    add_vnis(4);
+    vni0 = vni_list[0];
+    learn_flows(flows, 64);
+    settle();
+    set_sweep_interval(16);
+    set_control(1, 8, 1);
+
+    // cfg reset at its minimum length while traffic runs on
+    for (int rep = 0; rep < 3; rep++) begin
+      progress($sformatf("cfg reset in mid-traffic, %0d", rep));
+      ntf_policy = 2;
+      queue_stream(flows, 400);
+      wait_cycles(30 + rng_below(200));
+      cfg_reset_pulse(cfg_reset_min_ns);
+      reg_wr(ADDR_KEY_LO, 32'h1234_5678);
+      reg_expect(ADDR_KEY_LO, 32'hFFFF_FFFF, 32'h1234_5678, "write right after a cfg reset");
+      reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0807, "CONTROL after a cfg reset");
+      reg_expect(ADDR_SWEEP_INTERVAL, 32'hFFFF_FFFF, 32'd4096, "SWEEP_INTERVAL after a cfg reset");
+      reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0002, "STATUS after a cfg reset");
+      reg_expect(ADDR_VALUE, 32'hFFFF_FFFF, 0, "VALUE after a cfg reset");
+      wait_results();
+      ntf_policy = 0;
+      settle();
+    end
+
+    // the core copy restarted too, so nothing ages
+    progress("sweep stopped by the cfg reset");
+    set_sweep_interval(1);
+    set_control(0, 8, 1);
+    wait_cycles(600);
+    cfg_reset_pulse(cfg_reset_min_ns);
+    learn_flows(flows, 32);
+    settle();
+    wait_cycles(4000);
+    f = flows[flows.size() - 1];
+    cpu_lookup_check(KIND_MAC, mac_key(vni_bd[f.vni], f.mac), 1, 1, 1);
+
+    // the synchronizer is bypassed in test mode
+    scan_mode = 1;
+    cfg_reset_pulse(cfg_reset_min_ns);
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0807, "CONTROL after a cfg reset in scan_mode");
+    scan_mode = 0;
+
+    // cfg reset in each cycle of a CONTROL write
+    progress("cfg reset in each cycle of a CONTROL write");
+    for (int offset = 0; offset < 80; offset++) begin
+      fork
+        reg_transfer(1, ADDR_CONTROL, 32'h0001_0305, data, done);
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge core_clk);
+          cfg_reset_pulse(cfg_reset_min_ns);
+        end
+      join
+      reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0807, "CONTROL after a write cut by a cfg reset");
+    end
+
+    // cfg reset in every cycle of a static ADD: the entry is absent or exactly right (review case 3)
+    progress("cfg reset in every cycle of a static ADD");
+    present = 0;
+    absent = 0;
+    for (int offset = 0; offset < 110; offset++) begin
+      state_t s;
+      f = new_flow(vni0);
+      value = rng32();
+      stage_key(KIND_MAC, mac_key(vni_bd[vni0], f.mac), 1, value);
+      fork
+        reg_transfer(1, ADDR_COMMAND, CMD_ADD, data, done);
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge core_clk);
+          cfg_reset_pulse(cfg_reset_min_ns);
+        end
+      join
+      wait_cycles(150);
+      r = sb.record(name_of(KIND_MAC, mac_key(vni_bd[vni0], f.mac)));
+      r.loose = 1;
+      sb.probe_results.delete();
+      send(f.vni, f.mac, ~value, 1, 0, 1);
+      send(f.vni, f.mac, value, 1, 0, 1);
+      wait_results();
+      if (sb.probe_results[0] == ST_STATIC_CONFLICT && sb.probe_results[1] == ST_HIT) begin
+        present++;
+        s = make_state(1, 1, value);
+      end else if (sb.probe_results[0] == ST_MISS_NO_LEARN && sb.probe_results[1] == ST_MISS_NO_LEARN) begin
+        absent++;
+        s = make_state(0, 0, 0);
+      end else begin
+        fail($sformatf("static ADD cut by a cfg reset at %0d: probes %s, %s", offset,
+                       status_name(sb.probe_results[0]), status_name(sb.probe_results[1])));
+        s = make_state(0, 0, 0);
+      end
+      r.loose = 0;
+      r.append(s);
+      r.collapse();
+    end
+    progress($sformatf("%0d adds took effect, %0d were lost", present, absent));
+    if (present == 0 || absent == 0) begin
+      fail("the reset offsets did not reach both outcomes");
+    end
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0002, "STATUS after the last cut command");
+    queue_stream(flows, 300);
+    settle();
+    probe_table(4);
+  endtask
+
+  task automatic test_both_resets();
+    flow_t flows[$];
+    logic [31:0] status;
+    logic [31:0] data;
+    bit done;
+
+    start_up();
+    add_vnis(4);
+    learn_flows(flows, 64);
+    settle();
+
+    // both resets together in mid-traffic and mid-transfer, at random points
+    for (int rep = 0; rep < 6; rep++) begin
+      progress($sformatf("both resets in mid-traffic, %0d", rep));
+      ntf_policy = 2;
+      queue_stream(flows, 300);
+      register_loop_stop = 0;
+      fork
+        register_loop();
+        begin
+          wait_cycles(30 + rng_below(300));
+          both_reset_pulse();
+          register_loop_stop = 1;
+        end
+      join
+      reg_wr(ADDR_LOCATION, 32'h0000_2155);
+      reg_expect(ADDR_LOCATION, 32'hFFFF_FFFF, 32'h0000_2155, "write right after both resets");
+      reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0807, "CONTROL after both resets");
+      after_core_reset(flows, 1);
+    end
+
+    // both resets in each fifth cycle of a COMMAND transfer
+    progress("both resets in each cycle of a command");
+    ack_limit = 400;
+    for (int offset = 0; offset < 100; offset += 5) begin
+      stage_key(KIND_VNI, vni_key(vni_list[0]), 0, 0);
+      fork
+        reg_transfer(1, ADDR_COMMAND, CMD_LOOKUP, data, done);
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge core_clk);
+          both_reset_pulse();
+        end
+      join
+      wait_core_ready();
+      wait_status_ready(status);
+      if (status != 32'h0000_0002) begin
+        fail($sformatf("STATUS %08h after both resets cut a command", status));
+      end
+    end
+    ack_limit = 11;
+    after_core_reset(flows, 0);
+    queue_stream(flows, 300);
+    settle();
+    probe_table(4);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // mixed: random traffic with CPU commands and configuration changes
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_mixed();
+    flow_t flows[$];
+    logic [59:0] cpu_keys[$];
+    int outcome;
+
+    start_up();
+    add_vnis(8);
+    learn_flows(flows, 400);
+    settle();
+    set_sweep_interval(32);
+    set_control(7, 8, 1);
+    for (int i = 0; i < 16; i++) begin
+      logic [11:0] bd;
+      do begin
+        bd = 12'(rng32());
+      end while (bd_vni.exists(bd));
+      cpu_keys.push_back(mac_key(bd, random_mac()));
+    end
+
+    progress("random traffic with commands");
+    ntf_policy = 2;
+    ntf_ready_percent = 60;
+    queue_stream(flows, 12000);
+    for (int i = 0; i < 48; i++) begin
+      logic [59:0] key;
+      key = cpu_keys[rng_below(cpu_keys.size())];
+      case (rng_below(8))
+        0, 1: cpu_add(KIND_MAC, key, rng32(), 1'(rng32()));
+        2: cpu_delete(KIND_MAC, key, sb.records.exists(name_of(KIND_MAC, key)) && sb.records[name_of(KIND_MAC, key)].final_state().present
+                      ? OUTCOME_DONE : OUTCOME_NOT_FOUND);
+        3, 4: cpu_lookup_check(KIND_MAC, key, 0);
+        5: cpu_read_raw(rng_below(NUM_BANKS), rng_below(256), rng_below(4));
+        6: begin
+          run_command(6, outcome);
+          if (outcome != 0) begin
+            fail($sformatf("op 6 gave outcome %0d", outcome));
+          end
+        end
+        default: set_control(7, 1 + rng_below(8), 1);
+      endcase
+    end
+    wait_results();
+    ntf_policy = 0;
+    sweep_off();
+    settle();
+    foreach (cpu_keys[i]) begin
+      cpu_lookup_check(KIND_MAC, cpu_keys[i], 0);
+    end
+    probe_table(4);
+  endtask
