@@ -18,6 +18,7 @@ engine-unit: $(UPDATE_BUILD)/engine_unit/Vvtep_engine_unit_tb
 	! grep -q 'BENCH FAIL' $(UPDATE_BUILD)/engine_unit.log
 
 $(UPDATE_BUILD)/engine_unit/Vvtep_engine_unit_tb: $(UPDATE_RTL) $(BANK_SIM) $(ENGINE_UNIT_TB) mk/update.mk
+	mkdir -p $(UPDATE_BUILD)/engine_unit
 	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j $(UPDATE_THREADS) -MAKEFLAGS -s \
 		--top-module vtep_engine_unit_tb --Mdir $(UPDATE_BUILD)/engine_unit -o Vvtep_engine_unit_tb \
 		$(UPDATE_RTL) $(BANK_SIM) $(ENGINE_UNIT_TB)
