@@ -400,8 +400,10 @@ Notifications are never dropped, so with the queue full the engine waits.
 
 The engine drives up to two bank requests per cycle on lanes 0 and 1. They are
 always granted and their responses return three cycles later on the same
-lanes. Its requests are driven from registers because they join the request
-crossbar in the same cycle as the lookups.
+lanes. Only lane 0 writes. Its requests are driven from registers because they
+join the request crossbar in the same cycle as the lookups, so a request that
+depends on a response goes out five cycles after the request it waits for.
+Requests that depend on nothing go out in consecutive cycles.
 
 Key operation
 -------------
@@ -432,25 +434,36 @@ A move therefore gives one notification however many descriptors reported
 the old address, and a move queued behind a learn that displaced its key
 finds the key where it now is.
 
+The first read returns the data of the way at the victim pointer in each
+bucket. When traffic finds its key in that way, the value is compared from
+this read. Otherwise the matching way is read once more for its value.
+
 Displacement
 ------------
 
 The path search uses reads only and takes up to ``path_limit`` steps (1 to 8,
 reset 8). At each step the engine picks a victim way in the current full
 bucket that is not static, not uncorrectable and not already on the path,
-with a rotating choice. It reads the victim to get its key, computes the
-victim's other candidate bucket and reads it. If that bucket has a free way
-the path ends. Otherwise the search continues from there. No slot is used
-twice.
+with a rotating choice. Every bucket read of the search is made at the victim
+pointer, so the victim's entry usually comes with the bucket read. Only a
+victim at another way is read on its own. The victim's key is registered and
+hashed into a second register, and then the victim's other candidate bucket is
+read. If it has a free way the path ends. Otherwise the search continues from
+there. No slot is used twice.
 
 The moves then run backwards from the end of the path. The last resident is
-written into the free way with ``HIT_CLEAR``. Each further write overwrites
-the previous resident's old slot with ``HIT_CLEAR``, and its response gives
-that slot's old hit bit. If it was set, a ``HITSET`` follows on the moved
-copy's new slot. Finally the new key is written into the first slot with
-``HIT_SET``, and the old hit bit of the first displaced entry, from that
-write's response, is carried in the same way. Entries keep their age when
-moved.
+written into the free way with ``HIT_CLEAR``, from the read that chose it,
+in the cycle after the search ends. The other residents are read again on
+lane 1, last first, one per cycle, and each response is written on lane 0 in
+the next cycle. A read that would meet that write in one bank waits a cycle.
+Each of these writes overwrites the previous resident's old slot with
+``HIT_CLEAR``, and its response gives that slot's old hit bit. If it was set,
+a ``HITSET`` on lane 0 follows on the moved copy's new slot after the last
+write. Finally the new key is written into the first slot with ``HIT_SET``,
+and the old hit bit of the first displaced entry, from that write's response,
+is carried in the same way. Entries keep their age when moved. No sweep step
+can run between a copy and its ``HITSET``, and a lookup only ever sets a hit
+bit, so the later ``HITSET`` gives the same hit bits as an immediate one.
 
 Each entry is written to its new slot before its old slot is reused, so a key
 is held twice only while it is being moved, and then in two identical copies.

@@ -103,6 +103,15 @@ is busy. If a dependent request goes out six cycles after the one it waits for (
 and the lowest seeds (0.901 and 0.851) are just above the targets. Keep the engine's turnaround
 short for this reason.
 
+The RTL engine sends a dependent request five cycles after the one it waits for, one more than the
+model, but it needs fewer reads. Its first read and every bucket read of a search are made at the
+victim pointer, so a displacement step usually needs one read, and the last resident of a path is
+written from the read that chose it. In the testbench's workload run the engine takes 16.7 cycles
+per traffic operation on average, none takes 96 cycles or more, and the run gives
+``sustained_permille`` 908. In the measured window ``desc_ready`` is low for 1,100 cycles. A full
+lookup-1 pool causes 1,063 of them and a full result buffer 37, so the remaining difference from the
+model lies in the lookup path.
+
 What the model leaves out
 -------------------------
 

@@ -58,8 +58,8 @@ module vtep_engine
   input  logic [1:0][WAYS*WAY_INFO_BITS-1:0] erp_ways,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0][WAY_BITS-1:0] erp_way,
-  input  logic [1:0][DATA_BITS-1:0] erp_data,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0][DATA_BITS-1:0] erp_data,
 
   output logic ntf_valid,
   input  logic ntf_ready,
@@ -99,13 +99,10 @@ module vtep_engine
     STATE_SEARCH_KEY,
     STATE_SEARCH_HASH,
     STATE_SEARCH_ALT,
-    STATE_SEARCH_CHECK,
     STATE_SEARCH_FAIL,
-    STATE_MOVE_READ,
     STATE_MOVE_WRITE,
-    STATE_MOVE_NEXT,
     STATE_MOVE_NEW,
-    STATE_MOVE_LAST,
+    STATE_MOVE_CARRY,
     STATE_RAW_READ,
     STATE_RAW_DONE,
     STATE_RAW_WRITE,
@@ -189,10 +186,15 @@ module vtep_engine
   logic [2:0] lane0_pending;
   logic [2:0] lane0_writes;
   logic response_fresh;
+  logic response_fresh_b;
   logic [WAYS*WAY_INFO_BITS-1:0] response_ways;
   logic [WAY_BITS-1:0] response_way;
   logic [DATA_BITS-1:0] response_data;
   logic [WAYS*WAY_INFO_BITS-1:0] response_ways_b;
+  logic [DATA_BITS-1:0] response_data_b;
+  logic current_lane;
+  logic [WAYS*WAY_INFO_BITS-1:0] lane_ways;
+  logic [DATA_BITS-1:0] lane_data;
 
   // path search
   logic [PATH_SLOTS-1:0][BANK_BITS-1:0] path_bank;
@@ -200,9 +202,12 @@ module vtep_engine
   logic [PATH_SLOTS-1:0][WAY_BITS-1:0] path_way;
   logic [3:0] depth;
   logic [3:0] move_index;
+  logic [3:0] read_index;
+  logic [DATA_BITS-1:ENTRY_VALUE_LO] last_victim;
+  logic [PATH_SLOTS-1:0] carry;
+  logic [3:0] carry_index;
   logic [BANK_BITS-1:0] current_bank;
   logic [BUCKET_BITS-1:0] current_bucket;
-  logic [WAYS*WAY_INFO_BITS-1:0] current_ways;
   logic [WAY_BITS-1:0] rotate;
   logic hash_kind;
   logic [KEY_BITS-1:0] hash_key;
@@ -242,6 +247,7 @@ module vtep_engine
   logic [WAYS-1:0] current_valid;
   logic [WAYS-1:0] current_static;
   logic [WAYS-1:0] current_uncorrectable;
+  logic [WAYS-1:0] current_free;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -255,11 +261,16 @@ module vtep_engine
       ways_b_valid[w] = response_ways_b[w*WAY_INFO_BITS + INFO_VALID];
       ways_b_match[w] = response_ways_b[w*WAY_INFO_BITS + INFO_MATCH];
       ways_b_uncorrectable[w] = response_ways_b[w*WAY_INFO_BITS + INFO_UNCORRECTABLE];
-      current_valid[w] = current_ways[w*WAY_INFO_BITS + INFO_VALID];
-      current_static[w] = current_ways[w*WAY_INFO_BITS + INFO_STATIC];
-      current_uncorrectable[w] = current_ways[w*WAY_INFO_BITS + INFO_UNCORRECTABLE];
+      current_valid[w] = lane_ways[w*WAY_INFO_BITS + INFO_VALID];
+      current_static[w] = lane_ways[w*WAY_INFO_BITS + INFO_STATIC];
+      current_uncorrectable[w] = lane_ways[w*WAY_INFO_BITS + INFO_UNCORRECTABLE];
     end
   end
+
+  // The search works on the lane that read the current bucket. After the key read it can be lane 1.
+  assign lane_ways = current_lane ? response_ways_b : response_ways;
+  assign lane_data = current_lane ? response_data_b : response_data;
+  assign current_free = ~current_valid & ~current_uncorrectable;
 
   // candidate buckets
   logic [BANK_BITS-1:0] bank_a;
@@ -290,6 +301,10 @@ module vtep_engine
   assign use_bucket_b = free_count_b > free_count_a;
   assign any_free = |free_a || |free_b;
 
+  logic [WAY_BITS-1:0] found_way;
+
+  assign found_way = found_in_a ? first_way(ways_match) : first_way(ways_b_match);
+
   // victim choice
   logic [WAYS-1:0] on_path;
   logic [WAYS-1:0] eligible;
@@ -307,6 +322,27 @@ module vtep_engine
     for (int k = WAYS - 1; k >= 0; k--) begin
       if (eligible[rotate + 2'(k)]) begin
         victim = rotate + 2'(k);
+      end
+    end
+  end
+
+  // next carried hit bit
+  logic carry_all;
+  logic [PATH_SLOTS-1:0] carry_pending;
+  logic [PATH_SLOTS-1:0] carry_ready;
+  logic [3:0] carry_way;
+
+  assign carry_all = carry_index == 4'hF;
+
+  always_comb begin
+    carry_way = '0;
+    for (int j = PATH_SLOTS - 1; j >= 0; j--) begin
+      carry_pending[j] = carry[j] && 4'(j) < depth;
+      carry_ready[j] = carry_pending[j] && (carry_all || 4'(j) > carry_index);
+    end
+    for (int j = PATH_SLOTS - 1; j >= 0; j--) begin
+      if (carry_ready[j]) begin
+        carry_way = 4'(j);
       end
     end
   end
@@ -395,14 +431,20 @@ module vtep_engine
   assign upd_ready = can_start && !cmd_valid && !sweep_start && free_slots != 4'd0;
   assign raw_bank_ok = {1'b0, op_bank} < (BANK_BITS + 1)'(NUM_BANKS);
 
-  // The key stays valid through STATE_FINISH, the cycle in which bcast_valid is high, because the
-  // result buffer sets its recheck flags only at the end of that cycle.
-  assign eng_key_valid = state != STATE_IDLE && op_source == SOURCE_TRAFFIC;
+  // Only a CPU command needs STATE_FINISH to report its completion
+  state_t finish_state;
+
+  assign finish_state = op_source == SOURCE_CPU ? STATE_FINISH : STATE_IDLE;
+
+  // The key stays valid in the cycle in which bcast_valid is high, because the result buffer sets its
+  // recheck flags only at the end of that cycle. A traffic operation is back in STATE_IDLE by then.
+  assign eng_key_valid = (state != STATE_IDLE || bcast_valid) && op_source == SOURCE_TRAFFIC;
   assign eng_key = op_key;
   assign bcast_kind = op_kind;
   assign bcast_key = op_key;
   assign eop_kind = {op_kind, op_kind};
   assign eop_key = {op_key, op_key};
+  assign eop_op[1] = OP_READ;
   assign eop_data[1] = '0;
   assign eop_check_flip[1] = '0;
   assign eop_hit[1] = HIT_KEEP;
@@ -413,10 +455,12 @@ module vtep_engine
       lane0_pending <= '0;
       lane0_writes <= '0;
       response_fresh <= 1'b0;
+      response_fresh_b <= 1'b0;
     end else begin
       lane0_pending <= lane0_pending + 3'(eop_valid[0]) - 3'(erp_valid[0]);
       lane0_writes <= {lane0_writes[1:0], eop_valid[0] && eop_op[0] == OP_WRITE};
       response_fresh <= erp_valid[0];
+      response_fresh_b <= erp_valid[1];
     end
   end
 
@@ -432,6 +476,7 @@ module vtep_engine
     end
     if (erp_valid[1]) begin
       response_ways_b <= erp_ways[1];
+      response_data_b <= erp_data[1];
     end
   end
 
@@ -456,6 +501,13 @@ module vtep_engine
       cmd_done <= 1'b0;
       filter_clear <= 1'b0;
       filter_insert <= 1'b0;
+
+      // Collect the old hit bits of the move writes, one response per write in order. The responses of the
+      // hit-bit sets that follow are not counted.
+      if (response_fresh && !carry_all && (state == STATE_MOVE_WRITE || state == STATE_MOVE_NEW || state == STATE_MOVE_CARRY)) begin
+        carry[carry_index] <= ways_hit[path_way[carry_index]];
+        carry_index <= carry_index - 4'd1;
+      end
 
       case (state)
         STATE_IDLE: begin
@@ -496,7 +548,18 @@ module vtep_engine
             op_key <= upd_key;
             op_value <= upd_value;
             op_candidates <= upd_candidates;
-            state <= STATE_KEY_READ;
+
+            // issue the key read from the hand-off register
+            eop_valid <= 2'b11;
+            eop_op[0] <= OP_READ;
+            eop_bank[0] <= upd_candidates[2*LOCATION_BITS-1 -: BANK_BITS];
+            eop_bucket[0] <= upd_candidates[LOCATION_BITS+BUCKET_BITS-1 -: BUCKET_BITS];
+            eop_way[0] <= rotate;
+            eop_bank[1] <= upd_candidates[LOCATION_BITS-1 -: BANK_BITS];
+            eop_bucket[1] <= upd_candidates[BUCKET_BITS-1:0];
+            eop_way[1] <= rotate;
+            resume <= STATE_KEY_DECIDE;
+            state <= STATE_WAIT;
           end
         end
 
@@ -505,17 +568,16 @@ module vtep_engine
           state <= STATE_KEY_READ;
         end
 
-        // read both candidate buckets
+        // Read both candidate buckets at the victim pointer, so a search can often skip the victim read.
         STATE_KEY_READ: begin
           eop_valid <= 2'b11;
           eop_op[0] <= OP_READ;
           eop_bank[0] <= bank_a;
           eop_bucket[0] <= bucket_a;
-          eop_way[0] <= '0;
-          eop_op[1] <= OP_READ;
+          eop_way[0] <= rotate;
           eop_bank[1] <= bank_b;
           eop_bucket[1] <= bucket_b;
-          eop_way[1] <= '0;
+          eop_way[1] <= rotate;
           resume <= STATE_KEY_DECIDE;
           state <= STATE_WAIT;
         end
@@ -554,12 +616,16 @@ module vtep_engine
               cmd_result_info <= {found_in_a ? bucket_a : bucket_b, found_in_a ? bank_a : bank_b, 4'b0001,
                                   found_in_a ? first_way(ways_match) : first_way(ways_b_match)};
               state <= STATE_FINISH;
+            end else if (op_source == SOURCE_TRAFFIC && found_way == rotate) begin
+              current_lane <= !found_in_a;
+              state <= STATE_FOUND_DECIDE;
             end else begin
+              current_lane <= 1'b0;
               eop_valid[0] <= 1'b1;
               eop_op[0] <= OP_READ;
               eop_bank[0] <= found_in_a ? bank_a : bank_b;
               eop_bucket[0] <= found_in_a ? bucket_a : bucket_b;
-              eop_way[0] <= found_in_a ? first_way(ways_match) : first_way(ways_b_match);
+              eop_way[0] <= found_way;
               resume <= STATE_FOUND_DECIDE;
               state <= STATE_WAIT;
             end
@@ -567,7 +633,7 @@ module vtep_engine
             cmd_outcome <= OUTCOME_NOT_FOUND;
             state <= STATE_FINISH;
           end else if (op_source == SOURCE_TRAFFIC && filter_engine_hit) begin
-            state <= STATE_FINISH;
+            state <= finish_state;
           end else if (any_free) begin
             eop_valid[0] <= 1'b1;
             eop_op[0] <= OP_WRITE;
@@ -584,18 +650,12 @@ module vtep_engine
               cmd_result_info <= {use_bucket_b ? bucket_b : bucket_a, use_bucket_b ? bank_b : bank_a, 4'b0000,
                                   use_bucket_b ? first_way(free_b) : first_way(free_a)};
             end
-            state <= STATE_FINISH;
+            state <= finish_state;
           end else begin
             depth <= '0;
-            if (|movable_a) begin
-              current_bank <= bank_a;
-              current_bucket <= bucket_a;
-              current_ways <= response_ways;
-            end else begin
-              current_bank <= bank_b;
-              current_bucket <= bucket_b;
-              current_ways <= response_ways_b;
-            end
+            current_lane <= !(|movable_a);
+            current_bank <= |movable_a ? bank_a : bank_b;
+            current_bucket <= |movable_a ? bucket_a : bucket_b;
             state <= STATE_SEARCH_PICK;
           end
         end
@@ -608,8 +668,8 @@ module vtep_engine
             cmd_result_info <= {op_bucket, op_bank, ways_hit[response_way], ways_uncorrectable[response_way],
                                 ways_corrected[response_way], 1'b1, response_way};
             state <= STATE_FINISH;
-          end else if (response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO] == op_value || response_data[ENTRY_STATIC]) begin
-            state <= STATE_FINISH;
+          end else if (lane_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO] == op_value || lane_data[ENTRY_STATIC]) begin
+            state <= finish_state;
           end else begin
             eop_valid[0] <= 1'b1;
             eop_op[0] <= OP_WRITE;
@@ -620,13 +680,34 @@ module vtep_engine
             eop_check_flip[0] <= '0;
             eop_hit[0] <= HIT_SET;
             bcast_valid <= 1'b1;
-            state <= STATE_FINISH;
+            state <= finish_state;
           end
         end
 
-        // pick a victim in the current full bucket
+        // The current bucket was read at the victim pointer. A free way ends the path, and an eligible way at the
+        // pointer takes its key from that read. Any other victim needs its own read.
         STATE_SEARCH_PICK: begin
-          if (eligible == '0) begin
+          if (|current_free) begin
+            path_bank[depth] <= current_bank;
+            path_bucket[depth] <= current_bucket;
+            path_way[depth] <= first_way(current_free);
+
+            // write the last victim into the free way from its search read
+            eop_valid[0] <= 1'b1;
+            eop_op[0] <= OP_WRITE;
+            eop_bank[0] <= current_bank;
+            eop_bucket[0] <= current_bucket;
+            eop_way[0] <= first_way(current_free);
+            eop_data[0] <= {last_victim, ENTRY_VALUE_LO'(0)};
+            eop_check_flip[0] <= '0;
+            eop_hit[0] <= HIT_CLEAR;
+
+            move_index <= depth - 4'd2;
+            read_index <= depth - 4'd2;
+            carry <= '0;
+            carry_index <= depth;
+            state <= depth == 4'd1 ? STATE_MOVE_NEW : STATE_MOVE_WRITE;
+          end else if (depth >= depth_limit || eligible == '0) begin
             state <= STATE_SEARCH_FAIL;
           end else begin
             rotate <= rotate + 2'd1;
@@ -634,22 +715,32 @@ module vtep_engine
             path_bucket[depth] <= current_bucket;
             path_way[depth] <= victim;
             depth <= depth + 4'd1;
-            eop_valid[0] <= 1'b1;
-            eop_op[0] <= OP_READ;
-            eop_bank[0] <= current_bank;
-            eop_bucket[0] <= current_bucket;
-            eop_way[0] <= victim;
-            resume <= STATE_SEARCH_KEY;
-            state <= STATE_WAIT;
+            if (victim == rotate) begin
+              last_victim <= lane_data[DATA_BITS-1:ENTRY_VALUE_LO];
+              hash_kind <= lane_data[ENTRY_KIND];
+              hash_key <= lane_data[ENTRY_KEY_HI:ENTRY_KEY_LO];
+              state <= STATE_SEARCH_HASH;
+            end else begin
+              current_lane <= 1'b0;
+              eop_valid[0] <= 1'b1;
+              eop_op[0] <= OP_READ;
+              eop_bank[0] <= current_bank;
+              eop_bucket[0] <= current_bucket;
+              eop_way[0] <= victim;
+              resume <= STATE_SEARCH_KEY;
+              state <= STATE_WAIT;
+            end
           end
         end
 
         STATE_SEARCH_KEY: begin
-          hash_kind <= response_data[ENTRY_KIND];
-          hash_key <= response_data[ENTRY_KEY_HI:ENTRY_KEY_LO];
+          last_victim <= lane_data[DATA_BITS-1:ENTRY_VALUE_LO];
+          hash_kind <= lane_data[ENTRY_KIND];
+          hash_key <= lane_data[ENTRY_KEY_HI:ENTRY_KEY_LO];
           state <= STATE_SEARCH_HASH;
         end
 
+        // The hash starts from registers and ends in one, because the bank arithmetic behind it is long.
         STATE_SEARCH_HASH: begin
           victim_candidates <= hash_out;
           state <= STATE_SEARCH_ALT;
@@ -657,9 +748,10 @@ module vtep_engine
 
         // read the victim's other bucket
         STATE_SEARCH_ALT: begin
+          current_lane <= 1'b0;
           eop_valid[0] <= 1'b1;
           eop_op[0] <= OP_READ;
-          eop_way[0] <= '0;
+          eop_way[0] <= rotate;
           if (victim_candidates[2*LOCATION_BITS-1 -: BANK_BITS] == current_bank) begin
             current_bank <= victim_candidates[LOCATION_BITS-1 -: BANK_BITS];
             current_bucket <= victim_candidates[BUCKET_BITS-1:0];
@@ -671,23 +763,8 @@ module vtep_engine
             eop_bank[0] <= victim_candidates[2*LOCATION_BITS-1 -: BANK_BITS];
             eop_bucket[0] <= victim_candidates[LOCATION_BITS+BUCKET_BITS-1 -: BUCKET_BITS];
           end
-          resume <= STATE_SEARCH_CHECK;
+          resume <= STATE_SEARCH_PICK;
           state <= STATE_WAIT;
-        end
-
-        STATE_SEARCH_CHECK: begin
-          current_ways <= response_ways;
-          if (|free_a) begin
-            path_bank[depth] <= current_bank;
-            path_bucket[depth] <= current_bucket;
-            path_way[depth] <= first_way(free_a);
-            move_index <= depth - 4'd1;
-            state <= STATE_MOVE_READ;
-          end else if (depth >= depth_limit) begin
-            state <= STATE_SEARCH_FAIL;
-          end else begin
-            state <= STATE_SEARCH_PICK;
-          end
         end
 
         STATE_SEARCH_FAIL: begin
@@ -695,48 +772,34 @@ module vtep_engine
             cmd_outcome <= OUTCOME_TABLE_FULL;
           end
           filter_insert <= op_source == SOURCE_TRAFFIC;
-          state <= STATE_FINISH;
+          state <= finish_state;
         end
 
-        // move the path backwards, copy before overwrite
-        STATE_MOVE_READ: begin
-          eop_valid[0] <= 1'b1;
-          eop_op[0] <= OP_READ;
-          eop_bank[0] <= path_bank[move_index];
-          eop_bucket[0] <= path_bucket[move_index];
-          eop_way[0] <= path_way[move_index];
-          resume <= STATE_MOVE_WRITE;
-          state <= STATE_WAIT;
-        end
-
+        // Move the rest of the path backwards. The residents are read on lane 1, last first, and each response
+        // is written to the resident's new slot on lane 0 in the next cycle. A read that meets that write in
+        // one bank waits a cycle. The read of a slot always goes out before the write that reuses it.
         STATE_MOVE_WRITE: begin
-          eop_valid[0] <= 1'b1;
-          eop_op[0] <= OP_WRITE;
           eop_bank[0] <= path_bank[move_index + 4'd1];
           eop_bucket[0] <= path_bucket[move_index + 4'd1];
           eop_way[0] <= path_way[move_index + 4'd1];
-          eop_data[0] <= response_data;
+          eop_data[0] <= response_data_b;
           eop_check_flip[0] <= '0;
           eop_hit[0] <= HIT_CLEAR;
-          resume <= STATE_MOVE_NEXT;
-          state <= STATE_WAIT;
-        end
-
-        // The overwritten slot's hit bit follows its entry. The HITSET goes out alone, because a path
-        // can come back to a bank and the next request may use it.
-        STATE_MOVE_NEXT: begin
-          if (move_index + 4'd1 < depth) begin
-            eop_valid[1] <= ways_hit[path_way[move_index + 4'd1]];
-            eop_op[1] <= OP_HITSET;
-            eop_bank[1] <= path_bank[move_index + 4'd2];
-            eop_bucket[1] <= path_bucket[move_index + 4'd2];
-            eop_way[1] <= path_way[move_index + 4'd2];
-          end
-          if (move_index == 4'd0) begin
-            state <= STATE_MOVE_NEW;
-          end else begin
+          if (response_fresh_b) begin
+            eop_valid[0] <= 1'b1;
+            eop_op[0] <= OP_WRITE;
             move_index <= move_index - 4'd1;
-            state <= STATE_MOVE_READ;
+            if (move_index == 4'd0) begin
+              state <= STATE_MOVE_NEW;
+            end
+          end
+
+          eop_bank[1] <= path_bank[read_index];
+          eop_bucket[1] <= path_bucket[read_index];
+          eop_way[1] <= path_way[read_index];
+          if (read_index != 4'hF && !(response_fresh_b && path_bank[read_index] == path_bank[move_index + 4'd1])) begin
+            eop_valid[1] <= 1'b1;
+            read_index <= read_index - 4'd1;
           end
         end
 
@@ -755,17 +818,22 @@ module vtep_engine
             cmd_result_data <= new_entry;
             cmd_result_info <= {path_bucket[0], path_bank[0], 4'b0000, path_way[0]};
           end
-          resume <= STATE_MOVE_LAST;
-          state <= STATE_WAIT;
+          state <= STATE_MOVE_CARRY;
         end
 
-        STATE_MOVE_LAST: begin
-          eop_valid[1] <= ways_hit[path_way[0]];
-          eop_op[1] <= OP_HITSET;
-          eop_bank[1] <= path_bank[1];
-          eop_bucket[1] <= path_bucket[1];
-          eop_way[1] <= path_way[1];
-          state <= STATE_FINISH;
+        // A moved entry whose old slot had its hit bit set gets it set in its new slot. Each set goes out as
+        // soon as the response of the write that overwrote the old slot is in.
+        STATE_MOVE_CARRY: begin
+          eop_bank[0] <= path_bank[carry_way + 4'd1];
+          eop_bucket[0] <= path_bucket[carry_way + 4'd1];
+          eop_way[0] <= path_way[carry_way + 4'd1];
+          if (carry_ready != '0) begin
+            eop_valid[0] <= 1'b1;
+            eop_op[0] <= OP_HITSET;
+            carry[carry_way] <= 1'b0;
+          end else if (carry_all && carry_pending == '0) begin
+            state <= finish_state;
+          end
         end
 
         // diagnostic access
@@ -909,9 +977,9 @@ module vtep_engine
           state <= STATE_IDLE;
         end
 
-        // wait for the last lane 0 response
+        // Leave in the cycle of the last lane 0 response, so the next state sees it registered.
         STATE_WAIT: begin
-          if (response_fresh && lane0_pending == 3'd0 && !eop_valid[0]) begin
+          if (erp_valid[0] && lane0_pending == 3'd1 && !eop_valid[0]) begin
             state <= resume;
           end
         end
@@ -930,7 +998,7 @@ module vtep_engine
     push_valid = 1'b0;
     push_data = make_notification(EVENT_MOVE, op_kind, op_key, op_value);
     if (state == STATE_FOUND_DECIDE && op_source == SOURCE_TRAFFIC) begin
-      push_valid = response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO] != op_value && !response_data[ENTRY_STATIC];
+      push_valid = lane_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO] != op_value && !lane_data[ENTRY_STATIC];
     end else if (state == STATE_SEARCH_FAIL) begin
       push_valid = op_source == SOURCE_TRAFFIC;
       push_data = make_notification(EVENT_INSERT_FAIL, op_kind, op_key, op_value);
