@@ -233,15 +233,19 @@ latency and needs no tag inside the partition.
    * - 7
      - Correction, compare, response register.
    * - 8
-     - Response crossbar, decision, result slot written.
+     - Response crossbar, decision into a register at the center.
    * - 9
-     - Result-buffer head selects the slot.
+     - Result slot written.
    * - 10
+     - Result-buffer head selects the slot.
+   * - 11
      - ``res_valid`` and ``res_data`` output register.
 
-The result is due within 12 cycles, so the pipeline keeps two cycles in hand.
-Spend them only on a path that placed timing shows the floorplan cannot fix.
-Cycle 1, which starts in the south strip, is the first candidate. Both hashes
+The result is due within 12 cycles. The plan kept two cycles in hand, and one
+of them is spent in cycle 9: the decision is registered at the center before
+it travels to its slot in the south strip, because placed timing showed that
+the slot write could not share the decision cycle. One cycle remains in hand,
+and the testbench measures 11 cycles with free banks. Both hashes
 are kept off the grant cycles. The VNI hash is on the input path in cycle 0
 and the MAC-key hash is in cycle 4, each followed by registered bank masks.
 
@@ -491,7 +495,10 @@ The sweep walks every bucket of every bank, bank 0 first with the bucket
 index counting fastest. With ``sweep_enable`` set and ``SWEEP_INTERVAL`` not
 0, one bucket step falls due every ``SWEEP_INTERVAL`` core cycles. A due step
 waits for an idle engine and four free notification slots, and due steps do
-not accumulate. A pass is ``NUM_BANKS`` x 256 steps, which at 8 banks and the
+not accumulate. A step takes about 13 core cycles of the engine, and sweep
+steps come before descriptor updates, so an interval below 16 lets the sweep
+hold the engine and delays learns and moves until it is slowed. Keep
+``SWEEP_INTERVAL`` at 16 or more while traffic runs. A pass is ``NUM_BANKS`` x 256 steps, which at 8 banks and the
 reset interval of 4,096 is 8,388,608 cycles (about 7.9 ms).
 
 A step reserves four notification slots, so its decisions are never held
