@@ -434,7 +434,13 @@ module vtep_engine
   // Only a CPU command needs STATE_FINISH to report its completion
   state_t finish_state;
 
-  assign finish_state = op_source == SOURCE_CPU ? STATE_FINISH : STATE_IDLE;
+  always_comb begin
+    if (op_source == SOURCE_CPU) begin
+      finish_state = STATE_FINISH;
+    end else begin
+      finish_state = STATE_IDLE;
+    end
+  end
 
   // The key stays valid in the cycle in which bcast_valid is high, because the result buffer sets its
   // recheck flags only at the end of that cycle. A traffic operation is back in STATE_IDLE by then.
@@ -706,7 +712,11 @@ module vtep_engine
             read_index <= depth - 4'd2;
             carry <= '0;
             carry_index <= depth;
-            state <= depth == 4'd1 ? STATE_MOVE_NEW : STATE_MOVE_WRITE;
+            if (depth == 4'd1) begin
+              state <= STATE_MOVE_NEW;
+            end else begin
+              state <= STATE_MOVE_WRITE;
+            end
           end else if (depth >= depth_limit || eligible == '0) begin
             state <= STATE_SEARCH_FAIL;
           end else begin
