@@ -34,7 +34,7 @@ or run that does not exist yet is marked planned.
        update is in the engine's hand-off register, which takes no second
        update while full.
      - Bench ``backpressure``: ``ntf_ready`` low through a burst of new keys
-       and moves, and a hot flow with engine traffic (planned).
+       and moves, and a hot flow with engine traffic.
    * - DR-2
      - A learn displaces K and writes N into K's old way, then a queued move
        of K rewrites that way. N is lost and K is held twice. Every descriptor
@@ -44,7 +44,7 @@ or run that does not exist yet is marked planned.
        what it finds.
      - Bench ``moves``: a station moves at line rate and exactly one
        notification appears. Bench ``displace``: a move queued behind a
-       displacing learn (both planned).
+       displacing learn.
    * - DR-3
      - With two banks of one bucket, two ways and three keys, the Murphi model
        can never fill both candidate buckets, so displacement is never
@@ -54,8 +54,10 @@ or run that does not exist yet is marked planned.
      - Three banks of one bucket with two ways, and keys with chosen hashes
        that force a move and a failed search. A key may have two identical
        copies while it is moved, and the decision counts them as one.
-     - ``make model``, with each counterexample kept as a bench test
-       (planned).
+     - ``make model``. Its counterexamples are bench tests: ``moves`` (a hit
+       overtaking a move), ``backpressure`` (a static conflict and a blocked
+       learn overtaken by a delete and a learn) and ``sweep`` (late hits in
+       a long sweep step).
    * - DR-4
      - Entry E at one below the age limit is hit, then displaced into a slot
        whose hit bit is clear. The next sweep ages E out although the station
@@ -63,32 +65,30 @@ or run that does not exist yet is marked planned.
      - serious
      - Every write sets, clears or keeps the hit bit of its way. Displaced
        entries carry their old hit bit (see R2-5).
-     - Bench ``displace``: that sequence, with no ``AGE`` notification
-       (planned).
+     - Bench ``displace``: that sequence, with no ``AGE`` notification.
    * - DR-5
      - A lookup of bucket b sets its hit bit one cycle after a sweep read of b
        clears it, both on one edge, and the hit is lost.
      - serious
      - Every sample, set and clear of a hit bit happens in one partition
        stage, in operation order.
-     - Bench ``sweep``: a lookup and a sweep read of one bucket on
-       consecutive cycles. ``make model``, engine pipeline model (both
-       planned).
+     - Bench ``sweep``: lookups walked cycle by cycle through the sweep read
+       of their bucket. ``make model``, engine pipeline model.
    * - DR-6
      - The sweep reads a bucket, then waits for notification space before
        its delete. A station that becomes active meanwhile is deleted and
        reported as aged.
      - serious
      - The sweep reserves four notification slots before it reads a bucket.
-     - Bench ``sweep`` with ``ntf_ready`` low while entries age (planned).
+     - Bench ``sweep`` with ``ntf_ready`` low while entries age.
    * - DR-7
      - A descriptor from a different address rewrites a binding that the CPU
        made static, and it then stays static and is never aged.
      - serious
      - Traffic never rewrites a static entry, and the result reports
        ``STATIC_CONFLICT``.
-     - Bench ``moves``: a static binding and a descriptor from another
-       address (planned).
+     - Bench ``smoke`` and ``moves``: a static binding and descriptors from
+       another address.
    * - DR-8
      - Every descriptor of one VNI reads the same two banks, which bounds the
        rate at about 0.68 per cycle at 8 banks, and at 0.50 when the dominant
@@ -97,7 +97,7 @@ or run that does not exist yet is marked planned.
      - A lookup whose key equals one waiting or in flight follows it and
        reads no bank.
      - Bench ``coalesce``: few VNIs and one dominant flow.
-       ``model/throughput.py``, the same workload (both planned).
+       ``model/throughput.py``, the same workload.
    * - DR-9
      - The acknowledge waits for the engine, and the engine waits for
        ``ntf_ready``. A CPU blocked in the register access never drains the
@@ -106,8 +106,8 @@ or run that does not exist yet is marked planned.
      - A command register is loaded on acceptance, the acknowledge depends on
        neither the engine nor the notification queue, and ``STATUS`` reports
        busy and the outcome.
-     - Bench ``backpressure``: commands issued while ``ntf_ready`` is low
-       (planned).
+     - Bench ``backpressure`` and ``sweep``: commands issued while
+       ``ntf_ready`` is low.
    * - DR-10
      - Every later descriptor of a key that failed to insert repeats the path
        search and the notification.
@@ -115,20 +115,20 @@ or run that does not exist yet is marked planned.
      - An eight-entry filter of recently failed keys, checked at the decision
        and by the engine.
      - Bench ``displace``: repeated descriptors of such a key give one
-       notification (planned).
+       notification.
    * - DR-11
      - A corrected error in a static VNI mapping stays in the SRAM until a
        second upset makes it uncorrectable, and the tenant is cut off.
      - minor
      - The sweep writes back every entry read with a corrected error, static
        entries included, and deletes and reports an uncorrectable one.
-     - Bench ``ecc``: ``WRITE_RAW`` with one and then two flipped bits
-       (planned).
+     - Bench ``sweep``: ``WRITE_RAW`` with one and then two flipped bits,
+       then one sweep pass.
    * - DR-12
      - A VNI mapping ages like a binding and its tenant is cut off.
      - minor
      - VNI mappings are written only by the CPU and are always static.
-     - Bench ``sweep``: a VNI mapping survives many sweep passes (planned).
+     - Bench ``sweep``: a VNI mapping survives many sweep passes.
    * - DR-13
      - Gate simulation starts the memories at all ones, a clean codeword, so
        every way reads as a valid static entry and every learn fails. A
@@ -137,25 +137,26 @@ or run that does not exist yet is marked planned.
      - Each partition writes the zero codeword to every bucket after reset
        (256 cycles). ``desc_ready``, ``STATUS.ready`` and ``COMMAND`` wait
        for it.
-     - Bench ``smoke`` on the netlist from every start state (a learn, then
-       a hit), and bench ``resets``: an access in the first cycle that
-       ``desc_ready`` allows (both planned).
+     - Bench ``smoke``: a descriptor waiting from power-up is taken in the
+       first cycle that ``desc_ready`` allows. Every run starts from power-up
+       with a learn and a hit. The same runs on the netlist from every start
+       state (planned).
    * - DR-14
      - The metadata bus has no handshake, so a core reset could only clear or
        hold it, and the traffic manager would get wrong metadata.
      - serious
      - The bus stages have no reset and no clock gate, and ``md_out`` equals
        ``md_in`` two cycles earlier in ``func``.
-     - Every bench run checks ``md_out`` in every cycle. Bench ``resets``:
-       core reset in mid-traffic (both planned).
+     - Every bench run checks ``md_out`` in every cycle. Bench
+       ``core_reset`` and ``both_resets``: core resets in mid-traffic.
    * - DR-15
      - The core half raises the acknowledge and a core reset clears it one or
        two core cycles later, shorter than a ``cfg_clk`` period.
      - minor
      - The core half is reset from ``cfg_rst_n``, and a core reset only holds
        off new commands.
-     - Bench ``resets``: core reset in each cycle of a register transfer
-       (planned).
+     - Bench ``core_reset``: core reset in each cycle of a ``CONTROL`` write
+       and of a command.
    * - DR-16
      - At the cut beside the first column about 690 crossbar wires must
        cross the center channel, which has about 580 M2 and M4 tracks. The
@@ -195,7 +196,7 @@ or run that does not exist yet is marked planned.
      - Bank choice by multiplying the top 16 hash bits by the bank count.
        "Banks free" is defined with no older descriptor waiting.
      - Bank histogram at 6 banks in the reference model's tests. Bench
-       ``burst``: latency with free banks (both planned).
+       ``burst``: latency with free banks.
    * - R2-1
      - A waiting VNI lookup has five followers with different MACs while the
        lookup-2 pool is half full. The credit counts only leaders, so the
@@ -203,8 +204,8 @@ or run that does not exist yet is marked planned.
      - serious
      - Followers stay ANSWERED in the lookup-1 pool and move one per cycle
        into lookup-2 slots that no leader in flight has reserved.
-     - Bench ``coalesce``: that case, and all six descriptors get results
-       (planned).
+     - Bench ``coalesce``: that case, and all six descriptors get
+       results.
    * - R2-2
      - K is bound to A. D1 (K, B) is followed one cycle later by D2 (K, A),
        which sees A before D1's move is written and reports a hit that needs
@@ -216,7 +217,7 @@ or run that does not exist yet is marked planned.
        operation.
      - Bench ``moves``: that case, also with ``ntf_ready`` low for a while.
        The table and a CPU ``LOOKUP`` end at A with two ``MOVE``
-       notifications. ``make model``, message model (both planned).
+       notifications. ``make model``, message model.
    * - R2-3
      - A cfg reset alone reaches the core half asynchronously while a
        command is valid towards the engine. It can land in the cycle in which
@@ -225,8 +226,8 @@ or run that does not exist yet is marked planned.
      - serious
      - The core half's reset is synchronized into ``core_clk`` on both edges,
        and the engine copies the whole command when it takes it.
-     - Bench ``resets``: a cfg reset in every cycle of a static ``ADD``. The
-       entry is either absent or exactly right (planned).
+     - Bench ``cfg_reset``: a cfg reset in every cycle of a static ``ADD``.
+       The entry is either absent or exactly right.
    * - R2-4
      - K fails to insert and enters the filter. Entries in its buckets then
        age out, but K stays in the filter, so its descriptors report
@@ -234,7 +235,9 @@ or run that does not exist yet is marked planned.
      - serious
      - The filter is cleared on every delete and at the end of every sweep
        pass.
-     - Bench ``sweep``: that sequence, after which K is learned (planned).
+     - Bench ``displace``: that sequence, after which K is learned, and the
+       filter cleared by a sweep pass and a CPU delete. Bench
+       ``core_reset``: a full filter cleared by a core reset.
    * - R2-5
      - A displaced copy is written with its hit bit set. An idle binding
        displaced one sweep before its age limit is refreshed and outlives
@@ -243,4 +246,4 @@ or run that does not exist yet is marked planned.
      - The copy is written with the hit bit clear, and a ``HITSET`` follows
        when the overwritten slot's old hit bit was set.
      - Bench ``displace`` with the sweep: the binding still ages out on time.
-       ``make model``, engine pipeline model (both planned).
+       ``make model``, engine pipeline model.

@@ -38,7 +38,7 @@ Running the bench
 The build and the logs go to ``build/bench``. A run prints its progress with
 the core cycle in brackets, ``FIGURE`` lines, an error line for each check
 that fails (the first 20 are printed) and ends with ``BENCH PASS`` or
-``BENCH FAIL``. Every run ends with ``BENCH FAIL`` if a watchdog of 600 us of
+``BENCH FAIL``. Every run ends with ``BENCH FAIL`` if a watchdog of 800 us of
 simulated time expires.
 
 ``core_clk`` runs at the period given by ``+period_ns`` (0.941 ns) and
@@ -46,7 +46,7 @@ simulated time expires.
 from power-up with both resets asserted, so it also serves for gate-level
 simulation from random start states. The stimulus comes from the bench's own
 generator, seeded by ``+seed`` (1 by default), so a run repeats exactly.
-All twelve runs together take about 24 s.
+All twelve runs together take about 33 s.
 
 
 How results are checked
@@ -114,10 +114,12 @@ Resets and metadata bus
 
 From the first core edge of a core reset, ``desc_ready``, ``res_valid`` and
 ``ntf_valid`` must be low, and everything in flight is dropped from the
-model. After the release ``desc_ready`` must rise between 256 and 300 cycles
-later, and a descriptor that waits at that point must be taken in that
-cycle. In every run and in every cycle ``md_out`` must equal ``md_in`` of two
-edges earlier, whatever the resets do.
+model. Results and notifications are taken only while ``core_rst_n`` is high,
+because a netlist from a random start can show them at the first edge. After
+the release ``desc_ready`` must rise between 256 and 300 cycles later, and a
+descriptor that waits at that point must be taken in that cycle. In every run
+and in every cycle ``md_out`` must equal ``md_in`` of two edges earlier,
+whatever the resets do.
 
 Hash functions
 --------------
@@ -144,8 +146,9 @@ Runs
        status from traffic, a static binding against traffic, every CPU
        command with its result registers, which must be cleared when a
        command starts. In every bank, entries whose key bits equal the
-       lookup's but whose kind differs must not match. A short mixed stream
-       ends the run.
+       lookup's but whose kind differs must not match, while a VNI mapping
+       with a corrected error in a key bit and a binding with a corrected
+       error in its kind bit must. A short mixed stream ends the run.
    * - ``workload``
      - Fills the table to 85% of 8,192 entries through traffic learns, with
        32 VNIs and the sweep enabled at its reset interval. Then holds
@@ -168,7 +171,9 @@ Runs
    * - ``moves``
      - Station moves at line rate, with and without other traffic between,
        must give one ``MOVE`` each. D1 (K, B) then D2 (K, A) at every spacing
-       from 0 to 13 cycles, also with ``ntf_ready`` low. A, B, A in
+       from 0 to 21 cycles, which passes the hand-off of D1, also with
+       ``ntf_ready`` low. K must end at A after ``MOVE`` to B and then to A.
+       A, B, A in
        consecutive cycles, a learn followed by a move, ``learn_disable``, a
        static binding under a stream, and 2,000 moves on 16 keys with
        ``ntf_ready`` taken at random.
@@ -176,8 +181,15 @@ Runs
      - ``ntf_ready`` held low through 64 learns and 64 moves. ``desc_ready``
        must fall and stay low. A ``LOOKUP`` and a static ``ADD`` must be
        acknowledged and complete meanwhile. After release no result or
-       notification may be missing. Then a hot flow with learns and moves and
-       ``ntf_ready`` high 15% of the time.
+       notification may be missing. The run then counts the moves applied
+       while ``ntf_ready`` is low, which gives the number of notification
+       slots, and uses it to hold a learn of K behind full notifications. In
+       one case the CPU adds K static at A, D1 (K, B) reports
+       ``STATIC_CONFLICT`` and the CPU deletes K. In the other, K fails to
+       insert, D1 (K, B) reports ``LEARN_BLOCKED`` and a CPU delete clears
+       the filter. In both, the waiting learn writes K, and K must end as a
+       dynamic binding to B after one more ``MOVE``. Then a hot flow with
+       learns and moves and ``ntf_ready`` high 15% of the time.
    * - ``displace``
      - A key between two buckets full of residents that share its pair:
        ``ADD`` gives table full, a ``COMMAND`` while busy sets overrun, the
@@ -187,26 +199,40 @@ Runs
        then age out and the key is learned. The filter is cleared at the end
        of a sweep pass and by a CPU delete. A two-step path fails with
        ``path_limit`` 0 and succeeds with 2. A move queued behind the learn
-       that displaces its key leaves one copy. Residents at age limit minus
-       one are displaced, hit first or idle.
+       that displaces its key leaves one copy. Four learns into one full
+       pair of buckets, each holding one static binding, must never move a
+       static binding and must take their first victim from at least two
+       different ways (``READ_RAW`` of all eight ways after each). Residents
+       at age limit minus one are displaced, hit first or idle.
    * - ``sweep``
-     - Single-bit errors in every way of every bank, one bit in each of the
-       syndrome groups 0 to 7, checked by lookups and by ``READ_RAW``.
+     - Inverted codeword bits in every way of every bank. Pairs over every
+       zero-field and check bit must read as uncorrectable, so a probe must
+       miss. Single bits at one position in
+       each syndrome group of even parity (positions 3, 25, 41, 49, 73, 82,
+       100 and 127) must be corrected, read back with ``READ_RAW``, since a
+       lookup compares without the decoder.
        Planted errors: three correctable (static binding, VNI mapping,
        dynamic binding) and three uncorrectable (dynamic binding, VNI
        mapping, and an entry whose stored valid bit is 0). One pass must
        scrub and delete them, with exact ``ECC_DELETE`` fields. Then a sole
        lookup per sweep step, walked through the cycles around the sweep read
-       of its bucket. Then aging with ``ntf_ready`` low, and the VNI mappings
-       after all passes.
+       of its bucket. Then late hits in a long sweep step. Eighteen keys sit
+       at ``age_limit`` minus one in way 3 behind two static ways with a
+       corrected error. Each key is looked up at its own offset from 4 to 21
+       cycles after a marker in the bucket before it ages out, and again
+       three cycles later. A key whose first lookup hit must not be reported
+       aged, and every key must still be resident afterwards. The offsets
+       must reach past the delete. Then aging with ``ntf_ready`` low, and the
+       VNI mappings after all passes.
    * - ``core_reset``
      - Core reset at its minimum length at four random points of a stream,
        with the sweep settings staying in force. A core reset in
        ``scan_mode``. A core reset in each of 80 cycles of a ``CONTROL``
        write and in every third of 120 cycles of a static ``ADD``, and a
        ``COMMAND`` right after a core reset, which must wait for ``ready``.
-       A key that failed to insert is learned after a core reset, since the
-       filter restarts with the core.
+       Eight keys that failed to insert fill the filter, and all of them are
+       learned after a core reset, since the filter restarts with the
+       core.
    * - ``cfg_reset``
      - Cfg reset at its minimum length during a stream, which must go on
        unharmed, then a write in the first cycle after the reset and the reset
@@ -312,7 +338,28 @@ review cases of the specification, are covered as follows.
        that step.
 
 DR-3 is covered by the Murphi models, DR-16 to DR-19 by the layout and timing
-runs, and DR-20 by the reference model's tests.
+runs, and DR-20 by the reference model's tests. Each counterexample that the
+models found against a rule as first written (*Protocol Models*, section
+"Findings") is kept as a directed test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Counterexample
+     - Run
+     - How it is tested
+   * - ``eng_key_valid`` falls before the broadcast
+     - ``moves``
+     - K bound to A, D1 (K, B) then D2 (K, A) at gaps of 0 to 21 cycles. K
+       ends at A with ``MOVE`` to B and then to A.
+   * - Recheck only for HIT slots
+     - ``backpressure``
+     - ``STATIC_CONFLICT`` and ``LEARN_BLOCKED`` slots overtaken by a CPU
+       delete and an older learn. K ends at B.
+   * - A sweep delete stands after a late hit
+     - ``sweep``
+     - Late hits during a sweep step that scrubs two other ways first.
 
 
 Figures
@@ -363,9 +410,11 @@ interval, which holds at an interval of 16 because a step takes about 13
 cycles. The run measures the pass length from its marker entries and prints
 it.
 
-Single-bit errors are planted in one bit of each syndrome group per way, not
-in all 128 bits, and stuck bits of the SRAM data path are found only where a
-run happens to write them.
+Every zero-field and check bit is written as 1 in every way, as half of an
+uncorrectable pair. Single errors reach eight positions per way, which meet
+every bit of the group and pattern constants of a decoder, but not all 128
+positions. Stuck bits of the key and value fields are found only where the
+runs happen to write both values.
 
 The sweep branch for an empty way with a corrected error is not reached,
 because ``WRITE_RAW`` always writes a valid entry. An age-out that comes too
@@ -375,9 +424,19 @@ failed-insert filter is checked exactly only while the sweep is off, since a
 pass can clear it at any time. ``res_data`` and ``ntf_data`` are not checked
 while their valid is low, and shift mode is not simulated here.
 
-Some choices are left free by the specification and cannot be seen at the
-ports except in the figures: which victim a path search takes, and extra
-rechecks that change nothing.
+Some choices are left free by the specification. For the victim of a path
+search the bench checks only that it is never static and that four searches
+of one bucket pair do not all take the same way, so a fault in how the choice
+advances after a failed search is not found. Extra rechecks that change
+nothing cannot be seen at the ports, nor can the hit field of an engine
+request while its valid is low. A fault in the hit-bit logic of one bucket
+is found only if a run hits and sweeps that bucket.
+
+The scoreboard takes a lookup that misses a present binding while the sweep
+runs as an age-out and waits for its ``AGE``. The sweep run that builds late
+hits also allows such a miss with no ``AGE``, which the interface permits
+between a delete and its write-back, and then reads every key back with
+``LOOKUP``.
 
 Note that the sweep has priority over descriptor updates, so an interval
 shorter than a sweep step (about 13 cycles) holds every traffic update back

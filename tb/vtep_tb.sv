@@ -129,7 +129,7 @@ module vtep_tb;
   endtask
 
   // watchdog on simulated time
-  longint watchdog_ns = 600000;
+  longint watchdog_ns = 800000;
 
   initial begin
     #1;
@@ -267,8 +267,9 @@ module vtep_tb;
       end
     end
 
-    // results and notifications
-    if (res_valid) begin
+    // Judge results and notifications only outside core reset. A netlist from a random
+    // start can show them before the first edge of reset has acted.
+    if (res_valid && core_rst_n) begin
       if (verbose && sb.flights.size() > 0) begin
         $display("[%0d] result seq %04h %s bd %03h for mac %012h ipv4 %08h%s, %0d cycles", cycle, res_data[31:16],
                  status_name(int'(res_data[3:0])), res_data[15:4], sb.flights[0].data[103:56], sb.flights[0].data[55:24],
@@ -283,7 +284,7 @@ module vtep_tb;
     end
     ntf_held_previous = ntf_valid && !ntf_ready;
     ntf_data_previous = ntf_data;
-    if (ntf_valid && ntf_ready) begin
+    if (ntf_valid && ntf_ready && core_rst_n) begin
       if (verbose) begin
         $display("[%0d] notification %s kind %0d bd %03h mac %012h ipv4 %08h", cycle, event_name(int'(ntf_data[94:92])),
                  ntf_data[95], ntf_data[91:80], ntf_data[79:32], ntf_data[31:0]);

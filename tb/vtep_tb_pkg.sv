@@ -462,6 +462,8 @@ package vtep_tb_pkg;
 
     // policy of the current test
     bit allow_insert_fail = 0;
+    bit allow_late_miss = 0;
+    int late_miss_count = 0;
 
     // statistics
     longint accept_count = 0;
@@ -920,7 +922,11 @@ package vtep_tb_pkg;
         if (r.deferred && !r.failed) begin
           fail($sformatf("[%0d] %s missed although no insert failed", now, name_text(name)));
         end
-        if (r.deferred_age) begin
+        // A lookup between a sweep delete and its write-back misses with no AGE. Runs that
+        // build this case allow it and prove afterwards that the key stayed resident.
+        if (r.deferred_age && allow_late_miss) begin
+          late_miss_count++;
+        end else if (r.deferred_age) begin
           fail($sformatf("[%0d] %s missed although it never aged out", now, name_text(name)));
         end
         r.deferred = 0;

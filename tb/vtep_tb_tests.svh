@@ -316,6 +316,19 @@
       forget_way(index_a(mc), 3);
       cpu_write_raw(mc.bank_a, mc.bucket_a, 3, KIND_VNI, mac_key(bd_a, mac), 32'h0E0E_0E0E, 1, -1, -1, 0);
       send(vni_a, mac, 32'h0E0E_0E0E, 1);
+
+      // A single error in a compared field must still match. The kind of a VNI lookup
+      // then differs from the trial word only through the corrected bit.
+      do begin
+        vni = unknown_vni();
+        vc = candidates_of(KIND_VNI, vni_key(vni));
+      end while (int'(vc.bank_a) != bank || index_a(vc) == index_a(mc));
+      forget_way(index_a(vc), 2);
+      cpu_write_raw(vc.bank_a, vc.bucket_a, 2, KIND_VNI, vni_key(vni), {20'd0, bd_a}, 1, 54 + bank);
+      send(vni, random_mac(), rng32(), 1);
+      forget_way(index_a(mc), 2);
+      cpu_write_raw(mc.bank_a, mc.bucket_a, 2, KIND_MAC, mac_key(bd_a, mac), 32'h0D0D_0D0D, 0, 118);
+      send(vni_a, mac, 32'h0D0D_0D0D, 1);
     end
     settle();
 
@@ -687,6 +700,14 @@
     end
   endtask
 
+  // corrected entries of both buckets of a pair, slot = side * 4 + way
+  task automatic snapshot(input int buckets[2], output logic [119:0] entries[8]);
+    for (int slot = 0; slot < 8; slot++) begin
+      cpu_read_raw(buckets[slot / 4] / 256, buckets[slot / 4] % 256, slot % 4);
+      entries[slot] = result_entry;
+    end
+  endtask
+
   // age of a binding through LOOKUP, -1 when absent
   task automatic lookup_age(input logic [59:0] key, output int age);
     int outcome;
@@ -714,6 +735,16 @@
     count_copies(key, copies);
     if (copies != expected) begin
       fail($sformatf("[%0d] %s: %0d copies of %s, expected %0d", cycle, what, copies, name_text(name_of(KIND_MAC, key)), expected));
+    end
+  endtask
+
+  // LOOKUP straight from the port, for keys the model has left open
+  task automatic expect_binding(logic [59:0] key, logic [31:0] value, string what);
+    int outcome;
+    command(key_request(CMD_LOOKUP, KIND_MAC, key, 0, 0, 1), outcome);
+    if (outcome != OUTCOME_DONE || result_entry[119] != 1 || result_entry[117] != 0 || result_entry[53:22] != value) begin
+      fail($sformatf("[%0d] %s: LOOKUP outcome %0d entry %030h, expected a dynamic binding to %08h", cycle, what, outcome,
+                     result_entry, value));
     end
   endtask
 
@@ -851,7 +882,7 @@
 
     start_up();
     add_vnis(4);
-    learn_flows(flows, 96);
+    learn_flows(flows, 140);
     settle();
 
     // a station moves while its flow runs at line rate: one MOVE notification
@@ -877,14 +908,15 @@
       cpu_lookup_check(KIND_MAC, mac_key(vni_bd[f.vni], f.mac));
     end
 
-    // K bound to A: D1 (K, B) then D2 (K, A), at every spacing through the pipeline
+    // K bound to A: D1 (K, B) then D2 (K, A), at every spacing through the pipeline and
+    // past the hand-off of D1, with MOVE to B and then to A
     progress("hit overtaking a move");
     for (int round = 0; round < 2; round++) begin
       if (round == 1) begin
         ntf_policy = 1;
       end
-      for (int gap = 0; gap < 14; gap++) begin
-        f = flows[40 + round * 14 + gap];
+      for (int gap = 0; gap < 22; gap++) begin
+        f = flows[96 + round * 22 + gap];
         send(f.vni, f.mac, rng32());
         send(f.vni, f.mac, f.ip, 0, gap);
       end
@@ -893,8 +925,8 @@
         ntf_policy = 0;
       end
       settle();
-      for (int gap = 0; gap < 14; gap += 5) begin
-        f = flows[40 + round * 14 + gap];
+      for (int gap = 0; gap < 22; gap += 3) begin
+        f = flows[96 + round * 22 + gap];
         cpu_lookup_check(KIND_MAC, mac_key(vni_bd[f.vni], f.mac), 1, 1, 1);
       end
     end
@@ -970,8 +1002,13 @@
     flow_t flows[$];
     flow_t f;
     longint stalls_before;
+    longint moves_before;
     logic [47:0] mac_static;
     logic [31:0] status;
+    logic [31:0] other;
+    logic [59:0] key;
+    cand_t c;
+    int slots;
 
     start_up();
     add_vnis(8);
@@ -1016,6 +1053,107 @@
     wait_results();
     settle();
     cpu_lookup_check(KIND_MAC, mac_key(vni_bd[flows[0].vni], mac_static), 1, 1, 1);
+
+    // notification slots: moves applied while ntf_ready is low
+    progress("notification queue depth");
+    ntf_policy = 1;
+    for (int i = 0; i < 14; i++) begin
+      flows[200 + i].ip = flows[200 + i].ip ^ 32'h400;
+      send(flows[200 + i].vni, flows[200 + i].mac, flows[200 + i].ip);
+    end
+    wait_results();
+    wait_cycles(300);
+    sb.probe_results.delete();
+    for (int i = 0; i < 14; i++) begin
+      send(flows[200 + i].vni, flows[200 + i].mac, flows[200 + i].ip, 1, 0, 1);
+    end
+    wait_results();
+    slots = 0;
+    foreach (sb.probe_results[i]) begin
+      if (sb.probe_results[i] == ST_HIT) begin
+        slots++;
+      end
+    end
+    progress($sformatf("%0d moves applied with ntf_ready low", slots));
+    if (slots < 2 || slots > 12) begin
+      fail($sformatf("%0d moves applied with ntf_ready low, expected the queue depth", slots));
+    end
+    ntf_policy = 0;
+    settle();
+
+    // A learn of K waits behind full notifications. The CPU adds K static, D1 (K, B)
+    // conflicts, the CPU deletes K and the waiting learn writes K again. K must end at B.
+    progress("static conflict overtaken by a delete and a learn");
+    ntf_policy = 1;
+    moves_before = sb.event_count[EV_MOVE];
+    for (int i = 0; i < slots; i++) begin
+      flows[220 + i].ip = flows[220 + i].ip ^ 32'h800;
+      send(flows[220 + i].vni, flows[220 + i].mac, flows[220 + i].ip);
+    end
+    wait_results();
+    wait_cycles(200);
+    f = new_flow(vni_list[0]);
+    key = mac_key(vni_bd[f.vni], f.mac);
+    other = f.ip ^ 32'h0F0F_0000;
+    sb.probe_results.delete();
+    send(f.vni, f.mac, f.ip, 0, 0, 1);
+    wait_results();
+    cpu_add(KIND_MAC, key, f.ip, 1);
+    send(f.vni, f.mac, other, 0, 0, 1);
+    wait_results();
+    cpu_delete(KIND_MAC, key, OUTCOME_DONE);
+    if (sb.probe_results[0] != ST_LEARN || sb.probe_results[1] != ST_STATIC_CONFLICT) begin
+      fail($sformatf("static case built wrongly: %s then %s", status_name(sb.probe_results[0]), status_name(sb.probe_results[1])));
+    end
+    ntf_policy = 0;
+    settle();
+    expect_binding(key, other, "key after a static conflict");
+    sb.resolve_by_probe(sb.records[name_of(KIND_MAC, key)], ST_HIT, other);
+    if (sb.event_count[EV_MOVE] - moves_before != slots + 1) begin
+      fail($sformatf("%0d MOVE notifications, expected %0d", sb.event_count[EV_MOVE] - moves_before, slots + 1));
+    end
+
+    // The same with the filter: K fails and its next learn waits for a slot, D1 (K, B) is
+    // blocked, a CPU delete clears the filter and the waiting learn writes K.
+    progress("blocked learn overtaken by a filter clear and a learn");
+    f = new_flow(vni_list[1]);
+    key = mac_key(vni_bd[f.vni], f.mac);
+    c = candidates_of(KIND_MAC, key);
+    for (int i = 0; i < 8; i++) begin
+      place((i < 4) ? index_a(c) : index_b(c), i % 4, KIND_MAC, sibling_key(key, i + 1), rng32(), 1);
+    end
+    set_expect_fail(key, 1);
+    ntf_policy = 1;
+    moves_before = sb.event_count[EV_MOVE];
+    for (int i = 0; i < slots - 1; i++) begin
+      flows[240 + i].ip = flows[240 + i].ip ^ 32'h800;
+      send(flows[240 + i].vni, flows[240 + i].mac, flows[240 + i].ip);
+    end
+    wait_results();
+    wait_cycles(200);
+    other = f.ip ^ 32'h00F0_0F00;
+    sb.probe_results.delete();
+    send(f.vni, f.mac, f.ip, 0, 0, 1);
+    send(f.vni, f.mac, f.ip, 0, 0, 1);
+    wait_results();
+    wait_cycles(200);
+    send(f.vni, f.mac, other, 0, 0, 1);
+    wait_results();
+    if (sb.probe_results[1] != ST_LEARN || sb.probe_results[2] != ST_LEARN_BLOCKED) begin
+      fail($sformatf("filter case built wrongly: %s, %s then %s", status_name(sb.probe_results[0]),
+                     status_name(sb.probe_results[1]), status_name(sb.probe_results[2])));
+    end
+    sb.records[name_of(KIND_MAC, key)].loose = 1;
+    cpu_delete(KIND_MAC, sibling_key(key, 1), OUTCOME_DONE);
+    ntf_policy = 0;
+    settle();
+    sb.filter_clear();
+    set_expect_fail(key, 0);
+    expect_binding(key, other, "key after a blocked learn");
+    sb.resolve_by_probe(sb.records[name_of(KIND_MAC, key)], ST_HIT, other);
+    if (sb.event_count[EV_MOVE] - moves_before != slots) begin
+      fail($sformatf("%0d MOVE notifications, expected %0d", sb.event_count[EV_MOVE] - moves_before, slots));
+    end
 
     // hot flow with learns and moves, notifications taken at random
     progress("hot flow with engine traffic");
@@ -1078,6 +1216,11 @@
     longint act_cycle[2];
     bit deleted;
     flow_t spare;
+    pair_t rotation;
+    logic [59:0] residents[$];
+    logic [119:0] earlier[8];
+    logic [119:0] later[8];
+    bit victim_ways[int];
 
     start_up();
     add_vnis(2);
@@ -1271,6 +1414,60 @@
     expect_copies(mac_key(bd0, move_pair.victim_mac[1]), 1, "second resident");
     expect_copies(move_pair.key, 1, "new binding");
 
+    // Victims are dynamic and rotate. Both buckets hold one static binding and three
+    // dynamic ones whose other buckets are free. Four learns share the pair, and the way
+    // each new key lands in is the first victim's way.
+    progress("victim choice");
+    rotation.mac = pair_mac(vni0, 0);
+    rotation.key = mac_key(bd0, rotation.mac);
+    c = candidates_of(KIND_MAC, rotation.key);
+    rotation.bucket[0] = index_a(c);
+    rotation.bucket[1] = index_b(c);
+    for (int side = 0; side < 2; side++) begin
+      for (int way = 0; way < 4; way++) begin
+        if (way == side + 1) begin
+          place(rotation.bucket[side], way, KIND_MAC, sibling_key(rotation.key, side + 1), rng32(), 1);
+        end else begin
+          residents.push_back(mac_key(bd0, victim_mac(bd0, rotation.bucket[side], rotation.bucket[1 - side])));
+          place(rotation.bucket[side], way, KIND_MAC, residents[residents.size() - 1], rng32(), 0);
+        end
+      end
+    end
+    snapshot(rotation.bucket, earlier);
+    victim_ways.delete();
+    for (int rep = 0; rep < 4; rep++) begin
+      logic [59:0] key;
+      logic [23:0] vni;
+      key = (rep == 0) ? rotation.key : sibling_key(rotation.key, 8 + rep);
+      if (bd_vni.exists(key[59:48])) begin
+        vni = bd_vni[key[59:48]];
+      end else begin
+        vni = unknown_vni();
+        add_vni(vni, key[59:48]);
+      end
+      residents.push_back(key);
+      send(vni, key[47:0], rng32());
+      settle();
+      snapshot(rotation.bucket, later);
+      for (int slot = 0; slot < 8; slot++) begin
+        if (slot == 1 || slot == 6) begin
+          if (later[slot] != earlier[slot]) begin
+            fail($sformatf("[%0d] static binding in slot %0d was displaced", cycle, slot));
+          end
+        end else if (later[slot][113:54] == key) begin
+          victim_ways[slot % 4] = 1;
+        end
+      end
+      earlier = later;
+    end
+    foreach (residents[i]) begin
+      cpu_lookup_check(KIND_MAC, residents[i]);
+    end
+    progress($sformatf("victims taken from %0d different ways", victim_ways.num()));
+    if (victim_ways.num() < 2) begin
+      fail("every displacement took its victim from the same way");
+    end
+
     // hit bits follow displaced entries: an active one survives, an idle one ages on time
     progress("displaced entries near their age limit");
     build_pair(vni0, 48, hit_pair);
@@ -1444,62 +1641,203 @@
     return position;
   endfunction
 
-  // A binding planted in one way is written again with one data bit inverted, for a bit in
-  // each of the syndrome groups 0 to 7. A decoder fault in groups 8 to 15 then shows as a
-  // second, wrong inversion. Key and value bits are checked by a lookup, and one of the
-  // lower groups, which hold only zero bits, through READ_RAW.
-  task automatic single_errors(logic [23:0] vni, int bank, int way);
+  // data bit at a Hamming position
+  function automatic int data_index(int position);
+    for (int i = 0; i < 120; i++) begin
+      if (hamming_position(i) == position) begin
+        return i;
+      end
+    end
+    fail($sformatf("position %0d holds no data bit", position));
+    return 0;
+  endfunction
+
+  // WRITE_RAW again at the staged key and location with other codeword bits inverted
+  task automatic rewrite_flipped(int flip_a, int flip_b = -1);
+    cpu_request_t request;
+    int outcome;
+    request = empty_request();
+    request.op = CMD_WRITE_RAW;
+    request.with_flip = 1;
+    request.flip = {16'd0, flip_b >= 0, 7'(flip_b), flip_a >= 0, 7'(flip_a)};
+    command(request, outcome);
+    flip_staged = request.flip;
+    if (outcome != OUTCOME_DONE) begin
+      fail($sformatf("[%0d] WRITE_RAW with flips %0d %0d: outcome %0d", cycle, flip_a, flip_b, outcome));
+    end
+  endtask
+
+  // One position in each syndrome group of even parity. For any single inverted bit of a
+  // group or pattern constant of the decoder, one of them is left uncorrected or brings a
+  // second inversion at a data bit. A lookup compares without the decoder, so every one
+  // is read back with READ_RAW.
+  int single_positions[8] = '{3, 25, 41, 49, 73, 82, 100, 127};
+
+  // A binding in one way of one bank, written with pairs of inverted bits over the zero
+  // field and the check bits, then with single inverted bits over the syndrome groups.
+  task automatic codeword_errors(logic [23:0] vni, int bank, int way);
     logic [47:0] mac;
     logic [31:0] value;
     logic [59:0] key;
+    key_record r;
     cand_t c;
-    int outcome;
-    cpu_request_t request;
     do begin
-      mac = new_flow(vni).mac;
-      c = candidates_of(KIND_MAC, mac_key(vni_bd[vni], mac));
-    end while (int'(c.bank_a) != bank || reserved.exists(index_a(c)));
-    key = mac_key(vni_bd[vni], mac);
+      mac = random_mac();
+      key = mac_key(vni_bd[vni], mac);
+      c = candidates_of(KIND_MAC, key);
+    end while (int'(c.bank_a) != bank || reserved.exists(index_a(c)) || sb.records.exists(name_of(KIND_MAC, key)));
     value = rng32();
+    r = sb.record(name_of(KIND_MAC, key));
     forget_way(index_a(c), way);
     cpu_write_raw(bank, c.bucket_a, way, KIND_MAC, key, value, 0);
-    for (int group = 0; group < 8; group++) begin
-      int bit_index;
-      int low;
-      if (group < 3 && group != (bank * 4 + way) % 3) begin
-        continue;
-      end
-      bit_index = -1;
-      low = (group * 3 + bank + way) % 8;
-      for (int pass = 0; pass < 2 && bit_index < 0; pass++) begin
-        for (int i = 0; i < 120 && bit_index < 0; i++) begin
-          int position;
-          position = hamming_position(i);
-          if (position / 8 == group && (pass == 1 || position % 8 >= low) && (group < 3 || (i >= 22 && i <= 113))) begin
-            bit_index = i;
-          end
-        end
-      end
-      if (bit_index < 0) begin
-        continue;
-      end
+
+    // pairs must be uncorrectable, so a stored bit stuck at 0 shows as a hit
+    for (int pair = 0; pair < 15; pair++) begin
+      int first;
+      first = (pair < 11) ? 2 * pair : 120 + 2 * (pair - 11);
+      rewrite_flipped(first, first + 1);
+      sb.outside_change(r, make_state(0, 0, 0));
+      send(vni, mac, value, 1);
+      wait_results();
+    end
+
+    // single errors, read back at the staged location
+    sb.outside_change(r, make_state(1, 0, value));
+    foreach (single_positions[i]) begin
+      int index;
+      int outcome;
+      cpu_request_t request;
+      index = data_index(single_positions[i]);
+      rewrite_flipped(index);
       request = empty_request();
-      request.op = CMD_WRITE_RAW;
-      request.with_flip = 1;
-      request.flip = {24'd0, 1'b1, 7'(bit_index)};
+      request.op = CMD_READ_RAW;
+      request.read_results = 1;
       command(request, outcome);
-      flip_staged = request.flip;
-      if (group >= 3) begin
-        send(vni, mac, value, 1);
-        wait_results();
-      end else begin
-        cpu_read_raw(bank, c.bucket_a, way);
-        if (result_entry != entry_data(KIND_MAC, 0, 0, key, value) || result_info[4:2] != 3'b011) begin
-          fail($sformatf("[%0d] bank %0d way %0d with data bit %0d inverted: %030h info %08h", cycle, bank, way,
-                         bit_index, result_entry, result_info));
+      if (outcome != OUTCOME_DONE || result_entry != entry_data(KIND_MAC, 0, 0, key, value) || result_info[4:2] != 3'b011) begin
+        fail($sformatf("[%0d] bank %0d way %0d with data bit %0d inverted: %030h info %08h", cycle, bank, way,
+                       index, result_entry, result_info));
+      end
+    end
+  endtask
+
+  // reserve every bucket that a key of the model may use
+  function automatic void reserve_used_buckets();
+    foreach (sb.records[name]) begin
+      cand_t used;
+      used = candidates_of(name[60], name[59:0]);
+      reserved[index_a(used)] = 1;
+      reserved[index_b(used)] = 1;
+    end
+  endfunction
+
+  localparam int LATE_KEYS = 18;
+  localparam int LATE_FIRST = 4;
+
+  task automatic late_step(logic [23:0] vni);
+    logic [11:0] bd;
+    flow_t keys[LATE_KEYS];
+    logic [59:0] markers[LATE_KEYS];
+    int statuses[LATE_KEYS];
+    bit aged[LATE_KEYS];
+    bit handled[LATE_KEYS];
+    int spacing;
+    int count;
+    int waited;
+    int hits;
+    int between;
+    int past_delete;
+    bd = vni_bd[vni];
+    spacing = NUM_BANKS * 256 / LATE_KEYS;
+    reserve_used_buckets();
+
+    // place scrubbed companions, the key and the marker one bucket earlier
+    for (int j = 0; j < LATE_KEYS; j++) begin
+      cand_t c;
+      int index;
+      logic [59:0] key;
+      do begin
+        keys[j].vni = vni;
+        keys[j].mac = random_mac();
+        keys[j].ip = rng32();
+        key = mac_key(bd, keys[j].mac);
+        c = candidates_of(KIND_MAC, key);
+        index = index_a(c);
+      end while (index % 256 == 0 || index < j * spacing || index >= j * spacing + spacing / 2
+                 || reserved.exists(index) || reserved.exists(index - 1) || index_b(c) == index - 1
+                 || sb.records.exists(name_of(KIND_MAC, key)));
+      reserved[index] = 1;
+      reserved[index - 1] = 1;
+      for (int way = 1; way < 3; way++) begin
+        cpu_write_raw(index / 256, index % 256, way, KIND_MAC, sibling_key(key, way), rng32(), 1, 60 + j);
+      end
+      cpu_write_raw(index / 256, index % 256, 3, KIND_MAC, key, keys[j].ip, 0);
+      markers[j] = mac_key(bd, mac_in_bucket(bd, index - 1, index_b(c)));
+      cpu_write_raw((index - 1) / 256, (index - 1) % 256, 3, KIND_MAC, markers[j], rng32(), 0);
+      handled[j] = 0;
+    end
+
+    // one pass: each marker's AGE starts the lookup of its key
+    sb.allow_late_miss = 1;
+    sb.late_miss_count = 0;
+    set_control(1, 8, 1);
+    count = 0;
+    waited = 0;
+    while (count < LATE_KEYS && waited < NUM_BANKS * 256 * 20) begin
+      @(posedge core_clk);
+      waited++;
+      for (int j = 0; j < LATE_KEYS; j++) begin
+        if (!handled[j] && sb.records[name_of(KIND_MAC, markers[j])].event_cycle >= 0) begin
+          kkey_t name;
+          name = name_of(KIND_MAC, mac_key(bd, keys[j].mac));
+          wait_cycles(LATE_FIRST + j);
+          sb.probe_results.delete();
+          send(vni, keys[j].mac, keys[j].ip, 0, 0, 1);
+          send(vni, keys[j].mac, keys[j].ip, 0, 3, 1);
+          wait_results();
+          wait_cycles(60);
+          statuses[j] = (sb.probe_results[0] == ST_HIT) ? sb.probe_results[1] : sb.probe_results[0];
+          aged[j] = sb.records[name].event_cycle >= 0;
+          if (sb.probe_results[0] == ST_HIT && aged[j]) begin
+            fail($sformatf("[%0d] late key %0d aged out although its lookup at offset %0d hit", cycle, j, LATE_FIRST + j));
+          end
+          handled[j] = 1;
+          count++;
         end
       end
     end
+    if (count < LATE_KEYS) begin
+      fail($sformatf("only %0d of %0d markers aged out", count, LATE_KEYS));
+    end
+    sweep_off();
+    settle();
+
+    // every key is still resident, whatever its lookup reported
+    hits = 0;
+    between = 0;
+    past_delete = 0;
+    for (int j = 0; j < LATE_KEYS; j++) begin
+      logic [59:0] key;
+      key = mac_key(bd, keys[j].mac);
+      expect_binding(key, keys[j].ip, $sformatf("late key %0d", j));
+      sb.resolve_by_probe(sb.records[name_of(KIND_MAC, key)], ST_HIT, keys[j].ip);
+      if (statuses[j] == ST_HIT) begin
+        hits++;
+      end else if (!aged[j]) begin
+        between++;
+      end else begin
+        past_delete++;
+      end
+      if (verbose) begin
+        progress($sformatf("late key at offset %0d: %s%s", LATE_FIRST + j, status_name(statuses[j]),
+                           aged[j] ? ", aged out and learned again" : ""));
+      end
+    end
+    progress($sformatf("late lookups: %0d hit, %0d missed between delete and write-back, %0d after the delete", hits, between, past_delete));
+    progress($sformatf("%0d misses accepted without AGE", sb.late_miss_count));
+    if (hits == 0 || past_delete == 0) begin
+      fail("the late lookups did not reach past the key's delete");
+    end
+    sb.allow_late_miss = 0;
   endtask
 
   task automatic test_sweep();
@@ -1540,12 +1878,12 @@
     learn_flows(flows, 32);
     settle();
 
-    // single-bit errors over every syndrome nibble, in every way of every bank
-    progress("single-bit errors in every way");
+    // inverted codeword bits in every way of every bank
+    progress("codeword errors in every way");
     cpu_delay_max = 0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int way = 0; way < 4; way++) begin
-        single_errors(vni0, bank, way);
+        codeword_errors(vni0, bank, way);
       end
     end
     cpu_delay_max = 2;
@@ -1613,10 +1951,12 @@
     // one sole lookup per sweep step, walking through the cycle of the sweep read
     progress("lookup next to a sweep read");
     for (int j = 0; j < 13; j++) begin
-      f = new_flow(vni0);
-      key = mac_key(bd0, f.mac);
-      c = candidates_of(KIND_MAC, key);
-      index = index_a(c);
+      do begin
+        f = new_flow(vni0);
+        key = mac_key(bd0, f.mac);
+        c = candidates_of(KIND_MAC, key);
+        index = index_a(c);
+      end while (reserved.exists(index));
       marker = mac_key(bd0, mac_in_bucket(bd0, index, index_b(c)));
       place(index, 2, KIND_MAC, key, f.ip, 0);
       place(index, 3, KIND_MAC, marker, rng32(), 0);
@@ -1631,21 +1971,37 @@
     first_mark = -1;
     last_mark = -1;
     foreach (markers[j]) begin
-      cand_t mc;
-      wait_deleted(name_of(KIND_MAC, markers[j]), 3 * pass_cycles, deleted);
-      if (!deleted) begin
-        fail("marker entry never aged out");
+      marks.push_back(-1);
+    end
+
+    // Look each racer up as soon as its marker ages out. Its next step then has a hit
+    // even where the markers span most of a pass.
+    waited = 0;
+    steps = 0;
+    while (steps < markers.size() && waited < 3 * pass_cycles) begin
+      @(posedge core_clk);
+      waited++;
+      foreach (markers[j]) begin
+        if (marks[j] < 0 && sb.records[name_of(KIND_MAC, markers[j])].event_cycle >= 0) begin
+          cand_t mc;
+          marks[j] = sb.records[name_of(KIND_MAC, markers[j])].event_cycle;
+          steps++;
+          key = racers[j];
+          send(bd_vni[key[59:48]], key[47:0], sb.records[name_of(KIND_MAC, key)].final_state().value);
+          mc = candidates_of(KIND_MAC, racers[j]);
+          if (first_mark < 0 || marks[j] < first_mark) begin
+            first_mark = marks[j];
+            first_index = index_a(mc);
+          end
+          if (marks[j] > last_mark) begin
+            last_mark = marks[j];
+            last_index = index_a(mc);
+          end
+        end
       end
-      marks.push_back(sb.records[name_of(KIND_MAC, markers[j])].event_cycle);
-      mc = candidates_of(KIND_MAC, racers[j]);
-      if (first_mark < 0 || marks[j] < first_mark) begin
-        first_mark = marks[j];
-        first_index = index_a(mc);
-      end
-      if (marks[j] > last_mark) begin
-        last_mark = marks[j];
-        last_index = index_a(mc);
-      end
+    end
+    if (steps < markers.size()) begin
+      fail("marker entry never aged out");
     end
 
     // pass length from the markers, which the sweep met in order
@@ -1657,8 +2013,6 @@
     for (int j = 0; j < 13; j++) begin
       int offset;
       offset = 4 - 2 * j;
-      times.push_back(marks[j] + pass_cycles / 2);
-      owners.push_back(j);
       for (int k = 1; k <= 3; k++) begin
         times.push_back(marks[j] + longint'(k) * pass_cycles + offset - (k - 1));
         owners.push_back(j);
@@ -1691,6 +2045,16 @@
         cpu_delete(KIND_MAC, racers[j], OUTCOME_DONE);
       end
     end
+
+    // Late hits in a long sweep step. Key j sits at age_limit - 1 in way 3 behind two
+    // static ways that need a scrub, and a marker ages out in the bucket just before.
+    // The key's lookup follows the marker's AGE by a few more cycles for each key, so the
+    // offsets walk from the sweep read of the bucket to past the key's own delete. A second
+    // lookup three cycles later can fall between the delete and the write-back.
+    progress("late hits during a long sweep step");
+    sweep_off();
+    late_step(vni0);
+    set_control(1, 8, 1);
 
     // the sweep waits for four free notification slots before it reads (DR-6)
     progress("aging with ntf_ready low");
@@ -1832,6 +2196,7 @@
     longint ack_cycle;
     flow_t f;
     cand_t c;
+    logic [59:0] failed_keys[$];
 
     start_up();
     add_vnis(4);
@@ -1944,14 +2309,32 @@
       cpu_write_raw(((i < 4) ? index_a(c) : index_b(c)) / 256, ((i < 4) ? index_a(c) : index_b(c)) % 256, i % 4,
                     KIND_MAC, sibling_key(key, i + 1), rng32(), 1);
     end
-    set_expect_fail(key, 1);
-    send(f.vni, f.mac, f.ip);
+    // fill every filter entry with keys of that pair, so a reset missing on any one shows
+    failed_keys.delete();
+    failed_keys.push_back(key);
+    for (int i = 0; i < 7; i++) begin
+      failed_keys.push_back(sibling_key(key, 9 + i));
+    end
+    foreach (failed_keys[i]) begin
+      if (!bd_vni.exists(failed_keys[i][59:48])) begin
+        add_vni(unknown_vni(), failed_keys[i][59:48]);
+      end
+      set_expect_fail(failed_keys[i], 1);
+      send(bd_vni[failed_keys[i][59:48]], failed_keys[i][47:0], rng32(), 0, 4);
+    end
     settle();
+    if (sb.filter_keys.size() != 8) begin
+      fail($sformatf("%0d keys in the filter before the core reset, expected 8", sb.filter_keys.size()));
+    end
     core_reset_pulse(core_reset_min_ns);
     after_core_reset(flows, 0);
-    send(f.vni, f.mac, f.ip);
+    foreach (failed_keys[i]) begin
+      send(bd_vni[failed_keys[i][59:48]], failed_keys[i][47:0], 32'h0C0C_0000 + i, 0, 2);
+    end
     settle();
-    cpu_lookup_check(KIND_MAC, key);
+    foreach (failed_keys[i]) begin
+      cpu_lookup_check(KIND_MAC, failed_keys[i]);
+    end
 
     // a command right after the reset waits for the cleared tables
     progress("command right after a core reset");
