@@ -1,10 +1,11 @@
-# Implementation flow through placement
+# Implementation flow
 
 THREADS ?= 8
 TECH_DIR := $(abspath build/tech)
 FLOW_DIR := $(abspath flow)
 TECH := $(TECH_DIR)/tech.tcl
 KIT_LEFS = $(shell cat $(TECH_DIR)/lefs.txt)
+KIT_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
 
 export TECH_DIR FLOW_DIR THREADS
 
@@ -84,11 +85,31 @@ $(BANK)/9_placed.odb: $(BANK)/8_repair.odb flow/detail.tcl flow/report.tcl flow/
 	$(call openroad,$(BANK),detail.tcl,9_placed)
 	$(call picture,$(BANK),9_placed)
 
-.PHONY: bank-synth bank-floorplan bank-global bank-place bank-checks
+$(BANK)/10_cts.odb: $(BANK)/9_placed.odb flow/cts.tcl
+	$(call openroad,$(BANK),cts.tcl,10_cts)
+
+$(BANK)/11_route.odb: $(BANK)/10_cts.odb flow/route.tcl
+	$(call openroad,$(BANK),route.tcl,11_route)
+
+$(BANK)/final.odb: $(BANK)/11_route.odb flow/finish.tcl
+	$(call openroad,$(BANK),finish.tcl,final)
+	$(call picture,$(BANK),final)
+
+$(BANK)/final.gds: $(BANK)/final.odb flow/gds.py
+	@echo "flow: vtep_bank final.gds"
+	klayout -zz -rd source=$(BANK)/final.def -rd top=vtep_bank -rd lefs="$(KIT_LEFS)" \
+		-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd cells="$(KIT_GDS)" \
+		-rd empty=fakeram_256x128 -rd gds=$@ -r flow/gds.py 2>&1 | tee $(BANK)/logs/final_gds.log
+	test -s $@
+
+.PHONY: bank-synth bank-floorplan bank-global bank-place bank-cts bank-route bank-final bank-checks
 bank-synth: $(BANK)/1_synth.v
 bank-floorplan: $(BANK)/5_pdn.odb
 bank-global: $(BANK)/6_global.odb
 bank-place: $(BANK)/9_placed.odb
+bank-cts: $(BANK)/10_cts.odb
+bank-route: $(BANK)/11_route.odb
+bank-final: $(BANK)/final.gds
 
 # Partition checks: floorplan, scan and layers, then the Vt mix
 bank-checks: $(BANK)/9_placed.odb

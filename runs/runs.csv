@@ -6,3 +6,16 @@ bank-p4,vtep_bank,placed,-7.8,-19.9,-0.4,-,-,-,51.33,bank-p5-placer-slack.rst,pl
 bank-p5,vtep_bank,placed,48.0,0.0,-0.5,-,-,1756.4,51.15,bank-p5-placer-slack.rst,scan_in left out of the placer's timing until the chain is stitched
 bank-p6,vtep_bank,placed,60.5,0.0,-0.5,-,-,1760.7,51.17,bank-p6-second-repair.rst,second setup repair from legal positions
 bank-p7,vtep_bank,placed,54.6,0.0,-0.4,-,-,1757.5,51.87,bank-p7-core-size.rst,core sized from the measured growth of 8%
+bank-c1,vtep_bank,cts,-33.1,-5325.3,-13.0,-,-,1912.9,52.95,bank-c1-clock-tree.rst,first tree with the SRAM clock pins on the nearest register leaf and the builder's delay buffers kept
+bank-c2,vtep_bank,cts,0.6,0.0,-8.5,-,-,-,-,bank-c1-clock-tree.rst,delay buffers removed and each SRAM clocked by its own buffer two levels above the leaf
+bank-c3,vtep_bank,cts,-1.9,-2.4,-4.3,1566,-,1884.4,52.75,bank-r1-channel-nets.rst,SRAM clock buffers fed from the root of the register tree
+bank-c4,vtep_bank,cts,-2.0,-6.2,-5.6,0,-,1923.3,53.03,bank-r1-channel-nets.rst,nets with pins in both SRAM channels split at the channel tops
+bank-r1,vtep_bank,groute,-3.2,-32.8,-20.9,0,-,-,-,bank-r1-channel-nets.rst,a quarter of every layer held back and stopped by the hold gate on the request inputs
+bank-r2,vtep_bank,final,-15.0,-1007.9,-11.1,0,0,1937.5,53.12,bank-r2-first-signoff.rst,first detailed route and full sign-off run ending in SIGNOFF FAIL
+learner-p1,vtep_learner,repair,-2059.7,-3092818.0,-,-,-,-,-,learner-p1-spread.rst,first top run with 12 um channels and no unit regions (stopped in setup repair)
+learner-p2,vtep_learner,global,-,-,-,-,-,-,-,learner-p2-unit-regions.rst,unit regions in 12 um strips (legalization failed after repair_design)
+learner-p3,vtep_learner,global,-1823.7,-,-,-,-,-,-,learner-p2-unit-regions.rst,south strip and center channel widened with the engine left without a region (slack after repair_design)
+learner-p4,vtep_learner,placed,-469.2,-589820.8,4.5,-,-,12078.2,86.00,learner-p4-widened-strips.rst,engine and register port in a north-strip region
+learner-p5,vtep_learner,placed,-531.8,-847869.1,2.7,-,-,12316.9,86.24,learner-p5-engine-center.rst,constants carried across unit ports by opt_hier on a larger engine RTL
+learner-p6,vtep_learner,placed,-412.6,-373482.7,0.8,-,-,11988.4,83.61,learner-p5-engine-center.rst,engine moved to the center channel widened to 22.41 um
+bank-r3,vtep_bank,final,-19.3,-114.9,-13.2,0,0,-,-,bank-r2-first-signoff.rst,repair_design after the channel split on placement parasitics (no sign-off run and the step taken out again)
