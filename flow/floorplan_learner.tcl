@@ -1,0 +1,298 @@
+# Top floorplan
+
+source $::env(FLOW_DIR)/common.tcl
+load_design netlist
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc master_area {master} {
+  global dbu
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# Units that the floorplan places by region
+set unit_members [dict create \
+  results {u_result_buffer/* u_ingress/*} \
+  lookup {u_lookup1_pool/* u_lookup2_pool/* u_scheduler/* u_request_crossbar/* u_response_crossbar/* u_decide/* u_engine/*} \
+  register_port {u_regs/* u_command_sync/*} \
+  md_stage1 {u_md_stage1/*} \
+  md_stage2 {u_md_stage2/*}]
+
+# Measure the top's own cells, each unit's cells and the partitions
+# Cell areas count each flop as the scan flop that replaces it.
+set cell_area 0.0
+set scan_area 0.0
+set unit_area [dict map {unit members} $unit_members {expr 0.0}]
+set banks [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    if {![regexp {^u_bank(\d)$} [$inst getName] -> index]} {
+      error "floorplan: unexpected block [$inst getName]"
+    }
+    dict set banks $index $inst
+    continue
+  }
+  set area [master_area $master]
+  set cell_area [expr {$cell_area + $area}]
+  set name [$master getName]
+  if {[info exists scan_twin($name)]} {
+    set scan_twin_area [master_area [$db findMaster $scan_twin($name)]]
+    set scan_area [expr {$scan_area + $scan_twin_area - $area}]
+    set area $scan_twin_area
+  }
+  dict for {unit members} $unit_members {
+    foreach pattern $members {
+      if {[string match $pattern [$inst getName]]} {
+        dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+        break
+      }
+    }
+  }
+}
+if {[dict size $banks] != 8} {
+  error "floorplan: expected 8 partitions, found [dict size $banks]"
+}
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+puts [format "floorplan: partition %.3f x %.3f um from its abstract" $bank_width $bank_height]
+
+# Size the die from the partitions and the channels
+# Channels, strips and margins are rounded down to whole rows and sites, so none exceeds its
+# nominal width and every partition edge lies on the row and site grid.
+set channel [expr {floor(12.0 / $site_width) * $site_width}]
+set strip [expr {floor(12.0 / $row_height) * $row_height}]
+set margin [expr {floor(10.0 / $site_width) * $site_width}]
+set die_width [expr {2 * $margin + 4 * $bank_width + 3 * $channel}]
+set inset_x [expr {20 * $site_width}]
+set inset_y [expr {4 * $row_height}]
+set halo [expr {4 * $row_height}]
+
+# Widen a strip or the center channel where its units need it
+# Each is made tall enough that its units fill at most 55% of its rows before repair, because
+# repair adds about a third of their area in repeaters along these long, thin strips. A strip
+# wider than the nominal 12 um is reported.
+set fill_limit 0.55
+set row_length [expr {$die_width - 2 * $inset_x}]
+proc sized_strip {area row_length keep_out nominal} {
+  global fill_limit row_height
+  set rows [expr {int(ceil($area / $fill_limit / $row_length / $row_height))}]
+  expr {max($nominal, $rows * $row_height + $keep_out)}
+}
+set south_strip [sized_strip [dict get $unit_area results] $row_length [expr {$inset_y + $halo}] $strip]
+set center_channel [sized_strip [dict get $unit_area lookup] $row_length [expr {2 * $halo}] $strip]
+set north_strip [sized_strip [dict get $unit_area register_port] $row_length [expr {$inset_y + $halo}] $strip]
+foreach {name width unit} [list "south strip" $south_strip results "center channel" $center_channel lookup \
+  "north strip" $north_strip register_port] {
+  set note ""
+  if {$width > 12.0} {
+    set note ", wider than the 12 um limit"
+  }
+  puts [format "floorplan: %s %.3f um for %.0f um2 of %s%s" $name $width [dict get $unit_area $unit] $unit $note]
+}
+set die_height [expr {$south_strip + $center_channel + $north_strip + 2 * $bank_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $inset_x $inset_y [expr {$die_width - $inset_x}] [expr {$die_height - $inset_y}]]
+source $tech_dir/tracks.tcl
+
+set die_area [expr {$die_width * $die_height}]
+set core_area [expr {($die_width - 2 * $inset_x) * ($die_height - 2 * $inset_y)}]
+puts [format "floorplan: vertical channels %.3f um, north strip %.3f um, margins %.3f um" $channel $north_strip $margin]
+puts [format "floorplan: die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um (%.0f um2)" \
+  $die_width $die_height $die_area \
+  [expr {$die_width - 2 * $inset_x}] [expr {$die_height - 2 * $inset_y}] $core_area]
+
+# Place the partitions in two rows of four
+# The south row is R0 and the north row MX, so both port edges face the center channel.
+# Partitions 0 to 3 run west to east in the south row, 4 to 7 in the north row.
+set south_y $south_strip
+set north_y [expr {$south_strip + $bank_height + $center_channel}]
+dict for {index inst} $banks {
+  set column [expr {$index % 4}]
+  set x [expr {$margin + $column * ($bank_width + $channel)}]
+  if {$index < 4} {
+    set y $south_y
+    set orient R0
+  } else {
+    set y $north_y
+    set orient MX
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s at (%.3f, %.3f) %s" [$inst getName] $x $y $orient]
+}
+
+# Keep standard cells off the partition edges
+# The keep-out leaves the partitions' M5 pins free for access from the channel.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Compare the top's cells with the rows left in the channels
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set top_area [expr {$cell_area + $scan_area}]
+puts [format "floorplan: top cells %.0f um2 synthesized, %.0f um2 with scan flops" $cell_area $top_area]
+puts [format "floorplan: rows in channels, strips and margins %.0f um2, %.1f%% filled by the top's cells" \
+  $row_area [expr {100.0 * $top_area / $row_area}]]
+if {$top_area > 0.6 * $row_area} {
+  error "floorplan: the top's cells need more than 60% of the channel rows; widen the channels"
+}
+
+# Place pins on a track, at the edge
+# Pins on the north and south edges are on M5. The metadata bus pins are on M6, the layer that
+# carries the bus over the north row.
+proc edge_pin {name edge position} {
+  global die_width die_height
+  switch $edge {
+    south {
+      set x [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+      place_pin -pin_name $name -layer M5 -location [list $x 0.192] -pin_size {0.024 0.384} -force_to_die_boundary
+    }
+    north {
+      set x [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+      place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_height - 0.192}]] \
+        -pin_size {0.024 0.384} -force_to_die_boundary
+    }
+    west {
+      set y [expr {0.016 + round(($position - 0.016) / 0.064) * 0.064}]
+      place_pin -pin_name $name -layer M6 -location [list 0.192 $y] -pin_size {0.384 0.032} -force_to_die_boundary
+    }
+    east {
+      set y [expr {0.016 + round(($position - 0.016) / 0.064) * 0.064}]
+      place_pin -pin_name $name -layer M6 -location [list [expr {$die_width - 0.192}] $y] \
+        -pin_size {0.384 0.032} -force_to_die_boundary
+    }
+  }
+}
+
+# List a bus's bits in order
+proc bits {bus width} {
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+
+# South edge: results west, descriptors at the middle, notifications east
+# The descriptor pins are centered under the lookup pools at the die center.
+set south [concat res_valid [bits res_data 32] desc_ready desc_valid [bits desc_data 128] \
+  ntf_valid ntf_ready [bits ntf_data 96]]
+set pitch 1.2
+set start [expr {$die_width / 2 - ([lsearch $south desc_valid] + 64) * $pitch}]
+set index 0
+foreach name $south {
+  edge_pin $name south [expr {$start + $index * $pitch}]
+  incr index
+}
+puts [format "floorplan: %d pins on the south edge from x = %.1f um, %.1f um apart" [llength $south] $start $pitch]
+
+# North edge: register port west of core_clk, resets and scan east of it
+set west_of_clock [concat [bits reg_rdata 32] reg_ack [bits reg_wdata 32] [bits reg_addr 12] reg_write reg_req \
+  cfg_rst_n cfg_clk]
+set east_of_clock [concat core_rst_n scan_mode scan_en [bits scan_in 8] [bits scan_out 8]]
+set pitch 1.5
+set center [expr {$die_width / 2}]
+edge_pin core_clk north $center
+set index 0
+foreach name [lreverse $west_of_clock] {
+  edge_pin $name north [expr {$center - (2 + $index) * $pitch}]
+  incr index
+}
+set index 0
+foreach name $east_of_clock {
+  edge_pin $name north [expr {$center + (2 + $index) * $pitch}]
+  incr index
+}
+puts [format "floorplan: %d pins on the north edge, core_clk at x = %.1f um" \
+  [expr {1 + [llength $west_of_clock] + [llength $east_of_clock]}] $center]
+
+# Metadata bus: west and east edges, across the north row's outer band
+# Bit 0 is lowest, and the band ends 2 um below the north strip.
+set pitch 0.128
+set top [expr {$die_height - $north_strip - 2.0}]
+for {set bit 0} {$bit < 512} {incr bit} {
+  set y [expr {$top - (511 - $bit) * $pitch}]
+  edge_pin "md_in\[$bit\]" west $y
+  edge_pin "md_out\[$bit\]" east $y
+}
+puts [format "floorplan: md_in and md_out from y = %.1f to %.1f um on M6" [expr {$top - 511 * $pitch}] $top]
+
+# Regions for the units
+# Global placement keeps each unit inside its region, so the units take the places the data flow
+# gives them: the result buffer and the descriptor input in the south strip, the lookup pools,
+# scheduler, crossbars, decision and the engine in the center channel, the register port and its
+# crossing in the north strip, and each metadata bus stage at the bus band of its vertical
+# channel. The engine shares the center channel because it talks to the crossbars, the decision
+# stage and the result buffer every cycle. The placer treats a region as one rectangle, so each
+# has one box.
+proc add_region {name x1 y1 x2 y2} {
+  global block dbu unit_members
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  odb::dbStringProperty_create $region members [dict get $unit_members $name]
+}
+
+set south_top [expr {$south_y + $bank_height}]
+set north_top [expr {$north_y + $bank_height}]
+set band_bottom [expr {$top - 511 * 0.128 - 2.0}]
+add_region results 0 0 $die_width $south_y
+add_region lookup 0 $south_top $die_width $north_y
+add_region register_port 0 $north_top $die_width $die_height
+foreach {stage column} {1 0 2 2} {
+  set left [expr {$margin + ($column + 1) * $bank_width + $column * $channel}]
+  add_region md_stage$stage $left $band_bottom [expr {$left + $channel}] $north_top
+}
+
+# Compare each region's rows with the cells of its units
+proc overlap {a1 a2 b1 b2} {
+  expr {max(0.0, min($a2, $b2) - max($a1, $b1))}
+}
+foreach region [$block getRegions] {
+  set members [[odb::dbStringProperty_find $region members] getValue]
+  set rows 0.0
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    foreach box [$region getBoundaries] {
+      set rows [expr {$rows + [overlap [um [$r xMin]] [um [$r xMax]] [um [$box xMin]] [um [$box xMax]]] \
+        * [overlap [um [$r yMin]] [um [$r yMax]] [um [$box yMin]] [um [$box yMax]]]}]
+    }
+  }
+  set cells [dict get $unit_area [$region getName]]
+  puts [format "floorplan: region %-9s rows %6.0f um2, cells with scan flops %6.0f um2 (%.0f%%): %s" \
+    [$region getName] $rows $cells [expr {100.0 * $cells / $rows}] $members]
+}
+
+# Check that every port has its pin
+set unplaced {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set placed 0
+  foreach pin [$term getBPins] {
+    if {[$pin getPlacementStatus] ne "NONE"} {
+      set placed 1
+    }
+  }
+  if {!$placed} {
+    lappend unplaced [$term getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: ports without a pin: [lrange $unplaced 0 9]"
+}
+
+save_stage 2_floorplan
