@@ -687,8 +687,20 @@ design is still off its estimate at 8 banks, the planned size is corrected
 here. The synthesis size check is bounded by the planned cell counts in the
 sign-off limits (44,000 for the partition and 36,000 for the top).
 
-The first synthesis gives the measured cell counts, which are entered here
-with ``NUM_BANKS`` once that run is made.
+``NUM_BANKS`` is 8. The first synthesis at 8 banks gives 11,295 cells for the
+partition (10,833 without buffers and ties, 1,518 flip-flops) and 72,910 for
+the top without its partitions (about 66,400 without buffers and ties, about
+12,300 flip-flops). After placement the partition has 12,489 cells (run
+bank-p7) and the top 81,104 (run learner-p6 and its successor, taps and
+repair buffers included), so the block places about 181,000 cells against
+the estimate of 194,000. Fewer banks would not come nearer: each partition
+removed takes about 12,500 cells away. The split differs from the estimate,
+so the planned sizes are corrected to about 12,500 cells per partition and
+about 81,000 at the top. The top is larger than planned because its 32 result
+slots, two pools, engine, failed-insert filter and notification queue hold
+about 12,300 flip-flops, each mapped to a scan flip-flop whose only output is
+inverted. The top's synthesized count is over the sign-off size bound of
+54,000 (1.5 x 36,000), which stands as an open item.
 
 
 Floorplan
