@@ -19,3 +19,4 @@ learner-p4,vtep_learner,placed,-469.2,-589820.8,4.5,-,-,12078.2,86.00,learner-p4
 learner-p5,vtep_learner,placed,-531.8,-847869.1,2.7,-,-,12316.9,86.24,learner-p5-engine-center.rst,constants carried across unit ports by opt_hier on a larger engine RTL
 learner-p6,vtep_learner,placed,-412.6,-373482.7,0.8,-,-,11988.4,83.61,learner-p5-engine-center.rst,engine moved to the center channel widened to 22.41 um
 bank-r3,vtep_bank,final,-19.3,-114.9,-13.2,0,0,-,-,bank-r2-first-signoff.rst,repair_design after the channel split on placement parasitics (no sign-off run and the step taken out again)
+learner-p7,vtep_learner,placed,-473.6,-422461.4,0.9,-,-,11996.3,83.61,learner-p7-placed.rst,partition read as an RTL black box and one tie cell for each constant input

@@ -10,7 +10,7 @@ The picture is the routed partition (run bank-r2): the four SRAMs in two facing 
 
 ## Status
 
-The design is **not signed off**. The partition has been taken to GDS and through one full `signoff` run, which ends in SIGNOFF FAIL on setup (-15.0 ps), hold at FF (-11.1 ps), slew on split nets, gate simulation and its own mutant draw. The top is placed but not yet routed, and its placement misses timing by 412.6 ps. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The partition has been taken to GDS and through one full `signoff` run, which ends in SIGNOFF FAIL on setup (-15.0 ps), hold at FF (-11.1 ps), slew on split nets, gate simulation and its own mutant draw. The top is placed but not yet routed, and its placement misses timing by 473.6 ps. Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at the top); constraints for both levels and modes; the technology set-up; the flow through placement at both levels and through GDS for the partition; the scan shift and four-state reset checks. RTL freeze has not been declared.
 
@@ -29,10 +29,10 @@ Closed so far: the specification, interface and review record; the reference, th
 | partition static IR drop, SRAMs at 3 mW | 0.8% | 0.34% | bank-r2 | c71a24c |
 | partition DRC and LVS | clean | clean, 0 router violations | bank-r2 | c71a24c |
 | Vt mix, SLVT share of cells | at most 35% | 15.6% (partition) | bank-p7 | c71a24c |
-| top setup WNS after placement | +60 ps | -412.6 ps | learner-p6 | 4a41dda |
-| top channels | at most 12 um | center channel 22.41 um, south strip wider | learner-p6 | 4a41dda |
-| synthesized top size | 54,000 logic cells | about 66,400 | learner-p6 | 4a41dda |
-| placed cells in all | about 194,000 | about 181,000 (8 x 12,489 + 81,104) | bank-p7, learner-p6 | 4a41dda |
+| top setup WNS after placement | +60 ps | -473.6 ps (best earlier run learner-p6: -412.6 ps) | learner-p7 | 4a41dda |
+| top channels | at most 12 um | center channel 22.41 um, south strip 13.77 um | learner-p7 | 4a41dda |
+| synthesized top size | 54,000 logic cells | 66,377 | learner-p7 | 4a41dda |
+| placed cells in all | about 194,000 | about 181,000 (8 x 12,489 + 81,104) | bank-p7, learner-p7 | 4a41dda |
 | top clock tree, route, IR drop, DRC, LVS | | not run | | |
 | RC correlation, per-stage margin record at the top | | not run | | |
 
