@@ -18,12 +18,28 @@ proc um {value} {
 }
 
 # Units that the floorplan places by region
+# A cell joins the first unit that matches it, so the notification queue, which drives the
+# south edge, stays with the results and the rest of the engine goes north.
 set unit_members [dict create \
-  results {u_result_buffer/* u_ingress/*} \
-  lookup {u_lookup1_pool/* u_lookup2_pool/* u_scheduler/* u_request_crossbar/* u_response_crossbar/* u_decide/* u_engine/*} \
+  results {u_result_buffer/* u_ingress/* u_engine/u_notify_queue.*} \
+  lookup {u_lookup1_pool/* u_lookup2_pool/* u_scheduler/* u_request_crossbar/* u_response_crossbar/* u_decide/*} \
+  engine {u_engine/*} \
   register_port {u_regs/* u_command_sync/*} \
   md_stage1 {u_md_stage1/*} \
   md_stage2 {u_md_stage2/*}]
+
+# Find the unit of a cell
+proc member_unit {name} {
+  global unit_members
+  dict for {unit members} $unit_members {
+    foreach pattern $members {
+      if {[string match $pattern $name]} {
+        return $unit
+      }
+    }
+  }
+  return ""
+}
 
 # Measure the top's own cells, each unit's cells and the partitions
 # Cell areas count each flop as the scan flop that replaces it.
@@ -48,13 +64,9 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + $scan_twin_area - $area}]
     set area $scan_twin_area
   }
-  dict for {unit members} $unit_members {
-    foreach pattern $members {
-      if {[string match $pattern [$inst getName]]} {
-        dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
-        break
-      }
-    }
+  set unit [member_unit [$inst getName]]
+  if {$unit ne ""} {
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
   }
 }
 if {[dict size $banks] != 8} {
@@ -73,14 +85,14 @@ set strip [expr {floor(12.0 / $row_height) * $row_height}]
 set margin [expr {floor(10.0 / $site_width) * $site_width}]
 set die_width [expr {2 * $margin + 4 * $bank_width + 3 * $channel}]
 set inset_x [expr {20 * $site_width}]
-set inset_y [expr {4 * $row_height}]
-set halo [expr {4 * $row_height}]
+set inset_y [expr {2 * $row_height}]
+set halo [expr {2 * $row_height}]
 
 # Widen a strip or the center channel where its units need it
-# Each is made tall enough that its units fill at most 55% of its rows before repair, because
-# repair adds about a third of their area in repeaters along these long, thin strips. A strip
-# wider than the nominal 12 um is reported.
-set fill_limit 0.55
+# Each is made tall enough that its units fill at most 65% of its rows before repair. Repair and
+# the tree then add about a fifth, which leaves the rows near the placement density of 0.8. A
+# strip wider than the nominal 12 um is reported.
+set fill_limit 0.65
 set row_length [expr {$die_width - 2 * $inset_x}]
 proc sized_strip {area row_length keep_out nominal} {
   global fill_limit row_height
@@ -89,14 +101,16 @@ proc sized_strip {area row_length keep_out nominal} {
 }
 set south_strip [sized_strip [dict get $unit_area results] $row_length [expr {$inset_y + $halo}] $strip]
 set center_channel [sized_strip [dict get $unit_area lookup] $row_length [expr {2 * $halo}] $strip]
-set north_strip [sized_strip [dict get $unit_area register_port] $row_length [expr {$inset_y + $halo}] $strip]
-foreach {name width unit} [list "south strip" $south_strip results "center channel" $center_channel lookup \
-  "north strip" $north_strip register_port] {
+set north_units [expr {[dict get $unit_area register_port] + [dict get $unit_area engine]}]
+set north_strip [sized_strip $north_units $row_length [expr {$inset_y + $halo}] $strip]
+foreach {name width area units} [list "south strip" $south_strip [dict get $unit_area results] results \
+  "center channel" $center_channel [dict get $unit_area lookup] lookup \
+  "north strip" $north_strip $north_units "engine and register port"] {
   set note ""
   if {$width > 12.0} {
     set note ", wider than the 12 um limit"
   }
-  puts [format "floorplan: %s %.3f um for %.0f um2 of %s%s" $name $width [dict get $unit_area $unit] $unit $note]
+  puts [format "floorplan: %s %.3f um for %.0f um2 of %s%s" $name $width $area $units $note]
 }
 set die_height [expr {$south_strip + $center_channel + $north_strip + 2 * $bank_height}]
 initialize_floorplan -site $site \
@@ -231,12 +245,12 @@ puts [format "floorplan: md_in and md_out from y = %.1f to %.1f um on M6" [expr 
 
 # Regions for the units
 # Global placement keeps each unit inside its region, so the units take the places the data flow
-# gives them: the result buffer and the descriptor input in the south strip, the lookup pools,
-# scheduler, crossbars, decision and the engine in the center channel, the register port and its
-# crossing in the north strip, and each metadata bus stage at the bus band of its vertical
-# channel. The engine shares the center channel because it talks to the crossbars, the decision
-# stage and the result buffer every cycle. The placer treats a region as one rectangle, so each
-# has one box.
+# gives them: the result buffer, the descriptor input and the notification queue in the south
+# strip, the lookup pools, scheduler, crossbars and decision in the center channel, the engine
+# at the middle of the north strip, the register port west of it, and each metadata bus stage at
+# the bus band of its vertical channel. The engine talks to the crossbars and the result buffer
+# only through registers, so it can sit one partition row away from them. The placer treats a
+# region as one rectangle, so each has one box.
 proc add_region {name x1 y1 x2 y2} {
   global block dbu unit_members
   set region [odb::dbRegion_create $block $name]
@@ -250,7 +264,10 @@ set north_top [expr {$north_y + $bank_height}]
 set band_bottom [expr {$top - 511 * 0.128 - 2.0}]
 add_region results 0 0 $die_width $south_y
 add_region lookup 0 $south_top $die_width $north_y
-add_region register_port 0 $north_top $die_width $die_height
+set engine_length [expr {max(240.0, [dict get $unit_area engine] / $fill_limit / ($north_strip - $inset_y - $halo))}]
+set engine_west [expr {$die_width / 2 - $engine_length / 2}]
+add_region engine $engine_west $north_top [expr {$engine_west + $engine_length}] $die_height
+add_region register_port 0 $north_top $engine_west $die_height
 foreach {stage column} {1 0 2 2} {
   set left [expr {$margin + ($column + 1) * $bank_width + $column * $channel}]
   add_region md_stage$stage $left $band_bottom [expr {$left + $channel}] $north_top

@@ -6,12 +6,16 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
 # Fill each region with its units
-# The scan swap has rebuilt the flops, so the units join their regions only now.
+# The scan swap has rebuilt the flops, so the units join their regions only now. Regions come in
+# the floorplan's order and a cell joins only the first that matches it.
 foreach region [$block getRegions] {
   set members [[odb::dbStringProperty_find $region members] getValue]
   set group [odb::dbGroup_create $region [$region getName]]
   set count 0
   foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
     foreach pattern $members {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
