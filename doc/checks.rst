@@ -1,48 +1,398 @@
-=================
-Simulation Checks
-=================
+==============
+Project Checks
+==============
 
-Two simulation checks of the project run beside sign-off. The scan shift
-simulation shows that every scan chain of a stitched database shifts, with
-the length and polarity that its netlist gives. The four-state reset check
-shows that no control output of the learner or the partition is unknown once
-both resets have been applied for their minimum length from an all-unknown
-start. Both run in Icarus Verilog (``iverilog -g2012``) with the ASAP7 kit's
-own cell models, read where they lie under
-``$FLOW_HOME/platforms/asap7/verilog/stdcell``.
+The ``signoff`` command judges function, logic, timing at each level, layout
+and the decks. The project's own checks cover the rest: the floorplan, scan
+and layer targets, the threshold-voltage mix, the setup margin of each stage,
+the correlation of the pre-route RC estimate with extraction, flat timing
+across the hierarchy, a scan shift simulation through every chain and a
+four-state simulation of the resets.
 
-Both checks print their progress, end with a line ``N passed, M failed`` and
-exit with status 0 when everything passed, 1 when a check failed and 2 when a
-run could not be made. A missing database or netlist, a tool error, an
-unreadable netlist line or a simulation without a verdict counts as failed.
+Every check prints its progress as it runs and ends with a verdict. It exits
+with status 0 when everything passed and 1 when a target was missed. A check
+that cannot run fails as well: a missing database, report or figure, a line
+it cannot read, a tool error or a time-out is never taken as a pass.
 
 Running the checks
 ==================
 
+Each check has a make target. None of them names a database as a
+prerequisite, so make never starts the flow for a check. The inputs are make
+variables that default to the flow's outputs in ``build/vtep_bank`` and
+``build/vtep_learner``. Set ``CHECK_BANK`` or ``CHECK_LEARNER`` to point every
+check at another build folder of that level, or set one input alone, for
+example ``make rc-correlation-bank RC_BANK_DB=... RC_BANK_SPEF=...``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 70
 
    * - Command
-     - What it runs
+     - What it checks, and its inputs
+   * - ``make floorplan-check-bank``
+     - Utilization, SRAM placement and keep-outs, pin side, layers and the
+       scan chain of the partition, in ``FLOORPLAN_BANK_DEF``
+       (``final.def``).
+   * - ``make floorplan-check-learner``
+     - Partition rows and orientation, channels, metadata stages, pin sides,
+       layers and the eight scan chains of the top, in
+       ``FLOORPLAN_LEARNER_DEF`` (``final.def``), with the partition's LEF
+       from ``CHECK_VIEWS`` (``build/bank_views``).
+   * - ``make vt-mix``
+     - The SLVT share of the cells in each DEF of ``VT_DEFS`` (both levels'
+       ``final.def``).
+   * - ``make stage-margins``
+     - Setup WNS after placement, clock tree and route at both levels, read
+       from the flow's reports in the folders of ``STAGE_LEVELS``.
+   * - ``make rc-correlation``
+     - Pre-route estimates against extraction at both levels. It runs
+       ``rc-correlation-bank`` (``RC_BANK_DB``, ``RC_BANK_SPEF``) and
+       ``rc-correlation-learner`` (``RC_LEARNER_DB``, ``RC_LEARNER_SPEF``),
+       by default each level's ``final.odb`` and ``final.spef``.
+   * - ``make flat-timing``
+     - The top with all eight partition copies, flat, against each level
+       alone. The inputs are ``FLAT_BANK_DB``, ``FLAT_BANK_SPEF``,
+       ``FLAT_LEARNER_DB``, ``FLAT_LEARNER_SPEF`` and the partition's Liberty
+       views in ``CHECK_VIEWS``.
    * - ``make scan-sim``
-     - The scan shift simulation of the partition and the top, each from the
-       latest stage from ``7_stitch.odb`` on in ``build/vtep_bank`` and
-       ``build/vtep_learner``. Set ``SCAN_DESIGNS`` to run one design, for
-       example ``SCAN_DESIGNS=vtep_bank=build/vtep_bank``.
+     - The scan shift simulation of both levels.
    * - ``make reset-xcheck``
-     - The four-state reset check in all four runs. Set ``XCHECK_RUNS`` to
-       choose runs, for example ``XCHECK_RUNS=rtl-bank``.
-   * - ``make check-cases-sim``
-     - Every bad-input case in ``tests/cases`` for these two checks. Each case
-       passes only when its check fails with the report that the case names.
+     - The four-state reset check.
+   * - ``make signoff-scripts``
+     - Every check above in turn. Each one runs even when an earlier one has
+       failed, and the target fails if any failed.
+   * - ``make check-cases``, ``make check-cases-timing``,
+       ``make check-cases-sim``
+     - Every check on its bad inputs in ``tests/cases`` (see `Bad inputs`_).
 
-The work files go to ``build/checks``. Each run keeps its compiler and
-simulator logs there, and the scan check also keeps the netlist that it wrote
-from the database.
+The OpenROAD and OpenSTA sessions run on ``CHECK_THREADS`` threads (2). The
+tables and logs go to ``build/checks``.
 
-Cell models
+Floorplan and scan
+==================
+
+``scripts/check_floorplan.py`` reads a placed or routed DEF with the LEF of
+every master in it. At the partition it checks:
+
+* utilization of the core by cells, taps and SRAMs (fill and decap aside),
+  52% within 1.5 points,
+* the four SRAMs on the south edge, ways 0 and 1 and ways 2 and 3 facing
+  each other, read pins towards the port band, and no cell or row within
+  2 um of an SRAM,
+* every pin on the north edge, ``core_clk`` within 1 um of its middle,
+* the flow's layer ranges, pins and wires within M5, supply wires within M5,
+* every flop a scan flop on ``scan_en``, and one chain from ``scan_in`` to
+  ``scan_out`` through all of them.
+
+At the top it checks the two rows of four partitions (south row R0, north row
+MX), every channel, the south strip and the north strip at no more than
+12 um, the cells of ``u_md_stage1`` and ``u_md_stage2`` in the north row's
+first and third vertical channels, each port group on its edge, ``core_clk``
+within 2 um of the middle of the north edge, and the layers within M7.
+
+The top has eight chains. Chain *i* must run from ``scan_in[i]`` through top
+scan flops and then through ``u_bank``\ *i*, entering at its ``scan_in`` pin
+and leaving at its ``scan_out`` pin, to ``scan_out[i]``. A chain that forks,
+loops, ends, reaches another scan output or passes another partition fails,
+and every top scan flop must lie on one of the chains. Links may pass
+buffers. The flow keeps the ten flops of the clock-domain synchronizers out of
+scan (``SCAN_EXCLUDE``, ``*/u_*_sync/*``), so plain flops matching that pattern
+are reported as kept out. Any other plain flop fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Database
+     - Result
+     - Notes
+   * - ``vtep_bank`` ``final.def`` (run bank-r2)
+     - pass
+     - Utilization 53.12%, one chain of 1,518 scan flops.
+   * - ``vtep_learner`` ``9_placed.def`` (run learner-p7)
+     - fail
+     - The center channel is 22.41 um and the south strip 13.77 um. Every
+       other item passes, including all eight chains (1,538 or 1,539 top
+       scan flops each) and 1,024 cells of each metadata stage in its channel.
+
+Threshold-voltage mix
+=====================
+
+``scripts/vt_mix.py`` counts the cells of a DEF by their threshold-voltage
+suffix, taps, fill and decap aside, and fails when SLVT is more than 35% of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Database
+     - Cells
+     - LVT
+     - RVT
+     - SLVT
+   * - ``vtep_bank`` ``final.def`` (run bank-r2)
+     - 14,043
+     - 77.4%
+     - 6.5%
+     - 16.1%
+   * - ``vtep_learner`` ``9_placed.def`` (run learner-p7)
+     - 81,104
+     - 89.4%
+     - 5.9%
+     - 4.7%
+
+Stage margins
+=============
+
+``scripts/stage_margins.py`` reads the setup WNS at SS that the flow writes
+for each stage and holds it to the stage's margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 15 35
+
+   * - Stage
+     - Report
+     - Margin
+     - Timing
+   * - place
+     - ``reports/placed.metrics``
+     - +60 ps
+     - ``flow/report.tcl`` after detailed placement, placement estimates,
+       ideal clocks
+   * - cts
+     - ``reports/cts.metrics``
+     - +30 ps
+     - ``flow/report.tcl`` after the tree and its repair, placement
+       estimates, propagated clocks
+   * - route
+     - ``reports/final.metrics``
+     - 0 ps
+     - ``flow/finish.tcl`` on the routed database with extracted parasitics
+
+A report that is missing, has no ``setup_wns_ps`` line or a line that cannot
+be read fails its stage. So does a report written more than 60 s before the
+end of its stage log, because it was left by an earlier run of a stage that
+has since failed. The table goes to ``build/checks/stage_margins.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Place
+     - CTS
+     - Route
+   * - ``vtep_bank`` (runs bank-p7, bank-c4, bank-r2)
+     - +54.6 ps, fail
+     - -2.0 ps, fail
+     - -15.0 ps, fail
+   * - ``vtep_learner`` (run learner-p7)
+     - -473.6 ps, fail
+     - not run, fail
+     - not run, fail
+
+RC correlation
+==============
+
+``scripts/rc_correlation.tcl`` compares the pre-route parasitics with
+extraction on the 1,000 worst setup paths of one level. It runs in one
+OpenROAD session at SS in the functional mode:
+
+#. It reads the routed database, the level's SDC and the extracted SPEF, and
+   fails if a net with a load has no extracted parasitics.
+#. It takes the worst path to each of the 1,000 worst endpoints.
+#. It replaces the SPEF by the flow's pre-route estimate,
+   ``estimate_parasitics -placement`` with the per-layer RC of the technology
+   set-up (``build/tech/rc.tcl``), and times the same paths again, from the
+   same startpoint to the same endpoint.
+
+The estimate is made on the routed database's own cells and placement. The
+placed database would differ by the clock tree and every repair since, which
+would hide the parasitics behind other changes. The delay of a path is its
+data arrival at the endpoint less its arrival at the startpoint, so it holds
+the clock-to-output, the logic and the wires but not the clock latency, which
+shows in the slack instead.
+
+The check passes when the mean of the absolute delay errors, (estimate less
+extraction) over extraction, is at most 5%, and no path's slack moves by more
+than 25 ps. It writes ``build/checks/DESIGN/rc_correlation.txt`` with one row
+for each path, worst first:
+
+.. code-block:: text
+
+   rank   extracted  estimated   error%  ext slack  est slack     move  startpoint -> endpoint
+   1          753.0      667.1   -11.41      -15.0       95.6    110.6  compare_key[29]$_DFF_P_/QN -> u_hit_bits.bits[186]$_DFF_P_/D
+   2          809.4      669.7   -17.26      -14.3      145.5    159.8  compare_key[42]$_DFF_P_/QN -> u_hit_bits.bits[485]$_DFF_P_/D
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Database
+     - Mean delay error
+     - Slacks moving over 25 ps
+     - Result
+   * - ``vtep_bank`` (run bank-r2)
+     - 10.68% (the estimate 9.77% fast on average)
+     - 806 of 1,000, the largest 160.4 ps
+     - fail
+   * - ``vtep_learner``
+     - not routed
+     -
+     - not run
+
+On the partition the estimate is optimistic on almost every path. The largest
+differences are wire delays of long nets: on the worst path the net into
+``place1776/A`` is 9.5 ps on the estimate and 36.1 ps extracted. The per-layer
+RC or the estimate itself has to change before the stage margins can be
+trusted, since the margins assume that no slack moves by more than 25 ps.
+
+Flat timing
 ===========
+
+``scripts/flat_timing.py`` times the top with every partition copy in place,
+as one flat design, and compares it with each level alone. It writes each
+level's netlist from its database with OpenROAD (taps, fill and decap left
+out), then runs one OpenSTA session for each view, mode and corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Session
+   * - flat
+     - Both netlists, linked as ``vtep_learner``. The top's SPEF is read, then
+       the partition's SPEF once for each copy with ``read_spef -path``, then
+       the top's SDC of the mode.
+   * - partition alone
+     - The partition's netlist and SPEF with its own SDC of the mode.
+   * - top alone
+     - The top's netlist and SPEF with the partition as its Liberty view of
+       the corner, and the top's SDC.
+
+The modes are ``func`` and ``shift`` (``constraints/vtep_learner.sdc``,
+``vtep_learner_shift.sdc``, ``vtep_bank.sdc`` and ``vtep_bank_shift.sdc``).
+Each session loads one corner, SS or FF, and reads the SDC after the SPEF,
+so that the port budgets follow the built tree. Setup is judged at SS and
+hold at SS and FF. Each flat session also reports the worst paths that start
+and end inside each copy, and the partition alone reports the same paths
+between its own registers and SRAMs.
+
+The check fails when:
+
+* any flat setup or hold slack is negative, in either mode,
+* hold inside any copy at FF is more than 10 ps worse flat than in the
+  partition alone, which is the hold margin that the partition keeps for the
+  difference between flat and level timing,
+* the flat design has more drivers without parasitics than the two levels
+  alone have together, or any driver whose net is only partly annotated,
+  which shows a SPEF that does not fit its netlist,
+* an input is missing, or a session fails, times out (``FLAT_TIMEOUT``,
+  3600 s) or leaves a figure out.
+
+The table goes to ``build/checks/flat/flat_timing.txt``, with one row for
+each mode, corner and check. A flat session of the full design takes about
+4 minutes and 4.3 GB, so the whole check takes about 20 minutes.
+
+The top is not routed yet, so the check has been run only as a trial, on the
+top's placed database of run learner-p7 with its placement estimates written
+as a SPEF, and the routed partition of run bank-r2. The top has no clock tree
+there, and its ``core_clk`` net runs from the port to about 7,600 clock pins
+with no parasitics, so the flat figures show the check at work and say
+nothing of the design. It failed on all three of its rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 16 22 16 16
+
+   * - Mode
+     - Corner
+     - Check
+     - Flat
+     - Flat, inside the copies
+     - Partition alone, inside
+     - Partition alone
+   * - func
+     - SS
+     - setup
+     - -5,283.7 ps
+     - -1,890.0 ps
+     - -15.0 ps
+     - -15.0 ps
+   * - func
+     - SS
+     - hold
+     - -2,192.7 ps
+     - -1,814.4 ps
+     - 28.1 ps
+     - 10.9 ps
+   * - func
+     - FF
+     - hold
+     - -852.3 ps
+     - -728.2 ps
+     - 6.9 ps
+     - -11.1 ps
+   * - shift
+     - SS
+     - setup
+     - 3,021.6 ps
+     - 9,044.9 ps
+     - 9,045.3 ps
+     - 1,814.8 ps
+   * - shift
+     - SS
+     - hold
+     - -5,292.1 ps
+     - 33.0 ps
+     - 33.0 ps
+     - 17.9 ps
+   * - shift
+     - FF
+     - hold
+     - -2,693.0 ps
+     - 6.9 ps
+     - 6.9 ps
+     - -6.5 ps
+
+The trial also reported the top's clock net as partly annotated. Note that
+the partition alone keeps only 6.9 ps of hold between its own registers at
+FF, less than the 10 ps margin that it is meant to keep for flat timing.
+
+Clock-path slew
+===============
+
+None of the four SDC files in ``constraints/`` limits the slew on clock
+paths (``set_max_transition -clock_path``), so the project has no clock-path
+slew measurement. If such a limit is added, a script that reads the slew at
+every pin of the clock tree on the final layout, at every corner and mode,
+must be added with it.
+
+Simulation checks
+=================
+
+The scan shift simulation shows that every scan chain of a stitched database
+shifts, with the length and polarity that its netlist gives. The four-state
+reset check shows that no control output of the learner or the partition is
+unknown once both resets have been applied for their minimum length from an
+all-unknown start. Both run in Icarus Verilog (``iverilog -g2012``) with the
+ASAP7 kit's own cell models, read where they lie under
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``. Both end with a line
+``N passed, M failed`` and exit with status 2 when a run could not be made.
+
+The scan check runs on the latest stage from ``7_stitch.odb`` on in
+``build/vtep_bank`` and ``build/vtep_learner``. Set ``SCAN_DESIGNS`` to run one
+design, for example ``SCAN_DESIGNS=vtep_bank=build/vtep_bank``, and
+``XCHECK_RUNS`` to choose reset runs, for example ``XCHECK_RUNS=rtl-bank``.
+Each run keeps its compiler and simulator logs in ``build/checks``, and the
+scan check also keeps the netlist that it wrote from the database.
+
+Simulation cell models
+----------------------
 
 The kit ships Verilog models for its RVT cells only. The checks generate, in
 ``build/checks``, an LVT and an SLVT module for every kit cell, each of which
@@ -62,7 +412,7 @@ the kit's sequential models and ignores their timing checks. Both are
 expected, and the checks filter them from the messages they count.
 
 Scan shift simulation
-=====================
+---------------------
 
 ``scripts/scan_shift_sim.py`` takes each design in turn:
 
@@ -88,7 +438,7 @@ of inversions. The unknown start of every register makes the length exact,
 because an early known bit at ``scan_out`` means a shorter path.
 
 Scan results
-------------
+^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -106,19 +456,19 @@ Scan results
      - 1,518
      - 20
      - pass
-   * - ``vtep_learner``
+   * - ``vtep_learner`` ``9_placed.odb`` (run learner-p7)
      - 0 to 7
-     -
-     -
-     -
-     - not run
+     - 3,056 to 3,057
+     - the same as the length
+     - 7 to 49
+     - pass
 
-The partition run takes about 20 s. The top has no stitched database yet, so
-its run fails as not run. Expect the top to take several minutes, because
-all eight partitions are simulated with it.
+The partition run takes about 20 s. The top run takes about 20 minutes,
+because all eight partitions are simulated with it. Each top chain holds
+1,538 or 1,539 top flops and the 1,518 of its partition.
 
 Four-state reset check
-======================
+----------------------
 
 ``scripts/reset_xcheck.py`` compiles ``tb/xcheck/vtep_reset_xcheck_tb.sv``
 around the design and simulates from the state that Icarus starts with, in
@@ -182,7 +532,7 @@ unknown while their valid or acknowledge is low. The check reports how many of
 their bits are unknown at the end and does not fail on them.
 
 Reset check results
--------------------
+^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -195,10 +545,8 @@ Reset check results
      - pass
      - ``rsp_cleared`` rises 257 cycles after the release.
    * - ``rtl-learner``
-     - not run
-     - Icarus cannot elaborate a non-constant index into a two-dimensional
-       packed array (``vtep_lookup_pool.sv``, ``vtep_scheduler.sv``,
-       ``vtep_response_crossbar.sv``).
+     - pass
+     - The same figures as ``netlist-learner``.
    * - ``netlist-bank``
      - pass
      - The same figures as the RTL.
@@ -211,15 +559,42 @@ Reset check results
 Bad inputs
 ==========
 
-Each case in ``tests/cases`` is a JSON file that names its check, its bad
-input and the report that the check must give.
+Every check has been seen to fail on a bad input kept in ``tests/cases``.
+``make check-cases`` runs the cases that need no database, and continuous
+integration runs it. ``make check-cases-timing`` needs the placed partition
+(``CASES_DB``, ``build/vtep_bank/9_placed.odb``), and ``make check-cases-sim``
+needs the partition's stitched database. A case passes only when its check
+fails with the report that the case names.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 32 68
 
    * - Case
-     - Bad input
+     - Bad input and expected report
+   * - ``bank_way0_facing_away.def``
+     - Way 0 of the partition turned to face away from way 1:
+       ``FAIL SRAM pair 0-1 orientation``.
+   * - ``learner_wide_channel.def``
+     - A channel of 14 um between ``u_bank1`` and ``u_bank2``:
+       ``FAIL channel u_bank1-u_bank2: 14.00 um``.
+   * - ``learner_chains_crossed.def``
+     - Chains 5 and 6 of the top cross into each other's partitions:
+       ``FAIL scan chain 5: scan_in[5] to scan_out[6]``.
+   * - ``vt_mix_slvt_heavy.def``
+     - Three of five cells SLVT: ``FAIL SLVT is 60.0%``.
+   * - ``stage_margins_short/``
+     - Flow reports with +12.0 ps after the clock tree:
+       ``FAIL vtep_bank cts: setup WNS 12.0 ps, margin +30 ps``.
+   * - ``spef_scaled.awk``
+     - Scales every resistance and capacitance of a SPEF by 1.5. SPEF files
+       are never kept in the repository, so the case writes the placed
+       partition's own placement estimates as a SPEF, shows that the RC
+       correlation passes on them, and then fails on the scaled copy:
+       ``rc: FAIL vtep_bank: mean delay error``.
+   * - (no file)
+     - Flat timing with no top database:
+       ``flat: FAIL missing input``.
    * - ``reset_xcheck_cleared``
      - ``reset_xcheck_cleared.patch`` removes the reset of the partition's
        ``rsp_cleared`` flop in a copy of ``rtl/`` under ``build/``. The
@@ -234,11 +609,26 @@ input and the report that the check must give.
      - The scan enable of the 701st flop is tied low. The chain still traces,
        so only the shift simulation can fail, and it must.
 
+The simulation cases are JSON files that name their check, their bad input
+and the report that the check must give.
+
 Limits
 ======
 
 Note what these checks leave out:
 
+* The stage margins are the flow's own figures. The check reads them and
+  does not time the databases again.
+* The RC correlation covers setup paths at SS in the functional mode only,
+  and the placement estimate only. Global-route parasitics are not compared.
+* OpenSTA has no OpenROAD database, so in the flat and partition sessions
+  the SDC's mean clock arrival also counts the four SRAM clock pins of each
+  partition, and in the top session the partitions' clock pins. OpenROAD and
+  ``signoff`` leave macros out, so the port budgets of these sessions can
+  differ slightly from theirs.
+* Flat timing judges hold inside each copy against the partition alone and
+  every slack against zero. It does not compare the top alone with flat,
+  which the table shows for you to read.
 * The scan check shifts only. It does not simulate capture, does not
   generate or grade test patterns and runs with zero delay, so shift timing
   and hold are left to sign-off's timing in the ``shift`` mode.

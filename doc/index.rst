@@ -20,5 +20,5 @@ banks.
 * `Throughput Model <throughput.rst>`_: the cycle-level model and its figures.
 * `Protocol Models <protocol_models.rst>`_: the Murphi models of the update
   rules.
-* `Simulation Checks <checks.rst>`_: the scan shift simulation and the
+* `Project Checks <checks.rst>`_: the scan shift simulation and the
   four-state reset check.

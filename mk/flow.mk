@@ -131,4 +131,11 @@ check-cases: $(TECH)
 	@echo "check-cases: a netlist with too much SLVT"
 	! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.def > build/check-cases-vt.log
 	grep -q "FAIL SLVT is 60.0%" build/check-cases-vt.log
+	@echo "check-cases: top scan chains that cross between partitions"
+	! python3 scripts/check_floorplan.py learner tests/cases/learner_chains_crossed.def \
+		--lef $(KIT_LEFS) tests/cases/vtep_bank_outline.lef --layers M2-M7 M4-M7 > build/check-cases-chains.log
+	grep -q "FAIL scan chain 5: scan_in\[5\] to scan_out\[6\]" build/check-cases-chains.log
+	@echo "check-cases: a clock tree stage under its setup margin"
+	! python3 scripts/stage_margins.py vtep_bank=tests/cases/stage_margins_short > build/check-cases-margins.log
+	grep -q "FAIL vtep_bank cts: setup WNS 12.0 ps, margin +30 ps" build/check-cases-margins.log
 	@echo "check-cases: every check failed on its bad input"

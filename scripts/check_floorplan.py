@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from fnmatch import fnmatch
 from pathlib import Path
 
 ORIENT_PINS_LEFT = {"N", "FS"}
@@ -86,7 +87,8 @@ def read_def(path):
         design["pins"][unescape(match.group(1))] = pin
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     for match in re.finditer(r"^\s*- (\S+)(.*?);", section.group(1) if section else "", re.M | re.S):
-        terms = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        # Routed wires follow the first '+', and their points look like pin terms
+        terms = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+", 1)[0])
         design["nets"][unescape(match.group(1))] = [(unescape(inst), pin) for inst, pin in terms]
         for layer in re.findall(r"(?:ROUTED|NEW) (M\d)", match.group(2)):
             design.setdefault("signal_layers", set()).add(layer)
@@ -124,59 +126,87 @@ def check_layers(check, design, settings, limit):
                  + (f"; above {limit}: {', '.join(high)}" if high else ""))
 
 
-def check_scan(check, design, macros):
+def check_scan(check, design, chains, excluded):
     components = design["components"]
-    plain = [name for name, part in components.items() if PLAIN_FLOPS.match(part["master"])]
+    kept = sorted(name for name, part in components.items()
+                  if PLAIN_FLOPS.match(part["master"]) and any(fnmatch(name, pattern) for pattern in excluded))
+    plain = [name for name, part in components.items() if PLAIN_FLOPS.match(part["master"]) and name not in kept]
     scan = {name for name, part in components.items() if SCAN_FLOPS.match(part["master"])}
     check.result(bool(scan) and not plain, "scan flops",
-                 f"{len(scan)} scan flops, {len(plain)} plain" + (f" (first {plain[0]})" if plain else ""))
+                 f"{len(scan)} scan flops, {len(plain)} plain" + (f" (first {plain[0]})" if plain else "")
+                 + (f", {len(kept)} kept out of scan by {' '.join(excluded)}" if kept else ""))
 
     # Index every instance pin by net
     net_of = {}
     for net, terms in design["nets"].items():
         for term in terms:
             net_of[term] = net
-    sinks = {net: [term for term in terms if term[0] != "PIN"] for net, terms in design["nets"].items()}
 
-    def through_buffers(net, pin_name):
-        # Follow a net through buffers to the pins of one name
+    def following(net, pin_name):
+        # Follow a net through buffers to the pins of one name and to the scan output ports
         found, seen, queue = [], set(), [net]
         while queue:
             current = queue.pop()
-            if current in seen:
+            if current is None or current in seen:
                 continue
             seen.add(current)
-            for inst, pin in sinks.get(current, []):
+            for inst, pin in design["nets"].get(current, []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out") and pin_name == "SI":
+                        found.append(pin)
+                    continue
                 master = components[inst]["master"]
                 if BUFFERS.match(master) and pin == "A":
                     queue.append(net_of.get((inst, "Y")))
-                elif pin == pin_name:
+                elif pin == pin_name or (pin == "scan_in" and pin_name == "SI"):
                     found.append(inst)
-            if ("PIN", "scan_out") in design["nets"].get(current, []) and pin_name == "SI":
-                found.append("scan_out")
         return found
 
     # Check every scan enable reaches scan_en
-    enabled = set(through_buffers(design["pins"]["scan_en"]["net"], "SE")) if "scan_en" in design["pins"] else set()
+    enabled = set(following(design["pins"]["scan_en"]["net"], "SE")) if "scan_en" in design["pins"] else set()
     loose = sorted(scan - enabled)
     check.result(not loose, "scan enable", f"{len(enabled & scan)} of {len(scan)} scan flops on scan_en"
                  + (f" (first loose {loose[0]})" if loose else ""))
 
-    # Walk the chain from scan_in to scan_out
-    chain, net = [], design["pins"].get("scan_in", {}).get("net")
-    ending = "no scan_in port"
-    while net:
-        following = through_buffers(net, "SI")
-        if following == ["scan_out"]:
-            ending = "scan_out"
-            break
-        if len(following) != 1 or following[0] in chain or following[0] not in scan:
-            ending = f"{len(following)} scan inputs after {chain[-1] if chain else 'scan_in'}"
-            break
-        chain.append(following[0])
-        net = net_of.get((following[0], "QN")) or net_of.get((following[0], "Q"))
-    check.result(ending == "scan_out" and len(chain) == len(scan), "scan chain",
-                 f"scan_in to {ending} through {len(chain)} of {len(scan)} scan flops")
+    # Walk each chain from its scan input to its scan output
+    # A partition is passed from its scan_in pin to its scan_out pin.
+    chained = set()
+    for name, scan_in, scan_out, partition in chains:
+        flops, partitions = [], []
+        net = design["pins"].get(scan_in, {}).get("net")
+        ending = f"no {scan_in} port"
+        while net:
+            found = following(net, "SI")
+            if found == [scan_out]:
+                ending = scan_out
+                break
+            last = (flops + partitions)[-1] if flops or partitions else scan_in
+            if len(found) != 1 or found[0].startswith("scan_out"):
+                ending = f"{', '.join(found) or 'no scan input'} after {last}"
+                break
+            element = found[0]
+            if element in chained:
+                ending = f"{element} reached twice after {last}"
+                break
+            chained.add(element)
+            if element in scan:
+                flops.append(element)
+                net = net_of.get((element, "QN")) or net_of.get((element, "Q"))
+            elif (element, "scan_out") in net_of:
+                partitions.append(element)
+                net = net_of.get((element, "scan_out"))
+            else:
+                ending = f"{element} is not a scan flop"
+                break
+        expected = [partition] if partition else []
+        through = f"{len(flops)} scan flops" + (f" and {', '.join(partitions)}" if partitions else "")
+        check.result(ending == scan_out and partitions == expected, name,
+                     f"{scan_in} to {ending} through {through}"
+                     + (f", expected {partition}" if partitions != expected else ""))
+    unchained = sorted(scan - chained)
+    check.result(not unchained, "scan coverage", f"{len(scan) - len(unchained)} of {len(scan)} scan flops on "
+                 f"{len(chains)} chain{'s' if len(chains) > 1 else ''}"
+                 + (f" (first unchained {unchained[0]})" if unchained else ""))
 
 
 def check_bank(check, design, macros, args):
@@ -243,7 +273,7 @@ def check_bank(check, design, macros, args):
     supply_high = sorted(layer for layer in design["special_layers"] if LAYERS.index(layer) > LAYERS.index("M5"))
     check.result(not supply_high, "supply layers", f"{', '.join(sorted(design['special_layers']))}"
                  + (f"; above M5: {', '.join(supply_high)}" if supply_high else ""))
-    check_scan(check, design, macros)
+    check_scan(check, design, [("scan chain", "scan_in", "scan_out", None)], args.scan_exclude)
 
 
 def check_learner(check, design, macros, args):
@@ -285,7 +315,7 @@ def check_learner(check, design, macros, args):
     # Metadata stages in the north row's first and third vertical channels
     if len(north) == 4:
         for stage, (left, right) in (("u_md_stage1", (north[0], north[1])), ("u_md_stage2", (north[2], north[3]))):
-            flops = [part for name, part in components.items() if name.startswith(stage + ".") and part["origin"]]
+            flops = [part for name, part in components.items() if name.startswith(stage + "/") and part["origin"]]
             low, high = boxes[left][2], boxes[right][0]
             astray = [part for part in flops if not (low - 1 <= part["origin"][0] <= high + 1)]
             check.result(bool(flops) and not astray, f"{stage} placement",
@@ -306,7 +336,8 @@ def check_learner(check, design, macros, args):
     check.result(bool(centered), "clock pin", "core_clk at the middle of the north edge" if centered
                  else "core_clk is not within 2 um of the middle of the north edge")
     check_layers(check, design, args.layers, "M7")
-    check_scan(check, design, macros)
+    chains = [(f"scan chain {index}", f"scan_in[{index}]", f"scan_out[{index}]", f"u_bank{index}") for index in range(8)]
+    check_scan(check, design, chains, args.scan_exclude)
 
 
 def main():
@@ -319,10 +350,16 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.5)
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--channel", type=float, default=12.0)
+    parser.add_argument("--scan-exclude", nargs="*", default=[],
+                        help="name patterns of the plain flops that the flow keeps out of scan")
     parser.add_argument("--edge", type=float, default=2.0, help="largest distance of an SRAM from the south die edge")
     args = parser.parse_args()
 
     print(f"check: reading {args.def_file}")
+    missing = [path for path in [args.def_file] + args.lef if not Path(path).is_file()]
+    if missing:
+        print(f"check: FAIL missing {', '.join(missing)}")
+        sys.exit(1)
     macros = read_lefs(args.lef)
     design = read_def(args.def_file)
     missing = sorted({part["master"] for part in design["components"].values()} - set(macros))

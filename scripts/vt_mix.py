@@ -19,6 +19,9 @@ def main():
     args = parser.parse_args()
 
     # Count the placed standard cells, taps and fill aside
+    if not Path(args.def_file).is_file():
+        print(f"vt: FAIL {args.def_file} is missing")
+        sys.exit(1)
     text = Path(args.def_file).read_text()
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
