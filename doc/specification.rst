@@ -215,46 +215,76 @@ latency and needs no tag inside the partition.
    * - Cycle
      - Stage (banks free, no older descriptor waiting)
    * - 0
-     - Descriptor accepted. VNI candidates hashed on the input path,
-       result-buffer slot allocated, input register.
+     - Descriptor accepted into the raw register beside the ``desc_`` pins.
    * - 1
+     - Result-buffer slot allocated. VNI hash, bank masks and the MAC part
+       of the MAC-binding hash, into the lookup-1 input register at the die
+       center.
+   * - 2
      - Lookup-1 pool bypass, scheduler grant, request crossbar drives
        ``req_*``.
-   * - 2
-     - SRAM read.
    * - 3
-     - Correction, compare, response register.
-   * - 4
-     - Response crossbar, bridge domain, MAC-key candidates into a register.
-   * - 5
-     - Lookup-2 pool bypass, grant, request crossbar.
-   * - 6
      - SRAM read.
-   * - 7
+   * - 4
      - Correction, compare, response register.
+   * - 5
+     - Response crossbar, bridge domain, MAC-binding candidates into the
+       lookup-2 input register.
+   * - 6
+     - Lookup-2 pool bypass, grant, request crossbar.
+   * - 7
+     - SRAM read.
    * - 8
-     - Response crossbar, decision into a register at the center.
+     - Correction, compare, response register.
    * - 9
-     - Result slot written.
+     - Response crossbar, decision into a register at the center.
    * - 10
-     - Result-buffer head selects the slot.
+     - Result slot written.
    * - 11
+     - Result-buffer head selects the slot.
+   * - 12
      - ``res_valid`` and ``res_data`` output register.
 
-The result is due within 12 cycles. The plan kept two cycles in hand, and one
-of them is spent in cycle 9: the decision is registered at the center before
-it travels to its slot in the south strip, because placed timing showed that
-the slot write could not share the decision cycle. One cycle remains in hand,
-and the testbench measures 11 cycles with free banks. Both hashes
-are kept off the grant cycles. The VNI hash is on the input path in cycle 0
-and the MAC-key hash is in cycle 4, each followed by registered bank masks.
+The result is due within 12 cycles, and the pipeline now takes all 12. The
+plan kept two cycles in hand and both are spent where placed timing showed a
+path that the floorplan cannot fix. Cycle 1 carries the descriptor from the
+south strip to the die center, so no hash sits between the ``desc_`` pins
+and the grant. Cycle 10 carries the decision from the center to its slot in
+the south strip. With free banks a descriptor whose VNI is mapped gets its
+result exactly 12 cycles after acceptance, and one with a VNI miss exactly 8
+cycles after, so any further stage on this path breaks the requirement.
+
+Hashes on the lookup path
+-------------------------
+
+Both hashes are linear over GF(2), so the hash of a MAC binding ``{bd, mac}``
+is the hash of ``{kind, 12'b0, mac}`` XOR the hash of the bridge-domain bits
+alone. The MAC part is formed in cycle 1 from the descriptor and travels with
+the lookup. Cycle 5 hashes only the 12 bridge-domain bits, XORs in the MAC
+part and forms the bank masks. ``vtep_pkg::candidates`` stays the reference,
+and the split form (``mac_hash``, ``bd_hash``, ``bank_masks``) is checked
+against it for every bridge domain and for random keys of both kinds in the
+learner smoke test.
+
+The bank masks compare each 16-bit hash field with constant steps instead of
+multiplying. ``(h * n) >> 16`` is at least *k* exactly when *h* is at least
+``ceil(k * 65536 / n)``, so bank a and the offset of bank b each come out
+one-hot, and bank b is bank a rotated by one plus the offset.
+
+Cycle 5 starts from the partitions' responses at 30% of the period. Bank a
+and bank b of the VNI mapping each give a bridge domain, and both candidate
+sets are formed in parallel before the match bits pick one. The fields of the
+lookup that answers, the leader in flight or the oldest answered follower,
+are loaded into the decision unit's answer registers a cycle ahead, so only
+the leader's match and data bits are late. The same holds for lookup 2 in
+cycle 9.
 
 Lookup pools and coalescing
 ---------------------------
 
-Lookup 1 and lookup 2 each have a pool of six waiting lookups. A new lookup
-bypasses its pool when it can be granted at once. An entry of a pool is in one
-of three states:
+Lookup 1 and lookup 2 each have a pool of six waiting lookups behind an input
+register. A new lookup bypasses its pool when it can be granted at once. An
+entry of a pool is in one of three states:
 
 * WAIT: it needs a bank read.
 * FOLLOW: its key equals that of a lookup waiting or in flight. It reads no
@@ -263,14 +293,34 @@ of three states:
 
 Coalescing is what keeps one busy VNI or one heavy flow from holding a bank
 pair. Without it every descriptor of one VNI reads the same two banks, which
-bounds the rate at about 0.68 per cycle at 8 banks.
+bounds the rate at about 0.68 per cycle at 8 banks. A key is compared
+with the waiting entries, the input register and the lookup granted in the
+previous cycle while it is still on its way to the input register, so the
+follow flag is a register.
 
 The scheduler grants, in each cycle:
 
 #. the engine's request, which uses one or two banks and is always granted,
-#. the oldest lookup-2 in WAIT whose two banks are still free,
-#. the oldest lookup-1 in WAIT whose two banks are still free and for which
-   lookup-2 credit exists.
+#. the oldest lookup-2 in WAIT (the input register only when the pool has
+   none), if the engine leaves both its banks free,
+#. the oldest lookup-1 in WAIT whose banks meet no waiting lookup-2, granted
+   or not, and for which lookup-2 credit exists, if the engine leaves both
+   its banks free.
+
+The choices are made from registered state, and the engine can only hold a
+choice back for a cycle. Note that a lookup held back by the engine is not
+passed by a younger one whose banks are free, and that lookup-1 also keeps
+off the banks of a lookup-2 that is not granted. The throughput model grants
+the oldest lookup with free banks, so the RTL's rate can lie slightly below
+the model's.
+
+The grant starts from registers. The lookup-2 pool keeps its oldest waiting
+entry's slot, banks, key and buckets registered, and the lookup-1 pool keeps
+one ready flag per entry (waiting, and clear of the waiting lookup-2 banks).
+Only the test of each lookup-1 candidate against the banks of the lookup-2
+input register is made in the grant cycle. The request crossbar selects per
+bank among engine lane 0, engine lane 1, lookup 2 and lookup 1, and only
+``req_valid`` waits for the grants.
 
 Credits
 -------
@@ -286,9 +336,19 @@ granted on credit.
   flight has reserved.
 * Lookup-2 answers, of leaders and of ANSWERED followers at one per cycle, go
   to the decision stage, which writes the descriptor's own result slot.
-* ``desc_ready`` is registered and is high only with a free result slot, room
-  in the lookup-1 pool counting the input register, every partition cleared
-  and the core reset released.
+* ``desc_ready`` is registered at the die center beside the grant. It is high
+  in the next cycle only if every partition is cleared, the core reset is
+  released, and both of these sums stay below their limits, where *a* is 1
+  when a descriptor is accepted in this cycle:
+
+  - result slots in use, plus the raw register, plus *a*, below 32,
+  - lookup-1 pool entries next cycle (after this cycle's grant and follower
+    move), plus the lookup-1 input register, the raw register and *a*,
+    below six.
+
+  A descriptor accepted in cycle *t* is written into the pool at the end of
+  cycle *t* + 2 at the earliest, so the pool has a free entry for it whatever
+  the grants do meanwhile.
 
 Result buffer
 -------------
@@ -303,10 +363,10 @@ loaded into that register, or it has none. The pointer never loads a second
 update while the register is full, so the engine's queue is the set of these
 slots plus the register and never overflows. While the register waits, the
 pointer passes every slot that needs no update, so a busy engine holds only
-the slots from the next update onwards. About 21 descriptors can sit between acceptance and decision (the
-input register, two pools of six, two partition round trips of three cycles
-and the two answer stages), which leaves 11 slots for decided descriptors that
-wait for the engine.
+the slots from the next update onwards. About 22 descriptors can sit between
+acceptance and decision (the raw register, two input registers, two pools of
+six, two partition round trips of three cycles and the decision register),
+which leaves 10 slots for decided descriptors that wait for the engine.
 
 Decision and recheck
 --------------------

@@ -5,6 +5,7 @@ LOOKUP_RTL := rtl/vtep_pkg.sv $(filter-out rtl/vtep_pkg.sv,$(sort $(wildcard rtl
 LOOKUP_MODELS := $(sort $(wildcard tb/models/*.sv))
 LOOKUP_SMOKE_TB := tb/unit/vtep_learner_smoke_tb.sv
 LOOKUP_THREADS := 2
+LOOKUP_TIMING_GROUPS := 40
 
 .PHONY: lookup-lint lookup-icarus learner-smoke lookup-synth lookup-timing
 
@@ -34,12 +35,15 @@ learner-smoke: $(LOOKUP_BUILD)/smoke/Vvtep_learner_smoke_tb
 	$< | tee $(LOOKUP_BUILD)/smoke/run.log
 	grep -q '^SMOKE PASS' $(LOOKUP_BUILD)/smoke/run.log
 
-# Synthesize the top with the partitions as black boxes and the hierarchy kept
+# Synthesize the top with the partitions as black boxes and the hierarchy kept. As in the
+# top's own synthesis, constants and unused outputs are carried across the units' ports.
 define LOOKUP_SYNTH_SCRIPT
 read_liberty -lib $(TECH_DIR)/lib/SS/*.lib
 read_slang --top vtep_learner --ignore-assertions --keep-hierarchy --blackboxed-module vtep_bank $(LOOKUP_RTL)
 hierarchy -check -top vtep_learner
-synth -top vtep_learner
+synth -top vtep_learner -noabc
+opt_hier
+opt -purge
 dfflibmap -liberty $(TECH_DIR)/lib/SS/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4_ASAP7_75t_*
 abc -D 941 $(foreach lib,$(wildcard $(TECH_DIR)/lib/SS/*_LVT_SS_*.lib),-liberty $(lib)) -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4_ASAP7_75t_*
 opt_clean -purge
@@ -106,6 +110,7 @@ report_wns
 report_tns
 report_checks -path_delay max -format end -group_path_count 200 -endpoint_path_count 1
 report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 1
+report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 > $(LOOKUP_BUILD)/timing/endpoints.txt
 endef
 export LOOKUP_TIMING_STA
 
@@ -118,4 +123,10 @@ lookup-timing: $(TECH)
 	echo "$$LOOKUP_TIMING_STA" > $(LOOKUP_BUILD)/timing/sta.tcl
 	openroad -no_init -no_splash -threads $(LOOKUP_THREADS) -exit $(LOOKUP_BUILD)/timing/sta.tcl > $(LOOKUP_BUILD)/timing/sta.log 2>&1
 	grep -E '^(wns|tns)' $(LOOKUP_BUILD)/timing/sta.log
+	@echo "lookup: worst core_clk endpoint of each register or port group (arrival ps, slack ps)"
+	awk '/group core_clk/ {on = 1} on && /[(](MET|VIOLATED)[)]/ { \
+	  name = $$1; sub(/\/D$$/, "", name); sub(/[$$]_.*$$/, "", name); gsub(/\[[0-9]+\]/, "", name); \
+	  if (!(name in slack) || $$(NF-1) < slack[name]) { slack[name] = $$(NF-1); arrival[name] = $$(NF-2) } } \
+	  END { for (name in slack) printf "%9.1f %8.1f  %s\n", arrival[name], slack[name], name }' \
+	  $(LOOKUP_BUILD)/timing/endpoints.txt | sort -k2,2n | head -$(LOOKUP_TIMING_GROUPS)
 	@echo "lookup: endpoints and paths in $(LOOKUP_BUILD)/timing/sta.log"

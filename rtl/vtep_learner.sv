@@ -52,31 +52,49 @@ module vtep_learner
   // descriptor input
   logic tables_ready;
   logic alloc_valid;
-  logic [23:0] alloc_vni;
   logic [TAG_BITS-1:0] alloc_tag;
   logic [15:0] alloc_seq;
   logic [47:0] alloc_mac;
   logic [VALUE_BITS-1:0] alloc_ipv4;
   logic alloc_learn_disable;
   logic [TAG_BITS:0] slot_count;
-  logic l1_in_valid;
-  logic [TAG_BITS-1:0] l1_in_tag;
-  logic [23:0] l1_in_vni;
-  logic [L1_PAYLOAD_BITS-1:0] l1_in_payload;
-  logic [BUCKET_BITS-1:0] l1_in_bucket_a;
-  logic [BUCKET_BITS-1:0] l1_in_bucket_b;
-  logic [NUM_BANKS-1:0] l1_in_mask_a;
-  logic [NUM_BANKS-1:0] l1_in_mask_b;
+  logic slot_room;
+  logic slot_room_after_accept;
+  logic l1_next_valid;
+  logic [TAG_BITS-1:0] l1_next_tag;
+  logic [23:0] l1_next_vni;
+  logic [L1_PAYLOAD_BITS-1:0] l1_next_payload;
+  logic [BUCKET_BITS-1:0] l1_next_bucket_a;
+  logic [BUCKET_BITS-1:0] l1_next_bucket_b;
+  logic [NUM_BANKS-1:0] l1_next_mask_a;
+  logic [NUM_BANKS-1:0] l1_next_mask_b;
 
   // lookup-1 pool
-  logic l1_in_follow;
-  logic [POOL_DEPTH-1:0] l1_wait;
+  logic l1_in_valid;
+  logic unused_l1_in_follow;
+  logic unused_l1_in_claim;
+  logic l1_in_ready;
+  logic [TAG_BITS-1:0] unused_l1_in_tag;
+  logic [23:0] unused_l1_in_vni;
+  logic [BUCKET_BITS-1:0] unused_l1_in_bucket_a;
+  logic [BUCKET_BITS-1:0] unused_l1_in_bucket_b;
+  logic [NUM_BANKS-1:0] l1_in_mask_a;
+  logic [NUM_BANKS-1:0] l1_in_mask_b;
+  logic [NUM_BANKS-1:0] l1_block_next;
+  logic [POOL_DEPTH-1:0] unused_l1_wait;
+  logic [POOL_DEPTH-1:0] l1_wait_ready;
   logic [POOL_DEPTH-1:0][NUM_BANKS-1:0] l1_mask_a;
   logic [POOL_DEPTH-1:0][NUM_BANKS-1:0] l1_mask_b;
   logic [POOL_DEPTH-1:0][POOL_DEPTH-1:0] l1_older;
+  logic unused_l1_head_valid;
+  logic [POOL_DEPTH-1:0] unused_l1_head_slot;
+  logic [NUM_BANKS-1:0] unused_l1_head_mask_a;
+  logic [NUM_BANKS-1:0] unused_l1_head_mask_b;
+  logic [23:0] unused_l1_first_vni;
+  logic [BUCKET_BITS-1:0] unused_l1_first_bucket_a;
+  logic [BUCKET_BITS-1:0] unused_l1_first_bucket_b;
   logic [POOL_COUNT_BITS-1:0] l1_count;
   logic [POOL_DEPTH-1:0] l1_choice;
-  logic l1_in_choice;
   logic [POOL_DEPTH-1:0] l1_grant;
   logic l1_in_grant;
   logic [TAG_BITS-1:0] l1_grant_tag;
@@ -88,50 +106,65 @@ module vtep_learner
   logic [TAG_BITS-1:0] l1_answer_tag;
   logic [L1_ANSWER_BITS-1:0] l1_answer;
   logic l1_ready_valid;
-  logic [TAG_BITS-1:0] l1_ready_tag;
-  logic [23:0] unused_l1_ready_vni;
-  logic [L1_PAYLOAD_BITS-1:0] l1_ready_payload;
-  logic [L1_ANSWER_BITS-1:0] l1_ready_answer;
+  logic [TAG_BITS-1:0] l1_ready_next_tag;
+  logic [23:0] unused_l1_ready_next_vni;
+  logic [L1_PAYLOAD_BITS-1:0] l1_ready_next_payload;
+  logic [L1_ANSWER_BITS-1:0] l1_ready_next_answer;
   logic l1_migrate;
   logic l1_granted;
   logic l2_granted;
 
   // lookup-2 pool
   logic l2_next_valid;
+  logic [TAG_BITS-1:0] l2_next_tag;
   logic [KEY_BITS-1:0] l2_next_key;
-  logic l2_in_valid;
+  logic [L2_PAYLOAD_BITS-1:0] l2_next_payload;
+  logic [BUCKET_BITS-1:0] l2_next_bucket_a;
+  logic [BUCKET_BITS-1:0] l2_next_bucket_b;
+  logic [NUM_BANKS-1:0] l2_next_mask_a;
+  logic [NUM_BANKS-1:0] l2_next_mask_b;
+  logic unused_l2_in_valid;
+  logic l2_in_claim;
   logic [TAG_BITS-1:0] l2_in_tag;
-  logic [KEY_BITS-1:0] l2_in_key;
-  logic [L2_PAYLOAD_BITS-1:0] l2_in_payload;
+  logic [11:0] l2_in_bd;
+  logic [47:0] unused_l2_in_mac;
   logic [BUCKET_BITS-1:0] l2_in_bucket_a;
   logic [BUCKET_BITS-1:0] l2_in_bucket_b;
   logic [11:0] lookup_bd;
   logic [CANDIDATE_BITS-1:0] lookup_candidates;
   logic [NUM_BANKS-1:0] l2_in_mask_a;
   logic [NUM_BANKS-1:0] l2_in_mask_b;
-  logic l2_in_follow;
+  logic unused_l2_in_follow;
+  logic unused_l2_in_ready;
   logic [POOL_DEPTH-1:0] l2_wait;
+  logic [POOL_DEPTH-1:0] unused_l2_wait_ready;
   logic [POOL_DEPTH-1:0][NUM_BANKS-1:0] l2_mask_a;
   logic [POOL_DEPTH-1:0][NUM_BANKS-1:0] l2_mask_b;
-  logic [POOL_DEPTH-1:0][POOL_DEPTH-1:0] l2_older;
+  logic [POOL_DEPTH-1:0][POOL_DEPTH-1:0] unused_l2_older;
+  logic l2_head_valid;
+  logic [POOL_DEPTH-1:0] l2_head_slot;
+  logic [NUM_BANKS-1:0] l2_head_mask_a;
+  logic [NUM_BANKS-1:0] l2_head_mask_b;
+  logic [KEY_BITS-1:0] l2_first_key;
+  logic [BUCKET_BITS-1:0] l2_first_bucket_a;
+  logic [BUCKET_BITS-1:0] l2_first_bucket_b;
   logic [POOL_COUNT_BITS-1:0] unused_l2_count;
   logic [POOL_DEPTH-1:0] l2_choice;
-  logic l2_in_choice;
   logic [POOL_DEPTH-1:0] l2_grant;
   logic l2_in_grant;
   logic [TAG_BITS-1:0] l2_grant_tag;
   logic [KEY_BITS-1:0] l2_grant_key;
   logic [L2_PAYLOAD_BITS-1:0] l2_grant_payload;
-  logic [BUCKET_BITS-1:0] l2_grant_bucket_a;
-  logic [BUCKET_BITS-1:0] l2_grant_bucket_b;
+  logic [BUCKET_BITS-1:0] unused_l2_grant_bucket_a;
+  logic [BUCKET_BITS-1:0] unused_l2_grant_bucket_b;
   logic l2_answer_valid;
   logic [TAG_BITS-1:0] l2_answer_tag;
   logic [L2_ANSWER_BITS-1:0] l2_answer;
   logic l2_ready_valid;
-  logic [TAG_BITS-1:0] l2_ready_tag;
-  logic [KEY_BITS-1:0] l2_ready_key;
-  logic [L2_PAYLOAD_BITS-1:0] l2_ready_payload;
-  logic [L2_ANSWER_BITS-1:0] l2_ready_answer;
+  logic [TAG_BITS-1:0] l2_ready_next_tag;
+  logic [KEY_BITS-1:0] l2_ready_next_key;
+  logic [L2_PAYLOAD_BITS-1:0] l2_ready_next_payload;
+  logic [L2_ANSWER_BITS-1:0] l2_ready_next_answer;
   logic l2_take;
 
   // bank selects
@@ -139,7 +172,6 @@ module vtep_learner
   logic [NUM_BANKS-1:0] l2_choice_a;
   logic [NUM_BANKS-1:0] l2_choice_b;
   logic [NUM_BANKS-1:0] l1_choice_a;
-  logic [NUM_BANKS-1:0] l1_choice_b;
   logic [NUM_BANKS-1:0] l2_select_a;
   logic [NUM_BANKS-1:0] l2_select_b;
   logic [NUM_BANKS-1:0] l1_select_a;
@@ -169,17 +201,18 @@ module vtep_learner
   logic [TAG_BITS-1:0] l2_flight_tag;
   logic [KEY_BITS-1:0] l2_flight_key;
   logic l1_resp_valid;
-  logic [TAG_BITS-1:0] l1_resp_tag;
-  logic [L1_PAYLOAD_BITS-1:0] l1_resp_payload;
+  logic l1_coming_valid;
+  logic [TAG_BITS-1:0] l1_coming_tag;
+  logic [L1_PAYLOAD_BITS-1:0] l1_coming_payload;
   logic [WAYS-1:0] l1_resp_match_a;
   logic [11:0] l1_resp_bd_a;
   logic [WAYS-1:0] l1_resp_match_b;
   logic [11:0] l1_resp_bd_b;
+  logic l2_coming_valid;
   logic [TAG_BITS-1:0] l2_coming_tag;
+  logic [KEY_BITS-1:0] l2_coming_key;
+  logic [L2_PAYLOAD_BITS-1:0] l2_coming_payload;
   logic l2_resp_valid;
-  logic [TAG_BITS-1:0] l2_resp_tag;
-  logic [KEY_BITS-1:0] l2_resp_key;
-  logic [L2_PAYLOAD_BITS-1:0] l2_resp_payload;
   logic [WAYS-1:0] l2_resp_match_a;
   logic [VALUE_BITS-1:0] l2_resp_value_a;
   logic l2_resp_static_a;
@@ -297,9 +330,8 @@ module vtep_learner
     .q(md_out)
   );
 
-  // descriptor input and VNI hash
+  // raw descriptor register and VNI hash
   vtep_ingress #(
-    .POOL_DEPTH(POOL_DEPTH),
     .SLOTS(SLOTS),
     .TAG_BITS(TAG_BITS)
   ) u_ingress (
@@ -310,23 +342,23 @@ module vtep_learner
     .desc_data(desc_data),
     .bank_cleared(rsp_cleared),
     .tables_ready(tables_ready),
-    .pool_count(l1_count),
     .slot_count(slot_count),
+    .slot_room(slot_room),
+    .slot_room_after_accept(slot_room_after_accept),
     .alloc_tag(alloc_tag),
     .alloc_valid(alloc_valid),
-    .alloc_vni(alloc_vni),
     .alloc_seq(alloc_seq),
     .alloc_mac(alloc_mac),
     .alloc_ipv4(alloc_ipv4),
     .alloc_learn_disable(alloc_learn_disable),
-    .in_valid(l1_in_valid),
-    .in_tag(l1_in_tag),
-    .in_vni(l1_in_vni),
-    .in_payload(l1_in_payload),
-    .in_bucket_a(l1_in_bucket_a),
-    .in_bucket_b(l1_in_bucket_b),
-    .in_mask_a(l1_in_mask_a),
-    .in_mask_b(l1_in_mask_b)
+    .next_valid(l1_next_valid),
+    .next_tag(l1_next_tag),
+    .next_vni(l1_next_vni),
+    .next_payload(l1_next_payload),
+    .next_bucket_a(l1_next_bucket_a),
+    .next_bucket_b(l1_next_bucket_b),
+    .next_mask_a(l1_next_mask_a),
+    .next_mask_b(l1_next_mask_b)
   );
 
   // lookup pools
@@ -339,27 +371,42 @@ module vtep_learner
   ) u_lookup1_pool (
     .core_clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .next_valid(l1_next_valid),
+    .next_tag(l1_next_tag),
+    .next_key(l1_next_vni),
+    .next_payload(l1_next_payload),
+    .next_bucket_a(l1_next_bucket_a),
+    .next_bucket_b(l1_next_bucket_b),
+    .next_mask_a(l1_next_mask_a),
+    .next_mask_b(l1_next_mask_b),
+    .block_banks_next(l1_block_next),
     .in_valid(l1_in_valid),
-    .in_tag(l1_in_tag),
-    .in_key(l1_in_vni),
-    .in_payload(l1_in_payload),
-    .in_bucket_a(l1_in_bucket_a),
-    .in_bucket_b(l1_in_bucket_b),
+    .in_follow(unused_l1_in_follow),
+    .in_claim(unused_l1_in_claim),
+    .in_ready(l1_in_ready),
+    .in_tag(unused_l1_in_tag),
+    .in_key(unused_l1_in_vni),
+    .in_bucket_a(unused_l1_in_bucket_a),
+    .in_bucket_b(unused_l1_in_bucket_b),
     .in_mask_a(l1_in_mask_a),
     .in_mask_b(l1_in_mask_b),
-    .in_follow(l1_in_follow),
-    .next_valid(alloc_valid),
-    .next_key(alloc_vni),
     .flight_valid(l1_flight_valid),
     .flight_tag(l1_flight_tag),
     .flight_key(l1_flight_vni),
-    .wait_valid(l1_wait),
+    .wait_valid(unused_l1_wait),
+    .wait_ready(l1_wait_ready),
     .wait_mask_a(l1_mask_a),
     .wait_mask_b(l1_mask_b),
+    .head_valid(unused_l1_head_valid),
+    .head_slot(unused_l1_head_slot),
+    .head_mask_a(unused_l1_head_mask_a),
+    .head_mask_b(unused_l1_head_mask_b),
+    .first_key(unused_l1_first_vni),
+    .first_bucket_a(unused_l1_first_bucket_a),
+    .first_bucket_b(unused_l1_first_bucket_b),
     .older(l1_older),
     .count(l1_count),
     .choice(l1_choice),
-    .in_choice(l1_in_choice),
     .grant(l1_grant),
     .in_grant(l1_in_grant),
     .grant_tag(l1_grant_tag),
@@ -371,10 +418,10 @@ module vtep_learner
     .answer_tag(l1_answer_tag),
     .answer(l1_answer),
     .ready_valid(l1_ready_valid),
-    .ready_tag(l1_ready_tag),
-    .ready_key(unused_l1_ready_vni),
-    .ready_payload(l1_ready_payload),
-    .ready_answer(l1_ready_answer),
+    .ready_next_tag(l1_ready_next_tag),
+    .ready_next_key(unused_l1_ready_next_vni),
+    .ready_next_payload(l1_ready_next_payload),
+    .ready_next_answer(l1_ready_next_answer),
     .ready_take(l1_migrate)
   );
 
@@ -387,42 +434,57 @@ module vtep_learner
   ) u_lookup2_pool (
     .core_clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .in_valid(l2_in_valid),
+    .next_valid(l2_next_valid),
+    .next_tag(l2_next_tag),
+    .next_key(l2_next_key),
+    .next_payload(l2_next_payload),
+    .next_bucket_a(l2_next_bucket_a),
+    .next_bucket_b(l2_next_bucket_b),
+    .next_mask_a(l2_next_mask_a),
+    .next_mask_b(l2_next_mask_b),
+    .block_banks_next('0),
+    .in_valid(unused_l2_in_valid),
+    .in_follow(unused_l2_in_follow),
+    .in_claim(l2_in_claim),
+    .in_ready(unused_l2_in_ready),
     .in_tag(l2_in_tag),
-    .in_key(l2_in_key),
-    .in_payload(l2_in_payload),
+    .in_key({l2_in_bd, unused_l2_in_mac}),
     .in_bucket_a(l2_in_bucket_a),
     .in_bucket_b(l2_in_bucket_b),
     .in_mask_a(l2_in_mask_a),
     .in_mask_b(l2_in_mask_b),
-    .in_follow(l2_in_follow),
-    .next_valid(l2_next_valid),
-    .next_key(l2_next_key),
     .flight_valid(l2_flight_valid),
     .flight_tag(l2_flight_tag),
     .flight_key(l2_flight_key),
     .wait_valid(l2_wait),
+    .wait_ready(unused_l2_wait_ready),
     .wait_mask_a(l2_mask_a),
     .wait_mask_b(l2_mask_b),
-    .older(l2_older),
+    .head_valid(l2_head_valid),
+    .head_slot(l2_head_slot),
+    .head_mask_a(l2_head_mask_a),
+    .head_mask_b(l2_head_mask_b),
+    .first_key(l2_first_key),
+    .first_bucket_a(l2_first_bucket_a),
+    .first_bucket_b(l2_first_bucket_b),
+    .older(unused_l2_older),
     .count(unused_l2_count),
     .choice(l2_choice),
-    .in_choice(l2_in_choice),
     .grant(l2_grant),
     .in_grant(l2_in_grant),
     .grant_tag(l2_grant_tag),
     .grant_key(l2_grant_key),
     .grant_payload(l2_grant_payload),
-    .grant_bucket_a(l2_grant_bucket_a),
-    .grant_bucket_b(l2_grant_bucket_b),
+    .grant_bucket_a(unused_l2_grant_bucket_a),
+    .grant_bucket_b(unused_l2_grant_bucket_b),
     .answer_valid(l2_answer_valid),
     .answer_tag(l2_answer_tag),
     .answer(l2_answer),
     .ready_valid(l2_ready_valid),
-    .ready_tag(l2_ready_tag),
-    .ready_key(l2_ready_key),
-    .ready_payload(l2_ready_payload),
-    .ready_answer(l2_ready_answer),
+    .ready_next_tag(l2_ready_next_tag),
+    .ready_next_key(l2_ready_next_key),
+    .ready_next_payload(l2_ready_next_payload),
+    .ready_next_answer(l2_ready_next_answer),
     .ready_take(l2_take)
   );
 
@@ -437,29 +499,37 @@ module vtep_learner
     .l2_wait(l2_wait),
     .l2_mask_a(l2_mask_a),
     .l2_mask_b(l2_mask_b),
-    .l2_older(l2_older),
-    .l2_in_valid(l2_in_valid),
-    .l2_in_follow(l2_in_follow),
+    .l2_head_valid(l2_head_valid),
+    .l2_head_slot(l2_head_slot),
+    .l2_head_mask_a(l2_head_mask_a),
+    .l2_head_mask_b(l2_head_mask_b),
+    .l2_in_claim(l2_in_claim),
     .l2_in_mask_a(l2_in_mask_a),
     .l2_in_mask_b(l2_in_mask_b),
-    .l1_wait(l1_wait),
+    .l1_wait_ready(l1_wait_ready),
     .l1_mask_a(l1_mask_a),
     .l1_mask_b(l1_mask_b),
     .l1_older(l1_older),
     .l1_in_valid(l1_in_valid),
-    .l1_in_follow(l1_in_follow),
+    .l1_in_ready(l1_in_ready),
     .l1_in_mask_a(l1_in_mask_a),
     .l1_in_mask_b(l1_in_mask_b),
     .l1_answer_busy(l1_resp_valid),
     .l1_ready_valid(l1_ready_valid),
     .l2_next_valid(l2_next_valid),
     .l2_take(l2_take),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .tables_ready(tables_ready),
+    .slot_room(slot_room),
+    .slot_room_after_accept(slot_room_after_accept),
+    .raw_valid(l1_next_valid),
+    .l1_count(l1_count),
+    .l1_block_next(l1_block_next),
     .l2_choice(l2_choice),
-    .l2_in_choice(l2_in_choice),
     .l2_grant(l2_grant),
     .l2_in_grant(l2_in_grant),
     .l1_choice(l1_choice),
-    .l1_in_choice(l1_in_choice),
     .l1_grant(l1_grant),
     .l1_in_grant(l1_in_grant),
     .l1_granted(l1_granted),
@@ -469,7 +539,6 @@ module vtep_learner
     .l2_choice_a(l2_choice_a),
     .l2_choice_b(l2_choice_b),
     .l1_choice_a(l1_choice_a),
-    .l1_choice_b(l1_choice_b),
     .l2_select_a(l2_select_a),
     .l2_select_b(l2_select_b),
     .l1_select_a(l1_select_a),
@@ -482,7 +551,6 @@ module vtep_learner
     .l2_choice_a(l2_choice_a),
     .l2_choice_b(l2_choice_b),
     .l1_choice_a(l1_choice_a),
-    .l1_choice_b(l1_choice_b),
     .l2_select_a(l2_select_a),
     .l2_select_b(l2_select_b),
     .l1_select_a(l1_select_a),
@@ -495,9 +563,9 @@ module vtep_learner
     .write_data(eop_data[0]),
     .write_check_flip(eop_check_flip[0]),
     .write_hit(eop_hit[0]),
-    .l2_key(l2_grant_key),
-    .l2_bucket_a(l2_grant_bucket_a),
-    .l2_bucket_b(l2_grant_bucket_b),
+    .l2_key(l2_first_key),
+    .l2_bucket_a(l2_first_bucket_a),
+    .l2_bucket_b(l2_first_bucket_b),
     .l1_vni(l1_grant_vni),
     .l1_bucket_a(l1_grant_bucket_a),
     .l1_bucket_b(l1_grant_bucket_b),
@@ -542,18 +610,19 @@ module vtep_learner
     .l2_flight_valid(l2_flight_valid),
     .l2_flight_tag(l2_flight_tag),
     .l2_flight_key(l2_flight_key),
+    .l1_coming_valid(l1_coming_valid),
+    .l1_coming_tag(l1_coming_tag),
+    .l1_coming_payload(l1_coming_payload),
     .l1_resp_valid(l1_resp_valid),
-    .l1_resp_tag(l1_resp_tag),
-    .l1_resp_payload(l1_resp_payload),
     .l1_resp_match_a(l1_resp_match_a),
     .l1_resp_bd_a(l1_resp_bd_a),
     .l1_resp_match_b(l1_resp_match_b),
     .l1_resp_bd_b(l1_resp_bd_b),
+    .l2_coming_valid(l2_coming_valid),
     .l2_coming_tag(l2_coming_tag),
+    .l2_coming_key(l2_coming_key),
+    .l2_coming_payload(l2_coming_payload),
     .l2_resp_valid(l2_resp_valid),
-    .l2_resp_tag(l2_resp_tag),
-    .l2_resp_key(l2_resp_key),
-    .l2_resp_payload(l2_resp_payload),
     .l2_resp_match_a(l2_resp_match_a),
     .l2_resp_value_a(l2_resp_value_a),
     .l2_resp_static_a(l2_resp_static_a),
@@ -574,26 +643,30 @@ module vtep_learner
   ) u_decide (
     .core_clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .l1_coming_valid(l1_coming_valid),
+    .l1_coming_tag(l1_coming_tag),
+    .l1_coming_payload(l1_coming_payload),
+    .l1_ready_next_tag(l1_ready_next_tag),
+    .l1_ready_next_payload(l1_ready_next_payload),
+    .l1_ready_next_answer(l1_ready_next_answer),
     .l1_resp_valid(l1_resp_valid),
-    .l1_resp_tag(l1_resp_tag),
-    .l1_resp_payload(l1_resp_payload),
     .l1_resp_match_a(l1_resp_match_a),
     .l1_resp_bd_a(l1_resp_bd_a),
     .l1_resp_match_b(l1_resp_match_b),
     .l1_resp_bd_b(l1_resp_bd_b),
     .l1_migrate(l1_migrate),
-    .l1_ready_tag(l1_ready_tag),
-    .l1_ready_answer(l1_ready_answer),
-    .l1_ready_payload(l1_ready_payload),
     .l1_answer_valid(l1_answer_valid),
     .l1_answer_tag(l1_answer_tag),
     .l1_answer(l1_answer),
     .l2_next_valid(l2_next_valid),
+    .l2_next_tag(l2_next_tag),
     .l2_next_key(l2_next_key),
-    .l2_in_valid(l2_in_valid),
-    .l2_in_tag(l2_in_tag),
-    .l2_in_key(l2_in_key),
-    .l2_in_payload(l2_in_payload),
+    .l2_next_payload(l2_next_payload),
+    .l2_next_bucket_a(l2_next_bucket_a),
+    .l2_next_bucket_b(l2_next_bucket_b),
+    .l2_next_mask_a(l2_next_mask_a),
+    .l2_next_mask_b(l2_next_mask_b),
+    .l2_in_bd(l2_in_bd),
     .l2_in_bucket_a(l2_in_bucket_a),
     .l2_in_bucket_b(l2_in_bucket_b),
     .l2_in_mask_a(l2_in_mask_a),
@@ -602,22 +675,22 @@ module vtep_learner
     .lookup_found(lookup_found),
     .lookup_bd(lookup_bd),
     .lookup_candidates(lookup_candidates),
+    .l2_coming_valid(l2_coming_valid),
     .l2_coming_tag(l2_coming_tag),
+    .l2_coming_key(l2_coming_key),
+    .l2_coming_payload(l2_coming_payload),
     .l2_resp_valid(l2_resp_valid),
-    .l2_resp_tag(l2_resp_tag),
-    .l2_resp_key(l2_resp_key),
-    .l2_resp_payload(l2_resp_payload),
     .l2_resp_match_a(l2_resp_match_a),
     .l2_resp_value_a(l2_resp_value_a),
     .l2_resp_static_a(l2_resp_static_a),
     .l2_resp_match_b(l2_resp_match_b),
     .l2_resp_value_b(l2_resp_value_b),
     .l2_resp_static_b(l2_resp_static_b),
+    .l2_ready_next_tag(l2_ready_next_tag),
+    .l2_ready_next_key(l2_ready_next_key),
+    .l2_ready_next_payload(l2_ready_next_payload),
+    .l2_ready_next_answer(l2_ready_next_answer),
     .l2_ready_valid(l2_ready_valid),
-    .l2_ready_tag(l2_ready_tag),
-    .l2_ready_key(l2_ready_key),
-    .l2_ready_payload(l2_ready_payload),
-    .l2_ready_answer(l2_ready_answer),
     .l2_take(l2_take),
     .l2_answer_valid(l2_answer_valid),
     .l2_answer_tag(l2_answer_tag),

@@ -12,29 +12,45 @@ module vtep_lookup_pool
   input  logic core_clk,
   input  logic rst_n,
 
-  input  logic in_valid,
-  input  logic [TAG_BITS-1:0] in_tag,
-  input  logic [KEY_WIDTH-1:0] in_key,
-  input  logic [PAYLOAD_WIDTH-1:0] in_payload,
-  input  logic [BUCKET_BITS-1:0] in_bucket_a,
-  input  logic [BUCKET_BITS-1:0] in_bucket_b,
-  input  logic [NUM_BANKS-1:0] in_mask_a,
-  input  logic [NUM_BANKS-1:0] in_mask_b,
-  output logic in_follow,
   input  logic next_valid,
+  input  logic [TAG_BITS-1:0] next_tag,
   input  logic [KEY_WIDTH-1:0] next_key,
+  input  logic [PAYLOAD_WIDTH-1:0] next_payload,
+  input  logic [BUCKET_BITS-1:0] next_bucket_a,
+  input  logic [BUCKET_BITS-1:0] next_bucket_b,
+  input  logic [NUM_BANKS-1:0] next_mask_a,
+  input  logic [NUM_BANKS-1:0] next_mask_b,
+  input  logic [NUM_BANKS-1:0] block_banks_next,
+
+  output logic in_valid,
+  output logic in_follow,
+  output logic in_claim,
+  output logic in_ready,
+  output logic [TAG_BITS-1:0] in_tag,
+  output logic [KEY_WIDTH-1:0] in_key,
+  output logic [BUCKET_BITS-1:0] in_bucket_a,
+  output logic [BUCKET_BITS-1:0] in_bucket_b,
+  output logic [NUM_BANKS-1:0] in_mask_a,
+  output logic [NUM_BANKS-1:0] in_mask_b,
 
   input  logic flight_valid,
   input  logic [TAG_BITS-1:0] flight_tag,
   input  logic [KEY_WIDTH-1:0] flight_key,
 
   output logic [DEPTH-1:0] wait_valid,
+  output logic [DEPTH-1:0] wait_ready,
+  output logic head_valid,
+  output logic [DEPTH-1:0] head_slot,
+  output logic [NUM_BANKS-1:0] head_mask_a,
+  output logic [NUM_BANKS-1:0] head_mask_b,
+  output logic [KEY_WIDTH-1:0] first_key,
+  output logic [BUCKET_BITS-1:0] first_bucket_a,
+  output logic [BUCKET_BITS-1:0] first_bucket_b,
   output logic [DEPTH-1:0][NUM_BANKS-1:0] wait_mask_a,
   output logic [DEPTH-1:0][NUM_BANKS-1:0] wait_mask_b,
   output logic [DEPTH-1:0][DEPTH-1:0] older,
   output logic [$clog2(DEPTH+1)-1:0] count,
   input  logic [DEPTH-1:0] choice,
-  input  logic in_choice,
   input  logic [DEPTH-1:0] grant,
   input  logic in_grant,
 
@@ -49,10 +65,10 @@ module vtep_lookup_pool
   input  logic [ANSWER_WIDTH-1:0] answer,
 
   output logic ready_valid,
-  output logic [TAG_BITS-1:0] ready_tag,
-  output logic [KEY_WIDTH-1:0] ready_key,
-  output logic [PAYLOAD_WIDTH-1:0] ready_payload,
-  output logic [ANSWER_WIDTH-1:0] ready_answer,
+  output logic [TAG_BITS-1:0] ready_next_tag,
+  output logic [KEY_WIDTH-1:0] ready_next_key,
+  output logic [PAYLOAD_WIDTH-1:0] ready_next_payload,
+  output logic [ANSWER_WIDTH-1:0] ready_next_answer,
   input  logic ready_take
 );
 
@@ -60,6 +76,13 @@ module vtep_lookup_pool
   localparam logic [1:0] STATE_WAIT = 2'd1;
   localparam logic [1:0] STATE_FOLLOW = 2'd2;
   localparam logic [1:0] STATE_ANSWERED = 2'd3;
+
+  logic [PAYLOAD_WIDTH-1:0] in_payload;
+  logic [TAG_BITS-1:0] in_leader;
+  logic next_match;
+  logic next_blocked;
+  logic [DEPTH-1:0][NUM_BANKS-1:0] banks_next;
+  logic [DEPTH-1:0] blocked_next;
 
   logic [DEPTH-1:0][1:0] state;
   logic [DEPTH-1:0][TAG_BITS-1:0] entry_tag;
@@ -70,18 +93,29 @@ module vtep_lookup_pool
   logic [DEPTH-1:0][TAG_BITS-1:0] entry_leader;
   logic [DEPTH-1:0][ANSWER_WIDTH-1:0] entry_answer;
 
+  logic [DEPTH-1:0][1:0] state_next;
+  logic [DEPTH-1:0] new_slot;
+  logic [DEPTH-1:0] wait_next;
+  logic [DEPTH-1:0] head_slot_next;
+  logic [KEY_WIDTH-1:0] head_key_next;
+  logic [BUCKET_BITS-1:0] head_bucket_a_next;
+  logic [BUCKET_BITS-1:0] head_bucket_b_next;
+  logic [NUM_BANKS-1:0] head_mask_a_next;
+  logic [NUM_BANKS-1:0] head_mask_b_next;
   logic [DEPTH-1:0] wait_match;
   logic input_match;
   logic flight_match;
   logic [TAG_BITS-1:0] next_leader;
-  logic [TAG_BITS-1:0] leader_tag;
   logic [DEPTH-1:0] free_slot;
   logic [DEPTH-1:0] write_slot;
   logic write_enable;
   logic [DEPTH-1:0] answered;
+  logic [DEPTH-1:0] answered_next;
   logic [DEPTH-1:0] ready_slot;
+  logic [DEPTH-1:0] ready_slot_next;
   logic [DEPTH-1:0] capture;
   logic [DEPTH-1:0] older_row;
+  logic [DEPTH-1:0] head_older_row;
 
   // The key arriving at the input register is compared one cycle ahead, so the grant
   // sees a registered follow flag. Every leader found now is still waiting or in flight
@@ -100,16 +134,35 @@ module vtep_lookup_pool
     next_leader = next_leader | ({TAG_BITS{flight_match}} & flight_tag);
   end
 
+  // Input register. Its claim flag (a lookup that needs a bank read) and its ready flag
+  // (one that also keeps off the blocked banks) are separate flops, so the scheduler reads
+  // no gates in front of them.
+  assign next_match = |wait_match || input_match || flight_match;
+  assign next_blocked = |((next_mask_a | next_mask_b) & block_banks_next);
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      in_valid <= 1'b0;
       in_follow <= 1'b0;
+      in_claim <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
-      in_follow <= next_valid && (|wait_match || input_match || flight_match);
+      in_valid <= next_valid;
+      in_follow <= next_valid && next_match;
+      in_claim <= next_valid && !next_match;
+      in_ready <= next_valid && !next_match && !next_blocked;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    leader_tag <= next_leader;
+    in_tag <= next_tag;
+    in_key <= next_key;
+    in_payload <= next_payload;
+    in_bucket_a <= next_bucket_a;
+    in_bucket_b <= next_bucket_b;
+    in_mask_a <= next_mask_a;
+    in_mask_b <= next_mask_b;
+    in_leader <= next_leader;
   end
 
   // pick the lowest free entry
@@ -122,37 +175,6 @@ module vtep_lookup_pool
 
   assign write_enable = in_valid && !in_grant;
 
-  // oldest answered entry
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      answered[i] = state[i] == STATE_ANSWERED;
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      ready_slot[i] = answered[i];
-      for (int j = 0; j < DEPTH; j++) begin
-        older_row = older[j];
-        if (j != i && answered[j] && older_row[i]) begin
-          ready_slot[i] = 1'b0;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    ready_tag = '0;
-    ready_key = '0;
-    ready_payload = '0;
-    ready_answer = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      ready_tag = ready_tag | ({TAG_BITS{ready_slot[i]}} & entry_tag[i]);
-      ready_key = ready_key | ({KEY_WIDTH{ready_slot[i]}} & entry_key[i]);
-      ready_payload = ready_payload | ({PAYLOAD_WIDTH{ready_slot[i]}} & entry_payload[i]);
-      ready_answer = ready_answer | ({ANSWER_WIDTH{ready_slot[i]}} & entry_answer[i]);
-    end
-  end
-
-  assign ready_valid = |answered;
-
   // followers take the answer of their leader
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -160,19 +182,128 @@ module vtep_lookup_pool
     end
   end
 
-  // entry states
-  always_ff @(posedge core_clk) begin
+  // Answered entries leave oldest first. The oldest one for the next cycle is chosen now,
+  // and its fields go out now, so the answer path starts at registers. An entry written
+  // now is younger than every answered one and never answered itself, so the present age
+  // order serves.
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (!rst_n) begin
-        state[i] <= STATE_FREE;
-      end else if (write_enable && write_slot[i]) begin
-        state[i] <= in_follow ? STATE_FOLLOW : STATE_WAIT;
-      end else if (grant[i] || (ready_take && ready_slot[i])) begin
-        state[i] <= STATE_FREE;
-      end else if (capture[i]) begin
-        state[i] <= STATE_ANSWERED;
+      answered[i] = state[i] == STATE_ANSWERED;
+      answered_next[i] = (answered[i] && !(ready_take && ready_slot[i])) || capture[i];
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      ready_slot_next[i] = answered_next[i];
+      for (int j = 0; j < DEPTH; j++) begin
+        older_row = older[j];
+        if (j != i && answered_next[j] && older_row[i]) begin
+          ready_slot_next[i] = 1'b0;
+        end
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ready_slot <= '0;
+      ready_valid <= 1'b0;
+    end else begin
+      ready_slot <= ready_slot_next;
+      ready_valid <= |answered_next;
+    end
+  end
+
+  always_comb begin
+    ready_next_tag = '0;
+    ready_next_key = '0;
+    ready_next_payload = '0;
+    ready_next_answer = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      ready_next_tag = ready_next_tag | ({TAG_BITS{ready_slot_next[i]}} & entry_tag[i]);
+      ready_next_key = ready_next_key | ({KEY_WIDTH{ready_slot_next[i]}} & entry_key[i]);
+      ready_next_payload = ready_next_payload | ({PAYLOAD_WIDTH{ready_slot_next[i]}} & entry_payload[i]);
+      ready_next_answer = ready_next_answer | ({ANSWER_WIDTH{ready_slot_next[i]}} & (capture[i] ? answer : entry_answer[i]));
+    end
+  end
+
+  // entry states
+  assign new_slot = {DEPTH{write_enable}} & write_slot;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (new_slot[i]) begin
+        state_next[i] = in_follow ? STATE_FOLLOW : STATE_WAIT;
+      end else if (grant[i] || (ready_take && ready_slot[i])) begin
+        state_next[i] = STATE_FREE;
+      end else if (capture[i]) begin
+        state_next[i] = STATE_ANSWERED;
+      end else begin
+        state_next[i] = state[i];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      state <= '0;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // The oldest waiting entry for the next cycle is chosen now and its fields registered, so
+  // a scheduler that grants only the oldest waiting lookup starts from registers. An entry
+  // written now is younger than every other one.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      wait_next[i] = state_next[i] == STATE_WAIT;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      head_slot_next[i] = wait_next[i];
+      for (int j = 0; j < DEPTH; j++) begin
+        head_older_row = older[j];
+        if (j != i && wait_next[j] && !new_slot[j] && (new_slot[i] || head_older_row[i])) begin
+          head_slot_next[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_slot <= '0;
+    end else begin
+      head_valid <= |wait_next;
+      head_slot <= head_slot_next;
+    end
+  end
+
+  always_comb begin
+    head_key_next = '0;
+    head_bucket_a_next = '0;
+    head_bucket_b_next = '0;
+    head_mask_a_next = '0;
+    head_mask_b_next = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_key_next = head_key_next | ({KEY_WIDTH{head_slot_next[i]}} & (new_slot[i] ? in_key : entry_key[i]));
+      head_bucket_a_next = head_bucket_a_next | ({BUCKET_BITS{head_slot_next[i]}} & (new_slot[i] ? in_bucket_a : entry_bucket_a[i]));
+      head_bucket_b_next = head_bucket_b_next | ({BUCKET_BITS{head_slot_next[i]}} & (new_slot[i] ? in_bucket_b : entry_bucket_b[i]));
+      head_mask_a_next = head_mask_a_next | ({NUM_BANKS{head_slot_next[i]}} & (new_slot[i] ? in_mask_a : wait_mask_a[i]));
+      head_mask_b_next = head_mask_b_next | ({NUM_BANKS{head_slot_next[i]}} & (new_slot[i] ? in_mask_b : wait_mask_b[i]));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    head_mask_a <= head_mask_a_next;
+    head_mask_b <= head_mask_b_next;
+  end
+
+  // Fields of the oldest waiting lookup, or of the input register if the pool has none.
+  // They are registered whole, so head_valid selects only the banks.
+  always_ff @(posedge core_clk) begin
+    first_key <= |wait_next ? head_key_next : next_key;
+    first_bucket_a <= |wait_next ? head_bucket_a_next : next_bucket_a;
+    first_bucket_b <= |wait_next ? head_bucket_b_next : next_bucket_b;
   end
 
   // entry fields
@@ -186,11 +317,28 @@ module vtep_lookup_pool
         entry_bucket_b[i] <= in_bucket_b;
         wait_mask_a[i] <= in_mask_a;
         wait_mask_b[i] <= in_mask_b;
-        entry_leader[i] <= leader_tag;
+        entry_leader[i] <= in_leader;
       end
       if (capture[i]) begin
         entry_answer[i] <= answer;
       end
+    end
+  end
+
+  // A waiting entry is ready when its banks keep off the banks given for the next cycle.
+  // The flag is registered, so the grant does not compare them.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      banks_next[i] = new_slot[i] ? in_mask_a | in_mask_b : wait_mask_a[i] | wait_mask_b[i];
+      blocked_next[i] = |(banks_next[i] & block_banks_next);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      wait_ready <= '0;
+    end else begin
+      wait_ready <= wait_next & ~blocked_next;
     end
   end
 
@@ -215,20 +363,28 @@ module vtep_lookup_pool
     end
   end
 
-  // Fields of the chosen lookup, which are used only if it is granted. Taking them from
-  // the choice keeps the late grant off these multiplexers.
+  // Fields of the chosen entry, or of the input register if no entry is chosen. They are
+  // used only if the lookup is granted, so neither the grant nor the input register's own
+  // choice reaches these multiplexers.
   always_comb begin
-    grant_tag = {TAG_BITS{in_choice}} & in_tag;
-    grant_key = {KEY_WIDTH{in_choice}} & in_key;
-    grant_payload = {PAYLOAD_WIDTH{in_choice}} & in_payload;
-    grant_bucket_a = {BUCKET_BITS{in_choice}} & in_bucket_a;
-    grant_bucket_b = {BUCKET_BITS{in_choice}} & in_bucket_b;
+    grant_tag = '0;
+    grant_key = '0;
+    grant_payload = '0;
+    grant_bucket_a = '0;
+    grant_bucket_b = '0;
     for (int i = 0; i < DEPTH; i++) begin
       grant_tag = grant_tag | ({TAG_BITS{choice[i]}} & entry_tag[i]);
       grant_key = grant_key | ({KEY_WIDTH{choice[i]}} & entry_key[i]);
       grant_payload = grant_payload | ({PAYLOAD_WIDTH{choice[i]}} & entry_payload[i]);
       grant_bucket_a = grant_bucket_a | ({BUCKET_BITS{choice[i]}} & entry_bucket_a[i]);
       grant_bucket_b = grant_bucket_b | ({BUCKET_BITS{choice[i]}} & entry_bucket_b[i]);
+    end
+    if (choice == '0) begin
+      grant_tag = in_tag;
+      grant_key = in_key;
+      grant_payload = in_payload;
+      grant_bucket_a = in_bucket_a;
+      grant_bucket_b = in_bucket_b;
     end
   end
 

@@ -129,4 +129,93 @@ package vtep_pkg;
     return {bank_a, hash_a[7:0], bank_b, hash_b[7:0]};
   endfunction
 
+  // Hash bits that the candidates use, {h[31:16], h[7:0]} of one hash, each bit written as
+  // one balanced XOR tree.
+  function automatic logic [23:0] hash_bits(input logic [64*32-1:0] columns, input logic [63:0] x);
+    logic [23:0] hash;
+    logic [63:0] taps;
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      for (int i = 0; i < 64; i++) begin
+        taps[i] = columns[i*32 + (bit_index < 8 ? bit_index : bit_index + 8)];
+      end
+      hash[bit_index] = ^(x & taps);
+    end
+    return hash;
+  endfunction
+
+  // used bits of both hashes: {h_a[31:16], h_a[7:0], h_b[31:16], h_b[7:0]}
+  localparam int KEY_HASH_BITS = 48;
+
+  function automatic logic [KEY_HASH_BITS-1:0] key_hash(input logic kind, input logic [KEY_BITS-1:0] key);
+    return {hash_bits(HASH_COLUMNS_A, {3'b000, kind, key}), hash_bits(HASH_COLUMNS_B, {3'b000, kind, key})};
+  endfunction
+
+  // Split form of a MAC binding's hash. Both hashes are linear over GF(2), so the hash of
+  // {bd, mac} is the hash of the MAC part, kind bit included, XOR the hash of the bridge
+  // domain bits alone.
+  function automatic logic [KEY_HASH_BITS-1:0] mac_hash(input logic [47:0] mac);
+    return key_hash(KIND_MAC, {12'd0, mac});
+  endfunction
+
+  function automatic logic [KEY_HASH_BITS-1:0] bd_hash(input logic [11:0] bd);
+    return {hash_bits(HASH_COLUMNS_A, {4'd0, bd, 48'd0}), hash_bits(HASH_COLUMNS_B, {4'd0, bd, 48'd0})};
+  endfunction
+
+  // Candidate banks of a hashed key as one-hot masks {mask_a, mask_b}, the same function as
+  // candidates. Each scaled product is compared with its constant steps, so no multiplier
+  // or carry chain is left: (high * n) >> 16 is at least k exactly when high is at least
+  // ceil(k * 2^16 / n). Bank b lies one plus its offset above bank a.
+  // The bucket bits of the hash are not used here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [2*NUM_BANKS-1:0] bank_masks(input logic [KEY_HASH_BITS-1:0] hash);
+  /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0] high_a;
+    logic [15:0] high_b;
+    logic [NUM_BANKS:0] a_at_least;
+    logic [NUM_BANKS-1:0] b_at_least;
+    logic [NUM_BANKS-1:0] mask_a;
+    logic [NUM_BANKS-2:0] offset;
+    logic [NUM_BANKS-1:0] mask_b;
+    high_a = hash[47:32];
+    high_b = hash[23:8];
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      a_at_least[k] = 17'(high_a) >= 17'((k * 65536 + NUM_BANKS - 1) / NUM_BANKS);
+    end
+    a_at_least[NUM_BANKS] = 1'b0;
+    for (int k = 0; k < NUM_BANKS - 1; k++) begin
+      b_at_least[k] = 17'(high_b) >= 17'((k * 65536 + NUM_BANKS - 2) / (NUM_BANKS - 1));
+    end
+    b_at_least[NUM_BANKS-1] = 1'b0;
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      mask_a[k] = a_at_least[k] && !a_at_least[k+1];
+    end
+    for (int k = 0; k < NUM_BANKS - 1; k++) begin
+      offset[k] = b_at_least[k] && !b_at_least[k+1];
+    end
+    mask_b = '0;
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      for (int step = 0; step < NUM_BANKS - 1; step++) begin
+        mask_b[(k + 1 + step) % NUM_BANKS] = mask_b[(k + 1 + step) % NUM_BANKS] | (mask_a[k] & offset[step]);
+      end
+    end
+    return {mask_a, mask_b};
+  endfunction
+
+  function automatic logic [BANK_BITS-1:0] bank_number(input logic [NUM_BANKS-1:0] mask);
+    logic [BANK_BITS-1:0] number;
+    number = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      number = number | ({BANK_BITS{mask[bank]}} & BANK_BITS'(bank));
+    end
+    return number;
+  endfunction
+
+  // candidates of a hashed key, in the layout of candidates
+  function automatic logic [2*(BANK_BITS+BUCKET_BITS)-1:0] hash_candidates(input logic [KEY_HASH_BITS-1:0] hash);
+    logic [NUM_BANKS-1:0] mask_a;
+    logic [NUM_BANKS-1:0] mask_b;
+    {mask_a, mask_b} = bank_masks(hash);
+    return {bank_number(mask_a), hash[31:24], bank_number(mask_b), hash[7:0]};
+  endfunction
+
 endpackage

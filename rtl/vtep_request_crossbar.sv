@@ -7,7 +7,6 @@ module vtep_request_crossbar
   input  logic [NUM_BANKS-1:0] l2_choice_a,
   input  logic [NUM_BANKS-1:0] l2_choice_b,
   input  logic [NUM_BANKS-1:0] l1_choice_a,
-  input  logic [NUM_BANKS-1:0] l1_choice_b,
   input  logic [NUM_BANKS-1:0] l2_select_a,
   input  logic [NUM_BANKS-1:0] l2_select_b,
   input  logic [NUM_BANKS-1:0] l1_select_a,
@@ -44,9 +43,11 @@ module vtep_request_crossbar
 
   assign l1_key = {{(KEY_BITS-24){1'b0}}, l1_vni};
 
-  // Every select is one-hot per bank, so each field is an AND-OR of its sources. The
-  // lookup fields follow the choices, which never share a bank, and only req_valid waits
-  // for the grants. Lookups use OP_LOOKUP (zero), way 0 and no write fields.
+  // Every select is one-hot per bank, so each field is an AND-OR of its sources. A bank
+  // that neither the engine nor the lookup-2 choice uses takes the lookup-1 fields, which
+  // matter only if lookup-1 is granted there, so the late lookup-1 choice reaches no
+  // select. Only req_valid waits for the grants. Lookups use OP_LOOKUP (zero), way 0 and
+  // no write fields.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       logic engine0;
@@ -59,7 +60,7 @@ module vtep_request_crossbar
       engine1 = engine_select[1][bank];
       engine_any = engine0 || engine1;
       lookup2 = !engine_any && (l2_choice_a[bank] || l2_choice_b[bank]);
-      lookup1 = !engine_any && (l1_choice_a[bank] || l1_choice_b[bank]);
+      lookup1 = !engine_any && !l2_choice_a[bank] && !l2_choice_b[bank];
 
       req_valid[bank] = engine_any || l2_select_a[bank] || l2_select_b[bank] || l1_select_a[bank] || l1_select_b[bank];
       req_op[bank] = ({3{engine0}} & eop_op[0]) | ({3{engine1}} & eop_op[1]);
@@ -67,10 +68,8 @@ module vtep_request_crossbar
       req_kind[bank] = (engine0 && eop_kind[0]) || (engine1 && eop_kind[1]) || lookup2;
       req_bucket[bank] = ({BUCKET_BITS{engine0}} & eop_bucket[0])
                        | ({BUCKET_BITS{engine1}} & eop_bucket[1])
-                       | ({BUCKET_BITS{lookup2 && l2_choice_a[bank]}} & l2_bucket_a)
-                       | ({BUCKET_BITS{lookup2 && l2_choice_b[bank]}} & l2_bucket_b)
-                       | ({BUCKET_BITS{lookup1 && l1_choice_a[bank]}} & l1_bucket_a)
-                       | ({BUCKET_BITS{lookup1 && l1_choice_b[bank]}} & l1_bucket_b);
+                       | ({BUCKET_BITS{lookup2}} & (l2_choice_a[bank] ? l2_bucket_a : l2_bucket_b))
+                       | ({BUCKET_BITS{lookup1}} & (l1_choice_a[bank] ? l1_bucket_a : l1_bucket_b));
       req_key[bank] = ({KEY_BITS{engine0}} & eop_key[0])
                     | ({KEY_BITS{engine1}} & eop_key[1])
                     | ({KEY_BITS{lookup2}} & l2_key)

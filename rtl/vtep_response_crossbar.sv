@@ -36,19 +36,20 @@ module vtep_response_crossbar
   output logic [TAG_BITS-1:0] l2_flight_tag,
   output logic [KEY_BITS-1:0] l2_flight_key,
 
+  output logic l1_coming_valid,
+  output logic [TAG_BITS-1:0] l1_coming_tag,
+  output logic [L1_PAYLOAD_BITS-1:0] l1_coming_payload,
   output logic l1_resp_valid,
-  output logic [TAG_BITS-1:0] l1_resp_tag,
-  output logic [L1_PAYLOAD_BITS-1:0] l1_resp_payload,
   output logic [WAYS-1:0] l1_resp_match_a,
   output logic [11:0] l1_resp_bd_a,
   output logic [WAYS-1:0] l1_resp_match_b,
   output logic [11:0] l1_resp_bd_b,
 
+  output logic l2_coming_valid,
   output logic [TAG_BITS-1:0] l2_coming_tag,
+  output logic [KEY_BITS-1:0] l2_coming_key,
+  output logic [L2_PAYLOAD_BITS-1:0] l2_coming_payload,
   output logic l2_resp_valid,
-  output logic [TAG_BITS-1:0] l2_resp_tag,
-  output logic [KEY_BITS-1:0] l2_resp_key,
-  output logic [L2_PAYLOAD_BITS-1:0] l2_resp_payload,
   output logic [WAYS-1:0] l2_resp_match_a,
   output logic [VALUE_BITS-1:0] l2_resp_value_a,
   output logic l2_resp_static_a,
@@ -63,18 +64,20 @@ module vtep_response_crossbar
 );
 
   localparam int STAGES = 3;
+  localparam int CARRIED = STAGES - 1;
 
-  // in-flight record, stage 0 is the cycle after the grant
+  // In-flight record, stage 0 is the cycle after the grant. The fields of a lookup are
+  // carried to the cycle before its answer, where the decision registers take them.
   logic [STAGES-1:0] l1_valid;
-  logic [STAGES-1:0][TAG_BITS-1:0] l1_tag;
+  logic [CARRIED-1:0][TAG_BITS-1:0] l1_tag;
   logic [23:0] l1_vni;
-  logic [STAGES-1:0][L1_PAYLOAD_BITS-1:0] l1_payload;
+  logic [CARRIED-1:0][L1_PAYLOAD_BITS-1:0] l1_payload;
   logic [STAGES-1:0][NUM_BANKS-1:0] l1_bank_a;
   logic [STAGES-1:0][NUM_BANKS-1:0] l1_bank_b;
   logic [STAGES-1:0] l2_valid;
-  logic [STAGES-1:0][TAG_BITS-1:0] l2_tag;
-  logic [STAGES-1:0][KEY_BITS-1:0] l2_key;
-  logic [STAGES-1:0][L2_PAYLOAD_BITS-1:0] l2_payload;
+  logic [CARRIED-1:0][TAG_BITS-1:0] l2_tag;
+  logic [CARRIED-1:0][KEY_BITS-1:0] l2_key;
+  logic [CARRIED-1:0][L2_PAYLOAD_BITS-1:0] l2_payload;
   logic [STAGES-1:0][NUM_BANKS-1:0] l2_bank_a;
   logic [STAGES-1:0][NUM_BANKS-1:0] l2_bank_b;
   logic [STAGES-1:0][1:0][NUM_BANKS-1:0] engine_bank;
@@ -97,30 +100,35 @@ module vtep_response_crossbar
   logic [WAY_BITS-1:0] lane_way;
   logic [DATA_BITS-1:0] lane_data;
 
-  // record every grant
+  // Record every grant. The bank selects are reset with the valid bits, so a select is
+  // zero in every cycle without an answer.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       l1_valid <= '0;
+      l1_bank_a <= '0;
+      l1_bank_b <= '0;
       l2_valid <= '0;
+      l2_bank_a <= '0;
+      l2_bank_b <= '0;
       engine_bank <= '0;
     end else begin
       l1_valid <= {l1_valid[STAGES-2:0], l1_grant_valid};
+      l1_bank_a <= {l1_bank_a[STAGES-2:0], l1_select_a};
+      l1_bank_b <= {l1_bank_b[STAGES-2:0], l1_select_b};
       l2_valid <= {l2_valid[STAGES-2:0], l2_grant_valid};
+      l2_bank_a <= {l2_bank_a[STAGES-2:0], l2_select_a};
+      l2_bank_b <= {l2_bank_b[STAGES-2:0], l2_select_b};
       engine_bank <= {engine_bank[STAGES-2:0], engine_select};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    l1_tag <= {l1_tag[STAGES-2:0], l1_grant_tag};
+    l1_tag <= {l1_tag[CARRIED-2:0], l1_grant_tag};
     l1_vni <= l1_grant_vni;
-    l1_payload <= {l1_payload[STAGES-2:0], l1_grant_payload};
-    l1_bank_a <= {l1_bank_a[STAGES-2:0], l1_select_a};
-    l1_bank_b <= {l1_bank_b[STAGES-2:0], l1_select_b};
-    l2_tag <= {l2_tag[STAGES-2:0], l2_grant_tag};
-    l2_key <= {l2_key[STAGES-2:0], l2_grant_key};
-    l2_payload <= {l2_payload[STAGES-2:0], l2_grant_payload};
-    l2_bank_a <= {l2_bank_a[STAGES-2:0], l2_select_a};
-    l2_bank_b <= {l2_bank_b[STAGES-2:0], l2_select_b};
+    l1_payload <= {l1_payload[CARRIED-2:0], l1_grant_payload};
+    l2_tag <= {l2_tag[CARRIED-2:0], l2_grant_tag};
+    l2_key <= {l2_key[CARRIED-2:0], l2_grant_key};
+    l2_payload <= {l2_payload[CARRIED-2:0], l2_grant_payload};
   end
 
   // Only the first stage can still take a follower, which joins its pool next cycle.
@@ -131,10 +139,11 @@ module vtep_response_crossbar
   assign l2_flight_tag = l2_tag[0];
   assign l2_flight_key = l2_key[0];
 
-  // lookup-1 answer
+  // lookup-1 answer, and the lookup that answers next cycle
+  assign l1_coming_valid = l1_valid[STAGES-2];
+  assign l1_coming_tag = l1_tag[CARRIED-1];
+  assign l1_coming_payload = l1_payload[CARRIED-1];
   assign l1_resp_valid = l1_valid[STAGES-1];
-  assign l1_resp_tag = l1_tag[STAGES-1];
-  assign l1_resp_payload = l1_payload[STAGES-1];
 
   assign l1_last_a = l1_bank_a[STAGES-1];
   assign l1_last_b = l1_bank_b[STAGES-1];
@@ -156,12 +165,12 @@ module vtep_response_crossbar
     end
   end
 
-  // lookup-2 answer
-  assign l2_coming_tag = l2_tag[STAGES-2];
+  // lookup-2 answer, and the lookup that answers next cycle
+  assign l2_coming_valid = l2_valid[STAGES-2];
+  assign l2_coming_tag = l2_tag[CARRIED-1];
+  assign l2_coming_key = l2_key[CARRIED-1];
+  assign l2_coming_payload = l2_payload[CARRIED-1];
   assign l2_resp_valid = l2_valid[STAGES-1];
-  assign l2_resp_tag = l2_tag[STAGES-1];
-  assign l2_resp_key = l2_key[STAGES-1];
-  assign l2_resp_payload = l2_payload[STAGES-1];
 
   assign l2_last_a = l2_bank_a[STAGES-1];
   assign l2_last_b = l2_bank_b[STAGES-1];

@@ -14,18 +14,20 @@ module vtep_scheduler
   input  logic [DEPTH-1:0] l2_wait,
   input  logic [DEPTH-1:0][NUM_BANKS-1:0] l2_mask_a,
   input  logic [DEPTH-1:0][NUM_BANKS-1:0] l2_mask_b,
-  input  logic [DEPTH-1:0][DEPTH-1:0] l2_older,
-  input  logic l2_in_valid,
-  input  logic l2_in_follow,
+  input  logic l2_head_valid,
+  input  logic [DEPTH-1:0] l2_head_slot,
+  input  logic [NUM_BANKS-1:0] l2_head_mask_a,
+  input  logic [NUM_BANKS-1:0] l2_head_mask_b,
+  input  logic l2_in_claim,
   input  logic [NUM_BANKS-1:0] l2_in_mask_a,
   input  logic [NUM_BANKS-1:0] l2_in_mask_b,
 
-  input  logic [DEPTH-1:0] l1_wait,
+  input  logic [DEPTH-1:0] l1_wait_ready,
   input  logic [DEPTH-1:0][NUM_BANKS-1:0] l1_mask_a,
   input  logic [DEPTH-1:0][NUM_BANKS-1:0] l1_mask_b,
   input  logic [DEPTH-1:0][DEPTH-1:0] l1_older,
   input  logic l1_in_valid,
-  input  logic l1_in_follow,
+  input  logic l1_in_ready,
   input  logic [NUM_BANKS-1:0] l1_in_mask_a,
   input  logic [NUM_BANKS-1:0] l1_in_mask_b,
   input  logic l1_answer_busy,
@@ -33,12 +35,20 @@ module vtep_scheduler
   input  logic l2_next_valid,
   input  logic l2_take,
 
+  input  logic desc_valid,
+  output logic desc_ready,
+  input  logic tables_ready,
+  input  logic slot_room,
+  input  logic slot_room_after_accept,
+  input  logic raw_valid,
+  input  logic [$clog2(DEPTH+1)-1:0] l1_count,
+
+  output logic [NUM_BANKS-1:0] l1_block_next,
+
   output logic [DEPTH-1:0] l2_choice,
-  output logic l2_in_choice,
   output logic [DEPTH-1:0] l2_grant,
   output logic l2_in_grant,
   output logic [DEPTH-1:0] l1_choice,
-  output logic l1_in_choice,
   output logic [DEPTH-1:0] l1_grant,
   output logic l1_in_grant,
   output logic l1_granted,
@@ -49,7 +59,6 @@ module vtep_scheduler
   output logic [NUM_BANKS-1:0] l2_choice_a,
   output logic [NUM_BANKS-1:0] l2_choice_b,
   output logic [NUM_BANKS-1:0] l1_choice_a,
-  output logic [NUM_BANKS-1:0] l1_choice_b,
   output logic [NUM_BANKS-1:0] l2_select_a,
   output logic [NUM_BANKS-1:0] l2_select_b,
   output logic [NUM_BANKS-1:0] l1_select_a,
@@ -57,23 +66,30 @@ module vtep_scheduler
 );
 
   localparam int DEMAND_BITS = $clog2(DEPTH + 1) + 1;
+  localparam int ROOM_BITS = $clog2(DEPTH + 1) + 2;
 
   logic [NUM_BANKS-1:0] engine_busy;
-  logic [NUM_BANKS-1:0] lookup2_claim;
-  logic [NUM_BANKS-1:0] waiting2_banks;
-  logic [NUM_BANKS-1:0] waiting2_banks_next;
-  logic [DEPTH-1:0] l2_clear;
+  logic [NUM_BANKS-1:0] l2_in_banks;
+  logic l2_in_choice;
+  logic l1_in_choice;
+  logic l2_head_clear;
   logic l2_in_clear;
   logic [DEPTH-1:0] l1_ready;
-  logic l1_in_ready;
+  logic l1_in_eligible;
   logic [DEPTH-1:0] l1_clear;
   logic l1_in_clear;
   logic [DEMAND_BITS-1:0] demand;
+  logic [DEMAND_BITS-1:0] demand_next;
   logic [DEMAND_BITS-1:0] demand_added;
   logic [DEMAND_BITS-1:0] demand_removed;
+  logic migrate_room;
   logic l1_credit;
-  logic [DEPTH-1:0] l2_older_row;
   logic [DEPTH-1:0] l1_older_row;
+  logic accept;
+  logic [ROOM_BITS-1:0] l1_held;
+  logic [ROOM_BITS-1:0] l1_held_next;
+  logic pool_room;
+  logic ready_next;
 
   // The lookups are chosen from registered state alone, and the engine, which always
   // wins, can only hold a choice back for a cycle. This keeps the engine's bank decode
@@ -88,94 +104,62 @@ module vtep_scheduler
 
   assign engine_busy = engine_select[0] | engine_select[1];
 
-  // oldest waiting lookup-2; the input entry is the youngest
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      l2_choice[i] = l2_wait[i];
-      for (int j = 0; j < DEPTH; j++) begin
-        l2_older_row = l2_older[j];
-        if (j != i && l2_wait[j] && l2_older_row[i]) begin
-          l2_choice[i] = 1'b0;
-        end
-      end
-    end
-  end
+  // Oldest waiting lookup-2, which the pool keeps registered; the input register is the
+  // youngest.
+  assign l2_in_banks = l2_in_mask_a | l2_in_mask_b;
+  assign l2_choice = l2_head_slot;
+  assign l2_in_choice = l2_in_claim && !l2_head_valid;
+  assign l2_choice_a = l2_head_valid ? l2_head_mask_a : {NUM_BANKS{l2_in_claim}} & l2_in_mask_a;
+  assign l2_choice_b = l2_head_valid ? l2_head_mask_b : {NUM_BANKS{l2_in_claim}} & l2_in_mask_b;
 
-  assign l2_in_choice = l2_in_valid && !l2_in_follow && l2_wait == '0;
-
-  always_comb begin
-    l2_choice_a = {NUM_BANKS{l2_in_choice}} & l2_in_mask_a;
-    l2_choice_b = {NUM_BANKS{l2_in_choice}} & l2_in_mask_b;
-    for (int i = 0; i < DEPTH; i++) begin
-      l2_choice_a = l2_choice_a | ({NUM_BANKS{l2_choice[i]}} & l2_mask_a[i]);
-      l2_choice_b = l2_choice_b | ({NUM_BANKS{l2_choice[i]}} & l2_mask_b[i]);
-    end
-  end
-
-  // The engine check runs beside the choice, once per candidate.
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      l2_clear[i] = ((l2_mask_a[i] | l2_mask_b[i]) & engine_busy) == '0;
-    end
-  end
-
-  assign l2_in_clear = ((l2_in_mask_a | l2_in_mask_b) & engine_busy) == '0;
-  assign l2_grant = l2_choice & l2_clear;
+  // The engine check runs beside the choice.
+  assign l2_head_clear = ((l2_head_mask_a | l2_head_mask_b) & engine_busy) == '0;
+  assign l2_in_clear = (l2_in_banks & engine_busy) == '0;
+  assign l2_grant = {DEPTH{l2_head_clear}} & l2_head_slot;
   assign l2_in_grant = l2_in_choice && l2_in_clear;
-
-  always_comb begin
-    l2_select_a = {NUM_BANKS{l2_in_grant}} & l2_in_mask_a;
-    l2_select_b = {NUM_BANKS{l2_in_grant}} & l2_in_mask_b;
-    for (int i = 0; i < DEPTH; i++) begin
-      l2_select_a = l2_select_a | ({NUM_BANKS{l2_grant[i]}} & l2_mask_a[i]);
-      l2_select_b = l2_select_b | ({NUM_BANKS{l2_grant[i]}} & l2_mask_b[i]);
-    end
-  end
+  assign l2_select_a = {NUM_BANKS{l2_grant != '0 || l2_in_grant}} & l2_choice_a;
+  assign l2_select_b = {NUM_BANKS{l2_grant != '0 || l2_in_grant}} & l2_choice_b;
 
   // Lookup-1 keeps off the banks of every waiting lookup-2, granted or not, so the two
-  // choices never meet and are made side by side. The banks of the pool's waiting
-  // entries are registered from the pool's next state.
+  // choices never meet and are made side by side. The banks of the lookup-2 entries that
+  // wait next cycle go to the lookup-1 pool, which registers each entry's ready flag.
+  // Only the lookup-2 input register is compared here.
   always_comb begin
-    waiting2_banks_next = {NUM_BANKS{l2_in_valid && !l2_in_grant && !l2_in_follow}} & (l2_in_mask_a | l2_in_mask_b);
+    l1_block_next = {NUM_BANKS{l2_in_claim && !l2_in_grant}} & l2_in_banks;
     for (int i = 0; i < DEPTH; i++) begin
-      waiting2_banks_next = waiting2_banks_next | ({NUM_BANKS{l2_wait[i] && !l2_grant[i]}} & (l2_mask_a[i] | l2_mask_b[i]));
+      l1_block_next = l1_block_next | ({NUM_BANKS{l2_wait[i] && !l2_grant[i]}} & (l2_mask_a[i] | l2_mask_b[i]));
     end
   end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      waiting2_banks <= '0;
-    end else begin
-      waiting2_banks <= waiting2_banks_next;
-    end
-  end
-
-  assign lookup2_claim = waiting2_banks | ({NUM_BANKS{l2_in_valid && !l2_in_follow}} & (l2_in_mask_a | l2_in_mask_b));
 
   // Lookup-2 room: the demand counts lookup-2 pool entries, the lookup-2 input register
-  // and every lookup-1 in flight, each of which may need a pool entry. It is kept as a
-  // register so the choice compares a flop with a constant.
+  // and every lookup-1 in flight, each of which may need a pool entry. Its two limits are
+  // registered beside it.
   assign l1_granted = l1_in_grant || l1_grant != '0;
   assign l2_granted = l2_in_grant || l2_grant != '0;
   assign demand_added = DEMAND_BITS'(l1_granted) + DEMAND_BITS'(l2_next_valid);
   assign demand_removed = DEMAND_BITS'(l1_answer_busy) + DEMAND_BITS'(l2_granted) + DEMAND_BITS'(l2_take);
+  assign demand_next = demand + demand_added - demand_removed;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       demand <= '0;
+      migrate_room <= 1'b1;
+      l1_credit <= 1'b1;
     end else begin
-      demand <= demand + demand_added - demand_removed;
+      demand <= demand_next;
+      migrate_room <= demand_next <= DEMAND_BITS'(DEPTH - 2);
+      l1_credit <= demand_next <= DEMAND_BITS'(DEPTH - 1);
     end
   end
 
-  // Answered followers move first and keep one entry spare for a new lookup-1 grant.
-  assign l1_migrate = l1_ready_valid && !l1_answer_busy && demand <= DEMAND_BITS'(DEPTH - 2);
-  assign l1_credit = demand + DEMAND_BITS'(l1_migrate) <= DEMAND_BITS'(DEPTH - 1);
+  // Answered followers move first and keep one entry spare for a new lookup-1 grant, so a
+  // lookup-1 grant needs only the demand below the pool size.
+  assign l1_migrate = l1_ready_valid && !l1_answer_busy && migrate_room;
 
   // oldest waiting lookup-1 clear of lookup-2
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      l1_ready[i] = l1_credit && l1_wait[i] && ((l1_mask_a[i] | l1_mask_b[i]) & lookup2_claim) == '0;
+      l1_ready[i] = l1_credit && l1_wait_ready[i] && !(l2_in_claim && ((l1_mask_a[i] | l1_mask_b[i]) & l2_in_banks) != '0);
     end
     for (int i = 0; i < DEPTH; i++) begin
       l1_choice[i] = l1_ready[i];
@@ -188,15 +172,18 @@ module vtep_scheduler
     end
   end
 
-  assign l1_in_ready = l1_credit && l1_in_valid && !l1_in_follow && ((l1_in_mask_a | l1_in_mask_b) & lookup2_claim) == '0;
-  assign l1_in_choice = l1_in_ready && l1_ready == '0;
+  assign l1_in_eligible = l1_credit && l1_in_ready && !(l2_in_claim && ((l1_in_mask_a | l1_in_mask_b) & l2_in_banks) != '0);
+  assign l1_in_choice = l1_in_eligible && l1_ready == '0;
 
+  // The request crossbar needs only bank a of the lookup-1 choice, to pick its bucket. The
+  // input register's bank stands in when no entry is chosen, whatever its own choice.
   always_comb begin
-    l1_choice_a = {NUM_BANKS{l1_in_choice}} & l1_in_mask_a;
-    l1_choice_b = {NUM_BANKS{l1_in_choice}} & l1_in_mask_b;
+    l1_choice_a = '0;
     for (int i = 0; i < DEPTH; i++) begin
       l1_choice_a = l1_choice_a | ({NUM_BANKS{l1_choice[i]}} & l1_mask_a[i]);
-      l1_choice_b = l1_choice_b | ({NUM_BANKS{l1_choice[i]}} & l1_mask_b[i]);
+    end
+    if (l1_ready == '0) begin
+      l1_choice_a = l1_in_mask_a;
     end
   end
 
@@ -216,6 +203,25 @@ module vtep_scheduler
     for (int i = 0; i < DEPTH; i++) begin
       l1_select_a = l1_select_a | ({NUM_BANKS{l1_grant[i]}} & l1_mask_a[i]);
       l1_select_b = l1_select_b | ({NUM_BANKS{l1_grant[i]}} & l1_mask_b[i]);
+    end
+  end
+
+  // Descriptor credit. A descriptor accepted next cycle is written into the lookup-1 pool
+  // three cycles later at the earliest, behind the pool's input register and the raw
+  // register. The pool's occupancy next cycle is exact, counting this cycle's grant and
+  // migration, so desc_ready is registered here beside the grant. Every input crossing
+  // from the south strip comes from a register there.
+  assign accept = desc_valid && desc_ready;
+  assign l1_held = ROOM_BITS'(l1_count) + ROOM_BITS'(l1_in_valid) + ROOM_BITS'(raw_valid) + ROOM_BITS'(accept);
+  assign l1_held_next = l1_held - ROOM_BITS'(l1_granted) - ROOM_BITS'(l1_migrate);
+  assign pool_room = l1_held_next < ROOM_BITS'(DEPTH);
+  assign ready_next = tables_ready && pool_room && (accept ? slot_room_after_accept : slot_room);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      desc_ready <= 1'b0;
+    end else begin
+      desc_ready <= ready_next;
     end
   end
 

@@ -194,20 +194,40 @@ module vtep_learner_smoke_tb;
   endtask
 
   always @(negedge core_clk) begin
-    if (dut.u_ingress.in_valid) begin
-      check_masks("lookup-1", KIND_VNI, {36'd0, dut.u_ingress.in_vni}, dut.u_ingress.in_mask_a, dut.u_ingress.in_bucket_a,
-                  dut.u_ingress.in_mask_b, dut.u_ingress.in_bucket_b);
+    if (dut.u_lookup1_pool.in_valid) begin
+      check_masks("lookup-1", KIND_VNI, {36'd0, dut.u_lookup1_pool.in_key}, dut.u_lookup1_pool.in_mask_a,
+                  dut.u_lookup1_pool.in_bucket_a, dut.u_lookup1_pool.in_mask_b, dut.u_lookup1_pool.in_bucket_b);
     end
-    if (dut.u_decide.l2_in_valid) begin
-      check_masks("lookup-2", KIND_MAC, dut.u_decide.l2_in_key, dut.u_decide.l2_in_mask_a, dut.u_decide.l2_in_bucket_a,
-                  dut.u_decide.l2_in_mask_b, dut.u_decide.l2_in_bucket_b);
+    if (dut.u_lookup2_pool.in_valid) begin
+      check_masks("lookup-2", KIND_MAC, dut.u_lookup2_pool.in_key, dut.u_lookup2_pool.in_mask_a,
+                  dut.u_lookup2_pool.in_bucket_a, dut.u_lookup2_pool.in_mask_b, dut.u_lookup2_pool.in_bucket_b);
+    end
+  end
+
+  // every lookup that reaches a partition reads one of its key's candidate buckets
+  always @(negedge core_clk) begin
+    logic [2*(BANK_BITS+BUCKET_BITS)-1:0] expected;
+    logic [BANK_BITS-1:0] bank_a;
+    logic [BANK_BITS-1:0] bank_b;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (core_rst_n && dut.req_valid[bank] && dut.req_op[bank] == OP_LOOKUP) begin
+        expected = candidates(dut.req_kind[bank], dut.req_key[bank]);
+        bank_a = expected[2*BUCKET_BITS+BANK_BITS +: BANK_BITS];
+        bank_b = expected[BUCKET_BITS +: BANK_BITS];
+        if (!(bank_a == BANK_BITS'(bank) && dut.req_bucket[bank] == expected[BUCKET_BITS+BANK_BITS +: BUCKET_BITS]) &&
+            !(bank_b == BANK_BITS'(bank) && dut.req_bucket[bank] == expected[BUCKET_BITS-1:0])) begin
+          $display("SMOKE ERROR lookup of kind %0d key %h at bank %0d bucket %h at cycle %0d", dut.req_kind[bank],
+                   dut.req_key[bank], bank, dut.req_bucket[bank], cycle);
+          errors++;
+        end
+      end
     end
   end
 
   // the scheduler's lookup-2 demand counter against what it counts
   always @(negedge core_clk) begin
     int occupied;
-    occupied = dut.u_decide.l2_in_valid + $countones(dut.u_response_crossbar.l1_valid);
+    occupied = dut.u_lookup2_pool.in_valid + $countones(dut.u_response_crossbar.l1_valid);
     for (int i = 0; i < 6; i++) begin
       occupied += dut.u_lookup2_pool.state[i] != 2'd0;
     end
@@ -217,17 +237,83 @@ module vtep_learner_smoke_tb;
     end
   end
 
-  // the registered banks of waiting lookup-2 entries against the pool
+  // the registered ready flags of lookup-1 against the banks of waiting lookup-2 entries
   always @(negedge core_clk) begin
     logic [NUM_BANKS-1:0] banks;
+    logic ready;
     banks = '0;
     for (int i = 0; i < 6; i++) begin
       if (dut.u_lookup2_pool.state[i] == 2'd1) begin
         banks |= dut.u_lookup2_pool.wait_mask_a[i] | dut.u_lookup2_pool.wait_mask_b[i];
       end
     end
-    if (core_rst_n && dut.u_scheduler.waiting2_banks != banks) begin
-      $display("SMOKE ERROR waiting lookup-2 banks %b, pool %b at cycle %0d", dut.u_scheduler.waiting2_banks, banks, cycle);
+    for (int i = 0; i < 6; i++) begin
+      ready = dut.u_lookup1_pool.state[i] == 2'd1 &&
+              ((dut.u_lookup1_pool.wait_mask_a[i] | dut.u_lookup1_pool.wait_mask_b[i]) & banks) == '0;
+      if (core_rst_n && dut.u_lookup1_pool.wait_ready[i] != ready) begin
+        $display("SMOKE ERROR lookup-1 entry %0d ready %b, waiting lookup-2 banks %b at cycle %0d", i,
+                 dut.u_lookup1_pool.wait_ready[i], banks, cycle);
+        errors++;
+      end
+    end
+    ready = dut.u_lookup1_pool.in_valid && !dut.u_lookup1_pool.in_follow &&
+            ((dut.u_lookup1_pool.in_mask_a | dut.u_lookup1_pool.in_mask_b) & banks) == '0;
+    if (core_rst_n && dut.u_lookup1_pool.in_ready != ready) begin
+      $display("SMOKE ERROR lookup-1 input ready %b, waiting lookup-2 banks %b at cycle %0d", dut.u_lookup1_pool.in_ready,
+               banks, cycle);
+      errors++;
+    end
+  end
+
+  // the registered oldest waiting lookup-2 against its states and age order
+  always @(negedge core_clk) begin
+    logic [5:0] oldest;
+    for (int i = 0; i < 6; i++) begin
+      oldest[i] = dut.u_lookup2_pool.state[i] == 2'd1;
+      for (int j = 0; j < 6; j++) begin
+        if (j != i && dut.u_lookup2_pool.state[j] == 2'd1 && dut.u_lookup2_pool.older[j][i]) begin
+          oldest[i] = 1'b0;
+        end
+      end
+    end
+    if (core_rst_n && (dut.u_lookup2_pool.head_slot != oldest || dut.u_lookup2_pool.head_valid != (oldest != '0))) begin
+      $display("SMOKE ERROR lookup-2 oldest waiting %b, expected %b at cycle %0d", dut.u_lookup2_pool.head_slot, oldest, cycle);
+      errors++;
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (core_rst_n && oldest[i] && {dut.u_lookup2_pool.first_key, dut.u_lookup2_pool.head_mask_a, dut.u_lookup2_pool.head_mask_b} !=
+          {dut.u_lookup2_pool.entry_key[i], dut.u_lookup2_pool.wait_mask_a[i], dut.u_lookup2_pool.wait_mask_b[i]}) begin
+        $display("SMOKE ERROR lookup-2 oldest waiting fields differ from entry %0d at cycle %0d", i, cycle);
+        errors++;
+      end
+    end
+  end
+
+  // the registered oldest answered entry of each pool against its states and age order
+  function automatic logic [5:0] oldest_answered(input logic [5:0][1:0] state, input logic [5:0][5:0] older);
+    logic [5:0] oldest;
+    for (int i = 0; i < 6; i++) begin
+      oldest[i] = state[i] == 2'd3;
+      for (int j = 0; j < 6; j++) begin
+        if (j != i && state[j] == 2'd3 && older[j][i]) begin
+          oldest[i] = 1'b0;
+        end
+      end
+    end
+    return oldest;
+  endfunction
+
+  always @(negedge core_clk) begin
+    logic [5:0] expected1;
+    logic [5:0] expected2;
+    expected1 = oldest_answered(dut.u_lookup1_pool.state, dut.u_lookup1_pool.older);
+    expected2 = oldest_answered(dut.u_lookup2_pool.state, dut.u_lookup2_pool.older);
+    if (core_rst_n && (dut.u_lookup1_pool.ready_slot != expected1 || dut.u_lookup1_pool.ready_valid != (expected1 != '0))) begin
+      $display("SMOKE ERROR lookup-1 answered pointer %b, expected %b at cycle %0d", dut.u_lookup1_pool.ready_slot, expected1, cycle);
+      errors++;
+    end
+    if (core_rst_n && (dut.u_lookup2_pool.ready_slot != expected2 || dut.u_lookup2_pool.ready_valid != (expected2 != '0))) begin
+      $display("SMOKE ERROR lookup-2 answered pointer %b, expected %b at cycle %0d", dut.u_lookup2_pool.ready_slot, expected2, cycle);
       errors++;
     end
   end
@@ -270,9 +356,48 @@ module vtep_learner_smoke_tb;
   localparam logic [31:0] IP_A = 32'h0A00_0001;
   localparam logic [31:0] IP_B = 32'h0A00_0002;
 
+  // The split hash of a MAC binding, the MAC part XOR the bridge domain part, gives the
+  // candidates of vtep_pkg::candidates for every bridge domain, and the VNI form does for
+  // random VNIs.
+  task automatic check_split_hash;
+    logic [47:0] mac;
+    logic [59:0] key;
+    int mismatches;
+    mismatches = 0;
+    for (int bd = 0; bd < 4096; bd++) begin
+      for (int k = 0; k < 8; k++) begin
+        mac = {$urandom(), $urandom()};
+        if (k < 2) begin
+          mac = k == 0 ? 48'd0 : '1;
+        end
+        if (hash_candidates(mac_hash(mac) ^ bd_hash(12'(bd))) != candidates(KIND_MAC, {12'(bd), mac})) begin
+          mismatches++;
+        end
+      end
+    end
+    for (int i = 0; i < 100000; i++) begin
+      key = {36'd0, 24'($urandom())};
+      if (hash_candidates(key_hash(KIND_VNI, key)) != candidates(KIND_VNI, key)) begin
+        mismatches++;
+      end
+      key = {$urandom(), $urandom()};
+      if (hash_candidates(key_hash(KIND_MAC, key)) != candidates(KIND_MAC, key)) begin
+        mismatches++;
+      end
+    end
+    $display("SMOKE split hash: %0d of %0d candidate sets differ", mismatches, 4096 * 8 + 200000);
+    if (mismatches != 0) begin
+      $display("SMOKE ERROR split hash differs from vtep_pkg::candidates");
+      errors++;
+    end
+  endtask
+
   initial begin
     logic [31:0] word;
     int start;
+
+    $display("SMOKE split hash against the reference candidates");
+    check_split_hash();
 
     $display("SMOKE reset");
     repeat (4) @(negedge cfg_clk);
