@@ -132,14 +132,16 @@ Decisions
 The rules left the following open. The models and the RTL use these answers.
 
 * The engine's current key (``eng_key_valid``) stays asserted until the broadcast of that operation
-  has set the recheck flags. A hand-off in between would see neither.
+  has set the recheck flags. A hand-off in between would see neither. In the RTL the flags are set
+  two cycles after the broadcast leaves the engine, and the hand-off also compares the broadcasts
+  still on their way.
 * A slot goes to the engine as a key operation when its recheck flag is set, or when the engine's
   current key operation has its key, whatever its decision. Only MISS_NO_LEARN slots are excluded,
   because ``learn_disable`` must not change the table.
 * The recheck flag is cleared only when a slot is allocated, never at its decision, so a broadcast
   between the MAC lookup and the decision is kept.
-* The search for a displacement path may start in either bucket. Once a valid offer is made on
-  ``upd_valid``, it is held until the engine takes it.
+* The search for a displacement path may start in either bucket. Once an update is loaded
+  into the ``upd_`` register, it is held there until the engine's ``upd_ready`` returns.
 * A displacement may write one slot per cycle without waiting for responses. The copy is always
   written before the slot it came from is reused. The operation ends when its last carry HITSET has
   been issued, and the next operation may start in the following cycle, because a later request to
@@ -195,3 +197,17 @@ What the models leave out
   are carried in the same way.
 * Neither model covers resets or the register-port crossing (review case 3), the pools and their
   credit (review case 1), or sizes beyond two ways and three banks.
+* The message model hands the engine's current key and the taking of an offer to the hand-off at
+  once, and it never lets the hand-off pass slots while an offer waits. In the RTL the engine's
+  key, ``upd_ready`` and the broadcast reach the result buffer through registers two cycles late,
+  the hand-off reads slot words prefetched a cycle earlier, and the pointer passes slots without an
+  update while the ``upd_`` register waits, comparing their keys with it. The argument that no
+  such key is missed is given in the *VTEP Learner Specification*, section "Decision and recheck".
+  It is checked by an assertion in the result buffer and by the testbench, not by either model.
+* The pipeline model's engine sees a response three cycles after its request. The RTL's engine
+  registers its requests and the responses once more and waits seven cycles. This widens the
+  windows in which lookups fall between an engine read and its write, which the model explores at
+  three cycles only. The carry and restore rules do not depend on the length of these windows.
+  The RTL's sweep step also issues the reads of all ways that it rewrites before the first
+  returns. That only moves writes that keep the hit bit, or clear it on an uncorrectable entry,
+  which no lookup matches.

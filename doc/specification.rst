@@ -308,6 +308,29 @@ input register, two pools of six, two partition round trips of three cycles
 and the two answer stages), which leaves 11 slots for decided descriptors that
 wait for the engine.
 
+The slots are spread along the south strip, so neither pointer selects its
+slot in the cycle that uses it. A pointer moves by at most one slot a cycle,
+so in every cycle the words of its slot and of the next slot are read through
+one-hot selects into registers, and a 2:1 choice on whether the pointer moved
+gives the current word. The head word holds the decided flag, the sequence
+number, the bridge domain and the status. The hand-off word holds the decided,
+checkable, recheck and update flags, the key, the address and the candidates.
+A word shows its slot as it was one cycle earlier. The decision and the VNI
+miss of that cycle are taken from registers that hold them with their tags,
+and the broadcasts are compared at the hand-off, as described below. A slot
+counts as occupied only against the tail pointer of the previous cycle, so a
+word never shows the flags of the slot's previous descriptor. The head adds no
+latency: a decision written to its slot in cycle 9 reaches the ``res_``
+register from the decision register at the end of cycle 10.
+
+The ``upd_`` register crosses to the engine with a register at each end. The
+result buffer raises ``upd_valid`` for one cycle when it loads an update and
+holds the fields until ``upd_ready`` returns. ``upd_ready`` is a one-cycle
+pulse that the engine sends when it takes the update. It passes the same
+registers as the engine's current key, so it reaches the result buffer in the
+cycle in which that key is first seen there. The register accepts the next
+update from the cycle after.
+
 Decision and recheck
 --------------------
 
@@ -325,9 +348,37 @@ operation has the same key. Without this, D1 (K, B) followed by D2 (K, A) with
 K bound to A would leave K at B. A descriptor with ``learn_disable`` never
 updates the table, so its slot is never passed on for a recheck.
 
-The recheck flags are set at the end of the cycle in which ``bcast_valid`` is
-high, so the engine keeps its current key valid through that cycle and a
-``HIT`` handed off between the write and the flag is still caught.
+The engine and the result buffer are up to 270 um apart, so the engine's key
+and broadcast reach the result buffer two cycles late, and a slot can be
+handed off while a broadcast of its key is still on its way. The rule stays
+exact because, from the hand-off of a key operation until the flags of its
+broadcast are set, the result buffer holds its key in at least one place that
+the hand-off compares:
+
+#. From the offer until ``upd_ready`` arrives, the key is in the ``upd_``
+   register.
+#. The engine's current key leaves through the same registers as
+   ``upd_ready``, so it is seen from the cycle in which ``upd_ready`` arrives,
+   one cycle before the register is released. An assertion in the result
+   buffer checks this.
+#. The engine holds ``eng_key_valid`` through the cycle of its broadcast, and
+   ``bcast_*`` leave through the same registers, so the broadcast is seen no
+   later than the last cycle of the key.
+#. The flags are set at the end of the cycle in which the broadcast register
+   holds the broadcast, and a prefetched word shows them a cycle later.
+
+A checkable slot is therefore handed off as a key operation when its recheck
+flag is set or when its key equals the ``upd_`` register while that waits,
+the engine's current key, or the broadcast register of this cycle or of the
+previous one.
+
+The broadcast must not set flags too early either. It reaches the flags one
+cycle after its write is granted at the request crossbar. A slot whose
+lookup-1 answer arrives in that cycle or later has its lookup-2 granted no
+earlier, so that lookup reads the new entry, and only slots whose key is
+already known are flagged. A follower takes its leader's answer instead of
+reading, so it is given the leader's flag together with the broadcast of the
+same cycle and inherits a broadcast that arrives while it waits.
 
 
 Throughput
@@ -403,11 +454,55 @@ An operation that can notify starts only with a free notification slot.
 Notifications are never dropped, so with the queue full the engine waits.
 
 The engine drives up to two bank requests per cycle on lanes 0 and 1. They are
-always granted and their responses return three cycles later on the same
-lanes. Only lane 0 writes. Its requests are driven from registers because they
-join the request crossbar in the same cycle as the lookups, so a request that
-depends on a response goes out five cycles after the request it waits for.
-Requests that depend on nothing go out in consecutive cycles.
+always granted and their responses return on the same lanes. Only lane 0
+writes. The engine is placed up to about 150 um from the die center and up to
+270 um from the result buffer, so every signal that leaves it or arrives from
+afar passes a register with no logic behind it. A request is decided into an
+issue register, copied into the ``eop_`` output register, and granted at the
+request crossbar in the next cycle. Its response is registered when it
+arrives. A request that depends on a response therefore goes out seven cycles
+after the request it waits for, and requests that depend on nothing go out in
+consecutive cycles. The lanes' banks still reach the scheduler from a register
+in the grant cycle, so the lanes are always granted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Signals
+     - Direction
+     - Registers on the way
+   * - ``eop_*``
+     - out
+     - issue register, output register
+   * - ``erp_*``
+     - in
+     - arrival register
+   * - ``upd_valid``, ``upd_key``, ``upd_value``, ``upd_candidates``
+     - in
+     - ``upd_`` register in the result buffer, engine input register.
+       ``upd_valid`` is a one-cycle pulse.
+   * - ``upd_ready``
+     - out
+     - take register, output register, result-buffer input register. A
+       one-cycle pulse.
+   * - ``eng_key_valid``, ``eng_key``, ``bcast_*``
+     - out
+     - output register, result-buffer input register
+   * - ``cmd_valid``
+     - in
+     - engine input register. ``cmd_ready`` is a registered one-cycle pulse,
+       and the engine ignores ``cmd_valid`` after a take until it has fallen.
+   * - ``tables_ready``, ``age_limit``, ``path_limit``, ``sweep_enable``,
+       ``sweep_interval``
+     - in
+     - engine input register
+   * - notification word
+     - to the queue
+     - notification register, counted as a used slot
+
+The failed-insert filter's query from the decision stage stays combinational,
+as the decision needs its answer in the same cycle.
 
 Key operation
 -------------
@@ -440,7 +535,9 @@ finds the key where it now is.
 
 The first read returns the data of the way at the victim pointer in each
 bucket. When traffic finds its key in that way, the value is compared from
-this read. Otherwise the matching way is read once more for its value.
+this read. Otherwise the matching way is read once more for its value. The
+value compare is made as the response is registered, and the engine's own
+filter compare is registered while the key read is on its way.
 
 Displacement
 ------------
@@ -450,10 +547,17 @@ reset 8). At each step the engine picks a victim way in the current full
 bucket that is not static, not uncorrectable and not already on the path,
 with a rotating choice. Every bucket read of the search is made at the victim
 pointer, so the victim's entry usually comes with the bucket read. Only a
-victim at another way is read on its own. The victim's key is registered and
-hashed into a second register, and then the victim's other candidate bucket is
-read. If it has a free way the path ends. Otherwise the search continues from
-there. No slot is used twice.
+victim at another way is read on its own. The victim choice, which compares
+the bucket with every slot already on the path, is registered before a step
+acts on it. The victim's key is registered, its hash bits are registered, and
+the bank arithmetic of ``vtep_pkg::candidates`` fills a third register, so
+the XOR trees and the scaling fall in separate cycles. An assertion holds the
+split hash to the package function. The victim's other candidate bucket is
+then read. If it has a free way the path ends. Otherwise the search continues
+from there. No slot is used twice. The search works on lane 0 reads only, so
+a search that must start in bucket b, because bucket a holds no movable
+entry, reads bucket b again. CPU key operations hash their key in the same
+two cycles.
 
 The moves then run backwards from the end of the path. The last resident is
 written into the free way with ``HIT_CLEAR``, from the read that chose it,
@@ -495,11 +599,13 @@ The sweep walks every bucket of every bank, bank 0 first with the bucket
 index counting fastest. With ``sweep_enable`` set and ``SWEEP_INTERVAL`` not
 0, one bucket step falls due every ``SWEEP_INTERVAL`` core cycles. A due step
 waits for an idle engine and four free notification slots, and due steps do
-not accumulate. A step takes about 13 core cycles of the engine, and sweep
-steps come before descriptor updates, so an interval below 16 lets the sweep
-hold the engine and delays learns and moves until it is slowed. Keep
-``SWEEP_INTERVAL`` at 16 or more while traffic runs. A pass is ``NUM_BANKS`` x 256 steps, which at 8 banks and the
-reset interval of 4,096 is 8,388,608 cycles (about 7.9 ms).
+not accumulate. A step takes 9 core cycles of the engine for a bucket with
+nothing to write, about 15 plus one for each rewritten way otherwise, and
+about 10 more for each way that ages out. Sweep steps come before descriptor
+updates, so an interval below about 24 lets the sweep hold the engine and
+delays learns and moves until it is slowed. Keep ``SWEEP_INTERVAL`` at 24 or
+more while traffic runs. A pass is ``NUM_BANKS`` x 256 steps, which at 8 banks
+and the reset interval of 4,096 is 8,388,608 cycles (about 7.9 ms).
 
 A step reserves four notification slots, so its decisions are never held
 behind back-pressure, and then issues a ``SWEEP`` of the bucket, which
@@ -530,9 +636,21 @@ returns and clears the four hit bits. Each way is then handled on its own:
 For a dynamic entry the new age is found first (0 after a hit, else one
 more), and then at most one of the last two rows applies. Nothing is written
 for a way that none of the rows writes. At the end of a pass the filter is
-cleared. An idle binding is deleted at the
-``age_limit``-th step on its bucket without a hit, counting from the step that
-found its last hit. With the reset values this is between 7 and 8 passes after
+cleared.
+
+The ways are not handled strictly one after another. After the ``SWEEP``
+response, the step issues, one per cycle, a ``READ`` of every way that it
+rewrites or deletes for an ECC error and the write of every empty way with a
+corrected error. These requests end before the first ``READ`` returns, and
+each way is written in the cycle after its ``READ`` response arrives, with
+``ECC_DELETE`` notified then. Ways that age out follow one at a time, because
+the delete's response decides whether the entry comes back (see below). The
+delete of such a way is issued in the cycle after its ``READ``, and both
+responses are awaited together. Within a step, ``ECC_DELETE`` notifications
+therefore come before ``AGE`` notifications, each in way order.
+
+An idle binding is deleted at the ``age_limit``-th step on its bucket without
+a hit, counting from the step that found its last hit. With the reset values this is between 7 and 8 passes after
 the last descriptor of the station (55 ms to 63 ms).
 
 A lookup can still hit an entry after the ``SWEEP`` has sampled its bucket.
@@ -596,16 +714,24 @@ half (``vtep_command_sync``). The core half holds the core copies of
 the transfer with a toggle back. It never waits for the engine, so the
 acknowledge waits only for the crossing. A command that arrives while the cfg
 side was busy is dropped and reported as overrun. The engine copies the whole
-command when it takes it and finishes from its copy. Completion, with the
-outcome and the result data, crosses back by a second toggle, and the cfg side
-then clears ``busy``.
+command when it takes it and finishes from its copy. It registers
+``cmd_valid`` on arrival and answers with a one-cycle ``cmd_ready`` from a
+register. The core half drops ``cmd_valid`` when ``cmd_ready`` arrives, and
+the engine takes no command until it has seen ``cmd_valid`` low again, so a
+command is never taken twice. The command fields stay in the command register
+until the command completes, so the engine copies them without a register of
+its own. Completion, with the outcome and the result data, crosses back by a
+second toggle, and the cfg side then clears ``busy``.
 
 The core half is reset from ``cfg_rst_n`` synchronized into ``core_clk`` on
 both edges. Its reset then acts on core edges like any other synchronous
 signal, so the engine copies either the whole command or none of it, and a
-command is executed whole or not at all. A core reset does not touch the core
-half, so it can only hold off new commands and can never cut an acknowledge
-short.
+command is executed whole or not at all. Because the engine sees
+``cmd_valid`` one cycle late, it can still take a command in the cycle after a
+cfg reset has cleared it. The fields are still those of that command, so it is
+executed whole and, like a command already taken, not reported. A core reset
+does not touch the core half, so it can only hold off new commands and can
+never cut an acknowledge short.
 
 
 Resets

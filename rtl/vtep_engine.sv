@@ -68,6 +68,7 @@ module vtep_engine
 
   localparam int LOCATION_BITS = BANK_BITS + BUCKET_BITS;
   localparam int PATH_SLOTS = 9;
+  localparam int RESPONSE_DELAY = 5;
 
   localparam logic [2:0] COMMAND_ADD = 3'd1;
   localparam logic [2:0] COMMAND_DELETE = 3'd2;
@@ -80,10 +81,6 @@ module vtep_engine
   localparam logic [1:0] OUTCOME_NOT_FOUND = 2'd2;
   localparam logic [1:0] OUTCOME_TABLE_FULL = 2'd3;
 
-  localparam logic [1:0] SOURCE_TRAFFIC = 2'd0;
-  localparam logic [1:0] SOURCE_CPU = 2'd1;
-  localparam logic [1:0] SOURCE_SWEEP = 2'd2;
-
   localparam logic [1:0] ACTION_NONE = 2'd0;
   localparam logic [1:0] ACTION_ZERO = 2'd1;
   localparam logic [1:0] ACTION_REWRITE = 2'd2;
@@ -92,12 +89,15 @@ module vtep_engine
   typedef enum logic [4:0] {
     STATE_IDLE,
     STATE_HASH,
+    STATE_HASH_BANKS,
     STATE_KEY_READ,
     STATE_KEY_DECIDE,
     STATE_FOUND_DECIDE,
+    STATE_SEARCH_SCAN,
     STATE_SEARCH_PICK,
     STATE_SEARCH_KEY,
     STATE_SEARCH_HASH,
+    STATE_SEARCH_BANKS,
     STATE_SEARCH_ALT,
     STATE_SEARCH_FAIL,
     STATE_MOVE_WRITE,
@@ -105,9 +105,12 @@ module vtep_engine
     STATE_MOVE_CARRY,
     STATE_RAW_READ,
     STATE_RAW_DONE,
+    STATE_RAW_FLIP,
     STATE_RAW_WRITE,
     STATE_SWEEP_READ,
     STATE_SWEEP_DECIDE,
+    STATE_SWEEP_ISSUE,
+    STATE_SWEEP_DRAIN,
     STATE_SWEEP_WAY,
     STATE_SWEEP_WRITE,
     STATE_SWEEP_RESTORE,
@@ -165,11 +168,72 @@ module vtep_engine
     end
   endfunction
 
+  // Bank arithmetic of vtep_pkg::candidates on registered hash bits, so the XOR trees and the
+  // scaling fall in separate cycles. The assertion below holds it to the package.
+  function automatic logic [2*LOCATION_BITS-1:0] bank_pair(input logic [15:0] high_a, input logic [7:0] low_a,
+                                                           input logic [15:0] high_b, input logic [7:0] low_b);
+    // The fraction of each scaled product is left unused on purpose.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [BANK_BITS+16:0] scaled_a;
+    logic [BANK_BITS+16:0] scaled_b;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [BANK_BITS:0] sum;
+    logic [BANK_BITS-1:0] first_bank;
+    scaled_a = {{(BANK_BITS+1){1'b0}}, high_a} * (BANK_BITS+17)'(NUM_BANKS);
+    scaled_b = {{(BANK_BITS+1){1'b0}}, high_b} * (BANK_BITS+17)'(NUM_BANKS - 1);
+    first_bank = scaled_a[16 +: BANK_BITS];
+    sum = {1'b0, first_bank} + 1'b1 + scaled_b[16 +: BANK_BITS+1];
+    if (sum >= BANK_LIMIT) begin
+      sum = sum - BANK_LIMIT;
+    end
+    return {first_bank, low_a, sum[BANK_BITS-1:0], low_b};
+  endfunction
+
   state_t state;
   state_t resume;
 
+  // boundary registers
+  logic tables_ready_in;
+  logic command_in_valid;
+  logic command_hold;
+  logic command_start;
+  logic update_pending;
+  logic update_start;
+  logic update_taken;
+  logic [KEY_BITS-1:0] update_key;
+  logic [VALUE_BITS-1:0] update_value;
+  logic [2*LOCATION_BITS-1:0] update_candidates;
+  logic [1:0] arrived_valid;
+  logic [1:0][WAYS*WAY_INFO_BITS-1:0] arrived_ways;
+  logic [WAY_BITS-1:0] arrived_way;
+  logic [1:0][DATA_BITS-1:0] arrived_data;
+  logic [AGE_BITS-1:0] age_limit_in;
+  logic [3:0] depth_limit;
+  logic sweep_enable_in;
+  logic [23:0] sweep_interval_in;
+
+  // bank requests before their output register
+  logic [1:0] issue_valid;
+  logic [1:0][BANK_BITS-1:0] issue_bank;
+  logic [2:0] issue_op;
+  logic [1:0][BUCKET_BITS-1:0] issue_bucket;
+  logic [1:0][WAY_BITS-1:0] issue_way;
+  logic [DATA_BITS-1:0] issue_data;
+  logic [CHECK_BITS-1:0] issue_check_flip;
+  logic [1:0] issue_hit;
+  logic request_kind;
+  logic [KEY_BITS-1:0] request_key;
+
+  // broadcast and current key before their output register
+  logic broadcast;
+  logic key_busy;
+  logic published_kind;
+  logic [KEY_BITS-1:0] published_key;
+
   // operation registers
-  logic [1:0] op_source;
+  logic from_cpu;
+  logic command_running;
+  logic from_traffic;
   logic [2:0] op_command;
   logic op_kind;
   logic op_static;
@@ -183,8 +247,8 @@ module vtep_engine
   logic op_last_step;
 
   // responses
-  logic [2:0] lane0_pending;
-  logic [2:0] lane0_writes;
+  logic [3:0] lane0_pending;
+  logic [RESPONSE_DELAY-1:0] lane0_writes;
   logic response_fresh;
   logic response_fresh_b;
   logic [WAYS*WAY_INFO_BITS-1:0] response_ways;
@@ -192,9 +256,10 @@ module vtep_engine
   logic [DATA_BITS-1:0] response_data;
   logic [WAYS*WAY_INFO_BITS-1:0] response_ways_b;
   logic [DATA_BITS-1:0] response_data_b;
+  logic response_keep;
+  logic response_keep_b;
+  logic lane_keep;
   logic current_lane;
-  logic [WAYS*WAY_INFO_BITS-1:0] lane_ways;
-  logic [DATA_BITS-1:0] lane_data;
 
   // path search
   logic [PATH_SLOTS-1:0][BANK_BITS-1:0] path_bank;
@@ -211,14 +276,29 @@ module vtep_engine
   logic [WAY_BITS-1:0] rotate;
   logic hash_kind;
   logic [KEY_BITS-1:0] hash_key;
+  logic [15:0] hash_high_a;
+  logic [7:0] hash_low_a;
+  logic [15:0] hash_high_b;
+  logic [7:0] hash_low_b;
   logic [2*LOCATION_BITS-1:0] hash_out;
   logic [2*LOCATION_BITS-1:0] victim_candidates;
+  logic scan_free;
+  logic [WAY_BITS-1:0] scan_free_way;
+  logic scan_stop;
+  logic [WAY_BITS-1:0] scan_victim;
+  logic scan_at_pointer;
 
   // sweep
   logic [WAYS-1:0][1:0] sweep_action;
   logic [WAYS-1:0] sweep_aged;
   logic [WAYS-1:0][AGE_BITS-1:0] sweep_age;
   logic [WAY_BITS-1:0] sweep_way;
+  logic [WAYS-1:0] sweep_reads;
+  logic [WAYS-1:0] sweep_issue;
+  logic [WAY_BITS-1:0] issue_next;
+  logic [WAY_BITS-1:0] drain_way;
+  logic [WAYS-1:0] drained;
+  logic read_fresh;
   logic sweep_due;
   logic sweep_start;
   logic [BANK_BITS-1:0] sweep_bank;
@@ -229,9 +309,13 @@ module vtep_engine
   logic filter_clear;
   logic filter_insert;
   logic filter_engine_hit;
+  logic filter_hit;
   logic push_valid;
   logic [95:0] push_data;
+  logic notice_valid;
+  logic [95:0] notice_data;
   logic [3:0] free_slots;
+  logic [3:0] free_slots_left;
 
   // response fields by way
   logic [WAYS-1:0] ways_valid;
@@ -244,9 +328,6 @@ module vtep_engine
   logic [WAYS-1:0] ways_b_valid;
   logic [WAYS-1:0] ways_b_match;
   logic [WAYS-1:0] ways_b_uncorrectable;
-  logic [WAYS-1:0] current_valid;
-  logic [WAYS-1:0] current_static;
-  logic [WAYS-1:0] current_uncorrectable;
   logic [WAYS-1:0] current_free;
 
   always_comb begin
@@ -261,16 +342,14 @@ module vtep_engine
       ways_b_valid[w] = response_ways_b[w*WAY_INFO_BITS + INFO_VALID];
       ways_b_match[w] = response_ways_b[w*WAY_INFO_BITS + INFO_MATCH];
       ways_b_uncorrectable[w] = response_ways_b[w*WAY_INFO_BITS + INFO_UNCORRECTABLE];
-      current_valid[w] = lane_ways[w*WAY_INFO_BITS + INFO_VALID];
-      current_static[w] = lane_ways[w*WAY_INFO_BITS + INFO_STATIC];
-      current_uncorrectable[w] = lane_ways[w*WAY_INFO_BITS + INFO_UNCORRECTABLE];
     end
   end
 
-  // The search works on the lane that read the current bucket. After the key read it can be lane 1.
-  assign lane_ways = current_lane ? response_ways_b : response_ways;
-  assign lane_data = current_lane ? response_data_b : response_data;
-  assign current_free = ~current_valid & ~current_uncorrectable;
+  // A found traffic key keeps its entry if the value is the same or the entry is static. The
+  // compare is made as the response is registered.
+  assign lane_keep = current_lane ? response_keep_b : response_keep;
+  // The search always works on a lane 0 read of the current bucket.
+  assign current_free = ~ways_valid & ~ways_uncorrectable;
 
   // candidate buckets
   logic [BANK_BITS-1:0] bank_a;
@@ -317,7 +396,7 @@ module vtep_engine
         on_path[path_way[j]] = 1'b1;
       end
     end
-    eligible = current_valid & ~current_static & ~current_uncorrectable & ~on_path;
+    eligible = ways_valid & ~ways_static & ~ways_uncorrectable & ~on_path;
     victim = rotate;
     for (int k = WAYS - 1; k >= 0; k--) begin
       if (eligible[rotate + 2'(k)]) begin
@@ -347,22 +426,11 @@ module vtep_engine
     end
   end
 
-  // path length limit
-  logic [3:0] depth_limit;
-
-  always_comb begin
-    depth_limit = path_limit;
-    if (path_limit == 4'd0) begin
-      depth_limit = 4'd1;
-    end else if (path_limit > 4'd8) begin
-      depth_limit = 4'd8;
-    end
-  end
-
   // sweep decisions for each way
   logic [WAYS-1:0][1:0] way_action;
   logic [WAYS-1:0] way_aged;
   logic [WAYS-1:0][AGE_BITS-1:0] way_new_age;
+  logic [WAYS-1:0] way_issue;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -378,7 +446,7 @@ module vtep_engine
         way_action[w] = ways_corrected[w] ? ACTION_ZERO : ACTION_NONE;
       end else if (ways_static[w]) begin
         way_action[w] = ways_corrected[w] ? ACTION_REWRITE : ACTION_NONE;
-      end else if (next_age >= {1'b0, age_limit}) begin
+      end else if (next_age >= {1'b0, age_limit_in}) begin
         way_action[w] = ACTION_DELETE;
         way_aged[w] = 1'b1;
         way_new_age[w] = '0;
@@ -388,72 +456,183 @@ module vtep_engine
           way_action[w] = ACTION_REWRITE;
         end
       end
+      way_issue[w] = way_action[w] != ACTION_NONE && !way_aged[w];
     end
   end
 
   // flip masks of a raw write
   logic [DATA_BITS-1:0] raw_data_flip;
+  logic [CHECK_BITS-1:0] flip_check_bits;
   logic [CHECK_BITS-1:0] raw_check_flip;
 
   always_comb begin
     raw_data_flip = '0;
-    raw_check_flip = '0;
+    flip_check_bits = '0;
     if (op_flip[7]) begin
       raw_data_flip = raw_data_flip ^ flip_data(op_flip[6:0]);
-      raw_check_flip = raw_check_flip ^ flip_check(op_flip[6:0]);
+      flip_check_bits = flip_check_bits ^ flip_check(op_flip[6:0]);
     end
     if (op_flip[15]) begin
       raw_data_flip = raw_data_flip ^ flip_data(op_flip[14:8]);
-      raw_check_flip = raw_check_flip ^ flip_check(op_flip[14:8]);
+      flip_check_bits = flip_check_bits ^ flip_check(op_flip[14:8]);
     end
   end
 
   // entry written back by the sweep
   logic [DATA_BITS-1:0] sweep_entry;
 
-  assign sweep_entry = {response_data[DATA_BITS-1:ENTRY_AGE_HI+1], sweep_age[sweep_way], response_data[ENTRY_AGE_LO-1:0]};
+  assign issue_next = first_way(sweep_issue);
+  assign drain_way = first_way(sweep_reads);
+  assign drained = read_fresh ? WAYS'(1) << drain_way : '0;
+  assign sweep_entry = {response_data[DATA_BITS-1:ENTRY_AGE_HI+1], sweep_age[state == STATE_SWEEP_DRAIN ? drain_way : sweep_way],
+                        response_data[ENTRY_AGE_LO-1:0]};
 
   // new entry of a key operation
   logic [DATA_BITS-1:0] new_entry;
 
   assign new_entry = make_entry(op_kind, op_static || op_kind == KIND_VNI, op_key, op_value);
 
-  // hash for commands and victims
-  assign hash_out = candidates(hash_kind, hash_key);
+  // Hash bits for commands and victims. The bank arithmetic follows a cycle later.
+  // Bits 15:8 of each hash are left unused on purpose.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] hash_a;
+  logic [31:0] hash_b;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign hash_a = hash_word(HASH_COLUMNS_A, hash_kind, hash_key);
+  assign hash_b = hash_word(HASH_COLUMNS_B, hash_kind, hash_key);
+
+  always_ff @(posedge core_clk) begin
+    hash_high_a <= hash_a[31:16];
+    hash_low_a <= hash_a[7:0];
+    hash_high_b <= hash_b[31:16];
+    hash_low_b <= hash_b[7:0];
+  end
+
+  assign hash_out = bank_pair(hash_high_a, hash_low_a, hash_high_b, hash_low_b);
+
+  // The split hash gives the package's candidates. Icarus cannot parse the property, so it is
+  // left out there.
+`ifndef __ICARUS__
+  split_hash_matches: assert property (@(posedge core_clk) disable iff (!rst_n)
+    state == STATE_HASH_BANKS || state == STATE_SEARCH_BANKS |-> hash_out == candidates(hash_kind, hash_key));
+`endif
 
   // start conditions
   logic can_start;
   logic raw_bank_ok;
 
-  assign can_start = state == STATE_IDLE && tables_ready;
-  assign sweep_start = sweep_due && free_slots >= 4'd4;
-  assign cmd_ready = can_start;
-  assign upd_ready = can_start && !cmd_valid && !sweep_start && free_slots != 4'd0;
+  // A notification still in its register has no slot yet.
+  assign free_slots_left = free_slots - 4'(notice_valid);
+  assign can_start = state == STATE_IDLE && tables_ready_in;
+  assign command_start = can_start && command_in_valid && !command_hold;
+  assign sweep_start = sweep_due && free_slots_left >= 4'd4;
+  assign update_start = can_start && !command_start && !sweep_start && update_pending && free_slots_left != 4'd0;
   assign raw_bank_ok = {1'b0, op_bank} < (BANK_BITS + 1)'(NUM_BANKS);
 
   // Only a CPU command needs STATE_FINISH to report its completion
   state_t finish_state;
 
   always_comb begin
-    if (op_source == SOURCE_CPU) begin
+    if (from_cpu) begin
       finish_state = STATE_FINISH;
     end else begin
       finish_state = STATE_IDLE;
     end
   end
 
-  // The key stays valid in the cycle in which bcast_valid is high, because the result buffer sets its
-  // recheck flags only at the end of that cycle. A traffic operation is back in STATE_IDLE by then.
-  assign eng_key_valid = (state != STATE_IDLE || bcast_valid) && op_source == SOURCE_TRAFFIC;
-  assign eng_key = op_key;
-  assign bcast_kind = op_kind;
-  assign bcast_key = op_key;
-  assign eop_kind = {op_kind, op_kind};
-  assign eop_key = {op_key, op_key};
+  // The key stays busy in the cycle of its broadcast, so the result buffer sees the key or the
+  // broadcast in every cycle from the hand-off on. A traffic operation is back in STATE_IDLE by then.
+  assign key_busy = (state != STATE_IDLE || broadcast) && from_traffic;
+
+  // inputs from afar
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      tables_ready_in <= 1'b0;
+      command_in_valid <= 1'b0;
+      command_hold <= 1'b0;
+      update_pending <= 1'b0;
+      arrived_valid <= '0;
+    end else begin
+      tables_ready_in <= tables_ready;
+      command_in_valid <= cmd_valid;
+      update_pending <= upd_valid || (update_pending && !update_start);
+      arrived_valid <= erp_valid;
+
+      // cmd_valid is still seen for two cycles after a take, so the taken command is held off
+      // until cmd_valid has fallen.
+      if (command_start) begin
+        command_hold <= 1'b1;
+      end else if (!command_in_valid) begin
+        command_hold <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    update_key <= upd_key;
+    update_value <= upd_value;
+    update_candidates <= upd_candidates;
+    arrived_ways <= erp_ways;
+    arrived_way <= erp_way[0];
+    arrived_data <= erp_data;
+    age_limit_in <= age_limit;
+    sweep_enable_in <= sweep_enable;
+    sweep_interval_in <= sweep_interval;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (path_limit == 4'd0) begin
+      depth_limit <= 4'd1;
+    end else if (path_limit > 4'd8) begin
+      depth_limit <= 4'd8;
+    end else begin
+      depth_limit <= path_limit;
+    end
+  end
+
+  // outputs that leave the engine
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      eop_valid <= '0;
+      bcast_valid <= 1'b0;
+      eng_key_valid <= 1'b0;
+      update_taken <= 1'b0;
+      upd_ready <= 1'b0;
+      cmd_ready <= 1'b0;
+    end else begin
+      eop_valid <= issue_valid;
+      bcast_valid <= broadcast;
+      eng_key_valid <= key_busy;
+      update_taken <= update_start;
+      upd_ready <= update_taken;
+      cmd_ready <= command_start;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    eop_bank <= issue_bank;
+    eop_op[0] <= issue_op;
+    eop_bucket <= issue_bucket;
+    eop_way <= issue_way;
+    eop_data[0] <= issue_data;
+    eop_check_flip[0] <= issue_check_flip;
+    eop_hit[0] <= issue_hit;
+    request_kind <= op_kind;
+    request_key <= op_key;
+    published_kind <= op_kind;
+    published_key <= op_key;
+  end
+
   assign eop_op[1] = OP_READ;
   assign eop_data[1] = '0;
   assign eop_check_flip[1] = '0;
   assign eop_hit[1] = HIT_KEEP;
+  assign eop_kind = {request_kind, request_kind};
+  assign eop_key = {request_key, request_key};
+  assign bcast_kind = published_kind;
+  assign bcast_key = published_key;
+  assign eng_key = published_key;
 
   // Writes are not waited for, so lane 0 requests are counted and only the last response is used.
   always_ff @(posedge core_clk) begin
@@ -462,27 +641,31 @@ module vtep_engine
       lane0_writes <= '0;
       response_fresh <= 1'b0;
       response_fresh_b <= 1'b0;
+      read_fresh <= 1'b0;
     end else begin
-      lane0_pending <= lane0_pending + 3'(eop_valid[0]) - 3'(erp_valid[0]);
-      lane0_writes <= {lane0_writes[1:0], eop_valid[0] && eop_op[0] == OP_WRITE};
-      response_fresh <= erp_valid[0];
-      response_fresh_b <= erp_valid[1];
+      lane0_pending <= lane0_pending + 4'(issue_valid[0]) - 4'(arrived_valid[0]);
+      lane0_writes <= {lane0_writes[RESPONSE_DELAY-2:0], issue_valid[0] && issue_op == OP_WRITE};
+      response_fresh <= arrived_valid[0];
+      read_fresh <= arrived_valid[0] && !lane0_writes[RESPONSE_DELAY-1];
+      response_fresh_b <= arrived_valid[1];
     end
   end
 
   // A write response carries no entry, so the data of the last read is kept. A sweep delete
   // needs it after the write to restore the entry or to report it.
   always_ff @(posedge core_clk) begin
-    if (erp_valid[0]) begin
-      response_ways <= erp_ways[0];
+    if (arrived_valid[0]) begin
+      response_ways <= arrived_ways[0];
     end
-    if (erp_valid[0] && !lane0_writes[2]) begin
-      response_way <= erp_way[0];
-      response_data <= erp_data[0];
+    if (arrived_valid[0] && !lane0_writes[RESPONSE_DELAY-1]) begin
+      response_way <= arrived_way;
+      response_data <= arrived_data[0];
+      response_keep <= arrived_data[0][ENTRY_VALUE_HI:ENTRY_VALUE_LO] == op_value || arrived_data[0][ENTRY_STATIC];
     end
-    if (erp_valid[1]) begin
-      response_ways_b <= erp_ways[1];
-      response_data_b <= erp_data[1];
+    if (arrived_valid[1]) begin
+      response_ways_b <= arrived_ways[1];
+      response_data_b <= arrived_data[1];
+      response_keep_b <= arrived_data[1][ENTRY_VALUE_HI:ENTRY_VALUE_LO] == op_value || arrived_data[1][ENTRY_STATIC];
     end
   end
 
@@ -491,9 +674,11 @@ module vtep_engine
     if (!rst_n) begin
       state <= STATE_IDLE;
       resume <= STATE_IDLE;
-      op_source <= SOURCE_TRAFFIC;
-      eop_valid <= '0;
-      bcast_valid <= 1'b0;
+      from_cpu <= 1'b0;
+      from_traffic <= 1'b0;
+      command_running <= 1'b0;
+      issue_valid <= '0;
+      broadcast <= 1'b0;
       cmd_done <= 1'b0;
       cmd_outcome <= OUTCOME_NONE;
       cmd_result_data <= '0;
@@ -502,8 +687,8 @@ module vtep_engine
       filter_insert <= 1'b0;
       rotate <= '0;
     end else begin
-      eop_valid <= '0;
-      bcast_valid <= 1'b0;
+      issue_valid <= '0;
+      broadcast <= 1'b0;
       cmd_done <= 1'b0;
       filter_clear <= 1'b0;
       filter_insert <= 1'b0;
@@ -517,8 +702,10 @@ module vtep_engine
 
       case (state)
         STATE_IDLE: begin
-          if (can_start && cmd_valid) begin
-            op_source <= SOURCE_CPU;
+          if (command_start) begin
+            from_cpu <= 1'b1;
+            from_traffic <= 1'b0;
+            command_running <= 1'b1;
             op_command <= cmd_op;
             op_kind <= cmd_kind;
             op_static <= cmd_static;
@@ -535,55 +722,61 @@ module vtep_engine
             case (cmd_op)
               COMMAND_ADD, COMMAND_DELETE, COMMAND_LOOKUP: state <= STATE_HASH;
               COMMAND_READ_RAW: state <= STATE_RAW_READ;
-              COMMAND_WRITE_RAW: state <= STATE_RAW_WRITE;
+              COMMAND_WRITE_RAW: state <= STATE_RAW_FLIP;
               default: begin
                 cmd_outcome <= OUTCOME_NONE;
                 state <= STATE_FINISH;
               end
             endcase
           end else if (can_start && sweep_start) begin
-            op_source <= SOURCE_SWEEP;
+            from_cpu <= 1'b0;
+            from_traffic <= 1'b0;
             op_bank <= sweep_bank;
             op_bucket <= sweep_bucket;
             op_last_step <= sweep_last;
             state <= STATE_SWEEP_READ;
-          end else if (upd_ready && upd_valid) begin
-            op_source <= SOURCE_TRAFFIC;
+          end else if (update_start) begin
+            from_cpu <= 1'b0;
+            from_traffic <= 1'b1;
             op_kind <= KIND_MAC;
             op_static <= 1'b0;
-            op_key <= upd_key;
-            op_value <= upd_value;
-            op_candidates <= upd_candidates;
+            op_key <= update_key;
+            op_value <= update_value;
+            op_candidates <= update_candidates;
 
             // issue the key read from the hand-off register
-            eop_valid <= 2'b11;
-            eop_op[0] <= OP_READ;
-            eop_bank[0] <= upd_candidates[2*LOCATION_BITS-1 -: BANK_BITS];
-            eop_bucket[0] <= upd_candidates[LOCATION_BITS+BUCKET_BITS-1 -: BUCKET_BITS];
-            eop_way[0] <= rotate;
-            eop_bank[1] <= upd_candidates[LOCATION_BITS-1 -: BANK_BITS];
-            eop_bucket[1] <= upd_candidates[BUCKET_BITS-1:0];
-            eop_way[1] <= rotate;
+            issue_valid <= 2'b11;
+            issue_op <= OP_READ;
+            issue_bank[0] <= update_candidates[2*LOCATION_BITS-1 -: BANK_BITS];
+            issue_bucket[0] <= update_candidates[LOCATION_BITS+BUCKET_BITS-1 -: BUCKET_BITS];
+            issue_way[0] <= rotate;
+            issue_bank[1] <= update_candidates[LOCATION_BITS-1 -: BANK_BITS];
+            issue_bucket[1] <= update_candidates[BUCKET_BITS-1:0];
+            issue_way[1] <= rotate;
             resume <= STATE_KEY_DECIDE;
             state <= STATE_WAIT;
           end
         end
 
         STATE_HASH: begin
+          state <= STATE_HASH_BANKS;
+        end
+
+        STATE_HASH_BANKS: begin
           op_candidates <= hash_out;
           state <= STATE_KEY_READ;
         end
 
         // Read both candidate buckets at the victim pointer, so a search can often skip the victim read.
         STATE_KEY_READ: begin
-          eop_valid <= 2'b11;
-          eop_op[0] <= OP_READ;
-          eop_bank[0] <= bank_a;
-          eop_bucket[0] <= bucket_a;
-          eop_way[0] <= rotate;
-          eop_bank[1] <= bank_b;
-          eop_bucket[1] <= bucket_b;
-          eop_way[1] <= rotate;
+          issue_valid <= 2'b11;
+          issue_op <= OP_READ;
+          issue_bank[0] <= bank_a;
+          issue_bucket[0] <= bucket_a;
+          issue_way[0] <= rotate;
+          issue_bank[1] <= bank_b;
+          issue_bucket[1] <= bucket_b;
+          issue_way[1] <= rotate;
           resume <= STATE_KEY_DECIDE;
           state <= STATE_WAIT;
         end
@@ -593,64 +786,64 @@ module vtep_engine
             op_bank <= found_in_a ? bank_a : bank_b;
             op_bucket <= found_in_a ? bucket_a : bucket_b;
             op_way <= found_in_a ? first_way(ways_match) : first_way(ways_b_match);
-            if (op_source == SOURCE_CPU && op_command == COMMAND_ADD) begin
-              eop_valid[0] <= 1'b1;
-              eop_op[0] <= OP_WRITE;
-              eop_bank[0] <= found_in_a ? bank_a : bank_b;
-              eop_bucket[0] <= found_in_a ? bucket_a : bucket_b;
-              eop_way[0] <= found_in_a ? first_way(ways_match) : first_way(ways_b_match);
-              eop_data[0] <= new_entry;
-              eop_check_flip[0] <= '0;
-              eop_hit[0] <= HIT_SET;
-              bcast_valid <= 1'b1;
+            if (command_running && op_command == COMMAND_ADD) begin
+              issue_valid[0] <= 1'b1;
+              issue_op <= OP_WRITE;
+              issue_bank[0] <= found_in_a ? bank_a : bank_b;
+              issue_bucket[0] <= found_in_a ? bucket_a : bucket_b;
+              issue_way[0] <= found_in_a ? first_way(ways_match) : first_way(ways_b_match);
+              issue_data <= new_entry;
+              issue_check_flip <= '0;
+              issue_hit <= HIT_SET;
+              broadcast <= 1'b1;
               cmd_outcome <= OUTCOME_DONE;
               cmd_result_data <= new_entry;
               cmd_result_info <= {found_in_a ? bucket_a : bucket_b, found_in_a ? bank_a : bank_b, 4'b0001,
                                   found_in_a ? first_way(ways_match) : first_way(ways_b_match)};
               state <= STATE_FINISH;
-            end else if (op_source == SOURCE_CPU && op_command == COMMAND_DELETE) begin
-              eop_valid[0] <= 1'b1;
-              eop_op[0] <= OP_WRITE;
-              eop_bank[0] <= found_in_a ? bank_a : bank_b;
-              eop_bucket[0] <= found_in_a ? bucket_a : bucket_b;
-              eop_way[0] <= found_in_a ? first_way(ways_match) : first_way(ways_b_match);
-              eop_data[0] <= '0;
-              eop_check_flip[0] <= '0;
-              eop_hit[0] <= HIT_CLEAR;
+            end else if (command_running && op_command == COMMAND_DELETE) begin
+              issue_valid[0] <= 1'b1;
+              issue_op <= OP_WRITE;
+              issue_bank[0] <= found_in_a ? bank_a : bank_b;
+              issue_bucket[0] <= found_in_a ? bucket_a : bucket_b;
+              issue_way[0] <= found_in_a ? first_way(ways_match) : first_way(ways_b_match);
+              issue_data <= '0;
+              issue_check_flip <= '0;
+              issue_hit <= HIT_CLEAR;
               filter_clear <= 1'b1;
               cmd_outcome <= OUTCOME_DONE;
               cmd_result_info <= {found_in_a ? bucket_a : bucket_b, found_in_a ? bank_a : bank_b, 4'b0001,
                                   found_in_a ? first_way(ways_match) : first_way(ways_b_match)};
               state <= STATE_FINISH;
-            end else if (op_source == SOURCE_TRAFFIC && found_way == rotate) begin
+            end else if (from_traffic && found_way == rotate) begin
               current_lane <= !found_in_a;
               state <= STATE_FOUND_DECIDE;
             end else begin
               current_lane <= 1'b0;
-              eop_valid[0] <= 1'b1;
-              eop_op[0] <= OP_READ;
-              eop_bank[0] <= found_in_a ? bank_a : bank_b;
-              eop_bucket[0] <= found_in_a ? bucket_a : bucket_b;
-              eop_way[0] <= found_way;
+              issue_valid[0] <= 1'b1;
+              issue_op <= OP_READ;
+              issue_bank[0] <= found_in_a ? bank_a : bank_b;
+              issue_bucket[0] <= found_in_a ? bucket_a : bucket_b;
+              issue_way[0] <= found_way;
               resume <= STATE_FOUND_DECIDE;
               state <= STATE_WAIT;
             end
-          end else if (op_source == SOURCE_CPU && op_command != COMMAND_ADD) begin
+          end else if (command_running && op_command != COMMAND_ADD) begin
             cmd_outcome <= OUTCOME_NOT_FOUND;
             state <= STATE_FINISH;
-          end else if (op_source == SOURCE_TRAFFIC && filter_engine_hit) begin
+          end else if (from_traffic && filter_hit) begin
             state <= finish_state;
           end else if (any_free) begin
-            eop_valid[0] <= 1'b1;
-            eop_op[0] <= OP_WRITE;
-            eop_bank[0] <= use_bucket_b ? bank_b : bank_a;
-            eop_bucket[0] <= use_bucket_b ? bucket_b : bucket_a;
-            eop_way[0] <= use_bucket_b ? first_way(free_b) : first_way(free_a);
-            eop_data[0] <= new_entry;
-            eop_check_flip[0] <= '0;
-            eop_hit[0] <= HIT_SET;
-            bcast_valid <= 1'b1;
-            if (op_source == SOURCE_CPU) begin
+            issue_valid[0] <= 1'b1;
+            issue_op <= OP_WRITE;
+            issue_bank[0] <= use_bucket_b ? bank_b : bank_a;
+            issue_bucket[0] <= use_bucket_b ? bucket_b : bucket_a;
+            issue_way[0] <= use_bucket_b ? first_way(free_b) : first_way(free_a);
+            issue_data <= new_entry;
+            issue_check_flip <= '0;
+            issue_hit <= HIT_SET;
+            broadcast <= 1'b1;
+            if (command_running) begin
               cmd_outcome <= OUTCOME_DONE;
               cmd_result_data <= new_entry;
               cmd_result_info <= {use_bucket_b ? bucket_b : bucket_a, use_bucket_b ? bank_b : bank_a, 4'b0000,
@@ -658,55 +851,76 @@ module vtep_engine
             end
             state <= finish_state;
           end else begin
+            // A search that must start in bucket b reads it again on lane 0, which is rare and keeps a
+            // lane choice off the victim logic.
             depth <= '0;
-            current_lane <= !(|movable_a);
             current_bank <= |movable_a ? bank_a : bank_b;
             current_bucket <= |movable_a ? bucket_a : bucket_b;
-            state <= STATE_SEARCH_PICK;
+            if (|movable_a) begin
+              state <= STATE_SEARCH_SCAN;
+            end else begin
+              issue_valid[0] <= 1'b1;
+              issue_op <= OP_READ;
+              issue_bank[0] <= bank_b;
+              issue_bucket[0] <= bucket_b;
+              issue_way[0] <= rotate;
+              resume <= STATE_SEARCH_SCAN;
+              state <= STATE_WAIT;
+            end
           end
         end
 
         // data of the matching way
         STATE_FOUND_DECIDE: begin
-          if (op_source == SOURCE_CPU) begin
+          if (command_running) begin
             cmd_outcome <= OUTCOME_DONE;
             cmd_result_data <= response_data;
             cmd_result_info <= {op_bucket, op_bank, ways_hit[response_way], ways_uncorrectable[response_way],
                                 ways_corrected[response_way], 1'b1, response_way};
             state <= STATE_FINISH;
-          end else if (lane_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO] == op_value || lane_data[ENTRY_STATIC]) begin
+          end else if (lane_keep) begin
             state <= finish_state;
           end else begin
-            eop_valid[0] <= 1'b1;
-            eop_op[0] <= OP_WRITE;
-            eop_bank[0] <= op_bank;
-            eop_bucket[0] <= op_bucket;
-            eop_way[0] <= op_way;
-            eop_data[0] <= new_entry;
-            eop_check_flip[0] <= '0;
-            eop_hit[0] <= HIT_SET;
-            bcast_valid <= 1'b1;
+            issue_valid[0] <= 1'b1;
+            issue_op <= OP_WRITE;
+            issue_bank[0] <= op_bank;
+            issue_bucket[0] <= op_bucket;
+            issue_way[0] <= op_way;
+            issue_data <= new_entry;
+            issue_check_flip <= '0;
+            issue_hit <= HIT_SET;
+            broadcast <= 1'b1;
             state <= finish_state;
           end
+        end
+
+        // The victim choice is registered first, because the slot compare against the path is long.
+        STATE_SEARCH_SCAN: begin
+          scan_free <= |current_free;
+          scan_free_way <= first_way(current_free);
+          scan_stop <= depth >= depth_limit || eligible == '0;
+          scan_victim <= victim;
+          scan_at_pointer <= victim == rotate;
+          state <= STATE_SEARCH_PICK;
         end
 
         // The current bucket was read at the victim pointer. A free way ends the path, and an eligible way at the
         // pointer takes its key from that read. Any other victim needs its own read.
         STATE_SEARCH_PICK: begin
-          if (|current_free) begin
+          if (scan_free) begin
             path_bank[depth] <= current_bank;
             path_bucket[depth] <= current_bucket;
-            path_way[depth] <= first_way(current_free);
+            path_way[depth] <= scan_free_way;
 
             // write the last victim into the free way from its search read
-            eop_valid[0] <= 1'b1;
-            eop_op[0] <= OP_WRITE;
-            eop_bank[0] <= current_bank;
-            eop_bucket[0] <= current_bucket;
-            eop_way[0] <= first_way(current_free);
-            eop_data[0] <= {last_victim, ENTRY_VALUE_LO'(0)};
-            eop_check_flip[0] <= '0;
-            eop_hit[0] <= HIT_CLEAR;
+            issue_valid[0] <= 1'b1;
+            issue_op <= OP_WRITE;
+            issue_bank[0] <= current_bank;
+            issue_bucket[0] <= current_bucket;
+            issue_way[0] <= scan_free_way;
+            issue_data <= {last_victim, ENTRY_VALUE_LO'(0)};
+            issue_check_flip <= '0;
+            issue_hit <= HIT_CLEAR;
 
             move_index <= depth - 4'd2;
             read_index <= depth - 4'd2;
@@ -717,26 +931,25 @@ module vtep_engine
             end else begin
               state <= STATE_MOVE_WRITE;
             end
-          end else if (depth >= depth_limit || eligible == '0) begin
+          end else if (scan_stop) begin
             state <= STATE_SEARCH_FAIL;
           end else begin
             rotate <= rotate + 2'd1;
             path_bank[depth] <= current_bank;
             path_bucket[depth] <= current_bucket;
-            path_way[depth] <= victim;
+            path_way[depth] <= scan_victim;
             depth <= depth + 4'd1;
-            if (victim == rotate) begin
-              last_victim <= lane_data[DATA_BITS-1:ENTRY_VALUE_LO];
-              hash_kind <= lane_data[ENTRY_KIND];
-              hash_key <= lane_data[ENTRY_KEY_HI:ENTRY_KEY_LO];
+            if (scan_at_pointer) begin
+              last_victim <= response_data[DATA_BITS-1:ENTRY_VALUE_LO];
+              hash_kind <= response_data[ENTRY_KIND];
+              hash_key <= response_data[ENTRY_KEY_HI:ENTRY_KEY_LO];
               state <= STATE_SEARCH_HASH;
             end else begin
-              current_lane <= 1'b0;
-              eop_valid[0] <= 1'b1;
-              eop_op[0] <= OP_READ;
-              eop_bank[0] <= current_bank;
-              eop_bucket[0] <= current_bucket;
-              eop_way[0] <= victim;
+              issue_valid[0] <= 1'b1;
+              issue_op <= OP_READ;
+              issue_bank[0] <= current_bank;
+              issue_bucket[0] <= current_bucket;
+              issue_way[0] <= scan_victim;
               resume <= STATE_SEARCH_KEY;
               state <= STATE_WAIT;
             end
@@ -744,44 +957,47 @@ module vtep_engine
         end
 
         STATE_SEARCH_KEY: begin
-          last_victim <= lane_data[DATA_BITS-1:ENTRY_VALUE_LO];
-          hash_kind <= lane_data[ENTRY_KIND];
-          hash_key <= lane_data[ENTRY_KEY_HI:ENTRY_KEY_LO];
+          last_victim <= response_data[DATA_BITS-1:ENTRY_VALUE_LO];
+          hash_kind <= response_data[ENTRY_KIND];
+          hash_key <= response_data[ENTRY_KEY_HI:ENTRY_KEY_LO];
           state <= STATE_SEARCH_HASH;
         end
 
-        // The hash starts from registers and ends in one, because the bank arithmetic behind it is long.
+        // The hash bits are registered in this state and the banks in the next.
         STATE_SEARCH_HASH: begin
+          state <= STATE_SEARCH_BANKS;
+        end
+
+        STATE_SEARCH_BANKS: begin
           victim_candidates <= hash_out;
           state <= STATE_SEARCH_ALT;
         end
 
         // read the victim's other bucket
         STATE_SEARCH_ALT: begin
-          current_lane <= 1'b0;
-          eop_valid[0] <= 1'b1;
-          eop_op[0] <= OP_READ;
-          eop_way[0] <= rotate;
+          issue_valid[0] <= 1'b1;
+          issue_op <= OP_READ;
+          issue_way[0] <= rotate;
           if (victim_candidates[2*LOCATION_BITS-1 -: BANK_BITS] == current_bank) begin
             current_bank <= victim_candidates[LOCATION_BITS-1 -: BANK_BITS];
             current_bucket <= victim_candidates[BUCKET_BITS-1:0];
-            eop_bank[0] <= victim_candidates[LOCATION_BITS-1 -: BANK_BITS];
-            eop_bucket[0] <= victim_candidates[BUCKET_BITS-1:0];
+            issue_bank[0] <= victim_candidates[LOCATION_BITS-1 -: BANK_BITS];
+            issue_bucket[0] <= victim_candidates[BUCKET_BITS-1:0];
           end else begin
             current_bank <= victim_candidates[2*LOCATION_BITS-1 -: BANK_BITS];
             current_bucket <= victim_candidates[LOCATION_BITS+BUCKET_BITS-1 -: BUCKET_BITS];
-            eop_bank[0] <= victim_candidates[2*LOCATION_BITS-1 -: BANK_BITS];
-            eop_bucket[0] <= victim_candidates[LOCATION_BITS+BUCKET_BITS-1 -: BUCKET_BITS];
+            issue_bank[0] <= victim_candidates[2*LOCATION_BITS-1 -: BANK_BITS];
+            issue_bucket[0] <= victim_candidates[LOCATION_BITS+BUCKET_BITS-1 -: BUCKET_BITS];
           end
-          resume <= STATE_SEARCH_PICK;
+          resume <= STATE_SEARCH_SCAN;
           state <= STATE_WAIT;
         end
 
         STATE_SEARCH_FAIL: begin
-          if (op_source == SOURCE_CPU) begin
+          if (command_running) begin
             cmd_outcome <= OUTCOME_TABLE_FULL;
           end
-          filter_insert <= op_source == SOURCE_TRAFFIC;
+          filter_insert <= from_traffic;
           state <= finish_state;
         end
 
@@ -789,41 +1005,41 @@ module vtep_engine
         // is written to the resident's new slot on lane 0 in the next cycle. A read that meets that write in
         // one bank waits a cycle. The read of a slot always goes out before the write that reuses it.
         STATE_MOVE_WRITE: begin
-          eop_bank[0] <= path_bank[move_index + 4'd1];
-          eop_bucket[0] <= path_bucket[move_index + 4'd1];
-          eop_way[0] <= path_way[move_index + 4'd1];
-          eop_data[0] <= response_data_b;
-          eop_check_flip[0] <= '0;
-          eop_hit[0] <= HIT_CLEAR;
+          issue_bank[0] <= path_bank[move_index + 4'd1];
+          issue_bucket[0] <= path_bucket[move_index + 4'd1];
+          issue_way[0] <= path_way[move_index + 4'd1];
+          issue_data <= response_data_b;
+          issue_check_flip <= '0;
+          issue_hit <= HIT_CLEAR;
           if (response_fresh_b) begin
-            eop_valid[0] <= 1'b1;
-            eop_op[0] <= OP_WRITE;
+            issue_valid[0] <= 1'b1;
+            issue_op <= OP_WRITE;
             move_index <= move_index - 4'd1;
             if (move_index == 4'd0) begin
               state <= STATE_MOVE_NEW;
             end
           end
 
-          eop_bank[1] <= path_bank[read_index];
-          eop_bucket[1] <= path_bucket[read_index];
-          eop_way[1] <= path_way[read_index];
+          issue_bank[1] <= path_bank[read_index];
+          issue_bucket[1] <= path_bucket[read_index];
+          issue_way[1] <= path_way[read_index];
           if (read_index != 4'hF && !(response_fresh_b && path_bank[read_index] == path_bank[move_index + 4'd1])) begin
-            eop_valid[1] <= 1'b1;
+            issue_valid[1] <= 1'b1;
             read_index <= read_index - 4'd1;
           end
         end
 
         STATE_MOVE_NEW: begin
-          eop_valid[0] <= 1'b1;
-          eop_op[0] <= OP_WRITE;
-          eop_bank[0] <= path_bank[0];
-          eop_bucket[0] <= path_bucket[0];
-          eop_way[0] <= path_way[0];
-          eop_data[0] <= new_entry;
-          eop_check_flip[0] <= '0;
-          eop_hit[0] <= HIT_SET;
-          bcast_valid <= 1'b1;
-          if (op_source == SOURCE_CPU) begin
+          issue_valid[0] <= 1'b1;
+          issue_op <= OP_WRITE;
+          issue_bank[0] <= path_bank[0];
+          issue_bucket[0] <= path_bucket[0];
+          issue_way[0] <= path_way[0];
+          issue_data <= new_entry;
+          issue_check_flip <= '0;
+          issue_hit <= HIT_SET;
+          broadcast <= 1'b1;
+          if (command_running) begin
             cmd_outcome <= OUTCOME_DONE;
             cmd_result_data <= new_entry;
             cmd_result_info <= {path_bucket[0], path_bank[0], 4'b0000, path_way[0]};
@@ -834,12 +1050,12 @@ module vtep_engine
         // A moved entry whose old slot had its hit bit set gets it set in its new slot. Each set goes out as
         // soon as the response of the write that overwrote the old slot is in.
         STATE_MOVE_CARRY: begin
-          eop_bank[0] <= path_bank[carry_way + 4'd1];
-          eop_bucket[0] <= path_bucket[carry_way + 4'd1];
-          eop_way[0] <= path_way[carry_way + 4'd1];
+          issue_bank[0] <= path_bank[carry_way + 4'd1];
+          issue_bucket[0] <= path_bucket[carry_way + 4'd1];
+          issue_way[0] <= path_way[carry_way + 4'd1];
           if (carry_ready != '0) begin
-            eop_valid[0] <= 1'b1;
-            eop_op[0] <= OP_HITSET;
+            issue_valid[0] <= 1'b1;
+            issue_op <= OP_HITSET;
             carry[carry_way] <= 1'b0;
           end else if (carry_all && carry_pending == '0) begin
             state <= finish_state;
@@ -849,11 +1065,11 @@ module vtep_engine
         // diagnostic access
         STATE_RAW_READ: begin
           if (raw_bank_ok) begin
-            eop_valid[0] <= 1'b1;
-            eop_op[0] <= OP_READ;
-            eop_bank[0] <= op_bank;
-            eop_bucket[0] <= op_bucket;
-            eop_way[0] <= op_way;
+            issue_valid[0] <= 1'b1;
+            issue_op <= OP_READ;
+            issue_bank[0] <= op_bank;
+            issue_bucket[0] <= op_bucket;
+            issue_way[0] <= op_way;
             resume <= STATE_RAW_DONE;
             state <= STATE_WAIT;
           end else begin
@@ -870,16 +1086,22 @@ module vtep_engine
           state <= STATE_FINISH;
         end
 
+        // The check bits of the flipped positions are registered a cycle ahead.
+        STATE_RAW_FLIP: begin
+          raw_check_flip <= flip_check_bits;
+          state <= STATE_RAW_WRITE;
+        end
+
         STATE_RAW_WRITE: begin
           if (raw_bank_ok) begin
-            eop_valid[0] <= 1'b1;
-            eop_op[0] <= OP_WRITE;
-            eop_bank[0] <= op_bank;
-            eop_bucket[0] <= op_bucket;
-            eop_way[0] <= op_way;
-            eop_data[0] <= make_entry(op_kind, op_static, op_key, op_value) ^ raw_data_flip;
-            eop_check_flip[0] <= raw_check_flip;
-            eop_hit[0] <= HIT_KEEP;
+            issue_valid[0] <= 1'b1;
+            issue_op <= OP_WRITE;
+            issue_bank[0] <= op_bank;
+            issue_bucket[0] <= op_bucket;
+            issue_way[0] <= op_way;
+            issue_data <= make_entry(op_kind, op_static, op_key, op_value) ^ raw_data_flip;
+            issue_check_flip <= raw_check_flip;
+            issue_hit <= HIT_KEEP;
             cmd_outcome <= OUTCOME_DONE;
             cmd_result_data <= make_entry(op_kind, op_static, op_key, op_value);
             cmd_result_info <= {op_bucket, op_bank, 4'b0000, op_way};
@@ -891,11 +1113,11 @@ module vtep_engine
 
         // sweep one bucket
         STATE_SWEEP_READ: begin
-          eop_valid[0] <= 1'b1;
-          eop_op[0] <= OP_SWEEP;
-          eop_bank[0] <= op_bank;
-          eop_bucket[0] <= op_bucket;
-          eop_way[0] <= '0;
+          issue_valid[0] <= 1'b1;
+          issue_op <= OP_SWEEP;
+          issue_bank[0] <= op_bank;
+          issue_bucket[0] <= op_bucket;
+          issue_way[0] <= '0;
           resume <= STATE_SWEEP_DECIDE;
           state <= STATE_WAIT;
         end
@@ -904,73 +1126,104 @@ module vtep_engine
           sweep_action <= way_action;
           sweep_aged <= way_aged;
           sweep_age <= way_new_age;
-          sweep_way <= '0;
-          state <= STATE_SWEEP_WAY;
-        end
-
-        STATE_SWEEP_WAY: begin
-          eop_bank[0] <= op_bank;
-          eop_bucket[0] <= op_bucket;
-          eop_way[0] <= sweep_way;
-          eop_data[0] <= '0;
-          eop_check_flip[0] <= '0;
-          eop_hit[0] <= HIT_KEEP;
-          case (sweep_action[sweep_way])
-            ACTION_NONE: begin
-              sweep_way <= sweep_way + 2'd1;
-              if (sweep_way == 2'd3) begin
-                state <= STATE_SWEEP_END;
-              end
-            end
-            ACTION_ZERO: begin
-              eop_valid[0] <= 1'b1;
-              eop_op[0] <= OP_WRITE;
-              sweep_way <= sweep_way + 2'd1;
-              if (sweep_way == 2'd3) begin
-                state <= STATE_SWEEP_END;
-              end
-            end
-            default: begin
-              eop_valid[0] <= 1'b1;
-              eop_op[0] <= OP_READ;
-              resume <= STATE_SWEEP_WRITE;
-              state <= STATE_WAIT;
-            end
-          endcase
-        end
-
-        STATE_SWEEP_WRITE: begin
-          eop_valid[0] <= 1'b1;
-          eop_op[0] <= OP_WRITE;
-          if (sweep_action[sweep_way] == ACTION_DELETE) begin
-            eop_data[0] <= '0;
-            eop_hit[0] <= HIT_CLEAR;
-            filter_clear <= !sweep_aged[sweep_way];
+          sweep_issue <= way_issue;
+          sweep_reads <= '0;
+          if (way_issue != '0) begin
+            state <= STATE_SWEEP_ISSUE;
           end else begin
-            eop_data[0] <= sweep_entry;
-            eop_hit[0] <= HIT_KEEP;
+            state <= STATE_SWEEP_DRAIN;
           end
+        end
+
+        // Issue the reads of every way to rewrite or to delete for an ECC error, one per cycle, and
+        // the writes of empty ways. At most four cycles, so they end before the first read returns.
+        STATE_SWEEP_ISSUE: begin
+          issue_valid[0] <= 1'b1;
+          issue_bank[0] <= op_bank;
+          issue_bucket[0] <= op_bucket;
+          issue_way[0] <= issue_next;
+          issue_data <= '0;
+          issue_check_flip <= '0;
+          issue_hit <= HIT_KEEP;
+          if (sweep_action[issue_next] == ACTION_ZERO) begin
+            issue_op <= OP_WRITE;
+          end else begin
+            issue_op <= OP_READ;
+            sweep_reads[issue_next] <= 1'b1;
+          end
+          sweep_issue[issue_next] <= 1'b0;
+          if ((sweep_issue & ~(WAYS'(1) << issue_next)) == '0) begin
+            state <= STATE_SWEEP_DRAIN;
+          end
+        end
+
+        // Write each way back as its read returns, in way order.
+        STATE_SWEEP_DRAIN: begin
+          issue_bank[0] <= op_bank;
+          issue_bucket[0] <= op_bucket;
+          issue_way[0] <= drain_way;
+          issue_check_flip <= '0;
+          if (read_fresh) begin
+            sweep_reads[drain_way] <= 1'b0;
+            issue_valid[0] <= 1'b1;
+            issue_op <= OP_WRITE;
+            if (sweep_action[drain_way] == ACTION_DELETE) begin
+              issue_data <= '0;
+              issue_hit <= HIT_CLEAR;
+              filter_clear <= 1'b1;
+            end else begin
+              issue_data <= sweep_entry;
+              issue_hit <= HIT_KEEP;
+            end
+          end
+          if ((sweep_reads & ~drained) == '0) begin
+            if (|sweep_aged) begin
+              sweep_way <= first_way(sweep_aged);
+              state <= STATE_SWEEP_WAY;
+            end else begin
+              filter_clear <= op_last_step || (read_fresh && sweep_action[drain_way] == ACTION_DELETE);
+              state <= STATE_IDLE;
+            end
+          end
+        end
+
+        // Aged ways go one at a time, because the delete's response decides whether the entry comes back.
+        // The delete follows its read in the next cycle, and the read's data stays registered behind the
+        // delete's response.
+        STATE_SWEEP_WAY: begin
+          issue_bank[0] <= op_bank;
+          issue_bucket[0] <= op_bucket;
+          issue_way[0] <= sweep_way;
           if (sweep_aged[sweep_way]) begin
-            resume <= STATE_SWEEP_RESTORE;
-            state <= STATE_WAIT;
+            issue_valid[0] <= 1'b1;
+            issue_op <= OP_READ;
+            state <= STATE_SWEEP_WRITE;
           end else begin
             sweep_way <= sweep_way + 2'd1;
             if (sweep_way == 2'd3) begin
               state <= STATE_SWEEP_END;
-            end else begin
-              state <= STATE_SWEEP_WAY;
             end
           end
+        end
+
+        STATE_SWEEP_WRITE: begin
+          issue_valid[0] <= 1'b1;
+          issue_op <= OP_WRITE;
+          issue_data <= '0;
+          issue_check_flip <= '0;
+          issue_hit <= HIT_CLEAR;
+          resume <= STATE_SWEEP_RESTORE;
+          state <= STATE_WAIT;
         end
 
         // A lookup can hit the entry after the SWEEP sample. The delete's response shows that hit,
         // and the entry is then written back at age 0 instead of being reported as aged.
         STATE_SWEEP_RESTORE: begin
           if (ways_hit[sweep_way]) begin
-            eop_valid[0] <= 1'b1;
-            eop_op[0] <= OP_WRITE;
-            eop_data[0] <= sweep_entry;
-            eop_hit[0] <= HIT_SET;
+            issue_valid[0] <= 1'b1;
+            issue_op <= OP_WRITE;
+            issue_data <= sweep_entry;
+            issue_hit <= HIT_SET;
           end else begin
             filter_clear <= 1'b1;
           end
@@ -989,14 +1242,15 @@ module vtep_engine
 
         // Leave in the cycle of the last lane 0 response, so the next state sees it registered.
         STATE_WAIT: begin
-          if (erp_valid[0] && lane0_pending == 3'd1 && !eop_valid[0]) begin
+          if (arrived_valid[0] && lane0_pending == 4'd1 && !issue_valid[0]) begin
             state <= resume;
           end
         end
 
         // STATE_FINISH, and any unused code
         default: begin
-          cmd_done <= op_source == SOURCE_CPU;
+          cmd_done <= from_cpu;
+          command_running <= 1'b0;
           state <= STATE_IDLE;
         end
       endcase
@@ -1007,27 +1261,40 @@ module vtep_engine
   always_comb begin
     push_valid = 1'b0;
     push_data = make_notification(EVENT_MOVE, op_kind, op_key, op_value);
-    if (state == STATE_FOUND_DECIDE && op_source == SOURCE_TRAFFIC) begin
-      push_valid = lane_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO] != op_value && !lane_data[ENTRY_STATIC];
+    if (state == STATE_FOUND_DECIDE && from_traffic) begin
+      push_valid = !lane_keep;
     end else if (state == STATE_SEARCH_FAIL) begin
-      push_valid = op_source == SOURCE_TRAFFIC;
+      push_valid = from_traffic;
       push_data = make_notification(EVENT_INSERT_FAIL, op_kind, op_key, op_value);
-    end else if (state == STATE_SWEEP_WRITE || state == STATE_SWEEP_RESTORE) begin
-      if (state == STATE_SWEEP_WRITE) begin
-        push_valid = sweep_action[sweep_way] == ACTION_DELETE && !sweep_aged[sweep_way];
+    end else if (state == STATE_SWEEP_DRAIN || state == STATE_SWEEP_RESTORE) begin
+      if (state == STATE_SWEEP_DRAIN) begin
+        push_valid = read_fresh && sweep_action[drain_way] == ACTION_DELETE;
       end else begin
         push_valid = !ways_hit[sweep_way];
       end
-      push_data = make_notification(sweep_aged[sweep_way] ? EVENT_AGE : EVENT_ECC_DELETE, response_data[ENTRY_KIND],
+      push_data = make_notification(state == STATE_SWEEP_RESTORE ? EVENT_AGE : EVENT_ECC_DELETE, response_data[ENTRY_KIND],
                                     response_data[ENTRY_KEY_HI:ENTRY_KEY_LO], response_data[ENTRY_VALUE_HI:ENTRY_VALUE_LO]);
     end
+  end
+
+  // The word is registered before the queue, and the engine counts it against the free slots.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      notice_valid <= 1'b0;
+    end else begin
+      notice_valid <= push_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    notice_data <= push_data;
   end
 
   vtep_notify_queue u_notify_queue (
     .core_clk(core_clk),
     .rst_n(rst_n),
-    .push_valid(push_valid),
-    .push_data(push_data),
+    .push_valid(notice_valid),
+    .push_data(notice_data),
     .free_slots(free_slots),
     .ntf_valid(ntf_valid),
     .ntf_ready(ntf_ready),
@@ -1046,12 +1313,17 @@ module vtep_engine
     .engine_hit(filter_engine_hit)
   );
 
+  // The key is stable while its buckets are read, so the filter compare is registered.
+  always_ff @(posedge core_clk) begin
+    filter_hit <= filter_engine_hit;
+  end
+
   vtep_sweep u_sweep (
     .core_clk(core_clk),
     .rst_n(rst_n),
-    .sweep_enable(sweep_enable),
-    .sweep_interval(sweep_interval),
-    .step_taken(can_start && !cmd_valid && sweep_start),
+    .sweep_enable(sweep_enable_in),
+    .sweep_interval(sweep_interval_in),
+    .step_taken(can_start && !command_start && sweep_start),
     .step_due(sweep_due),
     .step_bank(sweep_bank),
     .step_bucket(sweep_bucket),

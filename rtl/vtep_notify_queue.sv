@@ -15,9 +15,10 @@ module vtep_notify_queue (
   localparam int STORED = 7;
 
   logic [STORED-1:0][95:0] stored_data;
-  logic [2:0] head;
-  logic [2:0] tail;
+  logic [STORED-1:0] head;
+  logic [STORED-1:0] tail;
   logic [2:0] stored_count;
+  logic [95:0] head_data;
   logic output_free;
   logic bypass;
   logic take_stored;
@@ -28,6 +29,14 @@ module vtep_notify_queue (
   assign bypass = output_free && stored_count == 3'd0 && push_valid;
   assign store_push = push_valid && !bypass;
   assign free_slots = 4'd8 - {3'd0, ntf_valid} - {1'b0, stored_count};
+
+  // head and tail run as one-hot rings
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < STORED; i++) begin
+      head_data = head_data | ({96{head[i]}} & stored_data[i]);
+    end
+  end
 
   // output register
   always_ff @(posedge core_clk) begin
@@ -40,7 +49,7 @@ module vtep_notify_queue (
 
   always_ff @(posedge core_clk) begin
     if (take_stored) begin
-      ntf_data <= stored_data[head];
+      ntf_data <= head_data;
     end else if (bypass) begin
       ntf_data <= push_data;
     end
@@ -49,23 +58,27 @@ module vtep_notify_queue (
   // stored slots
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      head <= '0;
-      tail <= '0;
+      head <= STORED'(1);
+      tail <= STORED'(1);
       stored_count <= '0;
     end else begin
       if (take_stored) begin
-        head <= (head == 3'(STORED - 1)) ? 3'd0 : head + 3'd1;
+        head <= {head[STORED-2:0], head[STORED-1]};
       end
       if (store_push) begin
-        tail <= (tail == 3'(STORED - 1)) ? 3'd0 : tail + 3'd1;
+        tail <= {tail[STORED-2:0], tail[STORED-1]};
       end
       stored_count <= stored_count + {2'd0, store_push} - {2'd0, take_stored};
     end
   end
 
+  // A push is written into the tail slot even when it goes straight to the output register, which
+  // leaves the slot free. The write then never waits for ntf_ready.
   always_ff @(posedge core_clk) begin
-    if (store_push) begin
-      stored_data[tail] <= push_data;
+    for (int i = 0; i < STORED; i++) begin
+      if (push_valid && tail[i]) begin
+        stored_data[i] <= push_data;
+      end
     end
   end
 

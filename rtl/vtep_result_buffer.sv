@@ -50,6 +50,8 @@ module vtep_result_buffer
 );
 
   localparam int CANDIDATE_BITS = 2 * (BANK_BITS + BUCKET_BITS);
+  localparam int HEAD_BITS = 1 + 16 + 12 + 4;
+  localparam int HANDOFF_BITS = 4 + 12 + 48 + VALUE_BITS + CANDIDATE_BITS;
 
   // slot storage
   logic [SLOTS-1:0][15:0] slot_seq;
@@ -66,6 +68,7 @@ module vtep_result_buffer
 
   // pointers carry a wrap bit
   logic [TAG_BITS:0] tail;
+  logic [TAG_BITS:0] tail_seen;
   logic [TAG_BITS:0] head;
   logic [TAG_BITS:0] handoff;
   logic [TAG_BITS:0] free;
@@ -75,31 +78,27 @@ module vtep_result_buffer
   logic [SLOTS-1:0] alloc_hit;
   logic [SLOTS-1:0] lookup_hit;
   logic [SLOTS-1:0] decide_hit;
-  logic bcast_lookup_bd;
-  logic [SLOTS-1:0] bcast_mac;
-  logic [SLOTS-1:0] bcast_known;
   logic [SLOTS-1:0] bcast_hit;
   logic [SLOTS-1:0] recheck_select;
-  logic head_decided;
-  logic [31:0] head_result;
-  logic handoff_decided;
-  logic handoff_flagged;
-  logic handoff_update;
-  logic handoff_checkable;
-  logic [SLOTS-1:0] slot_checkable;
-  logic [SLOTS-1:0] slot_flagged;
-  logic [11:0] handoff_bd;
-  logic [47:0] handoff_mac;
-  logic [KEY_BITS-1:0] handoff_key;
-  logic [VALUE_BITS-1:0] handoff_ipv4;
-  logic [CANDIDATE_BITS-1:0] handoff_candidates;
-  logic handoff_valid;
-  logic handoff_needs;
-  logic handoff_behind;
-  logic register_free;
-  logic handoff_offer;
-  logic head_ready;
-  logic handoff_advance;
+
+  // engine signals, registered on arrival
+  logic engine_busy;
+  logic [KEY_BITS-1:0] engine_key;
+  logic broadcast_valid;
+  logic [KEY_BITS-1:0] broadcast_key;
+  logic [KEY_BITS-1:0] recent_key;
+  logic broadcast_prev_valid;
+  logic [KEY_BITS-1:0] broadcast_prev_key;
+  logic taken;
+
+  // slot events of the last cycle, which the prefetched words do not show yet
+  logic decide_seen;
+  logic [TAG_BITS-1:0] decide_seen_tag;
+  logic [3:0] decide_seen_status;
+  logic decide_seen_update;
+  logic decide_seen_recheck;
+  logic miss_seen;
+  logic [TAG_BITS-1:0] miss_seen_tag;
 
   assign alloc_tag = tail[TAG_BITS-1:0];
   assign slot_count = tail - free;
@@ -110,22 +109,6 @@ module vtep_result_buffer
       alloc_hit[i] = alloc_valid && tail[TAG_BITS-1:0] == TAG_BITS'(i);
       lookup_hit[i] = lookup_valid && lookup_tag == TAG_BITS'(i);
       decide_hit[i] = decide_valid && decide_tag == TAG_BITS'(i);
-    end
-  end
-
-  // Compare the broadcast with every known MAC binding key, including a key being
-  // written in this cycle, so no slot misses a change made after its read.
-  assign bcast_lookup_bd = lookup_found && lookup_bd == bcast_key[59:48];
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      bcast_mac[i] = bcast_valid && bcast_kind == KIND_MAC && slot_mac[i] == bcast_key[47:0];
-      bcast_known[i] = bcast_mac[i] && slot_known[i] && slot_bd[i] == bcast_key[59:48];
-      if (lookup_hit[i]) begin
-        bcast_hit[i] = bcast_mac[i] && bcast_lookup_bd;
-      end else begin
-        bcast_hit[i] = bcast_known[i];
-      end
     end
   end
 
@@ -174,6 +157,40 @@ module vtep_result_buffer
     assign slot_candidates[i] = mac_candidates;
   end
 
+  // engine signals
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      engine_busy <= 1'b0;
+      broadcast_valid <= 1'b0;
+      broadcast_prev_valid <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      engine_busy <= eng_key_valid;
+      broadcast_valid <= bcast_valid && bcast_kind == KIND_MAC;
+      broadcast_prev_valid <= broadcast_valid;
+      taken <= upd_ready;
+    end
+  end
+
+  // The slot flags take the broadcast key only with a broadcast, and the hand-off compares keep
+  // their own copy, so neither compare tree carries the load of the other.
+  always_ff @(posedge core_clk) begin
+    engine_key <= eng_key;
+    recent_key <= bcast_key;
+    broadcast_prev_key <= recent_key;
+    if (bcast_valid) begin
+      broadcast_key <= bcast_key;
+    end
+  end
+
+  // The broadcast arrives one cycle after its write is granted. A slot that learns its key in
+  // that cycle or later has its lookup-2 granted after the write, so only known slots are flagged.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      bcast_hit[i] = broadcast_valid && slot_known[i] && {slot_bd[i], slot_mac[i]} == broadcast_key;
+    end
+  end
+
   // slot flags
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -210,61 +227,112 @@ module vtep_result_buffer
     end
   end
 
-  // slot selects
+  // The leader's flag is read a cycle ahead, with this cycle's broadcast, and given out
+  // from a register beside the decision.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       recheck_select[i] = recheck_tag == TAG_BITS'(i);
     end
   end
 
-  // The leader's flag is read a cycle ahead, with this cycle's broadcast, and given out
-  // from a register beside the decision.
   always_ff @(posedge core_clk) begin
     recheck <= |(recheck_select & (slot_recheck | bcast_hit));
   end
 
-  // A slot whose MAC binding key is known and whose descriptor may change the table is
-  // checked again at hand-off, whatever its decision, because the engine may have written
-  // its key after the lookup read. MISS_NO_LEARN and every learn_disable slot are left out.
-  // A slot is decided at least one cycle after its lookup answer is written, so the
-  // hand-off never needs the broadcast compare against the lookup answer of this cycle.
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_checkable[i] = slot_known[i] && !slot_learn_disable[i];
-      slot_flagged[i] = slot_recheck[i] || bcast_known[i];
+  // slot events of this cycle
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      decide_seen <= 1'b0;
+      miss_seen <= 1'b0;
+      tail_seen <= '0;
+    end else begin
+      decide_seen <= decide_valid;
+      miss_seen <= lookup_valid && !lookup_found;
+      tail_seen <= tail;
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    decide_seen_tag <= decide_tag;
+    decide_seen_status <= decide_status;
+    decide_seen_update <= decide_update;
+    decide_seen_recheck <= decide_recheck;
+    miss_seen_tag <= lookup_tag;
+  end
+
+  // Each pointer advances by at most one slot a cycle, so the words of its slot and of the next
+  // one are read into registers every cycle, and a 2:1 choice gives the current word. A word shows
+  // the slot as it was a cycle earlier. The decision and VNI miss of that cycle come from the
+  // event registers above, and the broadcasts from the compares at the hand-off. A slot is counted
+  // against tail_seen, so its word never shows the flags of the slot's previous descriptor.
+  logic [SLOTS-1:0] head_select_next;
+  logic [SLOTS-1:0] handoff_select_next;
+  logic [HEAD_BITS-1:0] head_read_here;
+  logic [HEAD_BITS-1:0] head_read_next;
+  logic [HANDOFF_BITS-1:0] handoff_read_here;
+  logic [HANDOFF_BITS-1:0] handoff_read_next;
+
+  assign head_select_next = {head_select[SLOTS-2:0], head_select[SLOTS-1]};
+  assign handoff_select_next = {handoff_select[SLOTS-2:0], handoff_select[SLOTS-1]};
+
   always_comb begin
-    head_decided = 1'b0;
-    head_result = '0;
-    handoff_decided = 1'b0;
-    handoff_flagged = 1'b0;
-    handoff_update = 1'b0;
-    handoff_checkable = 1'b0;
-    handoff_bd = '0;
-    handoff_mac = '0;
-    handoff_ipv4 = '0;
-    handoff_candidates = '0;
+    head_read_here = '0;
+    head_read_next = '0;
+    handoff_read_here = '0;
+    handoff_read_next = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      head_decided = head_decided | (head_select[i] & slot_decided[i]);
-      head_result = head_result | ({32{head_select[i]}} & {slot_seq[i], slot_bd[i], slot_status[i]});
-      handoff_decided = handoff_decided | (handoff_select[i] & slot_decided[i]);
-      handoff_flagged = handoff_flagged | (handoff_select[i] & slot_flagged[i]);
-      handoff_update = handoff_update | (handoff_select[i] & slot_update[i]);
-      handoff_checkable = handoff_checkable | (handoff_select[i] & slot_checkable[i]);
-      handoff_bd = handoff_bd | ({12{handoff_select[i]}} & slot_bd[i]);
-      handoff_mac = handoff_mac | ({48{handoff_select[i]}} & slot_mac[i]);
-      handoff_ipv4 = handoff_ipv4 | ({VALUE_BITS{handoff_select[i]}} & slot_ipv4[i]);
-      handoff_candidates = handoff_candidates | ({CANDIDATE_BITS{handoff_select[i]}} & slot_candidates[i]);
+      logic [HEAD_BITS-1:0] head_word;
+      logic [HANDOFF_BITS-1:0] handoff_word;
+      head_word = {slot_decided[i], slot_seq[i], slot_bd[i], slot_status[i]};
+      handoff_word = {slot_decided[i], slot_known[i] && !slot_learn_disable[i], slot_recheck[i], slot_update[i],
+                      slot_bd[i], slot_mac[i], slot_ipv4[i], slot_candidates[i]};
+      head_read_here = head_read_here | ({HEAD_BITS{head_select[i]}} & head_word);
+      head_read_next = head_read_next | ({HEAD_BITS{head_select_next[i]}} & head_word);
+      handoff_read_here = handoff_read_here | ({HANDOFF_BITS{handoff_select[i]}} & handoff_word);
+      handoff_read_next = handoff_read_next | ({HANDOFF_BITS{handoff_select_next[i]}} & handoff_word);
     end
   end
 
-  assign handoff_key = {handoff_bd, handoff_mac};
+  logic [HEAD_BITS-1:0] head_here;
+  logic [HEAD_BITS-1:0] head_next;
+  logic [HANDOFF_BITS-1:0] handoff_here;
+  logic [HANDOFF_BITS-1:0] handoff_next;
+  logic head_moved;
+  logic handoff_moved;
+
+  always_ff @(posedge core_clk) begin
+    head_here <= head_read_here;
+    head_next <= head_read_next;
+    handoff_here <= handoff_read_here;
+    handoff_next <= handoff_read_next;
+  end
+
+  // head word
+  logic head_decided;
+  logic [15:0] head_seq;
+  logic [11:0] head_bd;
+  logic [3:0] head_status;
+  logic head_decide_now;
+  logic head_miss_now;
+  logic head_ready;
+  logic [31:0] head_result;
+
+  assign {head_decided, head_seq, head_bd, head_status} = head_moved ? head_next : head_here;
+  assign head_decide_now = decide_seen && decide_seen_tag == head[TAG_BITS-1:0];
+  assign head_miss_now = miss_seen && miss_seen_tag == head[TAG_BITS-1:0];
+  assign head_ready = head != tail_seen && (head_decided || head_decide_now || head_miss_now);
+
+  always_comb begin
+    if (head_miss_now) begin
+      head_result = {head_seq, 12'd0, STATUS_VNI_MISS};
+    end else if (head_decide_now) begin
+      head_result = {head_seq, head_bd, decide_seen_status};
+    end else begin
+      head_result = {head_seq, head_bd, head_status};
+    end
+  end
 
   // results leave in order
-  assign head_ready = head != tail && head_decided;
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -277,43 +345,103 @@ module vtep_result_buffer
     end
   end
 
-  // Updates go to the engine in order through the upd_ register, which holds a copy of
-  // the slot, so the slot is released as soon as its update is loaded. While the register
-  // waits for the engine, the pointer passes every slot that needs no update, so engine
-  // time does not hold result slots. It stops at the next update, and at a checkable slot
-  // of the key in the register, which must follow that update as a key operation.
-  assign handoff_valid = handoff != tail && handoff_decided;
-  assign handoff_needs = handoff_update || (handoff_checkable && (handoff_flagged || (eng_key_valid && handoff_key == eng_key)));
-  assign handoff_behind = upd_valid && handoff_checkable && handoff_key == upd_key;
-  assign register_free = !upd_valid || upd_ready;
-  assign handoff_offer = handoff_valid && (handoff_needs || handoff_behind) && register_free;
-  assign handoff_advance = handoff_offer || (handoff_valid && !handoff_needs && !handoff_behind);
+  // hand-off words
+  logic handoff_decide_now;
+  logic handoff_miss_now;
+  logic handoff_slot;
+
+  assign handoff_decide_now = decide_seen && decide_seen_tag == handoff[TAG_BITS-1:0];
+  assign handoff_miss_now = miss_seen && miss_seen_tag == handoff[TAG_BITS-1:0];
+  assign handoff_slot = handoff != tail_seen;
+
+  // Updates go to the engine in order through the upd_ register, which holds a copy of the slot
+  // until the engine's upd_ready comes back, so the slot is released as soon as its update is
+  // loaded. While the register waits, the pointer passes every slot that needs no update, so
+  // engine time does not hold result slots. A checkable slot is handed off as a key operation,
+  // whatever its decision, if its key may be written after its lookup read: its flag is set, or
+  // its key is in the register, in the engine or in a broadcast that has not reached the flags
+  // yet. MISS_NO_LEARN and every learn_disable slot are left out. Both prefetched words are
+  // judged in parallel and the result is picked afterwards, to keep the compares short.
+  logic pending;
+  logic [1:0][HANDOFF_BITS-1:0] handoff_words;
+  logic [1:0] word_decided;
+  logic [1:0] word_update;
+  logic [1:0] word_needs;
+
+  assign handoff_words = {handoff_next, handoff_here};
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      logic [HANDOFF_BITS-1:0] word;
+      logic [KEY_BITS-1:0] key;
+      logic flagged;
+      logic in_flight;
+      word = handoff_words[w];
+      key = word[HANDOFF_BITS-5 -: KEY_BITS];
+      in_flight = (pending && key == upd_key) || (engine_busy && key == engine_key) || (broadcast_valid && key == recent_key)
+                || (broadcast_prev_valid && key == broadcast_prev_key);
+      flagged = word[HANDOFF_BITS-3] || (handoff_decide_now && decide_seen_recheck);
+      word_decided[w] = word[HANDOFF_BITS-1] || handoff_decide_now || handoff_miss_now;
+      word_update[w] = handoff_decide_now ? decide_seen_update : word[HANDOFF_BITS-4] && !handoff_miss_now;
+      word_needs[w] = word_update[w] || (word[HANDOFF_BITS-2] && !handoff_miss_now && (flagged || in_flight));
+    end
+  end
+
+  logic handoff_valid;
+  logic handoff_needs;
+  logic handoff_offer;
+  logic handoff_advance;
+  logic handoff_update_now;
+  logic [HANDOFF_BITS-5:0] handoff_fields;
+  logic [11:0] handoff_bd;
+  logic [47:0] handoff_mac;
+  logic [VALUE_BITS-1:0] handoff_ipv4;
+  logic [CANDIDATE_BITS-1:0] handoff_candidates;
+
+  assign handoff_valid = handoff_slot && word_decided[handoff_moved];
+  assign handoff_needs = word_needs[handoff_moved];
+  assign handoff_update_now = word_update[handoff_moved];
+  assign handoff_fields = handoff_moved ? handoff_next[HANDOFF_BITS-5:0] : handoff_here[HANDOFF_BITS-5:0];
+  assign {handoff_bd, handoff_mac, handoff_ipv4, handoff_candidates} = handoff_fields;
+  assign handoff_offer = handoff_valid && handoff_needs && !pending;
+  assign handoff_advance = handoff_valid && (!handoff_needs || handoff_offer);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       upd_valid <= 1'b0;
-    end else if (handoff_offer) begin
-      upd_valid <= 1'b1;
-    end else if (upd_ready) begin
-      upd_valid <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      upd_valid <= handoff_offer;
+      if (handoff_offer) begin
+        pending <= 1'b1;
+      end else if (taken) begin
+        pending <= 1'b0;
+      end
     end
   end
 
-  // The fields load whenever the register is free, so the late offer drives only upd_valid.
-  always_ff @(posedge core_clk) begin
-    if (register_free) begin
-      upd_recheck <= !handoff_update;
-      upd_key <= handoff_key;
-      upd_value <= handoff_ipv4;
-      upd_candidates <= handoff_candidates;
-    end
+  // The fields load while the register is free, so the late offer drives only upd_valid.
+  logic update_clk;
+
+  vtep_clock_gate u_update_gate (
+    .clk(core_clk),
+    .enable(!pending),
+    .test_enable(scan_en),
+    .gated_clk(update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    upd_recheck <= !handoff_update_now;
+    upd_key <= {handoff_bd, handoff_mac};
+    upd_value <= handoff_ipv4;
+    upd_candidates <= handoff_candidates;
   end
 
-  // The engine shows a taken update as its current key from the next cycle. Icarus
+  // The engine shows a taken update as its current key in the cycle its upd_ready arrives. Icarus
   // cannot parse the property, so it is left out there.
 `ifndef __ICARUS__
   taken_is_current: assert property (@(posedge core_clk) disable iff (!rst_n)
-    upd_valid && upd_ready |=> eng_key_valid && eng_key == $past(upd_key));
+    taken |-> pending && engine_busy && engine_key == upd_key);
 `endif
 
   // The head and hand-off pointers also run as one-hot rings, which select the slot
@@ -322,12 +450,16 @@ module vtep_result_buffer
     if (!rst_n) begin
       head_select <= SLOTS'(1);
       handoff_select <= SLOTS'(1);
+      head_moved <= 1'b0;
+      handoff_moved <= 1'b0;
     end else begin
+      head_moved <= head_ready;
+      handoff_moved <= handoff_advance;
       if (head_ready) begin
-        head_select <= {head_select[SLOTS-2:0], head_select[SLOTS-1]};
+        head_select <= head_select_next;
       end
       if (handoff_advance) begin
-        handoff_select <= {handoff_select[SLOTS-2:0], handoff_select[SLOTS-1]};
+        handoff_select <= handoff_select_next;
       end
     end
   end

@@ -447,7 +447,7 @@ module vtep_engine_unit_tb;
         broadcasts_without_key++;
       end
     end
-    if (upd_valid && upd_ready) begin
+    if (upd_ready) begin
       engine_traffic = 1'b1;
     end else if (cmd_valid && cmd_ready) begin
       engine_traffic = 1'b0;
@@ -593,7 +593,8 @@ module vtep_engine_unit_tb;
     read_result(data, info);
   endtask
 
-  // traffic key operations
+  // Traffic key operations. The bench stands in for the result buffer: a one-cycle upd_valid with
+  // the fields held until the engine's upd_ready pulse.
   task automatic traffic(input logic [KEY_BITS-1:0] key, input logic [31:0] value);
     int wait_cycles;
     @(negedge core_clk);
@@ -601,18 +602,17 @@ module vtep_engine_unit_tb;
     upd_key = key;
     upd_value = value;
     upd_candidates = candidates(KIND_MAC, key);
+    @(negedge core_clk);
+    upd_valid = 1'b0;
     wait_cycles = 0;
-    @(posedge core_clk);
     while (!upd_ready) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       wait_cycles++;
       if (wait_cycles > 100000) begin
         $display("BENCH FAIL: engine never took an update");
         $finish;
       end
     end
-    @(negedge core_clk);
-    upd_valid = 1'b0;
   endtask
 
   task automatic traffic_done(input logic [KEY_BITS-1:0] key, input logic [31:0] value);
@@ -815,7 +815,7 @@ module vtep_engine_unit_tb;
   task automatic watch_handoff(input logic [KEY_BITS-1:0] key, input int cycles, output int missed, output bit flagged);
     missed = 0;
     flagged = 1'b0;
-    @(posedge core_clk iff (upd_valid && upd_ready && upd_key == key));
+    @(posedge core_clk iff (upd_ready && upd_key == key));
     repeat (cycles) begin
       @(posedge core_clk);
       if (!(flagged || (eng_key_valid && eng_key == key) || (bcast_valid && bcast_key == key))) begin
@@ -958,6 +958,7 @@ module vtep_engine_unit_tb;
   logic [KEY_BITS-1:0] other;
   path_setup_t setup;
   int broadcasts_before;
+  bit update_taken;
 
   initial begin
     $display("engine unit: reset");
@@ -1195,15 +1196,22 @@ module vtep_engine_unit_tb;
     for (int i = 0; i < 8; i++) begin
       traffic_done(mac_key(100 + i), 32'h0C000000 + 32'(i));
     end
-    core_cycles(20);
-    check(!upd_ready, "engine waits with the queue full");
-    cpu_lookup(KIND_MAC, mac_key(100), outcome, data, info);
-    check(outcome == 2'd1 && data[53:22] == 32'h0C000000, "CPU command completes while notifications wait");
+    update_taken = 1'b0;
     fork
       begin
-        for (int i = 8; i < 10; i++) begin
-          traffic(mac_key(100 + i), 32'h0C000000 + 32'(i));
-        end
+        traffic(mac_key(108), 32'h0C000008);
+        update_taken = 1'b1;
+      end
+    join_none
+    core_cycles(20);
+    check(!update_taken, "engine waits with the queue full");
+    cpu_lookup(KIND_MAC, mac_key(100), outcome, data, info);
+    check(outcome == 2'd1 && data[53:22] == 32'h0C000000, "CPU command completes while notifications wait");
+    check(!update_taken, "update still waits after the CPU command");
+    fork
+      begin
+        wait (update_taken);
+        traffic(mac_key(109), 32'h0C000009);
       end
       begin
         core_cycles(200);
