@@ -53,7 +53,10 @@
     "seconds": 30,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=smoke",
+      "+test=workload",
+      "+test=displace",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,8 +8,12 @@ side of the register port in ``cfg_clk`` and applies both resets. Every
 output is checked against a scoreboard written from the *VTEP Learner
 Interface* and the *VTEP Learner Specification*, not from the RTL. The
 partition ``vtep_bank`` has no bench of its own. It is tested where it stands,
-as ``dut.u_bank0`` to ``dut.u_bank7``, and its power comes from the workload
-run.
+as ``dut.u_bank0`` to ``dut.u_bank7``. Its configuration names four runs
+(``smoke``, ``workload``, ``displace`` and ``sweep``), which between them use
+every operation, every hit setting and every error case of the partition, and
+its mutants and coverage are judged on those. The other runs add simulation
+time, which gate simulation multiplies, but nothing that the partition does
+not already see in the four. Its power comes from the workload run.
 
 The bench is in ``tb/vtep_tb.sv``, with its package ``tb/vtep_tb_pkg.sv`` and
 its runs in ``tb/vtep_tb_tests.svh``. The SRAM model
@@ -46,7 +50,8 @@ simulated time expires.
 from power-up with both resets asserted, so it also serves for gate-level
 simulation from random start states. The stimulus comes from the bench's own
 generator, seeded by ``+seed`` (1 by default), so a run repeats exactly.
-All twelve runs together take about 33 s.
+All twelve runs together take about 32 s with ``make sim`` on a loaded
+machine, and the sweep run is the longest at about 12 s.
 
 
 How results are checked
@@ -108,6 +113,9 @@ handshake in every ``cfg_clk`` cycle: ``reg_ack`` rises only on a request,
 within 10 cycles, falls within 3 cycles of the request falling and never
 while the request is high, and ``reg_rdata`` is stable while ``reg_ack`` is
 high after a read. The only exceptions are the reset cases of the interface.
+A transfer that follows another at once raises ``reg_req`` on the edge at
+which the previous ``reg_ack`` was seen low, as the protocol allows, so
+command sequences run at the port's full rate.
 
 Resets and metadata bus
 -----------------------
@@ -148,21 +156,35 @@ Runs
        command starts. In every bank, entries whose key bits equal the
        lookup's but whose kind differs must not match, while a VNI mapping
        with a corrected error in a key bit and a binding with a corrected
-       error in its kind bit must. A short mixed stream ends the run.
+       error in its kind bit must. VNI mappings written into their second
+       candidate bucket, at bucket numbers that give every bucket bit both
+       values, must map their descriptors. A short mixed stream ends the
+       run.
    * - ``workload``
      - Fills the table to 85% of 8,192 entries through traffic learns, with
        32 VNIs and the sweep enabled at its reset interval. Then holds
        ``desc_valid`` high for 12,000 cycles with uniform resident keys and a
-       new key every 64th descriptor. This window is the activity for power.
-       The whole table is probed afterwards. Then, with ``age_limit`` 1, half
-       of the bindings are looked up in rounds while the other half must all
-       age out and none of the active half may.
+       new key every 64th descriptor. This window is the activity for power,
+       and the run fails below the sustained target (900, or 850 at six
+       banks).
+       The whole table is probed afterwards. Then a core reset empties the
+       table, and keys built for chosen candidates fill every way: the two
+       buckets at one index of banks 2m and 2m+1 take eight learns, one in
+       each of eight bridge domains (8,184 learns, since the eight VNI
+       mappings hold the other ways). Each binding is looked up once after
+       the sweep starts at interval 16 with ``age_limit`` 1. The bindings of
+       one bucket in sixteen are then looked up every quarter pass and must
+       stay. All the others must age out, none earlier than a pass after its
+       lookup, so every hit bit of every partition is set, read and cleared
+       once.
    * - ``burst``
      - Isolated descriptors, each alone in the pipeline, for the latency with
        free banks (each must be at most 12 cycles). Then a burst of 344 hits
        on one VNI, on keys whose banks avoid the VNI's two banks, with
-       ``desc_valid`` held high. Every descriptor of the burst must be taken
-       in consecutive cycles.
+       ``desc_valid`` held high. The last table write before the burst is a
+       learn in the burst's own bridge domain, which gives no hit of the
+       burst a reason to go to the engine. Every descriptor of the burst must
+       be taken in consecutive cycles.
    * - ``coalesce``
      - Two VNIs with 70% of the descriptors from one flow, then a single
        flow alone. Both must keep 900 descriptors per 1,000 cycles. Then a
@@ -202,18 +224,28 @@ Runs
        that displaces its key leaves one copy. Four learns into one full
        pair of buckets, each holding one static binding, must never move a
        static binding and must take their first victim from at least two
-       different ways (``READ_RAW`` of all eight ways after each). Residents
-       at age limit minus one are displaced, hit first or idle.
+       different ways (``READ_RAW`` of all eight ways after each). Then bucket
+       a holds four dynamic residents whose other buckets are free and bucket
+       b four static entries, so each learn has one victim to choose. The way
+       that each learn takes is refilled, and four learns must take four
+       different ways. Eight learns into an empty bucket pair must land in
+       a0, b0, a1, b1 and so on (more free ways, then bucket a, then the
+       lowest way) with their hit bits set, and then stay idle: at
+       ``age_limit`` 2 none may age out within two passes of its last
+       lookup. Residents at age limit minus one are displaced, hit first or
+       idle.
    * - ``sweep``
      - Inverted codeword bits in every way of every bank. Pairs over every
        zero-field and check bit must read as uncorrectable, so a probe must
-       miss. Single bits at one position in
-       each syndrome group of even parity (positions 3, 25, 41, 49, 73, 82,
-       100 and 127) must be corrected, read back with ``READ_RAW``, since a
-       lookup compares without the decoder.
-       Planted errors: three correctable (static binding, VNI mapping,
-       dynamic binding) and three uncorrectable (dynamic binding, VNI
-       mapping, and an entry whose stored valid bit is 0). One pass must
+       miss. Two more pairs per bank lie inside the compared field (valid,
+       kind and key). The sixteen of each way put an inverted bit in every
+       aligned pair of neighbouring field bits, and a probe must miss again.
+       Single bits at one position in each syndrome group of even parity
+       (positions 3, 25, 41, 49, 73, 82, 100 and 127) must be corrected, read
+       back with ``READ_RAW``, and must still match a probe, which compares
+       without the decoder. Planted errors: one correctable and one
+       uncorrectable entry in each way (static and dynamic bindings, VNI
+       mappings, and an entry whose stored valid bit is 0). One pass must
        scrub and delete them, with exact ``ECC_DELETE`` fields. Then a sole
        lookup per sweep step, walked through the cycles around the sweep read
        of its bucket. Then late hits in a long sweep step. Eighteen keys sit
@@ -399,6 +431,66 @@ Figures
      - Core cycles of the run.
 
 
+Mutants and coverage
+====================
+
+The sign-off command judges the bench's mutants and coverage at both levels.
+Run these from the project's root (each takes 14 to 17 minutes on three
+threads):
+
+.. code-block:: sh
+
+   signoff run signoff/vtep_learner.toml -j 3 --only lock,design,bench,coverage,mutants
+   signoff run signoff/vtep_bank.toml -j 3 --only lock,design,bench,coverage,mutants
+
+CI runs the first with ``-j 8``. Coverage and mutants at the top take in the
+partition's RTL in all eight copies. The partition's own configuration runs
+in CI with ``--only lock,design,bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Level
+     - Mutants, all (bar 85%)
+     - Control (bar 70%)
+     - Lines
+     - Branches
+     - Runs together
+   * - ``vtep_learner``
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+     - 99.3%
+     - 97.5%
+     - 28.0 s
+   * - ``vtep_bank``
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+     - 100%
+     - 100%
+     - 23.3 s
+
+Both rows come from the two commands above on the current RTL and bench. The
+last column is the sum of the sign-off bench's own run times. Lines and
+branches count each module once, over all of its instances.
+
+Each level keeps one control survivor, and neither can be seen at the ports:
+
+- In the partition, ``request_valid`` stuck at 1 in the decode of a lookup
+  (``vtep_bank.sv``, ``request_lookup``). An idle cycle then performs a lookup
+  with the fields that the request crossbar drives while ``req_valid`` is
+  low, which are those of a lookup waiting for its grant, or key 0 of kind 0
+  at bucket 0. It can set that key's hit bit a few cycles before the key's own
+  lookup does, and the interface lets a hit that meets a sweep step count
+  before or after the step. Its response fields change only while
+  ``rsp_valid`` is low, which the top never samples.
+- At the top, the reset branch of the engine's control process stuck off for
+  ``eop_hit`` (``vtep_engine.sv``, line 491). Every engine write and
+  ``HITSET`` sets ``eop_hit`` in the cycle that raises ``eop_valid``, and a
+  partition reads ``req_hit`` only with a valid write, so the value that
+  ``eop_hit`` holds during a reset never reaches a bank.
+
+
 Limits of the bench
 ===================
 
@@ -413,8 +505,10 @@ it.
 Every zero-field and check bit is written as 1 in every way, as half of an
 uncorrectable pair. Single errors reach eight positions per way, which meet
 every bit of the group and pattern constants of a decoder, but not all 128
-positions. Stuck bits of the key and value fields are found only where the
-runs happen to write both values.
+positions. The pairs inside the compared field are spread over the banks, two
+to a bank, so together they reach every way of the partition's RTL, but each
+copy of the partition sees only its own two. Stuck bits of the key and value
+fields are found only where the runs happen to write both values.
 
 The sweep branch for an empty way with a corrected error is not reached,
 because ``WRITE_RAW`` always writes a valid entry. An age-out that comes too
@@ -424,13 +518,16 @@ failed-insert filter is checked exactly only while the sweep is off, since a
 pass can clear it at any time. ``res_data`` and ``ntf_data`` are not checked
 while their valid is low, and shift mode is not simulated here.
 
-Some choices are left free by the specification. For the victim of a path
-search the bench checks only that it is never static and that four searches
-of one bucket pair do not all take the same way, so a fault in how the choice
-advances after a failed search is not found. Extra rechecks that change
-nothing cannot be seen at the ports, nor can the hit field of an engine
-request while its valid is low. A fault in the hit-bit logic of one bucket
-is found only if a run hits and sweeps that bucket.
+Some choices are left free by the specification. The bench reads its
+rotating victim choice as this: four successive searches, each with four
+eligible ways and one pick, take four different ways. Which way comes first,
+and the choice along a longer path, are not checked. Extra rechecks cost
+engine time, so they show only where a run is held to one descriptor per
+cycle (the burst). The hit field of an engine request while its valid is low
+cannot be seen at the ports. In the workload run every way holds a binding
+while the table ages, except the eight ways of the VNI mappings. A hit bit
+that is never cleared, or that is set by another bucket of its group, is
+found only in the 15 buckets of each group of 16 whose bindings go idle.
 
 The scoreboard takes a lookup that misses a present binding while the sweep
 runs as an age-out and waits for its ``AGE``. The sweep run that builds late

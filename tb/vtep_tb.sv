@@ -392,14 +392,18 @@ module vtep_tb;
   end
 
   int last_ack_wait = 0;
+  realtime last_transfer_end = -1.0;
 
-  // one handshake; done is 0 when a cfg reset cut it off
+  // One handshake; done is 0 when a cfg reset cut it off. A transfer that follows another
+  // at once starts on the edge where the previous acknowledge was seen low.
   task automatic port_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                                output logic [31:0] rdata, output bit done);
     int waited;
     done = 0;
     rdata = 0;
-    @(posedge cfg_clk);
+    if ($realtime != last_transfer_end) begin
+      @(posedge cfg_clk);
+    end
     while (!cfg_rst_n || reg_ack) begin
       @(posedge cfg_clk);
     end
@@ -442,6 +446,7 @@ module vtep_tb;
     reg_addr <= 12'(rng32());
     reg_wdata <= rng32();
     done = cfg_rst_n;
+    last_transfer_end = $realtime;
   endtask
 
   // Every register access goes through one server process, so that the handshake is
@@ -987,6 +992,9 @@ module vtep_tb;
     rng_seed(seed);
     hash_init();
     null_space_init();
+    if (!pin_init()) begin
+      fail("the hash columns cannot fix both candidates of a MAC");
+    end
     core_reset_min_ns = 4.0 * core_period_ns;
     cfg_reset_min_ns = 4.0 * cfg_period_ns + 4.0 * core_period_ns;
     sb.update_age_guard();

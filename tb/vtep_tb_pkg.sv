@@ -263,6 +263,85 @@ package vtep_tb_pkg;
     return key ^ delta;
   endfunction
 
+  // MACs with chosen candidates. A candidate is fixed by the top six bits and the low byte
+  // of each hash, and the hash is linear, so each of those 28 bits has a MAC difference
+  // that flips it alone.
+  localparam int PINNED_BITS = 28;
+  logic [47:0] pin_difference[PINNED_BITS];
+
+  function automatic logic [PINNED_BITS-1:0] pinned_bits(logic [31:0] h_a, logic [31:0] h_b);
+    return {h_a[31:26], h_a[7:0], h_b[31:26], h_b[7:0]};
+  endfunction
+
+  function automatic bit pin_init();
+    logic [PINNED_BITS-1:0] rows[48];
+    logic [47:0] combo[48];
+    for (int i = 0; i < 48; i++) begin
+      rows[i] = pinned_bits(columns_a[i], columns_b[i]);
+      combo[i] = 48'd1 << i;
+    end
+
+    // reduce the MAC columns over GF(2) until row j flips pinned bit j alone
+    for (int j = 0; j < PINNED_BITS; j++) begin
+      int found;
+      logic [PINNED_BITS-1:0] row_swap;
+      logic [47:0] combo_swap;
+      found = -1;
+      for (int r = j; r < 48; r++) begin
+        if (rows[r][j] && found < 0) begin
+          found = r;
+        end
+      end
+      if (found < 0) begin
+        return 0;
+      end
+      row_swap = rows[j];
+      rows[j] = rows[found];
+      rows[found] = row_swap;
+      combo_swap = combo[j];
+      combo[j] = combo[found];
+      combo[found] = combo_swap;
+      for (int r = 0; r < 48; r++) begin
+        if (r != j && rows[r][j]) begin
+          rows[r] = rows[r] ^ rows[j];
+          combo[r] = combo[r] ^ combo[j];
+        end
+      end
+    end
+    for (int j = 0; j < PINNED_BITS; j++) begin
+      pin_difference[j] = combo[j];
+    end
+    return 1;
+  endfunction
+
+  // top six bits of a 16-bit value v for which (v * count) >> 16 is choice
+  function automatic logic [5:0] choice_prefix(int choice, int count);
+    for (int prefix = 0; prefix < 64; prefix++) begin
+      if (((prefix * 1024) * count) >> 16 == choice && ((prefix * 1024 + 1023) * count) >> 16 == choice) begin
+        return 6'(prefix);
+      end
+    end
+    return 0;
+  endfunction
+
+  // a MAC of bridge domain bd whose candidates are exactly a (first) and b (second)
+  function automatic logic [47:0] mac_with_candidates(logic [11:0] bd, int bank_a, int bucket_a, int bank_b, int bucket_b);
+    logic [PINNED_BITS-1:0] wanted;
+    logic [PINNED_BITS-1:0] base;
+    logic [47:0] mac;
+    int offset;
+    offset = (bank_b - bank_a - 1 + NUM_BANKS) % NUM_BANKS;
+    wanted = {choice_prefix(bank_a, NUM_BANKS), 8'(bucket_a), choice_prefix(offset, NUM_BANKS - 1), 8'(bucket_b)};
+    base = pinned_bits(hash_of(1'b0, KIND_MAC, {bd, 48'd0}), hash_of(1'b1, KIND_MAC, {bd, 48'd0}));
+    mac = 0;
+    for (int j = 0; j < PINNED_BITS; j++) begin
+      if (wanted[j] != base[j]) begin
+        mac = mac ^ pin_difference[j];
+      end
+    end
+    return mac;
+  endfunction
+
   // a MAC key of bridge domain bd with index as one of its candidate buckets
   function automatic logic [47:0] mac_in_bucket(logic [11:0] bd, int index, int avoid_index);
     logic [47:0] mac;

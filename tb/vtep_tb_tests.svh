@@ -32,6 +32,23 @@
         fail("sibling keys do not share their candidates");
       end
     end
+    // keys built for given candidates, with targets that leave the run's stimulus alone
+    for (int i = 0; i < 64; i++) begin
+      int bank_a;
+      int bank_b;
+      logic [11:0] bd;
+      logic [7:0] bucket_a;
+      logic [7:0] bucket_b;
+      bd = 12'(i * 677 + 5);
+      bank_a = i % NUM_BANKS;
+      bank_b = (bank_a + 1 + (i / NUM_BANKS) % (NUM_BANKS - 1)) % NUM_BANKS;
+      bucket_a = 8'(i * 37);
+      bucket_b = 8'(i * 91 + 13);
+      mine = candidates_of(KIND_MAC, mac_key(bd, mac_with_candidates(bd, bank_a, bucket_a, bank_b, bucket_b)));
+      if (mine != {3'(bank_a), bucket_a, 3'(bank_b), bucket_b}) begin
+        fail($sformatf("a key built for %0d/%0d and %0d/%0d has candidates %06h", bank_a, bucket_a, bank_b, bucket_b, mine));
+      end
+    end
   endtask
 
   // both resets from power-up, released at random phases
@@ -106,6 +123,7 @@
 
   logic [11:0] unmapped_addresses[$] = '{12'h028, 12'h02C, 12'h044, 12'h048, 12'h100, 12'hFFC};
   int smoke_statuses[$] = '{ST_HIT, ST_MOVE, ST_LEARN, ST_STATIC_CONFLICT, ST_VNI_MISS, ST_MISS_NO_LEARN};
+  logic [7:0] second_buckets[8] = '{8'h00, 8'hFF, 8'h55, 8'hAA, 8'h0F, 8'hF0, 8'h33, 8'hCC};
 
   // ---------------------------------------------------------------------------------------
   // smoke: register map, every status, every command (DR-7, DR-13)
@@ -125,6 +143,7 @@
     int outcome;
     cand_t c;
     bit placed;
+    logic [23:0] second_vnis[$];
 
     // a descriptor waits for desc_ready from power-up
     send(24'h00_0001, 48'h0000_0000_0001, 32'h0A00_0001);
@@ -332,6 +351,31 @@
     end
     settle();
 
+    // VNI mappings held in their second candidate bucket, at bucket numbers that give every
+    // bit both values, map their descriptors like any other
+    progress("VNI mappings in bucket b");
+    foreach (second_buckets[j]) begin
+      logic [23:0] vni;
+      logic [11:0] bd;
+      cand_t vc;
+      do begin
+        vni = unknown_vni();
+        bd = 12'(rng32());
+        vc = candidates_of(KIND_VNI, vni_key(vni));
+      end while (vc.bucket_b != second_buckets[j] || bd_vni.exists(bd) || bd == 0);
+      forget_way(index_b(vc), 3);
+      cpu_write_raw(vc.bank_b, vc.bucket_b, 3, KIND_VNI, vni_key(vni), {20'd0, bd}, 1);
+      vni_bd[vni] = bd;
+      bd_vni[bd] = vni;
+      second_vnis.push_back(vni);
+    end
+    for (int rep = 0; rep < 3; rep++) begin
+      foreach (second_vnis[j]) begin
+        send(second_vnis[j], random_mac(), rng32(), 1, rng_below(3));
+      end
+    end
+    settle();
+
     // a short stream of new and known keys
     progress("short stream");
     learn_flows(flows, 64);
@@ -399,6 +443,17 @@
       end
     end
     settle();
+
+    // A learn in the burst's own bridge domain is the last table write before the burst.
+    // Hits need no update after a write of another key, so the burst must still go at one
+    // descriptor per cycle.
+    begin
+      flow_t f;
+      f = new_flow(flows[0].vni);
+      send(f.vni, f.mac, f.ip);
+      wait_results();
+      wait_cycles(60);
+    end
     burst_count = 0;
     wait_cycles(20);
     for (int round = 0; round < 2; round++) begin
@@ -442,11 +497,21 @@
     int target;
     int window;
     int sustained;
+    flow_t every[$];
+    logic [11:0] fence_bd;
+    logic [23:0] table_vnis[8];
+    logic [11:0] table_bds[8];
+    int taken[int];
 
     start_up();
     sb.allow_insert_fail = 1;
     set_control(7, 8, 1);
     add_vnis(32);
+
+    // The fence VNI goes in while the table is empty. Added at 85% occupancy, its mapping
+    // can find both buckets full.
+    new_vni(fence_vni, fence_bd);
+    fence_vni_valid = 1;
 
     // fill to 85% through traffic learns
     target = (TABLE_ENTRIES * 85) / 100 - 32 - 1;
@@ -477,26 +542,98 @@
     end
     measure_window(window, sustained, 1);
     $display("FIGURE sustained_permille %0d", sustained);
+
+    // the sustained target is 0.9 descriptors per cycle, 0.85 at six banks
+    if (sustained < ((NUM_BANKS == 6) ? 850 : 900)) begin
+      fail($sformatf("sustained rate %0d per 1,000 cycles, below the target", sustained));
+    end
     $display("FIGURE insert_fail_count %0d", sb.insert_fail_count);
 
     settle();
     probe_table(8);
 
-    // aging over the full table: half of the bindings stay active, the rest must age out
-    progress("aging over the full table");
-    foreach (flows[i]) begin
-      key_record r;
-      r = sb.record(name_of(KIND_MAC, mac_key(vni_bd[flows[i].vni], flows[i].mac)));
-      if (!r.loose && r.final_state().present && !r.final_state().is_static) begin
-        if (rng_below(2) == 0) begin
-          active.push_back(flows[i]);
-        end else begin
-          idle.push_back(r.name);
+    // Every way of the table, through keys with chosen candidates. After a core reset the
+    // table is empty, and the pair of buckets at one index of banks 2m and 2m+1 takes eight
+    // learns, one per bridge domain, alternately into bucket a and bucket b. An odd bank
+    // count leaves its last bank out.
+    progress("core reset, then a learn into every way of the table");
+    sweep_off();
+    core_reset_pulse(core_reset_min_ns);
+    wait_core_ready();
+    fence_vni_valid = 0;
+    vni_list.delete();
+    for (int k = 0; k < 8; k++) begin
+      new_vni(table_vnis[k], table_bds[k]);
+    end
+
+    // slots that the VNI mappings took, by the placement rule on an empty table
+    foreach (table_vnis[k]) begin
+      cand_t c;
+      int first;
+      int second;
+      c = candidates_of(KIND_VNI, vni_key(table_vnis[k]));
+      first = index_a(c);
+      second = index_b(c);
+      if (!taken.exists(first)) begin
+        taken[first] = 0;
+      end
+      if (!taken.exists(second)) begin
+        taken[second] = 0;
+      end
+      if (taken[second] < taken[first]) begin
+        taken[second]++;
+      end else begin
+        taken[first]++;
+      end
+    end
+
+    // queue the learns
+    for (int pair = 0; pair < NUM_BANKS / 2; pair++) begin
+      for (int bucket = 0; bucket < 256; bucket++) begin
+        int room;
+        room = 8;
+        if (taken.exists(bucket_index(3'(2 * pair), 8'(bucket)))) begin
+          room -= taken[bucket_index(3'(2 * pair), 8'(bucket))];
+        end
+        if (taken.exists(bucket_index(3'(2 * pair + 1), 8'(bucket)))) begin
+          room -= taken[bucket_index(3'(2 * pair + 1), 8'(bucket))];
+        end
+        for (int k = 0; k < room; k++) begin
+          flow_t f;
+          f.vni = table_vnis[k];
+          f.mac = mac_with_candidates(table_bds[k], 2 * pair, bucket, 2 * pair + 1, bucket);
+          f.ip = rng32();
+          if (candidates_of(KIND_MAC, mac_key(table_bds[k], f.mac)) != {3'(2 * pair), 8'(bucket), 3'(2 * pair + 1), 8'(bucket)}) begin
+            fail($sformatf("constructed key %012h misses bucket %0d of banks %0d and %0d", f.mac, bucket, 2 * pair, 2 * pair + 1));
+          end
+          if (bucket % 16 == 0) begin
+            active.push_back(f);
+          end else begin
+            idle.push_back(name_of(KIND_MAC, mac_key(table_bds[k], f.mac)));
+          end
+          every.push_back(f);
+          send(f.vni, f.mac, f.ip);
         end
       end
     end
-    set_sweep_interval(1);
+    wait_results();
+
+    // The engine takes at most one update per result slot beyond the results, so this
+    // leaves it idle.
+    wait_cycles(2000);
+    progress($sformatf("%0d bindings learned, %0d inserts failed", every.size(), sb.insert_fail_count));
+
+    // Sweep at interval 16 and age limit 1, and look every binding up once. The bindings
+    // of one bucket in sixteen stay active, so every group of hit bits sees sets while the
+    // rest age out. Those must age out no earlier than a pass after their lookup, which the
+    // scoreboard checks, and none of the active ones may.
+    progress("aging over the full table");
+    set_sweep_interval(16);
     set_control(1, 8, 1);
+    foreach (every[i]) begin
+      send(every[i].vni, every[i].mac, every[i].ip, 1);
+    end
+    wait_results();
     pass_cycles = NUM_BANKS * 256 * 16;
     phase_start = cycle;
     remaining = idle.size();
@@ -504,7 +641,7 @@
       longint round_start;
       round_start = cycle;
       foreach (active[i]) begin
-        send(active[i].vni, active[i].mac, sb.record(name_of(KIND_MAC, mac_key(vni_bd[active[i].vni], active[i].mac))).final_state().value, 1);
+        send(active[i].vni, active[i].mac, active[i].ip, 1);
       end
       wait_results();
       while (cycle < round_start + pass_cycles / 4) begin
@@ -663,6 +800,57 @@
     fail("no free bucket pair for a constructed case");
     return mac;
   endfunction
+
+  // the VNI that maps to bd, added when there is none
+  task automatic vni_of_bd(input logic [11:0] bd, output logic [23:0] vni);
+    if (bd_vni.exists(bd)) begin
+      vni = bd_vni[bd];
+    end else begin
+      vni = unknown_vni();
+      add_vni(vni, bd);
+    end
+  endtask
+
+  // Eight new keys that share one empty bucket pair, each with a VNI for its bridge
+  // domain. The VNI mappings are added first, so none of them can land in the pair.
+  task automatic empty_pair_keys(input logic [23:0] vni, output int buckets[2], ref logic [59:0] keys[$]);
+    bit clear;
+    do begin
+      logic [59:0] key;
+      cand_t c;
+      int n;
+      reserve_used_buckets();
+      key = mac_key(vni_bd[vni], pair_mac(vni, 0));
+      c = candidates_of(KIND_MAC, key);
+      buckets[0] = index_a(c);
+      buckets[1] = index_b(c);
+      keys.delete();
+      n = 1;
+      while (keys.size() < 8 && n < 4096) begin
+        logic [59:0] sibling;
+        sibling = sibling_key(key, n);
+        if (sibling[59:48] != 0 && !sb.records.exists(name_of(KIND_MAC, sibling))) begin
+          keys.push_back(sibling);
+        end
+        n++;
+      end
+      foreach (keys[i]) begin
+        logic [23:0] unused;
+        vni_of_bd(keys[i][59:48], unused);
+      end
+      clear = 1;
+      foreach (sb.records[name]) begin
+        if (sb.records[name].final_state().present && has_bucket(candidates_of(name[60], name[59:0]), buckets[0])) begin
+          clear = 0;
+        end
+        if (sb.records[name].final_state().present && has_bucket(candidates_of(name[60], name[59:0]), buckets[1])) begin
+          clear = 0;
+        end
+      end
+    end while (!clear);
+    reserved[buckets[0]] = 1;
+    reserved[buckets[1]] = 1;
+  endtask
 
   task automatic place(int index, int way, logic kind, logic [59:0] key, logic [31:0] value, bit is_static);
     reserved[index] = 1;
@@ -1221,6 +1409,8 @@
     logic [119:0] earlier[8];
     logic [119:0] later[8];
     bit victim_ways[int];
+    logic [59:0] learners[$];
+    int filled[2];
 
     start_up();
     add_vnis(2);
@@ -1468,6 +1658,49 @@
       fail("every displacement took its victim from the same way");
     end
 
+    // Bucket a holds four dynamic residents whose other buckets are free, and bucket b
+    // holds four static entries, so each learn has exactly one victim to choose. The way
+    // a learn took is refilled before the next one, and four learns take four ways.
+    progress("victim rotation");
+    empty_pair_keys(vni0, rotation.bucket, learners);
+    for (int way = 0; way < 4; way++) begin
+      place(rotation.bucket[1], way, KIND_MAC, learners[4 + way], rng32(), 1);
+      place(rotation.bucket[0], way, KIND_MAC, mac_key(bd0, victim_mac(bd0, rotation.bucket[0], rotation.bucket[1])), rng32(), 0);
+    end
+    victim_ways.delete();
+    for (int rep = 0; rep < 4; rep++) begin
+      int way;
+      send(bd_vni[learners[rep][59:48]], learners[rep][47:0], rng32());
+      settle();
+      cpu_lookup_check(KIND_MAC, learners[rep], 1, 1, 1);
+      way = int'(result_info[1:0]);
+      if (result_info[2] && bucket_index(result_info[10:8], result_info[23:16]) != rotation.bucket[0]) begin
+        fail($sformatf("[%0d] learn %0d did not take a way of bucket a", cycle, rep));
+      end
+      victim_ways[way] = 1;
+      place(rotation.bucket[0], way, KIND_MAC, mac_key(bd0, victim_mac(bd0, rotation.bucket[0], rotation.bucket[1])), rng32(), 0);
+    end
+    progress($sformatf("four single-choice searches took %0d different ways", victim_ways.num()));
+    if (victim_ways.num() != 4) begin
+      fail("the victim choice did not rotate through the four ways");
+    end
+
+    // Learns into an empty bucket pair take the bucket with more free ways, then bucket a,
+    // then the lowest way, and each is written with its hit bit set.
+    progress("learns into an empty bucket pair");
+    empty_pair_keys(vni0, filled, learners);
+    foreach (learners[i]) begin
+      send(bd_vni[learners[i][59:48]], learners[i][47:0], rng32());
+    end
+    settle();
+    foreach (learners[i]) begin
+      cpu_lookup_check(KIND_MAC, learners[i], 1, 1, 1);
+      if (bucket_index(result_info[10:8], result_info[23:16]) != filled[i % 2] || result_info[1:0] != 2'(i / 2)) begin
+        fail($sformatf("[%0d] learn %0d into an empty pair went to bank %0d bucket %0d way %0d", cycle, i, result_info[10:8],
+                       result_info[23:16], result_info[1:0]));
+      end
+    end
+
     // hit bits follow displaced entries: an active one survives, an idle one ages on time
     progress("displaced entries near their age limit");
     build_pair(vni0, 48, hit_pair);
@@ -1479,6 +1712,13 @@
                          idle_pair.victim_mac[0], idle_pair.victim_mac[1]));
     end
     set_sweep_interval(16);
+
+    // The eight keys of the filled pair are looked up once more and then left idle. At
+    // age limit 2 none of them may age out within two passes of that lookup.
+    foreach (learners[i]) begin
+      send(bd_vni[learners[i][59:48]], learners[i][47:0], sb.records[name_of(KIND_MAC, learners[i])].final_state().value, 1);
+    end
+    wait_results();
     set_control(2, 8, 1);
     pass_cycles = NUM_BANKS * 256 * 16;
     acted[0] = 0;
@@ -1556,12 +1796,13 @@
     logic [31:0] value;
     logic is_static;
     int index;
+    int way;
     int flip_a;
     int flip_b;
   } planted_t;
 
   task automatic plant(ref planted_t list[$], input logic kind, input logic [59:0] key, input logic [31:0] value,
-                       input logic is_static, input int flip_a, input int flip_b);
+                       input logic is_static, input int way, input int flip_a, input int flip_b);
     planted_t p;
     cand_t c;
     key_record r;
@@ -1572,11 +1813,12 @@
     p.value = value;
     p.is_static = is_static;
     p.index = index_a(c);
+    p.way = way;
     p.flip_a = flip_a;
     p.flip_b = flip_b;
     uncorrectable = flip_a >= 0 && flip_b >= 0;
-    forget_way(p.index, 3);
-    cpu_write_raw(p.index / 256, p.index % 256, 3, kind, key, value, is_static, flip_a, flip_b, !uncorrectable);
+    forget_way(p.index, way);
+    cpu_write_raw(p.index / 256, p.index % 256, way, kind, key, value, is_static, flip_a, flip_b, !uncorrectable);
     if (uncorrectable) begin
       r = sb.record(name_of(kind, key));
       r.expect_ecc = 1;
@@ -1590,7 +1832,7 @@
     logic [119:0] expected;
     logic [127:0] stored;
     bit uncorrectable;
-    cpu_read_raw(p.index / 256, p.index % 256, 3);
+    cpu_read_raw(p.index / 256, p.index % 256, p.way);
     uncorrectable = p.flip_a >= 0 && p.flip_b >= 0;
     expected = entry_data(p.kind, p.is_static, 0, p.key, p.value);
     if (scrubbed && uncorrectable) begin
@@ -1673,8 +1915,21 @@
   // is read back with READ_RAW.
   int single_positions[8] = '{3, 25, 41, 49, 73, 82, 100, 127};
 
+  // Data bit of one of sixteen field pairs. Counting valid, kind and the key as one field
+  // with two spare places below key bit 0, each pair puts one bit in the lower and one in
+  // the upper half, and the sixteen together put a bit in every aligned pair of neighbours.
+  function automatic int field_pair_bit(int pair, int side);
+    int place;
+    place = 2 * (pair + 1 + 15 * side) + (pair + side) % 2;
+    if (place >= 62) begin
+      return 56 + place;
+    end
+    return 52 + place;
+  endfunction
+
   // A binding in one way of one bank, written with pairs of inverted bits over the zero
-  // field and the check bits, then with single inverted bits over the syndrome groups.
+  // field and the check bits and over the compared field, then with single inverted bits
+  // over the syndrome groups. The bank picks two of the sixteen field pairs.
   task automatic codeword_errors(logic [23:0] vni, int bank, int way);
     logic [47:0] mac;
     logic [31:0] value;
@@ -1701,6 +1956,13 @@
       wait_results();
     end
 
+    // two inverted bits inside the compared field must not match either
+    for (int pair = 2 * bank; pair < 2 * bank + 2; pair++) begin
+      rewrite_flipped(field_pair_bit(pair, 0), field_pair_bit(pair, 1));
+      send(vni, mac, value, 1);
+      wait_results();
+    end
+
     // single errors, read back at the staged location
     sb.outside_change(r, make_state(1, 0, value));
     foreach (single_positions[i]) begin
@@ -1709,6 +1971,8 @@
       cpu_request_t request;
       index = data_index(single_positions[i]);
       rewrite_flipped(index);
+      send(vni, mac, value, 1);
+      wait_results();
       request = empty_request();
       request.op = CMD_READ_RAW;
       request.read_results = 1;
@@ -1889,7 +2153,7 @@
     cpu_delay_max = 2;
     settle();
 
-    // planted errors: three correctable, three uncorrectable
+    // planted errors, one correctable and one uncorrectable in each way
     progress("planted ECC errors");
     do begin
       vni_scrub = unknown_vni();
@@ -1899,12 +2163,14 @@
       vni_lost = unknown_vni();
       bd_lost = 12'(rng32());
     end while (bd_vni.exists(bd_lost) || bd_lost == bd_scrub || vni_lost == vni_scrub);
-    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 1, 60, -1);
-    plant(planted, KIND_VNI, vni_key(vni_scrub), {20'd0, bd_scrub}, 1, 123, -1);
-    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 30, -1);
-    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 5, 10);
-    plant(planted, KIND_VNI, vni_key(vni_lost), {20'd0, bd_lost}, 1, 2, 127);
-    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 119, 0);
+    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 1, 0, 60, -1);
+    plant(planted, KIND_VNI, vni_key(vni_scrub), {20'd0, bd_scrub}, 1, 1, 123, -1);
+    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 2, 30, -1);
+    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 3, 5, 10);
+    plant(planted, KIND_VNI, vni_key(vni_lost), {20'd0, bd_lost}, 1, 0, 2, 127);
+    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 1, 119, 0);
+    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 2, 14, 125);
+    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 1, 3, 88, -1);
     vni_bd[vni_scrub] = bd_scrub;
     bd_vni[bd_scrub] = vni_scrub;
     vni_list.push_back(vni_scrub);
