@@ -14,4 +14,5 @@ help:
 	@echo "make bank-checks    floorplan, scan, layer and Vt checks of the placed partition"
 	@echo "make check-cases    show that each check fails on its bad input"
 
--include mk/*.mk
+include mk/stamps.mk
+-include $(filter-out mk/stamps.mk,$(wildcard mk/*.mk))

@@ -18,11 +18,13 @@ proc um {value} {
 }
 
 # Units that the floorplan places by region
-# A cell joins the first unit that matches it, so the notification queue, which drives the
-# south edge, stays with the results and the rest of the engine goes north.
+# A cell joins the first unit that matches it, so the notification queue and the failed-insert
+# filter leave the engine for vertical channels of their own.
 set unit_members [dict create \
-  results {u_result_buffer/* u_ingress/* u_engine/u_notify_queue.*} \
+  results {u_result_buffer/* u_ingress/*} \
   lookup {u_lookup1_pool/* u_lookup2_pool/* u_scheduler/* u_request_crossbar/* u_response_crossbar/* u_decide/*} \
+  notify_queue {u_engine/u_notify_queue.*} \
+  filter {u_engine/u_insert_filter.*} \
   engine {u_engine/*} \
   register_port {u_regs/* u_command_sync/*} \
   md_stage1 {u_md_stage1/*} \
@@ -245,12 +247,15 @@ puts [format "floorplan: md_in and md_out from y = %.1f to %.1f um on M6" [expr 
 
 # Regions for the units
 # Global placement keeps each unit inside its region, so the units take the places the data flow
-# gives them: the result buffer, the descriptor input and the notification queue in the south
-# strip, the lookup pools, scheduler, crossbars and decision in the center channel, the engine
-# at the middle of the north strip, the register port west of it, and each metadata bus stage at
-# the bus band of its vertical channel. The engine talks to the crossbars and the result buffer
-# only through registers, so it can sit one partition row away from them. The placer treats a
-# region as one rectangle, so each has one box.
+# gives them: the result buffer and the descriptor input in the south strip, the lookup pools,
+# scheduler, crossbars and decision in the center channel, the engine at the middle of the north
+# strip, the register port west of it, and each metadata bus stage at the bus band of its
+# vertical channel. The engine talks to the crossbars and the result buffer only through
+# registers, so it can sit one partition row away from them. The notification queue takes the
+# south row's east channel, above the ntf_ pins. The decision stage asks the failed-insert filter
+# about a missed key in the cycle it decides, so the filter takes the north row's middle channel,
+# between the decision stage and the engine that writes it. The placer treats a region as one
+# rectangle, so each has one box.
 proc add_region {name x1 y1 x2 y2} {
   global block dbu unit_members
   set region [odb::dbRegion_create $block $name]
@@ -262,6 +267,12 @@ proc add_region {name x1 y1 x2 y2} {
 set south_top [expr {$south_y + $bank_height}]
 set north_top [expr {$north_y + $bank_height}]
 set band_bottom [expr {$top - 511 * 0.128 - 2.0}]
+proc channel_left {column} {
+  global margin bank_width channel
+  expr {$margin + ($column + 1) * $bank_width + $column * $channel}
+}
+add_region notify_queue [channel_left 2] $south_y [expr {[channel_left 2] + $channel}] $south_top
+add_region filter [channel_left 1] $north_y [expr {[channel_left 1] + $channel}] $north_top
 add_region results 0 0 $die_width $south_y
 add_region lookup 0 $south_top $die_width $north_y
 set engine_length [expr {max(240.0, [dict get $unit_area engine] / $fill_limit / ($north_strip - $inset_y - $halo))}]

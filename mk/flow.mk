@@ -53,35 +53,44 @@ $(BANK)/%: export CLOCK_LAYERS := $(BANK_CLOCK_LAYERS)
 $(BANK)/%: export PLACE_DENSITY := 0.60
 
 # Partition stages
-$(BANK)/1_synth.v: $(BANK_RTL) flow/synth.tcl flow/synth.abc $(TECH)
+$(call stamp,bank-1_synth): STAMP_FILES = $(BANK_RTL) flow/synth.tcl flow/synth.abc
+$(BANK)/1_synth.v: $(TECH) $(call stamp,bank-1_synth)
 	mkdir -p $(BANK)/logs
 	@echo "flow: vtep_bank 1_synth"
 	cd $(BANK) && OUT_DIR=$(abspath $(BANK)) yosys -c $(FLOW_DIR)/synth.tcl > logs/1_synth.log 2>&1
 	grep -A1 "Chip area\|cells$$" $(BANK)/reports/synth_stat.txt | head -4
 	test -s $@
 
-$(BANK)/2_floorplan.odb: $(BANK)/1_synth.v flow/common.tcl flow/floorplan_bank.tcl constraints/vtep_bank.sdc
+$(call stamp,bank-2_floorplan): STAMP_FILES = flow/common.tcl flow/floorplan_bank.tcl constraints/vtep_bank.sdc
+$(BANK)/2_floorplan.odb: $(BANK)/1_synth.v $(call stamp,bank-2_floorplan)
 	$(call openroad,$(BANK),floorplan_bank.tcl,2_floorplan)
 
-$(BANK)/3_scan.odb: $(BANK)/2_floorplan.odb flow/scan.tcl
+$(call stamp,bank-3_scan): STAMP_FILES = flow/scan.tcl
+$(BANK)/3_scan.odb: $(BANK)/2_floorplan.odb $(call stamp,bank-3_scan)
 	$(call openroad,$(BANK),scan.tcl,3_scan)
 
-$(BANK)/4_taps.odb: $(BANK)/3_scan.odb flow/taps.tcl
+$(call stamp,bank-4_taps): STAMP_FILES = flow/taps.tcl
+$(BANK)/4_taps.odb: $(BANK)/3_scan.odb $(call stamp,bank-4_taps)
 	$(call openroad,$(BANK),taps.tcl,4_taps)
 
-$(BANK)/5_pdn.odb: $(BANK)/4_taps.odb flow/pdn_bank.tcl
+$(call stamp,bank-5_pdn): STAMP_FILES = flow/pdn_bank.tcl
+$(BANK)/5_pdn.odb: $(BANK)/4_taps.odb $(call stamp,bank-5_pdn)
 	$(call openroad,$(BANK),pdn_bank.tcl,5_pdn)
 
-$(BANK)/6_global.odb: $(BANK)/5_pdn.odb flow/global.tcl
+$(call stamp,bank-6_global): STAMP_FILES = flow/global.tcl
+$(BANK)/6_global.odb: $(BANK)/5_pdn.odb $(call stamp,bank-6_global)
 	$(call openroad,$(BANK),global.tcl,6_global)
 
-$(BANK)/7_stitch.odb: $(BANK)/6_global.odb flow/stitch.tcl
+$(call stamp,bank-7_stitch): STAMP_FILES = flow/stitch.tcl
+$(BANK)/7_stitch.odb: $(BANK)/6_global.odb $(call stamp,bank-7_stitch)
 	$(call openroad,$(BANK),stitch.tcl,7_stitch)
 
-$(BANK)/8_repair.odb: $(BANK)/7_stitch.odb flow/repair.tcl
+$(call stamp,bank-8_repair): STAMP_FILES = flow/repair.tcl
+$(BANK)/8_repair.odb: $(BANK)/7_stitch.odb $(call stamp,bank-8_repair)
 	$(call openroad,$(BANK),repair.tcl,8_repair)
 
-$(BANK)/9_placed.odb: $(BANK)/8_repair.odb flow/detail.tcl flow/report.tcl flow/image.py
+$(call stamp,bank-9_placed): STAMP_FILES = flow/detail.tcl flow/report.tcl flow/image.py
+$(BANK)/9_placed.odb: $(BANK)/8_repair.odb $(call stamp,bank-9_placed)
 	$(call openroad,$(BANK),detail.tcl,9_placed)
 	$(call picture,$(BANK),9_placed)
 

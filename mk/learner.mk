@@ -23,10 +23,12 @@ define view
 	test -s $@
 endef
 
-$(VIEWS)/vtep_bank.lef: $(VIEWS)/vtep_bank_placed.odb flow/views_bank.tcl $(TECH)
+$(call stamp,views-vtep_bank-lef): STAMP_FILES = flow/views_bank.tcl
+$(VIEWS)/vtep_bank.lef: $(VIEWS)/vtep_bank_placed.odb $(TECH) $(call stamp,views-vtep_bank-lef)
 	$(call view,lef)
 
-$(VIEWS)/vtep_bank_%.lib: $(VIEWS)/vtep_bank_placed.odb flow/views_bank.tcl $(TECH)
+$(call stamp,views-vtep_bank_views-lib): STAMP_FILES = flow/views_bank.tcl
+$(VIEWS)/vtep_bank_%.lib: $(VIEWS)/vtep_bank_placed.odb $(TECH) $(call stamp,views-vtep_bank_views-lib)
 	$(call view,$*)
 
 .PHONY: bank-views
@@ -77,39 +79,49 @@ endef
 
 # Top: stages
 # Synthesis reads the partition as a black box from its RTL, so it needs no partition views.
-$(LEARNER)/1_synth.v: $(LEARNER_RTL) $(BANK_RTL) flow/synth_learner.tcl flow/synth.abc $(TECH)
+$(call stamp,learner-1_synth): STAMP_FILES = $(LEARNER_RTL) $(BANK_RTL) flow/synth_learner.tcl flow/synth.abc
+$(LEARNER)/1_synth.v: $(TECH) $(call stamp,learner-1_synth)
 	mkdir -p $(LEARNER)/logs
 	@echo "flow: vtep_learner 1_synth"
 	@cd $(LEARNER) && env $(LEARNER_ENV) OUT_DIR=$(abspath $(LEARNER)) yosys -c $(FLOW_DIR)/synth_learner.tcl > logs/1_synth.log 2>&1
 	grep -E "cells$$|Chip area for top" $(LEARNER)/reports/synth_stat.txt | tail -2
 	test -s $@
 
-$(LEARNER)/2_floorplan.odb: $(LEARNER)/1_synth.v $(LEARNER_TECH)/tech.tcl flow/common.tcl flow/floorplan_learner.tcl constraints/vtep_learner.sdc
+$(call stamp,learner-2_floorplan): STAMP_FILES = flow/common.tcl flow/floorplan_learner.tcl constraints/vtep_learner.sdc
+$(LEARNER)/2_floorplan.odb: $(LEARNER)/1_synth.v $(LEARNER_TECH)/tech.tcl $(call stamp,learner-2_floorplan)
 	$(call learner_stage,floorplan_learner.tcl,2_floorplan)
 
-$(LEARNER)/3_scan.odb: $(LEARNER)/2_floorplan.odb flow/scan.tcl
+$(call stamp,learner-3_scan): STAMP_FILES = flow/scan.tcl
+$(LEARNER)/3_scan.odb: $(LEARNER)/2_floorplan.odb $(call stamp,learner-3_scan)
 	$(call learner_stage,scan.tcl,3_scan)
 
-$(LEARNER)/4_taps.odb: $(LEARNER)/3_scan.odb flow/taps_learner.tcl
+$(call stamp,learner-4_taps): STAMP_FILES = flow/taps_learner.tcl
+$(LEARNER)/4_taps.odb: $(LEARNER)/3_scan.odb $(call stamp,learner-4_taps)
 	$(call learner_stage,taps_learner.tcl,4_taps)
 
-$(LEARNER)/5_pdn.odb: $(LEARNER)/4_taps.odb flow/pdn_learner.tcl
+$(call stamp,learner-5_pdn): STAMP_FILES = flow/pdn_learner.tcl
+$(LEARNER)/5_pdn.odb: $(LEARNER)/4_taps.odb $(call stamp,learner-5_pdn)
 	$(call learner_stage,pdn_learner.tcl,5_pdn)
 
-$(LEARNER)/6_global.odb: $(LEARNER)/5_pdn.odb flow/global_learner.tcl
+$(call stamp,learner-6_global): STAMP_FILES = flow/global_learner.tcl
+$(LEARNER)/6_global.odb: $(LEARNER)/5_pdn.odb $(call stamp,learner-6_global)
 	$(call learner_stage,global_learner.tcl,6_global)
 
-$(LEARNER)/7_stitch.odb: $(LEARNER)/6_global.odb flow/stitch_learner.tcl
+$(call stamp,learner-7_stitch): STAMP_FILES = flow/stitch_learner.tcl
+$(LEARNER)/7_stitch.odb: $(LEARNER)/6_global.odb $(call stamp,learner-7_stitch)
 	$(call learner_stage,stitch_learner.tcl,7_stitch)
 
-$(LEARNER)/8_repair.odb: $(LEARNER)/7_stitch.odb flow/repair.tcl
+$(call stamp,learner-8_repair): STAMP_FILES = flow/repair.tcl
+$(LEARNER)/8_repair.odb: $(LEARNER)/7_stitch.odb $(call stamp,learner-8_repair)
 	$(call learner_stage,repair.tcl,8_repair)
 
-$(LEARNER)/9_placed.odb: $(LEARNER)/8_repair.odb flow/detail.tcl flow/report.tcl flow/image.py
+$(call stamp,learner-9_placed): STAMP_FILES = flow/detail.tcl flow/report.tcl flow/image.py
+$(LEARNER)/9_placed.odb: $(LEARNER)/8_repair.odb $(call stamp,learner-9_placed)
 	$(call learner_stage,detail.tcl,9_placed)
 	$(call picture,$(LEARNER),9_placed,$(abspath $(VIEWS)/vtep_bank.lef))
 
-$(LEARNER)/reports/placed.channels.rpt: $(LEARNER)/9_placed.odb flow/channels_learner.tcl
+$(call stamp,learner-reports-placed.channels.rpt): STAMP_FILES = flow/channels_learner.tcl
+$(LEARNER)/reports/placed.channels.rpt: $(LEARNER)/9_placed.odb $(call stamp,learner-reports-placed.channels.rpt)
 	@cd $(LEARNER) && env $(LEARNER_ENV) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/channels_learner.tcl > logs/channels.log 2>&1
 	grep '^channels:' $(LEARNER)/logs/channels.log
