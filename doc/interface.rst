@@ -236,7 +236,7 @@ With free banks a result appears at most 12 cycles after its descriptor. The
 count starts at the cycle in which ``desc_valid`` and ``desc_ready`` are both
 high and ends at the cycle in which ``res_valid`` is high. Banks are free when
 the engine uses neither candidate bank and no older descriptor is waiting.
-The pipeline takes 10 of the 12 cycles. Busy banks, engine writes and a full
+The pipeline takes all 12 cycles. Busy banks, engine writes and a full
 pool add delay but never reorder results.
 
 Result format

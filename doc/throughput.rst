@@ -72,8 +72,12 @@ buckets, two residents in three of a full bucket have a full second bucket too. 
 the learns need a displacement, and about 2% of new stations are not inserted because the search
 reaches the path limit of 8. Each of them sends an INSERT_FAIL notification.
 
-With free banks every descriptor gets its result after 11 cycles, including the followers of a
-shared VNI lookup, and the burst runs at one descriptor per cycle. Coalescing holds the few-VNI run
+With free banks every descriptor gets its result after 11 cycles in the model, including the
+followers of a shared VNI lookup, and the burst runs at one descriptor per cycle. The RTL has since
+gained an input register at the pins (12 cycles) and registers at the engine's boundary, which
+make a dependent engine request go out six cycles after the one it waits for instead of four. The
+model does not include either change, so its rates are an upper estimate. The testbench's workload
+run measures 903 per 1,000 on the present RTL. Coalescing holds the few-VNI run
 at 0.98 (8 banks) and 0.97 (6 banks).
 
 Timing assumptions
