@@ -205,7 +205,7 @@ OpenROAD session at SS in the functional mode:
    fails if a net with a load has no extracted parasitics.
 #. It takes the worst path to each of the 1,000 worst endpoints.
 #. It replaces the SPEF by the flow's pre-route estimate,
-   ``estimate_parasitics -placement`` with the per-layer RC of the technology
+   ``estimate_parasitics -placement`` with the wire RC of the technology
    set-up (``build/tech/rc.tcl``), and times the same paths again, from the
    same startpoint to the same endpoint.
 
@@ -224,8 +224,8 @@ for each path, worst first:
 .. code-block:: text
 
    rank   extracted  estimated   error%  ext slack  est slack     move  startpoint -> endpoint
-   1          753.0      667.1   -11.41      -15.0       95.6    110.6  compare_key[29]$_DFF_P_/QN -> u_hit_bits.bits[186]$_DFF_P_/D
-   2          809.4      669.7   -17.26      -14.3      145.5    159.8  compare_key[42]$_DFF_P_/QN -> u_hit_bits.bits[485]$_DFF_P_/D
+   1          753.0      729.1    -3.17      -15.0       28.7     43.7  compare_key[29]$_DFF_P_/QN -> u_hit_bits.bits[186]$_DFF_P_/D
+   2          809.4      760.3    -6.07      -14.3       44.8     59.1  compare_key[42]$_DFF_P_/QN -> u_hit_bits.bits[485]$_DFF_P_/D
 
 .. list-table::
    :header-rows: 1
@@ -235,20 +235,73 @@ for each path, worst first:
      - Mean delay error
      - Slacks moving over 25 ps
      - Result
-   * - ``vtep_bank`` (run bank-r2)
+   * - ``vtep_bank`` (run bank-r2), platform RC
      - 10.68% (the estimate 9.77% fast on average)
      - 806 of 1,000, the largest 160.4 ps
+     - fail
+   * - ``vtep_bank`` (run bank-r2), fitted RC
+     - 3.08% (the estimate 1.58% fast on average)
+     - 619 of 1,000, the largest 92.3 ps
      - fail
    * - ``vtep_learner``
      - not routed
      -
      - not run
 
-On the partition the estimate is optimistic on almost every path. The largest
-differences are wire delays of long nets: on the worst path the net into
-``place1776/A`` is 9.5 ps on the estimate and 36.1 ps extracted. The per-layer
-RC or the estimate itself has to change before the stage margins can be
-trusted, since the margins assume that no slack moves by more than 25 ps.
+Pre-route wire RC
+-----------------
+
+The placement estimate builds a Steiner tree for each net and gives it a
+resistance and a capacitance per um, one pair for horizontal and one for
+vertical length. Some clock nets take the clock values. In the partition these
+are only the 7 trunk nets of the register tree, and the other 205 clock nets,
+the trees behind the hit-bit clock gates and the SRAM clock nets included,
+take the signal values like every other net. ``flow/tech/setup.py`` writes these values into ``rc.tcl`` from
+its constants ``SIGNAL_WIRE_RC`` and ``CLOCK_WIRE_RC``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Wire
+     - Resistance (ohm/um)
+     - Capacitance (fF/um)
+   * - signal, horizontal
+     - 80.4
+     - 0.234
+   * - signal, vertical
+     - 34.8
+     - 0.154
+   * - clock trunk
+     - 33.4
+     - 0.209
+
+The values are fitted to the extraction of the routed partition (run bank-r2)
+and hold more than the wire itself. A horizontal connection is routed as M2
+and M4 runs joined by M3 jogs and vias, which a Steiner tree does not have, so
+a horizontal um costs more than a vertical one. Capacitance is fitted by least
+squares to the extracted wire capacitance of each net, and resistance to the
+extracted Elmore delay of each sink with the capacitance held at its fit. The
+fit takes half the signal nets and leaves out the nets into the SRAM channel
+buffers, whose detour through the port band the estimate cannot see. The clock
+trunk values come from its 7 nets. Each layer's resistance in the per-layer
+table is the extraction rules' own, and the capacitance of M2 to M5 is the
+extracted capacitance per routed um. The global-route estimate reads that
+table.
+
+With the fitted values the estimate meets the 5% limit on the mean error, and
+the slack limit is still missed. The remaining moves come from nets that
+detour around congestion, from the SRAM clock nets (isolated runs along the
+SRAM edges, which the estimate makes 27 to 58 ps slow), and from the nets into
+the channel buffers. Note that 786 of the 1,000 paths start at
+``compare_key`` and share a few long nets, so one net can move hundreds of
+slacks.
+
+Refit the values when the floorplan, the layers or the router settings change.
+Time the routed database on its extraction, compare each net's wire
+capacitance and each sink's Elmore delay with the estimate, and fit on half
+the nets, as the run record "vtep_bank: pre-route RC fitted to extraction"
+describes. Then rerun ``make rc-correlation-bank`` on that database.
 
 Flat timing
 ===========
@@ -620,7 +673,10 @@ Note what these checks leave out:
 * The stage margins are the flow's own figures. The check reads them and
   does not time the databases again.
 * The RC correlation covers setup paths at SS in the functional mode only,
-  and the placement estimate only. Global-route parasitics are not compared.
+  and the placement estimate only. Global-route parasitics are not compared,
+  so the per-layer table is not checked against extraction.
+* The wire RC is fitted on the routed partition alone and applies to the top
+  as well, which routes on M6 and M7 too.
 * OpenSTA has no OpenROAD database, so in the flat and partition sessions
   the SDC's mean clock arrival also counts the four SRAM clock pins of each
   partition, and in the top session the partitions' clock pins. OpenROAD and
