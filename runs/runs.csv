@@ -22,3 +22,4 @@ bank-r3,vtep_bank,final,-19.3,-114.9,-13.2,0,0,-,-,bank-r2-first-signoff.rst,rep
 learner-p7,vtep_learner,placed,-473.6,-422461.4,0.9,-,-,11996.3,83.61,learner-p7-placed.rst,partition read as an RTL black box and one tie cell for each constant input
 learner-p8,vtep_learner,placed,-324.9,-422813.3,14.8,-,-,12823.6,87.58,learner-p8-engine-north.rst,every strip at 12 um with the engine in the north strip and the notification queue in the south strip
 bank-r2-rc,vtep_bank,rc-correlation,-15.0,-,-,-,-,-,-,rc-correlation-bank-r2.rst,pre-route wire RC fitted to extraction of bank-r2 with the mean delay error from 10.68% to 3.08% and slacks moving over 25 ps from 806 to 619
+bank-p8,vtep_bank,placed,17.5,0.0,-0.5,-,-,-,52.30,rc-correlation-bank-r2.rst,placement with the pre-route RC fitted to extraction (the estimate is no longer 10% optimistic)
