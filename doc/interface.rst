@@ -548,7 +548,7 @@ Register fields
      - 23:0
      - ``interval``
      - Reset 4096. ``core_clk`` cycles between sweep steps. 0 stops the
-       sweep. Below 16 the sweep can hold the engine and delay learns and
+       sweep. Below 24 the sweep can hold the engine and delay learns and
        moves.
    * - ``STATUS``
      - 0

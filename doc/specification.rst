@@ -282,8 +282,12 @@ cycle 9.
 Lookup pools and coalescing
 ---------------------------
 
-Lookup 1 and lookup 2 each have a pool of six waiting lookups behind an input
-register. A new lookup bypasses its pool when it can be granted at once. An
+Lookup 1 and lookup 2 each have a pool of eight waiting lookups behind an input
+register. Six, as first planned, was too few once the input register was added.
+The lookup-2 credit then counts up to three leaders in flight, the input
+register and three followers waiting for their decision, so a pool of six could
+hold back a lookup-1 grant and give a 13-cycle result with free banks, and the
+workload rate fell below 900 per 1,000 at some seeds. A new lookup bypasses its pool when it can be granted at once. An
 entry of a pool is in one of three states:
 
 * WAIT: it needs a bank read.
@@ -363,10 +367,10 @@ loaded into that register, or it has none. The pointer never loads a second
 update while the register is full, so the engine's queue is the set of these
 slots plus the register and never overflows. While the register waits, the
 pointer passes every slot that needs no update, so a busy engine holds only
-the slots from the next update onwards. About 22 descriptors can sit between
+the slots from the next update onwards. About 26 descriptors can sit between
 acceptance and decision (the raw register, two input registers, two pools of
-six, two partition round trips of three cycles and the decision register),
-which leaves 10 slots for decided descriptors that wait for the engine.
+eight, two partition round trips of three cycles and the decision register),
+which leaves 6 slots for decided descriptors that wait for the engine.
 
 The slots are spread along the south strip, so neither pointer selects its
 slot in the cycle that uses it. A pointer moves by at most one slot a cycle,
@@ -380,8 +384,8 @@ miss of that cycle are taken from registers that hold them with their tags,
 and the broadcasts are compared at the hand-off, as described below. A slot
 counts as occupied only against the tail pointer of the previous cycle, so a
 word never shows the flags of the slot's previous descriptor. The head adds no
-latency: a decision written to its slot in cycle 9 reaches the ``res_``
-register from the decision register at the end of cycle 10.
+latency: a decision written to its slot in cycle 10 reaches the ``res_``
+register from the decision register at the end of cycle 11.
 
 The ``upd_`` register crosses to the engine with a register at each end. The
 result buffer raises ``upd_valid`` for one cycle when it loads an update and
@@ -1030,7 +1034,7 @@ delay and the 30 ps uncertainty.
      - Inside the block
    * - ``desc_*`` in and out
      - 380 ps
-     - 531 ps, which holds the VNI hash on the input path
+     - 531 ps, up to the input register beside the pins
    * - ``res_*``, ``ntf_*``
      - 420 ps
      - 491 ps
@@ -1047,8 +1051,9 @@ Latency
 -------
 
 The result is due within 12 cycles of acceptance with free banks. The
-pipeline uses 10, which keeps two cycles for placed timing, as described
-under `Lookup pipeline`_. With that limit, and with the metadata bus held to
+pipeline uses all 12. Of the plan's two cycles in hand, one went to the input
+register beside the ``desc_`` pins, which takes the VNI hash off the input
+path, and the other is used by the pipeline described under `Lookup pipeline`_. With that limit, and with the metadata bus held to
 exactly two stages, neither the lookup path nor the bus can be repipelined
 freely to close timing.
 

@@ -75,7 +75,7 @@ reaches the path limit of 8. Each of them sends an INSERT_FAIL notification.
 With free banks every descriptor gets its result after 11 cycles in the model, including the
 followers of a shared VNI lookup, and the burst runs at one descriptor per cycle. The RTL has since
 gained an input register at the pins (12 cycles) and registers at the engine's boundary, which
-make a dependent engine request go out six cycles after the one it waits for instead of four. The
+make a dependent engine access take 7 cycles instead of 5. The
 model does not include either change, so its rates are an upper estimate. The testbench's workload
 run measures 903 per 1,000 on the present RTL. Coalescing holds the few-VNI run
 at 0.98 (8 banks) and 0.97 (6 banks).
@@ -107,7 +107,7 @@ is busy. If a dependent request goes out six cycles after the one it waits for (
 and the lowest seeds (0.901 and 0.851) are just above the targets. Keep the engine's turnaround
 short for this reason.
 
-The RTL engine sends a dependent request five cycles after the one it waits for, one more than the
+Before its boundary was registered, the RTL engine sent a dependent request five cycles after the one it waited for, one more than the
 model, but it needs fewer reads. Its first read and every bucket read of a search are made at the
 victim pointer, so a displacement step usually needs one read, and the last resident of a path is
 written from the read that chose it. In the testbench's workload run the engine takes 16.7 cycles
