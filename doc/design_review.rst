@@ -5,7 +5,11 @@ Design Review Record
 The architecture plan was reviewed against the requirements before design
 work began, by working concrete cases through it and recomputing its budgets.
 Findings DR-1 to DR-20 come from that review. R2-1 to R2-5 were found later by
-reading the plan and the requirements again, without running anything. Every
+reading the plan and the requirements again, without running anything.
+R3-1 to R3-4 come from the same kind of review of the later changes: the input
+register at the pins, the split lookup-2 hash, the registered engine boundary,
+the recheck with a registered broadcast, the registered notification word and
+the engine's place in the north strip. Every
 fix below is in the *VTEP Learner Specification* and the *VTEP Learner
 Interface*.
 
@@ -247,3 +251,39 @@ or run that does not exist yet is marked planned.
        when the overwritten slot's old hit bit was set.
      - Bench ``displace`` with the sweep: the binding still ages out on time.
        ``make model``, engine pipeline model.
+   * - R3-1
+     - Three VNIs map to one bridge domain B, so descriptors that rotate
+       through them all reach lookup 2 with key {B, M} as one leader and two
+       followers. With the input register counted, the lookup-2 credit
+       reaches six after the seventh descriptor and holds back the next
+       lookup-1 grant for a cycle, so its result appears after 13 cycles with
+       free banks.
+     - serious
+     - Both pools have eight entries: three leaders in flight, the input
+       register and three waiting followers fit in seven.
+     - Planned: that sequence in bench ``burst``. Bench ``burst`` shows 12
+       cycles on its own stream.
+   * - R3-2
+     - With pools of six after the input register was added, bench
+       ``workload`` gave 895 to 910 per 1,000 over seeds 1 to 9, below the
+       900 target at seeds 5 and 7.
+     - serious
+     - Pools of eight entries (R3-1).
+     - Bench ``workload``, seeds 1 to 9 run once by hand: 909 to 922. CI runs
+       seed 1.
+   * - R3-3
+     - A sweep step that rewrites a way takes 17 cycles with the registered
+       engine boundary, so at a ``SWEEP_INTERVAL`` of 16 a step is always due
+       when the last ends, and a waiting learn is held for a whole pass.
+     - minor
+     - The interface now gives 24 as the smallest interval that leaves the
+       engine room for updates, as the specification does.
+     - None beyond the documents. Bench runs use intervals of 24 and more.
+   * - R3-4
+     - Four timing statements were stale: the pipeline's 10 cycles, the
+       ``res_`` register at the end of cycle 10, the VNI hash inside the
+       ``desc_`` budget and a 6-cycle dependent engine access.
+     - minor
+     - Corrected to 12 cycles, the end of cycle 11, the input register and
+       7 cycles.
+     - None beyond the documents.
