@@ -278,7 +278,8 @@ or run that does not exist yet is marked planned.
      - minor
      - The interface now gives 24 as the smallest interval that leaves the
        engine room for updates, as the specification does.
-     - None beyond the documents. Bench runs use intervals of 24 and more.
+     - None beyond the documents. Note that one bench run sweeps at an
+       interval of 16.
    * - R3-4
      - Four timing statements were stale: the pipeline's 10 cycles, the
        ``res_`` register at the end of cycle 10, the VNI hash inside the
