@@ -798,7 +798,12 @@ module vtep_tb;
         fail($sformatf("[%0d] WRITE_RAW %0d/%0d/%0d: outcome %0d", cycle, bank, bucket, way, outcome));
       end
       if (track) begin
-        sb.outside_change(sb.record(name_of(kind, key)), make_state(1, is_static, value));
+        key_record r;
+        r = sb.record(name_of(kind, key));
+        sb.outside_change(r, make_state(1, is_static, value));
+        r.single_error = (flip_a >= 0) != (flip_b >= 0);
+        r.single_error_version = r.last_index();
+        r.single_error_slot = bucket_index(3'(bank), 8'(bucket)) * 4 + way;
       end
     endtask
 

@@ -379,6 +379,9 @@ package vtep_tb_pkg;
     int fail_attempts;
     bit expect_ecc;
     logic [31:0] ecc_value;
+    bit single_error;
+    int single_error_version;
+    int single_error_slot;
     bit deferred;
     bit deferred_age;
     longint touches[$];
@@ -407,6 +410,9 @@ package vtep_tb_pkg;
       fail_attempts = 0;
       expect_ecc = 0;
       ecc_value = 0;
+      single_error = 0;
+      single_error_version = 0;
+      single_error_slot = 0;
       deferred = 0;
       deferred_age = 0;
       event_cycle = -1;
@@ -1062,6 +1068,7 @@ package vtep_tb_pkg;
       logic [119:0] expected;
       int bank;
       int bucket;
+      bit single_error;
       r = record(name_of(kind, key));
       s = r.final_state();
       if (r.loose) begin
@@ -1093,8 +1100,17 @@ package vtep_tb_pkg;
       if (!has_bucket(c, bucket_index(3'(bank), 8'(bucket)))) begin
         fail($sformatf("[%0d] LOOKUP %s: found at bank %0d bucket %0d, not a candidate", now, name_text(r.name), bank, bucket));
       end
-      if (info[4] || info[3]) begin
+
+      // A raw write with one inverted bit stays corrected until the entry is rewritten or moved.
+      // The sweep may scrub it too, so the flag is only required with the sweep unused.
+      single_error = r.single_error && r.single_error_version == r.last_index()
+                     && r.single_error_slot == bucket_index(3'(bank), 8'(bucket)) * 4 + int'(info[1:0]);
+      if (info[4] || (info[3] && !single_error)) begin
         fail($sformatf("[%0d] LOOKUP %s: error flags %b on a clean entry", now, name_text(r.name), info[4:3]));
+      end
+      if (single_error && exact_age && !info[3]) begin
+        fail($sformatf("[%0d] LOOKUP %s: corrected flag clear on an entry written with one inverted bit", now,
+                       name_text(r.name)));
       end
       if (check_hit && info[5] != expect_hit_bit) begin
         fail($sformatf("[%0d] LOOKUP %s: hit bit %0d, expected %0d", now, name_text(r.name), info[5], expect_hit_bit));
