@@ -117,25 +117,345 @@ puts "flow: [llength $srams] SRAM clock pins taken off [$clock_net getName]"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
-# Remove the latency balancing buffers
-# The builder delays the register tree to match its estimate of the gated hit-bit branches, which
-# puts the request and response registers about 35 ps after the hit-bit flops at FF. Without the
-# delay buffers the two trees arrive within about 10 ps of each other at both corners.
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach load [$output getITerms] {
-    if {[$load getInst] ne $inst} {
-      $load disconnect
-      $load connect $input
+# Rebuild the top of the tree
+# The builder gives the clock gates and the registers trees of their own that part at the clock
+# port, and its register tree runs from the middle of the partition back up to the port band. The
+# request registers came out 12 to 18 ps after the mean arrival, which the hit-bit flops set, and
+# every picosecond of latency adds on-chip variation to the request inputs, since no reconvergence
+# credit applies to an input delay. Only the builder's leaves and gated trees are kept.
+set gates {}
+set leaves {}
+set upper {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates $inst
+      continue
+    }
+    # Dummy loads of the builder have no output net
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      lappend upper $inst
+      continue
+    }
+    if {$master ni $clock_buffers} {
+      error "flow: [$inst getName] hangs on [$net getName] above the leaves of the clock tree"
+    }
+    set drives_flops 0
+    foreach sink [[$output getNet] getITerms] {
+      if {[$sink getMTerm] ne "NULL" && [[$sink getMTerm] getName] eq "CLK"
+          && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
+        set drives_flops 1
+        break
+      }
+    }
+    if {$drives_flops} {
+      lappend leaves $inst
+    } else {
+      lappend upper $inst
+      lappend pending [$output getNet]
     }
   }
-  puts "flow: removed [$inst getName]"
+}
+
+# Remove the old top, keeping the leaves and the clock gates
+foreach inst $leaves {
+  [$inst findITerm A] disconnect
+}
+foreach inst $gates {
+  [$inst findITerm CLK] disconnect
+}
+foreach inst $upper {
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    odb::dbNet_destroy [$output getNet]
+  }
   odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+}
+puts "flow: removed [llength $upper] buffers above [llength $leaves] register leaves and [llength $gates] clock gates"
+
+# Place the root at the clock port
+# A BUFx24 drives the buffers of the clock gates, the port and compare branches and a trunk buffer
+# for each half.
+set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set branch_master [[ord::get_db] findMaster $clock_root_buffer]
+set row_height [$root_master getHeight]
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
+set root [odb::dbInst_create $block $root_master clkbuf_root]
+set root_net [odb::dbNet_create $block clknet_root]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $root_net
+$root setLocation [expr {$port_x - [$root_master getWidth] / 2}] [expr {[$core yMax] - 2 * $row_height}]
+$root setPlacementStatus PLACED
+
+# Add a trunk buffer for each half
+set trunks [dict create]
+foreach side {west east} offset {-8 8} {
+  set buffer [odb::dbInst_create $block $branch_master clkbuf_trunk_$side]
+  set net [odb::dbNet_create $block clknet_trunk_$side]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$port_x + $offset * $dbu}] [expr {[$core yMax] - 3 * $row_height}]
+  $buffer setPlacementStatus PLACED
+  dict set trunks $side $net
+}
+
+# Group cells by place
+# A plain k-means on the cell centres, started from cells spread in order of position, so the
+# grouping repeats exactly from run to run. It returns a list of {x y members}.
+proc group_by_place {insts size} {
+  set points {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $inst]
+  }
+  set points [lsort -real -index 1 [lsort -real -index 0 $points]]
+  set count [expr {max(1, int(round([llength $points] / double($size))))}]
+  set means {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend means [lrange [lindex $points [expr {$k * [llength $points] / $count}]] 0 1]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance 1e18
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $means $k] mean_x mean_y
+        set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $k
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set group [lindex $members $k]
+      if {[llength $group]} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $group {
+          set sum_x [expr {$sum_x + [lindex $point 0]}]
+          set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        lset means $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      }
+    }
+  }
+  set result {}
+  for {set k 0} {$k < $count} {incr k} {
+    if {[llength [lindex $members $k]]} {
+      lappend result [concat [lindex $means $k] [list [lmap point [lindex $members $k] {lindex $point 2}]]]
+    }
+  }
+  return $result
+}
+
+# Flatten the gated trees to one level
+# The builder puts two buffer levels under each clock gate. One level saves about 15 ps of hit-bit
+# latency at FF, which sets the on-chip variation on every port path. A single BUFx16f for all 64
+# flops of a group reached 84 ps of slew at TT on the widest groups, against 60 ps, so each group is
+# split in two halves by place, each with a BUFx16f at its centre.
+set flattened 0
+foreach inst $gates {
+  set first [lindex [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+  }] 0]
+  if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] != 2 || [[$first getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  set group_net [[$first findITerm Y] getNet]
+  foreach iterm [$group_net getITerms] {
+    set below [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$below getMaster] getName] ni $clock_buffers} {
+      continue
+    }
+    set output [$below getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set leaf_net [$output getNet]
+      foreach sink [$leaf_net getITerms] {
+        if {[$sink isInputSignal]} {
+          set sink_inst [$sink getInst]
+          set sink_term [$sink getMTerm]
+          $sink disconnect
+          if {[string match *DF* [[$sink_inst getMaster] getName]]} {
+            [$sink_inst findITerm [$sink_term getName]] connect $group_net
+          } else {
+            odb::dbInst_destroy $sink_inst
+          }
+        }
+      }
+      odb::dbNet_destroy $leaf_net
+    }
+    odb::dbInst_destroy $below
+    incr flattened
+  }
+
+  # Split the group's flops in two halves
+  set flops [lmap iterm [$group_net getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+  }]
+  set halves [group_by_place $flops [expr {([llength $flops] + 1) / 2}]]
+  lassign [lindex $halves 0] x y
+  $first setLocation [expr {int($x)}] [expr {int($y)}]
+  foreach half [lrange $halves 1 end] {
+    lassign $half x y members
+    set gate_name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set buffer [odb::dbInst_create $block [$first getMaster] clkbuf_half_$gate_name]
+    set net [odb::dbNet_create $block clknet_half_$gate_name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm GCLK] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach flop $members {
+      set pin [$flop findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "flow: removed $flattened buffers under the clock gates and split each group in two halves"
+
+# Drive the clock gates in groups of four from buffers at their centres
+set drivers 0
+foreach group [group_by_place $gates 4] {
+  lassign $group x y members
+  set buffer [odb::dbInst_create $block $branch_master clkbuf_gates_$drivers]
+  set net [odb::dbNet_create $block clknet_gates_$drivers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  foreach inst $members {
+    [$inst findITerm CLK] connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr drivers
+}
+puts "flow: $drivers buffers drive the [llength $gates] clock gates"
+
+# Sort the leaves into port, compare and inner leaves
+# The request inputs arrive at 80% of the period against the mean clock arrival, which the hit-bit
+# flops set, so the request registers must be clocked a little before them at every corner: early
+# enough for hold at FF, not so early that setup at SS suffers. The compare registers start the
+# longest paths, through the key compare to the hit bits and the response data, so they are
+# clocked early as well. A leaf that mostly clocks one of these kinds is fed from the root through
+# branches of its kind, the other leaves through the trunks. Each register then moves to the
+# nearest leaf of its kind.
+proc leaf_flops {leaf} {
+  set flops {}
+  foreach sink [[[$leaf getFirstOutput] getNet] getITerms] {
+    if {[$sink isInputSignal] && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
+      lappend flops $sink
+    }
+  }
+  return $flops
+}
+proc register_kind {iterm} {
+  set name [[$iterm getInst] getName]
+  if {[string match request_* $name]} {
+    return port
+  }
+  if {[string match compare_* $name]} {
+    return compare
+  }
+  return inner
+}
+set kinds {port compare inner}
+foreach kind $kinds {
+  set ${kind}_leaves {}
+}
+foreach inst $leaves {
+  set counts [dict create port 0 compare 0 inner 0]
+  foreach iterm [leaf_flops $inst] {
+    dict incr counts [register_kind $iterm]
+  }
+  set kind inner
+  foreach candidate {port compare} {
+    if {2 * [dict get $counts $candidate] >= [llength [leaf_flops $inst]]} {
+      set kind $candidate
+    }
+  }
+  lappend ${kind}_leaves $inst
+}
+set moved 0
+foreach kind $kinds {
+  foreach inst [set ${kind}_leaves] {
+    foreach iterm [leaf_flops $inst] {
+      set wanted [register_kind $iterm]
+      if {$wanted eq $kind || ![llength [set ${wanted}_leaves]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set nearest ""
+      set nearest_distance 1e18
+      foreach leaf [set ${wanted}_leaves] {
+        set box [$leaf getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest_distance $distance
+          set nearest $leaf
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest getFirstOutput] getNet]
+      incr moved
+    }
+  }
+}
+puts "flow: [llength $port_leaves] port, [llength $compare_leaves] compare and [llength $inner_leaves] inner leaves, $moved registers moved"
+
+# Drive each group of leaves from a branch buffer at its centre
+set branches 0
+set port_branches {}
+foreach kind $kinds size {4 6 6} {
+  foreach side {west east} {
+    set side_leaves {}
+    foreach inst [set ${kind}_leaves] {
+      set box [$inst getBBox]
+      if {(([$box xMin] + [$box xMax]) / 2 < $middle) == ($side eq "west")} {
+        lappend side_leaves $inst
+      }
+    }
+    foreach group [group_by_place $side_leaves $size] {
+      lassign $group x y members
+      set buffer [odb::dbInst_create $block $branch_master clkbuf_branch_$branches]
+      set net [odb::dbNet_create $block clknet_branch_$branches]
+      $net setSigType CLOCK
+      if {$kind eq "inner"} {
+        [$buffer findITerm A] connect [dict get $trunks $side]
+      } else {
+        [$buffer findITerm A] connect $root_net
+      }
+      if {$kind eq "port"} {
+        lappend port_branches $buffer
+      }
+      [$buffer findITerm Y] connect $net
+      foreach inst $members {
+        [$inst findITerm A] connect $net
+      }
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      puts [format "flow: clkbuf_branch_%d drives %d %s %s leaves around (%.1f, %.1f)" $branches [llength $members] \
+        $side $kind [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      incr branches
+    }
+  }
 }
 
 # Split the clock nets
@@ -151,67 +471,16 @@ foreach inst [$block getInsts] {
 }
 puts "flow: $split clock nets split at the SRAM channels"
 
-# Collect the leaf buffers that drive flops
-set leaves {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ni $clock_buffers} {
-    continue
-  }
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL"} {
-    continue
-  }
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach sink [$net getITerms] {
-    if {[[$sink getMTerm] getName] eq "CLK" && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
-      lappend leaves $inst
-      break
-    }
-  }
-}
-if {![llength $leaves]} {
-  error "flow: no leaf clock buffers found"
-}
-
-# Give each SRAM its own clock buffer, fed from the root of the register tree
+# Give each SRAM its own clock buffer, fed from the trunk of its half
 # The SRAM clock pins sit at the far end of the pin columns, 60 to 90 um from any leaf. A leaf net
-# stretched that far clocked the SRAMs 80 ps late, and a tap two levels up still 30 ps late. Fed
-# from the root, the SRAMs are clocked a little before the response register, which the read path
-# through correction and compare can use.
+# stretched that far clocked the SRAMs 80 ps late.
 set sram_buffer [lsearch -inline $clock_buffers BUFx12f*]
 set master [[ord::get_db] findMaster $sram_buffer]
 foreach inst $srams {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest ""
-  set nearest_distance 1e12
-  foreach leaf $leaves {
-    set box [$leaf getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest_distance $distance
-      set nearest $leaf
-    }
-  }
-  set driver $nearest
-  while {1} {
-    set tap [[$driver findITerm A] getNet]
-    set above ""
-    foreach iterm [$tap getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_buffers} {
-        set above [$iterm getInst]
-      }
-    }
-    if {$above eq ""} {
-      break
-    }
-    set driver $above
-  }
-  set tap [[$driver findITerm Y] getNet]
+  set side [expr {$pin_x < $middle ? "west" : "east"}]
+  set tap [dict get $trunks $side]
 
   regexp {u_way(\d)} [$inst getName] -> way
   set buffer [odb::dbInst_create $block $master clkbuf_sram_way$way]
@@ -221,14 +490,16 @@ foreach inst $srams {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
-  # Place the buffer in the port band above the pin column
+  # Place the buffer beside the clock pin
+  # Placed at the top of the pin column, the buffer drove 60 to 90 um of wire into the pin and
+  # reached it with a slew of 176 ps at SS. Beside the pin, the long wire carries only its input.
   set box [$inst getBBox]
   if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
     set x [expr {$pin_x + 3 * $dbu}]
   } else {
     set x [expr {$pin_x - 3 * $dbu - [$master getWidth]}]
   }
-  $buffer setLocation [expr {int($x)}] [expr {$sram_top + 3 * $dbu}]
+  $buffer setLocation [expr {int($x)}] [expr {int(max($pin_y, [$core yMin]))}]
   $buffer setPlacementStatus PLACED
   puts [format "flow: %s clocked by %s from %s" [$inst getName] [$buffer getName] [$tap getName]]
 }
@@ -237,6 +508,51 @@ foreach inst $srams {
 # The port budgets follow the mean clock arrival at the registers, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# Size the port branches
+# Each port branch takes the size that brings its request registers nearest 83% of the mean
+# latency at FF. The early and late arrivals of one clock path lie about 19% apart with the 5%
+# derates and the spread of slews, so at 83% a request register meets hold at FF with only its
+# input buffer and the rest of the budget goes to setup at SS.
+set target_ratio 0.83
+set branch_flops [dict create]
+foreach branch $port_branches {
+  set flops {}
+  foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach flop [leaf_flops [$iterm getInst]] {
+        lappend flops [sta::find_pin [[$flop getInst] getName]/CLK]
+      }
+    }
+  }
+  dict set branch_flops $branch $flops
+}
+set choice [dict create]
+foreach size {BUFx16f BUFx12f BUFx8 BUFx4} {
+  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  foreach branch $port_branches {
+    $branch swapMaster $master
+  }
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set target [expr {$target_ratio * [dict get $means FF]}]
+  foreach branch $port_branches {
+    set sum 0.0
+    foreach pin [dict get $branch_flops $branch] {
+      set sum [expr {$sum + [dict get $pins $pin FF]}]
+    }
+    set error [expr {abs($sum / [llength [dict get $branch_flops $branch]] - $target)}]
+    if {![dict exists $choice $branch] || $error < [lindex [dict get $choice $branch] 1]} {
+      dict set choice $branch [list $master $error]
+    }
+  }
+}
+dict for {branch picked} $choice {
+  $branch swapMaster [lindex $picked 0]
+  puts [format "flow: %s sized to %s, %.1f ps from its target" [$branch getName] [[lindex $picked 0] getName] \
+    [expr {[lindex $picked 1] * 1e12}]]
+}
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

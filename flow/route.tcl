@@ -20,6 +20,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Repair slew on the global routes
+# The nets into the channel buffers detour through the port band, which the placement estimate does
+# not see. On global-route parasitics repair_design finds them.
+repair_design
+report_check_types -max_slew -max_capacitance -max_fanout
+
 # Repair setup and hold on the global routes
 repair_timing -setup -setup_margin $setup_margin(route) -repair_tns 100
 set other_buffers {}
@@ -38,6 +44,15 @@ set_dont_use $::dont_use
 
 # Legalize the repair cells and reroute their nets
 global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route.congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Repair setup again on the new routes
+# The hold buffers and the legalization cost up to 18 ps of setup on the paths between the SRAM
+# channels, so setup is repaired once more from the legal positions.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin(route) -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route.congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -93,3 +108,9 @@ puts $metrics "antennas $antennas"
 close $metrics
 
 save_stage 11_route
+
+# Extract the routed wires for the ECO stage
+# The database is written first, because extraction drops the router's patches from the wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $out/11_route.spef

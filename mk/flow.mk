@@ -51,6 +51,8 @@ $(BANK)/%: export CASE_PORTS := scan_en
 $(BANK)/%: export SIGNAL_LAYERS := $(BANK_SIGNAL_LAYERS)
 $(BANK)/%: export CLOCK_LAYERS := $(BANK_CLOCK_LAYERS)
 $(BANK)/%: export PLACE_DENSITY := 0.60
+# The partition is always built with four threads, since a run repeats exactly only at one count.
+$(BANK)/%: override export THREADS := 4
 
 # Partition stages
 $(BANK)/1_synth.v: $(BANK_RTL) flow/synth.tcl flow/synth.abc $(TECH)
@@ -91,7 +93,10 @@ $(BANK)/10_cts.odb: $(BANK)/9_placed.odb flow/cts.tcl
 $(BANK)/11_route.odb: $(BANK)/10_cts.odb flow/route.tcl
 	$(call openroad,$(BANK),route.tcl,11_route)
 
-$(BANK)/final.odb: $(BANK)/11_route.odb flow/finish.tcl
+$(BANK)/12_eco.odb: $(BANK)/11_route.odb flow/eco_bank.tcl
+	$(call openroad,$(BANK),eco_bank.tcl,12_eco)
+
+$(BANK)/final.odb: $(BANK)/12_eco.odb flow/finish.tcl
 	$(call openroad,$(BANK),finish.tcl,final)
 	$(call picture,$(BANK),final)
 
@@ -102,13 +107,14 @@ $(BANK)/final.gds: $(BANK)/final.odb flow/gds.py
 		-rd empty=fakeram_256x128 -rd gds=$@ -r flow/gds.py 2>&1 | tee $(BANK)/logs/final_gds.log
 	test -s $@
 
-.PHONY: bank-synth bank-floorplan bank-global bank-place bank-cts bank-route bank-final bank-checks
+.PHONY: bank-synth bank-floorplan bank-global bank-place bank-cts bank-route bank-eco bank-final bank-checks
 bank-synth: $(BANK)/1_synth.v
 bank-floorplan: $(BANK)/5_pdn.odb
 bank-global: $(BANK)/6_global.odb
 bank-place: $(BANK)/9_placed.odb
 bank-cts: $(BANK)/10_cts.odb
 bank-route: $(BANK)/11_route.odb
+bank-eco: $(BANK)/12_eco.odb
 bank-final: $(BANK)/final.gds
 
 # Partition checks: floorplan, scan and layers, then the Vt mix

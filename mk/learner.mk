@@ -8,25 +8,31 @@ VIEW_FILES := $(VIEWS)/vtep_bank.lef $(foreach corner,SS TT FF,$(VIEWS)/vtep_ban
 LEARNER_TECH := $(abspath $(LEARNER)/tech)
 
 # Partition views, each in a session of its own
-# The placed partition is copied first, so all four views come from one database even if the
-# partition is placed again meanwhile.
-$(VIEWS)/vtep_bank_placed.odb: $(BANK)/9_placed.odb
+# They come from the final routed partition. BANK_VIEW_SOURCE=placed writes them from the placed
+# partition instead, with an ideal clock, for early work at the top; rebuild with make -B when you
+# switch. The source is copied first, so all four views come from one database even if the
+# partition is built again meanwhile.
+BANK_VIEW_SOURCE ?= final
+BANK_VIEW_DB := $(if $(filter placed,$(BANK_VIEW_SOURCE)),$(BANK)/9_placed.odb,$(BANK)/final.odb)
+
+$(VIEWS)/vtep_bank_source.odb: $(BANK_VIEW_DB)
 	mkdir -p $(VIEWS)/logs
 	cp $< $@
+	$(if $(filter placed,$(BANK_VIEW_SOURCE)),rm -f $(VIEWS)/vtep_bank_source.spef,cp $(BANK)/final.spef $(VIEWS)/vtep_bank_source.spef)
 
 # Run one view session: $(call view,view name)
 define view
-	@echo "flow: bank_views $(1)"
-	cd $(VIEWS) && OUT_DIR=$(abspath $(VIEWS)) VIEW=$(1) THREADS=$(LEARNER_THREADS) \
+	@echo "flow: bank_views $(1) from the $(BANK_VIEW_SOURCE) partition"
+	cd $(VIEWS) && OUT_DIR=$(abspath $(VIEWS)) VIEW=$(1) VIEW_SOURCE=$(BANK_VIEW_SOURCE) THREADS=$(LEARNER_THREADS) \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/views_bank.tcl > logs/views_$(1).log 2>&1
 	! grep -E '^\[ERROR|^Error' $(VIEWS)/logs/views_$(1).log
 	test -s $@
 endef
 
-$(VIEWS)/vtep_bank.lef: $(VIEWS)/vtep_bank_placed.odb flow/views_bank.tcl $(TECH)
+$(VIEWS)/vtep_bank.lef: $(VIEWS)/vtep_bank_source.odb flow/views_bank.tcl $(TECH)
 	$(call view,lef)
 
-$(VIEWS)/vtep_bank_%.lib: $(VIEWS)/vtep_bank_placed.odb flow/views_bank.tcl $(TECH)
+$(VIEWS)/vtep_bank_%.lib: $(VIEWS)/vtep_bank_source.odb flow/views_bank.tcl $(TECH)
 	$(call view,$*)
 
 .PHONY: bank-views

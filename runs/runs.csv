@@ -20,3 +20,14 @@ learner-p5,vtep_learner,placed,-531.8,-847869.1,2.7,-,-,12316.9,86.24,learner-p5
 learner-p6,vtep_learner,placed,-412.6,-373482.7,0.8,-,-,11988.4,83.61,learner-p5-engine-center.rst,engine moved to the center channel widened to 22.41 um
 bank-r3,vtep_bank,final,-19.3,-114.9,-13.2,0,0,-,-,bank-r2-first-signoff.rst,repair_design after the channel split on placement parasitics (no sign-off run and the step taken out again)
 learner-p7,vtep_learner,placed,-473.6,-422461.4,0.9,-,-,11996.3,83.61,learner-p7-placed.rst,partition read as an RTL black box and one tie cell for each constant input
+bank-c5,vtep_bank,cts,-2.0,-6.2,-5.6,-,-,1923.3,53.03,bank-c6-shared-root.rst,builder's tree as bank-c4 rebuilt at four threads with the same figures
+bank-c6,vtep_bank,cts,-2.3,-6.1,-6.1,-,-,1943.6,53.17,bank-c6-shared-root.rst,one root for the clock gates and the register branches with a trunk buffer for each half
+bank-c7,vtep_bank,cts,-4.0,-17.3,10.0,-,-,1930.7,53.08,bank-c6-shared-root.rst,leaves of the request registers fed from the root
+bank-c8,vtep_bank,cts,-8.1,-54.1,1.0,-,-,1908.7,52.92,bank-c6-shared-root.rst,BUFx24 root and one buffer level under each clock gate
+bank-c9,vtep_bank,cts,-8.0,-53.8,10.0,-,-,1876.6,52.70,bank-c6-shared-root.rst,clock gates driven in groups of four
+bank-c10,vtep_bank,cts,13.5,0.0,10.0,-,-,1840.6,52.45,bank-c6-shared-root.rst,port branches sized to 83% of the mean latency and SRAM clock buffers at the pins
+bank-c11,vtep_bank,cts,-3.0,-3.0,5.3,-,-,1870.3,52.66,bank-c6-shared-root.rst,inner branches fed from the root (rejected)
+bank-r4,vtep_bank,groute,-44.0,-2223.0,-0.3,0,-,-,-,bank-c6-shared-root.rst,tree of bank-c10 with repair_design at global route (stopped at the timing gate)
+bank-c12,vtep_bank,cts,9.2,0.0,10.0,-,-,1839.7,52.44,bank-c6-shared-root.rst,leaves of the compare registers fed from the root
+bank-r5,vtep_bank,final,4.2,0.0,-1.6,0,0,1908.6,-,bank-r5-eco.rst,second setup round at global route and the ECO stage on extracted parasitics; sign-off fails on clock slew and hold
+bank-c13,vtep_bank,cts,7.8,0.0,10.0,-,-,1864.6,52.62,bank-c6-shared-root.rst,each gated group split in two halves for the clock slew limit
