@@ -63,12 +63,12 @@ LEARNER_ENV := DESIGN=vtep_learner \
 	THREADS=$(LEARNER_THREADS) \
 	RTL='$(abspath $(LEARNER_RTL))'
 
-# Run one OpenROAD stage of the top: $(call learner_stage,script,stage)
+# Run one OpenROAD stage of the top: $(call learner_stage,script,stage[,extra settings])
 # Every stage reads the partition's Liberty through the top's set-up.
 define learner_stage
 	mkdir -p $(LEARNER)/logs
 	@echo "flow: vtep_learner $(2)"
-	@cd $(LEARNER) && env $(LEARNER_ENV) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
+	@cd $(LEARNER) && env $(LEARNER_ENV) $(3) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/$(1) 2>&1 \
 		| tee logs/$(2).log | grep -E '^(flow|floorplan|scan|stitch|report|pdn|place|channels):|ERROR|worst slack' || true
 	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LEARNER)/logs/$(2).log
@@ -120,3 +120,31 @@ learner-synth: $(LEARNER)/1_synth.v
 learner-floorplan: $(LEARNER)/5_pdn.odb
 learner-global: $(LEARNER)/6_global.odb
 learner-place: $(LEARNER)/9_placed.odb $(LEARNER)/reports/placed.channels.rpt
+
+# Top: clock tree, routing and final database
+# These stages run on five threads, pinned so that a rerun gives the same database.
+LEARNER_BACKEND := THREADS=5
+
+$(LEARNER)/10_cts.odb: $(LEARNER)/9_placed.odb flow/cts_learner.tcl flow/report.tcl
+	$(call learner_stage,cts_learner.tcl,10_cts,$(LEARNER_BACKEND))
+
+$(LEARNER)/11_route.odb: $(LEARNER)/10_cts.odb flow/route_learner.tcl
+	$(call learner_stage,route_learner.tcl,11_route,$(LEARNER_BACKEND))
+
+$(LEARNER)/final.odb: $(LEARNER)/11_route.odb flow/finish_learner.tcl
+	$(call learner_stage,finish_learner.tcl,final,$(LEARNER_BACKEND))
+	$(call picture,$(LEARNER),final,$(abspath $(VIEWS)/vtep_bank.lef))
+
+# Stream the top with the partition's routed GDS placed in it
+$(LEARNER)/final.gds: $(LEARNER)/final.odb $(BANK)/final.gds flow/gds_learner.py
+	@echo "flow: vtep_learner final.gds"
+	klayout -zz -rd source=$(LEARNER)/final.def -rd top=vtep_learner \
+		-rd lefs="$(KIT_LEFS) $(abspath $(VIEWS)/vtep_bank.lef)" \
+		-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd cells="$(KIT_GDS)" \
+		-rd blocks=$(BANK)/final.gds -rd empty=fakeram_256x128 -rd gds=$@ -r flow/gds_learner.py 2>&1 | tee $(LEARNER)/logs/final_gds.log
+	test -s $@
+
+.PHONY: learner-cts learner-route learner-final
+learner-cts: $(LEARNER)/10_cts.odb
+learner-route: $(LEARNER)/11_route.odb
+learner-final: $(LEARNER)/final.gds

@@ -20,3 +20,6 @@ learner-p5,vtep_learner,placed,-531.8,-847869.1,2.7,-,-,12316.9,86.24,learner-p5
 learner-p6,vtep_learner,placed,-412.6,-373482.7,0.8,-,-,11988.4,83.61,learner-p5-engine-center.rst,engine moved to the center channel widened to 22.41 um
 bank-r3,vtep_bank,final,-19.3,-114.9,-13.2,0,0,-,-,bank-r2-first-signoff.rst,repair_design after the channel split on placement parasitics (no sign-off run and the step taken out again)
 learner-p7,vtep_learner,placed,-473.6,-422461.4,0.9,-,-,11996.3,83.61,learner-p7-placed.rst,partition read as an RTL black box and one tie cell for each constant input
+learner-c1,vtep_learner,cts,-522.4,-577041.8,-103.7,-,-,13024.2,84.27,learner-c1-clock-tree.rst,own trunk to four taps with per-strip roots and clock gates copied by column (gates legalized after the tree)
+learner-c2,vtep_learner,cts,-514.5,-574166.5,7.2,-,-,13102.8,84.32,learner-c1-clock-tree.rst,gates and trunk legalized before the tree (global route stopped unconverged)
+learner-c3,vtep_learner,cts,-471.4,-676291.6,7.2,-,-,13047.8,84.28,learner-c1-clock-tree.rst,four delay buffers ahead of each south-strip root

@@ -1,0 +1,355 @@
+# Top clock tree
+
+source $::env(FLOW_DIR)/common.tcl
+load_design 9_placed
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc center_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Find the partitions and their clock pins
+# Partitions 0 to 3 form the south row and 4 to 7 the north row, so column c holds u_bank<c> and
+# u_bank<c+4>, whose clock pins face each other across the center channel.
+set columns 4
+for {set column 0} {$column < $columns} {incr column} {
+  set pins {}
+  foreach index [list $column [expr {$column + $columns}]] {
+    set inst [$block findInst u_bank$index]
+    if {$inst eq "NULL"} {
+      error "flow: u_bank$index not found"
+    }
+    lappend pins [$inst findITerm core_clk]
+  }
+  dict set bank_pins $column $pins
+  lassign [[lindex $pins 0] getAvgXY] found tap_x
+  dict set tap_xs $column $tap_x
+}
+set south_top [[[$block findInst u_bank0] getBBox] yMax]
+set north_bottom [[[$block findInst u_bank4] getBBox] yMin]
+set channel_y [expr {($south_top + $north_bottom) / 2}]
+set north_top [[[$block findInst u_bank4] getBBox] yMax]
+puts [format "flow: taps at x = %s um, center channel at y = %.2f um" \
+  [join [lmap x [dict values $tap_xs] {format %.2f [expr {double($x) / $dbu}]}] ", "] [expr {double($channel_y) / $dbu}]]
+
+# Take every sink off the core_clk port net
+set port_net [[$block findBTerm core_clk] getNet]
+lassign [center_of [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]] pin_x pin_y
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  lappend sinks $iterm
+  $iterm disconnect
+}
+puts "flow: [llength $sinks] sinks taken off core_clk"
+
+# Place one trunk buffer: $name drives net $name from net $input at (x, y) in database units
+# Trunk buffers stay fixed while the trees are built, because the tree builder moves the driver of
+# each net it builds to the middle of that net's sinks.
+set trunk_master [$db findMaster $clock_root_buffer]
+set held {}
+proc trunk_buffer {name input x y {master ""}} {
+  global block trunk_master held
+  if {$master eq ""} {
+    set master $trunk_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+  return $net
+}
+
+# Build the trunk down the middle vertical channel
+# Segments are kept to about 70 um, so every buffer of the trunk drives a similar wire and the
+# four taps see the same number of stages.
+set north_strip_y [expr {($north_top + [[$block getCoreArea] yMax]) / 2}]
+set root [trunk_buffer clk_trunk_root $port_net $pin_x $north_strip_y]
+set middle [trunk_buffer clk_trunk_middle $root $pin_x [expr {($north_top + $north_bottom) / 2}]]
+
+# Split west and east in the center channel
+# Each half crosses two columns, so it is repeated once at its middle and branches at the
+# vertical channel between its two taps.
+set offset [expr {2 * [$trunk_master getWidth]}]
+foreach {side column_a column_b sign} {west 0 1 -1 east 2 3 1} {
+  set x_a [dict get $tap_xs $column_a]
+  set x_b [dict get $tap_xs $column_b]
+  set branch_x [expr {($x_a + $x_b) / 2}]
+  set start [trunk_buffer clk_trunk_$side $middle [expr {$pin_x + $sign * $offset}] $channel_y]
+  set repeat [trunk_buffer clk_trunk_${side}_repeat $start [expr {($pin_x + $branch_x) / 2}] $channel_y]
+  dict set branch $column_a [trunk_buffer clk_trunk_${side}_branch $repeat $branch_x $channel_y]
+  dict set branch $column_b [dict get $branch $column_a]
+}
+
+# Drive each tap
+# The tap buffer sits at the column center in the center channel. It feeds the two partitions through
+# a buffer of their own, and one root each for the top's registers in the south strip, the center
+# channel and the north strip, which the tree builder then expands. The partitions' own tree is
+# 145 to 152 ps deep at SS by their Liberty, about what the tree builder adds below a root.
+# The ungated registers of the south strip are delayed by four small buffers ahead of their root.
+# Without them they ran 102 ps at SS and 70 ps at FF ahead of the result buffer's gated slot
+# registers beside them, and hold repair put 4,320 buffers into the south strip, which then
+# overflowed in global routing.
+set south_delay_stages 4
+set delay_master [$db findMaster [lindex $clock_buffers 0]]
+set south_y [expr {([[$block getCoreArea] yMin] + [[[$block findInst u_bank0] getBBox] yMin]) / 2}]
+set region_ys [dict create south $south_y center $channel_y north $north_strip_y]
+for {set column 0} {$column < $columns} {incr column} {
+  set x [dict get $tap_xs $column]
+  set tap [trunk_buffer clk_tap$column [dict get $branch $column] $x $channel_y]
+  dict set taps $column $tap
+  set pair [trunk_buffer clk_tap${column}_banks $tap [expr {$x - $offset}] $channel_y]
+  foreach pin [dict get $bank_pins $column] {
+    $pin connect $pair
+  }
+  dict for {region y} $region_ys {
+    set shift [expr {$region eq "center" ? $offset : 0}]
+    set feed $tap
+    if {$region eq "south"} {
+      for {set stage 1} {$stage <= $south_delay_stages} {incr stage} {
+        set feed [trunk_buffer clk_tap${column}_south_delay$stage $feed [expr {$x + ($stage + 1) * $offset}] \
+          $channel_y $delay_master]
+      }
+    }
+    dict set roots $column $region [trunk_buffer clk_tap${column}_$region $feed [expr {$x + $shift}] $y]
+  }
+}
+
+# Find the column of a point
+set bounds {}
+for {set column 1} {$column < $columns} {incr column} {
+  lappend bounds [expr {([dict get $tap_xs [expr {$column - 1}]] + [dict get $tap_xs $column]) / 2}]
+}
+proc column_of {x} {
+  global bounds
+  set column 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr column
+    }
+  }
+  return $column
+}
+
+# Split each clock gate whose registers span more than a column
+# Every result-buffer slot has its registers along the whole south strip, so its gate is copied
+# once for each column, with the same clock, enable and test inputs, and each copy drives that
+# column's registers. A single gate reached its far registers about 1 ns late.
+set column_width [expr {[dict get $tap_xs 1] - [dict get $tap_xs 0]}]
+set copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set by_column [dict create]
+  set low_x {}
+  set high_x {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend by_column [column_of $x] $iterm
+      set low_x [expr {$low_x eq "" ? $x : min($low_x, $x)}]
+      set high_x [expr {$high_x eq "" ? $x : max($high_x, $x)}]
+    }
+  }
+  if {$high_x eq "" || $high_x - $low_x <= $column_width} {
+    continue
+  }
+  set kept [lindex [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $by_column] 0]
+  dict for {column loads} $by_column {
+    if {$column == $kept} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_column$column]
+    set net [odb::dbNet_create $block [$gated getName]_column$column]
+    $net setSigType CLOCK
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+      lappend sinks [$copy findITerm CLK]
+    } else {
+      [$copy findITerm CLK] connect [[$inst findITerm CLK] getNet]
+    }
+    incr copies
+  }
+}
+puts "flow: $copies copies of clock gates, one for each further column that a gate reaches"
+
+# Move each clock gate to the middle of the registers it drives
+# The gates are fixed while the trees are built, because the tree builder otherwise clones a gate
+# whose registers lie far apart and leaves the clones' nets without a tree when the clock nets
+# are listed.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+
+# Hang every register on the root of its column and region
+# The clock gates of a column get a root of their own at the tap, fed from the branch one stage
+# above the tap buffer. The tree from there to the gates, the gate and the gated tree then end
+# near the ungated registers.
+set counts [dict create]
+set gate_roots [dict create]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set column [column_of $x]
+  set nearest ""
+  dict for {region region_y} $region_ys {
+    if {$nearest eq "" || abs($y - $region_y) < abs($y - [dict get $region_ys $nearest])} {
+      set nearest $region
+    }
+  }
+  if {[[$inst getMaster] getName] eq $clock_gate} {
+    if {![dict exists $gate_roots $column]} {
+      dict set gate_roots $column [trunk_buffer clk_tap${column}_gates [dict get $branch $column] \
+        [expr {[dict get $tap_xs $column] - 2 * $offset}] $channel_y]
+    }
+    $iterm connect [dict get $gate_roots $column]
+    dict incr counts "$column $nearest gates"
+  } else {
+    $iterm connect [dict get $roots $column $nearest]
+    dict incr counts "$column $nearest"
+  }
+}
+dict for {key count} [lsort -stride 2 $counts] {
+  puts "flow: tap [lindex $key 0] [lrange $key 1 end]: $count sinks"
+}
+
+# List the nets that get a tree: the register and gate roots, cfg_clk, and every clock gate's output
+set tree_nets {}
+dict for {column regions} $roots {
+  lappend tree_nets {*}[dict values $regions]
+}
+lappend tree_nets {*}[dict values $gate_roots]
+lappend tree_nets [[$block findBTerm cfg_clk] getNet]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+puts "flow: [llength $tree_nets] clock nets to build"
+
+# Legalize the gates and the trunk before the trees are built
+# The gates of a column's 32 slots all start at nearly one point, and legalization spreads them
+# up to about 45 um along the south strip, beyond the default window. Trees built to the unspread
+# gates reached them through 300 um of leaf wire, with over 300 ps of slew at their clock pins.
+set window {100 20}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement -max_displacement $window
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+
+# Build the trees below the taps from LVT buffers
+# The names are joined as plain text, because a Tcl list would escape the brackets in the gates'
+# net names again and the tree builder would not find them. Where clock gates share a net with
+# registers, as on cfg_clk, the tree builder clusters the gates like macros, up to 245 um across by
+# default, so those clusters are kept to 20 um.
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 20
+
+# Release the trunk and the clock gates for legalization
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Time the built tree
+# The port budgets follow the mean clock arrival at the registers, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew -include_internal_latency
+report_worst_slack -max
+report_worst_slack -min
+
+# Legalize the tree and repair slew
+# The copied clock gates leave each slot's enable net along the whole south strip, so those nets
+# are buffered again here.
+detailed_placement -max_displacement $window
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $window
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Repair setup once, to the tree margin
+# The top misses setup by several hundred ps on logic depth, so a single round is run and its
+# figures are recorded rather than repeated.
+repair_timing -setup -setup_margin $setup_margin(cts) -repair_tns 100
+report_worst_slack -max
+
+# Repair hold with RVT buffers
+# Scan enable is left free here so that the shift paths along the chains get their hold buffers too.
+# Only the hold buffers are left free for this round, so hold delay is not spent on fast cells.
+unset_case_analysis [get_ports scan_en]
+set other_buffers {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp {^(BUF|HB)} $name] && $name ni $hold_buffers} {
+      lappend other_buffers $name
+    }
+  }
+}
+set_dont_use $other_buffers
+repair_timing -hold -hold_margin $hold_margin(cts)
+unset_dont_use $other_buffers
+set_dont_use $::dont_use
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Legalize and check
+detailed_placement -max_displacement $window
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints cts
+
+save_stage 10_cts
+
+# Report the tree
+set report_stage cts
+source $::env(FLOW_DIR)/report.tcl
+report_clock_skew -include_internal_latency > $reports/cts.skew.rpt
+report_clock_latency -include_internal_latency > $reports/cts.latency.rpt
