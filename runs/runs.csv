@@ -34,3 +34,6 @@ bank-r4,vtep_bank,groute,-44.0,-2223.0,-0.3,0,-,-,-,bank-c6-shared-root.rst,tree
 bank-c12,vtep_bank,cts,9.2,0.0,10.0,-,-,1839.7,52.44,bank-c6-shared-root.rst,leaves of the compare registers fed from the root
 bank-r5,vtep_bank,final,4.2,0.0,-1.6,0,0,1908.6,-,bank-r5-eco.rst,second setup round at global route and the ECO stage on extracted parasitics; sign-off fails on clock slew and hold
 bank-c13,vtep_bank,cts,7.8,0.0,10.0,-,-,1864.6,52.62,bank-c6-shared-root.rst,each gated group split in two halves for the clock slew limit
+learner-c1,vtep_learner,cts,-522.4,-577041.8,-103.7,-,-,13024.2,84.27,learner-c1-clock-tree.rst,own trunk to four taps with per-strip roots and clock gates copied by column (gates legalized after the tree)
+learner-c2,vtep_learner,cts,-514.5,-574166.5,7.2,-,-,13102.8,84.32,learner-c1-clock-tree.rst,gates and trunk legalized before the tree (global route stopped unconverged)
+learner-c3,vtep_learner,cts,-471.4,-676291.6,7.2,-,-,13047.8,84.28,learner-c1-clock-tree.rst,four delay buffers ahead of each south-strip root
