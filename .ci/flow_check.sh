@@ -29,9 +29,10 @@ echo "flow-check: vtep_bank early sign-off"
 signoff run signoff/vtep_bank.toml --early build/vtep_bank/9_placed.odb
 
 # Judge the top's constraints on its synthesized netlist
+# The partition's views come from its placed database here, since CI does not route it.
 echo "flow-check: vtep_learner synthesis, partition views and early sign-off"
 make learner-synth
-make bank-views
+make BANK_VIEW_SOURCE=placed bank-views
 signoff run signoff/vtep_learner.toml --early build/vtep_learner/1_synth.v
 
 echo "flow-check: passed in $((SECONDS - start)) s"
