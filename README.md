@@ -10,15 +10,15 @@ The picture is the routed partition (run bank-r2): the four SRAMs in two facing 
 
 ## Status
 
-The design is **not signed off**. The partition has been taken to GDS and through one full `signoff` run, which ends in SIGNOFF FAIL on setup (-15.0 ps), hold at FF (-11.1 ps), slew on split nets, gate simulation and its own mutant draw. The top is placed but not yet routed, and its placement misses timing by 473.6 ps. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The partition has been taken to GDS and through one full `signoff` run, which ends in SIGNOFF FAIL on setup (-15.0 ps), hold at FF (-11.1 ps), slew on split nets, gate simulation and its own mutant draw. The top was placed at -296.4 ps (learner-p9); with the present RTL its south strip does not legalize, and its clock tree and route stages exist but global routing did not converge. Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at the top); constraints for both levels and modes; the technology set-up; the flow through placement at both levels and through GDS for the partition; the scan shift and four-state reset checks. RTL freeze has not been declared.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sustained throughput (uniform keys, 85% occupancy) | at least 900 per 1,000 cycles | 908 | bench `workload` | dcacdb0 |
+| sustained throughput (uniform keys, 85% occupancy) | at least 900 per 1,000 cycles | 903 at seed 1, 895 to 910 over seeds 1 to 9 | bench `workload` | 01b97af |
 | peak throughput | 1,000 per 1,000 cycles | 1,000 | bench `burst` | dcacdb0 |
-| bridge-domain result latency, banks free | at most 12 cycles | 11 | bench `burst` | dcacdb0 |
+| bridge-domain result latency, banks free | at most 12 cycles | 12 (13 in review case R3-1, open) | bench `burst` | 01b97af |
 | coverage, lines and branches | 90% | 99.3% and 98.9% | signoff bench2 | dcacdb0 |
 | mutants caught at the top, all and control | 85% and 70% | 90% and 90% (27 of 30, 18 of 20) | signoff bench2 | dcacdb0 |
 | partition utilization | 52% | 51.9% placed, 53.1% routed | bank-p7, bank-r2 | c71a24c |
@@ -29,8 +29,8 @@ Closed so far: the specification, interface and review record; the reference, th
 | partition static IR drop, SRAMs at 3 mW | 0.8% | 0.34% | bank-r2 | c71a24c |
 | partition DRC and LVS | clean | clean, 0 router violations | bank-r2 | c71a24c |
 | Vt mix, SLVT share of cells | at most 35% | 15.6% (partition) | bank-p7 | c71a24c |
-| top setup WNS after placement | +60 ps | -473.6 ps (best earlier run learner-p6: -412.6 ps) | learner-p7 | 4a41dda |
-| top channels | at most 12 um | center channel 22.41 um, south strip 13.77 um | learner-p7 | 4a41dda |
+| top setup WNS after placement | +60 ps | -296.4 ps (lookup-path RTL); the present RTL does not legalize (learner-p10) | learner-p9 | d73a8b4 |
+| top channels | at most 12 um | 11.88 um every strip (learner-p8); 12.96 um center channel in learner-p9 | learner-p8, learner-p9 | ee7e654, d73a8b4 |
 | synthesized top size | 54,000 logic cells | 66,377 | learner-p7 | 4a41dda |
 | placed cells in all | about 194,000 | about 181,000 (8 x 12,489 + 81,104) | bank-p7, learner-p7 | 4a41dda |
 | top clock tree, route, IR drop, DRC, LVS | | not run | | |
