@@ -6,6 +6,11 @@ partition (bank-r2), written from its final database one corner per session. Tha
 the partitions an internal clock tree of 145 to 152 ps at SS and 83 ps at FF, and an input
 capacitance of 4.5 fF on core_clk.
 
+The partition's LEF stays the one the top was placed with (from the placed partition), because
+the placed database holds that abstract. The abstract of the routed partition differs only in its
+obstructions, which reach 0.13 um instead of 1.06 um from the partition's outer edge on M1 to M5.
+The route stage therefore blocks the outer 1.08 um of each partition on those layers itself.
+
 The trunk is built by flow/cts_learner.tcl before the tree builder runs. It starts at a buffer in
 the north strip under the core_clk pin, runs down the middle vertical channel to the center
 channel, splits west and east, and ends at four taps at the column centers (x = 71.35, 206.02,
@@ -72,14 +77,25 @@ about 320 ps, some 60 ps before the top's median.
 Hold repair is the main cost of this tree. Of the 5,406 hold buffers of learner-c3, 3,967 are in
 the south strip, and 2,635 chains end on a scan input (SI). The chains are stitched by location,
 so each link in the south strip passes between slots whose gated trees differ by up to 150 ps.
-With the buffers the south strip holds 4,619 um2 of cells in 6,371 um2 of rows (72.5%).
+On learner-c2, with 4,320 hold buffers there, the south strip held 4,619 um2 of cells in
+6,371 um2 of rows (72.5%).
 
-The global route of learner-c2 did not converge. After 13 minutes and six congestion iterations
-it was stopped, and a probe with five iterations was stopped after 75 minutes in its fourth.
-The router took the non-default rule off 263 clock nets to reduce congestion, 241 of them nets of
-the result buffer in the south strip::
+Global routing did not converge on either tree. On learner-c2 it was stopped after 13 minutes
+and six congestion iterations, and a probe with five iterations was stopped after 75 minutes in
+its fourth. On learner-c3 (run learner-r1) it ran all 50 iterations in about 80 minutes with
+overflow left, then took the non-default rule off clock nets and began a second round, which was
+stopped after 2 h 57 min in all. This build prints no overflow count during the iterations, so
+the congestion map was never written. The nets whose rule was taken off show where it is: 241 of
+263 on learner-c2 and 70 of 77 on learner-c3 are clock nets of the result buffer in the south
+strip::
 
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_result_buffer\/gen_slot\[24\].payload_clk
+
+No detailed route, final database, GDS or sign-off run of the top exists yet. The stages after
+global routing (repair on global routes, detailed routing, fill, extraction and the GDS merge)
+are written but unproven on the top. The GDS merge was checked on the placed top, where the
+merged partition cell has the same 9,367,778 shapes and 401,834 instances as the partition's own
+GDS.
 
 What is still open: the skew between the slots' gated trees and the chain order in the south
 strip. Either the chains are stitched along each gated tree, or the result buffer's slot registers

@@ -37,3 +37,4 @@ bank-c13,vtep_bank,cts,7.8,0.0,10.0,-,-,1864.6,52.62,bank-c6-shared-root.rst,eac
 learner-c1,vtep_learner,cts,-522.4,-577041.8,-103.7,-,-,13024.2,84.27,learner-c1-clock-tree.rst,own trunk to four taps with per-strip roots and clock gates copied by column (gates legalized after the tree)
 learner-c2,vtep_learner,cts,-514.5,-574166.5,7.2,-,-,13102.8,84.32,learner-c1-clock-tree.rst,gates and trunk legalized before the tree (global route stopped unconverged)
 learner-c3,vtep_learner,cts,-471.4,-676291.6,7.2,-,-,13047.8,84.28,learner-c1-clock-tree.rst,four delay buffers ahead of each south-strip root
+learner-r1,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-c1-clock-tree.rst,global route of learner-c3 stopped after 50 congestion iterations and part of a second round (2 h 57 min)
