@@ -259,8 +259,8 @@ or run that does not exist yet is marked planned.
        lookup-1 grant for a cycle, so its result appears after 13 cycles with
        free banks.
      - serious
-     - Open. Pools of eight entries fix it, but the lookup unit testbench
-       models pools of six, so the change is held back.
+     - Both pools have eight entries: three leaders in flight, the input
+       register and three waiting followers fit in seven.
      - Planned: that sequence in bench ``burst``. Bench ``burst`` shows 12
        cycles on its own stream.
    * - R3-2
@@ -268,9 +268,9 @@ or run that does not exist yet is marked planned.
        ``workload`` gave 895 to 910 per 1,000 over seeds 1 to 9, below the
        900 target at seeds 5 and 7.
      - serious
-     - Open. Pools of eight entries (R3-1) gave 909 to 922 over the same
-       seeds, run once by hand.
-     - Bench ``workload`` at seed 1 in CI.
+     - Pools of eight entries (R3-1).
+     - Bench ``workload``, seeds 1 to 9 run once by hand: 909 to 922. CI runs
+       seed 1.
    * - R3-3
      - A sweep step that rewrites a way takes 17 cycles with the registered
        engine boundary, so at a ``SWEEP_INTERVAL`` of 16 a step is always due

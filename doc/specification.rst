@@ -282,13 +282,12 @@ cycle 9.
 Lookup pools and coalescing
 ---------------------------
 
-Lookup 1 and lookup 2 each have a pool of six waiting lookups behind an input
-register. Note that six is too few once the input register is counted. The
-lookup-2 credit then counts up to three leaders in flight, the input register
-and three followers waiting for their decision, so a pool of six can hold back
-a lookup-1 grant and give a 13-cycle result with free banks, and the workload
-rate falls below 900 per 1,000 at some seeds. Pools of eight fix both, but the
-lookup unit testbench's pool model is written for six, so the change is open. A new lookup bypasses its pool when it can be granted at once. An
+Lookup 1 and lookup 2 each have a pool of eight waiting lookups behind an input
+register. Six, as first planned, was too few once the input register was added.
+The lookup-2 credit then counts up to three leaders in flight, the input
+register and three followers waiting for their decision, so a pool of six could
+hold back a lookup-1 grant and give a 13-cycle result with free banks, and the
+workload rate fell below 900 per 1,000 at some seeds. A new lookup bypasses its pool when it can be granted at once. An
 entry of a pool is in one of three states:
 
 * WAIT: it needs a bank read.
@@ -349,7 +348,7 @@ granted on credit.
   - result slots in use, plus the raw register, plus *a*, below 32,
   - lookup-1 pool entries next cycle (after this cycle's grant and follower
     move), plus the lookup-1 input register, the raw register and *a*,
-    below six.
+    below eight.
 
   A descriptor accepted in cycle *t* is written into the pool at the end of
   cycle *t* + 2 at the earliest, so the pool has a free entry for it whatever
@@ -368,10 +367,10 @@ loaded into that register, or it has none. The pointer never loads a second
 update while the register is full, so the engine's queue is the set of these
 slots plus the register and never overflows. While the register waits, the
 pointer passes every slot that needs no update, so a busy engine holds only
-the slots from the next update onwards. About 22 descriptors can sit between
+the slots from the next update onwards. About 26 descriptors can sit between
 acceptance and decision (the raw register, two input registers, two pools of
-six, two partition round trips of three cycles and the decision register),
-which leaves 10 slots for decided descriptors that wait for the engine.
+eight, two partition round trips of three cycles and the decision register),
+which leaves 6 slots for decided descriptors that wait for the engine.
 
 The slots are spread along the south strip, so neither pointer selects its
 slot in the cycle that uses it. A pointer moves by at most one slot a cycle,

@@ -58,7 +58,9 @@ burst_vni 6     6     1.000                     11
 
 With pools of six, the sustained rate is 0.946 at 8 banks and 0.888 at 6 banks, so both targets
 (0.90 and 0.85) are met, also by the lowest seed. Pools of four miss both targets. Pools of eight
-add little at 8 banks and 0.04 at 6 banks.
+add little at 8 banks and 0.04 at 6 banks. The model has no input register ahead of the pools. The
+RTL has one, and with it pools of six held back a lookup-1 grant now and then, so the RTL's pools
+have eight entries (see the specification, Lookup pools and coalescing).
 
 The plan's queueing estimate (0.98 and 0.93) counts bank conflicts between lookups alone. With no
 new stations (``--pools 6 --insert-every 0``) the model gives 0.981 and 0.924, which agrees with

@@ -35,7 +35,7 @@ module vtep_learner
   output logic [NUM_BANKS-1:0] scan_out
 );
 
-  localparam int POOL_DEPTH = 6;
+  localparam int POOL_DEPTH = 8;
   localparam int SLOTS = 32;
   localparam int TAG_BITS = 5;
   localparam int POOL_COUNT_BITS = $clog2(POOL_DEPTH + 1);

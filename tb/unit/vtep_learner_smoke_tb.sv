@@ -8,6 +8,7 @@ module vtep_learner_smoke_tb;
   localparam int CORE_PERIOD_PS = 941;
   localparam int CFG_PERIOD_PS = 10000;
   localparam int MAX_LATENCY = 12;
+  localparam int POOL_DEPTH = 8;
 
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
   localparam logic [11:0] ADDR_SWEEP_INTERVAL = 12'h008;
@@ -228,7 +229,7 @@ module vtep_learner_smoke_tb;
   always @(negedge core_clk) begin
     int occupied;
     occupied = dut.u_lookup2_pool.in_valid + $countones(dut.u_response_crossbar.l1_valid);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < POOL_DEPTH; i++) begin
       occupied += dut.u_lookup2_pool.state[i] != 2'd0;
     end
     if (core_rst_n && dut.u_scheduler.demand != occupied) begin
@@ -242,12 +243,12 @@ module vtep_learner_smoke_tb;
     logic [NUM_BANKS-1:0] banks;
     logic ready;
     banks = '0;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < POOL_DEPTH; i++) begin
       if (dut.u_lookup2_pool.state[i] == 2'd1) begin
         banks |= dut.u_lookup2_pool.wait_mask_a[i] | dut.u_lookup2_pool.wait_mask_b[i];
       end
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < POOL_DEPTH; i++) begin
       ready = dut.u_lookup1_pool.state[i] == 2'd1 &&
               ((dut.u_lookup1_pool.wait_mask_a[i] | dut.u_lookup1_pool.wait_mask_b[i]) & banks) == '0;
       if (core_rst_n && dut.u_lookup1_pool.wait_ready[i] != ready) begin
@@ -267,10 +268,10 @@ module vtep_learner_smoke_tb;
 
   // the registered oldest waiting lookup-2 against its states and age order
   always @(negedge core_clk) begin
-    logic [5:0] oldest;
-    for (int i = 0; i < 6; i++) begin
+    logic [POOL_DEPTH-1:0] oldest;
+    for (int i = 0; i < POOL_DEPTH; i++) begin
       oldest[i] = dut.u_lookup2_pool.state[i] == 2'd1;
-      for (int j = 0; j < 6; j++) begin
+      for (int j = 0; j < POOL_DEPTH; j++) begin
         if (j != i && dut.u_lookup2_pool.state[j] == 2'd1 && dut.u_lookup2_pool.older[j][i]) begin
           oldest[i] = 1'b0;
         end
@@ -280,7 +281,7 @@ module vtep_learner_smoke_tb;
       $display("SMOKE ERROR lookup-2 oldest waiting %b, expected %b at cycle %0d", dut.u_lookup2_pool.head_slot, oldest, cycle);
       errors++;
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < POOL_DEPTH; i++) begin
       if (core_rst_n && oldest[i] && {dut.u_lookup2_pool.first_key, dut.u_lookup2_pool.head_mask_a, dut.u_lookup2_pool.head_mask_b} !=
           {dut.u_lookup2_pool.entry_key[i], dut.u_lookup2_pool.wait_mask_a[i], dut.u_lookup2_pool.wait_mask_b[i]}) begin
         $display("SMOKE ERROR lookup-2 oldest waiting fields differ from entry %0d at cycle %0d", i, cycle);
@@ -290,11 +291,11 @@ module vtep_learner_smoke_tb;
   end
 
   // the registered oldest answered entry of each pool against its states and age order
-  function automatic logic [5:0] oldest_answered(input logic [5:0][1:0] state, input logic [5:0][5:0] older);
-    logic [5:0] oldest;
-    for (int i = 0; i < 6; i++) begin
+  function automatic logic [POOL_DEPTH-1:0] oldest_answered(input logic [POOL_DEPTH-1:0][1:0] state, input logic [POOL_DEPTH-1:0][POOL_DEPTH-1:0] older);
+    logic [POOL_DEPTH-1:0] oldest;
+    for (int i = 0; i < POOL_DEPTH; i++) begin
       oldest[i] = state[i] == 2'd3;
-      for (int j = 0; j < 6; j++) begin
+      for (int j = 0; j < POOL_DEPTH; j++) begin
         if (j != i && state[j] == 2'd3 && older[j][i]) begin
           oldest[i] = 1'b0;
         end
@@ -304,8 +305,8 @@ module vtep_learner_smoke_tb;
   endfunction
 
   always @(negedge core_clk) begin
-    logic [5:0] expected1;
-    logic [5:0] expected2;
+    logic [POOL_DEPTH-1:0] expected1;
+    logic [POOL_DEPTH-1:0] expected2;
     expected1 = oldest_answered(dut.u_lookup1_pool.state, dut.u_lookup1_pool.older);
     expected2 = oldest_answered(dut.u_lookup2_pool.state, dut.u_lookup2_pool.older);
     if (core_rst_n && (dut.u_lookup1_pool.ready_slot != expected1 || dut.u_lookup1_pool.ready_valid != (expected1 != '0))) begin
@@ -325,7 +326,7 @@ module vtep_learner_smoke_tb;
   int engine_ops = 0;
 
   always @(negedge core_clk) begin
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < POOL_DEPTH; i++) begin
       l1_followers += dut.u_lookup1_pool.state[i] == 2'd2;
       l2_waiting += dut.u_lookup2_pool.state[i] == 2'd1;
       l2_followers += dut.u_lookup2_pool.state[i] == 2'd2;
@@ -395,6 +396,12 @@ module vtep_learner_smoke_tb;
   initial begin
     logic [31:0] word;
     int start;
+
+    if ($size(dut.u_lookup1_pool.state) != POOL_DEPTH || $size(dut.u_lookup2_pool.state) != POOL_DEPTH) begin
+      $display("SMOKE ERROR pools hold %0d and %0d entries, the test models %0d", $size(dut.u_lookup1_pool.state),
+               $size(dut.u_lookup2_pool.state), POOL_DEPTH);
+      errors++;
+    end
 
     $display("SMOKE split hash against the reference candidates");
     check_split_hash();
