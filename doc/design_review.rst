@@ -261,8 +261,10 @@ or run that does not exist yet is marked planned.
      - serious
      - Both pools have eight entries: three leaders in flight, the input
        register and three waiting followers fit in seven.
-     - Planned: that sequence in bench ``burst``. Bench ``burst`` shows 12
-       cycles on its own stream.
+     - Bench ``burst``: two, three and four VNIs of one bridge domain take
+       turns with one MAC at line rate. Every result must come within 12
+       cycles, with ``desc_ready`` high throughout. Built with pools of six,
+       the run fails at 13 cycles on the three-VNI sequence.
    * - R3-2
      - With pools of six after the input register was added, bench
        ``workload`` gave 895 to 910 per 1,000 over seeds 1 to 9, below the

@@ -50,8 +50,10 @@ simulated time expires.
 from power-up with both resets asserted, so it also serves for gate-level
 simulation from random start states. The stimulus comes from the bench's own
 generator, seeded by ``+seed`` (1 by default), so a run repeats exactly.
-All twelve runs together take about 32 s with ``make sim`` on a loaded
-machine, and the sweep run is the longest at about 12 s.
+The twelve runs take 1.48 million core cycles in all. Five runs of
+``make sim`` on the last versions of the bench took between 31 s and 47 s,
+because the speed of the simulation follows the load that other jobs put on
+the machine. The sweep run is the longest, at about 570,000 cycles and 12 s.
 
 
 How results are checked
@@ -104,6 +106,13 @@ probed at line rate with ``learn_disable``, which checks the whole table. A
 few are read back with ``LOOKUP``, checked field by field and for a location
 in one of the key's two candidate buckets, and that location is read again
 with ``READ_RAW``.
+
+A ``WRITE_RAW`` replaces whatever its way held, so the bench first reads the
+way with ``READ_RAW`` and drops the entry it finds from the model. The read is
+left out where the way still holds the zero codeword from the clearing: no
+raw write has used it since the last core reset, and no key that the model
+has ever held, or left open, hashes to its bucket. A wrong guess leaves an
+entry in the model that the table has lost, which the final probes report.
 
 Register port
 -------------
@@ -172,14 +181,18 @@ Runs
        buckets at one index of banks 2m and 2m+1 take eight learns, one in
        each of eight bridge domains (8,184 learns, since the eight VNI
        mappings hold the other ways). Each binding is looked up once after
-       the sweep starts at interval 16 with ``age_limit`` 1. The bindings of
+       the sweep starts at interval 9 with ``age_limit`` 1. The bindings of
        one bucket in sixteen are then looked up every quarter pass and must
        stay. All the others must age out, none earlier than a pass after its
        lookup, so every hit bit of every partition is set, read and cleared
        once.
    * - ``burst``
      - Isolated descriptors, each alone in the pipeline, for the latency with
-       free banks (each must be at most 12 cycles). Then a burst of 344 hits
+       free banks (each must be at most 12 cycles). Then two, three and four
+       VNIs of one new bridge domain take turns with one MAC of that domain,
+       48 hits at line rate for each count. The VNIs' banks avoid the
+       binding's two banks, so every bank is free, and every result must come
+       within 12 cycles while ``desc_ready`` stays high. Then a burst of 354 hits
        on one VNI, on keys whose banks avoid the VNI's two banks, with
        ``desc_valid`` held high. The last table write before the burst is a
        learn in the burst's own bridge domain, which gives no hit of the
@@ -245,7 +258,9 @@ Runs
        back with ``READ_RAW``, and must still match a probe, which compares
        without the decoder. Planted errors: one correctable and one
        uncorrectable entry in each way (static and dynamic bindings, VNI
-       mappings, and an entry whose stored valid bit is 0). One pass must
+       mappings, and an entry whose stored valid bit is 0). A station move
+       right after the last of these raw writes, which inverted two bits,
+       must be written with clean check bits. One pass must
        scrub and delete them, with exact ``ECC_DELETE`` fields. Then a sole
        lookup per sweep step, walked through the cycles around the sweep read
        of its bucket. Then late hits in a long sweep step. Eighteen keys sit
@@ -268,10 +283,11 @@ Runs
    * - ``cfg_reset``
      - Cfg reset at its minimum length during a stream, which must go on
        unharmed, then a write in the first cycle after the reset and the reset
-       values. The sweep must stop, which is shown by a sweep with
-       ``age_limit`` 0 before the reset and no age-out after it. A cfg reset
-       in ``scan_mode``, in each of
-       80 cycles of a ``CONTROL`` write and in each of 110 cycles of a static
+       values. After one of these resets the first access is a ``LOOKUP``
+       command, which must complete with its own outcome. The sweep must
+       stop, which is shown by a sweep with ``age_limit`` 0 before the reset
+       and no age-out after it. A cfg reset in ``scan_mode``, in each of 80
+       cycles of a ``CONTROL`` write and in each of 110 cycles of a static
        ``ADD``.
    * - ``both_resets``
      - Both resets together at their minimum lengths, at six random points
@@ -316,9 +332,10 @@ review cases of the specification, are covered as follows.
        read. Any ``AGE`` of them fails.
    * - DR-6
      - ``sweep``
-     - The notification queue is held full for over half a pass, and an
-       idle key is hit after its bucket's step fell due. It must not be aged
-       out.
+     - The notification queue fills about 120 steps before an idle key's
+       bucket falls due and stays full past that point, and the key is hit
+       while the sweep waits for slots. The key must survive its step, which
+       the age-out of a marker in the next bucket shows has happened.
    * - DR-7
      - ``smoke``, ``moves``
      - ``STATIC_CONFLICT``, no notification and the binding unchanged.
@@ -368,6 +385,11 @@ review cases of the specification, are covered as follows.
      - ``displace``
      - An idle resident displaced one step before its age limit ages out at
        that step.
+   * - R3-1
+     - ``burst``
+     - Three VNIs of one bridge domain with one MAC give three lookup-1
+       leaders in flight and followers of one lookup-2 key, which fills the
+       lookup-2 credit. No result may take more than 12 cycles.
 
 DR-3 is covered by the Murphi models, DR-16 to DR-19 by the layout and timing
 runs, and DR-20 by the reference model's tests. Each counterexample that the
@@ -420,9 +442,9 @@ Figures
        target is 1,000.
    * - ``bd_latency_cycles``
      - ``burst``
-     - The longest latency of an isolated descriptor with free banks, from
-       the cycle of ``desc_valid`` and ``desc_ready`` to the cycle of
-       ``res_valid``. The limit is 12.
+     - The longest latency with free banks, over the isolated descriptors
+       and the streams of one MAC, from the cycle of ``desc_valid`` and
+       ``desc_ready`` to the cycle of ``res_valid``. The limit is 12.
    * - ``dominant_flow_permille``
      - ``coalesce``
      - The rate with one dominant flow. The run fails below 900.
@@ -430,13 +452,56 @@ Figures
      - every run
      - Core cycles of the run.
 
+Workload rate over seeds
+------------------------
+
+CI runs the workload at seed 1 only. The rates below come from seeds 1 to 9,
+each run once with ``make sim-run TEST=workload SEED=n`` on the present RTL,
+with lookup pools of eight entries. Every seed passes, and the lowest rate
+is 909 at seed 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Seed
+     - ``sustained_permille``
+     - ``insert_fail_count``
+   * - 1
+     - 916
+     - 12
+   * - 2
+     - 921
+     - 8
+   * - 3
+     - 914
+     - 13
+   * - 4
+     - 918
+     - 4
+   * - 5
+     - 909
+     - 13
+   * - 6
+     - 917
+     - 6
+   * - 7
+     - 922
+     - 10
+   * - 8
+     - 921
+     - 1
+   * - 9
+     - 913
+     - 5
+
 
 Mutants and coverage
 ====================
 
 The sign-off command judges the bench's mutants and coverage at both levels.
-Run these from the project's root (each takes 14 to 17 minutes on three
-threads):
+Run these from the project's root (each took about 25 minutes on three
+threads while other jobs loaded the machine):
 
 .. code-block:: sh
 
@@ -459,36 +524,61 @@ in CI with ``--only lock,design,bench``.
      - Runs together
    * - ``vtep_learner``
      - 30 of 30 (100%)
-     - 19 of 20 (95%)
-     - 99.3%
-     - 97.5%
-     - 28.0 s
+     - 17 of 20 (85%)
+     - 99.6%
+     - 98.8%
+     - 40.0 s
    * - ``vtep_bank``
      - 30 of 30 (100%)
      - 19 of 20 (95%)
      - 100%
      - 100%
-     - 23.3 s
+     - 25.6 s
 
-Both rows come from the two commands above on the current RTL and bench. The
-last column is the sum of the sign-off bench's own run times. Lines and
-branches count each module once, over all of its instances.
+Both rows come from the two commands above on the current RTL and bench, run
+while other jobs loaded the machine. The last column is the sum of the
+sign-off bench's own run times, which follows that load. Lines and branches
+count each module once, over all of its instances. The lines and branches
+that the top misses are the engine's CPU ``ADD`` through a displacement path
+or onto an entry in its second bucket, and the sweep's branch for an empty
+way with a corrected error (see `Limits of the bench`_).
 
-Each level keeps one control survivor, and neither can be seen at the ports:
+The draw at the top holds a fourth control mutant that the bench before the
+present one let through: the engine's check-bit flip of a ``WRITE_RAW`` kept
+for a traffic move after it (``vtep_engine.sv``, line 875). The ``sweep`` run
+now moves a station right after a ``WRITE_RAW`` with two inverted bits, and
+the moved entry then reads as uncorrectable under that mutant. The three
+survivors below also survive the earlier bench, and none of them has a test
+that shows it at the ports:
 
-- In the partition, ``request_valid`` stuck at 1 in the decode of a lookup
-  (``vtep_bank.sv``, ``request_lookup``). An idle cycle then performs a lookup
-  with the fields that the request crossbar drives while ``req_valid`` is
-  low, which are those of a lookup waiting for its grant, or key 0 of kind 0
-  at bucket 0. It can set that key's hit bit a few cycles before the key's own
-  lookup does, and the interface lets a hit that meets a sweep step count
-  before or after the step. Its response fields change only while
-  ``rsp_valid`` is low, which the top never samples.
-- At the top, the reset branch of the engine's control process stuck off for
-  ``eop_hit`` (``vtep_engine.sv``, line 491). Every engine write and
-  ``HITSET`` sets ``eop_hit`` in the cycle that raises ``eop_valid``, and a
-  partition reads ``req_hit`` only with a valid write, so the value that
-  ``eop_hit`` holds during a reset never reaches a bank.
+- Bit 2 of the bank that a displacement path records for its third slot,
+  held at its old value (``vtep_engine.sv``, line 911). Only a path of two
+  steps whose free slot lies in banks 4 to 7 records it, and the engine uses
+  that record only for the ``HITSET`` that carries a hit bit into the free
+  slot. The two-step path of ``displace`` is built from random keys, and its
+  last resident has no hit bit set when it moves. A path built into those
+  banks, with that resident hit before the learn and then kept active
+  through a sweep step, would be the test.
+- The sweep's set of ways to age out, reloaded in every state of a step
+  instead of only when the ``SWEEP`` response is decided
+  (``vtep_engine.sv``, line 1125). Steps that mix rewrites, ECC deletes and
+  age-outs in one bucket (``sweep``, late hits) show no difference, so its
+  source seems to hold still through the step.
+- The first flop of the completion synchronizer of the register port,
+  inverted (``vtep_sync.sv``, line 11, in ``u_regs.u_done_sync``). Completion
+  is a toggle, so an inverted level changes only the first comparison after
+  a cfg reset, when no command is outstanding. A ``LOOKUP`` as the first
+  access after a cfg reset (``cfg_reset``) still completes correctly under it.
+
+The partition keeps its one control survivor, which cannot be seen at the
+ports either: ``request_valid`` stuck at 1 in the decode of a lookup
+(``vtep_bank.sv``, ``request_lookup``). An idle cycle then performs a lookup
+with the fields that the request crossbar drives while ``req_valid`` is low,
+which are those of a lookup waiting for its grant, or key 0 of kind 0 at
+bucket 0. It can set that key's hit bit a few cycles before the key's own
+lookup does, and the interface lets a hit that meets a sweep step count
+before or after the step. Its response fields change only while
+``rsp_valid`` is low, which the top never samples.
 
 
 Limits of the bench
@@ -500,7 +590,9 @@ that the run arranges, and the run shows only that every descriptor gets its
 result. The alignment of DR-5 rests on the sweep stepping exactly once per
 interval, which holds at an interval of 16 because a step takes about 13
 cycles. The run measures the pass length from its marker entries and prints
-it.
+it. Other phases that only wait for a pass bound it by the step times of the
+*VTEP Learner Specification* (9 cycles for a step with nothing to write), and
+the check that follows fails if the pass had not ended.
 
 Every zero-field and check bit is written as 1 in every way, as half of an
 uncorrectable pair. Single errors reach eight positions per way, which meet
@@ -511,7 +603,10 @@ copy of the partition sees only its own two. Stuck bits of the key and value
 fields are found only where the runs happen to write both values.
 
 The sweep branch for an empty way with a corrected error is not reached,
-because ``WRITE_RAW`` always writes a valid entry. An age-out that comes too
+because ``WRITE_RAW`` always writes a valid entry. No run makes a CPU ``ADD``
+that needs a displacement path, or one that updates an entry held in its
+second candidate bucket, so line and branch coverage miss those parts of the
+engine. An age-out that comes too
 late is caught only where a run waits for it (``workload``, ``displace`` and
 ``sweep``). The
 failed-insert filter is checked exactly only while the sweep is off, since a
@@ -534,6 +629,19 @@ runs as an age-out and waits for its ``AGE``. The sweep run that builds late
 hits also allows such a miss with no ``AGE``, which the interface permits
 between a delete and its write-back, and then reads every key back with
 ``LOOKUP``.
+
+The streams of one MAC in ``burst`` reach the lookup-2 credit limit only
+through coalescing, which the bench cannot see. Built once with pools of six
+entries, the same run reported ``descriptor 9 of 48 (seq 02a0, 3 VNIs of one
+bridge domain, one MAC): result 13 cycles after it with free banks``, so the
+three-VNI stream does fill the credit. The two-VNI and four-VNI streams failed
+on that build as well.
+
+The DR-6 case in ``sweep`` holds the sweep before it reads the key's bucket,
+so it shows that a hit while the sweep waits for slots counts. It cannot hold
+the sweep between the read and the delete of that bucket, which is where the
+fault of DR-6 lay, because a step that has reserved its four slots never
+waits there.
 
 Note that the sweep has priority over descriptor updates, so an interval
 shorter than a sweep step (about 13 cycles) holds every traffic update back

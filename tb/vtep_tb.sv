@@ -171,6 +171,7 @@ module vtep_tb;
 
   scoreboard sb = new();
   logic [31:0] flip_staged = 0;
+  bit raw_ways[int];
   bit allow_overrun = 0;
   bit sweep_used = 0;
 
@@ -297,6 +298,7 @@ module vtep_tb;
     if (in_reset) begin
       if (core_reset_edges == 0) begin
         sb.reset_model();
+        raw_ways.delete();
         core_clearing = 1;
         desc_ready_rise_cycle = -1;
         mark_first_accept = 1;
@@ -793,6 +795,7 @@ module vtep_tb;
       request.with_flip = flip != flip_staged;
       request.flip = flip;
       flip_staged = flip;
+      raw_ways[bucket_index(3'(bank), 8'(bucket)) * 4 + way] = 1;
       command(request, outcome);
       if (outcome != OUTCOME_DONE) begin
         fail($sformatf("[%0d] WRITE_RAW %0d/%0d/%0d: outcome %0d", cycle, bank, bucket, way, outcome));

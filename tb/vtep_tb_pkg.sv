@@ -183,6 +183,10 @@ package vtep_tb_pkg;
     return bucket_index(c.bank_a, c.bucket_a) == index || bucket_index(c.bank_b, c.bucket_b) == index;
   endfunction
 
+  function automatic bit has_bank(cand_t c, logic [2:0] bank);
+    return c.bank_a == bank || c.bank_b == bank;
+  endfunction
+
   // keys and entries
   function automatic logic [59:0] mac_key(logic [11:0] bd, logic [47:0] mac);
     return {bd, mac};
@@ -558,6 +562,8 @@ package vtep_tb_pkg;
     longint event_count[8];
     longint max_latency = 0;
     longint max_timed_latency = 0;
+    longint first_late_seq = -1;
+    longint first_late_latency = 0;
     longint move_sequence = 0;
     longint last_move_order = -1;
     int insert_fail_count = 0;
@@ -744,6 +750,10 @@ package vtep_tb_pkg;
       end
       if (f.timed && latency > max_timed_latency) begin
         max_timed_latency = latency;
+      end
+      if (f.timed && latency > 12 && first_late_seq < 0) begin
+        first_late_seq = longint'(f.data[23:8]);
+        first_late_latency = latency;
       end
       if (result[31:16] != f.data[23:8]) begin
         fail($sformatf("[%0d] result seq %04h, expected %04h (results out of order or lost)", now, result[31:16], f.data[23:8]));

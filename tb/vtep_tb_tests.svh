@@ -397,12 +397,74 @@
   // burst: peak rate and latency with free banks
   // ---------------------------------------------------------------------------------------
 
+  // Several VNIs of one new bridge domain, each on banks away from the binding's pair, take
+  // turns with one MAC at one descriptor per cycle. Every descriptor is timed.
+  task automatic rotate_one_mac(input int vni_count, input int count, output longint worst);
+    logic [23:0] vnis[$];
+    logic [23:0] vni;
+    logic [11:0] bd;
+    logic [47:0] mac;
+    logic [31:0] ip;
+    cand_t binding;
+    cand_t mapping;
+    longint accepted_before;
+    longint cycles;
+    logic [15:0] first_seq;
+
+    // the bridge domain, its binding and VNIs clear of the binding's banks
+    new_vni(vni, bd);
+    vnis.push_back(vni);
+    do begin
+      mac = random_mac();
+      binding = candidates_of(KIND_MAC, mac_key(bd, mac));
+      mapping = candidates_of(KIND_VNI, vni_key(vni));
+    end while (has_bank(mapping, binding.bank_a) || has_bank(mapping, binding.bank_b));
+    while (vnis.size() < vni_count) begin
+      vni = unknown_vni();
+      mapping = candidates_of(KIND_VNI, vni_key(vni));
+      if (!has_bank(mapping, binding.bank_a) && !has_bank(mapping, binding.bank_b)) begin
+        add_vni(vni, bd);
+        vnis.push_back(vni);
+      end
+    end
+    ip = rng32();
+    send(vnis[0], mac, ip);
+    settle();
+
+    // back to back, timed from acceptance
+    sb.max_timed_latency = 0;
+    sb.first_late_seq = -1;
+    first_seq = next_seq;
+    for (int i = 0; i < count; i++) begin
+      send(vnis[i % vni_count], mac, ip, 0, 0, 0, 1);
+    end
+    accepted_before = sb.accept_count;
+    mark_first_accept = 1;
+    while (sb.accept_count - accepted_before < count) begin
+      @(posedge core_clk);
+    end
+    cycles = last_accept_cycle - marked_accept_cycle + 1;
+    wait_results();
+    worst = sb.max_timed_latency;
+    progress($sformatf("%0d VNIs, one MAC: %0d descriptors in %0d cycles, longest result %0d cycles", vni_count, count,
+                       cycles, worst));
+    if (cycles != count) begin
+      fail($sformatf("desc_ready fell while %0d VNIs of one bridge domain took turns with one MAC", vni_count));
+    end
+    if (sb.first_late_seq >= 0) begin
+      fail($sformatf("descriptor %0d of %0d (seq %04h, %0d VNIs of one bridge domain, one MAC): result %0d cycles after it with free banks",
+                     16'(sb.first_late_seq) - first_seq + 1, count, 16'(sb.first_late_seq), vni_count, sb.first_late_latency));
+    end
+  endtask
+
   task automatic test_burst();
     flow_t flows[$];
     flow_t burst_flows[$];
     longint start_cycle;
     longint accepted_before;
     longint burst_cycles;
+    longint worst;
+    longint rotation_worst;
     int peak;
     int burst_count;
     cand_t vni_banks;
@@ -425,8 +487,20 @@
       endcase
     end
     wait_results();
-    if (sb.max_timed_latency > 12) begin
-      fail($sformatf("result %0d cycles after its descriptor with free banks", sb.max_timed_latency));
+    worst = sb.max_timed_latency;
+    if (worst > 12) begin
+      fail($sformatf("result %0d cycles after its descriptor with free banks", worst));
+    end
+
+    // Three VNIs of one bridge domain with one MAC give three lookup-1 leaders in flight
+    // and followers of one lookup-2 key, which fills the lookup-2 credit. Two and four
+    // VNIs shift the pattern.
+    for (int vni_count = 2; vni_count <= 4; vni_count++) begin
+      progress($sformatf("%0d VNIs of one bridge domain with one MAC", vni_count));
+      rotate_one_mac(vni_count, 48, rotation_worst);
+      if (rotation_worst > worst) begin
+        worst = rotation_worst;
+      end
     end
 
     // burst of hits on one VNI, on keys whose banks avoid the VNI's own pair
@@ -476,7 +550,7 @@
       fail($sformatf("desc_ready fell in a burst with free banks (%0d descriptors in %0d cycles)", burst_count, burst_cycles));
     end
     $display("FIGURE peak_permille %0d", peak);
-    $display("FIGURE bd_latency_cycles %0d", sb.max_timed_latency);
+    $display("FIGURE bd_latency_cycles %0d", worst);
 
     settle();
     probe_table(4);
@@ -628,16 +702,20 @@
     // rest age out. Those must age out no earlier than a pass after their lookup, which the
     // scoreboard checks, and none of the active ones may.
     progress("aging over the full table");
-    set_sweep_interval(16);
+    set_sweep_interval(9);
     set_control(1, 8, 1);
     foreach (every[i]) begin
       send(every[i].vni, every[i].mac, every[i].ip, 1);
     end
     wait_results();
-    pass_cycles = NUM_BANKS * 256 * 16;
+
+    // At interval 9 a step with nothing to write is due as the last one ends, so the
+    // first pass takes NUM_BANKS x 256 x 9 cycles. The pass that deletes is several
+    // times longer.
+    pass_cycles = NUM_BANKS * 256 * 9;
     phase_start = cycle;
     remaining = idle.size();
-    while (remaining > 0 && cycle < phase_start + 6 * pass_cycles) begin
+    while (remaining > 0 && cycle < phase_start + 12 * pass_cycles) begin
       longint round_start;
       round_start = cycle;
       foreach (active[i]) begin
@@ -659,7 +737,7 @@
     aged = 0;
     foreach (idle[i]) begin
       if (sb.records[idle[i]].final_state().present && !sb.records[idle[i]].loose) begin
-        fail($sformatf("idle %s not aged out in six passes", name_text(idle[i])));
+        fail($sformatf("idle %s not aged out in twelve passes of 9-cycle steps", name_text(idle[i])));
       end else begin
         aged++;
       end
@@ -759,8 +837,33 @@
     r.expect_fail = value;
   endfunction
 
-  // a raw write replaces whatever the way held, so the model forgets that entry first
+  // a way that a raw write has used, or a bucket that a key of the model may occupy
+  function automatic bit way_in_use(int index, int way);
+    if (raw_ways.exists(index * 4 + way)) begin
+      return 1;
+    end
+    foreach (sb.records[name]) begin
+      key_record r;
+      bit held;
+      r = sb.records[name];
+      held = r.loose || r.inflight > 0;
+      foreach (r.history[i]) begin
+        held = held || r.history[i].present;
+      end
+      if (held && has_bucket(candidates_of(name[60], name[59:0]), index)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A raw write replaces whatever the way held, so the model forgets that entry first.
+  // A way that is not in use still holds the zero codeword from the clearing, so it is
+  // not read.
   task automatic forget_way(int index, int way);
+    if (!way_in_use(index, way)) begin
+      return;
+    end
     cpu_read_raw(index / 256, index % 256, way);
     if (result_info[2] && !result_info[4]) begin
       sb.outside_change(sb.record(name_of(result_entry[118], result_entry[113:54])), make_state(0, 0, 0));
@@ -949,7 +1052,7 @@
 
   task automatic sweep_off();
     set_control(sb.age_limit, sb.path_limit, 0);
-    wait_cycles(2000);
+    wait_cycles(500);
     sb.sweep_active_until = 0;
   endtask
 
@@ -1529,9 +1632,12 @@
     set_expect_fail(key_k2, 1);
     send(vni0, key_k2[47:0], 32'h0505_0505);
     settle();
+    // Below the step time a step follows the last at once. Steps take 9 cycles with
+    // nothing to write and a few dynamic entries need an age write, so 11 cycles a step
+    // bounds the pass.
     set_sweep_interval(8);
     set_control(7, 8, 1);
-    pass_cycles = NUM_BANKS * 256 * 16;
+    pass_cycles = NUM_BANKS * 256 * 11;
     wait_cycles(pass_cycles + 2000);
     sweep_off();
     sb.filter_clear();
@@ -1942,8 +2048,8 @@
       c = candidates_of(KIND_MAC, key);
     end while (int'(c.bank_a) != bank || reserved.exists(index_a(c)) || sb.records.exists(name_of(KIND_MAC, key)));
     value = rng32();
-    r = sb.record(name_of(KIND_MAC, key));
     forget_way(index_a(c), way);
+    r = sb.record(name_of(KIND_MAC, key));
     cpu_write_raw(bank, c.bucket_a, way, KIND_MAC, key, value, 0);
 
     // pairs must be uncorrectable, so a stored bit stuck at 0 shows as a hit
@@ -2130,6 +2236,7 @@
     flow_t f;
     logic [59:0] key;
     logic [59:0] marker;
+    logic [59:0] follower;
     longint mark;
     cand_t c;
     int index;
@@ -2169,14 +2276,17 @@
     plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 3, 5, 10);
     plant(planted, KIND_VNI, vni_key(vni_lost), {20'd0, bd_lost}, 1, 0, 2, 127);
     plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 1, 119, 0);
-    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 2, 14, 125);
     plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 1, 3, 88, -1);
+    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 2, 14, 125);
     vni_bd[vni_scrub] = bd_scrub;
     bd_vni[bd_scrub] = vni_scrub;
     vni_list.push_back(vni_scrub);
     foreach (planted[i]) begin
       check_planted(planted[i], 0);
     end
+
+    // a move right after a raw write with two inverted bits is written clean
+    send(flows[0].vni, flows[0].mac, ~flows[0].ip);
 
     // corrected entries match, uncorrectable ones never do
     send(vni0, planted[0].key[47:0], planted[0].value);
@@ -2203,7 +2313,9 @@
         fail($sformatf("no ECC_DELETE for %s", name_text(name)));
       end
     end
-    while (cycle < enabled + NUM_BANKS * 256 * 16) begin
+    // A step with nothing to write takes 9 cycles, and only a few hundred ways need a
+    // write, so 12 cycles a step bounds the pass at interval 1.
+    while (cycle < enabled + NUM_BANKS * 256 * 12 + 2000) begin
       @(posedge core_clk);
     end
     sweep_off();
@@ -2324,17 +2436,25 @@
 
     // the sweep waits for four free notification slots before it reads (DR-6)
     progress("aging with ntf_ready low");
-    f = new_flow(vni0);
-    key = mac_key(bd0, f.mac);
-    c = candidates_of(KIND_MAC, key);
-    index = index_a(c);
+    do begin
+      f = new_flow(vni0);
+      key = mac_key(bd0, f.mac);
+      c = candidates_of(KIND_MAC, key);
+      index = index_a(c);
+    end while (index == NUM_BANKS * 256 - 1 || reserved.exists(index) || reserved.exists(index + 1));
     marker = mac_key(bd0, mac_in_bucket(bd0, index, index_b(c)));
+    follower = mac_key(bd0, mac_in_bucket(bd0, index + 1, index));
     place(index, 2, KIND_MAC, key, f.ip, 0);
     place(index, 3, KIND_MAC, marker, rng32(), 0);
+    place(index + 1, 3, KIND_MAC, follower, rng32(), 0);
     send(f.vni, f.mac, f.ip);
+    send(bd_vni[follower[59:48]], follower[47:0], sb.records[name_of(KIND_MAC, follower)].final_state().value);
     wait_deleted(name_of(KIND_MAC, marker), pass_cycles + 4000, deleted);
     mark = sb.records[name_of(KIND_MAC, marker)].event_cycle;
-    while (cycle < mark + pass_cycles / 2) begin
+
+    // Fill the queue about 120 steps before the bucket falls due again, so the sweep
+    // waits for slots short of the bucket. The key is hit after its step fell due.
+    while (cycle < mark + pass_cycles - 2000) begin
       @(posedge core_clk);
     end
     ntf_policy = 1;
@@ -2349,11 +2469,16 @@
     end
     cpu_lookup_check(KIND_VNI, vni_key(vni0), 1);
     send(f.vni, f.mac, f.ip);
-    while (cycle < mark + pass_cycles + pass_cycles / 3) begin
+    while (cycle < mark + pass_cycles + pass_cycles / 5) begin
       @(posedge core_clk);
     end
     ntf_policy = 0;
-    wait_cycles(pass_cycles / 3);
+
+    // the follower, idle since the last pass, ages out just after the key's step
+    wait_deleted(name_of(KIND_MAC, follower), pass_cycles / 2, deleted);
+    if (!deleted) begin
+      fail("the sweep did not reach the bucket after the key's own within half a pass of the release");
+    end
     cpu_lookup_check(KIND_MAC, key, 0);
     r = sb.records[name_of(KIND_MAC, key)];
     if (!r.final_state().present) begin
@@ -2463,6 +2588,8 @@
     flow_t f;
     cand_t c;
     logic [59:0] failed_keys[$];
+    logic [59:0] markers[$];
+    int waited;
 
     start_up();
     add_vnis(4);
@@ -2483,14 +2610,35 @@
       after_core_reset(flows, 1);
     end
 
+    // A raw write keeps the hit bit, which the clearing left at 0, so at age limit 1 a
+    // marker ages out at the first or second step of its bucket. With one marker in each
+    // eighth of the table the first AGE comes within about a quarter of a pass.
     progress("sweep still running after the core resets");
-    f = new_flow(vni_list[0]);
-    send(f.vni, f.mac, f.ip);
-    settle();
-    wait_deleted(name_of(KIND_MAC, mac_key(vni_bd[f.vni], f.mac)), 100000, deleted);
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      logic [11:0] bd;
+      logic [47:0] mac;
+      int bucket;
+      bd = vni_bd[vni_list[0]];
+      bucket = (k * 32 + 16) % 256;
+      mac = mac_with_candidates(bd, k, bucket, (k + 1) % NUM_BANKS, bucket);
+      markers.push_back(mac_key(bd, mac));
+      place(bucket_index(3'(k), 8'(bucket)), 3, KIND_MAC, mac_key(bd, mac), rng32(), 0);
+    end
+    waited = 0;
+    deleted = 0;
+    while (!deleted && waited < 100000) begin
+      @(posedge core_clk);
+      waited++;
+      foreach (markers[k]) begin
+        if (!sb.records[name_of(KIND_MAC, markers[k])].final_state().present) begin
+          deleted = 1;
+        end
+      end
+    end
     if (!deleted) begin
       fail("the sweep stopped after a core reset");
     end
+    progress($sformatf("a marker aged out %0d cycles after the last was written", waited));
     sweep_off();
     set_control(7, 8, 0);
 
@@ -2635,6 +2783,7 @@
     logic [31:0] data;
     int present;
     int absent;
+    int outcome;
     flow_t f;
     key_record r;
 
@@ -2653,11 +2802,20 @@
       queue_stream(flows, 400);
       wait_cycles(30 + rng_below(200));
       cfg_reset_pulse(cfg_reset_min_ns);
+
+      // Once, the first access is a command. The staging registers are back at 0, so it
+      // looks up VNI 0, and it must complete with its own outcome.
+      if (rep == 1) begin
+        run_command(CMD_LOOKUP, outcome);
+        if (outcome != (vni_bd.exists(24'd0) ? OUTCOME_DONE : OUTCOME_NOT_FOUND)) begin
+          fail($sformatf("[%0d] LOOKUP right after a cfg reset: outcome %0d", cycle, outcome));
+        end
+      end
       reg_wr(ADDR_KEY_LO, 32'h1234_5678);
       reg_expect(ADDR_KEY_LO, 32'hFFFF_FFFF, 32'h1234_5678, "write right after a cfg reset");
       reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0807, "CONTROL after a cfg reset");
       reg_expect(ADDR_SWEEP_INTERVAL, 32'hFFFF_FFFF, 32'd4096, "SWEEP_INTERVAL after a cfg reset");
-      reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0002, "STATUS after a cfg reset");
+      reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, (rep == 1) ? {24'd0, 4'(outcome), 4'h2} : 32'h0000_0002, "STATUS after a cfg reset");
       reg_expect(ADDR_VALUE, 32'hFFFF_FFFF, 0, "VALUE after a cfg reset");
       wait_results();
       ntf_policy = 0;
