@@ -15,6 +15,36 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Time the inputs against sign-off's reference registers
+# With both corners loaded, the SDC takes one reference register for both, while sign-off loads one
+# corner at a time and takes the register nearest that corner's mean. At FF the shared one sat 6.7 ps
+# late on bank-r5 and 4.1 ps early on bank-r7. The registers behind the inputs get the difference at
+# each corner added to the SDC's 30 ps setup and 8 ps hold uncertainty, so the repair times the
+# inputs as sign-off does.
+lassign [::clock_arrival::measure core_clk] clock_name latencies means
+set reference [lindex [array get ::clock_arrival::chosen] 1]
+foreach corner {SS FF} {
+  set nearest {}
+  dict for {pin corners} $latencies {
+    lappend nearest [list [expr {abs([dict get $corners $corner] - [dict get $means $corner])}] [dict get $corners $corner]]
+  }
+  set nearest [lindex [lsort -real -index 0 $nearest] 0 1]
+  set offset($corner) [sta::time_sta_ui [expr {[dict get $latencies $reference $corner] - $nearest}]]
+}
+set input_clock_pins {}
+foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 5000 -endpoint_path_count 1] {
+  set flop [[get_property $path endpoint] instance]
+  set pin [get_pins -quiet [get_full_name $flop]/CLK]
+  if {[llength $pin]} {
+    lappend input_clock_pins $pin
+  }
+}
+set_clock_uncertainty -setup [expr {30 - $offset(SS)}] $input_clock_pins
+set_clock_uncertainty -hold [expr {8 + $offset(FF)}] $input_clock_pins
+puts [format "flow: shared reference %.1f ps from sign-off's at SS and %.1f ps at FF, on %d input registers" \
+  $offset(SS) $offset(FF) [llength $input_clock_pins]]
+report_worst_slack -min
+
 # Note each cell and its master before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -46,6 +76,60 @@ unset_dont_use $other_buffers
 set_dont_use $::dont_use
 report_worst_slack -max
 report_worst_slack -min
+
+# Size up the drivers of slew misses
+# repair_design times the extracted nets with wire-load models (EST-0027) and misses the slew on
+# long routed nets. The driver of each pin over its limit takes the next stronger cell of its kind,
+# for up to three rounds.
+set stronger [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> kind size suffix flavor]} {
+      dict lappend stronger $kind,$flavor [list $size [$master getName]]
+    }
+  }
+}
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+  report_check_types -max_slew -violators > $reports/eco.slew.rpt
+  set fh [open $reports/eco.slew.rpt]
+  set misses [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} [read $fh]]
+  close $fh
+  set drivers {}
+  foreach {line name} $misses {
+    foreach pin [get_pins -quiet $name] {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set iterm [sta::sta_to_db_pin $driver]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  if {![llength $drivers]} {
+    break
+  }
+  foreach inst $drivers {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_\w+)$} $name -> kind size suffix flavor]} {
+      continue
+    }
+    set next ""
+    foreach candidate [lsort -integer -index 0 [dict get $stronger $kind,$flavor]] {
+      if {[lindex $candidate 0] > $size} {
+        set next [lindex $candidate 1]
+        break
+      }
+    }
+    if {$next ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      incr upsized
+      puts "flow: [$inst getName] $name to $next"
+    }
+  }
+}
+puts "flow: $upsized drivers sized up for slew"
 
 # Find the new and resized cells
 set changed {}

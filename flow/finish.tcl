@@ -53,6 +53,33 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $out/final.spef
 read_spef -corner SS $out/final.spef
 read_spef -corner FF $out/final.spef
+
+# Time the inputs against sign-off's reference registers
+# The registers behind the inputs get the same correction as in the ECO stage, so the figures below
+# match sign-off's, which loads one corner at a time.
+lassign [::clock_arrival::measure core_clk] clock_name latencies means
+set reference [lindex [array get ::clock_arrival::chosen] 1]
+foreach corner {SS FF} {
+  set nearest {}
+  dict for {pin corners} $latencies {
+    lappend nearest [list [expr {abs([dict get $corners $corner] - [dict get $means $corner])}] [dict get $corners $corner]]
+  }
+  set nearest [lindex [lsort -real -index 0 $nearest] 0 1]
+  set offset($corner) [sta::time_sta_ui [expr {[dict get $latencies $reference $corner] - $nearest}]]
+}
+set input_clock_pins {}
+foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 5000 -endpoint_path_count 1] {
+  set flop [[get_property $path endpoint] instance]
+  set pin [get_pins -quiet [get_full_name $flop]/CLK]
+  if {[llength $pin]} {
+    lappend input_clock_pins $pin
+  }
+}
+set_clock_uncertainty -setup [expr {30 - $offset(SS)}] $input_clock_pins
+set_clock_uncertainty -hold [expr {8 + $offset(FF)}] $input_clock_pins
+puts [format "flow: shared reference %.1f ps from sign-off's at SS and %.1f ps at FF, on %d input registers" \
+  $offset(SS) $offset(FF) [llength $input_clock_pins]]
+
 set setup_ws [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]
 set hold_ws [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]

@@ -96,20 +96,25 @@ $(BANK)/9_placed.odb: $(BANK)/8_repair.odb $(call stamp,bank-9_placed)
 	$(call openroad,$(BANK),detail.tcl,9_placed)
 	$(call picture,$(BANK),9_placed)
 
-$(BANK)/10_cts.odb: $(BANK)/9_placed.odb flow/cts.tcl
+$(call stamp,bank-10_cts): STAMP_FILES = flow/cts.tcl
+$(BANK)/10_cts.odb: $(BANK)/9_placed.odb $(call stamp,bank-10_cts)
 	$(call openroad,$(BANK),cts.tcl,10_cts)
 
-$(BANK)/11_route.odb: $(BANK)/10_cts.odb flow/route.tcl
+$(call stamp,bank-11_route): STAMP_FILES = flow/route.tcl
+$(BANK)/11_route.odb: $(BANK)/10_cts.odb $(call stamp,bank-11_route)
 	$(call openroad,$(BANK),route.tcl,11_route)
 
-$(BANK)/12_eco.odb: $(BANK)/11_route.odb flow/eco_bank.tcl
+$(call stamp,bank-12_eco): STAMP_FILES = flow/eco_bank.tcl
+$(BANK)/12_eco.odb: $(BANK)/11_route.odb $(call stamp,bank-12_eco)
 	$(call openroad,$(BANK),eco_bank.tcl,12_eco)
 
-$(BANK)/final.odb: $(BANK)/12_eco.odb flow/finish.tcl
+$(call stamp,bank-final): STAMP_FILES = flow/finish.tcl flow/image.py
+$(BANK)/final.odb: $(BANK)/12_eco.odb $(call stamp,bank-final)
 	$(call openroad,$(BANK),finish.tcl,final)
 	$(call picture,$(BANK),final)
 
-$(BANK)/final.gds: $(BANK)/final.odb flow/gds.py
+$(call stamp,bank-final_gds): STAMP_FILES = flow/gds.py
+$(BANK)/final.gds: $(BANK)/final.odb $(call stamp,bank-final_gds)
 	@echo "flow: vtep_bank final.gds"
 	klayout -zz -rd source=$(BANK)/final.def -rd top=vtep_bank -rd lefs="$(KIT_LEFS)" \
 		-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd cells="$(KIT_GDS)" \
