@@ -94,11 +94,8 @@ foreach {side column_a column_b sign} {west 0 1 -1 east 2 3 1} {
 # a buffer of their own, and one root each for the top's registers in the south strip, the center
 # channel and the north strip, which the tree builder then expands. The partitions' own tree is
 # 145 to 152 ps deep at SS by their Liberty, about what the tree builder adds below a root.
-# The ungated registers of the south strip are delayed by four small buffers ahead of their root.
-# Without them they ran 102 ps at SS and 70 ps at FF ahead of the result buffer's gated slot
-# registers beside them, and hold repair put 4,320 buffers into the south strip, which then
-# overflowed in global routing.
-set south_delay_stages 4
+# The south root gets no delay buffers ahead of it. With the chains stitched by clock group, four
+# of them there cost 379 more hold buffers and put the south strip's registers 36 ps later.
 set delay_master [$db findMaster [lindex $clock_buffers 0]]
 set south_y [expr {([[$block getCoreArea] yMin] + [[[$block findInst u_bank0] getBBox] yMin]) / 2}]
 set region_ys [dict create south $south_y center $channel_y north $north_strip_y]
@@ -112,14 +109,7 @@ for {set column 0} {$column < $columns} {incr column} {
   }
   dict for {region y} $region_ys {
     set shift [expr {$region eq "center" ? $offset : 0}]
-    set feed $tap
-    if {$region eq "south"} {
-      for {set stage 1} {$stage <= $south_delay_stages} {incr stage} {
-        set feed [trunk_buffer clk_tap${column}_south_delay$stage $feed [expr {$x + ($stage + 1) * $offset}] \
-          $channel_y $delay_master]
-      }
-    }
-    dict set roots $column $region [trunk_buffer clk_tap${column}_$region $feed [expr {$x + $shift}] $y]
+    dict set roots $column $region [trunk_buffer clk_tap${column}_$region $tap [expr {$x + $shift}] $y]
   }
 }
 
@@ -223,6 +213,7 @@ foreach inst [$block getInsts] {
 # near the ungated registers.
 set counts [dict create]
 set gate_roots [dict create]
+set center_pins [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -246,11 +237,60 @@ foreach iterm $sinks {
   } else {
     $iterm connect [dict get $roots $column $nearest]
     dict incr counts "$column $nearest"
+    if {$nearest eq "center"} {
+      dict lappend center_pins $column "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
   }
 }
 dict for {key count} [lsort -stride 2 $counts] {
   puts "flow: tap [lindex $key 0] [lrange $key 1 end]: $count sinks"
 }
+
+# Count the scan links between registers on different clock nets
+# Each such link joins two trees whose latencies the builder does not match, so it may need hold
+# delay. Placement repair may have buffered a link or a scan input's wire, so the walk passes
+# through up to 16 buffers.
+proc next_scan_flop {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [next_scan_flop [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+set links 0
+set crossings 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set flop [next_scan_flop [$bterm getNet] 16]
+  set clock_net ""
+  while {$flop ne "" && ![[$flop getMaster] isBlock]} {
+    set flop_clock [[$flop findITerm CLK] getNet]
+    if {$clock_net ne ""} {
+      incr links
+      if {$flop_clock ne $clock_net} {
+        incr crossings
+      }
+    }
+    set clock_net $flop_clock
+    set flop [next_scan_flop [[$flop findITerm QN] getNet] 16]
+  }
+}
+puts "flow: $crossings of $links scan links join registers on different clock nets"
 
 # List the nets that get a tree: the register and gate roots, cfg_clk, and every clock gate's output
 set tree_nets {}
@@ -301,6 +341,53 @@ report_clock_skew -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min
 
+# Balance each column's partitions to the top's registers beside them
+# The views give the partition's own tree as the clock tree path of core_clk. Delay buffers go ahead
+# of the column's partition buffer while the partitions' registers are clocked more than half a stage
+# before the mean of the column's center-channel registers at SS, so that the partitions' 80% and
+# 30% port budgets hold against the top's registers. A partition clocked later is only reported.
+set insertion ""
+foreach lib $corner_libs(SS) {
+  if {[string match *vtep_bank* [file tail $lib]]} {
+    set fh [open $lib]
+    set text [read $fh]
+    close $fh
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text found insertion
+  }
+}
+if {$insertion eq ""} {
+  error "flow: no clock tree path for core_clk in the partition's SS view"
+}
+set delay_stage 20.0
+set balance_stages 0
+for {set column 0} {$column < $columns} {incr column} {
+  if {![dict exists $center_pins $column]} {
+    continue
+  }
+  set arrivals [lmap name [dict get $center_pins $column] {get_property [get_pins $name] arrival_max_rise}]
+  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set pair [$block findInst clk_tap${column}_banks]
+  set bank_pin [get_pins u_bank$column/core_clk]
+  for {set stage 1} {$stage <= 8} {incr stage} {
+    set gap [expr {$top_mean - [get_property $bank_pin arrival_max_rise] - $insertion}]
+    if {$gap < $delay_stage / 2} {
+      break
+    }
+    set input [[$pair findITerm A] getNet]
+    lassign [$pair getLocation] x y
+    set delayed [trunk_buffer clk_tap${column}_banks_delay$stage $input \
+      [expr {$x + [[$pair getMaster] getWidth] / 2 - $stage * $offset}] $y $delay_master]
+    [$block findInst clk_tap${column}_banks_delay$stage] setPlacementStatus PLACED
+    [$pair findITerm A] disconnect
+    [$pair findITerm A] connect $delayed
+    estimate_parasitics -placement
+    incr balance_stages
+  }
+  puts [format "flow: column %d partitions at %.1f ps with %.1f ps inside, top center registers at %.1f ps (SS)" \
+    $column [get_property $bank_pin arrival_max_rise] $insertion $top_mean]
+}
+puts "flow: $balance_stages delay buffers ahead of the partitions"
+
 # Legalize the tree and repair slew
 # The copied clock gates leave each slot's enable net along the whole south strip, so those nets
 # are buffered again here.
@@ -338,6 +425,45 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Count the hold buffers by strip, and those that end on a scan input
+proc feeds_scan_input {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+    if {[string match hold* [lindex [split [$load getName] /] end]] && [feeds_scan_input $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+set south_row [[$block findInst u_bank0] getBBox]
+set north_row [[$block findInst u_bank4] getBBox]
+set strips [dict create south 0 center 0 north 0 channels 0]
+set scan_inputs 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [lindex [split [$inst getName] /] end]]} {
+    continue
+  }
+  lassign [center_of [$inst getBBox]] x y
+  if {$y < [$south_row yMin]} {
+    dict incr strips south
+  } elseif {$y > [$north_row yMax]} {
+    dict incr strips north
+  } elseif {$y > [$south_row yMax] && $y < [$north_row yMin]} {
+    dict incr strips center
+  } else {
+    dict incr strips channels
+  }
+  incr scan_inputs [feeds_scan_input $inst]
+}
+set hold_count [tcl::mathop::+ {*}[dict values $strips]]
+puts "flow: $hold_count hold buffers ([join [lmap {strip count} $strips {list $strip $count}] {, }]), $scan_inputs of them on paths to a scan input"
 
 # Legalize and check
 detailed_placement -max_displacement $window

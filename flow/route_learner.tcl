@@ -42,8 +42,11 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.15
 
 # Route globally
-# global_route stops with an error while any overflow is left.
-global_route -congestion_iterations 50 -congestion_report_file $reports/route.congestion.rpt -verbose
+# global_route stops with an error while any overflow is left. It prints no overflow count while it
+# iterates, so the congested cells are also written every five iterations, as route.congestion-<n>.rpt.
+# The sum of their overflow fields follows a long run.
+global_route -congestion_iterations 50 -congestion_report_file $reports/route.congestion.rpt \
+  -congestion_report_iter_step 5 -verbose
 puts "flow: global route done with no overflow"
 
 # Time on the global routes

@@ -1,95 +1,382 @@
 # Top scan chain stitching
 
 source $::env(FLOW_DIR)/common.tcl
-load_design 6_global
+
+# Read the global placement, or with STITCH_STAGES (stage read, stage written) a placed database
+# whose chains are stitched again on the legal positions
+set stages [expr {[info exists ::env(STITCH_STAGES)] ? $::env(STITCH_STAGES) : {6_global 7_stitch}}]
+load_design [lindex $stages 0]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc center {inst} {
-  global dbu
   set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Collect the top's scan flops with their placed centers
-set twins [lsort -unique [lmap {plain twin} [array get scan_twin] {set twin}]]
-set flops {}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Find the clock columns and strips
+# These are the taps and regions that cts_learner.tcl hangs the registers on: a tap at the x of each
+# column's partition clock pins, and a root for each strip at the middle of the south strip, the
+# center channel and the north strip.
+set columns 4
+set tap_xs {}
+for {set column 0} {$column < $columns} {incr column} {
+  lassign [[[$block findInst u_bank$column] findITerm core_clk] getAvgXY] found x y
+  lappend tap_xs $x
+}
+set bounds {}
+for {set column 1} {$column < $columns} {incr column} {
+  lappend bounds [expr {([lindex $tap_xs [expr {$column - 1}]] + [lindex $tap_xs $column]) / 2}]
+}
+set column_width [expr {[lindex $tap_xs 1] - [lindex $tap_xs 0]}]
+
+proc column_of {x} {
+  global bounds
+  set column 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr column
+    }
+  }
+  return $column
+}
+
+set core [$block getCoreArea]
+set south_row [[$block findInst u_bank0] getBBox]
+set north_row [[$block findInst u_bank4] getBBox]
+set region_ys [dict create \
+  north [expr {([$north_row yMax] + [$core yMax]) / 2}] \
+  center [expr {([$south_row yMax] + [$north_row yMin]) / 2}] \
+  south [expr {([$core yMin] + [$south_row yMin]) / 2}]]
+
+proc region_of {y} {
+  global region_ys
+  set nearest ""
+  dict for {region region_y} $region_ys {
+    if {$nearest eq "" || abs($y - $region_y) < abs($y - [dict get $region_ys $nearest])} {
+      set nearest $region
+    }
+  }
+  return $nearest
+}
+
+# Find the clock gates whose copies will split their registers by column
+# The tree stage copies a gate once for every further column that its registers reach, when they
+# span more than a column, so each copy is a group of its own here.
+set split_gates [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $twins} {
-    lappend flops [list $inst {*}[center $inst]]
+  if {[[$inst getMaster] getName] ne $clock_gate} {
+    continue
+  }
+  set xs {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+    }
+  }
+  if {[llength $xs] && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $column_width} {
+    dict set split_gates [$inst getName] 1
   }
 }
-if {![llength $flops]} {
+
+# Name the clock group of a flop
+# A group is a gate or gate copy, or the ungated registers of one column and strip on core_clk,
+# or the ungated registers of any other clock port.
+proc clock_port {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [clock_port [[[$iterm getInst] findITerm CLK] getNet]]
+    }
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+
+proc clock_group {inst} {
+  global split_gates domains
+  set clock [$inst findITerm CLK]
+  lassign [$clock getAvgXY] found x y
+  set net [$clock getNet]
+  set port [clock_port $net]
+  set name ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $split_gates $name]} {
+        append name " [column_of $x]"
+      }
+    }
+  }
+  if {$name eq "" && $port eq "core_clk"} {
+    set name "core_clk [column_of $x] [region_of $y]"
+  } elseif {$name eq ""} {
+    set name $port
+  }
+  dict set domains $name $port
+  return $name
+}
+
+# Collect the top's scan flops by clock group
+set twins [lsort -unique [lmap {plain twin} [array get scan_twin] {set twin}]]
+set groups [dict create]
+set domains [dict create]
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $twins} {
+    continue
+  }
+  dict lappend groups [clock_group $inst] $inst
+  incr flop_count
+}
+if {!$flop_count} {
   error "stitch: no scan flops"
 }
+puts "stitch: $flop_count top flops in [dict size $groups] clock groups, [dict size $split_gates] gates split by column"
 
-# Split the flops into one segment for each partition
-# The flops are cut into four columns of equal count from west to east, and each column into a
-# southern half for the south row's partition and a northern half for the north row's.
-set per_column [expr {int(ceil([llength $flops] / 4.0))}]
-set by_x [lsort -real -index 1 $flops]
-set segments [dict create]
-for {set column 0} {$column < 4} {incr column} {
-  set members [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
-  set by_y [lsort -real -index 2 $members]
-  set half [expr {[llength $by_y] / 2}]
-  dict set segments $column [lrange $by_y 0 [expr {$half - 1}]]
-  dict set segments [expr {$column + 4}] [lrange $by_y $half end]
+# Place each group in a column and strip
+# A group lies where most of its flops lie. Gate copies of a column, and the ungated registers of a
+# column and strip, belong there by construction.
+set places [dict create]
+dict for {name members} $groups {
+  set votes [dict create]
+  foreach inst $members {
+    lassign [center $inst] x y
+    dict incr votes "[column_of $x] [region_of $y]"
+  }
+  set place [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  dict lappend places $place $name
 }
 
-# Insert each segment between scan_in[i] and the partition's scan input
-# Each segment runs in serpentine strips 5 um deep, from its far side towards the partition's
-# scan_in pin, so its last flop lies next to the partition.
-set strip 5.0
-set total 0.0
-dict for {index members} $segments {
-  set bank [$block findInst u_bank$index]
-  set bank_pin [$bank findITerm scan_in]
-  if {$index < 4} {
-    set pin_y [expr {[[$bank getBBox] yMax] / double($dbu)}]
-  } else {
-    set pin_y [expr {[[$bank getBBox] yMin] / double($dbu)}]
+# Order the groups along the die
+# The order snakes through the columns from west to east, north to south in even columns and south
+# to north in odd ones, so consecutive groups lie close together. Inside a strip, gated groups come
+# first, largest first, then the ungated registers, then other clocks. A larger gated tree is
+# expected to be later, so most links between groups run from a later clock to an earlier one and
+# need no hold delay.
+set group_order {}
+for {set column 0} {$column < $columns} {incr column} {
+  set strips {north center south}
+  if {$column % 2} {
+    set strips [lreverse $strips]
   }
+  foreach strip $strips {
+    if {![dict exists $places "$column $strip"]} {
+      continue
+    }
+    set ranked {}
+    foreach name [dict get $places "$column $strip"] {
+      set size [llength [dict get $groups $name]]
+      if {[dict get $domains $name] ne "core_clk"} {
+        set rank 2
+      } elseif {[string match core_clk* $name]} {
+        set rank 1
+      } else {
+        set rank 0
+      }
+      lappend ranked [list $name $rank $size]
+    }
+    set ranked [lsort -integer -decreasing -index 2 $ranked]
+    set ranked [lsort -integer -index 1 $ranked]
+    lappend group_order {*}[lmap entry $ranked {lindex $entry 0}]
+  }
+}
 
-  set rows [dict create]
-  foreach flop $members {
-    lassign $flop inst x y
-    dict lappend rows [expr {int(abs($y - $pin_y) / $strip)}] [list $inst $x]
+# Order the flops of each group in serpentine bands
+# Bands run along the longer side of the group's box, each about as wide as the flops' mean
+# spacing and at least 5 um, and the group starts at the end nearer to where the last one ended.
+set chain {}
+set here [list [$core xMin] [$core yMax]]
+foreach name $group_order {
+  set members [dict get $groups $name]
+  set points [lmap inst $members {list $inst {*}[center $inst]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width >= $height} {
+    set along 1
+    set across 2
+    set low [tcl::mathfunc::min {*}$ys]
+  } else {
+    set along 2
+    set across 1
+    set low [tcl::mathfunc::min {*}$xs]
+  }
+  set band [expr {max(5.0 * $dbu, sqrt(double(max($width, 1)) * max($height, 1) / [llength $members]))}]
+  set bands [dict create]
+  foreach point $points {
+    dict lappend bands [expr {int(([lindex $point $across] - $low) / $band)}] $point
   }
   set order {}
-  set eastward 1
-  foreach row [lsort -integer -decreasing [dict keys $rows]] {
-    set sorted [lsort -real -index 1 [dict get $rows $row]]
-    if {!$eastward} {
+  set forward 1
+  foreach key [lsort -integer [dict keys $bands]] {
+    set sorted [lsort -integer -index $along [dict get $bands $key]]
+    if {!$forward} {
       set sorted [lreverse $sorted]
     }
-    lappend order {*}[lmap entry $sorted {lindex $entry 0}]
-    set eastward [expr {!$eastward}]
+    lappend order {*}$sorted
+    set forward [expr {!$forward}]
   }
+  if {[distance $here [lrange [lindex $order end] 1 2]] < [distance $here [lrange [lindex $order 0] 1 2]]} {
+    set order [lreverse $order]
+  }
+  foreach point $order {
+    lappend chain [list [lindex $point 0] $name]
+  }
+  set here [lrange [lindex $order end] 1 2]
+}
 
-  # Move the partition's scan input from scan_in[i] to the segment's first flop
-  set previous [$bank_pin getNet]
-  $bank_pin disconnect
-  foreach inst $order {
+# Find where each chain starts
+# A chain starts at scan_in[i], or at the port buffer behind it once placement repair has run.
+proc chain_start {net} {
+  while 1 {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] in {SI scan_in}} {
+        return $net
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      error "stitch: no scan input behind [$net getName]"
+    }
+    set net [[$buffer findITerm Y] getNet]
+  }
+}
+set chains 8
+set starts [dict create]
+for {set bank 0} {$bank < $chains} {incr bank} {
+  dict set starts $bank [chain_start [[$block findBTerm "scan_in\[$bank\]"] getNet]]
+}
+
+# Undo any earlier stitching
+# On a placed database the old links are taken off every scan input, and the buffers that placement
+# repair put on them, now without loads, are removed. The chain starts stay.
+set kept_nets [lmap net [dict values $starts] {$net getName}]
+foreach entry $chain {
+  [[lindex $entry 0] findITerm SI] disconnect
+}
+for {set bank 0} {$bank < $chains} {incr bank} {
+  [[$block findInst u_bank$bank] findITerm scan_in] disconnect
+}
+set removed 0
+set loose 1
+while {$loose} {
+  set loose 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {!$loads && [$net getName] ni $kept_nets} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set loose 1
+    }
+  }
+}
+if {$removed} {
+  puts "stitch: $removed buffers of the earlier chains removed"
+}
+
+# Cut the order into one piece for each partition
+# Pieces differ by at most one flop. A cut inside a group costs one more link between groups.
+set pieces {}
+for {set index 0} {$index < $chains} {incr index} {
+  set first [expr {$index * $flop_count / $chains}]
+  set last [expr {($index + 1) * $flop_count / $chains - 1}]
+  lappend pieces [lrange $chain $first $last]
+}
+
+# Give each piece to the partition whose chain ends nearest
+# A piece joins scan_in[i] at its first flop and u_bank<i> at its last, so the cost of a pairing is
+# the length of those two links. Pairs are taken cheapest first.
+proc net_source {net} {
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [center [$iterm getInst]]
+    }
+  }
+  error "stitch: [$net getName] has no driver"
+}
+set costs {}
+for {set bank 0} {$bank < $chains} {incr bank} {
+  set bank_pin [[$block findInst u_bank$bank] findITerm scan_in]
+  lassign [$bank_pin getAvgXY] found x y
+  set source [net_source [dict get $starts $bank]]
+  for {set piece 0} {$piece < $chains} {incr piece} {
+    set first [center [lindex $pieces $piece 0 0]]
+    set last [center [lindex $pieces $piece end 0]]
+    lappend costs [list $piece $bank [expr {[distance $source $first] + [distance $last [list $x $y]]}]]
+  }
+}
+set assigned [dict create]
+set used_banks {}
+foreach entry [lsort -integer -index 2 $costs] {
+  lassign $entry piece bank cost
+  if {[dict exists $assigned $piece] || $bank in $used_banks} {
+    continue
+  }
+  dict set assigned $piece $bank
+  lappend used_banks $bank
+}
+
+# Insert each piece between scan_in[i] and the partition's scan input
+set total_length 0.0
+set total_crossings 0
+dict for {piece bank} [lsort -stride 2 -integer $assigned] {
+  set members [lindex $pieces $piece]
+  set bank_pin [[$block findInst u_bank$bank] findITerm scan_in]
+  set previous [dict get $starts $bank]
+  set length 0.0
+  set crossings 0
+  set last_inst ""
+  set last_group ""
+  foreach entry $members {
+    lassign $entry inst name
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
       error "stitch: [$inst getName] drives nothing"
     }
+    if {$last_inst ne ""} {
+      set length [expr {$length + [distance [center $last_inst] [center $inst]]}]
+      if {$name ne $last_group} {
+        incr crossings
+      }
+    }
+    set last_inst $inst
+    set last_group $name
   }
   $bank_pin connect $previous
-
-  set length 0.0
-  for {set step 1} {$step < [llength $order]} {incr step} {
-    lassign [center [lindex $order [expr {$step - 1}]]] x1 y1
-    lassign [center [lindex $order $step]] x2 y2
-    set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
-  }
-  set total [expr {$total + $length}]
-  puts [format "stitch: chain %d: %d top flops, then u_bank%d, %.0f um between neighbours" \
-    $index [llength $order] $index $length]
+  set total_length [expr {$total_length + $length}]
+  incr total_crossings $crossings
+  puts [format "stitch: chain %d: %d top flops, then u_bank%d, %d links between clock groups, %.0f um between neighbours" \
+    $bank [llength $members] $bank $crossings [expr {$length / $dbu}]]
 }
-puts [format "stitch: %d top flops in 8 chains, %.0f um between neighbours" [llength $flops] $total]
+puts [format "stitch: %d top flops in %d chains, %d links between clock groups, %.0f um between neighbours" \
+  $flop_count $chains $total_crossings [expr {$total_length / $dbu}]]
 
-save_stage 7_stitch
+save_stage [lindex $stages 1]

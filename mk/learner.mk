@@ -140,27 +140,33 @@ learner-global: $(LEARNER)/6_global.odb
 learner-place: $(LEARNER)/9_placed.odb $(LEARNER)/reports/placed.channels.rpt
 
 # Top: clock tree, routing and final database
-# These stages run on five threads, pinned so that a rerun gives the same database.
-LEARNER_BACKEND := THREADS=5
+$(call stamp,learner-10_cts): STAMP_FILES = flow/cts_learner.tcl flow/report.tcl
+$(LEARNER)/10_cts.odb: $(LEARNER)/9_placed.odb $(call stamp,learner-10_cts)
+	$(call learner_stage,cts_learner.tcl,10_cts)
 
-$(LEARNER)/10_cts.odb: $(LEARNER)/9_placed.odb flow/cts_learner.tcl flow/report.tcl
-	$(call learner_stage,cts_learner.tcl,10_cts,$(LEARNER_BACKEND))
+$(call stamp,learner-11_route): STAMP_FILES = flow/route_learner.tcl
+$(LEARNER)/11_route.odb: $(LEARNER)/10_cts.odb $(call stamp,learner-11_route)
+	$(call learner_stage,route_learner.tcl,11_route)
 
-$(LEARNER)/11_route.odb: $(LEARNER)/10_cts.odb flow/route_learner.tcl
-	$(call learner_stage,route_learner.tcl,11_route,$(LEARNER_BACKEND))
-
-$(LEARNER)/final.odb: $(LEARNER)/11_route.odb flow/finish_learner.tcl
-	$(call learner_stage,finish_learner.tcl,final,$(LEARNER_BACKEND))
+$(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/image.py
+$(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
+	$(call learner_stage,finish_learner.tcl,final)
 	$(call picture,$(LEARNER),final,$(abspath $(VIEWS)/vtep_bank.lef))
 
 # Stream the top with the partition's routed GDS placed in it
-$(LEARNER)/final.gds: $(LEARNER)/final.odb $(BANK)/final.gds flow/gds_learner.py
+$(call stamp,learner-final_gds): STAMP_FILES = flow/gds_learner.py
+$(LEARNER)/final.gds: $(LEARNER)/final.odb $(BANK)/final.gds $(call stamp,learner-final_gds)
 	@echo "flow: vtep_learner final.gds"
 	klayout -zz -rd source=$(LEARNER)/final.def -rd top=vtep_learner \
 		-rd lefs="$(KIT_LEFS) $(abspath $(VIEWS)/vtep_bank.lef)" \
 		-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd cells="$(KIT_GDS)" \
 		-rd blocks=$(BANK)/final.gds -rd empty=fakeram_256x128 -rd gds=$@ -r flow/gds_learner.py 2>&1 | tee $(LEARNER)/logs/final_gds.log
 	test -s $@
+
+# Write the supply bump points of signoff/vtep_learner.toml from the top's grid
+.PHONY: learner-power-sources
+learner-power-sources: $(LEARNER)/5_pdn.odb
+	ODB=$(abspath $<) TOML=signoff/vtep_learner.toml openroad -no_init -no_splash -exit flow/power_sources_learner.tcl
 
 .PHONY: learner-cts learner-route learner-final
 learner-cts: $(LEARNER)/10_cts.odb

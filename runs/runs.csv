@@ -38,3 +38,6 @@ learner-c1,vtep_learner,cts,-522.4,-577041.8,-103.7,-,-,13024.2,84.27,learner-c1
 learner-c2,vtep_learner,cts,-514.5,-574166.5,7.2,-,-,13102.8,84.32,learner-c1-clock-tree.rst,gates and trunk legalized before the tree (global route stopped unconverged)
 learner-c3,vtep_learner,cts,-471.4,-676291.6,7.2,-,-,13047.8,84.28,learner-c1-clock-tree.rst,four delay buffers ahead of each south-strip root
 learner-r1,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-c1-clock-tree.rst,global route of learner-c3 stopped after 50 congestion iterations and part of a second round (2 h 57 min)
+learner-c4-location,vtep_learner,cts,-2300.2,-1659378.7,-18.0,-,-,15914.3,89.29,learner-c4-gated-chains.rst,tree of learner-c3 on the placed learner-p9 with its chains by location (reference for learner-c4)
+learner-c4,vtep_learner,cts,-1105.9,-1604603.3,-1.1,-,-,15201.8,88.81,learner-c4-gated-chains.rst,chains of learner-p9 stitched again by clock group on the legal positions (2025 hold buffers against 10657)
+learner-c5,vtep_learner,cts,-1048.5,-1602983.1,-3.8,-,-,15156.9,88.78,learner-c4-gated-chains.rst,tree of learner-c4 without the four delay buffers ahead of each south root (1646 hold buffers)
