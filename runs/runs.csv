@@ -40,3 +40,6 @@ learner-c3,vtep_learner,cts,-471.4,-676291.6,7.2,-,-,13047.8,84.28,learner-c1-cl
 learner-r1,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-c1-clock-tree.rst,global route of learner-c3 stopped after 50 congestion iterations and part of a second round (2 h 57 min)
 bank-r6,vtep_bank,final,-24.2,-1418.1,4.4,0,0,1936.4,53.12,bank-r6-input-reference.rst,tree of bank-c13 routed and an ECO with input hold judged against the FF reference register (one-corner reading and no sign-off run)
 bank-r7,vtep_bank,final,-5.3,-22.3,-4.5,0,0,1925.0,53.04,bank-r6-input-reference.rst,"ECO with the input reference corrected at both corners and slew drivers sized up; sign-off fails on setup, input hold, one slew pin and port skew"
+learner-c4-location,vtep_learner,cts,-2300.2,-1659378.7,-18.0,-,-,15914.3,89.29,learner-c4-gated-chains.rst,tree of learner-c3 on the placed learner-p9 with its chains by location (reference for learner-c4)
+learner-c4,vtep_learner,cts,-1105.9,-1604603.3,-1.1,-,-,15201.8,88.81,learner-c4-gated-chains.rst,chains of learner-p9 stitched again by clock group on the legal positions (2025 hold buffers against 10657)
+learner-c5,vtep_learner,cts,-1048.5,-1602983.1,-3.8,-,-,15156.9,88.78,learner-c4-gated-chains.rst,tree of learner-c4 without the four delay buffers ahead of each south root (1646 hold buffers)
