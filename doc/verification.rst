@@ -46,14 +46,55 @@ that fails (the first 20 are printed) and ends with ``BENCH PASS`` or
 simulated time expires.
 
 ``core_clk`` runs at the period given by ``+period_ns`` (0.941 ns) and
-``cfg_clk`` at 10 ns, with a phase that depends on the seed. Every run starts
-from power-up with both resets asserted, so it also serves for gate-level
-simulation from random start states. The stimulus comes from the bench's own
-generator, seeded by ``+seed`` (1 by default), so a run repeats exactly.
+``cfg_clk`` at 10 ns, with a phase that depends on the seed. The stimulus
+comes from the bench's own generator, seeded by ``+seed`` (1 by default), so a
+run repeats exactly.
 The twelve runs take 1.48 million core cycles in all. Five runs of
 ``make sim`` on the last versions of the bench took between 31 s and 47 s,
 because the speed of the simulation follows the load that other jobs put on
 the machine. The sweep run is the longest, at about 570,000 cycles and 12 s.
+
+Power-up from a random start state
+----------------------------------
+
+Every run starts from power-up. The bench drives ``core_rst_n`` and
+``cfg_rst_n`` high at time 0 and low 1 ps later, before the first edge of
+either clock, holds both for 10 ns past the minimum length of ``cfg_rst_n``
+and releases them at random phases. The 1 ps high pulse is needed because
+both resets are asserted asynchronously and act on their falling edge in
+simulation. A start state that already holds a reset low would give no edge,
+and the reset synchronizers would keep their start state until the first
+clock edge, while the bench's reset checks and the assertions in the RTL
+(which are disabled by the synchronized reset) already take the block to be
+in reset. With the pulse, every reset is a real assertion from any start
+state, so the same runs serve for gate-level simulation.
+
+You can repeat the RTL runs from random start states with a build that adds
+``--assert --x-assign unique --x-initial unique`` to the Verilator command of
+``make sim``. Then run each test with ``+verilator+rand+reset+2
++verilator+seed+N`` for seed N, or with ``+verilator+rand+reset+1`` for all
+ones. The table gives the twelve runs over seeds 1 to 12 and all ones, with
+assertions on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Bench
+     - Starts that pass all twelve runs
+     - First error of a failing start
+   * - Resets driven low from time 0 (seeds 1, 3, 7 and 10 run)
+     - seed 1
+     - seeds 3 and 10: ``taken_is_current`` of ``vtep_result_buffer`` at
+       cycle 0. Seed 7: ``reg_ack high in cfg reset`` at cycle 24.
+   * - High at time 0, low 1 ps later
+     - all 13
+     - none
+
+The partition's gate simulation in the sign-off command uses the four runs
+of its configuration, on the synthesized and the final netlist of run
+bank-r7, from seeds 1 to 3 and all ones. All eight items pass with the
+present bench.
 
 
 How results are checked

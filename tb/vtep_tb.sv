@@ -218,8 +218,8 @@ module vtep_tb;
   logic [95:0] ntf_data_previous;
 
   initial begin
-    core_rst_n = 0;
-    cfg_rst_n = 0;
+    core_rst_n = 1;
+    cfg_rst_n = 1;
     desc_valid = 0;
     desc_data = 0;
     ntf_ready = 0;

@@ -54,8 +54,17 @@
   // both resets from power-up, released at random phases
   task automatic start_up();
     ntf_policy = 0;
+
+    // Drive both resets high for 1 ps before asserting them. A random start state that
+    // already holds a reset low gives no falling edge, and the synchronizers would keep
+    // their random state until the first clock edge.
+    core_rst_n = 1;
+    cfg_rst_n = 1;
+    #0.001;
     core_rst_n = 0;
     cfg_rst_n = 0;
+
+    // hold both past the longer minimum
     #(cfg_reset_min_ns + 10.0);
     fork
       begin
