@@ -927,7 +927,14 @@ metadata bus's port-side buffers. This gives the die:
 * height: 12 + 125 + 12 + 125 + 12 = 286 um.
 
 Like the partition, these figures come from the first area estimate and are
-recomputed from the first synthesis.
+recomputed from the first synthesis. The top's logic came out at about five
+times the estimate, so the floorplan script sizes each strip and the center
+channel for its units (65% of the rows before repair, 55% for the south strip,
+where the result buffer gathers under the ``res_`` pins). With pools of eight
+this gives a south strip of 14.58 um, a center channel of 15.39 um, which is
+over the 12 um channel limit and listed as open, a north strip of 11.88 um and
+vertical channels of 11.99 um, for a die of 546.696 by 283.770 um (run
+learner-p15).
 
 The center channel's M2 and M4 carry about 580 tracks across its 12 um
 (333 at the 36 nm M2 pitch and 250 at the 48 nm M4 pitch), which cannot hold

@@ -4,8 +4,15 @@ source $::env(FLOW_DIR)/common.tcl
 load_design 8_repair
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# Widen the legalizer's search where the flow asks for it
+# At the top a full strip must push cells into the next vertical channel, beyond the default window.
+set displacement {}
+if {[info exists ::env(PLACE_MAX_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+}
+
 # Legalize and check
-detailed_placement
+detailed_placement {*}$displacement
 optimize_mirroring
 check_placement -verbose
 

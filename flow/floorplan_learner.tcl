@@ -18,11 +18,12 @@ proc um {value} {
 }
 
 # Units that the floorplan places by region
-# A cell joins the first unit that matches it, so the notification queue joins the south strip and
-# the failed-insert filter leaves the engine for a vertical channel of its own.
+# A cell joins the first unit that matches it, so the notification queue and the failed-insert
+# filter leave the engine for vertical channels of their own.
 set unit_members [dict create \
-  results {u_result_buffer/* u_ingress/* u_engine/u_notify_queue.*} \
+  results {u_result_buffer/* u_ingress/*} \
   lookup {u_lookup1_pool/* u_lookup2_pool/* u_scheduler/* u_request_crossbar/* u_response_crossbar/* u_decide/*} \
+  notify_queue {u_engine/u_notify_queue.*} \
   filter {u_engine/u_insert_filter.*} \
   engine {u_engine/*} \
   register_port {u_regs/* u_command_sync/*} \
@@ -95,31 +96,28 @@ set halo [expr {2 * $row_height}]
 # strip wider than the nominal 12 um is reported.
 set fill_limit 0.65
 set row_length [expr {$die_width - 2 * $inset_x}]
-proc sized_strip {area row_length keep_out nominal} {
-  global fill_limit row_height
-  set rows [expr {int(ceil($area / $fill_limit / $row_length / $row_height))}]
+proc sized_strip {area row_length keep_out nominal fill} {
+  global row_height
+  set rows [expr {int(ceil($area / $fill / $row_length / $row_height))}]
   expr {max($nominal, $rows * $row_height + $keep_out)}
 }
-# Count the vertical channels' rows that the south strip and the center channel reach into
-# Each of the six vertical channels gives its inner 30 um to the center channel's units and the rest
-# of a south-row channel to the south strip's units, so they widen only once those are full.
-set lookup_reach 30.0
-set results_reach [expr {$bank_height - $lookup_reach}]
-set channel_rows [expr {floor(12.0 / $site_width) * $site_width - 2 * $halo}]
-set lookup_extra [expr {6 * $channel_rows * $lookup_reach}]
-set results_extra [expr {3 * $channel_rows * $results_reach}]
-set south_strip [sized_strip [expr {max(0.0, [dict get $unit_area results] - $fill_limit * $results_extra)}] \
-  $row_length [expr {$inset_y + $halo}] $strip]
-set center_channel [sized_strip [expr {max(0.0, [dict get $unit_area lookup] - $fill_limit * $lookup_extra)}] \
-  $row_length [expr {2 * $halo}] $strip]
+
+# Fill the south strip to 55% only
+# The result buffer gathers under the res_ pins rather than along the whole strip, and at 63% its
+# repair buffers could not be legalized there (learner-p10). The south strip lies between the
+# partitions and the die edge, so it is no channel.
+set south_strip [sized_strip [dict get $unit_area results] $row_length [expr {$inset_y + $halo}] $strip 0.55]
+set center_channel [sized_strip [dict get $unit_area lookup] $row_length [expr {2 * $halo}] $strip $fill_limit]
 set north_units [expr {[dict get $unit_area register_port] + [dict get $unit_area engine]}]
-set north_strip [sized_strip $north_units $row_length [expr {$inset_y + $halo}] $strip]
+set north_strip [sized_strip $north_units $row_length [expr {$inset_y + $halo}] $strip $fill_limit]
 foreach {name width area units} [list "south strip" $south_strip [dict get $unit_area results] results \
   "center channel" $center_channel [dict get $unit_area lookup] lookup \
   "north strip" $north_strip $north_units "engine and register port"] {
   set note ""
-  if {$width > 12.0} {
-    set note ", wider than the 12 um limit"
+  if {$width > 12.0 && $name eq "center channel"} {
+    set note ", wider than the 12 um channel limit"
+  } elseif {$width > 12.0} {
+    set note ", wider than the plan's 12 um"
   }
   puts [format "floorplan: %s %.3f um for %.0f um2 of %s%s" $name $width $area $units $note]
 }
@@ -256,16 +254,14 @@ puts [format "floorplan: md_in and md_out from y = %.1f to %.1f um on M6" [expr 
 
 # Regions for the units
 # Global placement keeps each unit inside its region, so the units take the places the data flow
-# gives them: the result buffer, the descriptor input and the notification queue in the south
-# strip and the outer part of the south row's vertical channels, the lookup pools, scheduler,
-# crossbars and decision in the center channel and the inner 30 um of every vertical channel, the engine at the middle of the north
+# gives them: the result buffer and the descriptor input in the south strip, the lookup pools,
+# scheduler, crossbars and decision in the center channel, the engine at the middle of the north
 # strip, the register port west of it, and each metadata bus stage at the bus band of its
 # vertical channel. The engine talks to the crossbars and the result buffer only through
-# registers, so it can sit one partition row away from them. The decision stage asks the failed-insert filter
+# registers, so it can sit one partition row away from them. The notification queue takes the
+# south row's east channel, above the ntf_ pins. The decision stage asks the failed-insert filter
 # about a missed key in the cycle it decides, so the filter takes the north row's middle channel,
-# above the center channel's part of it, between the decision stage and the engine that writes it.
-# The partitions are placement blockages, so a region across a partition row holds only its
-# channels. The placer treats a region as one
+# between the decision stage and the engine that writes it. The placer treats a region as one
 # rectangle, so each has one box.
 proc add_region {name x1 y1 x2 y2} {
   global block dbu unit_members
@@ -282,9 +278,10 @@ proc channel_left {column} {
   global margin bank_width channel
   expr {$margin + ($column + 1) * $bank_width + $column * $channel}
 }
-add_region filter [channel_left 1] [expr {$north_y + $lookup_reach}] [expr {[channel_left 1] + $channel}] $north_top
-add_region results 0 0 $die_width [expr {$south_y + $results_reach}]
-add_region lookup 0 [expr {$south_top - $lookup_reach}] $die_width [expr {$north_y + $lookup_reach}]
+add_region notify_queue [channel_left 2] $south_y [expr {[channel_left 2] + $channel}] $south_top
+add_region filter [channel_left 1] $north_y [expr {[channel_left 1] + $channel}] $north_top
+add_region results 0 0 $die_width $south_y
+add_region lookup 0 $south_top $die_width $north_y
 set engine_length [expr {max(240.0, [dict get $unit_area engine] / $fill_limit / ($north_strip - $inset_y - $halo))}]
 set engine_west [expr {$die_width / 2 - $engine_length / 2}]
 add_region engine $engine_west $north_top [expr {$engine_west + $engine_length}] $die_height

@@ -20,7 +20,13 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # Legalize before timing repair
-detailed_placement
+# Widen the legalizer's search where the flow asks for it
+# At the top a full strip must push cells into the next vertical channel, beyond the default window.
+set displacement {}
+if {[info exists ::env(PLACE_MAX_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+}
+detailed_placement {*}$displacement
 estimate_parasitics -placement
 report_worst_slack -max
 
@@ -31,7 +37,7 @@ report_design_area
 # Repair again from legal positions
 # Legalizing the first round's buffers and upsized cells moves their neighbours; the second round
 # works on the wires as they now are.
-detailed_placement
+detailed_placement {*}$displacement
 estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin $setup_margin(place) -repair_tns 100

@@ -43,3 +43,11 @@ bank-r7,vtep_bank,final,-5.3,-22.3,-4.5,0,0,1925.0,53.04,bank-r6-input-reference
 learner-c4-location,vtep_learner,cts,-2300.2,-1659378.7,-18.0,-,-,15914.3,89.29,learner-c4-gated-chains.rst,tree of learner-c3 on the placed learner-p9 with its chains by location (reference for learner-c4)
 learner-c4,vtep_learner,cts,-1105.9,-1604603.3,-1.1,-,-,15201.8,88.81,learner-c4-gated-chains.rst,chains of learner-p9 stitched again by clock group on the legal positions (2025 hold buffers against 10657)
 learner-c5,vtep_learner,cts,-1048.5,-1602983.1,-3.8,-,-,15156.9,88.78,learner-c4-gated-chains.rst,tree of learner-c4 without the four delay buffers ahead of each south root (1646 hold buffers)
+learner-p9,vtep_learner,placed,-296.4,-415485.9,11.3,-,-,13332.3,87.58,learner-p14-channel-room.rst,raw descriptor register at the input pins and the split lookup-2 hash (lookup-path RTL only)
+learner-p10,vtep_learner,repair,-,-,-,-,-,-,-,learner-p14-channel-room.rst,registered engine boundary and prefetched result words (legalization failed in the south strip with DPL-0036)
+learner-p11,vtep_learner,repair,-2051.1,-,-,-,-,-,-,learner-p14-channel-room.rst,pools of eight and regions spanning the partition rows (53015 cells placed over the partitions and the run stopped)
+learner-p12,vtep_learner,global,-,-,-,-,-,-,-,learner-p14-channel-room.rst,partitions as placement blockages under the spanning regions (global placement diverged with GPL-0304)
+learner-p13,vtep_learner,global,-,-,-,-,-,-,-,learner-p14-channel-room.rst,regions of several boxes (stopped: the placer bounds a region's cells by the region's bounding box only)
+learner-p14,vtep_learner,global,-,-,-,-,-,-,-,learner-p14-channel-room.rst,lookup-1 pool left without a region to spread into the vertical channels (global placement diverged with GPL-0305)
+learner-p15,vtep_learner,repair,-,-,-,-,-,-,-,learner-p14-channel-room.rst,one box per region with the south strip sized for 55% and the center channel at 15.39 um (legalization failed with DPL-0036 on 276 cells)
+learner-p16,vtep_learner,placed,-664.3,-728683.9,15.6,-,-,16588.6,88.11,learner-p14-channel-room.rst,global placement of learner-p15 with chains stitched by clock gate and the legalizer's window widened to 1500 sites and 300 rows
