@@ -6,35 +6,41 @@ This repository holds the RTL, the testbench, the constraints by mode, the Yosys
 
 ![Routed vtep_bank partition](doc/images/vtep_bank_routed.png)
 
-The picture is the routed partition (run bank-r2): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). Both pictures are written by `flow/image.py` during the flow.
+The picture is the routed partition (run bank-r7): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p16) is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). Both pictures are written by `flow/image.py` during the flow.
 
 ## Status
 
-The design is **not signed off**. The partition has been taken to GDS and through one full `signoff` run, which ends in SIGNOFF FAIL on setup (-15.0 ps), hold at FF (-11.1 ps), slew on split nets, gate simulation and its own mutant draw. The top was placed at -296.4 ps (learner-p9); with the present RTL its south strip does not legalize, and its clock tree and route stages exist but global routing did not converge. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**, and RTL freeze has not been declared. The partition has been taken to GDS and through a full `signoff` run (bank-r7), which ends in SIGNOFF FAIL on setup at SS (-5.3 ps on 13 SRAM read paths), input hold at FF (-4.5 ps on two endpoints), one pin over the slew limit and port skew (50.7 ps against 47.05 on three port registers). DRC, LVS, routing, IR drop, equivalence, crossings, the bench, coverage and mutants pass there, and gate simulation passes on its netlists since the testbench's reset fix. The top on the present RTL (pools of eight, registered engine boundary) is placed at -664.3 ps (learner-p16) with its center channel at 15.39 um, over the 12 um limit; its clock tree has been built only on an older placement, and it has never been routed. Every miss stands in `signoff/pending` with its figure and cause.
 
-Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at the top); constraints for both levels and modes; the technology set-up; the flow through placement at both levels and through GDS for the partition; the scan shift and four-state reset checks. RTL freeze has not been declared.
+Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement at both levels and through GDS and sign-off for the partition; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
+
+Open: top setup (the worst paths are wire-dominated crossings between the result buffer, the pools, the scheduler and the partitions), the top's clock tree on the present placement, routing, GDS and sign-off; the partition's last sign-off misses; RC correlation at the top; the stage margins; the bench time against 40 s; `make signoff` has not run end to end.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sustained throughput (uniform keys, 85% occupancy) | at least 900 per 1,000 cycles | 903 at seed 1, 895 to 910 over seeds 1 to 9 | bench `workload` | 01b97af |
-| peak throughput | 1,000 per 1,000 cycles | 1,000 | bench `burst` | dcacdb0 |
-| bridge-domain result latency, banks free | at most 12 cycles | 12 (13 in review case R3-1, open) | bench `burst` | 01b97af |
-| coverage, lines and branches | 90% | 99.3% and 98.9% | signoff bench2 | dcacdb0 |
-| mutants caught at the top, all and control | 85% and 70% | 90% and 90% (27 of 30, 18 of 20) | signoff bench2 | dcacdb0 |
-| partition utilization | 52% | 51.9% placed, 53.1% routed | bank-p7, bank-r2 | c71a24c |
+| sustained throughput (uniform keys, 85% occupancy) | at least 900 per 1,000 cycles | 916 at seed 1, 909 to 922 over seeds 1 to 9 | bench `workload` | 1620b46 |
+| peak throughput | 1,000 per 1,000 cycles | 1,000 | bench `burst` | 1620b46 |
+| bridge-domain result latency, banks free | at most 12 cycles | 12, also on the review case R3-1 streams | bench `burst` | 1620b46 |
+| bench time, all runs | under 40 s | 31 s to 47 s with `make sim`, 40.0 s in sign-off (open) | bench | 1620b46 |
+| coverage, lines and branches | 90% | top 99.6% and 98.8%, partition 100% and 100% | signoff bench, coverage | 1620b46 |
+| mutants caught, all and control | 85% and 70% | top 30 of 30 and 17 of 20, partition 30 of 30 and 19 of 20 | signoff mutants | 1620b46 |
+| partition utilization | 52% | 51.9% placed, 53.0% routed | bank-p7, bank-r7 | c71a24c, 2db489d |
 | partition setup WNS after placement | +60 ps | +54.6 ps | bank-p7 | c71a24c |
-| partition setup WNS after clock tree | +30 ps | -2.0 ps | bank-c4 | c71a24c |
-| partition setup WNS after route (sign-off, SS, extracted) | 0 ps | -15.0 ps | bank-r2 | c71a24c |
-| partition hold WNS (sign-off, FF) | 0 ps | -11.1 ps | bank-r2 | c71a24c |
-| partition static IR drop, SRAMs at 3 mW | 0.8% | 0.34% | bank-r2 | c71a24c |
-| partition DRC and LVS | clean | clean, 0 router violations | bank-r2 | c71a24c |
-| Vt mix, SLVT share of cells | at most 35% | 15.6% (partition) | bank-p7 | c71a24c |
-| top setup WNS after placement | +60 ps | -296.4 ps (lookup-path RTL); the present RTL does not legalize (learner-p10) | learner-p9 | d73a8b4 |
-| top channels | at most 12 um | 11.88 um every strip (learner-p8); 12.96 um center channel in learner-p9 | learner-p8, learner-p9 | ee7e654, d73a8b4 |
-| synthesized top size | 54,000 logic cells | 66,377 | learner-p7 | 4a41dda |
-| placed cells in all | about 194,000 | about 181,000 (8 x 12,489 + 81,104) | bank-p7, learner-p7 | 4a41dda |
-| top clock tree, route, IR drop, DRC, LVS | | not run | | |
-| RC correlation, per-stage margin record at the top | | not run | | |
+| partition setup WNS after clock tree | +30 ps | +7.8 ps | bank-c13 | 940036d |
+| partition setup WNS after route (sign-off, SS, extracted) | 0 ps | -5.3 ps | bank-r7 | 2db489d |
+| partition hold WNS (sign-off, FF) | 0 ps | -4.5 ps | bank-r7 | 2db489d |
+| partition clock slew at the pins (sign-off, TT) | 60 ps | passes | bank-r7 | 2db489d |
+| partition port skew (sign-off, FF) | 47.05 ps | 50.7 ps | bank-r7 | 2db489d |
+| partition static IR drop, SRAMs at 3 mW | 2.5% per rail | 0.34% (bank-r2), passes in bank-r7 | bank-r2, bank-r7 | c71a24c, 2db489d |
+| partition DRC and LVS | clean | clean, 0 router violations | bank-r7 | 2db489d |
+| Vt mix, SLVT share of cells | at most 35% | 15.6% (partition), 5.2% (top) | bank-p7, learner-p16 | c71a24c, dd044e3 |
+| top setup WNS after placement | +60 ps | -664.3 ps | learner-p16 | dd044e3 |
+| top setup WNS after clock tree | +30 ps | -1,048.5 ps on the older placement learner-p9 | learner-c5 | ae50a95 |
+| top channels | at most 12 um | vertical channels 11.99 um, center channel 15.39 um (south strip 14.58 um, north strip 11.88 um) | learner-p16 | dd044e3 |
+| synthesized top size | 54,000 logic cells | 90,354 cells with buffers and ties | learner-p16 | dd044e3 |
+| placed cells in all | about 194,000 | about 208,400 (8 x 12,489 + 108,515) | bank-p7, learner-p16 | c71a24c, dd044e3 |
+| top route, IR drop, DRC, LVS, sign-off | | not run | | |
+| RC correlation | mean error 5%, no slack moving over 25 ps | partition: 3.08% mean, 619 of 1,000 slacks move over 25 ps; top not run | bank-r2 | 89d7b93 |
 
 `runs/runs.csv` has every run and `runs/*.rst` a record of each run that decided something. The throughput model's figures (0.946 at 8 banks, 0.888 at 6) are in [doc/throughput.rst](doc/throughput.rst). The SRAM has only a typical Liberty view, so every timing figure that includes it rests on that view with a 10% derate and is an estimate.
 
@@ -45,7 +51,10 @@ Closed so far: the specification, interface and review record; the reference, th
 | `make ci` | the test command: lock check, model tests, hash check, unit benches, the testbench through `signoff --only lock,design,bench` at both levels, the partition flow through global placement with `signoff --early` at both levels and the floorplan checks; ends with `N passed, M failed` |
 | `make sim` | builds the top-level testbench with Verilator and runs its twelve runs |
 | `make bank-place` | the partition from synthesis to the placed database in `build/vtep_bank` |
+| `make bank-final` | the partition on to its clock tree, route, ECO on extracted parasitics, final database and GDS |
 | `make learner-place` | the top from synthesis to the placed database in `build/vtep_learner` |
+| `make learner-cts`, `make learner-route`, `make learner-final` | the top's clock tree, route and final database with the partitions' GDS merged (not yet run through on the present placement) |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS and runs `signoff` and the project's own checks on each (outside CI; it takes hours) |
 | `make model` | the Murphi models of the update rules (needs the Debian package rumur; not run in CI) |
 | `make model-py` | the cycle-level throughput model |
 | `make scan-sim`, `make reset-xcheck` | the scan shift simulation and the four-state reset check |
