@@ -2,15 +2,21 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_design 11_route
+
+# Pick the pass
+# The first pass works on the route, the second on the first pass's own wires, which it extracts.
+set pass $::env(ECO_PASS)
+set source [dict get {1 11_route 2 12_eco} $pass]
+set target [dict get {1 12_eco 2 13_eco} $pass]
+load_design $source
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
 # Read the routed parasitics at each corner
-# The route stage extracted them from its own database. Read once without -corner, the fast corner
-# kept the slow corner's wires and hold came out 6 ps off.
-read_spef -corner SS $out/11_route.spef
-read_spef -corner FF $out/11_route.spef
+# The stage before extracted them from its own database. Read once without -corner, the fast
+# corner kept the slow corner's wires and hold came out 6 ps off.
+read_spef -corner SS $out/$source.spef
+read_spef -corner FF $out/$source.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -56,11 +62,12 @@ global_route -start_incremental
 repair_design
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# Repair setup, then hold with RVT buffers
-# Setup is repaired to 5 ps above the route margin, for the rerouted nets that the repair times
-# without wires. Buffer removal is skipped, because it crashes on nets that carry extracted
-# parasitics instead of an estimate.
-repair_timing -setup -setup_margin [expr {$setup_margin(route) + 5}] -repair_tns 100 -skip_buffer_removal
+# Repair setup by sizing and Vt only, then hold with RVT buffers
+# Setup is repaired to 5 ps above the route margin. A pin swap, a new buffer or a clone drops the
+# extracted wires of its nets, which are then timed as if they had none: on bank-r7 two pin swaps
+# read as 11 ps of gain that the reroute took back. Buffer removal crashes on extracted nets.
+repair_timing -setup -setup_margin [expr {$setup_margin(route) + 5}] -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 set other_buffers {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -77,10 +84,55 @@ set_dont_use $::dont_use
 report_worst_slack -max
 report_worst_slack -min
 
+# Mend the hold misses that the repair leaves
+# repair_timing -hold leaves some input endpoints below zero (RSZ-0064), bank_rst_n among them,
+# though their setup has room for a buffer. Each gets one BUFx2 beside its register, in the
+# slowest flavour that keeps setup 5 ps above the route margin, or none if no flavour does.
+set misses {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  lappend misses [get_full_name [get_property $path endpoint]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set mended 0
+foreach name $misses {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  lassign [[$iterm getInst] getLocation] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  set kept ""
+  foreach master {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set setup [get_property [get_pins $name] slack_max]
+    set hold [get_property [get_pins $name] slack_min]
+    if {$setup >= $setup_margin(route) + 5} {
+      set kept $master
+      break
+    }
+  }
+  if {$kept eq ""} {
+    # Name the buffer exactly, since remove_buffers with no match strips every buffer
+    set cells [get_cells -quiet [$buffer getName]]
+    if {[llength $cells] != 1} {
+      error "flow: cannot find the trial buffer [$buffer getName]"
+    }
+    remove_buffers $cells
+    puts [format "flow: %s left at hold %.1f ps, no buffer keeps setup" $name $hold]
+  } else {
+    puts [format "flow: %s mended by %s %s, hold %.1f ps, setup %.1f ps" $name $kept [$buffer getName] $hold $setup]
+    incr mended
+  }
+}
+puts "flow: $mended of [llength $misses] hold misses mended"
+report_worst_slack -max
+report_worst_slack -min
+
 # Size up the drivers of slew misses
 # repair_design times the extracted nets with wire-load models (EST-0027) and misses the slew on
-# long routed nets. The driver of each pin over its limit takes the next stronger cell of its kind,
-# for up to three rounds.
+# long routed nets. The driver of each pin over 290 ps, 30 ps inside the kit's limit for the
+# reroute, takes the next stronger cell of its kind, for up to three rounds.
+set_max_transition 290 [current_design]
 set stronger [dict create]
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -91,8 +143,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set upsized 0
 for {set round 1} {$round <= 3} {incr round} {
-  report_check_types -max_slew -violators > $reports/eco.slew.rpt
-  set fh [open $reports/eco.slew.rpt]
+  report_check_types -max_slew -violators > $reports/eco$pass.slew.rpt
+  set fh [open $reports/eco$pass.slew.rpt]
   set misses [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} [read $fh]]
   close $fh
   set drivers {}
@@ -132,17 +184,30 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "flow: $upsized drivers sized up for slew"
 
 # Find the new and resized cells
+# A swap between Vt flavours keeps the cell's outline and pins, so it stays in place with its wires.
 set changed {}
 set locked {}
+set flavour_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  set old [dict get $before $name]
+  if {$old ne $master && [regsub {_ASAP7_75t_\w+$} $old ""] ne [regsub {_ASAP7_75t_\w+$} $master ""]} {
+    lappend changed $inst
+    continue
+  }
+  if {$old ne $master} {
+    incr flavour_swaps
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend locked $inst
   }
 }
-puts "flow: [llength $changed] cells new or resized"
+puts "flow: [llength $changed] cells new or resized, $flavour_swaps Vt swaps left in place"
 
 # Legalize only the new and resized cells
 foreach inst $locked {
@@ -209,18 +274,18 @@ foreach net $touched {
 puts "flow: [llength $touched] nets to route again"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
-detailed_route -output_drc $reports/eco.drc.rpt -output_maze $out/eco_maze.log -verbose 1
+global_route -end_incremental -congestion_report_file $reports/eco$pass.congestion.rpt
+detailed_route -output_drc $reports/eco$pass.drc.rpt -output_maze $out/eco${pass}_maze.log -verbose 1
 
 # Count routing violations
 set violations 0
-if {[file exists $reports/eco.drc.rpt]} {
-  set fh [open $reports/eco.drc.rpt]
+if {[file exists $reports/eco$pass.drc.rpt]} {
+  set fh [open $reports/eco$pass.drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $fh]]
   close $fh
 }
 puts "flow: $violations routing violations after the ECO route"
-set metrics [open $reports/eco.metrics w]
+set metrics [open $reports/eco$pass.metrics w]
 puts $metrics "changed_cells [llength $changed]"
 puts $metrics "rerouted_nets [llength $touched]"
 puts $metrics "drc $violations"
@@ -228,4 +293,10 @@ close $metrics
 
 global_connect
 check_supplies
-save_stage 12_eco
+save_stage $target
+
+# Extract the new wires for the next pass
+# The database is written first, because extraction drops the router's patches from the wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $out/$target.spef

@@ -104,12 +104,18 @@ $(call stamp,bank-11_route): STAMP_FILES = flow/route.tcl
 $(BANK)/11_route.odb: $(BANK)/10_cts.odb $(call stamp,bank-11_route)
 	$(call openroad,$(BANK),route.tcl,11_route)
 
+# Two ECO passes: the second works on the first pass's own wires
 $(call stamp,bank-12_eco): STAMP_FILES = flow/eco_bank.tcl
+$(BANK)/12_eco.odb: export ECO_PASS := 1
 $(BANK)/12_eco.odb: $(BANK)/11_route.odb $(call stamp,bank-12_eco)
 	$(call openroad,$(BANK),eco_bank.tcl,12_eco)
 
+$(BANK)/13_eco.odb: export ECO_PASS := 2
+$(BANK)/13_eco.odb: $(BANK)/12_eco.odb
+	$(call openroad,$(BANK),eco_bank.tcl,13_eco)
+
 $(call stamp,bank-final): STAMP_FILES = flow/finish.tcl flow/image.py
-$(BANK)/final.odb: $(BANK)/12_eco.odb $(call stamp,bank-final)
+$(BANK)/final.odb: $(BANK)/13_eco.odb $(call stamp,bank-final)
 	$(call openroad,$(BANK),finish.tcl,final)
 	$(call picture,$(BANK),final)
 
@@ -128,7 +134,7 @@ bank-global: $(BANK)/6_global.odb
 bank-place: $(BANK)/9_placed.odb
 bank-cts: $(BANK)/10_cts.odb
 bank-route: $(BANK)/11_route.odb
-bank-eco: $(BANK)/12_eco.odb
+bank-eco: $(BANK)/13_eco.odb
 bank-final: $(BANK)/final.gds
 
 # Partition checks: floorplan, scan and layers, then the Vt mix

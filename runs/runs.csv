@@ -40,3 +40,4 @@ learner-c3,vtep_learner,cts,-471.4,-676291.6,7.2,-,-,13047.8,84.28,learner-c1-cl
 learner-r1,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-c1-clock-tree.rst,global route of learner-c3 stopped after 50 congestion iterations and part of a second round (2 h 57 min)
 bank-r6,vtep_bank,final,-24.2,-1418.1,4.4,0,0,1936.4,53.12,bank-r6-input-reference.rst,tree of bank-c13 routed and an ECO with input hold judged against the FF reference register (one-corner reading and no sign-off run)
 bank-r7,vtep_bank,final,-5.3,-22.3,-4.5,0,0,1925.0,53.04,bank-r6-input-reference.rst,"ECO with the input reference corrected at both corners and slew drivers sized up; sign-off fails on setup, input hold, one slew pin and port skew"
+bank-r8,vtep_bank,final,-3.6,-25.3,-0.9,0,0,1926.5,53.08,bank-r8-second-eco.rst,"second ECO pass on the first pass's extraction (sizing and Vt only, hold misses mended beside their registers); sign-off fails on setup, input hold and port skew"
