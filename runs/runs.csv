@@ -51,3 +51,4 @@ learner-p13,vtep_learner,global,-,-,-,-,-,-,-,learner-p14-channel-room.rst,regio
 learner-p14,vtep_learner,global,-,-,-,-,-,-,-,learner-p14-channel-room.rst,lookup-1 pool left without a region to spread into the vertical channels (global placement diverged with GPL-0305)
 learner-p15,vtep_learner,repair,-,-,-,-,-,-,-,learner-p14-channel-room.rst,one box per region with the south strip sized for 55% and the center channel at 15.39 um (legalization failed with DPL-0036 on 276 cells)
 learner-p16,vtep_learner,placed,-664.3,-728683.9,15.6,-,-,16588.6,88.11,learner-p14-channel-room.rst,global placement of learner-p15 with chains stitched by clock gate and the legalizer's window widened to 1500 sites and 300 rows
+bank-r8,vtep_bank,final,-3.6,-25.3,-0.9,0,0,1926.5,53.08,bank-r8-second-eco.rst,"second ECO pass on the first pass's extraction (sizing and Vt only, hold misses mended beside their registers); sign-off fails on setup, input hold and port skew"

@@ -10,7 +10,7 @@ The picture is the routed partition (run bank-r7): the four SRAMs in two facing 
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared. The partition has been taken to GDS and through a full `signoff` run (bank-r7), which ends in SIGNOFF FAIL on setup at SS (-5.3 ps on 13 SRAM read paths), input hold at FF (-4.5 ps on two endpoints), one pin over the slew limit and port skew (50.7 ps against 47.05 on three port registers). DRC, LVS, routing, IR drop, equivalence, crossings, the bench, coverage and mutants pass there, and gate simulation passes on its netlists since the testbench's reset fix. The top on the present RTL (pools of eight, registered engine boundary) is placed at -664.3 ps (learner-p16) with its center channel at 15.39 um, over the 12 um limit; its clock tree has been built only on an older placement, and it has never been routed. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**, and RTL freeze has not been declared. The partition has been taken to GDS and through a full `signoff` run (bank-r8), which ends in SIGNOFF FAIL on setup at SS (-3.6 ps on 14 SRAM read paths), input hold at FF (-0.9 ps on six request inputs) and port skew (50.5 ps against 47.05 on three port registers). DRC, LVS, routing, IR drop, equivalence, crossings, the bench, coverage and mutants pass there, and gate simulation passes on bank-r7's netlists since the testbench's reset fix (not yet run on bank-r8's). The top on the present RTL (pools of eight, registered engine boundary) is placed at -664.3 ps (learner-p16) with its center channel at 15.39 um, over the 12 um limit; its clock tree has been built only on an older placement, and it has never been routed. Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement at both levels and through GDS and sign-off for the partition; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
 
@@ -27,12 +27,12 @@ Open: top setup (the worst paths are wire-dominated crossings between the result
 | partition utilization | 52% | 51.9% placed, 53.0% routed | bank-p7, bank-r7 | c71a24c, 2db489d |
 | partition setup WNS after placement | +60 ps | +54.6 ps | bank-p7 | c71a24c |
 | partition setup WNS after clock tree | +30 ps | +7.8 ps | bank-c13 | 940036d |
-| partition setup WNS after route (sign-off, SS, extracted) | 0 ps | -5.3 ps | bank-r7 | 2db489d |
-| partition hold WNS (sign-off, FF) | 0 ps | -4.5 ps | bank-r7 | 2db489d |
+| partition setup WNS after route (sign-off, SS, extracted) | 0 ps | -3.6 ps | bank-r8 | 27c303c |
+| partition hold WNS (sign-off, FF) | 0 ps | -0.9 ps | bank-r8 | 27c303c |
 | partition clock slew at the pins (sign-off, TT) | 60 ps | passes | bank-r7 | 2db489d |
-| partition port skew (sign-off, FF) | 47.05 ps | 50.7 ps | bank-r7 | 2db489d |
+| partition port skew (sign-off, FF) | 47.05 ps | 50.5 ps | bank-r8 | 27c303c |
 | partition static IR drop, SRAMs at 3 mW | 2.5% per rail | 0.34% (bank-r2), passes in bank-r7 | bank-r2, bank-r7 | c71a24c, 2db489d |
-| partition DRC and LVS | clean | clean, 0 router violations | bank-r7 | 2db489d |
+| partition DRC and LVS | clean | clean, 0 router violations | bank-r8 | 27c303c |
 | Vt mix, SLVT share of cells | at most 35% | 15.6% (partition), 5.2% (top) | bank-p7, learner-p16 | c71a24c, dd044e3 |
 | top setup WNS after placement | +60 ps | -664.3 ps | learner-p16 | dd044e3 |
 | top setup WNS after clock tree | +30 ps | -1,048.5 ps on the older placement learner-p9 | learner-c5 | ae50a95 |
