@@ -47,10 +47,40 @@ proc channel_of {x y} {
 # Split a net that has pins in both channels
 # The global router does not find the detour through the port band for a net whose pins lie low in
 # both channels, and overflows on the SRAMs instead. The pins in the channel away from the driver are
-# moved behind a buffer at the top of their channel. A clock net gets a copy of its driver, fed from
-# the same net, so its moved sinks keep their latency.
+# moved behind a buffer at the top of their channel. A clock leaf's far sinks go to the nearest leaf
+# of their own channel instead, because a copy of the leaf at the top of the channel, fed from the
+# far side, clocked rsp_data[79] 50 ps after the mean at FF on bank-r8. Sinks in a channel without
+# a leaf, and the sinks of other clock nets, still get such a copy.
+proc nearest_leaf {iterm channel} {
+  global leaves
+  lassign [$iterm getAvgXY] found x y
+
+  # Look among the leaves of the register's own kind first, so that it keeps its latency
+  foreach pool [list [set ::[register_kind $iterm]_leaves] $leaves] {
+    set nearest ""
+    set nearest_distance 1e18
+    foreach leaf $pool {
+      set box [$leaf getBBox]
+      set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[channel_of $leaf_x $leaf_y] != $channel || [[$leaf getFirstOutput] getNet] eq [$iterm getNet]} {
+        continue
+      }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $leaf
+      }
+    }
+    if {$nearest ne ""} {
+      return $nearest
+    }
+  }
+  return ""
+}
+
 proc split_at_channels {net master name clone} {
-  global block channels sram_top dbu
+  global block channels sram_top dbu leaves
   set driver ""
   set driver_channel -1
   set pins [dict create]
@@ -75,6 +105,28 @@ proc split_at_channels {net master name clone} {
   }
   set moved [expr {$driver_channel == 1 ? 0 : 1}]
   lassign [lindex $channels $moved] low high
+
+  # Hang a leaf's far sinks on the nearest leaf in their channel
+  if {$clone && [lsearch -exact $leaves [$driver getInst]] >= 0} {
+    set rehung 0
+    foreach iterm [dict get $pins $moved] {
+      set leaf [nearest_leaf $iterm $moved]
+      if {$leaf eq ""} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$leaf getFirstOutput] getNet]
+      puts "flow: [[$iterm getInst] getName] moved from [[$driver getInst] getName] to [$leaf getName]"
+      incr rehung
+    }
+    if {$rehung == [llength [dict get $pins $moved]]} {
+      return 1
+    }
+    dict set pins $moved [lmap iterm [dict get $pins $moved] {
+      expr {[$iterm getNet] eq $net ? $iterm : [continue]}
+    }]
+  }
+
   set buffer [odb::dbInst_create $block $master $name]
   set branch [odb::dbNet_create $block ${name}_net]
   if {$clone} {
@@ -349,14 +401,15 @@ foreach group [group_by_place $gates 4] {
 }
 puts "flow: $drivers buffers drive the [llength $gates] clock gates"
 
-# Sort the leaves into port, compare and inner leaves
+# Sort the leaves into port, compare, response and inner leaves
 # The request inputs arrive at 80% of the period against the mean clock arrival, which the hit-bit
 # flops set, so the request registers must be clocked a little before them at every corner: early
 # enough for hold at FF, not so early that setup at SS suffers. The compare registers start the
 # longest paths, through the key compare to the hit bits and the response data, so they are
-# clocked early as well. A leaf that mostly clocks one of these kinds is fed from the root through
-# branches of its kind, the other leaves through the trunks. Each register then moves to the
-# nearest leaf of its kind.
+# clocked early as well. The response registers end the SRAM read paths and start only the rsp_
+# outputs, which have 30% of the period, so they are clocked a little late. A leaf that mostly
+# clocks port or compare registers is fed from the root through branches of its kind, the other
+# leaves through the trunks. Each register then moves to the nearest leaf of its kind.
 proc leaf_flops {leaf} {
   set flops {}
   foreach sink [[[$leaf getFirstOutput] getNet] getITerms] {
@@ -374,19 +427,22 @@ proc register_kind {iterm} {
   if {[string match compare_* $name]} {
     return compare
   }
+  if {[string match rsp_* $name]} {
+    return response
+  }
   return inner
 }
-set kinds {port compare inner}
+set kinds {port compare response inner}
 foreach kind $kinds {
   set ${kind}_leaves {}
 }
 foreach inst $leaves {
-  set counts [dict create port 0 compare 0 inner 0]
+  set counts [dict create port 0 compare 0 response 0 inner 0]
   foreach iterm [leaf_flops $inst] {
     dict incr counts [register_kind $iterm]
   }
   set kind inner
-  foreach candidate {port compare} {
+  foreach candidate {port compare response} {
     if {2 * [dict get $counts $candidate] >= [llength [leaf_flops $inst]]} {
       set kind $candidate
     }
@@ -418,12 +474,16 @@ foreach kind $kinds {
     }
   }
 }
-puts "flow: [llength $port_leaves] port, [llength $compare_leaves] compare and [llength $inner_leaves] inner leaves, $moved registers moved"
+puts "flow: [llength $port_leaves] port, [llength $compare_leaves] compare, [llength $response_leaves] response and\
+  [llength $inner_leaves] inner leaves, $moved registers moved"
 
 # Drive each group of leaves from a branch buffer at its centre
+# Port leaves go in groups of six. In groups of four, the east port branches clocked their request
+# registers 12 ps before the 83% target at FF even as BUFx4, and 56 ps before the mean at SS, over
+# the port skew limit.
 set branches 0
-set port_branches {}
-foreach kind $kinds size {4 6 6} {
+set sized_branches [dict create]
+foreach kind $kinds size {6 6 6 6} {
   foreach side {west east} {
     set side_leaves {}
     foreach inst [set ${kind}_leaves] {
@@ -437,13 +497,13 @@ foreach kind $kinds size {4 6 6} {
       set buffer [odb::dbInst_create $block $branch_master clkbuf_branch_$branches]
       set net [odb::dbNet_create $block clknet_branch_$branches]
       $net setSigType CLOCK
-      if {$kind eq "inner"} {
+      if {$kind in {response inner}} {
         [$buffer findITerm A] connect [dict get $trunks $side]
       } else {
         [$buffer findITerm A] connect $root_net
       }
-      if {$kind eq "port"} {
-        lappend port_branches $buffer
+      if {$kind in {port response}} {
+        dict set sized_branches $buffer $kind
       }
       [$buffer findITerm Y] connect $net
       foreach inst $members {
@@ -510,14 +570,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# Size the port branches
+# Size the port and response branches
 # Each port branch takes the size that brings its request registers nearest 83% of the mean
 # latency at FF. The early and late arrivals of one clock path lie about 19% apart with the 5%
 # derates and the spread of slews, so at 83% a request register meets hold at FF with only its
-# input buffer and the rest of the budget goes to setup at SS.
-set target_ratio 0.83
+# input buffer and the rest of the budget goes to setup at SS. Each response branch aims at 110%,
+# to give the SRAM read paths into rsp_data time inside the port skew limit of 5% of the period.
+# Note that the target is met on placement parasitics only. On bank-r9 the extracted response
+# registers came out at the mean, as with the trunk branches.
+set target_ratio [dict create port 0.83 response 1.10]
 set branch_flops [dict create]
-foreach branch $port_branches {
+dict for {branch kind} $sized_branches {
   set flops {}
   foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -531,13 +594,13 @@ foreach branch $port_branches {
 set choice [dict create]
 foreach size {BUFx16f BUFx12f BUFx8 BUFx4} {
   set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-  foreach branch $port_branches {
+  dict for {branch kind} $sized_branches {
     $branch swapMaster $master
   }
   estimate_parasitics -placement
   lassign [::clock_arrival::measure core_clk] name pins means
-  set target [expr {$target_ratio * [dict get $means FF]}]
-  foreach branch $port_branches {
+  dict for {branch kind} $sized_branches {
+    set target [expr {[dict get $target_ratio $kind] * [dict get $means FF]}]
     set sum 0.0
     foreach pin [dict get $branch_flops $branch] {
       set sum [expr {$sum + [dict get $pins $pin FF]}]
@@ -550,10 +613,29 @@ foreach size {BUFx16f BUFx12f BUFx8 BUFx4} {
 }
 dict for {branch picked} $choice {
   $branch swapMaster [lindex $picked 0]
-  puts [format "flow: %s sized to %s, %.1f ps from its target" [$branch getName] [[lindex $picked 0] getName] \
-    [expr {[lindex $picked 1] * 1e12}]]
+  puts [format "flow: %s (%s) sized to %s, %.1f ps from its target" [$branch getName] [dict get $sized_branches $branch] \
+    [[lindex $picked 0] getName] [expr {[lindex $picked 1] * 1e12}]]
 }
+
+# Report the port registers against the mean at each corner
 estimate_parasitics -placement
+lassign [::clock_arrival::measure core_clk] name pins means
+foreach corner {SS FF} {
+  set mean [dict get $means $corner]
+  set worst 0.0
+  set worst_pin ""
+  dict for {pin corners} $pins {
+    if {[regexp {^(request_|rsp_|bank_rst_n)} [get_full_name $pin]]} {
+      set offset [expr {[dict get $corners $corner] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  puts [format "flow: port registers at %s: mean %.1f ps, worst %s at %+.1f ps from it" $corner [expr {$mean * 1e12}] \
+    $worst_pin [expr {$worst * 1e12}]]
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

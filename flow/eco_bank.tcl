@@ -85,11 +85,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Mend the hold misses that the repair leaves
-# repair_timing -hold leaves some input endpoints below zero (RSZ-0064), bank_rst_n among them,
-# though their setup has room for a buffer. Each gets one BUFx2 beside its register, in the
-# slowest flavour that keeps setup 5 ps above the route margin, or none if no flavour does.
+# repair_timing -hold leaves some input endpoints below its margin (RSZ-0064), bank_rst_n among
+# them, though their setup has room for a buffer. Each endpoint under 3 ps gets one BUFx2 beside its
+# register, in the slowest flavour that keeps setup 5 ps above the route margin, or none if no
+# flavour does. The threshold is not zero, because the reroute of the neighbours moves hold as
+# well. On bank-r8 six request registers within 1 ps of zero before the reroute ended at -0.9 ps.
+set mend_threshold 3
 set misses {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $mend_threshold -group_path_count 50 -endpoint_path_count 1] {
   lappend misses [get_full_name [get_property $path endpoint]]
 }
 set dbu [$block getDbUnitsPerMicron]

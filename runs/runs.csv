@@ -52,3 +52,6 @@ learner-p14,vtep_learner,global,-,-,-,-,-,-,-,learner-p14-channel-room.rst,looku
 learner-p15,vtep_learner,repair,-,-,-,-,-,-,-,learner-p14-channel-room.rst,one box per region with the south strip sized for 55% and the center channel at 15.39 um (legalization failed with DPL-0036 on 276 cells)
 learner-p16,vtep_learner,placed,-664.3,-728683.9,15.6,-,-,16588.6,88.11,learner-p14-channel-room.rst,global placement of learner-p15 with chains stitched by clock gate and the legalizer's window widened to 1500 sites and 300 rows
 bank-r8,vtep_bank,final,-3.6,-25.3,-0.9,0,0,1926.5,53.08,bank-r8-second-eco.rst,"second ECO pass on the first pass's extraction (sizing and Vt only, hold misses mended beside their registers); sign-off fails on setup, input hold and port skew"
+bank-c14,vtep_bank,cts,-68.4,-4107.0,10.1,-,-,1889.2,52.79,bank-r9-response-branches.rst,"response registers on branches of their own, far-channel sinks hung on a leaf of their own channel, port leaves in groups of four (rejected: port skew 56.4 ps at SS)"
+bank-c15,vtep_bank,cts,-68.8,-3432.9,10.0,-,-,1878.0,52.71,bank-r9-response-branches.rst,"as bank-c14 with port leaves in groups of six, on the fitted pre-route RC"
+bank-r9,vtep_bank,final,-11.0,-275.5,2.5,0,0,1942.4,53.16,bank-r9-response-branches.rst,"tree of bank-c15 routed with both ECO passes and hold mended below 3 ps; sign-off fails on setup only"
