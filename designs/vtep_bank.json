@@ -40,6 +40,7 @@
       "rtl/vtep_reset_sync.sv",
       "rtl/vtep_response_crossbar.sv",
       "rtl/vtep_result_buffer.sv",
+      "rtl/vtep_result_group.sv",
       "rtl/vtep_scheduler.sv",
       "rtl/vtep_sweep.sv",
       "rtl/vtep_sync.sv",

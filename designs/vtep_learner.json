@@ -19,6 +19,7 @@
     "rtl/vtep_reset_sync.sv",
     "rtl/vtep_response_crossbar.sv",
     "rtl/vtep_result_buffer.sv",
+    "rtl/vtep_result_group.sv",
     "rtl/vtep_scheduler.sv",
     "rtl/vtep_secded_encode.sv",
     "rtl/vtep_sram.sv",

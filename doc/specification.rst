@@ -376,7 +376,14 @@ The slots are spread along the south strip, so neither pointer selects its
 slot in the cycle that uses it. A pointer moves by at most one slot a cycle,
 so in every cycle the words of its slot and of the next slot are read through
 one-hot selects into registers, and a 2:1 choice on whether the pointer moved
-gives the current word. The head word holds the decided flag, the sequence
+gives the current word. The slots are kept in four groups of eight, each a
+module of its own (``vtep_result_group``) with its slots' storage, flags,
+broadcast compares and its share of the four word selects. Each group is
+placed in a box of its own along the strip, two west and two east of the
+buffer's own logic. The shares are ORed along two chains, from group 0 into
+group 1 and from group 3 into group 2, and the ends of the chains meet at the
+word registers, so that at most one share of the words crosses between two
+groups. The head word holds the decided flag, the sequence
 number, the bridge domain and the status. The hand-off word holds the decided,
 checkable, recheck and update flags, the key, the address and the candidates.
 A word shows its slot as it was one cycle earlier. The decision and the VNI
@@ -935,6 +942,15 @@ this gives a south strip of 14.58 um, a center channel of 15.39 um, which is
 over the 12 um channel limit and listed as open, a north strip of 11.88 um and
 vertical channels of 11.99 um, for a die of 546.696 by 283.770 um (run
 learner-p15).
+
+The result buffer's four slot groups each get a box of the south strip, filled
+to 60%, two west and two east of a middle box for the buffer's own logic and
+the descriptor input. With the slots spread over the whole strip, a
+north-south cut through the south strip crossed up to 3,823 nets, 3,520 of
+them inside the result buffer (run learner-c6), where the strip offers the
+global router about 700 horizontal tracks on M2, M4 and M6. The groups' boxes
+and the larger result logic make the south strip 15.39 um and the die 546.696
+by 284.580 um (run learner-p17).
 
 The center channel's M2 and M4 carry about 580 tracks across its 12 um
 (333 at the 36 nm M2 pitch and 250 at the 48 nm M4 pitch), which cannot hold

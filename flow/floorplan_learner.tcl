@@ -21,6 +21,10 @@ proc um {value} {
 # A cell joins the first unit that matches it, so the notification queue and the failed-insert
 # filter leave the engine for vertical channels of their own.
 set unit_members [dict create \
+  result_group0 {u_result_buffer/gen_group*0*.u_group/*} \
+  result_group1 {u_result_buffer/gen_group*1*.u_group/*} \
+  result_group2 {u_result_buffer/gen_group*2*.u_group/*} \
+  result_group3 {u_result_buffer/gen_group*3*.u_group/*} \
   results {u_result_buffer/* u_ingress/*} \
   lookup {u_lookup1_pool/* u_lookup2_pool/* u_scheduler/* u_request_crossbar/* u_response_crossbar/* u_decide/*} \
   notify_queue {u_engine/u_notify_queue.*} \
@@ -106,11 +110,12 @@ proc sized_strip {area row_length keep_out nominal fill} {
 # The result buffer gathers under the res_ pins rather than along the whole strip, and at 63% its
 # repair buffers could not be legalized there (learner-p10). The south strip lies between the
 # partitions and the die edge, so it is no channel.
-set south_strip [sized_strip [dict get $unit_area results] $row_length [expr {$inset_y + $halo}] $strip 0.55]
+set south_units [tcl::mathop::+ {*}[lmap unit {result_group0 result_group1 result_group2 result_group3 results} {dict get $unit_area $unit}]]
+set south_strip [sized_strip $south_units $row_length [expr {$inset_y + $halo}] $strip 0.55]
 set center_channel [sized_strip [dict get $unit_area lookup] $row_length [expr {2 * $halo}] $strip $fill_limit]
 set north_units [expr {[dict get $unit_area register_port] + [dict get $unit_area engine]}]
 set north_strip [sized_strip $north_units $row_length [expr {$inset_y + $halo}] $strip $fill_limit]
-foreach {name width area units} [list "south strip" $south_strip [dict get $unit_area results] results \
+foreach {name width area units} [list "south strip" $south_strip $south_units results \
   "center channel" $center_channel [dict get $unit_area lookup] lookup \
   "north strip" $north_strip $north_units "engine and register port"] {
   set note ""
@@ -280,6 +285,24 @@ proc channel_left {column} {
 }
 add_region notify_queue [channel_left 2] $south_y [expr {[channel_left 2] + $channel}] $south_top
 add_region filter [channel_left 1] $north_y [expr {[channel_left 1] + $channel}] $north_top
+
+# Give each group of result slots a box of its own
+# The words of every slot are read into registers beside the buffer's own logic, so with the slots
+# spread along the strip each cut across it carried some 3,500 nets (learner-c6). Each group
+# reads its eight slots where they stand and passes one share of the words on. Groups 0 and 1
+# stand west of the buffer's own logic and groups 2 and 3 east of it, each filled to 60%.
+set group_rows [expr {$south_y - $inset_y - $halo}]
+set group_widths [lmap group {0 1 2 3} {expr {[dict get $unit_area result_group$group] / 0.60 / $group_rows}}]
+set middle_width [expr {[dict get $unit_area results] / 0.55 / $group_rows}]
+set middle_west [expr {$die_width / 2 - $middle_width / 2}]
+set group_lefts [list [expr {$middle_west - [lindex $group_widths 1] - [lindex $group_widths 0]}] \
+  [expr {$middle_west - [lindex $group_widths 1]}] [expr {$middle_west + $middle_width}] \
+  [expr {$middle_west + $middle_width + [lindex $group_widths 2]}]]
+foreach group {0 1 2 3} {
+  set left [lindex $group_lefts $group]
+  add_region result_group$group $left 0 [expr {$left + [lindex $group_widths $group]}] $south_y
+  puts [format "floorplan: result slot group %d from x = %.1f to %.1f um" $group $left [expr {$left + [lindex $group_widths $group]}]]
+}
 add_region results 0 0 $die_width $south_y
 add_region lookup 0 $south_top $die_width $north_y
 set engine_length [expr {max(240.0, [dict get $unit_area engine] / $fill_limit / ($north_strip - $inset_y - $halo))}]

@@ -28,8 +28,9 @@ hierarchy -check -top $design
 # Generic synthesis, flattened inside each unit
 # The top's units and the synchronizers stay modules, so every cell's name starts with its unit's
 # instance name (u_result_buffer/...). The floorplan places the units by these names, and the
-# synchronizer flops are found by theirs.
-setattr -mod -set keep_hierarchy 1 {*$vtep_learner.u_*} {*$vtep_learner.u_*.*} %d {vtep_sync$*} %u
+# synchronizer flops are found by theirs. The result buffer's slot groups stay modules too, so
+# that each group's read logic is neither merged with another's nor placed away from its slots.
+setattr -mod -set keep_hierarchy 1 {*$vtep_learner.u_*} {*$vtep_learner.u_*.*} %d {vtep_sync$*} %u {vtep_result_group$*} %u
 synth -top $design -flatten -noabc
 opt -purge
 

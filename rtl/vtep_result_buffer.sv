@@ -53,18 +53,10 @@ module vtep_result_buffer
   localparam int HEAD_BITS = 1 + 16 + 12 + 4;
   localparam int HANDOFF_BITS = 4 + 12 + 48 + VALUE_BITS + CANDIDATE_BITS;
 
-  // slot storage
-  logic [SLOTS-1:0][15:0] slot_seq;
-  logic [SLOTS-1:0][47:0] slot_mac;
-  logic [SLOTS-1:0][VALUE_BITS-1:0] slot_ipv4;
-  logic [SLOTS-1:0] slot_learn_disable;
-  logic [SLOTS-1:0][11:0] slot_bd;
-  logic [SLOTS-1:0][CANDIDATE_BITS-1:0] slot_candidates;
-  logic [SLOTS-1:0] slot_known;
-  logic [SLOTS-1:0] slot_decided;
-  logic [SLOTS-1:0][3:0] slot_status;
-  logic [SLOTS-1:0] slot_update;
-  logic [SLOTS-1:0] slot_recheck;
+  // Slots are kept in groups of eight, each read by its own share of the word selects, so that
+  // a group and its read logic can be placed together.
+  localparam int GROUP_SLOTS = 8;
+  localparam int GROUPS = SLOTS / GROUP_SLOTS;
 
   // pointers carry a wrap bit
   logic [TAG_BITS:0] tail;
@@ -78,8 +70,8 @@ module vtep_result_buffer
   logic [SLOTS-1:0] alloc_hit;
   logic [SLOTS-1:0] lookup_hit;
   logic [SLOTS-1:0] decide_hit;
-  logic [SLOTS-1:0] bcast_hit;
   logic [SLOTS-1:0] recheck_select;
+  logic [GROUPS-1:0] group_recheck;
 
   // engine signals, registered on arrival
   logic engine_busy;
@@ -112,51 +104,6 @@ module vtep_result_buffer
     end
   end
 
-  // gated payload and lookup fields
-  for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
-    logic payload_clk;
-    logic lookup_clk;
-    logic [15:0] seq;
-    logic [47:0] mac_address;
-    logic [VALUE_BITS-1:0] ipv4;
-    logic learn_disable;
-    logic [11:0] bd;
-    logic [CANDIDATE_BITS-1:0] mac_candidates;
-
-    vtep_clock_gate u_payload_gate (
-      .clk(core_clk),
-      .enable(alloc_hit[i]),
-      .test_enable(scan_en),
-      .gated_clk(payload_clk)
-    );
-
-    vtep_clock_gate u_lookup_gate (
-      .clk(core_clk),
-      .enable(lookup_hit[i]),
-      .test_enable(scan_en),
-      .gated_clk(lookup_clk)
-    );
-
-    always_ff @(posedge payload_clk) begin
-      seq <= alloc_seq;
-      mac_address <= alloc_mac;
-      ipv4 <= alloc_ipv4;
-      learn_disable <= alloc_learn_disable;
-    end
-
-    always_ff @(posedge lookup_clk) begin
-      bd <= lookup_bd;
-      mac_candidates <= lookup_candidates;
-    end
-
-    assign slot_seq[i] = seq;
-    assign slot_mac[i] = mac_address;
-    assign slot_ipv4[i] = ipv4;
-    assign slot_learn_disable[i] = learn_disable;
-    assign slot_bd[i] = bd;
-    assign slot_candidates[i] = mac_candidates;
-  end
-
   // engine signals
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -183,50 +130,6 @@ module vtep_result_buffer
     end
   end
 
-  // The broadcast arrives one cycle after its write is granted. A slot that learns its key in
-  // that cycle or later has its lookup-2 granted after the write, so only known slots are flagged.
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      bcast_hit[i] = broadcast_valid && slot_known[i] && {slot_bd[i], slot_mac[i]} == broadcast_key;
-    end
-  end
-
-  // slot flags
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (!rst_n || alloc_hit[i]) begin
-        slot_known[i] <= 1'b0;
-        slot_decided[i] <= 1'b0;
-        slot_recheck[i] <= 1'b0;
-      end else begin
-        if (lookup_hit[i]) begin
-          slot_known[i] <= lookup_found;
-        end
-        if (lookup_hit[i] && !lookup_found) begin
-          slot_decided[i] <= 1'b1;
-        end
-        if (decide_hit[i]) begin
-          slot_decided[i] <= 1'b1;
-        end
-        if (bcast_hit[i] || (decide_hit[i] && decide_recheck)) begin
-          slot_recheck[i] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (lookup_hit[i] && !lookup_found) begin
-        slot_status[i] <= STATUS_VNI_MISS;
-        slot_update[i] <= 1'b0;
-      end else if (decide_hit[i]) begin
-        slot_status[i] <= decide_status;
-        slot_update[i] <= decide_update;
-      end
-    end
-  end
-
   // The leader's flag is read a cycle ahead, with this cycle's broadcast, and given out
   // from a register beside the decision.
   always_comb begin
@@ -236,7 +139,7 @@ module vtep_result_buffer
   end
 
   always_ff @(posedge core_clk) begin
-    recheck <= |(recheck_select & (slot_recheck | bcast_hit));
+    recheck <= |group_recheck;
   end
 
   // slot events of this cycle
@@ -275,23 +178,85 @@ module vtep_result_buffer
   assign head_select_next = {head_select[SLOTS-2:0], head_select[SLOTS-1]};
   assign handoff_select_next = {handoff_select[SLOTS-2:0], handoff_select[SLOTS-1]};
 
+  logic [GROUPS-1:0][HEAD_BITS-1:0] group_head_here;
+  logic [GROUPS-1:0][HEAD_BITS-1:0] group_head_next;
+  logic [GROUPS-1:0][HANDOFF_BITS-1:0] group_handoff_here;
+  logic [GROUPS-1:0][HANDOFF_BITS-1:0] group_handoff_next;
+
+  // The groups pass their shares of the words along a chain that runs from each end of the
+  // buffer to its middle, so that no cut between groups carries more than one share. Group 0
+  // feeds group 1 and group 3 feeds group 2 with four groups.
+  logic [GROUPS-1:0][HEAD_BITS-1:0] group_head_share_here;
+  logic [GROUPS-1:0][HEAD_BITS-1:0] group_head_share_next;
+  logic [GROUPS-1:0][HANDOFF_BITS-1:0] group_handoff_share_here;
+  logic [GROUPS-1:0][HANDOFF_BITS-1:0] group_handoff_share_next;
+
   always_comb begin
-    head_read_here = '0;
-    head_read_next = '0;
-    handoff_read_here = '0;
-    handoff_read_next = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      logic [HEAD_BITS-1:0] head_word;
-      logic [HANDOFF_BITS-1:0] handoff_word;
-      head_word = {slot_decided[i], slot_seq[i], slot_bd[i], slot_status[i]};
-      handoff_word = {slot_decided[i], slot_known[i] && !slot_learn_disable[i], slot_recheck[i], slot_update[i],
-                      slot_bd[i], slot_mac[i], slot_ipv4[i], slot_candidates[i]};
-      head_read_here = head_read_here | ({HEAD_BITS{head_select[i]}} & head_word);
-      head_read_next = head_read_next | ({HEAD_BITS{head_select_next[i]}} & head_word);
-      handoff_read_here = handoff_read_here | ({HANDOFF_BITS{handoff_select[i]}} & handoff_word);
-      handoff_read_next = handoff_read_next | ({HANDOFF_BITS{handoff_select_next[i]}} & handoff_word);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_head_share_here[g] = '0;
+      group_head_share_next[g] = '0;
+      group_handoff_share_here[g] = '0;
+      group_handoff_share_next[g] = '0;
+      if (g > 0 && g < GROUPS / 2) begin
+        group_head_share_here[g] = group_head_here[g-1];
+        group_head_share_next[g] = group_head_next[g-1];
+        group_handoff_share_here[g] = group_handoff_here[g-1];
+        group_handoff_share_next[g] = group_handoff_next[g-1];
+      end else if (g >= GROUPS / 2 && g < GROUPS - 1) begin
+        group_head_share_here[g] = group_head_here[g+1];
+        group_head_share_next[g] = group_head_next[g+1];
+        group_handoff_share_here[g] = group_handoff_here[g+1];
+        group_handoff_share_next[g] = group_handoff_next[g+1];
+      end
     end
   end
+
+  // The broadcast arrives one cycle after its write is granted. A slot that learns its key in
+  // that cycle or later has its lookup-2 granted after the write, so only known slots are flagged.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    vtep_result_group #(
+      .SLOTS(GROUP_SLOTS)
+    ) u_group (
+      .core_clk(core_clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .alloc_hit(alloc_hit[g*GROUP_SLOTS +: GROUP_SLOTS]),
+      .alloc_seq(alloc_seq),
+      .alloc_mac(alloc_mac),
+      .alloc_ipv4(alloc_ipv4),
+      .alloc_learn_disable(alloc_learn_disable),
+      .lookup_hit(lookup_hit[g*GROUP_SLOTS +: GROUP_SLOTS]),
+      .lookup_found(lookup_found),
+      .lookup_bd(lookup_bd),
+      .lookup_candidates(lookup_candidates),
+      .decide_hit(decide_hit[g*GROUP_SLOTS +: GROUP_SLOTS]),
+      .decide_status(decide_status),
+      .decide_update(decide_update),
+      .decide_recheck(decide_recheck),
+      .broadcast_valid(broadcast_valid),
+      .broadcast_key(broadcast_key),
+      .recheck_select(recheck_select[g*GROUP_SLOTS +: GROUP_SLOTS]),
+      .recheck_any(group_recheck[g]),
+      .head_select(head_select[g*GROUP_SLOTS +: GROUP_SLOTS]),
+      .head_select_next(head_select_next[g*GROUP_SLOTS +: GROUP_SLOTS]),
+      .handoff_select(handoff_select[g*GROUP_SLOTS +: GROUP_SLOTS]),
+      .handoff_select_next(handoff_select_next[g*GROUP_SLOTS +: GROUP_SLOTS]),
+      .head_share_here(group_head_share_here[g]),
+      .head_share_next(group_head_share_next[g]),
+      .handoff_share_here(group_handoff_share_here[g]),
+      .handoff_share_next(group_handoff_share_next[g]),
+      .head_read_here(group_head_here[g]),
+      .head_read_next(group_head_next[g]),
+      .handoff_read_here(group_handoff_here[g]),
+      .handoff_read_next(group_handoff_next[g])
+    );
+  end
+
+  // join the two chains
+  assign head_read_here = group_head_here[GROUPS/2-1] | group_head_here[GROUPS/2];
+  assign head_read_next = group_head_next[GROUPS/2-1] | group_head_next[GROUPS/2];
+  assign handoff_read_here = group_handoff_here[GROUPS/2-1] | group_handoff_here[GROUPS/2];
+  assign handoff_read_next = group_handoff_next[GROUPS/2-1] | group_handoff_next[GROUPS/2];
 
   logic [HEAD_BITS-1:0] head_here;
   logic [HEAD_BITS-1:0] head_next;
