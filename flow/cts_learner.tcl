@@ -465,7 +465,12 @@ foreach inst [$block getInsts] {
 set hold_count [tcl::mathop::+ {*}[dict values $strips]]
 puts "flow: $hold_count hold buffers ([join [lmap {strip count} $strips {list $strip $count}] {, }]), $scan_inputs of them on paths to a scan input"
 
-# Legalize and check
+# Legalize, repair slew once more and check
+# Legalizing the hold buffers in full strips stretches nets that repair had left in limits, so
+# slew and load are repaired again and only the new buffers are placed.
+detailed_placement -max_displacement $window
+estimate_parasitics -placement
+repair_design
 detailed_placement -max_displacement $window
 check_placement -verbose
 global_connect

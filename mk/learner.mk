@@ -118,9 +118,9 @@ $(call stamp,learner-7_stitch): STAMP_FILES = flow/stitch_learner.tcl
 $(LEARNER)/7_stitch.odb: $(LEARNER)/6_global.odb $(call stamp,learner-7_stitch)
 	$(call learner_stage,stitch_learner.tcl,7_stitch)
 
-$(call stamp,learner-8_repair): STAMP_FILES = flow/repair.tcl
+$(call stamp,learner-8_repair): STAMP_FILES = flow/repair.tcl flow/repair_learner.tcl
 $(LEARNER)/8_repair.odb: $(LEARNER)/7_stitch.odb $(call stamp,learner-8_repair)
-	$(call learner_stage,repair.tcl,8_repair)
+	$(call learner_stage,repair_learner.tcl,8_repair)
 
 $(call stamp,learner-9_placed): STAMP_FILES = flow/detail.tcl flow/report.tcl flow/image.py
 $(LEARNER)/9_placed.odb: $(LEARNER)/8_repair.odb $(call stamp,learner-9_placed)
@@ -145,8 +145,12 @@ $(call stamp,learner-10_cts): STAMP_FILES = flow/cts_learner.tcl flow/report.tcl
 $(LEARNER)/10_cts.odb: $(LEARNER)/9_placed.odb $(call stamp,learner-10_cts)
 	$(call learner_stage,cts_learner.tcl,10_cts)
 
+$(call stamp,learner-11_groute): STAMP_FILES = flow/groute_learner.tcl
+$(LEARNER)/11_groute.odb: $(LEARNER)/10_cts.odb $(call stamp,learner-11_groute)
+	$(call learner_stage,groute_learner.tcl,11_groute)
+
 $(call stamp,learner-11_route): STAMP_FILES = flow/route_learner.tcl
-$(LEARNER)/11_route.odb: $(LEARNER)/10_cts.odb $(call stamp,learner-11_route)
+$(LEARNER)/11_route.odb: $(LEARNER)/11_groute.odb $(call stamp,learner-11_route)
 	$(call learner_stage,route_learner.tcl,11_route)
 
 $(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/image.py
@@ -169,7 +173,13 @@ $(LEARNER)/final.gds: $(LEARNER)/final.odb $(BANK)/final.gds $(call stamp,learne
 learner-power-sources: $(LEARNER)/5_pdn.odb
 	ODB=$(abspath $<) TOML=signoff/vtep_learner.toml openroad -no_init -no_splash -exit flow/power_sources_learner.tcl
 
-.PHONY: learner-cts learner-route learner-final
+.PHONY: learner-cts learner-groute learner-route learner-final
 learner-cts: $(LEARNER)/10_cts.odb
+learner-groute: $(LEARNER)/11_groute.odb
 learner-route: $(LEARNER)/11_route.odb
 learner-final: $(LEARNER)/final.gds
+
+# Count the nets across the strips of a top database, STAGE=9_placed by default
+.PHONY: learner-cuts
+learner-cuts:
+	ODB=$(abspath $(LEARNER))/$(or $(STAGE),9_placed).odb openroad -no_init -no_splash -exit flow/cuts_learner.tcl | grep '^cuts:'
