@@ -97,7 +97,11 @@ set halo [expr {2 * $row_height}]
 # Widen a strip or the center channel where its units need it
 # Each is made tall enough that its units fill at most 65% of its rows before repair. Repair and
 # the tree then add about a fifth, which leaves the rows near the placement density of 0.8. A
-# strip wider than the nominal 12 um is reported.
+# strip wider than the nominal 12 um is reported. The south strip and the center channel are
+# filled to 45% and 50% only: at 55% and 65% they reached 64% and 82% after repair and 88% with
+# the tree, the legalizer had to move cells up to 100 um, which took the tree stage from -687 to
+# -1,259 ps, and a cut across either carried two to three times the tracks that it offers
+# (learner-p17, learner-c7).
 set fill_limit 0.65
 set row_length [expr {$die_width - 2 * $inset_x}]
 proc sized_strip {area row_length keep_out nominal fill} {
@@ -106,13 +110,11 @@ proc sized_strip {area row_length keep_out nominal fill} {
   expr {max($nominal, $rows * $row_height + $keep_out)}
 }
 
-# Fill the south strip to 55% only
-# The result buffer gathers under the res_ pins rather than along the whole strip, and at 63% its
-# repair buffers could not be legalized there (learner-p10). The south strip lies between the
-# partitions and the die edge, so it is no channel.
+# Size the south strip and the center channel
+# The south strip lies between the partitions and the die edge, so it is no channel.
 set south_units [tcl::mathop::+ {*}[lmap unit {result_group0 result_group1 result_group2 result_group3 results} {dict get $unit_area $unit}]]
-set south_strip [sized_strip $south_units $row_length [expr {$inset_y + $halo}] $strip 0.55]
-set center_channel [sized_strip [dict get $unit_area lookup] $row_length [expr {2 * $halo}] $strip $fill_limit]
+set south_strip [sized_strip $south_units $row_length [expr {$inset_y + $halo}] $strip 0.45]
+set center_channel [sized_strip [dict get $unit_area lookup] $row_length [expr {2 * $halo}] $strip 0.50]
 set north_units [expr {[dict get $unit_area register_port] + [dict get $unit_area engine]}]
 set north_strip [sized_strip $north_units $row_length [expr {$inset_y + $halo}] $strip $fill_limit]
 foreach {name width area units} [list "south strip" $south_strip $south_units results \
