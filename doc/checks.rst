@@ -110,9 +110,9 @@ are reported as kept out. Any other plain flop fails.
    * - ``vtep_bank`` ``final.def`` (run bank-r2)
      - pass
      - Utilization 53.12%, one chain of 1,518 scan flops.
-   * - ``vtep_learner`` ``9_placed.def`` (run learner-p16)
+   * - ``vtep_learner`` ``9_placed.def`` (run learner-p18)
      - fail
-     - The center channel is 15.39 um and the south strip 14.58 um. Every
+     - The center channel is 19.71 um and the south strip 18.36 um. Every
        other item passes, including all eight chains (1,854 or 1,855 top
        scan flops each, stitched along the clock gates) and the cells of each
        metadata stage in its channel.

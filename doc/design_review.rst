@@ -271,7 +271,7 @@ or run that does not exist yet is marked planned.
        900 target at seeds 5 and 7.
      - serious
      - Pools of eight entries (R3-1).
-     - Bench ``workload``, seeds 1 to 9 run once by hand: 909 to 922. CI runs
+     - Bench ``workload``, seeds 1 to 9 run once outside CI: 909 to 922. CI runs
        seed 1.
    * - R3-3
      - A sweep step that rewrites a way takes 17 cycles with the registered

@@ -92,9 +92,9 @@ assertions on.
      - none
 
 The partition's gate simulation in the sign-off command uses the four runs
-of its configuration, on the synthesized and the final netlist of run
-bank-r7, from seeds 1 to 3 and all ones. All eight items pass with the
-present bench.
+of its configuration, on the synthesized and the final netlist, from seeds 1
+to 3 and all ones. All eight items pass with the present bench on the
+netlists of runs bank-r7 and bank-r9.
 
 
 How results are checked

@@ -130,3 +130,39 @@ registers (-779.8 ps, an enable with a wide fan-out) and the lookup-2 pool's mas
 scheduler, the lookup-1 pool and the request crossbar to the partitions' request pins (-773.3 ps).
 The north strip, 11.88 um and unchanged, now carries the highest cut count of the three (1,424 at
 x = 160 to 200 um).
+
+Global route of learner-c8 (learner-r5)
+---------------------------------------
+
+FastRoute on learner-c8 also passed its first stage and iterated at about 2 minutes an iteration.
+At iteration 5 the 20,000 worst gcells in its report summed to 83,751 of overflow, against 106,942
+for learner-r4 at the same iteration. The strips are no longer where the route fails:
+
+===================  ==============  ==============  ==============  ==============
+place                learner-r4 (5)                  learner-r5 (5)
+-------------------  ------------------------------  ------------------------------
+                     gcells          overflow        gcells          overflow
+===================  ==============  ==============  ==============  ==============
+over the partitions  16,153          (not split)     16,475          66,690
+south strip          1,615           (not split)     561             2,037
+center channel       966             (not split)     1,189           3,778
+north strip          618             (not split)     995             8,188
+vertical channels    648             (not split)     780             3,058
+===================  ==============  ==============  ==============  ==============
+
+Over the partitions the top has only M6 and M7, less the supply straps and via stacks, and the
+crossbar trunks, the metadata bus and every net between the south strip, the center channel and
+the north strip cross there. The top's wire demand over the partitions, not the strips, is now
+what keeps the route from converging. The run was left at that point, no detailed route was
+started, and the top has no GDS and no sign-off run.
+
+What is open
+------------
+
+The route needs fewer or shorter wires over the partitions: the crossbars' request and response
+words between the center channel and the port bands, the nets between the strips, and the north
+strip, which at 11.88 um now carries the most overflow of the three. The worst setup paths after
+the tree are RTL paths (engine state into its hash key registers, lookup-2 masks to the request
+pins). The timing figures of this record are on placement parasitics. The views used are bank-r8's;
+bank-r9's were written after these runs. The stitched chains and the floorplan check pass on
+learner-p18 except for the channel widths (19.71 and 18.36 um against 12 um).

@@ -55,3 +55,12 @@ bank-r8,vtep_bank,final,-3.6,-25.3,-0.9,0,0,1926.5,53.08,bank-r8-second-eco.rst,
 bank-c14,vtep_bank,cts,-68.4,-4107.0,10.1,-,-,1889.2,52.79,bank-r9-response-branches.rst,"response registers on branches of their own, far-channel sinks hung on a leaf of their own channel, port leaves in groups of four (rejected: port skew 56.4 ps at SS)"
 bank-c15,vtep_bank,cts,-68.8,-3432.9,10.0,-,-,1878.0,52.71,bank-r9-response-branches.rst,"as bank-c14 with port leaves in groups of six, on the fitted pre-route RC"
 bank-r9,vtep_bank,final,-11.0,-275.5,2.5,0,0,1942.4,53.16,bank-r9-response-branches.rst,"tree of bank-c15 routed with both ECO passes and hold mended below 3 ps; sign-off fails on setup only"
+learner-c6,vtep_learner,cts,-1225.8,-1452351.9,-14.5,-,-,18052.3,89.06,learner-r2-result-groups.rst,tree of learner-c5 on the placed learner-p16 with the views of bank-r8 (last legalization undid the repair; 8889 slew and load violations)
+learner-r2,vtep_learner,groute,-,-,-,GRT-0228,-,-,-,learner-r2-result-groups.rst,FastRoute on learner-c6 stopped after 65 s with GRT-0228 at a south-strip gcell used 3304 times
+learner-r3,vtep_learner,groute,-5368.5,-1999565.5,-,3006501,-,-,-,learner-r2-result-groups.rst,CUGR on learner-c6 for comparison (112856 of 117791 nets over capacity; stopped in hold repair)
+learner-p17,vtep_learner,placed,-683.1,-832717.4,10.1,-,-,16374.8,87.72,learner-r2-result-groups.rst,result slots in four groups of eight with boxes of their own and slew repaired after the last legalization
+learner-c7,vtep_learner,cts,-1259.1,-1304450.6,-3.6,-,-,17430.8,88.40,learner-r2-result-groups.rst,tree of learner-p17 with slew repaired after its last legalization
+learner-r4,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-r2-result-groups.rst,FastRoute on learner-c7 stopped after 10 of 20 congestion iterations (overflow of the 20000 worst gcells 106942 at iteration 5 and 92914 at 10)
+learner-p18,vtep_learner,placed,-666.5,-851069.0,10.0,-,-,16339.0,85.50,learner-r2-result-groups.rst,south strip and center channel sized for 45% and 50% fill (18.36 and 19.71 um)
+learner-c8,vtep_learner,cts,-779.8,-1266218.9,5.2,-,-,17401.4,86.17,learner-r2-result-groups.rst,tree of learner-p18
+learner-r5,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-r2-result-groups.rst,FastRoute on learner-c8 (overflow of the 20000 worst gcells 83751 at iteration 5; 66690 of it over the partitions)
