@@ -21,6 +21,167 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Note each cell and its master before the ECO
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Size the response and port branches on the extracted wires
+# The tree stage sizes them on placement parasitics, whose fitted clock RC makes the long trunk
+# wires slower than extraction does, so on bank-r9 the response registers came out at the mean
+# instead of 10% after it. The first pass sizes them again from the route's own extraction, before
+# any repair. Each response branch takes the buffer that gives its registers, which end the SRAM
+# read paths, the most setup slack at SS, counted up to 20 ps so that a branch with room keeps its
+# place near the mean. Each port branch takes the buffer that clocks its request
+# registers earliest, for hold at FF. Every register of a branch must stay 4 ps inside the port
+# skew limit of the mean at SS and FF, which leaves room for the reroute of the resized buffers.
+# The mean moves with every choice, so the choices are made twice.
+proc port_offsets {port_registers} {
+  lassign [::clock_arrival::measure core_clk] name latencies means
+  set offsets [dict create]
+  dict for {pin corners} $latencies {
+    set register [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[dict exists $port_registers $register]} {
+      foreach corner {SS FF} {
+        dict set offsets $register $corner [sta::time_sta_ui [expr {[dict get $corners $corner] - [dict get $means $corner]}]]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc branch_figures {registers offsets} {
+  set setup 1e9
+  set earliest 1e9
+  set latest -1e9
+  foreach register $registers {
+    set setup [expr {min($setup, [get_property [sta::find_pin $register/D] slack_max])}]
+    if {![dict exists $offsets $register]} {
+      continue
+    }
+    foreach corner {SS FF} {
+      set offset [dict get $offsets $register $corner]
+      set earliest [expr {min($earliest, $offset)}]
+      set latest [expr {max($latest, $offset)}]
+    }
+  }
+  return [list $setup $earliest $latest]
+}
+
+if {$pass == 1} {
+  # Find the port registers
+  # As in sign-off, these are the registers behind the inputs and ahead of the outputs. Scan enable
+  # reaches every scan flop but is held by case analysis.
+  set port_registers [dict create]
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] eq "scan_en"} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {![$pin is_top_level_port]} {
+        dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+      }
+    }
+  }
+  puts "flow: [dict size $port_registers] port registers"
+
+  # Collect the registers of each response and port branch
+  set branches [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_branch_* [$inst getName]]} {
+      continue
+    }
+    set registers {}
+    foreach leaf_input [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$leaf_input isInputSignal]} {
+        continue
+      }
+      foreach sink [[[[$leaf_input getInst] getFirstOutput] getNet] getITerms] {
+        if {[$sink isInputSignal] && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
+          lappend registers [[$sink getInst] getName]
+        }
+      }
+    }
+    if {[string match request_* [lindex $registers 0]]} {
+      dict set branches $inst [list port $registers [[$inst getMaster] getName]]
+    } elseif {[string match rsp_* [lindex $registers 0]]} {
+      dict set branches $inst [list response $registers [[$inst getMaster] getName]]
+    }
+  }
+
+  # Try each clock buffer size in each flavour
+  # A later candidate must be better by 1 ps, so a branch stays LVT unless another flavour gains.
+  set skew_limit [expr {0.05 * 941}]
+  set skew_margin 4
+  set candidates {}
+  foreach flavor {L R SL} {
+    foreach size $clock_buffers {
+      lappend candidates [regsub {_L$} $size _$flavor]
+    }
+  }
+  foreach round {1 2} {
+    foreach wanted {response port} {
+      dict for {branch entry} $branches {
+        lassign $entry kind registers
+        if {$kind ne $wanted} {
+          continue
+        }
+        set best ""
+        set best_score 0
+        set fallback ""
+        set fallback_offset 1e9
+        foreach candidate $candidates {
+          $branch swapMaster [[ord::get_db] findMaster $candidate]
+          lassign [branch_figures $registers [port_offsets $port_registers]] setup earliest latest
+          set worst [expr {max(abs($earliest), abs($latest))}]
+          set score [expr {$kind eq "response" ? min($setup, 20) : -$latest}]
+          if {$worst <= $skew_limit - $skew_margin && ($best eq "" || $score > $best_score + 1)} {
+            set best $candidate
+            set best_score $score
+          }
+          if {$worst < $fallback_offset} {
+            set fallback $candidate
+            set fallback_offset $worst
+          }
+        }
+        if {$best eq ""} {
+          puts [format "flow: no buffer keeps %s inside the port skew limit, %.1f ps at best" [$branch getName] $fallback_offset]
+          set best $fallback
+        }
+        $branch swapMaster [[ord::get_db] findMaster $best]
+      }
+    }
+  }
+
+  # Report each decision
+  set offsets [port_offsets $port_registers]
+  dict for {branch entry} $branches {
+    lassign $entry kind registers old
+    lassign [branch_figures $registers $offsets] setup earliest latest
+    puts [format "flow: %s (%s, %d registers) %s to %s, setup %.1f ps at SS, %+.1f to %+.1f ps from the mean" \
+      [$branch getName] $kind [llength $registers] $old [[$branch getMaster] getName] $setup $earliest $latest]
+  }
+  lassign [::clock_arrival::measure core_clk] clock_name latencies means
+  foreach corner {SS FF} {
+    set earliest 1e9
+    set latest -1e9
+    dict for {register corners} $offsets {
+      set earliest [expr {min($earliest, [dict get $corners $corner])}]
+      set latest [expr {max($latest, [dict get $corners $corner])}]
+    }
+    puts [format "flow: port registers at %s from %+.1f to %+.1f ps of the mean %.1f ps, limit %.2f ps" $corner \
+      $earliest $latest [sta::time_sta_ui [dict get $means $corner]] $skew_limit]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Time the inputs against sign-off's reference registers
 # With both corners loaded, the SDC takes one reference register for both, while sign-off loads one
 # corner at a time and takes the register nearest that corner's mean. At FF the shared one sat 6.7 ps
@@ -50,12 +211,6 @@ set_clock_uncertainty -hold [expr {8 + $offset(FF)}] $input_clock_pins
 puts [format "flow: shared reference %.1f ps from sign-off's at SS and %.1f ps at FF, on %d input registers" \
   $offset(SS) $offset(FF) [llength $input_clock_pins]]
 report_worst_slack -min
-
-# Note each cell and its master before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
 
 # Repair slew, capacitance and fanout on the extracted wires
 global_route -start_incremental

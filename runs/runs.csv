@@ -64,3 +64,4 @@ learner-r4,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-r2-result-group
 learner-p18,vtep_learner,placed,-666.5,-851069.0,10.0,-,-,16339.0,85.50,learner-r2-result-groups.rst,south strip and center channel sized for 45% and 50% fill (18.36 and 19.71 um)
 learner-c8,vtep_learner,cts,-779.8,-1266218.9,5.2,-,-,17401.4,86.17,learner-r2-result-groups.rst,tree of learner-p18
 learner-r5,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-r2-result-groups.rst,FastRoute on learner-c8 (overflow of the 20000 worst gcells 83751 at iteration 5; 66690 of it over the partitions)
+bank-r10,vtep_bank,final,2.3,0.0,1.8,0,0,1947.2,53.19,bank-r10-clock-eco.rst,"route of bank-r9 with the response and port branches sized on its extraction in the first ECO pass; sign-off passes every check"
