@@ -26,10 +26,9 @@ set unit_members [dict create \
   result_group2 {u_result_buffer/gen_group*2*.u_group/*} \
   result_group3 {u_result_buffer/gen_group*3*.u_group/*} \
   results {u_result_buffer/* u_ingress/*} \
-  lookup {u_lookup1_pool/* u_lookup2_pool/* u_scheduler/* u_request_crossbar/* u_response_crossbar/* u_decide/*} \
   notify_queue {u_engine/u_notify_queue.*} \
   filter {u_engine/u_insert_filter.*} \
-  engine {u_engine/*} \
+  center {u_lookup1_pool/* u_lookup2_pool/* u_scheduler/* u_request_crossbar/* u_response_crossbar/* u_decide/* u_engine/*} \
   register_port {u_regs/* u_command_sync/*} \
   md_stage1 {u_md_stage1/*} \
   md_stage2 {u_md_stage2/*}]
@@ -110,16 +109,20 @@ proc sized_strip {area row_length keep_out nominal fill} {
   expr {max($nominal, $rows * $row_height + $keep_out)}
 }
 
-# Size the south strip and the center channel
-# The south strip lies between the partitions and the die edge, so it is no channel.
+# Size the strips and the center channel
+# The south strip lies between the partitions and the die edge, so it is no channel. The engine
+# shares the center channel with the lookup units. In the north strip it lay in a box 240 um long
+# and 10 um high, filled to 65%, and its own paths ran up to 1.6 ns (learner-c8). Global routing
+# also found 54,000 of its 83,751 overflow over the north row next to it, where only M6 and M7
+# are free (learner-r5).
 set south_units [tcl::mathop::+ {*}[lmap unit {result_group0 result_group1 result_group2 result_group3 results} {dict get $unit_area $unit}]]
 set south_strip [sized_strip $south_units $row_length [expr {$inset_y + $halo}] $strip 0.45]
-set center_channel [sized_strip [dict get $unit_area lookup] $row_length [expr {2 * $halo}] $strip 0.50]
-set north_units [expr {[dict get $unit_area register_port] + [dict get $unit_area engine]}]
+set center_channel [sized_strip [dict get $unit_area center] $row_length [expr {2 * $halo}] $strip 0.50]
+set north_units [dict get $unit_area register_port]
 set north_strip [sized_strip $north_units $row_length [expr {$inset_y + $halo}] $strip $fill_limit]
 foreach {name width area units} [list "south strip" $south_strip $south_units results \
-  "center channel" $center_channel [dict get $unit_area lookup] lookup \
-  "north strip" $north_strip $north_units "engine and register port"] {
+  "center channel" $center_channel [dict get $unit_area center] "lookup units and engine" \
+  "north strip" $north_strip $north_units "register port"] {
   set note ""
   if {$width > 12.0 && $name eq "center channel"} {
     set note ", wider than the 12 um channel limit"
@@ -262,14 +265,12 @@ puts [format "floorplan: md_in and md_out from y = %.1f to %.1f um on M6" [expr 
 # Regions for the units
 # Global placement keeps each unit inside its region, so the units take the places the data flow
 # gives them: the result buffer and the descriptor input in the south strip, the lookup pools,
-# scheduler, crossbars and decision in the center channel, the engine at the middle of the north
-# strip, the register port west of it, and each metadata bus stage at the bus band of its
-# vertical channel. The engine talks to the crossbars and the result buffer only through
-# registers, so it can sit one partition row away from them. The notification queue takes the
-# south row's east channel, above the ntf_ pins. The decision stage asks the failed-insert filter
-# about a missed key in the cycle it decides, so the filter takes the north row's middle channel,
-# between the decision stage and the engine that writes it. The placer treats a region as one
-# rectangle, so each has one box.
+# scheduler, crossbars, decision and engine in the center channel, the register port in the north
+# strip, and each metadata bus stage at the bus band of its vertical channel. The notification
+# queue takes the south row's east channel, above the ntf_ pins. The decision stage asks the
+# failed-insert filter about a missed key in the cycle it decides, so the filter takes the north
+# row's middle channel, beside the decision stage and the engine that writes it. The placer
+# treats a region as one rectangle, so each has one box.
 proc add_region {name x1 y1 x2 y2} {
   global block dbu unit_members
   set region [odb::dbRegion_create $block $name]
@@ -306,11 +307,8 @@ foreach group {0 1 2 3} {
   puts [format "floorplan: result slot group %d from x = %.1f to %.1f um" $group $left [expr {$left + [lindex $group_widths $group]}]]
 }
 add_region results 0 0 $die_width $south_y
-add_region lookup 0 $south_top $die_width $north_y
-set engine_length [expr {max(240.0, [dict get $unit_area engine] / $fill_limit / ($north_strip - $inset_y - $halo))}]
-set engine_west [expr {$die_width / 2 - $engine_length / 2}]
-add_region engine $engine_west $north_top [expr {$engine_west + $engine_length}] $die_height
-add_region register_port 0 $north_top $engine_west $die_height
+add_region center 0 $south_top $die_width $north_y
+add_region register_port 0 $north_top $die_width $die_height
 foreach {stage column} {1 0 2 2} {
   set left [expr {$margin + ($column + 1) * $bank_width + $column * $channel}]
   add_region md_stage$stage $left $band_bottom [expr {$left + $channel}] $north_top
