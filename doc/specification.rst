@@ -319,12 +319,22 @@ the oldest lookup with free banks, so the RTL's rate can lie slightly below
 the model's.
 
 The grant starts from registers. The lookup-2 pool keeps its oldest waiting
-entry's slot, banks, key and buckets registered, and the lookup-1 pool keeps
-one ready flag per entry (waiting, and clear of the waiting lookup-2 banks).
-Only the test of each lookup-1 candidate against the banks of the lookup-2
-input register is made in the grant cycle. The request crossbar selects per
-bank among engine lane 0, engine lane 1, lookup 2 and lookup 1, and only
-``req_valid`` waits for the grants.
+entry's slot, banks, key and buckets registered. The oldest and second-oldest
+waiting entries are found from registers, and because at most one entry of a
+pool is granted per cycle, the grant only picks between them for the next
+cycle's head. The request crossbar selects per bank among engine lane 0,
+engine lane 1, lookup 2 and lookup 1, and only ``req_valid`` waits for the
+grants.
+
+The lookup-1 pool keeps one ready flag per entry (waiting, and clear of the
+waiting lookup-2 banks). It also registers, for each entry and for its input
+register, the bitwise AND of its banks with the banks that the lookup-2 input
+register will hold. The lookup-2 banks arrive late in their cycle, so the
+reduction of these bits is left to the grant cycle, where it is gated with the
+claim flag of the lookup-2 input register, and no bank mask is compared there.
+The fields of the chosen lookup-1 come from a one-hot AND-OR select, in which
+the lookup-1 input register is one more leg, flagged by the scheduler when no
+entry is ready.
 
 Credits
 -------
@@ -621,14 +631,20 @@ pointer, so the victim's entry usually comes with the bucket read. Only a
 victim at another way is read on its own. The victim choice, which compares
 the bucket with every slot already on the path, is registered before a step
 acts on it. The victim's key is registered, its hash bits are registered, and
-the bank arithmetic of ``vtep_pkg::candidates`` fills a third register, so
-the XOR trees and the scaling fall in separate cycles. An assertion holds the
-split hash to the package function. The victim's other candidate bucket is
-then read. If it has a free way the path ends. Otherwise the search continues
-from there. No slot is used twice. The search works on lane 0 reads only, so
-a search that must start in bucket b, because bucket a holds no movable
-entry, reads bucket b again. CPU key operations hash their key in the same
-two cycles.
+the bank arithmetic of ``vtep_pkg::candidates`` fills a third register, so the
+XOR trees and the scaling fall in separate cycles. The key register and the
+victim's entry register load under flags that the state machine decodes from
+its next state and registers, so their wide load enables start at a flip-flop.
+They therefore also load where the value is not used. An idle engine loads the
+command's key in every cycle, and only a command start leads from idle to the
+hash states. A pick loads the entry at the victim pointer even when the
+victim's own read is still to come, and that read loads it again. An assertion
+holds the split hash to the package function. The victim's other candidate
+bucket is then read. If it has a free way the path ends. Otherwise the search
+continues from there. No slot is used twice. The search works on lane 0 reads
+only, so a search that must start in bucket b, because bucket a holds no
+movable entry, reads bucket b again. CPU key operations hash their key in the
+same two cycles.
 
 The moves then run backwards from the end of the path. The last resident is
 written into the free way with ``HIT_CLEAR``, from the read that chose it,

@@ -191,6 +191,9 @@ module vtep_engine
 
   state_t state;
   state_t resume;
+  logic state_idle;
+  logic state_search_pick;
+  logic state_search_key;
 
   // boundary registers
   logic tables_ready_in;
@@ -274,6 +277,8 @@ module vtep_engine
   logic [BANK_BITS-1:0] current_bank;
   logic [BUCKET_BITS-1:0] current_bucket;
   logic [WAY_BITS-1:0] rotate;
+  logic hash_from_command;
+  logic hash_from_response;
   logic hash_kind;
   logic [KEY_BITS-1:0] hash_key;
   logic [15:0] hash_high_a;
@@ -492,6 +497,28 @@ module vtep_engine
 
   assign new_entry = make_entry(op_kind, op_static || op_kind == KIND_VNI, op_key, op_value);
 
+  // Hash key of a command or a victim, and the victim's entry. The loads decode only
+  // registered state flags, because the registers are wide, so they also load where the
+  // value goes unused. An idle engine takes the command's key in every cycle, and only a
+  // command start leads from STATE_IDLE to the hash states. A pick takes the entry at the
+  // victim pointer even if the victim is elsewhere, which STATE_SEARCH_KEY then reloads,
+  // and a path that ends at the pick has already used the last victim.
+  assign hash_from_command = state_idle;
+  assign hash_from_response = state_search_pick || state_search_key;
+
+  always_ff @(posedge core_clk) begin
+    if (hash_from_command) begin
+      hash_kind <= cmd_kind;
+      hash_key <= cmd_key;
+    end else if (hash_from_response) begin
+      hash_kind <= response_data[ENTRY_KIND];
+      hash_key <= response_data[ENTRY_KEY_HI:ENTRY_KEY_LO];
+    end
+    if (hash_from_response) begin
+      last_victim <= response_data[DATA_BITS-1:ENTRY_VALUE_LO];
+    end
+  end
+
   // Hash bits for commands and victims. The bank arithmetic follows a cycle later.
   // Bits 15:8 of each hash are left unused on purpose.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -669,10 +696,15 @@ module vtep_engine
     end
   end
 
-  // control
+  // Control. The next state is also decoded into registered flags for the hash key.
   always_ff @(posedge core_clk) begin
+    state_t state_next;
+
     if (!rst_n) begin
       state <= STATE_IDLE;
+      state_idle <= 1'b1;
+      state_search_pick <= 1'b0;
+      state_search_key <= 1'b0;
       resume <= STATE_IDLE;
       from_cpu <= 1'b0;
       from_traffic <= 1'b0;
@@ -687,6 +719,7 @@ module vtep_engine
       filter_insert <= 1'b0;
       rotate <= '0;
     end else begin
+      state_next = state;
       issue_valid <= '0;
       broadcast <= 1'b0;
       cmd_done <= 1'b0;
@@ -715,17 +748,15 @@ module vtep_engine
             op_bucket <= cmd_bucket;
             op_way <= cmd_way;
             op_flip <= cmd_flip;
-            hash_kind <= cmd_kind;
-            hash_key <= cmd_key;
             cmd_result_data <= '0;
             cmd_result_info <= '0;
             case (cmd_op)
-              COMMAND_ADD, COMMAND_DELETE, COMMAND_LOOKUP: state <= STATE_HASH;
-              COMMAND_READ_RAW: state <= STATE_RAW_READ;
-              COMMAND_WRITE_RAW: state <= STATE_RAW_FLIP;
+              COMMAND_ADD, COMMAND_DELETE, COMMAND_LOOKUP: state_next = STATE_HASH;
+              COMMAND_READ_RAW: state_next = STATE_RAW_READ;
+              COMMAND_WRITE_RAW: state_next = STATE_RAW_FLIP;
               default: begin
                 cmd_outcome <= OUTCOME_NONE;
-                state <= STATE_FINISH;
+                state_next = STATE_FINISH;
               end
             endcase
           end else if (can_start && sweep_start) begin
@@ -734,7 +765,7 @@ module vtep_engine
             op_bank <= sweep_bank;
             op_bucket <= sweep_bucket;
             op_last_step <= sweep_last;
-            state <= STATE_SWEEP_READ;
+            state_next = STATE_SWEEP_READ;
           end else if (update_start) begin
             from_cpu <= 1'b0;
             from_traffic <= 1'b1;
@@ -754,17 +785,17 @@ module vtep_engine
             issue_bucket[1] <= update_candidates[BUCKET_BITS-1:0];
             issue_way[1] <= rotate;
             resume <= STATE_KEY_DECIDE;
-            state <= STATE_WAIT;
+            state_next = STATE_WAIT;
           end
         end
 
         STATE_HASH: begin
-          state <= STATE_HASH_BANKS;
+          state_next = STATE_HASH_BANKS;
         end
 
         STATE_HASH_BANKS: begin
           op_candidates <= hash_out;
-          state <= STATE_KEY_READ;
+          state_next = STATE_KEY_READ;
         end
 
         // Read both candidate buckets at the victim pointer, so a search can often skip the victim read.
@@ -778,7 +809,7 @@ module vtep_engine
           issue_bucket[1] <= bucket_b;
           issue_way[1] <= rotate;
           resume <= STATE_KEY_DECIDE;
-          state <= STATE_WAIT;
+          state_next = STATE_WAIT;
         end
 
         STATE_KEY_DECIDE: begin
@@ -800,7 +831,7 @@ module vtep_engine
               cmd_result_data <= new_entry;
               cmd_result_info <= {found_in_a ? bucket_a : bucket_b, found_in_a ? bank_a : bank_b, 4'b0001,
                                   found_in_a ? first_way(ways_match) : first_way(ways_b_match)};
-              state <= STATE_FINISH;
+              state_next = STATE_FINISH;
             end else if (command_running && op_command == COMMAND_DELETE) begin
               issue_valid[0] <= 1'b1;
               issue_op <= OP_WRITE;
@@ -814,10 +845,10 @@ module vtep_engine
               cmd_outcome <= OUTCOME_DONE;
               cmd_result_info <= {found_in_a ? bucket_a : bucket_b, found_in_a ? bank_a : bank_b, 4'b0001,
                                   found_in_a ? first_way(ways_match) : first_way(ways_b_match)};
-              state <= STATE_FINISH;
+              state_next = STATE_FINISH;
             end else if (from_traffic && found_way == rotate) begin
               current_lane <= !found_in_a;
-              state <= STATE_FOUND_DECIDE;
+              state_next = STATE_FOUND_DECIDE;
             end else begin
               current_lane <= 1'b0;
               issue_valid[0] <= 1'b1;
@@ -826,13 +857,13 @@ module vtep_engine
               issue_bucket[0] <= found_in_a ? bucket_a : bucket_b;
               issue_way[0] <= found_way;
               resume <= STATE_FOUND_DECIDE;
-              state <= STATE_WAIT;
+              state_next = STATE_WAIT;
             end
           end else if (command_running && op_command != COMMAND_ADD) begin
             cmd_outcome <= OUTCOME_NOT_FOUND;
-            state <= STATE_FINISH;
+            state_next = STATE_FINISH;
           end else if (from_traffic && filter_hit) begin
-            state <= finish_state;
+            state_next = finish_state;
           end else if (any_free) begin
             issue_valid[0] <= 1'b1;
             issue_op <= OP_WRITE;
@@ -849,7 +880,7 @@ module vtep_engine
               cmd_result_info <= {use_bucket_b ? bucket_b : bucket_a, use_bucket_b ? bank_b : bank_a, 4'b0000,
                                   use_bucket_b ? first_way(free_b) : first_way(free_a)};
             end
-            state <= finish_state;
+            state_next = finish_state;
           end else begin
             // A search that must start in bucket b reads it again on lane 0, which is rare and keeps a
             // lane choice off the victim logic.
@@ -857,7 +888,7 @@ module vtep_engine
             current_bank <= |movable_a ? bank_a : bank_b;
             current_bucket <= |movable_a ? bucket_a : bucket_b;
             if (|movable_a) begin
-              state <= STATE_SEARCH_SCAN;
+              state_next = STATE_SEARCH_SCAN;
             end else begin
               issue_valid[0] <= 1'b1;
               issue_op <= OP_READ;
@@ -865,7 +896,7 @@ module vtep_engine
               issue_bucket[0] <= bucket_b;
               issue_way[0] <= rotate;
               resume <= STATE_SEARCH_SCAN;
-              state <= STATE_WAIT;
+              state_next = STATE_WAIT;
             end
           end
         end
@@ -877,9 +908,9 @@ module vtep_engine
             cmd_result_data <= response_data;
             cmd_result_info <= {op_bucket, op_bank, ways_hit[response_way], ways_uncorrectable[response_way],
                                 ways_corrected[response_way], 1'b1, response_way};
-            state <= STATE_FINISH;
+            state_next = STATE_FINISH;
           end else if (lane_keep) begin
-            state <= finish_state;
+            state_next = finish_state;
           end else begin
             issue_valid[0] <= 1'b1;
             issue_op <= OP_WRITE;
@@ -890,7 +921,7 @@ module vtep_engine
             issue_check_flip <= '0;
             issue_hit <= HIT_SET;
             broadcast <= 1'b1;
-            state <= finish_state;
+            state_next = finish_state;
           end
         end
 
@@ -901,7 +932,7 @@ module vtep_engine
           scan_stop <= depth >= depth_limit || eligible == '0;
           scan_victim <= victim;
           scan_at_pointer <= victim == rotate;
-          state <= STATE_SEARCH_PICK;
+          state_next = STATE_SEARCH_PICK;
         end
 
         // The current bucket was read at the victim pointer. A free way ends the path, and an eligible way at the
@@ -927,12 +958,12 @@ module vtep_engine
             carry <= '0;
             carry_index <= depth;
             if (depth == 4'd1) begin
-              state <= STATE_MOVE_NEW;
+              state_next = STATE_MOVE_NEW;
             end else begin
-              state <= STATE_MOVE_WRITE;
+              state_next = STATE_MOVE_WRITE;
             end
           end else if (scan_stop) begin
-            state <= STATE_SEARCH_FAIL;
+            state_next = STATE_SEARCH_FAIL;
           end else begin
             rotate <= rotate + 2'd1;
             path_bank[depth] <= current_bank;
@@ -940,10 +971,7 @@ module vtep_engine
             path_way[depth] <= scan_victim;
             depth <= depth + 4'd1;
             if (scan_at_pointer) begin
-              last_victim <= response_data[DATA_BITS-1:ENTRY_VALUE_LO];
-              hash_kind <= response_data[ENTRY_KIND];
-              hash_key <= response_data[ENTRY_KEY_HI:ENTRY_KEY_LO];
-              state <= STATE_SEARCH_HASH;
+              state_next = STATE_SEARCH_HASH;
             end else begin
               issue_valid[0] <= 1'b1;
               issue_op <= OP_READ;
@@ -951,26 +979,24 @@ module vtep_engine
               issue_bucket[0] <= current_bucket;
               issue_way[0] <= scan_victim;
               resume <= STATE_SEARCH_KEY;
-              state <= STATE_WAIT;
+              state_next = STATE_WAIT;
             end
           end
         end
 
+        // The victim's key and entry load outside this block, from the registered state flags.
         STATE_SEARCH_KEY: begin
-          last_victim <= response_data[DATA_BITS-1:ENTRY_VALUE_LO];
-          hash_kind <= response_data[ENTRY_KIND];
-          hash_key <= response_data[ENTRY_KEY_HI:ENTRY_KEY_LO];
-          state <= STATE_SEARCH_HASH;
+          state_next = STATE_SEARCH_HASH;
         end
 
         // The hash bits are registered in this state and the banks in the next.
         STATE_SEARCH_HASH: begin
-          state <= STATE_SEARCH_BANKS;
+          state_next = STATE_SEARCH_BANKS;
         end
 
         STATE_SEARCH_BANKS: begin
           victim_candidates <= hash_out;
-          state <= STATE_SEARCH_ALT;
+          state_next = STATE_SEARCH_ALT;
         end
 
         // read the victim's other bucket
@@ -990,7 +1016,7 @@ module vtep_engine
             issue_bucket[0] <= victim_candidates[LOCATION_BITS+BUCKET_BITS-1 -: BUCKET_BITS];
           end
           resume <= STATE_SEARCH_SCAN;
-          state <= STATE_WAIT;
+          state_next = STATE_WAIT;
         end
 
         STATE_SEARCH_FAIL: begin
@@ -998,7 +1024,7 @@ module vtep_engine
             cmd_outcome <= OUTCOME_TABLE_FULL;
           end
           filter_insert <= from_traffic;
-          state <= finish_state;
+          state_next = finish_state;
         end
 
         // Move the rest of the path backwards. The residents are read on lane 1, last first, and each response
@@ -1016,7 +1042,7 @@ module vtep_engine
             issue_op <= OP_WRITE;
             move_index <= move_index - 4'd1;
             if (move_index == 4'd0) begin
-              state <= STATE_MOVE_NEW;
+              state_next = STATE_MOVE_NEW;
             end
           end
 
@@ -1044,7 +1070,7 @@ module vtep_engine
             cmd_result_data <= new_entry;
             cmd_result_info <= {path_bucket[0], path_bank[0], 4'b0000, path_way[0]};
           end
-          state <= STATE_MOVE_CARRY;
+          state_next = STATE_MOVE_CARRY;
         end
 
         // A moved entry whose old slot had its hit bit set gets it set in its new slot. Each set goes out as
@@ -1058,7 +1084,7 @@ module vtep_engine
             issue_op <= OP_HITSET;
             carry[carry_way] <= 1'b0;
           end else if (carry_all && carry_pending == '0) begin
-            state <= finish_state;
+            state_next = finish_state;
           end
         end
 
@@ -1071,10 +1097,10 @@ module vtep_engine
             issue_bucket[0] <= op_bucket;
             issue_way[0] <= op_way;
             resume <= STATE_RAW_DONE;
-            state <= STATE_WAIT;
+            state_next = STATE_WAIT;
           end else begin
             cmd_outcome <= OUTCOME_NOT_FOUND;
-            state <= STATE_FINISH;
+            state_next = STATE_FINISH;
           end
         end
 
@@ -1083,13 +1109,13 @@ module vtep_engine
           cmd_result_data <= response_data;
           cmd_result_info <= {op_bucket, op_bank, ways_hit[response_way], ways_uncorrectable[response_way],
                               ways_corrected[response_way], ways_valid[response_way], response_way};
-          state <= STATE_FINISH;
+          state_next = STATE_FINISH;
         end
 
         // The check bits of the flipped positions are registered a cycle ahead.
         STATE_RAW_FLIP: begin
           raw_check_flip <= flip_check_bits;
-          state <= STATE_RAW_WRITE;
+          state_next = STATE_RAW_WRITE;
         end
 
         STATE_RAW_WRITE: begin
@@ -1108,7 +1134,7 @@ module vtep_engine
           end else begin
             cmd_outcome <= OUTCOME_NOT_FOUND;
           end
-          state <= STATE_FINISH;
+          state_next = STATE_FINISH;
         end
 
         // sweep one bucket
@@ -1119,7 +1145,7 @@ module vtep_engine
           issue_bucket[0] <= op_bucket;
           issue_way[0] <= '0;
           resume <= STATE_SWEEP_DECIDE;
-          state <= STATE_WAIT;
+          state_next = STATE_WAIT;
         end
 
         STATE_SWEEP_DECIDE: begin
@@ -1129,9 +1155,9 @@ module vtep_engine
           sweep_issue <= way_issue;
           sweep_reads <= '0;
           if (way_issue != '0) begin
-            state <= STATE_SWEEP_ISSUE;
+            state_next = STATE_SWEEP_ISSUE;
           end else begin
-            state <= STATE_SWEEP_DRAIN;
+            state_next = STATE_SWEEP_DRAIN;
           end
         end
 
@@ -1153,7 +1179,7 @@ module vtep_engine
           end
           sweep_issue[issue_next] <= 1'b0;
           if ((sweep_issue & ~(WAYS'(1) << issue_next)) == '0) begin
-            state <= STATE_SWEEP_DRAIN;
+            state_next = STATE_SWEEP_DRAIN;
           end
         end
 
@@ -1179,10 +1205,10 @@ module vtep_engine
           if ((sweep_reads & ~drained) == '0) begin
             if (|sweep_aged) begin
               sweep_way <= first_way(sweep_aged);
-              state <= STATE_SWEEP_WAY;
+              state_next = STATE_SWEEP_WAY;
             end else begin
               filter_clear <= op_last_step || (read_fresh && sweep_action[drain_way] == ACTION_DELETE);
-              state <= STATE_IDLE;
+              state_next = STATE_IDLE;
             end
           end
         end
@@ -1197,11 +1223,11 @@ module vtep_engine
           if (sweep_aged[sweep_way]) begin
             issue_valid[0] <= 1'b1;
             issue_op <= OP_READ;
-            state <= STATE_SWEEP_WRITE;
+            state_next = STATE_SWEEP_WRITE;
           end else begin
             sweep_way <= sweep_way + 2'd1;
             if (sweep_way == 2'd3) begin
-              state <= STATE_SWEEP_END;
+              state_next = STATE_SWEEP_END;
             end
           end
         end
@@ -1213,7 +1239,7 @@ module vtep_engine
           issue_check_flip <= '0;
           issue_hit <= HIT_CLEAR;
           resume <= STATE_SWEEP_RESTORE;
-          state <= STATE_WAIT;
+          state_next = STATE_WAIT;
         end
 
         // A lookup can hit the entry after the SWEEP sample. The delete's response shows that hit,
@@ -1229,21 +1255,21 @@ module vtep_engine
           end
           sweep_way <= sweep_way + 2'd1;
           if (sweep_way == 2'd3) begin
-            state <= STATE_SWEEP_END;
+            state_next = STATE_SWEEP_END;
           end else begin
-            state <= STATE_SWEEP_WAY;
+            state_next = STATE_SWEEP_WAY;
           end
         end
 
         STATE_SWEEP_END: begin
           filter_clear <= op_last_step;
-          state <= STATE_IDLE;
+          state_next = STATE_IDLE;
         end
 
         // Leave in the cycle of the last lane 0 response, so the next state sees it registered.
         STATE_WAIT: begin
           if (arrived_valid[0] && lane0_pending == 4'd1 && !issue_valid[0]) begin
-            state <= resume;
+            state_next = resume;
           end
         end
 
@@ -1251,9 +1277,14 @@ module vtep_engine
         default: begin
           cmd_done <= from_cpu;
           command_running <= 1'b0;
-          state <= STATE_IDLE;
+          state_next = STATE_IDLE;
         end
       endcase
+
+      state <= state_next;
+      state_idle <= state_next == STATE_IDLE;
+      state_search_pick <= state_next == STATE_SEARCH_PICK;
+      state_search_key <= state_next == STATE_SEARCH_KEY;
     end
   end
 

@@ -74,6 +74,7 @@ module vtep_learner
   logic unused_l1_in_follow;
   logic unused_l1_in_claim;
   logic l1_in_ready;
+  logic l1_in_clash;
   logic [TAG_BITS-1:0] unused_l1_in_tag;
   logic [23:0] unused_l1_in_vni;
   logic [BUCKET_BITS-1:0] unused_l1_in_bucket_a;
@@ -83,6 +84,7 @@ module vtep_learner
   logic [NUM_BANKS-1:0] l1_block_next;
   logic [POOL_DEPTH-1:0] unused_l1_wait;
   logic [POOL_DEPTH-1:0] l1_wait_ready;
+  logic [POOL_DEPTH-1:0] l1_wait_clash;
   logic [POOL_DEPTH-1:0][NUM_BANKS-1:0] l1_mask_a;
   logic [POOL_DEPTH-1:0][NUM_BANKS-1:0] l1_mask_b;
   logic [POOL_DEPTH-1:0][POOL_DEPTH-1:0] l1_older;
@@ -95,6 +97,7 @@ module vtep_learner
   logic [BUCKET_BITS-1:0] unused_l1_first_bucket_b;
   logic [POOL_COUNT_BITS-1:0] l1_count;
   logic [POOL_DEPTH-1:0] l1_choice;
+  logic l1_choice_none;
   logic [POOL_DEPTH-1:0] l1_grant;
   logic l1_in_grant;
   logic [TAG_BITS-1:0] l1_grant_tag;
@@ -136,8 +139,10 @@ module vtep_learner
   logic [NUM_BANKS-1:0] l2_in_mask_b;
   logic unused_l2_in_follow;
   logic unused_l2_in_ready;
+  logic unused_l2_in_clash;
   logic [POOL_DEPTH-1:0] l2_wait;
   logic [POOL_DEPTH-1:0] unused_l2_wait_ready;
+  logic [POOL_DEPTH-1:0] unused_l2_wait_clash;
   logic [POOL_DEPTH-1:0][NUM_BANKS-1:0] l2_mask_a;
   logic [POOL_DEPTH-1:0][NUM_BANKS-1:0] l2_mask_b;
   logic [POOL_DEPTH-1:0][POOL_DEPTH-1:0] unused_l2_older;
@@ -150,6 +155,7 @@ module vtep_learner
   logic [BUCKET_BITS-1:0] l2_first_bucket_b;
   logic [POOL_COUNT_BITS-1:0] unused_l2_count;
   logic [POOL_DEPTH-1:0] l2_choice;
+  logic l2_choice_none;
   logic [POOL_DEPTH-1:0] l2_grant;
   logic l2_in_grant;
   logic [TAG_BITS-1:0] l2_grant_tag;
@@ -380,10 +386,13 @@ module vtep_learner
     .next_mask_a(l1_next_mask_a),
     .next_mask_b(l1_next_mask_b),
     .block_banks_next(l1_block_next),
+    .claim_mask_a_next(l2_next_mask_a),
+    .claim_mask_b_next(l2_next_mask_b),
     .in_valid(l1_in_valid),
     .in_follow(unused_l1_in_follow),
     .in_claim(unused_l1_in_claim),
     .in_ready(l1_in_ready),
+    .in_clash(l1_in_clash),
     .in_tag(unused_l1_in_tag),
     .in_key(unused_l1_in_vni),
     .in_bucket_a(unused_l1_in_bucket_a),
@@ -395,6 +404,7 @@ module vtep_learner
     .flight_key(l1_flight_vni),
     .wait_valid(unused_l1_wait),
     .wait_ready(l1_wait_ready),
+    .wait_clash(l1_wait_clash),
     .wait_mask_a(l1_mask_a),
     .wait_mask_b(l1_mask_b),
     .head_valid(unused_l1_head_valid),
@@ -407,6 +417,7 @@ module vtep_learner
     .older(l1_older),
     .count(l1_count),
     .choice(l1_choice),
+    .choice_none(l1_choice_none),
     .grant(l1_grant),
     .in_grant(l1_in_grant),
     .grant_tag(l1_grant_tag),
@@ -443,10 +454,13 @@ module vtep_learner
     .next_mask_a(l2_next_mask_a),
     .next_mask_b(l2_next_mask_b),
     .block_banks_next('0),
+    .claim_mask_a_next('0),
+    .claim_mask_b_next('0),
     .in_valid(unused_l2_in_valid),
     .in_follow(unused_l2_in_follow),
     .in_claim(l2_in_claim),
     .in_ready(unused_l2_in_ready),
+    .in_clash(unused_l2_in_clash),
     .in_tag(l2_in_tag),
     .in_key({l2_in_bd, unused_l2_in_mac}),
     .in_bucket_a(l2_in_bucket_a),
@@ -458,6 +472,7 @@ module vtep_learner
     .flight_key(l2_flight_key),
     .wait_valid(l2_wait),
     .wait_ready(unused_l2_wait_ready),
+    .wait_clash(unused_l2_wait_clash),
     .wait_mask_a(l2_mask_a),
     .wait_mask_b(l2_mask_b),
     .head_valid(l2_head_valid),
@@ -470,6 +485,7 @@ module vtep_learner
     .older(unused_l2_older),
     .count(unused_l2_count),
     .choice(l2_choice),
+    .choice_none(l2_choice_none),
     .grant(l2_grant),
     .in_grant(l2_in_grant),
     .grant_tag(l2_grant_tag),
@@ -507,11 +523,13 @@ module vtep_learner
     .l2_in_mask_a(l2_in_mask_a),
     .l2_in_mask_b(l2_in_mask_b),
     .l1_wait_ready(l1_wait_ready),
+    .l1_wait_clash(l1_wait_clash),
     .l1_mask_a(l1_mask_a),
     .l1_mask_b(l1_mask_b),
     .l1_older(l1_older),
     .l1_in_valid(l1_in_valid),
     .l1_in_ready(l1_in_ready),
+    .l1_in_clash(l1_in_clash),
     .l1_in_mask_a(l1_in_mask_a),
     .l1_in_mask_b(l1_in_mask_b),
     .l1_answer_busy(l1_resp_valid),
@@ -527,9 +545,11 @@ module vtep_learner
     .l1_count(l1_count),
     .l1_block_next(l1_block_next),
     .l2_choice(l2_choice),
+    .l2_choice_none(l2_choice_none),
     .l2_grant(l2_grant),
     .l2_in_grant(l2_in_grant),
     .l1_choice(l1_choice),
+    .l1_choice_none(l1_choice_none),
     .l1_grant(l1_grant),
     .l1_in_grant(l1_in_grant),
     .l1_granted(l1_granted),

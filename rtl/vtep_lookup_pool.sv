@@ -21,11 +21,14 @@ module vtep_lookup_pool
   input  logic [NUM_BANKS-1:0] next_mask_a,
   input  logic [NUM_BANKS-1:0] next_mask_b,
   input  logic [NUM_BANKS-1:0] block_banks_next,
+  input  logic [NUM_BANKS-1:0] claim_mask_a_next,
+  input  logic [NUM_BANKS-1:0] claim_mask_b_next,
 
   output logic in_valid,
   output logic in_follow,
   output logic in_claim,
   output logic in_ready,
+  output logic in_clash,
   output logic [TAG_BITS-1:0] in_tag,
   output logic [KEY_WIDTH-1:0] in_key,
   output logic [BUCKET_BITS-1:0] in_bucket_a,
@@ -39,6 +42,7 @@ module vtep_lookup_pool
 
   output logic [DEPTH-1:0] wait_valid,
   output logic [DEPTH-1:0] wait_ready,
+  output logic [DEPTH-1:0] wait_clash,
   output logic head_valid,
   output logic [DEPTH-1:0] head_slot,
   output logic [NUM_BANKS-1:0] head_mask_a,
@@ -51,6 +55,7 @@ module vtep_lookup_pool
   output logic [DEPTH-1:0][DEPTH-1:0] older,
   output logic [$clog2(DEPTH+1)-1:0] count,
   input  logic [DEPTH-1:0] choice,
+  input  logic choice_none,
   input  logic [DEPTH-1:0] grant,
   input  logic in_grant,
 
@@ -83,6 +88,9 @@ module vtep_lookup_pool
   logic next_blocked;
   logic [DEPTH-1:0][NUM_BANKS-1:0] banks_next;
   logic [DEPTH-1:0] blocked_next;
+  logic [NUM_BANKS-1:0] claim_banks_next;
+  logic [DEPTH-1:0][NUM_BANKS-1:0] clash_banks;
+  logic [NUM_BANKS-1:0] in_clash_banks;
 
   logic [DEPTH-1:0][1:0] state;
   logic [DEPTH-1:0][TAG_BITS-1:0] entry_tag;
@@ -97,6 +105,14 @@ module vtep_lookup_pool
   logic [DEPTH-1:0] new_slot;
   logic [DEPTH-1:0] wait_next;
   logic [DEPTH-1:0] head_slot_next;
+  logic [DEPTH-1:0] wait_first;
+  logic [DEPTH-1:0] wait_rest;
+  logic [DEPTH-1:0] wait_second;
+  logic head_granted;
+  logic [DEPTH-1:0] head_kept;
+  logic head_left;
+  logic head_new;
+  logic head_none;
   logic [KEY_WIDTH-1:0] head_key_next;
   logic [BUCKET_BITS-1:0] head_bucket_a_next;
   logic [BUCKET_BITS-1:0] head_bucket_b_next;
@@ -251,59 +267,73 @@ module vtep_lookup_pool
   end
 
   // The oldest waiting entry for the next cycle is chosen now and its fields registered, so
-  // a scheduler that grants only the oldest waiting lookup starts from registers. An entry
-  // written now is younger than every other one.
+  // a scheduler that grants only the oldest waiting lookup starts from registers. The oldest
+  // and second-oldest waiting entries come from registers, and the grant, at most one entry
+  // per cycle, only picks between them. An entry written now is younger than every other
+  // one, so it heads the pool only when no older entry is left waiting.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       wait_next[i] = state_next[i] == STATE_WAIT;
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      head_slot_next[i] = wait_next[i];
+      wait_first[i] = wait_valid[i];
       for (int j = 0; j < DEPTH; j++) begin
         head_older_row = older[j];
-        if (j != i && wait_next[j] && !new_slot[j] && (new_slot[i] || head_older_row[i])) begin
-          head_slot_next[i] = 1'b0;
+        if (j != i && wait_valid[j] && head_older_row[i]) begin
+          wait_first[i] = 1'b0;
+        end
+      end
+    end
+    wait_rest = wait_valid & ~wait_first;
+    for (int i = 0; i < DEPTH; i++) begin
+      wait_second[i] = wait_rest[i];
+      for (int j = 0; j < DEPTH; j++) begin
+        head_older_row = older[j];
+        if (j != i && wait_rest[j] && head_older_row[i]) begin
+          wait_second[i] = 1'b0;
         end
       end
     end
   end
+
+  assign head_granted = (grant & wait_first) != '0;
+  assign head_kept = head_granted ? wait_second : wait_first;
+  assign head_left = head_granted ? wait_rest != '0 : wait_valid != '0;
+  assign head_new = write_enable && !in_follow && !head_left;
+  assign head_none = !head_left && !(write_enable && !in_follow);
+  assign head_slot_next = head_kept | ({DEPTH{head_new}} & write_slot);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_slot <= '0;
     end else begin
-      head_valid <= |wait_next;
+      head_valid <= !head_none;
       head_slot <= head_slot_next;
     end
   end
 
+  // Fields of the oldest waiting lookup, or of the input register if the pool has none. They
+  // are registered whole, so head_valid selects only the banks.
   always_comb begin
-    head_key_next = '0;
-    head_bucket_a_next = '0;
-    head_bucket_b_next = '0;
-    head_mask_a_next = '0;
-    head_mask_b_next = '0;
+    head_key_next = ({KEY_WIDTH{head_new}} & in_key) | ({KEY_WIDTH{head_none}} & next_key);
+    head_bucket_a_next = ({BUCKET_BITS{head_new}} & in_bucket_a) | ({BUCKET_BITS{head_none}} & next_bucket_a);
+    head_bucket_b_next = ({BUCKET_BITS{head_new}} & in_bucket_b) | ({BUCKET_BITS{head_none}} & next_bucket_b);
+    head_mask_a_next = {NUM_BANKS{head_new}} & in_mask_a;
+    head_mask_b_next = {NUM_BANKS{head_new}} & in_mask_b;
     for (int i = 0; i < DEPTH; i++) begin
-      head_key_next = head_key_next | ({KEY_WIDTH{head_slot_next[i]}} & (new_slot[i] ? in_key : entry_key[i]));
-      head_bucket_a_next = head_bucket_a_next | ({BUCKET_BITS{head_slot_next[i]}} & (new_slot[i] ? in_bucket_a : entry_bucket_a[i]));
-      head_bucket_b_next = head_bucket_b_next | ({BUCKET_BITS{head_slot_next[i]}} & (new_slot[i] ? in_bucket_b : entry_bucket_b[i]));
-      head_mask_a_next = head_mask_a_next | ({NUM_BANKS{head_slot_next[i]}} & (new_slot[i] ? in_mask_a : wait_mask_a[i]));
-      head_mask_b_next = head_mask_b_next | ({NUM_BANKS{head_slot_next[i]}} & (new_slot[i] ? in_mask_b : wait_mask_b[i]));
+      head_key_next = head_key_next | ({KEY_WIDTH{head_kept[i]}} & entry_key[i]);
+      head_bucket_a_next = head_bucket_a_next | ({BUCKET_BITS{head_kept[i]}} & entry_bucket_a[i]);
+      head_bucket_b_next = head_bucket_b_next | ({BUCKET_BITS{head_kept[i]}} & entry_bucket_b[i]);
+      head_mask_a_next = head_mask_a_next | ({NUM_BANKS{head_kept[i]}} & wait_mask_a[i]);
+      head_mask_b_next = head_mask_b_next | ({NUM_BANKS{head_kept[i]}} & wait_mask_b[i]);
     end
   end
 
   always_ff @(posedge core_clk) begin
     head_mask_a <= head_mask_a_next;
     head_mask_b <= head_mask_b_next;
-  end
-
-  // Fields of the oldest waiting lookup, or of the input register if the pool has none.
-  // They are registered whole, so head_valid selects only the banks.
-  always_ff @(posedge core_clk) begin
-    first_key <= |wait_next ? head_key_next : next_key;
-    first_bucket_a <= |wait_next ? head_bucket_a_next : next_bucket_a;
-    first_bucket_b <= |wait_next ? head_bucket_b_next : next_bucket_b;
+    first_key <= head_key_next;
+    first_bucket_a <= head_bucket_a_next;
+    first_bucket_b <= head_bucket_b_next;
   end
 
   // entry fields
@@ -342,6 +372,27 @@ module vtep_lookup_pool
     end
   end
 
+  // Overlap with the banks that the other pool's input register claims next cycle. The
+  // claimed banks come late in the cycle, so only the bitwise AND is made now and the
+  // reduction waits for the next cycle, where the scheduler gates it with that register's
+  // claim flag.
+  assign claim_banks_next = claim_mask_a_next | claim_mask_b_next;
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      clash_banks[i] <= banks_next[i] & claim_banks_next;
+    end
+    in_clash_banks <= (next_mask_a | next_mask_b) & claim_banks_next;
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      wait_clash[i] = |clash_banks[i];
+    end
+  end
+
+  assign in_clash = |in_clash_banks;
+
   // A new entry is younger than every other one. Row i marks the entries that entry i is
   // older than.
   always_ff @(posedge core_clk) begin
@@ -365,26 +416,21 @@ module vtep_lookup_pool
 
   // Fields of the chosen entry, or of the input register if no entry is chosen. They are
   // used only if the lookup is granted, so neither the grant nor the input register's own
-  // choice reaches these multiplexers.
+  // choice reaches these multiplexers. The scheduler flags the empty choice beside the
+  // choice itself, so the input register is one more leg of the AND-OR and not a
+  // multiplexer behind it.
   always_comb begin
-    grant_tag = '0;
-    grant_key = '0;
-    grant_payload = '0;
-    grant_bucket_a = '0;
-    grant_bucket_b = '0;
+    grant_tag = {TAG_BITS{choice_none}} & in_tag;
+    grant_key = {KEY_WIDTH{choice_none}} & in_key;
+    grant_payload = {PAYLOAD_WIDTH{choice_none}} & in_payload;
+    grant_bucket_a = {BUCKET_BITS{choice_none}} & in_bucket_a;
+    grant_bucket_b = {BUCKET_BITS{choice_none}} & in_bucket_b;
     for (int i = 0; i < DEPTH; i++) begin
       grant_tag = grant_tag | ({TAG_BITS{choice[i]}} & entry_tag[i]);
       grant_key = grant_key | ({KEY_WIDTH{choice[i]}} & entry_key[i]);
       grant_payload = grant_payload | ({PAYLOAD_WIDTH{choice[i]}} & entry_payload[i]);
       grant_bucket_a = grant_bucket_a | ({BUCKET_BITS{choice[i]}} & entry_bucket_a[i]);
       grant_bucket_b = grant_bucket_b | ({BUCKET_BITS{choice[i]}} & entry_bucket_b[i]);
-    end
-    if (choice == '0) begin
-      grant_tag = in_tag;
-      grant_key = in_key;
-      grant_payload = in_payload;
-      grant_bucket_a = in_bucket_a;
-      grant_bucket_b = in_bucket_b;
     end
   end
 

@@ -23,11 +23,13 @@ module vtep_scheduler
   input  logic [NUM_BANKS-1:0] l2_in_mask_b,
 
   input  logic [DEPTH-1:0] l1_wait_ready,
+  input  logic [DEPTH-1:0] l1_wait_clash,
   input  logic [DEPTH-1:0][NUM_BANKS-1:0] l1_mask_a,
   input  logic [DEPTH-1:0][NUM_BANKS-1:0] l1_mask_b,
   input  logic [DEPTH-1:0][DEPTH-1:0] l1_older,
   input  logic l1_in_valid,
   input  logic l1_in_ready,
+  input  logic l1_in_clash,
   input  logic [NUM_BANKS-1:0] l1_in_mask_a,
   input  logic [NUM_BANKS-1:0] l1_in_mask_b,
   input  logic l1_answer_busy,
@@ -46,9 +48,11 @@ module vtep_scheduler
   output logic [NUM_BANKS-1:0] l1_block_next,
 
   output logic [DEPTH-1:0] l2_choice,
+  output logic l2_choice_none,
   output logic [DEPTH-1:0] l2_grant,
   output logic l2_in_grant,
   output logic [DEPTH-1:0] l1_choice,
+  output logic l1_choice_none,
   output logic [DEPTH-1:0] l1_grant,
   output logic l1_in_grant,
   output logic l1_granted,
@@ -108,6 +112,7 @@ module vtep_scheduler
   // youngest.
   assign l2_in_banks = l2_in_mask_a | l2_in_mask_b;
   assign l2_choice = l2_head_slot;
+  assign l2_choice_none = !l2_head_valid;
   assign l2_in_choice = l2_in_claim && !l2_head_valid;
   assign l2_choice_a = l2_head_valid ? l2_head_mask_a : {NUM_BANKS{l2_in_claim}} & l2_in_mask_a;
   assign l2_choice_b = l2_head_valid ? l2_head_mask_b : {NUM_BANKS{l2_in_claim}} & l2_in_mask_b;
@@ -122,8 +127,9 @@ module vtep_scheduler
 
   // Lookup-1 keeps off the banks of every waiting lookup-2, granted or not, so the two
   // choices never meet and are made side by side. The banks of the lookup-2 entries that
-  // wait next cycle go to the lookup-1 pool, which registers each entry's ready flag.
-  // Only the lookup-2 input register is compared here.
+  // wait next cycle go to the lookup-1 pool, which registers each entry's ready flag. The
+  // lookup-1 pool also registers each entry's overlap with the lookup-2 input register,
+  // and only that register's claim flag gates it here.
   always_comb begin
     l1_block_next = {NUM_BANKS{l2_in_claim && !l2_in_grant}} & l2_in_banks;
     for (int i = 0; i < DEPTH; i++) begin
@@ -159,7 +165,7 @@ module vtep_scheduler
   // oldest waiting lookup-1 clear of lookup-2
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      l1_ready[i] = l1_credit && l1_wait_ready[i] && !(l2_in_claim && ((l1_mask_a[i] | l1_mask_b[i]) & l2_in_banks) != '0);
+      l1_ready[i] = l1_credit && l1_wait_ready[i] && !(l2_in_claim && l1_wait_clash[i]);
     end
     for (int i = 0; i < DEPTH; i++) begin
       l1_choice[i] = l1_ready[i];
@@ -172,18 +178,16 @@ module vtep_scheduler
     end
   end
 
-  assign l1_in_eligible = l1_credit && l1_in_ready && !(l2_in_claim && ((l1_in_mask_a | l1_in_mask_b) & l2_in_banks) != '0);
-  assign l1_in_choice = l1_in_eligible && l1_ready == '0;
+  assign l1_in_eligible = l1_credit && l1_in_ready && !(l2_in_claim && l1_in_clash);
+  assign l1_choice_none = l1_ready == '0;
+  assign l1_in_choice = l1_in_eligible && l1_choice_none;
 
   // The request crossbar needs only bank a of the lookup-1 choice, to pick its bucket. The
   // input register's bank stands in when no entry is chosen, whatever its own choice.
   always_comb begin
-    l1_choice_a = '0;
+    l1_choice_a = {NUM_BANKS{l1_choice_none}} & l1_in_mask_a;
     for (int i = 0; i < DEPTH; i++) begin
       l1_choice_a = l1_choice_a | ({NUM_BANKS{l1_choice[i]}} & l1_mask_a[i]);
-    end
-    if (l1_ready == '0) begin
-      l1_choice_a = l1_in_mask_a;
     end
   end
 
