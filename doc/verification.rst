@@ -565,10 +565,10 @@ in CI with ``--only lock,design,bench``.
      - Runs together
    * - ``vtep_learner``
      - 30 of 30 (100%)
-     - 17 of 20 (85%)
+     - 16 of 20 (80%)
      - 99.6%
      - 98.8%
-     - 40.0 s
+     - 25.9 s
    * - ``vtep_bank``
      - 30 of 30 (100%)
      - 19 of 20 (95%)
@@ -584,16 +584,18 @@ that the top misses are the engine's CPU ``ADD`` through a displacement path
 or onto an entry in its second bucket, and the sweep's branch for an empty
 way with a corrected error (see `Limits of the bench`_).
 
-The draw at the top holds a fourth control mutant that the bench before the
-present one let through: the engine's check-bit flip of a ``WRITE_RAW`` kept
-for a traffic move after it (``vtep_engine.sv``, line 875). The ``sweep`` run
-now moves a station right after a ``WRITE_RAW`` with two inverted bits, and
-the moved entry then reads as uncorrectable under that mutant. The three
-survivors below also survive the earlier bench, and none of them has a test
-that shows it at the ports:
+The draw follows the lines of the RTL, so it changed with the engine's
+registered load flags. The check-bit flip of a ``WRITE_RAW`` that the
+``sweep`` run was extended to catch is no longer drawn. Four control mutants
+survive, and none of them has a test that shows it at the ports:
 
+- ``|movable_a`` held at 0 where it only selects the fields of the read that
+  starts a search in bucket b (``vtep_engine.sv``, line 891). It writes
+  ``issue_bank[0]`` in a cycle in which ``issue_valid[0]`` stays low, and every
+  later issue writes the field again before it is used. It survives because
+  the field is read only together with its valid bit.
 - Bit 2 of the bank that a displacement path records for its third slot,
-  held at its old value (``vtep_engine.sv``, line 911). Only a path of two
+  held at its old value (``vtep_engine.sv``, line 942). Only a path of two
   steps whose free slot lies in banks 4 to 7 records it, and the engine uses
   that record only for the ``HITSET`` that carries a hit bit into the free
   slot. The two-step path of ``displace`` is built from random keys, and its
@@ -602,7 +604,7 @@ that shows it at the ports:
   through a sweep step, would be the test.
 - The sweep's set of ways to age out, reloaded in every state of a step
   instead of only when the ``SWEEP`` response is decided
-  (``vtep_engine.sv``, line 1125). Steps that mix rewrites, ECC deletes and
+  (``vtep_engine.sv``, line 1151). Steps that mix rewrites, ECC deletes and
   age-outs in one bucket (``sweep``, late hits) show no difference, so its
   source seems to hold still through the step.
 - The first flop of the completion synchronizer of the register port,

@@ -306,7 +306,13 @@ foreach group {0 1 2 3} {
   add_region result_group$group $left 0 [expr {$left + [lindex $group_widths $group]}] $south_y
   puts [format "floorplan: result slot group %d from x = %.1f to %.1f um" $group $left [expr {$left + [lindex $group_widths $group]}]]
 }
-add_region results 0 0 $die_width $south_y
+
+# Keep the buffer's own logic and the descriptor input between the groups
+# With a box over the whole strip they spread into group 2's box, which global placement then
+# filled to about 100% from x = 300 to 375 um. Global routing found some 42,000 of overflow in
+# the strip and over the partitions beside it there (learner-r6). The placer fills each region
+# on its own, so regions must not overlap.
+add_region results $middle_west 0 [expr {$middle_west + $middle_width}] $south_y
 add_region center 0 $south_top $die_width $north_y
 add_region register_port 0 $north_top $die_width $die_height
 foreach {stage column} {1 0 2 2} {
