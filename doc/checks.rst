@@ -107,13 +107,13 @@ are reported as kept out. Any other plain flop fails.
    * - Database
      - Result
      - Notes
-   * - ``vtep_bank`` ``final.def`` (run bank-r2)
+   * - ``vtep_bank`` ``final.def`` (run bank-r10)
      - pass
-     - Utilization 53.12%, one chain of 1,518 scan flops.
-   * - ``vtep_learner`` ``9_placed.def`` (run learner-p18)
+     - Utilization 53.19%, one chain of 1,518 scan flops.
+   * - ``vtep_learner`` ``9_placed.def`` (run learner-p20)
      - fail
-     - The center channel is 19.71 um and the south strip 18.36 um. Every
-       other item passes, including all eight chains (1,854 or 1,855 top
+     - The center channel is 27.54 um and the south strip 18.36 um. Every
+       other item passes, including all eight chains (1,864 or 1,865 top
        scan flops each, stitched along the clock gates) and the cells of each
        metadata stage in its channel.
 
@@ -133,16 +133,16 @@ them.
      - LVT
      - RVT
      - SLVT
-   * - ``vtep_bank`` ``final.def`` (run bank-r2)
-     - 14,043
-     - 77.4%
-     - 6.5%
-     - 16.1%
-   * - ``vtep_learner`` ``9_placed.def`` (run learner-p7)
-     - 81,104
-     - 89.4%
-     - 5.9%
-     - 4.7%
+   * - ``vtep_bank`` ``final.def`` (run bank-r10)
+     - 14,227
+     - 73.3%
+     - 8.6%
+     - 18.1%
+   * - ``vtep_learner`` ``9_placed.def`` (run learner-p20)
+     - 104,444
+     - 85.5%
+     - 10.3%
+     - 4.2%
 
 Stage margins
 =============
@@ -243,6 +243,10 @@ for each path, worst first:
    * - ``vtep_bank`` (run bank-r2), fitted RC
      - 3.08% (the estimate 1.58% fast on average)
      - 619 of 1,000, the largest 92.3 ps
+     - fail
+   * - ``vtep_bank`` (run bank-r10), fitted RC
+     - 3.01% (mean signed error of the estimate +0.22%)
+     - 473 of 1,000, the largest 75.0 ps
      - fail
    * - ``vtep_learner``
      - not routed

@@ -956,19 +956,23 @@ channel for its units: 65% of the rows before repair for the north strip, 45%
 for the south strip and 50% for the center channel. At 55% and 65% the south
 strip and the center channel were 88% full after the clock tree, and
 legalizing the tree's hold buffers stretched the repaired nets (runs
-learner-c6 and learner-c7). With pools of eight and the result slot groups
-this gives a south strip of 18.36 um, a center channel of 19.71 um, which is
-over the 12 um channel limit and listed as open, a north strip of 11.88 um and
-vertical channels of 11.99 um, for a die of 546.696 by 291.870 um (run
-learner-p18).
+learner-c6 and learner-c7). The engine shares the center channel with the
+lookup pools, the scheduler, the crossbars and the decision stage. In a box of
+the north strip, 240 um long and 10 um high, its own paths ran up to 1.6 ns
+and its nets spilled over the north row (runs learner-c8 and learner-r5). The
+north strip keeps the register port only. This gives a south strip of
+18.36 um, a center channel of 27.54 um, which is over the 12 um channel limit
+and listed as open, a north strip of 11.88 um and vertical channels of
+11.99 um, for a die of 546.696 by 299.700 um (run learner-p20).
 
 The result buffer's four slot groups each get a box of the south strip, filled
 to 60%, two west and two east of a middle box for the buffer's own logic and
-the descriptor input. With the slots spread over the whole strip, a north-south
-cut through the south strip crossed up to 3,823 nets, 3,520 of them inside the
-result buffer (run learner-c6), where the strip offers the global router about
-700 horizontal tracks on M2, M4 and M6. With the groups and the taller strip
-the peak is 1,151 nets (run learner-p18).
+the descriptor input, filled to 55%. No two boxes overlap, because global
+placement fills each box on its own. With the slots spread over the whole
+strip, a north-south cut through the south strip crossed up to 3,823 nets,
+3,520 of them inside the result buffer (run learner-c6), where the strip
+offers the global router about 700 horizontal tracks on M2, M4 and M6. With
+the groups and the taller strip the peak is 1,446 nets (run learner-c10).
 
 The center channel's M2 and M4 carry about 580 tracks across its 12 um
 (333 at the 36 nm M2 pitch and 250 at the 48 nm M4 pitch), which cannot hold

@@ -309,7 +309,7 @@ foreach group {0 1 2 3} {
 
 # Keep the buffer's own logic and the descriptor input between the groups
 # With a box over the whole strip they spread into group 2's box, which global placement then
-# filled to about 100% from x = 300 to 375 um. Global routing found some 42,000 of overflow in
+# filled to about 95% from x = 300 to 375 um. Global routing found some 42,000 of overflow in
 # the strip and over the partitions beside it there (learner-r6). The placer fills each region
 # on its own, so regions must not overlap.
 add_region results $middle_west 0 [expr {$middle_west + $middle_width}] $south_y

@@ -65,3 +65,10 @@ learner-p18,vtep_learner,placed,-666.5,-851069.0,10.0,-,-,16339.0,85.50,learner-
 learner-c8,vtep_learner,cts,-779.8,-1266218.9,5.2,-,-,17401.4,86.17,learner-r2-result-groups.rst,tree of learner-p18
 learner-r5,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-r2-result-groups.rst,FastRoute on learner-c8 (overflow of the 20000 worst gcells 83751 at iteration 5; 66690 of it over the partitions)
 bank-r10,vtep_bank,final,2.3,0.0,1.8,0,0,1947.2,53.19,bank-r10-clock-eco.rst,"route of bank-r9 with the response and port branches sized on its extraction in the first ECO pass; sign-off passes every check"
+learner-p19,vtep_learner,placed,-719.4,-730459.7,0.9,-,-,15816.4,82.87,learner-p20-engine-center.rst,engine in the center channel with the lookup units (27.81 um at 50%) and the north strip back to 11.88 um; partition views of bank-r9
+learner-c9,vtep_learner,cts,-844.9,-1170980.1,8.8,-,-,16947.7,83.57,learner-p20-engine-center.rst,tree of learner-p19 (3771 hold buffers)
+learner-r6,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c9 stopped at iteration 13 of 20 (overflow of the 20000 worst gcells 84603 at iteration 5 and 68421 at 10)
+learner-p20,vtep_learner,placed,-449.5,-562901.8,2.0,-,-,15807.7,82.94,learner-p20-engine-center.rst,registered engine load flags and lookup-1 clash bits in the RTL; result buffer's own logic and the descriptor input in a box of their own between the slot groups
+learner-c10,vtep_learner,cts,-657.6,-934557.2,3.5,-,-,16961.0,83.65,learner-p20-engine-center.rst,tree of learner-p20 (4850 hold buffers, 3824 of them in the south strip)
+learner-r7,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c10 stopped at iteration 11 of 20 (overflow of the 20000 worst gcells 56727 at iteration 5 and 49007 at 10)
+learner-p21,vtep_learner,global,-80222.0,-137781936.0,-,-,-,-,-,learner-p20-engine-center.rst,south strip and center channel sized for 40% fill (20.52 and 34.02 um): global placement of the center region did not converge and the repair stage inserted 278130 buffers; stopped in repair and the change withdrawn

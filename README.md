@@ -6,41 +6,41 @@ This repository holds the RTL, the testbench, the constraints by mode, the Yosys
 
 ![Routed vtep_bank partition](doc/images/vtep_bank_routed.png)
 
-The picture is the routed partition (run bank-r9): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p18) is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). Both pictures are written by `flow/image.py` during the flow.
+The picture is the routed partition (run bank-r10): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p20) is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). Both pictures are written by `flow/image.py` during the flow.
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared. The partition has been taken to GDS and through a full `signoff` run (bank-r9), which ends in SIGNOFF FAIL on setup at SS only (-11.0 ps on 55 SRAM read paths into the response registers). Hold, port skew, slew, DRC, LVS, routing, IR drop, equivalence, crossings, gate simulation on the final netlists, the bench, coverage and mutants pass there. The top is placed (learner-p18, -666.5 ps) and has its clock tree (learner-c8, -779.8 ps, hold +5.2 ps at FF), with the result buffer's slots now in four groups and the south strip and center channel at 18.36 um and 19.71 um, over the 12 um limit. Its global route passes the router's first stage but leaves overflow over the partitions, where only M6 and M7 are free, so it has not been routed in detail, streamed or signed off. Every miss stands in `signoff/pending` with its figure and cause.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r10 (commit 094255d), with its figures recorded in `runs/signoff.csv`. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The top is placed and has its clock tree, but its global route still leaves overflow in the port bands beside the center channel and in the south strip, so it has not been routed in detail, streamed or signed off, and the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause.
 
-Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through GDS and sign-off for the partition, with hold and port skew met there; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
+Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
 
-Open: top setup (the worst paths after the tree are logic paths: the engine's state into its hash key registers, the lookup-2 masks through the scheduler and the crossbar to the partitions' request pins), the top's global and detailed route, GDS and sign-off; the center channel over 12 um; the partition's setup at SS and its stage margins; RC correlation at the top; the bench time against 40 s; `make signoff` has not run end to end.
+Open: the top's global and detailed route, GDS and sign-off; top setup (the worst paths after the tree run from the ingress registers into the lookup-1 pool, from the partitions' responses into the lookup-2 pool and from the engine to the partitions); the center channel and south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation (the partition's slacks move too far, and the top has no extraction); the bench time against 40 s; `make signoff` has not run end to end.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | sustained throughput (uniform keys, 85% occupancy) | at least 900 per 1,000 cycles | 916 at seed 1, 909 to 922 over seeds 1 to 9 | bench `workload` | 1620b46 (seed 1 again at 819a782: 916) |
 | peak throughput | 1,000 per 1,000 cycles | 1,000 | bench `burst` | 1620b46, 819a782 (same figures) |
 | bridge-domain result latency, banks free | at most 12 cycles | 12, also on the review case R3-1 streams | bench `burst` | 1620b46, 819a782 (same figures) |
-| bench time, all runs | under 40 s | 31 s to 47 s with `make sim`, 40.0 s in sign-off (open) | bench | 1620b46 |
-| coverage, lines and branches | 90% | top 99.6% and 98.8%, partition 100% and 100% | signoff bench, coverage | 1620b46, 819a782 (same figures) |
-| mutants caught, all and control | 85% and 70% | top 30 of 30 and 17 of 20, partition 30 of 30 and 19 of 20 | signoff mutants | 1620b46, 819a782 (same figures) |
-| partition utilization | 52% | 51.9% placed, 53.2% routed | bank-p7, bank-r9 | c71a24c, c6b8ff4 |
+| bench time, all runs | under 40 s | 25.9 s in sign-off; 31 s to 47 s with `make sim` earlier, depending on the machine's load (open) | bench | 7582c44 |
+| coverage, lines and branches | 90% | top 99.6% and 98.8%, partition 100% and 100% | signoff bench, coverage | 7582c44, 094255d |
+| mutants caught, all and control | 85% and 70% | top 30 of 30 and 16 of 20, partition 30 of 30 and 19 of 20 | signoff mutants | 7582c44, 094255d |
+| partition utilization | 52% | 51.9% placed, 53.2% routed | bank-p7, bank-r10 | c71a24c, 094255d |
 | partition setup WNS after placement | +60 ps | +54.6 ps | bank-p7 | c71a24c |
 | partition setup WNS after clock tree | +30 ps | -68.8 ps on the fitted pre-route RC (+7.8 ps on the earlier RC, bank-c13) | bank-c15 | c6b8ff4 |
-| partition setup WNS after route (sign-off, SS, extracted) | 0 ps | -11.0 ps (-3.6 ps in bank-r8) | bank-r9 | c6b8ff4 |
-| partition hold WNS (sign-off, FF) | 0 ps | +2.5 ps (10 ps margin inside the partition not met) | bank-r9 | c6b8ff4 |
-| partition clock slew at the pins (sign-off, TT) | 60 ps | passes | bank-r7 | 2db489d |
-| partition port skew (sign-off, every corner) | 47.05 ps | 47.03 ps at SS, 22.8 ps at FF | bank-r9 | c6b8ff4 |
-| partition static IR drop, SRAMs at 3 mW | 2.5% per rail | 0.34% (bank-r2), passes in bank-r7 | bank-r2, bank-r7 | c71a24c, 2db489d |
-| partition DRC and LVS | clean | clean, 0 router violations | bank-r9 | c6b8ff4 |
-| Vt mix, SLVT share of cells | at most 35% | 15.6% (partition), 5.2% (top placed), 5.7% (top after its tree) | bank-p7, learner-p18, learner-c8 | c71a24c, ad4d455 |
-| top setup WNS after placement | +60 ps | -666.5 ps | learner-p18 | ad4d455 |
-| top setup WNS after clock tree | +30 ps | -779.8 ps, hold at FF +5.2 ps | learner-c8 | ad4d455 |
-| top channels | at most 12 um | vertical channels 11.99 um, center channel 19.71 um (south strip 18.36 um, north strip 11.88 um) | learner-p18 | ad4d455 |
-| synthesized top size | 54,000 logic cells | 92,168 cells with buffers and ties | learner-p17 | 819a782 |
-| placed cells in all | about 194,000 | about 208,400 (8 x 12,489 + 108,487) | bank-p7, learner-p18 | c71a24c, ad4d455 |
-| top route, IR drop, DRC, LVS, sign-off | clean | global route leaves overflow over the partitions (83,751 in the 20,000 worst gcells at iteration 5); detailed route, GDS and sign-off not run | learner-r5 | ad4d455 |
-| RC correlation | mean error 5%, no slack moving over 25 ps | partition: 3.08% mean, 619 of 1,000 slacks move over 25 ps; top not run | bank-r2 | 89d7b93 |
+| partition setup WNS after route (sign-off, SS, extracted) | 0 ps | +2.3 ps (-11.0 ps in bank-r9) | bank-r10 | 094255d |
+| partition hold WNS (sign-off, FF) | 0 ps | +1.8 ps (10 ps margin inside the partition not met) | bank-r10 | 094255d |
+| partition clock slew at the pins (sign-off, TT) | 60 ps | passes | bank-r10 | 094255d |
+| partition port skew (sign-off, every corner) | 47.05 ps | 39.42 ps at SS, 34.1 ps at TT, 30.6 ps at FF | bank-r10 | 094255d |
+| partition static IR drop, SRAMs at 3 mW | 0.8% of the 2.5% per rail | 0.40% | bank-r10 | 094255d |
+| partition DRC and LVS | clean | clean, 0 router violations | bank-r10 | 094255d |
+| Vt mix, SLVT share of cells | at most 35% | 18.1% (partition routed), 4.2% (top placed), 5.3% (top after its tree) | bank-r10, learner-p20, learner-c10 | 094255d, d6d94a8 |
+| top setup WNS after placement | +60 ps | -449.5 ps (-666.5 ps in learner-p18) | learner-p20 | d6d94a8 |
+| top setup WNS after clock tree | +30 ps | -657.6 ps, hold at FF +3.5 ps | learner-c10 | d6d94a8 |
+| top channels | at most 12 um | vertical channels 11.99 um, center channel 27.54 um (south strip 18.36 um, north strip 11.88 um) | learner-p20 | d6d94a8 |
+| synthesized top size | 54,000 logic cells | 91,117 cells with buffers and ties | learner-p20 | 7582c44 |
+| placed cells in all | about 194,000 | about 204,400 (8 x 12,489 + 104,444) | bank-p7, learner-p20 | c71a24c, d6d94a8 |
+| top route, IR drop, DRC, LVS, sign-off | clean | global route leaves overflow in the port bands beside the center channel and in the south strip (49,007 in the 20,000 worst gcells at iteration 10); detailed route, GDS and sign-off not run | learner-r7 | d6d94a8 |
+| RC correlation | mean error 5%, no slack moving over 25 ps | partition: 3.01% mean, 473 of 1,000 slacks move over 25 ps; top not run | bank-r10 | 094255d |
 
 `runs/runs.csv` has every run and `runs/*.rst` a record of each run that decided something. The throughput model's figures (0.946 at 8 banks, 0.888 at 6) are in [doc/throughput.rst](doc/throughput.rst). The SRAM has only a typical Liberty view, so every timing figure that includes it rests on that view with a 10% derate and is an estimate.
 
