@@ -1033,6 +1033,11 @@ wide register groups with an enable: each result-buffer slot, each group of 16
 buckets' hit bits and the configuration registers. The metadata bus stages and
 the synchronizers are never gated.
 
+At the top the tree stage swaps every gate for ``ICGx4_ASAP7_75t_L``, which has
+the same pins and function, and gives the gates of each column and region a
+root of their own in that region, so that the registers behind a gate are
+clocked near the ungated registers beside them (run learner-c12).
+
 
 Budgets
 =======

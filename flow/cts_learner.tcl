@@ -208,9 +208,12 @@ foreach inst [$block getInsts] {
 }
 
 # Hang every register on the root of its column and region
-# The clock gates of a column get a root of their own at the tap, fed from the branch one stage
-# above the tap buffer. The tree from there to the gates, the gate and the gated tree then end
-# near the ungated registers.
+# The clock gates of a column and region get a root of their own in that region, fed from the
+# branch one stage above the tap buffer. The tree from there to the gates, the gate and the gated
+# tree then end near the ungated registers. With the gates' root at the tap, the last wire of its
+# tree ran from the center channel to the south strip, 199 ps at FF with 600 ps of slew at the
+# gates, and the result slots' registers were clocked about 200 ps after the ingress registers
+# that write them (learner-c10, learner-c11).
 set counts [dict create]
 set gate_roots [dict create]
 set center_pins [dict create]
@@ -228,11 +231,11 @@ foreach iterm $sinks {
     }
   }
   if {[[$inst getMaster] getName] eq $clock_gate} {
-    if {![dict exists $gate_roots $column]} {
-      dict set gate_roots $column [trunk_buffer clk_tap${column}_gates [dict get $branch $column] \
-        [expr {[dict get $tap_xs $column] - 2 * $offset}] $channel_y]
+    if {![dict exists $gate_roots "$column $nearest"]} {
+      dict set gate_roots "$column $nearest" [trunk_buffer clk_tap${column}_${nearest}_gates [dict get $branch $column] \
+        [expr {[dict get $tap_xs $column] - 2 * $offset}] [dict get $region_ys $nearest]]
     }
-    $iterm connect [dict get $gate_roots $column]
+    $iterm connect [dict get $gate_roots "$column $nearest"]
     dict incr counts "$column $nearest gates"
   } else {
     $iterm connect [dict get $roots $column $nearest]
@@ -305,6 +308,21 @@ foreach inst [$block getInsts] {
   }
 }
 puts "flow: [llength $tree_nets] clock nets to build"
+
+# Drive each gated tree from a stronger clock gate
+# The ICGx1 that synthesis maps drove the root buffer of its slot's tree through 230 ps at FF, so
+# the registers behind the result slots' gates were clocked about 200 ps after the ingress
+# registers that write them, and hold repair put 3,824 buffers into the south strip (learner-c10).
+# The LVT ICGx4 has the same pins and function.
+set strong_gate [$db findMaster ICGx4_ASAP7_75t_L]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate} {
+    $inst swapMaster $strong_gate
+    incr swapped
+  }
+}
+puts "flow: $swapped clock gates swapped to [$strong_gate getName]"
 
 # Legalize the gates and the trunk before the trees are built
 # The gates of a column's 32 slots all start at nearly one point, and legalization spreads them

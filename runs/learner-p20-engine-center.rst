@@ -1,9 +1,9 @@
 vtep_learner: the engine in the center channel, registered load flags, and wider strips
 =======================================================================================
 
-Three top runs went from the floorplan to global routing on the views of the routed partition
-bank-r9, at six threads. None of them reached a global route without overflow, so no detailed
-route, GDS or sign-off of the top was run.
+Three top runs started from the floorplan on the views of the routed partition bank-r9, at six
+threads, and two more trees were built on the last good placement. No global route came out
+without overflow, so no detailed route, GDS or sign-off of the top was run.
 
 Where the overflow of learner-r5 lay
 ------------------------------------
@@ -105,6 +105,35 @@ The run was stopped in its repair stage and the change withdrawn. Why the placer
 taller region was not analyzed, so the capacity shortfall of the center channel and the south strip
 stays open.
 
+Clock gates (learner-c11, learner-c12)
+--------------------------------------
+
+On learner-c10 the registers behind the result slots' clock gates were clocked about 200 ps
+after the ingress registers that write them, at FF. The hold repair then put 3,824 buffers into
+the south strip, many in chains on the ingress registers' nets, which also run to the lookup-1
+pool. The clock path of one slot register showed where the time went (learner-c11, FF)::
+
+      Cap   Slew   Delay   Time   Description
+     67.6   11.4    18.3  265.2 ^ clkbuf_1_0_0_clk_tap1_gates/Y (BUFx16f_ASAP7_75t_L)
+           600.3   198.9  464.1 ^ u_result_buffer/gen_group[1].u_group/gen_slot[3].u_payload_gate.u_icg/CLK (ICGx4_ASAP7_75t_L)
+      3.8   21.5    29.4  493.5 ^ u_result_buffer/gen_group[1].u_group/gen_slot[3].u_payload_gate.u_icg/GCLK (ICGx4_ASAP7_75t_L)
+
+Two changes went into the tree stage. learner-c11 swaps every clock gate from the ICGx1 (RVT)
+that synthesis maps to an ICGx4 (LVT), which took the worst slack to -594.3 ps but left 4,731 hold
+buffers, since the gate's own delay was not the cause. The 199 ps lie on the last wire of the
+gates' tree, whose root sat at the tap in the center channel, 140 um from the gates in the south
+strip. learner-c12 gives the gates of each column and region a root in that region, fed from the
+same branch as before. The hold buffers fell to 3,442, 1,845 of them in the south strip, and the
+worst slack to -570.5 ps, now on partition responses into the lookup-2 pool. The longer branch
+wires put the partitions' clock pins 68 to 146 ps later at SS (436.0 to 514.0 ps against 363.0 to
+367.9 ps), with the top's center registers following them by the same 149 ps as before::
+
+    flow: column 1 partitions at 501.3 ps with 233.5 ps inside, top center registers at 650.8 ps (SS)   (learner-c12)
+    flow: column 1 partitions at 364.5 ps with 233.5 ps inside, top center registers at 513.9 ps (SS)   (learner-c10)
+
+Global routing on learner-c11 (learner-r8) read 56,064 at iteration 5 and 49,252 at iteration 10,
+as on learner-c10. Global routing on learner-c12 was not run.
+
 Figures
 -------
 
@@ -117,6 +146,8 @@ learner-p19  placed  -719.4  -730.5    +0.9
 learner-c9   tree    -844.9  -1,171.0  +8.8     84,603 at 5, 68,421 at 10 (learner-r6)
 learner-p20  placed  -449.5  -562.9    +2.0
 learner-c10  tree    -657.6  -934.6    +3.5     56,727 at 5, 49,007 at 10 (learner-r7)
+learner-c11  tree    -594.3  -899.8    +8.0     56,064 at 5, 49,252 at 10 (learner-r8)
+learner-c12  tree    -570.5  -850.8    +9.6     not run
 ===========  ======  ======  ========  =======  ====================================
 
 All figures are at SS (hold at FF) on placement parasitics, with the partitions' Liberty views,
@@ -126,7 +157,7 @@ What is open
 ------------
 
 The top has no global route without overflow, and so no detailed route, GDS or sign-off. Its worst
-setup paths after the tree are the ingress registers into the lookup-1 pool behind the south
-strip's hold buffers, partition responses into the lookup-2 pool, and engine requests to the
-partitions. The center channel and the south strip are far over the 12 um of the plan, because the
+setup paths after the tree (learner-c12) are partition responses into the lookup-2 pool and engine
+requests to the partitions. The tree's columns now differ by up to 78 ps at the partitions' clock
+pins, which the flat timing of a routed top would have to show harmless. The center channel and the south strip are far over the 12 um of the plan, because the
 top's logic is about five times the plan's estimate.

@@ -72,3 +72,6 @@ learner-p20,vtep_learner,placed,-449.5,-562901.8,2.0,-,-,15807.7,82.94,learner-p
 learner-c10,vtep_learner,cts,-657.6,-934557.2,3.5,-,-,16961.0,83.65,learner-p20-engine-center.rst,tree of learner-p20 (4850 hold buffers, 3824 of them in the south strip)
 learner-r7,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c10 stopped at iteration 11 of 20 (overflow of the 20000 worst gcells 56727 at iteration 5 and 49007 at 10)
 learner-p21,vtep_learner,global,-80222.0,-137781936.0,-,-,-,-,-,learner-p20-engine-center.rst,south strip and center channel sized for 40% fill (20.52 and 34.02 um): global placement of the center region did not converge and the repair stage inserted 278130 buffers; stopped in repair and the change withdrawn
+learner-c11,vtep_learner,cts,-594.3,-899787.4,8.0,-,-,16958.9,83.65,learner-p20-engine-center.rst,tree of learner-p20 with the clock gates swapped from ICGx1 (RVT) to ICGx4 (LVT) (4731 hold buffers)
+learner-r8,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c11 stopped at iteration 10 of 20 (overflow of the 20000 worst gcells 56064 at iteration 5 and 49252 at 10)
+learner-c12,vtep_learner,cts,-570.5,-850779.8,9.6,-,-,16912.4,83.62,learner-p20-engine-center.rst,tree of learner-p20 with the clock gates' roots in their own region instead of at the tap (3442 hold buffers, 1845 of them in the south strip)

@@ -14,7 +14,7 @@ The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
 
-Open: the top's global and detailed route, GDS and sign-off; top setup (the worst paths after the tree run from the ingress registers into the lookup-1 pool, from the partitions' responses into the lookup-2 pool and from the engine to the partitions); the center channel and south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation (the partition's slacks move too far, and the top has no extraction); the bench time against 40 s; `make signoff` has not run end to end.
+Open: the top's global and detailed route, GDS and sign-off; top setup (the worst paths after the tree run from the partitions' responses into the lookup-2 pool and from the engine to the partitions); the center channel and south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation (the partition's slacks move too far, and the top has no extraction); the bench time against 40 s; `make signoff` has not run end to end.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -33,9 +33,9 @@ Open: the top's global and detailed route, GDS and sign-off; top setup (the wors
 | partition port skew (sign-off, every corner) | 47.05 ps | 39.42 ps at SS, 34.1 ps at TT, 30.6 ps at FF | bank-r10 | 094255d |
 | partition static IR drop, SRAMs at 3 mW | 0.8% of the 2.5% per rail | 0.40% | bank-r10 | 094255d |
 | partition DRC and LVS | clean | clean, 0 router violations | bank-r10 | 094255d |
-| Vt mix, SLVT share of cells | at most 35% | 18.1% (partition routed), 4.2% (top placed), 5.3% (top after its tree) | bank-r10, learner-p20, learner-c10 | 094255d, d6d94a8 |
+| Vt mix, SLVT share of cells | at most 35% | 18.1% (partition routed), 4.2% (top placed), 5.7% (top after its tree) | bank-r10, learner-p20, learner-c12 | 094255d, d6d94a8, TREE_COMMIT |
 | top setup WNS after placement | +60 ps | -449.5 ps (-666.5 ps in learner-p18) | learner-p20 | d6d94a8 |
-| top setup WNS after clock tree | +30 ps | -657.6 ps, hold at FF +3.5 ps | learner-c10 | d6d94a8 |
+| top setup WNS after clock tree | +30 ps | -570.5 ps, hold at FF +9.6 ps | learner-c12 | TREE_COMMIT |
 | top channels | at most 12 um | vertical channels 11.99 um, center channel 27.54 um (south strip 18.36 um, north strip 11.88 um) | learner-p20 | d6d94a8 |
 | synthesized top size | 54,000 logic cells | 91,117 cells with buffers and ties | learner-p20 | 7582c44 |
 | placed cells in all | about 194,000 | about 204,400 (8 x 12,489 + 104,444) | bank-p7, learner-p20 | c71a24c, d6d94a8 |
