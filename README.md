@@ -33,9 +33,9 @@ Open: the top's global and detailed route, GDS and sign-off; top setup (the wors
 | partition port skew (sign-off, every corner) | 47.05 ps | 39.42 ps at SS, 34.1 ps at TT, 30.6 ps at FF | bank-r10 | 094255d |
 | partition static IR drop, SRAMs at 3 mW | 0.8% of the 2.5% per rail | 0.40% | bank-r10 | 094255d |
 | partition DRC and LVS | clean | clean, 0 router violations | bank-r10 | 094255d |
-| Vt mix, SLVT share of cells | at most 35% | 18.1% (partition routed), 4.2% (top placed), 5.7% (top after its tree) | bank-r10, learner-p20, learner-c12 | 094255d, d6d94a8, TREE_COMMIT |
+| Vt mix, SLVT share of cells | at most 35% | 18.1% (partition routed), 4.2% (top placed), 5.7% (top after its tree) | bank-r10, learner-p20, learner-c12 | 094255d, d6d94a8, 85c4e7e |
 | top setup WNS after placement | +60 ps | -449.5 ps (-666.5 ps in learner-p18) | learner-p20 | d6d94a8 |
-| top setup WNS after clock tree | +30 ps | -570.5 ps, hold at FF +9.6 ps | learner-c12 | TREE_COMMIT |
+| top setup WNS after clock tree | +30 ps | -570.5 ps, hold at FF +9.6 ps | learner-c12 | 85c4e7e |
 | top channels | at most 12 um | vertical channels 11.99 um, center channel 27.54 um (south strip 18.36 um, north strip 11.88 um) | learner-p20 | d6d94a8 |
 | synthesized top size | 54,000 logic cells | 91,117 cells with buffers and ties | learner-p20 | 7582c44 |
 | placed cells in all | about 194,000 | about 204,400 (8 x 12,489 + 104,444) | bank-p7, learner-p20 | c71a24c, d6d94a8 |
