@@ -132,7 +132,8 @@ wires put the partitions' clock pins 68 to 146 ps later at SS (436.0 to 514.0 ps
     flow: column 1 partitions at 364.5 ps with 233.5 ps inside, top center registers at 513.9 ps (SS)   (learner-c10)
 
 Global routing on learner-c11 (learner-r8) read 56,064 at iteration 5 and 49,252 at iteration 10,
-as on learner-c10. Global routing on learner-c12 was not run.
+as on learner-c10. Global routing on learner-c12 (learner-r9) read 52,706 at iteration 5, of
+which 24,693 lay over the south row and 17,218 over the north row, and was not taken further.
 
 Figures
 -------
@@ -147,7 +148,7 @@ learner-c9   tree    -844.9  -1,171.0  +8.8     84,603 at 5, 68,421 at 10 (learn
 learner-p20  placed  -449.5  -562.9    +2.0
 learner-c10  tree    -657.6  -934.6    +3.5     56,727 at 5, 49,007 at 10 (learner-r7)
 learner-c11  tree    -594.3  -899.8    +8.0     56,064 at 5, 49,252 at 10 (learner-r8)
-learner-c12  tree    -570.5  -850.8    +9.6     not run
+learner-c12  tree    -570.5  -850.8    +9.6     52,706 at 5 (learner-r9)
 ===========  ======  ======  ========  =======  ====================================
 
 All figures are at SS (hold at FF) on placement parasitics, with the partitions' Liberty views,

@@ -75,3 +75,4 @@ learner-p21,vtep_learner,global,-80222.0,-137781936.0,-,-,-,-,-,learner-p20-engi
 learner-c11,vtep_learner,cts,-594.3,-899787.4,8.0,-,-,16958.9,83.65,learner-p20-engine-center.rst,tree of learner-p20 with the clock gates swapped from ICGx1 (RVT) to ICGx4 (LVT) (4731 hold buffers)
 learner-r8,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c11 stopped at iteration 10 of 20 (overflow of the 20000 worst gcells 56064 at iteration 5 and 49252 at 10)
 learner-c12,vtep_learner,cts,-570.5,-850779.8,9.6,-,-,16912.4,83.62,learner-p20-engine-center.rst,tree of learner-p20 with the clock gates' roots in their own region instead of at the tap (3442 hold buffers, 1845 of them in the south strip)
+learner-r9,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c12 (overflow of the 20000 worst gcells 52706 at iteration 5); still running when the records were written and not taken further
