@@ -20,13 +20,43 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair slew on the global routes
+# Legalize the cells that a repair added or resized, and route their nets again
+# Every other cell is locked, as in the ECO stage. On the first clean build the last legalization
+# moved channel_buffer_105 by 1 um, the incremental route took its 82 um input net 50 um further
+# through the port band, and setup fell from -18.4 to -49.3 ps on the path into rsp_data[94].
+proc note_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+proc legalize_changed {masters} {
+  global reports
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route.congestion_repair.rpt
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -global_routing
+}
+
+# Repair slew, setup and hold on the global routes
 # The nets into the channel buffers detour through the port band, which the placement estimate does
 # not see. On global-route parasitics repair_design finds them.
+set masters [note_masters]
 repair_design
 report_check_types -max_slew -max_capacitance -max_fanout
-
-# Repair setup and hold on the global routes
 repair_timing -setup -setup_margin $setup_margin(route) -repair_tns 100
 set other_buffers {}
 foreach lib [[ord::get_db] getLibs] {
@@ -41,26 +71,29 @@ set_dont_use $other_buffers
 repair_timing -hold -hold_margin $hold_margin(route)
 unset_dont_use $other_buffers
 set_dont_use $::dont_use
+legalize_changed $masters
+puts [format "flow: setup %.1f ps after the first repair and its reroute" \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]]
 
-# Legalize the repair cells and reroute their nets
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route.congestion_repair.rpt
-estimate_parasitics -global_routing
-
-# Repair setup again on the new routes
-# The hold buffers and the legalization cost up to 18 ps of setup on the paths between the SRAM
-# channels, so setup is repaired once more from the legal positions.
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin(route) -repair_tns 100
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route.congestion_repair.rpt
-estimate_parasitics -global_routing
+# Repair setup again on the new routes, for up to two more rounds
+# Each reroute moves the worst paths between the SRAM channels by 5 to 30 ps, in either direction,
+# so the repair is judged only after its own cells are legal and routed.
+for {set round 2} {$round <= 3} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] >= $setup_margin(route)} {
+    break
+  }
+  set masters [note_masters]
+  repair_timing -setup -setup_margin $setup_margin(route) -repair_tns 100
+  legalize_changed $masters
+  puts [format "flow: setup %.1f ps after repair round %d and its reroute" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] $round]
+}
 check_placement -verbose
 
 # Judge the global route before detailed routing
-# Setup usually improves by 20 ps or more from global to detailed route, so a miss of up to 20 ps
-# still goes on. Hold is judged between registers only. The request inputs sit between their setup
+# A setup miss of up to 20 ps still goes on, because the first ECO pass sizes the response branches
+# and the logic again on the extracted wires (bank-r10: -27.2 to +7.1 ps). Hold is judged between
+# registers only. The request inputs sit between their setup
 # budget and hold at FF, which no repair here can settle, so their misses are reported and left.
 set setup_ws [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]
