@@ -76,3 +76,7 @@ learner-c11,vtep_learner,cts,-594.3,-899787.4,8.0,-,-,16958.9,83.65,learner-p20-
 learner-r8,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c11 stopped at iteration 10 of 20 (overflow of the 20000 worst gcells 56064 at iteration 5 and 49252 at 10)
 learner-c12,vtep_learner,cts,-570.5,-850779.8,9.6,-,-,16912.4,83.62,learner-p20-engine-center.rst,tree of learner-p20 with the clock gates' roots in their own region instead of at the tap (3442 hold buffers, 1845 of them in the south strip)
 learner-r9,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c12 (overflow of the 20000 worst gcells 52706 at iteration 5); still running when the records were written and not taken further
+bank-p9,vtep_bank,placed,17.5,0.0,-0.5,-,-,1818.9,52.30,bank-r11-clean-build.rst,"placement from a clean checkout on the fitted pre-route RC, with the same figures as bank-p8"
+bank-c16,vtep_bank,cts,-17.9,-256.8,-7.0,-,-,1956.0,53.25,bank-r11-clean-build.rst,"tree of bank-p9 from a clean checkout (request_data[76] 55.8 ps before the mean at SS on placement parasitics)"
+bank-r11,vtep_bank,final,-5.4,-23.2,0.3,0,0,1995.6,53.53,bank-r11-clean-build.rst,"tree of bank-c16 routed with the unchanged cells locked around each repair's legalization (global route -15.9 ps); sign-off fails on input setup, one output and one clock pin's slew"
+bank-r12,vtep_bank,final,-4.9,-5.1,0.6,0,0,1990.1,53.49,bank-r11-clean-build.rst,"route of bank-r11 with an ECO that times the outputs as sign-off does, keeps setup room for hold buffers, buffers far response outputs and rehangs compare_valid; sign-off fails on rsp_data[118] setup and two output buffer nets left unrouted"
