@@ -32,6 +32,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk cfg_clk
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
+# Limit slew at the partitions' inputs
+# The partition views carry no transition limit on their pins, so repair left a 421 ps wire into
+# u_bank0/req_key[19] unbuffered at 1,275 ps of slew (learner-p22). The design limit is the cells' own.
+set_max_transition 320 [current_design]
+
 # Port delays count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

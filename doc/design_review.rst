@@ -11,12 +11,14 @@ register at the pins, the split lookup-2 hash, the registered engine boundary,
 the recheck with a registered broadcast, the registered notification word and
 the engine's place in the north strip. Every
 fix below is in the *VTEP Learner Specification* and the *VTEP Learner
-Interface*. Two later changes have not had such a review: the engine's move
-from the north strip into the center channel (run learner-p19), and the
-engine's registered load flags with the lookup-1 pool's registered clash
-bits (run learner-p20). Both keep every port's function and cycle timing,
-which the bench shows, but no case has been worked through them by a
-reviewer.
+Interface*. Three later changes have not had such a review: the
+engine's move from the north strip into the center channel (run learner-p19),
+the engine's registered load flags with the lookup-1 pool's registered clash
+bits (run learner-p20), and the center column that takes the lookup units, the
+crossbars and the engine out of the center channel into the place of the
+middle vertical channel (runs learner-p22 to learner-p25). All three keep
+every port's function and cycle timing, which the bench shows, but no case has
+been worked through them by a reviewer.
 
 Bench runs are named by their ``test`` plusarg. Model runs are ``make model``
 (the Murphi models) and ``model/throughput.py``. Flow runs are the partition

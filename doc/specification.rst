@@ -951,19 +951,26 @@ metadata bus's port-side buffers. This gives the die:
 
 Like the partition, these figures come from the first area estimate and are
 recomputed from the first synthesis. The top's logic came out at about five
-times the estimate, so the floorplan script sizes each strip and the center
-channel for its units: 65% of the rows before repair for the north strip, 45%
-for the south strip and 50% for the center channel. At 55% and 65% the south
-strip and the center channel were 88% full after the clock tree, and
-legalizing the tree's hold buffers stretched the repaired nets (runs
-learner-c6 and learner-c7). The engine shares the center channel with the
-lookup pools, the scheduler, the crossbars and the decision stage. In a box of
-the north strip, 240 um long and 10 um high, its own paths ran up to 1.6 ns
-and its nets spilled over the north row (runs learner-c8 and learner-r5). The
-north strip keeps the register port only. This gives a south strip of
-18.36 um, a center channel of 27.54 um, which is over the 12 um channel limit
-and listed as open, a north strip of 11.88 um and vertical channels of
-11.99 um, for a die of 546.696 by 299.700 um (run learner-p20).
+times the estimate, so the floorplan script sizes each strip for its units:
+65% of the rows before repair for the north strip and 35% for the south strip.
+At 55% the south strip was 88% full after the clock tree, and legalizing the
+tree's hold buffers stretched the repaired nets (runs learner-c6 and
+learner-c7). At 45% it was 17.01 um high and a cut across it carried up to
+1,018 nets (run learner-p22).
+
+The lookup pools, the scheduler, the crossbars, the decision stage and the
+engine with its notification queue and failed-insert filter sit at the die
+center in a column that takes the place of the middle vertical channel. The
+column runs from the south strip to the north strip and is sized so that its
+units fill 50% of its rows. Before, these units filled a center channel of
+27.54 um along the whole die, spread over about 520 um, and a cut across the
+channel carried up to 2,244 of their nets (run learner-c10). In the column
+their nets cross its vertical layers instead, and the center channel is back
+to 11.88 um for the crossbar trunks and their buffers. The column is 60.97 um
+wide, which is over the 12 um channel limit and listed as open. The other
+vertical channels are 11.99 um, the south strip 21.60 um and the north strip
+11.88 um, for a die of 595.674 by 287.280 um and a core of 593.514 by
+286.200 um (run learner-p25).
 
 The result buffer's four slot groups each get a box of the south strip, filled
 to 60%, two west and two east of a middle box for the buffer's own logic and
@@ -978,12 +985,11 @@ The center channel's M2 and M4 carry about 580 tracks across its 12 um
 (333 at the 36 nm M2 pitch and 250 at the 48 nm M4 pitch), which cannot hold
 both crossbars. A partition has about 205 request and 160 response wires. The
 crossbar trunks therefore run on M6 over the port-side band of each row, and
-the channel keeps the crossbar cells, the pools and the scheduler at the die
-center. The metadata bus runs on M6 over the outer band of the north row, where
+the center column keeps the crossbar cells, the pools and the scheduler. The metadata bus runs on M6 over the outer band of the north row, where
 its 512 wires take about 33 um at the 64 nm M6 pitch. Its two stages
 (``u_md_stage1`` and ``u_md_stage2``) sit in the north row's first and third
-vertical channels, at x = 143 um and x = 421 um, so its segments are about 143,
-278 and 143 um long. Its pins sit on the west and east edges at that band.
+vertical channels, at x = 139 um and x = 457 um, so its segments are about 139,
+318 and 139 um long. Its pins sit on the west and east edges at that band.
 
 The descriptor, result and notification pins are on the south edge. The
 register port, the scan pins, both clocks and both resets are on the north
@@ -1013,8 +1019,8 @@ running under each 16 um bump.
 Clocking
 ========
 
-``core_clk`` enters at the north edge center (x = 282 um), runs down the
-middle vertical channel to the center channel and branches to four taps at
+``core_clk`` enters at the north edge center (x = 298 um), runs down the
+center column to the center channel and branches to four taps at
 the column centers. Each partition's clock pin is at the middle of its port
 edge, so each tap feeds the two partitions of its column and the top's
 registers nearby. The top's tree is balanced to the partitions' insertion

@@ -216,7 +216,6 @@ foreach inst [$block getInsts] {
 # that write them (learner-c10, learner-c11).
 set counts [dict create]
 set gate_roots [dict create]
-set center_pins [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -240,9 +239,6 @@ foreach iterm $sinks {
   } else {
     $iterm connect [dict get $roots $column $nearest]
     dict incr counts "$column $nearest"
-    if {$nearest eq "center"} {
-      dict lappend center_pins $column "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
   }
 }
 dict for {key count} [lsort -stride 2 $counts] {
@@ -359,11 +355,11 @@ report_clock_skew -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min
 
-# Balance each column's partitions to the top's registers beside them
+# Balance each column's partitions to the center column's registers
 # The views give the partition's own tree as the clock tree path of core_clk. Delay buffers go ahead
 # of the column's partition buffer while the partitions' registers are clocked more than half a stage
-# before the mean of the column's center-channel registers at SS, so that the partitions' 80% and
-# 30% port budgets hold against the top's registers. A partition clocked later is only reported.
+# before the mean of the center column's registers at SS, so that the partitions' 80% and 30% port
+# budgets hold against the top's registers. A partition clocked later is only reported.
 set insertion ""
 foreach lib $corner_libs(SS) {
   if {[string match *vtep_bank* [file tail $lib]]} {
@@ -378,15 +374,35 @@ if {$insertion eq ""} {
 }
 set delay_stage 20.0
 set balance_stages 0
-for {set column 0} {$column < $columns} {incr column} {
-  if {![dict exists $center_pins $column]} {
+
+# Find the mean clock arrival of the center column's registers
+# Every partition exchanges its requests and responses with the units of the center column, so all
+# four columns of partitions are balanced to those registers. Balanced only to registers near its
+# own tap, the east column had none and got no delay: u_bank7's clock pin was at 320 ps against up
+# to 818 ps at the column's registers, and setup into it missed by 434 ps (learner-c14).
+set members [[odb::dbStringProperty_find [$block findRegion center] members] getValue]
+set arrivals {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set arrivals [lmap name [dict get $center_pins $column] {get_property [get_pins $name] arrival_max_rise}]
-  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach pattern $members {
+    if {[string match $pattern [$inst getName]]} {
+      lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      break
+    }
+  }
+}
+if {![llength $arrivals]} {
+  error "flow: no registers of the center column among the clock sinks"
+}
+set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "flow: %d registers of the center column at %.1f ps on average (SS)" [llength $arrivals] $top_mean]
+for {set column 0} {$column < $columns} {incr column} {
   set pair [$block findInst clk_tap${column}_banks]
   set bank_pin [get_pins u_bank$column/core_clk]
-  for {set stage 1} {$stage <= 8} {incr stage} {
+  for {set stage 1} {$stage <= 16} {incr stage} {
     set gap [expr {$top_mean - [get_property $bank_pin arrival_max_rise] - $insertion}]
     if {$gap < $delay_stage / 2} {
       break
@@ -401,7 +417,7 @@ for {set column 0} {$column < $columns} {incr column} {
     estimate_parasitics -placement
     incr balance_stages
   }
-  puts [format "flow: column %d partitions at %.1f ps with %.1f ps inside, top center registers at %.1f ps (SS)" \
+  puts [format "flow: column %d partitions at %.1f ps with %.1f ps inside, center column registers at %.1f ps (SS)" \
     $column [get_property $bank_pin arrival_max_rise] $insertion $top_mean]
 }
 puts "flow: $balance_stages delay buffers ahead of the partitions"

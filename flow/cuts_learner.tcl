@@ -2,8 +2,8 @@
 
 # Count the signal nets whose pins lie on both sides of a north-south cut, every 40 um, by where
 # their pins lie: all in the south strip, all in the center channel, all in the north strip, or
-# spread over more than one of them. In the south strip the nets are also counted by the units
-# that drive and load them, at the cut that carries the most.
+# spread over more than one of them. In the south strip, the center channel and the spread nets,
+# the nets are also counted by the units that drive and load them, at the cut that carries the most.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -65,8 +65,7 @@ foreach net [$block getNets] {
 }
 
 # Count at each cut
-set worst_cut 0
-set worst_count -1
+set worst [dict create south {0 -1} center {0 -1} spread {0 -1}]
 for {set cut [expr {40 * $dbu}]} {$cut < $die_width} {incr cut [expr {40 * $dbu}]} {
   set counts [dict create south 0 center 0 north 0 spread 0]
   foreach net $nets {
@@ -75,25 +74,30 @@ for {set cut [expr {40 * $dbu}]} {$cut < $die_width} {incr cut [expr {40 * $dbu}
       dict incr counts $place
     }
   }
-  if {[dict get $counts south] > $worst_count} {
-    set worst_count [dict get $counts south]
-    set worst_cut $cut
+  dict for {place best} $worst {
+    if {[dict get $counts $place] > [lindex $best 1]} {
+      dict set worst $place [list $cut [dict get $counts $place]]
+    }
   }
   puts [format "cuts: x = %3.0f um, south strip %5d, center channel %5d, north strip %5d, spread %5d" \
     [expr {double($cut) / $dbu}] {*}[dict values $counts]]
 }
 
-# Count the south strip's nets at its worst cut by units
-set units [dict create]
-foreach net $nets {
-  lassign $net x_low x_high place key
-  if {$place eq "south" && $x_low < $worst_cut && $x_high > $worst_cut} {
-    dict incr units $key
+# Count the nets of the south strip, the center channel and those spread over more than one area
+# at the cut that carries the most of them, by the units that drive and load them
+dict for {place best} $worst {
+  set worst_cut [lindex $best 0]
+  set units [dict create]
+  foreach net $nets {
+    lassign $net x_low x_high net_place key
+    if {$net_place eq $place && $x_low < $worst_cut && $x_high > $worst_cut} {
+      dict incr units $key
+    }
   }
-}
-puts [format "cuts: south strip at x = %.0f um by driving and loading units" [expr {double($worst_cut) / $dbu}]]
-foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $units] {
-  if {$count >= 20} {
-    puts [format "cuts: %5d %s" $count $key]
+  puts [format "cuts: %s at x = %.0f um by driving and loading units" $place [expr {double($worst_cut) / $dbu}]]
+  foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $units] {
+    if {$count >= 20} {
+      puts [format "cuts: %5d %s" $count $key]
+    }
   }
 }

@@ -18,16 +18,17 @@ proc um {value} {
 }
 
 # Units that the floorplan places by region
-# A cell joins the first unit that matches it, so the notification queue and the failed-insert
-# filter leave the engine for vertical channels of their own.
+# A cell joins the first unit that matches it. The notification queue and the failed-insert filter
+# stay with the engine in the center column, because synthesis names their logic after the engine
+# and only their registers after themselves. With the queue's registers in a channel of their own
+# and its logic in the column, the path from ntf_ready to the queue's head pointer ran through
+# both and was the worst after placement repair (-68.3 ps, learner-p23).
 set unit_members [dict create \
   result_group0 {u_result_buffer/gen_group*0*.u_group/*} \
   result_group1 {u_result_buffer/gen_group*1*.u_group/*} \
   result_group2 {u_result_buffer/gen_group*2*.u_group/*} \
   result_group3 {u_result_buffer/gen_group*3*.u_group/*} \
   results {u_result_buffer/* u_ingress/*} \
-  notify_queue {u_engine/u_notify_queue.*} \
-  filter {u_engine/u_insert_filter.*} \
   center {u_lookup1_pool/* u_lookup2_pool/* u_scheduler/* u_request_crossbar/* u_response_crossbar/* u_decide/* u_engine/*} \
   register_port {u_regs/* u_command_sync/*} \
   md_stage1 {u_md_stage1/*} \
@@ -88,49 +89,59 @@ puts [format "floorplan: partition %.3f x %.3f um from its abstract" $bank_width
 set channel [expr {floor(12.0 / $site_width) * $site_width}]
 set strip [expr {floor(12.0 / $row_height) * $row_height}]
 set margin [expr {floor(10.0 / $site_width) * $site_width}]
-set die_width [expr {2 * $margin + 4 * $bank_width + 3 * $channel}]
 set inset_x [expr {20 * $site_width}]
 set inset_y [expr {2 * $row_height}]
 set halo [expr {2 * $row_height}]
 
-# Widen a strip or the center channel where its units need it
+# Widen a strip where its units need it
 # Each is made tall enough that its units fill at most 65% of its rows before repair. Repair and
 # the tree then add about a fifth, which leaves the rows near the placement density of 0.8. A
-# strip wider than the nominal 12 um is reported. The south strip and the center channel are
-# filled to 45% and 50% only: at 55% and 65% they reached 64% and 82% after repair and 88% with
-# the tree, the legalizer had to move cells up to 100 um, which took the tree stage from -687 to
-# -1,259 ps, and a cut across either carried two to three times the tracks that it offers
-# (learner-p17, learner-c7).
+# strip wider than the nominal 12 um is reported. The south strip is filled to 35% only. At 55%
+# it reached 64% after repair and 88% with the tree, and the legalizer had to move cells up to
+# 100 um (learner-p17, learner-c7). At 45% it was 17.01 um high, 52.9% full after placement, and a
+# cut across it carried up to 1,018 nets after global placement (learner-p22).
 set fill_limit 0.65
-set row_length [expr {$die_width - 2 * $inset_x}]
 proc sized_strip {area row_length keep_out nominal fill} {
   global row_height
   set rows [expr {int(ceil($area / $fill / $row_length / $row_height))}]
   expr {max($nominal, $rows * $row_height + $keep_out)}
 }
 
+# Size the center column
+# The lookup pools, scheduler, crossbars, decision stage and engine sit at the die center, in a
+# column that takes the place of the middle vertical channel from the south strip to the north
+# strip and crosses the center channel there. In a center channel 27.54 um high along the whole
+# die they spread over 520 um, and a cut across the channel carried up to 2,244 of their own nets
+# for about 1,240 horizontal tracks (learner-c10). In the column their nets cross the vertical
+# layers of a 60 um wide box, and the center channel goes back to the 12 um of a channel, left to
+# the crossbar trunks and their buffers. The column is filled to 50%, as the center channel was.
+set center_fill 0.50
+set column_height [expr {2 * $bank_height + $strip}]
+set column_rows [expr {[dict get $unit_area center] / $center_fill / $column_height}]
+set middle [expr {ceil(($column_rows + 2 * $halo) / $site_width) * $site_width}]
+set channels [list $channel $middle $channel]
+set die_width [expr {2 * $margin + 4 * $bank_width + [tcl::mathop::+ {*}$channels]}]
+set row_length [expr {$die_width - 2 * $inset_x}]
+
 # Size the strips and the center channel
-# The south strip lies between the partitions and the die edge, so it is no channel. The engine
-# shares the center channel with the lookup units. In the north strip it lay in a box 240 um long
-# and 10 um high, filled to 65%, and its own paths ran up to 1.6 ns (learner-c8). Global routing
-# also found 54,000 of its 83,751 overflow over the north row next to it, where only M6 and M7
-# are free (learner-r5).
+# The south strip lies between the partitions and the die edge, so it is no channel. The north
+# strip keeps only the register port.
 set south_units [tcl::mathop::+ {*}[lmap unit {result_group0 result_group1 result_group2 result_group3 results} {dict get $unit_area $unit}]]
-set south_strip [sized_strip $south_units $row_length [expr {$inset_y + $halo}] $strip 0.45]
-set center_channel [sized_strip [dict get $unit_area center] $row_length [expr {2 * $halo}] $strip 0.50]
+set south_strip [sized_strip $south_units $row_length [expr {$inset_y + $halo}] $strip 0.35]
+set center_channel $strip
 set north_units [dict get $unit_area register_port]
 set north_strip [sized_strip $north_units $row_length [expr {$inset_y + $halo}] $strip $fill_limit]
 foreach {name width area units} [list "south strip" $south_strip $south_units results \
-  "center channel" $center_channel [dict get $unit_area center] "lookup units and engine" \
   "north strip" $north_strip $north_units "register port"] {
   set note ""
-  if {$width > 12.0 && $name eq "center channel"} {
-    set note ", wider than the 12 um channel limit"
-  } elseif {$width > 12.0} {
+  if {$width > 12.0} {
     set note ", wider than the plan's 12 um"
   }
   puts [format "floorplan: %s %.3f um for %.0f um2 of %s%s" $name $width $area $units $note]
 }
+puts [format "floorplan: center column %.3f x %.3f um for %.0f um2 of lookup units and engine, wider than the 12 um channel limit" \
+  $middle $column_height [dict get $unit_area center]]
+puts [format "floorplan: center channel %.3f um" $center_channel]
 set die_height [expr {$south_strip + $center_channel + $north_strip + 2 * $bank_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -139,10 +150,21 @@ source $tech_dir/tracks.tcl
 
 set die_area [expr {$die_width * $die_height}]
 set core_area [expr {($die_width - 2 * $inset_x) * ($die_height - 2 * $inset_y)}]
-puts [format "floorplan: vertical channels %.3f um, north strip %.3f um, margins %.3f um" $channel $north_strip $margin]
+puts [format "floorplan: vertical channels %s um, north strip %.3f um, margins %.3f um" \
+  [join [lmap width $channels {format %.3f $width}] ", "] $north_strip $margin]
 puts [format "floorplan: die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um (%.0f um2)" \
   $die_width $die_height $die_area \
   [expr {$die_width - 2 * $inset_x}] [expr {$die_height - 2 * $inset_y}] $core_area]
+
+# West edge of a partition column, and of the vertical channel east of a column
+proc column_left {column} {
+  global margin bank_width channels
+  expr {$margin + $column * $bank_width + [tcl::mathop::+ 0.0 {*}[lrange $channels 0 [expr {$column - 1}]]]}
+}
+proc channel_left {column} {
+  global bank_width
+  expr {[column_left $column] + $bank_width}
+}
 
 # Place the partitions in two rows of four
 # The south row is R0 and the north row MX, so both port edges face the center channel.
@@ -151,7 +173,7 @@ set south_y $south_strip
 set north_y [expr {$south_strip + $bank_height + $center_channel}]
 dict for {index inst} $banks {
   set column [expr {$index % 4}]
-  set x [expr {$margin + $column * ($bank_width + $channel)}]
+  set x [column_left $column]
   if {$index < 4} {
     set y $south_y
     set orient R0
@@ -265,12 +287,9 @@ puts [format "floorplan: md_in and md_out from y = %.1f to %.1f um on M6" [expr 
 # Regions for the units
 # Global placement keeps each unit inside its region, so the units take the places the data flow
 # gives them: the result buffer and the descriptor input in the south strip, the lookup pools,
-# scheduler, crossbars, decision and engine in the center channel, the register port in the north
-# strip, and each metadata bus stage at the bus band of its vertical channel. The notification
-# queue takes the south row's east channel, above the ntf_ pins. The decision stage asks the
-# failed-insert filter about a missed key in the cycle it decides, so the filter takes the north
-# row's middle channel, beside the decision stage and the engine that writes it. The placer
-# treats a region as one rectangle, so each has one box.
+# scheduler, crossbars, decision, engine and failed-insert filter in the center column, the
+# register port in the north strip, and each metadata bus stage at the bus band of its vertical
+# channel. The placer treats a region as one rectangle, so each has one box.
 proc add_region {name x1 y1 x2 y2} {
   global block dbu unit_members
   set region [odb::dbRegion_create $block $name]
@@ -282,12 +301,6 @@ proc add_region {name x1 y1 x2 y2} {
 set south_top [expr {$south_y + $bank_height}]
 set north_top [expr {$north_y + $bank_height}]
 set band_bottom [expr {$top - 511 * 0.128 - 2.0}]
-proc channel_left {column} {
-  global margin bank_width channel
-  expr {$margin + ($column + 1) * $bank_width + $column * $channel}
-}
-add_region notify_queue [channel_left 2] $south_y [expr {[channel_left 2] + $channel}] $south_top
-add_region filter [channel_left 1] $north_y [expr {[channel_left 1] + $channel}] $north_top
 
 # Give each group of result slots a box of its own
 # The words of every slot are read into registers beside the buffer's own logic, so with the slots
@@ -313,10 +326,10 @@ foreach group {0 1 2 3} {
 # the strip and over the partitions beside it there (learner-r6). The placer fills each region
 # on its own, so regions must not overlap.
 add_region results $middle_west 0 [expr {$middle_west + $middle_width}] $south_y
-add_region center 0 $south_top $die_width $north_y
+add_region center [channel_left 1] $south_y [expr {[channel_left 1] + $middle}] $north_top
 add_region register_port 0 $north_top $die_width $die_height
 foreach {stage column} {1 0 2 2} {
-  set left [expr {$margin + ($column + 1) * $bank_width + $column * $channel}]
+  set left [channel_left $column]
   add_region md_stage$stage $left $band_bottom [expr {$left + $channel}] $north_top
 }
 

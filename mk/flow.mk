@@ -164,4 +164,7 @@ check-cases: $(TECH)
 	@echo "check-cases: a clock tree stage under its setup margin"
 	! python3 scripts/stage_margins.py vtep_bank=tests/cases/stage_margins_short > build/check-cases-margins.log
 	grep -q "FAIL vtep_bank cts: setup WNS 12.0 ps, margin +30 ps" build/check-cases-margins.log
+	@echo "check-cases: a congestion report with a gcell that has no overflow figure"
+	! python3 scripts/congestion_summary.py tests/cases/congestion_no_overflow.rpt > build/check-cases-congestion.log 2>&1
+	grep -q "congestion: no overflow in line 6" build/check-cases-congestion.log
 	@echo "check-cases: every check failed on its bad input"

@@ -179,6 +179,11 @@ learner-groute: $(LEARNER)/11_groute.odb
 learner-route: $(LEARNER)/11_route.odb
 learner-final: $(LEARNER)/final.gds
 
+# Sum a global route's overflow by area, ITERATION=5 by default
+.PHONY: learner-congestion
+learner-congestion:
+	python3 scripts/congestion_summary.py $(LEARNER)/reports/route.congestion-$(or $(ITERATION),5).rpt
+
 # Count the nets across the strips of a top database, STAGE=9_placed by default
 .PHONY: learner-cuts
 learner-cuts:

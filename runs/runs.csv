@@ -80,3 +80,12 @@ bank-p9,vtep_bank,placed,17.5,0.0,-0.5,-,-,1818.9,52.30,bank-r11-clean-build.rst
 bank-c16,vtep_bank,cts,-17.9,-256.8,-7.0,-,-,1956.0,53.25,bank-r11-clean-build.rst,"tree of bank-p9 from a clean checkout (request_data[76] 55.8 ps before the mean at SS on placement parasitics)"
 bank-r11,vtep_bank,final,-5.4,-23.2,0.3,0,0,1995.6,53.53,bank-r11-clean-build.rst,"tree of bank-c16 routed with the unchanged cells locked around each repair's legalization (global route -15.9 ps); sign-off fails on input setup, one output and one clock pin's slew"
 bank-r12,vtep_bank,final,-4.9,-5.1,0.6,0,0,1990.1,53.49,bank-r11-clean-build.rst,"route of bank-r11 with an ECO that times the outputs as sign-off does, keeps setup room for hold buffers, buffers far response outputs and rehangs compare_valid; sign-off fails on rsp_data[118] setup and two output buffer nets left unrouted"
+learner-p22,vtep_learner,placed,-203.6,-71002.1,-0.5,-,-,15776.4,80.95,learner-p25-center-column.rst,"center column for the lookup units, crossbars and engine, center channel back to 11.88 um, on the placed partition's views"
+learner-p23,vtep_learner,placed,-64.3,-4220.8,-0.4,-,-,16140.6,79.87,learner-p25-center-column.rst,"design transition limit of 320 ps in the constraints and the south strip sized for 35% (21.60 um)"
+learner-c13,vtep_learner,cts,-401.9,-209132.9,-115.6,-,-,17929.2,80.93,learner-p25-center-column.rst,"tree of learner-p23 on the placed partition's views, whose clock pin carries 361 fF (10163 hold buffers)"
+learner-r10,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p25-center-column.rst,"FastRoute on learner-c13 (overflow of the 20000 worst gcells 61459 at iteration 5); stopped at iteration 7"
+learner-p24,vtep_learner,placed,-2.7,-2.7,-0.1,-,-,15517.9,79.24,learner-p25-center-column.rst,"notification queue and failed-insert filter with the engine in the center column (60.97 um)"
+learner-p25,vtep_learner,placed,-173.9,-27290.5,-0.4,-,-,15557.7,79.26,learner-p25-center-column.rst,"learner-p24 on the views of the routed partition bank-r11"
+learner-c14,vtep_learner,cts,-404.5,-260548.3,-137.3,-,-,17129.9,80.19,learner-p25-center-column.rst,"tree of learner-p25 (8976 hold buffers); east column's partitions not balanced"
+learner-r11,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p25-center-column.rst,"FastRoute on learner-c14 (overflow 21769 in 10678 congested gcells at iteration 5); still running when the record was written"
+learner-c15,vtep_learner,cts,-300.7,-249350.5,-137.9,-,-,17131.3,80.19,learner-p25-center-column.rst,"tree of learner-p25 with every column's partitions balanced to the center column's registers (9004 hold buffers)"
