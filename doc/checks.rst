@@ -110,9 +110,9 @@ are reported as kept out. Any other plain flop fails.
    * - ``vtep_bank`` ``final.def`` (run bank-r10)
      - pass
      - Utilization 53.19%, one chain of 1,518 scan flops.
-   * - ``vtep_learner`` ``9_placed.def`` (run learner-p20)
+   * - ``vtep_learner`` ``9_placed.def`` (run learner-p25)
      - fail
-     - The center channel is 27.54 um and the south strip 18.36 um. Every
+     - The center column is 60.97 um and the south strip 21.60 um. Every
        other item passes, including all eight chains (1,864 or 1,865 top
        scan flops each, stitched along the clock gates) and the cells of each
        metadata stage in its channel.

@@ -6,6 +6,8 @@ fitted to extraction. A clean checkout builds every stage again on the fitted RC
 stopped at the route stage's gate. This record covers the clean build by make at four threads
 (bank-p9, bank-c16, bank-r11) and the changes to the route and ECO stages that it called for
 (bank-r12). The placement, the tree stage, the floorplan, the pins and the RTL are unchanged.
+The route stage's change is part of the flow. The ECO changes of bank-r12 are not, because that
+run left two nets without wires, so a clean build gives bank-r11.
 
 Placement and tree
 ------------------
@@ -82,10 +84,11 @@ Each miss was traced on the final database with its extraction, timed as sign-of
   compare_valid sits at the port edge, 60.6 um from the nearest compare leaf. The next farthest
   registers (35.3 um) pass.
 
-Changes in the ECO stage
-------------------------
+Changes tried in the ECO stage (bank-r12, not kept)
+---------------------------------------------------
 
-The changes follow the causes:
+The changes follow the causes. They were run once and are described here so that they can be made
+again with the fix for the open nets below:
 
 * The hold repair keeps setup 5 ps above the route margin, as the setup repair does, and a mend
   must keep setup 15 ps above it, since the mend reads its own buffer without wires.
@@ -164,7 +167,8 @@ The other two stayed without any wire through both passes, which the 12_eco data
 well, and the detailed router counts design-rule violations only, so the stage reported none. The
 pass must start the incremental global route before it changes anything, as it does for its
 repairs. The ECO stage should also fail on any signal net with pins on two cells and no wire, since
-sign-off is the first place that sees such a net now. Neither change was made or run.
+sign-off is the first place that sees such a net now. A run of bank-r12's changes with both fixes
+was started on bank-r11's route and had not ended when this record was written.
 
 The setup miss into rsp_data[118] (-4.9 ps in the flow) is the tradeoff on branch 4, whose 58
 registers end the SRAM read paths of way 1 and start response outputs. A finer choice than one

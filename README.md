@@ -6,15 +6,15 @@ This repository holds the RTL, the testbench, the constraints by mode, the Yosys
 
 ![Routed vtep_bank partition](doc/images/vtep_bank_routed.png)
 
-The picture is the routed partition (run bank-r10): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p20) is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). Both pictures are written by `flow/image.py` during the flow.
+The picture is the routed partition (run bank-r10): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p25), with the lookup units, crossbars and engine in the center column between the second and third partition columns, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). Both pictures are written by `flow/image.py` during the flow.
 
 ## Status
 
-The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r10 (commit 094255d), with its figures recorded in `runs/signoff.csv`. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The top is placed and has its clock tree, but its global route still leaves overflow in the port bands beside the center channel and in the south strip, so it has not been routed in detail, streamed or signed off, and the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r10 (commit 094255d), with its figures recorded in `runs/signoff.csv`. That run rests on an older placement, and a clean checkout does not rebuild it yet: the clean build (run bank-r11, commit 852f8a5) routes with no violations but misses sign-off by 5.4 ps of input setup, 4.7 ps at one output and 2.9 ps of clock slew at one register. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The top is placed on a floorplan that gathers the lookup units, crossbars and engine in a column at the die center, and has its clock tree, but its global route still leaves overflow in the port bands and the south strip beside that column, so it has not been routed in detail, streamed or signed off, and the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
 
-Open: the top's global and detailed route, GDS and sign-off; top setup (the worst paths after the tree run from the partitions' responses into the lookup-2 pool and from the engine to the partitions); the center channel and south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation (the partition's slacks move too far, and the top has no extraction); the bench time against 40 s; `make signoff` has not run end to end.
+Open: the top's global and detailed route, GDS and sign-off; top setup after the tree, where the center column's registers are clocked up to 200 ps apart; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; sign-off of the partition as a clean checkout builds it; the partition's stage margins and its 10 ps internal hold margin; RC correlation (the partition's slacks move too far, and the top has no extraction); the bench time against 40 s; `make signoff` has not run end to end.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -24,22 +24,22 @@ Open: the top's global and detailed route, GDS and sign-off; top setup (the wors
 | bench time, all runs | under 40 s | 25.9 s in sign-off; 31 s to 47 s with `make sim` earlier, depending on the machine's load (open) | bench | 7582c44 |
 | coverage, lines and branches | 90% | top 99.6% and 98.8%, partition 100% and 100% | signoff bench, coverage | 7582c44, 094255d |
 | mutants caught, all and control | 85% and 70% | top 30 of 30 and 16 of 20, partition 30 of 30 and 19 of 20 | signoff mutants | 7582c44, 094255d |
-| partition utilization | 52% | 51.9% placed, 53.2% routed | bank-p7, bank-r10 | c71a24c, 094255d |
-| partition setup WNS after placement | +60 ps | +54.6 ps | bank-p7 | c71a24c |
-| partition setup WNS after clock tree | +30 ps | -68.8 ps on the fitted pre-route RC (+7.8 ps on the earlier RC, bank-c13) | bank-c15 | c6b8ff4 |
-| partition setup WNS after route (sign-off, SS, extracted) | 0 ps | +2.3 ps (-11.0 ps in bank-r9) | bank-r10 | 094255d |
+| partition utilization | 52% | 51.9% placed, 53.2% routed (52.3% and 53.5% on the clean build) | bank-p7, bank-r10 (bank-p9, bank-r11) | c71a24c, 094255d (852f8a5) |
+| partition setup WNS after placement | +60 ps | +17.5 ps on a clean build (+54.6 ps on bank-p7, under bank-r10) | bank-p9 | 852f8a5 |
+| partition setup WNS after clock tree | +30 ps | -17.9 ps on a clean build (-68.8 ps in bank-c15, under bank-r10) | bank-c16 | 852f8a5 |
+| partition setup WNS after route (sign-off, SS, extracted) | 0 ps | +2.3 ps; -5.4 ps on the clean build | bank-r10, bank-r11 | 094255d, 852f8a5 |
 | partition hold WNS (sign-off, FF) | 0 ps | +1.8 ps (10 ps margin inside the partition not met) | bank-r10 | 094255d |
-| partition clock slew at the pins (sign-off, TT) | 60 ps | passes | bank-r10 | 094255d |
+| partition clock slew at the pins (sign-off, TT) | 60 ps | passes; 62.9 ps at compare_valid on the clean build | bank-r10, bank-r11 | 094255d, 852f8a5 |
 | partition port skew (sign-off, every corner) | 47.05 ps | 39.42 ps at SS, 34.1 ps at TT, 30.6 ps at FF | bank-r10 | 094255d |
 | partition static IR drop, SRAMs at 3 mW | 0.8% of the 2.5% per rail | 0.40% | bank-r10 | 094255d |
 | partition DRC and LVS | clean | clean, 0 router violations | bank-r10 | 094255d |
-| Vt mix, SLVT share of cells | at most 35% | 18.1% (partition routed), 4.2% (top placed), 5.7% (top after its tree) | bank-r10, learner-p20, learner-c12 | 094255d, d6d94a8, 85c4e7e |
-| top setup WNS after placement | +60 ps | -449.5 ps (-666.5 ps in learner-p18) | learner-p20 | d6d94a8 |
-| top setup WNS after clock tree | +30 ps | -570.5 ps, hold at FF +9.6 ps | learner-c12 | 85c4e7e |
-| top channels | at most 12 um | vertical channels 11.99 um, center channel 27.54 um (south strip 18.36 um, north strip 11.88 um) | learner-p20 | d6d94a8 |
+| Vt mix, SLVT share of cells | at most 35% | 18.1% (partition routed; 23.1% on the clean build), 4.0% (top placed), 4.9% (top after its tree) | bank-r10, bank-r11, learner-p25, learner-c15 | 094255d, 852f8a5, 3dd8cf8 |
+| top setup WNS after placement | +60 ps | -173.9 ps (-449.5 ps in learner-p20 before the center column) | learner-p25 | 3dd8cf8 |
+| top setup WNS after clock tree | +30 ps | -300.7 ps, hold at FF -137.9 ps (-570.5 ps and +9.6 ps in learner-c12) | learner-c15 | 3dd8cf8 |
+| top channels | at most 12 um | center column 60.97 um in place of the middle vertical channel, other vertical channels 11.99 um, center channel 11.88 um (south strip 21.60 um, north strip 11.88 um) | learner-p25 | 3dd8cf8 |
 | synthesized top size | 54,000 logic cells | 91,117 cells with buffers and ties | learner-p20 | 7582c44 |
-| placed cells in all | about 194,000 | about 204,400 (8 x 12,489 + 104,444) | bank-p7, learner-p20 | c71a24c, d6d94a8 |
-| top route, IR drop, DRC, LVS, sign-off | clean | global route leaves overflow in the port bands beside the center channel and in the south strip (49,007 in the 20,000 worst gcells at iteration 10); detailed route, GDS and sign-off not run | learner-r7 | d6d94a8 |
+| placed cells in all | about 194,000 | about 202,900 (8 x 12,489 + 102,951) | bank-p7, learner-p25 | c71a24c, 3dd8cf8 |
+| top route, IR drop, DRC, LVS, sign-off | clean | global route leaves overflow in the port bands and the south strip beside the center column (21,769 in 10,678 gcells at iteration 5 and 16,819 at iteration 10, against 52,706 in learner-r9 at iteration 5); detailed route, GDS and sign-off not run | learner-r11 | 3dd8cf8 |
 | RC correlation | mean error 5%, no slack moving over 25 ps | partition: 3.01% mean, 473 of 1,000 slacks move over 25 ps; top not run | bank-r10 | 094255d |
 
 `runs/runs.csv` has every run and `runs/*.rst` a record of each run that decided something. The throughput model's figures (0.946 at 8 banks, 0.888 at 6) are in [doc/throughput.rst](doc/throughput.rst). The SRAM has only a typical Liberty view, so every timing figure that includes it rests on that view with a 10% derate and is an estimate.
@@ -55,6 +55,7 @@ Open: the top's global and detailed route, GDS and sign-off; top setup (the wors
 | `make learner-place` | the top from synthesis to the placed database in `build/vtep_learner` |
 | `make learner-cts`, `make learner-groute`, `make learner-route`, `make learner-final` | the top's clock tree, global route, detailed route and final database with the partitions' GDS merged (run through the clock tree on the present placement; the global route leaves overflow) |
 | `make learner-cuts` | counts the nets across north-south cuts of the top's strips in a database (`STAGE=9_placed` by default) |
+| `make learner-congestion` | sums the top's global route overflow by area from the router's report (`ITERATION=5` by default) |
 | `make signoff` | rebuilds both levels from a clean checkout to GDS and runs `signoff` and the project's own checks on each (outside CI; it takes hours) |
 | `make model` | the Murphi models of the update rules (needs the Debian package rumur; not run in CI) |
 | `make model-py` | the cycle-level throughput model |
@@ -75,7 +76,7 @@ The flow needs the machine's installed tools: `signoff` (the project's sign-off 
 | `model/` | the reference model, the throughput model, the hash check and the Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the technology set-up generator and one script per stage |
-| `scripts/` | the project's own checks (floorplan, Vt mix, channels, scan shift, four-state reset) |
+| `scripts/` | the project's own checks (floorplan, Vt mix, channels, scan shift, four-state reset) and the congestion summary |
 | `signoff/` | sign-off configurations, the specification's locked limits and `signoff/pending` |
 | `doc/` | the specification, interface, integration notes, review record, verification plan and models |
 | `runs/` | the run table and a record of each run that decided something |
