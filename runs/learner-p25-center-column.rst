@@ -171,8 +171,9 @@ Global routing on learner-c14 (learner-r11)
 At iteration 5 the whole report held 10,678 gcells with 21,769 of overflow, against 52,706 in the
 20,000 worst gcells of learner-r9 on the center-channel floorplan and 61,459 in learner-r10. Nearly
 all of it is horizontal, in the port bands and the south strip on either side of the column. At
-iteration 10 it was 16,819 in 10,445 gcells. On the balanced tree of learner-c15 the route
-(learner-r12) read 23,744 at iteration 5. Both routes were still running when this record was
+iteration 10 it was 16,819 in 10,445 gcells and at iteration 15 15,250 in 10,641, so the router
+levels off far from zero. On the balanced tree of learner-c15 the route (learner-r12) read 23,744
+at iteration 5 and 18,944 at iteration 10. Both routes were still running when this record was
 written.
 
 Not run: a detailed route, GDS and sign-off of the top. The partition views of learner-p25 to

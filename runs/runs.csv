@@ -87,6 +87,6 @@ learner-r10,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p25-center-col
 learner-p24,vtep_learner,placed,-2.7,-2.7,-0.1,-,-,15517.9,79.24,learner-p25-center-column.rst,"notification queue and failed-insert filter with the engine in the center column (60.97 um)"
 learner-p25,vtep_learner,placed,-173.9,-27290.5,-0.4,-,-,15557.7,79.26,learner-p25-center-column.rst,"learner-p24 on the views of the routed partition bank-r11"
 learner-c14,vtep_learner,cts,-404.5,-260548.3,-137.3,-,-,17129.9,80.19,learner-p25-center-column.rst,"tree of learner-p25 (8976 hold buffers); east column's partitions not balanced"
-learner-r11,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p25-center-column.rst,"FastRoute on learner-c14 (overflow 21769 in 10678 congested gcells at iteration 5, 16819 at iteration 10); still running when the record was written"
+learner-r11,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p25-center-column.rst,"FastRoute on learner-c14 (overflow 21769 in 10678 congested gcells at iteration 5, 16819 at iteration 10, 15250 at iteration 15); still running when the record was written"
 learner-c15,vtep_learner,cts,-300.7,-249350.5,-137.9,-,-,17131.3,80.19,learner-p25-center-column.rst,"tree of learner-p25 with every column's partitions balanced to the center column's registers (9004 hold buffers)"
-learner-r12,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p25-center-column.rst,"FastRoute on learner-c15 (overflow 23744 in 10691 congested gcells at iteration 5); still running when the record was written"
+learner-r12,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p25-center-column.rst,"FastRoute on learner-c15 (overflow 23744 in 10691 congested gcells at iteration 5, 18944 at iteration 10); still running when the record was written"

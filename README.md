@@ -39,7 +39,7 @@ Open: the top's global and detailed route, GDS and sign-off; top setup after the
 | top channels | at most 12 um | center column 60.97 um in place of the middle vertical channel, other vertical channels 11.99 um, center channel 11.88 um (south strip 21.60 um, north strip 11.88 um) | learner-p25 | 3dd8cf8 |
 | synthesized top size | 54,000 logic cells | 91,117 cells with buffers and ties | learner-p20 | 7582c44 |
 | placed cells in all | about 194,000 | about 202,900 (8 x 12,489 + 102,951) | bank-p7, learner-p25 | c71a24c, 3dd8cf8 |
-| top route, IR drop, DRC, LVS, sign-off | clean | global route leaves overflow in the port bands and the south strip beside the center column (21,769 in 10,678 gcells at iteration 5 and 16,819 at iteration 10, against 52,706 in learner-r9 at iteration 5); detailed route, GDS and sign-off not run | learner-r11 | 3dd8cf8 |
+| top route, IR drop, DRC, LVS, sign-off | clean | global route leaves overflow in the port bands and the south strip beside the center column (21,769 in 10,678 gcells at iteration 5, 16,819 at iteration 10 and 15,250 at iteration 15, against 52,706 in learner-r9 at iteration 5); detailed route, GDS and sign-off not run | learner-r11 | 3dd8cf8 |
 | RC correlation | mean error 5%, no slack moving over 25 ps | partition: 3.01% mean, 473 of 1,000 slacks move over 25 ps; top not run | bank-r10 | 094255d |
 
 `runs/runs.csv` has every run and `runs/*.rst` a record of each run that decided something. The throughput model's figures (0.946 at 8 banks, 0.888 at 6) are in [doc/throughput.rst](doc/throughput.rst). The SRAM has only a typical Liberty view, so every timing figure that includes it rests on that view with a 10% derate and is an estimate.
