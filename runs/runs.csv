@@ -69,12 +69,12 @@ learner-p19,vtep_learner,placed,-719.4,-730459.7,0.9,-,-,15816.4,82.87,learner-p
 learner-c9,vtep_learner,cts,-844.9,-1170980.1,8.8,-,-,16947.7,83.57,learner-p20-engine-center.rst,tree of learner-p19 (3771 hold buffers)
 learner-r6,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c9 stopped at iteration 13 of 20 (overflow of the 20000 worst gcells 84603 at iteration 5 and 68421 at 10)
 learner-p20,vtep_learner,placed,-449.5,-562901.8,2.0,-,-,15807.7,82.94,learner-p20-engine-center.rst,registered engine load flags and lookup-1 clash bits in the RTL; result buffer's own logic and the descriptor input in a box of their own between the slot groups
-learner-c10,vtep_learner,cts,-657.6,-934557.2,3.5,-,-,16961.0,83.65,learner-p20-engine-center.rst,tree of learner-p20 (4850 hold buffers, 3824 of them in the south strip)
+learner-c10,vtep_learner,cts,-657.6,-934557.2,3.5,-,-,16961.0,83.65,learner-p20-engine-center.rst,"tree of learner-p20 (4850 hold buffers, 3824 of them in the south strip)"
 learner-r7,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c10 stopped at iteration 11 of 20 (overflow of the 20000 worst gcells 56727 at iteration 5 and 49007 at 10)
 learner-p21,vtep_learner,global,-80222.0,-137781936.0,-,-,-,-,-,learner-p20-engine-center.rst,south strip and center channel sized for 40% fill (20.52 and 34.02 um): global placement of the center region did not converge and the repair stage inserted 278130 buffers; stopped in repair and the change withdrawn
 learner-c11,vtep_learner,cts,-594.3,-899787.4,8.0,-,-,16958.9,83.65,learner-p20-engine-center.rst,tree of learner-p20 with the clock gates swapped from ICGx1 (RVT) to ICGx4 (LVT) (4731 hold buffers)
 learner-r8,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c11 stopped at iteration 10 of 20 (overflow of the 20000 worst gcells 56064 at iteration 5 and 49252 at 10)
-learner-c12,vtep_learner,cts,-570.5,-850779.8,9.6,-,-,16912.4,83.62,learner-p20-engine-center.rst,tree of learner-p20 with the clock gates' roots in their own region instead of at the tap (3442 hold buffers, 1845 of them in the south strip)
+learner-c12,vtep_learner,cts,-570.5,-850779.8,9.6,-,-,16912.4,83.62,learner-p20-engine-center.rst,"tree of learner-p20 with the clock gates' roots in their own region instead of at the tap (3442 hold buffers, 1845 of them in the south strip)"
 learner-r9,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p20-engine-center.rst,FastRoute on learner-c12 (overflow of the 20000 worst gcells 52706 at iteration 5); still running when the records were written and not taken further
 bank-p9,vtep_bank,placed,17.5,0.0,-0.5,-,-,1818.9,52.30,bank-r11-clean-build.rst,"placement from a clean checkout on the fitted pre-route RC, with the same figures as bank-p8"
 bank-c16,vtep_bank,cts,-17.9,-256.8,-7.0,-,-,1956.0,53.25,bank-r11-clean-build.rst,"tree of bank-p9 from a clean checkout (request_data[76] 55.8 ps before the mean at SS on placement parasitics)"
