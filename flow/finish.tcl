@@ -55,8 +55,8 @@ read_spef -corner SS $out/final.spef
 read_spef -corner FF $out/final.spef
 
 # Time the inputs against sign-off's reference registers
-# The registers behind the inputs get the same correction as in the ECO stage, so the figures below
-# match sign-off's, which loads one corner at a time.
+# The registers behind the inputs and the outputs get the same correction as in the ECO stage, so the
+# figures below match sign-off's, which loads one corner at a time.
 lassign [::clock_arrival::measure core_clk] clock_name latencies means
 set reference [lindex [array get ::clock_arrival::chosen] 1]
 foreach corner {SS FF} {
@@ -77,6 +77,9 @@ foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -g
 }
 set_clock_uncertainty -setup [expr {30 - $offset(SS)}] $input_clock_pins
 set_clock_uncertainty -hold [expr {8 + $offset(FF)}] $input_clock_pins
+set period [get_property [get_clocks core_clk] period]
+set_output_delay -clock core_clk -reference_pin $reference -max [expr {0.70 * $period + $offset(SS)}] \
+  [get_ports {rsp_* scan_out}]
 puts [format "flow: shared reference %.1f ps from sign-off's at SS and %.1f ps at FF, on %d input registers" \
   $offset(SS) $offset(FF) [llength $input_clock_pins]]
 

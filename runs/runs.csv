@@ -90,3 +90,5 @@ learner-c14,vtep_learner,cts,-404.5,-260548.3,-137.3,-,-,17129.9,80.19,learner-p
 learner-r11,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p25-center-column.rst,"FastRoute on learner-c14 (overflow 21769 in 10678 congested gcells at iteration 5, 16819 at iteration 10, 15250 at iteration 15); still running when the record was written"
 learner-c15,vtep_learner,cts,-300.7,-249350.5,-137.9,-,-,17131.3,80.19,learner-p25-center-column.rst,"tree of learner-p25 with every column's partitions balanced to the center column's registers (9004 hold buffers)"
 learner-r12,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p25-center-column.rst,"FastRoute on learner-c15 (overflow 23744 in 10691 congested gcells at iteration 5, 18944 at iteration 10); still running when the record was written"
+bank-r13,vtep_bank,final,-4.9,-6.5,1.1,0,0,1990.1,53.49,bank-r13-eco-route.rst,"route of bank-r11 with bank-r12's ECO, the incremental route started before the first change and a stop on unrouted nets; every net routed, sign-off fails on rsp_data[118] setup"
+bank-r14,vtep_bank,final,0.6,0.0,0.5,0,0,1990.0,53.49,bank-r13-eco-route.rst,"bank-r13's ECO with the slow wire of the way 1 read path split by a BUFx4f; sign-off passes every check (SIGNOFF PASS with the record renewed)"

@@ -4,15 +4,15 @@ vtep_bank,bench_insert_fail_count,12
 vtep_bank,bench_sustained_permille,916
 vtep_bank,bench_window_end_ns,81185
 vtep_bank,bench_window_start_ns,69881
-vtep_bank,cell_area_um2,1947.19
+vtep_bank,cell_area_um2,1989.98
 vtep_bank,core_area_um2,14318.7
 vtep_bank,die_area_um2,14840.3
 vtep_bank,excepted_endpoints,0
 vtep_bank,exceptions,2
-vtep_bank,hold_slack_ns,0.001765
+vtep_bank,hold_slack_ns,0.000515
 vtep_bank,period_ns,0.941
-vtep_bank,power_mw,26.262
-vtep_bank,setup_slack_ns,0.002331
+vtep_bank,power_mw,26.3455
+vtep_bank,setup_slack_ns,0.000573
 vtep_bank,synth_cells,11291
 vtep_bank,timed_endpoints,7530
-vtep_bank,wire_length_um,164115
+vtep_bank,wire_length_um,172078
