@@ -107,9 +107,9 @@ are reported as kept out. Any other plain flop fails.
    * - Database
      - Result
      - Notes
-   * - ``vtep_bank`` ``final.def`` (run bank-r10)
+   * - ``vtep_bank`` ``final.def`` (run bank-r14)
      - pass
-     - Utilization 53.19%, one chain of 1,518 scan flops.
+     - Utilization 53.49%, one chain of 1,518 scan flops.
    * - ``vtep_learner`` ``9_placed.def`` (run learner-p25)
      - fail
      - The center column is 60.97 um and the south strip 21.60 um. Every
@@ -133,11 +133,11 @@ them.
      - LVT
      - RVT
      - SLVT
-   * - ``vtep_bank`` ``final.def`` (run bank-r10)
-     - 14,227
-     - 73.3%
-     - 8.6%
-     - 18.1%
+   * - ``vtep_bank`` ``final.def`` (run bank-r14)
+     - 14,588
+     - 70.8%
+     - 6.0%
+     - 23.2%
    * - ``vtep_learner`` ``9_placed.def`` (run learner-p20)
      - 104,444
      - 85.5%

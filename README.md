@@ -6,15 +6,15 @@ This repository holds the RTL, the testbench, the constraints by mode, the Yosys
 
 ![Routed vtep_bank partition](doc/images/vtep_bank_routed.png)
 
-The picture is the routed partition (run bank-r10): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p25), with the lookup units, crossbars and engine in the center column between the second and third partition columns, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). Both pictures are written by `flow/image.py` during the flow.
+The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p25), with the lookup units, crossbars and engine in the center column between the second and third partition columns, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). Both pictures are written by `flow/image.py` during the flow.
 
 ## Status
 
-The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r10 (commit 094255d), with its figures recorded in `runs/signoff.csv`. That run rests on an older placement, and a clean checkout does not rebuild it yet: the clean build (run bank-r11, commit 852f8a5) routes with no violations but misses sign-off by 5.4 ps of input setup, 4.7 ps at one output and 2.9 ps of clock slew at one register. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The top is placed on a floorplan that gathers the lookup units, crossbars and engine in a column at the die center, and has its clock tree, but its global route still leaves overflow in the port bands and the south strip beside that column, so it has not been routed in detail, streamed or signed off, and the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r14 (commit 8b8ccf5), which the flow builds from a clean checkout, with its figures recorded in `runs/signoff.csv`. Its earlier pass, bank-r10 (commit 094255d), rested on an older placement that a clean checkout no longer makes. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The top is placed on a floorplan that gathers the lookup units, crossbars and engine in a column at the die center, and has its clock tree, but its global route still leaves overflow in the port bands and the south strip beside that column, so it has not been routed in detail, streamed or signed off, and the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause.
 
-Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
+Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
 
-Open: the top's global and detailed route, GDS and sign-off; top setup after the tree, where the center column's registers are clocked up to 200 ps apart; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; sign-off of the partition as a clean checkout builds it; the partition's stage margins and its 10 ps internal hold margin; RC correlation (the partition's slacks move too far, and the top has no extraction); the bench time against 40 s; `make signoff` has not run end to end.
+Open: the top's global and detailed route, GDS and sign-off; top setup after the tree, where the center column's registers are clocked up to 200 ps apart; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation (the partition's slacks move too far, and the top has no extraction); the bench time against 40 s; `make signoff` has not run end to end.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -24,16 +24,16 @@ Open: the top's global and detailed route, GDS and sign-off; top setup after the
 | bench time, all runs | under 40 s | 25.9 s in sign-off; 31 s to 47 s with `make sim` earlier, depending on the machine's load (open) | bench | 7582c44 |
 | coverage, lines and branches | 90% | top 99.6% and 98.8%, partition 100% and 100% | signoff bench, coverage | 7582c44, 094255d |
 | mutants caught, all and control | 85% and 70% | top 30 of 30 and 16 of 20, partition 30 of 30 and 19 of 20 | signoff mutants | 7582c44, 094255d |
-| partition utilization | 52% | 51.9% placed, 53.2% routed (52.3% and 53.5% on the clean build) | bank-p7, bank-r10 (bank-p9, bank-r11) | c71a24c, 094255d (852f8a5) |
+| partition utilization | 52% | 52.3% placed, 53.5% routed | bank-p9, bank-r14 | 852f8a5, 8b8ccf5 |
 | partition setup WNS after placement | +60 ps | +17.5 ps on a clean build (+54.6 ps on bank-p7, under bank-r10) | bank-p9 | 852f8a5 |
 | partition setup WNS after clock tree | +30 ps | -17.9 ps on a clean build (-68.8 ps in bank-c15, under bank-r10) | bank-c16 | 852f8a5 |
-| partition setup WNS after route (sign-off, SS, extracted) | 0 ps | +2.3 ps; -5.4 ps on the clean build | bank-r10, bank-r11 | 094255d, 852f8a5 |
-| partition hold WNS (sign-off, FF) | 0 ps | +1.8 ps (10 ps margin inside the partition not met) | bank-r10 | 094255d |
-| partition clock slew at the pins (sign-off, TT) | 60 ps | passes; 62.9 ps at compare_valid on the clean build | bank-r10, bank-r11 | 094255d, 852f8a5 |
-| partition port skew (sign-off, every corner) | 47.05 ps | 39.42 ps at SS, 34.1 ps at TT, 30.6 ps at FF | bank-r10 | 094255d |
-| partition static IR drop, SRAMs at 3 mW | 0.8% of the 2.5% per rail | 0.40% | bank-r10 | 094255d |
-| partition DRC and LVS | clean | clean, 0 router violations | bank-r10 | 094255d |
-| Vt mix, SLVT share of cells | at most 35% | 18.1% (partition routed; 23.1% on the clean build), 4.0% (top placed), 4.9% (top after its tree) | bank-r10, bank-r11, learner-p25, learner-c15 | 094255d, 852f8a5, 3dd8cf8 |
+| partition setup WNS after route (sign-off, SS, extracted) | 0 ps | +0.6 ps (+2.3 ps on bank-r10) | bank-r14 | 8b8ccf5 |
+| partition hold WNS (sign-off, FF) | 0 ps | +0.5 ps (10 ps margin inside the partition not met) | bank-r14 | 8b8ccf5 |
+| partition clock slew at the pins (sign-off, TT) | 60 ps | 44.2 ps | bank-r14 | 8b8ccf5 |
+| partition port skew (sign-off, every corner) | 47.05 ps | 43.0 ps at SS, 32.9 ps at TT, 33.8 ps at FF | bank-r14 | 8b8ccf5 |
+| partition static IR drop, SRAMs at 3 mW | 0.8% of the 2.5% per rail | 0.43% | bank-r14 | 8b8ccf5 |
+| partition DRC and LVS | clean | clean, 0 router violations | bank-r14 | 8b8ccf5 |
+| Vt mix, SLVT share of cells | at most 35% | 23.2% (partition routed), 4.0% (top placed), 4.9% (top after its tree) | bank-r14, learner-p25, learner-c15 | 8b8ccf5, 3dd8cf8 |
 | top setup WNS after placement | +60 ps | -173.9 ps (-449.5 ps in learner-p20 before the center column) | learner-p25 | 3dd8cf8 |
 | top setup WNS after clock tree | +30 ps | -300.7 ps, hold at FF -137.9 ps (-570.5 ps and +9.6 ps in learner-c12) | learner-c15 | 3dd8cf8 |
 | top channels | at most 12 um | center column 60.97 um in place of the middle vertical channel, other vertical channels 11.99 um, center channel 11.88 um (south strip 21.60 um, north strip 11.88 um) | learner-p25 | 3dd8cf8 |
