@@ -110,9 +110,9 @@ are reported as kept out. Any other plain flop fails.
    * - ``vtep_bank`` ``final.def`` (run bank-r14)
      - pass
      - Utilization 53.49%, one chain of 1,518 scan flops.
-   * - ``vtep_learner`` ``9_placed.def`` (run learner-p25)
+   * - ``vtep_learner`` ``9_placed.def`` (run learner-p26)
      - fail
-     - The center column is 60.97 um and the south strip 21.60 um. Every
+     - The center column is 60.97 um and the south strip 29.70 um. Every
        other item passes, including all eight chains (1,864 or 1,865 top
        scan flops each, stitched along the clock gates) and the cells of each
        metadata stage in its channel.
@@ -247,6 +247,10 @@ for each path, worst first:
    * - ``vtep_bank`` (run bank-r10), fitted RC
      - 3.01% (mean signed error of the estimate +0.22%)
      - 473 of 1,000, the largest 75.0 ps
+     - fail
+   * - ``vtep_bank`` (run bank-r14), fitted RC
+     - 2.93% (mean signed error of the estimate +1.01%)
+     - 541 of 1,000, the largest 89.4 ps
      - fail
    * - ``vtep_learner``
      - not routed

@@ -3,8 +3,8 @@ Integration Notes
 =================
 
 The switch carries four learners (``vtep_learner``), one for each pair of
-ingress pipelines. Each one is a hard macro of 595.674 by 287.280 um (the
-floorplan of run learner-p25) with eight hardened ``vtep_bank`` partitions
+ingress pipelines. Each one is a hard macro of 595.674 by 295.380 um (the
+floorplan of run learner-p26) with eight hardened ``vtep_bank`` partitions
 inside. Every instance has its own register
 port, its own pair of resets and its own section of the metadata bus from the
 ingress pipeline to the traffic manager. The port behaviour is specified in

@@ -952,11 +952,14 @@ metadata bus's port-side buffers. This gives the die:
 Like the partition, these figures come from the first area estimate and are
 recomputed from the first synthesis. The top's logic came out at about five
 times the estimate, so the floorplan script sizes each strip for its units:
-65% of the rows before repair for the north strip and 35% for the south strip.
+65% of the rows before repair for the north strip and 25% for the south strip.
 At 55% the south strip was 88% full after the clock tree, and legalizing the
 tree's hold buffers stretched the repaired nets (runs learner-c6 and
 learner-c7). At 45% it was 17.01 um high and a cut across it carried up to
-1,018 nets (run learner-p22).
+1,018 nets (run learner-p22). At 35% it was 21.60 um high, and global routing
+left 5,401 of overflow in it, on its horizontal layers west and east of the
+center column (run learner-r13). At 25% it is 29.70 um high, and 298 are left
+(run learner-r14, iteration 10).
 
 The lookup pools, the scheduler, the crossbars, the decision stage and the
 engine with its notification queue and failed-insert filter sit at the die
@@ -968,9 +971,9 @@ channel carried up to 2,244 of their nets (run learner-c10). In the column
 their nets cross its vertical layers instead, and the center channel is back
 to 11.88 um for the crossbar trunks and their buffers. The column is 60.97 um
 wide, which is over the 12 um channel limit and listed as open. The other
-vertical channels are 11.99 um, the south strip 21.60 um and the north strip
-11.88 um, for a die of 595.674 by 287.280 um and a core of 593.514 by
-286.200 um (run learner-p25).
+vertical channels are 11.99 um, the south strip 29.70 um and the north strip
+11.88 um, for a die of 595.674 by 295.380 um and a core of 593.514 by
+294.300 um (run learner-p26).
 
 The result buffer's four slot groups each get a box of the south strip, filled
 to 60%, two west and two east of a middle box for the buffer's own logic and
@@ -1043,6 +1046,17 @@ At the top the tree stage swaps every gate for ``ICGx4_ASAP7_75t_L``, which has
 the same pins and function, and gives the gates of each column and region a
 root of their own in that region, so that the registers behind a gate are
 clocked near the ungated registers beside them (run learner-c12).
+
+The center column's registers and its clock gates get a root each, fed from
+the trunk above the die center, because the column exchanges data with every
+partition and every strip. Hung on the roots of two taps by their position,
+one unit's registers there were clocked up to 227 ps apart at FF (run
+learner-c15). Each root's tree is built on its own, so the tree stage then puts
+LVT delay buffers ahead of every root whose registers are clocked, on average
+at SS, more than half a stage before those of the latest root, and balances
+the partitions to the column's registers. This left the roots' means between
+695 and 729 ps at SS, and hold at FF at +9.7 ps after the tree's repair, with
+3,040 hold buffers in place of 9,004 (run learner-c18).
 
 
 Budgets

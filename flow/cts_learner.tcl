@@ -113,6 +113,21 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
+# Give the center column a trunk of its own
+# Its registers hung on the roots of taps 1 and 2 by their height, and shared them with the strips,
+# so one unit's registers were clocked up to 227 ps apart at FF, through 115 ps of wire ahead of
+# tap 1 and 84 ps between the two taps (learner-c15). The column's registers and its clock gates
+# get one root each, fed from the trunk above the die center.
+set column_box [lindex [[$block findRegion center] getBoundaries] 0]
+set column_x [expr {([$column_box xMin] + [$column_box xMax]) / 2}]
+set column_trunk [trunk_buffer clk_trunk_column $middle $column_x [expr {$channel_y + 4 * [$trunk_master getHeight]}]]
+set column_root [trunk_buffer clk_column $column_trunk [expr {$column_x + $offset}] $channel_y]
+set column_gate_root [trunk_buffer clk_column_gates $column_trunk [expr {$column_x - $offset}] $channel_y]
+proc in_column {x y} {
+  global column_box
+  expr {$x >= [$column_box xMin] && $x <= [$column_box xMax] && $y >= [$column_box yMin] && $y <= [$column_box yMax]}
+}
+
 # Find the column of a point
 set bounds {}
 for {set column 1} {$column < $columns} {incr column} {
@@ -222,6 +237,16 @@ foreach iterm $sinks {
     continue
   }
   lassign [$iterm getAvgXY] found x y
+  if {[in_column $x $y]} {
+    if {[[$inst getMaster] getName] eq $clock_gate} {
+      $iterm connect $column_gate_root
+      dict incr counts "column gates"
+    } else {
+      $iterm connect $column_root
+      dict incr counts "column"
+    }
+    continue
+  }
   set column [column_of $x]
   set nearest ""
   dict for {region region_y} $region_ys {
@@ -242,7 +267,11 @@ foreach iterm $sinks {
   }
 }
 dict for {key count} [lsort -stride 2 $counts] {
-  puts "flow: tap [lindex $key 0] [lrange $key 1 end]: $count sinks"
+  if {[lindex $key 0] eq "column"} {
+    puts "flow: center column [lrange $key 1 end]: $count sinks"
+  } else {
+    puts "flow: tap [lindex $key 0] [lrange $key 1 end]: $count sinks"
+  }
 }
 
 # Count the scan links between registers on different clock nets
@@ -297,6 +326,7 @@ dict for {column regions} $roots {
   lappend tree_nets {*}[dict values $regions]
 }
 lappend tree_nets {*}[dict values $gate_roots]
+lappend tree_nets $column_root $column_gate_root
 lappend tree_nets [[$block findBTerm cfg_clk] getNet]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate} {
@@ -355,6 +385,119 @@ report_clock_skew -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min
 
+# Balance the roots to the latest one
+# The tree builder balances each root's tree on its own, so the roots' registers were clocked from
+# 391 to 736 ps at SS on average (learner-c16). Delay buffers go ahead of each root whose registers
+# are clocked more than half a stage before the latest root's on average at SS, in two rounds. The
+# first counts 30 ps a stage, more than an LVT BUFx4 stage gave, so that no root passes the target,
+# and the second fills the rest at the delay per stage that the first measured. With 20 ps a stage
+# the column's root took 17 stages of 28.5 ps and went 139 ps past the target (learner-c16). A root
+# is never taken as earlier than its first reading plus its new stages, because the registers
+# behind tap 1's north gates once read 230 ps early in the second round and took eight stages
+# too many (learner-c17). Roots with fewer than 64 registers set no target.
+proc register_pins {net depth} {
+  global clock_gate
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $clock_gate || [string match ICG* $master]} {
+      if {$depth > 0} {
+        lappend pins {*}[register_pins [[$inst findITerm GCLK] getNet] [expr {$depth - 1}]]
+      }
+    } elseif {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
+      if {$depth > 0} {
+        lappend pins {*}[register_pins [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+set root_pins [dict create]
+foreach net [concat [lmap {column regions} $roots {dict values $regions}] [dict values $gate_roots] \
+  [list $column_root $column_gate_root]] {
+  foreach one $net {
+    set pins [register_pins $one 24]
+    if {[llength $pins]} {
+      dict set root_pins [$one getName] $pins
+    }
+  }
+}
+set delay_stage 20.0
+set root_stages [dict create]
+set first_means [dict create]
+set target 0.0
+dict for {name pins} $root_pins {
+  set mean [mean_arrival $pins]
+  dict set first_means $name $mean
+  if {[llength $pins] >= 64} {
+    set target [expr {max($target, $mean)}]
+  }
+}
+set per_stage 30.0
+for {set round 1} {$round <= 2} {incr round} {
+  set added 0
+  dict for {name pins} $root_pins {
+    set stages [expr {[dict exists $root_stages $name] ? [dict get $root_stages $name] : 0}]
+    set mean [dict get $first_means $name]
+    if {$round == 2} {
+      set mean [expr {max([mean_arrival $pins], $mean + $stages * $per_stage)}]
+    }
+    set count [expr {int(floor(($target - $mean) / $per_stage + ($round == 1 ? 0.0 : 0.5)))}]
+    set count [expr {max(0, min($count, 24 - $stages))}]
+    puts [format "flow: round %d root %s, %d registers at %.1f ps, target %.1f ps, %d delay buffers" \
+      $round $name [llength $pins] $mean $target $count]
+    set root [$block findInst $name]
+    for {set stage [expr {$stages + 1}]} {$stage <= $stages + $count} {incr stage} {
+      set input [[$root findITerm A] getNet]
+      lassign [$root getLocation] x y
+      set delayed [trunk_buffer ${name}_delay$stage $input \
+        [expr {$x + [[$root getMaster] getWidth] / 2 - ($stage - $stages) * $offset}] $y $delay_master]
+      [$block findInst ${name}_delay$stage] setPlacementStatus PLACED
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $delayed
+      incr added
+    }
+    if {$count > 0} {
+      dict set root_stages $name [expr {$stages + $count}]
+    }
+  }
+  estimate_parasitics -placement
+  puts "flow: round $round, $added delay buffers ahead of the roots"
+
+  # Measure the delay per stage that the first round gave
+  if {$round == 1} {
+    set gained 0.0
+    set stages 0
+    dict for {name count} $root_stages {
+      set gained [expr {$gained + [mean_arrival [dict get $root_pins $name]] - [dict get $first_means $name]}]
+      incr stages $count
+    }
+    if {$stages > 0} {
+      set per_stage [expr {max(10.0, $gained / $stages)}]
+    }
+    puts [format "flow: %.1f ps a delay stage at SS" $per_stage]
+  }
+}
+dict for {name pins} $root_pins {
+  puts [format "flow: root %s registers at %.1f ps on average (SS)" $name [mean_arrival $pins]]
+}
+
 # Balance each column's partitions to the center column's registers
 # The views give the partition's own tree as the clock tree path of core_clk. Delay buffers go ahead
 # of the column's partition buffer while the partitions' registers are clocked more than half a stage
@@ -372,7 +515,6 @@ foreach lib $corner_libs(SS) {
 if {$insertion eq ""} {
   error "flow: no clock tree path for core_clk in the partition's SS view"
 }
-set delay_stage 20.0
 set balance_stages 0
 
 # Find the mean clock arrival of the center column's registers
@@ -462,7 +604,11 @@ report_worst_slack -min
 
 # Count the hold buffers by strip, and those that end on a scan input
 proc feeds_scan_input {inst} {
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
@@ -494,7 +640,11 @@ foreach inst [$block getInsts] {
   } else {
     dict incr strips channels
   }
-  incr scan_inputs [feeds_scan_input $inst]
+  if {[catch {feeds_scan_input $inst} found]} {
+    puts "flow: scan input trace stopped at [$inst getName]: $found"
+  } else {
+    incr scan_inputs $found
+  }
 }
 set hold_count [tcl::mathop::+ {*}[dict values $strips]]
 puts "flow: $hold_count hold buffers ([join [lmap {strip count} $strips {list $strip $count}] {, }]), $scan_inputs of them on paths to a scan input"

@@ -96,10 +96,13 @@ set halo [expr {2 * $row_height}]
 # Widen a strip where its units need it
 # Each is made tall enough that its units fill at most 65% of its rows before repair. Repair and
 # the tree then add about a fifth, which leaves the rows near the placement density of 0.8. A
-# strip wider than the nominal 12 um is reported. The south strip is filled to 35% only. At 55%
+# strip wider than the nominal 12 um is reported. The south strip is filled to 25% only. At 55%
 # it reached 64% after repair and 88% with the tree, and the legalizer had to move cells up to
 # 100 um (learner-p17, learner-c7). At 45% it was 17.01 um high, 52.9% full after placement, and a
-# cut across it carried up to 1,018 nets after global placement (learner-p22).
+# cut across it carried up to 1,018 nets after global placement (learner-p22). At 35% it was
+# 21.60 um high, and global routing still left 4,903 of overflow in it, 4,801 of it on the
+# horizontal layers west and east of the column (learner-r12, iteration 15). At 25% it is
+# 29.70 um high, and 280 are left (learner-r14).
 set fill_limit 0.65
 proc sized_strip {area row_length keep_out nominal fill} {
   global row_height
@@ -127,7 +130,7 @@ set row_length [expr {$die_width - 2 * $inset_x}]
 # The south strip lies between the partitions and the die edge, so it is no channel. The north
 # strip keeps only the register port.
 set south_units [tcl::mathop::+ {*}[lmap unit {result_group0 result_group1 result_group2 result_group3 results} {dict get $unit_area $unit}]]
-set south_strip [sized_strip $south_units $row_length [expr {$inset_y + $halo}] $strip 0.35]
+set south_strip [sized_strip $south_units $row_length [expr {$inset_y + $halo}] $strip 0.25]
 set center_channel $strip
 set north_units [dict get $unit_area register_port]
 set north_strip [sized_strip $north_units $row_length [expr {$inset_y + $halo}] $strip $fill_limit]

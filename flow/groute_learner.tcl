@@ -37,16 +37,34 @@ puts "flow: $blocked obstructions along the partitions' outer edges"
 
 # Reserve part of every layer for the detailed router
 # M6 and M7 carry the crossbar trunks and the metadata bus over the partitions, and M7 also holds
-# the supply straps.
+# the supply straps. M6 gets no reserve of its own, because over a partition the global router
+# already halves M6, the layer above the partition's M5 obstruction, to leave room for vias that
+# never come there. With 15% on top, a gcell over a partition offered 3 of its 8.9 tracks, and
+# 8,548 of the 15,787 overflow of learner-r12 at iteration 15 was on M6 there, at a usage of 7
+# tracks or less.
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.15
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.15
+
+# Take the non-default rules off the clock nets
+# With overflow left after its iterations, the router took the double-spacing rule off one
+# congested clock net at a time and ran all its iterations again, four times in 75 minutes on
+# learner-r13, with the overflow still at 14,148. The clock nets are routed with the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "flow: non-default rule taken off $ndr_nets clock nets"
 
 # Route globally
-# The strips run near 88% utilization and the router did not converge in 50 congestion iterations on
-# an earlier placement (3 h), so it stops after 20 iterations and the run goes on with whatever
-# overflow is left, which the detailed router then has to clear. The congested cells are written
+# The router stops after 10 congestion iterations and the run goes on with whatever overflow is
+# left, which the detailed router then has to clear. Later iterations took 6 to 9 minutes each and
+# gained little (learner-r11: 16,819 at iteration 10, 15,250 at 15). The congested cells are written
 # every five iterations as route.congestion-<n>.rpt, and the last ones as route.congestion.rpt.
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $reports/route.congestion.rpt \
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/route.congestion.rpt \
   -congestion_report_iter_step 5 -verbose
 set overflow_cells 0
 if {[file exists $reports/route.congestion.rpt]} {

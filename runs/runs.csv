@@ -92,3 +92,9 @@ learner-c15,vtep_learner,cts,-300.7,-249350.5,-137.9,-,-,17131.3,80.19,learner-p
 learner-r12,vtep_learner,groute,-,-,-,not converged,-,-,-,learner-p25-center-column.rst,"FastRoute on learner-c15 (overflow 23744 in 10691 congested gcells at iteration 5, 18944 at iteration 10); still running when the record was written"
 bank-r13,vtep_bank,final,-4.9,-6.5,1.1,0,0,1990.1,53.49,bank-r13-eco-route.rst,"route of bank-r11 with bank-r12's ECO, the incremental route started before the first change and a stop on unrouted nets; every net routed, sign-off fails on rsp_data[118] setup"
 bank-r14,vtep_bank,final,0.6,0.0,0.5,0,0,1990.0,53.49,bank-r13-eco-route.rst,"bank-r13's ECO with the slow wire of the way 1 read path split by a BUFx4f; sign-off passes every check (SIGNOFF PASS with the record renewed)"
+learner-r13,vtep_learner,groute,-717.7,-,-153.8,7517,-,-,-,learner-r13-route-capacity.rst,"global route of learner-c15 with no M6 reserve and the clock nets' non-default rules taken off, 10 iterations (7517 in 5167 gcells, 5401 of it in the south strip); hold repair on the global routes stopped after about 90 minutes"
+learner-c16,vtep_learner,cts,-256.7,-,-136.1,-,-,-,-,learner-r13-route-capacity.rst,"tree of learner-p25 with a root for the center column and the roots balanced at 20 ps a stage (roots 858 to 933 ps at SS); stopped before saving, its script edited while it ran"
+learner-p26,vtep_learner,placed,-175.0,-28430.0,-0.1,-,-,15464.3,77.03,learner-r13-route-capacity.rst,"south strip filled to 25% (29.70 um, die 595.674 x 295.380 um)"
+learner-c17,vtep_learner,cts,-259.7,-,10.0,-,-,-,-,learner-r13-route-capacity.rst,"tree of learner-p26 with the roots balanced at 30 ps a stage first (3016 hold buffers in the last round); stopped before saving, its script edited while it ran"
+learner-c18,vtep_learner,cts,-259.5,-121517.6,9.7,-,-,16595.1,77.68,learner-r13-route-capacity.rst,"learner-c17 run again with the committed script (roots 694.5 to 728.7 ps at SS, 3040 hold buffers)"
+learner-r14,vtep_learner,groute,-,-,-,991,-,-,-,learner-r13-route-capacity.rst,"global route of learner-c18 (4963 at iteration 5, 1352 at iteration 10, 991 in 844 gcells at the end); timing and hold repair on the global routes not ended when recorded"

@@ -290,9 +290,12 @@ def check_learner(check, design, macros, args):
     if len(banks) != 8:
         return
     boxes = {index: footprint(part, macros) for index, part in banks.items()}
+    # Split the rows at the die's middle by each partition's center, since the strips differ in height
     middle_y = (y0 + y1) / 2
-    south = sorted((index for index, box in boxes.items() if box[3] <= middle_y), key=lambda index: boxes[index][0])
-    north = sorted((index for index, box in boxes.items() if box[1] >= middle_y), key=lambda index: boxes[index][0])
+    south = sorted((index for index, box in boxes.items() if (box[1] + box[3]) / 2 < middle_y),
+                   key=lambda index: boxes[index][0])
+    north = sorted((index for index, box in boxes.items() if (box[1] + box[3]) / 2 > middle_y),
+                   key=lambda index: boxes[index][0])
     check.result(len(south) == 4 and len(north) == 4, "partition rows",
                  f"{len(south)} south, {len(north)} north")
     wrong = [f"u_bank{index} {banks[index]['orient']}" for index in south if banks[index]["orient"] != "N"]
