@@ -176,7 +176,10 @@ or run that does not exist yet is marked planned.
      - Crossbar trunks on M6 over each row's port-side band. The bus on M6
        over the north row's outer band, its stages in that row's first and
        third vertical channels.
-     - Top global route with its congestion map (planned).
+     - Top global route (run learner-r14, 991 of overflow in 844 gcells,
+       most of it in the center channel beside the column), with its
+       congestion map in the specification's floorplan section. The top has
+       no detailed route yet.
    * - DR-17
      - With outputs leaving by 15% of the period, 111 ps remain after
        uncertainty, and clock-to-output plus the port buffer take about

@@ -998,6 +998,15 @@ The descriptor, result and notification pins are on the south edge. The
 register port, the scan pins, both clocks and both resets are on the north
 edge, with ``core_clk`` at its center.
 
+.. figure:: images/vtep_learner_congestion.png
+   :width: 100%
+
+   Global route overflow of the top after ten iterations (run learner-r14),
+   drawn by ``make learner-congestion-map``. Grey boxes are the partitions,
+   and each coloured gcell has overflow, red from 5. Most of it lies in the
+   center channel beside the column, in the south strip where the slot groups
+   meet the column, and at the metadata stages in the north row's channels.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42

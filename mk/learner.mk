@@ -184,6 +184,12 @@ learner-final: $(LEARNER)/final.gds
 learner-congestion:
 	python3 scripts/congestion_summary.py $(LEARNER)/reports/route.congestion-$(or $(ITERATION),5).rpt
 
+# Draw the last global route's congested gcells for the documents
+.PHONY: learner-congestion-map
+learner-congestion-map:
+	python3 scripts/congestion_summary.py $(LEARNER)/reports/route.congestion.rpt --map doc/images/vtep_learner_congestion.png \
+		--def $(LEARNER)/9_placed.def --lef $(VIEWS)/vtep_bank.lef
+
 # Count the nets across the strips of a top database, STAGE=9_placed by default
 .PHONY: learner-cuts
 learner-cuts:

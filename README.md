@@ -6,7 +6,7 @@ This repository holds the RTL, the testbench, the constraints by mode, the Yosys
 
 ![Routed vtep_bank partition](doc/images/vtep_bank_routed.png)
 
-The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p26), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). Both pictures are written by `flow/image.py` during the flow.
+The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p26), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). Both pictures are written by `flow/image.py` during the flow. The gcells that the top's global route leaves with overflow (run learner-r14) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`.
 
 ## Status
 
@@ -56,6 +56,7 @@ Open: the top's global and detailed route, GDS and sign-off; top setup after the
 | `make learner-cts`, `make learner-groute`, `make learner-route`, `make learner-final` | the top's clock tree, global route, detailed route and final database with the partitions' GDS merged (run through the global route on the present placement, which leaves overflow) |
 | `make learner-cuts` | counts the nets across north-south cuts of the top's strips in a database (`STAGE=9_placed` by default) |
 | `make learner-congestion` | sums the top's global route overflow by area from the router's report (`ITERATION=5` by default) |
+| `make learner-congestion-map` | draws the last global route's congested gcells into `doc/images/vtep_learner_congestion.png` |
 | `make signoff` | rebuilds both levels from a clean checkout to GDS and runs `signoff` and the project's own checks on each (outside CI; it takes hours) |
 | `make model` | the Murphi models of the update rules (needs the Debian package rumur; not run in CI) |
 | `make model-py` | the cycle-level throughput model |
