@@ -159,10 +159,18 @@ What is open
 ------------
 
 The top is not routed in detail, streamed or signed off. learner-r14 went on to time its global
-routes and repair hold on them, and that had not ended when this record was written.
+routes and repair hold on them::
 
-Setup after the tree misses by 259.5 ps on placement parasitics, and the global routes of
-learner-c15 read -717.7 ps, so the top is far from the route margin whatever the overflow. Its
+    worst slack max -382.04
+    worst slack min -30.64
+    [INFO RSZ-0046] Found 788 endpoints with hold violations.
+
+That repair had not ended when this record was written. Like the one on learner-r13, it runs on
+one thread on global-route parasitics.
+
+Setup after the tree misses by 259.5 ps on placement parasitics and by 382.0 ps on the global
+routes of learner-r14 (-717.7 ps on those of learner-r13), so the top is far from the route margin
+whatever the overflow. Its
 worst cycle needs an RTL change, which is not made.
 
 M6 keeps no reserve for the detailed router over the partitions, and the clock nets lose their
