@@ -152,8 +152,11 @@ cycle (cycle 4 of the plan)::
    1282.3 v u_decide/_2147_/A (BUFx6f_ASAP7_75t_SL)
    -259.5   slack (VIOLATED)   u_lookup1_pool/clash_banks[58]$_DFF_P_/D
 
-No floorplan of this kind brings the outer partitions nearer than about 250 um to the column, so
-this path calls for one of the plan's two spare cycles, which is an RTL change and was not made.
+No floorplan of this kind brings the outer partitions nearer than about 250 um to the column. The
+pipeline already takes all 12 cycles of the result latency, so the cycle cannot take another
+stage. The MAC half of the lookup-2 hash already comes with the lookup, so what follows the
+crossbar is the bridge domain's hash, the bank masks and the clash bits. No change for this cycle
+was found or tried.
 
 What is open
 ------------
