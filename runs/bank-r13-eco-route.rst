@@ -1,5 +1,5 @@
 vtep_bank: ECO route with every net wired, and the slow wire of the read path
-============================================================================
+=============================================================================
 
 bank-r11 is the partition as a clean checkout builds it. It missed sign-off on input setup, one
 output and one clock pin, and bank-r12 mended all three but left two output buffers without wires

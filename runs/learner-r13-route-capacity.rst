@@ -1,5 +1,5 @@
 vtep_learner: route capacity over the partitions, clock roots and a taller south strip
-=====================================================================================
+======================================================================================
 
 The top's global routes on the center-column floorplan levelled off far from zero (learner-r11,
 learner-r12), and after its tree the top missed hold at FF by 137.9 ps (learner-c15). This record
