@@ -20,7 +20,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 2.54 -pitch 5.4 -offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+
+# Space the V6 cuts of the rail stacks
+# The default stack put two V6 cuts 66 nm apart under each M7 strap, which leaves 34 nm between
+# them against the 45 nm of the kit's rule V6.S.1-2-3. At a 78 nm pitch they are 46 nm apart.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Cut pitch on V8 keeps the via arrays between the wide straps legal.
