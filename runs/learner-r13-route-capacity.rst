@@ -185,3 +185,9 @@ learner-p25. The center column stays at 60.97 um.
 
 learner-c16 and learner-c17 both stopped before they saved a database, because their script was
 edited while they ran. A stage's script must stay unchanged until the stage ends.
+
+The top's grid put two V6 cuts 66 nm apart in every stack from the M2 rails to the M7 straps, 34 nm
+of spacing against the 45 nm of the kit's rule V6.S.1-2-3. The grid stage now spaces them at
+78 nm. It was run alone on learner-p26's 4_taps database (learner-g1), wrote 36,290 stacks with
+via6_7_160_36_1_2_78_78 and connected every supply shape. Every run above used the old grid, and
+the top has not been through DRC with either.
