@@ -168,8 +168,10 @@ routes and repair hold on them::
     worst slack min -30.64
     [INFO RSZ-0046] Found 788 endpoints with hold violations.
 
-That repair had not ended when this record was written. Like the one on learner-r13, it runs on
-one thread on global-route parasitics.
+That repair ended within about an hour, with 400 hold buffers and hold at +10.0 ps on the global
+routes. The incremental global route of those buffers that follows it had not ended 40 minutes
+later, and the run was stopped at the end of the session, so learner-r14 saved no database. Like
+the repair, that route runs on one thread.
 
 Setup after the tree misses by 259.5 ps on placement parasitics and by 382.0 ps on the global
 routes of learner-r14 (-717.7 ps on those of learner-r13), so the top is far from the route margin

@@ -97,5 +97,5 @@ learner-c16,vtep_learner,cts,-256.7,-,-136.1,-,-,-,-,learner-r13-route-capacity.
 learner-p26,vtep_learner,placed,-175.0,-28430.0,-0.1,-,-,15464.3,77.03,learner-r13-route-capacity.rst,"south strip filled to 25% (29.70 um, die 595.674 x 295.380 um)"
 learner-c17,vtep_learner,cts,-259.7,-,10.0,-,-,-,-,learner-r13-route-capacity.rst,"tree of learner-p26 with the roots balanced at 30 ps a stage first (3016 hold buffers in the last round); stopped before saving, its script edited while it ran"
 learner-c18,vtep_learner,cts,-259.5,-121517.6,9.7,-,-,16595.1,77.68,learner-r13-route-capacity.rst,"learner-c17 run again with the committed script (roots 694.5 to 728.7 ps at SS, 3040 hold buffers)"
-learner-r14,vtep_learner,groute,-382.0,-,-30.6,991,-,-,-,learner-r13-route-capacity.rst,"global route of learner-c18 (4963 at iteration 5, 1352 at iteration 10, 991 in 844 gcells at the end); slack before the hold repair on the global routes, which had not ended when recorded"
+learner-r14,vtep_learner,groute,-382.0,-,-30.6,991,-,-,-,learner-r13-route-capacity.rst,"global route of learner-c18 (4963 at iteration 5, 1352 at iteration 10, 991 in 844 gcells at the end); slack before the hold repair on the global routes (400 buffers, +10.0 ps); stopped in the incremental route that follows, no database"
 learner-g1,vtep_learner,pdn,-,-,-,-,-,-,-,learner-r13-route-capacity.rst,"grid stage alone on the 4_taps database of learner-p26 with the V6 cuts of the rail stacks at a 78 nm pitch; every supply shape connected"
