@@ -80,33 +80,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair hold on the global routes
-# Setup misses by several hundred ps on logic depth and wire, which no repair at this stage can
-# recover, and a setup repair on thousands of endpoints adds cells to full strips, so only hold is
-# repaired here. Scan enable is left free for hold repair, so that the shift paths along the chains
-# keep their hold buffers.
-unset_case_analysis [get_ports scan_en]
-set other_buffers {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    if {[regexp {^(BUF|HB)} $name] && $name ni $hold_buffers} {
-      lappend other_buffers $name
-    }
-  }
-}
-set_dont_use $other_buffers
-repair_timing -hold -hold_margin $hold_margin(route)
-unset_dont_use $other_buffers
-set_dont_use $::dont_use
-set_case_analysis 0 [get_ports scan_en]
-
-# Legalize the repair cells and reroute their nets
-global_route -start_incremental
-detailed_placement -max_displacement {100 20}
-global_route -end_incremental -congestion_report_file $reports/route.congestion_repair.rpt
-estimate_parasitics -global_routing
-check_placement -verbose
+# No repair on the global routes
+# Hold after the tree is repaired on placement parasitics (cts_learner.tcl), and what the routes
+# take from it is repaired on the extracted routes, after detailed routing. On learner-r14 a hold
+# repair here (estimated on the global routes, on one thread) took about an hour for 400 buffers,
+# and the incremental global route that had to follow it had not ended 40 minutes later.
 
 # Record the global route
 # The top goes on to detailed routing whatever its slack and overflow, so that every stage of the

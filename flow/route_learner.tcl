@@ -27,3 +27,9 @@ puts $metrics "antennas $antennas"
 close $metrics
 
 save_stage 11_route
+
+# Extract the routed wires for the ECO stage
+# The database is written first, because extraction drops the router's patches from the wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $out/11_route.spef
