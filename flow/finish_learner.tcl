@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_design 12_eco
+load_design 11_route
 
 set block [ord::get_db_block]
 

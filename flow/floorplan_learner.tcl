@@ -84,11 +84,16 @@ set bank_height [um [$bank_master getHeight]]
 puts [format "floorplan: partition %.3f x %.3f um from its abstract" $bank_width $bank_height]
 
 # Size the die from the partitions and the channels
-# Channels, strips and margins are rounded down to whole rows and sites, so none exceeds its
-# nominal width and every partition edge lies on the row and site grid.
-set channel [expr {floor(12.0 / $site_width) * $site_width}]
+# Strips are rounded down to whole rows. Vertical channels and margins are rounded down to
+# 0.432 um, a whole number of sites (0.054 um) and of M5 tracks (0.048 um), since the partition's
+# pins are all on its own M5 tracks, which meet the top's only when the partition's west edge lies
+# on an M5 track of the top. On learner-p26, with edges on the site grid alone, six of the eight
+# partitions had every pin between two of the top's tracks (DRT-0419 in learner-r15). The
+# partition is 284 such steps wide. No channel exceeds its nominal width.
+set column_step 0.432
+set channel [expr {floor(12.0 / $column_step) * $column_step}]
 set strip [expr {floor(12.0 / $row_height) * $row_height}]
-set margin [expr {floor(10.0 / $site_width) * $site_width}]
+set margin [expr {floor(10.0 / $column_step) * $column_step}]
 set inset_x [expr {20 * $site_width}]
 set inset_y [expr {2 * $row_height}]
 set halo [expr {2 * $row_height}]
@@ -121,7 +126,7 @@ proc sized_strip {area row_length keep_out nominal fill} {
 set center_fill 0.50
 set column_height [expr {2 * $bank_height + $strip}]
 set column_rows [expr {[dict get $unit_area center] / $center_fill / $column_height}]
-set middle [expr {ceil(($column_rows + 2 * $halo) / $site_width) * $site_width}]
+set middle [expr {ceil(($column_rows + 2 * $halo) / $column_step) * $column_step}]
 set channels [list $channel $middle $channel]
 set die_width [expr {2 * $margin + 4 * $bank_width + [tcl::mathop::+ {*}$channels]}]
 set row_length [expr {$die_width - 2 * $inset_x}]
@@ -188,6 +193,25 @@ dict for {index inst} $banks {
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %s at (%.3f, %.3f) %s" [$inst getName] $x $y $orient]
 }
+
+# Stop on a partition pin off the top's M5 tracks
+set m5_grid [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+set off_track 0
+dict for {index inst} $banks {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found && [lsearch -sorted -integer -exact $m5_grid $pin_x] < 0} {
+      incr off_track
+    }
+  }
+}
+if {$off_track} {
+  error "floorplan: $off_track partition pins lie between the top's M5 tracks"
+}
+puts "floorplan: every partition pin on an M5 track of the top"
 
 # Keep standard cells off the partition edges
 # The keep-out leaves the partitions' M5 pins free for access from the channel.

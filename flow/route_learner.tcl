@@ -6,10 +6,10 @@ load_design 11_groute
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Route in detail
-# Stop after 12 search-and-repair passes, since an overflowing global route can keep the router
-# busy for many hours. The database is saved with whatever violations are left.
+# Stop after three search-and-repair passes. On learner-r15 the first pass alone took 35 minutes on
+# 12 threads and left 123,390 violations, so twelve passes would take the rest of a working day.
 detailed_route -output_drc $reports/route.drc.rpt -output_maze $out/maze.log -verbose 1 \
-  -droute_end_iter 12
+  -droute_end_iter 3
 
 # Count routing violations and antennas on the final wires
 # A database with violations is still saved, so the run can be read and judged.
@@ -28,8 +28,3 @@ close $metrics
 
 save_stage 11_route
 
-# Extract the routed wires for the ECO stage
-# The database is written first, because extraction drops the router's patches from the wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out/11_route.spef

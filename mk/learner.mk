@@ -154,13 +154,8 @@ $(call stamp,learner-11_route): STAMP_FILES = flow/route_learner.tcl
 $(LEARNER)/11_route.odb: $(LEARNER)/11_groute.odb $(call stamp,learner-11_route)
 	$(call learner_stage,route_learner.tcl,11_route,THREADS=$(LEARNER_ROUTE_THREADS))
 
-# Hold repair on the extracted routes
-$(call stamp,learner-12_eco): STAMP_FILES = flow/eco_learner.tcl
-$(LEARNER)/12_eco.odb: $(LEARNER)/11_route.odb $(call stamp,learner-12_eco)
-	$(call learner_stage,eco_learner.tcl,12_eco,THREADS=$(LEARNER_ROUTE_THREADS))
-
 $(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/image.py
-$(LEARNER)/final.odb: $(LEARNER)/12_eco.odb $(call stamp,learner-final)
+$(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
 	$(call learner_stage,finish_learner.tcl,final)
 	$(call picture,$(LEARNER),final,$(abspath $(VIEWS)/vtep_bank.lef))
 
@@ -179,11 +174,10 @@ $(LEARNER)/final.gds: $(LEARNER)/final.odb $(BANK)/final.gds $(call stamp,learne
 learner-power-sources: $(LEARNER)/5_pdn.odb
 	ODB=$(abspath $<) TOML=signoff/vtep_learner.toml openroad -no_init -no_splash -exit flow/power_sources_learner.tcl
 
-.PHONY: learner-cts learner-groute learner-route learner-eco learner-final
+.PHONY: learner-cts learner-groute learner-route learner-final
 learner-cts: $(LEARNER)/10_cts.odb
 learner-groute: $(LEARNER)/11_groute.odb
 learner-route: $(LEARNER)/11_route.odb
-learner-eco: $(LEARNER)/12_eco.odb
 learner-final: $(LEARNER)/final.gds
 
 # Sum a global route's overflow by area, ITERATION=5 by default
