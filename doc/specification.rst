@@ -975,6 +975,18 @@ vertical channels are 11.99 um, the south strip 29.70 um and the north strip
 11.88 um, for a die of 595.674 by 295.380 um and a core of 593.514 by
 294.300 um (run learner-p26).
 
+The partition's pins all lie on its own M5 tracks, so each partition's west
+edge must lie on an M5 track of the top as well as on the site grid. The
+margins and vertical channels are therefore whole multiples of 0.432 um (8
+sites and 9 M5 tracks), and the floorplan stage stops if any partition pin
+is off a track. On learner-p26 the edges followed the site grid alone, and six
+partitions had every pin between two of the top's tracks (run learner-r15).
+With the 0.432 um grid the vertical channels are 11.664 um, the margins
+9.936 um and the column 61.344 um, for a die of 595.296 by 295.380 um
+(175,839 um2) and a core of 593.136 by 294.300 um (174,560 um2) (run
+learner-f1, the floorplan stage alone). The placement, tree and routes
+reported here still use learner-p26's floorplan.
+
 The result buffer's four slot groups each get a box of the south strip, filled
 to 60%, two west and two east of a middle box for the buffer's own logic and
 the descriptor input, filled to 55%. No two boxes overlap, because global

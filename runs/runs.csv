@@ -99,3 +99,6 @@ learner-c17,vtep_learner,cts,-259.7,-,10.0,-,-,-,-,learner-r13-route-capacity.rs
 learner-c18,vtep_learner,cts,-259.5,-121517.6,9.7,-,-,16595.1,77.68,learner-r13-route-capacity.rst,"learner-c17 run again with the committed script (roots 694.5 to 728.7 ps at SS, 3040 hold buffers)"
 learner-r14,vtep_learner,groute,-382.0,-,-30.6,991,-,-,-,learner-r13-route-capacity.rst,"global route of learner-c18 (4963 at iteration 5, 1352 at iteration 10, 991 in 844 gcells at the end); slack before the hold repair on the global routes (400 buffers, +10.0 ps); stopped in the incremental route that follows, no database"
 learner-g1,vtep_learner,pdn,-,-,-,-,-,-,-,learner-r13-route-capacity.rst,"grid stage alone on the 4_taps database of learner-p26 with the V6 cuts of the rail stacks at a 78 nm pitch; every supply shape connected"
+learner-r15,vtep_learner,groute,-382.0,-102882.5,-30.6,1015,-,-,-,learner-r15-first-route.rst,"global route of learner-c18 without hold repair (844 congested gcells, 20 minutes), saved; partition views of bank-r11"
+learner-r15,vtep_learner,route,-,-,-,-,123390,-,-,learner-r15-first-route.rst,"detailed route on 12 threads with up to 12 passes; first pass 35 minutes and 38.9 GB, stopped in its second pass; DRT-0419 on every pin of six partitions"
+learner-f1,vtep_learner,floorplan,-,-,-,-,-,-,-,learner-r15-first-route.rst,"floorplan stage alone with margins and vertical channels on a 0.432 um grid (channels 11.664 um, die 595.296 x 295.380 um); every partition pin on an M5 track"
