@@ -6,8 +6,9 @@ load_design 11_groute
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Route in detail
-# Stop after three search-and-repair passes. On learner-r15 the first pass alone took 35 minutes on
-# 12 threads and left 123,390 violations, so twelve passes would take the rest of a working day.
+# Stop after pass 3, the fourth search-and-repair pass, since the router counts from 0. On
+# learner-r15 the first pass alone took 35 minutes on 12 threads and left 123,390 violations, so
+# twelve passes would take the rest of a working day.
 detailed_route -output_drc $reports/route.drc.rpt -output_maze $out/maze.log -verbose 1 \
   -droute_end_iter 3
 

@@ -3,7 +3,7 @@ vtep_learner: first detailed route, GDS and sign-off run
 
 This record covers the top's first pass from its clock tree to a sign-off run: the global route
 of learner-c18 without repair (learner-r15), a detailed route of twelve passes that was stopped
-after its first (learner-r15), a detailed route of three passes (learner-r16) and the final
+after its first (learner-r15), a detailed route of four passes (learner-r16) and the final
 database, GDS and sign-off run made from it. Every run used learner-p26's placement and the tree of
 learner-c18, which were made with the views of the routed partition bank-r11. The final stage
 and sign-off read the views of the signed-off partition bank-r14, whose abstract is the same file
@@ -33,7 +33,7 @@ took 35 minutes, 6.4 hours of CPU time and a peak of 38.9 GB, and left 123,390 v
     [INFO DRT-0267] cpu time = 06:25:04, elapsed time = 00:34:31, memory = 35967.18 (MB), peak = 38875.32 (MB)
 
 At that rate twelve passes would not have ended inside the working session, so the run was
-stopped in its second pass. The stage now stops after three passes and saves the database with
+stopped in its second pass. The stage now stops after pass 3, the fourth, and saves the database with
 whatever violations are left (learner-r16).
 
 Partition pins between the top's tracks
