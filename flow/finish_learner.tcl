@@ -6,6 +6,19 @@ load_design 11_route
 
 set block [ord::get_db_block]
 
+# Rename the nets that share an instance's name
+# write_spef names a net's inner nodes NET:N, and read_spef takes them for pins of the instance of
+# that name, so the tree's tap nets lost their parasitics with STA-1652 on learner-r16.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "flow: $renamed nets renamed apart from instances of the same name"
+
 # Fill the rows
 filler_placement $fill_cells
 check_placement -verbose

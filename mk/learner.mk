@@ -195,3 +195,8 @@ learner-congestion-map:
 .PHONY: learner-cuts
 learner-cuts:
 	ODB=$(abspath $(LEARNER))/$(or $(STAGE),9_placed).odb openroad -no_init -no_splash -exit flow/cuts_learner.tcl | grep '^cuts:'
+
+# Sum the top's detailed route violations by place, type and layer
+.PHONY: learner-drc-summary
+learner-drc-summary:
+	python3 scripts/drc_summary.py $(LEARNER)/reports/route.drc.rpt --def $(LEARNER)/9_placed.def --lef $(VIEWS)/vtep_bank.lef

@@ -33,8 +33,8 @@ took 35 minutes, 6.4 hours of CPU time and a peak of 38.9 GB, and left 123,390 v
     [INFO DRT-0267] cpu time = 06:25:04, elapsed time = 00:34:31, memory = 35967.18 (MB), peak = 38875.32 (MB)
 
 At that rate twelve passes would not have ended inside the working session, so the run was
-stopped in its second pass. The stage now stops after pass 3, the fourth, and saves the database with
-whatever violations are left (learner-r16).
+stopped in its second pass. The stage now stops after pass 3, the fourth, and saves the
+database with whatever violations are left (learner-r16).
 
 Partition pins between the top's tracks
 ---------------------------------------
@@ -60,3 +60,70 @@ With the old rounding the same check stops the stage::
 
 learner-r16 still routes learner-p26's placement with the old grid, since a new floorplan needs a
 new placement and tree.
+
+Four passes
+-----------
+
+learner-r16 ran the route stage again with the limit at pass 3. The passes took 33, 39, 28 and
+about 40 minutes, with a peak of 41.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 123390.
+    [INFO DRT-0199]   Number of violations = 72440.
+    [INFO DRT-0199]   Number of violations = 72172.
+    [INFO DRT-0199]   Number of violations = 45010.
+    flow: 33351 routing violations, 0 antenna violations after detailed route
+
+The router's report holds 33,351 entries, and it stops listing a type at 10,000, which both
+shorts and end-of-line keep-outs reached, so the sums below are a lower bound. ``make
+learner-drc-summary`` (scripts/drc_summary.py) sums the entries by the place of each marker on
+learner-p26's floorplan:
+
+=============================  =======
+place                          entries
+=============================  =======
+center column                  18,009
+south strip                    13,779
+center channel                 832
+north strip                    701
+over the partitions            23
+within 2 um of a port edge     6
+other channels and margins     1
+=============================  =======
+
+By type, 10,000 are shorts, 10,000 end-of-line keep-outs (LEF58), 5,088 metal spacing, 4,190
+end-of-line spacing and 3,113 cut spacing, nearly all on M2 to M4 (25,188) and V3 and V4. The
+partition pins off the top's tracks gave almost none: the misses lie where the logic is densest,
+in the center column (60.4% of its rows filled after placement in the south half, before the
+tree's buffers and 3,040 hold buffers) and in the result slot groups' boxes of the south strip,
+which are filled to 60%.
+
+Final stage and GDS
+-------------------
+
+The final stage fills the rows (1,208,649 filler cells), extracts the routes and times them. Its
+first run stopped on its own check of the log, since the SPEF reader could not find 1,001 nodes of
+the tree's tap nets::
+
+    [WARNING STA-1652] /work/wt/top7/build/vtep_learner/final.spef line 6056870, pin clk_tap1_north:68 not found.
+
+The tree stage names 77 nets after the buffers that drive them, and write_spef names a net's
+inner nodes NET:N, which read_spef takes for pins of the instance of that name. Read so, the tap
+nets lost their parasitics, and hold at SS read -263.3 ps. The final stage now renames every net
+that shares an instance's name before it writes anything, and its second run read every node::
+
+    flow: 77 nets renamed apart from instances of the same name
+    report: extracted setup WNS -637.3 ps, TNS -166587.4 ps, hold FF -2.2 ps, hold SS -11.7 ps
+
+The GDS was streamed with the partition's GDS of bank-r14 merged in (210 cells). The layout
+picture is doc/images/vtep_learner_routed.png.
+
+After routing the worst path lies inside the engine, from u_engine/sweep_issue[2] to
+u_engine/sweep_reads[3], through x1 cells that drive wires which the router stretched in the
+congested column (a slew of 428 ps at the first register's output). The flow's electrical report
+lists 593 slew misses, up to 885 ps at the second metadata stage's inputs. The route stage repairs
+nothing on its extracted wires, and the hold ECO stage that was written for it was left out,
+because a reroute of the touched nets in this route would take the router's passes again.
+
+The RC correlation table (make rc-correlation-learner) on this database gives a mean delay error
+of 10.80% against 5%, with the placement estimates 9.31% fast on average, and 934 of 1,000 slacks
+moving by more than 25 ps, up to 751.6 ps at u_engine/sweep_reads[3].

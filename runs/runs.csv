@@ -102,3 +102,5 @@ learner-g1,vtep_learner,pdn,-,-,-,-,-,-,-,learner-r13-route-capacity.rst,"grid s
 learner-r15,vtep_learner,groute,-382.0,-102882.5,-30.6,1015,-,-,-,learner-r15-first-route.rst,"global route of learner-c18 without hold repair (844 congested gcells, 20 minutes), saved; partition views of bank-r11"
 learner-r15,vtep_learner,route,-,-,-,-,123390,-,-,learner-r15-first-route.rst,"detailed route on 12 threads with up to 12 passes; first pass 35 minutes and 38.9 GB, stopped in its second pass; DRT-0419 on every pin of six partitions"
 learner-f1,vtep_learner,floorplan,-,-,-,-,-,-,-,learner-r15-first-route.rst,"floorplan stage alone with margins and vertical channels on a 0.432 um grid (channels 11.664 um, die 595.296 x 295.380 um); every partition pin on an M5 track"
+learner-r16,vtep_learner,route,-,-,-,-,45010,-,-,learner-r15-first-route.rst,"detailed route of learner-r15's global route, stopped after pass 3 (123390, 72440, 72172, 45010 violations; 2.4 hours on 12 threads, 41.6 GB); report lists 18009 in the center column and 13779 in the south strip"
+learner-r16,vtep_learner,final,-637.3,-166587.4,-2.2,-,45010,-,-,learner-r15-first-route.rst,"fill (1208649 filler cells), extraction with 77 nets renamed apart from their instances, GDS with bank-r14's merged; partition views of bank-r14"

@@ -6,15 +6,15 @@ This repository holds the RTL, the testbench, the constraints by mode, the Yosys
 
 ![Routed vtep_bank partition](doc/images/vtep_bank_routed.png)
 
-The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p26), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). Both pictures are written by `flow/image.py` during the flow. The gcells that the top's global route leaves with overflow (run learner-r14) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`.
+The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p26), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). The routed top (run learner-r16), with its dense center column and result slot groups and the filler cells of the strips and channels, is in [doc/images/vtep_learner_routed.png](doc/images/vtep_learner_routed.png). The pictures are written by `flow/image.py` during the flow. The gcells that the top's global route leaves with overflow (run learner-r14) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`.
 
 ## Status
 
-The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r14 (commit 8b8ccf5), which the flow builds from a clean checkout, with its figures recorded in `runs/signoff.csv`. Its earlier pass, bank-r10 (commit 094255d), rested on an older placement that a clean checkout no longer makes. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The top is placed on a floorplan that gathers the lookup units, crossbars and engine in a column at the die center, and its clock tree meets hold, but it misses setup by about 260 ps in the cycle from the outer partitions' responses into the decision stage, and its global route still leaves 991 of overflow after ten iterations, so it has not been routed in detail, streamed or signed off, and the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r14 (commit 8b8ccf5), which the flow builds from a clean checkout, with its figures recorded in `runs/signoff.csv`. Its earlier pass, bank-r10 (commit 094255d), rested on an older placement that a clean checkout no longer makes. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The top has been taken once through global and detailed routing, fill, GDS and a whole sign-off run (run learner-r16, commit cbe868e with the final stage of the next commit), but its route keeps 45,010 violations after four passes of the router, in the center column and the south strip, where its logic is densest, and it misses setup by 637.3 ps on the extracted routes. Before routing it misses setup by about 260 ps in the cycle from the outer partitions' responses into the decision stage. Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
 
-Open: the top's global and detailed route, GDS and sign-off; top setup after the tree, set by the cycle from the outer partitions' responses through the response crossbar into the decision stage, which needs less logic in that cycle, since the result latency already takes all 12 cycles; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation (the partition's slacks move too far, and the top has no extraction); the bench time against 40 s; `make signoff` has not run end to end.
+Open: a clean route of the top, which needs less density in the center column and the south strip, and a repair stage on its extracted routes; top setup, set before routing by the cycle from the outer partitions' responses through the response crossbar into the decision stage, which needs less logic in that cycle, since the result latency already takes all 12 cycles; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. The floorplan stage now puts every partition pin on the top's M5 tracks (run learner-f1), but no placement has been made on it yet.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -33,14 +33,15 @@ Open: the top's global and detailed route, GDS and sign-off; top setup after the
 | partition port skew (sign-off, every corner) | 47.05 ps | 43.0 ps at SS, 32.9 ps at TT, 33.8 ps at FF | bank-r14 | 8b8ccf5 |
 | partition static IR drop, SRAMs at 3 mW | 0.8% of the 2.5% per rail | 0.43% | bank-r14 | 8b8ccf5 |
 | partition DRC and LVS | clean | clean, 0 router violations | bank-r14 | 8b8ccf5 |
-| Vt mix, SLVT share of cells | at most 35% | 23.2% (partition routed), 3.6% (top placed), 4.4% (top after its tree) | bank-r14, learner-p26, learner-c18 | 8b8ccf5, e13a3b6 |
+| Vt mix, SLVT share of cells | at most 35% | 23.2% (partition routed), 3.6% (top placed), 4.4% (top after its tree and routed) | bank-r14, learner-p26, learner-c18, learner-r16 | 8b8ccf5, e13a3b6, cbe868e |
 | top setup WNS after placement | +60 ps | -175.0 ps (-449.5 ps in learner-p20 before the center column) | learner-p26 | e13a3b6 |
 | top setup WNS after clock tree | +30 ps | -259.5 ps, hold at FF +9.7 ps (-300.7 ps and -137.9 ps in learner-c15) | learner-c18 | e13a3b6 |
+| top setup WNS after route (flow's extraction, SS) | 0 ps | -637.3 ps, TNS -166.6 ns, hold at FF -2.2 ps; flat timing with every partition -637.3 ps, hold -25.0 ps at FF (func) and -448.1 ps at SS (shift) | learner-r16 | cbe868e |
 | top channels | at most 12 um | center column 60.97 um in place of the middle vertical channel, other vertical channels 11.99 um, center channel 11.88 um (south strip 29.70 um, north strip 11.88 um) | learner-p26 | e13a3b6 |
 | synthesized top size | 54,000 logic cells | 91,117 cells with buffers and ties | learner-p20 | 7582c44 |
 | placed cells in all | about 194,000 | about 202,400 (8 x 12,489 + 102,461) | bank-p7, learner-p26 | c71a24c, e13a3b6 |
-| top route, IR drop, DRC, LVS, sign-off | clean | global route leaves 991 of overflow in 844 gcells after 10 iterations (18,944 at iteration 10 in learner-r12); detailed route, GDS and sign-off not run | learner-r14 | e13a3b6 |
-| RC correlation | mean error 5%, no slack moving over 25 ps | partition: 2.93% mean, 541 of 1,000 slacks move over 25 ps; top not run | bank-r14 | 8b8ccf5 |
+| top route, IR drop, DRC, LVS, sign-off | clean | global route 1,015 of overflow in 844 gcells after 10 iterations (learner-r15); detailed route 45,010 violations after four passes, GDS streamed; sign-off FAIL, see below | learner-r15, learner-r16 | cbe868e |
+| RC correlation | mean error 5%, no slack moving over 25 ps | partition: 2.93% mean, 541 of 1,000 slacks move over 25 ps; top: 10.80% mean, 934 of 1,000 move over 25 ps, up to 751.6 ps | bank-r14, learner-r16 | 8b8ccf5, cbe868e |
 
 `runs/runs.csv` has every run and `runs/*.rst` a record of each run that decided something. The throughput model's figures (0.946 at 8 banks, 0.888 at 6) are in [doc/throughput.rst](doc/throughput.rst). The SRAM has only a typical Liberty view, so every timing figure that includes it rests on that view with a 10% derate and is an estimate.
 
@@ -53,7 +54,8 @@ Open: the top's global and detailed route, GDS and sign-off; top setup after the
 | `make bank-place` | the partition from synthesis to the placed database in `build/vtep_bank` |
 | `make bank-final` | the partition on to its clock tree, route, ECO on extracted parasitics, final database and GDS |
 | `make learner-place` | the top from synthesis to the placed database in `build/vtep_learner` |
-| `make learner-cts`, `make learner-groute`, `make learner-route`, `make learner-final` | the top's clock tree, global route, detailed route and final database with the partitions' GDS merged (run through the global route on the present placement, which leaves overflow) |
+| `make learner-cts`, `make learner-groute`, `make learner-route`, `make learner-final` | the top's clock tree, global route, detailed route (four passes of the router, saved with the violations it leaves) and final database with the partitions' GDS merged |
+| `make learner-drc-summary` | sums the top's detailed route violations by place, type and layer |
 | `make learner-cuts` | counts the nets across north-south cuts of the top's strips in a database (`STAGE=9_placed` by default) |
 | `make learner-congestion` | sums the top's global route overflow by area from the router's report (`ITERATION=5` by default) |
 | `make learner-congestion-map` | draws the last global route's congested gcells into `doc/images/vtep_learner_congestion.png` |
