@@ -110,7 +110,7 @@ are reported as kept out. Any other plain flop fails.
    * - ``vtep_bank`` ``final.def`` (run bank-r14)
      - pass
      - Utilization 53.49%, one chain of 1,518 scan flops.
-   * - ``vtep_learner`` ``9_placed.def`` (run learner-p26)
+   * - ``vtep_learner`` ``final.def`` (run learner-r16)
      - fail
      - The center column is 60.97 um and the south strip 29.70 um. Every
        other item passes, including all eight chains (1,864 or 1,865 top
@@ -190,10 +190,10 @@ has since failed. The table goes to ``build/checks/stage_margins.txt``.
      - +54.6 ps, fail
      - -2.0 ps, fail
      - -15.0 ps, fail
-   * - ``vtep_learner`` (run learner-p7)
-     - -473.6 ps, fail
-     - not run, fail
-     - not run, fail
+   * - ``vtep_learner`` (runs learner-p26, learner-c18, learner-r16)
+     - -175.0 ps, fail
+     - -259.5 ps, fail
+     - -637.3 ps, fail
 
 RC correlation
 ==============
@@ -252,10 +252,10 @@ for each path, worst first:
      - 2.93% (mean signed error of the estimate +1.01%)
      - 541 of 1,000, the largest 89.4 ps
      - fail
-   * - ``vtep_learner``
-     - not routed
-     -
-     - not run
+   * - ``vtep_learner`` (run learner-r16)
+     - 10.80% (the estimate 9.31% fast on average)
+     - 934 of 1,000, the largest 751.6 ps
+     - fail
 
 Pre-route wire RC
 -----------------
@@ -360,12 +360,10 @@ The table goes to ``build/checks/flat/flat_timing.txt``, with one row for
 each mode, corner and check. A flat session of the full design takes about
 4 minutes and 4.3 GB, so the whole check takes about 20 minutes.
 
-The top is not routed yet, so the check has been run only as a trial, on the
-top's placed database of run learner-p7 with its placement estimates written
-as a SPEF, and the routed partition of run bank-r2. The top has no clock tree
-there, and its ``core_clk`` net runs from the port to about 7,600 clock pins
-with no parasitics, so the flat figures show the check at work and say
-nothing of the design. It failed on all three of its rules:
+On the routed top of run learner-r16 with the signed-off partition of run
+bank-r14 the check fails on five of its six rows. The top's own timing sets
+every flat figure except hold at FF, and the partitions keep their slack
+inside the copies:
 
 .. list-table::
    :header-rows: 1
@@ -376,54 +374,57 @@ nothing of the design. It failed on all three of its rules:
      - Check
      - Flat
      - Flat, inside the copies
-     - Partition alone, inside
+     - Top alone
      - Partition alone
    * - func
      - SS
      - setup
-     - -5,283.7 ps
-     - -1,890.0 ps
-     - -15.0 ps
-     - -15.0 ps
+     - -637.3 ps
+     - 13.1 ps
+     - -637.3 ps
+     - 0.6 ps
    * - func
      - SS
      - hold
-     - -2,192.7 ps
-     - -1,814.4 ps
-     - 28.1 ps
-     - 10.9 ps
+     - -11.7 ps
+     - 14.1 ps
+     - -11.7 ps
+     - 14.1 ps
    * - func
      - FF
      - hold
-     - -852.3 ps
-     - -728.2 ps
-     - 6.9 ps
-     - -11.1 ps
+     - -25.0 ps
+     - 9.8 ps
+     - -37.1 ps
+     - 0.5 ps
    * - shift
      - SS
      - setup
-     - 3,021.6 ps
-     - 9,044.9 ps
-     - 9,045.3 ps
-     - 1,814.8 ps
+     - 7,435.1 ps
+     - 9,072.1 ps
+     - 7,332.2 ps
+     - 1,842.5 ps
    * - shift
      - SS
      - hold
-     - -5,292.1 ps
-     - 33.0 ps
-     - 33.0 ps
-     - 17.9 ps
+     - -448.1 ps
+     - 26.4 ps
+     - -448.1 ps
+     - -0.1 ps
    * - shift
      - FF
      - hold
-     - -2,693.0 ps
-     - 6.9 ps
-     - 6.9 ps
-     - -6.5 ps
+     - -357.8 ps
+     - 10.7 ps
+     - -357.8 ps
+     - -4.6 ps
 
-The trial also reported the top's clock net as partly annotated. Note that
-the partition alone keeps only 6.9 ps of hold between its own registers at
-FF, less than the 10 ps margin that it is meant to keep for flat timing.
+The worst flat setup path lies inside the engine and the worst shift-mode hold
+path on the register port's synchronizer, both in the top. The partition
+alone reads -0.1 ps and -4.6 ps of hold in shift mode in this session, while
+its own sign-off run (bank-r14) passes hold in shift mode, and the copies keep
+9.8 ps at FF in functional mode, under the 10 ps margin. The earlier trial on
+the placed top of run learner-p7 had no clock tree and is superseded.
 
 Clock-path slew
 ===============

@@ -127,3 +127,41 @@ because a reroute of the touched nets in this route would take the router's pass
 The RC correlation table (make rc-correlation-learner) on this database gives a mean delay error
 of 10.80% against 5%, with the placement estimates 9.31% fast on average, and 934 of 1,000 slacks
 moving by more than 25 ps, up to 751.6 ps at u_engine/sweep_reads[3].
+
+Sign-off run
+------------
+
+``signoff run signoff/vtep_learner.toml -j 8`` was run on the final database and GDS of
+learner-r16, with the partition's sign-off run of bank-r14 beside it, in a checkout whose
+configuration was the committed one before the ignored inputs were listed:
+
+=============  =======  ================================================================
+check          result   figure
+=============  =======  ================================================================
+design         pass
+bench          pass     16 of 16 items
+coverage       pass
+mutants        pass
+gatesim        pass     24 of 24 items, final netlist with the partitions as RTL
+size           open     83,108 cells against 54,000
+structure      fail     9 unread inputs, all documented as ignored (now listed, passes)
+equiv          fail     8 partition scan inputs differ from the synthesized netlist
+rtl            fail     the same 8 inputs, and 82 of 14,993 registers undecided
+placement      fail     only on a stale pending row, since removed
+macros         pass
+grid           pass
+power          pass     each partition counts with the 26.35 mW of its own run
+lvs            fail     887 shorts
+electrical     fail     592 slew misses at SS, up to 884.7 ps against 320 ps
+parasitics     pass
+slack          open     setup -637.3 ps, hold -37.0 ps (func FF), -467.6 ps (shift SS)
+corners        pass
+crossings      pass
+drc            fail     19 rules broken in 360 of 1,800 windows
+=============  =======  ================================================================
+
+The equiv and rtl misses come from the chain order. The RTL joins ``u_bank<i>/scan_in`` to the
+port ``scan_in[i]``, and the stitch stage puts the top's own scan flops between them, so in
+functional mode a partition's scan input is driven by a top flop. The chains need the partition
+first. The shift-mode hold misses lie on the register port's qualified crossings, which the
+shift mode times with cfg_clk and core_clk together.
