@@ -1,5 +1,5 @@
 vtep_learner: first detailed route, GDS and sign-off run
-=======================================================
+========================================================
 
 This record covers the top's first pass from its clock tree to a sign-off run: the global route
 of learner-c18 without repair (learner-r15), a detailed route of twelve passes that was stopped
@@ -158,7 +158,12 @@ slack          open     setup -637.3 ps, hold -37.0 ps (func FF), -467.6 ps (shi
 corners        pass
 crossings      pass
 drc            fail     19 rules broken in 360 of 1,800 windows
+ir             fail     5.47% on VDD and 6.69% on VSS against 1.7%, inside partitions
 =============  =======  ================================================================
+
+The run was stopped after 93 minutes, while the timing audit of functional mode at SS was
+running, so routing, clocks, sdc, constrained, exceptions, levels, goals and record had not
+reported and the run gave no verdict. The shift-mode audit alone had taken about 20 minutes.
 
 The equiv and rtl misses come from the chain order. The RTL joins ``u_bank<i>/scan_in`` to the
 port ``scan_in[i]``, and the stitch stage puts the top's own scan flops between them, so in

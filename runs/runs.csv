@@ -104,3 +104,4 @@ learner-r15,vtep_learner,route,-,-,-,-,123390,-,-,learner-r15-first-route.rst,"d
 learner-f1,vtep_learner,floorplan,-,-,-,-,-,-,-,learner-r15-first-route.rst,"floorplan stage alone with margins and vertical channels on a 0.432 um grid (channels 11.664 um, die 595.296 x 295.380 um); every partition pin on an M5 track"
 learner-r16,vtep_learner,route,-,-,-,-,45010,-,-,learner-r15-first-route.rst,"detailed route of learner-r15's global route, stopped after pass 3 (123390, 72440, 72172, 45010 violations; 2.4 hours on 12 threads, 41.6 GB); report lists 18009 in the center column and 13779 in the south strip"
 learner-r16,vtep_learner,final,-637.3,-166587.4,-2.2,-,45010,-,-,learner-r15-first-route.rst,"fill (1208649 filler cells), extraction with 77 nets renamed apart from their instances, GDS with bank-r14's merged; partition views of bank-r14"
+learner-r16,vtep_learner,signoff,-637.3,-,-37.0,-,-,-,-,learner-r15-first-route.rst,"signoff run on learner-r16 with bank-r14's run beside it, stopped after 93 minutes before routing, clocks, sdc, constrained, exceptions, levels, goals and record; fails equiv, rtl, lvs (887 shorts), electrical, drc, ir (5.47% and 6.69%), slack, size"

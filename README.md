@@ -10,7 +10,7 @@ The picture is the routed partition (run bank-r14): the four SRAMs in two facing
 
 ## Status
 
-The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r14 (commit 8b8ccf5), which the flow builds from a clean checkout, with its figures recorded in `runs/signoff.csv`. Its earlier pass, bank-r10 (commit 094255d), rested on an older placement that a clean checkout no longer makes. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The top has been taken once through global and detailed routing, fill, GDS and a whole sign-off run (run learner-r16, the flow of commit cbe868e with the final stage of df2814c), but its route keeps 45,010 violations after four passes of the router, in the center column and the south strip, where its logic is densest, and it misses setup by 637.3 ps on the extracted routes. Before routing it misses setup by about 260 ps in the cycle from the outer partitions' responses into the decision stage. Every miss stands in `signoff/pending` with its figure and cause.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r14 (commit 8b8ccf5), which the flow builds from a clean checkout, with its figures recorded in `runs/signoff.csv`. Its earlier pass, bank-r10 (commit 094255d), rested on an older placement that a clean checkout no longer makes. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The top has been taken once through global and detailed routing, fill, GDS and a sign-off run that was stopped before its last checks (run learner-r16, the flow of commit cbe868e with the final stage of df2814c), but its route keeps 45,010 violations after four passes of the router, in the center column and the south strip, where its logic is densest, and it misses setup by 637.3 ps on the extracted routes. Before routing it misses setup by about 260 ps in the cycle from the outer partitions' responses into the decision stage. Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
 
@@ -43,7 +43,7 @@ Open: a clean route of the top, which needs less density in the center column an
 | top route, IR drop, DRC, LVS, sign-off | clean | global route 1,015 of overflow in 844 gcells after 10 iterations (learner-r15); detailed route 45,010 violations after four passes, GDS streamed; sign-off FAIL, see below | learner-r15, learner-r16 | cbe868e |
 | RC correlation | mean error 5%, no slack moving over 25 ps | partition: 2.93% mean, 541 of 1,000 slacks move over 25 ps; top: 10.80% mean, 934 of 1,000 move over 25 ps, up to 751.6 ps | bank-r14, learner-r16 | 8b8ccf5, cbe868e |
 
-The top's whole sign-off run on learner-r16 passes design, bench, coverage, mutants, gate-level simulation, macros, grid, power, parasitics, corners and crossings. It fails on the route (887 shorts in LVS, 19 DRC rules in the windows the deck ran), timing (setup -637.3 ps at SS, hold -37.0 ps at FF and -467.6 ps in shift mode, 592 slew misses), equivalence of the partitions' eight scan inputs, which the chains reach through the top's flops, and size. The configuration then listed the documented ignored inputs, with which structure passes on its own run. The run record is [runs/learner-r15-first-route.rst](runs/learner-r15-first-route.rst).
+The top's sign-off run on learner-r16 was stopped after 93 minutes, before routing, clocks, sdc, constrained, exceptions, levels, goals and record had reported, so it gave no verdict. Of the checks that reported, it passes design, bench, coverage, mutants, gate-level simulation, macros, grid, power, parasitics, corners and crossings. It fails on the route (887 shorts in LVS, 19 DRC rules in the windows the deck ran), static IR drop (5.47% on VDD and 6.69% on VSS against 1.7%, inside the partitions), timing (setup -637.3 ps at SS, hold -37.0 ps at FF and -467.6 ps in shift mode, 592 slew misses), equivalence of the partitions' eight scan inputs, which the chains reach through the top's flops, and size. The configuration then listed the documented ignored inputs, with which structure passes on its own run. The run record is [runs/learner-r15-first-route.rst](runs/learner-r15-first-route.rst).
 
 `runs/runs.csv` has every run and `runs/*.rst` a record of each run that decided something. The throughput model's figures (0.946 at 8 banks, 0.888 at 6) are in [doc/throughput.rst](doc/throughput.rst). The SRAM has only a typical Liberty view, so every timing figure that includes it rests on that view with a 10% derate and is an estimate.
 
