@@ -37,6 +37,19 @@ set_load 5 [all_outputs]
 # u_bank0/req_key[19] unbuffered at 1,275 ps of slew (learner-p22). The design limit is the cells' own.
 set_max_transition 320 [current_design]
 
+# Register port crossings
+# Scan enable puts every scan flop on its scan input, but the kit's scan flop keeps a setup and hold
+# check on D under any enable, so the functional crossings between the two clocks are still timed
+# here, with the core tree's 700 ps of insertion against the cfg side's short tree.
+set core_data [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == D"]
+set cfg_data [get_pins -of_objects [all_registers -clock cfg_clk] -filter "lib_pin_name == D"]
+# These paths get the bound of functional mode and no hold check. Only paths that end on a D pin
+# are covered, so chain links between the domains, which end on SI, keep their hold checks.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_data
+set_false_path -hold -from [get_clocks cfg_clk] -to $core_data
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $cfg_data
+set_false_path -hold -from [get_clocks core_clk] -to $cfg_data
+
 # Port delays count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

@@ -91,9 +91,11 @@ MX), every channel, the south strip and the north strip at no more than
 first and third vertical channels, each port group on its edge, ``core_clk``
 within 2 um of the middle of the north edge, and the layers within M7.
 
-The top has eight chains. Chain *i* must run from ``scan_in[i]`` through top
-scan flops and then through ``u_bank``\ *i*, entering at its ``scan_in`` pin
-and leaving at its ``scan_out`` pin, to ``scan_out[i]``. A chain that forks,
+The top has eight chains. Chain *i* must run from ``scan_in[i]`` to
+``scan_out[i]`` through ``u_bank``\ *i*, entering at its ``scan_in`` pin and
+leaving at its ``scan_out`` pin, and through top scan flops. The flow puts the
+partition first, so that its scan input stays on ``scan_in[i]`` as in the RTL,
+but the check accepts either order. A chain that forks,
 loops, ends, reaches another scan output or passes another partition fails,
 and every top scan flop must lie on one of the chains. Links may pass
 buffers. The flow keeps the ten flops of the clock-domain synchronizers out of

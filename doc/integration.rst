@@ -126,8 +126,8 @@ Test
 
 In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` at
 1. The learner has eight scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
-chain *i* through partition ``u_bank``\ *i*, with the top's own flip-flops
-stitched in. ``scan_mode`` also bypasses the reset synchronizers, so the
+chain *i* through partition ``u_bank``\ *i* first and then through its share
+of the top's own flip-flops. ``scan_mode`` also bypasses the reset synchronizers, so the
 resets are driven straight from their ports. Hold ``scan_en`` and
 ``scan_mode`` at 0 in functional mode.
 

@@ -1083,8 +1083,9 @@ Test mode
 In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` held
 at 1. ``scan_mode`` bypasses the reset synchronizers so that the resets are
 controlled from their ports, and ``scan_en`` opens every clock gate. There are
-eight chains, chain *i* running through partition ``u_bank``\ *i*, with the
-top's own flip-flops stitched in by the flow. In the RTL ``scan_out[i]`` is
+eight chains. Chain *i* enters partition ``u_bank``\ *i* at ``scan_in[i]``,
+and the flow stitches a share of the top's own flip-flops between the
+partition's ``scan_out`` and ``scan_out[i]``. In the RTL ``scan_out[i]`` is
 the ``scan_out`` port of ``u_bank``\ *i*, which is tied to 0 until the chains
 are stitched. The metadata bus does not hold its two-cycle relation in shift
 mode.

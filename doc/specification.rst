@@ -884,8 +884,15 @@ The block has two modes.
 
 In ``shift`` the reset synchronizers are bypassed and every clock gate is
 open, through its test-enable pin, which ``scan_en`` drives. There are eight
-chains, chain *i* through ``u_bank``\ *i*, and the flow stitches the top's own
-flip-flops into them.
+chains, chain *i* from ``scan_in[i]`` through ``u_bank``\ *i*, and the flow
+stitches the top's own flip-flops in after the partition.
+
+The tester drives both clocks in phase in ``shift``, so chain links from one
+clock to the other are timed as ordinary paths. The functional crossings of
+the register port, which end on the D pins of the receiving flops, are not
+captured while ``scan_en`` is 1, but the kit's scan flop keeps its check on D.
+They keep the bound of ``func`` (one core_clk period) and have no hold check
+in ``shift``.
 
 
 Size and bank count

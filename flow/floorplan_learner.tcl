@@ -333,10 +333,13 @@ set band_bottom [expr {$top - 511 * 0.128 - 2.0}]
 # The words of every slot are read into registers beside the buffer's own logic, so with the slots
 # spread along the strip each cut across it carried some 3,500 nets (learner-c6). Each group
 # reads its eight slots where they stand and passes one share of the words on. Groups 0 and 1
-# stand west of the buffer's own logic and groups 2 and 3 east of it, each filled to 60%.
+# stand west of the buffer's own logic and groups 2 and 3 east of it. Every box is filled to 45%,
+# since at 60% and 55% the south strip kept 13,779 violations after detailed routing
+# (learner-r16), most of them in these boxes.
+set group_fill 0.45
 set group_rows [expr {$south_y - $inset_y - $halo}]
-set group_widths [lmap group {0 1 2 3} {expr {[dict get $unit_area result_group$group] / 0.60 / $group_rows}}]
-set middle_width [expr {[dict get $unit_area results] / 0.55 / $group_rows}]
+set group_widths [lmap group {0 1 2 3} {expr {[dict get $unit_area result_group$group] / $group_fill / $group_rows}}]
+set middle_width [expr {[dict get $unit_area results] / $group_fill / $group_rows}]
 set middle_west [expr {$die_width / 2 - $middle_width / 2}]
 set group_lefts [list [expr {$middle_west - [lindex $group_widths 1] - [lindex $group_widths 0]}] \
   [expr {$middle_west - [lindex $group_widths 1]}] [expr {$middle_west + $middle_width}] \

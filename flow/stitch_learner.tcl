@@ -231,61 +231,104 @@ foreach name $group_order {
   set here [lrange [lindex $order end] 1 2]
 }
 
-# Find where each chain starts
-# A chain starts at scan_in[i], or at the port buffer behind it once placement repair has run.
+# Find the ends of each chain
+# Chain i runs from scan_in[i] into u_bank<i>, which the RTL joins directly, and from the
+# partition's scan output through a piece of the top's flops to scan_out[i]. The partition's scan
+# input thus stays on its port, as in the synthesized netlist. Port buffers that placement repair
+# added stand between a port and the chain, and are followed to the chain's own net.
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
 proc chain_start {net} {
   while 1 {
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[[$iterm getMTerm] getName] in {SI scan_in}} {
-        return $net
-      }
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set buffer [$iterm getInst]
-      }
+    set sinks [sinks_of $net]
+    if {[llength $sinks] != 1 || ![is_buffer [[lindex $sinks 0] getInst]]} {
+      return $net
     }
-    if {$buffer eq ""} {
-      error "stitch: no scan input behind [$net getName]"
-    }
-    set net [[$buffer findITerm Y] getNet]
+    set net [[[[lindex $sinks 0] getInst] findITerm Y] getNet]
   }
 }
+
+proc chain_end {bterm} {
+  set term $bterm
+  set net [$bterm getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver] || [llength [sinks_of $net]] + [llength [$net getBTerms]] != 1} {
+      return $term
+    }
+    set term [$driver findITerm A]
+    set net [$term getNet]
+  }
+}
+
+proc term_location {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [[lindex [$term getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  center [$term getInst]
+}
+
 set chains 8
 set starts [dict create]
+set ends [dict create]
 for {set bank 0} {$bank < $chains} {incr bank} {
   dict set starts $bank [chain_start [[$block findBTerm "scan_in\[$bank\]"] getNet]]
+  dict set ends $bank [chain_end [$block findBTerm "scan_out\[$bank\]"]]
 }
 
 # Undo any earlier stitching
-# On a placed database the old links are taken off every scan input, and the buffers that placement
-# repair put on them, now without loads, are removed. The chain starts stay.
+# On a placed database the old links are taken off every scan input, each partition's scan input
+# goes back on its port's net, each scan output back on the partition's scan output, and the
+# buffers that placement repair put on the old links, now without loads, are removed.
 set kept_nets [lmap net [dict values $starts] {$net getName}]
 foreach entry $chain {
   [[lindex $entry 0] findITerm SI] disconnect
 }
 for {set bank 0} {$bank < $chains} {incr bank} {
-  [[$block findInst u_bank$bank] findITerm scan_in] disconnect
+  set partition [$block findInst u_bank$bank]
+  set bank_in [$partition findITerm scan_in]
+  if {[$bank_in getNet] ne [dict get $starts $bank]} {
+    $bank_in disconnect
+    $bank_in connect [dict get $starts $bank]
+  }
+  set bank_out [[$partition findITerm scan_out] getNet]
+  set end [dict get $ends $bank]
+  if {[$end getNet] ne $bank_out} {
+    $end disconnect
+    $end connect $bank_out
+  }
 }
 set removed 0
 set loose 1
 while {$loose} {
   set loose 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![is_buffer $inst]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} {
       continue
     }
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      incr loads [$iterm isInputSignal]
-    }
-    if {!$loads && [$net getName] ni $kept_nets} {
+    if {![llength [$net getBTerms]] && ![llength [sinks_of $net]] && [$net getName] ni $kept_nets} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
       incr removed
@@ -307,29 +350,16 @@ for {set index 0} {$index < $chains} {incr index} {
 }
 
 # Give each piece to the partition whose chain ends nearest
-# A piece joins scan_in[i] at its first flop and u_bank<i> at its last, so the cost of a pairing is
-# the length of those two links. Pairs are taken cheapest first.
-proc net_source {net} {
-  foreach bterm [$net getBTerms] {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [center [$iterm getInst]]
-    }
-  }
-  error "stitch: [$net getName] has no driver"
-}
+# A piece joins u_bank<i>'s scan output at its first flop and scan_out[i] at its last, so the cost
+# of a pairing is the length of those two links. Pairs are taken cheapest first.
 set costs {}
 for {set bank 0} {$bank < $chains} {incr bank} {
-  set bank_pin [[$block findInst u_bank$bank] findITerm scan_in]
-  lassign [$bank_pin getAvgXY] found x y
-  set source [net_source [dict get $starts $bank]]
+  lassign [[[$block findInst u_bank$bank] findITerm scan_out] getAvgXY] found x y
+  set end [term_location [dict get $ends $bank]]
   for {set piece 0} {$piece < $chains} {incr piece} {
     set first [center [lindex $pieces $piece 0 0]]
     set last [center [lindex $pieces $piece end 0]]
-    lappend costs [list $piece $bank [expr {[distance $source $first] + [distance $last [list $x $y]]}]]
+    lappend costs [list $piece $bank [expr {[distance [list $x $y] $first] + [distance $last $end]}]]
   }
 }
 set assigned [dict create]
@@ -343,13 +373,12 @@ foreach entry [lsort -integer -index 2 $costs] {
   lappend used_banks $bank
 }
 
-# Insert each piece between scan_in[i] and the partition's scan input
+# Insert each piece between the partition's scan output and scan_out[i]
 set total_length 0.0
 set total_crossings 0
 dict for {piece bank} [lsort -stride 2 -integer $assigned] {
   set members [lindex $pieces $piece]
-  set bank_pin [[$block findInst u_bank$bank] findITerm scan_in]
-  set previous [dict get $starts $bank]
+  set previous [[[$block findInst u_bank$bank] findITerm scan_out] getNet]
   set length 0.0
   set crossings 0
   set last_inst ""
@@ -370,11 +399,13 @@ dict for {piece bank} [lsort -stride 2 -integer $assigned] {
     set last_inst $inst
     set last_group $name
   }
-  $bank_pin connect $previous
+  set end [dict get $ends $bank]
+  $end disconnect
+  $end connect $previous
   set total_length [expr {$total_length + $length}]
   incr total_crossings $crossings
-  puts [format "stitch: chain %d: %d top flops, then u_bank%d, %d links between clock groups, %.0f um between neighbours" \
-    $bank [llength $members] $bank $crossings [expr {$length / $dbu}]]
+  puts [format "stitch: chain %d: u_bank%d, then %d top flops, %d links between clock groups, %.0f um between neighbours" \
+    $bank $bank [llength $members] $crossings [expr {$length / $dbu}]]
 }
 puts [format "stitch: %d top flops in %d chains, %d links between clock groups, %.0f um between neighbours" \
   $flop_count $chains $total_crossings [expr {$total_length / $dbu}]]

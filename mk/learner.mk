@@ -58,6 +58,9 @@ $(LEARNER_TECH)/tech.tcl: $(TECH) $(VIEW_FILES)
 
 # Top: settings, passed to each stage on its command line rather than exported per target, so
 # that none of them reaches the partition's stages through make's prerequisite chain
+# Global placement spreads the top's cells to 65% at most in any bin. At 80% the center column
+# and the result slot boxes were packed so densely that detailed routing kept 45,010 violations
+# there (learner-r16).
 LEARNER_ENV := DESIGN=vtep_learner \
 	SDC=$(abspath constraints/vtep_learner.sdc) \
 	CLOCK_PERIOD=941 \
@@ -68,7 +71,7 @@ LEARNER_ENV := DESIGN=vtep_learner \
 	CASE_PORTS='scan_en scan_mode' \
 	SIGNAL_LAYERS=M2-M7 \
 	CLOCK_LAYERS=M4-M7 \
-	PLACE_DENSITY=0.80 \
+	PLACE_DENSITY=0.65 \
 	PLACE_MAX_DISPLACEMENT='1500 300' \
 	THREADS=$(LEARNER_THREADS) \
 	RTL='$(abspath $(LEARNER_RTL))'
