@@ -11,14 +11,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails in the channels, M7 straps, and the M8 and M9 mesh over the whole die
 # M7 straps of each net repeat every 5.4 um, so every vertical channel has both nets to drop onto
-# its rails. M8 and M9 repeat every 25 um, which puts each net's M9 strap under a bump at the
-# 50 um bump pitch. The M9 straps are the top's supply pins.
+# its rails. The M9 straps are the top's supply pins. On learner-p26's placed database this grid
+# drops 7.4 mV on VDD and 9.8 mV on VSS against the top's 11.9 mV (learner-g7).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 2.54 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+
+# Widen the M7 straps to 0.288 um
+# At 0.16 um the M7 run between an M8 strap and the M6 straps over a partition took 20 mV of the
+# 38 mV VDD drop of learner-r16 (reproduced as learner-g2). At 0.288 um the grid takes 14% of the
+# M7 tracks, against 9% before and 24% at 0.544 um (learner-g5).
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
+
+# Pack the M8 and M9 mesh at the layers' 2 um maximum width
+# M8 and M9 carry no signals, so each net repeats every 6.25 um. That keeps every M7 run under
+# 3.2 um, and puts three of its own M9 straps under each 16 um bump. The M8 offset sets the VDD
+# straps on this die's bump rows (first row at 10.19 um).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 6.525
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Space the V6 cuts of the rail stacks
@@ -35,6 +45,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # to the M7 straps of the core grid.
 define_pdn_grid -name bank -macro -cells vtep_bank -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+
+# Add a VDD and a VSS strap across the middle of each partition
+# The IR check draws a partition's whole current at the middle of each of its M5 straps, 1.6 to
+# 3.8 um from the nearest M6 strap, and those 0.12 um M5 runs took 6.5 mV of VDD and 14 mV of VSS
+# (learner-g2). The pair straddles the middle 0.31 um away on either side. Pdngen drops the second
+# strap at a gap under 0.2 um.
+set middle [expr {[[[ord::get_db] findMaster vtep_bank] getHeight] / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+add_pdn_stripe -grid bank -layer M6 -nets VDD -width 0.416 -pitch 200 -number_of_straps 1 -offset [expr {$middle - 0.308}]
+add_pdn_stripe -grid bank -layer M6 -nets VSS -width 0.416 -pitch 200 -number_of_straps 1 -offset [expr {$middle + 0.308}]
 add_pdn_connect -grid bank -layers {M5 M6}
 
 # Cut pitch on V6 keeps the via arrays under the M7 straps legal.
