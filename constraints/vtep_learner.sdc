@@ -59,8 +59,11 @@ set_output_delay {*}$core_outside -min 0 [get_ports {md_out[*]}]
 
 # Scan data
 # The chains are quiet in functional mode, but scan_in still reaches the scan inputs of the
-# flops, so both ends keep a half-period budget against core_clk.
-set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_in[*]}]
+# partitions and scan_out is still driven by the top's flops, so both ends keep a budget against
+# core_clk. Each scan_in port on the north edge feeds its partition directly, up to 370 um away
+# and partly over the north row where no buffer can stand, so it gets 10% of the period. At half
+# the period the path to u_bank0 missed by 248 ps after the tree (learner-c19).
+set_input_delay {*}$core_outside -max [expr {0.1 * $core_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
