@@ -105,3 +105,15 @@ learner-f1,vtep_learner,floorplan,-,-,-,-,-,-,-,learner-r15-first-route.rst,"flo
 learner-r16,vtep_learner,route,-,-,-,-,45010,-,-,learner-r15-first-route.rst,"detailed route of learner-r15's global route, stopped after pass 3 (123390, 72440, 72172, 45010 violations; 2.4 hours on 12 threads, 41.6 GB); report lists 18009 in the center column and 13779 in the south strip"
 learner-r16,vtep_learner,final,-637.3,-166587.4,-2.2,-,45010,-,-,learner-r15-first-route.rst,"fill (1208649 filler cells), extraction with 77 nets renamed apart from their instances, GDS with bank-r14's merged; partition views of bank-r14"
 learner-r16,vtep_learner,signoff,-637.3,-,-37.0,-,-,-,-,learner-r15-first-route.rst,"signoff run on learner-r16 with bank-r14's run beside it, stopped after 93 minutes before routing, clocks, sdc, constrained, exceptions, levels, goals and record; fails equiv, rtl, lvs (887 shorts), electrical, drc, ir (5.47% and 6.69%), slack, size"
+learner-r16,vtep_learner,signoff,-,-,-,-,-,-,-,learner-p27-chain-order.rst,"signoff --only routing,antenna,clocks,sdc,constrained,exceptions,levels,goals,record on learner-r16: sdc, constrained, exceptions and levels pass; clocks fail (73.2 ps clock slew at TT on 75 pins, port skew 47.6 ps at FF); routing fails; goals and record need a whole run"
+learner-p27,vtep_learner,placed,-204.6,-37289.8,-0.4,-,-,15570.7,77.14,learner-p27-chain-order.rst,"first placement on learner-f1's floorplan; chains through each partition first; density 0.65 and result boxes at 45% (placement's overflow estimate 817.7 against 1436.1)"
+learner-c19,vtep_learner,cts,-288.4,-155568.6,9.5,-,-,16737.1,77.81,learner-p27-chain-order.rst,"tree of learner-p27; scan_in[0] to u_bank0 -247.8 ps at half the period"
+learner-c19,vtep_learner,signoff,-,-,-,-,-,-,-,learner-p27-chain-order.rst,"signoff --only equiv,rtl on learner-c19's netlist with the tap nets renamed: both pass (48 of 47253 rtl points rest on random cycles)"
+learner-r17,vtep_learner,groute,-283.7,-93199.7,-35.7,850,-,-,-,learner-p27-chain-order.rst,"global route of learner-c19 (725 congested gcells); no detailed route, superseded by learner-p28"
+learner-g2,vtep_learner,grid,-,-,-,-,-,-,-,learner-g7-top-grid.rst,"old grid rebuilt on a copy of learner-p26, own drop analysis: VDD 38.2 mV, VSS 46.6 mV at the partitions (sign-off on learner-r16: 38.3 and 46.8)"
+learner-g3,vtep_learner,grid,-,-,-,-,-,-,-,learner-g7-top-grid.rst,"M7 0.544 um, M8 2.0 um at 12.5 um, M9 2.0 um at 25 um, M6 pair with a 0.096 um gap (VSS strap left out by pdngen): VDD 11.6 mV, VSS 22.6 mV"
+learner-g4,vtep_learner,grid,-,-,-,-,-,-,-,learner-g7-top-grid.rst,"as learner-g3 with M9 at 12.5 um: VDD 11.3 mV, VSS 21.9 mV"
+learner-g5,vtep_learner,grid,-,-,-,-,-,-,-,learner-g7-top-grid.rst,"as learner-g4 with a 0.2 um gap in the M6 pair: VDD 11.4 mV, VSS 10.1 mV, 23.5% of M7"
+learner-g6,vtep_learner,grid,-,-,-,-,-,-,-,learner-g7-top-grid.rst,"M7 0.288 um, M8 and M9 2.0 um at 6.25 um, M6 pair: VDD 8.1 mV, VSS 11.5 mV, 14.1% of M7"
+learner-g7,vtep_learner,grid,-,-,-,-,-,-,-,learner-g7-top-grid.rst,"as learner-g6 with each bump fed at every crossing of its own M8 and M9 straps under it: VDD 7.4 mV (1.06%), VSS 9.8 mV (1.40%); committed"
+learner-g8,vtep_learner,grid,-,-,-,-,-,-,-,learner-g7-top-grid.rst,"as learner-g7 with 0.16 um M7: VSS 12.2 mV, over 11.9"
