@@ -176,10 +176,12 @@ or run that does not exist yet is marked planned.
      - Crossbar trunks on M6 over each row's port-side band. The bus on M6
        over the north row's outer band, its stages in that row's first and
        third vertical channels.
-     - Top global route (run learner-r14, 991 of overflow in 844 gcells,
-       most of it in the center channel beside the column), with its
-       congestion map in the specification's floorplan section. The top has
-       no detailed route yet.
+     - Top global route (run learner-r17, 850 of overflow in 725 gcells,
+       most of it in the center channel beside the column and at the north
+       edge beside the bus stages), with its congestion map in the
+       specification's floorplan section. The only detailed route so far
+       (learner-r16, on an earlier and denser placement) kept 45,010
+       violations, so the finding is not closed.
    * - DR-17
      - With outputs leaving by 15% of the period, 111 ps remain after
        uncertainty, and clock-to-output plus the port buffer take about
@@ -187,7 +189,9 @@ or run that does not exist yet is marked planned.
      - serious
      - Partition inputs arrive at 80% of the period and outputs leave by
        30%.
-     - Partition placement, timing with its port budgets (planned).
+     - Partition placement with its port budgets (run bank-p9, +17.5 ps
+       after placement, against +60 ps) and its signed-off route (bank-r14,
+       +0.6 ps at SS).
    * - DR-18
      - In cycles 1 and 5, the hash, two grants, the select and a 145 um wire
        add up to about 790 ps with OCV.
@@ -195,14 +199,20 @@ or run that does not exist yet is marked planned.
      - The VNI hash moves onto the input path and the MAC-key hash into
        cycle 4, with registered bank masks. The pools and the scheduler sit
        at the die center.
-     - Top placement, timing at SS (planned).
+     - Top placement, timing at SS. After the tree of learner-c18 the
+       cycle-5 paths into the partitions missed by 96 to 253 ps, and cycle 4
+       sets the worst slack (-204.6 ps after placement on learner-p27), so
+       the finding is not closed.
    * - DR-19
      - Partition views written with the clock port's driving cell make every
        arc out of a partition 25 ps late, more than the 10 ps hold margin.
      - minor
      - Views are written without that driving cell, one corner per
        OpenROAD run.
-     - Flat timing against level timing, hold at FF (planned).
+     - Flat timing against level timing, hold at FF (scripts/flat_timing.py
+       on learner-r16: -25.0 ps flat against -2.2 ps in the top's own
+       timing, with views written one corner per run). The gap is larger
+       than the partition's 10 ps hold margin, so the finding is open.
    * - DR-20
      - A bank choice of a 3-bit field modulo 6 is not uniform, and "banks
        free" did not say that no older descriptor may be waiting.
