@@ -278,6 +278,24 @@ proc chain_end {bterm} {
   }
 }
 
+# Give a port's own name to the net that holds it
+# Placement repair buffers an output port on the net that bears the port's name, so that net must
+# be the one the port is on. Another net of that name is renamed apart first.
+proc port_net_name {net name spare} {
+  global block
+  set other [$block findNet $name]
+  if {$other ne "NULL" && $other ne $net} {
+    set index 0
+    while {[$block findNet ${spare}_$index] ne "NULL"} {
+      incr index
+    }
+    $other rename ${spare}_$index
+  }
+  if {[$net getName] ne $name} {
+    $net rename $name
+  }
+}
+
 proc term_location {term} {
   if {[string match *dbBTerm* $term]} {
     set box [[lindex [$term getBPins] 0] getBBox]
@@ -314,6 +332,9 @@ for {set bank 0} {$bank < $chains} {incr bank} {
   if {[$end getNet] ne $bank_out} {
     $end disconnect
     $end connect $bank_out
+  }
+  if {[string match *dbBTerm* $end]} {
+    port_net_name $bank_out "scan_out\[$bank\]" u_bank${bank}_chain_end
   }
 }
 set removed 0
@@ -402,6 +423,9 @@ dict for {piece bank} [lsort -stride 2 -integer $assigned] {
   set end [dict get $ends $bank]
   $end disconnect
   $end connect $previous
+  if {[string match *dbBTerm* $end]} {
+    port_net_name $previous "scan_out\[$bank\]" u_bank${bank}_scan_out
+  }
   set total_length [expr {$total_length + $length}]
   incr total_crossings $crossings
   puts [format "stitch: chain %d: u_bank%d, then %d top flops, %d links between clock groups, %.0f um between neighbours" \
