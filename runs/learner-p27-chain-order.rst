@@ -33,6 +33,21 @@ renamed apart from their instances, as the final stage does::
     PASS  rtl    7 of 7 items passed, 282 s
           note: not a full proof: 48 of 47253 compare points rest on 20000 random cycles
 
+The scan shift simulation (scripts/scan_shift_sim.py) on learner-r17's
+database then found every chain forked after its partition::
+
+    scan: vtep_learner: chain 0: FAIL, the chain forks after u_bank0 into scan_out[0], u_result_buffer/gen_group[1].u_group/gen_slot[4].ipv4[9]$_DFF_P_
+    ...
+    1 passed, 8 failed
+
+The stitch stage had moved port ``scan_out[i]`` onto the last flop's net, but
+the partition's net kept the name ``scan_out[i]``, and placement repair then
+buffered the port from the net of that name, so the port hung on the
+partition's output again and the last flop drove nothing but its functional
+loads. equiv could not see it, since scan outputs are not compared. The stitch
+stage now gives the port's net the port's name and renames the partition's net
+apart (commit ff96d37, first run in learner-p28).
+
 Since ``scan_in[i]`` now drives its partition directly from the north edge,
 the functional-mode path to ``u_bank0/scan_in`` crosses the north row with one
 wire segment of 138 ps that no buffer can break (418 ps of slew), and missed
