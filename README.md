@@ -37,7 +37,7 @@ Open: a clean route of the top and a repair stage on its extracted routes; top s
 | top setup WNS after placement | +60 ps | -204.6 ps at density 0.65 (-175.0 ps at 0.80 on learner-p26, -449.5 ps in learner-p20 before the center column) | learner-p27 | 9ed75df |
 | top setup WNS after clock tree | +30 ps | -288.4 ps, hold at FF +9.5 ps (-259.5 ps on learner-c18) | learner-c19 | 9ed75df |
 | top setup WNS on the global routes | no target | -283.7 ps, hold at FF -35.7 ps (-382.0 ps and -30.6 ps on learner-r15) | learner-r17 | 9ed75df |
-| top setup WNS after route (flow's extraction, SS) | 0 ps | -637.3 ps, TNS -166.6 ns, hold at FF -2.2 ps; flat timing with every partition -637.3 ps, hold -25.0 ps at FF (func) and -448.1 ps at SS (shift) | learner-r16 | cbe868e |
+| top setup WNS after route (flow's extraction, SS) | 0 ps | -637.3 ps, TNS -166.6 ns, hold at FF -2.2 ps; flat timing with every partition -637.3 ps, hold -25.0 ps at FF (func), and in shift mode -6.1 ps at SS and -37.9 ps at FF with the shift constraints of 9ed75df (-448.1 ps at SS before) | learner-r16 | cbe868e, 9ed75df |
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um (south strip 29.70 um, north strip 11.88 um) | learner-p27 | 9ed75df |
 | synthesized top size | 54,000 logic cells | 91,117 cells with buffers and ties | learner-p20 | 7582c44 |
 | placed cells in all | about 194,000 | about 202,400 (8 x 12,489 + 102,461) | bank-p7, learner-p26 | c71a24c, e13a3b6 |
