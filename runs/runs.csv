@@ -117,3 +117,7 @@ learner-g5,vtep_learner,grid,-,-,-,-,-,-,-,learner-g7-top-grid.rst,"as learner-g
 learner-g6,vtep_learner,grid,-,-,-,-,-,-,-,learner-g7-top-grid.rst,"M7 0.288 um, M8 and M9 2.0 um at 6.25 um, M6 pair: VDD 8.1 mV, VSS 11.5 mV, 14.1% of M7"
 learner-g7,vtep_learner,grid,-,-,-,-,-,-,-,learner-g7-top-grid.rst,"as learner-g6 with each bump fed at every crossing of its own M8 and M9 straps under it: VDD 7.4 mV (1.06%), VSS 9.8 mV (1.40%); committed"
 learner-g8,vtep_learner,grid,-,-,-,-,-,-,-,learner-g7-top-grid.rst,"as learner-g7 with 0.16 um M7: VSS 12.2 mV, over 11.9"
+learner-p28,vtep_learner,placed,-180.8,-18674.3,-0.4,-,-,15560.5,77.14,learner-p28-grid-placed.rst,"learner-p27's flow with the grid of learner-g7, scan_in at 10% in functional mode and the scan output's net named after its port; every chain traced whole and shifted (scan shift simulation 9 passed); own drop analysis 9.0 mV VDD, 10.2 mV VSS"
+learner-c20,vtep_learner,cts,-269.4,-121333.9,3.3,-,-,16697.5,77.79,learner-p28-grid-placed.rst,"tree of learner-p28"
+learner-c20,vtep_learner,signoff,-,-,-,-,-,-,-,learner-p28-grid-placed.rst,"signoff --only equiv,rtl on learner-c20's netlist with the tap nets renamed: both pass (47 of 47253 rtl points rest on random cycles)"
+learner-r18,vtep_learner,groute,-290.1,-70247.2,-31.9,1173,-,-,-,learner-p28-grid-placed.rst,"global route of learner-c20 (987 congested gcells, M6 overflow 601 against 414 on learner-r17; M3, M5 and M7 capacity 5 to 6% lower with the grid's wider M7 and its rail stacks); hold SS -57.5 ps"
