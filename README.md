@@ -14,7 +14,7 @@ The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
 
-Open: a clean route of the top and a repair stage on its extracted routes; top setup, set before routing by the cycle from the outer partitions' responses through the response crossbar into the decision stage, which needs less logic in that cycle, since the result latency already takes all 12 cycles; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. The floorplan stage now puts every partition pin on the top's M5 tracks (run learner-f1), but no placement has been made on it yet.
+Open: a clean route of the top and a repair stage on its extracted routes; top setup, set before routing by the cycle from the outer partitions' responses through the response crossbar into the decision stage, which needs less logic in that cycle, since the result latency already takes all 12 cycles; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end; the grid's rail stacks, which cost the center channel routing room; the clock slew at the metadata stages and their hold from `md_in`. The floorplan stage puts every partition pin on the top's M5 tracks (run learner-f1), and the top has been placed on it twice (learner-p27, learner-p28), but not routed in detail.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
