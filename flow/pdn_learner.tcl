@@ -31,10 +31,14 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offse
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 
-# Space the V6 cuts of the rail stacks
+# Space the V6 cuts of the rail stacks and keep the stacks two cuts wide
 # The default stack put two V6 cuts 66 nm apart under each M7 strap, which leaves 34 nm between
 # them against the 45 nm of the kit's rule V6.S.1-2-3. At a 78 nm pitch they are 46 nm apart.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# Under the 0.288 um M7 straps the stacks grew to four cuts on V2 to V4 and took 6% of the M3 and
+# M5 capacity, which raised the global route's overflow from 850 to 1,173 (learner-r18). Two cuts
+# give the capacity back (843, learner-r19) for 10.0 mV and 11.6 mV of drop in the flow's own
+# analysis (learner-g9).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Cut pitch on V8 keeps the via arrays between the wide straps legal.
