@@ -76,5 +76,42 @@ the per-instance power of sign-off's run on learner-r16, scaled by 1.448 as
 before. This is an estimate, not sign-off's figure, and the margin is smaller
 than on learner-p26's database (7.4 and 9.8 mV).
 
+Rail stacks two cuts wide
+-------------------------
+
+To test that reading, the grid of learner-c20 was ripped up and built again on
+a copy of its database, with the rail stacks under the M7 straps held to two
+cuts (``add_pdn_connect -max_columns 2``), and the global route stage was run
+on it (learner-r19). The drop analysis was run on the same database
+(learner-g9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - learner-r18 (stacks of four cuts)
+     - learner-r19 (two cuts)
+   * - M3 and M5 capacity
+     - 1,912,785 and 1,421,384
+     - 2,032,322 and 1,500,341
+   * - overflow, congested gcells
+     - 1,173 in 987
+     - 843 in 691
+   * - M6 overflow
+     - 601
+     - 366
+   * - setup, hold at FF and SS on the global routes
+     - -290.1 ps, -31.9 ps, -57.5 ps
+     - -268.9 ps, -51.4 ps, -58.9 ps
+   * - drop, VDD and VSS (flow's own analysis)
+     - 9.0 mV, 10.2 mV
+     - 10.0 mV, 11.6 mV
+
+The two-cut stacks are now in flow/pdn_learner.tcl (commit 35f7dc5). The VSS
+drop of learner-g9 leaves only 0.3 mV to the limit in the flow's own
+analysis, so sign-off's IR check on a routed top may still fail it. No
+placement has been made with this grid yet, since the grid is built before
+placement.
+
 Not run: detailed route, final stage and sign-off, so DRC of the new grid's
 vias and its cost to detailed routing are not known yet.

@@ -121,3 +121,5 @@ learner-p28,vtep_learner,placed,-180.8,-18674.3,-0.4,-,-,15560.5,77.14,learner-p
 learner-c20,vtep_learner,cts,-269.4,-121333.9,3.3,-,-,16697.5,77.79,learner-p28-grid-placed.rst,"tree of learner-p28"
 learner-c20,vtep_learner,signoff,-,-,-,-,-,-,-,learner-p28-grid-placed.rst,"signoff --only equiv,rtl on learner-c20's netlist with the tap nets renamed: both pass (47 of 47253 rtl points rest on random cycles)"
 learner-r18,vtep_learner,groute,-290.1,-70247.2,-31.9,1173,-,-,-,learner-p28-grid-placed.rst,"global route of learner-c20 (987 congested gcells, M6 overflow 601 against 414 on learner-r17; M3, M5 and M7 capacity 5 to 6% lower with the grid's wider M7 and its rail stacks); hold SS -57.5 ps"
+learner-r19,vtep_learner,groute,-268.9,-70497.6,-51.4,843,-,-,-,learner-p28-grid-placed.rst,"global route of learner-c20 with its grid built again with two-cut rail stacks (691 congested gcells, M6 overflow 366); hold SS -58.9 ps"
+learner-g9,vtep_learner,grid,-,-,-,-,-,-,-,learner-p28-grid-placed.rst,"own drop analysis of learner-r19's grid on learner-c20: VDD 10.0 mV (1.43%), VSS 11.6 mV (1.66%) against 11.9 mV; committed"
