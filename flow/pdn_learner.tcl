@@ -11,8 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails in the channels, M7 straps, and the M8 and M9 mesh over the whole die
 # M7 straps of each net repeat every 5.4 um, so every vertical channel has both nets to drop onto
-# its rails. The M9 straps are the top's supply pins. On learner-p26's placed database this grid
-# drops 7.4 mV on VDD and 9.8 mV on VSS against the top's 11.9 mV (learner-g7).
+# its rails. The M9 straps are the top's supply pins. With four-cut rail stacks this grid dropped
+# 7.4 mV on VDD and 9.8 mV on VSS on learner-p26's placed database (learner-g7), and with the
+# two-cut stacks below 10.0 mV and 11.6 mV on learner-c20 (learner-g9), against the top's 11.9 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

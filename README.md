@@ -10,7 +10,7 @@ The picture is the routed partition (run bank-r14): the four SRAMs in two facing
 
 ## Status
 
-The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r14 (commit 8b8ccf5), which the flow builds from a clean checkout, with its figures recorded in `runs/signoff.csv`. Its earlier pass, bank-r10 (commit 094255d), rested on an older placement that a clean checkout no longer makes. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The top has been taken once through global and detailed routing, fill, GDS and a sign-off run that was stopped before its last checks (run learner-r16, the flow of commit cbe868e with the final stage of df2814c), but its route keeps 45,010 violations after four passes of the router, in the center column and the south strip, where its logic is densest, and it misses setup by 637.3 ps on the extracted routes. Its chains reached each partition through the top's flops, which equiv and rtl reject. The flow now runs each chain through its partition first, spreads the placement (density 0.65, result slot boxes at 45%), and places on the 0.432 um floorplan. That was taken through placement, clock tree and global route as learner-p27, learner-c19 and learner-r17 (commit 9ed75df): global route overflow fell from 1,015 to 850, setup on the global routes reads -283.7 ps against -382.0 ps, and equiv and rtl pass on the netlist of learner-c19. The top's grid was then sized for IR drop (7.4 mV and 9.8 mV against 11.9 mV in the flow's own analysis, learner-g7, commit a1ef78e), `scan_in` got a smaller functional budget (commit 19d759f), and the stitch stage now names the scan output's net after its port (commit ff96d37), since on learner-p27 placement repair had hung every `scan_out[i]` back on its partition. With those, learner-p28, learner-c20 and learner-r18 read -180.8 ps after placement, -269.4 ps after the tree and -290.1 ps on the global routes, every chain shifts in the scan simulation, equiv and rtl pass on the tree's netlist, and the flow's drop analysis reads 9.0 mV and 10.2 mV, but the grid's wider M7 rail stacks raised the global route's overflow to 1,173 in 987 gcells, so the top has not been routed in detail again. Before routing the top misses setup by about 290 ps in the cycle from the outer partitions' responses into the pools and the decision stage. Every miss stands in `signoff/pending` with its figure and cause.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r14 (commit 8b8ccf5), which the flow builds from a clean checkout, with its figures recorded in `runs/signoff.csv`. Its earlier pass, bank-r10 (commit 094255d), rested on an older placement that a clean checkout no longer makes. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The top has been taken once through global and detailed routing, fill, GDS and a sign-off run that was stopped before its last checks (run learner-r16, the flow of commit cbe868e with the final stage of df2814c), but its route keeps 45,010 violations after four passes of the router, in the center column and the south strip, where its logic is densest, and it misses setup by 637.3 ps on the extracted routes. Its chains reached each partition through the top's flops, which equiv and rtl reject. The flow now runs each chain through its partition first, spreads the placement (density 0.65, result slot boxes at 45%), and places on the 0.432 um floorplan. That was taken through placement, clock tree and global route as learner-p27, learner-c19 and learner-r17 (commit 9ed75df): global route overflow fell from 1,015 to 850, setup on the global routes reads -283.7 ps against -382.0 ps, and equiv and rtl pass on the netlist of learner-c19. The top's grid was then sized for IR drop (7.4 mV and 9.8 mV against 11.9 mV in the flow's own analysis, learner-g7, commit a1ef78e), `scan_in` got a smaller functional budget (commit 19d759f), and the stitch stage now names the scan output's net after its port (commit ff96d37), since on learner-p27 placement repair had hung every `scan_out[i]` back on its partition. With those, learner-p28, learner-c20 and learner-r18 read -180.8 ps after placement, -269.4 ps after the tree and -290.1 ps on the global routes, every chain shifts in the scan simulation, equiv and rtl pass on the tree's netlist, and the flow's drop analysis reads 9.0 mV and 10.2 mV, but the grid's wider M7 rail stacks raised the global route's overflow to 1,173 in 987 gcells. With the stacks held to two cuts (commit 35f7dc5) the same tree routes globally with 843 in 691 gcells at 10.0 mV and 11.6 mV of drop (learner-r19, learner-g9, the grid built again on a copy of learner-c20); no placement has been made with that grid, and the top has not been routed in detail again. Before routing the top misses setup by about 290 ps in the cycle from the outer partitions' responses into the pools and the decision stage. Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top.
 
@@ -41,8 +41,8 @@ Open: a clean route of the top and a repair stage on its extracted routes; top s
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um (south strip 29.70 um, north strip 11.88 um) | learner-p27 | 9ed75df |
 | synthesized top size | 54,000 logic cells | 91,117 cells with buffers and ties | learner-p20 | 7582c44 |
 | placed cells in all | about 194,000 | about 202,400 (8 x 12,489 + 102,461) | bank-p7, learner-p26 | c71a24c, e13a3b6 |
-| top route, IR drop, DRC, LVS, sign-off | clean | global route 1,173 of overflow in 987 gcells with the sized grid (learner-r18), 850 in 725 without it (learner-r17), 1,015 in 844 on learner-r15; detailed route 45,010 violations after four passes, GDS streamed (learner-r16); sign-off FAIL, see below | learner-r18, learner-r17, learner-r16 | ff96d37, 9ed75df, cbe868e |
-| top static IR drop, partitions at 26.35 mW | 1.7% of the 2.5% per rail | 5.47% VDD and 6.69% VSS in sign-off (learner-r16); 1.06% and 1.40% in the flow's own analysis of the new grid on a copy of learner-p26 (learner-g7), 1.29% and 1.45% on the placed learner-p28, not yet signed off | learner-r16, learner-g7, learner-p28 | cbe868e, a1ef78e, ff96d37 |
+| top route, IR drop, DRC, LVS, sign-off | clean | global route 843 of overflow in 691 gcells with the sized grid and two-cut rail stacks (learner-r19), 1,173 in 987 with four-cut stacks (learner-r18), 850 in 725 with the old grid (learner-r17), 1,015 in 844 on learner-r15; detailed route 45,010 violations after four passes, GDS streamed (learner-r16); sign-off FAIL, see below | learner-r19, learner-r18, learner-r17, learner-r16 | 35f7dc5, ff96d37, 9ed75df, cbe868e |
+| top static IR drop, partitions at 26.35 mW | 1.7% of the 2.5% per rail | 5.47% VDD and 6.69% VSS in sign-off (learner-r16); 1.06% and 1.40% in the flow's own analysis of the new grid on a copy of learner-p26 (learner-g7), 1.29% and 1.45% on the placed learner-p28, 1.43% and 1.66% with two-cut rail stacks (learner-g9), not yet signed off | learner-r16, learner-g7, learner-p28, learner-g9 | cbe868e, a1ef78e, ff96d37, 35f7dc5 |
 | RC correlation | mean error 5%, no slack moving over 25 ps | partition: 2.93% mean, 541 of 1,000 slacks move over 25 ps; top: 10.80% mean, 934 of 1,000 move over 25 ps, up to 751.6 ps | bank-r14, learner-r16 | 8b8ccf5, cbe868e |
 
 The top's sign-off run on learner-r16 was stopped after 93 minutes, before routing, clocks, sdc, constrained, exceptions, levels, goals and record had reported, so it gave no verdict. Of the checks that reported, it passes design, bench, coverage, mutants, gate-level simulation, macros, grid, power, parasitics, corners and crossings. It fails on the route (887 shorts in LVS, 19 DRC rules in the windows the deck ran), static IR drop (5.47% on VDD and 6.69% on VSS against 1.7%, inside the partitions), timing (setup -637.3 ps at SS, hold -37.0 ps at FF and -467.6 ps in shift mode, 592 slew misses), equivalence of the partitions' eight scan inputs, which the chains reach through the top's flops, and size. The configuration then listed the documented ignored inputs, with which structure passes on its own run. The run record is [runs/learner-r15-first-route.rst](runs/learner-r15-first-route.rst). The checks that the run had not reached were then run alone on learner-r16: sdc, constrained, exceptions and levels pass, clocks fails on 75 clock pins over the 60 ps slew limit at TT (73.2 ps at the first metadata stage) and on port skew at FF (47.6 ps against 47.05 ps), routing fails, and goals and record can only be judged by a whole run ([runs/learner-p27-chain-order.rst](runs/learner-p27-chain-order.rst)). Shift mode now bounds the register port's functional crossings as functional mode does, which sign-off has not read yet.
