@@ -1048,8 +1048,8 @@ running under each 16 um bump.
 
 The top's grid is sized for its 1.7% share of the drop. Each net has a 2.0 um
 M8 and M9 strap every 6.25 um, so several straps of its own net lie under each
-bump, and a 0.288 um M7 strap every 5.4 um, so every channel has both nets
-within 3 um of an M8 strap. The M7 straps drop onto the M1 and M2 rails of the
+bump, and a 0.288 um M7 strap every 5.4 um, so no M7 run to an M8 strap of
+its net is longer than about 3.2 um. The M7 straps drop onto the M1 and M2 rails of the
 channels through stacks held to two cuts, since wider stacks took 6% of the
 M3 and M5 routing capacity. Over each partition, M6 straps of 0.288 um every
 10.8 um and a pair across its middle join the partition's M5 supply straps to
