@@ -291,11 +291,69 @@ foreach net [dict keys $touched] {
 }
 puts "flow: [dict size $touched] nets to route again"
 
+# Drop the wires of the nets that stopped an earlier attempt
+# The router can stop with DRT-1231, a pin without an access point inside its window, on a net
+# that kept its wires (learner-e3 and learner-e4, u_engine/op_bank[1]/SE and a result slot's
+# bd[3]/D, neither beside a changed cell). Routing again in the same session ran out of memory
+# (learner-e4, 49 GB), so the stage writes those pins to 13_eco.retry and stops, and make runs it
+# again, up to four times.
+proc pin_net {pin} {
+  set split [string last / $pin]
+  set name [string range $pin 0 [expr {$split - 1}]]
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {\\ ""} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "flow: no instance for pin $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "flow: pin $pin has no net"
+  }
+  return [$iterm getNet]
+}
+set retry_file $out/13_eco.retry
+set retry_pins {}
+if {[file exists $retry_file]} {
+  set fh [open $retry_file]
+  set retry_pins [split [string trim [read $fh]] "\n"]
+  close $fh
+}
+set dropped 0
+foreach pin $retry_pins {
+  set net [pin_net $pin]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "flow: [llength $retry_pins] pins from earlier attempts, $dropped more nets' wires dropped"
+
 # Route the touched nets
 # The router's repair passes also work on the violations that the route left, so they are kept
 # to the route stage's four.
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
-detailed_route -output_drc $reports/eco.drc.rpt -output_maze $out/eco_maze.log -verbose 1 -droute_end_iter 3
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $reports/eco.drc.rpt -output_maze $out/eco_maze.log -verbose 1 -droute_end_iter 3
+} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  set pins {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    pin_net $pin
+    lappend pins $pin
+  }
+  if {$message ne "DRT-1231" || ![llength $pins]} {
+    error "flow: ECO route stopped: $message"
+  }
+  set fh [open $retry_file a]
+  puts $fh [join [lsort -unique $pins] "\n"]
+  close $fh
+  puts "flow: DRT-1231 on [llength $pins] pins, written to 13_eco.retry for the next attempt"
+  exit 1
+}
 
 # Count routing violations
 set violations 0
@@ -326,6 +384,7 @@ puts $metrics "upsized_drivers $upsized"
 puts $metrics "changed_cells [llength $changed]"
 puts $metrics "rerouted_nets [dict size $touched]"
 puts $metrics "drc $violations"
+puts $metrics "retried_pins [llength $retry_pins]"
 close $metrics
 
 global_connect

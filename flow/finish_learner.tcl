@@ -2,7 +2,8 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_design 11_route
+# The ECO stage's database: the route with its slew, setup and hold repairs routed in
+load_design 13_eco
 
 set block [ord::get_db_block]
 

@@ -76,20 +76,18 @@ LEARNER_ENV := DESIGN=vtep_learner \
 	THREADS=$(LEARNER_THREADS) \
 	RTL='$(abspath $(LEARNER_RTL))'
 
-# Run one OpenROAD stage of the top: $(call learner_stage,script,stage[,extra settings[,log lines allowed]])
+# Run one OpenROAD stage of the top: $(call learner_stage,script,stage[,extra settings])
 # Every stage reads the partition's Liberty through the top's set-up. The stage's database is
 # removed first and the pipeline keeps OpenROAD's exit status: learner-r28's global route was
 # stopped by the kernel for memory, and the stage passed on the database of an earlier run that
-# stood under the same name. Error lines that match the fourth argument, which the stage itself
-# has handled, don't fail it.
+# stood under the same name.
 define learner_stage
 	mkdir -p $(LEARNER)/logs
 	@echo "flow: vtep_learner $(2)"
 	@cd $(LEARNER) && rm -f $(2).odb && env $(LEARNER_ENV) $(3) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/$(1) 2>&1 \
 		| tee logs/$(2).log | { grep -E '^(flow|floorplan|scan|stitch|report|pdn|place|channels):|ERROR|worst slack' || true; }
-	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LEARNER)/logs/$(2).log \
-		| grep -vE '$(if $(4),$(4),^$$)'
+	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LEARNER)/logs/$(2).log
 	test -s $(LEARNER)/$(2).odb
 endef
 
@@ -163,18 +161,28 @@ $(LEARNER)/11_route.odb: $(LEARNER)/11_groute.odb $(call stamp,learner-11_route)
 	$(call learner_stage,route_learner.tcl,11_route,THREADS=$(LEARNER_ROUTE_THREADS))
 
 # Extract the route, then repair slew, setup by sizing and hold on the extracted wires
-# The final stage still reads the route itself, because the ECO's route has not yet run to its
-# end on the top: on learner-e3 the router stopped with DRT-1231 on two pins beside new cells.
 $(call stamp,learner-12_extract): STAMP_FILES = flow/extract_learner.tcl
 $(LEARNER)/12_extract.odb: $(LEARNER)/11_route.odb $(call stamp,learner-12_extract)
 	$(call learner_stage,extract_learner.tcl,12_extract)
 
 $(call stamp,learner-13_eco): STAMP_FILES = flow/eco_learner.tcl
 $(LEARNER)/13_eco.odb: $(LEARNER)/12_extract.odb $(call stamp,learner-13_eco)
+	rm -f $(LEARNER)/13_eco.retry
+	for attempt in 1 2 3 4; do \
+		$(MAKE) --no-print-directory learner-eco-attempt && exit 0; \
+		cp $(LEARNER)/logs/13_eco.log $(LEARNER)/logs/13_eco.attempt$$attempt.log; \
+		grep -q '^flow: DRT-1231' $(LEARNER)/logs/13_eco.log || exit 1; \
+	done; exit 1
+
+# Run the ECO once
+# An attempt that the router stops with DRT-1231 lists the pins in 13_eco.retry, and the next
+# attempt routes their nets again as well.
+.PHONY: learner-eco-attempt
+learner-eco-attempt:
 	$(call learner_stage,eco_learner.tcl,13_eco,THREADS=$(LEARNER_ROUTE_THREADS))
 
 $(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/image.py
-$(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
+$(LEARNER)/final.odb: $(LEARNER)/13_eco.odb $(call stamp,learner-final)
 	$(call learner_stage,finish_learner.tcl,final)
 	$(call picture,$(LEARNER),final,$(abspath $(VIEWS)/vtep_bank.lef))
 
