@@ -293,10 +293,10 @@ puts "flow: [dict size $touched] nets to route again"
 
 # Drop the wires of the nets that stopped an earlier attempt
 # The router can stop with DRT-1231, a pin without an access point inside its window, on a net
-# that kept its wires (learner-e3 and learner-e4, u_engine/op_bank[1]/SE and a result slot's
-# bd[3]/D, neither beside a changed cell). Routing again in the same session ran out of memory
-# (learner-e4, 49 GB), so the stage writes those pins to 13_eco.retry and stops, and make runs it
-# again, up to four times.
+# that kept its wires (learner-e3 to learner-e5, u_engine/op_bank[1]/SE and a result slot's
+# bd[3]/D, neither beside a changed cell). After that error the router's memory doubled to 44 GB
+# on 8 threads before it returned, so make collects those pins from the log into 13_eco.retry
+# and runs the stage again.
 proc pin_net {pin} {
   set split [string last / $pin]
   set name [string range $pin 0 [expr {$split - 1}]]
@@ -334,26 +334,7 @@ puts "flow: [llength $retry_pins] pins from earlier attempts, $dropped more nets
 # The router's repair passes also work on the violations that the route left, so they are kept
 # to the route stage's four.
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
-utl::teeStringBegin
-set failed [catch {
-  detailed_route -output_drc $reports/eco.drc.rpt -output_maze $out/eco_maze.log -verbose 1 -droute_end_iter 3
-} message]
-set log [utl::teeStringEnd]
-if {$failed} {
-  set pins {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-    pin_net $pin
-    lappend pins $pin
-  }
-  if {$message ne "DRT-1231" || ![llength $pins]} {
-    error "flow: ECO route stopped: $message"
-  }
-  set fh [open $retry_file a]
-  puts $fh [join [lsort -unique $pins] "\n"]
-  close $fh
-  puts "flow: DRT-1231 on [llength $pins] pins, written to 13_eco.retry for the next attempt"
-  exit 1
-}
+detailed_route -output_drc $reports/eco.drc.rpt -output_maze $out/eco_maze.log -verbose 1 -droute_end_iter 3
 
 # Count routing violations
 set violations 0

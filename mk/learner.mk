@@ -171,12 +171,14 @@ $(LEARNER)/13_eco.odb: $(LEARNER)/12_extract.odb $(call stamp,learner-13_eco)
 	for attempt in 1 2 3 4; do \
 		$(MAKE) --no-print-directory learner-eco-attempt && exit 0; \
 		cp $(LEARNER)/logs/13_eco.log $(LEARNER)/logs/13_eco.attempt$$attempt.log; \
-		grep -q '^flow: DRT-1231' $(LEARNER)/logs/13_eco.log || exit 1; \
+		grep -q '^\[ERROR DRT-1231\] Pin ' $(LEARNER)/logs/13_eco.log || exit 1; \
+		sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LEARNER)/logs/13_eco.log \
+			>> $(LEARNER)/13_eco.retry; \
 	done; exit 1
 
 # Run the ECO once
-# An attempt that the router stops with DRT-1231 lists the pins in 13_eco.retry, and the next
-# attempt routes their nets again as well.
+# The pins of a router stop with DRT-1231 go into 13_eco.retry, and the next attempt routes their
+# nets again as well.
 .PHONY: learner-eco-attempt
 learner-eco-attempt:
 	$(call learner_stage,eco_learner.tcl,13_eco,THREADS=$(LEARNER_ROUTE_THREADS))
