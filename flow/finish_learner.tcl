@@ -2,8 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-# The ECO stage's database: the route with its slew, setup and hold repairs routed in
-load_design 13_eco
+load_design 11_route
 
 set block [ord::get_db_block]
 

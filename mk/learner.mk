@@ -161,6 +161,8 @@ $(LEARNER)/11_route.odb: $(LEARNER)/11_groute.odb $(call stamp,learner-11_route)
 	$(call learner_stage,route_learner.tcl,11_route,THREADS=$(LEARNER_ROUTE_THREADS))
 
 # Extract the route, then repair slew, setup by sizing and hold on the extracted wires
+# The final stage still reads the route itself: the ECO's router, which starts from the whole
+# routed top, outgrows this machine's 47 GB (learner-e4, learner-e5).
 $(call stamp,learner-12_extract): STAMP_FILES = flow/extract_learner.tcl
 $(LEARNER)/12_extract.odb: $(LEARNER)/11_route.odb $(call stamp,learner-12_extract)
 	$(call learner_stage,extract_learner.tcl,12_extract)
@@ -184,7 +186,7 @@ learner-eco-attempt:
 	$(call learner_stage,eco_learner.tcl,13_eco,THREADS=$(LEARNER_ROUTE_THREADS))
 
 $(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/image.py
-$(LEARNER)/final.odb: $(LEARNER)/13_eco.odb $(call stamp,learner-final)
+$(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
 	$(call learner_stage,finish_learner.tcl,final)
 	$(call picture,$(LEARNER),final,$(abspath $(VIEWS)/vtep_bank.lef))
 
