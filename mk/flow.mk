@@ -25,11 +25,13 @@ $(TECH):
 	python3 flow/tech/setup.py $(TECH_DIR)
 
 # Run one OpenROAD stage: $(call openroad,level dir,script,stage)
+# The stage's database is removed first and the pipeline keeps OpenROAD's exit status, so a stage
+# that is killed or crashes fails even where a database of that name stood before.
 define openroad
 	mkdir -p $(1)/logs
 	@echo "flow: $(notdir $(1)) $(3)"
-	cd $(1) && OUT_DIR=$(abspath $(1)) openroad -no_init -no_splash -exit $(FLOW_DIR)/$(2) 2>&1 \
-		| tee logs/$(3).log | grep -E '^(flow|floorplan|scan|stitch|report):|ERROR|worst slack' || true
+	cd $(1) && rm -f $(3).odb && OUT_DIR=$(abspath $(1)) openroad -no_init -no_splash -exit $(FLOW_DIR)/$(2) 2>&1 \
+		| tee logs/$(3).log | { grep -E '^(flow|floorplan|scan|stitch|report):|ERROR|worst slack' || true; }
 	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)/logs/$(3).log
 	test -s $(1)/$(3).odb
 endef
