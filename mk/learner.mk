@@ -76,15 +76,20 @@ LEARNER_ENV := DESIGN=vtep_learner \
 	THREADS=$(LEARNER_THREADS) \
 	RTL='$(abspath $(LEARNER_RTL))'
 
-# Run one OpenROAD stage of the top: $(call learner_stage,script,stage[,extra settings])
-# Every stage reads the partition's Liberty through the top's set-up.
+# Run one OpenROAD stage of the top: $(call learner_stage,script,stage[,extra settings[,log lines allowed]])
+# Every stage reads the partition's Liberty through the top's set-up. The stage's database is
+# removed first and the pipeline keeps OpenROAD's exit status: learner-r28's global route was
+# stopped by the kernel for memory, and the stage passed on the database of an earlier run that
+# stood under the same name. Error lines that match the fourth argument, which the stage itself
+# has handled, don't fail it.
 define learner_stage
 	mkdir -p $(LEARNER)/logs
 	@echo "flow: vtep_learner $(2)"
-	@cd $(LEARNER) && env $(LEARNER_ENV) $(3) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
+	@cd $(LEARNER) && rm -f $(2).odb && env $(LEARNER_ENV) $(3) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/$(1) 2>&1 \
-		| tee logs/$(2).log | grep -E '^(flow|floorplan|scan|stitch|report|pdn|place|channels):|ERROR|worst slack' || true
-	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LEARNER)/logs/$(2).log
+		| tee logs/$(2).log | { grep -E '^(flow|floorplan|scan|stitch|report|pdn|place|channels):|ERROR|worst slack' || true; }
+	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LEARNER)/logs/$(2).log \
+		| grep -vE '$(if $(4),$(4),^$$)'
 	test -s $(LEARNER)/$(2).odb
 endef
 
