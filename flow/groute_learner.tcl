@@ -59,6 +59,170 @@ foreach net [$block getNets] {
 }
 puts "flow: non-default rule taken off $ndr_nets clock nets"
 
+# Balance the clock roots on a first global route
+# The tree stage balances its roots on placement parasitics, which make the trunk's branches and
+# tap nets (280 to 410 um) about three times slower than extracted. On the routed learner-r21 the
+# column's registers were then clocked about 60 ps after the result groups and metadata stages,
+# and global-route parasitics read each group's mean within 24 ps of extraction. So a short global
+# route times the tree, delay stages ahead of each root and partition pair are added or removed
+# toward the mean of the top's registers, and the global route then starts again.
+proc register_pins {net depth} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$depth > 0} {
+        lappend pins {*}[register_pins [[$inst findITerm GCLK] getNet] [expr {$depth - 1}]]
+      }
+    } elseif {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
+      if {$depth > 0} {
+        lappend pins {*}[register_pins [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+proc arrival_sum {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return $sum
+}
+set insertion ""
+foreach lib $corner_libs(SS) {
+  if {[string match *vtep_bank* [file tail $lib]]} {
+    set fh [open $lib]
+    set text [read $fh]
+    close $fh
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text found insertion
+  }
+}
+if {$insertion eq ""} {
+  error "flow: no clock tree path for core_clk in the partition's SS view"
+}
+
+# Time the tree on a short global route
+global_route -congestion_iterations 2 -allow_congestion -resistance_aware
+estimate_parasitics -global_routing
+
+# Find the roots and the mean arrival of their registers
+set root_pins [dict create]
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clk_(tap[0-9]+_(south|center|north)(_gates)?|md_stage[0-9]+|column|column_gates)$} $name]} {
+    set pins [register_pins [[$inst findITerm Y] getNet] 24]
+    if {[llength $pins]} {
+      dict set root_pins $name $pins
+      set total [expr {$total + [arrival_sum $pins]}]
+      incr count [llength $pins]
+    }
+  }
+}
+if {!$count} {
+  error "flow: no registers below the clock roots"
+}
+set target [expr {$total / $count}]
+puts [format "flow: %d registers below %d clock roots at %.1f ps on average on the global routes (SS)" \
+  $count [dict size $root_pins] $target]
+
+# Plan the stages of each root and partition pair
+set per_stage 30.0
+set moves [dict create]
+dict for {name pins} $root_pins {
+  set mean [expr {[arrival_sum $pins] / [llength $pins]}]
+  dict set moves $name [expr {int(round(($target - $mean) / $per_stage))}]
+  puts [format "flow: root %s, %d registers at %.1f ps, %+d delay stages" $name [llength $pins] $mean \
+    [dict get $moves $name]]
+}
+for {set column 0} {[$block findInst clk_tap${column}_banks] ne "NULL"} {incr column} {
+  set arrival [expr {[get_property [get_pins u_bank$column/core_clk] arrival_max_rise] + $insertion}]
+  set other [expr {$column + 4}]
+  if {[llength [get_pins -quiet u_bank$other/core_clk]]} {
+    set arrival [expr {($arrival + [get_property [get_pins u_bank$other/core_clk] arrival_max_rise] + $insertion) / 2}]
+  }
+  dict set moves clk_tap${column}_banks [expr {int(round(($target - $arrival) / $per_stage))}]
+  puts [format "flow: partitions of column %d at %.1f ps with %.1f ps inside, %+d delay stages" $column $arrival \
+    $insertion [dict get $moves clk_tap${column}_banks]]
+}
+
+# Add or remove the stages
+# The last stage of a root's chain drives the root.
+set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set added {}
+set removed 0
+dict for {name move} $moves {
+  set root [$block findInst $name]
+  set input_pin [$root findITerm A]
+  while {$move < 0} {
+    set driver [[$input_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${name}_delay* [[$driver getInst] getName]]} {
+      puts "flow: root $name has no delay stage left to remove"
+      break
+    }
+    set stage [$driver getInst]
+    set out_net [$input_pin getNet]
+    if {[llength [$out_net getITerms]] != 2} {
+      error "flow: delay stage [$stage getName] drives more than its root"
+    }
+    set in_net [[$stage findITerm A] getNet]
+    $input_pin disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $out_net
+    $input_pin connect $in_net
+    incr removed
+    incr move
+  }
+  set number 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^${name}_delay(\[0-9\]+)\$" [$inst getName] found stage_number]} {
+      set number [expr {max($number, $stage_number)}]
+    }
+  }
+  while {$move > 0} {
+    incr number
+    set stage_name ${name}_delay$number
+    set stage [odb::dbInst_create $block $delay_master $stage_name]
+    set out_net [odb::dbNet_create $block $stage_name]
+    $out_net setSigType CLOCK
+    set in_net [$input_pin getNet]
+    [$stage findITerm A] connect $in_net
+    [$stage findITerm Y] connect $out_net
+    $input_pin disconnect
+    $input_pin connect $out_net
+    lassign [$root getLocation] x y
+    $stage setLocation [expr {$x - $number * 2 * [$delay_master getWidth]}] $y
+    $stage setPlacementStatus PLACED
+    lappend added $stage
+    incr move -1
+  }
+}
+puts "flow: [llength $added] delay stages added and $removed removed on the global routes"
+global_connect
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {100 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
 # Route globally
 # The router stops after 10 congestion iterations and the run goes on with whatever overflow is
 # left, which the detailed router then has to clear. Later iterations took 6 to 9 minutes each and
@@ -79,6 +243,14 @@ puts "flow: global route left $overflow_cells congested cells"
 
 # Time on the global routes
 estimate_parasitics -global_routing
+dict for {name pins} $root_pins {
+  puts [format "flow: root %s registers at %.1f ps on average after the balance (SS)" $name \
+    [expr {[arrival_sum $pins] / [llength $pins]}]]
+}
+for {set column 0} {[$block findInst clk_tap${column}_banks] ne "NULL"} {incr column} {
+  puts [format "flow: u_bank%d at %.1f ps with its insertion after the balance (SS)" $column \
+    [expr {[get_property [get_pins u_bank$column/core_clk] arrival_max_rise] + $insertion}]]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
