@@ -63,9 +63,9 @@ puts "flow: non-default rule taken off $ndr_nets clock nets"
 # The tree stage balances its roots on placement parasitics, which make the trunk's branches and
 # tap nets (280 to 410 um) about three times slower than extracted. On the routed learner-r21 the
 # column's registers were then clocked about 60 ps after the result groups and metadata stages,
-# and global-route parasitics read each group's mean within 24 ps of extraction. So a short global
+# and global-route parasitics read each group's mean within 24 ps of extraction. So a global
 # route times the tree, delay stages ahead of each root and partition pair are added or removed
-# toward the mean of the top's registers, and the global route then starts again.
+# toward the mean of the top's registers, and the global route then runs again.
 proc register_pins {net depth} {
   set pins {}
   if {$net eq "NULL"} {
@@ -111,8 +111,10 @@ if {$insertion eq ""} {
   error "flow: no clock tree path for core_clk in the partition's SS view"
 }
 
-# Time the tree on a short global route
-global_route -congestion_iterations 2 -allow_congestion -resistance_aware
+# Time the tree on a first global route
+# The clock nets take their final detours only in the later congestion iterations: after two of
+# them the tap-fed roots read 519 to 552 ps at SS, after ten 587 to 677 ps (learner-r30).
+global_route -congestion_iterations 10 -allow_congestion -resistance_aware
 estimate_parasitics -global_routing
 
 # Find the roots and the mean arrival of their registers
