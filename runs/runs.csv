@@ -147,3 +147,9 @@ learner-c23,vtep_learner,cts,-268.3,-122116.2,-18.5,-,-,16705.8,77.79,learner-c2
 learner-r26,vtep_learner,groute,-246.5,-50916.8,-34.3,902,-,-,-,learner-c22-resistance-route.rst,"global route of learner-c23 with -resistance_aware: 767 congested gcells, M6 413; hold SS -26.3 ps"
 learner-c24,vtep_learner,cts,-268.3,-129119.8,-15.2,-,-,16708.9,77.79,learner-c22-resistance-route.rst,"tree of learner-p30 with every metadata stage leaf over 15 um split as well: 18 and 15 nets split in the first pass; probe of the saved database 0 clock pins over 50 ps, worst 45.5 ps at a result slot's clock gate; 3355 hold buffers, hold SS +9.3 ps"
 learner-r27,vtep_learner,groute,-285.0,-75662.6,-46.0,993,-,-,-,learner-c22-resistance-route.rst,"global route of learner-c24 with -resistance_aware: 850 congested gcells, M6 494; hold SS -18.7 ps; 154 slew misses; congestion map committed; not routed in detail because overflow is left"
+learner-e4,vtep_learner,eco,-286.6,-,-13.1,-,-,-,-,learner-r31-clock-balance.rst,"ECO of learner-r21 on 12 threads, dropping the wires of DRT-1231 pins' nets and calling the router again in the same session: the second call passed the stop, then the kernel stopped the run at 49.0 GB, 60% into the first pass"
+learner-r28,vtep_learner,groute,-,-,-,-,-,-,-,learner-r31-clock-balance.rst,"global route of learner-c24 with the balance on an incremental route, beside learner-e4: stopped by the kernel in its first global route, and the stage passed on learner-r27's database (stage macros fixed)"
+learner-r29,vtep_learner,groute,-285.0,-75662.6,-46.0,993,-,-,-,learner-r31-clock-balance.rst,"the same alone: first global route as learner-r27 (roots 587.2 to 739.0 ps, partition pairs 682.5 to 766.2 ps at SS), 3 delay stages added and 14 removed; the incremental route of the changed nets had not ended after 50 minutes and was stopped"
+learner-e5,vtep_learner,eco,-286.6,-,-13.1,-,-,-,-,learner-r31-clock-balance.rst,"ECO of learner-r21 on 8 threads with the retry in make: attempt 1 stopped with DRT-1231 on the same two pins and was stopped by the kernel at 43.8 GB; attempt 2, with those nets routed again, passed the stop but reached 42.7 GB at 10% of the first pass and was stopped by hand"
+learner-r30,vtep_learner,groute,-,-,-,-,-,-,-,learner-r31-clock-balance.rst,"balance on a first global route of two congestion iterations: the tap-fed roots read 519.4 to 552.0 ps at SS against 587.2 to 677.3 ps after ten; stopped after its plan"
+learner-r31,vtep_learner,groute,-278.1,-43765.6,-20.3,940,-,-,-,learner-r31-clock-balance.rst,"global route of learner-c24 with the balance on a full first global route (3 stages added, 14 removed), then routed again: roots 582.8 to 649.4 ps at SS (587.2 to 739.0 before), partition pairs 599.1 to 701.8 ps; 808 congested gcells; hold SS -25.1 ps"
