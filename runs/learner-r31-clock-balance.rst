@@ -137,6 +137,23 @@ and the worst in the other direction leaves ``u_bank1`` (-232.5 ps).
 The port register figures come from the same probe as the table above, run
 on both databases. The committed congestion map is now learner-r31's.
 
+Where the overflow lies
+-----------------------
+
+Of learner-r31's 808 congested gcells, 443 lie in the center channel, 151 in
+the south strip and 147 in the north strip. In the channel they sit from
+x = 200 to 266 um and from 320 to 400 um, in front of the port edges of
+``u_bank1``, ``u_bank5``, ``u_bank2`` and ``u_bank6`` where the channel meets
+the column (x = 267 to 328 um). Counted over those gcells, the nets are the
+response crossbar's own nets (4,091 gcell crossings), repair buffers' nets
+(2,213) and the partition buses (``rsp_data`` 754, ``req_key`` 659,
+``rsp_ways`` 384): every partition's buses leave its pins on the channel side
+and funnel into the column there. In the south strip the result buffer's
+nets (3,162) fill the gcells, and in the north strip the repeaters of the
+metadata bus (``md_middle``). Each congested gcell is over by one or two
+tracks. This count is from the router's congestion report, read by a short
+script that is not a project check.
+
 The ECO's route
 ---------------
 
