@@ -137,6 +137,15 @@ and the worst in the other direction leaves ``u_bank1`` (-232.5 ps).
 The port register figures come from the same probe as the table above, run
 on both databases. The committed congestion map is now learner-r31's.
 
+learner-r32
+  An experiment outside the flow ran a second round on learner-r31's routes
+  (5 stages added) and a third global route. The roots came out from 551.7
+  to 641.0 ps and the partition pairs from 585.3 to 650.3 ps, setup -232.5 ps
+  with TNS -50.0 ns, hold at FF -59.3 ps and at SS -64.7 ps, and 647
+  congested gcells. The first metadata stage fell another 31.3 ps after a
+  stage was added ahead of it, so the router's movement between runs
+  outweighs a second round, and the stage keeps one.
+
 Where the overflow lies
 -----------------------
 

@@ -153,3 +153,4 @@ learner-r29,vtep_learner,groute,-285.0,-75662.6,-46.0,993,-,-,-,learner-r31-cloc
 learner-e5,vtep_learner,eco,-286.6,-,-13.1,-,-,-,-,learner-r31-clock-balance.rst,"ECO of learner-r21 on 8 threads with the retry in make: attempt 1 stopped with DRT-1231 on the same two pins and was stopped by the kernel at 43.8 GB; attempt 2, with those nets routed again, passed the stop but reached 42.7 GB at 10% of the first pass and was stopped by hand"
 learner-r30,vtep_learner,groute,-,-,-,-,-,-,-,learner-r31-clock-balance.rst,"balance on a first global route of two congestion iterations: the tap-fed roots read 519.4 to 552.0 ps at SS against 587.2 to 677.3 ps after ten; stopped after its plan"
 learner-r31,vtep_learner,groute,-278.1,-43765.6,-20.3,940,-,-,-,learner-r31-clock-balance.rst,"global route of learner-c24 with the balance on a full first global route (3 stages added, 14 removed), then routed again: roots 582.8 to 649.4 ps at SS (587.2 to 739.0 before), partition pairs 599.1 to 701.8 ps; 808 congested gcells; hold SS -25.1 ps"
+learner-r32,vtep_learner,groute,-232.5,-49965.8,-59.3,-,-,-,-,learner-r31-clock-balance.rst,"experiment (branch bal2, not in the flow): a second balance round on learner-r31's routes (5 stages added), then a third global route: roots 551.7 to 641.0 ps, partition pairs 585.3 to 650.3 ps at SS; 647 congested gcells; hold SS -64.7 ps"
