@@ -1025,6 +1025,17 @@ bounding box, with up to 884 ps of slew at the stage (run learner-r21). With
 it, setup on the global routes improved by 44.6 ps at the same overflow (run
 learner-r22).
 
+The global router treats M6 as a transition layer, since its vias are wide,
+and halves it in every gcell under a macro obstruction on M5. The partition's
+abstract covers M5 with one rectangle, which left the trunks about 4 of the 9
+M6 tracks of each gcell over the partitions and sent the nets between the
+column and the nearer partitions' pins on detours of up to three times their
+span. The global route stage therefore reads the abstract without that
+rectangle and blocks M5 over each partition at the top instead, open at the
+partition's M5 pins and supply straps. The detailed router sees the same
+blockages, and the router's M6 capacity grows from 2.81 to 4.55 million
+tracks in all (run learner-r34).
+
 The descriptor, result and notification pins are on the south edge. The
 register port, the scan pins, both clocks and both resets are on the north
 edge, with ``core_clk`` at its center.
@@ -1032,8 +1043,9 @@ edge, with ``core_clk`` at its center.
 .. figure:: images/vtep_learner_congestion.png
    :width: 100%
 
-   Global route overflow of the top after ten iterations (run learner-r27),
-   drawn by ``make learner-congestion-map``. Grey boxes are the partitions,
+   Global route overflow of the top after ten iterations (run learner-r31,
+   before the M5 blockages over the partitions), drawn by
+   ``make learner-congestion-map``. Grey boxes are the partitions,
    and each coloured gcell has overflow, red from 5. Most of it lies in the
    center channel where the crossbar trunks meet the column, in the south
    strip below the column's edges, and at the north ends of the north row's

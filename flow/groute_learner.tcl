@@ -2,12 +2,129 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_design 10_cts
+
+# Take the M5 obstruction out of the partition's abstract
+# The global router counts M6 as a transition layer, since its vias are wide, and halves M6 over
+# every macro obstruction on M5. Over the partitions that left about 4 of the 9 M6 tracks in each
+# gcell for the crossbar trunks, and the nets between the column and the partitions' pins made long
+# detours there. A routing blockage of the top's own is not a macro obstruction, so the stage
+# reads a copy of the abstract without its M5 rectangle, puts that rectangle back over each
+# partition as a blockage and reads the tree stage's design through DEF, since a database keeps
+# the abstract that it was built with. The same global route of learner-c24 then had no overflow,
+# against 926 in 801 gcells with the abstract as written (learner-r34).
+set fh [open [string trim $::env(BLOCK_LEFS)]]
+set abstract [read $fh]
+close $fh
+if {![regexp {\n  OBS\n.*?(    LAYER M5 ;\n\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;\n)} $abstract found m5_obstruction \
+  obs_x1 obs_y1 obs_x2 obs_y2]} {
+  error "flow: no M5 obstruction in the partition's abstract"
+}
+set routing_abstract $out/vtep_bank_routing.lef
+set fh [open $routing_abstract w]
+puts -nonewline $fh [string map [list $m5_obstruction ""] $abstract]
+close $fh
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_lef $routing_abstract
+read_def $out/10_cts.def
+read_sdc $::env(SDC)
+source $::env(TECH_DIR)/rc.tcl
+set_dont_use $::dont_use
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
+
+# Block M5 over each partition, open at its pins
+# The blockage is the abstract's rectangle less the partition's own M5 pin shapes, the signal pins
+# along the port edge and the supply straps that the top's via stacks land on, so the router
+# still reaches every pin as it did through the abstract.
+proc m5_blockage {inst x1 y1 x2 y2} {
+  global block tech dbu
+  set master [$inst getMaster]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  switch [$inst getOrient] {
+    R0 {
+      set box [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+    MX {
+      set box [list [expr {$x + $x1}] [expr {$y + $height - $y2}] [expr {$x + $x2}] [expr {$y + $height - $y1}]]
+    }
+    default {
+      error "flow: partition [$inst getName] in orientation [$inst getOrient]"
+    }
+  }
+  odb::dbObstruction_create $block [$tech findLayer M5] {*}$box
+}
+set m5 [$tech findLayer M5]
+set bank_master [[ord::get_db] findMaster vtep_bank]
+set pin_shapes {}
+foreach mterm [$bank_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] eq $m5} {
+        lappend pin_shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+set obs_x1 [expr {round($obs_x1 * $dbu)}]
+set obs_y1 [expr {round($obs_y1 * $dbu)}]
+set obs_x2 [expr {round($obs_x2 * $dbu)}]
+set obs_y2 [expr {round($obs_y2 * $dbu)}]
+set pieces {}
+set strip_x $obs_x1
+set band_y $obs_y2
+foreach shape $pin_shapes {
+  set band_y [expr {[lindex $shape 3] >= $obs_y2 ? min($band_y, [lindex $shape 1]) : $band_y}]
+}
+set straps {}
+set pins {}
+foreach shape $pin_shapes {
+  if {[lindex $shape 3] >= $obs_y2} {
+    lappend pins $shape
+  } else {
+    lappend straps $shape
+  }
+}
+foreach strap [lsort -integer -index 0 $straps] {
+  lassign $strap sx1 sy1 sx2 sy2
+  if {$sx1 > $strip_x} {
+    lappend pieces [list $strip_x $obs_y1 $sx1 $band_y]
+  }
+  if {$sy1 > $obs_y1} {
+    lappend pieces [list $sx1 $obs_y1 $sx2 $sy1]
+  }
+  if {$sy2 < $band_y} {
+    lappend pieces [list $sx1 $sy2 $sx2 $band_y]
+  }
+  set strip_x $sx2
+}
+lappend pieces [list $strip_x $obs_y1 $obs_x2 $band_y]
+set band_x $obs_x1
+foreach pin [lsort -integer -index 0 $pins] {
+  lassign $pin px1 py1 px2 py2
+  if {$px1 > $band_x} {
+    lappend pieces [list $band_x $band_y $px1 $obs_y2]
+  }
+  set band_x $px2
+}
+lappend pieces [list $band_x $band_y $obs_x2 $obs_y2]
+set blockages 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $bank_master} {
+    continue
+  }
+  foreach piece $pieces {
+    m5_blockage $inst {*}$piece
+    incr blockages
+  }
+}
+puts "flow: [llength $pins] pins and [llength $straps] straps left open in $blockages M5 blockages over the partitions"
 
 # Block the outer edge of each partition below M6
 # The partition's abstract from its placed database leaves the outer 1.06 um open on M1 to M5, and
@@ -233,6 +350,9 @@ check_placement
 # The router weighs each layer's resistance, so the long nets between the partitions and the
 # column take M6 and M7 rather than M2 to M5. On the tree of learner-c21 that gave -234.8 ps of
 # setup on the global routes against -279.4 ps, with the same overflow (967 against 977).
+# The router writes its congestion reports only while gcells are over capacity, so those of an
+# earlier run are removed first.
+file delete {*}[glob -nocomplain $reports/route.congestion*.rpt]
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/route.congestion.rpt \
   -congestion_report_iter_step 5 -verbose -resistance_aware
 set overflow_cells 0

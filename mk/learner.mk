@@ -152,8 +152,18 @@ $(call stamp,learner-10_cts): STAMP_FILES = flow/cts_learner.tcl flow/report.tcl
 $(LEARNER)/10_cts.odb: $(LEARNER)/9_placed.odb $(call stamp,learner-10_cts)
 	$(call learner_stage,cts_learner.tcl,10_cts)
 
+# The global route reads the tree stage's design through DEF, so that it can read the partition's
+# abstract without its M5 obstruction (groute_learner.tcl)
+$(call stamp,learner-10_cts_def): STAMP_FILES = flow/def_learner.tcl
+$(LEARNER)/10_cts.def: $(LEARNER)/10_cts.odb $(call stamp,learner-10_cts_def)
+	@echo "flow: vtep_learner 10_cts.def"
+	@cd $(LEARNER) && rm -f 10_cts.def && env $(LEARNER_ENV) STAGE=10_cts OUT_DIR=$(abspath $(LEARNER)) \
+		TECH_DIR=$(LEARNER_TECH) openroad -no_init -no_splash -exit $(FLOW_DIR)/def_learner.tcl > logs/10_cts_def.log 2>&1
+	! grep -E '^\[ERROR|^Error' $(LEARNER)/logs/10_cts_def.log
+	test -s $@
+
 $(call stamp,learner-11_groute): STAMP_FILES = flow/groute_learner.tcl
-$(LEARNER)/11_groute.odb: $(LEARNER)/10_cts.odb $(call stamp,learner-11_groute)
+$(LEARNER)/11_groute.odb: $(LEARNER)/10_cts.def $(call stamp,learner-11_groute)
 	$(call learner_stage,groute_learner.tcl,11_groute)
 
 $(call stamp,learner-11_route): STAMP_FILES = flow/route_learner.tcl
