@@ -154,3 +154,10 @@ learner-e5,vtep_learner,eco,-286.6,-,-13.1,-,-,-,-,learner-r31-clock-balance.rst
 learner-r30,vtep_learner,groute,-,-,-,-,-,-,-,learner-r31-clock-balance.rst,"balance on a first global route of two congestion iterations: the tap-fed roots read 519.4 to 552.0 ps at SS against 587.2 to 677.3 ps after ten; stopped after its plan"
 learner-r31,vtep_learner,groute,-278.1,-43765.6,-20.3,940,-,-,-,learner-r31-clock-balance.rst,"global route of learner-c24 with the balance on a full first global route (3 stages added, 14 removed), then routed again: roots 582.8 to 649.4 ps at SS (587.2 to 739.0 before), partition pairs 599.1 to 701.8 ps; 808 congested gcells; hold SS -25.1 ps"
 learner-r32,vtep_learner,groute,-232.5,-49965.8,-59.3,-,-,-,-,learner-r31-clock-balance.rst,"experiment (branch bal2, not in the flow): a second balance round on learner-r31's routes (5 stages added), then a third global route: roots 551.7 to 641.0 ps, partition pairs 585.3 to 650.3 ps at SS; 647 congested gcells; hold SS -64.7 ps"
+learner-r33,vtep_learner,groute,-,-,-,1263,-,-,-,learner-r35-partition-m5-blockage.rst,"experiment (branch gr30, not adopted): the stage with 30 congestion iterations on learner-c24; 4470 at iteration 5, 1289 at 10 and 1263 at 15, stopped there as not converging"
+learner-r34,vtep_learner,groute,-289.7,-65137.3,-23.0,926,-,-,-,learner-r35-partition-m5-blockage.rst,"probe of learner-c24 read from DEF (timing figures with the abstract as written): first global route with the abstract as written 926 in 801 gcells; with its M5 obstruction taken out and blocked at the top instead no overflow, M6 capacity 4.55 million against 2.81 million, wire demand 6.4% lower"
+learner-r35,vtep_learner,groute,-127.7,-15488.4,-4.6,0,-,-,-,learner-r35-partition-m5-blockage.rst,"global route of learner-c24 read from DEF with the partition's M5 obstruction as 510 top blockages per partition: no overflow on the second route, roots 546.8 to 587.8 ps and partition pairs 571.1 to 591.3 ps at SS after the balance (21 stages added, 5 removed); hold SS -11.9 ps"
+learner-p31,vtep_learner,placed,-186.9,-38064.0,-0.4,-,-,15851.4,-,learner-r35-partition-m5-blockage.rst,"experiment (branch abc2, not adopted): the top mapped with dc2 and balance ahead of dch, 93796 cells against 91117, the lookup-2 pool 22% larger, center column 63.50 um; worse than learner-p30 at -182.2 ps and -17.9 ns"
+learner-e6,vtep_learner,eco,-,-,-,-,-,-,-,learner-r35-partition-m5-blockage.rst,"ECO of learner-r21 on 8 threads with MALLOC_ARENA_MAX=2: pin access at 20000 of 64787 groups after about 17 minutes (learner-e5: all in 6 min 51 s); stopped"
+learner-e7,vtep_learner,eco,-,-,-,-,-,-,-,learner-r35-partition-m5-blockage.rst,"ECO of learner-r21 with jemalloc preloaded: signal 11 in Tcl during the slew repair, before routing"
+learner-e8,vtep_learner,eco,-,-,-,-,-,-,-,learner-r35-partition-m5-blockage.rst,"ECO of learner-r21 on 8 threads with MALLOC_MMAP_THRESHOLD_=4194304: 21.4 GB at 10% of the first router pass against 22.3 GB on learner-e5; stopped"

@@ -14,7 +14,7 @@ The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of the routed top, with its figures in `runs/signoff.csv`.
 
-Open: a clean route of the top, whose global route still leaves about 900 of overflow, and an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5); top setup in the cycles that cross the partition boundary, which needs less logic or wire there, since the result latency already takes all 12 cycles; hold after the route in both modes, three shift-mode links inside cfg_clk (-201.1 ps) among them, which the flow's timing cannot see behind clock gates held open; port skew at the top's port registers (76.9 ps at SS against 47.05 ps on learner-r21); the global route stage now balances the tree's roots on a first global route, which takes the port registers from -45.2 to +124.6 ps around the mean to -60.5 to +29.8 ps on the global routes of the newest tree (learner-r27, learner-r31), still outside 47.05 ps because the second route moves the clock nets again; the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. No detailed route has yet used the newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r31).
+Open: a clean detailed route of the top, whose global route now leaves no overflow (learner-r35, 940 before the M5 blockages over the partitions), and an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5, and the allocator settings of learner-e6 to learner-e8 did not change that); top setup in the cycles that cross the partition boundary, -127.7 ps on the newest global routes (learner-r35), which needs less logic there, since the result latency already takes all 12 cycles; hold after the route in both modes, three shift-mode links inside cfg_clk (-201.1 ps) among them, which the flow's timing cannot see behind clock gates held open; port skew at the top's port registers (76.9 ps at SS against 47.05 ps on learner-r21); the global route stage now balances the tree's roots on a first global route, which takes the port registers from -45.2 to +124.6 ps around the mean to -60.5 to +29.8 ps on the global routes of the newest tree (learner-r27, learner-r31), and to -30.7 to +27.1 ps with M5 blocked over the partitions (learner-r35), inside 47.05 ps on the global routes but not yet measured after a detailed route; the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. No detailed route has yet used the newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r35).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -36,18 +36,18 @@ Open: a clean route of the top, whose global route still leaves about 900 of ove
 | Vt mix, SLVT share of cells | at most 35% | 23.2% (partition routed), 3.6% (top placed), 4.4% (top after its tree and routed) | bank-r14, learner-p26, learner-c18, learner-r16 | 8b8ccf5, e13a3b6, cbe868e |
 | top setup WNS after placement | +60 ps | -182.2 ps (-180.8 ps on learner-p28, -204.6 ps on learner-p27 with scan_in at half the period, -175.0 ps at density 0.80 on learner-p26) | learner-p29 | 35f7dc5 |
 | top setup WNS after clock tree | +30 ps | -268.3 ps, hold at FF +1.6 ps (learner-c21); -268.3 ps, hold at FF -15.2 ps with the longer leaves split and the cfg_clk groups last in the chains (learner-c24) | learner-c21, learner-c24 | 821c12e, 988ca1c |
-| top setup WNS on the global routes | no target | -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the tree balanced on a first global route (learner-r31); -285.0 ps, TNS -75.7 ns, hold at FF -46.0 ps without (learner-r27); with the router weighing layer resistance -234.8 ps on the tree of learner-c21 against -279.4 ps without (learner-r22, learner-r20), and -223.6 ps and -246.5 ps on two other trees (learner-r25, learner-r26) | learner-r31, learner-r27, learner-r22, learner-r20 | 4bb7bb7, 988ca1c, 821c12e |
+| top setup WNS on the global routes | no target | -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r35, learner-r31, learner-r27 | 5615d3e, 4bb7bb7, 988ca1c |
 | top setup WNS after route (sign-off, SS) | 0 ps | -330.7 ps, TNS -116.5 ns (the flow's own extraction reads the same worst slack); hold -42.0 ps at FF and -98.0 ps at SS, shift-mode hold -461.0 ps at SS; the ECO stage's sizing gives -286.6 ps and hold -13.1 ps before its route (learner-e3, not routed); flat timing with every partition -419.7 ps | learner-r21 | 821c12e |
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um (south strip 29.70 um, north strip 11.88 um) | learner-p27 | 9ed75df |
 | synthesized top size | 54,000 logic cells | 91,117 cells with buffers and ties | learner-p20 | 7582c44 |
 | placed cells in all | about 194,000 | about 202,400 (8 x 12,489 + 102,461) | bank-p7, learner-p26 | c71a24c, e13a3b6 |
-| top route, DRC, LVS, sign-off | clean | SIGNOFF FAIL on the first whole run: routing 18,728 rule violations (4,981 shorts, no open net), LVS 724 shorts, DRC 17 rules in 360 of 1,800 windows; global route overflow 940 in 808 gcells on the newest tree (learner-r31), 977 in 832 under learner-r21 (learner-r20) | learner-r21, learner-r31 | 821c12e, 4bb7bb7 |
+| top route, DRC, LVS, sign-off | clean | SIGNOFF FAIL on the first whole run: routing 18,728 rule violations (4,981 shorts, no open net), LVS 724 shorts, DRC 17 rules in 360 of 1,800 windows; global route overflow none on the newest tree with M5 blocked over the partitions at the top (learner-r35), 940 in 808 gcells before (learner-r31), 977 in 832 under learner-r21 (learner-r20) | learner-r21, learner-r35, learner-r31 | 821c12e, 5615d3e, 4bb7bb7 |
 | top clock slew at the pins (sign-off, TT) | 60 ps | 66.3 ps at the first metadata stage, 29 pins over (learner-r21); 45.5 ps at SS on placement parasitics, none over 50 ps, on the newest tree (probe of learner-c24, not a sign-off figure) | learner-r21, learner-c24 | 821c12e, 988ca1c |
-| top port skew (sign-off) | 47.05 ps | 76.9 ps at SS, 58.5 ps at FF (learner-r21); on the global routes with the tree balanced there, port registers -60.5 to +29.8 ps around the mean at SS, against -45.2 to +124.6 ps without (probe of learner-r31 and learner-r27, not a sign-off figure) | learner-r21, learner-r31 | 821c12e, 4bb7bb7 |
+| top port skew (sign-off) | 47.05 ps | 76.9 ps at SS, 58.5 ps at FF (learner-r21); on the global routes with the tree balanced there, port registers -30.7 to +27.1 ps around the mean at SS with M5 blocked over the partitions at the top (learner-r35), -60.5 to +29.8 ps before (learner-r31) and -45.2 to +124.6 ps without the balance (learner-r27), probes, not sign-off figures | learner-r21, learner-r35, learner-r31 | 821c12e, 5615d3e, 4bb7bb7 |
 | top static IR drop, partitions at 26.35 mW | 1.7% of the 2.5% per rail | 1.09% VDD (7.63 mV) and 1.43% VSS (10.0 mV at u_bank7) in sign-off's ir check on the routed top with the sized grid (5.47% and 6.69% on learner-r16 with the old grid) | learner-r21 | 821c12e |
 | RC correlation | mean error 5%, no slack moving over 25 ps | partition: 2.93% mean, 541 of 1,000 slacks move over 25 ps; top: 5.73% mean, 921 of 1,000 move over 25 ps, up to 253.4 ps (10.80% and 751.6 ps on learner-r16) | bank-r14, learner-r21 | 8b8ccf5, 821c12e |
 
-After that run, the stitch stage puts the cfg_clk groups after every core_clk group, so that no chain passes from cfg_clk into core_clk (learner-p30, scan shift simulation 9 passed), the tree stage also splits long leaves, which takes the first metadata stage's clock pins from 61.9 ps to under 46 ps at SS on placement parasitics (learner-c24), and the global router weighs layer resistance, which moved the long nets between the partitions and the column onto M6 and M7 and gained 44.6 ps of setup on the same tree (learner-r22). The ECO stage (`make learner-eco`) repairs slew, setup by sizing and hold on the extracted route, and runs again when its router stops with DRT-1231, but its router has not yet run to its end on the top, because it needs more memory than this machine's 47 GB, so the final stage still reads the route itself. The global route stage balances the clock tree's roots on a first global route and then routes again (learner-r31). The records are [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst), [runs/learner-c22-resistance-route.rst](runs/learner-c22-resistance-route.rst) and [runs/learner-r31-clock-balance.rst](runs/learner-r31-clock-balance.rst).
+After that run, the stitch stage puts the cfg_clk groups after every core_clk group, so that no chain passes from cfg_clk into core_clk (learner-p30, scan shift simulation 9 passed), the tree stage also splits long leaves, which takes the first metadata stage's clock pins from 61.9 ps to under 46 ps at SS on placement parasitics (learner-c24), and the global router weighs layer resistance, which moved the long nets between the partitions and the column onto M6 and M7 and gained 44.6 ps of setup on the same tree (learner-r22). The ECO stage (`make learner-eco`) repairs slew, setup by sizing and hold on the extracted route, and runs again when its router stops with DRT-1231, but its router has not yet run to its end on the top, because it needs more memory than this machine's 47 GB, so the final stage still reads the route itself. The global route stage balances the clock tree's roots on a first global route and then routes again (learner-r31). It reads the tree stage's design through DEF with a copy of the partition's abstract whose M5 obstruction is blocked at the top instead, because the global router halves M6 over every macro obstruction on M5, and with that the newest tree routes globally with no overflow (learner-r35). A different logic mapping of the top (learner-p31) placed worse and was not adopted. The records are [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst), [runs/learner-c22-resistance-route.rst](runs/learner-c22-resistance-route.rst), [runs/learner-r31-clock-balance.rst](runs/learner-r31-clock-balance.rst) and [runs/learner-r35-partition-m5-blockage.rst](runs/learner-r35-partition-m5-blockage.rst).
 
 `runs/runs.csv` has every run and `runs/*.rst` a record of each run that decided something. The throughput model's figures (0.946 at 8 banks, 0.888 at 6) are in [doc/throughput.rst](doc/throughput.rst). The SRAM has only a typical Liberty view, so every timing figure that includes it rests on that view with a 10% derate and is an estimate.
 
