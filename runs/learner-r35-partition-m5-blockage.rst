@@ -1,5 +1,5 @@
 Global route over the partitions, logic mapping and the router's memory (learner-r33 to learner-r35, learner-p31, learner-e6 to learner-e8)
-========================================================================================================================================
+===========================================================================================================================================
 
 learner-r31's global route left 940 of overflow in 808 gcells, and its worst
 setup path lost about 100 ps to one net's detour. Runs learner-r33 to
