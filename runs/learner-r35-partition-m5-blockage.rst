@@ -132,6 +132,17 @@ learner-r35
   of learner-r31 in its copied build folder, which was removed by hand before
   the second route, and the stage now removes old reports itself.
 
+learner-r36
+  The route stage on learner-r35, 12 threads. The router's passes left
+  92,659, 44,508, 41,494 violations (learner-r21: 96,648, 44,347, 42,906
+  and 18,986 on learner-r20's global route with 977 of overflow), at a peak
+  of 44.4 GB. It was stopped by hand 40% into pass 3 (34,473 violations at
+  that point) to end the session, so no database was saved. The global
+  route's overflow was therefore not what kept most of the detailed route's
+  violations. Where they
+  lie on this route was not counted; learner-r21's lay mostly in the south
+  strip and the center column, the top's densest regions.
+
 Logic mapping across the units
 ------------------------------
 

@@ -161,3 +161,4 @@ learner-p31,vtep_learner,placed,-186.9,-38064.0,-0.4,-,-,15851.4,-,learner-r35-p
 learner-e6,vtep_learner,eco,-,-,-,-,-,-,-,learner-r35-partition-m5-blockage.rst,"ECO of learner-r21 on 8 threads with MALLOC_ARENA_MAX=2: pin access at 20000 of 64787 groups after about 17 minutes (learner-e5: all in 6 min 51 s); stopped"
 learner-e7,vtep_learner,eco,-,-,-,-,-,-,-,learner-r35-partition-m5-blockage.rst,"ECO of learner-r21 with jemalloc preloaded: signal 11 in Tcl during the slew repair, before routing"
 learner-e8,vtep_learner,eco,-,-,-,-,-,-,-,learner-r35-partition-m5-blockage.rst,"ECO of learner-r21 on 8 threads with MALLOC_MMAP_THRESHOLD_=4194304: 21.4 GB at 10% of the first router pass against 22.3 GB on learner-e5; stopped"
+learner-r36,vtep_learner,route,-,-,-,-,41494,-,-,learner-r35-partition-m5-blockage.rst,"detailed route of learner-r35 on 12 threads: 92,659, 44,508, 41,494 violations after passes 0 to 2, peak 44.4 GB; it was stopped by hand 40% into pass 3 (34,473 violations at that point) to end the session, so no database was saved (learner-r21: 96648, 44347, 42906, 18986)"

@@ -14,7 +14,7 @@ The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of the routed top, with its figures in `runs/signoff.csv`.
 
-Open: a clean detailed route of the top, whose global route now leaves no overflow (learner-r35, 940 before the M5 blockages over the partitions), and an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5, and the allocator settings of learner-e6 to learner-e8 did not change that); top setup in the cycles that cross the partition boundary, -127.7 ps on the newest global routes (learner-r35), which needs less logic there, since the result latency already takes all 12 cycles; hold after the route in both modes, three shift-mode links inside cfg_clk (-201.1 ps) among them, which the flow's timing cannot see behind clock gates held open; port skew at the top's port registers (76.9 ps at SS against 47.05 ps on learner-r21); the global route stage now balances the tree's roots on a first global route, which takes the port registers from -45.2 to +124.6 ps around the mean to -60.5 to +29.8 ps on the global routes of the newest tree (learner-r27, learner-r31), and to -30.7 to +27.1 ps with M5 blocked over the partitions (learner-r35), inside 47.05 ps on the global routes but not yet measured after a detailed route; the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. No detailed route has yet used the newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r35).
+Open: a clean detailed route of the top, whose global route now leaves no overflow (learner-r35, 940 before the M5 blockages over the partitions), and an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5, and the allocator settings of learner-e6 to learner-e8 did not change that); top setup in the cycles that cross the partition boundary, -127.7 ps on the newest global routes (learner-r35), which needs less logic there, since the result latency already takes all 12 cycles; hold after the route in both modes, three shift-mode links inside cfg_clk (-201.1 ps) among them, which the flow's timing cannot see behind clock gates held open; port skew at the top's port registers (76.9 ps at SS against 47.05 ps on learner-r21); the global route stage now balances the tree's roots on a first global route, which takes the port registers from -45.2 to +124.6 ps around the mean to -60.5 to +29.8 ps on the global routes of the newest tree (learner-r27, learner-r31), and to -30.7 to +27.1 ps with M5 blocked over the partitions (learner-r35), inside 47.05 ps on the global routes but not yet measured after a detailed route; the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. The newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r35) were routed in detail as learner-r36, which had 41,494 violations after three passes, about as many after each pass as learner-r21, and was stopped in its fourth pass at the end of the session without a saved database.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -41,7 +41,7 @@ Open: a clean detailed route of the top, whose global route now leaves no overfl
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um (south strip 29.70 um, north strip 11.88 um) | learner-p27 | 9ed75df |
 | synthesized top size | 54,000 logic cells | 91,117 cells with buffers and ties | learner-p20 | 7582c44 |
 | placed cells in all | about 194,000 | about 202,400 (8 x 12,489 + 102,461) | bank-p7, learner-p26 | c71a24c, e13a3b6 |
-| top route, DRC, LVS, sign-off | clean | SIGNOFF FAIL on the first whole run: routing 18,728 rule violations (4,981 shorts, no open net), LVS 724 shorts, DRC 17 rules in 360 of 1,800 windows; global route overflow none on the newest tree with M5 blocked over the partitions at the top (learner-r35), 940 in 808 gcells before (learner-r31), 977 in 832 under learner-r21 (learner-r20) | learner-r21, learner-r35, learner-r31 | 821c12e, 5615d3e, 4bb7bb7 |
+| top route, DRC, LVS, sign-off | clean | SIGNOFF FAIL on the first whole run: routing 18,728 rule violations (4,981 shorts, no open net), LVS 724 shorts, DRC 17 rules in 360 of 1,800 windows; global route overflow none on the newest tree with M5 blocked over the partitions at the top (learner-r35), whose detailed route had 41,494 violations after three passes when it was stopped (learner-r36), 940 in 808 gcells before (learner-r31), 977 in 832 under learner-r21 (learner-r20) | learner-r21, learner-r35, learner-r31 | 821c12e, 5615d3e, 4bb7bb7 |
 | top clock slew at the pins (sign-off, TT) | 60 ps | 66.3 ps at the first metadata stage, 29 pins over (learner-r21); 45.5 ps at SS on placement parasitics, none over 50 ps, on the newest tree (probe of learner-c24, not a sign-off figure) | learner-r21, learner-c24 | 821c12e, 988ca1c |
 | top port skew (sign-off) | 47.05 ps | 76.9 ps at SS, 58.5 ps at FF (learner-r21); on the global routes with the tree balanced there, port registers -30.7 to +27.1 ps around the mean at SS with M5 blocked over the partitions at the top (learner-r35), -60.5 to +29.8 ps before (learner-r31) and -45.2 to +124.6 ps without the balance (learner-r27), probes, not sign-off figures | learner-r21, learner-r35, learner-r31 | 821c12e, 5615d3e, 4bb7bb7 |
 | top static IR drop, partitions at 26.35 mW | 1.7% of the 2.5% per rail | 1.09% VDD (7.63 mV) and 1.43% VSS (10.0 mV at u_bank7) in sign-off's ir check on the routed top with the sized grid (5.47% and 6.69% on learner-r16 with the old grid) | learner-r21 | 821c12e |
