@@ -51,6 +51,9 @@ if {$gaps} {
 puts "flow: all [dict size $row_width] row heights filled"
 
 # Tie the fill to the supplies
+# A design that has been through DEF has lost the grid stage's rules, so they are set again.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_supplies
 
@@ -60,31 +63,12 @@ save_stage final
 write_def $out/final.def
 write_verilog -remove_cells $fill_cells $out/final.v
 
-# Extract and time the routed design
-# The platform has one set of extraction rules, so both corners read the same SPEF.
+# Extract the routed design
+# The platform has one set of extraction rules, so both corners read the same SPEF. The timing is
+# done by final_timing_learner.tcl in OpenSTA on the netlist written above: a design that has been
+# through DEF is flat, and read_spef in this session found none of the nets whose names hold the
+# hierarchy's slashes (learner-r37: 89,740 drivers without parasitics).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $out/final.spef
-read_spef -corner SS $out/final.spef
-read_spef -corner FF $out/final.spef
-set setup_ws [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
-set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]
-set hold_ws [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
-set hold_ss [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] min]]
-report_checks -scenes SS -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 > $reports/final.setup.rpt
-report_checks -scenes FF -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 > $reports/final.hold.rpt
-report_clock_skew -include_internal_latency > $reports/final.skew.rpt
-report_clock_latency -include_internal_latency > $reports/final.latency.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.electrical.rpt
-
-# Write the figures for the run table
-set metrics [open $reports/final.metrics w]
-puts $metrics [format "setup_wns_ps %.1f" $setup_ws]
-puts $metrics [format "setup_tns_ps %.1f" $setup_tns]
-puts $metrics [format "hold_wns_ff_ps %.1f" $hold_ws]
-puts $metrics [format "hold_wns_ss_ps %.1f" $hold_ss]
-close $metrics
-puts [format "report: extracted setup WNS %.1f ps, TNS %.1f ps, hold FF %.1f ps, hold SS %.1f ps" \
-  $setup_ws $setup_tns $hold_ws $hold_ss]
+puts "flow: wrote $out/final.spef"

@@ -30,6 +30,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_lef $routing_abstract
 read_def $out/10_cts.def
 read_sdc $::env(SDC)
+# DEF carries the supply connections but not the rules that make them, so the delay stages added
+# below got no supply nets on learner-r35 (the final stage of learner-r37 found their 42 pins off).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 source $::env(TECH_DIR)/rc.tcl
 set_dont_use $::dont_use
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

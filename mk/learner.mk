@@ -195,9 +195,14 @@ $(LEARNER)/13_eco.odb: $(LEARNER)/12_extract.odb $(call stamp,learner-13_eco)
 learner-eco-attempt:
 	$(call learner_stage,eco_learner.tcl,13_eco,THREADS=$(LEARNER_ROUTE_THREADS))
 
-$(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/image.py
+$(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/final_timing_learner.tcl flow/image.py
 $(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
 	$(call learner_stage,finish_learner.tcl,final)
+	@cd $(LEARNER) && env $(LEARNER_ENV) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
+		sta -no_init -no_splash -exit $(FLOW_DIR)/final_timing_learner.tcl 2>&1 \
+		| tee logs/final_timing.log | { grep -E '^(flow|report):|Error' || true; }
+	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LEARNER)/logs/final_timing.log
+	test -s $(LEARNER)/reports/final.metrics
 	$(call picture,$(LEARNER),final,$(abspath $(VIEWS)/vtep_bank.lef))
 
 # Stream the top with the partition's routed GDS placed in it
