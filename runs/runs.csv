@@ -162,3 +162,9 @@ learner-e6,vtep_learner,eco,-,-,-,-,-,-,-,learner-r35-partition-m5-blockage.rst,
 learner-e7,vtep_learner,eco,-,-,-,-,-,-,-,learner-r35-partition-m5-blockage.rst,"ECO of learner-r21 with jemalloc preloaded: signal 11 in Tcl during the slew repair, before routing"
 learner-e8,vtep_learner,eco,-,-,-,-,-,-,-,learner-r35-partition-m5-blockage.rst,"ECO of learner-r21 on 8 threads with MALLOC_MMAP_THRESHOLD_=4194304: 21.4 GB at 10% of the first router pass against 22.3 GB on learner-e5; stopped"
 learner-r36,vtep_learner,route,-,-,-,-,41494,-,-,learner-r35-partition-m5-blockage.rst,"detailed route of learner-r35 on 12 threads: 92,659, 44,508, 41,494 violations after passes 0 to 2, peak 44.4 GB; it was stopped by hand 40% into pass 3 (34,473 violations at that point) to end the session, so no database was saved (learner-r21: 96648, 44347, 42906, 18986)"
+learner-p32,vtep_learner,placed,-516.9,-299486.0,-0.5,-,-,13751.1,-,learner-p33-metadata-repeaters.rst,"experiment (not adopted): the repair stage on learner-p30's stitch with every long net (100 um or more, at most 8 sinks) repaired alone on the RC of M6 and M7 and held from later buffering; 95510 cells, 11914 buffers, 2598 wire repeaters against 7676; the placement estimate times the held nets on the fitted RC"
+learner-p33,vtep_learner,placed,-190.4,-30468.1,-0.5,-,-,14607.1,-,learner-p33-metadata-repeaters.rst,"experiment (branch lw, not yet adopted): as learner-p32 for the metadata bus's nets only; 99117 cells, 15522 buffers, 3993 wire repeaters; bins over 70% in the channels 8 against 18, the fullest at 85% at the column's east edge"
+learner-r38,vtep_learner,groute,-25.7,-174.0,0.2,0,-,-,-,learner-p33-metadata-repeaters.rst,"probe: global route of learner-p30's placement through DEF with the stage's set-up and ideal clocks, for comparing placements only"
+learner-r39,vtep_learner,groute,-204.4,-46339.7,0.2,0,-,-,-,learner-p33-metadata-repeaters.rst,"probe: as learner-r38 on learner-p32; worst path from the ntf_ready port through a BUFx2 port buffer driving 30.4 fF into the engine"
+learner-r40,vtep_learner,groute,-27.8,-427.5,0.2,0,-,-,-,learner-p33-metadata-repeaters.rst,"probe: as learner-r38 on learner-p33; worst slack to the second metadata stage +473.4 ps, to md_out +4.3 ps"
+learner-r37,vtep_learner,route,-114.1,-7774.4,15.2,-,16523,-,-,learner-r37-route-newest-tree.rst,"route stage on learner-r35 (12 threads, 2 h 47 min, peak 43.9 GB): 92659, 44508, 41494 and 16523 violations after passes 0 to 3 (learner-r21: 18986); final stage on commit 750427d with its timing in OpenSTA (hold SS +40.6 ps); sign-off with --only: setup -192.4 ps at SS, hold -13.2 ps at FF, shift hold -257.6 ps, clocks pass, 180 slew misses at SS, LVS 762 shorts, DRC 18 rules"

@@ -6,15 +6,15 @@ This repository holds the RTL, the testbench, the constraints by mode, the Yosys
 
 ![Routed vtep_bank partition](doc/images/vtep_bank_routed.png)
 
-The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p26), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). The routed top (run learner-r21), with its dense center column and result slot groups and the filler cells of the strips and channels, is in [doc/images/vtep_learner_routed.png](doc/images/vtep_learner_routed.png). The pictures are written by `flow/image.py` during the flow. The gcells that the top's global route left with overflow before M5 was blocked over the partitions at the top (run learner-r31) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`; the global route of learner-r35 leaves none.
+The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p26), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). The routed top (run learner-r37), with its dense center column and result slot groups and the filler cells of the strips and channels, is in [doc/images/vtep_learner_routed.png](doc/images/vtep_learner_routed.png). The pictures are written by `flow/image.py` during the flow. The gcells that the top's global route left with overflow before M5 was blocked over the partitions at the top (run learner-r31) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`; the global route of learner-r35 leaves none.
 
 ## Status
 
-The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r14 (commit 8b8ccf5), which the flow builds from a clean checkout, with its figures recorded in `runs/signoff.csv`. Its earlier pass, bank-r10 (commit 094255d), rested on an older placement that a clean checkout no longer makes. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. Its latest routed build, runs learner-p29, learner-c21, learner-r20 and learner-r21 (the flow of commit 821c12e), has been through one whole sign-off run with `--record` (2 h 47 min), which ends in SIGNOFF FAIL: 22 checks pass, among them equiv, rtl, gate-level simulation, crossings, grid, power and static IR drop (1.09% on VDD and 1.43% on VSS against 1.7%), and size, routing, DRC, LVS, slack, clocks and electrical stay open with their pending rows. The run's figures are now in `runs/signoff.csv`. The detailed route keeps 18,728 rule violations by sign-off's count, 4,981 of them shorts, which LVS reads as 724 shorted nets; setup misses by 330.7 ps at SS, hold by 42.0 ps at FF, and shift-mode hold by 461.0 ps on a scan link from the register port's cfg_clk flops into the core. The whole run is recorded in [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst). After the clock tree, setup misses by 230 to 270 ps in every cycle that crosses the partition boundary, in both directions, and the pipeline already takes all 12 cycles of the result latency. Every miss stands in `signoff/pending` with its figure and cause.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r14 (commit 8b8ccf5), which the flow builds from a clean checkout, with its figures recorded in `runs/signoff.csv`. Its earlier pass, bank-r10 (commit 094255d), rested on an older placement that a clean checkout no longer makes. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. Its latest routed build, runs learner-p29, learner-c21, learner-r20 and learner-r21 (the flow of commit 821c12e), has been through one whole sign-off run with `--record` (2 h 47 min), which ends in SIGNOFF FAIL: 22 checks pass, among them equiv, rtl, gate-level simulation, crossings, grid, power and static IR drop (1.09% on VDD and 1.43% on VSS against 1.7%), and size, routing, DRC, LVS, slack, clocks and electrical stay open with their pending rows. The run's figures are now in `runs/signoff.csv`. The newest routed build, learner-r37 (the tree of learner-c24 through the global route of learner-r35 and the route and final stages of commit 750427d), has been through sign-off's routing, LVS, DRC, parasitics, slack, clocks and electrical checks with `--only` (SIGNOFF PARTIAL): the clocks check passes all its items (port skew and clock slew), so its pending row is removed; setup misses by 192.4 ps at SS (1,057 endpoints, 48.7 ns in all), setup at TT and functional hold at SS and TT pass, hold misses by 13.2 ps at FF and shift-mode hold by 257.6 ps on three links into the register port's clock gate enables; 180 pins break the slew limit at SS and none at TT or FF; the route keeps 16,523 rule violations and LVS finds 762 shorts. The record is [runs/learner-r37-route-newest-tree.rst](runs/learner-r37-route-newest-tree.rst). The detailed route keeps 18,728 rule violations by sign-off's count, 4,981 of them shorts, which LVS reads as 724 shorted nets; setup misses by 330.7 ps at SS, hold by 42.0 ps at FF, and shift-mode hold by 461.0 ps on a scan link from the register port's cfg_clk flops into the core. The whole run is recorded in [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst). After the clock tree, setup misses by 230 to 270 ps in every cycle that crosses the partition boundary, in both directions, and the pipeline already takes all 12 cycles of the result latency. Every miss stands in `signoff/pending` with its figure and cause.
 
-Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of the routed top, with its figures in `runs/signoff.csv`.
+Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of the routed top, with its figures in `runs/signoff.csv`; the top's clock tree, which passes sign-off's clocks check (port skew and clock slew in both modes at every corner) on learner-r37.
 
-Open: a clean detailed route of the top, whose global route now leaves no overflow (learner-r35, 940 before the M5 blockages over the partitions), and an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5, and the allocator settings of learner-e6 to learner-e8 did not change that); top setup in the cycles that cross the partition boundary, -127.7 ps on the newest global routes (learner-r35), which needs less logic there, since the result latency already takes all 12 cycles; hold after the route in both modes, three shift-mode links inside cfg_clk (-201.1 ps) among them, which the flow's timing cannot see behind clock gates held open; port skew at the top's port registers (76.9 ps at SS against 47.05 ps on learner-r21); the global route stage now balances the tree's roots on a first global route, which takes the port registers from -45.2 to +124.6 ps around the mean to -60.5 to +29.8 ps on the global routes of the newest tree (learner-r27, learner-r31), and to -30.7 to +27.1 ps with M5 blocked over the partitions (learner-r35), inside 47.05 ps on the global routes but not yet measured after a detailed route; the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. The newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r35) were routed in detail as learner-r36, which had 41,494 violations after three passes, about as many after each pass as learner-r21, and was stopped in its fourth pass at the end of the session without a saved database.
+Open: a clean detailed route of the top, whose global route now leaves no overflow (learner-r35, 940 before the M5 blockages over the partitions) but whose detailed route keeps 16,523 violations (learner-r37), about 5,500 of them in the metadata bus's band of the center column, where the bus fills every M6 track and its repeaters climb through M2 to M5 among the engine's nets, and 7,882 in the south strip's result slot groups; the global route stage reads the tree stage's design through DEF, which leaves it flat, so the flow's SPEF could not be read back in OpenROAD (the final stage now times in OpenSTA) and the stage needs to keep the hierarchy; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5, and the allocator settings of learner-e6 to learner-e8 did not change that); top setup in the cycles that cross the partition boundary, -192.4 ps at SS in sign-off on learner-r37 (-114.1 ps on the flow's own extraction), which needs less logic there, since the result latency already takes all 12 cycles; hold after the route, -13.2 ps at FF and, in shift mode, -257.6 ps on three links from the register port's flops into clock gate enables (learner-r37); the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. The newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r35) were routed in detail as learner-r37 (16,523 violations after four passes, 18,986 on learner-r21). A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -37,13 +37,13 @@ Open: a clean detailed route of the top, whose global route now leaves no overfl
 | top setup WNS after placement | +60 ps | -182.2 ps (-180.8 ps on learner-p28, -204.6 ps on learner-p27 with scan_in at half the period, -175.0 ps at density 0.80 on learner-p26) | learner-p29 | 35f7dc5 |
 | top setup WNS after clock tree | +30 ps | -268.3 ps, hold at FF +1.6 ps (learner-c21); -268.3 ps, hold at FF -15.2 ps with the longer leaves split and the cfg_clk groups last in the chains (learner-c24) | learner-c21, learner-c24 | 821c12e, 988ca1c |
 | top setup WNS on the global routes | no target | -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r35, learner-r31, learner-r27 | 5615d3e, 4bb7bb7, 988ca1c |
-| top setup WNS after route (sign-off, SS) | 0 ps | -330.7 ps, TNS -116.5 ns (the flow's own extraction reads the same worst slack); hold -42.0 ps at FF and -98.0 ps at SS, shift-mode hold -461.0 ps at SS; the ECO stage's sizing gives -286.6 ps and hold -13.1 ps before its route (learner-e3, not routed); flat timing with every partition -419.7 ps | learner-r21 | 821c12e |
+| top setup WNS after route (sign-off, SS) | 0 ps | -192.4 ps, TNS -48.7 ns; hold -13.2 ps at FF, SS and TT pass; shift-mode hold -257.6 ps; the flow's own extraction in OpenSTA reads -114.1 ps (learner-r37, sign-off with `--only`). Earlier: -330.7 ps, TNS -116.5 ns (the flow's own extraction reads the same worst slack); hold -42.0 ps at FF and -98.0 ps at SS, shift-mode hold -461.0 ps at SS; the ECO stage's sizing gives -286.6 ps and hold -13.1 ps before its route (learner-e3, not routed); flat timing with every partition -419.7 ps | learner-r37, learner-r21 | 750427d, 821c12e |
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um (south strip 29.70 um, north strip 11.88 um) | learner-p27 | 9ed75df |
 | synthesized top size | 54,000 logic cells | 91,117 cells with buffers and ties | learner-p20 | 7582c44 |
 | placed cells in all | about 194,000 | about 202,400 (8 x 12,489 + 102,461) | bank-p7, learner-p26 | c71a24c, e13a3b6 |
-| top route, DRC, LVS, sign-off | clean | SIGNOFF FAIL on the first whole run: routing 18,728 rule violations (4,981 shorts, no open net), LVS 724 shorts, DRC 17 rules in 360 of 1,800 windows; global route overflow none on the newest tree with M5 blocked over the partitions at the top (learner-r35), whose detailed route had 41,494 violations after three passes when it was stopped (learner-r36), 940 in 808 gcells before (learner-r31), 977 in 832 under learner-r21 (learner-r20) | learner-r21, learner-r35, learner-r31 | 821c12e, 5615d3e, 4bb7bb7 |
-| top clock slew at the pins (sign-off, TT) | 60 ps | 66.3 ps at the first metadata stage, 29 pins over (learner-r21); 45.5 ps at SS on placement parasitics, none over 50 ps, on the newest tree (probe of learner-c24, not a sign-off figure) | learner-r21, learner-c24 | 821c12e, 988ca1c |
-| top port skew (sign-off) | 47.05 ps | 76.9 ps at SS, 58.5 ps at FF (learner-r21); on the global routes with the tree balanced there, port registers -30.7 to +27.1 ps around the mean at SS with M5 blocked over the partitions at the top (learner-r35), -60.5 to +29.8 ps before (learner-r31) and -45.2 to +124.6 ps without the balance (learner-r27), probes, not sign-off figures | learner-r21, learner-r35, learner-r31 | 821c12e, 5615d3e, 4bb7bb7 |
+| top route, DRC, LVS, sign-off | clean | learner-r37 (sign-off with `--only`): routing 16,342 rule violations (4,209 shorts, no open net), LVS 762 shorts, DRC 18 rules in 360 of 1,800 windows, clocks pass. SIGNOFF FAIL on the first whole run: routing 18,728 rule violations (4,981 shorts, no open net), LVS 724 shorts, DRC 17 rules in 360 of 1,800 windows; global route overflow none on the newest tree with M5 blocked over the partitions at the top (learner-r35), whose detailed route had 41,494 violations after three passes when it was stopped (learner-r36), 940 in 808 gcells before (learner-r31), 977 in 832 under learner-r21 (learner-r20) | learner-r37, learner-r21, learner-r35, learner-r31 | 750427d, 821c12e, 5615d3e, 4bb7bb7 |
+| top clock slew at the pins (sign-off, TT) | 60 ps | 31.4 ps, no pin over, both modes (learner-r37); 66.3 ps at the first metadata stage, 29 pins over, on the older tree (learner-r21) | learner-r37, learner-r21 | 750427d, 821c12e |
+| top port skew (sign-off) | 47.05 ps | 37.0 ps at SS, 39.7 ps at TT, 42.0 ps at FF, none of 1,301 port registers over (learner-r37); 76.9 ps at SS and 58.5 ps at FF on the older tree (learner-r21) | learner-r37, learner-r21 | 750427d, 821c12e |
 | top static IR drop, partitions at 26.35 mW | 1.7% of the 2.5% per rail | 1.09% VDD (7.63 mV) and 1.43% VSS (10.0 mV at u_bank7) in sign-off's ir check on the routed top with the sized grid (5.47% and 6.69% on learner-r16 with the old grid) | learner-r21 | 821c12e |
 | RC correlation | mean error 5%, no slack moving over 25 ps | partition: 2.93% mean, 541 of 1,000 slacks move over 25 ps; top: 5.73% mean, 921 of 1,000 move over 25 ps, up to 253.4 ps (10.80% and 751.6 ps on learner-r16) | bank-r14, learner-r21 | 8b8ccf5, 821c12e |
 
@@ -55,7 +55,7 @@ After that run, the stitch stage puts the cfg_clk groups after every core_clk gr
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock check, model tests, hash check, unit benches, the testbench through `signoff --only lock,design,bench` at both levels, the partition flow through global placement with `signoff --early` at both levels and the floorplan checks; ends with `N passed, M failed` |
+| `make ci` | the test command: lock check, model tests, hash check, unit benches, the testbench through `signoff --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench` at the partition, the partition flow through global placement with `signoff --early` at both levels and the floorplan checks; ends with `N passed, M failed` |
 | `make sim` | builds the top-level testbench with Verilator and runs its twelve runs |
 | `make bank-place` | the partition from synthesis to the placed database in `build/vtep_bank` |
 | `make bank-final` | the partition on to its clock tree, route, ECO on extracted parasitics, final database and GDS |
@@ -75,7 +75,7 @@ After that run, the stitch stage puts the cfg_clk groups after every core_clk gr
 
 ## Tools
 
-The flow needs the machine's installed tools: `signoff` (the project's sign-off command, configured in `signoff/`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7` (read in place, never copied). Python 3 with pytest runs the model tests; `.ci/run` installs pytest and docutils. The Murphi models need the Debian package `rumur`.
+The flow needs the machine's installed tools: `signoff` (the project's sign-off command, configured in `signoff/`), OpenROAD, OpenSTA (`sta`, for the top's final timing and the flat timing), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7` (read in place, never copied). Python 3 with pytest runs the model tests; `.ci/run` installs pytest and docutils. The Murphi models need the Debian package `rumur`.
 
 ## Layout of the repository
 
