@@ -162,8 +162,13 @@ routing       open    no open net among 110,761; 16,342 rule violations of the
 Against learner-r21's whole run, setup gained 138.3 ps at SS and hold 28.8 ps
 at FF; the sign-off reads setup 78.3 ps worse than the flow's own extraction
 (-114.1 ps), where learner-r21 read both at -330.7 ps, so the RC correlation
-of this route needs its own table. The shift-mode hold misses are the three
-links from the register port's cfg_clk flops into the enables of the clock
+of this route needs its own table. ``make rc-correlation-learner`` could not
+make it: the script reads the SPEF in OpenROAD on the flat final database and
+stops on its own check::
+
+    Error: rc_correlation.tcl, 65 rc: 147212 loaded nets have no extracted parasitics, first u_cfg_reset_sync/_4_/Y
+
+The shift-mode hold misses are the three links from the register port's cfg_clk flops into the enables of the clock
 gates in u_command_sync, which the flow's timing cannot see behind clock gates
 held open (pending row for slack).
 
