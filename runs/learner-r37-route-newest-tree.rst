@@ -127,8 +127,9 @@ Sign-off
 
 ``signoff run signoff/vtep_learner.toml -j 8 --only routing,lvs,drc,parasitics,slack,clocks,electrical``
 ran on the final database and GDS of learner-r37's first build (the second
-build differs only in the final stage's timing step). It took 1 h 37 min;
-the other checks were not run on this route:
+build differs only in the final stage's timing step). It took 1 h 37 min and
+ended in SIGNOFF FAIL, the clocks check failing only on its pending row; the
+other checks were not run on this route:
 
 ============  ======  =============================================================
 check         result  figure
