@@ -18,6 +18,9 @@ foreach corner {SS FF} {
 }
 read_verilog $out/final.v
 link_design $::env(DESIGN)
+
+# Propagate the clocks, since the SDC's port references read the built tree only with this set
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef -corner SS $out/final.spef
 read_spef -corner FF $out/final.spef
