@@ -571,14 +571,20 @@
 
   task automatic test_workload();
     flow_t flows[$];
+    flow_t residents[$];
     flow_t active[$];
     kkey_t idle[$];
     longint phase_start;
     int pass_cycles;
     int aged;
     int remaining;
-    int target;
+    int warmup;
     int window;
+    int target;
+    int held;
+    int start_expected;
+    int end_expected;
+    longint accepted_before;
     int sustained;
     flow_t every[$];
     logic [11:0] fence_bd;
@@ -589,46 +595,73 @@
     start_up();
     sb.allow_insert_fail = 1;
     set_control(7, 8, 1);
-    add_vnis(32);
 
-    // The fence VNI goes in while the table is empty. Added at 85% occupancy, its mapping
-    // can find both buckets full.
+    // The fence VNI goes in first, while the table is empty, and counts as one of the 256
+    // mappings. Added at 85% occupancy, its mapping can find both buckets full.
     new_vni(fence_vni, fence_bd);
     fence_vni_valid = 1;
+    add_vnis(255);
+    progress($sformatf("%0d VNI mappings added", vni_list.size()));
 
-    // fill to 85% through traffic learns
-    target = (TABLE_ENTRIES * 85) / 100 - 32 - 1;
-    progress($sformatf("filling the table with %0d bindings", target));
-    while (flows.size() < target) begin
+    // Fill to 85% less half of the new stations that the run will offer, so that the
+    // measured window is centred on 85%. Failed learns and fence keys are counted as the
+    // table holds them.
+    warmup = 1000;
+    window = 10000;
+    target = (TABLE_ENTRIES * 85) / 100 - (warmup + window) / 64 / 2;
+    held = table_entries_held();
+    progress($sformatf("filling the table to %0d entries", target));
+    while (held < target) begin
       int chunk;
-      chunk = target - flows.size();
+      chunk = target - held;
       if (chunk > 1024) begin
         chunk = 1024;
       end
       learn_flows(flows, chunk);
-      progress($sformatf("%0d bindings learned, %0d inserts failed", flows.size(), sb.insert_fail_count));
+      settle();
+      held = table_entries_held();
+      progress($sformatf("%0d entries held, %0d inserts failed", held, sb.insert_fail_count));
     end
-    settle();
 
-    // measured window: uniform keys, one new key in 64
-    window = 12000;
-    progress($sformatf("measuring over %0d cycles", window));
-    for (int i = 0; i < window + 2000; i++) begin
+    // offer a resident station, or a new station of a random VNI with probability 1/64
+    foreach (flows[i]) begin
+      key_record r;
+      r = sb.records[name_of(KIND_MAC, mac_key(vni_bd[flows[i].vni], flows[i].mac))];
+      if (r.final_state().present && !r.loose) begin
+        residents.push_back(flows[i]);
+      end
+    end
+    progress($sformatf("warm-up of %0d cycles, then measuring over %0d cycles", warmup, window));
+    accepted_before = sb.accept_count;
+    for (int i = 0; i < warmup + window + 64; i++) begin
       flow_t f;
-      if (i % 64 == 63) begin
+      if (rng_below(64) == 0) begin
         f = new_flow(vni_list[rng_below(vni_list.size())]);
-        flows.push_back(f);
+        residents.push_back(f);
       end else begin
-        f = flows[rng_below(flows.size())];
+        f = residents[rng_below(residents.size())];
       end
       send(f.vni, f.mac, f.ip);
     end
-    measure_window(window, sustained, 1);
+    measure_window(window, sustained, 1, warmup);
     $display("FIGURE sustained_permille %0d", sustained);
 
     // the sustained target is 0.9 descriptors per cycle, 0.85 at six banks
     if (sustained < ((NUM_BANKS == 6) ? 850 : 900)) begin
       fail($sformatf("sustained rate %0d per 1,000 cycles, below the target", sustained));
+    end
+
+    // One accepted descriptor in 64 is a new station. Allow half a percent of the table
+    // either way for the draw and for failed inserts.
+    start_expected = held + int'((window_start_accept_count - accepted_before) / 64);
+    end_expected = start_expected + int'(window_accepts / 64);
+    progress($sformatf("occupancy %s at the start of the window, %s at its end (expected %s and %s)",
+                       percent_of_table(window_start_entries), percent_of_table(window_end_entries),
+                       percent_of_table(start_expected), percent_of_table(end_expected)));
+    if (window_start_entries < start_expected - TABLE_ENTRIES / 200 || window_start_entries > start_expected + TABLE_ENTRIES / 200
+        || window_end_entries < end_expected - TABLE_ENTRIES / 200 || window_end_entries > end_expected + TABLE_ENTRIES / 200) begin
+      fail($sformatf("occupancy %s to %s over the window, expected about %s to %s", percent_of_table(window_start_entries),
+                     percent_of_table(window_end_entries), percent_of_table(start_expected), percent_of_table(end_expected)));
     end
     $display("FIGURE insert_fail_count %0d", sb.insert_fail_count);
 
@@ -766,15 +799,43 @@
   // helpers for constructed cases
   // ---------------------------------------------------------------------------------------
 
-  // accepted descriptors per 1,000 cycles with desc_valid held high
-  task automatic measure_window(input int window, output int permille, input bit mark_power = 0);
+  // entries that the model holds, with open keys left out
+  function automatic int table_entries_held();
+    int held;
+    held = 0;
+    foreach (sb.records[name]) begin
+      if (sb.records[name].final_state().present && !sb.records[name].loose) begin
+        held++;
+      end
+    end
+    return held;
+  endfunction
+
+  function automatic string percent_of_table(int entries);
+    return $sformatf("%0.2f%%", 100.0 * real'(entries) / real'(TABLE_ENTRIES));
+  endfunction
+
+  int window_start_entries;
+  int window_end_entries;
+  longint window_start_accept_count;
+
+  // accepted descriptors per 1,000 cycles with desc_valid held high, after a warm-up
+  task automatic measure_window(input int window, output int permille, input bit mark_power = 0, input int warmup = 0);
     while (!desc_valid) begin
       @(posedge core_clk);
     end
+    window_valid_dropped = 0;
+    repeat (warmup) begin
+      @(posedge core_clk);
+      if (!desc_valid) begin
+        window_valid_dropped = 1;
+      end
+    end
     window_accepts = 0;
     window_cycles = 0;
-    window_valid_dropped = 0;
     window_open = 1;
+    window_start_entries = table_entries_held();
+    window_start_accept_count = sb.accept_count;
     if (mark_power) begin
       $display("FIGURE window_start_ns %0d", $time);
     end
@@ -782,12 +843,13 @@
       @(posedge core_clk);
     end
     window_open = 0;
+    window_end_entries = table_entries_held();
     if (mark_power) begin
       $display("FIGURE window_end_ns %0d", $time);
     end
     send_queue.delete();
     if (window_valid_dropped) begin
-      fail("desc_valid dropped inside the measured window");
+      fail("desc_valid dropped inside the measured window or its warm-up");
     end
     permille = int'((window_accepts * 1000) / window_cycles);
     progress($sformatf("%0d descriptors accepted in %0d cycles", window_accepts, window_cycles));
