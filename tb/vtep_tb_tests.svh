@@ -600,7 +600,7 @@
     // mappings. Added at 85% occupancy, its mapping can find both buckets full.
     new_vni(fence_vni, fence_bd);
     fence_vni_valid = 1;
-    add_vnis(255);
+    add_vnis_at_port_rate(255);
     progress($sformatf("%0d VNI mappings added", vni_list.size()));
 
     // Fill to 85% less half of the new stations that the run will offer, so that the
@@ -798,6 +798,32 @@
   // ---------------------------------------------------------------------------------------
   // helpers for constructed cases
   // ---------------------------------------------------------------------------------------
+
+  // Add VNI mappings with no CPU delay between transfers. KEY_HI is the same for every
+  // mapping and the port keeps its staging registers, so it is written once.
+  task automatic add_vnis_at_port_rate(int count);
+    int saved_delay;
+    saved_delay = cpu_delay_max;
+    cpu_delay_max = 0;
+    reg_wr(ADDR_KEY_HI, key_hi_word(KIND_VNI, 60'd0, 1));
+    for (int i = 0; i < count; i++) begin
+      logic [23:0] vni;
+      logic [11:0] bd;
+      int outcome;
+      do begin
+        vni = 24'(rng32());
+        bd = 12'(rng32());
+      end while (vni_bd.exists(vni) || bd_vni.exists(bd) || bd == 0);
+      reg_wr(ADDR_KEY_LO, {8'd0, vni});
+      reg_wr(ADDR_VALUE, {20'd0, bd});
+      run_command(CMD_ADD, outcome);
+      sb.note_add(KIND_VNI, vni_key(vni), {20'd0, bd}, 1, outcome, OUTCOME_DONE);
+      vni_bd[vni] = bd;
+      bd_vni[bd] = vni;
+      vni_list.push_back(vni);
+    end
+    cpu_delay_max = saved_delay;
+  endtask
 
   // entries that the model holds, with open keys left out
   function automatic int table_entries_held();
