@@ -36,6 +36,10 @@ Running the bench
    * - ``make sim-run TEST=sweep``
      - Runs one run. Add ``SEED=3`` for another stimulus and ``VERBOSE=1``
        to print every result and notification.
+   * - ``make sim-workload``
+     - Runs ``workload`` at seeds 1 to 9 and prints each seed's
+       ``sustained_permille``, its occupancy and the lowest figure. It fails
+       if any seed is below 900. It is not one of the twelve runs.
    * - ``signoff run signoff/vtep_learner.toml --only design,bench``
      - The sign-off bench check, from the project's root.
 
@@ -49,10 +53,13 @@ simulated time expires.
 ``cfg_clk`` at 10 ns, with a phase that depends on the seed. The stimulus
 comes from the bench's own generator, seeded by ``+seed`` (1 by default), so a
 run repeats exactly.
-The twelve runs take 1.48 million core cycles in all. Five runs of
-``make sim`` on the last versions of the bench took between 31 s and 47 s,
-because the speed of the simulation follows the load that other jobs put on
-the machine. The sweep run is the longest, at about 570,000 cycles and 12 s.
+The twelve runs take 1.53 million core cycles in all, and ``make sim`` took
+32 s for them while other jobs loaded the machine. The speed of the
+simulation follows that load, so the same runs can take up to about 50 s.
+The sweep run is the longest, at about 570,000 cycles and 12 s. The workload
+run takes about 337,000 cycles and 7 s to 12 s, and its 256 VNI mappings
+take 60,000 of those cycles, because each needs four transfers of the
+register port in ``cfg_clk``.
 
 Power-up from a random start state
 ----------------------------------
@@ -211,12 +218,20 @@ Runs
        values, must map their descriptors. A short mixed stream ends the
        run.
    * - ``workload``
-     - Fills the table to 85% of 8,192 entries through traffic learns, with
-       32 VNIs and the sweep enabled at its reset interval. Then holds
-       ``desc_valid`` high for 12,000 cycles with uniform resident keys and a
-       new key every 64th descriptor. This window is the activity for power,
-       and the run fails below the sustained target (900, or 850 at six
-       banks).
+     - Adds 256 VNI mappings through the register port and enables the sweep
+       at its reset interval. Traffic learns of random stations (a random
+       MAC, mapped VNI and IPv4 source) then fill the table to 6,878 of its
+       8,192 entries, which is 85% less half of the 171 new stations that
+       11,000 cycles would add at one descriptor per cycle. A learn that
+       fails does not count. With ``desc_valid`` and ``ntf_ready`` held high, each
+       descriptor is a random resident station, or with a probability of
+       1/64 a new station of a random VNI. After 1,000 cycles of warm-up the
+       accepted descriptors are counted over 10,000 cycles. This window is
+       the activity for power, and the run fails below the sustained target
+       (900, or 850 at six banks). The occupancy at the start and end of the
+       window is printed (about 84.1% and 86%), and it must be within 0.5% of
+       the table of the filled count plus one entry for every 64 accepted
+       descriptors.
        The whole table is probed afterwards. Then a core reset empties the
        table, and keys built for chosen candidates fill every way: the two
        buckets at one index of banks 2m and 2m+1 take eight learns, one in
@@ -469,8 +484,8 @@ Figures
      - Meaning
    * - ``sustained_permille``
      - ``workload``
-     - Descriptors accepted per 1,000 cycles over the measured window. The
-       target is 900.
+     - Descriptors accepted per 1,000 cycles over the 10,000 cycles that
+       follow the warm-up. The target is 900.
    * - ``window_start_ns``, ``window_end_ns``
      - ``workload``
      - The measured window, for the power analysis.
@@ -496,45 +511,65 @@ Figures
 Workload rate over seeds
 ------------------------
 
-CI runs the workload at seed 1 only. The rates below come from seeds 1 to 9,
-each run once with ``make sim-run TEST=workload SEED=n`` on the present RTL,
-with lookup pools of eight entries. Every seed passes, and the lowest rate
-is 909 at seed 5.
+CI runs the workload at seed 1 only. ``make sim-workload`` runs seeds 1 to 9.
+On the present RTL every seed is below the target of 900, and the lowest rate
+is 824 at seed 3. The occupancy columns give the table at the start and end
+of the measured window.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 12 22 22 22 22
 
    * - Seed
      - ``sustained_permille``
+     - Occupancy at the start
+     - Occupancy at the end
      - ``insert_fail_count``
    * - 1
-     - 916
-     - 12
+     - 881
+     - 84.17%
+     - 85.82%
+     - 6
    * - 2
-     - 921
-     - 8
+     - 890
+     - 84.07%
+     - 85.72%
+     - 3
    * - 3
-     - 914
-     - 13
+     - 824
+     - 84.11%
+     - 85.78%
+     - 8
    * - 4
-     - 918
+     - 888
+     - 84.13%
+     - 85.80%
      - 4
    * - 5
-     - 909
-     - 13
+     - 894
+     - 84.14%
+     - 85.78%
+     - 0
    * - 6
-     - 917
+     - 896
+     - 84.16%
+     - 85.79%
      - 6
    * - 7
-     - 922
-     - 10
-   * - 8
-     - 921
-     - 1
-   * - 9
-     - 913
+     - 878
+     - 84.12%
+     - 85.66%
      - 5
+   * - 8
+     - 885
+     - 84.16%
+     - 85.56%
+     - 6
+   * - 9
+     - 860
+     - 84.17%
+     - 85.96%
+     - 4
 
 
 Mutants and coverage
