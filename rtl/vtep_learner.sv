@@ -535,6 +535,7 @@ module vtep_learner
     .l1_answer_busy(l1_resp_valid),
     .l1_ready_valid(l1_ready_valid),
     .l2_next_valid(l2_next_valid),
+    .l2_ready_valid(l2_ready_valid),
     .l2_take(l2_take),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),

@@ -35,6 +35,7 @@ module vtep_scheduler
   input  logic l1_answer_busy,
   input  logic l1_ready_valid,
   input  logic l2_next_valid,
+  input  logic l2_ready_valid,
   input  logic l2_take,
 
   input  logic desc_valid,
@@ -94,6 +95,11 @@ module vtep_scheduler
   logic [ROOM_BITS-1:0] l1_held_next;
   logic pool_room;
   logic ready_next;
+  logic [2:0] l1_history;
+  logic [2:0] l2_history;
+  logic l1_hold;
+  logic l2_hold;
+  logic l1_open;
 
   // The lookups are chosen from registered state alone, and the engine, which always
   // wins, can only hold a choice back for a cycle. This keeps the engine's bank decode
@@ -120,8 +126,8 @@ module vtep_scheduler
   // The engine check runs beside the choice.
   assign l2_head_clear = ((l2_head_mask_a | l2_head_mask_b) & engine_busy) == '0;
   assign l2_in_clear = (l2_in_banks & engine_busy) == '0;
-  assign l2_grant = {DEPTH{l2_head_clear}} & l2_head_slot;
-  assign l2_in_grant = l2_in_choice && l2_in_clear;
+  assign l2_grant = {DEPTH{l2_head_clear && !l2_hold}} & l2_head_slot;
+  assign l2_in_grant = l2_in_choice && l2_in_clear && !l2_hold;
   assign l2_select_a = {NUM_BANKS{l2_grant != '0 || l2_in_grant}} & l2_choice_a;
   assign l2_select_b = {NUM_BANKS{l2_grant != '0 || l2_in_grant}} & l2_choice_b;
 
@@ -162,10 +168,31 @@ module vtep_scheduler
   // lookup-1 grant needs only the demand below the pool size.
   assign l1_migrate = l1_ready_valid && !l1_answer_busy && migrate_room;
 
+  // Grants of the last three cycles, whose answers take the answer stage now and in the
+  // next two cycles
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      l1_history <= '0;
+      l2_history <= '0;
+    end else begin
+      l1_history <= {l1_history[1:0], l1_granted};
+      l2_history <= {l2_history[1:0], l2_granted};
+    end
+  end
+
+  // An answered follower shares the answer stage with the leaders' answers, which arrive a
+  // fixed three cycles after their grants. When the stage is taken in this cycle and the
+  // next two, a follower is waiting, so the grant is held for one cycle to free the stage
+  // after them. Otherwise a steady stream of leaders would keep an answered follower, and
+  // every younger result behind it, waiting.
+  assign l1_hold = l1_ready_valid && migrate_room && &l1_history;
+  assign l2_hold = l2_ready_valid && &l2_history;
+  assign l1_open = l1_credit && !l1_hold;
+
   // oldest waiting lookup-1 clear of lookup-2
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      l1_ready[i] = l1_credit && l1_wait_ready[i] && !(l2_in_claim && l1_wait_clash[i]);
+      l1_ready[i] = l1_open && l1_wait_ready[i] && !(l2_in_claim && l1_wait_clash[i]);
     end
     for (int i = 0; i < DEPTH; i++) begin
       l1_choice[i] = l1_ready[i];
@@ -178,7 +205,7 @@ module vtep_scheduler
     end
   end
 
-  assign l1_in_eligible = l1_credit && l1_in_ready && !(l2_in_claim && l1_in_clash);
+  assign l1_in_eligible = l1_open && l1_in_ready && !(l2_in_claim && l1_in_clash);
   assign l1_choice_none = l1_ready == '0;
   assign l1_in_choice = l1_in_eligible && l1_choice_none;
 
