@@ -70,12 +70,14 @@ module vtep_decide
 
   output logic [KEY_BITS-1:0] filter_query_key,
   input  logic filter_query_hit,
+  input  logic [FILTER_COUNT_BITS-1:0] filter_query_evict_count,
 
   output logic decide_valid,
   output logic [TAG_BITS-1:0] decide_tag,
   output logic [3:0] decide_status,
   output logic decide_update,
-  output logic decide_recheck
+  output logic decide_recheck,
+  output logic [FILTER_COUNT_BITS-1:0] decide_evict_count
 );
 
   // answer registers, holding the leader that answers or else the oldest answered follower
@@ -245,6 +247,7 @@ module vtep_decide
     decide_status <= status;
     decide_update <= update;
     decide_recheck <= !l2_resp_valid && follower2_answer[VALUE_BITS];
+    decide_evict_count <= filter_query_evict_count;
   end
 
 endmodule

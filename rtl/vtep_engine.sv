@@ -43,6 +43,8 @@ module vtep_engine
   output logic [KEY_BITS-1:0] bcast_key,
   input  logic [KEY_BITS-1:0] filter_query_key,
   output logic filter_query_hit,
+  output logic [FILTER_COUNT_BITS-1:0] filter_query_evict_count,
+  output logic [FILTER_COUNT_BITS-1:0] filter_insert_count,
 
   output logic [1:0] eop_valid,
   output logic [1:0][BANK_BITS-1:0] eop_bank,
@@ -1340,6 +1342,8 @@ module vtep_engine
     .insert_key(op_key),
     .query_key(filter_query_key),
     .query_hit(filter_query_hit),
+    .query_evict_count(filter_query_evict_count),
+    .insert_count(filter_insert_count),
     .engine_key(op_key),
     .engine_hit(filter_engine_hit)
   );

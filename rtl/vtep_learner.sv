@@ -251,6 +251,9 @@ module vtep_learner
   logic [KEY_BITS-1:0] bcast_key;
   logic [KEY_BITS-1:0] filter_query_key;
   logic filter_query_hit;
+  logic [FILTER_COUNT_BITS-1:0] filter_query_evict_count;
+  logic [FILTER_COUNT_BITS-1:0] filter_insert_count;
+  logic [FILTER_COUNT_BITS-1:0] decide_evict_count;
   logic [1:0] eop_valid;
   logic [1:0][BANK_BITS-1:0] eop_bank;
   logic [1:0][2:0] eop_op;
@@ -720,11 +723,13 @@ module vtep_learner
     .slot_recheck(slot_recheck),
     .filter_query_key(filter_query_key),
     .filter_query_hit(filter_query_hit),
+    .filter_query_evict_count(filter_query_evict_count),
     .decide_valid(decide_valid),
     .decide_tag(decide_tag),
     .decide_status(decide_status),
     .decide_update(decide_update),
-    .decide_recheck(decide_recheck)
+    .decide_recheck(decide_recheck),
+    .decide_evict_count(decide_evict_count)
   );
 
   // in-order results and update hand-off
@@ -752,6 +757,8 @@ module vtep_learner
     .decide_status(decide_status),
     .decide_update(decide_update),
     .decide_recheck(decide_recheck),
+    .decide_evict_count(decide_evict_count),
+    .filter_insert_count(filter_insert_count),
     .recheck_tag(recheck_tag),
     .recheck(slot_recheck),
     .res_valid(res_valid),
@@ -984,6 +991,8 @@ module vtep_learner
     .bcast_key(bcast_key),
     .filter_query_key(filter_query_key),
     .filter_query_hit(filter_query_hit),
+    .filter_query_evict_count(filter_query_evict_count),
+    .filter_insert_count(filter_insert_count),
     .eop_valid(eop_valid),
     .eop_bank(eop_bank),
     .eop_op(eop_op),

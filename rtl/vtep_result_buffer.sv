@@ -29,6 +29,8 @@ module vtep_result_buffer
   input  logic [3:0] decide_status,
   input  logic decide_update,
   input  logic decide_recheck,
+  input  logic [FILTER_COUNT_BITS-1:0] decide_evict_count,
+  input  logic [FILTER_COUNT_BITS-1:0] filter_insert_count,
 
   input  logic [TAG_BITS-1:0] recheck_tag,
   output logic recheck,
@@ -51,7 +53,8 @@ module vtep_result_buffer
 
   localparam int CANDIDATE_BITS = 2 * (BANK_BITS + BUCKET_BITS);
   localparam int HEAD_BITS = 1 + 16 + 12 + 4;
-  localparam int HANDOFF_BITS = 4 + 12 + 48 + VALUE_BITS + CANDIDATE_BITS;
+  localparam int FILTER_BITS = 1 + FILTER_COUNT_BITS;
+  localparam int HANDOFF_BITS = 4 + 12 + 48 + VALUE_BITS + CANDIDATE_BITS + FILTER_BITS;
 
   // Slots are kept in groups of eight, each read by its own share of the word selects, so that
   // a group and its read logic can be placed together.
@@ -89,6 +92,7 @@ module vtep_result_buffer
   logic [3:0] decide_seen_status;
   logic decide_seen_update;
   logic decide_seen_recheck;
+  logic [FILTER_COUNT_BITS-1:0] decide_seen_evict_count;
   logic miss_seen;
   logic [TAG_BITS-1:0] miss_seen_tag;
 
@@ -160,6 +164,7 @@ module vtep_result_buffer
     decide_seen_status <= decide_status;
     decide_seen_update <= decide_update;
     decide_seen_recheck <= decide_recheck;
+    decide_seen_evict_count <= decide_evict_count;
     miss_seen_tag <= lookup_tag;
   end
 
@@ -233,6 +238,7 @@ module vtep_result_buffer
       .decide_status(decide_status),
       .decide_update(decide_update),
       .decide_recheck(decide_recheck),
+      .decide_evict_count(decide_evict_count),
       .broadcast_valid(broadcast_valid),
       .broadcast_key(broadcast_key),
       .recheck_select(recheck_select[g*GROUP_SLOTS +: GROUP_SLOTS]),
@@ -335,17 +341,40 @@ module vtep_result_buffer
 
   assign handoff_words = {handoff_next, handoff_here};
 
+  // A LEARN_BLOCKED slot is handed off as a key operation too once the filter entry that blocked
+  // it may have left. The entry leaves when the filter's insert count reaches the stamp that the
+  // decision read, and the operations in the register and in the engine may each still insert.
+  logic [FILTER_COUNT_BITS-1:0] filter_count;
+  logic [FILTER_COUNT_BITS-1:0] filter_reach;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      filter_count <= '0;
+    end else begin
+      filter_count <= filter_insert_count;
+    end
+  end
+
+  assign filter_reach = filter_count + FILTER_COUNT_BITS'(pending) + FILTER_COUNT_BITS'(engine_busy);
+
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       logic [HANDOFF_BITS-1:0] word;
       logic [KEY_BITS-1:0] key;
       logic flagged;
       logic in_flight;
+      logic blocked;
+      logic [FILTER_COUNT_BITS-1:0] evict_count;
+      logic [FILTER_COUNT_BITS-1:0] evict_distance;
       word = handoff_words[w];
       key = word[HANDOFF_BITS-5 -: KEY_BITS];
       in_flight = (pending && key == upd_key) || (engine_busy && key == engine_key) || (broadcast_valid && key == recent_key)
                 || (broadcast_prev_valid && key == broadcast_prev_key);
-      flagged = word[HANDOFF_BITS-3] || (handoff_decide_now && decide_seen_recheck);
+      blocked = handoff_decide_now ? decide_seen_status == STATUS_LEARN_BLOCKED : word[FILTER_BITS-1] && !handoff_miss_now;
+      evict_count = handoff_decide_now ? decide_seen_evict_count : word[FILTER_COUNT_BITS-1:0];
+      evict_distance = evict_count - filter_reach;
+      flagged = word[HANDOFF_BITS-3] || (handoff_decide_now && decide_seen_recheck)
+              || (blocked && (evict_distance == '0 || evict_distance[FILTER_COUNT_BITS-1]));
       word_decided[w] = word[HANDOFF_BITS-1] || handoff_decide_now || handoff_miss_now;
       word_update[w] = handoff_decide_now ? decide_seen_update : word[HANDOFF_BITS-4] && !handoff_miss_now;
       word_needs[w] = word_update[w] || (word[HANDOFF_BITS-2] && !handoff_miss_now && (flagged || in_flight));
@@ -357,7 +386,7 @@ module vtep_result_buffer
   logic handoff_offer;
   logic handoff_advance;
   logic handoff_update_now;
-  logic [HANDOFF_BITS-5:0] handoff_fields;
+  logic [HANDOFF_BITS-5:FILTER_BITS] handoff_fields;
   logic [11:0] handoff_bd;
   logic [47:0] handoff_mac;
   logic [VALUE_BITS-1:0] handoff_ipv4;
@@ -366,7 +395,7 @@ module vtep_result_buffer
   assign handoff_valid = handoff_slot && word_decided[handoff_moved];
   assign handoff_needs = word_needs[handoff_moved];
   assign handoff_update_now = word_update[handoff_moved];
-  assign handoff_fields = handoff_moved ? handoff_next[HANDOFF_BITS-5:0] : handoff_here[HANDOFF_BITS-5:0];
+  assign handoff_fields = handoff_moved ? handoff_next[HANDOFF_BITS-5:FILTER_BITS] : handoff_here[HANDOFF_BITS-5:FILTER_BITS];
   assign {handoff_bd, handoff_mac, handoff_ipv4, handoff_candidates} = handoff_fields;
   assign handoff_offer = handoff_valid && handoff_needs && !pending;
   assign handoff_advance = handoff_valid && (!handoff_needs || handoff_offer);

@@ -24,6 +24,7 @@ module vtep_result_group
   input  logic [3:0] decide_status,
   input  logic decide_update,
   input  logic decide_recheck,
+  input  logic [FILTER_COUNT_BITS-1:0] decide_evict_count,
 
   input  logic broadcast_valid,
   input  logic [KEY_BITS-1:0] broadcast_key,
@@ -36,17 +37,17 @@ module vtep_result_group
   input  logic [SLOTS-1:0] handoff_select_next,
   input  logic [1+16+12+4-1:0] head_share_here,
   input  logic [1+16+12+4-1:0] head_share_next,
-  input  logic [4+12+48+VALUE_BITS+2*(BANK_BITS+BUCKET_BITS)-1:0] handoff_share_here,
-  input  logic [4+12+48+VALUE_BITS+2*(BANK_BITS+BUCKET_BITS)-1:0] handoff_share_next,
+  input  logic [4+12+48+VALUE_BITS+2*(BANK_BITS+BUCKET_BITS)+1+FILTER_COUNT_BITS-1:0] handoff_share_here,
+  input  logic [4+12+48+VALUE_BITS+2*(BANK_BITS+BUCKET_BITS)+1+FILTER_COUNT_BITS-1:0] handoff_share_next,
   output logic [1+16+12+4-1:0] head_read_here,
   output logic [1+16+12+4-1:0] head_read_next,
-  output logic [4+12+48+VALUE_BITS+2*(BANK_BITS+BUCKET_BITS)-1:0] handoff_read_here,
-  output logic [4+12+48+VALUE_BITS+2*(BANK_BITS+BUCKET_BITS)-1:0] handoff_read_next
+  output logic [4+12+48+VALUE_BITS+2*(BANK_BITS+BUCKET_BITS)+1+FILTER_COUNT_BITS-1:0] handoff_read_here,
+  output logic [4+12+48+VALUE_BITS+2*(BANK_BITS+BUCKET_BITS)+1+FILTER_COUNT_BITS-1:0] handoff_read_next
 );
 
   localparam int CANDIDATE_BITS = 2 * (BANK_BITS + BUCKET_BITS);
   localparam int HEAD_BITS = 1 + 16 + 12 + 4;
-  localparam int HANDOFF_BITS = 4 + 12 + 48 + VALUE_BITS + CANDIDATE_BITS;
+  localparam int HANDOFF_BITS = 4 + 12 + 48 + VALUE_BITS + CANDIDATE_BITS + 1 + FILTER_COUNT_BITS;
 
   // slot storage
   logic [SLOTS-1:0][15:0] slot_seq;
@@ -60,6 +61,8 @@ module vtep_result_group
   logic [SLOTS-1:0][3:0] slot_status;
   logic [SLOTS-1:0] slot_update;
   logic [SLOTS-1:0] slot_recheck;
+  logic [SLOTS-1:0] slot_blocked;
+  logic [SLOTS-1:0][FILTER_COUNT_BITS-1:0] slot_evict_count;
   logic [SLOTS-1:0] bcast_hit;
 
   // gated payload and lookup fields
@@ -143,9 +146,12 @@ module vtep_result_group
       if (lookup_hit[i] && !lookup_found) begin
         slot_status[i] <= STATUS_VNI_MISS;
         slot_update[i] <= 1'b0;
+        slot_blocked[i] <= 1'b0;
       end else if (decide_hit[i]) begin
         slot_status[i] <= decide_status;
         slot_update[i] <= decide_update;
+        slot_blocked[i] <= decide_status == STATUS_LEARN_BLOCKED;
+        slot_evict_count[i] <= decide_evict_count;
       end
     end
   end
@@ -163,7 +169,7 @@ module vtep_result_group
       logic [HANDOFF_BITS-1:0] handoff_word;
       head_word = {slot_decided[i], slot_seq[i], slot_bd[i], slot_status[i]};
       handoff_word = {slot_decided[i], slot_known[i] && !slot_learn_disable[i], slot_recheck[i], slot_update[i],
-                      slot_bd[i], slot_mac[i], slot_ipv4[i], slot_candidates[i]};
+                      slot_bd[i], slot_mac[i], slot_ipv4[i], slot_candidates[i], slot_blocked[i], slot_evict_count[i]};
       head_read_here = head_read_here | ({HEAD_BITS{head_select[i]}} & head_word);
       head_read_next = head_read_next | ({HEAD_BITS{head_select_next[i]}} & head_word);
       handoff_read_here = handoff_read_here | ({HANDOFF_BITS{handoff_select[i]}} & handoff_word);
