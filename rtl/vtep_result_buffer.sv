@@ -325,15 +325,26 @@ module vtep_result_buffer
   assign handoff_miss_now = miss_seen && miss_seen_tag == handoff[TAG_BITS-1:0];
   assign handoff_slot = handoff != tail_seen;
 
-  // Updates go to the engine in order through the upd_ register, which holds a copy of the slot
-  // until the engine's upd_ready comes back, so the slot is released as soon as its update is
-  // loaded. While the register waits, the pointer passes every slot that needs no update, so
-  // engine time does not hold result slots. A checkable slot is handed off as a key operation,
+  // Updates go to the engine in order through a queue of four copies of their slots, the oldest in
+  // the upd_ register until the engine's upd_ready comes back, so a slot is released as soon as its
+  // update is queued. While the queue is full, the pointer passes every slot that needs no update,
+  // so engine time does not hold result slots. A checkable slot is handed off as a key operation,
   // whatever its decision, if its key may be written after its lookup read: its flag is set, or
-  // its key is in the register, in the engine or in a broadcast that has not reached the flags
-  // yet. MISS_NO_LEARN and every learn_disable slot are left out. Both prefetched words are
-  // judged in parallel and the result is picked afterwards, to keep the compares short.
+  // its key is in the queue, in the engine or in a broadcast that has not reached the flags yet.
+  // MISS_NO_LEARN and every learn_disable slot are left out. Both prefetched words are judged in
+  // parallel and the result is picked afterwards, to keep the compares short.
+  localparam int QUEUE_DEPTH = 4;
+  localparam int BEHIND = QUEUE_DEPTH - 1;
+
   logic pending;
+  logic [2:0] queued;
+  logic [BEHIND-1:0] behind_valid;
+  logic [BEHIND-1:0] behind_recheck;
+  logic [BEHIND-1:0][KEY_BITS-1:0] behind_key;
+  logic [BEHIND-1:0][VALUE_BITS-1:0] behind_value;
+  logic [BEHIND-1:0][CANDIDATE_BITS-1:0] behind_candidates;
+  logic [1:0] behind_read;
+  logic [1:0] behind_write;
   logic [1:0][HANDOFF_BITS-1:0] handoff_words;
   logic [1:0] word_decided;
   logic [1:0] word_update;
@@ -355,7 +366,7 @@ module vtep_result_buffer
     end
   end
 
-  assign filter_reach = filter_count + FILTER_COUNT_BITS'(pending) + FILTER_COUNT_BITS'(engine_busy);
+  assign filter_reach = filter_count + FILTER_COUNT_BITS'(queued) + FILTER_COUNT_BITS'(engine_busy);
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -370,6 +381,9 @@ module vtep_result_buffer
       key = word[HANDOFF_BITS-5 -: KEY_BITS];
       in_flight = (pending && key == upd_key) || (engine_busy && key == engine_key) || (broadcast_valid && key == recent_key)
                 || (broadcast_prev_valid && key == broadcast_prev_key);
+      for (int i = 0; i < BEHIND; i++) begin
+        in_flight = in_flight || (behind_valid[i] && key == behind_key[i]);
+      end
       blocked = handoff_decide_now ? decide_seen_status == STATUS_LEARN_BLOCKED : word[FILTER_BITS-1] && !handoff_miss_now;
       evict_count = handoff_decide_now ? decide_seen_evict_count : word[FILTER_COUNT_BITS-1:0];
       evict_distance = evict_count - filter_reach;
@@ -397,38 +411,94 @@ module vtep_result_buffer
   assign handoff_update_now = word_update[handoff_moved];
   assign handoff_fields = handoff_moved ? handoff_next[HANDOFF_BITS-5:FILTER_BITS] : handoff_here[HANDOFF_BITS-5:FILTER_BITS];
   assign {handoff_bd, handoff_mac, handoff_ipv4, handoff_candidates} = handoff_fields;
-  assign handoff_offer = handoff_valid && handoff_needs && !pending;
+  assign handoff_offer = handoff_valid && handoff_needs && queued != 3'(QUEUE_DEPTH);
   assign handoff_advance = handoff_valid && (!handoff_needs || handoff_offer);
+  assign pending = queued != '0;
 
+  // The engine sees one upd_valid pulse for each queued update, when it reaches the upd_ register.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       upd_valid <= 1'b0;
-      pending <= 1'b0;
+      queued <= '0;
     end else begin
-      upd_valid <= handoff_offer;
-      if (handoff_offer) begin
-        pending <= 1'b1;
-      end else if (taken) begin
-        pending <= 1'b0;
-      end
+      upd_valid <= (handoff_offer && !pending) || (taken && (queued > 3'd1 || handoff_offer));
+      queued <= queued + 3'(handoff_offer) - 3'(taken);
     end
   end
 
-  // The fields load while the register is free, so the late offer drives only upd_valid.
+  // The register loads while it is free or taken, from the queue or from the hand-off. The fields
+  // load while their entry is free, so the late offer drives only the counts and pointers.
   logic update_clk;
+  logic update_from_queue;
+
+  assign update_from_queue = queued > 3'd1;
 
   vtep_clock_gate u_update_gate (
     .clk(core_clk),
-    .enable(!pending),
+    .enable(!pending || taken),
     .test_enable(scan_en),
     .gated_clk(update_clk)
   );
 
   always_ff @(posedge update_clk) begin
-    upd_recheck <= !handoff_update_now;
-    upd_key <= {handoff_bd, handoff_mac};
-    upd_value <= handoff_ipv4;
-    upd_candidates <= handoff_candidates;
+    if (update_from_queue) begin
+      upd_recheck <= behind_recheck[behind_read];
+      upd_key <= behind_key[behind_read];
+      upd_value <= behind_value[behind_read];
+      upd_candidates <= behind_candidates[behind_read];
+    end else begin
+      upd_recheck <= !handoff_update_now;
+      upd_key <= {handoff_bd, handoff_mac};
+      upd_value <= handoff_ipv4;
+      upd_candidates <= handoff_candidates;
+    end
+  end
+
+  // queue behind the register
+  logic behind_push;
+  logic behind_pop;
+
+  assign behind_push = handoff_offer && pending && !(taken && queued == 3'd1);
+  assign behind_pop = taken && update_from_queue;
+
+  for (genvar i = 0; i < BEHIND; i++) begin : gen_behind
+    logic entry_clk;
+
+    vtep_clock_gate u_entry_gate (
+      .clk(core_clk),
+      .enable(!behind_valid[i] && behind_write == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      behind_recheck[i] <= !handoff_update_now;
+      behind_key[i] <= {handoff_bd, handoff_mac};
+      behind_value[i] <= handoff_ipv4;
+      behind_candidates[i] <= handoff_candidates;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      behind_valid <= '0;
+      behind_read <= '0;
+      behind_write <= '0;
+    end else begin
+      for (int i = 0; i < BEHIND; i++) begin
+        if (behind_push && behind_write == 2'(i)) begin
+          behind_valid[i] <= 1'b1;
+        end else if (behind_pop && behind_read == 2'(i)) begin
+          behind_valid[i] <= 1'b0;
+        end
+      end
+      if (behind_push) begin
+        behind_write <= behind_write == 2'(BEHIND - 1) ? '0 : behind_write + 2'd1;
+      end
+      if (behind_pop) begin
+        behind_read <= behind_read == 2'(BEHIND - 1) ? '0 : behind_read + 2'd1;
+      end
+    end
   end
 
   // The engine shows a taken update as its current key in the cycle its upd_ready arrives. Icarus
