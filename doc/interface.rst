@@ -1008,8 +1008,10 @@ and after a reset:
   except a ``COMMAND`` write is served normally. A ``COMMAND`` write is not
   acknowledged until ``STATUS.ready`` is 1.
 * If a core reset hits a command that the engine holds, the command is lost.
-  ``busy`` falls and ``outcome`` reads 0. A command accepted but not yet taken
-  by the engine waits through the reset and runs after the clearing.
+  ``busy`` falls, and ``outcome`` and the result registers read 0. A command
+  that the engine has finished before the reset is reported with its outcome
+  and result as usual. A command accepted but not yet taken by the engine
+  waits through the reset and runs after the clearing.
 
 
 Where requests meet

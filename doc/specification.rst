@@ -820,6 +820,19 @@ executed whole and, like a command already taken, not reported. A core reset
 does not touch the core half, so it can only hold off new commands and can
 never cut an acknowledge short.
 
+Every word that crosses under a toggle stays stable from the toggle until the
+other side has taken it, whichever reset is asserted, and the crossing
+exceptions of the constraints rely on this. The transfer register
+(``xfer_target``, ``xfer_wdata``, ``xfer_busy``) and the drop flag
+(``xfer_dropped``) have no reset. The staging registers keep their reset
+values, but a cfg reset that meets a transfer in flight clears them one
+``cfg_clk`` edge late, because the core half can still take them until the
+reset has passed its synchronizer, which takes at most four ``core_clk``
+edges. The engine clears ``cmd_outcome``, ``cmd_result_data`` and
+``cmd_result_info`` in a core reset only while it holds a command. A command
+cut short by a core reset therefore reports outcome 0, and a finished one
+keeps its result words until the cfg side has loaded them.
+
 
 Resets
 ======

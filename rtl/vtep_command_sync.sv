@@ -85,15 +85,20 @@ module vtep_command_sync
     if (!rst_n) begin
       xfer_toggle_seen <= xfer_toggle_synced;
       xfer_ack_toggle <= 1'b0;
-      xfer_dropped <= 1'b0;
       core_ready <= 1'b0;
     end else begin
       core_ready <= tables_ready;
       if (xfer_accept) begin
         xfer_toggle_seen <= xfer_toggle_synced;
         xfer_ack_toggle <= !xfer_ack_toggle;
-        xfer_dropped <= xfer_target == TARGET_COMMAND && command_drop;
       end
+    end
+  end
+
+  // The drop flag has no reset, so it changes only with the acknowledge toggle that qualifies it.
+  always_ff @(posedge core_clk) begin
+    if (rst_n && xfer_accept) begin
+      xfer_dropped <= xfer_target == TARGET_COMMAND && command_drop;
     end
   end
 

@@ -714,9 +714,13 @@ module vtep_engine
       issue_valid <= '0;
       broadcast <= 1'b0;
       cmd_done <= 1'b0;
-      cmd_outcome <= OUTCOME_NONE;
-      cmd_result_data <= '0;
-      cmd_result_info <= '0;
+      // Clear the result words only for a command that the reset cuts short. After cmd_done they
+      // are held until the next command starts, because the cfg side loads them under done_toggle.
+      if (command_running) begin
+        cmd_outcome <= OUTCOME_NONE;
+        cmd_result_data <= '0;
+        cmd_result_info <= '0;
+      end
       filter_clear <= 1'b0;
       filter_insert <= 1'b0;
       rotate <= '0;

@@ -136,6 +136,12 @@ module vtep_regs
   logic location_clk;
   logic flip_clk;
   logic xfer_clk;
+  logic stage_clear;
+
+  // A reset that meets a transfer in flight clears the staging registers one edge late. The core
+  // half can still take them until the cfg reset has passed its synchronizer, at most four core_clk
+  // edges, which is well inside one cfg_clk period.
+  assign stage_clear = !rst_n && port_state != PORT_CROSSING;
 
   vtep_clock_gate u_control_gate (
     .clk(cfg_clk),
@@ -173,13 +179,13 @@ module vtep_regs
 
   vtep_clock_gate u_key_low_gate (
     .clk(cfg_clk),
-    .enable(!rst_n || (write_start && address == ADDRESS_KEY_LO)),
+    .enable(stage_clear || (write_start && address == ADDRESS_KEY_LO)),
     .test_enable(scan_en),
     .gated_clk(key_low_clk)
   );
 
   always_ff @(posedge key_low_clk) begin
-    if (!rst_n) begin
+    if (stage_clear) begin
       key_low <= '0;
     end else begin
       key_low <= wdata;
@@ -188,13 +194,13 @@ module vtep_regs
 
   vtep_clock_gate u_key_high_gate (
     .clk(cfg_clk),
-    .enable(!rst_n || (write_start && address == ADDRESS_KEY_HI)),
+    .enable(stage_clear || (write_start && address == ADDRESS_KEY_HI)),
     .test_enable(scan_en),
     .gated_clk(key_high_clk)
   );
 
   always_ff @(posedge key_high_clk) begin
-    if (!rst_n) begin
+    if (stage_clear) begin
       key_high <= '0;
     end else begin
       key_high <= wdata[29:0];
@@ -203,13 +209,13 @@ module vtep_regs
 
   vtep_clock_gate u_value_gate (
     .clk(cfg_clk),
-    .enable(!rst_n || (write_start && address == ADDRESS_VALUE)),
+    .enable(stage_clear || (write_start && address == ADDRESS_VALUE)),
     .test_enable(scan_en),
     .gated_clk(value_clk)
   );
 
   always_ff @(posedge value_clk) begin
-    if (!rst_n) begin
+    if (stage_clear) begin
       stage_value <= '0;
     end else begin
       stage_value <= wdata;
@@ -218,13 +224,13 @@ module vtep_regs
 
   vtep_clock_gate u_location_gate (
     .clk(cfg_clk),
-    .enable(!rst_n || (write_start && address == ADDRESS_LOCATION)),
+    .enable(stage_clear || (write_start && address == ADDRESS_LOCATION)),
     .test_enable(scan_en),
     .gated_clk(location_clk)
   );
 
   always_ff @(posedge location_clk) begin
-    if (!rst_n) begin
+    if (stage_clear) begin
       stage_bank <= '0;
       stage_bucket <= '0;
       stage_way <= '0;
@@ -237,13 +243,13 @@ module vtep_regs
 
   vtep_clock_gate u_flip_gate (
     .clk(cfg_clk),
-    .enable(!rst_n || (write_start && address == ADDRESS_FLIP)),
+    .enable(stage_clear || (write_start && address == ADDRESS_FLIP)),
     .test_enable(scan_en),
     .gated_clk(flip_clk)
   );
 
   always_ff @(posedge flip_clk) begin
-    if (!rst_n) begin
+    if (stage_clear) begin
       stage_flip <= '0;
     end else begin
       stage_flip <= wdata[15:0];
@@ -254,24 +260,19 @@ module vtep_regs
   assign stage_kind = key_high[28];
   assign stage_static = key_high[29];
 
-  // transfer register, held until the core half answers
+  // Transfer register, held until the core half answers. It has no reset, so a cfg reset cannot
+  // change it while the core half may still take it.
   vtep_clock_gate u_xfer_gate (
     .clk(cfg_clk),
-    .enable(!rst_n || xfer_start),
+    .enable(rst_n && xfer_start),
     .test_enable(scan_en),
     .gated_clk(xfer_clk)
   );
 
   always_ff @(posedge xfer_clk) begin
-    if (!rst_n) begin
-      xfer_target <= '0;
-      xfer_wdata <= '0;
-      xfer_busy <= 1'b0;
-    end else begin
-      xfer_target <= address == ADDRESS_CONTROL ? TARGET_CONTROL : address == ADDRESS_INTERVAL ? TARGET_INTERVAL : TARGET_COMMAND;
-      xfer_wdata <= wdata[23:0];
-      xfer_busy <= busy;
-    end
+    xfer_target <= address == ADDRESS_CONTROL ? TARGET_CONTROL : address == ADDRESS_INTERVAL ? TARGET_INTERVAL : TARGET_COMMAND;
+    xfer_wdata <= wdata[23:0];
+    xfer_busy <= busy;
   end
 
   // handshake
