@@ -463,6 +463,10 @@ module vtep_result_buffer
 
   for (genvar i = 0; i < BEHIND; i++) begin : gen_behind
     logic entry_clk;
+    logic entry_recheck;
+    logic [KEY_BITS-1:0] entry_key;
+    logic [VALUE_BITS-1:0] entry_value;
+    logic [CANDIDATE_BITS-1:0] entry_candidates;
 
     vtep_clock_gate u_entry_gate (
       .clk(core_clk),
@@ -472,11 +476,16 @@ module vtep_result_buffer
     );
 
     always_ff @(posedge entry_clk) begin
-      behind_recheck[i] <= !handoff_update_now;
-      behind_key[i] <= {handoff_bd, handoff_mac};
-      behind_value[i] <= handoff_ipv4;
-      behind_candidates[i] <= handoff_candidates;
+      entry_recheck <= !handoff_update_now;
+      entry_key <= {handoff_bd, handoff_mac};
+      entry_value <= handoff_ipv4;
+      entry_candidates <= handoff_candidates;
     end
+
+    assign behind_recheck[i] = entry_recheck;
+    assign behind_key[i] = entry_key;
+    assign behind_value[i] = entry_value;
+    assign behind_candidates[i] = entry_candidates;
   end
 
   always_ff @(posedge core_clk) begin
