@@ -350,6 +350,14 @@ granted on credit.
   flight has reserved.
 * Lookup-2 answers, of leaders and of ANSWERED followers at one per cycle, go
   to the decision stage, which writes the descriptor's own result slot.
+* A follower moves, or is decided, only in a cycle in which no leader of its
+  stage answers. Leaders answer three cycles after their grant, so when an
+  ANSWERED follower waits and the grants of the last three cycles take the
+  stage in this cycle and the next two, that stage's grant is held for one
+  cycle. The follower then moves within three cycles, however dense the
+  leaders are. A follower is younger than its leader, and a lookup older than
+  the follower that still waits in the pool has already waited, so the hold
+  never delays a descriptor on the free-bank path.
 * ``desc_ready`` is registered at the die center beside the grant. It is high
   in the next cycle only if every partition is cleared, the core reset is
   released, and both of these sums stay below their limits, where *a* is 1
@@ -371,13 +379,15 @@ The result buffer has 32 slots allocated in order. A slot holds the
 descriptor, its state, the bridge domain, the MAC-key candidates, the decision
 and the update. Results leave in order from the head through the registered
 ``res_`` port. A second pointer hands updates to the engine, also in order,
-through a hand-off register that holds a copy of one update until the engine
-takes it. A slot is freed when its result has left and its update has been
-loaded into that register, or it has none. The pointer never loads a second
-update while the register is full, so the engine's queue is the set of these
-slots plus the register and never overflows. While the register waits, the
-pointer passes every slot that needs no update, so a busy engine holds only
-the slots from the next update onwards. About 26 descriptors can sit between
+through a queue of four copies of updates: the ``upd_`` register, which holds
+the oldest until the engine takes it, and three entries behind it. A slot is
+freed when its result has left and its update has been queued, or it has
+none. The pointer never queues a fifth update, so the queue never overflows.
+While the queue is full, the pointer passes every slot that needs no update,
+so a busy engine holds only the slots from the fifth waiting update onwards.
+A cuckoo search at 85% occupancy can take over 100 cycles, and with a queue
+of one the slots behind the next learn filled the buffer in about 9% of the
+cycles of the workload run. About 26 descriptors can sit between
 acceptance and decision (the raw register, two input registers, two pools of
 eight, two partition round trips of three cycles and the decision register),
 which leaves 6 slots for decided descriptors that wait for the engine.
@@ -405,12 +415,12 @@ latency: a decision written to its slot in cycle 10 reaches the ``res_``
 register from the decision register at the end of cycle 11.
 
 The ``upd_`` register crosses to the engine with a register at each end. The
-result buffer raises ``upd_valid`` for one cycle when it loads an update and
-holds the fields until ``upd_ready`` returns. ``upd_ready`` is a one-cycle
-pulse that the engine sends when it takes the update. It passes the same
-registers as the engine's current key, so it reaches the result buffer in the
-cycle in which that key is first seen there. The register accepts the next
-update from the cycle after.
+result buffer raises ``upd_valid`` for one cycle when an update enters the
+register and holds the fields until ``upd_ready`` returns. ``upd_ready`` is a
+one-cycle pulse that the engine sends when it takes the update. It passes the
+same registers as the engine's current key, so it reaches the result buffer in
+the cycle in which that key is first seen there. The next queued update enters
+the register at the end of that cycle.
 
 Decision and recheck
 --------------------
@@ -436,8 +446,7 @@ exact because, from the hand-off of a key operation until the flags of its
 broadcast are set, the result buffer holds its key in at least one place that
 the hand-off compares:
 
-#. From the offer until ``upd_ready`` arrives, the key is in the ``upd_``
-   register.
+#. From the offer until ``upd_ready`` arrives, the key is in the queue.
 #. The engine's current key leaves through the same registers as
    ``upd_ready``, so it is seen from the cycle in which ``upd_ready`` arrives,
    one cycle before the register is released. An assertion in the result
@@ -449,9 +458,8 @@ the hand-off compares:
    holds the broadcast, and a prefetched word shows them a cycle later.
 
 A checkable slot is therefore handed off as a key operation when its recheck
-flag is set or when its key equals the ``upd_`` register while that waits,
-the engine's current key, or the broadcast register of this cycle or of the
-previous one.
+flag is set or when its key equals a queued update, the engine's current key,
+or the broadcast register of this cycle or of the previous one.
 
 The broadcast must not set flags too early either. It reaches the flags one
 cycle after its write is granted at the request crossbar. A slot whose
@@ -460,6 +468,22 @@ earlier, so that lookup reads the new entry, and only slots whose key is
 already known are flagged. A follower takes its leader's answer instead of
 reading, so it is given the leader's flag together with the broadcast of the
 same cycle and inherits a broadcast that arrives while it waits.
+
+A ``LEARN_BLOCKED`` decision rests on the filter as it was at the decision,
+and an older failed insert can evict the key from the filter before the slot
+reaches the hand-off. The filter counts its inserts, and each entry holds the
+count at which it will be replaced (its insert count plus nine). The decision
+stores that stamp in the slot. At the hand-off, a checkable ``LEARN_BLOCKED``
+slot is passed to the engine as a key operation when the filter's count, plus
+one for each queued update and one while the engine runs a traffic key
+operation, has reached the stamp, because each of these may still insert. The
+engine's own filter compare then decides between a learn and nothing. A clear
+advances the count by eight, so every blocked slot before it is decided by the
+engine again. The count reaches the result buffer from a register, so it is
+seen in the cycle after the engine's current key is last seen, and the count
+has seven bits, so its signed distance spans the inserts that can fall
+between a decision and its hand-off, at most one for each result slot and
+queued update.
 
 
 Throughput
