@@ -355,9 +355,9 @@ granted on credit.
   ANSWERED follower waits and the grants of the last three cycles take the
   stage in this cycle and the next two, that stage's grant is held for one
   cycle. The follower then moves within three cycles, however dense the
-  leaders are. A follower is younger than its leader, and a lookup older than
-  the follower that still waits in the pool has already waited, so the hold
-  never delays a descriptor on the free-bank path.
+  leaders are. The lookups that the hold delays are younger than the
+  follower, so their results leave after its result anyway, or have already
+  waited in the pool.
 * ``desc_ready`` is registered at the die center beside the grant. It is high
   in the next cycle only if every partition is cleared, the core reset is
   released, and both of these sums stay below their limits, where *a* is 1
