@@ -7,7 +7,7 @@ SIM_PERIOD := 0.941
 
 SIM_RTL := rtl/vtep_pkg.sv $(filter-out rtl/vtep_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
-SIM_BENCH := tb/vtep_tb_pkg.sv tb/vtep_tb.sv
+SIM_BENCH := tb/vtep_tb_pkg.sv tb/vtep_tb.sv tb/vtep_crossing_check.sv
 SIM_RUNS := smoke workload burst coalesce moves backpressure displace sweep core_reset cfg_reset both_resets mixed
 
 .PHONY: sim sim-build sim-run
