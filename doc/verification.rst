@@ -49,8 +49,8 @@ simulated time expires.
 ``cfg_clk`` at 10 ns, with a phase that depends on the seed. The stimulus
 comes from the bench's own generator, seeded by ``+seed`` (1 by default), so a
 run repeats exactly.
-The twelve runs take 1.48 million core cycles in all. Five runs of
-``make sim`` on the last versions of the bench took between 31 s and 47 s,
+The twelve runs take 1.54 million core cycles in all. Five runs of
+``make sim`` on earlier versions of the bench took between 31 s and 47 s,
 because the speed of the simulation follows the load that other jobs put on
 the machine. The sweep run is the longest, at about 570,000 cycles and 12 s.
 
@@ -166,6 +166,48 @@ high after a read. The only exceptions are the reset cases of the interface.
 A transfer that follows another at once raises ``reg_req`` on the edge at
 which the previous ``reg_ack`` was seen low, as the protocol allows, so
 command sequences run at the port's full rate.
+
+Register-port crossing words
+----------------------------
+
+The words that cross between the clocks beside a toggle must hold from the
+toggle until the other side has taken them. A checker in
+``tb/vtep_crossing_check.sv`` is bound into ``vtep_learner`` and watches every
+one of them by its hierarchical name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Toggle
+     - Words
+     - Taken when
+   * - ``u_regs.xfer_toggle``
+     - ``u_regs.xfer_target``, ``xfer_wdata``, ``xfer_busy`` and every
+       ``stage_*`` word
+     - ``u_command_sync.xfer_toggle_seen`` takes the toggle's new value
+   * - ``u_command_sync.done_toggle``
+     - ``u_engine.cmd_outcome``, ``cmd_result_data``, ``cmd_result_info``
+     - ``u_regs.done_toggle_seen`` takes the new value
+   * - ``u_command_sync.xfer_ack_toggle``
+     - ``u_command_sync.xfer_dropped``
+     - ``u_regs.ack_toggle_seen`` takes the new value
+
+The checker keeps the words as they stand at the first ``core_clk`` edge after
+the toggle moves, and compares them at every edge of either clock until they
+are taken. A crossing is given up only when the receiving side is in reset,
+because a reset of the sending side can return its toggle while the old value
+is still in the synchronizer, and the receiving side can still take the words
+then. A toggle that a reset moves opens no crossing. Each change is reported
+once as an error, with the words that moved, and the checker prints its count
+of crossings when the run ends.
+
+The checker is part of every run of ``make sim``. It reaches inside the design,
+so the sign-off bench, which must not, and whose runs are repeated on
+netlists without these names, is built without it. In a two-state simulation
+a word that is cleared early shows at the ports only as a lost command, so
+the reset cases of ``core_reset`` and ``cfg_reset`` fail only under
+``make sim`` when such a word moves.
 
 Resets and metadata bus
 -----------------------
@@ -287,7 +329,16 @@ Runs
        lowest way) with their hit bits set, and then stay idle: at
        ``age_limit`` 2 none may age out within two passes of its last
        lookup. Residents at age limit minus one are displaced, hit first or
-       idle.
+       idle. Last, nine MACs K1 to K9 of one bridge domain share two buckets
+       of static bindings. K1 to K8 fail 30 cycles apart, so the filter holds
+       them with K1 oldest. K9 is then sent, and K1 follows it after a gap of
+       1 to 26 cycles, which spans the time from K9's decision to its filter
+       update. K9 must report ``LEARN`` and K1 ``LEARN`` or
+       ``LEARN_BLOCKED``, and ``INSERT_FAIL`` must come for K9 and then for
+       K1, as in acceptance order, where K9 evicts K1 and K1 evicts K2.
+       Probes with ``learn_disable`` must then find every key blocked but
+       K2. A CPU delete of a spare binding empties the filter before each
+       gap.
    * - ``sweep``
      - Inverted codeword bits in every way of every bank. Pairs over every
        zero-field and check bit must read as uncorrectable, so a probe must
@@ -320,7 +371,13 @@ Runs
        ``COMMAND`` right after a core reset, which must wait for ``ready``.
        Eight keys that failed to insert fill the filter, and all of them are
        learned after a core reset, since the filter restarts with the
-       core.
+       core. A static ``ADD`` with a core reset every third cycle from 16 to
+       88 cycles after its request, which places resets before the engine
+       takes it, while it runs, between its completion and the cfg side's
+       load of the result, and after that load. ``STATUS.outcome`` and the
+       result registers must show the command's own result (the entry as
+       written, way 0 of bucket a), or outcome 0 with zero results for a
+       command lost in the reset, and both must occur.
    * - ``cfg_reset``
      - Cfg reset at its minimum length during a stream, which must go on
        unharmed, then a write in the first cycle after the reset and the reset
@@ -329,7 +386,12 @@ Runs
        stop, which is shown by a sweep with ``age_limit`` 0 before the reset
        and no age-out after it. A cfg reset in ``scan_mode``, in each of 80
        cycles of a ``CONTROL`` write and in each of 110 cycles of a static
-       ``ADD``.
+       ``ADD``. Then eight static ``ADD`` commands written while the tables
+       clear after a core reset, each cut by a cfg reset asserted 0.1 to
+       0.7 ns before a ``cfg_clk`` edge that falls up to about 12 cycles
+       before ``ready`` rises. The cfg side clears its transfer at that edge
+       while the core half is still out of reset. A ``LOOKUP`` must then find
+       the entry absent or exactly as commanded.
    * - ``both_resets``
      - Both resets together at their minimum lengths, at six random points
        of a stream with register transfers running, and in every fifth of 100
@@ -389,6 +451,7 @@ review cases of the specification, are covered as follows.
    * - DR-10
      - ``displace``
      - One ``INSERT_FAIL`` for repeated descriptors, then ``LEARN_BLOCKED``.
+       A failed insert that evicts a key while that key is decided.
    * - DR-11
      - ``sweep``
      - ``WRITE_RAW`` with one and with two flipped bits, then one pass.
@@ -653,8 +716,20 @@ engine. An age-out that comes too
 late is caught only where a run waits for it (``workload``, ``displace`` and
 ``sweep``). The
 failed-insert filter is checked exactly only while the sweep is off, since a
-pass can clear it at any time. ``res_data`` and ``ntf_data`` are not checked
+pass can clear it at any time. The scoreboard follows the filter through the
+``INSERT_FAIL`` notifications as they arrive, not in acceptance order, and
+allows either ``LEARN`` or ``LEARN_BLOCKED`` for a key it had seen in a full
+filter. The filter order case of ``displace`` therefore checks its own
+statuses, notifications and probes. ``res_data`` and ``ntf_data`` are not checked
 while their valid is low, and shift mode is not simulated here.
+
+The reset cases of ``core_reset`` and ``cfg_reset`` place a reset between
+events that the ports do not show, such as the completion of a command, so
+they step the reset through a range of offsets with a margin of about two
+``cfg_clk`` periods on either side of the window at seeds 1 to 3. A mixed capture of a word that changes while it is
+sampled cannot occur in a two-state simulation. The ports then show a lost
+command, which the interface allows, and only the crossing checker of
+``make sim`` reports the fault.
 
 Some choices are left free by the specification. The bench reads its
 rotating victim choice as this: four successive searches, each with four

@@ -1491,6 +1491,181 @@
   // displacing learn (DR-2)
   // ---------------------------------------------------------------------------------------
 
+  // another unicast MAC of bd with the same two candidate buckets as mac
+  function automatic logic [47:0] mac_sharing(logic [11:0] bd, logic [47:0] mac);
+    logic [PINNED_BITS-1:0] wanted;
+    logic [PINNED_BITS-1:0] have;
+    logic [47:0] other;
+    cand_t c;
+    c = candidates_of(KIND_MAC, mac_key(bd, mac));
+    wanted = pinned_bits(hash_of(1'b0, KIND_MAC, mac_key(bd, mac)), hash_of(1'b1, KIND_MAC, mac_key(bd, mac)));
+    for (int tries = 0; tries < 1000; tries++) begin
+      other = random_mac();
+      have = pinned_bits(hash_of(1'b0, KIND_MAC, mac_key(bd, other)), hash_of(1'b1, KIND_MAC, mac_key(bd, other)));
+      for (int j = 0; j < PINNED_BITS; j++) begin
+        if (have[j] != wanted[j]) begin
+          other = other ^ pin_difference[j];
+        end
+      end
+      if (!other[40] && other != mac && candidates_of(KIND_MAC, mac_key(bd, other)) == c
+          && !sb.records.exists(name_of(KIND_MAC, mac_key(bd, other)))) begin
+        return other;
+      end
+    end
+    fail("no second MAC found for a bucket pair");
+    return mac;
+  endfunction
+
+  // K9 fails while K1, the oldest filter entry, is being decided. In acceptance order K9
+  // evicts K1, so K1 is tried again and evicts K2, whichever status K1 reported.
+  localparam int FILTER_GAPS = 26;
+
+  task automatic filter_order(logic [23:0] vni);
+    logic [11:0] bd;
+    logic [47:0] macs[9];
+    logic [59:0] keys[9];
+    logic [59:0] spare_key;
+    logic [31:0] spare_ip;
+    cand_t c;
+    int outcome;
+    int wrong;
+    int first_wrong;
+    int last_wrong;
+    int base;
+    int waited;
+    longint accepted[2];
+    int count;
+    string text;
+
+    // nine keys of one bridge domain between two buckets of static bindings
+    bd = vni_bd[vni];
+    reserve_used_buckets();
+    macs[0] = pair_mac(vni, 0);
+    for (int i = 1; i < 9; i++) begin
+      macs[i] = mac_sharing(bd, macs[0]);
+    end
+    foreach (macs[i]) begin
+      keys[i] = mac_key(bd, macs[i]);
+      set_expect_fail(keys[i], 1);
+    end
+    c = candidates_of(KIND_MAC, keys[0]);
+    for (int i = 0; i < 8; i++) begin
+      place((i < 4) ? index_a(c) : index_b(c), i % 4, KIND_MAC, sibling_key(keys[0], i + 1), rng32(), 1);
+    end
+
+    // a static binding whose delete clears the filter before each gap
+    spare_key = mac_key(bd, pair_mac(vni, 0));
+    spare_ip = rng32();
+    cpu_add(KIND_MAC, spare_key, spare_ip, 1);
+
+    wrong = 0;
+    first_wrong = -1;
+    last_wrong = -1;
+    for (int gap = 1; gap <= FILTER_GAPS; gap++) begin
+      text = "";
+
+      // empty the filter, then K1 to K8 fail in turn
+      run_command(CMD_DELETE, outcome);
+      sb.note_delete(KIND_MAC, spare_key, outcome, OUTCOME_DONE);
+      run_command(CMD_ADD, outcome);
+      sb.note_add(KIND_MAC, spare_key, spare_ip, 1, outcome, OUTCOME_DONE);
+      base = sb.event_count[EV_INSERT_FAIL];
+      sb.probe_results.delete();
+      for (int i = 0; i < 8; i++) begin
+        send(vni, macs[i], rng32(), 0, 30, 1);
+      end
+      wait_results();
+      waited = 0;
+      while (sb.event_count[EV_INSERT_FAIL] < base + 8 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      foreach (sb.probe_results[i]) begin
+        if (sb.probe_results[i] != ST_LEARN) begin
+          text = {text, $sformatf(" K%0d reported %s while the filter filled,", i + 1, status_name(sb.probe_results[i]))};
+        end
+      end
+      if (sb.event_count[EV_INSERT_FAIL] != base + 8) begin
+        text = {text, $sformatf(" %0d INSERT_FAIL for K1 to K8,", sb.event_count[EV_INSERT_FAIL] - base)};
+      end
+
+      // K9 in cycle t and K1 in cycle t + gap, with desc_valid low between
+      base = sb.event_count[EV_INSERT_FAIL];
+      sb.probe_results.delete();
+      send(vni, macs[8], rng32(), 0, 0, 1);
+      send(vni, macs[0], rng32(), 0, gap - 1, 1);
+      count = 0;
+      while (count < 2) begin
+        @(posedge core_clk);
+        if (desc_valid && desc_ready) begin
+          accepted[count] = cycle;
+          count++;
+        end
+      end
+      if (accepted[1] - accepted[0] != gap) begin
+        text = {text, $sformatf(" K1 accepted %0d cycles after K9,", accepted[1] - accepted[0])};
+      end
+      wait_results();
+      waited = 0;
+      while (sb.event_count[EV_INSERT_FAIL] < base + 2 && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (sb.probe_results[0] != ST_LEARN) begin
+        text = {text, $sformatf(" K9 reported %s,", status_name(sb.probe_results[0]))};
+      end
+      if (sb.probe_results[1] != ST_LEARN && sb.probe_results[1] != ST_LEARN_BLOCKED) begin
+        text = {text, $sformatf(" K1 reported %s,", status_name(sb.probe_results[1]))};
+      end
+
+      // the filter as the notifications left it: K3 to K9, then K1
+      if (sb.event_count[EV_INSERT_FAIL] != base + 2) begin
+        text = {text, $sformatf(" %0d INSERT_FAIL after K9 and K1 (K1 reported %s),", sb.event_count[EV_INSERT_FAIL] - base,
+                                status_name(sb.probe_results[1]))};
+      end else if (sb.filter_keys.size() != 8 || sb.filter_keys[6] != name_of(KIND_MAC, keys[8])
+                   || sb.filter_keys[7] != name_of(KIND_MAC, keys[0])) begin
+        text = {text, " INSERT_FAIL for K1 came before K9's,"};
+      end
+
+      // the filter as descriptors see it: every key blocked but K2
+      sb.probe_results.delete();
+      foreach (macs[i]) begin
+        send(vni, macs[i], rng32(), 1, 4, 1);
+      end
+      wait_results();
+      foreach (sb.probe_results[i]) begin
+        if (sb.probe_results[i] != ((i == 1) ? ST_MISS_NO_LEARN : ST_LEARN_BLOCKED)) begin
+          text = {text, $sformatf(" probe of K%0d %s,", i + 1, status_name(sb.probe_results[i]))};
+        end
+      end
+
+      // The filter order is judged here, so the model's count of blocked attempts, which
+      // does not follow evictions, starts again.
+      foreach (keys[i]) begin
+        sb.records[name_of(KIND_MAC, keys[i])].fail_attempts = 0;
+      end
+      if (text != "") begin
+        fail($sformatf("[%0d] filter order at gap %0d:%s", cycle, gap, text.substr(0, text.len() - 2)));
+        wrong++;
+        if (first_wrong < 0) begin
+          first_wrong = gap;
+        end
+        last_wrong = gap;
+      end
+    end
+    if (wrong == 0) begin
+      progress($sformatf("filter order right at every gap from 1 to %0d cycles", FILTER_GAPS));
+    end else begin
+      progress($sformatf("filter order wrong at %0d of %0d gaps (%0d to %0d cycles)", wrong, FILTER_GAPS, first_wrong, last_wrong));
+    end
+
+    // leave the filter empty and the keys to the model's ordinary rules
+    cpu_delete(KIND_MAC, spare_key, OUTCOME_DONE);
+    foreach (keys[i]) begin
+      set_expect_fail(keys[i], 0);
+    end
+  endtask
+
   task automatic test_displace();
     logic [23:0] vni0;
     logic [11:0] bd0;
@@ -1896,6 +2071,11 @@
     cpu_lookup_check(KIND_MAC, hit_pair.key, 0);
     cpu_lookup_check(KIND_MAC, idle_pair.key, 0);
     sweep_off();
+    settle();
+
+    // a failed insert that evicts a filter entry while that key is decided
+    progress("filter order across an eviction");
+    filter_order(vni0);
     settle();
     probe_table(2);
   endtask
@@ -2582,6 +2762,70 @@
     end
   endtask
 
+  // A core reset between a command's completion and the cfg side's load of its result must
+  // leave the result words alone, so the registers show the command's result, or outcome 0
+  // and zeros for a command lost in the reset.
+  localparam int RESULT_CUT_FIRST = 16;
+  localparam int RESULT_CUT_LAST = 88;
+  localparam int RESULT_CUT_STEP = 3;
+
+  task automatic result_across_core_reset();
+    logic [11:0] bd;
+    logic [59:0] key;
+    logic [31:0] value;
+    logic [31:0] info;
+    cand_t c;
+    cpu_request_t request;
+    int outcome;
+    int reported;
+    int lost;
+
+    // start from an empty table, so that every ADD lands in way 0 of bucket a
+    core_reset_pulse(core_reset_min_ns);
+    wait_core_ready();
+    do begin
+      bd = 12'(rng32());
+    end while (bd_vni.exists(bd));
+    ack_limit = 400;
+    reported = 0;
+    lost = 0;
+    for (int offset = RESULT_CUT_FIRST; offset <= RESULT_CUT_LAST; offset += RESULT_CUT_STEP) begin
+      key = mac_key(bd, random_mac());
+      value = rng32();
+      c = candidates_of(KIND_MAC, key);
+      info = {8'd0, 8'(c.bucket_a), 5'd0, 3'(c.bank_a), 8'd0};
+      stage_key(KIND_MAC, key, 1, value);
+      request = empty_request();
+      request.op = 4'(CMD_ADD);
+      request.read_results = 1;
+      fork
+        command(request, outcome);
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge core_clk);
+          core_reset_pulse(core_reset_min_ns);
+        end
+      join
+      if (verbose) begin
+        progress($sformatf("core reset %0d cycles after an ADD's request: outcome %0d", offset, outcome));
+      end
+      if (outcome == OUTCOME_DONE && result_entry == entry_data(KIND_MAC, 1, 0, key, value) && result_info == info) begin
+        reported++;
+      end else if (outcome == 0 && result_entry == 0 && result_info == 0) begin
+        lost++;
+      end else begin
+        fail($sformatf("[%0d] ADD with a core reset %0d cycles after its request: outcome %0d, RESULT %030h, RESULT_INFO %08h, expected outcome %0d with %030h and %08h, or outcome 0 with zeros",
+                       cycle, offset, outcome, result_entry, result_info, OUTCOME_DONE, entry_data(KIND_MAC, 1, 0, key, value), info));
+      end
+      wait_core_ready();
+    end
+    ack_limit = 11;
+    progress($sformatf("%0d commands reported their result across a core reset, %0d read as lost", reported, lost));
+    if (reported == 0 || lost == 0) begin
+      fail("the core reset offsets did not reach both outcomes");
+    end
+  endtask
+
   task automatic test_core_reset();
     flow_t flows[$];
     logic [31:0] value;
@@ -2759,6 +3003,10 @@
       cpu_lookup_check(KIND_MAC, failed_keys[i]);
     end
 
+    // result words held across a core reset just after completion
+    progress("core reset just after a command completes");
+    result_across_core_reset();
+
     // a command right after the reset waits for the cleared tables
     progress("command right after a core reset");
     core_reset_pulse(core_reset_min_ns);
@@ -2782,6 +3030,70 @@
     queue_stream(flows, 300);
     settle();
     probe_table(4);
+  endtask
+
+  // The cfg reset falls just before a cfg_clk edge, so the cfg side clears its transfer a few
+  // core edges before the core half sees the reset, while the command waits for ready.
+  localparam int CFG_CUTS = 8;
+
+  task automatic command_across_cfg_reset();
+    logic [11:0] bd;
+    logic [59:0] key;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit done;
+    int outcome;
+    int clear_cycles;
+    longint ready_cycle;
+    real before_edge;
+    int present;
+    int absent;
+
+    // length of the clearing after a core reset
+    core_reset_pulse(core_reset_min_ns);
+    wait_core_ready();
+    clear_cycles = int'(desc_ready_rise_cycle - core_release_cycle);
+    do begin
+      bd = 12'(rng32());
+    end while (bd_vni.exists(bd));
+    ack_limit = 400;
+    present = 0;
+    absent = 0;
+    for (int rep = 0; rep < CFG_CUTS; rep++) begin
+      key = mac_key(bd, random_mac());
+      value = rng32();
+      stage_key(KIND_MAC, key, 1, value);
+      core_reset_pulse(core_reset_min_ns);
+      repeat (2) @(posedge core_clk);
+      ready_cycle = core_release_cycle + clear_cycles;
+      before_edge = 0.1 + 0.2 * real'(rep % 4);
+      fork
+        reg_transfer(1, ADDR_COMMAND, CMD_ADD, data, done);
+        begin
+          while (cycle < ready_cycle - 22) begin
+            @(posedge core_clk);
+          end
+          @(posedge cfg_clk);
+          #(cfg_period_ns - before_edge);
+          cfg_reset_pulse(cfg_reset_min_ns, 0);
+        end
+      join
+      if (done) begin
+        fail($sformatf("[%0d] COMMAND acknowledged before the cfg reset meant to cut it (clearing %0d cycles)", cycle, clear_cycles));
+      end
+      wait_core_ready();
+      command(key_request(CMD_LOOKUP, KIND_MAC, key, 0, 0, 1), outcome);
+      if (outcome == OUTCOME_NOT_FOUND) begin
+        absent++;
+      end else if (outcome == OUTCOME_DONE && result_entry == entry_data(KIND_MAC, 1, 0, key, value)) begin
+        present++;
+      end else begin
+        fail($sformatf("[%0d] static ADD cut by a cfg reset %.1f ns before a cfg_clk edge: LOOKUP outcome %0d entry %030h, expected absent or %030h",
+                       cycle, before_edge, outcome, result_entry, entry_data(KIND_MAC, 1, 0, key, value)));
+      end
+    end
+    ack_limit = 11;
+    progress($sformatf("%0d adds waiting for the core took effect across a cfg reset, %0d were lost", present, absent));
   endtask
 
   task automatic test_cfg_reset();
@@ -2907,6 +3219,12 @@
       fail("the reset offsets did not reach both outcomes");
     end
     reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0002, "STATUS after the last cut command");
+
+    // a cfg reset while a command waits for the core after a core reset
+    progress("cfg reset while a command waits for the core");
+    command_across_cfg_reset();
+    core_reset_pulse(core_reset_min_ns);
+    after_core_reset(flows, 0);
     queue_stream(flows, 300);
     settle();
     probe_table(4);

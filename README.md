@@ -12,16 +12,16 @@ The picture is the routed partition (run bank-r14): the four SRAMs in two facing
 
 The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r14 (commit 8b8ccf5), which the flow builds from a clean checkout, with its figures recorded in `runs/signoff.csv`. Its earlier pass, bank-r10 (commit 094255d), rested on an older placement that a clean checkout no longer makes. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. Its latest routed build, runs learner-p29, learner-c21, learner-r20 and learner-r21 (the flow of commit 821c12e), has been through one whole sign-off run with `--record` (2 h 47 min), which ends in SIGNOFF FAIL: 22 checks pass, among them equiv, rtl, gate-level simulation, crossings, grid, power and static IR drop (1.09% on VDD and 1.43% on VSS against 1.7%), and size, routing, DRC, LVS, slack, clocks and electrical stay open with their pending rows. The run's figures are now in `runs/signoff.csv`. Its detailed route keeps 18,728 rule violations by sign-off's count, 4,981 of them shorts, which LVS reads as 724 shorted nets; setup misses by 330.7 ps at SS, hold by 42.0 ps at FF, and shift-mode hold by 461.0 ps on a scan link from the register port's cfg_clk flops into the core. The whole run is recorded in [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst). The newest routed build, learner-r37 (the tree of learner-c24 through the global route of learner-r35 and the route and final stages of commit 750427d), has been through sign-off's routing, LVS, DRC, parasitics, slack, clocks and electrical checks with `--only`, which ends in SIGNOFF FAIL only because the clocks check passes all its items (port skew and clock slew) and so fails on its then unneeded pending row, now removed; with that row gone the others stay open: setup misses by 192.4 ps at SS (1,057 endpoints, 48.7 ns in all), setup at TT and functional hold at SS and TT pass, hold misses by 13.2 ps at FF and shift-mode hold by 257.6 ps on three links into the register port's clock gate enables; 180 pins break the slew limit at SS and none at TT or FF; the router left 16,523 rule violations (16,342 by sign-off's count, 4,209 of them shorts) and LVS finds 762 shorted nets. The record is [runs/learner-r37-route-newest-tree.rst](runs/learner-r37-route-newest-tree.rst). After the clock tree, setup misses by 230 to 270 ps in every cycle that crosses the partition boundary, in both directions, and the pipeline already takes all 12 cycles of the result latency. Every miss stands in `signoff/pending` with its figure and cause.
 
-Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (passing, with mutants and coverage above their bars at both levels); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of the routed top, with its figures in `runs/signoff.csv`; the top's clock tree, which passes sign-off's clocks check (port skew and clock slew in both modes at every corner) on learner-r37.
+Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs (mutants and coverage above their bars at both levels before the filter order case of `displace`, which fails on the present RTL); constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of the routed top, with its figures in `runs/signoff.csv`; the top's clock tree, which passes sign-off's clocks check (port skew and clock slew in both modes at every corner) on learner-r37.
 
-Open: a clean detailed route of the top, whose global route now leaves no overflow (learner-r35, 940 before the M5 blockages over the partitions) but whose detailed route keeps 16,523 violations (learner-r37), about 5,500 of them in the metadata bus's band of the center column, where the bus fills every M6 track and its repeaters climb through M2 to M5 among the engine's nets, and 7,882 in the south strip's result slot groups; the global route stage reads the tree stage's design through DEF, which leaves it flat, so the flow's SPEF could not be read back in OpenROAD (the final stage now times in OpenSTA) and the stage needs to keep the hierarchy; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5, and the allocator settings of learner-e6 to learner-e8 did not change that); top setup in the cycles that cross the partition boundary, -192.4 ps at SS in sign-off on learner-r37 (-114.1 ps on the flow's own extraction), which needs less logic there, since the result latency already takes all 12 cycles; hold after the route, -13.2 ps at FF and, in shift mode, -257.6 ps on three links from the register port's flops into clock gate enables (learner-r37); the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. The newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r35) were routed in detail as learner-r37 (16,523 violations after four passes, 18,986 on learner-r21). A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
+Open: the RTL faults that the newest bench cases show, which the runs fail until they are mended: a failed insert that evicts a key from the failed-insert filter while that key is being decided loses the key's learn and its `INSERT_FAIL` (`displace`), and a reset of one side clears register-port words while their toggle is still crossing (`core_reset` and `cfg_reset` under `make sim`, whose crossing checker the sign-off bench leaves out); a clean detailed route of the top, whose global route now leaves no overflow (learner-r35, 940 before the M5 blockages over the partitions) but whose detailed route keeps 16,523 violations (learner-r37), about 5,500 of them in the metadata bus's band of the center column, where the bus fills every M6 track and its repeaters climb through M2 to M5 among the engine's nets, and 7,882 in the south strip's result slot groups; the global route stage reads the tree stage's design through DEF, which leaves it flat, so the flow's SPEF could not be read back in OpenROAD (the final stage now times in OpenSTA) and the stage needs to keep the hierarchy; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5, and the allocator settings of learner-e6 to learner-e8 did not change that); top setup in the cycles that cross the partition boundary, -192.4 ps at SS in sign-off on learner-r37 (-114.1 ps on the flow's own extraction), which needs less logic there, since the result latency already takes all 12 cycles; hold after the route, -13.2 ps at FF and, in shift mode, -257.6 ps on three links from the register port's flops into clock gate enables (learner-r37); the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. The newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r35) were routed in detail as learner-r37 (16,523 violations after four passes, 18,986 on learner-r21). A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | sustained throughput (uniform keys, 85% occupancy) | at least 900 per 1,000 cycles | 916 at seed 1, 909 to 922 over seeds 1 to 9 | bench `workload` | 1620b46 (seed 1 again at 819a782: 916) |
 | peak throughput | 1,000 per 1,000 cycles | 1,000 | bench `burst` | 1620b46, 819a782 (same figures) |
 | bridge-domain result latency, banks free | at most 12 cycles | 12, also on the review case R3-1 streams | bench `burst` | 1620b46, 819a782 (same figures) |
-| bench time, all runs | under 40 s | 25.9 s in sign-off; 31 s to 47 s with `make sim` earlier, depending on the machine's load (open) | bench | 7582c44 |
+| bench time, all runs | under 40 s | 42 s in sign-off with the filter order and register-port reset cases, 25.9 s before them; 31 s to 47 s with `make sim` earlier, depending on the machine's load (open) | bench | 7582c44 |
 | coverage, lines and branches | 90% | top 99.6% and 98.8%, partition 100% and 100% | signoff bench, coverage | 7582c44, 094255d |
 | mutants caught, all and control | 85% and 70% | top 30 of 30 and 16 of 20, partition 30 of 30 and 19 of 20 | signoff mutants | 7582c44, 094255d |
 | partition utilization | 52% | 52.3% placed, 53.5% routed | bank-p9, bank-r14 | 852f8a5, 8b8ccf5 |
