@@ -1540,11 +1540,8 @@
     // nine keys of one bridge domain between two buckets of static bindings
     bd = vni_bd[vni];
     reserve_used_buckets();
-    macs[0] = pair_mac(vni, 0);
-    for (int i = 1; i < 9; i++) begin
-      macs[i] = mac_sharing(bd, macs[0]);
-    end
-    foreach (macs[i]) begin
+    for (int i = 0; i < 9; i++) begin
+      macs[i] = (i == 0) ? pair_mac(vni, 0) : mac_sharing(bd, macs[0]);
       keys[i] = mac_key(bd, macs[i]);
       set_expect_fail(keys[i], 1);
     end
