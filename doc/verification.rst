@@ -53,7 +53,7 @@ simulated time expires.
 ``cfg_clk`` at 10 ns, with a phase that depends on the seed. The stimulus
 comes from the bench's own generator, seeded by ``+seed`` (1 by default), so a
 run repeats exactly.
-The twelve runs take TOTAL_CYCLES core cycles in all. The speed of the
+The twelve runs take 1.56 million core cycles in all. The speed of the
 simulation follows the load that other jobs put on the machine, so ``make
 sim`` takes between about 30 s and 50 s for them. The sweep run is the
 longest, at about 570,000 cycles and 12 s. The workload run takes about
