@@ -35,6 +35,7 @@ for step in "$@"; do
     ci/engine-unit) run_step "$step" make engine-unit ;;
     ci/smoke) run_step "$step" make learner-smoke ;;
     ci/bench-learner) run_step "$step" signoff run signoff/vtep_learner.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff-learner ;;
+    ci/crossing) run_step "$step" make sim SIM_RUNS="core_reset cfg_reset both_resets" ;;
     ci/bench-bank) run_step "$step" signoff run signoff/vtep_bank.toml --only lock,design,bench --out build/ci/signoff-bank ;;
     ci/flow) run_step "$step" bash .ci/flow_check.sh ;;
     ci/xcheck) run_step "$step" make reset-xcheck ;;
