@@ -78,9 +78,8 @@ With free banks every descriptor gets its result after 11 cycles in the model, i
 followers of a shared VNI lookup, and the burst runs at one descriptor per cycle. The RTL has since
 gained an input register at the pins (12 cycles) and registers at the engine's boundary, which
 make a dependent engine access take 7 cycles instead of 5. The
-model does not include either change, so its rates are an upper estimate. The testbench's workload
-run measures 903 per 1,000 on the present RTL. Coalescing holds the few-VNI run
-at 0.98 (8 banks) and 0.97 (6 banks).
+model does not include either change, so its rates are an upper estimate. Coalescing holds the
+few-VNI run at 0.98 (8 banks) and 0.97 (6 banks).
 
 Timing assumptions
 ------------------
@@ -109,14 +108,18 @@ is busy. If a dependent request goes out six cycles after the one it waits for (
 and the lowest seeds (0.901 and 0.851) are just above the targets. Keep the engine's turnaround
 short for this reason.
 
-Before its boundary was registered, the RTL engine sent a dependent request five cycles after the one it waited for, one more than the
-model, but it needs fewer reads. Its first read and every bucket read of a search are made at the
-victim pointer, so a displacement step usually needs one read, and the last resident of a path is
-written from the read that chose it. In the testbench's workload run the engine takes 16.7 cycles
-per traffic operation on average, none takes 96 cycles or more, and the run gives
-``sustained_permille`` 908. In the measured window ``desc_ready`` is low for 1,100 cycles. A full
-lookup-1 pool causes 1,063 of them and a full result buffer 37, so the remaining difference from the
-model lies in the lookup path.
+The RTL engine's search is slower than the model's, because the victim's key is hashed in three
+registered steps before its other bucket is read. In the testbench's workload run, which uses the
+uniform workload defined here (256 VNI mappings, 85% occupancy at the middle of the window, one new
+station in 64, 1,000 cycles of warm-up and 10,000 measured), traffic key operations keep the engine
+busy in 41% of the measured cycles at seed 1 and 46% at seed 2, against the model's 21%. With the
+engine's delay set to 7 cycles (``--pools 6 --engine-delay 7 --seeds 4``) the model is busy for
+about a third of the cycles and falls to 0.898, because the hand-off pointer waits at every update while the engine is busy. The RTL queues
+up to four updates for the engine and moves answered followers within three cycles of their answer
+(see the specification, Result buffer and Credits), and the run gives 930 to 945 per 1,000 over
+seeds 1 to 9, the lowest at seed 2 (``make sim-workload``). A monitor added to a copy of the bench
+counted the causes in the measured window of seed 2: ``desc_ready`` is low for 696 cycles, all of
+them with the lookup-1 pool full, and the result buffer is never full.
 
 What the model leaves out
 -------------------------
