@@ -18,7 +18,9 @@ bits (run learner-p20), and the center column that takes the lookup units, the
 crossbars and the engine out of the center channel into the place of the
 middle vertical channel (runs learner-p22 to learner-p25). All three keep
 every port's function and cycle timing, which the bench shows, but no case has
-been worked through them by a reviewer.
+been worked through them by a reviewer. R4-1 to R4-3 were found by running
+the RTL on the defined workload and on directed cases, with counters added to
+a copy of the RTL, and each fix has a bench case that failed before it.
 
 Bench runs are named by their ``test`` plusarg. Model runs are ``make model``
 (the Murphi models) and ``model/throughput.py``. Flow runs are the partition
@@ -292,8 +294,8 @@ or run that does not exist yet is marked planned.
        900 target at seeds 5 and 7.
      - serious
      - Pools of eight entries (R3-1).
-     - Bench ``workload``, seeds 1 to 9 run once outside CI: 909 to 922. CI runs
-       seed 1.
+     - Bench ``workload`` on the workload of the Throughput Model's uniform
+       run, ``make sim-workload`` over seeds 1 to 9 (R4-1). CI runs seed 1.
    * - R3-3
      - A sweep step that rewrites a way takes 17 cycles with the registered
        engine boundary, so at a ``SWEEP_INTERVAL`` of 16 a step is always due
@@ -311,3 +313,39 @@ or run that does not exist yet is marked planned.
      - Corrected to 12 cycles, the end of cycle 11, the input register and
        7 cycles.
      - None beyond the documents.
+   * - R4-1
+     - On the Throughput Model's uniform workload (256 VNI mappings, 85%
+       occupancy, one new station in 64, a warm-up), the RTL accepted 824 to
+       896 per 1,000 over seeds 1 to 9. An answered lookup-1 follower moved
+       only in a cycle with no leader answer, about one in ten, and the
+       results behind it waited in order. With one update register, the slots
+       behind the next learn filled the buffer while a long search ran.
+     - serious
+     - A lookup grant is held for a cycle when an answered follower waits and
+       the answer stage is taken for three cycles, at both lookup stages, and
+       the engine takes updates from a queue of four.
+     - Bench ``workload`` (now on the defined workload) and ``make
+       sim-workload``: 930 to 945 over seeds 1 to 9, 931 at seed 1 in CI.
+   * - R4-2
+     - A ``LEARN_BLOCKED`` decided on a filter entry that an older failed
+       insert evicts before the slot's hand-off queued nothing, so the key's
+       learn and its ``INSERT_FAIL`` were lost, against acceptance order.
+     - serious
+     - The filter stamps each entry with the insert count at which it leaves,
+       and a blocked slot whose stamp the count may have reached is handed to
+       the engine as a key operation.
+     - Bench ``displace``: K9 evicts K1 while K1 is decided, at gaps of 1 to
+       26 cycles. It failed at 21 gaps before the fix.
+   * - R4-3
+     - A reset of one side cleared register-port words while their toggle
+       was still crossing: a core reset after a command completed cleared its
+       result words before the cfg side loaded them, and a cfg reset cleared
+       the transfer and staging words while the core half could still take
+       them.
+     - serious
+     - The result words are cleared only for a command the reset cuts short,
+       the transfer words and the drop flag have no reset, and the staging
+       words are cleared one ``cfg_clk`` edge late when a transfer is in flight.
+     - Bench ``core_reset``, ``cfg_reset`` and ``both_resets`` with the
+       crossing checker of ``make sim``, which fired in ``core_reset`` and
+       ``cfg_reset`` before the fix.

@@ -575,9 +575,8 @@ Workload rate over seeds
 ------------------------
 
 CI runs the workload at seed 1 only. ``make sim-workload`` runs seeds 1 to 9.
-On the present RTL every seed is below the target of 900, and the lowest rate
-is 824 at seed 3. The occupancy columns give the table at the start and end
-of the measured window.
+Every seed meets the target of 900, and the lowest rate is 930 at seed 2. The
+occupancy columns give the table at the start and end of the measured window.
 
 .. list-table::
    :header-rows: 1
@@ -589,50 +588,50 @@ of the measured window.
      - Occupancy at the end
      - ``insert_fail_count``
    * - 1
-     - 881
+     - 931
      - 84.17%
-     - 85.82%
-     - 6
+     - 85.85%
+     - 7
    * - 2
-     - 890
-     - 84.07%
-     - 85.72%
-     - 3
+     - 930
+     - 84.09%
+     - 85.95%
+     - 9
    * - 3
-     - 824
-     - 84.11%
-     - 85.78%
-     - 8
+     - 945
+     - 84.22%
+     - 85.85%
+     - 4
    * - 4
-     - 888
-     - 84.13%
-     - 85.80%
+     - 944
+     - 84.18%
+     - 85.99%
      - 4
    * - 5
-     - 894
-     - 84.14%
-     - 85.78%
-     - 0
+     - 945
+     - 84.07%
+     - 85.83%
+     - 7
    * - 6
-     - 896
-     - 84.16%
-     - 85.79%
-     - 6
+     - 935
+     - 84.23%
+     - 85.86%
+     - 10
    * - 7
-     - 878
-     - 84.12%
-     - 85.66%
-     - 5
+     - 938
+     - 84.14%
+     - 85.93%
+     - 6
    * - 8
-     - 885
-     - 84.16%
-     - 85.56%
+     - 937
+     - 84.09%
+     - 85.86%
      - 6
    * - 9
-     - 860
-     - 84.17%
-     - 85.96%
-     - 4
+     - 932
+     - 84.14%
+     - 86.06%
+     - 2
 
 
 Mutants and coverage
