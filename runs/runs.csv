@@ -168,3 +168,4 @@ learner-r38,vtep_learner,groute,-25.7,-174.0,0.2,0,-,-,-,learner-p33-metadata-re
 learner-r39,vtep_learner,groute,-204.4,-46339.7,0.2,0,-,-,-,learner-p33-metadata-repeaters.rst,"probe: as learner-r38 on learner-p32; worst path from the ntf_ready port through a BUFx2 port buffer driving 30.4 fF into the engine"
 learner-r40,vtep_learner,groute,-27.8,-427.5,0.2,0,-,-,-,learner-p33-metadata-repeaters.rst,"probe: as learner-r38 on learner-p33; worst slack to the second metadata stage +473.4 ps, to md_out +4.3 ps"
 learner-r37,vtep_learner,route,-114.1,-7774.4,15.2,-,16523,-,-,learner-r37-route-newest-tree.rst,"route stage on learner-r35 (12 threads, 2 h 47 min, peak 43.9 GB): 92659, 44508, 41494 and 16523 violations after passes 0 to 3 (learner-r21: 18986); final stage on commit 750427d with its timing in OpenSTA (hold SS +40.6 ps); sign-off with --only: setup -192.4 ps at SS, hold -13.2 ps at FF, shift hold -257.6 ps, clocks pass, 180 slew misses at SS, LVS 762 shorts, DRC 18 rules"
+bench-w1,vtep_learner,bench,-,-,-,-,-,-,-,bench-w1-defined-workload.rst,"workload run on the defined workload (256 VNI mappings, fill centred on 85%, 1,000-cycle warm-up, 10,000 measured): 824 to 896 over seeds 1 to 9 on 33db0be; 930 to 945 with the follower hold and the update queue of four"
