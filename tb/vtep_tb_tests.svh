@@ -2162,7 +2162,133 @@
     progress("filter order across an eviction");
     filter_order(vni0);
     settle();
+
+    // a blocked descriptor that waits at the hand-off across a filter clear
+    progress("blocked key across a filter clear");
+    blocked_across_clear(vni0);
+    settle();
     probe_table(2);
+  endtask
+
+  // A LEARN_BLOCKED descriptor waits at the hand-off behind moves that a full notification
+  // queue holds back, and a CPU DELETE clears the filter meanwhile. The clear advances the
+  // filter's insert count by eight, so the slot must go back to the engine, which finds
+  // the filter empty and fails the key again. The count has seven bits and the ports do
+  // not show it, so each round advances it by 16 and five rounds meet every half of its
+  // range.
+  localparam int CLEAR_ROUNDS = 5;
+  localparam int CLEAR_EXTRAS = 7;
+  localparam int CLEAR_MOVES = 16;
+
+  task automatic wait_insert_fails(int target, int limit);
+    int waited;
+    waited = 0;
+    while (sb.event_count[EV_INSERT_FAIL] < target && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic blocked_across_clear(logic [23:0] vni);
+    logic [11:0] bd;
+    logic [47:0] blocked_mac;
+    logic [59:0] blocked_key;
+    logic [31:0] blocked_ip;
+    logic [47:0] extras[CLEAR_EXTRAS];
+    flow_t movers[$];
+    flow_t spares[$];
+    int base;
+    int missed;
+
+    // Eight learns of one bridge domain fill a bucket pair, and with a path limit of 1
+    // every later key of that pair fails after a one-step search.
+    bd = vni_bd[vni];
+    reserve_used_buckets();
+    blocked_mac = pair_mac(vni, 0);
+    blocked_key = mac_key(bd, blocked_mac);
+    blocked_ip = rng32();
+    set_expect_fail(blocked_key, 1);
+    for (int i = 0; i < 8; i++) begin
+      logic [47:0] mac;
+      mac = mac_sharing(bd, blocked_mac);
+      void'(sb.record(name_of(KIND_MAC, mac_key(bd, mac))));
+      send(vni, mac, rng32());
+    end
+    foreach (extras[i]) begin
+      extras[i] = mac_sharing(bd, blocked_mac);
+      set_expect_fail(mac_key(bd, extras[i]), 1);
+    end
+    wait_results();
+    set_control(7, 1, 0);
+
+    // bindings to move in every round, and one to delete in each
+    reserve_used_buckets();
+    for (int i = 0; i < CLEAR_MOVES + CLEAR_ROUNDS; i++) begin
+      flow_t f;
+      f.vni = vni;
+      f.mac = pair_mac(vni, 0);
+      f.ip = rng32();
+      void'(sb.record(name_of(KIND_MAC, mac_key(bd, f.mac))));
+      if (i < CLEAR_MOVES) begin
+        movers.push_back(f);
+      end else begin
+        spares.push_back(f);
+      end
+      send(vni, f.mac, f.ip);
+    end
+    wait_results();
+
+    missed = 0;
+    for (int round = 0; round < CLEAR_ROUNDS; round++) begin
+      // fill the filter: the blocked key first, then the seven others
+      base = sb.event_count[EV_INSERT_FAIL];
+      if (round == 0) begin
+        send(vni, blocked_mac, blocked_ip);
+      end
+      foreach (extras[i]) begin
+        send(vni, extras[i], rng32());
+      end
+      wait_results();
+      wait_insert_fails(base + CLEAR_EXTRAS + (round == 0 ? 1 : 0), 2000);
+      if (sb.event_count[EV_INSERT_FAIL] != base + CLEAR_EXTRAS + (round == 0 ? 1 : 0)) begin
+        fail($sformatf("[%0d] round %0d: %0d INSERT_FAIL while the filter filled", cycle, round,
+                       sb.event_count[EV_INSERT_FAIL] - base));
+      end
+
+      // With ntf_ready low, eight moves fill the notification queue, four more fill the
+      // update queue and the next one holds the hand-off, so the blocked key waits there.
+      ntf_policy = 1;
+      sb.probe_results.delete();
+      foreach (movers[i]) begin
+        movers[i].ip = rng32();
+        send(vni, movers[i].mac, movers[i].ip);
+      end
+      send(vni, blocked_mac, blocked_ip, 0, 0, 1);
+      wait_results();
+      if (sb.probe_results[0] != ST_LEARN_BLOCKED) begin
+        fail($sformatf("[%0d] round %0d: the filtered key reported %s", cycle, round, status_name(sb.probe_results[0])));
+      end
+
+      // clear the filter under the waiting slot, then let the queue drain
+      base = sb.event_count[EV_INSERT_FAIL];
+      cpu_delete(KIND_MAC, mac_key(bd, spares[round].mac), OUTCOME_DONE);
+      ntf_policy = 0;
+      wait_insert_fails(base + 1, 2000);
+      if (sb.event_count[EV_INSERT_FAIL] != base + 1 || sb.filter_keys.size() != 1
+          || sb.filter_keys[0] != name_of(KIND_MAC, blocked_key)) begin
+        fail($sformatf("[%0d] round %0d: the key blocked before the clear was not tried again (%0d INSERT_FAIL)",
+                       cycle, round, sb.event_count[EV_INSERT_FAIL] - base));
+        missed++;
+      end
+    end
+    progress($sformatf("blocked key tried again after %0d of %0d clears", CLEAR_ROUNDS - missed, CLEAR_ROUNDS));
+
+    // leave the keys to the model's ordinary rules
+    set_control(7, 8, 0);
+    set_expect_fail(blocked_key, 0);
+    foreach (extras[i]) begin
+      set_expect_fail(mac_key(bd, extras[i]), 0);
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------
