@@ -353,7 +353,16 @@ Runs
        K1, as in acceptance order, where K9 evicts K1 and K1 evicts K2.
        Probes with ``learn_disable`` must then find every key blocked but
        K2. A CPU delete of a spare binding empties the filter before each
-       gap.
+       gap. Then eight learns fill one more bucket pair, and with
+       ``path_limit`` 1 a key K of that pair fails, followed by seven others.
+       With ``ntf_ready`` low, sixteen moves fill the notification queue and
+       the update queue, and a descriptor of K reports ``LEARN_BLOCKED`` and
+       waits behind them at the hand-off while a CPU delete clears the
+       filter. After the release K must be tried again and give a second
+       ``INSERT_FAIL``. Each of five rounds advances the filter's insert
+       count by 16. The ports do not show that count, which has seven bits,
+       and five clears 16 apart meet every run of 64 consecutive values of
+       it.
    * - ``sweep``
      - Inverted codeword bits in every way of every bank. Pairs over every
        zero-field and check bit must read as uncorrectable, so a probe must
@@ -662,10 +671,10 @@ in CI with ``--only lock,design,bench``.
      - Runs together
    * - ``vtep_learner``
      - 30 of 30 (100%)
-     - 16 of 20 (80%)
+     - 18 of 20 (90%)
      - 99.6%
-     - 98.8%
-     - 25.9 s
+     - 98.3%
+     - 30.7 s
    * - ``vtep_bank``
      - 30 of 30 (100%)
      - 19 of 20 (95%)
@@ -673,42 +682,46 @@ in CI with ``--only lock,design,bench``.
      - 100%
      - 25.6 s
 
-Both rows come from the two commands above on the current RTL and bench, run
-while other jobs loaded the machine. The last column is the sum of the
-sign-off bench's own run times, which follows that load. Lines and branches
-count each module once, over all of its instances. The lines and branches
-that the top misses are the engine's CPU ``ADD`` through a displacement path
-or onto an entry in its second bucket, and the sweep's branch for an empty
-way with a corrected error (see `Limits of the bench`_).
+The top's row comes from the first command on the present RTL and bench, and
+the partition's row from an earlier run of the second, which was not
+repeated for this bench. Both ran while other jobs loaded the machine. The
+last column is the sum of the sign-off bench's own run times, which follows
+that load. Lines and branches count each module once, over all of its
+instances. The lines and branches that the top misses are the engine's CPU
+``ADD`` through a displacement path, its ``ADD`` and ``DELETE`` of an entry
+held in the second candidate bucket, and the sweep's branch for an empty way
+with a corrected error (see `Limits of the bench`_).
 
-The draw follows the lines of the RTL, so it changed with the engine's
-registered load flags. The check-bit flip of a ``WRITE_RAW`` that the
-``sweep`` run was extended to catch is no longer drawn. Four control mutants
-survive, and none of them has a test that shows it at the ports:
+The draw follows the lines of the RTL, so it changed with the filter stamps
+and the update queue of the result buffer. Of the 30 mutants over all
+modules, the bench caught every one except the clear's advance of the
+filter's insert count with bit 6 held at 0 (``vtep_insert_filter.sv``, line
+36), until the clear case of ``displace`` was added. That clear takes 64
+off the count whenever it finds the count between 56 and 119, so a
+``LEARN_BLOCKED`` slot decided before it is never handed back to the engine,
+and its key is neither learned nor reported by ``INSERT_FAIL`` although the
+filter no longer holds it. Two control mutants survive, and no input
+sequence shows either of them at the ports:
 
-- ``|movable_a`` held at 0 where it only selects the fields of the read that
-  starts a search in bucket b (``vtep_engine.sv``, line 891). It writes
-  ``issue_bank[0]`` in a cycle in which ``issue_valid[0]`` stays low, and every
-  later issue writes the field again before it is used. It survives because
-  the field is read only together with its valid bit.
-- Bit 2 of the bank that a displacement path records for its third slot,
-  held at its old value (``vtep_engine.sv``, line 942). Only a path of two
-  steps whose free slot lies in banks 4 to 7 records it, and the engine uses
-  that record only for the ``HITSET`` that carries a hit bit into the free
-  slot. The two-step path of ``displace`` is built from random keys, and its
-  last resident has no hit bit set when it moves. A path built into those
-  banks, with that resident hit before the learn and then kept active
-  through a sweep step, would be the test.
-- The sweep's set of ways to age out, reloaded in every state of a step
-  instead of only when the ``SWEEP`` response is decided
-  (``vtep_engine.sv``, line 1151). Steps that mix rewrites, ECC deletes and
-  age-outs in one bucket (``sweep``, late hits) show no difference, so its
-  source seems to hold still through the step.
-- The first flop of the completion synchronizer of the register port,
-  inverted (``vtep_sync.sv``, line 11, in ``u_regs.u_done_sync``). Completion
-  is a toggle, so an inverted level changes only the first comparison after
-  a cfg reset, when no command is outstanding. A ``LOOKUP`` as the first
-  access after a cfg reset (``cfg_reset``) still completes correctly under it.
+- ``|movable_a`` held at 0 as the condition of the move to
+  ``STATE_SEARCH_SCAN`` (``vtep_engine.sv``, line 897), in the logic of
+  ``issue_bank`` alone. A search that starts in bucket a then writes
+  ``bank_b`` into ``issue_bank[0]`` in a cycle in which ``issue_valid[0]``
+  stays low, and the scan state that follows issues nothing. Every later
+  request on lane 0 writes the field again, in its own cycle or, for the
+  age-out delete and its write-back, in the sweep state that read the way.
+  The scheduler reads ``eop_bank`` only together with ``eop_valid``, and
+  nothing else reads the field, so it survives.
+- ``lookup_hit[i] && !lookup_found`` held at 0 in the load of a slot's filter
+  stamp (``vtep_result_group.sv``, line 146, in slot group 1). The stamp
+  would then take the decision's value in a cycle that also writes the slot's
+  VNI miss. A slot's lookup-1 answer is written in the cycle in which its
+  descriptor enters the lookup-2 input register, its decision is registered
+  only after the descriptor has left that register, and the slot holds one
+  descriptor until its result and update have left, so the two writes never
+  fall in one cycle. Even if they did, the stamp is read only while the
+  slot's blocked flag is set, the VNI miss clears that flag, and every
+  decision that sets it writes the stamp again.
 
 The partition keeps its one control survivor, which cannot be seen at the
 ports either: ``request_valid`` stuck at 1 in the decode of a lookup

@@ -2174,8 +2174,8 @@
   // queue holds back, and a CPU DELETE clears the filter meanwhile. The clear advances the
   // filter's insert count by eight, so the slot must go back to the engine, which finds
   // the filter empty and fails the key again. The count has seven bits and the ports do
-  // not show it, so each round advances it by 16 and five rounds meet every half of its
-  // range.
+  // not show it, so each round advances it by 16, and the five clears meet every run of
+  // 64 consecutive counts.
   localparam int CLEAR_ROUNDS = 5;
   localparam int CLEAR_EXTRAS = 7;
   localparam int CLEAR_MOVES = 16;

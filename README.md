@@ -21,9 +21,9 @@ Open: the RTL faults that the newest bench cases show, which the runs fail until
 | sustained throughput (uniform keys, 85% occupancy) | at least 900 per 1,000 cycles | 916 at seed 1, 909 to 922 over seeds 1 to 9 | bench `workload` | 1620b46 (seed 1 again at 819a782: 916) |
 | peak throughput | 1,000 per 1,000 cycles | 1,000 | bench `burst` | 1620b46, 819a782 (same figures) |
 | bridge-domain result latency, banks free | at most 12 cycles | 12, also on the review case R3-1 streams | bench `burst` | 1620b46, 819a782 (same figures) |
-| bench time, all runs | under 40 s | 35.9 s and 41.6 s in two sign-off runs with the filter order and register-port reset cases, 25.9 s before them; 31 s to 47 s with `make sim` earlier, depending on the machine's load (open) | bench | 7582c44 |
-| coverage, lines and branches | 90% | top 99.6% and 98.8%, partition 100% and 100% | signoff bench, coverage | 7582c44, 094255d |
-| mutants caught, all and control | 85% and 70% | top 30 of 30 and 16 of 20, partition 30 of 30 and 19 of 20 | signoff mutants | 7582c44, 094255d |
+| bench time, all runs | under 40 s | 30.7 s in sign-off and 39.4 s with `make sim` with the filter clear case (1.56 million cycles); 35.9 s and 41.6 s in two sign-off runs before it, 31 s to 47 s with `make sim` earlier, depending on the machine's load (open) | bench | fbbb650, 7582c44 |
+| coverage, lines and branches | 90% | top 99.6% and 98.3%, partition 100% and 100% | signoff bench, coverage | fbbb650, 094255d |
+| mutants caught, all and control | 85% and 70% | top 30 of 30 and 18 of 20, partition 30 of 30 and 19 of 20 | signoff mutants | fbbb650, 094255d |
 | partition utilization | 52% | 52.3% placed, 53.5% routed | bank-p9, bank-r14 | 852f8a5, 8b8ccf5 |
 | partition setup WNS after placement | +60 ps | +17.5 ps on a clean build (+54.6 ps on bank-p7, under bank-r10) | bank-p9 | 852f8a5 |
 | partition setup WNS after clock tree | +30 ps | -17.9 ps on a clean build (-68.8 ps in bank-c15, under bank-r10) | bank-c16 | 852f8a5 |
