@@ -829,7 +829,7 @@ module vtep_tb;
       sb.age_limit = new_age_limit;
       sb.path_limit = new_path_limit;
       sb.sweep_enable = new_sweep_enable;
-      sb.update_age_guard();
+      sb.update_age_guard(200);
     endtask
 
     task automatic set_sweep_interval(int interval);
@@ -839,7 +839,7 @@ module vtep_tb;
       end
       reg_wr(ADDR_SWEEP_INTERVAL, 32'(interval));
       sb.sweep_interval = interval;
-      sb.update_age_guard();
+      sb.update_age_guard(200);
     endtask
 
     task automatic add_vni(logic [23:0] vni, logic [11:0] bd);
@@ -877,7 +877,7 @@ module vtep_tb;
       sb.sweep_enable = 0;
       sb.sweep_interval = 4096;
       flip_staged = 0;
-      sb.update_age_guard();
+      sb.update_age_guard(200);
     endfunction
 
     task automatic cfg_reset_pulse(real length_ns, bit random_phase = 1);

@@ -548,6 +548,8 @@ package vtep_tb_pkg;
     int sweep_interval = 4096;
     longint sweep_active_until = 0;
     longint age_guard_cycles = 0;
+    longint held_guard_cycles = 0;
+    longint held_guard_until = 0;
 
     // policy of the current test
     bit allow_insert_fail = 0;
@@ -577,13 +579,29 @@ package vtep_tb_pkg;
     endfunction
 
     // sweep activity bounds used to judge an age-out
-    function void update_age_guard();
+    function void update_age_guard(longint hold = 0);
       longint pass_cycles;
+      longint previous;
+      previous = age_guard();
       pass_cycles = longint'(NUM_BANKS) * 256 * longint'(sweep_interval);
       age_guard_cycles = longint'(age_limit) * pass_cycles - 64;
       if (age_guard_cycles < 0) begin
         age_guard_cycles = 0;
       end
+
+      // A sweep step already under way, and its notifications, can still follow the old
+      // settings, so a tighter guard only holds once they are through.
+      if (hold > 0 && previous < age_guard_cycles) begin
+        held_guard_cycles = previous;
+        held_guard_until = now + hold;
+      end
+    endfunction
+
+    function longint age_guard();
+      if (now < held_guard_until && held_guard_cycles < age_guard_cycles) begin
+        return held_guard_cycles;
+      end
+      return age_guard_cycles;
     endfunction
 
     function bit sweep_running();
@@ -938,9 +956,9 @@ package vtep_tb_pkg;
             if (now - r.touches[i] <= 40) begin
               recent = 1;
             end else begin
-              if (now - r.touches[i] < age_guard_cycles) begin
+              if (now - r.touches[i] < age_guard()) begin
                 fail($sformatf("[%0d] AGE for %s only %0d cycles after a lookup (at least %0d)",
-                               now, name_text(name), now - r.touches[i], age_guard_cycles));
+                               now, name_text(name), now - r.touches[i], age_guard()));
               end
               break;
             end

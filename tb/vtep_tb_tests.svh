@@ -2114,6 +2114,21 @@
         if (verbose) begin
           progress($sformatf("pair %0d resident ages %0d %0d", which, ages[0], ages[1]));
         end
+
+        // The two reads are hundreds of cycles apart and the sweep can step both buckets
+        // between them. Read the first again, and poll once more if it changed, so that
+        // unequal ages are never taken for a pair that straddles the sweep position.
+        if (ages[0] != ages[1] && ages[0] >= 0 && ages[1] >= 0) begin
+          int again;
+          lookup_age(mac_key(bd0, p.victim_mac[0]), again);
+          if (again != ages[0]) begin
+            if (verbose) begin
+              progress($sformatf("pair %0d resident 0 stepped during the poll, now at age %0d", which, again));
+            end
+            continue;
+          end
+        end
+
         if (ages[0] < 0 || ages[1] < 0 || ages[0] > 1 || ages[1] > 1) begin
           fail($sformatf("residents at ages %0d and %0d before their displacement", ages[0], ages[1]));
           acted[which] = 1;
@@ -2307,6 +2322,26 @@
     return 52 + place;
   endfunction
 
+  // Keep raw writes off the buckets of VNI mappings. The bench goes on sending on every VNI
+  // it has added, the fence VNI among them, and an overwritten mapping turns each of those
+  // descriptors into a VNI_MISS.
+  function automatic bit vni_bucket(int index);
+    foreach (sb.records[name]) begin
+      if (name[60] == KIND_VNI && has_bucket(candidates_of(KIND_VNI, name[59:0]), index)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [47:0] mac_off_vnis(logic [11:0] bd);
+    logic [47:0] mac;
+    do begin
+      mac = random_mac();
+    end while (vni_bucket(index_a(candidates_of(KIND_MAC, mac_key(bd, mac)))));
+    return mac;
+  endfunction
+
   // A binding in one way of one bank, written with pairs of inverted bits over the zero
   // field and the check bits and over the compared field, then with single inverted bits
   // over the syndrome groups. The bank picks two of the sixteen field pairs.
@@ -2320,7 +2355,8 @@
       mac = random_mac();
       key = mac_key(vni_bd[vni], mac);
       c = candidates_of(KIND_MAC, key);
-    end while (int'(c.bank_a) != bank || reserved.exists(index_a(c)) || sb.records.exists(name_of(KIND_MAC, key)));
+    end while (int'(c.bank_a) != bank || reserved.exists(index_a(c)) || sb.records.exists(name_of(KIND_MAC, key))
+               || vni_bucket(index_a(c)));
     value = rng32();
     forget_way(index_a(c), way);
     r = sb.record(name_of(KIND_MAC, key));
@@ -2375,7 +2411,9 @@
   endfunction
 
   localparam int LATE_KEYS = 18;
-  localparam int LATE_FIRST = 4;
+  // The first key is looked up at once. Its two lookups must both reach the bank before
+  // the key's delete, in the few cycles between the step's scrub reads and its writes.
+  localparam int LATE_FIRST = 0;
 
   task automatic late_step(logic [23:0] vni);
     logic [11:0] bd;
@@ -2478,11 +2516,23 @@
     end
     progress($sformatf("late lookups: %0d hit, %0d missed between delete and write-back, %0d after the delete", hits, between, past_delete));
     progress($sformatf("%0d misses accepted without AGE", sb.late_miss_count));
-    if (hits == 0 || past_delete == 0) begin
+    if (hits == 0) begin
+      fail("no late lookup came before the key's delete");
+    end
+    if (past_delete == 0) begin
       fail("the late lookups did not reach past the key's delete");
     end
     sb.allow_late_miss = 0;
   endtask
+
+  // first AGE of each racer, kept before a later AGE can overwrite it
+  function automatic void note_first_ages(ref logic [59:0] racers[$], ref longint first_ages[13]);
+    foreach (racers[j]) begin
+      if (first_ages[j] < 0 && sb.records[name_of(KIND_MAC, racers[j])].event_cycle >= 0) begin
+        first_ages[j] = sb.records[name_of(KIND_MAC, racers[j])].event_cycle;
+      end
+    end
+  endfunction
 
   task automatic test_sweep();
     int waited;
@@ -2505,6 +2555,8 @@
     longint marks[$];
     longint times[$];
     int owners[$];
+    longint last_sent[13];
+    longint first_ages[13];
     int pass_cycles;
     bit deleted;
     flow_t f;
@@ -2539,19 +2591,20 @@
     do begin
       vni_scrub = unknown_vni();
       bd_scrub = 12'(rng32());
-    end while (bd_vni.exists(bd_scrub));
+    end while (bd_vni.exists(bd_scrub) || vni_bucket(index_a(candidates_of(KIND_VNI, vni_key(vni_scrub)))));
     do begin
       vni_lost = unknown_vni();
       bd_lost = 12'(rng32());
-    end while (bd_vni.exists(bd_lost) || bd_lost == bd_scrub || vni_lost == vni_scrub);
-    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 1, 0, 60, -1);
+    end while (bd_vni.exists(bd_lost) || bd_lost == bd_scrub || vni_lost == vni_scrub
+               || vni_bucket(index_a(candidates_of(KIND_VNI, vni_key(vni_lost)))));
+    plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 1, 0, 60, -1);
     plant(planted, KIND_VNI, vni_key(vni_scrub), {20'd0, bd_scrub}, 1, 1, 123, -1);
-    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 2, 30, -1);
-    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 3, 5, 10);
+    plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 0, 2, 30, -1);
+    plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 0, 3, 5, 10);
     plant(planted, KIND_VNI, vni_key(vni_lost), {20'd0, bd_lost}, 1, 0, 2, 127);
-    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 1, 119, 0);
-    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 1, 3, 88, -1);
-    plant(planted, KIND_MAC, mac_key(bd0, random_mac()), rng32(), 0, 2, 14, 125);
+    plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 0, 1, 119, 0);
+    plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 1, 3, 88, -1);
+    plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 0, 2, 14, 125);
     vni_bd[vni_scrub] = bd_scrub;
     bd_vni[bd_scrub] = vni_scrub;
     vni_list.push_back(vni_scrub);
@@ -2624,6 +2677,7 @@
     last_mark = -1;
     foreach (markers[j]) begin
       marks.push_back(-1);
+      first_ages[j] = -1;
     end
 
     // Look each racer up as soon as its marker ages out. Its next step then has a hit
@@ -2656,15 +2710,23 @@
       fail("marker entry never aged out");
     end
 
-    // pass length from the markers, which the sweep met in order
+    // Time the later lookups on the shortest pass, one step per interval. A step that waits
+    // past its due time can only lengthen a pass, which moves the later lookups earlier, so
+    // no step is left without a lookup before it. A pass measured between the markers
+    // depends on how long each of their steps waited.
     steps = (last_index - first_index + NUM_BANKS * 256) % (NUM_BANKS * 256);
     if (steps > 0) begin
-      pass_cycles = int'((last_mark - first_mark) * NUM_BANKS * 256 / steps);
+      progress($sformatf("sweep pass of %0d cycles at interval 16 between the markers, lookups timed on %0d",
+                         int'((last_mark - first_mark) * NUM_BANKS * 256 / steps), pass_cycles));
     end
-    progress($sformatf("sweep pass of %0d cycles at interval 16", pass_cycles));
+
+    // A lookup sent at a marker's AGE reaches the bank about 25 cycles after the sweep read
+    // of its bucket. The offsets step by three and every racer moves one cycle earlier each
+    // pass, so the lookups reach the bank in each cycle from about 19 after the read to 19
+    // before it.
     for (int j = 0; j < 13; j++) begin
       int offset;
-      offset = 4 - 2 * j;
+      offset = -6 - 3 * j;
       for (int k = 1; k <= 3; k++) begin
         times.push_back(marks[j] + longint'(k) * pass_cycles + offset - (k - 1));
         owners.push_back(j);
@@ -2681,18 +2743,28 @@
       while (cycle < times[first] - 1) begin
         @(posedge core_clk);
       end
+      note_first_ages(racers, first_ages);
       key = racers[owners[first]];
       send(bd_vni[key[59:48]], key[47:0], sb.records[name_of(KIND_MAC, key)].final_state().value);
+      last_sent[owners[first]] = cycle;
       times.delete(first);
       owners.delete(first);
     end
     wait_results();
+    wait_cycles(500);
+    note_first_ages(racers, first_ages);
 
-    // every step of a racer's bucket followed one of its lookups, so none may age out
+    // Every step of a racer's bucket up to the one after its last lookup followed one of its
+    // lookups, so none may age out before then. The step after that is a pass later and
+    // may age it, so the sweep is stopped before the racers are deleted.
     foreach (racers[j]) begin
-      if (sb.records[name_of(KIND_MAC, racers[j])].event_cycle >= 0) begin
-        fail($sformatf("[%0d] key %0d aged out although it was looked up before every sweep step", cycle, j));
+      if (first_ages[j] >= 0 && first_ages[j] < last_sent[j] + pass_cycles / 2) begin
+        fail($sformatf("[%0d] key %0d aged out at %0d although it was looked up before every sweep step", cycle, j,
+                       first_ages[j]));
       end
+    end
+    sweep_off();
+    foreach (racers[j]) begin
       if (sb.records[name_of(KIND_MAC, racers[j])].final_state().present) begin
         cpu_delete(KIND_MAC, racers[j], OUTCOME_DONE);
       end
@@ -2704,7 +2776,6 @@
     // offsets walk from the sweep read of the bucket to past the key's own delete. A second
     // lookup three cycles later can fall between the delete and the write-back.
     progress("late hits during a long sweep step");
-    sweep_off();
     late_step(vni0);
     set_control(1, 8, 1);
 
