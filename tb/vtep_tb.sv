@@ -209,6 +209,7 @@ module vtep_tb;
 
   // reset tracking
   int core_reset_edges = 0;
+  realtime core_reset_fall = -1.0;
   bit core_clearing = 0;
   longint core_release_cycle = -1;
   longint desc_ready_rise_cycle = -1;
@@ -293,8 +294,9 @@ module vtep_tb;
       sb.on_notification(ntf_data);
     end
 
-    // core reset: outputs quiet one edge after assertion, everything in flight is lost
-    in_reset = !core_rst_n;
+    // Core reset: outputs quiet one edge after assertion, everything in flight is lost. An
+    // edge at the very time of the assertion counts as the last edge before it.
+    in_reset = !core_rst_n && $realtime > core_reset_fall;
     if (in_reset) begin
       if (core_reset_edges == 0) begin
         sb.reset_model();
@@ -367,9 +369,12 @@ module vtep_tb;
   int ack_limit = 11;
   int ack_fall_limit = 4;
   int cpu_delay_max = 2;
+  realtime cfg_reset_fall = -1.0;
 
+  // An edge at the very time of the reset's assertion counts as the last edge before it,
+  // because the design can take the edge either way.
   always @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_rst_n && $realtime > cfg_reset_fall) begin
       if (cfg_reset_edges > 0 && reg_ack) begin
         fail($sformatf("[%0d] reg_ack high in cfg reset", cycle));
       end
@@ -863,6 +868,7 @@ module vtep_tb;
         #(real'(rng_below(900)) / 1000.0 * core_period_ns);
       end
       core_rst_n = 0;
+      core_reset_fall = $realtime;
       #(length_ns);
       core_rst_n = 1;
     endtask
@@ -885,6 +891,7 @@ module vtep_tb;
         #(real'(rng_below(9000)) / 1000.0);
       end
       cfg_rst_n = 0;
+      cfg_reset_fall = $realtime;
       cfg_reset_model();
       #(length_ns);
       cfg_rst_n = 1;

@@ -2889,6 +2889,8 @@
     #(real'(rng_below(900)) / 1000.0 * core_period_ns);
     core_rst_n = 0;
     cfg_rst_n = 0;
+    core_reset_fall = $realtime;
+    cfg_reset_fall = $realtime;
     cfg_reset_model();
     fork
       begin
