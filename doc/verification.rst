@@ -56,10 +56,10 @@ run repeats exactly.
 The twelve runs take 1.56 million core cycles in all. The speed of the
 simulation follows the load that other jobs put on the machine, so ``make
 sim`` takes between about 30 s and 50 s for them. The sweep run is the
-longest, at about 570,000 cycles and 12 s. The workload run takes about
+longest, at about 565,000 cycles and 12 s. The workload run takes about
 337,000 cycles and 7 s to 12 s, and its 256 VNI mappings take 60,000 of
 those cycles, because each needs four transfers of the register port in
-``cfg_clk``.
+``cfg_clk``. Every run other than ``workload`` passes at seeds 1 to 12.
 
 Power-up from a random start state
 ----------------------------------
@@ -137,8 +137,10 @@ descriptor order with the new address. An ``AGE`` is accepted only for a
 present dynamic binding while the sweep runs, and only if no lookup of that
 key was accepted within ``age_limit`` passes of ``NUM_BANKS`` x 256 x
 ``SWEEP_INTERVAL`` cycles before it (lookups in the last 40 cycles are
-allowed, as the interface permits). ``ECC_DELETE`` and ``INSERT_FAIL`` are
-accepted only where a run has planted an error or built a full bucket pair.
+allowed, as the interface permits). When a register write or a cfg reset
+makes that span longer, the shorter one still applies for 200 cycles, because
+a sweep step under way can still use the old settings. ``ECC_DELETE`` and
+``INSERT_FAIL`` are accepted only where a run has planted an error or built a full bucket pair.
 In the workload run an insert can fail by chance, so there an ``INSERT_FAIL``
 is counted and its key is settled by a probe. ``ntf_valid`` and ``ntf_data``
 must hold until ``ntf_ready``.
@@ -161,6 +163,9 @@ left out where the way still holds the zero codeword from the clearing: no
 raw write has used it since the last core reset, and no key that the model
 has ever held, or left open, hashes to its bucket. A wrong guess leaves an
 entry in the model that the table has lost, which the final probes report.
+The ECC cases of ``sweep`` keep their raw writes off every bucket that can
+hold a VNI mapping, because the bench goes on sending on each VNI it has
+added.
 
 Register port
 -------------
@@ -219,7 +224,9 @@ the reset cases of ``core_reset`` and ``cfg_reset`` fail only under
 Resets and metadata bus
 -----------------------
 
-From the first core edge of a core reset, ``desc_ready``, ``res_valid`` and
+A clock edge at the very time of a reset's assertion counts as the last edge
+before the reset, because the design can take that edge either way. From the
+first core edge of a core reset, ``desc_ready``, ``res_valid`` and
 ``ntf_valid`` must be low, and everything in flight is dropped from the
 model. Results and notifications are taken only while ``core_rst_n`` is high,
 because a netlist from a random start can show them at the first edge. After
@@ -372,12 +379,13 @@ Runs
        lookup per sweep step, walked through the cycles around the sweep read
        of its bucket. Then late hits in a long sweep step. Eighteen keys sit
        at ``age_limit`` minus one in way 3 behind two static ways with a
-       corrected error. Each key is looked up at its own offset from 4 to 21
+       corrected error. Each key is looked up at its own offset from 0 to 17
        cycles after a marker in the bucket before it ages out, and again
        three cycles later. A key whose first lookup hit must not be reported
-       aged, and every key must still be resident afterwards. The offsets
-       must reach past the delete. Then aging with ``ntf_ready`` low, and the
-       VNI mappings after all passes.
+       aged, and every key must still be resident afterwards. Both lookups of
+       at least one key must come before its delete, and the lookup of at
+       least one key must come after it. Then aging with ``ntf_ready`` low,
+       and the VNI mappings after all passes.
    * - ``core_reset``
      - Core reset at its minimum length at four random points of a stream,
        with the sweep settings staying in force. A core reset in
@@ -446,8 +454,11 @@ review cases of the specification, are covered as follows.
    * - DR-5
      - ``sweep``
      - Thirteen keys, each hit once per pass with the offset to its bucket's
-       sweep read moving by one cycle a pass, cover 26 offsets around the
-       read. Any ``AGE`` of them fails.
+       sweep read moving by one cycle a pass, reach the bank in every cycle
+       from about 19 after the read to 19 before it, the cycle just before
+       the read included. The lookups are timed on a pass of one step per
+       interval, the shortest there is. An ``AGE`` of a key within half a pass
+       of its last lookup fails.
    * - DR-6
      - ``sweep``
      - The notification queue fills about 120 steps before an idle key's

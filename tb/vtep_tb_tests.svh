@@ -2754,9 +2754,9 @@
     wait_cycles(500);
     note_first_ages(racers, first_ages);
 
-    // Every step of a racer's bucket up to the one after its last lookup followed one of its
-    // lookups, so none may age out before then. The step after that is a pass later and
-    // may age it, so the sweep is stopped before the racers are deleted.
+    // Every step of a racer's bucket until half a pass after its last lookup followed one of
+    // its lookups, so none may age out before then. A later step may age it, so the sweep
+    // is stopped before the racers are deleted.
     foreach (racers[j]) begin
       if (first_ages[j] >= 0 && first_ages[j] < last_sent[j] + pass_cycles / 2) begin
         fail($sformatf("[%0d] key %0d aged out at %0d although it was looked up before every sweep step", cycle, j,
