@@ -787,7 +787,14 @@ they step the reset through a range of offsets with a margin of about two
 ``cfg_clk`` periods on either side of the window at seeds 1 to 3. A mixed capture of a word that changes while it is
 sampled cannot occur in a two-state simulation. The ports then show a lost
 command, which the interface allows, and only the crossing checker of
-``make sim`` reports the fault.
+``make sim`` reports the fault. The checker is bound into the design by
+hierarchical names, so the sign-off bench, which also runs on netlists, is
+built without it, and CI runs the three reset runs under ``make sim`` for it.
+Every cfg reset cut of ``cfg_reset`` loses its command, so the branch that
+checks a command executed whole is not reached. The staging words are cleared
+one ``cfg_clk`` edge after a cfg reset that meets a transfer, which is safe
+only while the core half enters reset within one ``cfg_clk`` period, that is,
+while ``core_clk`` runs at least about four times as fast as ``cfg_clk``.
 
 Some choices are left free by the specification. The bench reads its
 rotating victim choice as this: four successive searches, each with four
