@@ -169,3 +169,4 @@ learner-r39,vtep_learner,groute,-204.4,-46339.7,0.2,0,-,-,-,learner-p33-metadata
 learner-r40,vtep_learner,groute,-27.8,-427.5,0.2,0,-,-,-,learner-p33-metadata-repeaters.rst,"probe: as learner-r38 on learner-p33; worst slack to the second metadata stage +473.4 ps, to md_out +4.3 ps"
 learner-r37,vtep_learner,route,-114.1,-7774.4,15.2,-,16523,-,-,learner-r37-route-newest-tree.rst,"route stage on learner-r35 (12 threads, 2 h 47 min, peak 43.9 GB): 92659, 44508, 41494 and 16523 violations after passes 0 to 3 (learner-r21: 18986); final stage on commit 750427d with its timing in OpenSTA (hold SS +40.6 ps); sign-off with --only: setup -192.4 ps at SS, hold -13.2 ps at FF, shift hold -257.6 ps, clocks pass, 180 slew misses at SS, LVS 762 shorts, DRC 18 rules"
 bench-w1,vtep_learner,bench,-,-,-,-,-,-,-,bench-w1-defined-workload.rst,"workload run on the defined workload (256 VNI mappings, fill centred on 85%, 1,000-cycle warm-up, 10,000 measured): 824 to 896 over seeds 1 to 9 on 33db0be; 930 to 945 with the follower hold and the update queue of four"
+bank-r15,vtep_bank,final,0.6,0.0,0.5,0,0,1990.0,53.49,bank-r13-eco-route.rst,"the partition rebuilt from a clean checkout on a new machine (flow of commit 33db0be, the same as bank-r14's): placed +17.5 ps, tree -17.9 ps, final stage +3.4 ps and hold FF +0.6 ps on its own extraction, as bank-p9, bank-c16 and bank-r14; the package's new filter constant leaves the synthesized netlist byte for byte the same; sign-off passes every check with the new bench (SIGNOFF PASS, record renewed, power 26.25 mW with the new workload's activity)"

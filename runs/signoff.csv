@@ -1,9 +1,9 @@
 name,figure,value
-vtep_bank,bench_cycles,289984
-vtep_bank,bench_insert_fail_count,12
-vtep_bank,bench_sustained_permille,916
-vtep_bank,bench_window_end_ns,81185
-vtep_bank,bench_window_start_ns,69881
+vtep_bank,bench_cycles,338147
+vtep_bank,bench_insert_fail_count,7
+vtep_bank,bench_sustained_permille,931
+vtep_bank,bench_window_end_ns,126313
+vtep_bank,bench_window_start_ns,116893
 vtep_bank,cell_area_um2,1989.98
 vtep_bank,core_area_um2,14318.7
 vtep_bank,die_area_um2,14840.3
@@ -11,7 +11,7 @@ vtep_bank,excepted_endpoints,0
 vtep_bank,exceptions,2
 vtep_bank,hold_slack_ns,0.000515
 vtep_bank,period_ns,0.941
-vtep_bank,power_mw,26.3455
+vtep_bank,power_mw,26.2463
 vtep_bank,setup_slack_ns,0.000573
 vtep_bank,synth_cells,11291
 vtep_bank,timed_endpoints,7530
