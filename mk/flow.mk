@@ -58,8 +58,8 @@ $(BANK)/%: override export THREADS := 4
 
 # Partition stages
 $(call stamp,bank-1_synth): STAMP_FILES = $(BANK_RTL) flow/synth.tcl flow/synth.abc
-# A netlist that comes out the same keeps its date, so an RTL change that does not reach the
-# partition's logic (a new constant in the package) reruns no later stage.
+# A netlist that comes out the same keeps its date, and so does its stamp, so an RTL change that does
+# not reach the partition's logic (a new constant in the package) reruns no later stage.
 $(BANK)/1_synth.v: $(TECH) $(call stamp,bank-1_synth)
 	mkdir -p $(BANK)/logs
 	@echo "flow: vtep_bank 1_synth"
@@ -67,7 +67,8 @@ $(BANK)/1_synth.v: $(TECH) $(call stamp,bank-1_synth)
 	cd $(BANK) && OUT_DIR=$(abspath $(BANK)) yosys -c $(FLOW_DIR)/synth.tcl > logs/1_synth.log 2>&1
 	grep -A1 "Chip area\|cells$$" $(BANK)/reports/synth_stat.txt | head -4
 	test -s $@
-	cd $(BANK) && if cmp -s 1_synth.last.v 1_synth.v; then touch -r 1_synth.last.v 1_synth.v; echo "flow: vtep_bank 1_synth unchanged"; fi; rm -f 1_synth.last.v
+	if cmp -s $(BANK)/1_synth.last.v $@; then touch -r $(BANK)/1_synth.last.v $@ $(call stamp,bank-1_synth); echo "flow: vtep_bank 1_synth unchanged"; fi
+	rm -f $(BANK)/1_synth.last.v
 
 $(call stamp,bank-2_floorplan): STAMP_FILES = flow/common.tcl flow/floorplan_bank.tcl constraints/vtep_bank.sdc
 $(BANK)/2_floorplan.odb: $(BANK)/1_synth.v $(call stamp,bank-2_floorplan)
