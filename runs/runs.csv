@@ -170,3 +170,5 @@ learner-r40,vtep_learner,groute,-27.8,-427.5,0.2,0,-,-,-,learner-p33-metadata-re
 learner-r37,vtep_learner,route,-114.1,-7774.4,15.2,-,16523,-,-,learner-r37-route-newest-tree.rst,"route stage on learner-r35 (12 threads, 2 h 47 min, peak 43.9 GB): 92659, 44508, 41494 and 16523 violations after passes 0 to 3 (learner-r21: 18986); final stage on commit 750427d with its timing in OpenSTA (hold SS +40.6 ps); sign-off with --only: setup -192.4 ps at SS, hold -13.2 ps at FF, shift hold -257.6 ps, clocks pass, 180 slew misses at SS, LVS 762 shorts, DRC 18 rules"
 bench-w1,vtep_learner,bench,-,-,-,-,-,-,-,bench-w1-defined-workload.rst,"workload run on the defined workload (256 VNI mappings, fill centred on 85%, 1,000-cycle warm-up, 10,000 measured): 824 to 896 over seeds 1 to 9 on 33db0be; 930 to 945 with the follower hold and the update queue of four"
 bank-r15,vtep_bank,final,0.6,0.0,0.5,0,0,1990.0,53.49,bank-r13-eco-route.rst,"the partition rebuilt from a clean checkout on a new machine (flow of commit 33db0be, the same as bank-r14's): placed +17.5 ps, tree -17.9 ps, final stage +3.4 ps and hold FF +0.6 ps on its own extraction, as bank-p9, bank-c16 and bank-r14; the package's new filter constant leaves the synthesized netlist byte for byte the same; sign-off passes every check with the new bench (SIGNOFF PASS, record renewed, power 26.25 mW with the new workload's activity)"
+learner-p34,vtep_learner,placed,-139.3,-18384.6,-0.5,-,-,16075.9,76.59,learner-p34-mended-rtl.rst,"placement of the mended RTL (follower hold, update queue of four, filter stamps, register-port words held across resets) on the partition views of bank-r15: 94,566 synthesized and 106,321 placed cells, the south strip 32.94 um (29.70 um before) and the die 595.296 x 298.620 um; worst path u_bank4 into u_lookup2_pool/in_claim"
+learner-c25,vtep_learner,cts,-233.8,-139711.8,-91.2,-,-,17218.5,77.24,learner-p34-mended-rtl.rst,"tree of learner-p34: setup -264.9 ps before its repair, -233.8 ps after (u_lookup2_pool/in_claim into u_bank4); hold at FF -91.2 ps at the scan inputs of u_result_buffer/engine_key from u_lookup1_pool/entry_payload, whose clocks arrive about 150 ps apart; hold at SS +2.0 ps"

@@ -1,0 +1,70 @@
+The mended RTL at the top (learner-p34, learner-c25, learner-r41)
+=================================================================
+
+The RTL changed in four places after the routed top of learner-r37: the
+scheduler's grant hold for answered followers, the result buffer's update
+queue of four, the failed-insert filter's stamps with a field in every result
+slot, and the register port's crossing words held across either reset. These
+runs take the new RTL through the flow of commit 235189d, on the partition
+views of bank-r15, the partition rebuilt from a clean checkout on a new
+machine. The detailed route, the final stage and sign-off have not run.
+
+Size and floorplan
+------------------
+
+Synthesis gives 94,566 cells against 91,117. The update queue, the filter
+stamps and their compares sit in the result buffer, so the floorplan stage
+sizes the south strip for more logic, 32.94 um against 29.70 um, and the die
+grows to 595.296 x 298.620 um (295.380 um before).
+
+===========================  ==============  ==============
+figure                       learner-p30     learner-p34
+===========================  ==============  ==============
+synthesized cells            91,117          94,566
+placed cells                 --              106,321
+cell area (um2)              15,566.9        16,075.9
+flip-flops                   14,928          15,644
+south strip (um)             29.70           32.94
+setup WNS after placement    -182.2 ps       -139.3 ps
+setup TNS after placement    -17.9 ns        -18.4 ns
+===========================  ==============  ==============
+
+The worst placed path is the same kind as before, a partition's lookup
+response into ``u_lookup2_pool/in_claim`` (u_bank4), so the new logic in the
+south strip does not set the slack.
+
+Clock tree
+----------
+
+=============================  ==============  ==============
+figure                         learner-c24     learner-c25
+=============================  ==============  ==============
+setup WNS                      -268.3 ps       -233.8 ps
+setup TNS                      -129.1 ns       -139.7 ns
+hold WNS at FF                 -15.2 ps        -91.2 ps
+hold WNS at SS                 --              +2.0 ps
+cells                          --              112,609
+=============================  ==============  ==============
+
+The tree stage's setup repair took the worst slack from -264.9 ps to
+-233.8 ps, ``u_lookup2_pool/in_claim`` into u_bank4 as before. Hold at FF is
+much worse than on learner-c24. The worst paths are scan links, from
+``u_lookup1_pool/entry_payload`` in the center column into the scan inputs of
+``u_result_buffer/engine_key`` in the south strip, where the capture clock
+arrives about 150 ps after the launch clock (389.9 ps against 541.3 ps in the
+report). The stitch stage made these links on the new placement. They are
+real only in shift mode, but the stage's hold repair left them.
+
+Global route
+------------
+
+The global route of learner-c25 (learner-r41) had not finished when this record
+was written.
+
+Unchecked
+---------
+
+The detailed route, the final stage (now timed with propagated clocks), the
+ECO and sign-off of this layout have not run, and neither has the scan shift
+simulation of its chains. The figures above come from the flow's own reports
+on placement parasitics and the global routes.
