@@ -61,6 +61,25 @@ Global route
 The global route of learner-c25 (learner-r41) had not finished when this record
 was written.
 
+Final stage timing
+------------------
+
+The final stage's OpenSTA script now sets the clock-tree flag before it reads
+the SDC, so the clocks are propagated and the port budgets count from the
+registers' mean clock arrival, as in every other script after the tree. With
+no routed top on this machine, the script was run on the partition's first
+ECO database of bank-r15 (its netlist written from the database, its SPEF,
+``DESIGN=vtep_bank`` and the partition's SDC), once as committed and once as
+before:
+
+======================  ===============  ===============
+figure                  before           with the flag
+======================  ===============  ===============
+clocks in the report    ideal            propagated
+setup WNS at SS         -13.8 ps         -2.3 ps
+hold WNS at FF          +6.0 ps          +9.3 ps
+======================  ===============  ===============
+
 Unchecked
 ---------
 

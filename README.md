@@ -14,7 +14,7 @@ The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12 (the workload at seeds 1 to 9), with mutants and coverage above their bars at the top on the present RTL and bench; the sustained rate on the Throughput Model's uniform workload, at least 930 per 1,000 at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of the routed top, with its figures in `runs/signoff.csv`; the top's clock tree, which passes sign-off's clocks check (port skew and clock slew in both modes at every corner) on learner-r37.
 
-Open: the mended RTL's detailed route, final stage with propagated clocks and sign-off at the top, and the scan links from the center column into the result buffer's registers that its tree leaves with -91.2 ps of hold at FF at their scan inputs; a clean detailed route of the top, whose global route now leaves no overflow (learner-r35, 940 before the M5 blockages over the partitions) but whose detailed route keeps 16,523 violations (learner-r37), about 5,500 of them in the metadata bus's band of the center column, where the bus fills every M6 track and its repeaters climb through M2 to M5 among the engine's nets, and 7,882 in the south strip's result slot groups; the global route stage reads the tree stage's design through DEF, which leaves it flat, so the flow's SPEF could not be read back in OpenROAD (the final stage now times in OpenSTA) and the stage needs to keep the hierarchy; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5, and the allocator settings of learner-e6 to learner-e8 did not change that); top setup in the cycles that cross the partition boundary, -192.4 ps at SS in sign-off on learner-r37 (-114.1 ps on the flow's own extraction), which needs less logic there, since the result latency already takes all 12 cycles; hold after the route, -13.2 ps at FF and, in shift mode, -257.6 ps on three links from the register port's flops into clock gate enables (learner-r37); the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. The newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r35) were routed in detail as learner-r37 (16,523 violations after four passes, 18,986 on learner-r21). A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
+Open: the mended RTL's detailed route, final stage with propagated clocks and sign-off at the top, and the scan links from the center column into the result buffer's registers that its tree leaves with -91.2 ps of hold at FF at their scan inputs; a clean detailed route of the top, whose global route now leaves no overflow (learner-r35, 940 before the M5 blockages over the partitions) but whose detailed route keeps 16,523 violations (learner-r37), about 5,500 of them in the metadata bus's band of the center column, where the bus fills every M6 track and its repeaters climb through M2 to M5 among the engine's nets, and 7,882 in the south strip's result slot groups; the global route stage reads the tree stage's design through DEF, which leaves it flat, so the flow's SPEF could not be read back in OpenROAD (the final stage now times in OpenSTA) and the stage needs to keep the hierarchy; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5, and the allocator settings of learner-e6 to learner-e8 did not change that); top setup in the cycles that cross the partition boundary, -192.4 ps at SS in sign-off on learner-r37 (-114.1 ps on the flow's own extraction, which the final stage then timed with ideal clocks), which needs less logic there, since the result latency already takes all 12 cycles; hold after the route, -13.2 ps at FF and, in shift mode, -257.6 ps on three links from the register port's flops into clock gate enables (learner-r37); the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. The newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r35) were routed in detail as learner-r37 (16,523 violations after four passes, 18,986 on learner-r21). A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -37,7 +37,7 @@ Open: the mended RTL's detailed route, final stage with propagated clocks and si
 | top setup WNS after placement | +60 ps | -139.3 ps, TNS -18.4 ns on the mended RTL (learner-p34); before it -182.2 ps (learner-p29; -180.8 ps on learner-p28, -204.6 ps on learner-p27 with scan_in at half the period, -175.0 ps at density 0.80 on learner-p26) | learner-p34, learner-p29 | 235189d, 35f7dc5 |
 | top setup WNS after clock tree | +30 ps | -233.8 ps, TNS -139.7 ns, hold at FF -91.2 ps on the mended RTL (learner-c25); before it -268.3 ps, hold at FF +1.6 ps (learner-c21); -268.3 ps, hold at FF -15.2 ps with the longer leaves split and the cfg_clk groups last in the chains (learner-c24) | learner-c25, learner-c21, learner-c24 | 235189d, 821c12e, 988ca1c |
 | top setup WNS on the global routes | no target | -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r35, learner-r31, learner-r27 | 5615d3e, 4bb7bb7, 988ca1c |
-| top setup WNS after route (sign-off, SS) | 0 ps | -192.4 ps, TNS -48.7 ns; hold -13.2 ps at FF, SS and TT pass; shift-mode hold -257.6 ps; the flow's own extraction in OpenSTA reads -114.1 ps (learner-r37, sign-off with `--only`). Earlier: -330.7 ps, TNS -116.5 ns (the flow's own extraction reads the same worst slack); hold -42.0 ps at FF and -98.0 ps at SS, shift-mode hold -461.0 ps at SS; the ECO stage's sizing gives -286.6 ps and hold -13.1 ps before its route (learner-e3, not routed); flat timing with every partition -419.7 ps | learner-r37, learner-r21 | 750427d, 821c12e |
+| top setup WNS after route (sign-off, SS) | 0 ps | -192.4 ps, TNS -48.7 ns; hold -13.2 ps at FF, SS and TT pass; shift-mode hold -257.6 ps; the flow's own extraction in OpenSTA reads -114.1 ps with ideal clocks, because the final stage's timing set no clock-tree flag before commit f8f564c (learner-r37, sign-off with `--only`). Earlier: -330.7 ps, TNS -116.5 ns (the flow's own extraction reads the same worst slack); hold -42.0 ps at FF and -98.0 ps at SS, shift-mode hold -461.0 ps at SS; the ECO stage's sizing gives -286.6 ps and hold -13.1 ps before its route (learner-e3, not routed); flat timing with every partition -419.7 ps | learner-r37, learner-r21 | 750427d, 821c12e |
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um, south strip 32.94 um on the mended RTL (29.70 um before), north strip 11.88 um | learner-p34, learner-p27 | 235189d, 9ed75df |
 | synthesized top size | 54,000 logic cells | 94,566 cells with buffers and ties (91,117 before the update queue, the filter stamps and the follower hold) | learner-p34, learner-p20 | 235189d, 7582c44 |
 | placed cells in all | about 194,000 | about 206,200 (8 x 12,489 + 106,321) | bank-p7, learner-p34 | c71a24c, 235189d |
