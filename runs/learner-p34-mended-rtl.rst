@@ -58,8 +58,24 @@ real only in shift mode, but the stage's hold repair left them.
 Global route
 ------------
 
-The global route of learner-c25 (learner-r41) had not finished when this record
-was written.
+The global route stage on learner-c25 (learner-r41) balanced the roots on a
+first global route (25 delay stages added and 4 removed) and routed again.
+
+=============================  ==============  ==============
+figure                         learner-r35     learner-r41
+=============================  ==============  ==============
+setup WNS at SS                -127.7 ps       -127.7 ps
+setup TNS at SS                -15.5 ns        -28.2 ns
+hold WNS at FF                 -4.6 ps         -56.5 ps
+overflow                       0               1 (M4)
+wirelength                     --              2,268,778 um
+=============================  ==============  ==============
+
+The worst setup path is u_bank6's response into ``u_lookup2_pool/in_claim``
+and ``in_leader``, the same cycle as on learner-r35. The hold misses at FF are
+the tree's scan links into ``u_result_buffer/engine_key``, which the stage's
+hold repair did not close. The one overflowed gcell and these links should be
+looked at before the detailed route starts.
 
 Final stage timing
 ------------------

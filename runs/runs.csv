@@ -172,3 +172,4 @@ bench-w1,vtep_learner,bench,-,-,-,-,-,-,-,bench-w1-defined-workload.rst,"workloa
 bank-r15,vtep_bank,final,0.6,0.0,0.5,0,0,1990.0,53.49,bank-r13-eco-route.rst,"the partition rebuilt from a clean checkout on a new machine (flow of commit 33db0be, the same as bank-r14's): placed +17.5 ps, tree -17.9 ps, final stage +3.4 ps and hold FF +0.6 ps on its own extraction, as bank-p9, bank-c16 and bank-r14; the package's new filter constant leaves the synthesized netlist byte for byte the same; sign-off passes every check with the new bench (SIGNOFF PASS, record renewed, power 26.25 mW with the new workload's activity)"
 learner-p34,vtep_learner,placed,-139.3,-18384.6,-0.5,-,-,16075.9,76.59,learner-p34-mended-rtl.rst,"placement of the mended RTL (follower hold, update queue of four, filter stamps, register-port words held across resets) on the partition views of bank-r15: 94,566 synthesized and 106,321 placed cells, the south strip 32.94 um (29.70 um before) and the die 595.296 x 298.620 um; worst path u_bank4 into u_lookup2_pool/in_claim"
 learner-c25,vtep_learner,cts,-233.8,-139711.8,-91.2,-,-,17218.5,77.24,learner-p34-mended-rtl.rst,"tree of learner-p34: setup -264.9 ps before its repair, -233.8 ps after (u_lookup2_pool/in_claim into u_bank4); hold at FF -91.2 ps at the scan inputs of u_result_buffer/engine_key from u_lookup1_pool/entry_payload, whose clocks arrive about 150 ps apart; hold at SS +2.0 ps"
+learner-r41,vtep_learner,groute,-127.7,-28214.1,-56.5,1,-,-,-,learner-p34-mended-rtl.rst,"global route of learner-c25 (the mended RTL) through DEF with M5 blocked over the partitions, balanced on a first route (25 delay stages added, 4 removed) and routed again: overflow 1 in one M4 gcell, 2,268,778 um; worst path u_bank6 into u_lookup2_pool/in_claim; hold at FF on the scan links into u_result_buffer/engine_key; hold at SS 0.0 ps"

@@ -10,7 +10,7 @@ The picture is the routed partition (run bank-r14): the four SRAMs in two facing
 
 ## Status
 
-The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r15 (commit 235189d), the partition rebuilt on a new machine from a clean checkout with the same figures as bank-r14 (setup +0.6 ps, hold +0.5 ps), with the present bench and its figures recorded in `runs/signoff.csv`. Its earlier passes, bank-r14 (commit 8b8ccf5) and bank-r10 (commit 094255d), rest on the same and on an older placement. The RTL changes below leave the partition's synthesized netlist unchanged. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The RTL changed after the top's newest layout: the scheduler holds a lookup grant for a cycle so that an answered follower moves within three cycles of its answer, the result buffer queues up to four updates for the engine, a `LEARN_BLOCKED` slot goes back to the engine when its failed-insert filter entry may have left, and the register port keeps its crossing words across either reset (commits f411ed6 to e3548fa). The mended RTL has been placed (learner-p34: setup -139.3 ps and TNS -18.4 ns at SS, 106,321 cells, the south strip 32.94 um high because the result buffer grew, so the die is 595.296 x 298.620 um) and given its clock tree (learner-c25: setup -233.8 ps and TNS -139.7 ns, hold -91.2 ps at FF on scan links from the center column into the result buffer), and its global route (learner-r41) has not finished. Its detailed route, final stage and sign-off have not run yet, so every routed figure of the top in this section and the table comes from the RTL before those commits. Its latest routed build, runs learner-p29, learner-c21, learner-r20 and learner-r21 (the flow of commit 821c12e), has been through one whole sign-off run with `--record` (2 h 47 min), which ends in SIGNOFF FAIL: 22 checks pass, among them equiv, rtl, gate-level simulation, crossings, grid, power and static IR drop (1.09% on VDD and 1.43% on VSS against 1.7%), and size, routing, DRC, LVS, slack, clocks and electrical stay open with their pending rows. The run's figures are now in `runs/signoff.csv`. Its detailed route keeps 18,728 rule violations by sign-off's count, 4,981 of them shorts, which LVS reads as 724 shorted nets; setup misses by 330.7 ps at SS, hold by 42.0 ps at FF, and shift-mode hold by 461.0 ps on a scan link from the register port's cfg_clk flops into the core. The whole run is recorded in [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst). The newest routed build, learner-r37 (the tree of learner-c24 through the global route of learner-r35 and the route and final stages of commit 750427d), has been through sign-off's routing, LVS, DRC, parasitics, slack, clocks and electrical checks with `--only`, which ends in SIGNOFF FAIL only because the clocks check passes all its items (port skew and clock slew) and so fails on its then unneeded pending row, now removed; with that row gone the others stay open: setup misses by 192.4 ps at SS (1,057 endpoints, 48.7 ns in all), setup at TT and functional hold at SS and TT pass, hold misses by 13.2 ps at FF and shift-mode hold by 257.6 ps on three links into the register port's clock gate enables; 180 pins break the slew limit at SS and none at TT or FF; the router left 16,523 rule violations (16,342 by sign-off's count, 4,209 of them shorts) and LVS finds 762 shorted nets. The record is [runs/learner-r37-route-newest-tree.rst](runs/learner-r37-route-newest-tree.rst). After the clock tree, setup misses by 230 to 270 ps in every cycle that crosses the partition boundary, in both directions, and the pipeline already takes all 12 cycles of the result latency. Every miss stands in `signoff/pending` with its figure and cause.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r15 (commit 235189d), the partition rebuilt on a new machine from a clean checkout with the same figures as bank-r14 (setup +0.6 ps, hold +0.5 ps), with the present bench and its figures recorded in `runs/signoff.csv`. Its earlier passes, bank-r14 (commit 8b8ccf5) and bank-r10 (commit 094255d), rest on the same and on an older placement. The RTL changes below leave the partition's synthesized netlist unchanged. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The RTL changed after the top's newest layout: the scheduler holds a lookup grant for a cycle so that an answered follower moves within three cycles of its answer, the result buffer queues up to four updates for the engine, a `LEARN_BLOCKED` slot goes back to the engine when its failed-insert filter entry may have left, and the register port keeps its crossing words across either reset (commits f411ed6 to e3548fa). The mended RTL has been placed (learner-p34: setup -139.3 ps and TNS -18.4 ns at SS, 106,321 cells, the south strip 32.94 um high because the result buffer grew, so the die is 595.296 x 298.620 um) and given its clock tree (learner-c25: setup -233.8 ps and TNS -139.7 ns, hold -91.2 ps at FF on scan links from the center column into the result buffer), and its global route (learner-r41: setup -127.7 ps and TNS -28.2 ns at SS, hold -56.5 ps at FF on the same scan links, overflow 1 in one gcell on M4). Its detailed route, final stage and sign-off have not run yet, so every routed figure of the top in this section and the table comes from the RTL before those commits. Its latest routed build, runs learner-p29, learner-c21, learner-r20 and learner-r21 (the flow of commit 821c12e), has been through one whole sign-off run with `--record` (2 h 47 min), which ends in SIGNOFF FAIL: 22 checks pass, among them equiv, rtl, gate-level simulation, crossings, grid, power and static IR drop (1.09% on VDD and 1.43% on VSS against 1.7%), and size, routing, DRC, LVS, slack, clocks and electrical stay open with their pending rows. The run's figures are now in `runs/signoff.csv`. Its detailed route keeps 18,728 rule violations by sign-off's count, 4,981 of them shorts, which LVS reads as 724 shorted nets; setup misses by 330.7 ps at SS, hold by 42.0 ps at FF, and shift-mode hold by 461.0 ps on a scan link from the register port's cfg_clk flops into the core. The whole run is recorded in [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst). The newest routed build, learner-r37 (the tree of learner-c24 through the global route of learner-r35 and the route and final stages of commit 750427d), has been through sign-off's routing, LVS, DRC, parasitics, slack, clocks and electrical checks with `--only`, which ends in SIGNOFF FAIL only because the clocks check passes all its items (port skew and clock slew) and so fails on its then unneeded pending row, now removed; with that row gone the others stay open: setup misses by 192.4 ps at SS (1,057 endpoints, 48.7 ns in all), setup at TT and functional hold at SS and TT pass, hold misses by 13.2 ps at FF and shift-mode hold by 257.6 ps on three links into the register port's clock gate enables; 180 pins break the slew limit at SS and none at TT or FF; the router left 16,523 rule violations (16,342 by sign-off's count, 4,209 of them shorts) and LVS finds 762 shorted nets. The record is [runs/learner-r37-route-newest-tree.rst](runs/learner-r37-route-newest-tree.rst). After the clock tree, setup misses by 230 to 270 ps in every cycle that crosses the partition boundary, in both directions, and the pipeline already takes all 12 cycles of the result latency. Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12 (the workload at seeds 1 to 9), with mutants and coverage above their bars at the top on the present RTL and bench; the sustained rate on the Throughput Model's uniform workload, at least 930 per 1,000 at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of the routed top, with its figures in `runs/signoff.csv`; the top's clock tree, which passes sign-off's clocks check (port skew and clock slew in both modes at every corner) on learner-r37.
 
@@ -36,7 +36,7 @@ Open: the mended RTL's detailed route, final stage with propagated clocks and si
 | Vt mix, SLVT share of cells | at most 35% | 23.2% (partition routed), 3.6% (top placed), 4.4% (top after its tree and routed) | bank-r14, learner-p26, learner-c18, learner-r16 | 8b8ccf5, e13a3b6, cbe868e |
 | top setup WNS after placement | +60 ps | -139.3 ps, TNS -18.4 ns on the mended RTL (learner-p34); before it -182.2 ps (learner-p29; -180.8 ps on learner-p28, -204.6 ps on learner-p27 with scan_in at half the period, -175.0 ps at density 0.80 on learner-p26) | learner-p34, learner-p29 | 235189d, 35f7dc5 |
 | top setup WNS after clock tree | +30 ps | -233.8 ps, TNS -139.7 ns, hold at FF -91.2 ps on the mended RTL (learner-c25); before it -268.3 ps, hold at FF +1.6 ps (learner-c21); -268.3 ps, hold at FF -15.2 ps with the longer leaves split and the cfg_clk groups last in the chains (learner-c24) | learner-c25, learner-c21, learner-c24 | 235189d, 821c12e, 988ca1c |
-| top setup WNS on the global routes | no target | -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r35, learner-r31, learner-r27 | 5615d3e, 4bb7bb7, 988ca1c |
+| top setup WNS on the global routes | no target | -127.7 ps, TNS -28.2 ns, hold at FF -56.5 ps, overflow 1 on the mended RTL (learner-r41); before it -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r41, learner-r35, learner-r31, learner-r27 | 235189d, 5615d3e, 4bb7bb7, 988ca1c |
 | top setup WNS after route (sign-off, SS) | 0 ps | -192.4 ps, TNS -48.7 ns; hold -13.2 ps at FF, SS and TT pass; shift-mode hold -257.6 ps; the flow's own extraction in OpenSTA reads -114.1 ps with ideal clocks, because the final stage's timing set no clock-tree flag before commit f8f564c (learner-r37, sign-off with `--only`). Earlier: -330.7 ps, TNS -116.5 ns (the flow's own extraction reads the same worst slack); hold -42.0 ps at FF and -98.0 ps at SS, shift-mode hold -461.0 ps at SS; the ECO stage's sizing gives -286.6 ps and hold -13.1 ps before its route (learner-e3, not routed); flat timing with every partition -419.7 ps | learner-r37, learner-r21 | 750427d, 821c12e |
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um, south strip 32.94 um on the mended RTL (29.70 um before), north strip 11.88 um | learner-p34, learner-p27 | 235189d, 9ed75df |
 | synthesized top size | 54,000 logic cells | 94,566 cells with buffers and ties (91,117 before the update queue, the filter stamps and the follower hold) | learner-p34, learner-p20 | 235189d, 7582c44 |
