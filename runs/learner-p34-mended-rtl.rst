@@ -100,6 +100,12 @@ Unchecked
 ---------
 
 The detailed route, the final stage (now timed with propagated clocks), the
-ECO and sign-off of this layout have not run, and neither has the scan shift
-simulation of its chains. The figures above come from the flow's own reports
+ECO and sign-off of this layout have not run. The scan shift simulation
+(``scripts/scan_shift_sim.py``) could not run on the tree or the global route
+database: the tree stage names its clock buffers after the nets they drive
+(``clk_column``, ``clk_column_delay1`` and so on), so the netlist written from
+either database declares each name twice and Icarus stops on it. On the
+placed database of learner-p34 it traced all eight chains (3,471 to 3,472
+flops each) and compiled, but the run was stopped 25 minutes into the shift
+of 3,536 cycles, with no verdict. The figures above come from the flow's own reports
 on placement parasitics and the global routes.
