@@ -470,20 +470,25 @@ reading, so it is given the leader's flag together with the broadcast of the
 same cycle and inherits a broadcast that arrives while it waits.
 
 A ``LEARN_BLOCKED`` decision rests on the filter as it was at the decision,
-and an older failed insert can evict the key from the filter before the slot
-reaches the hand-off. The filter counts its inserts, and each entry holds the
-count at which it will be replaced (its insert count plus nine). The decision
-stores that stamp in the slot. At the hand-off, a checkable ``LEARN_BLOCKED``
-slot is passed to the engine as a key operation when the filter's count, plus
-one for each queued update and one while the engine runs a traffic key
-operation, has reached the stamp, because each of these may still insert. The
-engine's own filter compare then decides between a learn and nothing. A clear
-advances the count by eight, so every blocked slot before it is decided by the
-engine again. The count reaches the result buffer from a register, so it is
-seen in the cycle after the engine's current key is last seen, and the count
-has seven bits, so its signed distance spans the inserts that can fall
-between a decision and its hand-off, at most one for each result slot and
-queued update.
+and an older failed insert or a clear can take the key out of the filter
+before the slot reaches the hand-off. The filter counts its inserts, and each
+entry holds the count at which it will be replaced (its insert count plus
+nine). The decision stores that stamp in the slot. At the hand-off, a
+checkable ``LEARN_BLOCKED`` slot is passed to the engine as a key operation
+when the filter's count, plus one for each queued update and for the engine's
+traffic key operation whose key differs from the slot's, has reached the
+stamp, because each of these may still insert. An operation of the slot's own
+key cannot insert while the entry stays, so it is not counted, and a slot
+whose entry stays out of reach is passed with no operation. The engine's own
+filter compare then decides between a learn and nothing. A clear leaves the
+count alone and sets the recheck flag of every blocked slot decided before
+it, so each of them is decided by the engine again, however many clears fall
+before its hand-off. The count and the clear reach the result buffer from
+registers, so the count is seen in the cycle after the engine's current key
+is last seen, and the two hand-off words read before a clear's flags reach
+them are treated as flagged. The count has seven bits, so its signed distance
+spans the inserts that can fall between a decision and its hand-off, at most
+one for each result slot, queued update and running operation.
 
 
 Throughput

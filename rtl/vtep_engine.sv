@@ -45,6 +45,7 @@ module vtep_engine
   output logic filter_query_hit,
   output logic [FILTER_COUNT_BITS-1:0] filter_query_evict_count,
   output logic [FILTER_COUNT_BITS-1:0] filter_insert_count,
+  output logic filter_clear,
 
   output logic [1:0] eop_valid,
   output logic [1:0][BANK_BITS-1:0] eop_bank,
@@ -313,7 +314,6 @@ module vtep_engine
   logic sweep_last;
 
   // filter and notifications
-  logic filter_clear;
   logic filter_insert;
   logic filter_engine_hit;
   logic filter_hit;

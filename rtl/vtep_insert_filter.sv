@@ -23,8 +23,9 @@ module vtep_insert_filter
   logic [ENTRIES-1:0][FILTER_COUNT_BITS-1:0] entry_evict_count;
   logic [2:0] oldest;
 
-  // Replace the oldest entry. The insert count runs on by one per insert and by a whole
-  // filter on a clear, so an entry leaves when the count reaches the stamp it was given.
+  // Replace the oldest entry. The insert count runs on by one per insert, so an entry leaves
+  // when the count reaches the stamp it was given. A clear leaves the count alone, because the
+  // result buffer marks the blocked slots that it empties.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
@@ -33,7 +34,6 @@ module vtep_insert_filter
     end else if (clear) begin
       entry_valid <= '0;
       oldest <= '0;
-      insert_count <= insert_count + FILTER_COUNT_BITS'(ENTRIES);
     end else if (insert_valid) begin
       entry_valid[oldest] <= 1'b1;
       oldest <= oldest + 3'd1;

@@ -253,6 +253,7 @@ module vtep_learner
   logic filter_query_hit;
   logic [FILTER_COUNT_BITS-1:0] filter_query_evict_count;
   logic [FILTER_COUNT_BITS-1:0] filter_insert_count;
+  logic filter_clear;
   logic [FILTER_COUNT_BITS-1:0] decide_evict_count;
   logic [1:0] eop_valid;
   logic [1:0][BANK_BITS-1:0] eop_bank;
@@ -759,6 +760,7 @@ module vtep_learner
     .decide_recheck(decide_recheck),
     .decide_evict_count(decide_evict_count),
     .filter_insert_count(filter_insert_count),
+    .filter_clear(filter_clear),
     .recheck_tag(recheck_tag),
     .recheck(slot_recheck),
     .res_valid(res_valid),
@@ -993,6 +995,7 @@ module vtep_learner
     .filter_query_hit(filter_query_hit),
     .filter_query_evict_count(filter_query_evict_count),
     .filter_insert_count(filter_insert_count),
+    .filter_clear(filter_clear),
     .eop_valid(eop_valid),
     .eop_bank(eop_bank),
     .eop_op(eop_op),

@@ -64,7 +64,7 @@ package vtep_pkg;
   localparam logic [3:0] STATUS_MISS_NO_LEARN = 4'd6;
 
   // Failed-insert filter count. Its signed distance must span the inserts that can fall between a
-  // decision and its hand-off, at most one for each result slot and queued update.
+  // decision and its hand-off, at most one for each result slot, queued update and running operation.
   localparam int FILTER_COUNT_BITS = 7;
 
   // notification events, bits 94:92 of a notification

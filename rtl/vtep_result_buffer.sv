@@ -31,6 +31,7 @@ module vtep_result_buffer
   input  logic decide_recheck,
   input  logic [FILTER_COUNT_BITS-1:0] decide_evict_count,
   input  logic [FILTER_COUNT_BITS-1:0] filter_insert_count,
+  input  logic filter_clear,
 
   input  logic [TAG_BITS-1:0] recheck_tag,
   output logic recheck,
@@ -85,6 +86,8 @@ module vtep_result_buffer
   logic broadcast_prev_valid;
   logic [KEY_BITS-1:0] broadcast_prev_key;
   logic taken;
+  logic filter_cleared;
+  logic filter_cleared_prev;
 
   // slot events of the last cycle, which the prefetched words do not show yet
   logic decide_seen;
@@ -115,11 +118,15 @@ module vtep_result_buffer
       broadcast_valid <= 1'b0;
       broadcast_prev_valid <= 1'b0;
       taken <= 1'b0;
+      filter_cleared <= 1'b0;
+      filter_cleared_prev <= 1'b0;
     end else begin
       engine_busy <= eng_key_valid;
       broadcast_valid <= bcast_valid && bcast_kind == KIND_MAC;
       broadcast_prev_valid <= broadcast_valid;
       taken <= upd_ready;
+      filter_cleared <= filter_clear;
+      filter_cleared_prev <= filter_cleared;
     end
   end
 
@@ -239,6 +246,7 @@ module vtep_result_buffer
       .decide_update(decide_update),
       .decide_recheck(decide_recheck),
       .decide_evict_count(decide_evict_count),
+      .filter_cleared(filter_cleared),
       .broadcast_valid(broadcast_valid),
       .broadcast_key(broadcast_key),
       .recheck_select(recheck_select[g*GROUP_SLOTS +: GROUP_SLOTS]),
@@ -353,10 +361,12 @@ module vtep_result_buffer
   assign handoff_words = {handoff_next, handoff_here};
 
   // A LEARN_BLOCKED slot is handed off as a key operation too once the filter entry that blocked
-  // it may have left. The entry leaves when the filter's insert count reaches the stamp that the
-  // decision read, and the operations in the register and in the engine may each still insert.
+  // it has left or may leave before the slot's turn in the engine. An entry leaves when the
+  // filter's insert count reaches the stamp that the decision read, and each queued or running
+  // operation of another key may still insert once. An operation of the slot's own key never
+  // inserts while the entry stays, so it is not counted. A clear marks every blocked slot that
+  // was decided before it, and the two words read before the mark reaches them are marked here.
   logic [FILTER_COUNT_BITS-1:0] filter_count;
-  logic [FILTER_COUNT_BITS-1:0] filter_reach;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -366,8 +376,6 @@ module vtep_result_buffer
     end
   end
 
-  assign filter_reach = filter_count + FILTER_COUNT_BITS'(queued) + FILTER_COUNT_BITS'(engine_busy);
-
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       logic [HANDOFF_BITS-1:0] word;
@@ -375,20 +383,24 @@ module vtep_result_buffer
       logic flagged;
       logic in_flight;
       logic blocked;
+      logic [2:0] others;
       logic [FILTER_COUNT_BITS-1:0] evict_count;
       logic [FILTER_COUNT_BITS-1:0] evict_distance;
       word = handoff_words[w];
       key = word[HANDOFF_BITS-5 -: KEY_BITS];
       in_flight = (pending && key == upd_key) || (engine_busy && key == engine_key) || (broadcast_valid && key == recent_key)
                 || (broadcast_prev_valid && key == broadcast_prev_key);
+      others = 3'(pending && key != upd_key) + 3'(engine_busy && key != engine_key);
       for (int i = 0; i < BEHIND; i++) begin
         in_flight = in_flight || (behind_valid[i] && key == behind_key[i]);
+        others = others + 3'(behind_valid[i] && key != behind_key[i]);
       end
       blocked = handoff_decide_now ? decide_seen_status == STATUS_LEARN_BLOCKED : word[FILTER_BITS-1] && !handoff_miss_now;
       evict_count = handoff_decide_now ? decide_seen_evict_count : word[FILTER_COUNT_BITS-1:0];
-      evict_distance = evict_count - filter_reach;
+      evict_distance = evict_count - filter_count;
       flagged = word[HANDOFF_BITS-3] || (handoff_decide_now && decide_seen_recheck)
-              || (blocked && (evict_distance == '0 || evict_distance[FILTER_COUNT_BITS-1]));
+              || (blocked && (filter_cleared || filter_cleared_prev || evict_distance[FILTER_COUNT_BITS-1]
+                              || evict_distance <= FILTER_COUNT_BITS'(others)));
       word_decided[w] = word[HANDOFF_BITS-1] || handoff_decide_now || handoff_miss_now;
       word_update[w] = handoff_decide_now ? decide_seen_update : word[HANDOFF_BITS-4] && !handoff_miss_now;
       word_needs[w] = word_update[w] || (word[HANDOFF_BITS-2] && !handoff_miss_now && (flagged || in_flight));

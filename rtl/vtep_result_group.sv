@@ -25,6 +25,7 @@ module vtep_result_group
   input  logic decide_update,
   input  logic decide_recheck,
   input  logic [FILTER_COUNT_BITS-1:0] decide_evict_count,
+  input  logic filter_cleared,
 
   input  logic broadcast_valid,
   input  logic [KEY_BITS-1:0] broadcast_key,
@@ -135,6 +136,11 @@ module vtep_result_group
           slot_decided[i] <= 1'b1;
         end
         if (bcast_hit[i] || (decide_hit[i] && decide_recheck)) begin
+          slot_recheck[i] <= 1'b1;
+        end
+
+        // The decision of this cycle read the filter before the clear.
+        if (filter_cleared && ((slot_decided[i] && slot_blocked[i]) || (decide_hit[i] && decide_status == STATUS_LEARN_BLOCKED))) begin
           slot_recheck[i] <= 1'b1;
         end
       end
