@@ -33,6 +33,10 @@ Clocks
      - 10 ns
      - Register port. Asynchronous to ``core_clk``.
 
+The cycle bounds in this document hold with both clocks at these periods, in
+any phase relation. The register port needs ``core_clk`` to run at least
+four times as fast as ``cfg_clk``, which the rated 941 ps and 10 ns meet.
+
 Every port other than the resets and the scan controls is sampled or driven on
 the rising edge of its clock. Every output comes straight from a flip-flop and
 every input is registered in its first stage, so you can treat each port as a
@@ -365,7 +369,8 @@ Notification format
        bridge domain.
    * - 79:32
      - ``mac``
-     - MAC binding: the MAC of its key. VNI mapping: ``{24'b0, vni}``.
+     - MAC binding: the MAC of its key. VNI mapping: stored key bits 47:0,
+       which is ``{24'b0, vni}`` for an intact mapping.
    * - 31:0
      - ``ipv4``
      - MAC binding: the new address for ``MOVE``, the entry's value
@@ -437,8 +442,8 @@ accesses cannot deadlock against the block.
 Writes to ``CONTROL``, ``SWEEP_INTERVAL`` and ``COMMAND`` are carried to the
 core clock before they are acknowledged. When ``reg_ack`` rises for a
 ``CONTROL`` or ``SWEEP_INTERVAL`` write, the core already uses the new value.
-When it rises for a ``COMMAND`` write, the command is held in the core or has
-been dropped (see `Commands`_).
+When it rises for a ``COMMAND`` write, the command has reached the core, where
+it may already have run, or has been dropped (see `Commands`_).
 
 Reads of unmapped addresses and of ``COMMAND`` return 0. Writes to unmapped
 addresses and to read-only registers are acknowledged and have no effect.
@@ -548,8 +553,11 @@ Register fields
      - 23:0
      - ``interval``
      - Reset 4096. ``core_clk`` cycles between sweep steps. 0 stops the
-       sweep. Below 24 the sweep can hold the engine and delay learns and
-       moves.
+       sweep. A sweep stopped by this 0 or by ``sweep_enable`` 0 keeps its
+       place and resumes at the next bucket. A core reset starts it again at
+       bank 0, bucket 0. Keep the interval at 24 or more while descriptors
+       arrive. Below that the sweep can hold the engine until descriptor
+       updates stop and ``desc_ready`` stays low.
    * - ``STATUS``
      - 0
      - ``busy``
@@ -655,7 +663,9 @@ Register fields
      - ``bucket``
      -
 
-``STATUS`` reads 0 after reset until ``ready`` rises.
+After a cfg reset ``STATUS`` reads 0 until ``ready`` rises. A core reset alone
+clears ``ready``, and clears ``busy`` and ``outcome`` only for a command that
+it cuts.
 
 Keys and values
 ---------------
@@ -689,11 +699,11 @@ copies the staging registers with the command, so you may change them once
        written static. The failed-insert filter is neither read nor written.
    * - 2
      - ``DELETE``
-     - Finds the key and clears its way (all-zero data, hit bit cleared). The
-       failed-insert filter is cleared.
+     - Finds the key and clears its way (all-zero data, hit bit cleared). If
+       the key was found, the failed-insert filter is cleared.
    * - 3
      - ``LOOKUP``
-     - Finds the key and returns the entry.
+     - Finds the key and returns the entry. The hit bit is left as it is.
    * - 4
      - ``READ_RAW``
      - Reads the way at ``LOCATION`` and returns it, whatever it holds.
@@ -752,6 +762,9 @@ named read 0.
    * - ``WRITE_RAW`` done
      - Entry data before the bits in ``FLIP`` are inverted.
      - Location written.
+   * - Any other outcome
+     - 0
+     - 0
 
 A command never waits for the notification queue, so commands complete while
 ``ntf_ready`` is held low. Only one command is held at a time. ``busy`` rises
@@ -801,8 +814,8 @@ names data bit *i*, and 120 to 127 name check bits 0 to 7.
 
 An empty way holds the all-zero codeword. Besides the 120 data bits, every
 entry has a hit bit, which is held in flip-flops in its partition. The hit bit
-is set by a lookup that matches and by the engine's writes of learns, moves
-and adds, and is turned into an age by the sweep.
+is set by a descriptor's lookup that matches and by the engine's writes of
+learns, moves and adds, and is turned into an age by the sweep.
 
 
 Partition ports
@@ -1054,13 +1067,13 @@ a testbench must accept.
        misses and reports ``LEARN``, and its key operation then finds the
        entry.
    * - A CPU command and traffic on one key
-     - The order is free. The command takes effect at one point between its
-       acknowledge and the fall of ``busy``, and traffic updates before and
-       after it are applied in turn. A static ``ADD`` can come before or
-       after a move of the same binding from traffic. If it comes after, a
-       ``MOVE`` notification precedes it. Either way the binding ends static
-       with the commanded value. A ``DELETE`` can be followed at once by a
-       learn of the same key from a descriptor already in flight.
+     - The order is free. The command takes effect at one point between the
+       rise of ``reg_req`` and the fall of ``busy``, and traffic updates
+       before and after it are applied in turn. A static ``ADD`` can come
+       before or after a move of the same binding from traffic. If it comes
+       after, a ``MOVE`` notification precedes it. Either way the binding
+       ends static with the commanded value. A ``DELETE`` can be followed at
+       once by a learn of the same key from a descriptor already in flight.
    * - A ``COMMAND`` write while ``busy`` is 1
      - Dropped, ``overrun`` set. The running command completes as usual.
    * - A ``CONTROL`` or ``SWEEP_INTERVAL`` write while the engine works
@@ -1075,8 +1088,8 @@ a testbench must accept.
        entered the filter report ``LEARN`` and write nothing, unless the
        filter is cleared before the engine takes their update, in which case
        the learn is tried again. Later ones report ``LEARN_BLOCKED``. The
-       filter is cleared by every delete (CPU, age-out or ECC) and at the end
-       of every sweep pass.
+       filter is cleared by every delete of an entry (CPU, age-out or ECC)
+       and at the end of every sweep pass.
 
 
 Test mode

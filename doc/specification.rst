@@ -710,13 +710,17 @@ The sweep walks every bucket of every bank, bank 0 first with the bucket
 index counting fastest. With ``sweep_enable`` set and ``SWEEP_INTERVAL`` not
 0, one bucket step falls due every ``SWEEP_INTERVAL`` core cycles. A due step
 waits for an idle engine and four free notification slots, and due steps do
-not accumulate. A step takes 9 core cycles of the engine for a bucket with
-nothing to write, about 15 plus one for each rewritten way otherwise, and
-about 10 more for each way that ages out. Sweep steps come before descriptor
-updates, so an interval below about 24 lets the sweep hold the engine and
-delays learns and moves until it is slowed. Keep ``SWEEP_INTERVAL`` at 24 or
-more while traffic runs. A pass is ``NUM_BANKS`` x 256 steps, which at 8 banks
-and the reset interval of 4,096 is 8,388,608 cycles (about 7.9 ms).
+not accumulate. A sweep stopped by ``sweep_enable`` 0 or an interval of 0
+keeps its place and resumes at the next bucket, and a core reset starts it
+again at bank 0, bucket 0. A step takes 9 core cycles of the engine for a
+bucket with nothing to write, about 15 plus one for each rewritten way
+otherwise, and about 10 more for each way that ages out. Two steps start at
+least 10 cycles apart, so below an interval of 10 a pass takes about
+``NUM_BANKS`` x 256 x 10 cycles. Sweep steps come before descriptor updates,
+so below an interval of 24 the sweep can hold the engine until descriptor
+updates stop and ``desc_ready`` stays low. Keep ``SWEEP_INTERVAL`` at 24 or
+more while descriptors arrive. A pass is ``NUM_BANKS`` x 256 steps, which at 8
+banks and the reset interval of 4,096 is 8,388,608 cycles (about 7.9 ms).
 
 A step reserves four notification slots, so its decisions are never held
 behind back-pressure, and then issues a ``SWEEP`` of the bucket, which
@@ -852,10 +856,12 @@ exceptions of the constraints rely on this. The transfer register
 values, but a cfg reset that meets a transfer in flight clears them one
 ``cfg_clk`` edge late, because the core half can still take them until the
 reset has passed its synchronizer, which takes at most four ``core_clk``
-edges. The engine clears ``cmd_outcome``, ``cmd_result_data`` and
-``cmd_result_info`` in a core reset only while it holds a command. A command
-cut short by a core reset therefore reports outcome 0, and a finished one
-keeps its result words until the cfg side has loaded them.
+edges, so the crossing needs the clock ratio given in the *VTEP Learner
+Interface*, section "Clocks". The engine clears ``cmd_outcome``,
+``cmd_result_data`` and ``cmd_result_info`` in a core reset only while it
+holds a command. A command cut short by a core reset therefore reports
+outcome 0, and a finished one keeps its result words until the cfg side has
+loaded them.
 
 
 Resets

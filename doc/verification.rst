@@ -258,8 +258,8 @@ Runs
        ``desc_ready`` rises. Register map: reset values, unused bits,
        unmapped addresses, address bits 1:0, read-only registers. Every
        status from traffic, a static binding against traffic, every CPU
-       command with its result registers, which must be cleared when a
-       command starts. In every bank, entries whose key bits equal the
+       command with its result registers, which must read 0 after a command
+       that is not done. In every bank, entries whose key bits equal the
        lookup's but whose kind differs must not match, while a VNI mapping
        with a corrected error in a key bit and a binding with a corrected
        error in its kind bit must. VNI mappings written into their second
@@ -793,8 +793,9 @@ built without it, and CI runs the three reset runs under ``make sim`` for it.
 Every cfg reset cut of ``cfg_reset`` loses its command, so the branch that
 checks a command executed whole is not reached. The staging words are cleared
 one ``cfg_clk`` edge after a cfg reset that meets a transfer, which is safe
-only while the core half enters reset within one ``cfg_clk`` period, that is,
-while ``core_clk`` runs at least about four times as fast as ``cfg_clk``.
+only while the core half enters reset within one ``cfg_clk`` period. The
+clock ratio that ensures this is given in the *VTEP Learner Interface*,
+section "Clocks".
 
 Some choices are left free by the specification. The bench reads its
 rotating victim choice as this: four successive searches, each with four
