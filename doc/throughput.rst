@@ -114,12 +114,15 @@ uniform workload defined here (256 VNI mappings, 85% occupancy at the middle of 
 station in 64, 1,000 cycles of warm-up and 10,000 measured), traffic key operations keep the engine
 busy in 41% of the measured cycles at seed 1 and 46% at seed 2, against the model's 21%. With the
 engine's delay set to 7 cycles (``--pools 6 --engine-delay 7 --seeds 4``) the model is busy for
-about a third of the cycles and falls to 0.898, because the hand-off pointer waits at every update while the engine is busy. The RTL queues
-up to four updates for the engine and moves answered followers within three cycles of their answer
-(see the specification, Result buffer and Credits), and the run gives 930 to 945 per 1,000 over
-seeds 1 to 9, the lowest at seed 2 (``make sim-workload``). A monitor added to a copy of the bench
-counted the causes in the measured window of seed 2: ``desc_ready`` is low for 696 cycles, all of
-them with the lookup-1 pool full, and the result buffer is never full.
+about a third of the cycles and falls to 0.898, because the hand-off pointer waits at every update
+while the engine is busy. The RTL queues up to four updates for the engine and moves answered
+followers within three cycles of their answer (see the specification, Result buffer and Credits).
+
+On this workload the testbench's workload run (``make sim-workload``, seeds 1 to 9) accepts 930 to
+945 descriptors per 1,000 cycles, the lowest at seed 2, and 931 at seed 1, which CI runs. In the
+measured window of seed 2 ``desc_ready`` is low for 696 cycles, all of them with the lookup-1 pool
+full, and the result buffer is never full (run bench-w1, counted by a monitor in a copy of the
+bench).
 
 What the model leaves out
 -------------------------

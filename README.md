@@ -12,7 +12,7 @@ The picture is the routed partition (run bank-r14): the four SRAMs in two facing
 
 The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r15 (commit 235189d), the partition rebuilt on a new machine from a clean checkout with the same figures as bank-r14 (setup +0.6 ps, hold +0.5 ps), with the present bench and its figures recorded in `runs/signoff.csv`. Its earlier passes, bank-r14 (commit 8b8ccf5) and bank-r10 (commit 094255d), rest on the same and on an older placement. The RTL changes below leave the partition's synthesized netlist unchanged. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The RTL changed after the top's newest layout: the scheduler holds a lookup grant for a cycle so that an answered follower moves within three cycles of its answer, the result buffer queues up to four updates for the engine, a `LEARN_BLOCKED` slot goes back to the engine when its failed-insert filter entry may have left, and the register port keeps its crossing words across either reset (commits f411ed6 to 1d53c09). The mended RTL has been placed (learner-p34: setup -139.3 ps and TNS -18.4 ns at SS, 106,321 cells, the south strip 32.94 um high because the result buffer grew, so the die is 595.296 x 298.620 um) given its clock tree (learner-c25: setup -233.8 ps and TNS -139.7 ns, hold -91.2 ps at FF on scan links from the center column into the result buffer) and routed globally (learner-r41: setup -127.7 ps and TNS -28.2 ns at SS, hold -56.5 ps at FF on the same scan links, overflow 1 in one gcell on M4). The records are [runs/bench-w1-defined-workload.rst](runs/bench-w1-defined-workload.rst) and [runs/learner-p34-mended-rtl.rst](runs/learner-p34-mended-rtl.rst). The mended RTL's detailed route, final stage and sign-off have not run yet, so every routed figure of the top in this section and the table comes from the RTL before those commits. Its latest routed build, runs learner-p29, learner-c21, learner-r20 and learner-r21 (the flow of commit 821c12e), has been through one whole sign-off run with `--record` (2 h 47 min), which ends in SIGNOFF FAIL: 22 checks pass, among them equiv, rtl, gate-level simulation, crossings, grid, power and static IR drop (1.09% on VDD and 1.43% on VSS against 1.7%), and size, routing, DRC, LVS, slack, clocks and electrical stay open with their pending rows. The run's figures are now in `runs/signoff.csv`. Its detailed route keeps 18,728 rule violations by sign-off's count, 4,981 of them shorts, which LVS reads as 724 shorted nets; setup misses by 330.7 ps at SS, hold by 42.0 ps at FF, and shift-mode hold by 461.0 ps on a scan link from the register port's cfg_clk flops into the core. The whole run is recorded in [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst). The newest routed build, learner-r37 (the tree of learner-c24 through the global route of learner-r35 and the route and final stages of commit 750427d), has been through sign-off's routing, LVS, DRC, parasitics, slack, clocks and electrical checks with `--only`, which ends in SIGNOFF FAIL only because the clocks check passes all its items (port skew and clock slew) and so fails on its then unneeded pending row, now removed; with that row gone the others stay open: setup misses by 192.4 ps at SS (1,057 endpoints, 48.7 ns in all), setup at TT and functional hold at SS and TT pass, hold misses by 13.2 ps at FF and shift-mode hold by 257.6 ps on three links into the register port's clock gate enables; 180 pins break the slew limit at SS and none at TT or FF; the router left 16,523 rule violations (16,342 by sign-off's count, 4,209 of them shorts) and LVS finds 762 shorted nets. The record is [runs/learner-r37-route-newest-tree.rst](runs/learner-r37-route-newest-tree.rst). After the clock tree, setup misses by 230 to 270 ps in every cycle that crosses the partition boundary, in both directions, and the pipeline already takes all 12 cycles of the result latency. Every miss stands in `signoff/pending` with its figure and cause.
 
-Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12 (the workload at seeds 1 to 9), with mutants and coverage above their bars at the top on the present RTL and bench; the sustained rate on the Throughput Model's uniform workload, at least 930 per 1,000 at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of the routed top, with its figures in `runs/signoff.csv`; the top's clock tree, which passes sign-off's clocks check (port skew and clock slew in both modes at every corner) on learner-r37.
+Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12 (the workload at seeds 1 to 9), with mutants and coverage above their bars at the top on the present RTL and bench; the sustained rate on the Throughput Model's uniform workload, above the target at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of the routed top, with its figures in `runs/signoff.csv`; the top's clock tree, which passes sign-off's clocks check (port skew and clock slew in both modes at every corner) on learner-r37.
 
 Open: the mended RTL's detailed route, final stage with propagated clocks and sign-off at the top, and the scan links from the center column into the result buffer's registers that its tree leaves with -91.2 ps of hold at FF at their scan inputs; the tree stage names its clock buffers after the nets they drive, so a netlist written after the tree does not compile in Icarus and the scan shift simulation cannot run on it; a clean detailed route of the top, whose global route now leaves no overflow (learner-r35, 940 before the M5 blockages over the partitions) but whose detailed route keeps 16,523 violations (learner-r37), about 5,500 of them in the metadata bus's band of the center column, where the bus fills every M6 track and its repeaters climb through M2 to M5 among the engine's nets, and 7,882 in the south strip's result slot groups; the global route stage reads the tree stage's design through DEF, which leaves it flat, so the flow's SPEF could not be read back in OpenROAD (the final stage now times in OpenSTA) and the stage needs to keep the hierarchy; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5, and the allocator settings of learner-e6 to learner-e8 did not change that); top setup in the cycles that cross the partition boundary, -192.4 ps at SS in sign-off on learner-r37 (-114.1 ps on the flow's own extraction, which the final stage then timed with ideal clocks), which needs less logic there, since the result latency already takes all 12 cycles; hold after the route, -13.2 ps at FF and, in shift mode, -257.6 ps on three links from the register port's flops into clock gate enables (learner-r37); the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; `make signoff` has not run end to end. The newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r35) were routed in detail as learner-r37 (16,523 violations after four passes, 18,986 on learner-r21). A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
 
