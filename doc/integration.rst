@@ -135,16 +135,19 @@ Views
 =====
 
 The learner is handed off as its GDS, LEF abstract, Liberty timing models,
-netlist, SPEF and the SDC of each mode (``func`` and ``shift``), all built by
-make from a clean checkout. Netlists, SPEF and GDS are never committed, so you
-take them from the build. The flow so far reaches placement, and these views
-are not yet built. The SRAMs are
+netlist, SPEF and the SDC of each mode (``func`` and ``shift``). From a clean
+checkout, ``make learner-final`` routes the top and writes its GDS with the
+partitions' GDS merged in (``build/vtep_learner/final.gds``), its netlist
+(``final.v``) and its SPEF (``final.spef``). The SDC files of the two modes are
+``constraints/vtep_learner.sdc`` and ``constraints/vtep_learner_shift.sdc``.
+The learner's LEF abstract and Liberty model are not built yet. Netlists, SPEF
+and GDS are never committed, so you take them from the build. The SRAMs are
 ``fakeram_256x128`` macros of the ASAP7 kit, whose own LEF and Liberty you
 take from the kit. Their Liberty has a typical view only, so timing that rests
 on it is an estimate and carries a 10% derate on the macro.
 
 Inside the learner, each partition is represented by its own LEF from the
-placed partition and by Liberty written with ``write_timing_model``. The
+routed partition and by Liberty written with ``write_timing_model``. The
 partition views are written from an SDC with no driving cell on
 ``core_clk``, one corner per OpenROAD run, so that they agree with flat timing
 within the 10 ps hold margin.
