@@ -140,7 +140,8 @@ checkout, ``make learner-final`` routes the top and writes its GDS with the
 partitions' GDS merged in (``build/vtep_learner/final.gds``), its netlist
 (``final.v``) and its SPEF (``final.spef``). The SDC files of the two modes are
 ``constraints/vtep_learner.sdc`` and ``constraints/vtep_learner_shift.sdc``.
-The learner's LEF abstract and Liberty model are not built yet. Netlists, SPEF
+The learner's LEF abstract and Liberty model are not built yet, and the route
+that the other views come from has not passed sign-off. Netlists, SPEF
 and GDS are never committed, so you take them from the build. The SRAMs are
 ``fakeram_256x128`` macros of the ASAP7 kit, whose own LEF and Liberty you
 take from the kit. Their Liberty has a typical view only, so timing that rests

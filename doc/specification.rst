@@ -283,12 +283,11 @@ Lookup pools and coalescing
 ---------------------------
 
 Lookup 1 and lookup 2 each have a pool of eight waiting lookups behind an input
-register. Six, as first planned, was too few once the input register was added.
-The lookup-2 credit then counts up to three leaders in flight, the input
-register and three followers waiting for their decision, so a pool of six could
-hold back a lookup-1 grant and give a 13-cycle result with free banks, and the
-workload rate fell below 900 per 1,000 at some seeds. A new lookup bypasses its pool when it can be granted at once. An
-entry of a pool is in one of three states:
+register. The lookup-2 credit counts up to three leaders in flight, the input
+register and three followers waiting for their decision, and a smaller pool
+would hold back lookup-1 grants and give a 13-cycle result with free banks. A
+new lookup bypasses its pool when it can be granted at once. An entry of a
+pool is in one of three states:
 
 * WAIT: it needs a bank read.
 * FOLLOW: its key equals that of a lookup waiting or in flight. It reads no

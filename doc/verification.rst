@@ -754,9 +754,9 @@ that the run arranges, and the run shows only that every descriptor gets its
 result. The alignment of DR-5 rests on the sweep stepping exactly once per
 interval, which holds at an interval of 16 because a step takes about 13
 cycles. The run measures the pass length from its marker entries and prints
-it. Other phases that only wait for a pass bound it by the step times of the
-*VTEP Learner Specification* (9 cycles for a step with nothing to write), and
-the check that follows fails if the pass had not ended.
+it. Other phases that only wait for a pass allow it several times the step
+period of the *VTEP Learner Specification* (steps at least 10 cycles apart),
+and the check that follows fails if the pass had not ended.
 
 Every zero-field and check bit is written as 1 in every way, as half of an
 uncorrectable pair. Single errors reach eight positions per way, which meet
