@@ -459,7 +459,10 @@ the hand-off compares:
 
 A checkable slot is therefore handed off as a key operation when its recheck
 flag is set or when its key equals a queued update, the engine's current key,
-or the broadcast register of this cycle or of the previous one.
+or the broadcast register of this cycle or of the previous one. A
+``LEARN_BLOCKED`` slot is judged by its filter entry alone, as described
+below, because an operation of its key ahead of it cannot write the key while
+that entry stays.
 
 The broadcast must not set flags too early either. It reaches the flags one
 cycle after its write is granted at the request crossbar. A slot whose

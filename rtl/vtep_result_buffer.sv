@@ -339,7 +339,9 @@ module vtep_result_buffer
   // so engine time does not hold result slots. A checkable slot is handed off as a key operation,
   // whatever its decision, if its key may be written after its lookup read: its flag is set, or
   // its key is in the queue, in the engine or in a broadcast that has not reached the flags yet.
-  // MISS_NO_LEARN and every learn_disable slot are left out. Both prefetched words are judged in
+  // MISS_NO_LEARN and every learn_disable slot are left out, and a LEARN_BLOCKED slot goes by its
+  // filter entry alone, since an operation of its key cannot write the key while the entry stays
+  // and an entry that may leave first is counted below. Both prefetched words are judged in
   // parallel and the result is picked afterwards, to keep the compares short.
   localparam int QUEUE_DEPTH = 4;
   localparam int BEHIND = QUEUE_DEPTH - 1;
@@ -403,7 +405,7 @@ module vtep_result_buffer
                               || evict_distance <= FILTER_COUNT_BITS'(others)));
       word_decided[w] = word[HANDOFF_BITS-1] || handoff_decide_now || handoff_miss_now;
       word_update[w] = handoff_decide_now ? decide_seen_update : word[HANDOFF_BITS-4] && !handoff_miss_now;
-      word_needs[w] = word_update[w] || (word[HANDOFF_BITS-2] && !handoff_miss_now && (flagged || in_flight));
+      word_needs[w] = word_update[w] || (word[HANDOFF_BITS-2] && !handoff_miss_now && (flagged || (in_flight && !blocked)));
     end
   end
 
