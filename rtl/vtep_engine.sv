@@ -36,6 +36,9 @@ module vtep_engine
   input  logic [KEY_BITS-1:0] upd_key,
   input  logic [VALUE_BITS-1:0] upd_value,
   input  logic [2*(BANK_BITS+BUCKET_BITS)-1:0] upd_candidates,
+  input  logic upd_blocked,
+  input  logic [FILTER_COUNT_BITS-1:0] upd_stamp,
+  input  logic upd_cleared,
   output logic eng_key_valid,
   output logic [KEY_BITS-1:0] eng_key,
   output logic bcast_valid,
@@ -209,6 +212,11 @@ module vtep_engine
   logic [KEY_BITS-1:0] update_key;
   logic [VALUE_BITS-1:0] update_value;
   logic [2*LOCATION_BITS-1:0] update_candidates;
+  logic update_held;
+  logic [FILTER_COUNT_BITS-1:0] update_stamp;
+  logic op_held;
+  logic [FILTER_COUNT_BITS-1:0] op_stamp;
+  logic [FILTER_COUNT_BITS-1:0] stamp_distance;
   logic [1:0] arrived_valid;
   logic [1:0][WAYS*WAY_INFO_BITS-1:0] arrived_ways;
   logic [WAY_BITS-1:0] arrived_way;
@@ -602,6 +610,8 @@ module vtep_engine
     update_key <= upd_key;
     update_value <= upd_value;
     update_candidates <= upd_candidates;
+    update_held <= upd_blocked && upd_cleared;
+    update_stamp <= upd_stamp;
     arrived_ways <= erp_ways;
     arrived_way <= erp_way[0];
     arrived_data <= erp_data;
@@ -780,6 +790,8 @@ module vtep_engine
             op_key <= update_key;
             op_value <= update_value;
             op_candidates <= update_candidates;
+            op_held <= update_held;
+            op_stamp <= update_stamp;
 
             // issue the key read from the hand-off register
             issue_valid <= 2'b11;
@@ -1352,9 +1364,17 @@ module vtep_engine
     .engine_hit(filter_engine_hit)
   );
 
-  // The key is stable while its buckets are read, so the filter compare is registered.
+  // The key is stable while its buckets are read, so the filter compare is registered. A blocked
+  // slot's operation queued before a clear is judged by its stamp instead, as if the filter had
+  // been cleared after it, because the blocked descriptors behind it were passed on that filter.
+  assign stamp_distance = op_stamp - filter_insert_count;
+
   always_ff @(posedge core_clk) begin
-    filter_hit <= filter_engine_hit;
+    if (op_held) begin
+      filter_hit <= stamp_distance != '0 && !stamp_distance[FILTER_COUNT_BITS-1];
+    end else begin
+      filter_hit <= filter_engine_hit;
+    end
   end
 
   vtep_sweep u_sweep (

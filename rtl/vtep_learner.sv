@@ -244,6 +244,9 @@ module vtep_learner
   logic [KEY_BITS-1:0] upd_key;
   logic [VALUE_BITS-1:0] upd_value;
   logic [CANDIDATE_BITS-1:0] upd_candidates;
+  logic upd_blocked;
+  logic [FILTER_COUNT_BITS-1:0] upd_stamp;
+  logic upd_cleared;
   logic eng_key_valid;
   logic [KEY_BITS-1:0] eng_key;
   logic bcast_valid;
@@ -771,6 +774,9 @@ module vtep_learner
     .upd_key(upd_key),
     .upd_value(upd_value),
     .upd_candidates(upd_candidates),
+    .upd_blocked(upd_blocked),
+    .upd_stamp(upd_stamp),
+    .upd_cleared(upd_cleared),
     .eng_key_valid(eng_key_valid),
     .eng_key(eng_key),
     .bcast_valid(bcast_valid),
@@ -986,6 +992,9 @@ module vtep_learner
     .upd_key(upd_key),
     .upd_value(upd_value),
     .upd_candidates(upd_candidates),
+    .upd_blocked(upd_blocked),
+    .upd_stamp(upd_stamp),
+    .upd_cleared(upd_cleared),
     .eng_key_valid(eng_key_valid),
     .eng_key(eng_key),
     .bcast_valid(bcast_valid),

@@ -45,6 +45,9 @@ module vtep_result_buffer
   output logic [KEY_BITS-1:0] upd_key,
   output logic [VALUE_BITS-1:0] upd_value,
   output logic [2*(BANK_BITS+BUCKET_BITS)-1:0] upd_candidates,
+  output logic upd_blocked,
+  output logic [FILTER_COUNT_BITS-1:0] upd_stamp,
+  output logic upd_cleared,
   input  logic eng_key_valid,
   input  logic [KEY_BITS-1:0] eng_key,
   input  logic bcast_valid,
@@ -88,6 +91,7 @@ module vtep_result_buffer
   logic taken;
   logic filter_cleared;
   logic filter_cleared_prev;
+  logic engine_blocked;
 
   // slot events of the last cycle, which the prefetched words do not show yet
   logic decide_seen;
@@ -118,6 +122,7 @@ module vtep_result_buffer
       broadcast_valid <= 1'b0;
       broadcast_prev_valid <= 1'b0;
       taken <= 1'b0;
+      engine_blocked <= 1'b0;
       filter_cleared <= 1'b0;
       filter_cleared_prev <= 1'b0;
     end else begin
@@ -125,6 +130,9 @@ module vtep_result_buffer
       broadcast_valid <= bcast_valid && bcast_kind == KIND_MAC;
       broadcast_prev_valid <= broadcast_valid;
       taken <= upd_ready;
+      if (taken) begin
+        engine_blocked <= upd_blocked;
+      end
       filter_cleared <= filter_clear;
       filter_cleared_prev <= filter_cleared;
     end
@@ -339,9 +347,9 @@ module vtep_result_buffer
   // so engine time does not hold result slots. A checkable slot is handed off as a key operation,
   // whatever its decision, if its key may be written after its lookup read: its flag is set, or
   // its key is in the queue, in the engine or in a broadcast that has not reached the flags yet.
-  // MISS_NO_LEARN and every learn_disable slot are left out, and a LEARN_BLOCKED slot goes by its
-  // filter entry alone, since an operation of its key cannot write the key while the entry stays
-  // and an entry that may leave first is counted below. Both prefetched words are judged in
+  // MISS_NO_LEARN and every learn_disable slot are left out. For a LEARN_BLOCKED slot the queued
+  // operations of its key that were themselves handed off for their filter entry are left out of
+  // the key compare, since they cannot write the key while that entry stays. Both prefetched words are judged in
   // parallel and the result is picked afterwards, to keep the compares short.
   localparam int QUEUE_DEPTH = 4;
   localparam int BEHIND = QUEUE_DEPTH - 1;
@@ -353,12 +361,17 @@ module vtep_result_buffer
   logic [BEHIND-1:0][KEY_BITS-1:0] behind_key;
   logic [BEHIND-1:0][VALUE_BITS-1:0] behind_value;
   logic [BEHIND-1:0][CANDIDATE_BITS-1:0] behind_candidates;
+  logic [BEHIND-1:0] behind_blocked;
+  logic [BEHIND-1:0][FILTER_COUNT_BITS-1:0] behind_stamp;
+  logic [BEHIND-1:0] behind_cleared;
   logic [1:0] behind_read;
   logic [1:0] behind_write;
   logic [1:0][HANDOFF_BITS-1:0] handoff_words;
   logic [1:0] word_decided;
   logic [1:0] word_update;
   logic [1:0] word_needs;
+  logic [1:0] word_held;
+  logic [1:0][FILTER_COUNT_BITS-1:0] word_stamp;
 
   assign handoff_words = {handoff_next, handoff_here};
 
@@ -368,6 +381,8 @@ module vtep_result_buffer
   // operation of another key may still insert once. An operation of the slot's own key never
   // inserts while the entry stays, so it is not counted. A clear marks every blocked slot that
   // was decided before it, and the two words read before the mark reaches them are marked here.
+  // An operation handed off for its stamp alone carries the stamp, and if a clear comes while it
+  // is queued, the engine judges it by the stamp, since the blocked slots behind it were passed.
   logic [FILTER_COUNT_BITS-1:0] filter_count;
 
   always_ff @(posedge core_clk) begin
@@ -385,27 +400,34 @@ module vtep_result_buffer
       logic flagged;
       logic in_flight;
       logic blocked;
+      logic in_flight_open;
+      logic marked;
+      logic reached;
       logic [2:0] others;
       logic [FILTER_COUNT_BITS-1:0] evict_count;
       logic [FILTER_COUNT_BITS-1:0] evict_distance;
       word = handoff_words[w];
       key = word[HANDOFF_BITS-5 -: KEY_BITS];
-      in_flight = (pending && key == upd_key) || (engine_busy && key == engine_key) || (broadcast_valid && key == recent_key)
-                || (broadcast_prev_valid && key == broadcast_prev_key);
+      in_flight_open = (pending && key == upd_key && !upd_blocked) || (engine_busy && key == engine_key && !engine_blocked)
+                     || (broadcast_valid && key == recent_key) || (broadcast_prev_valid && key == broadcast_prev_key);
+      in_flight = in_flight_open || (pending && key == upd_key) || (engine_busy && key == engine_key);
       others = 3'(pending && key != upd_key) + 3'(engine_busy && key != engine_key);
       for (int i = 0; i < BEHIND; i++) begin
+        in_flight_open = in_flight_open || (behind_valid[i] && key == behind_key[i] && !behind_blocked[i]);
         in_flight = in_flight || (behind_valid[i] && key == behind_key[i]);
         others = others + 3'(behind_valid[i] && key != behind_key[i]);
       end
       blocked = handoff_decide_now ? decide_seen_status == STATUS_LEARN_BLOCKED : word[FILTER_BITS-1] && !handoff_miss_now;
       evict_count = handoff_decide_now ? decide_seen_evict_count : word[FILTER_COUNT_BITS-1:0];
       evict_distance = evict_count - filter_count;
-      flagged = word[HANDOFF_BITS-3] || (handoff_decide_now && decide_seen_recheck)
-              || (blocked && (filter_cleared || filter_cleared_prev || evict_distance[FILTER_COUNT_BITS-1]
-                              || evict_distance <= FILTER_COUNT_BITS'(others)));
+      marked = word[HANDOFF_BITS-3] || (handoff_decide_now && decide_seen_recheck) || (blocked && (filter_cleared || filter_cleared_prev));
+      reached = blocked && (evict_distance[FILTER_COUNT_BITS-1] || evict_distance <= FILTER_COUNT_BITS'(others));
+      flagged = marked || reached;
       word_decided[w] = word[HANDOFF_BITS-1] || handoff_decide_now || handoff_miss_now;
       word_update[w] = handoff_decide_now ? decide_seen_update : word[HANDOFF_BITS-4] && !handoff_miss_now;
-      word_needs[w] = word_update[w] || (word[HANDOFF_BITS-2] && !handoff_miss_now && (flagged || (in_flight && !blocked)));
+      word_needs[w] = word_update[w] || (word[HANDOFF_BITS-2] && !handoff_miss_now && (flagged || (blocked ? in_flight_open : in_flight)));
+      word_held[w] = reached && !marked && !in_flight_open;
+      word_stamp[w] = evict_count;
     end
   end
 
@@ -419,7 +441,11 @@ module vtep_result_buffer
   logic [47:0] handoff_mac;
   logic [VALUE_BITS-1:0] handoff_ipv4;
   logic [CANDIDATE_BITS-1:0] handoff_candidates;
+  logic handoff_held;
+  logic [FILTER_COUNT_BITS-1:0] handoff_stamp;
 
+  assign handoff_held = word_held[handoff_moved];
+  assign handoff_stamp = word_stamp[handoff_moved];
   assign handoff_valid = handoff_slot && word_decided[handoff_moved];
   assign handoff_needs = word_needs[handoff_moved];
   assign handoff_update_now = word_update[handoff_moved];
@@ -460,11 +486,26 @@ module vtep_result_buffer
       upd_key <= behind_key[behind_read];
       upd_value <= behind_value[behind_read];
       upd_candidates <= behind_candidates[behind_read];
+      upd_blocked <= behind_blocked[behind_read];
+      upd_stamp <= behind_stamp[behind_read];
     end else begin
       upd_recheck <= !handoff_update_now;
       upd_key <= {handoff_bd, handoff_mac};
       upd_value <= handoff_ipv4;
       upd_candidates <= handoff_candidates;
+      upd_blocked <= handoff_held;
+      upd_stamp <= handoff_stamp;
+    end
+  end
+
+  // mark the queued operations that a clear follows
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      upd_cleared <= 1'b0;
+    end else if (!pending || taken) begin
+      upd_cleared <= update_from_queue && behind_cleared[behind_read];
+    end else if (filter_cleared) begin
+      upd_cleared <= 1'b1;
     end
   end
 
@@ -481,6 +522,8 @@ module vtep_result_buffer
     logic [KEY_BITS-1:0] entry_key;
     logic [VALUE_BITS-1:0] entry_value;
     logic [CANDIDATE_BITS-1:0] entry_candidates;
+    logic entry_blocked;
+    logic [FILTER_COUNT_BITS-1:0] entry_stamp;
 
     vtep_clock_gate u_entry_gate (
       .clk(core_clk),
@@ -494,9 +537,13 @@ module vtep_result_buffer
       entry_key <= {handoff_bd, handoff_mac};
       entry_value <= handoff_ipv4;
       entry_candidates <= handoff_candidates;
+      entry_blocked <= handoff_held;
+      entry_stamp <= handoff_stamp;
     end
 
     assign behind_recheck[i] = entry_recheck;
+    assign behind_blocked[i] = entry_blocked;
+    assign behind_stamp[i] = entry_stamp;
     assign behind_key[i] = entry_key;
     assign behind_value[i] = entry_value;
     assign behind_candidates[i] = entry_candidates;
@@ -505,14 +552,18 @@ module vtep_result_buffer
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       behind_valid <= '0;
+      behind_cleared <= '0;
       behind_read <= '0;
       behind_write <= '0;
     end else begin
       for (int i = 0; i < BEHIND; i++) begin
         if (behind_push && behind_write == 2'(i)) begin
           behind_valid[i] <= 1'b1;
+          behind_cleared[i] <= 1'b0;
         end else if (behind_pop && behind_read == 2'(i)) begin
           behind_valid[i] <= 1'b0;
+        end else if (filter_cleared && behind_valid[i]) begin
+          behind_cleared[i] <= 1'b1;
         end
       end
       if (behind_push) begin
