@@ -459,10 +459,9 @@ the hand-off compares:
 
 A checkable slot is therefore handed off as a key operation when its recheck
 flag is set or when its key equals a queued update, the engine's current key,
-or the broadcast register of this cycle or of the previous one. A
-``LEARN_BLOCKED`` slot is judged by its filter entry alone, as described
-below, because an operation of its key ahead of it cannot write the key while
-that entry stays.
+or the broadcast register of this cycle or of the previous one. For a
+``LEARN_BLOCKED`` slot, queued operations of its key that were handed off for
+their filter entry alone (below) are left out of that compare.
 
 The broadcast must not set flags too early either. It reaches the flags one
 cycle after its write is granted at the request crossbar. A slot whose
@@ -481,17 +480,29 @@ checkable ``LEARN_BLOCKED`` slot is passed to the engine as a key operation
 when the filter's count, plus one for each queued update and for the engine's
 traffic key operation whose key differs from the slot's, has reached the
 stamp, because each of these may still insert. An operation of the slot's own
-key cannot insert while the entry stays, so it is not counted, and a slot
-whose entry stays out of reach is passed with no operation. The engine's own
-filter compare then decides between a learn and nothing. A clear leaves the
-count alone and sets the recheck flag of every blocked slot decided before
-it, so each of them is decided by the engine again, however many clears fall
-before its hand-off. The count and the clear reach the result buffer from
-registers, so the count is seen in the cycle after the engine's current key
-is last seen, and the two hand-off words read before a clear's flags reach
-them are treated as flagged. The count has seven bits, so its signed distance
-spans the inserts that can fall between a decision and its hand-off, at most
-one for each result slot, queued update and running operation.
+key cannot insert while the entry stays, so it is not counted. The engine's
+own filter compare then decides between a learn and nothing. A clear leaves
+the count alone and sets the recheck flag of every blocked slot decided
+before it, so each of them is decided by the engine again, however many
+clears fall before its hand-off. Otherwise a blocked slot passes with no
+operation.
+
+An operation handed off for its stamp alone carries the stamp. A clear that
+comes while it is queued is taken to come after it, because the blocked
+descriptors of its key behind it have passed on the filter as it was, so the
+engine then decides it by its stamp (a learn only if the count has reached
+the stamp) and not by the emptied filter. Such operations are also the only
+ones of the slot's key that a blocked slot does not treat as in flight, since
+they cannot write the key while its entry stays.
+
+The count and the clear reach the result buffer from registers, so the count
+is seen in the cycle after the engine's current key is last seen, and the two
+hand-off words read before a clear's flags reach them are treated as flagged.
+A clear is made only by a CPU command or a sweep step, which the engine runs
+alone, so no queued operation is taken before the result buffer has marked
+it. The count has seven bits, so its signed distance spans the inserts that
+can fall between a decision and its hand-off, at most one for each result
+slot, queued update and running operation.
 
 
 Throughput
