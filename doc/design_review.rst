@@ -18,7 +18,7 @@ bits (run learner-p20), and the center column that takes the lookup units, the
 crossbars and the engine out of the center channel into the place of the
 middle vertical channel (runs learner-p22 to learner-p25). All three keep
 every port's function and cycle timing, which the bench shows, but no case has
-been worked through them by a reviewer. R4-1 to R4-3 were found by running
+been worked through them by a reviewer. R4-1 to R4-5 were found by running
 the RTL on the defined workload and on directed cases, with counters added to
 a copy of the RTL, and each fix has a bench case that failed before it.
 
@@ -349,3 +349,30 @@ or run that does not exist yet is marked planned.
      - Bench ``core_reset``, ``cfg_reset`` and ``both_resets`` with the
        crossing checker of ``make sim``, which fired in ``core_reset`` and
        ``cfg_reset`` before the fix.
+   * - R4-4
+     - A clear advanced the filter's seven-bit insert count by eight, so eight
+       or more clears between a ``LEARN_BLOCKED`` decision and its hand-off
+       wrapped the stamp's distance, and a slot whose entry had been evicted
+       passed with no operation: its learn and ``INSERT_FAIL`` were lost.
+     - serious
+     - A clear leaves the count alone and sets the recheck flag of every
+       blocked slot decided before it.
+     - Bench ``displace``: K1 waits at the hand-off behind twenty held moves
+       and K9's failure while the CPU deletes 1, 6, 8, 12 or 16 bindings.
+       It failed at 8 and 12 deletes before the fix.
+   * - R4-5
+     - Every queued or running operation counted as one that may insert, and
+       every queued operation of a blocked slot's key as one that may write
+       it, so after one learn each blocked descriptor of the filter's oldest
+       key went to the engine behind the one before it, and a stream half of
+       such a key ran at the engine's rate.
+     - serious
+     - Only operations of other keys count toward the stamp. An operation
+       handed off for its stamp alone is left out of the key compare of the
+       blocked slots behind it and carries its stamp, and if a clear comes
+       while it is queued the engine decides it by the stamp, as if the clear
+       came after the slots that passed behind it.
+     - Bench ``displace``, blocked-key stream (FIGURE
+       ``blocked_stream_permille``): 970 to 997 over seeds 1 to 6, 243 to
+       259 before the fix. Bench ``backpressure``, blocked learn overtaken by
+       a filter clear, fails if every queued operation of the key is left out.
