@@ -1167,6 +1167,102 @@
   // coalesce: few VNIs and one dominant flow (DR-8), followers and credit (review case 1)
   // ---------------------------------------------------------------------------------------
 
+  // A key in the failed-insert filter makes half of a stream that starts behind one learn.
+  // Its LEARN_BLOCKED slots must not go to the engine one after another, which would hold
+  // the stream to about one descriptor in four.
+  localparam int BLOCKED_STREAM = 3000;
+  localparam int BLOCKED_RESIDENTS = 64;
+
+  task automatic blocked_stream();
+    logic [23:0] vni;
+    logic [11:0] bd;
+    logic [47:0] macs[9];
+    flow_t residents[$];
+    flow_t station;
+    string text;
+    int accepted;
+    int waited;
+    longint first_cycle;
+    longint last_cycle;
+    int permille;
+    int wrong;
+
+    // K1 to K8 in the filter, K1 oldest
+    new_vni(vni, bd);
+    static_pair_macs(vni, macs);
+    text = "";
+    fill_filter(vni, macs, text);
+    if (text != "") begin
+      fail($sformatf("[%0d] blocked stream set-up:%s", cycle, text.substr(0, text.len() - 2)));
+    end
+
+    // residents in other buckets
+    reserve_used_buckets();
+    for (int i = 0; i < BLOCKED_RESIDENTS; i++) begin
+      flow_t f;
+      f.vni = vni;
+      f.mac = pair_mac(vni, 0);
+      f.ip = rng32();
+      cpu_add(KIND_MAC, mac_key(bd, f.mac), f.ip, 0);
+      residents.push_back(f);
+    end
+
+    // one learn, then K1 or a resident in every cycle
+    station.vni = vni;
+    station.mac = pair_mac(vni, 0);
+    station.ip = rng32();
+    sb.probe_results.delete();
+    send(vni, station.mac, station.ip);
+    for (int i = 0; i < BLOCKED_STREAM; i++) begin
+      if (rng_below(2) == 0) begin
+        send(vni, macs[0], rng32(), 0, 0, 1);
+      end else begin
+        flow_t f;
+        f = residents[rng_below(residents.size())];
+        send(vni, f.mac, f.ip);
+      end
+    end
+
+    // count the stream from its first acceptance after the learn
+    accepted = 0;
+    waited = 0;
+    first_cycle = 0;
+    last_cycle = 0;
+    while (accepted <= BLOCKED_STREAM && waited < 100000) begin
+      @(posedge core_clk);
+      waited++;
+      if (desc_valid && desc_ready) begin
+        if (accepted == 1) begin
+          first_cycle = cycle;
+        end
+        last_cycle = cycle;
+        accepted++;
+      end
+    end
+    wait_results();
+    permille = int'(longint'(BLOCKED_STREAM) * 1000 / (last_cycle - first_cycle + 1));
+    $display("FIGURE blocked_stream_permille %0d", permille);
+    progress($sformatf("%0d descriptors in %0d cycles, half of them a blocked key", BLOCKED_STREAM, last_cycle - first_cycle + 1));
+    if (permille < 900) begin
+      fail($sformatf("rate of a stream with a blocked key is %0d per 1,000 cycles", permille));
+    end
+    wrong = 0;
+    foreach (sb.probe_results[i]) begin
+      if (sb.probe_results[i] != ST_LEARN_BLOCKED) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("[%0d] %0d of %0d descriptors of the blocked key were not LEARN_BLOCKED", cycle, wrong, sb.probe_results.size()));
+    end
+    settle();
+
+    // leave the keys to the model's ordinary rules
+    foreach (macs[i]) begin
+      set_expect_fail(mac_key(bd, macs[i]), 0);
+    end
+  endtask
+
   task automatic test_coalesce();
     flow_t flows[$];
     flow_t conflict_flows[$];
@@ -1254,6 +1350,10 @@
       end
     end
     settle();
+
+    // a blocked key in a stream behind a learn
+    progress("blocked key in a stream");
+    blocked_stream();
     probe_table(4);
   endtask
 
@@ -1604,6 +1704,49 @@
     return mac;
   endfunction
 
+  // nine MACs of one bridge domain whose two candidate buckets hold static bindings only
+  task automatic static_pair_macs(input logic [23:0] vni, output logic [47:0] macs[9]);
+    logic [11:0] bd;
+    logic [59:0] first_key;
+    cand_t c;
+    bd = vni_bd[vni];
+    reserve_used_buckets();
+    for (int i = 0; i < 9; i++) begin
+      macs[i] = (i == 0) ? pair_mac(vni, 0) : mac_sharing(bd, macs[0]);
+      set_expect_fail(mac_key(bd, macs[i]), 1);
+    end
+    first_key = mac_key(bd, macs[0]);
+    c = candidates_of(KIND_MAC, first_key);
+    for (int i = 0; i < 8; i++) begin
+      place((i < 4) ? index_a(c) : index_b(c), i % 4, KIND_MAC, sibling_key(first_key, i + 1), rng32(), 1);
+    end
+  endtask
+
+  // K1 to K8 fail 30 cycles apart, so the filter holds them with K1 oldest
+  task automatic fill_filter(input logic [23:0] vni, input logic [47:0] macs[9], inout string text);
+    int base;
+    int waited;
+    base = sb.event_count[EV_INSERT_FAIL];
+    sb.probe_results.delete();
+    for (int i = 0; i < 8; i++) begin
+      send(vni, macs[i], rng32(), 0, 30, 1);
+    end
+    wait_results();
+    waited = 0;
+    while (sb.event_count[EV_INSERT_FAIL] < base + 8 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    foreach (sb.probe_results[i]) begin
+      if (sb.probe_results[i] != ST_LEARN) begin
+        text = {text, $sformatf(" K%0d reported %s while the filter filled,", i + 1, status_name(sb.probe_results[i]))};
+      end
+    end
+    if (sb.event_count[EV_INSERT_FAIL] != base + 8) begin
+      text = {text, $sformatf(" %0d INSERT_FAIL for K1 to K8,", sb.event_count[EV_INSERT_FAIL] - base)};
+    end
+  endtask
+
   // K9 fails while K1, the oldest filter entry, is being decided. In acceptance order K9
   // evicts K1, so K1 is tried again and evicts K2, whichever status K1 reported.
   localparam int FILTER_GAPS = 26;
@@ -1614,7 +1757,6 @@
     logic [59:0] keys[9];
     logic [59:0] spare_key;
     logic [31:0] spare_ip;
-    cand_t c;
     int outcome;
     int wrong;
     int first_wrong;
@@ -1627,15 +1769,9 @@
 
     // nine keys of one bridge domain between two buckets of static bindings
     bd = vni_bd[vni];
-    reserve_used_buckets();
-    for (int i = 0; i < 9; i++) begin
-      macs[i] = (i == 0) ? pair_mac(vni, 0) : mac_sharing(bd, macs[0]);
+    static_pair_macs(vni, macs);
+    foreach (macs[i]) begin
       keys[i] = mac_key(bd, macs[i]);
-      set_expect_fail(keys[i], 1);
-    end
-    c = candidates_of(KIND_MAC, keys[0]);
-    for (int i = 0; i < 8; i++) begin
-      place((i < 4) ? index_a(c) : index_b(c), i % 4, KIND_MAC, sibling_key(keys[0], i + 1), rng32(), 1);
     end
 
     // a static binding whose delete clears the filter before each gap
@@ -1654,25 +1790,7 @@
       sb.note_delete(KIND_MAC, spare_key, outcome, OUTCOME_DONE);
       run_command(CMD_ADD, outcome);
       sb.note_add(KIND_MAC, spare_key, spare_ip, 1, outcome, OUTCOME_DONE);
-      base = sb.event_count[EV_INSERT_FAIL];
-      sb.probe_results.delete();
-      for (int i = 0; i < 8; i++) begin
-        send(vni, macs[i], rng32(), 0, 30, 1);
-      end
-      wait_results();
-      waited = 0;
-      while (sb.event_count[EV_INSERT_FAIL] < base + 8 && waited < 2000) begin
-        @(posedge core_clk);
-        waited++;
-      end
-      foreach (sb.probe_results[i]) begin
-        if (sb.probe_results[i] != ST_LEARN) begin
-          text = {text, $sformatf(" K%0d reported %s while the filter filled,", i + 1, status_name(sb.probe_results[i]))};
-        end
-      end
-      if (sb.event_count[EV_INSERT_FAIL] != base + 8) begin
-        text = {text, $sformatf(" %0d INSERT_FAIL for K1 to K8,", sb.event_count[EV_INSERT_FAIL] - base)};
-      end
+      fill_filter(vni, macs, text);
 
       // K9 in cycle t and K1 in cycle t + gap, with desc_valid low between
       base = sb.event_count[EV_INSERT_FAIL];
@@ -2178,6 +2296,11 @@
     filter_order(vni0);
     settle();
 
+    // a blocked descriptor that waits at the hand-off behind many clears
+    progress("blocked key behind K9's failure and many clears");
+    clears_before_handoff(vni0);
+    settle();
+
     // a blocked descriptor that waits at the hand-off across a filter clear
     progress("blocked key across a filter clear");
     blocked_across_clear(vni0);
@@ -2303,6 +2426,132 @@
     set_expect_fail(blocked_key, 0);
     foreach (extras[i]) begin
       set_expect_fail(mac_key(bd, extras[i]), 0);
+    end
+  endtask
+
+  // K1 is blocked behind twenty moves that a full notification queue holds, with K9's
+  // learn between them, and the CPU deletes bindings meanwhile. K9 fails first and evicts
+  // K1, and the deletes only empty the filter further, so K1 must give INSERT_FAIL again
+  // however many deletes come before its hand-off.
+  localparam int HANDOFF_MOVES = 20;
+  localparam int HANDOFF_ROUNDS = 5;
+  localparam int HANDOFF_DELETES[HANDOFF_ROUNDS] = '{1, 6, 8, 12, 16};
+
+  task automatic clears_before_handoff(logic [23:0] vni);
+    logic [11:0] bd;
+    logic [47:0] macs[9];
+    logic [59:0] keys[9];
+    flow_t movers[HANDOFF_MOVES];
+    flow_t spares[$];
+    int most;
+    int base_fail;
+    int base_move;
+    int missed[$];
+    string text;
+
+    // nine keys between two buckets of static bindings
+    bd = vni_bd[vni];
+    static_pair_macs(vni, macs);
+    foreach (macs[i]) begin
+      keys[i] = mac_key(bd, macs[i]);
+    end
+
+    // dynamic bindings to move and to delete, all in other buckets
+    reserve_used_buckets();
+    foreach (movers[i]) begin
+      movers[i].vni = vni;
+      movers[i].mac = pair_mac(vni, 0);
+      movers[i].ip = rng32();
+      cpu_add(KIND_MAC, mac_key(bd, movers[i].mac), movers[i].ip, 0);
+    end
+    most = 0;
+    foreach (HANDOFF_DELETES[round]) begin
+      most = (HANDOFF_DELETES[round] > most) ? HANDOFF_DELETES[round] : most;
+    end
+    for (int i = 0; i < most; i++) begin
+      flow_t f;
+      f.vni = vni;
+      f.mac = pair_mac(vni, 0);
+      f.ip = rng32();
+      cpu_add(KIND_MAC, mac_key(bd, f.mac), f.ip, 0);
+      spares.push_back(f);
+    end
+
+    foreach (HANDOFF_DELETES[round]) begin
+      int deletes;
+      deletes = HANDOFF_DELETES[round];
+      text = "";
+
+      // empty the filter, then K1 to K8 fail in turn
+      cpu_delete(KIND_MAC, mac_key(bd, spares[0].mac), OUTCOME_DONE);
+      cpu_add(KIND_MAC, mac_key(bd, spares[0].mac), spares[0].ip, 0);
+      fill_filter(vni, macs, text);
+
+      // twenty moves, K9 and K1 with ntf_ready low
+      ntf_policy = 1;
+      base_fail = sb.event_count[EV_INSERT_FAIL];
+      base_move = sb.event_count[EV_MOVE];
+      sb.probe_results.delete();
+      foreach (movers[i]) begin
+        movers[i].ip = rng32();
+        send(vni, movers[i].mac, movers[i].ip, 0, 0, 1);
+      end
+      send(vni, macs[8], rng32(), 0, 0, 1);
+      send(vni, macs[0], rng32(), 0, 1, 1);
+      wait_results();
+      foreach (sb.probe_results[i]) begin
+        int expected;
+        expected = (i < HANDOFF_MOVES) ? ST_MOVE : (i == HANDOFF_MOVES) ? ST_LEARN : ST_LEARN_BLOCKED;
+        if (sb.probe_results[i] != expected) begin
+          text = {text, $sformatf(" descriptor %0d reported %s,", i + 1, status_name(sb.probe_results[i]))};
+        end
+      end
+
+      // delete while K1 waits at the hand-off, then let the queue drain
+      for (int i = 0; i < deletes; i++) begin
+        cpu_delete(KIND_MAC, mac_key(bd, spares[i].mac), OUTCOME_DONE);
+      end
+      ntf_policy = 0;
+      wait_insert_fails(base_fail + 2, 4000);
+      if (sb.event_count[EV_MOVE] != base_move + HANDOFF_MOVES) begin
+        text = {text, $sformatf(" %0d MOVE,", sb.event_count[EV_MOVE] - base_move)};
+      end
+      if (sb.event_count[EV_INSERT_FAIL] == base_fail + 1 && sb.filter_keys.size() == 1
+          && sb.filter_keys[0] == name_of(KIND_MAC, keys[8])) begin
+        text = {text, " no INSERT_FAIL for K1,"};
+        missed.push_back(deletes);
+      end else if (sb.event_count[EV_INSERT_FAIL] != base_fail + 2 || sb.filter_keys.size() != 2
+                   || sb.filter_keys[0] != name_of(KIND_MAC, keys[8]) || sb.filter_keys[1] != name_of(KIND_MAC, keys[0])) begin
+        text = {text, $sformatf(" %0d INSERT_FAIL, expected K9 and then K1,", sb.event_count[EV_INSERT_FAIL] - base_fail)};
+      end
+
+      // The check above judges K1, so the model's count of blocked attempts starts again.
+      foreach (keys[i]) begin
+        sb.records[name_of(KIND_MAC, keys[i])].fail_attempts = 0;
+      end
+      if (text != "") begin
+        fail($sformatf("[%0d] K1 behind %0d deletes:%s", cycle, deletes, text.substr(0, text.len() - 2)));
+      end
+      progress($sformatf("%0d deletes before the hand-off: %0d INSERT_FAIL", deletes, sb.event_count[EV_INSERT_FAIL] - base_fail));
+
+      // restore the deleted bindings
+      for (int i = 0; i < deletes; i++) begin
+        cpu_add(KIND_MAC, mac_key(bd, spares[i].mac), spares[i].ip, 0);
+      end
+    end
+    if (missed.size() > 0) begin
+      string counts;
+      counts = "";
+      foreach (missed[i]) begin
+        counts = {counts, $sformatf(" %0d", missed[i])};
+      end
+      progress($sformatf("K1 not tried again after%s deletes", counts));
+    end
+
+    // leave the filter empty and the keys to the model's ordinary rules
+    cpu_delete(KIND_MAC, mac_key(bd, spares[0].mac), OUTCOME_DONE);
+    foreach (keys[i]) begin
+      set_expect_fail(keys[i], 0);
     end
   endtask
 
