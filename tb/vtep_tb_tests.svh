@@ -1167,102 +1167,6 @@
   // coalesce: few VNIs and one dominant flow (DR-8), followers and credit (review case 1)
   // ---------------------------------------------------------------------------------------
 
-  // A key in the failed-insert filter makes half of a stream that starts behind one learn.
-  // Its LEARN_BLOCKED slots must not go to the engine one after another, which would hold
-  // the stream to about one descriptor in four.
-  localparam int BLOCKED_STREAM = 3000;
-  localparam int BLOCKED_RESIDENTS = 64;
-
-  task automatic blocked_stream();
-    logic [23:0] vni;
-    logic [11:0] bd;
-    logic [47:0] macs[9];
-    flow_t residents[$];
-    flow_t station;
-    string text;
-    int accepted;
-    int waited;
-    longint first_cycle;
-    longint last_cycle;
-    int permille;
-    int wrong;
-
-    // K1 to K8 in the filter, K1 oldest
-    new_vni(vni, bd);
-    static_pair_macs(vni, macs);
-    text = "";
-    fill_filter(vni, macs, text);
-    if (text != "") begin
-      fail($sformatf("[%0d] blocked stream set-up:%s", cycle, text.substr(0, text.len() - 2)));
-    end
-
-    // residents in other buckets
-    reserve_used_buckets();
-    for (int i = 0; i < BLOCKED_RESIDENTS; i++) begin
-      flow_t f;
-      f.vni = vni;
-      f.mac = pair_mac(vni, 0);
-      f.ip = rng32();
-      cpu_add(KIND_MAC, mac_key(bd, f.mac), f.ip, 0);
-      residents.push_back(f);
-    end
-
-    // one learn, then K1 or a resident in every cycle
-    station.vni = vni;
-    station.mac = pair_mac(vni, 0);
-    station.ip = rng32();
-    sb.probe_results.delete();
-    send(vni, station.mac, station.ip);
-    for (int i = 0; i < BLOCKED_STREAM; i++) begin
-      if (rng_below(2) == 0) begin
-        send(vni, macs[0], rng32(), 0, 0, 1);
-      end else begin
-        flow_t f;
-        f = residents[rng_below(residents.size())];
-        send(vni, f.mac, f.ip);
-      end
-    end
-
-    // count the stream from its first acceptance after the learn
-    accepted = 0;
-    waited = 0;
-    first_cycle = 0;
-    last_cycle = 0;
-    while (accepted <= BLOCKED_STREAM && waited < 100000) begin
-      @(posedge core_clk);
-      waited++;
-      if (desc_valid && desc_ready) begin
-        if (accepted == 1) begin
-          first_cycle = cycle;
-        end
-        last_cycle = cycle;
-        accepted++;
-      end
-    end
-    wait_results();
-    permille = int'(longint'(BLOCKED_STREAM) * 1000 / (last_cycle - first_cycle + 1));
-    $display("FIGURE blocked_stream_permille %0d", permille);
-    progress($sformatf("%0d descriptors in %0d cycles, half of them a blocked key", BLOCKED_STREAM, last_cycle - first_cycle + 1));
-    if (permille < 900) begin
-      fail($sformatf("rate of a stream with a blocked key is %0d per 1,000 cycles", permille));
-    end
-    wrong = 0;
-    foreach (sb.probe_results[i]) begin
-      if (sb.probe_results[i] != ST_LEARN_BLOCKED) begin
-        wrong++;
-      end
-    end
-    if (wrong > 0) begin
-      fail($sformatf("[%0d] %0d of %0d descriptors of the blocked key were not LEARN_BLOCKED", cycle, wrong, sb.probe_results.size()));
-    end
-    settle();
-
-    // leave the keys to the model's ordinary rules
-    foreach (macs[i]) begin
-      set_expect_fail(mac_key(bd, macs[i]), 0);
-    end
-  endtask
-
   task automatic test_coalesce();
     flow_t flows[$];
     flow_t conflict_flows[$];
@@ -1350,10 +1254,6 @@
       end
     end
     settle();
-
-    // a blocked key in a stream behind a learn
-    progress("blocked key in a stream");
-    blocked_stream();
     probe_table(4);
   endtask
 
@@ -2296,8 +2196,12 @@
     filter_order(vni0);
     settle();
 
-    // a blocked descriptor that waits at the hand-off behind many clears
-    progress("blocked key behind K9's failure and many clears");
+    // blocked slots at the hand-off: a stream of one blocked key, and K1 behind K9 and deletes
+    progress("blocked key in a stream behind a learn");
+    handoff_keys(vni0);
+    blocked_stream(vni0);
+    settle();
+    progress("blocked key behind K9's failure and many deletes");
     clears_before_handoff(vni0);
     settle();
 
@@ -2429,75 +2333,170 @@
     end
   endtask
 
-  // K1 is blocked behind twenty moves that a full notification queue holds, with K9's
-  // learn between them, and the CPU deletes bindings meanwhile. K9 fails first and evicts
-  // K1, and the deletes only empty the filter further, so K1 must give INSERT_FAIL again
-  // however many deletes come before its hand-off.
+  // Keys of the hand-off cases: K1 to K9 between two buckets of static bindings, and
+  // dynamic bindings in other buckets, twenty to move, sixteen to delete and one whose
+  // delete empties the filter.
   localparam int HANDOFF_MOVES = 20;
   localparam int HANDOFF_ROUNDS = 5;
   localparam int HANDOFF_DELETES[HANDOFF_ROUNDS] = '{1, 6, 8, 12, 16};
+  localparam int BLOCKED_STREAM = 3000;
+  localparam int BLOCKED_RESIDENTS = 64;
 
-  task automatic clears_before_handoff(logic [23:0] vni);
+  logic [47:0] handoff_macs[9];
+  flow_t handoff_movers[$];
+  flow_t handoff_spares[$];
+  flow_t handoff_clear;
+
+  task automatic handoff_keys(logic [23:0] vni);
     logic [11:0] bd;
-    logic [47:0] macs[9];
-    logic [59:0] keys[9];
-    flow_t movers[HANDOFF_MOVES];
-    flow_t spares[$];
     int most;
-    int base_fail;
-    int base_move;
-    int missed[$];
-    string text;
-
-    // nine keys between two buckets of static bindings
     bd = vni_bd[vni];
-    static_pair_macs(vni, macs);
-    foreach (macs[i]) begin
-      keys[i] = mac_key(bd, macs[i]);
-    end
+    static_pair_macs(vni, handoff_macs);
 
-    // dynamic bindings to move and to delete, all in other buckets
     reserve_used_buckets();
-    foreach (movers[i]) begin
-      movers[i].vni = vni;
-      movers[i].mac = pair_mac(vni, 0);
-      movers[i].ip = rng32();
-      cpu_add(KIND_MAC, mac_key(bd, movers[i].mac), movers[i].ip, 0);
-    end
+    handoff_movers.delete();
+    handoff_spares.delete();
     most = 0;
     foreach (HANDOFF_DELETES[round]) begin
       most = (HANDOFF_DELETES[round] > most) ? HANDOFF_DELETES[round] : most;
     end
-    for (int i = 0; i < most; i++) begin
+    for (int i = 0; i <= HANDOFF_MOVES + most; i++) begin
       flow_t f;
       f.vni = vni;
       f.mac = pair_mac(vni, 0);
       f.ip = rng32();
       cpu_add(KIND_MAC, mac_key(bd, f.mac), f.ip, 0);
-      spares.push_back(f);
+      if (i < HANDOFF_MOVES) begin
+        handoff_movers.push_back(f);
+      end else if (i < HANDOFF_MOVES + most) begin
+        handoff_spares.push_back(f);
+      end else begin
+        handoff_clear = f;
+      end
+    end
+  endtask
+
+  // K1, the oldest filter entry, makes half of a stream that starts behind one learn. Its
+  // LEARN_BLOCKED slots must not go to the engine one after another, which would hold the
+  // stream to about one descriptor in four.
+  task automatic blocked_stream(logic [23:0] vni);
+    logic [11:0] bd;
+    flow_t residents[$];
+    flow_t station;
+    string text;
+    int accepted;
+    int waited;
+    longint first_cycle;
+    longint last_cycle;
+    int permille;
+    int wrong;
+
+    // K1 to K8 in the filter, K1 oldest
+    bd = vni_bd[vni];
+    text = "";
+    fill_filter(vni, handoff_macs, text);
+    if (text != "") begin
+      fail($sformatf("[%0d] blocked stream set-up:%s", cycle, text.substr(0, text.len() - 2)));
     end
 
+    // the hand-off bindings and more added by the CPU as residents
+    residents = {handoff_movers, handoff_spares};
+    while (residents.size() < BLOCKED_RESIDENTS) begin
+      flow_t f;
+      f.vni = vni;
+      f.mac = pair_mac(vni, 0);
+      f.ip = rng32();
+      cpu_add(KIND_MAC, mac_key(bd, f.mac), f.ip, 0);
+      residents.push_back(f);
+    end
+
+    // one learn, then K1 or a resident in every cycle
+    station.vni = vni;
+    station.mac = pair_mac(vni, 0);
+    station.ip = rng32();
+    sb.probe_results.delete();
+    send(vni, station.mac, station.ip);
+    for (int i = 0; i < BLOCKED_STREAM; i++) begin
+      if (rng_below(2) == 0) begin
+        send(vni, handoff_macs[0], rng32(), 0, 0, 1);
+      end else begin
+        flow_t f;
+        f = residents[rng_below(residents.size())];
+        send(vni, f.mac, f.ip);
+      end
+    end
+
+    // count the stream from its first acceptance after the learn
+    accepted = 0;
+    waited = 0;
+    first_cycle = 0;
+    last_cycle = 0;
+    while (accepted <= BLOCKED_STREAM && waited < 100000) begin
+      @(posedge core_clk);
+      waited++;
+      if (desc_valid && desc_ready) begin
+        if (accepted == 1) begin
+          first_cycle = cycle;
+        end
+        last_cycle = cycle;
+        accepted++;
+      end
+    end
+    wait_results();
+    permille = int'(longint'(BLOCKED_STREAM) * 1000 / (last_cycle - first_cycle + 1));
+    $display("FIGURE blocked_stream_permille %0d", permille);
+    progress($sformatf("%0d descriptors in %0d cycles, half of them K1", BLOCKED_STREAM, last_cycle - first_cycle + 1));
+    if (permille < 900) begin
+      fail($sformatf("rate of a stream with a blocked key is %0d per 1,000 cycles", permille));
+    end
+    wrong = 0;
+    foreach (sb.probe_results[i]) begin
+      if (sb.probe_results[i] != ST_LEARN_BLOCKED) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("[%0d] %0d of %0d descriptors of K1 were not LEARN_BLOCKED", cycle, wrong, sb.probe_results.size()));
+    end
+  endtask
+
+  // K1 is blocked behind twenty moves that a full notification queue holds, with K9's
+  // learn between them, and the CPU deletes bindings meanwhile. K9 fails first and evicts
+  // K1, and the deletes only empty the filter further, so K1 must give INSERT_FAIL again
+  // however many deletes come before its hand-off.
+  task automatic clears_before_handoff(logic [23:0] vni);
+    logic [11:0] bd;
+    logic [59:0] keys[9];
+    int base_fail;
+    int base_move;
+    int missed[$];
+    string text;
+
+    bd = vni_bd[vni];
+    foreach (handoff_macs[i]) begin
+      keys[i] = mac_key(bd, handoff_macs[i]);
+    end
     foreach (HANDOFF_DELETES[round]) begin
       int deletes;
       deletes = HANDOFF_DELETES[round];
       text = "";
 
       // empty the filter, then K1 to K8 fail in turn
-      cpu_delete(KIND_MAC, mac_key(bd, spares[0].mac), OUTCOME_DONE);
-      cpu_add(KIND_MAC, mac_key(bd, spares[0].mac), spares[0].ip, 0);
-      fill_filter(vni, macs, text);
+      cpu_delete(KIND_MAC, mac_key(bd, handoff_clear.mac), OUTCOME_DONE);
+      send(vni, handoff_clear.mac, handoff_clear.ip);
+      fill_filter(vni, handoff_macs, text);
 
       // twenty moves, K9 and K1 with ntf_ready low
       ntf_policy = 1;
       base_fail = sb.event_count[EV_INSERT_FAIL];
       base_move = sb.event_count[EV_MOVE];
       sb.probe_results.delete();
-      foreach (movers[i]) begin
-        movers[i].ip = rng32();
-        send(vni, movers[i].mac, movers[i].ip, 0, 0, 1);
+      foreach (handoff_movers[i]) begin
+        handoff_movers[i].ip = rng32();
+        send(vni, handoff_movers[i].mac, handoff_movers[i].ip, 0, 0, 1);
       end
-      send(vni, macs[8], rng32(), 0, 0, 1);
-      send(vni, macs[0], rng32(), 0, 1, 1);
+      send(vni, handoff_macs[8], rng32(), 0, 0, 1);
+      send(vni, handoff_macs[0], rng32(), 0, 1, 1);
       wait_results();
       foreach (sb.probe_results[i]) begin
         int expected;
@@ -2509,7 +2508,7 @@
 
       // delete while K1 waits at the hand-off, then let the queue drain
       for (int i = 0; i < deletes; i++) begin
-        cpu_delete(KIND_MAC, mac_key(bd, spares[i].mac), OUTCOME_DONE);
+        cpu_delete(KIND_MAC, mac_key(bd, handoff_spares[i].mac), OUTCOME_DONE);
       end
       ntf_policy = 0;
       wait_insert_fails(base_fail + 2, 4000);
@@ -2534,10 +2533,11 @@
       end
       progress($sformatf("%0d deletes before the hand-off: %0d INSERT_FAIL", deletes, sb.event_count[EV_INSERT_FAIL] - base_fail));
 
-      // restore the deleted bindings
+      // learn the deleted bindings again
       for (int i = 0; i < deletes; i++) begin
-        cpu_add(KIND_MAC, mac_key(bd, spares[i].mac), spares[i].ip, 0);
+        send(vni, handoff_spares[i].mac, handoff_spares[i].ip);
       end
+      settle();
     end
     if (missed.size() > 0) begin
       string counts;
@@ -2549,7 +2549,7 @@
     end
 
     // leave the filter empty and the keys to the model's ordinary rules
-    cpu_delete(KIND_MAC, mac_key(bd, spares[0].mac), OUTCOME_DONE);
+    cpu_delete(KIND_MAC, mac_key(bd, handoff_clear.mac), OUTCOME_DONE);
     foreach (keys[i]) begin
       set_expect_fail(keys[i], 0);
     end
