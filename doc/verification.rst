@@ -53,7 +53,7 @@ simulated time expires.
 ``cfg_clk`` at 10 ns, with a phase that depends on the seed. The stimulus
 comes from the bench's own generator, seeded by ``+seed`` (1 by default), so a
 run repeats exactly.
-The twelve runs take 1.56 million core cycles in all. The speed of the
+The twelve runs take 1.61 million core cycles in all. The speed of the
 simulation follows the load that other jobs put on the machine, so ``make
 sim`` takes between about 30 s and 50 s for them. The sweep run is the
 longest, at about 565,000 cycles and 12 s. The workload run takes about
@@ -366,10 +366,16 @@ Runs
        the update queue, and a descriptor of K reports ``LEARN_BLOCKED`` and
        waits behind them at the hand-off while a CPU delete clears the
        filter. After the release K must be tried again and give a second
-       ``INSERT_FAIL``. Each of five rounds advances the filter's insert
-       count by 16. The ports do not show that count, which has seven bits,
-       and five clears 16 apart meet every run of 64 consecutive values of
-       it.
+       ``INSERT_FAIL``, in each of five rounds. Then K1 to K8 fill the
+       filter again and the CPU adds 64 dynamic bindings elsewhere. One learn
+       is followed by 3,000 descriptors in consecutive cycles, half of them
+       K1 and the rest residents with their own addresses. Every K1 must
+       report ``LEARN_BLOCKED``, and the stream must be accepted at 900 or
+       more per 1,000 cycles. Last, with ``ntf_ready`` low, twenty moves, K9
+       and K1 report ``MOVE``, ``LEARN`` and ``LEARN_BLOCKED``, and the CPU
+       deletes 1, 6, 8, 12 or 16 bindings (one count a round) while K1 waits
+       at the hand-off. After the release ``INSERT_FAIL`` must come for K9
+       and then for K1.
    * - ``sweep``
      - Inverted codeword bits in every way of every bank. Pairs over every
        zero-field and check bit must read as uncorrectable, so a probe must
@@ -486,7 +492,9 @@ review cases of the specification, are covered as follows.
    * - DR-10
      - ``displace``
      - One ``INSERT_FAIL`` for repeated descriptors, then ``LEARN_BLOCKED``.
-       A failed insert that evicts a key while that key is decided.
+       A failed insert that evicts a key while that key is decided. A
+       blocked key behind up to 16 filter clears, and a stream of one
+       blocked key at full rate.
    * - DR-11
      - ``sweep``
      - ``WRITE_RAW`` with one and with two flipped bits, then one pass.
@@ -587,6 +595,11 @@ Figures
    * - ``dominant_flow_permille``
      - ``coalesce``
      - The rate with one dominant flow. The run fails below 900.
+   * - ``blocked_stream_permille``
+     - ``displace``
+     - The rate of the 3,000 descriptors that follow one learn, half of them
+       a key held in the failed-insert filter, from the first acceptance to
+       the last. The run fails below 900.
    * - ``cycles``
      - every run
      - Core cycles of the run.
@@ -777,8 +790,8 @@ failed-insert filter is checked exactly only while the sweep is off, since a
 pass can clear it at any time. The scoreboard follows the filter through the
 ``INSERT_FAIL`` notifications as they arrive, not in acceptance order, and
 allows either ``LEARN`` or ``LEARN_BLOCKED`` for a key it had seen in a full
-filter. The filter order case of ``displace`` therefore checks its own
-statuses, notifications and probes. ``res_data`` and ``ntf_data`` are not checked
+filter. The filter order and hand-off cases of ``displace`` therefore check
+their own statuses, notifications and probes. ``res_data`` and ``ntf_data`` are not checked
 while their valid is low, and shift mode is not simulated here.
 
 The reset cases of ``core_reset`` and ``cfg_reset`` place a reset between

@@ -2213,11 +2213,10 @@
   endtask
 
   // A LEARN_BLOCKED descriptor waits at the hand-off behind moves that a full notification
-  // queue holds back, and a CPU DELETE clears the filter meanwhile. The clear advances the
-  // filter's insert count by eight, so the slot must go back to the engine, which finds
-  // the filter empty and fails the key again. The count has seven bits and the ports do
-  // not show it, so each round advances it by 16, and the five clears meet every run of
-  // 64 consecutive counts.
+  // queue holds back, and a CPU DELETE clears the filter meanwhile. The slot must go back
+  // to the engine, which finds the filter empty and fails the key again. Each round makes
+  // eight inserts (nine in the first), so the five clears meet the filter's insert count,
+  // which the ports do not show, at five different values.
   localparam int CLEAR_ROUNDS = 5;
   localparam int CLEAR_EXTRAS = 7;
   localparam int CLEAR_MOVES = 16;
