@@ -2201,9 +2201,10 @@
     handoff_keys(vni0);
     blocked_stream(vni0);
     settle();
-    progress("blocked key behind K9's failure and many deletes");
+    progress("blocked keys behind K9's failure and many deletes");
     clears_before_handoff(vni0);
-    settle();
+    progress("blocked key behind two failures");
+    two_fails_before_handoff(vni0);
 
     // a blocked descriptor that waits at the hand-off across a filter clear
     progress("blocked key across a filter clear");
@@ -2332,16 +2333,18 @@
     end
   endtask
 
-  // Keys of the hand-off cases: K1 to K9 between two buckets of static bindings, and
+  // Keys of the hand-off cases: K1 to K10 between two buckets of static bindings, and
   // dynamic bindings in other buckets, twenty to move, sixteen to delete and one whose
   // delete empties the filter.
   localparam int HANDOFF_MOVES = 20;
   localparam int HANDOFF_ROUNDS = 5;
   localparam int HANDOFF_DELETES[HANDOFF_ROUNDS] = '{1, 6, 8, 12, 16};
+  localparam int HANDOFF_SLOTS[HANDOFF_ROUNDS] = '{2, 11, 20, 29, 6};
   localparam int BLOCKED_STREAM = 3000;
   localparam int BLOCKED_RESIDENTS = 64;
 
   logic [47:0] handoff_macs[9];
+  logic [47:0] handoff_tenth;
   flow_t handoff_movers[$];
   flow_t handoff_spares[$];
   flow_t handoff_clear;
@@ -2351,6 +2354,8 @@
     int most;
     bd = vni_bd[vni];
     static_pair_macs(vni, handoff_macs);
+    handoff_tenth = mac_sharing(bd, handoff_macs[0]);
+    set_expect_fail(mac_key(bd, handoff_tenth), 1);
 
     reserve_used_buckets();
     handoff_movers.delete();
@@ -2441,6 +2446,9 @@
         accepted++;
       end
     end
+    if (accepted <= BLOCKED_STREAM) begin
+      fail($sformatf("[%0d] %0d of %0d descriptors of the blocked stream accepted", cycle, accepted, BLOCKED_STREAM + 1));
+    end
     wait_results();
     permille = int'(longint'(BLOCKED_STREAM) * 1000 / (last_cycle - first_cycle + 1));
     $display("FIGURE blocked_stream_permille %0d", permille);
@@ -2462,12 +2470,15 @@
   // K1 is blocked behind twenty moves that a full notification queue holds, with K9's
   // learn between them, and the CPU deletes bindings meanwhile. K9 fails first and evicts
   // K1, and the deletes only empty the filter further, so K1 must give INSERT_FAIL again
-  // however many deletes come before its hand-off.
+  // however many deletes come before its hand-off. K8 follows K1. Its filter entry is the
+  // newest, so only the clear can send it back to the engine, and hits ahead of the moves
+  // place it in each group of eight result slots in turn.
   task automatic clears_before_handoff(logic [23:0] vni);
     logic [11:0] bd;
     logic [59:0] keys[9];
     int base_fail;
     int base_move;
+    int pad;
     int missed[$];
     string text;
 
@@ -2485,10 +2496,15 @@
       send(vni, handoff_clear.mac, handoff_clear.ip);
       fill_filter(vni, handoff_macs, text);
 
-      // twenty moves, K9 and K1 with ntf_ready low
+      // hits, twenty moves, K9, K1 and K8 with ntf_ready low
       ntf_policy = 1;
       base_fail = sb.event_count[EV_INSERT_FAIL];
       base_move = sb.event_count[EV_MOVE];
+      pad = int'((longint'(HANDOFF_SLOTS[round]) - sb.accept_count - HANDOFF_MOVES - 2) % 32);
+      pad = (pad + 32) % 32;
+      for (int i = 0; i < pad; i++) begin
+        send(vni, handoff_movers[i % HANDOFF_MOVES].mac, handoff_movers[i % HANDOFF_MOVES].ip);
+      end
       sb.probe_results.delete();
       foreach (handoff_movers[i]) begin
         handoff_movers[i].ip = rng32();
@@ -2496,6 +2512,7 @@
       end
       send(vni, handoff_macs[8], rng32(), 0, 0, 1);
       send(vni, handoff_macs[0], rng32(), 0, 1, 1);
+      send(vni, handoff_macs[7], rng32(), 0, 0, 1);
       wait_results();
       foreach (sb.probe_results[i]) begin
         int expected;
@@ -2505,32 +2522,32 @@
         end
       end
 
-      // delete while K1 waits at the hand-off, then let the queue drain
+      // delete while K1 and K8 wait behind the hand-off, then let the queue drain
       for (int i = 0; i < deletes; i++) begin
         cpu_delete(KIND_MAC, mac_key(bd, handoff_spares[i].mac), OUTCOME_DONE);
       end
       ntf_policy = 0;
-      wait_insert_fails(base_fail + 2, 4000);
+      wait_insert_fails(base_fail + 3, 4000);
       if (sb.event_count[EV_MOVE] != base_move + HANDOFF_MOVES) begin
         text = {text, $sformatf(" %0d MOVE,", sb.event_count[EV_MOVE] - base_move)};
       end
-      if (sb.event_count[EV_INSERT_FAIL] == base_fail + 1 && sb.filter_keys.size() == 1
-          && sb.filter_keys[0] == name_of(KIND_MAC, keys[8])) begin
-        text = {text, " no INSERT_FAIL for K1,"};
+      if (sb.event_count[EV_INSERT_FAIL] != base_fail + 3 || sb.filter_keys.size() != 3
+          || sb.filter_keys[0] != name_of(KIND_MAC, keys[8]) || sb.filter_keys[1] != name_of(KIND_MAC, keys[0])
+          || sb.filter_keys[2] != name_of(KIND_MAC, keys[7])) begin
+        text = {text, $sformatf(" %0d INSERT_FAIL (%s), expected K9, K1 and K8,", sb.event_count[EV_INSERT_FAIL] - base_fail,
+                                filter_text(keys))};
         missed.push_back(deletes);
-      end else if (sb.event_count[EV_INSERT_FAIL] != base_fail + 2 || sb.filter_keys.size() != 2
-                   || sb.filter_keys[0] != name_of(KIND_MAC, keys[8]) || sb.filter_keys[1] != name_of(KIND_MAC, keys[0])) begin
-        text = {text, $sformatf(" %0d INSERT_FAIL, expected K9 and then K1,", sb.event_count[EV_INSERT_FAIL] - base_fail)};
       end
 
-      // The check above judges K1, so the model's count of blocked attempts starts again.
+      // The check above judges the keys, so the model's count of blocked attempts starts again.
       foreach (keys[i]) begin
         sb.records[name_of(KIND_MAC, keys[i])].fail_attempts = 0;
       end
       if (text != "") begin
-        fail($sformatf("[%0d] K1 behind %0d deletes:%s", cycle, deletes, text.substr(0, text.len() - 2)));
+        fail($sformatf("[%0d] K1 and K8 behind %0d deletes:%s", cycle, deletes, text.substr(0, text.len() - 2)));
       end
-      progress($sformatf("%0d deletes before the hand-off: %0d INSERT_FAIL", deletes, sb.event_count[EV_INSERT_FAIL] - base_fail));
+      progress($sformatf("%0d deletes before the hand-off, K8 at slot %0d: INSERT_FAIL for %s", deletes, HANDOFF_SLOTS[round],
+                         filter_text(keys)));
 
       // learn the deleted bindings again
       for (int i = 0; i < deletes; i++) begin
@@ -2544,15 +2561,87 @@
       foreach (missed[i]) begin
         counts = {counts, $sformatf(" %0d", missed[i])};
       end
-      progress($sformatf("K1 not tried again after%s deletes", counts));
+      progress($sformatf("blocked keys not tried again after%s deletes", counts));
     end
+  endtask
+
+  // K9 and K10 fail after K1 is decided and before K1 reaches the hand-off, with five
+  // moves still ahead of it. The filter's count has then passed K1's stamp, so K1 must go
+  // back to the engine although no clear came.
+  task automatic two_fails_before_handoff(logic [23:0] vni);
+    logic [11:0] bd;
+    logic [59:0] keys[9];
+    int base_fail;
+    string text;
+
+    bd = vni_bd[vni];
+    foreach (handoff_macs[i]) begin
+      keys[i] = mac_key(bd, handoff_macs[i]);
+    end
+    text = "";
+    cpu_delete(KIND_MAC, mac_key(bd, handoff_clear.mac), OUTCOME_DONE);
+    send(vni, handoff_clear.mac, handoff_clear.ip);
+    fill_filter(vni, handoff_macs, text);
+
+    // thirteen moves, K9, K10, seven moves and K1 with ntf_ready low
+    ntf_policy = 1;
+    base_fail = sb.event_count[EV_INSERT_FAIL];
+    sb.probe_results.delete();
+    foreach (handoff_movers[i]) begin
+      handoff_movers[i].ip = rng32();
+      send(vni, handoff_movers[i].mac, handoff_movers[i].ip, 0, 0, 1);
+      if (i == 12) begin
+        send(vni, handoff_macs[8], rng32(), 0, 0, 1);
+        send(vni, handoff_tenth, rng32(), 0, 0, 1);
+      end
+    end
+    send(vni, handoff_macs[0], rng32(), 0, 0, 1);
+    wait_results();
+    foreach (sb.probe_results[i]) begin
+      int expected;
+      expected = (i == 13 || i == 14) ? ST_LEARN : (i == HANDOFF_MOVES + 2) ? ST_LEARN_BLOCKED : ST_MOVE;
+      if (sb.probe_results[i] != expected) begin
+        text = {text, $sformatf(" descriptor %0d reported %s,", i + 1, status_name(sb.probe_results[i]))};
+      end
+    end
+    ntf_policy = 0;
+    wait_insert_fails(base_fail + 3, 4000);
+    if (sb.event_count[EV_INSERT_FAIL] != base_fail + 3 || sb.filter_keys.size() != 8
+        || sb.filter_keys[7] != name_of(KIND_MAC, keys[0])) begin
+      text = {text, $sformatf(" %0d INSERT_FAIL, expected K9, K10 and K1,", sb.event_count[EV_INSERT_FAIL] - base_fail)};
+    end
+    foreach (keys[i]) begin
+      sb.records[name_of(KIND_MAC, keys[i])].fail_attempts = 0;
+    end
+    if (text != "") begin
+      fail($sformatf("[%0d] K1 behind two failures:%s", cycle, text.substr(0, text.len() - 2)));
+    end
+    settle();
 
     // leave the filter empty and the keys to the model's ordinary rules
     cpu_delete(KIND_MAC, mac_key(bd, handoff_clear.mac), OUTCOME_DONE);
     foreach (keys[i]) begin
       set_expect_fail(keys[i], 0);
     end
+    set_expect_fail(mac_key(bd, handoff_tenth), 0);
   endtask
+
+  // the hand-off keys in the model's filter, oldest first
+  function automatic string filter_text(logic [59:0] keys[9]);
+    string text;
+    text = "";
+    foreach (sb.filter_keys[i]) begin
+      string label;
+      label = "other";
+      foreach (keys[k]) begin
+        if (sb.filter_keys[i] == name_of(KIND_MAC, keys[k])) begin
+          label = $sformatf("K%0d", k + 1);
+        end
+      end
+      text = {text, (i > 0) ? " " : "", label};
+    end
+    return text;
+  endfunction
 
   // ---------------------------------------------------------------------------------------
   // sweep: scrub and ECC deletes (DR-11, DR-12), a hit next to a sweep read (DR-5),
