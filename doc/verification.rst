@@ -371,11 +371,17 @@ Runs
        is followed by 3,000 descriptors in consecutive cycles, half of them
        K1 and the rest residents with their own addresses. Every K1 must
        report ``LEARN_BLOCKED``, and the stream must be accepted at 900 or
-       more per 1,000 cycles. Last, with ``ntf_ready`` low, twenty moves, K9
-       and K1 report ``MOVE``, ``LEARN`` and ``LEARN_BLOCKED``, and the CPU
-       deletes 1, 6, 8, 12 or 16 bindings (one count a round) while K1 waits
-       at the hand-off. After the release ``INSERT_FAIL`` must come for K9
-       and then for K1.
+       more per 1,000 cycles. Then, with ``ntf_ready`` low, twenty moves, K9,
+       K1 and K8 report ``MOVE``, ``LEARN``, ``LEARN_BLOCKED`` and
+       ``LEARN_BLOCKED``, and the CPU deletes 1, 6, 8, 12 or 16 bindings (one
+       count a round) while K1 and K8 wait behind the hand-off. After the
+       release ``INSERT_FAIL`` must come for K9, K1 and K8 in that order.
+       K8's filter entry is the newest, so only the clear can send it back to
+       the engine, and hits ahead of the moves place it at accept counts 2,
+       11, 20, 29 and 6 modulo 32, in every group of eight result slots. Last,
+       K9 and a tenth key fail after K1 is decided and before it reaches the
+       hand-off with five moves still ahead of it, and K1 must then give
+       ``INSERT_FAIL`` although no clear came.
    * - ``sweep``
      - Inverted codeword bits in every way of every bank. Pairs over every
        zero-field and check bit must read as uncorrectable, so a probe must
@@ -492,9 +498,9 @@ review cases of the specification, are covered as follows.
    * - DR-10
      - ``displace``
      - One ``INSERT_FAIL`` for repeated descriptors, then ``LEARN_BLOCKED``.
-       A failed insert that evicts a key while that key is decided. A
-       blocked key behind up to 16 filter clears, and a stream of one
-       blocked key at full rate.
+       A failed insert that evicts a key while that key is decided. Blocked
+       keys behind up to 16 filter clears or two failed inserts, and a stream
+       of one blocked key at full rate.
    * - DR-11
      - ``sweep``
      - ``WRITE_RAW`` with one and with two flipped bits, then one pass.
@@ -698,7 +704,7 @@ in CI with ``--only lock,design,bench``.
      - 18 of 20 (90%)
      - 99.6%
      - 98.3%
-     - 30.7 s
+     - 47.2 s
    * - ``vtep_bank``
      - 30 of 30 (100%)
      - 19 of 20 (95%)
@@ -706,26 +712,36 @@ in CI with ``--only lock,design,bench``.
      - 100%
      - 25.6 s
 
-The top's row comes from the first command on the present RTL and bench, and
-the partition's row from an earlier run of the second, which was not
-repeated for this bench. Both ran while other jobs loaded the machine. The
-last column is the sum of the sign-off bench's own run times, which follows
-that load. Lines and branches count each module once, over all of its
-instances. The lines and branches that the top misses are the engine's CPU
-``ADD`` through a displacement path, its ``ADD`` and ``DELETE`` of an entry
-held in the second candidate bucket, and the sweep's branch for an empty way
-with a corrected error (see `Limits of the bench`_).
+The top's row comes from the first command on the present RTL with the
+blocked-key stream of ``displace`` left out of the bench, because that case
+fails on the present RTL (see ``signoff/pending``) and mutants and coverage
+are judged only while every run passes. The partition's row comes from an
+earlier run of the second, which was not repeated for this bench. Both ran
+while other jobs loaded the machine. The last column is the sum of the
+sign-off bench's own run times, which follows that load. Lines and branches
+count each module once, over all of its instances. The lines and branches
+that the top misses are the engine's CPU ``ADD`` through a displacement
+path, its ``ADD`` and ``DELETE`` of an entry held in the second candidate
+bucket, and the sweep's branch for an empty way with a corrected error (see
+`Limits of the bench`_).
 
-The draw follows the lines of the RTL, so it changed with the filter stamps
-and the update queue of the result buffer. Of the 30 mutants over all
-modules, the bench caught every one except the clear's advance of the
-filter's insert count with bit 6 held at 0 (``vtep_insert_filter.sv``, line
-36), until the clear case of ``displace`` was added. That clear takes 64
-off the count whenever it finds the count between 56 and 119, so a
-``LEARN_BLOCKED`` slot decided before it is never handed back to the engine,
-and its key is neither learned nor reported by ``INSERT_FAIL`` although the
-filter no longer holds it. Two control mutants survive, and no input
-sequence shows either of them at the ports:
+The draw follows the lines of the RTL, so it changed with the clear marks of
+the result slots. Two of its mutants survived until the K8 rounds and the
+two-failure case of ``displace`` were added:
+
+- The clear's mark held at 0 in slot group 1 (``vtep_result_group.sv``,
+  line 143). A blocked slot of that group, decided before a clear and with
+  its stamp out of reach, then leaves the hand-off with no operation, so its
+  key is neither learned nor reported although the filter no longer holds
+  it. K1 alone cannot show it, because K9's failure reaches K1's stamp.
+- The clear and sign terms of the hand-off held at 0
+  (``vtep_result_buffer.sv``, line 402). In every other case the filter's
+  count is at or below K1's stamp when K1 reaches the hand-off, and the
+  comparison with the pending operations still sends it back. Two failures
+  ahead of K1 pass the stamp by one.
+
+Two control mutants survive, and no input sequence shows either of them at the
+ports:
 
 - ``|movable_a`` held at 0 as the condition of the move to
   ``STATE_SEARCH_SCAN`` (``vtep_engine.sv``, line 897), in the logic of
@@ -737,7 +753,7 @@ sequence shows either of them at the ports:
   The scheduler reads ``eop_bank`` only together with ``eop_valid``, and
   nothing else reads the field, so it survives.
 - ``lookup_hit[i] && !lookup_found`` held at 0 in the load of a slot's filter
-  stamp (``vtep_result_group.sv``, line 146, in slot group 1). The stamp
+  stamp (``vtep_result_group.sv``, line 152, in slot group 1). The stamp
   would then take the decision's value in a cycle that also writes the slot's
   VNI miss. A slot's lookup-1 answer is written in the cycle in which its
   descriptor enters the lookup-2 input register, its decision is registered
