@@ -700,11 +700,11 @@ in CI with ``--only lock,design,bench``.
      - Branches
      - Runs together
    * - ``vtep_learner``
-     - 30 of 30 (100%)
+     - 29 of 30 (96.7%)
      - 18 of 20 (90%)
      - 99.6%
-     - 98.3%
-     - 47.2 s
+     - 98.8%
+     - 42.6 s
    * - ``vtep_bank``
      - 30 of 30 (100%)
      - 19 of 20 (95%)
@@ -726,19 +726,22 @@ bucket, and the sweep's branch for an empty way with a corrected error (see
 `Limits of the bench`_).
 
 The draw follows the lines of the RTL, so it changed with the clear marks of
-the result slots. Two of its mutants survived until the K8 rounds and the
-two-failure case of ``displace`` were added:
+the result slots. The clear and sign terms of the hand-off held at 0
+(``vtep_result_buffer.sv``, line 402) survived until the two-failure case of
+``displace`` was added. In every other case the filter's count is at or below
+K1's stamp when K1 reaches the hand-off, and the comparison with the pending
+operations still sends it back. Two failures ahead of K1 pass the stamp by
+one.
 
-- The clear's mark held at 0 in slot group 1 (``vtep_result_group.sv``,
-  line 143). A blocked slot of that group, decided before a clear and with
-  its stamp out of reach, then leaves the hand-off with no operation, so its
-  key is neither learned nor reported although the filter no longer holds
-  it. K1 alone cannot show it, because K9's failure reaches K1's stamp.
-- The clear and sign terms of the hand-off held at 0
-  (``vtep_result_buffer.sv``, line 402). In every other case the filter's
-  count is at or below K1's stamp when K1 reaches the hand-off, and the
-  comparison with the pending operations still sends it back. Two failures
-  ahead of K1 pass the stamp by one.
+One mutant of all modules survives, and it can be shown at the ports, so it
+still needs a better test: the clear's mark held at 0 in slot group 1
+(``vtep_result_group.sv``, line 143). A blocked slot that it covers, decided
+before a clear and with its stamp out of reach, leaves the hand-off with no
+operation, so its key is neither learned nor reported although the filter no
+longer holds it. The same term held at 0 in all eight slots of group 1 is
+caught at slot 11 by the K8 rounds, so the drawn mutant holds a single slot,
+and the K8 rounds reach only 5 of the 32 slots. A case that places a key
+whose stamp is out of reach in every slot is still to be written.
 
 Two control mutants survive, and no input sequence shows either of them at the
 ports:
