@@ -2205,6 +2205,16 @@
     clears_before_handoff(vni0);
     progress("blocked key behind two failures");
     two_fails_before_handoff(vni0);
+    progress("clear marks in every result slot");
+    clear_marks_in_every_slot(vni0);
+
+    // leave the filter empty and the keys to the model's ordinary rules
+    cpu_delete(KIND_MAC, mac_key(bd0, handoff_clear.mac), OUTCOME_DONE);
+    foreach (handoff_macs[i]) begin
+      set_expect_fail(mac_key(bd0, handoff_macs[i]), 0);
+    end
+    set_expect_fail(mac_key(bd0, handoff_tenth), 0);
+    settle();
 
     // a blocked descriptor that waits at the hand-off across a filter clear
     progress("blocked key across a filter clear");
@@ -2618,12 +2628,86 @@
     end
     settle();
 
-    // leave the filter empty and the keys to the model's ordinary rules
+    // empty the filter
     cpu_delete(KIND_MAC, mac_key(bd, handoff_clear.mac), OUTCOME_DONE);
-    foreach (keys[i]) begin
-      set_expect_fail(keys[i], 0);
+    send(vni, handoff_clear.mac, handoff_clear.ip);
+    settle();
+  endtask
+
+  // K6, K7 and K8 alone in the filter wait deep behind twenty held moves while a delete
+  // clears it. Their stamps stay beyond the five operations that can be pending at the
+  // hand-off, so only each slot's clear mark sends them back, and eleven rounds place
+  // them in all 32 result slots.
+  localparam int MARK_ROUNDS = 11;
+
+  task automatic clear_marks_in_every_slot(logic [23:0] vni);
+    logic [11:0] bd;
+    logic [59:0] keys[9];
+    int base_fail;
+    int pad;
+    int missed;
+    string text;
+
+    bd = vni_bd[vni];
+    foreach (handoff_macs[i]) begin
+      keys[i] = mac_key(bd, handoff_macs[i]);
     end
-    set_expect_fail(mac_key(bd, handoff_tenth), 0);
+
+    // the filter holds K6, K7 and K8 only
+    base_fail = sb.event_count[EV_INSERT_FAIL];
+    for (int k = 5; k < 8; k++) begin
+      send(vni, handoff_macs[k], rng32(), 0, 30);
+    end
+    wait_results();
+    wait_insert_fails(base_fail + 3, 2000);
+
+    missed = 0;
+    for (int round = 0; round < MARK_ROUNDS; round++) begin
+      text = "";
+      ntf_policy = 1;
+      base_fail = sb.event_count[EV_INSERT_FAIL];
+      pad = int'((longint'(3 * round) - sb.accept_count - HANDOFF_MOVES) % 32);
+      pad = (pad + 32) % 32;
+      for (int i = 0; i < pad; i++) begin
+        send(vni, handoff_movers[i % HANDOFF_MOVES].mac, handoff_movers[i % HANDOFF_MOVES].ip);
+      end
+      sb.probe_results.delete();
+      foreach (handoff_movers[i]) begin
+        handoff_movers[i].ip = rng32();
+        send(vni, handoff_movers[i].mac, handoff_movers[i].ip);
+      end
+      for (int k = 5; k < 8; k++) begin
+        send(vni, handoff_macs[k], rng32(), 0, 0, 1);
+      end
+      wait_results();
+      foreach (sb.probe_results[i]) begin
+        if (sb.probe_results[i] != ST_LEARN_BLOCKED) begin
+          text = {text, $sformatf(" K%0d reported %s,", i + 6, status_name(sb.probe_results[i]))};
+        end
+      end
+
+      // clear under the waiting slots, then let the queue drain
+      cpu_delete(KIND_MAC, mac_key(bd, handoff_spares[round].mac), OUTCOME_DONE);
+      ntf_policy = 0;
+      wait_insert_fails(base_fail + 3, 4000);
+      if (sb.event_count[EV_INSERT_FAIL] != base_fail + 3 || sb.filter_keys.size() != 3) begin
+        text = {text, $sformatf(" INSERT_FAIL for %s, expected K6, K7 and K8,", filter_text(keys))};
+        missed++;
+      end
+      foreach (keys[i]) begin
+        sb.records[name_of(KIND_MAC, keys[i])].fail_attempts = 0;
+      end
+      if (text != "") begin
+        fail($sformatf("[%0d] K6 to K8 from slot %0d across a clear:%s", cycle, 3 * round, text.substr(0, text.len() - 2)));
+      end
+    end
+    progress($sformatf("K6 to K8 tried again after a clear in %0d of %0d rounds", MARK_ROUNDS - missed, MARK_ROUNDS));
+
+    // learn the deleted bindings again
+    for (int round = 0; round < MARK_ROUNDS; round++) begin
+      send(vni, handoff_spares[round].mac, handoff_spares[round].ip);
+    end
+    settle();
   endtask
 
   // the hand-off keys in the model's filter, oldest first
