@@ -53,7 +53,7 @@ simulated time expires.
 ``cfg_clk`` at 10 ns, with a phase that depends on the seed. The stimulus
 comes from the bench's own generator, seeded by ``+seed`` (1 by default), so a
 run repeats exactly.
-The twelve runs take 1.61 million core cycles in all. The speed of the
+The twelve runs take 1.62 million core cycles in all. The speed of the
 simulation follows the load that other jobs put on the machine, so ``make
 sim`` takes between about 30 s and 50 s for them. The sweep run is the
 longest, at about 565,000 cycles and 12 s. The workload run takes about
@@ -381,7 +381,10 @@ Runs
        11, 20, 29 and 6 modulo 32, in every group of eight result slots. Last,
        K9 and a tenth key fail after K1 is decided and before it reaches the
        hand-off with five moves still ahead of it, and K1 must then give
-       ``INSERT_FAIL`` although no clear came.
+       ``INSERT_FAIL`` although no clear came. Then K6, K7 and K8 alone in the
+       filter wait behind twenty held moves while a delete clears it, in
+       eleven rounds that place them in all 32 result slots, and each round
+       must give ``INSERT_FAIL`` for all three.
    * - ``sweep``
      - Inverted codeword bits in every way of every bank. Pairs over every
        zero-field and check bit must read as uncorrectable, so a probe must
@@ -733,15 +736,15 @@ K1's stamp when K1 reaches the hand-off, and the comparison with the pending
 operations still sends it back. Two failures ahead of K1 pass the stamp by
 one.
 
-One mutant of all modules survives, and it can be shown at the ports, so it
-still needs a better test: the clear's mark held at 0 in slot group 1
-(``vtep_result_group.sv``, line 143). A blocked slot that it covers, decided
+The clear's mark held at 0 in slot group 1 (``vtep_result_group.sv``, line
+143) survived the run in the table. A blocked slot that it covers, decided
 before a clear and with its stamp out of reach, leaves the hand-off with no
 operation, so its key is neither learned nor reported although the filter no
 longer holds it. The same term held at 0 in all eight slots of group 1 is
 caught at slot 11 by the K8 rounds, so the drawn mutant holds a single slot,
-and the K8 rounds reach only 5 of the 32 slots. A case that places a key
-whose stamp is out of reach in every slot is still to be written.
+which the K8 rounds miss. The K6 to K8 rounds, added after that run, reach
+every slot, and with the mark held at 0 in every slot they fail from their
+first round. Sign-off has not judged the draw again since.
 
 Two control mutants survive, and no input sequence shows either of them at the
 ports:
