@@ -1604,6 +1604,49 @@
     return mac;
   endfunction
 
+  // nine MACs of one bridge domain whose two candidate buckets hold static bindings only
+  task automatic static_pair_macs(input logic [23:0] vni, output logic [47:0] macs[9]);
+    logic [11:0] bd;
+    logic [59:0] first_key;
+    cand_t c;
+    bd = vni_bd[vni];
+    reserve_used_buckets();
+    for (int i = 0; i < 9; i++) begin
+      macs[i] = (i == 0) ? pair_mac(vni, 0) : mac_sharing(bd, macs[0]);
+      set_expect_fail(mac_key(bd, macs[i]), 1);
+    end
+    first_key = mac_key(bd, macs[0]);
+    c = candidates_of(KIND_MAC, first_key);
+    for (int i = 0; i < 8; i++) begin
+      place((i < 4) ? index_a(c) : index_b(c), i % 4, KIND_MAC, sibling_key(first_key, i + 1), rng32(), 1);
+    end
+  endtask
+
+  // K1 to K8 fail 30 cycles apart, so the filter holds them with K1 oldest
+  task automatic fill_filter(input logic [23:0] vni, input logic [47:0] macs[9], inout string text);
+    int base;
+    int waited;
+    base = sb.event_count[EV_INSERT_FAIL];
+    sb.probe_results.delete();
+    for (int i = 0; i < 8; i++) begin
+      send(vni, macs[i], rng32(), 0, 30, 1);
+    end
+    wait_results();
+    waited = 0;
+    while (sb.event_count[EV_INSERT_FAIL] < base + 8 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    foreach (sb.probe_results[i]) begin
+      if (sb.probe_results[i] != ST_LEARN) begin
+        text = {text, $sformatf(" K%0d reported %s while the filter filled,", i + 1, status_name(sb.probe_results[i]))};
+      end
+    end
+    if (sb.event_count[EV_INSERT_FAIL] != base + 8) begin
+      text = {text, $sformatf(" %0d INSERT_FAIL for K1 to K8,", sb.event_count[EV_INSERT_FAIL] - base)};
+    end
+  endtask
+
   // K9 fails while K1, the oldest filter entry, is being decided. In acceptance order K9
   // evicts K1, so K1 is tried again and evicts K2, whichever status K1 reported.
   localparam int FILTER_GAPS = 26;
@@ -1614,7 +1657,6 @@
     logic [59:0] keys[9];
     logic [59:0] spare_key;
     logic [31:0] spare_ip;
-    cand_t c;
     int outcome;
     int wrong;
     int first_wrong;
@@ -1627,15 +1669,9 @@
 
     // nine keys of one bridge domain between two buckets of static bindings
     bd = vni_bd[vni];
-    reserve_used_buckets();
-    for (int i = 0; i < 9; i++) begin
-      macs[i] = (i == 0) ? pair_mac(vni, 0) : mac_sharing(bd, macs[0]);
+    static_pair_macs(vni, macs);
+    foreach (macs[i]) begin
       keys[i] = mac_key(bd, macs[i]);
-      set_expect_fail(keys[i], 1);
-    end
-    c = candidates_of(KIND_MAC, keys[0]);
-    for (int i = 0; i < 8; i++) begin
-      place((i < 4) ? index_a(c) : index_b(c), i % 4, KIND_MAC, sibling_key(keys[0], i + 1), rng32(), 1);
     end
 
     // a static binding whose delete clears the filter before each gap
@@ -1654,25 +1690,7 @@
       sb.note_delete(KIND_MAC, spare_key, outcome, OUTCOME_DONE);
       run_command(CMD_ADD, outcome);
       sb.note_add(KIND_MAC, spare_key, spare_ip, 1, outcome, OUTCOME_DONE);
-      base = sb.event_count[EV_INSERT_FAIL];
-      sb.probe_results.delete();
-      for (int i = 0; i < 8; i++) begin
-        send(vni, macs[i], rng32(), 0, 30, 1);
-      end
-      wait_results();
-      waited = 0;
-      while (sb.event_count[EV_INSERT_FAIL] < base + 8 && waited < 2000) begin
-        @(posedge core_clk);
-        waited++;
-      end
-      foreach (sb.probe_results[i]) begin
-        if (sb.probe_results[i] != ST_LEARN) begin
-          text = {text, $sformatf(" K%0d reported %s while the filter filled,", i + 1, status_name(sb.probe_results[i]))};
-        end
-      end
-      if (sb.event_count[EV_INSERT_FAIL] != base + 8) begin
-        text = {text, $sformatf(" %0d INSERT_FAIL for K1 to K8,", sb.event_count[EV_INSERT_FAIL] - base)};
-      end
+      fill_filter(vni, macs, text);
 
       // K9 in cycle t and K1 in cycle t + gap, with desc_valid low between
       base = sb.event_count[EV_INSERT_FAIL];
@@ -2178,6 +2196,26 @@
     filter_order(vni0);
     settle();
 
+    // blocked slots at the hand-off: a stream of one blocked key, and K1 behind K9 and deletes
+    progress("blocked key in a stream behind a learn");
+    handoff_keys(vni0);
+    blocked_stream(vni0);
+    settle();
+    progress("blocked keys behind K9's failure and many deletes");
+    clears_before_handoff(vni0);
+    progress("blocked key behind two failures");
+    two_fails_before_handoff(vni0);
+    progress("clear marks in every result slot");
+    clear_marks_in_every_slot(vni0);
+
+    // leave the filter empty and the keys to the model's ordinary rules
+    cpu_delete(KIND_MAC, mac_key(bd0, handoff_clear.mac), OUTCOME_DONE);
+    foreach (handoff_macs[i]) begin
+      set_expect_fail(mac_key(bd0, handoff_macs[i]), 0);
+    end
+    set_expect_fail(mac_key(bd0, handoff_tenth), 0);
+    settle();
+
     // a blocked descriptor that waits at the hand-off across a filter clear
     progress("blocked key across a filter clear");
     blocked_across_clear(vni0);
@@ -2186,11 +2224,10 @@
   endtask
 
   // A LEARN_BLOCKED descriptor waits at the hand-off behind moves that a full notification
-  // queue holds back, and a CPU DELETE clears the filter meanwhile. The clear advances the
-  // filter's insert count by eight, so the slot must go back to the engine, which finds
-  // the filter empty and fails the key again. The count has seven bits and the ports do
-  // not show it, so each round advances it by 16, and the five clears meet every run of
-  // 64 consecutive counts.
+  // queue holds back, and a CPU DELETE clears the filter meanwhile. The slot must go back
+  // to the engine, which finds the filter empty and fails the key again. Each round makes
+  // eight inserts (nine in the first), so the five clears meet the filter's insert count,
+  // which the ports do not show, at five different values.
   localparam int CLEAR_ROUNDS = 5;
   localparam int CLEAR_EXTRAS = 7;
   localparam int CLEAR_MOVES = 16;
@@ -2305,6 +2342,390 @@
       set_expect_fail(mac_key(bd, extras[i]), 0);
     end
   endtask
+
+  // Keys of the hand-off cases: K1 to K10 between two buckets of static bindings, and
+  // dynamic bindings in other buckets, twenty to move, sixteen to delete and one whose
+  // delete empties the filter.
+  localparam int HANDOFF_MOVES = 20;
+  localparam int HANDOFF_ROUNDS = 5;
+  localparam int HANDOFF_DELETES[HANDOFF_ROUNDS] = '{1, 6, 8, 12, 16};
+  localparam int HANDOFF_SLOTS[HANDOFF_ROUNDS] = '{2, 11, 20, 29, 6};
+  localparam int BLOCKED_STREAM = 3000;
+  localparam int BLOCKED_RESIDENTS = 64;
+
+  logic [47:0] handoff_macs[9];
+  logic [47:0] handoff_tenth;
+  flow_t handoff_movers[$];
+  flow_t handoff_spares[$];
+  flow_t handoff_clear;
+
+  task automatic handoff_keys(logic [23:0] vni);
+    logic [11:0] bd;
+    int most;
+    bd = vni_bd[vni];
+    static_pair_macs(vni, handoff_macs);
+    handoff_tenth = mac_sharing(bd, handoff_macs[0]);
+    set_expect_fail(mac_key(bd, handoff_tenth), 1);
+
+    reserve_used_buckets();
+    handoff_movers.delete();
+    handoff_spares.delete();
+    most = 0;
+    foreach (HANDOFF_DELETES[round]) begin
+      most = (HANDOFF_DELETES[round] > most) ? HANDOFF_DELETES[round] : most;
+    end
+    for (int i = 0; i <= HANDOFF_MOVES + most; i++) begin
+      flow_t f;
+      f.vni = vni;
+      f.mac = pair_mac(vni, 0);
+      f.ip = rng32();
+      cpu_add(KIND_MAC, mac_key(bd, f.mac), f.ip, 0);
+      if (i < HANDOFF_MOVES) begin
+        handoff_movers.push_back(f);
+      end else if (i < HANDOFF_MOVES + most) begin
+        handoff_spares.push_back(f);
+      end else begin
+        handoff_clear = f;
+      end
+    end
+  endtask
+
+  // K1, the oldest filter entry, makes half of a stream that starts behind one learn. Its
+  // LEARN_BLOCKED slots must not go to the engine one after another, which would hold the
+  // stream to about one descriptor in four.
+  task automatic blocked_stream(logic [23:0] vni);
+    logic [11:0] bd;
+    flow_t residents[$];
+    flow_t station;
+    string text;
+    int accepted;
+    int waited;
+    longint first_cycle;
+    longint last_cycle;
+    int permille;
+    int wrong;
+
+    // K1 to K8 in the filter, K1 oldest
+    bd = vni_bd[vni];
+    text = "";
+    fill_filter(vni, handoff_macs, text);
+    if (text != "") begin
+      fail($sformatf("[%0d] blocked stream set-up:%s", cycle, text.substr(0, text.len() - 2)));
+    end
+
+    // the hand-off bindings and more added by the CPU as residents
+    residents = {handoff_movers, handoff_spares};
+    while (residents.size() < BLOCKED_RESIDENTS) begin
+      flow_t f;
+      f.vni = vni;
+      f.mac = pair_mac(vni, 0);
+      f.ip = rng32();
+      cpu_add(KIND_MAC, mac_key(bd, f.mac), f.ip, 0);
+      residents.push_back(f);
+    end
+
+    // one learn, then K1 or a resident in every cycle
+    station.vni = vni;
+    station.mac = pair_mac(vni, 0);
+    station.ip = rng32();
+    sb.probe_results.delete();
+    send(vni, station.mac, station.ip);
+    for (int i = 0; i < BLOCKED_STREAM; i++) begin
+      if (rng_below(2) == 0) begin
+        send(vni, handoff_macs[0], rng32(), 0, 0, 1);
+      end else begin
+        flow_t f;
+        f = residents[rng_below(residents.size())];
+        send(vni, f.mac, f.ip);
+      end
+    end
+
+    // count the stream from its first acceptance after the learn
+    accepted = 0;
+    waited = 0;
+    first_cycle = 0;
+    last_cycle = 0;
+    while (accepted <= BLOCKED_STREAM && waited < 100000) begin
+      @(posedge core_clk);
+      waited++;
+      if (desc_valid && desc_ready) begin
+        if (accepted == 1) begin
+          first_cycle = cycle;
+        end
+        last_cycle = cycle;
+        accepted++;
+      end
+    end
+    if (accepted <= BLOCKED_STREAM) begin
+      fail($sformatf("[%0d] %0d of %0d descriptors of the blocked stream accepted", cycle, accepted, BLOCKED_STREAM + 1));
+    end
+    wait_results();
+    permille = int'(longint'(BLOCKED_STREAM) * 1000 / (last_cycle - first_cycle + 1));
+    $display("FIGURE blocked_stream_permille %0d", permille);
+    progress($sformatf("%0d descriptors in %0d cycles, half of them K1", BLOCKED_STREAM, last_cycle - first_cycle + 1));
+    if (permille < 900) begin
+      fail($sformatf("rate of a stream with a blocked key is %0d per 1,000 cycles", permille));
+    end
+    wrong = 0;
+    foreach (sb.probe_results[i]) begin
+      if (sb.probe_results[i] != ST_LEARN_BLOCKED) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("[%0d] %0d of %0d descriptors of K1 were not LEARN_BLOCKED", cycle, wrong, sb.probe_results.size()));
+    end
+  endtask
+
+  // K1 is blocked behind twenty moves that a full notification queue holds, with K9's
+  // learn between them, and the CPU deletes bindings meanwhile. K9 fails first and evicts
+  // K1, and the deletes only empty the filter further, so K1 must give INSERT_FAIL again
+  // however many deletes come before its hand-off. K8 follows K1. Its filter entry is the
+  // newest, so only the clear can send it back to the engine, and hits ahead of the moves
+  // place it in each group of eight result slots in turn.
+  task automatic clears_before_handoff(logic [23:0] vni);
+    logic [11:0] bd;
+    logic [59:0] keys[9];
+    int base_fail;
+    int base_move;
+    int pad;
+    int missed[$];
+    string text;
+
+    bd = vni_bd[vni];
+    foreach (handoff_macs[i]) begin
+      keys[i] = mac_key(bd, handoff_macs[i]);
+    end
+    foreach (HANDOFF_DELETES[round]) begin
+      int deletes;
+      deletes = HANDOFF_DELETES[round];
+      text = "";
+
+      // empty the filter, then K1 to K8 fail in turn
+      cpu_delete(KIND_MAC, mac_key(bd, handoff_clear.mac), OUTCOME_DONE);
+      send(vni, handoff_clear.mac, handoff_clear.ip);
+      fill_filter(vni, handoff_macs, text);
+
+      // hits, twenty moves, K9, K1 and K8 with ntf_ready low
+      ntf_policy = 1;
+      base_fail = sb.event_count[EV_INSERT_FAIL];
+      base_move = sb.event_count[EV_MOVE];
+      pad = int'((longint'(HANDOFF_SLOTS[round]) - sb.accept_count - HANDOFF_MOVES - 2) % 32);
+      pad = (pad + 32) % 32;
+      for (int i = 0; i < pad; i++) begin
+        send(vni, handoff_movers[i % HANDOFF_MOVES].mac, handoff_movers[i % HANDOFF_MOVES].ip);
+      end
+      sb.probe_results.delete();
+      foreach (handoff_movers[i]) begin
+        handoff_movers[i].ip = rng32();
+        send(vni, handoff_movers[i].mac, handoff_movers[i].ip, 0, 0, 1);
+      end
+      send(vni, handoff_macs[8], rng32(), 0, 0, 1);
+      send(vni, handoff_macs[0], rng32(), 0, 1, 1);
+      send(vni, handoff_macs[7], rng32(), 0, 0, 1);
+      wait_results();
+      foreach (sb.probe_results[i]) begin
+        int expected;
+        expected = (i < HANDOFF_MOVES) ? ST_MOVE : (i == HANDOFF_MOVES) ? ST_LEARN : ST_LEARN_BLOCKED;
+        if (sb.probe_results[i] != expected) begin
+          text = {text, $sformatf(" descriptor %0d reported %s,", i + 1, status_name(sb.probe_results[i]))};
+        end
+      end
+
+      // delete while K1 and K8 wait behind the hand-off, then let the queue drain
+      for (int i = 0; i < deletes; i++) begin
+        cpu_delete(KIND_MAC, mac_key(bd, handoff_spares[i].mac), OUTCOME_DONE);
+      end
+      ntf_policy = 0;
+      wait_insert_fails(base_fail + 3, 4000);
+      if (sb.event_count[EV_MOVE] != base_move + HANDOFF_MOVES) begin
+        text = {text, $sformatf(" %0d MOVE,", sb.event_count[EV_MOVE] - base_move)};
+      end
+      if (sb.event_count[EV_INSERT_FAIL] != base_fail + 3 || sb.filter_keys.size() != 3
+          || sb.filter_keys[0] != name_of(KIND_MAC, keys[8]) || sb.filter_keys[1] != name_of(KIND_MAC, keys[0])
+          || sb.filter_keys[2] != name_of(KIND_MAC, keys[7])) begin
+        text = {text, $sformatf(" %0d INSERT_FAIL (%s), expected K9, K1 and K8,", sb.event_count[EV_INSERT_FAIL] - base_fail,
+                                filter_text(keys))};
+        missed.push_back(deletes);
+      end
+
+      // The check above judges the keys, so the model's count of blocked attempts starts again.
+      foreach (keys[i]) begin
+        sb.records[name_of(KIND_MAC, keys[i])].fail_attempts = 0;
+      end
+      if (text != "") begin
+        fail($sformatf("[%0d] K1 and K8 behind %0d deletes:%s", cycle, deletes, text.substr(0, text.len() - 2)));
+      end
+      progress($sformatf("%0d deletes before the hand-off, K8 at slot %0d: INSERT_FAIL for %s", deletes, HANDOFF_SLOTS[round],
+                         filter_text(keys)));
+
+      // learn the deleted bindings again
+      for (int i = 0; i < deletes; i++) begin
+        send(vni, handoff_spares[i].mac, handoff_spares[i].ip);
+      end
+      settle();
+    end
+    if (missed.size() > 0) begin
+      string counts;
+      counts = "";
+      foreach (missed[i]) begin
+        counts = {counts, $sformatf(" %0d", missed[i])};
+      end
+      progress($sformatf("blocked keys not tried again after%s deletes", counts));
+    end
+  endtask
+
+  // K9 and K10 fail after K1 is decided and before K1 reaches the hand-off, with five
+  // moves still ahead of it. The filter's count has then passed K1's stamp, so K1 must go
+  // back to the engine although no clear came.
+  task automatic two_fails_before_handoff(logic [23:0] vni);
+    logic [11:0] bd;
+    logic [59:0] keys[9];
+    int base_fail;
+    string text;
+
+    bd = vni_bd[vni];
+    foreach (handoff_macs[i]) begin
+      keys[i] = mac_key(bd, handoff_macs[i]);
+    end
+    text = "";
+    cpu_delete(KIND_MAC, mac_key(bd, handoff_clear.mac), OUTCOME_DONE);
+    send(vni, handoff_clear.mac, handoff_clear.ip);
+    fill_filter(vni, handoff_macs, text);
+
+    // thirteen moves, K9, K10, seven moves and K1 with ntf_ready low
+    ntf_policy = 1;
+    base_fail = sb.event_count[EV_INSERT_FAIL];
+    sb.probe_results.delete();
+    foreach (handoff_movers[i]) begin
+      handoff_movers[i].ip = rng32();
+      send(vni, handoff_movers[i].mac, handoff_movers[i].ip, 0, 0, 1);
+      if (i == 12) begin
+        send(vni, handoff_macs[8], rng32(), 0, 0, 1);
+        send(vni, handoff_tenth, rng32(), 0, 0, 1);
+      end
+    end
+    send(vni, handoff_macs[0], rng32(), 0, 0, 1);
+    wait_results();
+    foreach (sb.probe_results[i]) begin
+      int expected;
+      expected = (i == 13 || i == 14) ? ST_LEARN : (i == HANDOFF_MOVES + 2) ? ST_LEARN_BLOCKED : ST_MOVE;
+      if (sb.probe_results[i] != expected) begin
+        text = {text, $sformatf(" descriptor %0d reported %s,", i + 1, status_name(sb.probe_results[i]))};
+      end
+    end
+    ntf_policy = 0;
+    wait_insert_fails(base_fail + 3, 4000);
+    if (sb.event_count[EV_INSERT_FAIL] != base_fail + 3 || sb.filter_keys.size() != 8
+        || sb.filter_keys[7] != name_of(KIND_MAC, keys[0])) begin
+      text = {text, $sformatf(" %0d INSERT_FAIL, expected K9, K10 and K1,", sb.event_count[EV_INSERT_FAIL] - base_fail)};
+    end
+    foreach (keys[i]) begin
+      sb.records[name_of(KIND_MAC, keys[i])].fail_attempts = 0;
+    end
+    if (text != "") begin
+      fail($sformatf("[%0d] K1 behind two failures:%s", cycle, text.substr(0, text.len() - 2)));
+    end
+    settle();
+
+    // empty the filter
+    cpu_delete(KIND_MAC, mac_key(bd, handoff_clear.mac), OUTCOME_DONE);
+    send(vni, handoff_clear.mac, handoff_clear.ip);
+    settle();
+  endtask
+
+  // K6, K7 and K8 alone in the filter wait deep behind twenty held moves while a delete
+  // clears it. Their stamps stay beyond the five operations that can be pending at the
+  // hand-off, so only each slot's clear mark sends them back, and eleven rounds place
+  // them in all 32 result slots.
+  localparam int MARK_ROUNDS = 11;
+
+  task automatic clear_marks_in_every_slot(logic [23:0] vni);
+    logic [11:0] bd;
+    logic [59:0] keys[9];
+    int base_fail;
+    int pad;
+    int missed;
+    string text;
+
+    bd = vni_bd[vni];
+    foreach (handoff_macs[i]) begin
+      keys[i] = mac_key(bd, handoff_macs[i]);
+    end
+
+    // the filter holds K6, K7 and K8 only
+    base_fail = sb.event_count[EV_INSERT_FAIL];
+    for (int k = 5; k < 8; k++) begin
+      send(vni, handoff_macs[k], rng32(), 0, 30);
+    end
+    wait_results();
+    wait_insert_fails(base_fail + 3, 2000);
+
+    missed = 0;
+    for (int round = 0; round < MARK_ROUNDS; round++) begin
+      text = "";
+      ntf_policy = 1;
+      base_fail = sb.event_count[EV_INSERT_FAIL];
+      pad = int'((longint'(3 * round) - sb.accept_count - HANDOFF_MOVES) % 32);
+      pad = (pad + 32) % 32;
+      for (int i = 0; i < pad; i++) begin
+        send(vni, handoff_movers[i % HANDOFF_MOVES].mac, handoff_movers[i % HANDOFF_MOVES].ip);
+      end
+      sb.probe_results.delete();
+      foreach (handoff_movers[i]) begin
+        handoff_movers[i].ip = rng32();
+        send(vni, handoff_movers[i].mac, handoff_movers[i].ip);
+      end
+      for (int k = 5; k < 8; k++) begin
+        send(vni, handoff_macs[k], rng32(), 0, 0, 1);
+      end
+      wait_results();
+      foreach (sb.probe_results[i]) begin
+        if (sb.probe_results[i] != ST_LEARN_BLOCKED) begin
+          text = {text, $sformatf(" K%0d reported %s,", i + 6, status_name(sb.probe_results[i]))};
+        end
+      end
+
+      // clear under the waiting slots, then let the queue drain
+      cpu_delete(KIND_MAC, mac_key(bd, handoff_spares[round].mac), OUTCOME_DONE);
+      ntf_policy = 0;
+      wait_insert_fails(base_fail + 3, 4000);
+      if (sb.event_count[EV_INSERT_FAIL] != base_fail + 3 || sb.filter_keys.size() != 3) begin
+        text = {text, $sformatf(" INSERT_FAIL for %s, expected K6, K7 and K8,", filter_text(keys))};
+        missed++;
+      end
+      foreach (keys[i]) begin
+        sb.records[name_of(KIND_MAC, keys[i])].fail_attempts = 0;
+      end
+      if (text != "") begin
+        fail($sformatf("[%0d] K6 to K8 from slot %0d across a clear:%s", cycle, 3 * round, text.substr(0, text.len() - 2)));
+      end
+    end
+    progress($sformatf("K6 to K8 tried again after a clear in %0d of %0d rounds", MARK_ROUNDS - missed, MARK_ROUNDS));
+
+    // learn the deleted bindings again
+    for (int round = 0; round < MARK_ROUNDS; round++) begin
+      send(vni, handoff_spares[round].mac, handoff_spares[round].ip);
+    end
+    settle();
+  endtask
+
+  // the hand-off keys in the model's filter, oldest first
+  function automatic string filter_text(logic [59:0] keys[9]);
+    string text;
+    text = "";
+    foreach (sb.filter_keys[i]) begin
+      string label;
+      label = "other";
+      foreach (keys[k]) begin
+        if (sb.filter_keys[i] == name_of(KIND_MAC, keys[k])) begin
+          label = $sformatf("K%0d", k + 1);
+        end
+      end
+      text = {text, (i > 0) ? " " : "", label};
+    end
+    return text;
+  endfunction
 
   // ---------------------------------------------------------------------------------------
   // sweep: scrub and ECC deletes (DR-11, DR-12), a hit next to a sweep read (DR-5),
