@@ -217,6 +217,8 @@ module vtep_engine
   logic op_held;
   logic [FILTER_COUNT_BITS-1:0] op_stamp;
   logic [FILTER_COUNT_BITS-1:0] stamp_distance;
+  logic [1:0] clear_delay;
+  logic clear_recent;
   logic [1:0] arrived_valid;
   logic [1:0][WAYS*WAY_INFO_BITS-1:0] arrived_ways;
   logic [WAY_BITS-1:0] arrived_way;
@@ -564,7 +566,8 @@ module vtep_engine
   assign can_start = state == STATE_IDLE && tables_ready_in;
   assign command_start = can_start && command_in_valid && !command_hold;
   assign sweep_start = sweep_due && free_slots_left >= 4'd4;
-  assign update_start = can_start && !command_start && !sweep_start && update_pending && free_slots_left != 4'd0;
+  assign update_start = can_start && !command_start && !sweep_start && update_pending && free_slots_left != 4'd0
+                      && !clear_recent;
   assign raw_bank_ok = {1'b0, op_bank} < (BANK_BITS + 1)'(NUM_BANKS);
 
   // Only a CPU command needs STATE_FINISH to report its completion
@@ -581,6 +584,19 @@ module vtep_engine
   // The key stays busy in the cycle of its broadcast, so the result buffer sees the key or the
   // broadcast in every cycle from the hand-off on. A traffic operation is back in STATE_IDLE by then.
   assign key_busy = (state != STATE_IDLE || broadcast) && from_traffic;
+
+  // The result buffer marks the queued operations that a clear follows at the end of the cycle
+  // after the clear, and the mark reaches the update fields a cycle later, so no update starts
+  // from the clear's cycle until then.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      clear_delay <= '0;
+    end else begin
+      clear_delay <= {clear_delay[0], filter_clear};
+    end
+  end
+
+  assign clear_recent = filter_clear || |clear_delay;
 
   // inputs from afar
   always_ff @(posedge core_clk) begin
