@@ -498,8 +498,8 @@ The count and the clear reach the result buffer from registers, so the count
 is seen in the cycle after the engine's current key is last seen, and the two
 hand-off words read before a clear's flags reach them are treated as flagged.
 A clear is made only by a CPU command or a sweep step, which the engine runs
-alone, so no queued operation is taken before the result buffer has marked
-it. The count has seven bits, so its signed distance spans the inserts that
+alone, and the engine starts no update in the clear's cycle or the two after
+it, so every operation queued before the clear starts with its mark. The count has seven bits, so its signed distance spans the inserts that
 can fall between a decision and its hand-off, at most one for each result
 slot, queued update and running operation.
 
