@@ -47,9 +47,11 @@ foreach iterm [$port_net getITerms] {
 }
 puts "flow: [llength $sinks] sinks taken off core_clk"
 
-# Place one trunk buffer: $name drives net $name from net $input at (x, y) in database units
+# Place one trunk buffer: $name drives net ${name}_net from net $input at (x, y) in database units
 # Trunk buffers stay fixed while the trees are built, because the tree builder moves the driver of
-# each net it builds to the middle of that net's sinks.
+# each net it builds to the middle of that net's sinks. The net takes a name of its own, because a
+# Verilog netlist cannot declare an instance and a net of one name, and Icarus rejected the netlist
+# written after learner-c25's tree.
 set trunk_master [$db findMaster $clock_root_buffer]
 set held {}
 proc trunk_buffer {name input x y {master ""}} {
@@ -58,7 +60,7 @@ proc trunk_buffer {name input x y {master ""}} {
     set master $trunk_master
   }
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -599,7 +601,7 @@ foreach net [concat [lmap {column regions} $roots {dict values $regions}] [dict 
   foreach one $net {
     set pins [register_pins $one 24]
     if {[llength $pins]} {
-      dict set root_pins [$one getName] $pins
+      dict set root_pins [[[$one getFirstOutput] getInst] getName] $pins
     }
   }
 }
