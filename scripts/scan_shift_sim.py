@@ -20,6 +20,11 @@ FIRST_STITCHED_STAGE = 7
 KNOWN_BITS = 64
 TIMEOUT_S = 3600
 
+# Inputs that decide what a chain element shifts
+# With scan enable high a scan flop takes SI, so its D pin and the partition's functional inputs are
+# left undriven in the simulated netlist and read as unknown.
+SHIFT_INPUTS = {"scan_flop": ("SI", "SE", "CLK"), "block": ("scan_in", "scan_en", "core_clk")}
+
 # Icarus lines that the kit's models always give
 KIT_NOISE = re.compile(r"sorry: ifnone with an edge-sensitive path|Timing checks are not supported")
 
@@ -180,6 +185,45 @@ class Chains:
                 chain["inversions"] += block["inversions"]
                 net = target.pins["scan_out"][0]
             last = target
+
+
+def shift_cone(text, module, chains):
+    """Return the netlist text without the cells that no scan flop, partition or scan_out depends on while shifting."""
+    drivers = {}
+    for instance in module.instances:
+        for pin, bits in instance.pins.items():
+            if chains.direction(instance, pin) == "output":
+                for bit in bits:
+                    drivers[chains.find(bit)] = instance
+
+    # Walk back from the chain elements and scan_out through every input of the cells on the way
+    queue = [instance for instance in module.instances if chains.kind(instance) in SHIFT_INPUTS]
+    queue += [drivers[chains.find(bit)] for bit in netlist.port_bits(module, "scan_out")
+              if chains.find(bit) in drivers]
+    kept = set()
+    while queue:
+        instance = queue.pop()
+        if id(instance) in kept:
+            continue
+        kept.add(id(instance))
+        wanted = SHIFT_INPUTS.get(chains.kind(instance))
+        for pin, bits in instance.pins.items():
+            if chains.direction(instance, pin) != "input" or (wanted and pin not in wanted):
+                continue
+            for bit in bits:
+                driver = drivers.get(chains.find(bit))
+                if driver is not None and id(driver) not in kept:
+                    queue.append(driver)
+
+    # Cut the other instances out of the text
+    pieces = []
+    position = 0
+    for instance in sorted(module.instances, key=lambda instance: instance.start):
+        if id(instance) not in kept:
+            pieces.append(text[position:instance.start])
+            position = instance.end
+    pieces.append(text[position:])
+    return "".join(pieces), len(module.instances) - len(kept)
 
 
 def display(target):
@@ -382,17 +426,25 @@ def check_design(design, database, work, models, blocks, case):
                 excluded.add(index)
                 failed += 1
 
+    # Leave out the logic that cannot reach a chain
+    # Every shifted bit also toggles the functional logic behind its flop, which took about half of
+    # the simulation time on the placed top (28 minutes for 3,536 cycles with it, 13 without).
+    shift_text, removed = shift_cone(text, module, chains)
+    shift_path = work / "netlist_shift.v"
+    shift_path.write_text(shift_text)
+    say(f"{design}: {removed} of {len(module.instances)} instances reach no chain element and are left out")
+
     # Simulate the chains that traced
     simulated = [index for index, chain in enumerate(traced) if chain and index not in excluded]
     if simulated:
-        ok, bad = simulate(design, netlist_path, traced, simulated, len(scan_ins), work, models, blocks)
+        ok, bad = simulate(design, shift_path, traced, simulated, len(scan_ins), work, models, blocks)
         passed += ok
         failed += bad
 
     summary = None
     if len(traced) == 1 and traced[0] and not failed:
         summary = {"flops": traced[0]["length"], "inversions": traced[0]["inversions"],
-                   "directions": module.directions, "netlist": netlist_path}
+                   "directions": module.directions, "netlist": shift_path}
     return passed, failed, summary
 
 
