@@ -750,7 +750,10 @@ report_worst_slack -max
 # Repair hold with RVT buffers
 # Scan enable is left free here so that the shift paths along the chains get their hold buffers too.
 # Only the hold buffers are left free for this round, so hold delay is not spent on fast cells.
-unset_case_analysis [get_ports scan_en]
+# On learner-c25 one call of the repair stopped at -91.4 ps at FF, on scan links from the center
+# column into the result buffer that had 668 ps of setup slack, and a second call on that tree met
+# the margin with 837 buffers and lost no setup. The repair ends its passes early on this design,
+# so it is called again until hold meets the margin or a call gains nothing.
 set other_buffers {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
@@ -760,14 +763,60 @@ foreach lib [$db getLibs] {
     }
   }
 }
-set_dont_use $other_buffers
-repair_timing -hold -hold_margin $hold_margin(cts)
-unset_dont_use $other_buffers
-set_dont_use $::dont_use
-set_case_analysis 0 [get_ports scan_en]
+proc worst_hold {} {
+  expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]],
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] min]])}
+}
+proc repair_hold {when} {
+  global other_buffers hold_margin
+  unset_case_analysis [get_ports scan_en]
+  set_dont_use $other_buffers
+  set hold_before [worst_hold]
+  for {set call 1} {$call <= 6} {incr call} {
+    repair_timing -hold -hold_margin $hold_margin(cts)
+    set hold_after [worst_hold]
+    puts [format "flow: hold repair %s, call %d, worst hold %.1f ps at FF and SS" $when $call $hold_after]
+    if {$hold_after >= $hold_margin(cts) - 0.5 || $hold_after <= $hold_before + 0.1} {
+      break
+    }
+    set hold_before $hold_after
+  }
+  unset_dont_use $other_buffers
+  set_dont_use $::dont_use
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -placement
+}
+repair_hold "after the tree"
+report_worst_slack -max
+report_worst_slack -min
+
+# Legalize, repair slew once more and check
+# Legalizing the hold buffers in full strips stretches nets that repair had left in limits, so
+# slew and load are repaired again and only the new buffers are placed.
+detailed_placement -max_displacement $window
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $window
+
+# Split the slow clock nets again on the final placement
+# The first splits come before the balancing, legalization and hold repair, which move leaves and
+# registers again, so on learner-c21 the first metadata stage kept 125 clock pins over 50 ps at SS,
+# behind leaves that drove up to 37 registers over 29 um. The split runs once more here. With every
+# other cell locked, the copies found no room in the full channel rows (DPL-0036, first attempt of
+# learner-c23), so the whole placement is legalized again within the stage's window.
+split_slow_nets 2
+detailed_placement -max_displacement $window
+estimate_parasitics -placement
+
+# Repair hold again on the split leaves
+# The copies take registers of one leaf onto a leaf of their own, and scan links between
+# neighbouring registers of the first metadata stage fell to -16.4 ps at FF after the second splits.
+repair_hold "after the second splits"
+detailed_placement -max_displacement $window
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+count_slow_pins "after the second splits"
 
 # Count the hold buffers by strip, and those that end on a scan input
 proc feeds_scan_input {inst} {
@@ -816,24 +865,6 @@ foreach inst [$block getInsts] {
 set hold_count [tcl::mathop::+ {*}[dict values $strips]]
 puts "flow: $hold_count hold buffers ([join [lmap {strip count} $strips {list $strip $count}] {, }]), $scan_inputs of them on paths to a scan input"
 
-# Legalize, repair slew once more and check
-# Legalizing the hold buffers in full strips stretches nets that repair had left in limits, so
-# slew and load are repaired again and only the new buffers are placed.
-detailed_placement -max_displacement $window
-estimate_parasitics -placement
-repair_design
-detailed_placement -max_displacement $window
-
-# Split the slow clock nets again on the final placement
-# The first splits come before the balancing, legalization and hold repair, which move leaves and
-# registers again, so on learner-c21 the first metadata stage kept 125 clock pins over 50 ps at SS,
-# behind leaves that drove up to 37 registers over 29 um. The split runs once more here. With every
-# other cell locked, the copies found no room in the full channel rows (DPL-0036, first attempt of
-# learner-c23), so the whole placement is legalized again within the stage's window.
-split_slow_nets 2
-detailed_placement -max_displacement $window
-estimate_parasitics -placement
-count_slow_pins "after the second splits"
 check_placement -verbose
 global_connect
 check_supplies
