@@ -741,6 +741,12 @@ detailed_placement -max_displacement $window
 estimate_parasitics -placement
 report_worst_slack -max
 
+# Read the constraints again on the balanced tree
+# The balance moves the mean clock arrival that the port budgets follow, and a fresh session on the
+# tree of the first repeated hold repair read -9.7 ps at FF at scan_out[5] with budgets from before it.
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
 # Repair setup once, to the tree margin
 # The top misses setup by several hundred ps on logic depth, so a single round is run and its
 # figures are recorded rather than repeated.
@@ -811,6 +817,9 @@ estimate_parasitics -placement
 # Repair hold again on the split leaves
 # The copies take registers of one leaf onto a leaf of their own, and scan links between
 # neighbouring registers of the first metadata stage fell to -16.4 ps at FF after the second splits.
+# The constraints are read again first, since the splits move the mean arrival a little too.
+read_sdc $::env(SDC)
+estimate_parasitics -placement
 repair_hold "after the second splits"
 detailed_placement -max_displacement $window
 estimate_parasitics -placement

@@ -317,7 +317,7 @@ dict for {name move} $moves {
     incr number
     set stage_name ${name}_delay$number
     set stage [odb::dbInst_create $block $delay_master $stage_name]
-    set out_net [odb::dbNet_create $block $stage_name]
+    set out_net [odb::dbNet_create $block ${stage_name}_net]
     $out_net setSigType CLOCK
     set in_net [$input_pin getNet]
     [$stage findITerm A] connect $in_net
