@@ -2207,6 +2207,8 @@
     two_fails_before_handoff(vni0);
     progress("clear marks in every result slot");
     clear_marks_in_every_slot(vni0);
+    progress("clear behind a blocked key handed off for its stamp");
+    clear_behind_stamp_handoff(vni0);
 
     // leave the filter empty and the keys to the model's ordinary rules
     cpu_delete(KIND_MAC, mac_key(bd0, handoff_clear.mac), OUTCOME_DONE);
@@ -2708,6 +2710,144 @@
       send(vni, handoff_spares[round].mac, handoff_spares[round].ip);
     end
     settle();
+  endtask
+
+  // K1 is handed off for its stamp behind A's learn, and a CPU DELETE of a static binding in
+  // K1's buckets clears the filter after A's operation and before the engine takes D1's. D2
+  // of K1 passes the hand-off while D1's operation still waits, so the engine must judge D1
+  // by its stamp. K1 may end absent (the clear after D2) or at D2's address (the clear
+  // before D2), never at D1's. The DELETE rises at a fixed cfg edge and A and D2 are swept
+  // around it. In this range K1 ends absent only where D2 passed with D1 waiting, so those
+  // points count as the window.
+  localparam int STAMP_A_FIRST = 14;
+  localparam int STAMP_A_LAST = 20;
+  localparam int STAMP_D2_FIRST = 12;
+  localparam int STAMP_D2_LAST = 20;
+
+  task automatic clear_behind_stamp_handoff(logic [23:0] vni);
+    logic [11:0] bd;
+    logic [59:0] key;
+    logic [59:0] neighbour;
+    logic [31:0] first_ip;
+    logic [31:0] second_ip;
+    logic [47:0] station;
+    cand_t c;
+    int outcome;
+    int lookup_outcome;
+    int base_move;
+    int base_fail;
+    int points;
+    int window;
+    int learned;
+    int moved;
+    longint accepted[3];
+    longint command_rise;
+    string text;
+    string verdict;
+
+    bd = vni_bd[vni];
+    key = mac_key(bd, handoff_macs[0]);
+    c = candidates_of(KIND_MAC, key);
+    neighbour = sibling_key(key, 1);
+    points = 0;
+    window = 0;
+    learned = 0;
+    moved = 0;
+
+    // empty the filter
+    cpu_delete(KIND_MAC, mac_key(bd, handoff_clear.mac), OUTCOME_DONE);
+    send(vni, handoff_clear.mac, handoff_clear.ip);
+    wait_results();
+
+    for (int a_gap = STAMP_A_FIRST; a_gap <= STAMP_A_LAST; a_gap += 2) begin
+      for (int d2_gap = STAMP_D2_FIRST; d2_gap <= STAMP_D2_LAST; d2_gap += 2) begin
+        text = "";
+        fill_filter(vni, handoff_macs, text);
+        station = pair_mac(vni, 0);
+        first_ip = rng32();
+        second_ip = first_ip ^ 32'h0102_0000;
+        stage_key(KIND_MAC, neighbour, 0, 0);
+        sb.records[name_of(KIND_MAC, key)].loose = 1;
+        base_move = sb.event_count[EV_MOVE];
+        base_fail = sb.event_count[EV_INSERT_FAIL];
+
+        // DELETE two cfg edges on, and A, D1 and D2 from the first
+        @(posedge cfg_clk);
+        fork
+          begin
+            @(posedge cfg_clk);
+            run_command(CMD_DELETE, outcome);
+          end
+          begin
+            int count;
+            send(vni, station, rng32(), 0, a_gap);
+            send(vni, handoff_macs[0], first_ip);
+            send(vni, handoff_macs[0], second_ip, 0, d2_gap);
+            count = 0;
+            command_rise = -1;
+            while (count < 3 || command_rise < 0) begin
+              @(posedge core_clk);
+              if (desc_valid && desc_ready) begin
+                accepted[count] = cycle;
+                count++;
+              end
+              if (command_rise < 0 && reg_req && reg_addr == ADDR_COMMAND) begin
+                command_rise = cycle;
+              end
+            end
+            wait_results();
+          end
+        join
+        sb.note_delete(KIND_MAC, neighbour, outcome, OUTCOME_DONE);
+        wait_cycles(200);
+
+        // judge K1 against the three places of the clear
+        command(key_request(CMD_LOOKUP, KIND_MAC, key, 0, 0, 1), lookup_outcome);
+        verdict = "";
+        if (lookup_outcome == OUTCOME_NOT_FOUND && sb.event_count[EV_MOVE] == base_move) begin
+          verdict = "absent";
+          window++;
+        end else if (lookup_outcome == OUTCOME_DONE && result_entry[53:22] == second_ip) begin
+          if (sb.event_count[EV_MOVE] == base_move) begin
+            verdict = "at D2's address, learned";
+            learned++;
+          end else if (sb.event_count[EV_MOVE] == base_move + 1) begin
+            verdict = "at D2's address, moved";
+            moved++;
+          end
+        end else if (lookup_outcome == OUTCOME_DONE && result_entry[53:22] == first_ip) begin
+          verdict = "at D1's address";
+          window++;
+        end
+        if (verdict == "" || verdict == "at D1's address") begin
+          text = {text, $sformatf(" K1 %s (LOOKUP outcome %0d, %0d MOVE),", (verdict == "") ? "wrong" : verdict,
+                                  lookup_outcome, sb.event_count[EV_MOVE] - base_move)};
+        end
+        if (sb.event_count[EV_INSERT_FAIL] != base_fail) begin
+          text = {text, $sformatf(" %0d INSERT_FAIL,", sb.event_count[EV_INSERT_FAIL] - base_fail)};
+        end
+        points++;
+        progress($sformatf("A %0d and D2 %0d cycles from the DELETE: K1 %s", accepted[0] - command_rise,
+                           accepted[2] - command_rise, (verdict == "") ? "wrong" : verdict));
+        if (text != "") begin
+          fail($sformatf("[%0d] clear with A %0d and D2 %0d cycles from the DELETE:%s", cycle, accepted[0] - command_rise,
+                         accepted[2] - command_rise, text.substr(0, text.len() - 2)));
+        end
+
+        // put the static binding back with K1 gone
+        if (lookup_outcome == OUTCOME_DONE) begin
+          cpu_delete(KIND_MAC, key, OUTCOME_DONE);
+        end
+        sb.resolve_by_probe(sb.records[name_of(KIND_MAC, key)], ST_MISS_NO_LEARN, 0);
+        sb.records[name_of(KIND_MAC, key)].fail_attempts = 0;
+        place(index_a(c), 0, KIND_MAC, neighbour, rng32(), 1);
+      end
+    end
+    progress($sformatf("%0d of %0d points met the window, %0d learned D2's address and %0d moved K1 to it", window,
+                       points, learned, moved));
+    if (window == 0) begin
+      fail("no point passed D2 with D1's operation waiting across the clear");
+    end
   endtask
 
   // the hand-off keys in the model's filter, oldest first
