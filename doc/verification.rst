@@ -53,13 +53,16 @@ simulated time expires.
 ``cfg_clk`` at 10 ns, with a phase that depends on the seed. The stimulus
 comes from the bench's own generator, seeded by ``+seed`` (1 by default), so a
 run repeats exactly.
-The twelve runs take 1.62 million core cycles in all. The speed of the
+The twelve runs take 1.66 million core cycles in all. The speed of the
 simulation follows the load that other jobs put on the machine, so ``make
-sim`` takes between about 30 s and 50 s for them. The sweep run is the
-longest, at about 565,000 cycles and 12 s. The workload run takes about
-337,000 cycles and 7 s to 12 s, and its 256 VNI mappings take 60,000 of
-those cycles, because each needs four transfers of the register port in
-``cfg_clk``. Every run other than ``workload`` passes at seeds 1 to 12.
+sim`` has taken between about 30 s and 66 s for them. The sweep run is the
+longest, at about 563,000 cycles and 12 s to 20 s. The workload run takes
+about 338,000 cycles and 7 s to 15 s, and its 256 VNI mappings take 60,000
+of those cycles, because each needs four transfers of the register port in
+``cfg_clk``. Every run other than ``workload`` and ``displace`` passes at
+seeds 1 to 12. The stamp-and-clear case of ``displace`` fails on the present
+RTL at seeds 1 to 6 (see ``signoff/pending``), and the rest of that run
+passes.
 
 Power-up from a random start state
 ----------------------------------
@@ -384,7 +387,20 @@ Runs
        ``INSERT_FAIL`` although no clear came. Then K6, K7 and K8 alone in the
        filter wait behind twenty held moves while a delete clears it, in
        eleven rounds that place them in all 32 result slots, and each round
-       must give ``INSERT_FAIL`` for all three.
+       must give ``INSERT_FAIL`` for all three. After them, K1 to K8 fill the
+       filter again, and a learn of a new station A is followed in the next
+       cycle by D1 of K1, so D1 goes to the engine for its stamp alone. A CPU
+       ``DELETE`` of one of the static bindings in K1's buckets reaches the
+       engine during A's learn, so it runs next and clears the filter while
+       D1's operation waits. D2 of K1, with another address, reaches the
+       hand-off after A's operation has left. A is accepted between 7 cycles
+       before and 1 cycle after the rise of ``reg_req`` for the ``DELETE``,
+       and D2 follows D1 after 12 to 20 idle cycles (20 points). K1 must end
+       absent (the clear taken after D2) or bound to D2's address with no
+       ``MOVE`` (the clear between D1 and D2) or with one (the clear before
+       D1), and never bound to D1's address. The run fails if no point ends
+       with K1 absent or at D1's address, which are the points where D2
+       passed while D1's operation waited across the clear.
    * - ``sweep``
      - Inverted codeword bits in every way of every bank. Pairs over every
        zero-field and check bit must read as uncorrectable, so a probe must
@@ -815,6 +831,17 @@ allows either ``LEARN`` or ``LEARN_BLOCKED`` for a key it had seen in a full
 filter. The filter order and hand-off cases of ``displace`` therefore check
 their own statuses, notifications and probes. ``res_data`` and ``ntf_data`` are not checked
 while their valid is low, and shift mode is not simulated here.
+
+The stamp-and-clear case of ``displace`` cannot see when the engine takes
+D1's operation, so it judges its window from K1's final state. In its range of
+points K1 ends absent only where D2 passed the hand-off while D1's operation
+waited across the clear. A build that printed the result buffer's offers and
+passes and the engine's update starts and clears confirmed this at seeds 1 to
+6, with an engine that holds off its update start for two cycles after a
+clear: 16 of the 20 points met the window at each seed, and the other 4 ended
+with K1 learned at D2's address. A wider range also ends with K1 absent at
+points outside the window, for example where D2 reaches the hand-off while
+A's operation is still queued, and the case would count those wrongly.
 
 The reset cases of ``core_reset`` and ``cfg_reset`` place a reset between
 events that the ports do not show, such as the completion of a command, so
