@@ -719,11 +719,11 @@ in CI with ``--only lock,design,bench``.
      - Branches
      - Runs together
    * - ``vtep_learner``
-     - 29 of 30 (96.7%)
+     - 30 of 30 (100%)
      - 18 of 20 (90%)
-     - 99.6%
-     - 98.8%
-     - 42.6 s
+     - 99.5%
+     - 98.7%
+     - 55 s
    * - ``vtep_bank``
      - 30 of 30 (100%)
      - 19 of 20 (95%)
@@ -732,41 +732,31 @@ in CI with ``--only lock,design,bench``.
      - 25.6 s
 
 The top's row comes from the first command on the present RTL with the
-blocked-key stream of ``displace`` left out of the bench, because that case
-fails on the present RTL (see ``signoff/pending``) and mutants and coverage
-are judged only while every run passes. The partition's row comes from an
-earlier run of the second, which was not repeated for this bench. Both ran
-while other jobs loaded the machine. The last column is the sum of the
-sign-off bench's own run times, which follows that load. Lines and branches
-count each module once, over all of its instances. The lines and branches
-that the top misses are the engine's CPU ``ADD`` through a displacement
-path, its ``ADD`` and ``DELETE`` of an entry held in the second candidate
-bucket, and the sweep's branch for an empty way with a corrected error (see
-`Limits of the bench`_).
-
-The draw follows the lines of the RTL, so it changed with the clear marks of
-the result slots. The clear and sign terms of the hand-off held at 0
-(``vtep_result_buffer.sv``, line 402) survived until the two-failure case of
-``displace`` was added. In every other case the filter's count is at or below
-K1's stamp when K1 reaches the hand-off, and the comparison with the pending
-operations still sends it back. Two failures ahead of K1 pass the stamp by
-one.
+stamp-and-clear case of ``displace`` left out of the bench. With the case in,
+the bench check fails on ``displace`` (see ``signoff/pending``), and coverage
+and mutants are not judged, because they need every run to pass with no
+mutant on. The partition's row comes from an earlier run of the second, which
+was not repeated for this bench. Both ran while other jobs loaded the
+machine. The last column is the sum of the sign-off bench's own run times,
+which follows that load. Lines and branches count each module once, over all
+of its instances. The lines and branches that the top misses are the
+engine's CPU ``ADD`` through a displacement path, its ``ADD`` and ``DELETE``
+of an entry held in the second candidate bucket, the sweep's branch for an
+empty way with a corrected error (see `Limits of the bench`_), and the
+engine's decision by a held operation's stamp (``vtep_engine.sv``, line
+1373). No other run hands a held operation to the engine after a clear, and
+the stamp-and-clear case does, but on the present RTL the engine takes that
+operation before its clear mark arrives, so ``op_held`` stays 0 there too.
 
 The clear's mark held at 0 in slot group 1 (``vtep_result_group.sv``, line
-143) survived the run in the table. A blocked slot that it covers, decided
-before a clear and with its stamp out of reach, leaves the hand-off with no
-operation, so its key is neither learned nor reported although the filter no
-longer holds it. The same term held at 0 in all eight slots of group 1 is
-caught at slot 11 by the K8 rounds, so the drawn mutant holds a single slot,
-which the K8 rounds miss. The K6 to K8 rounds, added after that run, reach
-every slot, and with the mark held at 0 in every slot they fail from their
-first round. Sign-off has not judged the draw again since.
+143) is caught by ``displace``, where the K6 to K8 rounds place a blocked
+slot decided before a clear in every result slot.
 
 Two control mutants survive, and no input sequence shows either of them at the
 ports:
 
 - ``|movable_a`` held at 0 as the condition of the move to
-  ``STATE_SEARCH_SCAN`` (``vtep_engine.sv``, line 897), in the logic of
+  ``STATE_SEARCH_SCAN`` (``vtep_engine.sv``, line 909), in the logic of
   ``issue_bank`` alone. A search that starts in bucket a then writes
   ``bank_b`` into ``issue_bank[0]`` in a cycle in which ``issue_valid[0]``
   stays low, and the scan state that follows issues nothing. Every later
