@@ -60,9 +60,8 @@ longest, at about 563,000 cycles and 12 s to 20 s. The workload run takes
 about 338,000 cycles and 7 s to 15 s, and its 256 VNI mappings take 60,000
 of those cycles, because each needs four transfers of the register port in
 ``cfg_clk``. Every run other than ``workload`` and ``displace`` passes at
-seeds 1 to 12. The stamp-and-clear case of ``displace`` fails on the present
-RTL at seeds 1 to 6 (see ``signoff/pending``), and the rest of that run
-passes.
+seeds 1 to 12, and ``displace`` with its hand-off cases passes at seeds 1 to
+6.
 
 Power-up from a random start state
 ----------------------------------
@@ -721,9 +720,9 @@ in CI with ``--only lock,design,bench``.
    * - ``vtep_learner``
      - 30 of 30 (100%)
      - 18 of 20 (90%)
-     - 99.5%
-     - 98.7%
-     - 55 s
+     - 99.6%
+     - 98.9%
+     - 60 s
    * - ``vtep_bank``
      - 30 of 30 (100%)
      - 19 of 20 (95%)
@@ -731,22 +730,15 @@ in CI with ``--only lock,design,bench``.
      - 100%
      - 25.6 s
 
-The top's row comes from the first command on the present RTL with the
-stamp-and-clear case of ``displace`` left out of the bench. With the case in,
-the bench check fails on ``displace`` (see ``signoff/pending``), and coverage
-and mutants are not judged, because they need every run to pass with no
-mutant on. The partition's row comes from an earlier run of the second, which
+The top's row comes from the first command on the present RTL and bench. The
+partition's row comes from an earlier run of the second, which
 was not repeated for this bench. Both ran while other jobs loaded the
 machine. The last column is the sum of the sign-off bench's own run times,
 which follows that load. Lines and branches count each module once, over all
 of its instances. The lines and branches that the top misses are the
 engine's CPU ``ADD`` through a displacement path, its ``ADD`` and ``DELETE``
 of an entry held in the second candidate bucket, the sweep's branch for an
-empty way with a corrected error (see `Limits of the bench`_), and the
-engine's decision by a held operation's stamp (``vtep_engine.sv``, line
-1373). No other run hands a held operation to the engine after a clear, and
-the stamp-and-clear case does, but on the present RTL the engine takes that
-operation before its clear mark arrives, so ``op_held`` stays 0 there too.
+empty way with a corrected error (see `Limits of the bench`_).
 
 The clear's mark held at 0 in slot group 1 (``vtep_result_group.sv``, line
 143) is caught by ``displace``, where the K6 to K8 rounds place a blocked
@@ -756,7 +748,7 @@ Two control mutants survive, and no input sequence shows either of them at the
 ports:
 
 - ``|movable_a`` held at 0 as the condition of the move to
-  ``STATE_SEARCH_SCAN`` (``vtep_engine.sv``, line 909), in the logic of
+  ``STATE_SEARCH_SCAN`` (``vtep_engine.sv``, line 925), in the logic of
   ``issue_bank`` alone. A search that starts in bucket a then writes
   ``bank_b`` into ``issue_bank[0]`` in a cycle in which ``issue_valid[0]``
   stays low, and the scan state that follows issues nothing. Every later
@@ -827,9 +819,11 @@ D1's operation, so it judges its window from K1's final state. In its range of
 points K1 ends absent only where D2 passed the hand-off while D1's operation
 waited across the clear. A build that printed the result buffer's offers and
 passes and the engine's update starts and clears confirmed this at seeds 1 to
-6, with an engine that holds off its update start for two cycles after a
-clear: 16 of the 20 points met the window at each seed, and the other 4 ended
-with K1 learned at D2's address. A wider range also ends with K1 absent at
+6 on an engine that held off its update start for two cycles after a clear:
+16 of the 20 points met the window at each seed, and the other 4 ended with
+K1 learned at D2's address. The present RTL holds it off from the clear's
+cycle for three and gives the same counts from K1's end states at seeds 1 to
+3, which no printing build has confirmed. A wider range also ends with K1 absent at
 points outside the window, for example where D2 reaches the hand-off while
 A's operation is still queued, and the case would count those wrongly.
 
