@@ -59,9 +59,7 @@ sim`` has taken between about 30 s and 66 s for them. The sweep run is the
 longest, at about 563,000 cycles and 12 s to 20 s. The workload run takes
 about 338,000 cycles and 7 s to 15 s, and its 256 VNI mappings take 60,000
 of those cycles, because each needs four transfers of the register port in
-``cfg_clk``. Every run other than ``workload`` and ``displace`` passes at
-seeds 1 to 12, and ``displace`` with its hand-off cases passes at seeds 1 to
-6.
+``cfg_clk``. Every run passes at seeds 1 to 12 on the present RTL.
 
 Power-up from a random start state
 ----------------------------------

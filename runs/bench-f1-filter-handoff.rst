@@ -70,24 +70,22 @@ Results
      - no ``INSERT_FAIL`` for K1
      - pass
      - pass
-   * - blocked-key stream, per 1,000 cycles (seeds 1 to 6)
-     - 252 to 254
-     - 243 to 259
-     - 970 to 997
-   * - stamp-and-clear case, seeds 1 to 3
+   * - blocked-key stream, per 1,000 cycles
+     - 252 to 254 (seeds 1 to 6)
+     - 243 to 259 (seeds 1 to 6)
+     - 974 to 999 (seeds 1 to 12)
+   * - stamp-and-clear case
      - not in the bench
      - not in the bench
-     - pass (fails at 16 of 20 points on 9eef4ca)
-   * - ``workload``, seeds 1 to 9
-     - 930 to 945
-     - 930 to 945
-     - 930 to 945
+     - pass at seeds 1 to 12 (fails at 16 of 20 points on 9eef4ca)
+   * - ``workload``
+     - 930 to 945 (seeds 1 to 9)
+     - 930 to 945 (seeds 1 to 9)
+     - 930 to 945 (seeds 1 to 12)
 
-The last column is the RTL of commit ce903d5, except the stream's seeds 4 to
-6 and the workload, which come from 9eef4ca, the same hand-off without the
-engine's pause after a clear. On ce903d5 sign-off's bench check (every run at
-seed 1) passes, and ``displace`` and ``backpressure`` pass at seeds 1 to 3,
-the stream at 997, 995 and 981. Sign-off's bench, coverage and mutants checks
+The last column is the RTL and bench of commit ce903d5 with the
+stamp-and-clear case, on which every one of the twelve runs passes at seeds 1
+to 12 (144 of 144). Sign-off's bench, coverage and mutants checks
 on it (run with ``--only``) give 16 of 16 bench items, 99.6% of lines and
 98.9% of branches, and 30 of 30 and 18 of 20 mutants, with the two control
 survivors that the Verification Plan explains. The bench runs took 60 s in
