@@ -821,7 +821,7 @@ passes and the engine's update starts and clears confirmed this at seeds 1 to
 16 of the 20 points met the window at each seed, and the other 4 ended with
 K1 learned at D2's address. The present RTL holds it off from the clear's
 cycle for three and gives the same counts from K1's end states at seeds 1 to
-3, which no printing build has confirmed. A wider range also ends with K1 absent at
+12, which no printing build has confirmed. A wider range also ends with K1 absent at
 points outside the window, for example where D2 reaches the hand-off while
 A's operation is still queued, and the case would count those wrongly.
 
