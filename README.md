@@ -6,7 +6,7 @@ This repository holds the RTL, the testbench, the constraints by mode, the Yosys
 
 ![Routed vtep_bank partition](doc/images/vtep_bank_routed.png)
 
-The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p34, the mended RTL), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). The routed top (run learner-r37), with its dense center column and result slot groups and the filler cells of the strips and channels, is in [doc/images/vtep_learner_routed.png](doc/images/vtep_learner_routed.png). The pictures are written by `flow/image.py` during the flow. The gcells that the top's global route left with overflow before M5 was blocked over the partitions at the top (run learner-r31) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`; the global route of learner-r35 leaves none.
+The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p35, the present RTL), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). The routed top (run learner-r37), with its dense center column and result slot groups and the filler cells of the strips and channels, is in [doc/images/vtep_learner_routed.png](doc/images/vtep_learner_routed.png). The pictures are written by `flow/image.py` during the flow. The gcells that the top's global route left with overflow before M5 was blocked over the partitions at the top (run learner-r31) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`; the global route of learner-r35 leaves none.
 
 ## Status
 
