@@ -304,7 +304,7 @@
       fail("LOOKUP did not find the raw entry where it was written");
     end
 
-    // result registers are cleared when a command starts
+    // check the result registers after done and not-done commands
     progress("result registers");
     cpu_lookup_check(KIND_MAC, mac_key(bd_a, mac_static));
     command(key_request(CMD_DELETE, KIND_MAC, mac_key(bd_a, mac_learn), 0, 0, 1), outcome);
@@ -751,8 +751,8 @@
     end
     wait_results();
 
-    // At interval 9 a step with nothing to write is due as the last one ends, so the
-    // first pass takes NUM_BANKS x 256 x 9 cycles. The pass that deletes is several
+    // Steps start at least 10 cycles apart, so at interval 9 the first pass takes about
+    // NUM_BANKS x 256 x 10 cycles, inside the wait below. The pass that deletes is several
     // times longer.
     pass_cycles = NUM_BANKS * 256 * 9;
     phase_start = cycle;
