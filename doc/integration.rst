@@ -3,10 +3,9 @@ Integration Notes
 =================
 
 The switch carries four learners (``vtep_learner``), one for each pair of
-ingress pipelines. Each one is a hard macro of 595.296 by 295.380 um (the
-floorplan stage of run learner-f1, with every partition pin on a track; the
-placed and routed runs so far used 595.674 by 295.380 um, run learner-p26)
-with eight hardened ``vtep_bank`` partitions inside. Every instance has its own register
+ingress pipelines. Each one is a hard macro of 595.728 by 299.160 um (run
+learner-p35, with every partition pin on a track) with eight hardened
+``vtep_bank`` partitions inside. Every instance has its own register
 port, its own pair of resets and its own section of the metadata bus from the
 ingress pipeline to the traffic manager. The port behaviour is specified in
 the *VTEP Learner Interface*.

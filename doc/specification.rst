@@ -1054,10 +1054,10 @@ sites and 9 M5 tracks), and the floorplan stage stops if any partition pin
 is off a track. On learner-p26 the edges followed the site grid alone, and six
 partitions had every pin between two of the top's tracks (run learner-r15).
 With the 0.432 um grid the vertical channels are 11.664 um, the margins
-9.936 um and the column 61.344 um, for a die of 595.296 by 295.380 um
-(175,839 um2) and a core of 593.136 by 294.300 um (174,560 um2) (run
-learner-f1, the floorplan stage alone). The placement, tree and routes
-reported here still use learner-p26's floorplan.
+9.936 um. The floorplan stage sizes the column and the south strip from the
+cells they hold, and on the present RTL the column is 61.776 um and the south
+strip 33.480 um, for a die of 595.728 by 299.160 um and a core of 593.568 by
+298.080 um (run learner-p35).
 
 The result buffer's four slot groups each get a box of the south strip, filled
 to 60%, two west and two east of a middle box for the buffer's own logic and
