@@ -69,3 +69,21 @@ balance, so the stage now reads them again after the balance and after the
 second splits. Shift-mode hold reads -43.0 ps at FF from ``desc_data`` into
 ``u_ingress`` on learner-c26, which the stage does not time.
 
+On learner-p35 the stage (flow of commit c05376c) gives learner-c27. The
+first hold repair call left -115.9 ps and the second met the margin::
+
+  flow: hold repair after the tree, call 1, worst hold -115.9 ps at FF and SS
+  flow: hold repair after the tree, call 2, worst hold 10.0 ps at FF and SS
+  flow: 4392 hold buffers (south 2615, center 8, north 172, channels 1597), 1981 of them on paths to a scan input
+  report: setup_wns_ps -232.9
+  report: setup_tns_ps -147365.2
+  report: hold_wns_ff_ps 10.0
+  report: hold_wns_ss_ps 10.0
+
+Setup after the tree is -232.9 ps (TNS -147.4 ns, u_bank7 into
+``u_lookup2_pool/in_leader[4]``), as on learner-c25, so the hold buffers cost
+no worst slack. Shift-mode hold, the scan shift simulation and a fresh timing
+session were not run on learner-c27, and its global route has not run. The
+scan links between the center column and the south strip carry most of the
+1,981 hold buffers on scan paths; a clock group of its own for the column's
+registers in the stitch stage would shorten them, but it has not been tried.
