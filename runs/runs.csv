@@ -177,3 +177,4 @@ bench-f1,vtep_learner,bench,-,-,-,-,-,-,-,bench-f1-filter-handoff.rst,"hand-off 
 learner-c26,vtep_learner,cts,-233.8,-140590.0,10.0,-,-,17288.7,77.28,learner-p35-filter-handoff.rst,"tree of learner-p34 again with the flow of branch flow (commits 61c9f8a and c82ea51): trunk, root and delay buffers drive nets named <buffer>_net so netlists written after the tree compile in Icarus, and the hold repair is called again while it gains and once more after the second splits; hold at FF +10.0 ps and at SS +10.5 ps (-91.2 ps and +2.0 ps on learner-c25), 952 more hold buffers, setup unchanged; a fresh session read -9.7 ps at FF at scan_out[5] (budgets from before the balance) and shift-mode hold -43.0 ps at FF from desc_data into u_ingress; scan shift simulation on it: 9 chains passed"
 learner-p35,vtep_learner,placed,-149.0,-16643.2,-0.3,-,-,16192.6,76.46,learner-p35-filter-handoff.rst,"placement of commit ce903d5 (the filter hand-off of LEARN_BLOCKED slots) on the partition views of bank-r15: 95,326 synthesized and 107,022 placed cells, the south strip 33.48 um and the column 61.78 um, die 595.728 x 299.160 um; worst path u_bank4 into u_lookup2_pool/in_claim"
 learner-c27,vtep_learner,cts,-232.9,-147365.2,10.0,-,-,17448.8,77.17,learner-p35-filter-handoff.rst,"tree of learner-p35 with the flow of commit c05376c (nets named after their buffers, repeated hold repair, constraints read again after the balance and the splits): hold +10.0 ps at FF and at SS (one repair call had left -115.9 ps), 4,392 hold buffers, 1,981 of them on paths to a scan input; worst path u_bank7 into u_lookup2_pool/in_leader[4]; global route not run"
+bank-r15,vtep_bank,signoff,0.6,0.0,0.5,0,0,1990.0,53.49,bank-r13-eco-route.rst,"whole sign-off run again with --record on commit 606b871, the present RTL and bench with the partition's netlist unchanged (-j 3, 40 min, beside the top's detailed route): SIGNOFF PASS, 27 checks pass; lines and branches 100%, mutants 30 of 30 and 19 of 20 (survivor 102, request_valid stuck at 1), power 26.25 mW"

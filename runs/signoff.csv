@@ -1,4 +1,5 @@
 name,figure,value
+vtep_bank,bench_blocked_stream_permille,997
 vtep_bank,bench_cycles,338147
 vtep_bank,bench_insert_fail_count,7
 vtep_bank,bench_sustained_permille,931
