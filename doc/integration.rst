@@ -128,7 +128,10 @@ In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` at
 chain *i* through partition ``u_bank``\ *i* first and then through its share
 of the top's own flip-flops. ``scan_mode`` also bypasses the reset synchronizers, so the
 resets are driven straight from their ports. Hold ``scan_en`` and
-``scan_mode`` at 0 in functional mode.
+``scan_mode`` at 0 in functional mode. The register port's flip-flops, which
+are clocked by ``cfg_clk``, come last in their chains, so ``scan_out[2]``
+follows a ``cfg_clk`` flip-flop. Sample ``scan_out`` only in shift mode, since
+it has no defined value in functional mode.
 
 Views
 =====
