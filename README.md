@@ -6,15 +6,31 @@ This repository holds the RTL, the testbench, the constraints by mode, the Yosys
 
 ![Routed vtep_bank partition](doc/images/vtep_bank_routed.png)
 
-The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p35, the present RTL), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). The routed top (run learner-r37), with its dense center column and result slot groups and the filler cells of the strips and channels, is in [doc/images/vtep_learner_routed.png](doc/images/vtep_learner_routed.png). The pictures are written by `flow/image.py` during the flow. The gcells that the top's global route left with overflow before M5 was blocked over the partitions at the top (run learner-r31) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`; the global route of learner-r35 leaves none.
+The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p35, the present RTL), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). The routed top (run learner-r43, the present RTL), with its dense center column and result slot groups and the filler cells of the strips and channels, is in [doc/images/vtep_learner_routed.png](doc/images/vtep_learner_routed.png). The pictures are written by `flow/image.py` during the flow. The gcells that the top's global route left with overflow before M5 was blocked over the partitions at the top (run learner-r31) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`; the global routes of learner-r35 and learner-r42 leave none.
 
 ## Status
 
-The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS on run bank-r15 (commit 235189d), the partition rebuilt on a new machine from a clean checkout with the same figures as bank-r14 (setup +0.6 ps, hold +0.5 ps), with the present bench and its figures recorded in `runs/signoff.csv`. Its earlier passes, bank-r14 (commit 8b8ccf5) and bank-r10 (commit 094255d), rest on the same and on an older placement. The RTL changes below leave the partition's synthesized netlist unchanged. The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The RTL changed after the top's newest route: the scheduler holds a lookup grant for a cycle so that an answered follower moves within three cycles of its answer, the result buffer queues up to four updates for the engine, a `LEARN_BLOCKED` slot goes back to the engine exactly when its failed-insert filter entry has left or may leave before the slot's turn, and the register port keeps its crossing words across either reset (commits f411ed6 to ce903d5). The present RTL has been placed (learner-p35: setup -149.0 ps and TNS -16.6 ns at SS, hold -0.3 ps at FF, 107,022 cells, the south strip 33.48 um and the column 61.78 um, so the die is 595.728 x 299.160 um) and given its clock tree (learner-c27: setup -232.9 ps and TNS -147.4 ns at SS, hold +10.0 ps at FF and at SS after the tree stage's repeated hold repair, 4,392 hold buffers, 114,867 cells); its global route has not run. The records are [runs/bench-w1-defined-workload.rst](runs/bench-w1-defined-workload.rst), [runs/bench-f1-filter-handoff.rst](runs/bench-f1-filter-handoff.rst), [runs/learner-p34-mended-rtl.rst](runs/learner-p34-mended-rtl.rst) and [runs/learner-p35-filter-handoff.rst](runs/learner-p35-filter-handoff.rst). The present RTL's detailed route, final stage and sign-off have not run yet, so every routed figure of the top in this section and the table comes from the RTL before those commits. Its latest routed build, runs learner-p29, learner-c21, learner-r20 and learner-r21 (the flow of commit 821c12e), has been through one whole sign-off run with `--record` (2 h 47 min), which ends in SIGNOFF FAIL: 22 checks pass, among them equiv, rtl, gate-level simulation, crossings, grid, power and static IR drop (1.09% on VDD and 1.43% on VSS against 1.7%), and size, routing, DRC, LVS, slack, clocks and electrical stay open with their pending rows. The run's figures are now in `runs/signoff.csv`. Its detailed route keeps 18,728 rule violations by sign-off's count, 4,981 of them shorts, which LVS reads as 724 shorted nets; setup misses by 330.7 ps at SS, hold by 42.0 ps at FF, and shift-mode hold by 461.0 ps on a scan link from the register port's cfg_clk flops into the core. The whole run is recorded in [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst). The newest routed build, learner-r37 (the tree of learner-c24 through the global route of learner-r35 and the route and final stages of commit 750427d), has been through sign-off's routing, LVS, DRC, parasitics, slack, clocks and electrical checks with `--only`, which ends in SIGNOFF FAIL only because the clocks check passes all its items (port skew and clock slew) and so fails on its then unneeded pending row, now removed; with that row gone the others stay open: setup misses by 192.4 ps at SS (1,057 endpoints, 48.7 ns in all), setup at TT and functional hold at SS and TT pass, hold misses by 13.2 ps at FF and shift-mode hold by 257.6 ps on three links into the register port's clock gate enables; 180 pins break the slew limit at SS and none at TT or FF; the router left 16,523 rule violations (16,342 by sign-off's count, 4,209 of them shorts) and LVS finds 762 shorted nets. The record is [runs/learner-r37-route-newest-tree.rst](runs/learner-r37-route-newest-tree.rst). After the clock tree, setup misses by 230 to 270 ps in every cycle that crosses the partition boundary, in both directions, and the pipeline already takes all 12 cycles of the result latency. Every miss stands in `signoff/pending` with its figure and cause.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml --record` gives SIGNOFF PASS (27 checks) on run bank-r15 at commit 606b871, with the present RTL and bench; the partition's netlist is unchanged since bank-r15 was rebuilt from a clean checkout (setup +0.6 ps, hold +0.5 ps), and its figures are in `runs/signoff.csv`.
 
-Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12, with mutants and coverage above their bars at the top on the present RTL and bench (commit ce903d5); the sustained rate on the Throughput Model's uniform workload, above the target at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of the routed top, with its figures in `runs/signoff.csv`; the top's clock tree, which passes sign-off's clocks check (port skew and clock slew in both modes at every corner) on learner-r37.
+The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The present RTL (commit ce903d5: the follower hold, the update queue, the filter hand-off of `LEARN_BLOCKED` slots and the register-port words held across either reset) has been taken through every stage of the flow by make: placed as learner-p35, given its tree as learner-c27, routed globally with no overflow as learner-r42, and routed in detail and finished as learner-r43 (flow of commit 606b871). The final stage times the route with propagated clocks: setup -169.6 ps and TNS -49.3 ns at SS, hold +3.0 ps at FF and +19.8 ps at SS. The route's four passes leave 14,166 rule violations (16,523 on learner-r37), 7,853 of them in the south strip's result slot groups, 4,192 in the center column and 2,055 in the center channel. Sign-off ran on learner-r43 with `--only` in parts, every check but the bench, coverage and mutants (which passed on the same RTL); the record is [runs/learner-r43-present-rtl-route.rst](runs/learner-r43-present-rtl-route.rst).
 
-Open: the present RTL's detailed route, final stage with propagated clocks and sign-off at the top; shift-mode hold after the tree, -43.0 ps at FF from `desc_data` into `u_ingress` on learner-c26, which the tree stage does not time; a clock group of its own for the center column's registers in the stitch stage, which would take most of the tree's hold buffers off the scan links between the column and the south strip (not made); a clean detailed route of the top, whose global route now leaves no overflow (learner-r35, 940 before the M5 blockages over the partitions) but whose detailed route keeps 16,523 violations (learner-r37), about 5,500 of them in the metadata bus's band of the center column, where the bus fills every M6 track and its repeaters climb through M2 to M5 among the engine's nets, and 7,882 in the south strip's result slot groups; the global route stage reads the tree stage's design through DEF, which leaves it flat, so the flow's SPEF could not be read back in OpenROAD (the final stage now times in OpenSTA) and the stage needs to keep the hierarchy; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5, and the allocator settings of learner-e6 to learner-e8 did not change that); top setup in the cycles that cross the partition boundary, -192.4 ps at SS in sign-off on learner-r37 (-114.1 ps on the flow's own extraction, which the final stage then timed with ideal clocks), which needs less logic there, since the result latency already takes all 12 cycles; hold after the route, -13.2 ps at FF and, in shift mode, -257.6 ps on three links from the register port's flops into clock gate enables (learner-r37); the metadata bus's routed wires; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end. The newest stitch, tree and global route stages (learner-p30, learner-c24, learner-r35) were routed in detail as learner-r37 (16,523 violations after four passes, 18,986 on learner-r21). A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
+| check on learner-r43 | result |
+|---|---|
+| equiv, rtl, structure, design, lock, placement, grid, corners, parasitics | pass |
+| clocks | pass, 16 of 16 (port skew and clock slew in both modes at every corner) |
+| crossings | pass, 9 of 9, with the chain end `u_regs.path_limit[0]` to `scan_out[2]` listed (7 of 8 before) |
+| slack | open: setup -169.6 ps at SS (1,162 of 33,123 endpoints, 47.4 ns, `u_bank4/rsp_ways[29]` to `u_lookup2_pool/in_claim`); setup at TT and functional hold at every corner pass; shift-mode hold -290.5 ps at SS on 3 links from `u_regs/xfer_target` into a clock gate enable of `u_command_sync`; output hold in shift -283.2 ps at `scan_out[2]` |
+| electrical | open: 159 pins over the 320 ps slew limit at SS, none at TT or FF |
+| size | open: 86,917 cells without buffers and ties, against 54,000 |
+| lvs | open: 833 shorts, VDD to VSS among them |
+| macros | fails: the partition's abstract in the routed database lacks its M5 obstructions (the global route stage's copy, never swapped back) |
+| gatesim | fails: the routed netlist fails the bench run `backpressure` (23 of 24 items); a probe traced it to a testbench race at the register-port inputs, under which the RTL fails the same way |
+| routing, drc | still running when this was written; see the closing lines of the record |
+The older routed builds of the top are in their records: learner-r37 (the tree of learner-c24, [runs/learner-r37-route-newest-tree.rst](runs/learner-r37-route-newest-tree.rst)) and learner-r21, the only whole sign-off run with `--record` of the top so far (SIGNOFF FAIL, 22 checks passed, [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst)). Every miss stands in `signoff/pending` with its figure and cause.
+
+Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12, with mutants and coverage above their bars at the top on the present RTL and bench (commit ce903d5); the sustained rate on the Throughput Model's uniform workload, above the target at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of an older routed top, with its figures in `runs/signoff.csv`; the present RTL laid out through every stage of the flow (learner-r43), with its clocks, equivalence, RTL match, crossings and functional hold passing sign-off; the top's clock tree, which passes sign-off's clocks check on learner-r37 and learner-r43.
+
+Open: top setup in the cycles that cross the partition boundary, -169.6 ps at SS on learner-r43, which needs less logic there, since the result latency already takes all 12 cycles; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5), so no ECO repairs the top's setup, slew or shift-mode hold; shift-mode hold into `u_command_sync`'s clock gate enable and at `scan_out[2]` (learner-r43), which the flow's stages do not time; the gate-level simulation's failing `backpressure` run: the testbench drives the register-port inputs on the sampling cfg_clk edge, and the case's raw writes can overwrite a VNI mapping in use, so it needs inputs driven away from the edge and keys whose buckets hold no mapping in use; the sign-off runs' seeds are one stimulus, since the bench reads `+seed=`; a clean detailed route of the top (14,166 violations on learner-r43, most in the south strip's result slot groups, whose cause has not been looked at, and in the center column); the global route stage reads the tree stage's design through DEF, which leaves it flat and puts a copy of the partition's abstract without its M5 obstructions into the routed database, so it needs to keep the hierarchy and swap the original abstract back; a clock group of its own for the center column's registers in the stitch stage (not made); no bench case puts a sweep step's clear between a held operation's hand-off and its start; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation, flat timing, Vt mix and channels not run on learner-r43; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end, and no whole sign-off run with `--record` has been made of the present RTL. A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -36,14 +52,14 @@ Open: the present RTL's detailed route, final stage with propagated clocks and s
 | Vt mix, SLVT share of cells | at most 35% | 23.2% (partition routed), 3.6% (top placed), 4.4% (top after its tree and routed) | bank-r14, learner-p26, learner-c18, learner-r16 | 8b8ccf5, e13a3b6, cbe868e |
 | top setup WNS after placement | +60 ps | -149.0 ps, TNS -16.6 ns on the present RTL (learner-p35); -139.3 ps, TNS -18.4 ns before the filter hand-off changes (learner-p34); -182.2 ps before the follower hold and update queue (learner-p29) | learner-p35, learner-p34, learner-p29 | ce903d5, 235189d, 35f7dc5 |
 | top setup WNS after clock tree | +30 ps | -232.9 ps, TNS -147.4 ns, hold at FF and SS +10.0 ps on the present RTL (learner-c27); -233.8 ps, hold at FF -91.2 ps before the repeated hold repair (learner-c25), +10.0 ps with it on the same placement (learner-c26); -268.3 ps on learner-c21 | learner-c27, learner-c26, learner-c25, learner-c21 | c05376c, c82ea51, 235189d, 821c12e |
-| top setup WNS on the global routes | no target | -127.7 ps, TNS -28.2 ns, hold at FF -56.5 ps, overflow 1 on the mended RTL (learner-r41); before it -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r41, learner-r35, learner-r31, learner-r27 | 235189d, 5615d3e, 4bb7bb7, 988ca1c |
-| top setup WNS after route (sign-off, SS) | 0 ps | -192.4 ps, TNS -48.7 ns; hold -13.2 ps at FF, SS and TT pass; shift-mode hold -257.6 ps; the flow's own extraction in OpenSTA reads -114.1 ps with ideal clocks, because the final stage's timing set no clock-tree flag before commit f8f564c (learner-r37, sign-off with `--only`). Earlier: -330.7 ps, TNS -116.5 ns (the flow's own extraction reads the same worst slack); hold -42.0 ps at FF and -98.0 ps at SS, shift-mode hold -461.0 ps at SS; the ECO stage's sizing gives -286.6 ps and hold -13.1 ps before its route (learner-e3, not routed); flat timing with every partition -419.7 ps | learner-r37, learner-r21 | 750427d, 821c12e |
+| top setup WNS on the global routes | no target | -111.0 ps, TNS -13.3 ns, hold at FF +0.9 ps and at SS -15.1 ps, no overflow on the present RTL (learner-r42); -127.7 ps, TNS -28.2 ns, hold at FF -56.5 ps, overflow 1 on the mended RTL (learner-r41); before it -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r42, learner-r41, learner-r35, learner-r31, learner-r27 | 606b871, 235189d, 5615d3e, 4bb7bb7, 988ca1c |
+| top setup WNS after route (sign-off, SS) | 0 ps | -169.6 ps, TNS -47.4 ns on the present RTL, the same worst slack as the flow's own extraction with propagated clocks (TNS -49.3 ns); functional hold passes at SS, TT and FF; shift-mode hold -290.5 ps (learner-r43). Before: -192.4 ps, TNS -48.7 ns, hold -13.2 ps at FF, shift-mode hold -257.6 ps (learner-r37); -330.7 ps, TNS -116.5 ns, hold -42.0 ps at FF (learner-r21); flat timing with every partition -419.7 ps (learner-r21) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um, south strip 33.48 um and center column 61.78 um on the present RTL (32.94 um and 61.34 um on learner-p34, 29.70 um before), north strip 11.88 um | learner-p35, learner-p34, learner-p27 | ce903d5, 235189d, 9ed75df |
 | synthesized top size | 54,000 logic cells | 95,326 cells with buffers and ties (94,566 before the filter hand-off changes, 91,117 before the update queue, the filter stamps and the follower hold) | learner-p35, learner-p34, learner-p20 | ce903d5, 235189d, 7582c44 |
 | placed cells in all | about 194,000 | about 206,900 (8 x 12,489 + 107,022) | bank-p7, learner-p35 | c71a24c, ce903d5 |
-| top route, DRC, LVS, sign-off | clean | learner-r37 (sign-off with `--only`): routing 16,342 rule violations (4,209 shorts, no open net), LVS 762 shorts, DRC 18 rules in 360 of 1,800 windows, clocks pass. SIGNOFF FAIL on the first whole run: routing 18,728 rule violations (4,981 shorts, no open net), LVS 724 shorts, DRC 17 rules in 360 of 1,800 windows; global route overflow none on the newest tree with M5 blocked over the partitions at the top (learner-r35), whose detailed route had 41,494 violations after three passes when it was stopped (learner-r36), 940 in 808 gcells before (learner-r31), 977 in 832 under learner-r21 (learner-r20) | learner-r37, learner-r21, learner-r35, learner-r31 | 750427d, 821c12e, 5615d3e, 4bb7bb7 |
-| top clock slew at the pins (sign-off, TT) | 60 ps | 31.4 ps, no pin over, both modes (learner-r37); 66.3 ps at the first metadata stage, 29 pins over, on the older tree (learner-r21) | learner-r37, learner-r21 | 750427d, 821c12e |
-| top port skew (sign-off) | 47.05 ps | 37.0 ps at SS, 39.7 ps at TT, 42.0 ps at FF, none of 1,301 port registers over (learner-r37); 76.9 ps at SS and 58.5 ps at FF on the older tree (learner-r21) | learner-r37, learner-r21 | 750427d, 821c12e |
+| top route, DRC, LVS, sign-off | clean | learner-r43 (sign-off with `--only`): router 14,166 violations after four passes, LVS 833 shorts; global route overflow none (learner-r42). Before: learner-r37 routing 16,342 rule violations (4,209 shorts), LVS 762 shorts, DRC 18 rules in 360 of 1,800 windows; SIGNOFF FAIL on the whole run of learner-r21 (18,728 rule violations, LVS 724 shorts) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
+| top clock slew at the pins (sign-off, TT) | 60 ps | passes on learner-r43 (16 of 16 items of the clocks check); 31.4 ps, no pin over, both modes (learner-r37); 66.3 ps at the first metadata stage, 29 pins over, on the older tree (learner-r21) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
+| top port skew (sign-off) | 47.05 ps | passes at every corner on learner-r43; 37.0 ps at SS, 39.7 ps at TT, 42.0 ps at FF, none of 1,301 port registers over (learner-r37); 76.9 ps at SS and 58.5 ps at FF on the older tree (learner-r21) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
 | top static IR drop, partitions at 26.35 mW | 1.7% of the 2.5% per rail | 1.09% VDD (7.63 mV) and 1.43% VSS (10.0 mV at u_bank7) in sign-off's ir check on the routed top with the sized grid (5.47% and 6.69% on learner-r16 with the old grid) | learner-r21 | 821c12e |
 | RC correlation | mean error 5%, no slack moving over 25 ps | partition: 2.93% mean, 541 of 1,000 slacks move over 25 ps; top: 5.73% mean, 921 of 1,000 move over 25 ps, up to 253.4 ps (10.80% and 751.6 ps on learner-r16) | bank-r14, learner-r21 | 8b8ccf5, 821c12e |
 
