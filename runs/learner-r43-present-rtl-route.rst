@@ -73,7 +73,7 @@ Sign-off
 --------
 
 Sign-off ran on the final database and GDS in two parts with ``--only``, each
-with its own output folder and 6 jobs, side by side: the layout's timing and
+with its own output folder and 6 jobs, side by side (2 h 3 min and 1 h 54 min): the layout's timing and
 wires (routing, parasitics, slack, clocks, electrical) and the rest but the
 bench, coverage and mutants, which ran on the same RTL at commit ce903d5
 (bench-f1). The crossings check then ran once more with the configuration of
@@ -88,7 +88,13 @@ rtl           pass    7 of 7; 47 of 49,563 compare points rest on 20,000 random
 crossings     pass    9 of 9 after the chain end was listed; 7 of 8 before, with
                       ``u_regs.path_limit[0]`` (cfg_clk) to ``scan_out[2]``
                       (core_clk) unlisted
-clocks        pass    16 of 16 (port skew and clock slew in both modes)
+clocks        pass    16 of 16: port skew at most 40.8 ps, clock slew 35.5 ps
+                      at the pins, both modes
+power, ir     pass    264.9 mW with each partition at 26.25 mW; static IR
+                      drop 1.21% (8.47 mV) against 1.7%
+sdc           pass    21 of 21
+constrained   pass    19 of 19
+exceptions    pass    3 of 3
 structure     pass    7 of 7
 placement     pass    4 of 4
 grid          pass    7 of 7
@@ -105,7 +111,16 @@ slack         open    setup -169.6 ps at SS (1,162 of 33,123 endpoints, 47.4 ns,
 electrical    open    159 pins over the 320 ps slew limit at SS in both modes,
                       none at TT or FF (worst ``u_decide/_3554_/A``, 357.8 ps)
 size          open    86,917 cells, buffers and ties aside, against 54,000
+routing       open    no open net among 116,079; 13,947 rule violations of the
+                      router's checks, 3,827 shorts (1,824 short markers on M2),
+                      2,251 end-of-line keep-outs on M4 (learner-r37: 16,342
+                      and 4,209)
 lvs           open    833 shorts, VDD to VSS among them; 6 of 7 items pass
+drc           open    19 rules broken in the 360 of 1,800 windows the deck ran
+                      (3 of 22 items pass): 672 M4 horizontal spacing, 238 M4
+                      bends, 158 M4 vertical spacing, 130 M5 vertical spacing,
+                      most at x = 320 to 325 um, y = 249 to 255 um (the metadata
+                      bus's band, as on learner-r37)
 macros        fail    the partition's abstract in the database lacks its M5
                       obstructions (the global route stage's copy)
 gatesim       fail    23 of 24: the routed netlist fails ``backpressure`` from

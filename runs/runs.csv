@@ -180,4 +180,4 @@ learner-c27,vtep_learner,cts,-232.9,-147365.2,10.0,-,-,17448.8,77.17,learner-p35
 bank-r15,vtep_bank,signoff,0.6,0.0,0.5,0,0,1990.0,53.49,bank-r13-eco-route.rst,"whole sign-off run again with --record on commit 606b871, the present RTL and bench with the partition's netlist unchanged (-j 3, 40 min, beside the top's detailed route): SIGNOFF PASS, 27 checks pass; lines and branches 100%, mutants 30 of 30 and 19 of 20 (survivor 102, request_valid stuck at 1), power 26.25 mW"
 learner-r42,vtep_learner,groute,-111.0,-13276.8,0.9,0,-,-,-,learner-r43-present-rtl-route.rst,"global route of learner-c27 (the present RTL) through DEF with M5 blocked over the partitions, balanced on a first route (23 delay stages added, 4 removed) and routed again: no overflow, 2,246,954 um; worst path inside the result buffer's hand-off (handoff_here[103] to handoff_select[14], 92.7 ps of skew between two leaves of the south strip); hold at SS -15.1 ps"
 learner-r43,vtep_learner,route,-169.6,-49320.2,3.0,-,14166,-,-,learner-r43-present-rtl-route.rst,"route stage on learner-r42 (12 threads, 2 h 10 min of routing, peak 45.1 GB): 89771, 41770, 40453 and 14166 violations after passes 0 to 3 (south strip 7,853, center column 4,192, center channel 2,055); final stage with propagated clocks (flow of commit 606b871): setup -169.6 ps at SS, hold FF +3.0 ps, SS +19.8 ps; scan shift simulation on the routed database: 9 chains passed"
-learner-r43,vtep_learner,signoff,-169.6,-47390.0,-,-,14166,-,-,learner-r43-present-rtl-route.rst,"signoff --only in two parts (-j 6 each), every check but bench, coverage and mutants: equiv, rtl, structure, design, placement, grid, corners, parasitics and clocks pass; crossings pass after the chain end to scan_out[2] was listed (7 of 8 before); slack open (setup -169.6 ps at SS, functional hold passes at every corner, shift hold -290.5 ps at SS, output hold in shift -283.2 ps); electrical 159 slew pins at SS; lvs 833 shorts; size 86,917 cells; macros fails on the partition abstract's M5 obstructions; gatesim fails backpressure (a testbench race on the register-port inputs, found by a probe)"
+learner-r43,vtep_learner,signoff,-169.6,-47390.0,-,-,13947,17450.7,77.17,learner-r43-present-rtl-route.rst,"signoff --only in two parts (-j 6 each, 2 h 3 min and 1 h 54 min), every check but bench, coverage and mutants: equiv, rtl, structure, design, placement, grid, corners, parasitics, clocks (port skew at most 40.8 ps, clock slew 35.5 ps), power (264.9 mW), ir (1.21%), sdc, constrained and exceptions pass; crossings pass after the chain end to scan_out[2] was listed (7 of 8 before); slack open (setup -169.6 ps at SS, functional hold passes at every corner, shift hold -290.5 ps at SS, output hold in shift -283.2 ps); electrical 159 slew pins at SS; routing 13,947 rule violations, 3,827 shorts, no open net; lvs 833 shorts; drc 19 rules in 360 of 1,800 windows; size 86,917 cells; macros fails on the partition abstract's M5 obstructions; gatesim fails backpressure (a testbench race on the register-port inputs, found by a probe)"

@@ -16,8 +16,8 @@ The top `vtep_learner` is **not signed off**, and RTL freeze has not been declar
 
 | check on learner-r43 | result |
 |---|---|
-| equiv, rtl, structure, design, lock, placement, grid, corners, parasitics | pass |
-| clocks | pass, 16 of 16 (port skew and clock slew in both modes at every corner) |
+| equiv, rtl, structure, design, lock, placement, grid, corners, parasitics, power, ir, sdc, constrained, exceptions | pass |
+| clocks | pass, 16 of 16: port skew at most 40.8 ps, clock slew 35.5 ps at the pins, both modes |
 | crossings | pass, 9 of 9, with the chain end `u_regs.path_limit[0]` to `scan_out[2]` listed (7 of 8 before) |
 | slack | open: setup -169.6 ps at SS (1,162 of 33,123 endpoints, 47.4 ns, `u_bank4/rsp_ways[29]` to `u_lookup2_pool/in_claim`); setup at TT and functional hold at every corner pass; shift-mode hold -290.5 ps at SS on 3 links from `u_regs/xfer_target` into a clock gate enable of `u_command_sync`; output hold in shift -283.2 ps at `scan_out[2]` |
 | electrical | open: 159 pins over the 320 ps slew limit at SS, none at TT or FF |
@@ -25,7 +25,8 @@ The top `vtep_learner` is **not signed off**, and RTL freeze has not been declar
 | lvs | open: 833 shorts, VDD to VSS among them |
 | macros | fails: the partition's abstract in the routed database lacks its M5 obstructions (the global route stage's copy, never swapped back) |
 | gatesim | fails: the routed netlist fails the bench run `backpressure` (23 of 24 items); a probe traced it to a testbench race at the register-port inputs, under which the RTL fails the same way |
-| routing, drc | still running when this was written; see the closing lines of the record |
+| drc | open: 19 rules broken in the 360 of 1,800 windows that the deck ran (3 of 22 items pass), most markers at x = 320 to 325 um and y = 249 to 255 um in the metadata bus's band at the center column's east edge (672 M4 horizontal spacing, 238 M4 bends, 158 M4 vertical spacing, 130 M5 vertical spacing) |
+| routing | open: no open net among 116,079, but 13,947 rule violations of the router's checks, 3,827 shorts (1,824 short markers on M2) and 2,251 end-of-line keep-outs on M4 |
 The older routed builds of the top are in their records: learner-r37 (the tree of learner-c24, [runs/learner-r37-route-newest-tree.rst](runs/learner-r37-route-newest-tree.rst)) and learner-r21, the only whole sign-off run with `--record` of the top so far (SIGNOFF FAIL, 22 checks passed, [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst)). Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12, with mutants and coverage above their bars at the top on the present RTL and bench (commit ce903d5); the sustained rate on the Throughput Model's uniform workload, above the target at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of an older routed top, with its figures in `runs/signoff.csv`; the present RTL laid out through every stage of the flow (learner-r43), with its clocks, equivalence, RTL match, crossings and functional hold passing sign-off; the top's clock tree, which passes sign-off's clocks check on learner-r37 and learner-r43.
@@ -57,10 +58,10 @@ Open: top setup in the cycles that cross the partition boundary, -169.6 ps at SS
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um, south strip 33.48 um and center column 61.78 um on the present RTL (32.94 um and 61.34 um on learner-p34, 29.70 um before), north strip 11.88 um | learner-p35, learner-p34, learner-p27 | ce903d5, 235189d, 9ed75df |
 | synthesized top size | 54,000 logic cells | 95,326 cells with buffers and ties (94,566 before the filter hand-off changes, 91,117 before the update queue, the filter stamps and the follower hold) | learner-p35, learner-p34, learner-p20 | ce903d5, 235189d, 7582c44 |
 | placed cells in all | about 194,000 | about 206,900 (8 x 12,489 + 107,022) | bank-p7, learner-p35 | c71a24c, ce903d5 |
-| top route, DRC, LVS, sign-off | clean | learner-r43 (sign-off with `--only`): router 14,166 violations after four passes, LVS 833 shorts; global route overflow none (learner-r42). Before: learner-r37 routing 16,342 rule violations (4,209 shorts), LVS 762 shorts, DRC 18 rules in 360 of 1,800 windows; SIGNOFF FAIL on the whole run of learner-r21 (18,728 rule violations, LVS 724 shorts) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
-| top clock slew at the pins (sign-off, TT) | 60 ps | passes on learner-r43 (16 of 16 items of the clocks check); 31.4 ps, no pin over, both modes (learner-r37); 66.3 ps at the first metadata stage, 29 pins over, on the older tree (learner-r21) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
-| top port skew (sign-off) | 47.05 ps | passes at every corner on learner-r43; 37.0 ps at SS, 39.7 ps at TT, 42.0 ps at FF, none of 1,301 port registers over (learner-r37); 76.9 ps at SS and 58.5 ps at FF on the older tree (learner-r21) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
-| top static IR drop, partitions at 26.35 mW | 1.7% of the 2.5% per rail | 1.09% VDD (7.63 mV) and 1.43% VSS (10.0 mV at u_bank7) in sign-off's ir check on the routed top with the sized grid (5.47% and 6.69% on learner-r16 with the old grid) | learner-r21 | 821c12e |
+| top route, DRC, LVS, sign-off | clean | learner-r43 (sign-off with `--only`): router 14,166 violations after four passes, sign-off's routing check 13,947 rule violations (3,827 shorts, no open net), LVS 833 shorts, DRC 19 rules in 360 of 1,800 windows; global route overflow none (learner-r42). Before: learner-r37 routing 16,342 rule violations (4,209 shorts), LVS 762 shorts, DRC 18 rules in 360 of 1,800 windows; SIGNOFF FAIL on the whole run of learner-r21 (18,728 rule violations, LVS 724 shorts) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
+| top clock slew at the pins (sign-off, TT) | 60 ps | 35.5 ps, no pin over, both modes (learner-r43); 31.4 ps, no pin over, both modes (learner-r37); 66.3 ps at the first metadata stage, 29 pins over, on the older tree (learner-r21) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
+| top port skew (sign-off) | 47.05 ps | at most 40.8 ps over the corners, none over (learner-r43); 37.0 ps at SS, 39.7 ps at TT, 42.0 ps at FF, none of 1,301 port registers over (learner-r37); 76.9 ps at SS and 58.5 ps at FF on the older tree (learner-r21) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
+| top static IR drop, partitions at 26.35 mW | 1.7% of the 2.5% per rail | 1.21% (8.47 mV), the worst of the two rails, each partition at the 26.25 mW of its own run (learner-r43); 1.09% VDD (7.63 mV) and 1.43% VSS (10.0 mV at u_bank7) on learner-r21 with the sized grid (5.47% and 6.69% on learner-r16 with the old grid) | learner-r43, learner-r21 | 606b871, 821c12e |
 | RC correlation | mean error 5%, no slack moving over 25 ps | partition: 2.93% mean, 541 of 1,000 slacks move over 25 ps; top: 5.73% mean, 921 of 1,000 move over 25 ps, up to 253.4 ps (10.80% and 751.6 ps on learner-r16) | bank-r14, learner-r21 | 8b8ccf5, 821c12e |
 
 After that run, the stitch stage puts the cfg_clk groups after every core_clk group, so that no chain passes from cfg_clk into core_clk (learner-p30, scan shift simulation 9 passed), the tree stage also splits long leaves, which takes the first metadata stage's clock pins from 61.9 ps to under 46 ps at SS on placement parasitics (learner-c24), and the global router weighs layer resistance, which moved the long nets between the partitions and the column onto M6 and M7 and gained 44.6 ps of setup on the same tree (learner-r22). The ECO stage (`make learner-eco`) repairs slew, setup by sizing and hold on the extracted route, and runs again when its router stops with DRT-1231, but its router has not yet run to its end on the top, because it needs more memory than this machine's 47 GB, so the final stage still reads the route itself. The global route stage balances the clock tree's roots on a first global route and then routes again (learner-r31). It reads the tree stage's design through DEF with a copy of the partition's abstract whose M5 obstruction is blocked at the top instead, because the global router halves M6 over every macro obstruction on M5, and with that the newest tree routes globally with no overflow (learner-r35). A different logic mapping of the top (learner-p31) placed worse and was not adopted. The records are [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst), [runs/learner-c22-resistance-route.rst](runs/learner-c22-resistance-route.rst), [runs/learner-r31-clock-balance.rst](runs/learner-r31-clock-balance.rst) and [runs/learner-r35-partition-m5-blockage.rst](runs/learner-r35-partition-m5-blockage.rst).
