@@ -27,6 +27,7 @@ The top `vtep_learner` is **not signed off**, and RTL freeze has not been declar
 | gatesim | fails: the routed netlist fails the bench run `backpressure` (23 of 24 items); a probe traced it to a testbench race at the register-port inputs, under which the RTL fails the same way |
 | drc | open: 19 rules broken in the 360 of 1,800 windows that the deck ran (3 of 22 items pass), most markers at x = 320 to 325 um and y = 249 to 255 um in the metadata bus's band at the center column's east edge (672 M4 horizontal spacing, 238 M4 bends, 158 M4 vertical spacing, 130 M5 vertical spacing) |
 | routing | open: no open net among 116,079, but 13,947 rule violations of the router's checks, 3,827 shorts (1,824 short markers on M2) and 2,251 end-of-line keep-outs on M4 |
+
 The older routed builds of the top are in their records: learner-r37 (the tree of learner-c24, [runs/learner-r37-route-newest-tree.rst](runs/learner-r37-route-newest-tree.rst)) and learner-r21, the only whole sign-off run with `--record` of the top so far (SIGNOFF FAIL, 22 checks passed, [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst)). Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12, with mutants and coverage above their bars at the top on the present RTL and bench (commit ce903d5); the sustained rate on the Throughput Model's uniform workload, above the target at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of an older routed top, with its figures in `runs/signoff.csv`; the present RTL laid out through every stage of the flow (learner-r43), with its clocks, equivalence, RTL match, crossings and functional hold passing sign-off; the top's clock tree, which passes sign-off's clocks check on learner-r37 and learner-r43.
