@@ -92,6 +92,7 @@ module vtep_result_buffer
   logic filter_cleared;
   logic filter_cleared_prev;
   logic engine_blocked;
+  logic [FILTER_COUNT_BITS-1:0] engine_stamp;
 
   // slot events of the last cycle, which the prefetched words do not show yet
   logic decide_seen;
@@ -142,6 +143,9 @@ module vtep_result_buffer
   // their own copy, so neither compare tree carries the load of the other.
   always_ff @(posedge core_clk) begin
     engine_key <= eng_key;
+    if (taken) begin
+      engine_stamp <= upd_stamp;
+    end
     recent_key <= bcast_key;
     broadcast_prev_key <= recent_key;
     if (bcast_valid) begin
@@ -378,11 +382,14 @@ module vtep_result_buffer
   // A LEARN_BLOCKED slot is handed off as a key operation too once the filter entry that blocked
   // it has left or may leave before the slot's turn in the engine. An entry leaves when the
   // filter's insert count reaches the stamp that the decision read, and each queued or running
-  // operation of another key may still insert once. An operation of the slot's own key never
-  // inserts while the entry stays, so it is not counted. A clear marks every blocked slot that
-  // was decided before it, and the two words read before the mark reaches them are marked here.
-  // An operation handed off for its stamp alone carries the stamp, and if a clear comes while it
-  // is queued, the engine judges it by the stamp, since the blocked slots behind it were passed.
+  // operation of another key that may still insert counts once. An operation handed off for its
+  // stamp alone may insert only if its own entry can leave through the operations ahead of it,
+  // so these are judged in queue order, the engine's first. An operation of the slot's own key
+  // never inserts while the entry stays, so it is not counted. A clear marks every blocked slot
+  // that was decided before it, and the two words read before the mark reaches them are marked
+  // here. An operation handed off for its stamp alone carries the stamp, and if a clear comes
+  // while it is queued, the engine judges it by the stamp, since the blocked slots behind it
+  // were passed.
   logic [FILTER_COUNT_BITS-1:0] filter_count;
 
   always_ff @(posedge core_clk) begin
@@ -390,6 +397,43 @@ module vtep_result_buffer
       filter_count <= '0;
     end else begin
       filter_count <= filter_insert_count;
+    end
+  end
+
+  function automatic logic stamp_reached(input logic [FILTER_COUNT_BITS-1:0] stamp,
+                                         input logic [FILTER_COUNT_BITS-1:0] count,
+                                         input logic [2:0] inserts);
+    logic [FILTER_COUNT_BITS-1:0] distance;
+    distance = stamp - count;
+    return distance[FILTER_COUNT_BITS-1] || distance <= FILTER_COUNT_BITS'(inserts);
+  endfunction
+
+  // find the operations that may insert
+  logic engine_may_insert;
+  logic upd_may_insert;
+  logic [BEHIND-1:0] behind_may_insert;
+
+  always_comb begin
+    logic [2:0] ahead;
+    logic [BEHIND-1:0] order_may_insert;
+    engine_may_insert = engine_busy && (!engine_blocked || stamp_reached(engine_stamp, filter_count, 3'd0));
+    ahead = 3'(engine_may_insert);
+    upd_may_insert = pending && (!upd_blocked || stamp_reached(upd_stamp, filter_count, ahead));
+    ahead = ahead + 3'(upd_may_insert);
+    for (int p = 0; p < BEHIND; p++) begin
+      logic [2:0] entry;
+      entry = 3'(behind_read) + 3'(p);
+      if (entry >= 3'(BEHIND)) begin
+        entry = entry - 3'(BEHIND);
+      end
+      order_may_insert[p] = behind_valid[entry[1:0]]
+                            && (!behind_blocked[entry[1:0]] || stamp_reached(behind_stamp[entry[1:0]], filter_count, ahead));
+      ahead = ahead + 3'(order_may_insert[p]);
+    end
+    for (int i = 0; i < BEHIND; i++) begin
+      logic [1:0] order;
+      order = 2'(i) >= behind_read ? 2'(i) - behind_read : 2'(i + BEHIND) - behind_read;
+      behind_may_insert[i] = order_may_insert[order];
     end
   end
 
@@ -411,11 +455,11 @@ module vtep_result_buffer
       in_flight_open = (pending && key == upd_key && !upd_blocked) || (engine_busy && key == engine_key && !engine_blocked)
                      || (broadcast_valid && key == recent_key) || (broadcast_prev_valid && key == broadcast_prev_key);
       in_flight = in_flight_open || (pending && key == upd_key) || (engine_busy && key == engine_key);
-      others = 3'(pending && key != upd_key) + 3'(engine_busy && key != engine_key);
+      others = 3'(upd_may_insert && key != upd_key) + 3'(engine_may_insert && key != engine_key);
       for (int i = 0; i < BEHIND; i++) begin
         in_flight_open = in_flight_open || (behind_valid[i] && key == behind_key[i] && !behind_blocked[i]);
         in_flight = in_flight || (behind_valid[i] && key == behind_key[i]);
-        others = others + 3'(behind_valid[i] && key != behind_key[i]);
+        others = others + 3'(behind_may_insert[i] && key != behind_key[i]);
       end
       blocked = handoff_decide_now ? decide_seen_status == STATUS_LEARN_BLOCKED : word[FILTER_BITS-1] && !handoff_miss_now;
       evict_count = handoff_decide_now ? decide_seen_evict_count : word[FILTER_COUNT_BITS-1:0];
