@@ -477,9 +477,13 @@ entry holds the count at which it will be replaced (its insert count plus
 nine). The decision stores that stamp in the slot. At the hand-off, a
 checkable ``LEARN_BLOCKED`` slot is passed to the engine as a key operation
 when the filter's count, plus one for each queued update and for the engine's
-traffic key operation whose key differs from the slot's, has reached the
-stamp, because each of these may still insert. An operation of the slot's own
-key cannot insert while the entry stays, so it is not counted. The engine's
+traffic key operation that may still insert and whose key differs from the
+slot's, has reached the stamp. An operation handed off for its stamp alone
+(below) may insert only if its own entry can leave first, that is, if its
+stamp is within the count plus the operations ahead of it that may insert.
+The operations are therefore judged in their order, the engine's first, and
+every other operation may insert. An operation of the slot's own key cannot
+insert while the entry stays, so it is not counted. The engine's
 own filter compare then decides between a learn and nothing. A clear leaves
 the count alone and sets the recheck flag of every blocked slot decided
 before it, so each of them is decided by the engine again, however many
