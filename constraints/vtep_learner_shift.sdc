@@ -50,16 +50,28 @@ set_false_path -hold -from [get_clocks cfg_clk] -to $core_data
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $cfg_data
 set_false_path -hold -from [get_clocks core_clk] -to $cfg_data
 
+# Clock gate enables from the register port
+# The kit's clock gate latches its enable ORed with the test enable, so with scan enable held high
+# no enable changes a gated clock. The command synchronizer's core_clk gates take their enables
+# from cfg_clk transfer words, so these paths get the functional bound and no hold check, like the
+# D pins above (-290.5 ps of hold into u_control_gate on learner-r43).
+set command_enables [get_pins {u_command_sync/*_gate.u_icg/ENA}]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to $command_enables
+set_false_path -hold -from [get_clocks cfg_clk] -to $command_enables
+
 # Port delays count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # Scan chains
+# The stitch stage ends one chain, chosen by placement, with the register port's cfg_clk flops, so
+# the scan outputs count from cfg_clk's arrival, the earlier of the two trees. The tester strobes
+# them against its own edge, which both trees follow.
 set_input_delay {*}$core_outside -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$cfg_outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports, quiet while shifting
 set core_inputs [get_ports {desc_valid desc_data[*] ntf_ready md_in[*]}]

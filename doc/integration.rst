@@ -129,9 +129,13 @@ chain *i* through partition ``u_bank``\ *i* first and then through its share
 of the top's own flip-flops. ``scan_mode`` also bypasses the reset synchronizers, so the
 resets are driven straight from their ports. Hold ``scan_en`` and
 ``scan_mode`` at 0 in functional mode. The register port's flip-flops, which
-are clocked by ``cfg_clk``, come last in their chains, so ``scan_out[2]``
-follows a ``cfg_clk`` flip-flop. Sample ``scan_out`` only in shift mode, since
-it has no defined value in functional mode.
+are clocked by ``cfg_clk``, come last in their chains, so one scan output
+(``scan_out[2]`` on the present layout) follows a ``cfg_clk`` flip-flop. Drive
+both clocks in phase from one tester edge. The shift-mode SDC therefore times
+every ``scan_out`` from ``cfg_clk``'s mean arrival, the earlier of the two
+trees, and ``scan_in`` and the functional ports from ``core_clk``'s. Sample
+``scan_out`` only in shift mode, since it has no defined value in functional
+mode.
 
 Views
 =====
