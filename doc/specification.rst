@@ -1095,7 +1095,12 @@ span. The global route stage therefore reads the abstract without that
 rectangle and blocks M5 over each partition at the top instead, open at the
 partition's M5 pins and supply straps. The detailed router sees the same
 blockages, and the router's M6 capacity grows from 2.81 to 4.55 million
-tracks in all (run learner-r34).
+tracks in all (run learner-r34). The final stage adds the rectangle back to
+the abstract in the top's database and removes the M5 blockages that lie
+under it, so the final database holds the abstract as the partition's LEF
+gives it. The blockages along each partition's outer edge stay, because they
+reach past the abstract's obstructions, which leave 0.133 um at that edge and
+1.08 um at each side open.
 
 The descriptor, result and notification pins are on the south edge. The
 register port, the scan pins, both clocks and both resets are on the north

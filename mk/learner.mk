@@ -153,7 +153,8 @@ $(LEARNER)/10_cts.odb: $(LEARNER)/9_placed.odb $(call stamp,learner-10_cts)
 	$(call learner_stage,cts_learner.tcl,10_cts)
 
 # The global route reads the tree stage's design through DEF, so that it can read the partition's
-# abstract without its M5 obstruction (groute_learner.tcl)
+# abstract without its M5 obstruction (groute_learner.tcl). The final stage puts the obstruction
+# back into the database and removes the M5 blockages under it.
 $(call stamp,learner-10_cts_def): STAMP_FILES = flow/def_learner.tcl
 $(LEARNER)/10_cts.def: $(LEARNER)/10_cts.odb $(call stamp,learner-10_cts_def)
 	@echo "flow: vtep_learner 10_cts.def"
@@ -195,6 +196,7 @@ $(LEARNER)/13_eco.odb: $(LEARNER)/12_extract.odb $(call stamp,learner-13_eco)
 learner-eco-attempt:
 	$(call learner_stage,eco_learner.tcl,13_eco,THREADS=$(LEARNER_ROUTE_THREADS))
 
+# Restore the partition's abstract, fill the rows, write the final views and time them
 $(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/final_timing_learner.tcl flow/image.py
 $(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
 	$(call learner_stage,finish_learner.tcl,final)

@@ -23,7 +23,7 @@ The top `vtep_learner` is **not signed off**, and RTL freeze has not been declar
 | electrical | open: 159 pins over the 320 ps slew limit at SS, none at TT or FF |
 | size | open: 86,917 cells without buffers and ties, against 54,000 |
 | lvs | open: 833 shorts, VDD to VSS among them |
-| macros | fails: the partition's abstract in the routed database lacks its M5 obstructions (the global route stage's copy, never swapped back) |
+| macros | pass, 7 of 7, once the present final stage restores the partition's abstract on the same route (the final database of learner-r43 held the global route stage's copy without the M5 obstructions and failed 1 of 7) |
 | gatesim | fails: the routed netlist fails the bench run `backpressure` (23 of 24 items); a probe traced it to a testbench race at the register-port inputs, under which the RTL fails the same way |
 | drc | open: 19 rules broken in the 360 of 1,800 windows that the deck ran (3 of 22 items pass), most markers at x = 320 to 325 um and y = 249 to 255 um in the metadata bus's band at the center column's east edge (672 M4 horizontal spacing, 238 M4 bends, 158 M4 vertical spacing, 130 M5 vertical spacing) |
 | routing | open: no open net among 116,079, but 13,947 rule violations of the router's checks, 3,827 shorts (1,824 short markers on M2) and 2,251 end-of-line keep-outs on M4 |
@@ -32,7 +32,7 @@ The older routed builds of the top are in their records: learner-r37 (the tree o
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12, with mutants and coverage above their bars at the top on the present RTL and bench (commit ce903d5); the sustained rate on the Throughput Model's uniform workload, above the target at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of an older routed top, with its figures in `runs/signoff.csv`; the present RTL laid out through every stage of the flow (learner-r43), with its clocks, equivalence, RTL match, crossings and functional hold passing sign-off; the top's clock tree, which passes sign-off's clocks check on learner-r37 and learner-r43.
 
-Open: top setup in the cycles that cross the partition boundary, -169.6 ps at SS on learner-r43, which needs less logic there, since the result latency already takes all 12 cycles; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5), so no ECO repairs the top's setup, slew or shift-mode hold; shift-mode hold into `u_command_sync`'s clock gate enable and at `scan_out[2]` (learner-r43), which the flow's stages do not time; the gate-level simulation's failing `backpressure` run: the testbench drives the register-port inputs on the sampling cfg_clk edge, and the case's raw writes can overwrite a VNI mapping in use, so it needs inputs driven away from the edge and keys whose buckets hold no mapping in use; the sign-off runs' seeds are one stimulus, since the bench reads `+seed=`; a clean detailed route of the top (14,166 violations on learner-r43, most in the south strip's result slot groups, whose cause has not been looked at, and in the center column); the global route stage reads the tree stage's design through DEF, which leaves it flat and puts a copy of the partition's abstract without its M5 obstructions into the routed database, so it needs to keep the hierarchy and swap the original abstract back; a clock group of its own for the center column's registers in the stitch stage (not made); no bench case puts a sweep step's clear between a held operation's hand-off and its start; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation, flat timing, Vt mix and channels not run on learner-r43; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end, and no whole sign-off run with `--record` has been made of the present RTL. A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
+Open: top setup in the cycles that cross the partition boundary, -169.6 ps at SS on learner-r43, which needs less logic there, since the result latency already takes all 12 cycles; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5), so no ECO repairs the top's setup, slew or shift-mode hold; shift-mode hold into `u_command_sync`'s clock gate enable and at `scan_out[2]` (learner-r43), which the flow's stages do not time; the gate-level simulation's failing `backpressure` run: the testbench drives the register-port inputs on the sampling cfg_clk edge, and the case's raw writes can overwrite a VNI mapping in use, so it needs inputs driven away from the edge and keys whose buckets hold no mapping in use; the sign-off runs' seeds are one stimulus, since the bench reads `+seed=`; a clean detailed route of the top (14,166 violations on learner-r43, most in the south strip's result slot groups, whose cause has not been looked at, and in the center column); the global route stage reads the tree stage's design through DEF, which leaves it flat, so it needs to keep the hierarchy; a clock group of its own for the center column's registers in the stitch stage (not made); no bench case puts a sweep step's clear between a held operation's hand-off and its start; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation, flat timing, Vt mix and channels not run on learner-r43; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end, and no whole sign-off run with `--record` has been made of the present RTL. A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -65,7 +65,7 @@ Open: top setup in the cycles that cross the partition boundary, -169.6 ps at SS
 | top static IR drop, partitions at 26.35 mW | 1.7% of the 2.5% per rail | 1.21% (8.47 mV), the worst of the two rails, each partition at the 26.25 mW of its own run (learner-r43); 1.09% VDD (7.63 mV) and 1.43% VSS (10.0 mV at u_bank7) on learner-r21 with the sized grid (5.47% and 6.69% on learner-r16 with the old grid) | learner-r43, learner-r21 | 606b871, 821c12e |
 | RC correlation | mean error 5%, no slack moving over 25 ps | partition: 2.93% mean, 541 of 1,000 slacks move over 25 ps; top: 5.73% mean, 921 of 1,000 move over 25 ps, up to 253.4 ps (10.80% and 751.6 ps on learner-r16) | bank-r14, learner-r21 | 8b8ccf5, 821c12e |
 
-After that run, the stitch stage puts the cfg_clk groups after every core_clk group, so that no chain passes from cfg_clk into core_clk (learner-p30, scan shift simulation 9 passed), the tree stage also splits long leaves, which takes the first metadata stage's clock pins from 61.9 ps to under 46 ps at SS on placement parasitics (learner-c24), and the global router weighs layer resistance, which moved the long nets between the partitions and the column onto M6 and M7 and gained 44.6 ps of setup on the same tree (learner-r22). The ECO stage (`make learner-eco`) repairs slew, setup by sizing and hold on the extracted route, and runs again when its router stops with DRT-1231, but its router has not yet run to its end on the top, because it needs more memory than this machine's 47 GB, so the final stage still reads the route itself. The global route stage balances the clock tree's roots on a first global route and then routes again (learner-r31). It reads the tree stage's design through DEF with a copy of the partition's abstract whose M5 obstruction is blocked at the top instead, because the global router halves M6 over every macro obstruction on M5, and with that the newest tree routes globally with no overflow (learner-r35). A different logic mapping of the top (learner-p31) placed worse and was not adopted. The records are [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst), [runs/learner-c22-resistance-route.rst](runs/learner-c22-resistance-route.rst), [runs/learner-r31-clock-balance.rst](runs/learner-r31-clock-balance.rst) and [runs/learner-r35-partition-m5-blockage.rst](runs/learner-r35-partition-m5-blockage.rst).
+After that run, the stitch stage puts the cfg_clk groups after every core_clk group, so that no chain passes from cfg_clk into core_clk (learner-p30, scan shift simulation 9 passed), the tree stage also splits long leaves, which takes the first metadata stage's clock pins from 61.9 ps to under 46 ps at SS on placement parasitics (learner-c24), and the global router weighs layer resistance, which moved the long nets between the partitions and the column onto M6 and M7 and gained 44.6 ps of setup on the same tree (learner-r22). The ECO stage (`make learner-eco`) repairs slew, setup by sizing and hold on the extracted route, and runs again when its router stops with DRT-1231, but its router has not yet run to its end on the top, because it needs more memory than this machine's 47 GB, so the final stage still reads the route itself. The global route stage balances the clock tree's roots on a first global route and then routes again (learner-r31). It reads the tree stage's design through DEF with a copy of the partition's abstract whose M5 obstruction is blocked at the top instead, because the global router halves M6 over every macro obstruction on M5, and with that the newest tree routes globally with no overflow (learner-r35). The final stage puts the M5 obstruction back into the abstract in its database and removes the M5 blockages under it, so the final database holds the partition's abstract as its LEF gives it. A different logic mapping of the top (learner-p31) placed worse and was not adopted. The records are [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst), [runs/learner-c22-resistance-route.rst](runs/learner-c22-resistance-route.rst), [runs/learner-r31-clock-balance.rst](runs/learner-r31-clock-balance.rst) and [runs/learner-r35-partition-m5-blockage.rst](runs/learner-r35-partition-m5-blockage.rst).
 
 `runs/runs.csv` has every run and `runs/*.rst` a record of each run that decided something. The throughput model's figures (0.946 at 8 banks, 0.888 at 6) are in [doc/throughput.rst](doc/throughput.rst). The SRAM has only a typical Liberty view, so every timing figure that includes it rests on that view with a 10% derate and is an estimate.
 
