@@ -371,7 +371,12 @@ Runs
        is followed by 3,000 descriptors in consecutive cycles, half of them
        K1 and the rest residents with their own addresses. Every K1 must
        report ``LEARN_BLOCKED``, and the stream must be accepted at 900 or
-       more per 1,000 cycles. Then, with ``ntf_ready`` low, twenty moves, K9,
+       more per 1,000 cycles. The stream is repeated with K1 and K2 sharing
+       its blocked half, and K1 and then K2 follow the learn at once, so
+       that the operations that each key sends to the engine for its stamp
+       alone meet the other key's slots. Every K1 and K2 must report
+       ``LEARN_BLOCKED``, no ``INSERT_FAIL`` may follow and the rate must
+       again reach 900. Then, with ``ntf_ready`` low, twenty moves, K9,
        K1 and K8 report ``MOVE``, ``LEARN``, ``LEARN_BLOCKED`` and
        ``LEARN_BLOCKED``, and the CPU deletes 1, 6, 8, 12 or 16 bindings (one
        count a round) while K1 and K8 wait behind the hand-off. After the
@@ -516,7 +521,7 @@ review cases of the specification, are covered as follows.
      - One ``INSERT_FAIL`` for repeated descriptors, then ``LEARN_BLOCKED``.
        A failed insert that evicts a key while that key is decided. Blocked
        keys behind up to 16 filter clears or two failed inserts, and a stream
-       of one blocked key at full rate.
+       of one blocked key and of two at full rate.
    * - DR-11
      - ``sweep``
      - ``WRITE_RAW`` with one and with two flipped bits, then one pass.
@@ -622,6 +627,10 @@ Figures
      - The rate of the 3,000 descriptors that follow one learn, half of them
        a key held in the failed-insert filter, from the first acceptance to
        the last. The run fails below 900.
+   * - ``two_blocked_keys_permille``
+     - ``displace``
+     - The same rate with two keys of the filter, each about a quarter
+       of the stream. The run fails below 900.
    * - ``cycles``
      - every run
      - Core cycles of the run.
@@ -876,4 +885,4 @@ shorter than a sweep step (about 13 cycles) holds every traffic update back
 for as long as the sweep runs. The runs that need updates to go on use
 intervals of 16 or more.
 
-Known misses are listed in ``tb/pending`` with their figures.
+Known misses are listed in ``signoff/pending`` with their figures.

@@ -2199,7 +2199,10 @@
     // blocked slots at the hand-off: a stream of one blocked key, and K1 behind K9 and deletes
     progress("blocked key in a stream behind a learn");
     handoff_keys(vni0);
-    blocked_stream(vni0);
+    blocked_stream(vni0, 1);
+    settle();
+    progress("two blocked keys in a stream behind a learn");
+    blocked_stream(vni0, 2);
     settle();
     progress("blocked keys behind K9's failure and many deletes");
     clears_before_handoff(vni0);
@@ -2394,12 +2397,16 @@
 
   // K1, the oldest filter entry, makes half of a stream that starts behind one learn. Its
   // LEARN_BLOCKED slots must not go to the engine one after another, which would hold the
-  // stream to about one descriptor in four.
-  task automatic blocked_stream(logic [23:0] vni);
+  // stream to about one descriptor in four. With two keys, K1 and K2 share that half, and
+  // the operations that either key's slots take to the engine for their stamps alone must
+  // not count toward the stamps of the other key's slots, since none of them can insert.
+  flow_t blocked_residents[$];
+
+  task automatic blocked_stream(logic [23:0] vni, int keys);
     logic [11:0] bd;
-    flow_t residents[$];
     flow_t station;
     string text;
+    int base_fail;
     int accepted;
     int waited;
     longint first_cycle;
@@ -2407,37 +2414,52 @@
     int permille;
     int wrong;
 
-    // K1 to K8 in the filter, K1 oldest
+    // empty the filter if an earlier stream left it full
     bd = vni_bd[vni];
     text = "";
+    if (blocked_residents.size() > 0) begin
+      cpu_delete(KIND_MAC, mac_key(bd, handoff_clear.mac), OUTCOME_DONE);
+      send(vni, handoff_clear.mac, handoff_clear.ip);
+    end
+
+    // K1 to K8 in the filter, K1 oldest
     fill_filter(vni, handoff_macs, text);
     if (text != "") begin
       fail($sformatf("[%0d] blocked stream set-up:%s", cycle, text.substr(0, text.len() - 2)));
     end
 
     // the hand-off bindings and more added by the CPU as residents
-    residents = {handoff_movers, handoff_spares};
-    while (residents.size() < BLOCKED_RESIDENTS) begin
+    if (blocked_residents.size() == 0) begin
+      blocked_residents = {handoff_movers, handoff_spares};
+    end
+    while (blocked_residents.size() < BLOCKED_RESIDENTS) begin
       flow_t f;
       f.vni = vni;
       f.mac = pair_mac(vni, 0);
       f.ip = rng32();
       cpu_add(KIND_MAC, mac_key(bd, f.mac), f.ip, 0);
-      residents.push_back(f);
+      blocked_residents.push_back(f);
     end
 
-    // one learn, then K1 or a resident in every cycle
+    // one learn, then a blocked key or a resident in every cycle
     station.vni = vni;
     station.mac = pair_mac(vni, 0);
     station.ip = rng32();
+    base_fail = sb.event_count[EV_INSERT_FAIL];
     sb.probe_results.delete();
     send(vni, station.mac, station.ip);
+
+    // With two keys, K1 and then K2 follow the learn, so that both meet its operation at the
+    // hand-off. Otherwise a stream that opens with K2 alone passes the learn with no key
+    // operation held, and the run would depend on the seed.
     for (int i = 0; i < BLOCKED_STREAM; i++) begin
-      if (rng_below(2) == 0) begin
-        send(vni, handoff_macs[0], rng32(), 0, 0, 1);
+      if (keys > 1 && i < keys) begin
+        send(vni, handoff_macs[i], rng32(), 0, 0, 1);
+      end else if (rng_below(2) == 0) begin
+        send(vni, handoff_macs[(keys > 1) ? rng_below(keys) : 0], rng32(), 0, 0, 1);
       end else begin
         flow_t f;
-        f = residents[rng_below(residents.size())];
+        f = blocked_residents[rng_below(blocked_residents.size())];
         send(vni, f.mac, f.ip);
       end
     end
@@ -2463,11 +2485,18 @@
     end
     wait_results();
     permille = int'(longint'(BLOCKED_STREAM) * 1000 / (last_cycle - first_cycle + 1));
-    $display("FIGURE blocked_stream_permille %0d", permille);
-    progress($sformatf("%0d descriptors in %0d cycles, half of them K1", BLOCKED_STREAM, last_cycle - first_cycle + 1));
-    if (permille < 900) begin
-      fail($sformatf("rate of a stream with a blocked key is %0d per 1,000 cycles", permille));
+    if (keys == 1) begin
+      $display("FIGURE blocked_stream_permille %0d", permille);
+      progress($sformatf("%0d descriptors in %0d cycles, half of them K1", BLOCKED_STREAM, last_cycle - first_cycle + 1));
+    end else begin
+      $display("FIGURE two_blocked_keys_permille %0d", permille);
+      progress($sformatf("%0d descriptors in %0d cycles, half of them K1 or K2", BLOCKED_STREAM, last_cycle - first_cycle + 1));
     end
+    if (permille < 900) begin
+      fail($sformatf("rate of a stream with %0d blocked keys is %0d per 1,000 cycles", keys, permille));
+    end
+
+    // every blocked descriptor passes without an update
     wrong = 0;
     foreach (sb.probe_results[i]) begin
       if (sb.probe_results[i] != ST_LEARN_BLOCKED) begin
@@ -2475,7 +2504,12 @@
       end
     end
     if (wrong > 0) begin
-      fail($sformatf("[%0d] %0d of %0d descriptors of K1 were not LEARN_BLOCKED", cycle, wrong, sb.probe_results.size()));
+      fail($sformatf("[%0d] %0d of %0d descriptors of the blocked keys were not LEARN_BLOCKED", cycle, wrong,
+                     sb.probe_results.size()));
+    end
+    wait_cycles(200);
+    if (sb.event_count[EV_INSERT_FAIL] != base_fail) begin
+      fail($sformatf("[%0d] %0d INSERT_FAIL during the blocked stream", cycle, sb.event_count[EV_INSERT_FAIL] - base_fail));
     end
   endtask
 
