@@ -53,7 +53,7 @@ simulated time expires.
 ``cfg_clk`` at 10 ns, with a phase that depends on the seed. The stimulus
 comes from the bench's own generator, seeded by ``+seed`` (1 by default), so a
 run repeats exactly.
-The twelve runs take 1.66 million core cycles in all. The speed of the
+The twelve runs take 1.67 million core cycles in all. The speed of the
 simulation follows the load that other jobs put on the machine, so ``make
 sim`` has taken between about 30 s and 66 s for them. The sweep run is the
 longest, at about 563,000 cycles and 12 s to 20 s. The workload run takes
@@ -376,11 +376,18 @@ Runs
        that the operations that each key sends to the engine for its stamp
        alone meet the other key's slots. Every K1 and K2 must report
        ``LEARN_BLOCKED``, no ``INSERT_FAIL`` may follow and the rate must
-       again reach 900. Then, with ``ntf_ready`` low, twenty moves, K9,
-       K1 and K8 report ``MOVE``, ``LEARN``, ``LEARN_BLOCKED`` and
-       ``LEARN_BLOCKED``, and the CPU deletes 1, 6, 8, 12 or 16 bindings (one
-       count a round) while K1 and K8 wait behind the hand-off. After the
-       release ``INSERT_FAIL`` must come for K9, K1 and K8 in that order.
+       again reach 900. In four rounds K9 fails, K1 follows it after 1 to 4
+       cycles and K2 in the next cycle. Where both are decided while still
+       in the filter, K1's operation waits for its stamp behind K9's
+       failure, which evicts K1, so it can insert and must count toward
+       K2's stamp. ``INSERT_FAIL`` must come for K9, K1 and K2 in that
+       order, every key but K3 must then be blocked, and the run fails if
+       no round decides both K1 and K2 blocked. Then, with ``ntf_ready``
+       low, twenty moves, K9, K1 and K8 report ``MOVE``, ``LEARN``,
+       ``LEARN_BLOCKED`` and ``LEARN_BLOCKED``, and the CPU deletes 1, 6, 8,
+       12 or 16 bindings (one count a round) while K1 and K8 wait behind the
+       hand-off. After the release ``INSERT_FAIL`` must come for K9, K1 and
+       K8 in that order.
        K8's filter entry is the newest, so only the clear can send it back to
        the engine, and hits ahead of the moves place it at accept counts 2,
        11, 20, 29 and 6 modulo 32, in every group of eight result slots. Last,

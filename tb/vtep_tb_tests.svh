@@ -2204,6 +2204,8 @@
     progress("two blocked keys in a stream behind a learn");
     blocked_stream(vni0, 2);
     settle();
+    progress("filter keys sent again behind a newer failure");
+    held_behind_eviction(vni0);
     progress("blocked keys behind K9's failure and many deletes");
     clears_before_handoff(vni0);
     progress("blocked key behind two failures");
@@ -2510,6 +2512,95 @@
     wait_cycles(200);
     if (sb.event_count[EV_INSERT_FAIL] != base_fail) begin
       fail($sformatf("[%0d] %0d INSERT_FAIL during the blocked stream", cycle, sb.event_count[EV_INSERT_FAIL] - base_fail));
+    end
+  endtask
+
+  // K9 fails and evicts K1, and K1 and K2 follow it while both are still in the filter.
+  // K1's slot goes to the engine for its stamp alone, and its operation can insert,
+  // since K9's failure ahead of it takes K1 out of the filter. K2's slot must count it, so
+  // K2 is tried again too, and INSERT_FAIL must come for K9, K1 and K2 in that order.
+  localparam int HELD_GAPS = 4;
+
+  task automatic held_behind_eviction(logic [23:0] vni);
+    logic [11:0] bd;
+    logic [59:0] keys[9];
+    int base_fail;
+    bit blocked_both;
+    int held;
+    int missed;
+    string text;
+
+    bd = vni_bd[vni];
+    foreach (handoff_macs[i]) begin
+      keys[i] = mac_key(bd, handoff_macs[i]);
+    end
+    held = 0;
+    missed = 0;
+    for (int gap = 1; gap <= HELD_GAPS; gap++) begin
+      text = "";
+
+      // empty the filter, then K1 to K8 fail in turn
+      cpu_delete(KIND_MAC, mac_key(bd, handoff_clear.mac), OUTCOME_DONE);
+      send(vni, handoff_clear.mac, handoff_clear.ip);
+      fill_filter(vni, handoff_macs, text);
+
+      // K9, then K1 after the gap and K2 in the next cycle
+      base_fail = sb.event_count[EV_INSERT_FAIL];
+      sb.probe_results.delete();
+      send(vni, handoff_macs[8], rng32(), 0, 0, 1);
+      send(vni, handoff_macs[0], rng32(), 0, gap - 1, 1);
+      send(vni, handoff_macs[1], rng32(), 0, 0, 1);
+      wait_results();
+      wait_insert_fails(base_fail + 3, 2000);
+      if (sb.probe_results[0] != ST_LEARN) begin
+        text = {text, $sformatf(" K9 reported %s,", status_name(sb.probe_results[0]))};
+      end
+      for (int i = 1; i < 3; i++) begin
+        if (sb.probe_results[i] != ST_LEARN && sb.probe_results[i] != ST_LEARN_BLOCKED) begin
+          text = {text, $sformatf(" K%0d reported %s,", i, status_name(sb.probe_results[i]))};
+        end
+      end
+      blocked_both = sb.probe_results[1] == ST_LEARN_BLOCKED && sb.probe_results[2] == ST_LEARN_BLOCKED;
+
+      // the filter as the notifications left it: K4 to K9, K1, K2
+      if (sb.event_count[EV_INSERT_FAIL] != base_fail + 3 || sb.filter_keys.size() != 8
+          || sb.filter_keys[5] != name_of(KIND_MAC, keys[8]) || sb.filter_keys[6] != name_of(KIND_MAC, keys[0])
+          || sb.filter_keys[7] != name_of(KIND_MAC, keys[1])) begin
+        text = {text, $sformatf(" %0d INSERT_FAIL (filter %s), expected K9, K1 and K2,", sb.event_count[EV_INSERT_FAIL] - base_fail,
+                                filter_text(keys))};
+      end
+
+      // the filter as descriptors see it: every key blocked but K3
+      sb.probe_results.delete();
+      foreach (handoff_macs[i]) begin
+        send(vni, handoff_macs[i], rng32(), 1, 4, 1);
+      end
+      wait_results();
+      foreach (sb.probe_results[i]) begin
+        if (sb.probe_results[i] != ((i == 2) ? ST_MISS_NO_LEARN : ST_LEARN_BLOCKED)) begin
+          text = {text, $sformatf(" probe of K%0d %s,", i + 1, status_name(sb.probe_results[i]))};
+        end
+      end
+
+      // The check above judges the keys, so the model's count of blocked attempts starts again.
+      foreach (keys[i]) begin
+        sb.records[name_of(KIND_MAC, keys[i])].fail_attempts = 0;
+      end
+      if (text != "") begin
+        fail($sformatf("[%0d] K1 and K2 behind K9 at gap %0d:%s", cycle, gap, text.substr(0, text.len() - 2)));
+        missed++;
+      end
+
+      // Count the round after its last wait. An increment made before the waits of this loop
+      // was read back as 0 after the loop in a Verilator 5.046 build.
+      if (blocked_both) begin
+        held++;
+      end
+    end
+    progress($sformatf("INSERT_FAIL for K9, K1 and K2 at %0d of %0d gaps, with K1 and K2 blocked at %0d", HELD_GAPS - missed,
+                       HELD_GAPS, held));
+    if (held == 0) begin
+      fail("K1 and K2 never reached the hand-off blocked, so no operation was held");
     end
   endtask
 
