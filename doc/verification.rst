@@ -53,7 +53,7 @@ simulated time expires.
 ``cfg_clk`` at 10 ns, with a phase that depends on the seed. The stimulus
 comes from the bench's own generator, seeded by ``+seed`` (1 by default), so a
 run repeats exactly.
-The twelve runs take 1.66 million core cycles in all. The speed of the
+The twelve runs take 1.67 million core cycles in all. The speed of the
 simulation follows the load that other jobs put on the machine, so ``make
 sim`` has taken between about 30 s and 66 s for them. The sweep run is the
 longest, at about 563,000 cycles and 12 s to 20 s. The workload run takes
@@ -371,11 +371,23 @@ Runs
        is followed by 3,000 descriptors in consecutive cycles, half of them
        K1 and the rest residents with their own addresses. Every K1 must
        report ``LEARN_BLOCKED``, and the stream must be accepted at 900 or
-       more per 1,000 cycles. Then, with ``ntf_ready`` low, twenty moves, K9,
-       K1 and K8 report ``MOVE``, ``LEARN``, ``LEARN_BLOCKED`` and
-       ``LEARN_BLOCKED``, and the CPU deletes 1, 6, 8, 12 or 16 bindings (one
-       count a round) while K1 and K8 wait behind the hand-off. After the
-       release ``INSERT_FAIL`` must come for K9, K1 and K8 in that order.
+       more per 1,000 cycles. The stream is repeated with K1 and K2 sharing
+       its blocked half, and K1 and then K2 follow the learn at once, so
+       that the operations that each key sends to the engine for its stamp
+       alone meet the other key's slots. Every K1 and K2 must report
+       ``LEARN_BLOCKED``, no ``INSERT_FAIL`` may follow and the rate must
+       again reach 900. In four rounds K9 fails, K1 follows it after 1 to 4
+       cycles and K2 in the next cycle. Where both are decided while still
+       in the filter, K1's operation waits for its stamp behind K9's
+       failure, which evicts K1, so it can insert and must count toward
+       K2's stamp. ``INSERT_FAIL`` must come for K9, K1 and K2 in that
+       order, every key but K3 must then be blocked, and the run fails if
+       no round decides both K1 and K2 blocked. Then, with ``ntf_ready``
+       low, twenty moves, K9, K1 and K8 report ``MOVE``, ``LEARN``,
+       ``LEARN_BLOCKED`` and ``LEARN_BLOCKED``, and the CPU deletes 1, 6, 8,
+       12 or 16 bindings (one count a round) while K1 and K8 wait behind the
+       hand-off. After the release ``INSERT_FAIL`` must come for K9, K1 and
+       K8 in that order.
        K8's filter entry is the newest, so only the clear can send it back to
        the engine, and hits ahead of the moves place it at accept counts 2,
        11, 20, 29 and 6 modulo 32, in every group of eight result slots. Last,
@@ -516,7 +528,7 @@ review cases of the specification, are covered as follows.
      - One ``INSERT_FAIL`` for repeated descriptors, then ``LEARN_BLOCKED``.
        A failed insert that evicts a key while that key is decided. Blocked
        keys behind up to 16 filter clears or two failed inserts, and a stream
-       of one blocked key at full rate.
+       of one blocked key and of two at full rate.
    * - DR-11
      - ``sweep``
      - ``WRITE_RAW`` with one and with two flipped bits, then one pass.
@@ -622,6 +634,10 @@ Figures
      - The rate of the 3,000 descriptors that follow one learn, half of them
        a key held in the failed-insert filter, from the first acceptance to
        the last. The run fails below 900.
+   * - ``two_blocked_keys_permille``
+     - ``displace``
+     - The same rate with two keys of the filter, each about a quarter
+       of the stream. The run fails below 900.
    * - ``cycles``
      - every run
      - Core cycles of the run.
@@ -876,4 +892,4 @@ shorter than a sweep step (about 13 cycles) holds every traffic update back
 for as long as the sweep runs. The runs that need updates to go on use
 intervals of 16 or more.
 
-Known misses are listed in ``tb/pending`` with their figures.
+Known misses are listed in ``signoff/pending`` with their figures.
