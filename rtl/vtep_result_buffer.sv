@@ -408,6 +408,14 @@ module vtep_result_buffer
     return distance[FILTER_COUNT_BITS-1] || distance <= FILTER_COUNT_BITS'(inserts);
   endfunction
 
+  // The engine shows a taken update as its key in the cycle its upd_ready arrives, a cycle before
+  // engine_blocked and engine_stamp follow, so in that cycle they are read from the update register.
+  logic engine_held;
+  logic [FILTER_COUNT_BITS-1:0] engine_held_stamp;
+
+  assign engine_held = taken ? upd_blocked : engine_blocked;
+  assign engine_held_stamp = taken ? upd_stamp : engine_stamp;
+
   // find the operations that may insert
   logic engine_may_insert;
   logic upd_may_insert;
@@ -416,7 +424,7 @@ module vtep_result_buffer
   always_comb begin
     logic [2:0] ahead;
     logic [BEHIND-1:0] order_may_insert;
-    engine_may_insert = engine_busy && (!engine_blocked || stamp_reached(engine_stamp, filter_count, 3'd0));
+    engine_may_insert = engine_busy && (!engine_held || stamp_reached(engine_held_stamp, filter_count, 3'd0));
     ahead = 3'(engine_may_insert);
     upd_may_insert = pending && (!upd_blocked || stamp_reached(upd_stamp, filter_count, ahead));
     ahead = ahead + 3'(upd_may_insert);
@@ -452,7 +460,7 @@ module vtep_result_buffer
       logic [FILTER_COUNT_BITS-1:0] evict_distance;
       word = handoff_words[w];
       key = word[HANDOFF_BITS-5 -: KEY_BITS];
-      in_flight_open = (pending && key == upd_key && !upd_blocked) || (engine_busy && key == engine_key && !engine_blocked)
+      in_flight_open = (pending && key == upd_key && !upd_blocked) || (engine_busy && key == engine_key && !engine_held)
                      || (broadcast_valid && key == recent_key) || (broadcast_prev_valid && key == broadcast_prev_key);
       in_flight = in_flight_open || (pending && key == upd_key) || (engine_busy && key == engine_key);
       others = 3'(upd_may_insert && key != upd_key) + 3'(engine_may_insert && key != engine_key);
