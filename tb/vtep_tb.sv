@@ -32,6 +32,16 @@ module vtep_tb;
   logic [NUM_BANKS-1:0] scan_in;
   logic [NUM_BANKS-1:0] scan_out;
 
+  // inputs as the bench sets them at a rising edge
+  logic desc_valid_next = 0;
+  logic [127:0] desc_data_next = 0;
+  logic ntf_ready_next = 0;
+  logic [511:0] md_in_next = 0;
+  logic reg_req_next = 0;
+  logic reg_write_next = 0;
+  logic [11:0] reg_addr_next = 0;
+  logic [31:0] reg_wdata_next = 0;
+
   vtep_learner dut (
     .core_clk(core_clk),
     .cfg_clk(cfg_clk),
@@ -69,6 +79,10 @@ module vtep_tb;
 
   bit verbose = 0;
 
+  // Inputs change this long after the rising edge of their clock, and resets and scan_mode
+  // at least this far from a rising edge of either clock. Outputs are sampled at the edge.
+  real edge_margin_ns = 0.1;
+
   initial begin
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -82,6 +96,12 @@ module vtep_tb;
     end
   end
 
+  // first rising edge and period of each clock, in picoseconds
+  longint core_rise_ps = 0;
+  longint core_period_ps = 941;
+  longint cfg_rise_ps = 0;
+  longint cfg_period_ps = 10000;
+
   // core clock, split into whole picoseconds so the period is exact
   initial begin
     int period_ps;
@@ -92,6 +112,8 @@ module vtep_tb;
     period_ps = int'(core_period_ns * 1000.0 + 0.5);
     high_ns = real'(period_ps / 2) / 1000.0;
     low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    core_period_ps = period_ps;
+    core_rise_ps = period_ps - period_ps / 2;
     forever begin
       #(low_ns);
       core_clk = 1;
@@ -102,9 +124,13 @@ module vtep_tb;
 
   // cfg clock at a seed-dependent phase
   initial begin
+    int phase_ps;
     cfg_clk = 0;
     #0;
-    #(real'(1 + (seed * 7919) % 9000) / 1000.0);
+    phase_ps = 1 + (seed * 7919) % 9000;
+    cfg_period_ps = longint'(cfg_period_ns * 1000.0);
+    cfg_rise_ps = phase_ps + cfg_period_ps / 2;
+    #(real'(phase_ps) / 1000.0);
     forever begin
       #(cfg_period_ns / 2.0);
       cfg_clk = ~cfg_clk;
@@ -114,6 +140,63 @@ module vtep_tb;
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
   end
+
+  // distance from a time to the nearest rising edge of one clock
+  function automatic longint edge_distance_ps(longint time_ps, longint rise_ps, longint period_ps);
+    longint offset;
+    offset = (time_ps - rise_ps) % period_ps;
+    if (offset < 0) begin
+      offset += period_ps;
+    end
+    return (offset < period_ps - offset) ? offset : period_ps - offset;
+  endfunction
+
+  // true when a time lies at least the margin from every rising edge of both clocks
+  function automatic bit clear_of_edges(realtime at_ns);
+    longint time_ps;
+    longint margin_ps;
+    time_ps = longint'(at_ns * 1000.0);
+    margin_ps = longint'(edge_margin_ns * 1000.0);
+    return edge_distance_ps(time_ps, core_rise_ps, core_period_ps) >= margin_ps
+           && edge_distance_ps(time_ps, cfg_rise_ps, cfg_period_ps) >= margin_ps;
+  endfunction
+
+  // a random delay up to span_ns after which a reset pulse of either length starts and ends
+  // clear of the clock edges
+  function automatic real clear_delay(real span_ns, real length_ns, real other_length_ns = 0.0);
+    real delay;
+    do begin
+      delay = real'(rng_below(1000)) / 1000.0 * span_ns;
+    end while (!clear_of_edges($realtime + delay) || !clear_of_edges($realtime + delay + length_ns)
+               || !clear_of_edges($realtime + delay + other_length_ns));
+    return delay;
+  endfunction
+
+  // Apply the inputs a margin after the edge. Driven on the edge itself, an input can reach
+  // a flop behind a clock gate or a buffered clock before or after that flop's own edge.
+  always @(posedge core_clk) begin
+    #(edge_margin_ns);
+    desc_valid = desc_valid_next;
+    desc_data = desc_data_next;
+    ntf_ready = ntf_ready_next;
+    md_in = md_in_next;
+  end
+
+  always @(posedge cfg_clk) begin
+    #(edge_margin_ns);
+    reg_req = reg_req_next;
+    reg_write = reg_write_next;
+    reg_addr = reg_addr_next;
+    reg_wdata = reg_wdata_next;
+  end
+
+  // change scan_mode clear of both clocks, since it selects the reset path of both domains
+  task automatic set_scan_mode(bit value);
+    while (!clear_of_edges($realtime)) begin
+      #0.01;
+    end
+    scan_mode = value;
+  endtask
 
   // pass or fail
   task automatic finish_bench();
@@ -163,7 +246,7 @@ module vtep_tb;
     end
     md_previous2 <= md_previous1;
     md_previous1 <= md_in;
-    md_in <= random_word512();
+    md_in_next = random_word512();
     if (md_filled < 2) begin
       md_filled <= md_filled + 1;
     end
@@ -338,23 +421,23 @@ module vtep_tb;
     if (accepted || !desc_valid) begin
       if (send_queue.size() > 0 && send_queue[0].gap > 0) begin
         send_queue[0].gap--;
-        desc_valid <= 0;
-        desc_data <= random_idle_data ? {rng32(), rng32(), rng32(), rng32()} : 128'd0;
+        desc_valid_next = 0;
+        desc_data_next = random_idle_data ? {rng32(), rng32(), rng32(), rng32()} : 128'd0;
       end else if (send_queue.size() > 0) begin
         presented = send_queue.pop_front();
-        desc_valid <= 1;
-        desc_data <= presented.data;
+        desc_valid_next = 1;
+        desc_data_next = presented.data;
       end else begin
-        desc_valid <= 0;
-        desc_data <= random_idle_data ? {rng32(), rng32(), rng32(), rng32()} : 128'd0;
+        desc_valid_next = 0;
+        desc_data_next = random_idle_data ? {rng32(), rng32(), rng32(), rng32()} : 128'd0;
       end
     end
 
     // notification acceptance
     case (ntf_policy)
-      0: ntf_ready <= 1;
-      1: ntf_ready <= 0;
-      default: ntf_ready <= (rng_below(100) < ntf_ready_percent);
+      0: ntf_ready_next = 1;
+      1: ntf_ready_next = 0;
+      default: ntf_ready_next = (rng_below(100) < ntf_ready_percent);
     endcase
   end
 
@@ -414,10 +497,10 @@ module vtep_tb;
     while (!cfg_rst_n || reg_ack) begin
       @(posedge cfg_clk);
     end
-    reg_write <= write;
-    reg_addr <= addr;
-    reg_wdata <= wdata;
-    reg_req <= 1;
+    reg_write_next = write;
+    reg_addr_next = addr;
+    reg_wdata_next = wdata;
+    reg_req_next = 1;
 
     waited = 0;
     do begin
@@ -426,18 +509,18 @@ module vtep_tb;
     end while (!reg_ack && cfg_rst_n && waited < ack_limit);
     last_ack_wait = waited;
     if (!cfg_rst_n) begin
-      reg_req <= 0;
+      reg_req_next = 0;
       return;
     end
     if (!reg_ack) begin
       fail($sformatf("[%0d] no reg_ack within %0d cfg cycles for %s %03h", cycle, ack_limit - 1, write ? "write" : "read", addr));
-      reg_req <= 0;
+      reg_req_next = 0;
       return;
     end
     rdata = reg_rdata;
     repeat (rng_below(cpu_delay_max + 1)) @(posedge cfg_clk);
 
-    reg_req <= 0;
+    reg_req_next = 0;
     waited = 0;
     do begin
       @(posedge cfg_clk);
@@ -449,9 +532,9 @@ module vtep_tb;
     if (reg_ack) begin
       return;
     end
-    reg_write <= 1'(rng32());
-    reg_addr <= 12'(rng32());
-    reg_wdata <= rng32();
+    reg_write_next = 1'(rng32());
+    reg_addr_next = 12'(rng32());
+    reg_wdata_next = rng32();
     done = cfg_rst_n;
     last_transfer_end = $realtime;
   endtask
@@ -865,7 +948,7 @@ module vtep_tb;
 
     task automatic core_reset_pulse(real length_ns, bit random_phase = 1);
       if (random_phase) begin
-        #(real'(rng_below(900)) / 1000.0 * core_period_ns);
+        #(clear_delay(0.9 * core_period_ns, length_ns));
       end
       core_rst_n = 0;
       core_reset_fall = $realtime;
@@ -888,7 +971,7 @@ module vtep_tb;
 
     task automatic cfg_reset_pulse(real length_ns, bit random_phase = 1);
       if (random_phase) begin
-        #(real'(rng_below(9000)) / 1000.0);
+        #(clear_delay(0.9 * cfg_period_ns, length_ns));
       end
       cfg_rst_n = 0;
       cfg_reset_fall = $realtime;

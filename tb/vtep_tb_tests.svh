@@ -68,11 +68,11 @@
     #(cfg_reset_min_ns + 10.0);
     fork
       begin
-        #(real'(rng_below(1000)) / 1000.0 * core_period_ns);
+        #(clear_delay(core_period_ns, 0.0));
         core_rst_n = 1;
       end
       begin
-        #(real'(rng_below(10000)) / 1000.0);
+        #(clear_delay(cfg_period_ns, 0.0));
         cfg_rst_n = 1;
       end
     join
@@ -3573,7 +3573,7 @@
 
   // both resets at once, each released after its own minimum
   task automatic both_reset_pulse();
-    #(real'(rng_below(900)) / 1000.0 * core_period_ns);
+    #(clear_delay(0.9 * core_period_ns, core_reset_min_ns, cfg_reset_min_ns));
     core_rst_n = 0;
     cfg_rst_n = 0;
     core_reset_fall = $realtime;
@@ -3742,12 +3742,12 @@
 
     // the synchronizer is bypassed in test mode
     progress("core reset with scan_mode");
-    scan_mode = 1;
+    set_scan_mode(1);
     queue_stream(flows, 100);
     wait_cycles(30);
     core_reset_pulse(core_reset_min_ns);
     wait_core_ready();
-    scan_mode = 0;
+    set_scan_mode(0);
     after_core_reset(flows, 0);
 
     // core reset in each cycle of a CONTROL write: the acknowledge is never cut short (DR-15)
@@ -4001,10 +4001,10 @@
     cpu_lookup_check(KIND_MAC, mac_key(vni_bd[f.vni], f.mac), 1, 1, 1);
 
     // the synchronizer is bypassed in test mode
-    scan_mode = 1;
+    set_scan_mode(1);
     cfg_reset_pulse(cfg_reset_min_ns);
     reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0807, "CONTROL after a cfg reset in scan_mode");
-    scan_mode = 0;
+    set_scan_mode(0);
 
     // cfg reset in each cycle of a CONTROL write
     progress("cfg reset in each cycle of a CONTROL write");
