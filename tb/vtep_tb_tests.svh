@@ -1502,9 +1502,12 @@
     end
 
     // The same with the filter: K fails and its next learn waits for a slot, D1 (K, B) is
-    // blocked, a CPU delete clears the filter and the waiting learn writes K.
+    // blocked, a CPU delete clears the filter and the waiting learn writes K. K's buckets
+    // must hold nothing that the run still uses, because the raw writes replace it.
     progress("blocked learn overtaken by a filter clear and a learn");
+    reserve_used_buckets();
     f = new_flow(vni_list[1]);
+    f.mac = pair_mac(f.vni, 0);
     key = mac_key(vni_bd[f.vni], f.mac);
     c = candidates_of(KIND_MAC, key);
     for (int i = 0; i < 8; i++) begin
@@ -1513,11 +1516,18 @@
     set_expect_fail(key, 1);
     ntf_policy = 1;
     moves_before = sb.event_count[EV_MOVE];
+    sb.probe_results.delete();
     for (int i = 0; i < slots - 1; i++) begin
       flows[240 + i].ip = flows[240 + i].ip ^ 32'h800;
-      send(flows[240 + i].vni, flows[240 + i].mac, flows[240 + i].ip);
+      send(flows[240 + i].vni, flows[240 + i].mac, flows[240 + i].ip, 0, 0, 1);
     end
     wait_results();
+    foreach (sb.probe_results[i]) begin
+      if (sb.probe_results[i] != ST_MOVE) begin
+        fail($sformatf("filter case built wrongly: move %0d of %0d reported %s", i + 1, slots - 1,
+                       status_name(sb.probe_results[i])));
+      end
+    end
     wait_cycles(200);
     other = f.ip ^ 32'h00F0_0F00;
     sb.probe_results.delete();
@@ -1527,7 +1537,7 @@
     wait_cycles(200);
     send(f.vni, f.mac, other, 0, 0, 1);
     wait_results();
-    if (sb.probe_results[1] != ST_LEARN || sb.probe_results[2] != ST_LEARN_BLOCKED) begin
+    if (sb.probe_results[0] != ST_LEARN || sb.probe_results[1] != ST_LEARN || sb.probe_results[2] != ST_LEARN_BLOCKED) begin
       fail($sformatf("filter case built wrongly: %s, %s then %s", status_name(sb.probe_results[0]),
                      status_name(sb.probe_results[1]), status_name(sb.probe_results[2])));
     end
