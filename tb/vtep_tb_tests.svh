@@ -3823,24 +3823,31 @@
     // the failed-insert filter restarts with the core
     progress("filter after a core reset");
     restore_vnis();
-    f = new_flow(vni_list[0]);
-    key = mac_key(vni_bd[f.vni], f.mac);
-    c = candidates_of(KIND_MAC, key);
+
+    // Fill every filter entry with keys of one pair, so a reset missing on any one shows. The
+    // pair must hold no VNI mapping, because the mappings come back after the reset and the
+    // eight keys would then find seven ways.
+    do begin
+      f = new_flow(vni_list[0]);
+      key = mac_key(vni_bd[f.vni], f.mac);
+      c = candidates_of(KIND_MAC, key);
+      failed_keys.delete();
+      failed_keys.push_back(key);
+      for (int i = 0; i < 7; i++) begin
+        failed_keys.push_back(sibling_key(key, 9 + i));
+      end
+      foreach (failed_keys[i]) begin
+        if (!bd_vni.exists(failed_keys[i][59:48])) begin
+          add_vni(unknown_vni(), failed_keys[i][59:48]);
+        end
+      end
+    end while (vni_bucket(index_a(c)) || vni_bucket(index_b(c)));
     for (int i = 0; i < 8; i++) begin
       forget_way((i < 4) ? index_a(c) : index_b(c), i % 4);
       cpu_write_raw(((i < 4) ? index_a(c) : index_b(c)) / 256, ((i < 4) ? index_a(c) : index_b(c)) % 256, i % 4,
                     KIND_MAC, sibling_key(key, i + 1), rng32(), 1);
     end
-    // fill every filter entry with keys of that pair, so a reset missing on any one shows
-    failed_keys.delete();
-    failed_keys.push_back(key);
-    for (int i = 0; i < 7; i++) begin
-      failed_keys.push_back(sibling_key(key, 9 + i));
-    end
     foreach (failed_keys[i]) begin
-      if (!bd_vni.exists(failed_keys[i][59:48])) begin
-        add_vni(unknown_vni(), failed_keys[i][59:48]);
-      end
       set_expect_fail(failed_keys[i], 1);
       send(bd_vni[failed_keys[i][59:48]], failed_keys[i][47:0], rng32(), 0, 4);
     end
