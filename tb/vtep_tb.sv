@@ -79,8 +79,7 @@ module vtep_tb;
 
   bit verbose = 0;
 
-  // Inputs change this long after the rising edge of their clock, and resets and scan_mode
-  // at least this far from a rising edge of either clock. Outputs are sampled at the edge.
+  // Resets and scan_mode change at least this far from a rising edge of either clock.
   real edge_margin_ns = 0.1;
 
   initial begin
@@ -172,18 +171,16 @@ module vtep_tb;
     return delay;
   endfunction
 
-  // Apply the inputs a margin after the edge. Driven on the edge itself, an input can reach
-  // a flop behind a clock gate or a buffered clock before or after that flop's own edge.
-  always @(posedge core_clk) begin
-    #(edge_margin_ns);
+  // Apply the inputs on the falling edge. Driven on the rising edge itself, an input can
+  // reach a flop behind a clock gate or a buffered clock before or after that flop's edge.
+  always @(negedge core_clk) begin
     desc_valid = desc_valid_next;
     desc_data = desc_data_next;
     ntf_ready = ntf_ready_next;
     md_in = md_in_next;
   end
 
-  always @(posedge cfg_clk) begin
-    #(edge_margin_ns);
+  always @(negedge cfg_clk) begin
     reg_req = reg_req_next;
     reg_write = reg_write_next;
     reg_addr = reg_addr_next;
