@@ -53,13 +53,34 @@ simulated time expires.
 ``cfg_clk`` at 10 ns, with a phase that depends on the seed. The stimulus
 comes from the bench's own generator, seeded by ``+seed`` (1 by default), so a
 run repeats exactly.
-The twelve runs take 1.66 million core cycles in all. The speed of the
-simulation follows the load that other jobs put on the machine, so ``make
-sim`` has taken between about 30 s and 66 s for them. The sweep run is the
-longest, at about 563,000 cycles and 12 s to 20 s. The workload run takes
-about 338,000 cycles and 7 s to 15 s, and its 256 VNI mappings take 60,000
-of those cycles, because each needs four transfers of the register port in
-``cfg_clk``. Every run passes at seeds 1 to 12 on the present RTL.
+The twelve runs take 1.94 million core cycles in all at seed 1. The speed of
+the simulation follows the load that other jobs put on the machine. Run one
+after another on one core while other jobs loaded the machine, they took 41.3
+s, of which the sweep run, the longest at about 680,000 cycles, took 14.2 s.
+The sign-off command's bench check, running three at a time, gave 38.2 s as
+the sum of the runs' own times. The workload run takes about 353,000 cycles
+(7.7 s), and its 256 VNI mappings take 74,000 of those cycles, because each
+needs four transfers of the register port in ``cfg_clk``. Every run passes at
+seeds 1 to 12 on the present RTL.
+
+Driving and sampling the ports
+------------------------------
+
+The bench sets every input at the rising edge of its clock and applies it at
+the falling edge that follows, half a period before the rising edge that
+takes it. This holds for ``desc_valid``, ``desc_data``, ``ntf_ready`` and
+``md_in`` in ``core_clk`` and for every input of the register port in
+``cfg_clk``. Outputs are sampled at the rising edge, before the updates of
+that edge. An input driven on the sampling edge itself can reach a flop behind
+a clock gate or a buffered clock before or after that flop's own edge, so the
+RTL and the netlists could take it in different cycles.
+
+Resets and ``scan_mode`` change at least 100 ps from every rising edge of
+either clock, at assertion and at release. ``scan_mode`` bypasses the reset
+synchronizers, so in scan mode the reset pins reach the flops directly, and
+``cfg_rst_n`` also reaches the core half of the register port. The cfg reset cuts of ``cfg_reset`` are the exception, as they are
+placed 0.1 to 0.7 ns before a ``cfg_clk`` edge on purpose. ``scan_en`` and
+``scan_in`` are held at 0.
 
 Power-up from a random start state
 ----------------------------------
@@ -67,14 +88,14 @@ Power-up from a random start state
 Every run starts from power-up. The bench drives ``core_rst_n`` and
 ``cfg_rst_n`` high at time 0 and low 1 ps later, before the first edge of
 either clock, holds both for 10 ns past the minimum length of ``cfg_rst_n``
-and releases them at random phases. The 1 ps high pulse is needed because
-both resets are asserted asynchronously and act on their falling edge in
-simulation. A start state that already holds a reset low would give no edge,
-and the reset synchronizers would keep their start state until the first
-clock edge, while the bench's reset checks and the assertions in the RTL
-(which are disabled by the synchronized reset) already take the block to be
-in reset. With the pulse, every reset is a real assertion from any start
-state, so the same runs serve for gate-level simulation.
+and releases them at random phases clear of the clock edges. The 1 ps high
+pulse is needed because both resets are asserted asynchronously and act on
+their falling edge in simulation. A start state that already holds a reset low
+would give no edge, and the reset synchronizers would keep their start state
+until the first clock edge, while the bench's reset checks and the assertions
+in the RTL (which are disabled by the synchronized reset) already take the
+block to be in reset. With the pulse, every reset is a real assertion from any
+start state, so the same runs serve for gate-level simulation.
 
 You can repeat the RTL runs from random start states with a build that adds
 ``--assert --x-assign unique --x-initial unique`` to the Verilator command of
@@ -98,10 +119,15 @@ assertions on.
      - all 13
      - none
 
-The partition's gate simulation in the sign-off command uses the four runs
-of its configuration, on the synthesized and the final netlist, from seeds 1
-to 3 and all ones. All eight items pass with the present bench on the
-netlists of runs bank-r7 and bank-r9.
+The sign-off command's gate simulation of the top runs all twelve runs on the
+synthesized and the routed netlist, each from three random start states and
+from all ones. All 24 items pass on learner-r43. The partition's uses the four
+runs of its configuration in the same way, and all eight items passed on the
+netlists of runs bank-r7 and bank-r9 with the bench as it was before its
+inputs moved to the falling edge. Note that the command's seeds set only the
+start state. They are not passed as ``+seed``, so every gate-level run has the
+stimulus of seed 1. To run another stimulus on a netlist, add ``+seed=N`` to
+the command in the ``.cmd`` file beside the run's log.
 
 
 How results are checked
@@ -175,9 +201,9 @@ handshake in every ``cfg_clk`` cycle: ``reg_ack`` rises only on a request,
 within 10 cycles, falls within 3 cycles of the request falling and never
 while the request is high, and ``reg_rdata`` is stable while ``reg_ack`` is
 high after a read. The only exceptions are the reset cases of the interface.
-A transfer that follows another at once raises ``reg_req`` on the edge at
-which the previous ``reg_ack`` was seen low, as the protocol allows, so
-command sequences run at the port's full rate.
+A transfer that follows another at once raises ``reg_req`` at the falling
+edge after the edge at which the previous ``reg_ack`` was seen low, as the
+protocol allows, so command sequences run at the port's full rate.
 
 Register-port crossing words
 ----------------------------
@@ -224,9 +250,7 @@ the reset cases of ``core_reset`` and ``cfg_reset`` fail only under
 Resets and metadata bus
 -----------------------
 
-A clock edge at the very time of a reset's assertion counts as the last edge
-before the reset, because the design can take that edge either way. From the
-first core edge of a core reset, ``desc_ready``, ``res_valid`` and
+From the first core edge of a core reset, ``desc_ready``, ``res_valid`` and
 ``ntf_valid`` must be low, and everything in flight is dropped from the
 model. Results and notifications are taken only while ``core_rst_n`` is high,
 because a netlist from a random start can show them at the first edge. After
@@ -325,8 +349,11 @@ Runs
        while ``ntf_ready`` is low, which gives the number of notification
        slots, and uses it to hold a learn of K behind full notifications. In
        one case the CPU adds K static at A, D1 (K, B) reports
-       ``STATIC_CONFLICT`` and the CPU deletes K. In the other, K fails to
-       insert, D1 (K, B) reports ``LEARN_BLOCKED`` and a CPU delete clears
+       ``STATIC_CONFLICT`` and the CPU deletes K. In the other, raw writes
+       fill K's two buckets with static bindings, so K fails to insert. No
+       key of the run can use that pair, because the writes replace what the
+       buckets held, and every move that fills the queue must report
+       ``MOVE``. D1 (K, B) reports ``LEARN_BLOCKED`` and a CPU delete clears
        the filter. In both, the waiting learn writes K, and K must end as a
        dynamic binding to B after one more ``MOVE``. Then a hot flow with
        learns and moves and ``ntf_ready`` high 15% of the time.
@@ -429,10 +456,12 @@ Runs
        ``scan_mode``. A core reset in each of 80 cycles of a ``CONTROL``
        write and in every third of 120 cycles of a static ``ADD``, and a
        ``COMMAND`` right after a core reset, which must wait for ``ready``.
-       Eight keys that failed to insert fill the filter, and all of them are
-       learned after a core reset, since the filter restarts with the
-       core. A static ``ADD`` with a core reset every third cycle from 16 to
-       88 cycles after its request, which places resets before the engine
+       Eight keys of one bucket pair that failed to insert fill the filter,
+       and all of them are learned after a core reset, since the filter
+       restarts with the core. No VNI mapping can use that pair, because the
+       mappings are added again after the reset and would leave the eight
+       keys too few ways. A static ``ADD`` with a core reset every third
+       cycle from 16 to 88 cycles after its request, which places resets before the engine
        takes it, while it runs, between its completion and the cfg side's
        load of the result, and after that load. ``STATUS.outcome`` and the
        result registers must show the command's own result (the entry as
@@ -630,7 +659,7 @@ Workload rate over seeds
 ------------------------
 
 CI runs the workload at seed 1 only. ``make sim-workload`` runs seeds 1 to 9.
-Every seed meets the target of 900, and the lowest rate is 930 at seed 2. The
+Every seed meets the target of 900, and the lowest rate is 936 at seed 9. The
 occupancy columns give the table at the start and end of the measured window.
 
 .. list-table::
@@ -643,50 +672,50 @@ occupancy columns give the table at the start and end of the measured window.
      - Occupancy at the end
      - ``insert_fail_count``
    * - 1
-     - 931
-     - 84.17%
-     - 85.85%
-     - 7
+     - 944
+     - 84.14%
+     - 85.71%
+     - 3
    * - 2
-     - 930
-     - 84.09%
-     - 85.95%
-     - 9
+     - 939
+     - 84.16%
+     - 85.97%
+     - 3
    * - 3
-     - 945
-     - 84.22%
-     - 85.85%
+     - 940
+     - 84.08%
+     - 86.05%
      - 4
    * - 4
-     - 944
+     - 937
      - 84.18%
-     - 85.99%
+     - 86.04%
      - 4
    * - 5
-     - 945
-     - 84.07%
-     - 85.83%
-     - 7
+     - 940
+     - 84.22%
+     - 86.18%
+     - 4
    * - 6
-     - 935
-     - 84.23%
-     - 85.86%
-     - 10
-   * - 7
-     - 938
-     - 84.14%
-     - 85.93%
-     - 6
-   * - 8
-     - 937
+     - 951
      - 84.09%
-     - 85.86%
-     - 6
+     - 85.60%
+     - 4
+   * - 7
+     - 937
+     - 84.22%
+     - 86.05%
+     - 8
+   * - 8
+     - 949
+     - 84.16%
+     - 85.85%
+     - 4
    * - 9
-     - 932
-     - 84.14%
-     - 86.06%
-     - 2
+     - 936
+     - 84.17%
+     - 85.80%
+     - 5
 
 
 Mutants and coverage
@@ -728,15 +757,16 @@ in CI with ``--only lock,design,bench``.
      - 100%
      - 25.6 s
 
-The top's row comes from the first command on the present RTL and bench. The
-partition's row comes from an earlier run of the second, which
-was not repeated for this bench. Both ran while other jobs loaded the
-machine. The last column is the sum of the sign-off bench's own run times,
-which follows that load. Lines and branches count each module once, over all
-of its instances. The lines and branches that the top misses are the
-engine's CPU ``ADD`` through a displacement path, its ``ADD`` and ``DELETE``
-of an entry held in the second candidate bucket, the sweep's branch for an
-empty way with a corrected error (see `Limits of the bench`_).
+The top's row comes from the first command on the present RTL, with the bench
+as it was before its inputs moved to the falling edge. The partition's row
+comes from an earlier run of the second, which was not repeated for this
+bench. Both ran while other jobs loaded the machine. The last column is the
+sum of the sign-off bench's own run times, which follows that load. Lines and
+branches count each module once, over all of its instances. The lines and
+branches that the top misses are the engine's CPU ``ADD`` through a
+displacement path, its ``ADD`` and ``DELETE`` of an entry held in the second
+candidate bucket, the sweep's branch for an empty way with a corrected error
+(see `Limits of the bench`_).
 
 The clear's mark held at 0 in slot group 1 (``vtep_result_group.sv``, line
 143) is caught by ``displace``, where the K6 to K8 rounds place a blocked
@@ -812,18 +842,23 @@ filter. The filter order and hand-off cases of ``displace`` therefore check
 their own statuses, notifications and probes. ``res_data`` and ``ntf_data`` are not checked
 while their valid is low, and shift mode is not simulated here.
 
-The stamp-and-clear case of ``displace`` cannot see when the engine takes
-D1's operation, so it judges its window from K1's final state. In its range of
+The stamp-and-clear case of ``displace`` cannot see when the engine takes D1's
+operation, so it judges its window from K1's final state. In its range of
 points K1 ends absent only where D2 passed the hand-off while D1's operation
 waited across the clear. A build that printed the result buffer's offers and
 passes and the engine's update starts and clears confirmed this at seeds 1 to
-6 on an engine that held off its update start for two cycles after a clear:
-16 of the 20 points met the window at each seed, and the other 4 ended with
-K1 learned at D2's address. The present RTL holds it off from the clear's
-cycle for three and gives the same counts from K1's end states at seeds 1 to
-12, which no printing build has confirmed. A wider range also ends with K1 absent at
-points outside the window, for example where D2 reaches the hand-off while
-A's operation is still queued, and the case would count those wrongly.
+6 on an engine that held off its update start for two cycles after a clear: 16
+of the 20 points met the window at each seed, and the other 4 ended with K1
+learned at D2's address. The present RTL holds it off from the clear's cycle
+for three and gave the same counts from K1's end states at seeds 1 to 12 while
+the bench drove its inputs on the rising edge, which no printing build has
+confirmed. With the inputs on the falling edge the register port takes the
+``DELETE`` one ``cfg_clk`` edge later against A, and all 20 points meet the
+window by K1's end state at seeds 1 to 12. The range no longer reaches a point
+on the far side of the window, and no printing build has confirmed that all 20
+lie inside it. A wider range also ends with K1 absent at points outside the
+window, for example where D2 reaches the hand-off while A's operation is still
+queued, and the case would count those wrongly.
 
 The reset cases of ``core_reset`` and ``cfg_reset`` place a reset between
 events that the ports do not show, such as the completion of a command, so
