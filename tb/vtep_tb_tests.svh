@@ -68,11 +68,11 @@
     #(cfg_reset_min_ns + 10.0);
     fork
       begin
-        #(real'(rng_below(1000)) / 1000.0 * core_period_ns);
+        #(clear_delay(core_period_ns, 0.0));
         core_rst_n = 1;
       end
       begin
-        #(real'(rng_below(10000)) / 1000.0);
+        #(clear_delay(cfg_period_ns, 0.0));
         cfg_rst_n = 1;
       end
     join
@@ -1502,9 +1502,12 @@
     end
 
     // The same with the filter: K fails and its next learn waits for a slot, D1 (K, B) is
-    // blocked, a CPU delete clears the filter and the waiting learn writes K.
+    // blocked, a CPU delete clears the filter and the waiting learn writes K. K's buckets
+    // must hold nothing that the run still uses, because the raw writes replace it.
     progress("blocked learn overtaken by a filter clear and a learn");
+    reserve_used_buckets();
     f = new_flow(vni_list[1]);
+    f.mac = pair_mac(f.vni, 0);
     key = mac_key(vni_bd[f.vni], f.mac);
     c = candidates_of(KIND_MAC, key);
     for (int i = 0; i < 8; i++) begin
@@ -1513,11 +1516,18 @@
     set_expect_fail(key, 1);
     ntf_policy = 1;
     moves_before = sb.event_count[EV_MOVE];
+    sb.probe_results.delete();
     for (int i = 0; i < slots - 1; i++) begin
       flows[240 + i].ip = flows[240 + i].ip ^ 32'h800;
-      send(flows[240 + i].vni, flows[240 + i].mac, flows[240 + i].ip);
+      send(flows[240 + i].vni, flows[240 + i].mac, flows[240 + i].ip, 0, 0, 1);
     end
     wait_results();
+    foreach (sb.probe_results[i]) begin
+      if (sb.probe_results[i] != ST_MOVE) begin
+        fail($sformatf("filter case built wrongly: move %0d of %0d reported %s", i + 1, slots - 1,
+                       status_name(sb.probe_results[i])));
+      end
+    end
     wait_cycles(200);
     other = f.ip ^ 32'h00F0_0F00;
     sb.probe_results.delete();
@@ -1527,7 +1537,7 @@
     wait_cycles(200);
     send(f.vni, f.mac, other, 0, 0, 1);
     wait_results();
-    if (sb.probe_results[1] != ST_LEARN || sb.probe_results[2] != ST_LEARN_BLOCKED) begin
+    if (sb.probe_results[0] != ST_LEARN || sb.probe_results[1] != ST_LEARN || sb.probe_results[2] != ST_LEARN_BLOCKED) begin
       fail($sformatf("filter case built wrongly: %s, %s then %s", status_name(sb.probe_results[0]),
                      status_name(sb.probe_results[1]), status_name(sb.probe_results[2])));
     end
@@ -3698,7 +3708,7 @@
 
   // both resets at once, each released after its own minimum
   task automatic both_reset_pulse();
-    #(real'(rng_below(900)) / 1000.0 * core_period_ns);
+    #(clear_delay(0.9 * core_period_ns, core_reset_min_ns, cfg_reset_min_ns));
     core_rst_n = 0;
     cfg_rst_n = 0;
     core_reset_fall = $realtime;
@@ -3867,12 +3877,12 @@
 
     // the synchronizer is bypassed in test mode
     progress("core reset with scan_mode");
-    scan_mode = 1;
+    set_scan_mode(1);
     queue_stream(flows, 100);
     wait_cycles(30);
     core_reset_pulse(core_reset_min_ns);
     wait_core_ready();
-    scan_mode = 0;
+    set_scan_mode(0);
     after_core_reset(flows, 0);
 
     // core reset in each cycle of a CONTROL write: the acknowledge is never cut short (DR-15)
@@ -3938,24 +3948,31 @@
     // the failed-insert filter restarts with the core
     progress("filter after a core reset");
     restore_vnis();
-    f = new_flow(vni_list[0]);
-    key = mac_key(vni_bd[f.vni], f.mac);
-    c = candidates_of(KIND_MAC, key);
+
+    // Fill every filter entry with keys of one pair, so a reset missing on any one shows. The
+    // pair must hold no VNI mapping, because the mappings come back after the reset and the
+    // eight keys would then find seven ways.
+    do begin
+      f = new_flow(vni_list[0]);
+      key = mac_key(vni_bd[f.vni], f.mac);
+      c = candidates_of(KIND_MAC, key);
+      failed_keys.delete();
+      failed_keys.push_back(key);
+      for (int i = 0; i < 7; i++) begin
+        failed_keys.push_back(sibling_key(key, 9 + i));
+      end
+      foreach (failed_keys[i]) begin
+        if (!bd_vni.exists(failed_keys[i][59:48])) begin
+          add_vni(unknown_vni(), failed_keys[i][59:48]);
+        end
+      end
+    end while (vni_bucket(index_a(c)) || vni_bucket(index_b(c)));
     for (int i = 0; i < 8; i++) begin
       forget_way((i < 4) ? index_a(c) : index_b(c), i % 4);
       cpu_write_raw(((i < 4) ? index_a(c) : index_b(c)) / 256, ((i < 4) ? index_a(c) : index_b(c)) % 256, i % 4,
                     KIND_MAC, sibling_key(key, i + 1), rng32(), 1);
     end
-    // fill every filter entry with keys of that pair, so a reset missing on any one shows
-    failed_keys.delete();
-    failed_keys.push_back(key);
-    for (int i = 0; i < 7; i++) begin
-      failed_keys.push_back(sibling_key(key, 9 + i));
-    end
     foreach (failed_keys[i]) begin
-      if (!bd_vni.exists(failed_keys[i][59:48])) begin
-        add_vni(unknown_vni(), failed_keys[i][59:48]);
-      end
       set_expect_fail(failed_keys[i], 1);
       send(bd_vni[failed_keys[i][59:48]], failed_keys[i][47:0], rng32(), 0, 4);
     end
@@ -4126,10 +4143,10 @@
     cpu_lookup_check(KIND_MAC, mac_key(vni_bd[f.vni], f.mac), 1, 1, 1);
 
     // the synchronizer is bypassed in test mode
-    scan_mode = 1;
+    set_scan_mode(1);
     cfg_reset_pulse(cfg_reset_min_ns);
     reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0807, "CONTROL after a cfg reset in scan_mode");
-    scan_mode = 0;
+    set_scan_mode(0);
 
     // cfg reset in each cycle of a CONTROL write
     progress("cfg reset in each cycle of a CONTROL write");
