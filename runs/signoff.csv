@@ -1,10 +1,11 @@
 name,figure,value
 vtep_bank,bench_blocked_stream_permille,997
-vtep_bank,bench_cycles,338147
-vtep_bank,bench_insert_fail_count,7
-vtep_bank,bench_sustained_permille,931
-vtep_bank,bench_window_end_ns,126313
-vtep_bank,bench_window_start_ns,116893
+vtep_bank,bench_cycles,353020
+vtep_bank,bench_insert_fail_count,3
+vtep_bank,bench_sustained_permille,944
+vtep_bank,bench_two_blocked_keys_permille,998
+vtep_bank,bench_window_end_ns,137252
+vtep_bank,bench_window_start_ns,127832
 vtep_bank,cell_area_um2,1989.98
 vtep_bank,core_area_um2,14318.7
 vtep_bank,die_area_um2,14840.3
@@ -12,7 +13,7 @@ vtep_bank,excepted_endpoints,0
 vtep_bank,exceptions,2
 vtep_bank,hold_slack_ns,0.000515
 vtep_bank,period_ns,0.941
-vtep_bank,power_mw,26.2463
+vtep_bank,power_mw,26.1964
 vtep_bank,setup_slack_ns,0.000573
 vtep_bank,synth_cells,11291
 vtep_bank,timed_endpoints,7530

@@ -10,21 +10,21 @@ The picture is the routed partition (run bank-r14): the four SRAMs in two facing
 
 ## Status
 
-The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml --record` gives SIGNOFF PASS (27 checks) on run bank-r15 at commit 606b871, with the present RTL and bench; the partition's netlist is unchanged since bank-r15 was rebuilt from a clean checkout (setup +0.6 ps, hold +0.5 ps), and its figures are in `runs/signoff.csv`.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml --record` gives SIGNOFF PASS (27 checks) on run bank-r15 at commit 13be736, with the present RTL and bench; the partition's netlist is unchanged since bank-r15 was rebuilt from a clean checkout (setup +0.6 ps, hold +0.5 ps), and its figures are in `runs/signoff.csv`.
 
-The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The present RTL (commit ce903d5: the follower hold, the update queue, the filter hand-off of `LEARN_BLOCKED` slots and the register-port words held across either reset) has been taken through every stage of the flow by make: placed as learner-p35, given its tree as learner-c27, routed globally with no overflow as learner-r42, and routed in detail and finished as learner-r43 (flow of commit 606b871). The final stage times the route with propagated clocks: setup -169.6 ps and TNS -49.3 ns at SS, hold +3.0 ps at FF and +19.8 ps at SS. The route's four passes leave 14,166 rule violations (16,523 on learner-r37), 7,853 of them in the south strip's result slot groups, 4,192 in the center column and 2,055 in the center channel. Sign-off ran on learner-r43 with `--only` in parts, every check but the bench, coverage and mutants (which passed on the same RTL); the record is [runs/learner-r43-present-rtl-route.rst](runs/learner-r43-present-rtl-route.rst).
+The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The present RTL (commit ca1c433) mends the hand-off of `LEARN_BLOCKED` slots for two or more blocked keys of the failed-insert filter: a held operation counts toward another slot's stamp only if its own entry can leave first, and the engine's held flag is read from the update register in the cycle it takes the update. The two-key blocked stream of `displace` runs at 935 to 998 per 1,000 cycles at seeds 1 to 12 (290 to 311 on the RTL of 5a54ac0, record [runs/bench-f2-two-blocked-keys.rst](runs/bench-f2-two-blocked-keys.rst)), and sign-off's bench, coverage and mutants pass at the top on it (mutants 30 of 30 and 18 of 20). It has been placed (learner-p36, -160.0 ps), given its tree (learner-c28, -248.6 ps) and routed globally (learner-r44, -186.8 ps, overflow in 4 gcells, not yet read) by make, and not routed in detail ([runs/learner-r44-two-key-handoff.rst](runs/learner-r44-two-key-handoff.rst)). The routed top is still learner-r43, of the RTL of commit ce903d5 and the flow of 606b871, and the table below is its sign-off. The RTL of commit ce903d5 (the follower hold, the update queue, the filter hand-off of `LEARN_BLOCKED` slots and the register-port words held across either reset) has been taken through every stage of the flow by make: placed as learner-p35, given its tree as learner-c27, routed globally with no overflow as learner-r42, and routed in detail and finished as learner-r43 (flow of commit 606b871). The final stage times the route with propagated clocks: setup -169.6 ps and TNS -49.3 ns at SS, hold +3.0 ps at FF and +19.8 ps at SS. The route's four passes leave 14,166 rule violations (16,523 on learner-r37), 7,853 of them in the south strip's result slot groups, 4,192 in the center column and 2,055 in the center channel. Sign-off ran on learner-r43 with `--only` in parts, every check but the bench, coverage and mutants (which passed on the same RTL); the record is [runs/learner-r43-present-rtl-route.rst](runs/learner-r43-present-rtl-route.rst).
 
 | check on learner-r43 | result |
 |---|---|
 | equiv, rtl, structure, design, lock, placement, grid, corners, parasitics, power, ir, sdc, constrained, exceptions | pass |
 | clocks | pass, 16 of 16: port skew at most 40.8 ps, clock slew 35.5 ps at the pins, both modes |
 | crossings | pass, 9 of 9, with the chain end `u_regs.path_limit[0]` to `scan_out[2]` listed (7 of 8 before) |
-| slack | open: setup -169.6 ps at SS (1,162 of 33,123 endpoints, 47.4 ns, `u_bank4/rsp_ways[29]` to `u_lookup2_pool/in_claim`); setup at TT and functional hold at every corner pass; shift-mode hold -290.5 ps at SS on 3 links from `u_regs/xfer_target` into a clock gate enable of `u_command_sync`; output hold in shift -283.2 ps at `scan_out[2]` |
+| slack | open, 32 of 33 on learner-r43 finished again with the final stage of b37f705 and the shift SDC of 249d6ba: setup -169.6 ps at SS (1,162 of 33,123 endpoints, 47.4 ns, `u_bank4/rsp_ways[29]` to `u_lookup2_pool/in_claim`); setup at TT, functional hold at every corner, shift hold and output hold in shift pass (-290.5 ps into `u_command_sync`'s clock gate enables and -283.2 ps at `scan_out[2]` with the earlier shift SDC) |
 | electrical | open: 159 pins over the 320 ps slew limit at SS, none at TT or FF |
 | size | open: 86,917 cells without buffers and ties, against 54,000 |
 | lvs | open: 833 shorts, VDD to VSS among them |
 | macros | pass, 7 of 7, once the present final stage restores the partition's abstract on the same route (the final database of learner-r43 held the global route stage's copy without the M5 obstructions and failed 1 of 7) |
-| gatesim | fails: the routed netlist fails the bench run `backpressure` (23 of 24 items); a probe traced it to a testbench race at the register-port inputs, under which the RTL fails the same way |
+| gatesim | pass, 24 of 24, with the bench of 10db694, which applies every input on the falling edge of its clock (23 of 24 with the earlier bench, which drove the register-port inputs on their sampling edge) |
 | drc | open: 19 rules broken in the 360 of 1,800 windows that the deck ran (3 of 22 items pass), most markers at x = 320 to 325 um and y = 249 to 255 um in the metadata bus's band at the center column's east edge (672 M4 horizontal spacing, 238 M4 bends, 158 M4 vertical spacing, 130 M5 vertical spacing) |
 | routing | open: no open net among 116,079, but 13,947 rule violations of the router's checks, 3,827 shorts (1,824 short markers on M2) and 2,251 end-of-line keep-outs on M4 |
 
@@ -32,16 +32,16 @@ The older routed builds of the top are in their records: learner-r37 (the tree o
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12, with mutants and coverage above their bars at the top on the present RTL and bench (commit ce903d5); the sustained rate on the Throughput Model's uniform workload, above the target at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of an older routed top, with its figures in `runs/signoff.csv`; the present RTL laid out through every stage of the flow (learner-r43), with its clocks, equivalence, RTL match, crossings and functional hold passing sign-off; the top's clock tree, which passes sign-off's clocks check on learner-r37 and learner-r43.
 
-Open: top setup in the cycles that cross the partition boundary, -169.6 ps at SS on learner-r43, which needs less logic there, since the result latency already takes all 12 cycles; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5), so no ECO repairs the top's setup, slew or shift-mode hold; shift-mode hold into `u_command_sync`'s clock gate enable and at `scan_out[2]` (learner-r43), which the flow's stages do not time; the gate-level simulation's failing `backpressure` run: the testbench drives the register-port inputs on the sampling cfg_clk edge, and the case's raw writes can overwrite a VNI mapping in use, so it needs inputs driven away from the edge and keys whose buckets hold no mapping in use; the sign-off runs' seeds are one stimulus, since the bench reads `+seed=`; a clean detailed route of the top (14,166 violations on learner-r43, most in the south strip's result slot groups, whose cause has not been looked at, and in the center column); the global route stage reads the tree stage's design through DEF, which leaves it flat, so it needs to keep the hierarchy; a clock group of its own for the center column's registers in the stitch stage (not made); no bench case puts a sweep step's clear between a held operation's hand-off and its start; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation, flat timing, Vt mix and channels not run on learner-r43; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end, and no whole sign-off run with `--record` has been made of the present RTL. A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
+Open: the present RTL's detailed route, final stage and whole sign-off at the top, after the cause of learner-r44's worse global route (-186.8 ps against -111.0 ps, 4 gcells with overflow) has been read; top setup in the cycles that cross the partition boundary, -169.6 ps at SS on learner-r43, which needs less logic there, since the result latency already takes all 12 cycles; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5), so no ECO repairs the top's setup or slew; the flow's stages do not time shift mode, whose hold now passes in sign-off on learner-r43 through the shift SDC's exception on the command synchronizer's clock gate enables and the scan outputs timed from cfg_clk; the sign-off runs' seeds are one stimulus, since the bench reads `+seed=`; the stamp-and-clear case of `displace` now finds all 20 of its points in its window, because a register transfer takes one cfg_clk edge longer, and its offsets have not been centred again; a clean detailed route of the top (14,166 violations on learner-r43, most in the south strip's result slot groups, whose cause has not been looked at, and in the center column); the global route stage reads the tree stage's design through DEF, which leaves it flat, so it needs to keep the hierarchy; a clock group of its own for the center column's registers in the stitch stage (not made); no bench case puts a sweep step's clear between a held operation's hand-off and its start; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation, flat timing, Vt mix and channels not run on learner-r43; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end, and no whole sign-off run with `--record` has been made of the present RTL. A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sustained throughput (uniform keys, 85% occupancy) | at least 900 per 1,000 cycles | 930 at the lowest seed, 930 to 945 over seeds 1 to 12 (931 at seed 1, which CI runs), on the Throughput Model's uniform workload | bench `workload`, `make sim-workload` | ce903d5 |
+| sustained throughput (uniform keys, 85% occupancy) | at least 900 per 1,000 cycles | 936 at the lowest of seeds 1 to 9 (944 at seed 1, which CI runs) with the present bench; 930 to 945 over seeds 1 to 12 with the bench of ce903d5 | bench `workload`, `make sim-workload` | 13be736, ce903d5 |
 | peak throughput | 1,000 per 1,000 cycles | 1,000 | bench `burst` | ce903d5 |
 | bridge-domain result latency, banks free | at most 12 cycles | 12, also on the review case R3-1 streams | bench `burst` | ce903d5 |
-| bench time, all runs | under 40 s | 60 s in sign-off with the filter hand-off cases (1.66 million cycles), 66 s with `make sim` on a loaded machine; 30.7 s in sign-off and 39.4 s with `make sim` before them (1.56 million cycles) (open) | bench | ce903d5, fbbb650 |
-| coverage, lines and branches | 90% | top 99.6% and 98.9%, partition 100% and 100% | signoff bench, coverage | ce903d5, 094255d |
-| mutants caught, all and control | 85% and 70% | top 30 of 30 and 18 of 20, partition 30 of 30 and 19 of 20 | signoff mutants | ce903d5, 094255d |
+| bench time, all runs | under 40 s | 60 s in sign-off with the inputs applied on the falling edge and the two-key items (1.95 million cycles), 41.5 s with `make sim`; 60 s in sign-off on the bench of ce903d5 (1.66 million cycles) (open) | bench | 13be736, ce903d5 |
+| coverage, lines and branches | 90% | top 99.5% and 99.3%, partition 100% and 100% | signoff bench, coverage | 13be736 |
+| mutants caught, all and control | 85% and 70% | top 30 of 30 and 18 of 20, partition 30 of 30 and 19 of 20 | signoff mutants | 13be736 |
 | partition utilization | 52% | 52.3% placed, 53.5% routed | bank-p9, bank-r14 | 852f8a5, 8b8ccf5 |
 | partition setup WNS after placement | +60 ps | +17.5 ps on a clean build (+54.6 ps on bank-p7, under bank-r10) | bank-p9 | 852f8a5 |
 | partition setup WNS after clock tree | +30 ps | -17.9 ps on a clean build (-68.8 ps in bank-c15, under bank-r10) | bank-c16 | 852f8a5 |
@@ -100,7 +100,7 @@ The flow needs the machine's installed tools: `signoff` (the project's sign-off 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench, unit benches, simulation models of the SRAM and clock gate, `tb/pending` |
+| `tb/` | the top-level testbench, unit benches and simulation models of the SRAM and clock gate |
 | `model/` | the reference model, the throughput model, the hash check and the Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the technology set-up generator and one script per stage |
