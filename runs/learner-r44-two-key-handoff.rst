@@ -38,8 +38,17 @@ which carries the RTL of ce903d5.
      - 4
 
 The global route is worse by 75.8 ps with the same flow, and it leaves four
-gcells with overflow. Its worst paths and the overflow's place have not been
-read yet, so the cause is not known. Detailed routing waits for that.
+gcells with overflow, whose place has not been read. The worst paths are the
+new logic. They start at the queue's read pointer ``behind_read`` and run
+through the queue order, the stamp distances of the held operations, the
+in-order count of possible inserts, the blocked slot's own distance compare
+and the hand-off decision into ``queued`` and ``handoff_select``, about 35
+cells from 681 ps to 1,624 ps after the edge (-186.8 ps into
+``u_result_buffer/queued[1]``, -179.6 ps into ``handoff_select``). The count
+of possible inserts depends only on registers, so it can be taken off this
+path, for example by keeping each queued operation's stamp distance and
+order in registers of its own. That change is the next step, before the
+detailed route.
 
 learner-r43 finished again
 --------------------------

@@ -184,6 +184,6 @@ learner-r43,vtep_learner,signoff,-169.6,-47390.0,-,-,13947,17450.7,77.17,learner
 bench-f2,vtep_learner,bench,-,-,-,-,-,-,-,bench-f2-two-blocked-keys.rst,"two-key blocked stream of displace behind one learn: 290 to 311 per 1,000 cycles on 5a54ac0 (seeds 1 to 8), 339 at seed 3 with held operations judged in order alone (5c66579), 935 to 998 at seeds 1 to 12 with the engine's held flag read from the update register in the take cycle (ca1c433); all twelve runs pass at seeds 1 to 12 with the bench of 13be736"
 learner-p36,vtep_learner,placed,-160.0,-28668.8,-0.4,-,-,16202.3,76.47,learner-r44-two-key-handoff.rst,"placement of ca1c433 (the hand-off mend for two blocked keys) with the flow of 13be736 on the partition views of bank-r15: 107,223 placed cells (107,022 on learner-p35), 19,774 buffers"
 learner-c28,vtep_learner,cts,-248.6,-157740.0,10.0,-,-,17386.2,77.14,learner-r44-two-key-handoff.rst,"tree of learner-p36: setup -248.6 ps (learner-c27: -232.9 ps), hold +10.0 ps at FF and +10.6 ps at SS, 114,127 cells, SLVT 5.3%"
-learner-r44,vtep_learner,groute,-186.8,-40475.8,2.3,4,-,-,-,learner-r44-two-key-handoff.rst,"global route of learner-c28 through DEF with M5 blocked over the partitions, balanced on a first route: overflow left in 4 gcells (learner-r42: none), setup -186.8 ps (learner-r42: -111.0 ps), hold +2.3 ps at FF and -26.1 ps at SS; worst paths not yet read; not routed in detail"
+learner-r44,vtep_learner,groute,-186.8,-40475.8,2.3,4,-,-,-,learner-r44-two-key-handoff.rst,"global route of learner-c28 through DEF with M5 blocked over the partitions, balanced on a first route: overflow left in 4 gcells (learner-r42: none), setup -186.8 ps (learner-r42: -111.0 ps), hold +2.3 ps at FF and -26.1 ps at SS; worst paths from u_result_buffer/behind_read through the in-order count of possible inserts into the hand-off decision (about 35 cells); not routed in detail"
 learner-r43,vtep_learner,final,-169.6,-49320.2,3.0,-,-,-,-,learner-r44-two-key-handoff.rst,"learner-r43's route finished again with the final stage of b37f705, which puts the partition's own abstract back (4,080 top M5 blockages removed, netlist, SPEF and DEF nets unchanged); sign-off --only macros 7 of 7 (6 of 7 before), gatesim 24 of 24 with the bench of 10db694 (23 of 24 before), slack 32 of 33 with the shift SDC of 249d6ba (shift hold and scan_out[2] output hold pass; setup -169.6 ps at SS remains), sdc 21 of 21, exceptions 3 of 3"
 bank-r15,vtep_bank,signoff,0.6,0.0,0.5,0,0,1990.0,53.49,bank-r13-eco-route.rst,"whole sign-off run again with --record on commit 13be736 (bench with inputs applied on the falling edge and the two-key items, the partition's netlist unchanged): SIGNOFF PASS, 27 checks, bench_cycles 353,020, sustained 944"

@@ -12,7 +12,7 @@ The picture is the routed partition (run bank-r14): the four SRAMs in two facing
 
 The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml --record` gives SIGNOFF PASS (27 checks) on run bank-r15 at commit 13be736, with the present RTL and bench; the partition's netlist is unchanged since bank-r15 was rebuilt from a clean checkout (setup +0.6 ps, hold +0.5 ps), and its figures are in `runs/signoff.csv`.
 
-The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The present RTL (commit ca1c433) mends the hand-off of `LEARN_BLOCKED` slots for two or more blocked keys of the failed-insert filter: a held operation counts toward another slot's stamp only if its own entry can leave first, and the engine's held flag is read from the update register in the cycle it takes the update. The two-key blocked stream of `displace` runs at 935 to 998 per 1,000 cycles at seeds 1 to 12 (290 to 311 on the RTL of 5a54ac0, record [runs/bench-f2-two-blocked-keys.rst](runs/bench-f2-two-blocked-keys.rst)), and sign-off's bench, coverage and mutants pass at the top on it (mutants 30 of 30 and 18 of 20). It has been placed (learner-p36, -160.0 ps), given its tree (learner-c28, -248.6 ps) and routed globally (learner-r44, -186.8 ps, overflow in 4 gcells, not yet read) by make, and not routed in detail ([runs/learner-r44-two-key-handoff.rst](runs/learner-r44-two-key-handoff.rst)). The routed top is still learner-r43, of the RTL of commit ce903d5 and the flow of 606b871, and the table below is its sign-off. The RTL of commit ce903d5 (the follower hold, the update queue, the filter hand-off of `LEARN_BLOCKED` slots and the register-port words held across either reset) has been taken through every stage of the flow by make: placed as learner-p35, given its tree as learner-c27, routed globally with no overflow as learner-r42, and routed in detail and finished as learner-r43 (flow of commit 606b871). The final stage times the route with propagated clocks: setup -169.6 ps and TNS -49.3 ns at SS, hold +3.0 ps at FF and +19.8 ps at SS. The route's four passes leave 14,166 rule violations (16,523 on learner-r37), 7,853 of them in the south strip's result slot groups, 4,192 in the center column and 2,055 in the center channel. Sign-off ran on learner-r43 with `--only` in parts, every check but the bench, coverage and mutants (which passed on the same RTL); the record is [runs/learner-r43-present-rtl-route.rst](runs/learner-r43-present-rtl-route.rst).
+The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The present RTL (commit ca1c433) mends the hand-off of `LEARN_BLOCKED` slots for two or more blocked keys of the failed-insert filter: a held operation counts toward another slot's stamp only if its own entry can leave first, and the engine's held flag is read from the update register in the cycle it takes the update. The two-key blocked stream of `displace` runs at 935 to 998 per 1,000 cycles at seeds 1 to 12 (290 to 311 on the RTL of 5a54ac0, record [runs/bench-f2-two-blocked-keys.rst](runs/bench-f2-two-blocked-keys.rst)), and sign-off's bench, coverage and mutants pass at the top on it (mutants 30 of 30 and 18 of 20). It has been placed (learner-p36, -160.0 ps), given its tree (learner-c28, -248.6 ps) and routed globally (learner-r44, -186.8 ps, overflow in 4 gcells) by make, where the worst paths run through the new in-order count of possible inserts into the hand-off decision (about 35 cells from `u_result_buffer/behind_read`), which needs to come off that path before the detailed route, and not routed in detail ([runs/learner-r44-two-key-handoff.rst](runs/learner-r44-two-key-handoff.rst)). The routed top is still learner-r43, of the RTL of commit ce903d5 and the flow of 606b871, and the table below is its sign-off. The RTL of commit ce903d5 (the follower hold, the update queue, the filter hand-off of `LEARN_BLOCKED` slots and the register-port words held across either reset) has been taken through every stage of the flow by make: placed as learner-p35, given its tree as learner-c27, routed globally with no overflow as learner-r42, and routed in detail and finished as learner-r43 (flow of commit 606b871). The final stage times the route with propagated clocks: setup -169.6 ps and TNS -49.3 ns at SS, hold +3.0 ps at FF and +19.8 ps at SS. The route's four passes leave 14,166 rule violations (16,523 on learner-r37), 7,853 of them in the south strip's result slot groups, 4,192 in the center column and 2,055 in the center channel. Sign-off ran on learner-r43 with `--only` in parts, every check but the bench, coverage and mutants (which passed on the same RTL); the record is [runs/learner-r43-present-rtl-route.rst](runs/learner-r43-present-rtl-route.rst).
 
 | check on learner-r43 | result |
 |---|---|
@@ -32,7 +32,7 @@ The older routed builds of the top are in their records: learner-r37 (the tree o
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12, with mutants and coverage above their bars at the top on the present RTL and bench (commit ce903d5); the sustained rate on the Throughput Model's uniform workload, above the target at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of an older routed top, with its figures in `runs/signoff.csv`; the present RTL laid out through every stage of the flow (learner-r43), with its clocks, equivalence, RTL match, crossings and functional hold passing sign-off; the top's clock tree, which passes sign-off's clocks check on learner-r37 and learner-r43.
 
-Open: the present RTL's detailed route, final stage and whole sign-off at the top, after the cause of learner-r44's worse global route (-186.8 ps against -111.0 ps, 4 gcells with overflow) has been read; top setup in the cycles that cross the partition boundary, -169.6 ps at SS on learner-r43, which needs less logic there, since the result latency already takes all 12 cycles; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5), so no ECO repairs the top's setup or slew; the flow's stages do not time shift mode, whose hold now passes in sign-off on learner-r43 through the shift SDC's exception on the command synchronizer's clock gate enables and the scan outputs timed from cfg_clk; the sign-off runs' seeds are one stimulus, since the bench reads `+seed=`; the stamp-and-clear case of `displace` now finds all 20 of its points in its window, because a register transfer takes one cfg_clk edge longer, and its offsets have not been centred again; a clean detailed route of the top (14,166 violations on learner-r43, most in the south strip's result slot groups, whose cause has not been looked at, and in the center column); the global route stage reads the tree stage's design through DEF, which leaves it flat, so it needs to keep the hierarchy; a clock group of its own for the center column's registers in the stitch stage (not made); no bench case puts a sweep step's clear between a held operation's hand-off and its start; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation, flat timing, Vt mix and channels not run on learner-r43; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end, and no whole sign-off run with `--record` has been made of the present RTL. A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
+Open: the present RTL's detailed route, final stage and whole sign-off at the top, after the count of possible inserts has been taken off the hand-off path that sets learner-r44's worse global route (-186.8 ps against -111.0 ps, 4 gcells with overflow); top setup in the cycles that cross the partition boundary, -169.6 ps at SS on learner-r43, which needs less logic there, since the result latency already takes all 12 cycles; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5), so no ECO repairs the top's setup or slew; the flow's stages do not time shift mode, whose hold now passes in sign-off on learner-r43 through the shift SDC's exception on the command synchronizer's clock gate enables and the scan outputs timed from cfg_clk; the sign-off runs' seeds are one stimulus, since the bench reads `+seed=`; the stamp-and-clear case of `displace` now finds all 20 of its points in its window, because a register transfer takes one cfg_clk edge longer, and its offsets have not been centred again; a clean detailed route of the top (14,166 violations on learner-r43, most in the south strip's result slot groups, whose cause has not been looked at, and in the center column); the global route stage reads the tree stage's design through DEF, which leaves it flat, so it needs to keep the hierarchy; a clock group of its own for the center column's registers in the stitch stage (not made); no bench case puts a sweep step's clear between a held operation's hand-off and its start; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation, flat timing, Vt mix and channels not run on learner-r43; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end, and no whole sign-off run with `--record` has been made of the present RTL. A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
