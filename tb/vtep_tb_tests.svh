@@ -3347,6 +3347,19 @@
     sb.allow_late_miss = 0;
   endtask
 
+  // The inverse of a lost VNI mapping is planted too. It needs a free VNI and bridge domain,
+  // and a bucket apart from the scrubbed mapping's, since both use way 1.
+  function automatic bit inverse_free(logic [23:0] vni, logic [11:0] bd, logic [23:0] vni_scrub, logic [11:0] bd_scrub);
+    logic [23:0] inverse_vni;
+    logic [11:0] inverse_bd;
+    int index;
+    inverse_vni = ~vni;
+    inverse_bd = ~bd;
+    index = index_a(candidates_of(KIND_VNI, vni_key(inverse_vni)));
+    return !vni_bd.exists(inverse_vni) && inverse_vni != vni_scrub && !bd_vni.exists(inverse_bd) && inverse_bd != bd_scrub
+           && !vni_bucket(index) && index != index_a(candidates_of(KIND_VNI, vni_key(vni_scrub)));
+  endfunction
+
   // first AGE of each racer, kept before a later AGE can overwrite it
   function automatic void note_first_ages(ref logic [59:0] racers[$], ref longint first_ages[13]);
     foreach (racers[j]) begin
@@ -3372,6 +3385,8 @@
     logic [11:0] bd_scrub;
     logic [23:0] vni_lost;
     logic [11:0] bd_lost;
+    logic [23:0] vni_inverse;
+    logic [11:0] bd_inverse;
     logic [59:0] racers[$];
     logic [59:0] markers[$];
     longint marks[$];
@@ -3418,12 +3433,19 @@
       vni_lost = unknown_vni();
       bd_lost = 12'(rng32());
     end while (bd_vni.exists(bd_lost) || bd_lost == bd_scrub || vni_lost == vni_scrub
-               || vni_bucket(index_a(candidates_of(KIND_VNI, vni_key(vni_lost)))));
+               || vni_bucket(index_a(candidates_of(KIND_VNI, vni_key(vni_lost))))
+               || !inverse_free(vni_lost, bd_lost, vni_scrub, bd_scrub));
+    vni_inverse = ~vni_lost;
+    bd_inverse = ~bd_lost;
     plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 1, 0, 60, -1);
     plant(planted, KIND_VNI, vni_key(vni_scrub), {20'd0, bd_scrub}, 1, 1, 123, -1);
     plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 0, 2, 30, -1);
     plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 0, 3, 5, 10);
     plant(planted, KIND_VNI, vni_key(vni_lost), {20'd0, bd_lost}, 1, 0, 2, 127);
+
+    // A random bridge domain can leave a bit of the ECC_DELETE field at one value, so the
+    // second lost mapping carries the inverse VNI and bridge domain of the first.
+    plant(planted, KIND_VNI, vni_key(vni_inverse), {20'd0, bd_inverse}, 1, 1, 16, 122);
     plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 0, 1, 119, 0);
     plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 1, 3, 88, -1);
     plant(planted, KIND_MAC, mac_key(bd0, mac_off_vnis(bd0)), rng32(), 0, 2, 14, 125);
@@ -3442,6 +3464,7 @@
     send(vni0, planted[0].key[47:0], ~planted[0].value);
     send(vni0, planted[2].key[47:0], planted[2].value);
     send(vni_lost, random_mac(), rng32());
+    send(vni_inverse, random_mac(), rng32());
     f = new_flow(vni_scrub);
     flows.push_back(f);
     send(f.vni, f.mac, f.ip);
