@@ -34,9 +34,9 @@ for step in "$@"; do
     ci/bank-unit) run_step "$step" make bank-unit ;;
     ci/engine-unit) run_step "$step" make engine-unit ;;
     ci/smoke) run_step "$step" make learner-smoke ;;
-    ci/bench-learner) run_step "$step" signoff run signoff/vtep_learner.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff-learner ;;
+    ci/bench-learner) run_step "$step" signoff run signoff/vtep_learner.toml -j 8 --only lock,design,bench,coverage,mutants,faults,record --out build/ci/signoff-learner ;;
     ci/crossing) run_step "$step" make sim SIM_RUNS="core_reset cfg_reset both_resets" ;;
-    ci/bench-bank) run_step "$step" signoff run signoff/vtep_bank.toml --only lock,design,bench --out build/ci/signoff-bank ;;
+    ci/bench-bank) run_step "$step" signoff run signoff/vtep_bank.toml --only lock,design,bench,record --out build/ci/signoff-bank ;;
     ci/flow) run_step "$step" bash .ci/flow_check.sh ;;
     ci/xcheck) run_step "$step" make reset-xcheck ;;
     ci/scan) run_step "$step" make scan-sim SCAN_DESIGNS=vtep_bank=build/vtep_bank ;;

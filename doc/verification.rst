@@ -53,13 +53,13 @@ simulated time expires.
 ``cfg_clk`` at 10 ns, with a phase that depends on the seed. The stimulus
 comes from the bench's own generator, seeded by ``+seed`` (1 by default), so a
 run repeats exactly.
-The twelve runs take 1.94 million core cycles in all at seed 1. The speed of
+The twelve runs take 1.95 million core cycles in all at seed 1. The speed of
 the simulation follows the load that other jobs put on the machine. Run one
-after another on one core while other jobs loaded the machine, they took 41.3
-s, of which the sweep run, the longest at about 680,000 cycles, took 14.2 s.
-The sign-off command's bench check, running three at a time, gave 38.2 s as
+after another on one core while other jobs loaded the machine, they took 51.4
+s, of which the sweep run, the longest at about 688,000 cycles, took 17.1 s.
+The sign-off command's bench check, running three at a time, gave 44 s as
 the sum of the runs' own times. The workload run takes about 353,000 cycles
-(7.7 s), and its 256 VNI mappings take 74,000 of those cycles, because each
+(9.5 s), and its 256 VNI mappings take 74,000 of those cycles, because each
 needs four transfers of the register port in ``cfg_clk``. Every run passes at
 seeds 1 to 12 on the present RTL.
 
@@ -448,9 +448,13 @@ Runs
        back with ``READ_RAW``, and must still match a probe, which compares
        without the decoder. Planted errors: one correctable and one
        uncorrectable entry in each way (static and dynamic bindings, VNI
-       mappings, and an entry whose stored valid bit is 0). A station move
-       right after the last of these raw writes, which inverted two bits,
-       must be written with clean check bits. One pass must
+       mappings, and an entry whose stored valid bit is 0). A second
+       uncorrectable VNI mapping holds the inverse VNI and bridge domain of
+       the first, so every bit of the ``bd`` field and of the VNI in the
+       ``ECC_DELETE`` of a VNI mapping is seen as 0 and as 1 at every seed,
+       and a descriptor of each lost VNI must report ``VNI_MISS``. A station
+       move right after the last of these raw writes, which inverted two
+       bits, must be written with clean check bits. One pass must
        scrub and delete them, with exact ``ECC_DELETE`` fields. Then a sole
        lookup per sweep step, walked through the cycles around the sweep read
        of its bucket. Then late hits in a long sweep step. Eighteen keys sit
@@ -746,9 +750,13 @@ threads while other jobs loaded the machine):
    signoff run signoff/vtep_learner.toml -j 3 --only lock,design,bench,coverage,mutants
    signoff run signoff/vtep_bank.toml -j 3 --only lock,design,bench,coverage,mutants
 
-CI runs the first with ``-j 8``. Coverage and mutants at the top take in the
-partition's RTL in all eight copies. The partition's own configuration runs
-in CI with ``--only lock,design,bench``.
+CI runs the first with ``-j 8`` and adds the ``faults`` and ``record``
+checks, and runs the partition's own configuration with ``--only
+lock,design,bench,record``. The ``record`` check compares the bench's figures
+(cycles, sustained rate, failed inserts and the other rates) with those in
+``runs/signoff.csv``, so a change of the bench or RTL that moves them fails CI
+until the figures are recorded again with ``--record``. Coverage and mutants
+at the top take in the partition's RTL in all eight copies.
 
 .. list-table::
    :header-rows: 1
@@ -822,6 +830,35 @@ before or after the step. Its response fields change only while
 ``rsp_valid`` is low, which the top never samples.
 
 
+Reported faults
+===============
+
+An RTL fault that the bench once missed is kept in ``tests/faults`` as a
+patch against ``rtl/`` whose first line says that it is a deliberate test
+bug. Each patch has a ``[[fault]]`` entry in the top's sign-off
+configuration, and the sign-off command's ``faults`` check plants it in a
+copy of the project and requires the bench to fail there while it passes on
+the unchanged copy. CI runs the check with the bench at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Fault
+     - Run
+     - Error at seed 1
+   * - ``notification_vni_bd_bit11``: the ``bd`` field of a VNI mapping's
+       notification takes value bits 10:0 of the entry
+     - ``sweep``
+     - ``ECC_DELETE vni 76bd72 bd 119, expected 919``
+
+The fault above fails ``sweep`` at seeds 1 to 12, each time with one error
+line of the same form, and the ``faults`` check took 81 s for it. To add a
+fault, write its patch with ``diff -u`` from the repository's root, so that
+the files are named ``a/rtl/...`` and ``b/rtl/...``, put the line that names
+it a deliberate test bug above the diff, and add its ``[[fault]]`` entry.
+
+
 Limits of the bench
 ===================
 
@@ -841,7 +878,12 @@ every bit of the group and pattern constants of a decoder, but not all 128
 positions. The pairs inside the compared field are spread over the banks, two
 to a bank, so together they reach every way of the partition's RTL, but each
 copy of the partition sees only its own two. Stuck bits of the key and value
-fields are found only where the runs happen to write both values.
+fields are found only where the runs happen to write both values. The bench
+sends unicast source MACs only, so MAC bit 40 is 0 in every key, result and
+notification it makes. The ``ECC_DELETE`` notifications of MAC bindings in
+``sweep`` carry one bridge domain and three random addresses, and the
+other bits of their fields are seen only through the ``AGE`` notifications
+of other runs, which the engine builds from the same sweep read.
 
 The sweep branch for an empty way with a corrected error is not reached,
 because ``WRITE_RAW`` always writes a valid entry. No run makes a CPU ``ADD``

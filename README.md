@@ -73,7 +73,7 @@ After that run, the stitch stage puts the cfg_clk groups after every core_clk gr
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock check, model tests, hash check, unit benches, the testbench through `signoff --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench` at the partition, the three reset runs of `make sim` with the register-port crossing checker, the partition flow through global placement with `signoff --early` at both levels and the floorplan checks; ends with `N passed, M failed` |
+| `make ci` | the test command: lock check, model tests, hash check, unit benches, the testbench through `signoff --only lock,design,bench,coverage,mutants,faults,record` at the top and `--only lock,design,bench,record` at the partition, the three reset runs of `make sim` with the register-port crossing checker, the partition flow through global placement with `signoff --early` at both levels and the floorplan checks; ends with `N passed, M failed` |
 | `make sim` | builds the top-level testbench with Verilator and runs its twelve runs |
 | `make bank-place` | the partition from synthesis to the placed database in `build/vtep_bank` |
 | `make bank-final` | the partition on to its clock tree, route, ECO on extracted parasitics, final database and GDS |
@@ -108,4 +108,4 @@ The flow needs the machine's installed tools: `signoff` (the project's sign-off 
 | `signoff/` | sign-off configurations, the specification's locked limits and `signoff/pending` |
 | `doc/` | the specification, interface, integration notes, review record, verification plan and models |
 | `runs/` | the run table and a record of each run that decided something |
-| `tests/` | model tests and the bad inputs that each project check must reject |
+| `tests/` | model tests, the bad inputs that each project check must reject, and the RTL faults that the bench once missed (`tests/faults`, planted by sign-off's faults check) |
