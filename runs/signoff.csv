@@ -19,13 +19,15 @@ vtep_bank,synth_cells,11291
 vtep_bank,timed_endpoints,7530
 vtep_bank,wire_length_um,172078
 vtep_learner,bench_bd_latency_cycles,12
-vtep_learner,bench_cycles,289984
-vtep_learner,bench_dominant_flow_permille,994
-vtep_learner,bench_insert_fail_count,12
+vtep_learner,bench_blocked_stream_permille,997
+vtep_learner,bench_cycles,353020
+vtep_learner,bench_dominant_flow_permille,999
+vtep_learner,bench_insert_fail_count,3
 vtep_learner,bench_peak_permille,1000
-vtep_learner,bench_sustained_permille,916
-vtep_learner,bench_window_end_ns,81185
-vtep_learner,bench_window_start_ns,69881
+vtep_learner,bench_sustained_permille,944
+vtep_learner,bench_two_blocked_keys_permille,998
+vtep_learner,bench_window_end_ns,137252
+vtep_learner,bench_window_start_ns,127832
 vtep_learner,cell_area_um2,16706.2
 vtep_learner,core_area_um2,174560
 vtep_learner,die_area_um2,175839
