@@ -483,8 +483,12 @@ slot's, has reached the stamp. An operation handed off for its stamp alone
 stamp is within the count plus the operations ahead of it that may insert.
 The operations are therefore judged in their order, the engine's first, and
 every other operation may insert. An operation of the slot's own key cannot
-insert while the entry stays, so it is not counted. The engine's
-own filter compare then decides between a learn and nothing. A clear leaves
+insert while the entry stays, so it is not counted. The result buffer makes
+this judgement a cycle ahead, from the next state of the engine's operation,
+the queue and the count, and keeps it in registers. Only an operation handed
+off in the cycle before is judged in its own cycle, against the registered
+number of possible inserts ahead of it, since it is last in the order. The
+engine's own filter compare then decides between a learn and nothing. A clear leaves
 the count alone and sets the recheck flag of every blocked slot decided
 before it, so each of them is decided by the engine again, however many
 clears fall before its hand-off. Otherwise a blocked slot passes with no

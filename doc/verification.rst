@@ -193,6 +193,22 @@ The ECC cases of ``sweep`` keep their raw writes off every bucket that can
 hold a VNI mapping, because the bench goes on sending on each VNI it has
 added.
 
+Checks inside the RTL
+---------------------
+
+The result buffer judges which queued and running operations may insert a
+cycle ahead and keeps the judgement in registers (*VTEP Learner
+Specification*, filter hand-off). Under Verilator, a block of its own
+(``ifdef VERILATOR``) makes the same judgement again from the registers of
+the cycle, in queue order, and stops the run with ``$fatal`` where the two
+differ, so every Verilator run of ``make sim`` compares them in every cycle.
+Synthesis, Icarus and the gate netlists do not contain it. The check was seen
+to fail once: with the next state of the update register's stamp left at its
+old value when the queue moves up, ``displace`` stopped at seed 1 with
+``ERROR: result buffer possible inserts 10000, in-order judgement 11010``.
+The assertions written as properties (``taken_is_current``) are checked
+only in a build with ``--assert`` (see *Power-up from a random start state*).
+
 Register port
 -------------
 

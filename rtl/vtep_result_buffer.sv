@@ -359,6 +359,10 @@ module vtep_result_buffer
   localparam int BEHIND = QUEUE_DEPTH - 1;
 
   logic pending;
+  logic handoff_offer;
+  logic update_from_queue;
+  logic behind_push;
+  logic behind_pop;
   logic [2:0] queued;
   logic [BEHIND-1:0] behind_valid;
   logic [BEHIND-1:0] behind_recheck;
@@ -417,17 +421,132 @@ module vtep_result_buffer
   assign engine_held_stamp = taken ? upd_stamp : engine_stamp;
 
   // find the operations that may insert
+  // The judgement of the engine's operation, the update register and the queue entries is made a
+  // cycle ahead from their next state, which the registers, the engine's signals as they arrive
+  // and the filter's count as it arrives all give, and is kept in registers. Only an operation
+  // handed off in the last cycle is judged in its own cycle: it is last in the order, so its
+  // judgement reads the registered count of the others. The engine takes an update no earlier
+  // than the third cycle after its upd_valid, so the engine's operation is never one handed off
+  // in the last cycle.
   logic engine_may_insert;
   logic upd_may_insert;
   logic [BEHIND-1:0] behind_may_insert;
+  logic next_engine_may_insert;
+  logic next_upd_may_insert;
+  logic [BEHIND-1:0] next_behind_may_insert;
+  logic [2:0] next_ahead;
+  logic early_engine;
+  logic early_upd;
+  logic [BEHIND-1:0] early_behind;
+  logic [2:0] early_ahead;
+  logic new_upd;
+  logic [BEHIND-1:0] new_behind;
+  logic new_may_insert;
+
+  always_comb begin
+    logic next_taken;
+    logic next_engine_blocked;
+    logic [FILTER_COUNT_BITS-1:0] next_engine_stamp;
+    logic next_upd_valid;
+    logic next_upd_blocked;
+    logic [FILTER_COUNT_BITS-1:0] next_upd_stamp;
+    logic next_held;
+    logic [FILTER_COUNT_BITS-1:0] next_held_stamp;
+    logic [BEHIND-1:0] next_behind_valid;
+    logic [1:0] next_read;
+    logic [2:0] ahead;
+    logic [BEHIND-1:0] order_may_insert;
+    next_taken = upd_ready;
+    next_engine_blocked = taken ? upd_blocked : engine_blocked;
+    next_engine_stamp = taken ? upd_stamp : engine_stamp;
+    next_upd_valid = (pending && !taken) || behind_pop;
+    next_upd_blocked = behind_pop ? behind_blocked[behind_read] : upd_blocked;
+    next_upd_stamp = behind_pop ? behind_stamp[behind_read] : upd_stamp;
+    next_held = next_taken ? next_upd_blocked : next_engine_blocked;
+    next_held_stamp = next_taken ? next_upd_stamp : next_engine_stamp;
+    next_read = behind_read;
+    next_behind_valid = behind_valid;
+    if (behind_pop) begin
+      next_behind_valid[behind_read] = 1'b0;
+      next_read = behind_read == 2'(BEHIND - 1) ? '0 : behind_read + 2'd1;
+    end
+    next_engine_may_insert = eng_key_valid
+                             && (!next_held || stamp_reached(next_held_stamp, filter_insert_count, 3'd0));
+    ahead = 3'(next_engine_may_insert);
+    next_upd_may_insert = next_upd_valid
+                          && (!next_upd_blocked || stamp_reached(next_upd_stamp, filter_insert_count, ahead));
+    ahead = ahead + 3'(next_upd_may_insert);
+    for (int p = 0; p < BEHIND; p++) begin
+      logic [2:0] entry;
+      entry = 3'(next_read) + 3'(p);
+      if (entry >= 3'(BEHIND)) begin
+        entry = entry - 3'(BEHIND);
+      end
+      order_may_insert[p] = next_behind_valid[entry[1:0]]
+                            && (!behind_blocked[entry[1:0]]
+                                || stamp_reached(behind_stamp[entry[1:0]], filter_insert_count, ahead));
+      ahead = ahead + 3'(order_may_insert[p]);
+    end
+    for (int i = 0; i < BEHIND; i++) begin
+      logic [1:0] order;
+      order = 2'(i) >= next_read ? 2'(i) - next_read : 2'(i + BEHIND) - next_read;
+      next_behind_may_insert[i] = order_may_insert[order];
+    end
+    next_ahead = ahead;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      early_engine <= 1'b0;
+      early_upd <= 1'b0;
+      early_behind <= '0;
+      early_ahead <= '0;
+      new_upd <= 1'b0;
+      new_behind <= '0;
+    end else begin
+      early_engine <= next_engine_may_insert;
+      early_upd <= next_upd_may_insert;
+      early_behind <= next_behind_may_insert;
+      early_ahead <= next_ahead;
+      new_upd <= handoff_offer && !update_from_queue && (!pending || taken);
+      for (int i = 0; i < BEHIND; i++) begin
+        new_behind[i] <= behind_push && behind_write == 2'(i);
+      end
+    end
+  end
+
+  // the operation handed off in the last cycle
+  always_comb begin
+    logic held;
+    logic [FILTER_COUNT_BITS-1:0] stamp;
+    held = new_upd && upd_blocked;
+    stamp = new_upd ? upd_stamp : '0;
+    for (int i = 0; i < BEHIND; i++) begin
+      held = held || (new_behind[i] && behind_blocked[i]);
+      stamp = stamp | (new_behind[i] ? behind_stamp[i] : '0);
+    end
+    new_may_insert = !held || stamp_reached(stamp, filter_count, early_ahead);
+  end
+
+  assign engine_may_insert = early_engine;
+  assign upd_may_insert = new_upd ? new_may_insert : early_upd;
+  for (genvar i = 0; i < BEHIND; i++) begin : gen_may_insert
+    assign behind_may_insert[i] = new_behind[i] ? new_may_insert : early_behind[i];
+  end
+
+`ifdef VERILATOR
+  // Simulation check: the flags equal the in-order judgement of this cycle's state.
+  logic check_engine;
+  logic check_upd;
+  logic [BEHIND-1:0] check_behind;
 
   always_comb begin
     logic [2:0] ahead;
     logic [BEHIND-1:0] order_may_insert;
-    engine_may_insert = engine_busy && (!engine_held || stamp_reached(engine_held_stamp, filter_count, 3'd0));
-    ahead = 3'(engine_may_insert);
-    upd_may_insert = pending && (!upd_blocked || stamp_reached(upd_stamp, filter_count, ahead));
-    ahead = ahead + 3'(upd_may_insert);
+    check_engine = engine_busy && (!engine_held || stamp_reached(engine_held_stamp, filter_count, 3'd0));
+    ahead = 3'(check_engine);
+    check_upd = pending && (!upd_blocked || stamp_reached(upd_stamp, filter_count, ahead));
+    ahead = ahead + 3'(check_upd);
     for (int p = 0; p < BEHIND; p++) begin
       logic [2:0] entry;
       entry = 3'(behind_read) + 3'(p);
@@ -441,9 +560,18 @@ module vtep_result_buffer
     for (int i = 0; i < BEHIND; i++) begin
       logic [1:0] order;
       order = 2'(i) >= behind_read ? 2'(i) - behind_read : 2'(i + BEHIND) - behind_read;
-      behind_may_insert[i] = order_may_insert[order];
+      check_behind[i] = order_may_insert[order];
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && {engine_may_insert, upd_may_insert, behind_may_insert} != {check_engine, check_upd, check_behind}) begin
+      $display("ERROR: result buffer possible inserts %b, in-order judgement %b",
+               {engine_may_insert, upd_may_insert, behind_may_insert}, {check_engine, check_upd, check_behind});
+      $fatal(1, "result buffer: registered possible inserts differ from the in-order judgement");
+    end
+  end
+`endif
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -485,7 +613,6 @@ module vtep_result_buffer
 
   logic handoff_valid;
   logic handoff_needs;
-  logic handoff_offer;
   logic handoff_advance;
   logic handoff_update_now;
   logic [HANDOFF_BITS-5:FILTER_BITS] handoff_fields;
@@ -521,7 +648,6 @@ module vtep_result_buffer
   // The register loads while it is free or taken, from the queue or from the hand-off. The fields
   // load while their entry is free, so the late offer drives only the counts and pointers.
   logic update_clk;
-  logic update_from_queue;
 
   assign update_from_queue = queued > 3'd1;
 
@@ -562,9 +688,6 @@ module vtep_result_buffer
   end
 
   // queue behind the register
-  logic behind_push;
-  logic behind_pop;
-
   assign behind_push = handoff_offer && pending && !(taken && queued == 3'd1);
   assign behind_pop = taken && update_from_queue;
 
