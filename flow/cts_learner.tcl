@@ -452,8 +452,14 @@ proc split_slow_nets {pass} {
     # 66.3 ps at TT at u_md_stage1/q[98] on the routed learner-r21, behind a leaf that drives 37
     # registers over 28.9 um (29 pins over 60 ps). Every clock net with more than 24 register
     # sinks over more than 20 um is split too. In the metadata stages' narrow channels a leaf of 23
-    # registers over 32.1 um still read 63.9 ps at SS (learner-c23), so there every leaf longer
-    # than 15 um is split.
+    # registers over 32.1 um still read 63.9 ps at SS (learner-c23), so there every net longer
+    # than 15 um is split, the nets between the tree's own buffers as well as the leaves. On
+    # learner-c28 one buffer of the first stage's tree drove 25 leaf buffers along 46 um of the
+    # channel, so the leaves at its far end were clocked 35 ps after those at its near end through
+    # wire alone, and wire delay does not scale with the corner as the cells do: the routed layout
+    # of that tree had its first stage's far registers 51 ps after the mean arrival at TT and 55 ps
+    # at FF while SS passed (u_md_stage1/q[96]). The root buffer itself is never copied there, since
+    # the balance finds each metadata stage's registers below its one root.
     foreach net [$block getNets] {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [dict exists $slow_nets [$net getName]]
@@ -461,15 +467,21 @@ proc split_slow_nets {pass} {
         continue
       }
       set sinks 0
+      set loads 0
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+          continue
+        }
+        incr loads
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
           incr sinks
         }
       }
       set box [$net getTermBBox]
       set span [expr {max([$box dx], [$box dy])}]
       if {($sinks > $::leaf_sinks && $span > $::leaf_span)
-          || ($sinks > 1 && $span > $::stage_leaf_span && [string match *clk_md_stage* [$net getName]])} {
+          || ($loads > 1 && $span > $::stage_leaf_span && [string match *clk_md_stage* [$net getName]]
+              && [string match clkbuf_* [[$driver getInst] getName]])} {
         dict set slow_nets [$net getName] 1
       }
     }

@@ -280,6 +280,111 @@ for {set column 0} {[$block findInst clk_tap${column}_banks] ne "NULL"} {incr co
     $insertion [dict get $moves clk_tap${column}_banks]]
 }
 
+# Balance the port registers at SS and FF
+# The port budgets count from the mean clock arrival of all of core_clk's registers, and sign-off
+# holds the registers on port paths within 5% of the period of that mean at every corner. A delay
+# stage is a cell, while much of a root's delay is wire, so a balance made at SS alone moves at FF:
+# on learner-r45 the column's registers read 8 ps before the mean at SS and 35 ps before it at FF,
+# and the second metadata stage's 10 ps and 16 ps after it. The roots that hold port registers
+# therefore get up to three stages more or fewer than the balance above, chosen so that the port
+# register farthest from the mean at SS or FF is as near as can be, with the mean moving with the
+# stages. A stage adds about 30 ps at SS and 20 ps at FF (learner-r45, learner-r46).
+set stage_delay [dict create SS 30.0 FF 20.0]
+set port_cells [dict create]
+foreach pin [concat [sta::find_fanout_pins [sta::get_port_pins_error from [all_inputs -no_clocks]] 1 1 0 0 0 0] \
+               [sta::find_fanin_pins [sta::get_port_pins_error to [all_outputs]] 1 1 0 0 0 0]] {
+  dict set port_cells [string map {\\ {}} [sta::get_full_name [$pin instance]]] 1
+}
+set root_of [dict create]
+dict for {name pins} $root_pins {
+  foreach pin $pins {
+    dict set root_of [string map {\\ {}} [file dirname $pin]] $name
+  }
+}
+set latencies [::clock_arrival::latencies [list [[[$block findInst u_bank0] getMaster] getName]]]
+if {![dict exists $latencies core_clk]} {
+  error "flow: no core_clk latencies on the first global route"
+}
+# per corner: the sum over all registers, and each root's register count and port registers' range
+set register_count 0
+set sums [dict create SS 0.0 FF 0.0]
+set root_count [dict create]
+set port_range [dict create]
+set port_count 0
+dict for {pin corners} [dict get $latencies core_clk] {
+  set cell [string map {\\ {}} [sta::get_full_name [$pin instance]]]
+  set root [expr {[dict exists $root_of $cell] ? [dict get $root_of $cell] : ""}]
+  incr register_count
+  dict incr root_count $root
+  foreach corner {SS FF} {
+    set latency [expr {[dict get $corners $corner] * 1e12}]
+    dict set sums $corner [expr {[dict get $sums $corner] + $latency}]
+    if {[dict exists $port_cells $cell]} {
+      if {[dict exists $port_range $root $corner]} {
+        lassign [dict get $port_range $root $corner] low high
+        dict set port_range $root $corner [list [expr {min($low, $latency)}] [expr {max($high, $latency)}]]
+      } else {
+        dict set port_range $root $corner [list $latency $latency]
+      }
+    }
+  }
+  if {[dict exists $port_cells $cell]} {
+    incr port_count
+  }
+}
+proc port_spread {extra} {
+  global moves sums register_count root_count port_range stage_delay
+  set worst 0.0
+  foreach corner {SS FF} {
+    set shift 0.0
+    dict for {root count} $root_count {
+      if {$root ne ""} {
+        set move [expr {[dict get $moves $root] + ([dict exists $extra $root] ? [dict get $extra $root] : 0)}]
+        set shift [expr {$shift + $count * $move * [dict get $stage_delay $corner]}]
+      }
+    }
+    set mean [expr {([dict get $sums $corner] + $shift) / $register_count}]
+    dict for {root corners} $port_range {
+      set move [expr {$root eq "" ? 0 : [dict get $moves $root] + ([dict exists $extra $root] ? [dict get $extra $root] : 0)}]
+      lassign [dict get $corners $corner] low high
+      set offset [expr {$move * [dict get $stage_delay $corner] - $mean}]
+      set worst [expr {max($worst, abs($low + $offset), abs($high + $offset))}]
+    }
+  }
+  return $worst
+}
+set extra [dict create]
+set before [port_spread $extra]
+for {set round 1} {$round <= 3} {incr round} {
+  dict for {root corners} $port_range {
+    if {$root eq ""} {
+      continue
+    }
+    set best [expr {[dict exists $extra $root] ? [dict get $extra $root] : 0}]
+    set best_spread [port_spread $extra]
+    foreach try {0 -1 1 -2 2 -3 3} {
+      dict set extra $root $try
+      set spread [port_spread $extra]
+      if {$spread < $best_spread - 0.05} {
+        set best $try
+        set best_spread $spread
+      }
+    }
+    dict set extra $root $best
+  }
+}
+puts [format "flow: %d port registers, %.1f ps from the mean at SS or FF with the balance, %.1f ps planned" \
+  $port_count $before [port_spread $extra]]
+dict for {root more} $extra {
+  if {$more} {
+    dict set moves $root [expr {[dict get $moves $root] + $more}]
+    puts [format "flow: root %s, %+d delay stages for the port registers" $root $more]
+  }
+}
+if {[dict exists $port_range ""]} {
+  puts "flow: some port registers hang on no balanced root"
+}
+
 # Add or remove the stages
 # The last stage of a root's chain drives the root.
 set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
@@ -380,6 +485,25 @@ for {set column 0} {[$block findInst clk_tap${column}_banks] ne "NULL"} {incr co
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Write the netlist and the global routes' parasitics
+# The port registers are measured at every corner in sessions of their own (port_skew_learner.tcl).
+# A net that shares an instance's name is renamed first, as in the final stage.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "flow: $renamed nets renamed apart from instances of the same name"
+# With two corners the estimate writes a file for each, 11_groute_SS.spef and 11_groute_FF.spef.
+# The layer RC is one set for every corner (rc.tcl), so the two are equal and one is kept.
+estimate_parasitics -global_routing -spef_file $out/11_groute.spef
+file rename -force $out/11_groute_SS.spef $out/11_groute.spef
+file delete $out/11_groute_FF.spef
+write_verilog $out/11_groute.v
 
 # No repair on the global routes
 # Hold after the tree is repaired on placement parasitics (cts_learner.tcl), and what the routes

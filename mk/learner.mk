@@ -91,6 +91,25 @@ define learner_stage
 	test -s $(LEARNER)/$(2).odb
 endef
 
+# Measure the port registers' clock arrival at SS, TT and FF: $(call port_skew,stage,netlist,spef,stop)
+# With stop set, a stage whose registers are not all within the limit, or whose measurement fails,
+# keeps its database only as <stage>.rejected.odb, so that make does not go on from it.
+define port_skew
+	@cd $(LEARNER) && rm -f reports/$(1).port_skew_* && for corner in SS TT FF; do \
+	  env $(LEARNER_ENV) THREADS=2 CORNER=$$corner STAGE=$(1) NETLIST=$(2) SPEF=$(3) LIMIT_CHECK=$(4) \
+	    OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
+	    sta -no_init -no_splash -exit $(FLOW_DIR)/port_skew_learner.tcl > logs/$(1)_port_skew_$$corner.log 2>&1 & \
+	done; wait; \
+	grep -h '^report:' logs/$(1)_port_skew_SS.log logs/$(1)_port_skew_TT.log logs/$(1)_port_skew_FF.log; \
+	if grep -qE '^\[ERROR|^Error' logs/$(1)_port_skew_SS.log logs/$(1)_port_skew_TT.log logs/$(1)_port_skew_FF.log \
+	  || ! test -s reports/$(1).port_skew_SS.metrics -a -s reports/$(1).port_skew_TT.metrics \
+	    -a -s reports/$(1).port_skew_FF.metrics; then \
+	  $(if $(filter 1,$(4)),mv -f $(1).odb $(1).rejected.odb;) \
+	  echo "flow: the port registers of $(1) are not within the limit at every corner, or were not measured"; \
+	  exit 1; \
+	fi
+endef
+
 # Top: stages
 # Synthesis reads the partition as a black box from its RTL, so it needs no partition views.
 $(call stamp,learner-1_synth): STAMP_FILES = $(LEARNER_RTL) $(BANK_RTL) flow/synth_learner.tcl flow/synth.abc
@@ -163,9 +182,12 @@ $(LEARNER)/10_cts.def: $(LEARNER)/10_cts.odb $(call stamp,learner-10_cts_def)
 	! grep -E '^\[ERROR|^Error' $(LEARNER)/logs/10_cts_def.log
 	test -s $@
 
-$(call stamp,learner-11_groute): STAMP_FILES = flow/groute_learner.tcl
+# The global route hands the tree on to the detailed route only if its port registers are within
+# the limit at every corner, each measured in an OpenSTA session of its own.
+$(call stamp,learner-11_groute): STAMP_FILES = flow/groute_learner.tcl flow/port_skew_learner.tcl
 $(LEARNER)/11_groute.odb: $(LEARNER)/10_cts.def $(call stamp,learner-11_groute)
 	$(call learner_stage,groute_learner.tcl,11_groute)
+	$(call port_skew,11_groute,11_groute.v,11_groute.spef,1)
 
 $(call stamp,learner-11_route): STAMP_FILES = flow/route_learner.tcl
 $(LEARNER)/11_route.odb: $(LEARNER)/11_groute.odb $(call stamp,learner-11_route)
@@ -197,7 +219,8 @@ learner-eco-attempt:
 	$(call learner_stage,eco_learner.tcl,13_eco,THREADS=$(LEARNER_ROUTE_THREADS))
 
 # Restore the partition's abstract, fill the rows, write the final views and time them
-$(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/final_timing_learner.tcl flow/image.py
+$(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/final_timing_learner.tcl flow/image.py \
+	flow/port_skew_learner.tcl
 $(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
 	$(call learner_stage,finish_learner.tcl,final)
 	@cd $(LEARNER) && env $(LEARNER_ENV) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
@@ -205,6 +228,7 @@ $(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
 		| tee logs/final_timing.log | { grep -E '^(flow|report):|Error' || true; }
 	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LEARNER)/logs/final_timing.log
 	test -s $(LEARNER)/reports/final.metrics
+	$(call port_skew,final,final.v,final.spef,0)
 	$(call picture,$(LEARNER),final,$(abspath $(VIEWS)/vtep_bank.lef))
 
 # Stream the top with the partition's routed GDS placed in it
