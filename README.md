@@ -6,13 +6,19 @@ This repository holds the RTL, the testbench, the constraints by mode, the Yosys
 
 ![Routed vtep_bank partition](doc/images/vtep_bank_routed.png)
 
-The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p35, the present RTL), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). The routed top (run learner-r43, the present RTL), with its dense center column and result slot groups and the filler cells of the strips and channels, is in [doc/images/vtep_learner_routed.png](doc/images/vtep_learner_routed.png). The pictures are written by `flow/image.py` during the flow. The gcells that the top's global route left with overflow before M5 was blocked over the partitions at the top (run learner-r31) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`; the global routes of learner-r35 and learner-r42 leave none.
+The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p37, the present RTL), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). The routed top (run learner-r43, the RTL of ce903d5), with its dense center column and result slot groups and the filler cells of the strips and channels, is in [doc/images/vtep_learner_routed.png](doc/images/vtep_learner_routed.png). The pictures are written by `flow/image.py` during the flow. The gcells that the top's global route left with overflow before M5 was blocked over the partitions at the top (run learner-r31) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`; the global routes of learner-r35 and learner-r42 leave none.
 
 ## Status
 
-The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml --record` gives SIGNOFF PASS (27 checks) on run bank-r15 at commit 13be736, with the present RTL and bench; the partition's netlist is unchanged since bank-r15 was rebuilt from a clean checkout (setup +0.6 ps, hold +0.5 ps), and its figures are in `runs/signoff.csv`.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS (28 checks, the record among them) on run bank-r16 at commit f9066e9, the present RTL and bench; its build is that of bank-r15 (`--record` at commit 13be736), whose netlist is unchanged since it was rebuilt from a clean checkout (setup +0.6 ps, hold +0.5 ps), and its figures are in `runs/signoff.csv`.
 
-The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The present RTL (commit ca1c433) mends the hand-off of `LEARN_BLOCKED` slots for two or more blocked keys of the failed-insert filter: a held operation counts toward another slot's stamp only if its own entry can leave first, and the engine's held flag is read from the update register in the cycle it takes the update. The two-key blocked stream of `displace` runs at 935 to 998 per 1,000 cycles at seeds 1 to 12 (290 to 311 on the RTL of 5a54ac0, record [runs/bench-f2-two-blocked-keys.rst](runs/bench-f2-two-blocked-keys.rst)), and sign-off's bench, coverage and mutants pass at the top on it (mutants 30 of 30 and 18 of 20). It has been placed (learner-p36, -160.0 ps), given its tree (learner-c28, -248.6 ps) and routed globally (learner-r44, -186.8 ps, overflow in 4 gcells) by make, where the worst paths run through the new in-order count of possible inserts into the hand-off decision (about 35 cells from `u_result_buffer/behind_read`), which needs to come off that path before the detailed route, and not routed in detail ([runs/learner-r44-two-key-handoff.rst](runs/learner-r44-two-key-handoff.rst)). The routed top is still learner-r43, of the RTL of commit ce903d5 and the flow of 606b871, and the table below is its sign-off. The RTL of commit ce903d5 (the follower hold, the update queue, the filter hand-off of `LEARN_BLOCKED` slots and the register-port words held across either reset) has been taken through every stage of the flow by make: placed as learner-p35, given its tree as learner-c27, routed globally with no overflow as learner-r42, and routed in detail and finished as learner-r43 (flow of commit 606b871). The final stage times the route with propagated clocks: setup -169.6 ps and TNS -49.3 ns at SS, hold +3.0 ps at FF and +19.8 ps at SS. The route's four passes leave 14,166 rule violations (16,523 on learner-r37), 7,853 of them in the south strip's result slot groups, 4,192 in the center column and 2,055 in the center channel. Sign-off ran on learner-r43 with `--only` in parts, every check but the bench, coverage and mutants (which passed on the same RTL); the record is [runs/learner-r43-present-rtl-route.rst](runs/learner-r43-present-rtl-route.rst).
+The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The present RTL (commit f9066e9) judges which queued and running operations may insert into the failed-insert filter a cycle ahead, from the next state of the engine's operation, the queue and the count, and keeps the judgement in registers, so the hand-off decision no longer counts them in its own cycle. The hand-off is that of the RTL of ca1c433, the mend for two or more blocked keys: a simulation-only block compares the registered judgement with the in-order one in every cycle of every Verilator run, and all twelve runs and `sweep`, `displace` and `workload` at seeds 2 to 12 pass with the bench figures unchanged (the two-key blocked stream of `displace` at 935 to 998 per 1,000 cycles over seeds 1 to 12, record [runs/bench-f2-two-blocked-keys.rst](runs/bench-f2-two-blocked-keys.rst)).
+
+From commit c9e010f the top's tree stage splits every net of the metadata stages' trees that spans more than 15 um, and the global route stage balances the port registers at SS and FF and hands the tree on to the detailed route only if every core_clk register on a port path is within 47.05 ps of the mean arrival at SS, TT and FF, measured in OpenSTA by `flow/port_skew_learner.tcl`; the final stage measures the routed layout in the same way. This answers sign-off's clocks check on the routed tree of learner-c28 (the RTL of ca1c433), which a clean-checkout `make signoff` of commit b310f72 failed at TT and FF (50.74 ps and 55.46 ps at `u_md_stage1/q[96]`), behind one buffer of the first metadata stage's tree that drove 25 leaf buffers along 46 um of its channel ([runs/learner-r45-port-skew.rst](runs/learner-r45-port-skew.rst)).
+
+The present RTL with that flow has been placed (learner-p37, -162.1 ps), given its tree (learner-c30, -249.4 ps) and routed globally (learner-r48, -121.4 ps, overflow in 1 gcell, port registers within 32.7, 37.4 and 40.5 ps at SS, TT and FF) by make, and not routed in detail ([runs/learner-r48-registered-inserts.rst](runs/learner-r48-registered-inserts.rst)). The count of possible inserts is off the hand-off path, but the top's setup is worse than with the RTL of ce903d5 at every stage (-149.0, -232.9 and -111.0 ps), on the paths across the partition boundary after placement and the tree and on the hand-off word's prefetch read on the global routes, where its launching register is clocked 103 ps after its capturing one. The routed top is still learner-r43, of the RTL of commit ce903d5 and the flow of 606b871, and the table below is its sign-off. That RTL (the follower hold, the update queue, the filter hand-off of `LEARN_BLOCKED` slots and the register-port words held across either reset) has been taken through every stage of the flow by make: placed as learner-p35, given its tree as learner-c27, routed globally with no overflow as learner-r42, and routed in detail and finished as learner-r43 (flow of commit 606b871). The final stage times the route with propagated clocks: setup -169.6 ps and TNS -49.3 ns at SS, hold +3.0 ps at FF and +19.8 ps at SS. The route's four passes leave 14,166 rule violations (16,523 on learner-r37), 7,853 of them in the south strip's result slot groups, 4,192 in the center column and 2,055 in the center channel. Sign-off ran on learner-r43 with `--only` in parts, every check but the bench, coverage and mutants (which passed on the same RTL); the record is [runs/learner-r43-present-rtl-route.rst](runs/learner-r43-present-rtl-route.rst).
+
+CI judges the bench's figures against `runs/signoff.csv` at both levels (sign-off's `record` check with the bench), so a bench change that moves them fails until they are recorded again, and it plants the RTL faults that the bench once missed (sign-off's `faults` check, `tests/faults`). The port skew of a routed layout cannot be judged in CI, because CI does not route the top.
 
 | check on learner-r43 | result |
 |---|---|
@@ -30,9 +36,9 @@ The top `vtep_learner` is **not signed off**, and RTL freeze has not been declar
 
 The older routed builds of the top are in their records: learner-r37 (the tree of learner-c24, [runs/learner-r37-route-newest-tree.rst](runs/learner-r37-route-newest-tree.rst)) and learner-r21, the only whole sign-off run with `--record` of the top so far (SIGNOFF FAIL, 22 checks passed, [runs/learner-r21-signoff.rst](runs/learner-r21-signoff.rst)). Every miss stands in `signoff/pending` with its figure and cause.
 
-Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12, with mutants and coverage above their bars at the top on the present RTL and bench (commit ce903d5); the sustained rate on the Throughput Model's uniform workload, above the target at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of an older routed top, with its figures in `runs/signoff.csv`; the present RTL laid out through every stage of the flow (learner-r43), with its clocks, equivalence, RTL match, crossings and functional hold passing sign-off; the top's clock tree, which passes sign-off's clocks check on learner-r37 and learner-r43.
+Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12, with mutants and coverage above their bars at the top (the present RTL and bench, commit f9066e9); the sustained rate on the Throughput Model's uniform workload, above the target at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of an older routed top, with its figures in `runs/signoff.csv`; the RTL of ce903d5 laid out through every stage of the flow (learner-r43), with its clocks, equivalence, RTL match, crossings and functional hold passing sign-off; the top's clock tree, which passes sign-off's clocks check on learner-r37 and learner-r43; the port registers' clock arrival measured by the flow at SS, TT and FF after the global route, which make requires within the limit before the detailed route.
 
-Open: the present RTL's detailed route, final stage and whole sign-off at the top, after the count of possible inserts has been taken off the hand-off path that sets learner-r44's worse global route (-186.8 ps against -111.0 ps, 4 gcells with overflow); top setup in the cycles that cross the partition boundary, -169.6 ps at SS on learner-r43, which needs less logic there, since the result latency already takes all 12 cycles; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5), so no ECO repairs the top's setup or slew; the flow's stages do not time shift mode, whose hold now passes in sign-off on learner-r43 through the shift SDC's exception on the command synchronizer's clock gate enables and the scan outputs timed from cfg_clk; the sign-off runs' seeds are one stimulus, since the bench reads `+seed=`; the stamp-and-clear case of `displace` now finds all 20 of its points in its window, because a register transfer takes one cfg_clk edge longer, and its offsets have not been centred again; a clean detailed route of the top (14,166 violations on learner-r43, most in the south strip's result slot groups, whose cause has not been looked at, and in the center column); the global route stage reads the tree stage's design through DEF, which leaves it flat, so it needs to keep the hierarchy; a clock group of its own for the center column's registers in the stitch stage (not made); no bench case puts a sweep step's clear between a held operation's hand-off and its start; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation, flat timing, Vt mix and channels not run on learner-r43; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end, and no whole sign-off run with `--record` has been made of the present RTL. A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
+Open: the present RTL's detailed route, final stage and whole sign-off at the top, and with them its routed port skew at TT and FF; top setup at each stage no worse than with the RTL of ce903d5 (-162.1, -249.4 and -121.4 ps on learner-p37, learner-c30 and learner-r48 against -149.0, -232.9 and -111.0 ps); top setup in the cycles that cross the partition boundary, -169.6 ps at SS on learner-r43, which needs less logic there, since the result latency already takes all 12 cycles; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5), so no ECO repairs the top's setup or slew; the flow's stages do not time shift mode, whose hold now passes in sign-off on learner-r43 through the shift SDC's exception on the command synchronizer's clock gate enables and the scan outputs timed from cfg_clk; the sign-off runs' seeds are one stimulus, since the bench reads `+seed=`; the stamp-and-clear case of `displace` now finds all 20 of its points in its window, because a register transfer takes one cfg_clk edge longer, and its offsets have not been centred again; a clean detailed route of the top (14,166 violations on learner-r43, most in the south strip's result slot groups, whose cause has not been looked at, and in the center column); the global route stage reads the tree stage's design through DEF, which leaves it flat, so it needs to keep the hierarchy; a clock group of its own for the center column's registers in the stitch stage (not made); no bench case puts a sweep step's clear between a held operation's hand-off and its start; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation, flat timing, Vt mix and channels not run on learner-r43; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end, and no whole sign-off run with `--record` has been made of the present RTL. A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -40,8 +46,8 @@ Open: the present RTL's detailed route, final stage and whole sign-off at the to
 | peak throughput | 1,000 per 1,000 cycles | 1,000 | bench `burst` | ce903d5 |
 | bridge-domain result latency, banks free | at most 12 cycles | 12, also on the review case R3-1 streams | bench `burst` | ce903d5 |
 | bench time, all runs | under 40 s | 60 s in sign-off with the inputs applied on the falling edge and the two-key items (1.95 million cycles), 41.5 s with `make sim`; 60 s in sign-off on the bench of ce903d5 (1.66 million cycles) (open) | bench | 13be736, ce903d5 |
-| coverage, lines and branches | 90% | top 99.5% and 99.3%, partition 100% and 100% | signoff bench, coverage | 13be736 |
-| mutants caught, all and control | 85% and 70% | top 30 of 30 and 18 of 20, partition 30 of 30 and 19 of 20 | signoff mutants | 13be736 |
+| coverage, lines and branches | 90% | top 99.6% and 99.3% on the present RTL, partition 100% and 100% | signoff bench, coverage | f9066e9 |
+| mutants caught, all and control | 85% and 70% | top 30 of 30 and 18 of 20 on the present RTL (two control survivors that no port shows, see the Verification Plan), partition 30 of 30 and 19 of 20 | signoff mutants | f9066e9 |
 | partition utilization | 52% | 52.3% placed, 53.5% routed | bank-p9, bank-r14 | 852f8a5, 8b8ccf5 |
 | partition setup WNS after placement | +60 ps | +17.5 ps on a clean build (+54.6 ps on bank-p7, under bank-r10) | bank-p9 | 852f8a5 |
 | partition setup WNS after clock tree | +30 ps | -17.9 ps on a clean build (-68.8 ps in bank-c15, under bank-r10) | bank-c16 | 852f8a5 |
@@ -52,16 +58,16 @@ Open: the present RTL's detailed route, final stage and whole sign-off at the to
 | partition static IR drop, SRAMs at 3 mW | 0.8% of the 2.5% per rail | 0.43% | bank-r14 | 8b8ccf5 |
 | partition DRC and LVS | clean | clean, 0 router violations | bank-r14 | 8b8ccf5 |
 | Vt mix, SLVT share of cells | at most 35% | 23.2% (partition routed), 3.6% (top placed), 4.4% (top after its tree and routed) | bank-r14, learner-p26, learner-c18, learner-r16 | 8b8ccf5, e13a3b6, cbe868e |
-| top setup WNS after placement | +60 ps | -149.0 ps, TNS -16.6 ns on the present RTL (learner-p35); -139.3 ps, TNS -18.4 ns before the filter hand-off changes (learner-p34); -182.2 ps before the follower hold and update queue (learner-p29) | learner-p35, learner-p34, learner-p29 | ce903d5, 235189d, 35f7dc5 |
-| top setup WNS after clock tree | +30 ps | -232.9 ps, TNS -147.4 ns, hold at FF and SS +10.0 ps on the present RTL (learner-c27); -233.8 ps, hold at FF -91.2 ps before the repeated hold repair (learner-c25), +10.0 ps with it on the same placement (learner-c26); -268.3 ps on learner-c21 | learner-c27, learner-c26, learner-c25, learner-c21 | c05376c, c82ea51, 235189d, 821c12e |
-| top setup WNS on the global routes | no target | -111.0 ps, TNS -13.3 ns, hold at FF +0.9 ps and at SS -15.1 ps, no overflow on the present RTL (learner-r42); -127.7 ps, TNS -28.2 ns, hold at FF -56.5 ps, overflow 1 on the mended RTL (learner-r41); before it -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r42, learner-r41, learner-r35, learner-r31, learner-r27 | 606b871, 235189d, 5615d3e, 4bb7bb7, 988ca1c |
-| top setup WNS after route (sign-off, SS) | 0 ps | -169.6 ps, TNS -47.4 ns on the present RTL, the same worst slack as the flow's own extraction with propagated clocks (TNS -49.3 ns); functional hold passes at SS, TT and FF; shift-mode hold -290.5 ps (learner-r43). Before: -192.4 ps, TNS -48.7 ns, hold -13.2 ps at FF, shift-mode hold -257.6 ps (learner-r37); -330.7 ps, TNS -116.5 ns, hold -42.0 ps at FF (learner-r21); flat timing with every partition -419.7 ps (learner-r21) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
+| top setup WNS after placement | +60 ps | -162.1 ps, TNS -21.2 ns on the present RTL (learner-p37); -149.0 ps, TNS -16.6 ns on the RTL of ce903d5 (learner-p35); -139.3 ps, TNS -18.4 ns before the filter hand-off changes (learner-p34); -182.2 ps before the follower hold and update queue (learner-p29) | learner-p37, learner-p35, learner-p34, learner-p29 | f9066e9, ce903d5, 235189d, 35f7dc5 |
+| top setup WNS after clock tree | +30 ps | -249.4 ps, TNS -158.2 ns, hold +10.0 ps at FF and +10.2 ps at SS on the present RTL (learner-c30); -232.9 ps, TNS -147.4 ns, hold at FF and SS +10.0 ps on the RTL of ce903d5 (learner-c27); -233.8 ps, hold at FF -91.2 ps before the repeated hold repair (learner-c25), +10.0 ps with it on the same placement (learner-c26); -268.3 ps on learner-c21 | learner-c30, learner-c27, learner-c26, learner-c25, learner-c21 | c9e010f, c05376c, c82ea51, 235189d, 821c12e |
+| top setup WNS on the global routes | no target | -121.4 ps, TNS -34.5 ns, hold at FF -2.9 ps and at SS +11.3 ps, overflow in 1 gcell on the present RTL (learner-r48); -186.8 ps, TNS -40.5 ns on the RTL of ca1c433 (learner-r44); -111.0 ps, TNS -13.3 ns, hold at FF +0.9 ps and at SS -15.1 ps, no overflow on the RTL of ce903d5 (learner-r42); -127.7 ps, TNS -28.2 ns, hold at FF -56.5 ps, overflow 1 on the mended RTL (learner-r41); before it -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r48, learner-r44, learner-r42, learner-r41, learner-r35, learner-r31, learner-r27 | c9e010f, 13be736, 606b871, 235189d, 5615d3e, 4bb7bb7, 988ca1c |
+| top setup WNS after route (sign-off, SS) | 0 ps | -169.6 ps, TNS -47.4 ns on the RTL of ce903d5 (the present RTL is not routed), the same worst slack as the flow's own extraction with propagated clocks (TNS -49.3 ns); functional hold passes at SS, TT and FF; shift-mode hold -290.5 ps (learner-r43). Before: -192.4 ps, TNS -48.7 ns, hold -13.2 ps at FF, shift-mode hold -257.6 ps (learner-r37); -330.7 ps, TNS -116.5 ns, hold -42.0 ps at FF (learner-r21); flat timing with every partition -419.7 ps (learner-r21) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um, south strip 33.48 um and center column 61.78 um on the present RTL (32.94 um and 61.34 um on learner-p34, 29.70 um before), north strip 11.88 um | learner-p35, learner-p34, learner-p27 | ce903d5, 235189d, 9ed75df |
-| synthesized top size | 54,000 logic cells | 95,326 cells with buffers and ties (94,566 before the filter hand-off changes, 91,117 before the update queue, the filter stamps and the follower hold) | learner-p35, learner-p34, learner-p20 | ce903d5, 235189d, 7582c44 |
-| placed cells in all | about 194,000 | about 206,900 (8 x 12,489 + 107,022) | bank-p7, learner-p35 | c71a24c, ce903d5 |
+| synthesized top size | 54,000 logic cells | 95,503 cells with buffers and ties on the present RTL (learner-p37; 95,326 on learner-p35, 94,566 before the filter hand-off changes, 91,117 before the update queue, the filter stamps and the follower hold) | learner-p37, learner-p35, learner-p34, learner-p20 | f9066e9, ce903d5, 235189d, 7582c44 |
+| placed cells in all | about 194,000 | about 207,200 (8 x 12,489 + 107,333) | bank-p7, learner-p37 | c71a24c, f9066e9 |
 | top route, DRC, LVS, sign-off | clean | learner-r43 (sign-off with `--only`): router 14,166 violations after four passes, sign-off's routing check 13,947 rule violations (3,827 shorts, no open net), LVS 833 shorts, DRC 19 rules in 360 of 1,800 windows; global route overflow none (learner-r42). Before: learner-r37 routing 16,342 rule violations (4,209 shorts), LVS 762 shorts, DRC 18 rules in 360 of 1,800 windows; SIGNOFF FAIL on the whole run of learner-r21 (18,728 rule violations, LVS 724 shorts) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
 | top clock slew at the pins (sign-off, TT) | 60 ps | 35.5 ps, no pin over, both modes (learner-r43); 31.4 ps, no pin over, both modes (learner-r37); 66.3 ps at the first metadata stage, 29 pins over, on the older tree (learner-r21) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
-| top port skew (sign-off) | 47.05 ps | at most 40.8 ps over the corners, none over (learner-r43); 37.0 ps at SS, 39.7 ps at TT, 42.0 ps at FF, none of 1,301 port registers over (learner-r37); 76.9 ps at SS and 58.5 ps at FF on the older tree (learner-r21) | learner-r43, learner-r37, learner-r21 | 606b871, 750427d, 821c12e |
+| top port skew (sign-off) | 47.05 ps | on the routed tree of learner-c28 (RTL of ca1c433) 50.74 ps at TT and 55.46 ps at FF, 50 and 74 of 1,301 port registers over, SS passing, in a clean-checkout `make signoff` of b310f72 (open); on the global routes of the present RTL, measured by the flow, 32.7 ps at SS, 37.4 ps at TT and 40.5 ps at FF, none of 1,303 over (learner-r48, not routed); at most 40.8 ps over the corners, none over, on the RTL of ce903d5 (learner-r43); 37.0 ps at SS, 39.7 ps at TT, 42.0 ps at FF, none of 1,301 port registers over (learner-r37); 76.9 ps at SS and 58.5 ps at FF on the older tree (learner-r21) | b310f72, learner-r48, learner-r43, learner-r37, learner-r21 | b310f72, c9e010f, 606b871, 750427d, 821c12e |
 | top static IR drop, partitions at 26.35 mW | 1.7% of the 2.5% per rail | 1.21% (8.47 mV), the worst of the two rails, each partition at the 26.25 mW of its own run (learner-r43); 1.09% VDD (7.63 mV) and 1.43% VSS (10.0 mV at u_bank7) on learner-r21 with the sized grid (5.47% and 6.69% on learner-r16 with the old grid) | learner-r43, learner-r21 | 606b871, 821c12e |
 | RC correlation | mean error 5%, no slack moving over 25 ps | partition: 2.93% mean, 541 of 1,000 slacks move over 25 ps; top: 5.73% mean, 921 of 1,000 move over 25 ps, up to 253.4 ps (10.80% and 751.6 ps on learner-r16) | bank-r14, learner-r21 | 8b8ccf5, 821c12e |
 
