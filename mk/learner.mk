@@ -218,11 +218,26 @@ $(LEARNER)/13_eco.odb: $(LEARNER)/12_extract.odb $(call stamp,learner-13_eco)
 learner-eco-attempt:
 	$(call learner_stage,eco_learner.tcl,13_eco,THREADS=$(LEARNER_ROUTE_THREADS))
 
-# Restore the partition's abstract, fill the rows, write the final views and time them
+# Restore the partition's abstract, fill the rows, write the final views, swap clock buffers to
+# another Vt where port registers lie too far from the mean arrival, and time the result
+# The skew ECO aims at LEARNER_SKEW_TARGET, 3 ps inside the sign-off limit of 47.05 ps, since its
+# swaps move arrivals in steps of 1 to 2 ps at FF.
+LEARNER_SKEW_TARGET := 44.05
 $(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/final_timing_learner.tcl flow/image.py \
-	flow/port_skew_learner.tcl
+	flow/port_skew_learner.tcl flow/skew_eco_learner.tcl flow/apply_swaps_learner.tcl
 $(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
 	$(call learner_stage,finish_learner.tcl,final)
+	@echo "flow: vtep_learner skew ECO"
+	@cd $(LEARNER) && rm -f final.swaps && env $(LEARNER_ENV) TARGET=$(LEARNER_SKEW_TARGET) OUT_DIR=$(abspath $(LEARNER)) \
+		TECH_DIR=$(LEARNER_TECH) sta -no_init -no_splash -exit $(FLOW_DIR)/skew_eco_learner.tcl 2>&1 \
+		| tee logs/final_skew_eco.log | { grep -E '^(eco|report):|Error' || true; }
+	! grep -E '^\[ERROR|^Error' $(LEARNER)/logs/final_skew_eco.log
+	test -e $(LEARNER)/final.swaps
+	@cd $(LEARNER) && env $(LEARNER_ENV) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
+		openroad -no_init -no_splash -exit $(FLOW_DIR)/apply_swaps_learner.tcl 2>&1 \
+		| tee logs/final_swaps.log | { grep -E '^flow:|ERROR' || true; }
+	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LEARNER)/logs/final_swaps.log
+	grep -q '^flow: skew ECO swapped' $(LEARNER)/logs/final_swaps.log
 	@cd $(LEARNER) && env $(LEARNER_ENV) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
 		sta -no_init -no_splash -exit $(FLOW_DIR)/final_timing_learner.tcl 2>&1 \
 		| tee logs/final_timing.log | { grep -E '^(flow|report):|Error' || true; }
