@@ -246,6 +246,17 @@ $(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
 	$(call port_skew,final,final.v,final.spef,0)
 	$(call picture,$(LEARNER),final,$(abspath $(VIEWS)/vtep_bank.lef))
 
+# Trial: the setup that threshold-voltage swaps alone would give on the final layout
+# Outside the flow's chain; it reads the final netlist and SPEF and writes only vt_setup.swaps,
+# reports/vt_setup_trial.rpt and its log.
+.PHONY: learner-vt-setup-trial
+learner-vt-setup-trial:
+	cd $(LEARNER) && env $(LEARNER_ENV) THREADS=2 ROUNDS=4 PATHS=3000 NETLIST=final.v SPEF=final.spef \
+		OUT=vt_setup.swaps REPORT=reports/vt_setup_trial.rpt TECH_DIR=$(LEARNER_TECH) \
+		sta -no_init -no_splash -exit $(abspath flow/vt_setup_trial_learner.tcl) 2>&1 | tee logs/vt_setup_trial.log | grep -E '^vt:|Error'
+	! grep -E '^\[ERROR|^Error' $(LEARNER)/logs/vt_setup_trial.log
+	test -s $(LEARNER)/vt_setup.swaps
+
 # Stream the top with the partition's routed GDS placed in it
 $(call stamp,learner-final_gds): STAMP_FILES = flow/gds_learner.py
 $(LEARNER)/final.gds: $(LEARNER)/final.odb $(BANK)/final.gds $(call stamp,learner-final_gds)
