@@ -1,6 +1,8 @@
 # Top clock tree
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/reference_learner.tcl
+source $::env(FLOW_DIR)/vt_swap_learner.tcl
 load_design 9_placed
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
@@ -413,8 +415,8 @@ foreach inst $held {
 # Time the built tree
 # The port budgets follow the mean clock arrival at the registers, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 estimate_parasitics -placement
+read_constraints "tree, built"
 report_clock_skew -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min
@@ -756,8 +758,8 @@ report_worst_slack -max
 # Read the constraints again on the balanced tree
 # The balance moves the mean clock arrival that the port budgets follow, and a fresh session on the
 # tree of the first repeated hold repair read -9.7 ps at FF at scan_out[5] with budgets from before it.
-read_sdc $::env(SDC)
-estimate_parasitics -placement
+# The parasitics are estimated above, so the reference is picked on the legalized tree's wires.
+read_constraints "tree, balanced"
 
 # Repair setup once, to the tree margin
 # The top misses setup by several hundred ps on logic depth, so a single round is run and its
@@ -765,46 +767,14 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin(cts) -repair_tns 100
 report_worst_slack -max
 
-# Repair hold with RVT buffers
-# Scan enable is left free here so that the shift paths along the chains get their hold buffers too.
-# Only the hold buffers are left free for this round, so hold delay is not spent on fast cells.
-# On learner-c25 one call of the repair stopped at -91.4 ps at FF, on scan links from the center
-# column into the result buffer that had 668 ps of setup slack, and a second call on that tree met
-# the margin with 837 buffers and lost no setup. The repair ends its passes early on this design,
-# so it is called again until hold meets the margin or a call gains nothing.
-set other_buffers {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    if {[regexp {^(BUF|HB)} $name] && $name ni $hold_buffers} {
-      lappend other_buffers $name
-    }
-  }
-}
-proc worst_hold {} {
-  expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]],
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] min]])}
-}
-proc repair_hold {when} {
-  global other_buffers hold_margin
-  unset_case_analysis [get_ports scan_en]
-  set_dont_use $other_buffers
-  set hold_before [worst_hold]
-  for {set call 1} {$call <= 6} {incr call} {
-    repair_timing -hold -hold_margin $hold_margin(cts)
-    set hold_after [worst_hold]
-    puts [format "flow: hold repair %s, call %d, worst hold %.1f ps at FF and SS" $when $call $hold_after]
-    if {$hold_after >= $hold_margin(cts) - 0.5 || $hold_after <= $hold_before + 0.1} {
-      break
-    }
-    set hold_before $hold_after
-  }
-  unset_dont_use $other_buffers
-  set_dont_use $::dont_use
-  set_case_analysis 0 [get_ports scan_en]
-  estimate_parasitics -placement
-}
-repair_hold "after the tree"
+# Swap the cells of the paths that still miss setup to SLVT, within 30% of the cells, before the
+# hold repair, which then works on the faster paths
+vt_setup_swaps SS 3 3000 0.30
+
+# Repair hold with RVT buffers (hold_learner.tcl)
+source $::env(FLOW_DIR)/hold_learner.tcl
+repair_hold "after the tree" $hold_margin(cts)
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
@@ -829,10 +799,11 @@ estimate_parasitics -placement
 # Repair hold again on the split leaves
 # The copies take registers of one leaf onto a leaf of their own, and scan links between
 # neighbouring registers of the first metadata stage fell to -16.4 ps at FF after the second splits.
-# The constraints are read again first, since the splits move the mean arrival a little too.
-read_sdc $::env(SDC)
+# The constraints are read again first, on the split tree's wires, since the splits move the mean
+# arrival a little too.
+read_constraints "tree, split again"
+repair_hold "after the second splits" $hold_margin(cts)
 estimate_parasitics -placement
-repair_hold "after the second splits"
 detailed_placement -max_displacement $window
 estimate_parasitics -placement
 report_worst_slack -max

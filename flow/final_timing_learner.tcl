@@ -3,6 +3,7 @@
 # so the nets are found by their flat names (see finish_learner.tcl).
 
 source $::env(TECH_DIR)/tech.tcl
+source $::env(FLOW_DIR)/reference_learner.tcl
 set out $::env(OUT_DIR)
 set reports $out/reports
 sta::set_thread_count $::env(THREADS)
@@ -20,10 +21,13 @@ read_verilog $out/final.v
 link_design $::env(DESIGN)
 
 # Propagate the clocks, since the SDC's port references read the built tree only with this set
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# The SPEF goes first, so that the port budgets' reference is picked on the extracted wires
+# (reference_learner.tcl). With SS and FF loaded together it is the register nearest the mean at
+# both; the sessions of corner_timing_learner.tcl time each corner alone, as sign-off does.
 read_spef -corner SS $out/final.spef
 read_spef -corner FF $out/final.spef
+set ::clock_tree_built 1
+read_constraints "final"
 report_parasitic_annotation
 
 set setup_ws [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]

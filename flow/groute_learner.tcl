@@ -1,6 +1,8 @@
 # Top global routing
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/reference_learner.tcl
+source $::env(FLOW_DIR)/vt_swap_learner.tcl
 set ::clock_tree_built 1
 
 # Take the M5 obstruction out of the partition's abstract
@@ -29,6 +31,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_lef $routing_abstract
 read_def $out/10_cts.def
+# The clocks are needed now; the port budgets' reference is picked again once the routes are timed.
 read_sdc $::env(SDC)
 # DEF carries the supply connections but not the rules that make them, so the delay stages added
 # below got no supply nets on learner-r35 (the final stage of learner-r37 found their 42 pins off).
@@ -473,7 +476,48 @@ if {[file exists $reports/route.congestion.rpt]} {
 puts "flow: global route left $overflow_cells congested cells"
 
 # Time on the global routes
+# The constraints are read again on the routes' parasitics, so that the port budgets count from the
+# register clocked nearest the mean on these wires (reference_learner.tcl).
 estimate_parasitics -global_routing
+read_constraints "global route"
+
+# Swap the cells of the paths that miss setup to SLVT, within 30% of the cells (vt_swap_learner.tcl)
+vt_setup_swaps SS 2 3000 0.30 {FF SS}
+
+# Repair hold on the global routes
+# The balance above moves whole roots by delay stages, and the routes' wires differ from the tree
+# stage's estimates, so hold after the tree's repair no longer stands. Here the port budgets also
+# count from the right reference for the first time since the tree. Only the new hold buffers are
+# legalized, and the router then routes only the nets that changed.
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
+global_route -start_incremental
+source $::env(FLOW_DIR)/hold_learner.tcl
+repair_hold "on the global routes" $hold_margin(route)
+global_connect
+set locked {}
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repair [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr new_cells
+  }
+}
+detailed_placement -max_displacement {100 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental
+puts "flow: hold repair on the global routes added $new_cells cells"
+estimate_parasitics -global_routing
+read_constraints "global route, hold repaired"
 dict for {name pins} $root_pins {
   puts [format "flow: root %s registers at %.1f ps on average after the balance (SS)" $name \
     [expr {[arrival_sum $pins] / [llength $pins]}]]
@@ -504,12 +548,6 @@ estimate_parasitics -global_routing -spef_file $out/11_groute.spef
 file rename -force $out/11_groute_SS.spef $out/11_groute.spef
 file delete $out/11_groute_FF.spef
 write_verilog $out/11_groute.v
-
-# No repair on the global routes
-# Hold after the tree is repaired on placement parasitics (cts_learner.tcl), and what the routes
-# take from it is repaired on the extracted routes, after detailed routing. On learner-r14 a hold
-# repair here (estimated on the global routes, on one thread) took about an hour for 400 buffers,
-# and the incremental global route that had to follow it had not ended 40 minutes later.
 
 # Record the global route
 # The top goes on to detailed routing whatever its slack and overflow, so that every stage of the

@@ -12,6 +12,7 @@
 # final.swaps, one "instance master" a line, for apply_swaps_learner.tcl.
 
 source $::env(TECH_DIR)/tech.tcl
+source $::env(FLOW_DIR)/reference_learner.tcl
 set out $::env(OUT_DIR)
 set reports $out/reports
 set target $::env(TARGET)
@@ -29,11 +30,11 @@ foreach corner $corners {
 }
 read_verilog $out/final.v
 link_design $::env(DESIGN)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }
+set ::clock_tree_built 1
+read_constraints "final, before the skew ECO"
 
 # The registers on port paths, as flow/port_skew_learner.tcl finds them
 set port_cells [dict create]

@@ -110,6 +110,27 @@ define port_skew
 	fi
 endef
 
+# Time a stage at SS, TT and FF in both modes, each in an OpenSTA session of its own with the
+# parasitics read before the constraints, as sign-off does: $(call corner_timing,stage,netlist,spef)
+# The figures are written for the record; they stop no stage.
+define corner_timing
+	@cd $(LEARNER) && rm -f reports/$(1).timing_* && for mode in func shift; do \
+	  sdc=$(abspath constraints)/vtep_learner$$(test $$mode = shift && echo _shift).sdc; \
+	  for corner in SS TT FF; do \
+	    env $(LEARNER_ENV) SDC=$$sdc THREADS=2 CORNER=$$corner MODE=$$mode STAGE=$(1) NETLIST=$(2) SPEF=$(3) \
+	      OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
+	      sta -no_init -no_splash -exit $(FLOW_DIR)/corner_timing_learner.tcl > logs/$(1)_timing_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	done; wait; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  grep -h '^report:' logs/$(1)_timing_$${mode}_$$corner.log || true; \
+	  if grep -qE '^\[ERROR|^Error' logs/$(1)_timing_$${mode}_$$corner.log \
+	    || ! test -s reports/$(1).timing_$${mode}_$$corner.metrics; then \
+	    echo "flow: $(1) was not timed in $$mode mode at $$corner"; exit 1; \
+	  fi; \
+	done; done
+endef
+
 # Top: stages
 # Synthesis reads the partition as a black box from its RTL, so it needs no partition views.
 $(call stamp,learner-1_synth): STAMP_FILES = $(LEARNER_RTL) $(BANK_RTL) flow/synth_learner.tcl flow/synth.abc
@@ -144,7 +165,7 @@ $(call stamp,learner-7_stitch): STAMP_FILES = flow/stitch_learner.tcl
 $(LEARNER)/7_stitch.odb: $(LEARNER)/6_global.odb $(call stamp,learner-7_stitch)
 	$(call learner_stage,stitch_learner.tcl,7_stitch)
 
-$(call stamp,learner-8_repair): STAMP_FILES = flow/repair.tcl flow/repair_learner.tcl
+$(call stamp,learner-8_repair): STAMP_FILES = flow/repair.tcl flow/repair_learner.tcl flow/vt_swap_learner.tcl
 $(LEARNER)/8_repair.odb: $(LEARNER)/7_stitch.odb $(call stamp,learner-8_repair)
 	$(call learner_stage,repair_learner.tcl,8_repair)
 
@@ -167,7 +188,8 @@ learner-global: $(LEARNER)/6_global.odb
 learner-place: $(LEARNER)/9_placed.odb $(LEARNER)/reports/placed.channels.rpt
 
 # Top: clock tree, routing and final database
-$(call stamp,learner-10_cts): STAMP_FILES = flow/cts_learner.tcl flow/report.tcl
+$(call stamp,learner-10_cts): STAMP_FILES = flow/cts_learner.tcl flow/report.tcl flow/reference_learner.tcl \
+	flow/vt_swap_learner.tcl flow/hold_learner.tcl
 $(LEARNER)/10_cts.odb: $(LEARNER)/9_placed.odb $(call stamp,learner-10_cts)
 	$(call learner_stage,cts_learner.tcl,10_cts)
 
@@ -184,10 +206,12 @@ $(LEARNER)/10_cts.def: $(LEARNER)/10_cts.odb $(call stamp,learner-10_cts_def)
 
 # The global route hands the tree on to the detailed route only if its port registers are within
 # the limit at every corner, each measured in an OpenSTA session of its own.
-$(call stamp,learner-11_groute): STAMP_FILES = flow/groute_learner.tcl flow/port_skew_learner.tcl
+$(call stamp,learner-11_groute): STAMP_FILES = flow/groute_learner.tcl flow/port_skew_learner.tcl \
+	flow/reference_learner.tcl flow/vt_swap_learner.tcl flow/hold_learner.tcl flow/corner_timing_learner.tcl
 $(LEARNER)/11_groute.odb: $(LEARNER)/10_cts.def $(call stamp,learner-11_groute)
 	$(call learner_stage,groute_learner.tcl,11_groute)
 	$(call port_skew,11_groute,11_groute.v,11_groute.spef,1)
+	$(call corner_timing,11_groute,11_groute.v,11_groute.spef)
 
 $(call stamp,learner-11_route): STAMP_FILES = flow/route_learner.tcl
 $(LEARNER)/11_route.odb: $(LEARNER)/11_groute.odb $(call stamp,learner-11_route)
@@ -219,12 +243,14 @@ learner-eco-attempt:
 	$(call learner_stage,eco_learner.tcl,13_eco,THREADS=$(LEARNER_ROUTE_THREADS))
 
 # Restore the partition's abstract, fill the rows, write the final views, swap clock buffers to
-# another Vt where port registers lie too far from the mean arrival, and time the result
+# another Vt where port registers lie too far from the mean arrival, swap the data cells of paths
+# that miss setup to SLVT where hold allows, and time the result, at last each corner alone
 # The skew ECO aims at LEARNER_SKEW_TARGET, 3 ps inside the sign-off limit of 47.05 ps, since its
 # swaps move arrivals in steps of 1 to 2 ps at FF.
 LEARNER_SKEW_TARGET := 44.05
 $(call stamp,learner-final): STAMP_FILES = flow/finish_learner.tcl flow/final_timing_learner.tcl flow/image.py \
-	flow/port_skew_learner.tcl flow/skew_eco_learner.tcl flow/apply_swaps_learner.tcl
+	flow/port_skew_learner.tcl flow/skew_eco_learner.tcl flow/apply_swaps_learner.tcl flow/vt_eco_learner.tcl \
+	flow/vt_swap_learner.tcl flow/reference_learner.tcl flow/corner_timing_learner.tcl
 $(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
 	$(call learner_stage,finish_learner.tcl,final)
 	@echo "flow: vtep_learner skew ECO"
@@ -233,17 +259,25 @@ $(LEARNER)/final.odb: $(LEARNER)/11_route.odb $(call stamp,learner-final)
 		| tee logs/final_skew_eco.log | { grep -E '^(eco|report):|Error' || true; }
 	! grep -E '^\[ERROR|^Error' $(LEARNER)/logs/final_skew_eco.log
 	test -e $(LEARNER)/final.swaps
+	@echo "flow: vtep_learner Vt ECO"
+	@cd $(LEARNER) && rm -f final.vt_swaps && env $(LEARNER_ENV) ROUNDS=4 PATHS=3000 SHARE=0.30 \
+		OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) sta -no_init -no_splash -exit $(FLOW_DIR)/vt_eco_learner.tcl 2>&1 \
+		| tee logs/final_vt_eco.log | { grep -E '^(flow|report):|Error' || true; }
+	! grep -E '^\[ERROR|^Error' $(LEARNER)/logs/final_vt_eco.log
+	test -e $(LEARNER)/final.vt_swaps
 	@cd $(LEARNER) && env $(LEARNER_ENV) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/apply_swaps_learner.tcl 2>&1 \
 		| tee logs/final_swaps.log | { grep -E '^flow:|ERROR' || true; }
 	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LEARNER)/logs/final_swaps.log
 	grep -q '^flow: skew ECO swapped' $(LEARNER)/logs/final_swaps.log
+	grep -q '^flow: Vt ECO swapped' $(LEARNER)/logs/final_swaps.log
 	@cd $(LEARNER) && env $(LEARNER_ENV) OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
 		sta -no_init -no_splash -exit $(FLOW_DIR)/final_timing_learner.tcl 2>&1 \
 		| tee logs/final_timing.log | { grep -E '^(flow|report):|Error' || true; }
 	! grep -E '^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LEARNER)/logs/final_timing.log
 	test -s $(LEARNER)/reports/final.metrics
 	$(call port_skew,final,final.v,final.spef,0)
+	$(call corner_timing,final,final.v,final.spef)
 	$(call picture,$(LEARNER),final,$(abspath $(VIEWS)/vtep_bank.lef))
 
 # Trial: the setup that threshold-voltage swaps alone would give on the final layout
