@@ -483,20 +483,27 @@ read_constraints "global route"
 
 # Swap the cells of the paths that miss setup to SLVT, within 30% of the cells (vt_swap_learner.tcl)
 vt_setup_swaps SS 2 3000 0.30 {FF SS}
+# The repair refuses to start while any net's parasitics stand invalid after an edit (EST-0104 on
+# learner-e7). The global routes' estimate leaves that set of nets as it is, and the balance's
+# legalization and the swaps above fill it; the placement estimate empties it, so it runs first and
+# the global routes' estimate follows.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 # Repair hold on the global routes
 # The balance above moves whole roots by delay stages, and the routes' wires differ from the tree
 # stage's estimates, so hold after the tree's repair no longer stands. Here the port budgets also
 # count from the right reference for the first time since the tree. Only the new hold buffers are
-# legalized, and the router then routes only the nets that changed.
+# legalized, and the router then routes only the nets that changed. The repair routes the nets it
+# changes as it goes, so the incremental route starts after it, as it does in ORFS's own stage.
 set before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
 }
-global_route -start_incremental
 source $::env(FLOW_DIR)/hold_learner.tcl
 repair_hold "on the global routes" $hold_margin(route)
 global_connect
+global_route -start_incremental
 set locked {}
 set new_cells 0
 foreach inst [$block getInsts] {
