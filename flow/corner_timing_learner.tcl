@@ -36,12 +36,13 @@ if {$sdc_first} {
 }
 
 # Count the endpoints that miss, by the slack of each endpoint's worst path
+# A path's slack property is already in the session's unit (ps).
 proc missing {side} {
   set count 0
   set total 0.0
   foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     incr count
-    set total [expr {$total + [sta::time_sta_ui [get_property $path slack]]}]
+    set total [expr {$total + [get_property $path slack]}]
   }
   return [list $count $total]
 }

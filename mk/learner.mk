@@ -112,10 +112,12 @@ endef
 
 # Time a stage at SS, TT and FF in both modes, each in an OpenSTA session of its own with the
 # parasitics read before the constraints, as sign-off does: $(call corner_timing,stage,netlist,spef)
-# The figures are written for the record; they stop no stage.
+# The figures are written for the record; they stop no stage. Make's shell runs with -e, so no
+# assignment here may take a failing command's status (learner-r52's first run stopped silently so).
 define corner_timing
 	@cd $(LEARNER) && rm -f reports/$(1).timing_* && for mode in func shift; do \
-	  sdc=$(abspath constraints)/vtep_learner$$(test $$mode = shift && echo _shift).sdc; \
+	  sdc=$(abspath constraints)/vtep_learner.sdc; \
+	  if [ $$mode = shift ]; then sdc=$(abspath constraints)/vtep_learner_shift.sdc; fi; \
 	  for corner in SS TT FF; do \
 	    env $(LEARNER_ENV) SDC=$$sdc THREADS=2 CORNER=$$corner MODE=$$mode STAGE=$(1) NETLIST=$(2) SPEF=$(3) \
 	      OUT_DIR=$(abspath $(LEARNER)) TECH_DIR=$(LEARNER_TECH) \
