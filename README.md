@@ -6,15 +6,17 @@ This repository holds the RTL, the testbench, the constraints by mode, the Yosys
 
 ![Routed vtep_bank partition](doc/images/vtep_bank_routed.png)
 
-The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p37, the present RTL), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). The routed top (run learner-r51, the present RTL), with its dense center column and result slot groups and the filler cells of the strips and channels, is in [doc/images/vtep_learner_routed.png](doc/images/vtep_learner_routed.png). The pictures are written by `flow/image.py` during the flow. The gcells that the top's global route left with overflow before M5 was blocked over the partitions at the top (run learner-r31) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`; the global routes of learner-r35 and learner-r42 leave none.
+The picture is the routed partition (run bank-r14): the four SRAMs in two facing pairs along the south edge with their read pins turned towards the port band at the north edge, the logic between the pin columns and in the port band, and M5 straps over the whole block. The placed top (run learner-p37, the present RTL; learner-p38 draws the same picture byte for byte, since its Vt swaps move no cell), with the lookup units, crossbars and engine in the center column between the second and third partition columns and the result buffer in the south strip, is in [doc/images/vtep_learner_placed.png](doc/images/vtep_learner_placed.png). The routed top (run learner-r51, the present RTL), with its dense center column and result slot groups and the filler cells of the strips and channels, is in [doc/images/vtep_learner_routed.png](doc/images/vtep_learner_routed.png). The pictures are written by `flow/image.py` during the flow. The gcells that the top's global route left with overflow before M5 was blocked over the partitions at the top (run learner-r31) are drawn in [doc/images/vtep_learner_congestion.png](doc/images/vtep_learner_congestion.png) by `make learner-congestion-map`; the global routes of learner-r35 and learner-r42 leave none.
 
 ## Status
 
-The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS (28 checks, the record among them) on run bank-r17 at commit 83aaf4a, the present RTL and bench; its build is that of bank-r15 (`--record` at commit 13be736), whose netlist is unchanged since it was rebuilt from a clean checkout (setup +0.6 ps, hold +0.5 ps), and its figures are in `runs/signoff.csv`.
+The partition `vtep_bank` is **signed off**: `signoff run signoff/vtep_bank.toml` gives SIGNOFF PASS (28 checks, the record among them) on run bank-r18, rebuilt by make from an empty build folder with the partition flow, RTL and bench of commit b7c21e4 (setup +0.6 ps, hold +0.5 ps, the figures of bank-r15 and bank-r17 again); its figures were recorded by bank-r15 (`--record` at commit 13be736) and are in `runs/signoff.csv`.
 
 The top `vtep_learner` is **not signed off**, and RTL freeze has not been declared. The present RTL (commit f9066e9) judges which queued and running operations may insert into the failed-insert filter a cycle ahead and keeps the judgement in registers, so the hand-off decision no longer counts them in its own cycle; a simulation-only block compares it with the in-order judgement in every cycle of every Verilator run, and the bench passes with its figures unchanged ([runs/bench-f2-two-blocked-keys.rst](runs/bench-f2-two-blocked-keys.rst)).
 
-The present RTL has been taken by make through every stage to GDS: placed as learner-p37 (-162.1 ps), given its tree as learner-c30 (-249.4 ps), routed globally as learner-r48 (-121.4 ps, port registers within the limit at SS, TT and FF), routed in detail as learner-r50 (four passes, 6,226 violations) and finished as learner-r51. The final stage (from commit 80a00c6) swaps clock buffers to another Vt where the routed layout leaves port registers beyond 44.05 ps of the mean at any corner: the route left `u_ingress/alloc_ipv4[24..31]` at +52.2 ps at FF, and seven buffers of tap 1's south tree at SLVT bring every port register within 30.8, 36.5 and 42.9 ps at SS, TT and FF. Sign-off on learner-r51 (learner-s2, with `--only` in three parts) passes its clocks check at every corner and 23 checks in all; setup (-214.0 ps at SS, the hand-off word's prefetch read, which the skew ECO clocks 20.5 ps tighter), hold at the metadata input `md_in[428]` (-23.6 ps at FF), slew, size, routing, LVS and DRC stay open. The record is [runs/learner-r50-route-skew-eco.rst](runs/learner-r50-route-skew-eco.rst). A trial of Vt swaps alone on the data paths (learner-e6, `make learner-vt-setup-trial`, not applied to the layout) reads -179.7 ps and TNS -26.2 ns, the worst then on the partition boundary, whose data part is already SLVT.
+The last finished layout of the top is learner-r51: the present RTL (commit f9066e9) taken by make through every stage to GDS with the flow of commit 80a00c6, placed as learner-p37 (-162.1 ps), given its tree as learner-c30 (-249.4 ps), routed globally as learner-r48 (-121.4 ps, port registers within the limit at SS, TT and FF), routed in detail as learner-r50 (four passes, 6,226 violations) and finished as learner-r51. Its final stage swaps clock buffers to another Vt where the routed layout leaves port registers beyond 44.05 ps of the mean at any corner: the route left `u_ingress/alloc_ipv4[24..31]` at +52.2 ps at FF, and seven buffers of tap 1's south tree at SLVT bring every port register within 30.8, 36.5 and 42.9 ps at SS, TT and FF. Sign-off on learner-r51 (learner-s2, with `--only` in three parts) passes its clocks check at every corner and 23 checks in all; setup (-214.0 ps at SS, the hand-off word's prefetch read, which the skew ECO clocks 20.5 ps tighter), hold at the metadata input `md_in[428]` (-8.6, -15.2 and -23.6 ps at SS, TT and FF, where the flow's own timing read -0.7 ps at FF), slew, size, routing, LVS and DRC stay open. The record is [runs/learner-r50-route-skew-eco.rst](runs/learner-r50-route-skew-eco.rst).
+
+The flow from commit b7c21e4 on (with the mends of 92ebe4a and 059c89a to its global route stage and corner timing) reads the top's constraints as sign-off reads them. The cause found for the hold difference at `md_in` is the flow's old reading: the constraints' `at_mean_arrival` picks the register that every port delay counts from on the parasitics loaded when the SDC is read, and the final timing read the SDC before the SPEF, the global route stage on bare pins; and with SS and FF loaded together it picks the register nearest both means, which on the present tree lies 15.9 ps after the FF mean (learner-c31), where sign-off, timing FF alone, picks one at the mean. Every stage now estimates or reads the parasitics before the constraints and, while reading them, moves each port delay by the difference between its reference and each corner's own, in the direction that makes the port harder (`flow/reference_learner.tcl`), so no input or output reads easier in the flow than in sign-off at SS or FF. Make also repairs hold again on the global routes, times both modes at SS, TT and FF, each corner in a session of its own as sign-off does, after the global route and in the final stage, and swaps data cells of failing paths to SLVT in the placement repair, the tree, the global route and the final stage (`flow/vt_swap_learner.tcl`, `flow/vt_eco_learner.tcl`). The present RTL has been laid out with it through the global route: learner-p38 (-162.1 ps, TNS -12.4 ns), learner-c31 (-253.0 ps, TNS -97.1 ns, hold +10.0 ps at FF) and learner-r52 (-121.8 ps and TNS -12.3 ns on the global routes, no overflow, hold +9.6 ps at FF after the new repair; each corner alone, as sign-off reads it: setup -110.4 ps at SS, functional hold +11.8, +10.1 and +9.1 ps and shift hold +12.2, +10.1 and +9.0 ps at SS, TT and FF, `md_in` at +9.4 ps at FF; port registers within 27.2, 14.2 and 13.2 ps of the mean). It has not been routed in detail or signed off, so the flow's reading is not yet confirmed on a route, and it has not been run on learner-r51, whose database this machine no longer holds. The record is [runs/learner-r52-port-reference.rst](runs/learner-r52-port-reference.rst). The trial of Vt swaps alone on learner-r51 (learner-e6: -179.7 ps and TNS -26.2 ns, not applied) is no stage of the flow; its script `flow/vt_setup_trial_learner.tcl` and `make learner-vt-setup-trial` stay in the tree outside the chain and CI, and run at commit 83aaf4a on that layout's netlist and SPEF.
 
 CI judges the bench's figures against `runs/signoff.csv` at both levels (sign-off's `record` check with the bench), so a bench change that moves them fails until they are recorded again, and it plants the RTL faults that the bench once missed (sign-off's `faults` check, `tests/faults`). The port skew of a routed layout cannot be judged in CI, because CI does not route the top.
 
@@ -34,7 +36,7 @@ The older routed builds of the top are in their records: learner-r37 (the tree o
 
 Closed so far: the specification, interface and review record; the reference, throughput and Murphi models; the whole RTL at 8 banks; the self-checking testbench with its workload, burst and directed runs, passing at seeds 1 to 12, with mutants and coverage above their bars at the top (the present RTL and bench, commit f9066e9); the sustained rate on the Throughput Model's uniform workload, above the target at every seed; constraints for both levels and modes; the technology set-up; the flow through placement and the clock tree at both levels and through route, ECO, GDS and sign-off for the partition, which signs off as a clean checkout builds it; the scan shift and four-state reset checks; chains stitched along the clock gates at the top; a whole sign-off run of an older routed top, with its figures in `runs/signoff.csv`; the RTL of ce903d5 laid out through every stage of the flow (learner-r43), with its clocks, equivalence, RTL match, crossings and functional hold passing sign-off; the top's clock tree, which passes sign-off's clocks check on learner-r37, learner-r43 and, with the final stage's skew ECO, on the present RTL's learner-r51 at SS, TT and FF; the present RTL laid out to GDS by make (learner-r51); the port registers' clock arrival measured by the flow at SS, TT and FF after the global route, which make requires within the limit before the detailed route.
 
-Open: a whole sign-off run of the present routed top as one run (learner-s2 ran in parts); top setup at each stage no worse than with the RTL of ce903d5 (-162.1, -249.4, -121.4 and -214.0 ps on learner-p37, learner-c30, learner-r48 and learner-r51 against -149.0, -232.9, -111.0 and -169.6 ps); functional hold at the metadata inputs after the route (-23.6 ps at FF in sign-off, -0.7 ps in the flow's own timing, not traced); setup repair by Vt swaps on the routed top as a stage (trial only); top setup in the cycles that cross the partition boundary, about -180 ps at SS on learner-r51 (-169.6 ps on learner-r43), which needs less logic there, since the result latency already takes all 12 cycles; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5), so no ECO repairs the top's setup or slew; the flow's stages do not time shift mode, whose hold passed in sign-off on learner-r43 through the shift SDC's exception on the command synchronizer's clock gate enables and the scan outputs timed from cfg_clk; the sign-off runs' seeds are one stimulus, since the bench reads `+seed=`; the stamp-and-clear case of `displace` now finds all 20 of its points in its window, because a register transfer takes one cfg_clk edge longer, and its offsets have not been centred again; a clean detailed route of the top (6,226 violations on learner-r50, 3,909 of them in the center column); the global route stage reads the tree stage's design through DEF, which leaves it flat, so it needs to keep the hierarchy; a clock group of its own for the center column's registers in the stitch stage (not made); no bench case puts a sweep step's clear between a held operation's hand-off and its start; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation, flat timing, Vt mix and channels not run on learner-r51; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end, and no whole sign-off run with `--record` has been made of the present RTL. A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
+Open: a whole sign-off run of the present routed top as one run (learner-s2 ran in parts); top setup at each stage no worse than with the RTL of ce903d5 (-162.1, -253.0 and -121.8 ps on learner-p38, learner-c31 and learner-r52 with the present flow, -214.0 ps after the route on learner-r51, against -149.0, -232.9, -111.0 and -169.6 ps); functional hold at the metadata inputs after the route (-23.6 ps at FF in sign-off on learner-r51; the cause is found and mended in the flow, but no layout of the present flow has been routed or signed off); the final stage's Vt ECO, which has not run on a route; the Vt swaps take the worst path of each endpoint only and leave other failing paths to it (four cells on the worst path after placement are not SLVT); the hold repair after the tree gives back setup (-249.4 to -253.0 ps and TNS -41.5 to -97.1 ns on learner-c31), and the worst path after the tree carries six rebuffer cells in runs of up to three (102 ps), which no stage removes; top setup in the cycles that cross the partition boundary, about -180 ps at SS on learner-r51 (-169.6 ps on learner-r43), which needs less logic there, since the result latency already takes all 12 cycles; an ECO route that runs to its end (its router, starting from the whole routed top, needed more than the machine's 47 GB in learner-e4 and learner-e5), so no ECO repairs the top's setup or slew; the flow's repairs do not read the shift mode's constraints (its sessions after the global route and in the final stage time shift mode for the record only), whose hold passed in sign-off on learner-r43 through the shift SDC's exception on the command synchronizer's clock gate enables and the scan outputs timed from cfg_clk; the sign-off runs' seeds are one stimulus, since the bench reads `+seed=`; the stamp-and-clear case of `displace` now finds all 20 of its points in its window, because a register transfer takes one cfg_clk edge longer, and its offsets have not been centred again; a clean detailed route of the top (6,226 violations on learner-r50, 3,909 of them in the center column); the global route stage reads the tree stage's design through DEF, which leaves it flat, so it needs to keep the hierarchy; a clock group of its own for the center column's registers in the stitch stage (not made); no bench case puts a sweep step's clear between a held operation's hand-off and its start; the center column and the south strip far over 12 um, because the top's logic is about five times the plan's estimate; the partition's stage margins and its 10 ps internal hold margin; RC correlation, flat timing, Vt mix and channels not run on learner-r51; the bench time against 40 s; the top's LEF abstract and Liberty model, which make does not build yet; `make signoff` has not run end to end, and no whole sign-off run with `--record` has been made of the present RTL. A placement repair that buffers the metadata bus on the RC of M6 and M7 halves the top's wire repeaters at the same timing on the global routes (learner-p33, on a branch, not in the flow; [runs/learner-p33-metadata-repeaters.rst](runs/learner-p33-metadata-repeaters.rst)) but has not been routed in detail.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -54,9 +56,9 @@ Open: a whole sign-off run of the present routed top as one run (learner-s2 ran 
 | partition static IR drop, SRAMs at 3 mW | 0.8% of the 2.5% per rail | 0.43% | bank-r14 | 8b8ccf5 |
 | partition DRC and LVS | clean | clean, 0 router violations | bank-r14 | 8b8ccf5 |
 | Vt mix, SLVT share of cells | at most 35% | 23.2% (partition routed), 3.6% (top placed), 4.4% (top after its tree and routed) | bank-r14, learner-p26, learner-c18, learner-r16 | 8b8ccf5, e13a3b6, cbe868e |
-| top setup WNS after placement | +60 ps | -162.1 ps, TNS -21.2 ns on the present RTL (learner-p37); -149.0 ps, TNS -16.6 ns on the RTL of ce903d5 (learner-p35); -139.3 ps, TNS -18.4 ns before the filter hand-off changes (learner-p34); -182.2 ps before the follower hold and update queue (learner-p29) | learner-p37, learner-p35, learner-p34, learner-p29 | f9066e9, ce903d5, 235189d, 35f7dc5 |
-| top setup WNS after clock tree | +30 ps | -249.4 ps, TNS -158.2 ns, hold +10.0 ps at FF and +10.2 ps at SS on the present RTL (learner-c30); -232.9 ps, TNS -147.4 ns, hold at FF and SS +10.0 ps on the RTL of ce903d5 (learner-c27); -233.8 ps, hold at FF -91.2 ps before the repeated hold repair (learner-c25), +10.0 ps with it on the same placement (learner-c26); -268.3 ps on learner-c21 | learner-c30, learner-c27, learner-c26, learner-c25, learner-c21 | c9e010f, c05376c, c82ea51, 235189d, 821c12e |
-| top setup WNS on the global routes | no target | -121.4 ps, TNS -34.5 ns, hold at FF -2.9 ps and at SS +11.3 ps, overflow in 1 gcell on the present RTL (learner-r48); -186.8 ps, TNS -40.5 ns on the RTL of ca1c433 (learner-r44); -111.0 ps, TNS -13.3 ns, hold at FF +0.9 ps and at SS -15.1 ps, no overflow on the RTL of ce903d5 (learner-r42); -127.7 ps, TNS -28.2 ns, hold at FF -56.5 ps, overflow 1 on the mended RTL (learner-r41); before it -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r48, learner-r44, learner-r42, learner-r41, learner-r35, learner-r31, learner-r27 | c9e010f, 13be736, 606b871, 235189d, 5615d3e, 4bb7bb7, 988ca1c |
+| top setup WNS after placement | +60 ps | -162.1 ps, TNS -12.4 ns on the present RTL with the Vt swaps of the present flow (learner-p38); -162.1 ps, TNS -21.2 ns with the flow before them (learner-p37); -149.0 ps, TNS -16.6 ns on the RTL of ce903d5 (learner-p35); -139.3 ps, TNS -18.4 ns before the filter hand-off changes (learner-p34); -182.2 ps before the follower hold and update queue (learner-p29) | learner-p38, learner-p37, learner-p35, learner-p34, learner-p29 | b7c21e4, f9066e9, ce903d5, 235189d, 35f7dc5 |
+| top setup WNS after clock tree | +30 ps | -253.0 ps, TNS -97.1 ns, hold +10.0 ps at FF and +10.2 ps at SS on the present RTL with the present flow (learner-c31); -249.4 ps, TNS -158.2 ns, hold +10.0 ps at FF and +10.2 ps at SS with the flow before it (learner-c30); -232.9 ps, TNS -147.4 ns, hold at FF and SS +10.0 ps on the RTL of ce903d5 (learner-c27); -233.8 ps, hold at FF -91.2 ps before the repeated hold repair (learner-c25), +10.0 ps with it on the same placement (learner-c26); -268.3 ps on learner-c21 | learner-c31, learner-c30, learner-c27, learner-c26, learner-c25, learner-c21 | b7c21e4, c9e010f, c05376c, c82ea51, 235189d, 821c12e |
+| top setup WNS on the global routes | no target | -121.8 ps, TNS -12.3 ns, hold at FF +9.6 ps and at SS +12.5 ps, no overflow on the present RTL with the present flow (learner-r52; -110.4 ps at SS and hold +9.1 ps at FF in sessions of each corner alone); -121.4 ps, TNS -34.5 ns, hold at FF -2.9 ps and at SS +11.3 ps, overflow in 1 gcell on the present RTL (learner-r48); -186.8 ps, TNS -40.5 ns on the RTL of ca1c433 (learner-r44); -111.0 ps, TNS -13.3 ns, hold at FF +0.9 ps and at SS -15.1 ps, no overflow on the RTL of ce903d5 (learner-r42); -127.7 ps, TNS -28.2 ns, hold at FF -56.5 ps, overflow 1 on the mended RTL (learner-r41); before it -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r52, learner-r48, learner-r44, learner-r42, learner-r41, learner-r35, learner-r31, learner-r27 | 92ebe4a, c9e010f, 13be736, 606b871, 235189d, 5615d3e, 4bb7bb7, 988ca1c |
 | top setup WNS after route (sign-off, SS) | 0 ps | -214.0 ps, TNS -81.9 ns on the present RTL after the skew ECO (learner-r51; -193.5 ps in the flow's own timing before it, learner-r50); functional hold -23.6 ps at FF at `md_in[428]` (open); -169.6 ps, TNS -47.4 ns on the RTL of ce903d5 (learner-r43); -179.7 ps in a trial of Vt swaps alone on learner-r51 (learner-e6, not applied) | learner-s2, learner-r50, learner-r43, learner-e6 | 80a00c6, c9e010f, 606b871, 83aaf4a |
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um, south strip 33.48 um and center column 61.78 um on the present RTL (32.94 um and 61.34 um on learner-p34, 29.70 um before), north strip 11.88 um | learner-p35, learner-p34, learner-p27 | ce903d5, 235189d, 9ed75df |
 | synthesized top size | 54,000 logic cells | 95,503 cells with buffers and ties on the present RTL (learner-p37; 95,326 on learner-p35, 94,566 before the filter hand-off changes, 91,117 before the update queue, the filter stamps and the follower hold) | learner-p37, learner-p35, learner-p34, learner-p20 | f9066e9, ce903d5, 235189d, 7582c44 |
@@ -80,7 +82,8 @@ After that run, the stitch stage puts the cfg_clk groups after every core_clk gr
 | `make bank-place` | the partition from synthesis to the placed database in `build/vtep_bank` |
 | `make bank-final` | the partition on to its clock tree, route, ECO on extracted parasitics, final database and GDS |
 | `make learner-place` | the top from synthesis to the placed database in `build/vtep_learner` |
-| `make learner-cts`, `make learner-groute`, `make learner-route`, `make learner-final` | the top's clock tree, global route, detailed route (four passes of the router, saved with the violations it leaves) and final database with the partitions' GDS merged |
+| `make learner-cts`, `make learner-groute`, `make learner-route`, `make learner-final` | the top's clock tree, global route, detailed route (four passes of the router, saved with the violations it leaves) and final database with the partitions' GDS merged; after the global route and in the final stage, both modes are also timed at SS, TT and FF, each corner in an OpenSTA session of its own, into `reports/<stage>.timing_<mode>_<corner>.metrics` |
+| `make learner-vt-setup-trial` | the trial of Vt swaps alone on a final layout's netlist and SPEF (learner-e6); outside the chain and CI, it runs at commit 83aaf4a |
 | `make learner-eco` | extracts the top's route and runs the ECO on it (slew, setup by sizing, hold, incremental route), up to four times when the router stops with DRT-1231; the final stage does not read its result yet, because its router needs more than 47 GB on the top |
 | `make learner-drc-summary` | sums the top's detailed route violations by place, type and layer |
 | `make learner-cuts` | counts the nets across north-south cuts of the top's strips in a database (`STAGE=9_placed` by default) |
