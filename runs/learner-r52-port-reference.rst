@@ -164,10 +164,12 @@ margin with 219 cells::
     report: global route setup WNS -121.8 ps, TNS -12324.5 ps, hold FF 9.6 ps, hold SS 12.5 ps
 
 The port registers lie within 27.2, 14.2 and 13.2 ps of the mean at SS, TT
-and FF, none of 1,303 over 47.05 ps. The sessions of each corner alone, on
-the stage's netlist and SPEF with the SPEF read first, read (run by hand
-under make's shell flags, since make's own run of them stopped on the fault
-that commit 059c89a mends)::
+and FF, none of 1,303 over 47.05 ps. make's first run of the stage (flow of
+92ebe4a) stopped after the port skew measure, in the corner timing, on the
+fault that commit 059c89a mends; ``make learner-groute`` at 059c89a then ran
+the whole stage again and gave the same figures to the digit, the stage's own
+and these of the sessions of each corner alone, on the stage's netlist and
+SPEF with the SPEF read first::
 
     report: 11_groute func SS: setup -110.4 ps (302 endpoints, -8.9 ns), hold 11.8 ps (0 endpoints, 0.0 ns)
     report: 11_groute func TT: setup 132.1 ps (0 endpoints, 0.0 ns), hold 10.1 ps (0 endpoints, 0.0 ns)

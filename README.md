@@ -58,7 +58,7 @@ Open: a whole sign-off run of the present routed top as one run (learner-s2 ran 
 | Vt mix, SLVT share of cells | at most 35% | 23.2% (partition routed), 3.6% (top placed), 4.4% (top after its tree and routed) | bank-r14, learner-p26, learner-c18, learner-r16 | 8b8ccf5, e13a3b6, cbe868e |
 | top setup WNS after placement | +60 ps | -162.1 ps, TNS -12.4 ns on the present RTL with the Vt swaps of the present flow (learner-p38); -162.1 ps, TNS -21.2 ns with the flow before them (learner-p37); -149.0 ps, TNS -16.6 ns on the RTL of ce903d5 (learner-p35); -139.3 ps, TNS -18.4 ns before the filter hand-off changes (learner-p34); -182.2 ps before the follower hold and update queue (learner-p29) | learner-p38, learner-p37, learner-p35, learner-p34, learner-p29 | b7c21e4, f9066e9, ce903d5, 235189d, 35f7dc5 |
 | top setup WNS after clock tree | +30 ps | -253.0 ps, TNS -97.1 ns, hold +10.0 ps at FF and +10.2 ps at SS on the present RTL with the present flow (learner-c31); -249.4 ps, TNS -158.2 ns, hold +10.0 ps at FF and +10.2 ps at SS with the flow before it (learner-c30); -232.9 ps, TNS -147.4 ns, hold at FF and SS +10.0 ps on the RTL of ce903d5 (learner-c27); -233.8 ps, hold at FF -91.2 ps before the repeated hold repair (learner-c25), +10.0 ps with it on the same placement (learner-c26); -268.3 ps on learner-c21 | learner-c31, learner-c30, learner-c27, learner-c26, learner-c25, learner-c21 | b7c21e4, c9e010f, c05376c, c82ea51, 235189d, 821c12e |
-| top setup WNS on the global routes | no target | -121.8 ps, TNS -12.3 ns, hold at FF +9.6 ps and at SS +12.5 ps, no overflow on the present RTL with the present flow (learner-r52; -110.4 ps at SS and hold +9.1 ps at FF in sessions of each corner alone); -121.4 ps, TNS -34.5 ns, hold at FF -2.9 ps and at SS +11.3 ps, overflow in 1 gcell on the present RTL (learner-r48); -186.8 ps, TNS -40.5 ns on the RTL of ca1c433 (learner-r44); -111.0 ps, TNS -13.3 ns, hold at FF +0.9 ps and at SS -15.1 ps, no overflow on the RTL of ce903d5 (learner-r42); -127.7 ps, TNS -28.2 ns, hold at FF -56.5 ps, overflow 1 on the mended RTL (learner-r41); before it -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r52, learner-r48, learner-r44, learner-r42, learner-r41, learner-r35, learner-r31, learner-r27 | 92ebe4a, c9e010f, 13be736, 606b871, 235189d, 5615d3e, 4bb7bb7, 988ca1c |
+| top setup WNS on the global routes | no target | -121.8 ps, TNS -12.3 ns, hold at FF +9.6 ps and at SS +12.5 ps, no overflow on the present RTL with the present flow (learner-r52; -110.4 ps at SS and hold +9.1 ps at FF in sessions of each corner alone); -121.4 ps, TNS -34.5 ns, hold at FF -2.9 ps and at SS +11.3 ps, overflow in 1 gcell on the present RTL (learner-r48); -186.8 ps, TNS -40.5 ns on the RTL of ca1c433 (learner-r44); -111.0 ps, TNS -13.3 ns, hold at FF +0.9 ps and at SS -15.1 ps, no overflow on the RTL of ce903d5 (learner-r42); -127.7 ps, TNS -28.2 ns, hold at FF -56.5 ps, overflow 1 on the mended RTL (learner-r41); before it -127.7 ps, TNS -15.5 ns, hold at FF -4.6 ps with M5 blocked over the partitions at the top (learner-r35); -278.1 ps, TNS -43.8 ns, hold at FF -20.3 ps with the partition's M5 obstruction in its abstract (learner-r31); -285.0 ps without the clock balance on the global routes (learner-r27) | learner-r52, learner-r48, learner-r44, learner-r42, learner-r41, learner-r35, learner-r31, learner-r27 | 059c89a, c9e010f, 13be736, 606b871, 235189d, 5615d3e, 4bb7bb7, 988ca1c |
 | top setup WNS after route (sign-off, SS) | 0 ps | -214.0 ps, TNS -81.9 ns on the present RTL after the skew ECO (learner-r51; -193.5 ps in the flow's own timing before it, learner-r50); functional hold -23.6 ps at FF at `md_in[428]` (open); -169.6 ps, TNS -47.4 ns on the RTL of ce903d5 (learner-r43); -179.7 ps in a trial of Vt swaps alone on learner-r51 (learner-e6, not applied) | learner-s2, learner-r50, learner-r43, learner-e6 | 80a00c6, c9e010f, 606b871, 83aaf4a |
 | top channels | at most 12 um | center column 61.34 um in place of the middle vertical channel, other vertical channels 11.66 um, center channel 11.88 um, south strip 33.48 um and center column 61.78 um on the present RTL (32.94 um and 61.34 um on learner-p34, 29.70 um before), north strip 11.88 um | learner-p35, learner-p34, learner-p27 | ce903d5, 235189d, 9ed75df |
 | synthesized top size | 54,000 logic cells | 95,503 cells with buffers and ties on the present RTL (learner-p37; 95,326 on learner-p35, 94,566 before the filter hand-off changes, 91,117 before the update queue, the filter stamps and the follower hold) | learner-p37, learner-p35, learner-p34, learner-p20 | f9066e9, ce903d5, 235189d, 7582c44 |
